@@ -1,0 +1,301 @@
+Beppu-HTE slice specification
+=============================
+
+``hte_slice`` encodes one 256-column tile of one image component with the
+High-Throughput JPEG 2000 block coder (ISO/IEC 15444-15, *Information
+technology - JPEG 2000 image coding system - Part 15: High-Throughput JPEG
+2000*). Samples arrive two per cycle on a 32-bit stream. A reversible 5/3
+transform with three levels (ISO/IEC 15444-1, Annex F) turns every 16 input
+rows, a *band*, into ten code-blocks. Two coding lanes code each band at two
+neighbouring bit-planes, and rate control sends the deepest result that fits
+the band's byte budget on a 64-bit stream. The clock ``clk`` runs at 115 MHz
+(8.695 ns) and a band arrives every 2,048 cycles.
+
+This document is the reference for the RTL, the model and the testbench.
+The port-level view, with the ring registers, is in the interface document.
+
+Pipeline
+--------
+
+.. code-block:: text
+
+   smp_* -> u_smp -> u_dwt --(4 write ports)--> u_store --(quad pairs)--> u_lane[k]
+                                                   |                          |
+                                             histogram                  byte counts
+                                                   v                          v
+                                                 u_rate  ------ choice -----> u_cod -> cod_*
+   ring_in_* -> u_ring -> ring_out_*   (configuration to clk, status back)
+   pt_in_* -> u_pt -> pt_out_*
+
+Bands are numbered from the release of ``rst_n``. Band *n* uses store half
+*n* mod 2 in every unit: u_smp, u_dwt and u_store each count bands in the
+same way.
+
+Sample input and framing
+------------------------
+
+Each ``smp_data`` word carries two 10-bit unsigned samples: the even column
+in bits 9:0 and the odd column in bits 25:16. Bit 31 is the start-of-tile
+flag. The other bits are ignored. u_smp subtracts 512 from each sample (the
+DC level shift), so the lifting sees signed 10-bit values.
+
+A tile is *T* bands of 16 rows of 128 words, where *T* is the bands-per-tile
+field of the configuration snapshot (a value of 0 is taken as 1). A word is
+transferred when ``smp_valid`` and ``smp_ready`` are both high.
+
+* While u_smp waits for a tile, a word with bit 31 set starts the tile and is
+  its first sample word. A word without the flag is accepted and dropped, and
+  counted in the ``DROPS`` status register.
+* Inside a tile bit 31 is ignored.
+* When u_smp accepts a start-of-tile word it takes a snapshot of the
+  committed configuration (budget, plane limits, plane offset, bands per
+  tile). The snapshot belongs to every band of that tile.
+* Before the first word of each band, ``smp_ready`` stays low until the store
+  half of that band is free (``half_free``). At the sustained rate the half
+  is free long before it is needed, so the input does not stall.
+* ``smp_ready`` is low while ``rst_n`` is asserted and after its release until
+  the clk side holds a committed configuration fetched from the ring side.
+
+On the first word of each band u_smp pulses ``band_start`` with the band's
+half, the snapshot fields, the band's index in its tile and a flag for the
+tile's last band. u_store keeps these with the half.
+
+Lifting
+-------
+
+u_dwt applies the reversible 5/3 lifting of ISO/IEC 15444-1 Annex F, first
+vertically and then horizontally, at three levels. Extension is symmetric at
+every tile edge: columns 0 and 255, the tile's first row and the last row of
+its last band. Inside a tile the transform runs across band boundaries, so the
+result is exactly that of one whole-tile transform.
+
+Each band gives these subband rows:
+
+======  =======  ==========  ============  =======
+Level   Blocks   Width       Rows a band   Block
+======  =======  ==========  ============  =======
+1       HL LH HH 128         8             128x8
+2       HL LH HH 64          4             64x4
+3       LL HL LH 32          2             32x2
+        HH
+======  =======  ==========  ============  =======
+
+Coefficients are written to the store as *half-quads*: two horizontally
+neighbouring coefficients of one subband row, 16-bit two's complement, the
+left one in bits 15:0 and the right one in bits 31:16. A write carries the
+band half, the block index, the row within the block (0 to 7) and the quad
+column (coefficient column / 2). Ports 0, 1 and 2 carry HL1, LH1 and HH1;
+port 3 carries blocks 3 to 9. u_dwt never waits for the store.
+
+u_dwt pulses ``level1_done`` with the half once every level-1 coefficient of
+the band is written, and ``level2_done`` and ``level3_done`` likewise for the
+deeper levels. The level-1 rows of a band are complete one input row after its
+last row (at once for a tile's last band). The level-2 rows need three more
+input rows and the level-3 rows seven.
+
+The two row-state memories (256x64 each) hold the vertical lifting state of
+all three levels. Level 1 alone needs about 1.6 memory accesses a cycle on
+even rows with packed words, so the state is packed densely and the deeper
+levels use the spare accesses of odd rows.
+
+Coefficient store
+-----------------
+
+The store has two halves of two 512x64 banks each: banks 0 and 1 form half
+A, banks 2 and 3 half B. A word holds one 2x2 quad of 16-bit sign-magnitude
+coefficients (bit 15 the sign, bits 14:0 the magnitude; zero has sign 0):
+
+==========  ==================
+Bits        Sample
+==========  ==================
+15:0        top left
+31:16       top right
+47:32       bottom left
+63:48       bottom right
+==========  ==================
+
+A half-quad from an even block row fills bits 31:0, from an odd row bits
+63:32, through the bank's bit mask. Even quad columns go to the even bank of
+the half, odd ones to the odd bank, so a *quad pair* (quad columns 2j and
+2j+1) is one address in both banks, read as 128 bits with the even bank in
+bits 63:0.
+
+The block table gives each block's first address. Within a block the
+address is ``base + line_pair * (width / 8) + quad_column / 2``:
+
+=====  =======  ====  ====
+Index  Subband  Size  Base
+=====  =======  ====  ====
+0      HL1      128x8    0
+1      LH1      128x8  128
+2      HH1      128x8  256
+3      HL2      64x4   384
+4      LH2      64x4   416
+5      HH2      64x4   448
+6      LL3      32x2   480
+7      HL3      32x2   488
+8      LH3      32x2   496
+9      HH3      32x2   504
+=====  =======  ====  ====
+
+Writes have priority over reads and wait in a short queue per bank, so the
+lifting never stalls. A read needs both banks of its half in the same cycle.
+
+**Histogram.** While it writes a band, the store counts the exponent of each
+coefficient, the bit length of its magnitude (0 for zero, up to 15), in 16
+bins: one set for level 1 (blocks 0 to 2) and one for levels 2 and 3 (blocks
+3 to 9), per half. A half's level-1 set is cleared by the band's
+``band_start``. Its deep set is cleared by the first deep write of the next
+band of that half. On ``level1_done`` the store raises ``estimate_request``
+with the half and the band's snapshot. Rate control then reads 16 bins
+through ``hist_bin``/``hist_count``; the count of bin *e* is the band's own
+level-1 count plus the deep count of the band before it (zero for the first
+band after reset). The deep set of the band before is always complete by then,
+because its level-3 rows need seven input rows of the current band, or none
+at a tile end.
+
+**Reads.** When rate control pulses ``code_start`` the store reads the
+band's half in this order, one quad pair a cycle at most: for block 0 to 9, a
+cleanup scan and then a refinement scan of the block.
+
+* Cleanup scan: line pair by line pair, quad pairs left to right.
+* Refinement scan: stripe by stripe (a stripe is two line pairs, or one in a
+  block of height 2), and within a stripe quad-pair column by column, the
+  upper line pair's quad pair before the lower one's.
+
+Each quad pair goes out with its block index, the scan (0 cleanup, 1
+refinement) and flags for the first and last quad pair of the scan. A block
+of level 2 is read only after ``level2_done`` for the half, and of level 3
+after ``level3_done``. The store issues a read only when every lane has a
+credit. Each lane starts with 8 credits and returns one, registered, for each
+quad pair that it takes from its input queue. Once the last quad pair is read
+the half is free again.
+
+Every memory output is captured in a flop at the macro with no logic before
+it, and every memory input comes from a flop.
+
+Coding lanes
+------------
+
+Lane *k* codes every block of the band with its cleanup pass at plane
+p + k, where p is the band's plane from rate control. A sample with magnitude
+m is significant at plane q when ``m >> q`` is not zero.
+
+For each block the lane runs, per ISO/IEC 15444-15:
+
+1. the cleanup pass at plane q = p + k, which writes three byte streams: MEL,
+   VLC (context VLC and the exponent UVLC codes of quad pairs, in the order
+   the standard reads them backward) and MagSgn;
+2. the SigProp and MagRef passes at plane q - 1, in one refinement scan,
+   which write the SigProp and MagRef streams.
+
+A block with no sample significant at q is *empty*: it writes no byte in any
+stream, and is sent with zero passes. At q = 0 there is no plane below, so the
+refinement streams of that lane are empty and its two- and three-pass
+candidates are invalid.
+
+Each stream is written exactly as it appears in the coded segment, with bit
+stuffing and termination per the standard. The segments of a block are:
+
+* cleanup segment: MagSgn bytes, then MEL bytes, then the VLC bytes in
+  reverse order of production, with the length of the MEL and VLC part in
+  the last 12 bits;
+* refinement segment: SigProp bytes, then the MagRef bytes in reverse order
+  of production. The two-pass candidate ends after the SigProp bytes, whose
+  termination is the same in both cases.
+
+The model (``model/``) is the bit-exact reference for every stream.
+
+**Lane buffer.** Each lane writes its streams for one band into its own
+512x32 two-port memory, byte *i* in word *i* / 4, bits 8(i mod 4)+7 down to
+8(i mod 4). The streams of the ten blocks follow one another without gaps:
+
+=============  ==========================  =================
+Stream         Bytes                       Direction
+=============  ==========================  =================
+MEL            0 to 127                    upward from 0
+MagSgn         128 up                      upward
+VLC            1535 down                   downward
+SigProp        1536 up                     upward
+MagRef         2047 down                   downward
+=============  ==========================  =================
+
+A downward stream puts its first byte at the top of its region, so reading a
+block's VLC or MagRef bytes upward gives them in segment order. The cleanup
+streams fit when MEL stays within its 128 bytes and the MagSgn and VLC
+regions do not meet; otherwise every candidate of the lane is invalid. The
+refinement streams fit when SigProp and MagRef do not meet; otherwise the
+lane stops writing refinement bytes and its two- and three-pass candidates
+are invalid. Fitting depends only on the band's own bytes.
+
+A lane reports, per band: the cleanup, SigProp and MagRef byte totals, the
+two fit flags, and per block the five stream lengths, which u_cod reads
+through ``length_block``. The lane writes through port A; the output reads
+through both ports, 8 bytes a cycle, while the lanes are idle.
+
+Rate control
+------------
+
+**Plane estimate.** On ``estimate_request`` rate control reads the 16
+bins *H(e)* and computes, for each plane q from 15 down to 0,
+
+.. code-block:: text
+
+   S1(q) = sum of H(e) for e > q
+   S2(q) = sum of e * H(e) for e > q
+   bytes(q) = (S2(q) - (q - 2) * S1(q)) / 8      (integer division)
+
+that is, each significant coefficient is counted with its magnitude bits above
+q, a sign bit and one more bit for the VLC and UVLC codes. The plane p is the
+smallest q within the snapshot's limits [p_min, p_max'] whose estimate is at
+most the budget, or p_max' if none is; here p_max' = max(p_min, p_max). The
+signed 4-bit plane offset is then added and the result held to the limits
+again. Rate control keeps p with the half.
+
+**Choice.** Lanes start a band only after u_cod has sent the band before.
+When both lanes report, the candidates are taken in this order: lane 0 with
+three, two and one passes, then lane 1 with three, two and one. A candidate's
+total is the cleanup bytes, plus the SigProp bytes for two or three passes,
+plus the MagRef bytes for three. The first valid candidate whose total is at
+most the budget (taken as at most 2,048) is chosen. If none is, the band is
+sent with every block empty and an overrun is counted.
+
+Output stream
+-------------
+
+A band leaves as 64-bit words on ``cod_data``, bytes little-endian (byte 0 in
+bits 7:0), with ``cod_last`` on its last word:
+
+1. band header;
+2. ten block headers, one per word, in block order;
+3. the payload: for each non-empty block, its cleanup segment and then its
+   refinement segment, all blocks back to back, zero-padded to a whole word.
+
+The field layout of both headers is in the interface document.
+
+Ring and configuration
+----------------------
+
+The ring frame format, the register map and the commit and status handshakes
+are in the interface document. The data that crosses between ``ring_clk``
+and ``clk`` sits in holding registers without reset, which change only under
+a request and acknowledge handshake; only the handshake flops are reset.
+
+Resets
+------
+
+``rst_n`` alone resets the clk side. It then fetches the last committed
+configuration from the ring side, and ``smp_ready`` stays low until the fetch
+completes. ``ring_rst_n`` alone resets the ring receiver, transmitter and
+registers; the clk side keeps coding with its last committed configuration
+until the next commit. After ``ring_rst_n`` the receiver waits for
+``ring_in_frame`` low before it takes a frame. The pass-through register has
+no reset. Both resets assert asynchronously and release through a two-stage
+synchronizer.
+
+Test
+----
+
+``test_mode`` bypasses the reset synchronizers and holds every clock gate's
+test enable high. ``scan_en`` selects shift. Chains 0 to 6 hold the ``clk``
+flops, chain 7 the ``ring_clk`` flops; they are stitched in the layout.

@@ -1,0 +1,28 @@
+module hte_smp (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic [31:0] smp_data,
+  input  logic        smp_valid,
+  output logic        smp_ready,
+  input  logic        cfg_valid,
+  input  logic [11:0] cfg_budget,
+  input  logic [3:0]  cfg_plane_min,
+  input  logic [3:0]  cfg_plane_max,
+  input  logic [3:0]  cfg_plane_offset,
+  input  logic [7:0]  cfg_tile_bands,
+  input  logic [1:0]  half_free,
+  output logic        band_start,
+  output logic        band_half,
+  output logic [11:0] band_budget,
+  output logic [3:0]  band_plane_min,
+  output logic [3:0]  band_plane_max,
+  output logic [3:0]  band_plane_offset,
+  output logic [7:0]  band_index,
+  output logic        band_last,
+  output logic        pix_valid,
+  output logic [19:0] pix_data,
+  output logic        pix_tile_start,
+  output logic [7:0]  pix_tile_bands,
+  output logic        event_drop
+);
+endmodule
