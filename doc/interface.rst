@@ -40,6 +40,8 @@ scan_out             out   8                scan chain outputs
 Both streams follow the usual valid/ready rules: a word is transferred in a
 cycle where valid and ready are both high, and valid, once high, holds with
 its data until the transfer. ``smp_ready`` may fall without a transfer.
+``cod_data`` and ``cod_last`` are zero while ``cod_valid`` is low, and
+``ring_out_data`` is low while ``ring_out_frame`` is low.
 
 Output stream
 -------------
