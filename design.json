@@ -1,0 +1,81 @@
+{
+  "top": "hte_slice",
+  "files": [
+    "rtl/hte_pkg.sv",
+    "rtl/hte_clock_gate.sv",
+    "rtl/hte_cod.sv",
+    "rtl/hte_dwt.sv",
+    "rtl/hte_lane.sv",
+    "rtl/hte_pt.sv",
+    "rtl/hte_rate.sv",
+    "rtl/hte_reset_sync.sv",
+    "rtl/hte_ring.sv",
+    "rtl/hte_slice.sv",
+    "rtl/hte_smp.sv",
+    "rtl/hte_sram_256x64.sv",
+    "rtl/hte_sram_512x32_2p.sv",
+    "rtl/hte_sram_512x64.sv",
+    "rtl/hte_store.sv",
+    "rtl/hte_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "hte_slice_tb",
+    "files": [
+      "tb/cells/sg13g2_slgcp_1.sv",
+      "tb/hte_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/slice.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/hte_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

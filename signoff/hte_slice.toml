@@ -1,0 +1,45 @@
+include = "signoff/hte_slice.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/hte_slice.v"
+def = "build/flow/place/hte_slice.def"
+
+# memories
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/hte_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hte_slice.shift.sdc"]
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and release through their two-stage synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that scan controls the resets"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
