@@ -1,0 +1,338 @@
+"""Unit tests of the slice model with a stand-in block coder."""
+
+from types import SimpleNamespace
+
+import numpy as np
+import pytest
+
+from model import dwt
+from model import slice as hte
+from model import timeline
+
+
+# stand-in block coder with stream lengths that follow the content
+def fake_encode(coefficients, plane):
+    magnitudes = np.abs(np.asarray(coefficients))
+    significant = (magnitudes >> plane) != 0
+    if not significant.any():
+        return SimpleNamespace(empty=True, mel=b"", vlc=b"", magsgn=b"", sigprop=b"", magref=b"")
+    count = int(significant.sum())
+    bits = int((hte.exponent(magnitudes[significant]) - plane + 1).sum())
+    below = int(((magnitudes >> max(plane - 1, 0)) == 1).sum()) if plane else 0
+    return SimpleNamespace(
+        empty=False,
+        mel=bytes([0x10 + plane]) * (1 + count // 64),
+        vlc=bytes(range(2 + count // 16)),
+        magsgn=bytes([0x80 | plane]) * ((bits + 7) // 8),
+        sigprop=bytes([0x40]) * (1 + below // 4),
+        magref=bytes(i & 0xFF for i in range(1 + count // 2)),
+    )
+
+
+def lane(cleanup=100, sigprop=20, magref=10, plane=3, mel=0):
+    """Lane report with given totals, split as the buffer rules see them."""
+    magsgn = cleanup - mel - cleanup // 4
+    vlc = cleanup // 4
+    return hte.Lane(
+        plane=plane,
+        blocks=[],
+        mel=mel,
+        magsgn=magsgn,
+        vlc=vlc,
+        sigprop=sigprop,
+        magref=magref,
+        cleanup_fits=mel <= hte.MEL_BYTES and magsgn + vlc <= hte.CLEANUP_REGION,
+        refine_fits=sigprop + magref <= hte.REFINE_REGION,
+    )
+
+
+def band_words(rows, generator):
+    """Input words of `rows` rows, two samples a word."""
+    samples = np.asarray(generator(rows), dtype=np.int64) & 0x3FF
+    return [int(even) | int(odd) << 16 for even, odd in zip(samples[:, 0::2].ravel(), samples[:, 1::2].ravel())]
+
+
+def noise(amplitude, seed):
+    rng = np.random.default_rng(seed)
+    return lambda rows: np.clip(512 + rng.integers(-amplitude, amplitude + 1, (rows, 256)), 0, 1023)
+
+
+def flat(rows):
+    return np.full((rows, 256), 512)
+
+
+def tile(generators, start=True):
+    words = []
+    for generator in generators:
+        words += band_words(16, generator)
+    if start:
+        words[0] |= hte.START_OF_TILE
+    return words
+
+
+# transform
+def reference_lift(signal):
+    """Annex F lifting written out sample by sample on an extended signal."""
+    n = len(signal)
+
+    def x(i):
+        if i < 0:
+            i = -i
+        if i > n - 1:
+            i = 2 * (n - 1) - i
+        return int(signal[i])
+
+    def high(k):
+        return x(2 * k + 1) - (x(2 * k) + x(2 * k + 2)) // 2
+
+    def high_extended(k):
+        if k < 0:
+            k = -k - 1
+        return high(k)
+
+    low = [x(2 * k) + (high_extended(k - 1) + high(k) + 2) // 4 for k in range(n // 2)]
+    return low, [high(k) for k in range(n // 2)]
+
+
+def test_lift_matches_annex_f():
+    rng = np.random.default_rng(1)
+    for length in (2, 4, 16, 256):
+        signal = rng.integers(-512, 512, length)
+        low, high = dwt.lift(signal, axis=0)
+        expected_low, expected_high = reference_lift(signal)
+        assert list(low) == expected_low
+        assert list(high) == expected_high
+
+
+def test_tile_transform_is_reversible():
+    samples = np.random.default_rng(2).integers(-512, 512, (32, 256))
+    assert np.array_equal(dwt.inverse_tile(dwt.transform_tile(samples)), samples)
+
+
+def test_band_blocks_follow_row_mapping():
+    samples = np.random.default_rng(3).integers(-512, 512, (48, 256))
+    subbands = dwt.transform_tile(samples)
+    bands = dwt.tile_bands(samples)
+    assert len(bands) == 3
+    for band, blocks in enumerate(bands):
+        assert [block.shape for block in blocks] == list(zip(dwt.BLOCK_HEIGHTS, dwt.BLOCK_WIDTHS))
+        assert np.array_equal(blocks[0], subbands[(1, "HL")][8 * band:8 * band + 8])
+        assert np.array_equal(blocks[5], subbands[(2, "HH")][4 * band:4 * band + 4])
+        assert np.array_equal(blocks[6], subbands[(3, "LL")][2 * band:2 * band + 2])
+
+
+def test_flat_tile_has_no_detail():
+    bands = dwt.tile_bands(np.full((32, 256), 100))
+    for blocks in bands:
+        assert all(not block.any() for index, block in enumerate(blocks) if index != 6)
+        assert (blocks[6] == 100).all()
+
+
+# plane estimate
+def test_estimate_counts_bits_above_plane():
+    bins = [0] * 16
+    bins[5] = 64
+    # 64 coefficients, each 5 - q magnitude bits plus two
+    assert hte.estimate_bytes(bins, 2) == 64 * 5 // 8
+    assert hte.estimate_bytes(bins, 4) == 64 * 3 // 8
+    assert hte.estimate_bytes(bins, 5) == 0
+
+
+def test_plane_is_smallest_within_budget():
+    bins = [0] * 16
+    bins[8] = 4096
+    config = hte.Config(budget=1536)
+    # 4096 * (8 - q + 2) / 8 <= 1536 needs q >= 7
+    assert hte.choose_plane(bins, config) == (7, 7)
+    assert hte.choose_plane(bins, hte.Config(budget=0)) == (8, 8)
+
+
+def test_plane_limits_and_offset():
+    bins = [0] * 16
+    bins[8] = 4096
+    assert hte.choose_plane(bins, hte.Config(plane_min=9, plane_max=12)) == (9, 9)
+    assert hte.choose_plane(bins, hte.Config(plane_min=0, plane_max=5)) == (5, 5)
+    assert hte.choose_plane(bins, hte.Config(plane_min=6, plane_max=2)) == (6, 6)
+    assert hte.choose_plane(bins, hte.Config(plane_offset=0x3)) == (7, 10)
+    assert hte.choose_plane(bins, hte.Config(plane_offset=0x8, plane_min=2)) == (7, 2)
+    assert hte.choose_plane(bins, hte.Config(plane_offset=0xF, plane_max=15)) == (7, 6)
+
+
+def test_detailed_band_after_flat_band_gets_its_own_plane():
+    words = tile([flat, noise(300, 4)]) + tile([noise(300, 5)])
+    model = hte.SliceModel(hte.Config(budget=1536, tile_bands=2), fake_encode)
+    model.run(words[:2 * hte.WORDS_PER_BAND] + [hte.Config(budget=1536, tile_bands=1)] + words[2 * hte.WORDS_PER_BAND:])
+    flat_band, detailed_band, first_of_tile = model.bands
+    assert flat_band.plane == 0
+    assert detailed_band.plane >= 5
+    assert not detailed_band.overrun
+    assert first_of_tile.plane >= 5
+    assert not first_of_tile.overrun
+
+
+def test_histogram_takes_deep_bins_of_band_before():
+    words = tile([noise(200, 6), noise(200, 7)]) + tile([noise(200, 8)])
+    model = hte.SliceModel(hte.Config(tile_bands=2), fake_encode)
+    model.run(words[:2 * hte.WORDS_PER_BAND] + [hte.Config(tile_bands=1)] + words[2 * hte.WORDS_PER_BAND:])
+    first, second, third = model.bands
+    assert first.histogram == hte.histogram(first.blocks[:3])
+    deep = hte.histogram(first.blocks[3:])
+    own = hte.histogram(second.blocks[:3])
+    assert second.histogram == [a + b for a, b in zip(own, deep)]
+    deep = hte.histogram(second.blocks[3:])
+    own = hte.histogram(third.blocks[:3])
+    assert third.histogram == [a + b for a, b in zip(own, deep)]
+    assert sum(first.histogram) == 3072
+    assert sum(third.histogram) == 4096
+
+
+# candidates and the buffer
+def test_buffer_region_limits():
+    assert lane(cleanup=1408 + 128, mel=128).cleanup_fits
+    assert not lane(cleanup=1408 + 129, mel=129).cleanup_fits
+    assert lane(cleanup=1408).cleanup_fits
+    assert not lane(cleanup=1409).cleanup_fits
+    assert lane(sigprop=400, magref=112).refine_fits
+    assert not lane(sigprop=400, magref=113).refine_fits
+
+
+def test_overflowing_refinement_leaves_one_pass_candidate():
+    lanes = [lane(cleanup=1000, sigprop=400, magref=200, plane=4), lane(cleanup=600, sigprop=100, magref=50, plane=5)]
+    assert not lanes[0].valid(3) and not lanes[0].valid(2) and lanes[0].valid(1)
+    assert hte.choose_candidate(lanes, 1001) == (0, 1)
+    assert hte.choose_candidate(lanes, 999) == (1, 3)
+    assert hte.choose_candidate(lanes, 1600) == (0, 1)
+
+
+def test_cleanup_overflow_invalidates_lane():
+    lanes = [lane(cleanup=1500, plane=2), lane(cleanup=700, sigprop=50, magref=30, plane=3)]
+    assert not lanes[0].cleanup_fits
+    assert hte.choose_candidate(lanes, 2048) == (1, 3)
+    assert hte.choose_candidate(lanes, 4095) == (1, 3)
+
+
+def test_nothing_fits():
+    lanes = [lane(cleanup=900, plane=2), lane(cleanup=500, plane=3)]
+    assert hte.choose_candidate(lanes, 499) is None
+    assert hte.choose_candidate(lanes, 0) is None
+
+
+def test_budget_is_held_to_buffer_size():
+    lanes = [lane(cleanup=1536, mel=128, sigprop=300, magref=200, plane=2), lane(cleanup=10, plane=3)]
+    assert lanes[0].total(3) == 2036
+    assert hte.choose_candidate(lanes, 4000) == (0, 3)
+    lanes[0].magref = 212
+    lanes[0].sigprop = 300
+    assert lanes[0].total(3) == 2048
+    assert hte.choose_candidate(lanes, 4000) == (0, 3)
+
+
+def test_plane_zero_has_no_refinement_candidates():
+    lanes = [lane(cleanup=300, sigprop=0, magref=0, plane=0), lane(cleanup=200, plane=1)]
+    assert hte.choose_candidate(lanes, 2048) == (0, 1)
+
+
+def test_band_at_plane_zero_end_to_end():
+    words = tile([noise(1, 9)])
+    model = hte.SliceModel(hte.Config(budget=2048, plane_min=0, plane_max=0, tile_bands=1), fake_encode)
+    band = model.run(words).bands[0]
+    assert band.plane == 0
+    assert band.lanes[0].sigprop == 0 and band.lanes[0].magref == 0
+    assert (band.lane, band.passes) == (0, 1)
+    assert band.lanes[1].plane == 1
+
+
+def test_overflow_band_end_to_end():
+    # budget just above the cleanup bytes of lane 0, whose refinement overflows
+    words = tile([noise(4, 10)])
+    config = hte.Config(budget=2048, plane_min=1, plane_max=1, tile_bands=1)
+    band = hte.SliceModel(config, fake_encode).run(words).bands[0]
+    lane0 = band.lanes[0]
+    assert lane0.cleanup_fits and not lane0.refine_fits
+    config = hte.Config(budget=lane0.cleanup_bytes + 1, plane_min=1, plane_max=1, tile_bands=1)
+    band = hte.SliceModel(config, fake_encode).run(words).bands[0]
+    assert (band.lane, band.passes) == (0, 1)
+    assert band.header & 3 == 1
+
+
+def test_nothing_fits_end_to_end():
+    words = tile([noise(300, 11)])
+    model = hte.SliceModel(hte.Config(budget=0, plane_min=0, plane_max=0, tile_bands=1), fake_encode)
+    band = model.run(words).bands[0]
+    assert band.overrun
+    assert band.words[0] == 1 << 9 | 1 << 8
+    assert band.words[1:] == [index << 4 for index in range(10)]
+    assert model.status.overruns == 1 and model.status.bands == 1
+
+
+# packet and framing
+def test_packet_layout():
+    words = tile([noise(2, 12)])
+    config = hte.Config(budget=2048, plane_min=2, plane_max=2, tile_bands=1)
+    band = hte.SliceModel(config, fake_encode).run(words).bands[0]
+    chosen = band.lanes[band.lane]
+    payload = b""
+    for index, word in enumerate(band.words[1:11]):
+        streams = chosen.blocks[index]
+        assert word >> 4 & 0xF == index
+        assert word >> 8 & 0xFFF == len(streams.cleanup)
+        assert word >> 20 & 0xFFF == len(streams.refinement(band.passes))
+        payload += streams.magsgn + streams.mel + streams.vlc[::-1] + streams.sigprop + streams.magref[::-1]
+    assert band.passes == 3
+    assert band.header >> 32 == len(payload)
+    packed = b"".join(word.to_bytes(8, "little") for word in band.words[11:])
+    assert packed[:len(payload)] == payload
+    assert packed[len(payload):] == bytes(len(packed) - len(payload))
+    assert len(packed) - len(payload) < 8
+    stream = hte.output_words([band])
+    assert [last for _, last in stream] == [False] * (len(stream) - 1) + [True]
+
+
+def test_framing_drops_and_snapshot():
+    words = [5, 6, 7] + tile([flat, flat])
+    words[3 + 100] |= hte.START_OF_TILE
+    items = words[:3 + hte.WORDS_PER_BAND] + [hte.Config(tile_bands=1, budget=7)] + words[3 + hte.WORDS_PER_BAND:]
+    model = hte.SliceModel(hte.Config(tile_bands=2, budget=900), fake_encode).run(items)
+    assert model.status.drops == 3
+    assert [band.index for band in model.bands] == [0, 1]
+    assert [band.last for band in model.bands] == [False, True]
+    assert all(band.config.budget == 900 for band in model.bands)
+    assert model.status.last == (model.bands[1].header & 0xFF) | 1 << 8
+
+
+def test_zero_bands_per_tile_is_one():
+    model = hte.SliceModel(hte.Config(tile_bands=0), fake_encode).run(tile([flat]) + tile([flat]))
+    assert [(band.index, band.last) for band in model.bands] == [(0, True), (0, True)]
+
+
+# timeline
+def test_timeline_of_sustained_flat_input():
+    words = tile([flat] * 4)
+    model = hte.SliceModel(hte.Config(tile_bands=4), fake_encode).run(words)
+    bands = timeline.estimate(model.bands)
+    assert len(bands) == 4
+    for band in bands:
+        assert band.reads == 1024
+        assert band.packer_stalls == 0
+        assert band.margin > 0
+    assert timeline.input_stall_cycles(bands) == 0
+
+
+def test_timeline_counts_packer_stalls():
+    words = tile([noise(500, 13)])
+    config = hte.Config(budget=2048, plane_min=0, plane_max=0, tile_bands=1)
+    band = hte.SliceModel(config, fake_encode).run(words).bands[0]
+    estimate = timeline.estimate([band])[0]
+    assert estimate.packer_stalls > 0
+    assert estimate.lane_cycles > 1024 + 20
+
+
+@pytest.mark.parametrize("budget", [0, 1, 2047, 2048, 4095])
+def test_choice_is_within_budget(budget):
+    words = tile([noise(100, 14)])
+    config = hte.Config(budget=budget, tile_bands=1)
+    band = hte.SliceModel(config, fake_encode).run(words).bands[0]
+    if band.overrun:
+        assert all(not band.lanes[k].valid(p) or band.lanes[k].total(p) > min(budget, 2048) for k in (0, 1) for p in (1, 2, 3))
+    else:
+        assert band.lanes[band.lane].total(band.passes) <= min(budget, 2048)
