@@ -1,3 +1,10 @@
+// Coded output: one packet a band from the chosen lane's buffer.
+// We sweep the ten blocks' lengths once for the payload total, push the band
+// and block headers, then sweep again and cut the buffer into pieces (MagSgn,
+// MEL, VLC, SigProp and MagRef of each block). Each piece is read 8 bytes a
+// cycle through both ports, and a two-stage realigner packs the pieces into
+// whole words. The buffer's three-cycle read can not be held, so a read is
+// issued only while the output queue has room for every word on its way.
 module hte_cod #(
   parameter int LANES = 2
 ) (
@@ -28,4 +35,583 @@ module hte_cod #(
   input  logic                   cod_ready,
   output logic                   cod_done
 );
+
+  // the output register and seven queue entries
+  localparam int QUEUE_WORDS = 8;
+  localparam int QUEUE_ENTRIES = QUEUE_WORDS - 1;
+  localparam int READ_STAGES = 4;
+
+  typedef enum logic [1:0] {
+    STATE_IDLE,
+    STATE_TOTAL,
+    STATE_HEADER,
+    STATE_PAYLOAD
+  } state_t;
+
+  typedef enum logic [1:0] {
+    PIECES_LOAD,
+    PIECES_EMIT,
+    PIECES_END,
+    PIECES_DONE
+  } pieces_state_t;
+
+  // clock gate
+  logic unit_active;
+  logic gated_clk;
+
+  hte_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (unit_active),
+    .test_enable (test_mode),
+    .gated_clk   (gated_clk)
+  );
+
+  // band under way
+  state_t      state;
+  logic [1:0]  band_lane;
+  logic [1:0]  band_passes;
+  logic [3:0]  band_plane;
+  logic        band_overrun;
+  logic [7:0]  band_index;
+  logic        band_last;
+  logic [3:0]  block;
+  logic [3:0]  header_count;
+  logic [15:0] payload_bytes;
+  logic [13:0] last_word;
+
+  assign length_block = block;
+
+  // lengths of the chosen lane
+  logic [7:0]  mel_length;
+  logic [10:0] magsgn_length;
+  logic [10:0] vlc_length;
+  logic [9:0]  sigprop_length;
+  logic [9:0]  magref_length;
+
+  always_comb begin
+    mel_length = '0;
+    magsgn_length = '0;
+    vlc_length = '0;
+    sigprop_length = '0;
+    magref_length = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (band_lane == 2'(lane)) begin
+        mel_length = length_mel[lane];
+        magsgn_length = length_magsgn[lane];
+        vlc_length = length_vlc[lane];
+        sigprop_length = length_sigprop[lane];
+        magref_length = length_magref[lane];
+      end
+    end
+  end
+
+  // segments of the block on length_block
+  logic        block_empty;
+  logic [1:0]  block_passes;
+  logic [12:0] cleanup_length;
+  logic [10:0] refine_length;
+
+  always_comb begin
+    block_empty = band_overrun
+                  || (mel_length == '0 && magsgn_length == '0 && vlc_length == '0
+                      && sigprop_length == '0 && magref_length == '0);
+    block_passes = block_empty ? 2'd0 : band_passes;
+    cleanup_length = block_empty ? '0 : 13'(mel_length) + 13'(magsgn_length) + 13'(vlc_length);
+    case (block_passes)
+      2'd2: refine_length = 11'(sigprop_length);
+      2'd3: refine_length = 11'(sigprop_length) + 11'(magref_length);
+      default: refine_length = '0;
+    endcase
+  end
+
+  // header words
+  logic [1:0]  header_passes;
+  logic [63:0] band_header;
+  logic [63:0] block_header;
+  logic [63:0] header_word;
+
+  assign header_passes = band_overrun ? 2'd0 : band_passes;
+  assign band_header = {16'd0, payload_bytes, 8'd0, band_index, 6'd0, band_overrun, band_last,
+                        band_plane, band_lane, header_passes};
+  assign block_header = {32'd0, 1'b0, refine_length, cleanup_length[11:0], block, 2'd0, block_passes};
+  assign header_word = header_count == 4'd0 ? band_header : block_header;
+
+  // output queue credits
+  logic [3:0] reserved;
+  logic       room;
+  logic       header_push;
+
+  assign room = reserved < 4'(QUEUE_WORDS);
+  assign header_push = state == STATE_HEADER && room;
+
+  // piece walk
+  pieces_state_t pieces_state;
+  logic [2:0]  piece;
+  logic [7:0]  held_mel;
+  logic [10:0] held_magsgn;
+  logic [10:0] held_vlc;
+  logic [9:0]  held_sigprop;
+  logic [9:0]  held_magref;
+  logic        held_empty;
+  logic [7:0]  mel_sum;
+  logic [10:0] magsgn_sum;
+  logic [10:0] vlc_sum;
+  logic [9:0]  sigprop_sum;
+  logic [9:0]  magref_sum;
+
+  logic [10:0] piece_start;
+  logic [10:0] piece_length;
+  logic        piece_in_passes;
+  logic        piece_wanted;
+
+  always_comb begin
+    piece_in_passes = 1'b1;
+    case (piece)
+      3'd0: begin
+        piece_start = 11'd128 + magsgn_sum;
+        piece_length = held_magsgn;
+      end
+      3'd1: begin
+        piece_start = 11'(mel_sum);
+        piece_length = 11'(held_mel);
+      end
+      3'd2: begin
+        piece_start = 11'd1536 - vlc_sum - held_vlc;
+        piece_length = held_vlc;
+      end
+      3'd3: begin
+        piece_start = 11'd1536 + 11'(sigprop_sum);
+        piece_length = 11'(held_sigprop);
+        piece_in_passes = band_passes >= 2'd2;
+      end
+      default: begin
+        // MagRef ends at the top of the buffer, so its start wraps from 2048
+        piece_start = 11'd0 - 11'(magref_sum) - 11'(held_magref);
+        piece_length = 11'(held_magref);
+        piece_in_passes = band_passes == 2'd3;
+      end
+    endcase
+    piece_wanted = !band_overrun && !held_empty && piece_in_passes && piece_length != '0;
+  end
+
+  // next piece and the piece being read
+  logic        next_valid;
+  logic        next_flush;
+  logic [8:0]  next_word;
+  logic [1:0]  next_offset;
+  logic [11:0] next_span;
+  logic        current_valid;
+  logic        current_flush;
+  logic [8:0]  current_word;
+  logic [1:0]  current_offset;
+  logic [11:0] current_span;
+
+  logic       issue;
+  logic       current_ends;
+  logic [3:0] chunk_end;
+  logic [3:0] chunk_count;
+  logic       next_take;
+  logic       next_free;
+  logic       pieces_write;
+  logic       pieces_flush;
+
+  assign issue = state == STATE_PAYLOAD && current_valid && room;
+  assign current_ends = current_flush || current_span <= 12'd8;
+  assign chunk_end = current_span >= 12'd8 ? 4'd8 : current_span[3:0];
+  assign chunk_count = chunk_end - 4'(current_offset);
+  assign next_take = next_valid && (!current_valid || (issue && current_ends));
+  assign next_free = !next_valid || next_take;
+  assign pieces_write = state == STATE_PAYLOAD && pieces_state == PIECES_EMIT && piece_wanted && next_free;
+  assign pieces_flush = state == STATE_PAYLOAD && pieces_state == PIECES_END && next_free;
+
+  // read pipeline, stage 0 beside the address
+  logic [READ_STAGES-1:0]      read_valid;
+  logic [READ_STAGES-1:0]      read_flush;
+  logic [READ_STAGES-1:0][1:0] read_offset;
+  logic [READ_STAGES-1:0][3:0] read_count;
+
+  // realigner input stage: drop the leading bytes, clear the unused ones
+  logic [31:0] lane_data_a;
+  logic [31:0] lane_data_b;
+  logic [63:0] shifted;
+  logic [63:0] trimmed;
+
+  always_comb begin
+    lane_data_a = '0;
+    lane_data_b = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (band_lane == 2'(lane)) begin
+        lane_data_a = buffer_data_a[lane];
+        lane_data_b = buffer_data_b[lane];
+      end
+    end
+    shifted = {lane_data_b, lane_data_a} >> {read_offset[READ_STAGES-1], 3'b000};
+    for (int byte_index = 0; byte_index < 8; byte_index++) begin
+      trimmed[8 * byte_index +: 8] = 4'(byte_index) < read_count[READ_STAGES-1]
+                                     ? shifted[8 * byte_index +: 8] : 8'd0;
+    end
+  end
+
+  logic        chunk_valid;
+  logic        chunk_flush;
+  logic [3:0]  chunk_bytes;
+  logic [63:0] chunk_data;
+
+  // realigner packing stage
+  logic [2:0]  fill;
+  logic [63:0] pending;
+  logic [63:0] rotated;
+  logic [63:0] merged;
+  logic [3:0]  fill_total;
+  logic [63:0] carried;
+  logic        word_made;
+  logic [63:0] word_data;
+  logic [2:0]  fill_next;
+  logic [63:0] pending_next;
+
+  always_comb begin
+    fill_total = 4'(fill) + chunk_bytes;
+    for (int byte_index = 0; byte_index < 8; byte_index++) begin
+      rotated[8 * byte_index +: 8] = chunk_data[8 * 3'(byte_index - int'(fill)) +: 8];
+      merged[8 * byte_index +: 8] = 3'(byte_index) < fill ? pending[8 * byte_index +: 8]
+                                                          : rotated[8 * byte_index +: 8];
+      carried[8 * byte_index +: 8] = 4'(byte_index) < fill_total - 4'd8 ? rotated[8 * byte_index +: 8]
+                                                                        : 8'd0;
+    end
+
+    word_made = 1'b0;
+    word_data = merged;
+    fill_next = fill;
+    pending_next = pending;
+    if (chunk_valid && chunk_flush) begin
+      word_made = fill != 3'd0;
+      word_data = pending;
+      fill_next = 3'd0;
+      pending_next = '0;
+    end else if (chunk_valid && fill_total >= 4'd8) begin
+      word_made = 1'b1;
+      fill_next = fill_total[2:0];
+      pending_next = carried;
+    end else if (chunk_valid) begin
+      fill_next = fill_total[2:0];
+      pending_next = merged;
+    end
+  end
+
+  // queue in front of the output register
+  logic                                   push_valid;
+  logic [63:0]                            push_data;
+  logic [QUEUE_ENTRIES-1:0][63:0]         queue;
+  logic [$clog2(QUEUE_ENTRIES)-1:0]       queue_read;
+  logic [$clog2(QUEUE_ENTRIES)-1:0]       queue_write;
+  logic [$clog2(QUEUE_ENTRIES+1)-1:0]     queue_count;
+  logic [13:0]                            words_loaded;
+
+  logic pop;
+  logic output_free;
+  logic queue_ready;
+  logic load_from_queue;
+  logic load_from_push;
+  logic queue_push;
+  logic release_credit;
+  logic band_end;
+
+  assign pop = cod_valid && cod_ready;
+  assign output_free = !cod_valid || pop;
+  assign queue_ready = queue_count != '0;
+  assign load_from_queue = output_free && queue_ready;
+  assign load_from_push = output_free && !queue_ready && push_valid;
+  assign queue_push = push_valid && !load_from_push;
+  assign release_credit = chunk_valid && !word_made;
+  assign band_end = pop && cod_last;
+
+  assign unit_active = choice_valid || state != STATE_IDLE || reserved != '0 || cod_done;
+
+  function automatic logic [$clog2(QUEUE_ENTRIES)-1:0] queue_after(
+    input logic [$clog2(QUEUE_ENTRIES)-1:0] position
+  );
+    if (position == ($clog2(QUEUE_ENTRIES))'(QUEUE_ENTRIES - 1)) begin
+      return '0;
+    end
+    return position + 1'b1;
+  endfunction
+
+  // band sequence
+  always_ff @(posedge gated_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      state <= STATE_IDLE;
+      band_lane <= '0;
+      band_passes <= '0;
+      band_plane <= '0;
+      band_overrun <= 1'b0;
+      band_index <= '0;
+      band_last <= 1'b0;
+      block <= '0;
+      header_count <= '0;
+      payload_bytes <= '0;
+      last_word <= '0;
+    end else begin
+      case (state)
+        STATE_IDLE: begin
+          if (choice_valid) begin
+            state <= STATE_TOTAL;
+            band_lane <= choice_lane;
+            band_passes <= choice_passes;
+            band_plane <= choice_plane;
+            band_overrun <= choice_overrun;
+            band_index <= choice_band_index;
+            band_last <= choice_band_last;
+            block <= '0;
+            payload_bytes <= '0;
+          end
+        end
+
+        STATE_TOTAL: begin
+          payload_bytes <= payload_bytes + 16'(cleanup_length) + 16'(refine_length);
+          if (block == 4'd9) begin
+            state <= STATE_HEADER;
+            block <= '0;
+            header_count <= '0;
+          end else begin
+            block <= block + 4'd1;
+          end
+        end
+
+        STATE_HEADER: begin
+          last_word <= 14'd10 + 14'((payload_bytes + 16'd7) >> 3);
+          if (header_push) begin
+            header_count <= header_count + 4'd1;
+            if (header_count != 4'd0) begin
+              if (block == 4'd9) begin
+                state <= STATE_PAYLOAD;
+                block <= '0;
+              end else begin
+                block <= block + 4'd1;
+              end
+            end
+          end
+        end
+
+        default: begin
+          if (pieces_state == PIECES_EMIT && (!piece_wanted || next_free) && piece == 3'd4
+              && block != 4'd9) begin
+            block <= block + 4'd1;
+          end
+        end
+      endcase
+
+      if (band_end) begin
+        state <= STATE_IDLE;
+      end
+    end
+  end
+
+  // piece walk
+  always_ff @(posedge gated_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      pieces_state <= PIECES_LOAD;
+      piece <= '0;
+      held_mel <= '0;
+      held_magsgn <= '0;
+      held_vlc <= '0;
+      held_sigprop <= '0;
+      held_magref <= '0;
+      held_empty <= 1'b0;
+      mel_sum <= '0;
+      magsgn_sum <= '0;
+      vlc_sum <= '0;
+      sigprop_sum <= '0;
+      magref_sum <= '0;
+    end else if (state != STATE_PAYLOAD) begin
+      pieces_state <= PIECES_LOAD;
+      piece <= '0;
+      mel_sum <= '0;
+      magsgn_sum <= '0;
+      vlc_sum <= '0;
+      sigprop_sum <= '0;
+      magref_sum <= '0;
+    end else begin
+      case (pieces_state)
+        PIECES_LOAD: begin
+          held_mel <= mel_length;
+          held_magsgn <= magsgn_length;
+          held_vlc <= vlc_length;
+          held_sigprop <= sigprop_length;
+          held_magref <= magref_length;
+          held_empty <= block_empty;
+          piece <= '0;
+          pieces_state <= PIECES_EMIT;
+        end
+
+        PIECES_EMIT: begin
+          if (!piece_wanted || next_free) begin
+            if (piece == 3'd4) begin
+              mel_sum <= mel_sum + held_mel;
+              magsgn_sum <= magsgn_sum + held_magsgn;
+              vlc_sum <= vlc_sum + held_vlc;
+              sigprop_sum <= sigprop_sum + held_sigprop;
+              magref_sum <= magref_sum + held_magref;
+              pieces_state <= block == 4'd9 ? PIECES_END : PIECES_LOAD;
+            end else begin
+              piece <= piece + 3'd1;
+            end
+          end
+        end
+
+        PIECES_END: begin
+          if (next_free) begin
+            pieces_state <= PIECES_DONE;
+          end
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // piece hand-over and reads
+  always_ff @(posedge gated_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      next_valid <= 1'b0;
+      next_flush <= 1'b0;
+      next_word <= '0;
+      next_offset <= '0;
+      next_span <= '0;
+      current_valid <= 1'b0;
+      current_flush <= 1'b0;
+      current_word <= '0;
+      current_offset <= '0;
+      current_span <= '0;
+      buffer_read <= 1'b0;
+      buffer_address_a <= '0;
+      buffer_address_b <= '0;
+      read_valid <= '0;
+      read_flush <= '0;
+      read_offset <= '0;
+      read_count <= '0;
+    end else begin
+      if (state != STATE_PAYLOAD) begin
+        next_valid <= 1'b0;
+      end else if (pieces_write) begin
+        next_valid <= 1'b1;
+        next_flush <= 1'b0;
+        next_word <= piece_start[10:2];
+        next_offset <= piece_start[1:0];
+        next_span <= 12'(piece_start[1:0]) + 12'(piece_length);
+      end else if (pieces_flush) begin
+        next_valid <= 1'b1;
+        next_flush <= 1'b1;
+      end else if (next_take) begin
+        next_valid <= 1'b0;
+      end
+
+      if (state != STATE_PAYLOAD) begin
+        current_valid <= 1'b0;
+      end else if (next_take) begin
+        current_valid <= 1'b1;
+        current_flush <= next_flush;
+        current_word <= next_word;
+        current_offset <= next_offset;
+        current_span <= next_span;
+      end else if (issue && current_ends) begin
+        current_valid <= 1'b0;
+      end else if (issue) begin
+        current_word <= current_word + 9'd2;
+        current_offset <= '0;
+        current_span <= current_span - 12'd8;
+      end
+
+      buffer_read <= issue && !current_flush;
+      if (issue && !current_flush) begin
+        buffer_address_a <= current_word;
+        buffer_address_b <= current_word + 9'd1;
+      end
+
+      read_valid <= {read_valid[READ_STAGES-2:0], issue};
+      read_flush <= {read_flush[READ_STAGES-2:0], current_flush};
+      read_offset <= {read_offset[READ_STAGES-2:0], current_offset};
+      read_count <= {read_count[READ_STAGES-2:0], chunk_count};
+    end
+  end
+
+  // realigner
+  always_ff @(posedge gated_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      chunk_valid <= 1'b0;
+      chunk_flush <= 1'b0;
+      chunk_bytes <= '0;
+      chunk_data <= '0;
+      fill <= '0;
+      pending <= '0;
+    end else begin
+      chunk_valid <= read_valid[READ_STAGES-1];
+      chunk_flush <= read_flush[READ_STAGES-1];
+      chunk_bytes <= read_count[READ_STAGES-1];
+      chunk_data <= trimmed;
+      if (choice_valid && state == STATE_IDLE) begin
+        fill <= '0;
+        pending <= '0;
+      end else begin
+        fill <= fill_next;
+        pending <= pending_next;
+      end
+    end
+  end
+
+  // queue entries, read only while counted, so they need no reset
+  always_ff @(posedge gated_clk) begin
+    if (queue_push) begin
+      queue[queue_write] <= push_data;
+    end
+  end
+
+  // queue pointers and output register
+  always_ff @(posedge gated_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      reserved <= '0;
+      push_valid <= 1'b0;
+      push_data <= '0;
+      queue_read <= '0;
+      queue_write <= '0;
+      queue_count <= '0;
+      words_loaded <= '0;
+      cod_data <= '0;
+      cod_valid <= 1'b0;
+      cod_last <= 1'b0;
+      cod_done <= 1'b0;
+    end else begin
+      reserved <= reserved + 4'(header_push) + 4'(issue) - 4'(pop) - 4'(release_credit);
+
+      push_valid <= header_push || word_made;
+      push_data <= header_push ? header_word : word_data;
+
+      if (queue_push) begin
+        queue_write <= queue_after(queue_write);
+      end
+      if (load_from_queue) begin
+        queue_read <= queue_after(queue_read);
+      end
+      queue_count <= queue_count + ($clog2(QUEUE_ENTRIES+1))'(queue_push)
+                     - ($clog2(QUEUE_ENTRIES+1))'(load_from_queue);
+
+      if (load_from_queue || load_from_push) begin
+        cod_data <= load_from_queue ? queue[queue_read] : push_data;
+        cod_valid <= 1'b1;
+        cod_last <= words_loaded == last_word;
+        words_loaded <= words_loaded + 14'd1;
+      end else if (output_free) begin
+        cod_data <= '0;
+        cod_valid <= 1'b0;
+        cod_last <= 1'b0;
+      end
+
+      if (choice_valid && state == STATE_IDLE) begin
+        words_loaded <= '0;
+      end
+
+      cod_done <= band_end;
+    end
+  end
+
 endmodule
