@@ -2,7 +2,8 @@
 set out [lindex $argv 0]
 set sources [lrange $argv 1 end]
 set root [file normalize [file join [file dirname [info script]] ..]]
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set memories $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macros {
   RM_IHPSG13_1P_512x64_c2_bm_bist
   RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -12,14 +13,14 @@ set macros {
 set_thread_count 8
 
 # technology and views
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef -tech $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $macros {
-  read_lef $kit/sg13g2_sram/lef/$macro.lef
+  read_lef $memories/lef/$macro.lef
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+  read_liberty $memories/lib/${macro}_slow_1p08V_125C.lib
 }
 
 # cells the layout adds or swaps in itself

@@ -1,0 +1,23 @@
+# Tool commands and options for the Makefile
+
+# synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+
+# place and route (OpenROAD commands and Tcl)
+PNR := laypnr
+PNR_RUN = $(PNR) -exit
+
+# pictures
+VIEWER_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
+
+# equivalence
+EQUIV_SCRIPT := tools/equiv.py
+EQUIV_RUN = python3 $(EQUIV_SCRIPT)
+EQUIV_BUDGET := 1800
+
+# simulation
+SIM := poppy
+
+TOOL_FILES := tools/tools.mk tools/synth.tcl tools/equiv.py
