@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/hte_slice.v"
-def = "build/flow/place/hte_slice.def"
+def = "build/flow/hte_slice.place.def"
 
 # memories
 [[macro]]

@@ -1,0 +1,97 @@
+# hte_slice: RTL to a placed design, its checks and CI
+include tools/tools.mk
+
+DESIGN := hte_slice
+FLOW := build/flow
+HASH := $(FLOW)/hash
+LOGS := $(FLOW)/logs
+CONFIG := signoff/$(DESIGN).toml
+
+RTL := rtl/hte_pkg.sv $(filter-out rtl/hte_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC := $(wildcard constraints/$(DESIGN).*.sdc)
+COMMON := flow/settings.tcl flow/load.tcl $(TOOL_FILES)
+
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+MEMORIES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,$(MEMORIES)/$(macro)_slow_1p08V_125C.lib)
+
+# Each input is represented by a file of its content hash, which changes only with the content,
+# so a stage is redone when what it reads is different and not when a file was merely touched.
+hashed = $(addprefix $(HASH)/,$(addsuffix .sha256,$(1)))
+
+$(HASH)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# a stage: name, script, input database
+define stage
+$(FLOW)/$(1).odb: $(call hashed,flow/$(2).tcl $(COMMON) $(SDC) $(3))
+	@mkdir -p $(LOGS) $(FLOW)/reports
+	$(PNR_RUN) flow/$(2).tcl > $(LOGS)/$(2).log 2>&1 || (tail -20 $(LOGS)/$(2).log; exit 1)
+endef
+
+.PHONY: all synth floorplan place picture equiv early check-floorplan bench lock ci clean FORCE
+FORCE:
+
+all: place picture
+
+# synthesis
+synth: $(FLOW)/synth/$(DESIGN).v
+$(FLOW)/synth/$(DESIGN).v: $(call hashed,$(RTL) $(SDC) $(TOOL_FILES))
+	@mkdir -p $(@D) $(LOGS)
+	rm -rf $(FLOW)/synth/stages
+	$(SYNTH_RUN) $(FLOW)/synth $(RTL) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
+	@grep -h "FLOW-040" $(LOGS)/synth.log
+
+# floorplan: die, memories, pins, scan flops and power grid
+$(eval $(call stage,1_floorplan,floorplan,$(FLOW)/synth/$(DESIGN).v))
+$(eval $(call stage,2_macros,macros,$(FLOW)/1_floorplan.odb))
+$(eval $(call stage,3_pins,pins,$(FLOW)/2_macros.odb))
+$(eval $(call stage,4_scan,scan_swap,$(FLOW)/3_pins.odb))
+$(eval $(call stage,5_pdn,pdn,$(FLOW)/4_scan.odb))
+floorplan: $(FLOW)/5_pdn.odb
+
+# placement: a first global placement, the chains stitched on it, then the final placement
+$(eval $(call stage,6_global,global_place,$(FLOW)/5_pdn.odb))
+$(eval $(call stage,7_stitched,scan_stitch,$(FLOW)/6_global.odb))
+$(eval $(call stage,8_place,place,$(FLOW)/7_stitched.odb))
+$(FLOW)/$(DESIGN).place.def $(FLOW)/$(DESIGN).place.v: $(FLOW)/8_place.odb
+place: $(FLOW)/8_place.odb
+	@cat $(FLOW)/reports/place_slack.rpt
+
+# layout picture
+picture: doc/layout.png
+doc/layout.png: $(call hashed,$(FLOW)/$(DESIGN).place.def flow/picture.tcl)
+	LAYOUT=$(FLOW)/$(DESIGN).place.def IMAGE=$@ $(VIEWER_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
+
+# checks
+equiv: $(FLOW)/$(DESIGN).place.v
+	$(EQUIV_RUN) --top $(DESIGN) --netlist $(FLOW)/$(DESIGN).place.v --stages $(FLOW)/synth/stages \
+	  --work $(FLOW)/equiv --budget $(EQUIV_BUDGET) $(addprefix --lib ,$(SLOW_LIBS)) \
+	  --clock clk --clock ring_clk --reset rst_n --reset ring_rst_n $(RTL)
+
+early: $(FLOW)/$(DESIGN).place.def
+	signoff run $(CONFIG) --early $(FLOW)/$(DESIGN).place.def --out build/signoff-early
+
+check-floorplan: $(FLOW)/$(DESIGN).place.def
+	python3 flow/check_floorplan.py --settings flow/settings.tcl --def $(FLOW)/$(DESIGN).place.def
+
+lock:
+	signoff validate $(CONFIG)
+	signoff run $(CONFIG) --only lock,design --out build/signoff-lock
+
+bench:
+	signoff run $(CONFIG) --only design,bench --out build/signoff-bench
+
+ci:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff-ci
+	$(MAKE) place
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	if [ -d tests ] && find tests -name 'test_*.py' | grep -q .; then python3 -m pytest -q tests; fi
+
+clean:
+	rm -rf $(FLOW)
