@@ -201,19 +201,20 @@ def exponent(mu):
     return 0 if mu == 0 else (mu - 1).bit_length() + 1
 
 
-def _check_shape(coefficients):
-    height = len(coefficients)
-    width = len(coefficients[0]) if height else 0
+def _as_rows(coefficients):
+    rows = [[int(value) for value in row] for row in coefficients]
+    height = len(rows)
+    width = len(rows[0]) if height else 0
     if height % 2 or width % 4 or height == 0:
         raise ValueError("block must be of even height and width a multiple of 4")
-    for row in coefficients:
+    for row in rows:
         if len(row) != width:
             raise ValueError("ragged block")
-    return height, width
+    return rows, height, width
 
 
 def encode_block(coefficients, plane):
-    height, width = _check_shape(coefficients)
+    coefficients, height, width = _as_rows(coefficients)
     magnitude = [[abs(value) for value in row] for row in coefficients]
     negative = [[1 if value < 0 else 0 for value in row] for row in coefficients]
     mu = [[m >> plane for m in row] for row in magnitude]
@@ -396,7 +397,7 @@ def reconstruct(coefficients, plane, passes):
 
     Every non-zero value is put at the middle of its remaining interval,
     which is what a decoder taking bin centres gives."""
-    height, width = _check_shape(coefficients)
+    coefficients, height, width = _as_rows(coefficients)
     result = [[0] * width for _ in range(height)]
     if passes == 0:
         return result

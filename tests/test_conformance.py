@@ -11,8 +11,11 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
-from model.codestream import (BAND_ROWS, BLOCKS, TILE_WIDTH,  # noqa: E402
-                              magnitude_bits, tile_codestream)
+import numpy as np  # noqa: E402
+
+from model import dwt  # noqa: E402
+from model.codestream import (BAND_ROWS, TILE_WIDTH, magnitude_bits,  # noqa: E402
+                              tile_codestream)
 from model.ht_block import encode_block, reconstruct  # noqa: E402
 
 DECODER = shutil.which("opj_decompress")
@@ -23,11 +26,7 @@ pytestmark = pytest.mark.skipif(
 
 KINDS = ("noise", "ramp", "flat", "spikes", "extreme")
 SEEDS = (1, 2, 3)
-ROWS_PER_BAND = {1: 8, 2: 4, 3: 2}
 
-
-# Reversible 5/3 transform, ISO/IEC 15444-1 Annex F, whole-sample
-# symmetric extension
 
 def _mirror(index, length):
     if index < 0:
@@ -35,89 +34,6 @@ def _mirror(index, length):
     if index >= length:
         index = 2 * (length - 1) - index
     return index
-
-
-def _analyse_1d(signal):
-    length = len(signal)
-    values = list(signal)
-    if length == 1:
-        return values, []
-    for i in range(1, length, 2):
-        values[i] -= (values[_mirror(i - 1, length)] + values[_mirror(i + 1, length)]) >> 1
-    for i in range(0, length, 2):
-        values[i] += (values[_mirror(i - 1, length)] + values[_mirror(i + 1, length)] + 2) >> 2
-    return values[0::2], values[1::2]
-
-
-def _synthesise_1d(low, high):
-    length = len(low) + len(high)
-    values = [0] * length
-    values[0::2] = low
-    values[1::2] = high
-    if length == 1:
-        return values
-    for i in range(0, length, 2):
-        values[i] -= (values[_mirror(i - 1, length)] + values[_mirror(i + 1, length)] + 2) >> 2
-    for i in range(1, length, 2):
-        values[i] += (values[_mirror(i - 1, length)] + values[_mirror(i + 1, length)]) >> 1
-    return values
-
-
-def _columns(rows):
-    return [list(column) for column in zip(*rows)]
-
-
-def _analyse_2d(image):
-    # Vertical first, then horizontal
-    low_columns = []
-    high_columns = []
-    for column in _columns(image):
-        low, high = _analyse_1d(column)
-        low_columns.append(low)
-        high_columns.append(high)
-    bands = []
-    for rows in (_columns(low_columns), _columns(high_columns)):
-        pairs = [_analyse_1d(row) for row in rows]
-        bands.append(([low for low, _ in pairs], [high for _, high in pairs]))
-    (ll, hl), (lh, hh) = bands
-    return ll, hl, lh, hh
-
-
-def _synthesise_2d(ll, hl, lh, hh):
-    low_rows = [_synthesise_1d(a, b) for a, b in zip(ll, hl)]
-    high_rows = [_synthesise_1d(a, b) for a, b in zip(lh, hh)]
-    columns = [_synthesise_1d(low, high)
-               for low, high in zip(_columns(low_rows), _columns(high_rows))]
-    return _columns(columns)
-
-
-def analyse(image):
-    subbands = {}
-    low = image
-    for level in (1, 2, 3):
-        low, hl, lh, hh = _analyse_2d(low)
-        subbands[("HL", level)] = hl
-        subbands[("LH", level)] = lh
-        subbands[("HH", level)] = hh
-    subbands[("LL", 3)] = low
-    return subbands
-
-
-def synthesise(subbands):
-    low = subbands[("LL", 3)]
-    for level in (3, 2, 1):
-        low = _synthesise_2d(low, subbands[("HL", level)],
-                             subbands[("LH", level)], subbands[("HH", level)])
-    return low
-
-
-def band_blocks(subbands, band):
-    blocks = []
-    for name, level in BLOCKS:
-        rows = ROWS_PER_BAND[level]
-        blocks.append([list(row) for row in
-                       subbands[(name, level)][band * rows:(band + 1) * rows]])
-    return blocks
 
 
 def _sign_pattern(path, length):
@@ -198,29 +114,26 @@ def read_pgm(data):
 
 
 def code_tile(image, planes, passes):
-    """Codestream of the image and the model's own decoded image.
+    """Codestream of the image and the image the model itself rebuilds.
 
-    planes[b] is the cleanup plane of band b, used for all its blocks."""
-    bands = len(image) // BAND_ROWS
-    subbands = analyse([[value - 512 for value in row] for row in image])
-    rebuilt = {key: [list(row) for row in rows] for key, rows in subbands.items()}
+    planes[b] is the cleanup plane of every block of band b."""
+    shifted = np.array(image, dtype=np.int64) - 512
+    subbands = dwt.transform_tile(shifted)
+    rebuilt = {key: values.copy() for key, values in subbands.items()}
     coded_bands = []
-    for band in range(bands):
+    for band, blocks in enumerate(dwt.tile_bands(shifted)):
         coded = []
-        for index, block in enumerate(band_blocks(subbands, band)):
-            largest = max(abs(value) for row in block for value in row)
-            assert largest < 1 << magnitude_bits(index)
+        for index, block in enumerate(blocks):
+            assert np.abs(block).max() < 1 << magnitude_bits(index)
             streams = encode_block(block, planes[band])
             block_passes = 0 if streams.empty else passes
             coded.append((streams, block_passes))
-            name, level = BLOCKS[index]
-            rows = ROWS_PER_BAND[level]
-            for offset, row in enumerate(reconstruct(block, planes[band], block_passes)):
-                rebuilt[(name, level)][band * rows + offset] = row
+            height = dwt.BLOCK_HEIGHTS[index]
+            rows = slice(band * height, (band + 1) * height)
+            rebuilt[dwt.BLOCKS[index]][rows] = reconstruct(block, planes[band], block_passes)
         coded_bands.append(coded)
-    expected = [[min(1023, max(0, value + 512)) for value in row]
-                for row in synthesise(rebuilt)]
-    return tile_codestream(coded_bands), expected
+    expected = np.clip(dwt.inverse_tile(rebuilt) + 512, 0, 1023)
+    return tile_codestream(coded_bands), expected.tolist()
 
 
 @pytest.mark.parametrize("seed", SEEDS)
@@ -248,6 +161,6 @@ def test_truncated_planes_match_reconstruction(kind, seed, passes, tmp_path):
 
 def test_extreme_content_reaches_large_magnitudes():
     image = make_image("extreme", 3, 4)
-    subbands = analyse([[value - 512 for value in row] for row in image])
-    largest = max(abs(value) for row in subbands[("HH", 3)] for value in row)
+    subbands = dwt.transform_tile(np.array(image, dtype=np.int64) - 512)
+    largest = np.abs(subbands[(3, "HH")]).max()
     assert 3700 <= largest < 1 << 13
