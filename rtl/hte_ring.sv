@@ -57,10 +57,6 @@ module hte_ring (
   localparam int RING_SETTLE_BITS = 4;
   localparam int CLK_SETTLE_BITS = 5;
 
-  // ---------------------------------------------------------------------
-  // ring_clk side
-  // ---------------------------------------------------------------------
-
   // settle after ring reset
   logic [RING_SETTLE_BITS-1:0] ring_settle_count;
   logic                        ring_settled;
@@ -348,10 +344,6 @@ module hte_ring (
       ring_out_data  <= (transmit_count != 6'd0) && transmit_shift[31];
     end
   end
-
-  // ---------------------------------------------------------------------
-  // clk side
-  // ---------------------------------------------------------------------
 
   // settle after clk reset
   logic [CLK_SETTLE_BITS-1:0] clk_settle_count;
