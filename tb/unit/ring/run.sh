@@ -26,7 +26,7 @@ for run in "8695 25000 1" "8695 25000 7" "31000 25000 2" "6000 45000 3"; do
   if "$build/obj/tb_ring" +clk_ps=$1 +ring_ps=$2 +seed=$3 +verilator+seed+$3 \
       +verilator+rand+reset+2 > "$log" 2>&1; then
     passed=$((passed + 1))
-    grep -E "sweep|frames checked" "$log"
+    grep -E "reset sweep:|frames checked" "$log"
   else
     failed=$((failed + 1))
     grep -m 20 -E "ERROR|FAILED|fatal|Error" "$log" || tail -n 20 "$log"

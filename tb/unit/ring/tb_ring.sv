@@ -482,6 +482,9 @@ module tb_ring;
   task automatic pulse_clk_reset(input int cycles);
     rst_n = 1'b0;
     clk_cycles(cycles);
+    if (cfg_valid) begin
+      fail("cfg_valid high in rst_n");
+    end
     #($urandom_range(clk_ps));
     rst_n = 1'b1;
   endtask
@@ -767,6 +770,23 @@ module tb_ring;
     end_test();
   endtask
 
+  // ring reset clears the status copies, and the next change refreshes them
+  task automatic test_status_after_ring_reset();
+    begin_test("status_after_ring_reset");
+    run_events(200);
+    ring_cycles(40);
+    expect_status();
+    pulse_ring_reset(2);
+    ring_settle();
+    for (int address = 8; address < 12; address++) begin
+      expect_register(8'(address), 16'd0);
+    end
+    run_events(200);
+    ring_cycles(40);
+    expect_status();
+    end_test();
+  endtask
+
   initial begin
     test_power_up();
     test_traffic();
@@ -779,6 +799,7 @@ module tb_ring;
     test_ring_reset_sweep();
     test_clk_reset_sweep();
     test_ring_reset_in_frame();
+    test_status_after_ring_reset();
     test_traffic();
     test_name = "end";
     $display("clk %0d ps, ring_clk %0d ps, seed %0d: %0d frames checked, %0d lost in resets",
