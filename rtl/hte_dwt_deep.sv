@@ -1,0 +1,493 @@
+// Level-2 and level-3 lifting, one row job at a time, on the memory cycles level 1 leaves free
+//
+// A job lifts one row pair of the low band below: it reads the previous even
+// row, the odd row and the next even row from the row buffers, with the high
+// row kept from the job before, eight columns a step, and writes the new high
+// row back. Every access goes to both memories at one address, so a step waits
+// until both are free. The steps are paced to what write port 3 can carry.
+module hte_dwt_deep (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic             post_valid,
+  input  logic             post_first,
+  input  logic             post_final,
+  input  logic [1:0]       post_slot,
+  input  logic [9:0]       post_row,
+  input  logic             post_half,
+  input  logic             post_done,
+  output logic             request_valid,
+  output logic             request_write,
+  output logic [7:0]       request_address,
+  output logic [1:0][63:0] request_data,
+  input  logic             request_grant,
+  input  logic [1:0][63:0] read_data,
+  output logic [1:0]       ring_valid,
+  output logic [1:0][7:0]  ring_address,
+  output logic [1:0][63:0] ring_data,
+  input  logic [1:0]       ring_grant,
+  output logic             write_valid,
+  output logic             write_half,
+  output logic [3:0]       write_block,
+  output logic [2:0]       write_row,
+  output logic [5:0]       write_column,
+  output logic [31:0]      write_data,
+  output logic             level2_done,
+  output logic             level2_done_half,
+  output logic             level3_done,
+  output logic             level3_done_half,
+  output logic             active
+);
+
+  localparam logic [2:0] OP_PREVIOUS = 3'd0;
+  localparam logic [2:0] OP_ODD = 3'd1;
+  localparam logic [2:0] OP_NEXT = 3'd2;
+  localparam logic [2:0] OP_WRITE = 3'd3;
+  localparam logic [2:0] OP_HIGH = 3'd4;
+  localparam int JOB_BITS = 16;
+
+  // job queues, level 3 first
+  logic [JOB_BITS-1:0] post_job;
+  logic                third_post;
+  logic [JOB_BITS-1:0] third_job;
+  logic [1:0][JOB_BITS-1:0] second_entries;
+  logic [1:0][JOB_BITS-1:0] third_entries;
+  logic [1:0]          second_count;
+  logic [1:0]          third_count;
+  logic                second_pop;
+  logic                third_pop;
+
+  assign post_job = {post_first, post_final, post_slot, post_row, post_half, post_done};
+
+  // A push in the same cycle as a pop lands behind the entry that moves down.
+  always_ff @(posedge clk) begin
+    if (second_pop) begin
+      second_entries[0] <= second_entries[1];
+    end
+    if (post_valid) begin
+      second_entries[1'(second_count - 2'(second_pop))] <= post_job;
+    end
+    if (third_pop) begin
+      third_entries[0] <= third_entries[1];
+    end
+    if (third_post) begin
+      third_entries[1'(third_count - 2'(third_pop))] <= third_job;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      second_count <= 2'd0;
+      third_count <= 2'd0;
+    end else begin
+      second_count <= second_count + 2'(post_valid) - 2'(second_pop);
+      third_count <= third_count + 2'(third_post) - 2'(third_pop);
+    end
+  end
+
+  second_queue_room: assert property (@(posedge clk) disable iff (!reset_n)
+    !(post_valid && !second_pop && second_count == 2'd2))
+    else $error("hte_dwt_deep: level-2 job queue overflow");
+
+  third_queue_room: assert property (@(posedge clk) disable iff (!reset_n)
+    !(third_post && !third_pop && third_count == 2'd2))
+    else $error("hte_dwt_deep: level-3 job queue overflow");
+
+  // current job
+  logic       job_valid;
+  logic       job_level;
+  logic       job_first;
+  logic       job_final;
+  logic [1:0] job_slot;
+  logic [9:0] job_row;
+  logic       job_half;
+  logic       job_done;
+  logic [4:0] step;
+  logic [2:0] op;
+  logic [3:0] pace;
+  logic       high_ready;
+  logic       start;
+
+  assign start = !job_valid && (third_count != 2'd0 || second_count != 2'd0);
+  assign third_pop = start && third_count != 2'd0;
+  assign second_pop = start && third_count == 2'd0;
+
+  // sizes of the job's level
+  logic [4:0] steps;
+  logic [3:0] pace_cycles;
+  logic [7:0] ring_base;
+  logic [7:0] ring_words;
+  logic [7:0] high_base;
+
+  assign steps = job_level ? 5'd8 : 5'd16;
+  assign pace_cycles = job_level ? 4'd7 : 4'd5;
+  assign ring_base = job_level ? 8'd176 : 8'd96;
+  assign ring_words = job_level ? 8'd8 : 8'd16;
+  assign high_base = job_level ? 8'd208 : 8'd160;
+
+  // request of the current operation
+  logic [1:0] slot_previous;
+  logic [1:0] slot_odd;
+  logic [1:0] op_slot;
+  logic [7:0] ring_row_base;
+
+  assign slot_previous = job_final ? job_slot : job_slot - 2'd2;
+  assign slot_odd = job_final ? job_slot + 2'd1 : job_slot - 2'd1;
+
+  always_comb begin
+    case (op)
+      OP_PREVIOUS: op_slot = slot_previous;
+      OP_ODD: op_slot = slot_odd;
+      default: op_slot = job_slot;
+    endcase
+  end
+
+  assign ring_row_base = ring_base + 8'(op_slot) * ring_words;
+
+  logic [1:0][63:0] high_word;
+
+  always_comb begin
+    request_valid = job_valid;
+    if (op == OP_HIGH && pace < pace_cycles) begin
+      request_valid = 1'b0;
+    end
+    if (op == OP_WRITE && !high_ready) begin
+      request_valid = 1'b0;
+    end
+    request_write = op == OP_WRITE;
+    case (op)
+      OP_WRITE: request_address = high_base + 8'(step) - 8'd1;
+      OP_HIGH: request_address = high_base + 8'(step);
+      default: request_address = ring_row_base + 8'(step);
+    endcase
+    request_data = high_word;
+  end
+
+  // sequence of a step: previous, odd and next rows, write of the last step's
+  // high row, then this step's high row
+  logic granted;
+  logic last_step;
+
+  assign granted = request_valid && request_grant;
+  assign last_step = step == steps - 5'd1;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      job_valid <= 1'b0;
+      step <= 5'd0;
+      op <= OP_PREVIOUS;
+      pace <= 4'd0;
+    end else begin
+      if (granted && op == OP_HIGH) begin
+        pace <= 4'd0;
+      end else if (pace != 4'hf) begin
+        pace <= pace + 4'd1;
+      end
+      if (start) begin
+        job_valid <= 1'b1;
+        step <= 5'd0;
+        op <= OP_PREVIOUS;
+      end else if (granted) begin
+        case (op)
+          OP_PREVIOUS: op <= OP_ODD;
+          OP_ODD: op <= OP_NEXT;
+          OP_NEXT: op <= (step == 5'd0) ? OP_HIGH : OP_WRITE;
+          OP_WRITE: begin
+            if (step == steps) begin
+              job_valid <= 1'b0;
+            end
+            op <= OP_HIGH;
+          end
+          default: begin
+            step <= step + 5'd1;
+            op <= last_step ? OP_WRITE : OP_PREVIOUS;
+          end
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      job_level <= third_count != 2'd0;
+      {job_first, job_final, job_slot, job_row, job_half, job_done} <= (third_count != 2'd0) ? third_entries[0] : second_entries[0];
+    end
+  end
+
+  // read returns, three cycles after the grant
+  logic [3:1]      return_valid;
+  logic [3:1][2:0] return_op;
+  logic [3:1]      return_first;
+  logic [3:1]      return_last;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      return_valid <= '0;
+    end else begin
+      return_valid <= {return_valid[2:1], granted && op != OP_WRITE};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_op <= {return_op[2:1], op};
+    return_first <= {return_first[2:1], step == 5'd0};
+    return_last <= {return_last[2:1], last_step};
+  end
+
+  logic [7:0][15:0] returned;
+  logic [7:0][15:0] previous_row;
+  logic [7:0][15:0] odd_row;
+  logic [7:0][15:0] next_row;
+
+  assign returned = {read_data[1], read_data[0]};
+
+  always_ff @(posedge clk) begin
+    if (return_valid[3]) begin
+      case (return_op[3])
+        OP_PREVIOUS: previous_row <= returned;
+        OP_ODD: odd_row <= returned;
+        OP_NEXT: next_row <= returned;
+        default: ;
+      endcase
+    end
+  end
+
+  // predict step
+  logic             predicted_valid;
+  logic [7:0][15:0] predicted_even;
+  logic [7:0][15:0] predicted_high;
+  logic [7:0][15:0] predicted_high_before;
+  logic             predicted_first;
+  logic             predicted_last;
+  logic [13:0]      predicted_tag;
+  logic             predict;
+
+  assign predict = return_valid[3] && return_op[3] == OP_HIGH;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      predicted_valid <= 1'b0;
+      high_ready <= 1'b0;
+    end else begin
+      predicted_valid <= predict;
+      if (predict) begin
+        high_ready <= 1'b1;
+      end else if (granted && op == OP_WRITE) begin
+        high_ready <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (predict) begin
+      for (int c = 0; c < 8; c++) begin
+        logic signed [16:0] sum;
+        logic [15:0] high;
+        sum = 17'(signed'(previous_row[c])) + 17'(signed'(next_row[c]));
+        high = odd_row[c] - 16'(sum >>> 1);
+        predicted_high[c] <= high;
+        predicted_high_before[c] <= job_first ? high : returned[c];
+      end
+      predicted_even <= previous_row;
+      predicted_first <= return_first[3];
+      predicted_last <= return_last[3];
+      predicted_tag <= {job_level, job_row, job_half, job_done, job_final};
+    end
+  end
+
+  assign high_word = predicted_high;
+
+  // update step
+  logic [7:0][15:0] updated_low;
+  logic [7:0][15:0] updated_high;
+  logic             updated_first;
+  logic             updated_last;
+  logic [13:0]      updated_tag;
+  logic [2:0]       serial_left;
+
+  always_ff @(posedge clk) begin
+    if (predicted_valid) begin
+      for (int c = 0; c < 8; c++) begin
+        logic signed [17:0] sum;
+        sum = 18'(signed'(predicted_high_before[c])) + 18'(signed'(predicted_high[c])) + 18'sd2;
+        updated_low[c] <= predicted_even[c] + 16'(sum >>> 2);
+      end
+      updated_high <= predicted_high;
+      updated_first <= predicted_first;
+      updated_last <= predicted_last;
+      updated_tag <= predicted_tag;
+    end
+  end
+
+  // four pairs to the horizontal lifting
+  logic [1:0] pair_index;
+  logic       pair_valid;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      serial_left <= 3'd0;
+    end else if (predicted_valid) begin
+      serial_left <= 3'd4;
+    end else if (serial_left != 3'd0) begin
+      serial_left <= serial_left - 3'd1;
+    end
+  end
+
+  assign pair_valid = serial_left != 3'd0;
+  assign pair_index = 2'(3'd4 - serial_left);
+
+  logic                  lifted_valid;
+  logic [1:0][1:0][15:0] lifted_low;
+  logic [1:0][1:0][15:0] lifted_high;
+  logic [5:0]            lifted_column;
+  logic                  lifted_last;
+  logic [13:0]           lifted_tag;
+
+  hte_dwt_horizontal #(.TAG_BITS(14)) u_horizontal (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .in_valid   (pair_valid),
+    .in_even    ({updated_high[{pair_index, 1'b0}], updated_low[{pair_index, 1'b0}]}),
+    .in_odd     ({updated_high[{pair_index, 1'b1}], updated_low[{pair_index, 1'b1}]}),
+    .in_first   (updated_first && pair_index == 2'd0),
+    .in_last    (updated_last && pair_index == 2'd3),
+    .in_tag     (updated_tag),
+    .out_valid  (lifted_valid),
+    .out_low    (lifted_low),
+    .out_high   (lifted_high),
+    .out_column (lifted_column),
+    .out_last   (lifted_last),
+    .out_tag    (lifted_tag)
+  );
+
+  // The horizontal lifting settles four cycles after its last pair.
+  logic [2:0] drain;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      drain <= 3'd0;
+    end else if (pair_valid) begin
+      drain <= 3'd4;
+    end else if (drain != 3'd0) begin
+      drain <= drain - 3'd1;
+    end
+  end
+
+  // tag fields
+  logic       out_level;
+  logic [9:0] out_row;
+  logic       out_half;
+  logic       out_done;
+  logic       out_final;
+  logic [2:0] out_block_row;
+
+  assign {out_level, out_row, out_half, out_done, out_final} = lifted_tag;
+  assign out_block_row = out_level ? {2'b00, out_row[0]} : {1'b0, out_row[1:0]};
+
+  // level-2 low band to the level-3 row buffers
+  logic [1:0]  ring_push;
+  logic [7:0]  ring_push_address;
+  logic [63:0] ring_push_data;
+
+  hte_dwt_ring_packer #(.BASE(8'd176), .ROW_WORDS(8)) u_packer (
+    .clk          (clk),
+    .pair_valid   (lifted_valid && !out_level),
+    .pair_data    (lifted_low[0]),
+    .pair_column  (lifted_column),
+    .slot         (out_row[1:0]),
+    .push         (ring_push),
+    .push_address (ring_push_address),
+    .push_data    (ring_push_data)
+  );
+
+  for (genvar m = 0; m < 2; m++) begin : g_ring
+    hte_dwt_write_queue u_queue (
+      .clk          (clk),
+      .reset_n      (reset_n),
+      .push         (ring_push[m]),
+      .push_address (ring_push_address),
+      .push_data    (ring_push_data),
+      .head_valid   (ring_valid[m]),
+      .head_address (ring_address[m]),
+      .head_data    (ring_data[m]),
+      .pop          (ring_grant[m])
+    );
+  end
+
+  // level-3 job once a level-2 low row is buffered
+  always_comb begin
+    third_post = 1'b0;
+    third_job = '0;
+    if (lifted_valid && lifted_last && !out_level) begin
+      if (out_final) begin
+        third_post = 1'b1;
+        third_job = {1'b0, 1'b1, out_row[1:0] - 2'd1, 1'b0, out_row[9:1], out_half, 1'b1};
+      end else if (!out_row[0] && out_row != 10'd0) begin
+        third_post = 1'b1;
+        third_job = {
+          out_row == 10'd2,
+          1'b0,
+          out_row[1:0],
+          1'b0,
+          out_row[9:1] - 9'd1,
+          out_half ^ (out_row[1:0] == 2'd0),
+          out_row[1:0] == 2'd0
+        };
+      end
+    end
+  end
+
+  // half-quads for write port 3
+  localparam int ENTRY_BITS = 47;
+
+  logic [3:0]                 output_push;
+  logic [3:0][ENTRY_BITS-1:0] output_entry;
+  logic                       output_valid;
+  logic [ENTRY_BITS-1:0]      output_head;
+  logic                       output_empty;
+
+  assign output_push = {{3{lifted_valid}}, lifted_valid && out_level};
+  assign output_entry[0] = {lifted_low[0], 4'd6, out_block_row, lifted_column, out_half, 1'b0};
+  assign output_entry[1] = {lifted_high[0], out_level ? 4'd7 : 4'd3, out_block_row, lifted_column, out_half, 1'b0};
+  assign output_entry[2] = {lifted_low[1], out_level ? 4'd8 : 4'd4, out_block_row, lifted_column, out_half, 1'b0};
+  assign output_entry[3] = {lifted_high[1], out_level ? 4'd9 : 4'd5, out_block_row, lifted_column, out_half, lifted_last && out_done};
+
+  hte_dwt_output_queue #(.WIDTH(ENTRY_BITS), .DEPTH(16)) u_output (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .push       (output_push),
+    .push_entry (output_entry),
+    .head_valid (output_valid),
+    .head_entry (output_head),
+    .empty      (output_empty)
+  );
+
+  logic write_done;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      write_valid <= 1'b0;
+      write_done <= 1'b0;
+      level2_done <= 1'b0;
+      level3_done <= 1'b0;
+    end else begin
+      write_valid <= output_valid;
+      write_done <= output_valid && output_head[0];
+      level2_done <= write_done && write_block < 4'd6;
+      level3_done <= write_done && write_block >= 4'd6;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_valid) begin
+      {write_data, write_block, write_row, write_column, write_half} <= output_head[ENTRY_BITS-1:1];
+    end
+    level2_done_half <= write_half;
+    level3_done_half <= write_half;
+  end
+
+  assign active = post_valid || job_valid || second_count != 2'd0 || third_count != 2'd0
+               || return_valid != '0 || predicted_valid || serial_left != 3'd0
+               || drain != 3'd0 || ring_valid != 2'b00 || !output_empty
+               || write_valid || write_done || level2_done || level3_done;
+
+endmodule

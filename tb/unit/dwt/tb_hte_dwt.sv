@@ -1,0 +1,120 @@
+// Unit testbench of the lifting: plays a stimulus file and logs every write and done pulse
+module tb_hte_dwt;
+
+  logic clk = 1'b0;
+  logic reset_n = 1'b0;
+
+  always #5 clk = ~clk;
+
+  logic             test_mode;
+  logic             pix_valid;
+  logic [19:0]      pix_data;
+  logic             pix_tile_start;
+  logic [7:0]       pix_tile_bands;
+  logic [3:0]       write_valid;
+  logic [3:0]       write_half;
+  logic [3:0][3:0]  write_block;
+  logic [3:0][2:0]  write_row;
+  logic [3:0][5:0]  write_column;
+  logic [3:0][31:0] write_data;
+  logic             level1_done;
+  logic             level1_done_half;
+  logic             level2_done;
+  logic             level2_done_half;
+  logic             level3_done;
+  logic             level3_done_half;
+
+  hte_dwt dut (.*);
+
+  int cycle = 0;
+  int log_file;
+  int output_peak = 0;
+
+  // occupancy of the port-3 queue, to size it
+  always @(posedge clk) begin
+    if (int'(dut.u_deep.u_output.count) > output_peak) output_peak = int'(dut.u_deep.u_output.count);
+  end
+
+  // log of the outputs, sampled at the rising edge
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (reset_n) begin
+      for (int p = 0; p < 4; p++) begin
+        if (write_valid[p]) begin
+          $fdisplay(log_file, "W %0d %0d %0d %0d %0d %0d %08x", cycle, p, write_half[p],
+                    write_block[p], write_row[p], write_column[p], write_data[p]);
+        end
+      end
+      if (level1_done) $fdisplay(log_file, "D %0d 1 %0d", cycle, level1_done_half);
+      if (level2_done) $fdisplay(log_file, "D %0d 2 %0d", cycle, level2_done_half);
+      if (level3_done) $fdisplay(log_file, "D %0d 3 %0d", cycle, level3_done_half);
+    end
+  end
+
+  // stimulus: "P start bands data band_end" for a word, "I cycles" for a gap, "R cycles" for a reset
+  initial begin
+    string stimulus_name;
+    string log_name;
+    int    stimulus;
+    string kind;
+    int    start;
+    int    bands;
+    int    data;
+    int    count;
+    int    band_end;
+    int    drain;
+
+    test_mode = 1'b0;
+    if ($test$plusargs("test_mode")) test_mode = 1'b1;
+    if (!$value$plusargs("stimulus=%s", stimulus_name)) $fatal(1, "no +stimulus");
+    if (!$value$plusargs("log=%s", log_name)) $fatal(1, "no +log");
+    if (!$value$plusargs("drain=%d", drain)) drain = 6000;
+    stimulus = $fopen(stimulus_name, "r");
+    log_file = $fopen(log_name, "w");
+    pix_valid = 1'b0;
+    pix_data = '0;
+    pix_tile_start = 1'b0;
+    pix_tile_bands = '0;
+
+    repeat (3) @(posedge clk);
+    #1 reset_n = 1'b1;
+    while ($fscanf(stimulus, "%s", kind) == 1) begin
+      if (kind == "P") begin
+        void'($fscanf(stimulus, "%d %d %x %d", start, bands, data, band_end));
+        @(posedge clk);
+        if (band_end != 0) $fdisplay(log_file, "L %0d", cycle);
+        #1;
+        pix_valid = 1'b1;
+        pix_tile_start = start[0];
+        pix_tile_bands = 8'(bands);
+        pix_data = 20'(data);
+      end else if (kind == "I") begin
+        void'($fscanf(stimulus, "%d", count));
+        @(posedge clk);
+        #1;
+        pix_valid = 1'b0;
+        pix_tile_start = 1'b0;
+        repeat (count - 1) @(posedge clk);
+      end else begin
+        void'($fscanf(stimulus, "%d", count));
+        @(posedge clk);
+        #1;
+        pix_valid = 1'b0;
+        pix_tile_start = 1'b0;
+        reset_n = 1'b0;
+        $fdisplay(log_file, "R %0d", cycle);
+        repeat (count) @(posedge clk);
+        #1 reset_n = 1'b1;
+      end
+    end
+    @(posedge clk);
+    #1;
+    pix_valid = 1'b0;
+    pix_tile_start = 1'b0;
+    repeat (drain) @(posedge clk);
+    $fdisplay(log_file, "E %0d %0d", cycle, output_peak);
+    $fclose(log_file);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,309 @@
+#!/usr/bin/env python3
+"""Build and run the unit testbench of the lifting and check every write against the model."""
+
+import argparse
+import os
+import random
+import subprocess
+import sys
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+
+from model import dwt  # noqa: E402
+
+BUILD = ROOT / "build" / "dwt"
+TOP = "tb_hte_dwt"
+SOURCES = [
+    "rtl/hte_sram_256x64.sv",
+    "rtl/hte_clock_gate.sv",
+    "tb/cells/sg13g2_slgcp_1.sv",
+    "rtl/hte_dwt_input.sv",
+    "rtl/hte_dwt_level1.sv",
+    "rtl/hte_dwt_horizontal.sv",
+    "rtl/hte_dwt_ring_packer.sv",
+    "rtl/hte_dwt_write_queue.sv",
+    "rtl/hte_dwt_output_queue.sv",
+    "rtl/hte_dwt_memory.sv",
+    "rtl/hte_dwt_deep.sv",
+    "rtl/hte_dwt.sv",
+    "tb/unit/dwt/tb_hte_dwt.sv",
+]
+SRAM_MODELS = [
+    "ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v",
+    "ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+]
+ROW_WORDS = 128
+BAND_ROWS = 16
+
+
+# tile contents, unsigned 10-bit samples
+def content(rng, kind, rows):
+    y, x = np.mgrid[0:rows, 0:256]
+    if kind == "noise":
+        return rng.integers(0, 1024, size=(rows, 256))
+    if kind == "ramp":
+        slope = rng.integers(1, 9)
+        return (x * slope + y * (slope + 3) + rng.integers(0, 1024)) % 1024
+    if kind == "smooth":
+        phase = rng.uniform(0, 6.3)
+        return np.clip(512 + 400 * np.sin(x / 17.0 + phase) * np.cos(y / 11.0), 0, 1023).astype(np.int64)
+    if kind == "checker":
+        return np.where((x + y) % 2 == 0, 0, 1023)
+    if kind == "stripes":
+        width = int(rng.integers(1, 4))
+        return np.where((x // width + (y // width) * 3) % 2 == 0, 1023, 0)
+    if kind == "extreme":
+        return rng.choice([0, 1023], size=(rows, 256))
+    if kind == "zero":
+        return np.zeros((rows, 256), dtype=np.int64)
+    if kind == "full":
+        return np.full((rows, 256), 1023, dtype=np.int64)
+    raise ValueError(kind)
+
+
+KINDS = ("noise", "ramp", "smooth", "checker", "stripes", "extreme", "zero", "full")
+
+
+class Stimulus:
+    """Input lines for the testbench and the tiles that were completed."""
+
+    def __init__(self):
+        self.lines = []
+        self.segments = [[]]
+
+    def tile(self, samples, bands_field, gap):
+        rows = samples.shape[0]
+        shifted = (samples - 512) & 0x3FF
+        for row in range(rows):
+            for word in range(ROW_WORDS):
+                value = int(shifted[row, 2 * word]) | (int(shifted[row, 2 * word + 1]) << 10)
+                start = int(row == 0 and word == 0)
+                band_end = int(word == ROW_WORDS - 1 and row % BAND_ROWS == BAND_ROWS - 1)
+                self.lines.append(f"P {start} {bands_field} {value:05x} {band_end}")
+                idle = gap()
+                if idle:
+                    self.lines.append(f"I {idle}")
+        self.segments[-1].append(samples - 512)
+
+    def partial(self, samples, bands_field, words):
+        shifted = (samples - 512) & 0x3FF
+        for index in range(words):
+            row, word = divmod(index, ROW_WORDS)
+            value = int(shifted[row, 2 * word]) | (int(shifted[row, 2 * word + 1]) << 10)
+            self.lines.append(f"P {int(index == 0)} {bands_field} {value:05x} 0")
+
+    def idle(self, cycles):
+        self.lines.append(f"I {cycles}")
+
+    def reset(self, cycles):
+        self.lines.append(f"R {cycles}")
+        self.segments.append([])
+
+    def write(self, path):
+        path.write_text("\n".join(self.lines) + "\n")
+
+
+def no_gap():
+    return 0
+
+
+def random_gaps(rng, rate, long_rate):
+    def gap():
+        if rng.random() < long_rate:
+            return int(rng.integers(20, 700))
+        if rng.random() < rate:
+            return int(rng.integers(1, 4))
+        return 0
+    return gap
+
+
+def make_case(name, seed):
+    rng = np.random.default_rng(seed)
+    stimulus = Stimulus()
+    if name == "full_rate":
+        for bands in (1, 2, 3, 1, 1):
+            kind = KINDS[int(rng.integers(0, 3))]
+            stimulus.tile(content(rng, kind, 16 * bands), bands, no_gap)
+    elif name == "extremes":
+        for kind, bands in (("checker", 2), ("stripes", 1), ("extreme", 3), ("zero", 1), ("full", 1), ("checker", 1)):
+            stimulus.tile(content(rng, kind, 16 * bands), bands, no_gap)
+    elif name == "gaps":
+        gap = random_gaps(rng, 0.2, 0.002)
+        for bands in (2, 1, 3, 1):
+            kind = KINDS[int(rng.integers(0, len(KINDS)))]
+            stimulus.tile(content(rng, kind, 16 * bands), bands, gap)
+            stimulus.idle(int(rng.integers(1, 400)))
+    elif name == "bands_zero":
+        stimulus.tile(content(rng, "noise", 16), 0, no_gap)
+        stimulus.tile(content(rng, "ramp", 16), 0, random_gaps(rng, 0.5, 0.0))
+    elif name == "reset":
+        stimulus.tile(content(rng, "noise", 16), 1, no_gap)
+        stimulus.partial(content(rng, "noise", 32), 2, 20 * ROW_WORDS + 37)
+        stimulus.reset(5)
+        for bands in (2, 1):
+            stimulus.tile(content(rng, "smooth", 16 * bands), bands, no_gap)
+    elif name == "random":
+        gap = random_gaps(rng, float(rng.uniform(0, 0.6)), 0.001)
+        for _ in range(4):
+            bands = int(rng.integers(1, 4))
+            kind = KINDS[int(rng.integers(0, len(KINDS)))]
+            stimulus.tile(content(rng, kind, 16 * bands), bands, gap if rng.random() < 0.5 else no_gap)
+    else:
+        raise ValueError(name)
+    return stimulus
+
+
+CASES = ("full_rate", "extremes", "gaps", "bands_zero", "reset", "random")
+
+
+def level_of(block):
+    return 1 if block < 3 else (2 if block < 6 else 3)
+
+
+def expected_bands(tiles):
+    """Per band in input order: for each level a dict (block, row, column) -> data."""
+    bands = []
+    for samples in tiles:
+        for blocks in dwt.tile_bands(samples):
+            levels = {1: {}, 2: {}, 3: {}}
+            for block, values in enumerate(blocks):
+                height, width = values.shape
+                for row in range(height):
+                    for column in range(width // 2):
+                        left = int(values[row, 2 * column]) & 0xFFFF
+                        right = int(values[row, 2 * column + 1]) & 0xFFFF
+                        levels[level_of(block)][(block, row, column)] = left | (right << 16)
+            bands.append(levels)
+    return bands
+
+
+def check(log_path, stimulus, corrupt):
+    """Compares the log with the model; returns a list of faults and some timing figures."""
+    events = [line.split() for line in log_path.read_text().splitlines()]
+    resets = [int(e[1]) for e in events if e[0] == "R"]
+    last_reset = resets[-1] if resets else -1
+    bands = expected_bands(stimulus.segments[-1])
+    if corrupt and bands:
+        key = next(iter(bands[0][1]))
+        bands[0][1][key] ^= 1
+    faults = []
+    current = {1: 0, 2: 0, 3: 0}
+    done_cycle = {}
+    band_ends = [int(e[1]) for e in events if e[0] == "L" and int(e[1]) > last_reset]
+    port_of = lambda block: block if block < 3 else 3  # noqa: E731
+    for event in events:
+        if event[0] in ("R", "L", "E"):
+            continue
+        cycle = int(event[1])
+        if cycle <= last_reset:
+            continue
+        if event[0] == "W":
+            port, half, block, row, column = (int(v) for v in event[2:7])
+            data = int(event[7], 16)
+            level = level_of(block)
+            band = current[level]
+            where = f"cycle {cycle} port {port} block {block} row {row} column {column}"
+            if port != port_of(block):
+                faults.append(f"{where}: block on the wrong port")
+            if band >= len(bands):
+                faults.append(f"{where}: write after the last band")
+                continue
+            if half != band % 2:
+                faults.append(f"{where}: half {half}, band {band} expects {band % 2}")
+            expected = bands[band][level].pop((block, row, column), None)
+            if expected is None:
+                faults.append(f"{where}: not expected in band {band} (or written twice)")
+            elif expected != data:
+                faults.append(f"{where}: data {data:08x}, model {expected:08x}")
+        elif event[0] == "D":
+            level, half = int(event[2]), int(event[3])
+            band = current[level]
+            where = f"cycle {cycle} level-{level} done"
+            if band >= len(bands):
+                faults.append(f"{where}: after the last band")
+                continue
+            if half != band % 2:
+                faults.append(f"{where}: half {half}, band {band} expects {band % 2}")
+            if bands[band][level]:
+                faults.append(f"{where}: {len(bands[band][level])} writes of band {band} missing")
+            if level == 1 and band > 0 and (band - 1, 3) not in done_cycle:
+                faults.append(f"{where}: band {band} before level-3 done of band {band - 1}")
+            if level > 1 and (band, level - 1) not in done_cycle:
+                faults.append(f"{where}: band {band} before its level-{level - 1} done")
+            done_cycle[(band, level)] = cycle
+            current[level] = band + 1
+        if len(faults) > 20:
+            break
+    for level in (1, 2, 3):
+        if current[level] != len(bands):
+            faults.append(f"level {level}: {current[level]} of {len(bands)} bands done")
+    latency = {}
+    for band, end in enumerate(band_ends):
+        for level in (1, 2, 3):
+            if (band, level) in done_cycle:
+                latency.setdefault(level, []).append(done_cycle[(band, level)] - end)
+    return faults, latency
+
+
+def build(folder):
+    pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
+    files = [str(pdk / m) for m in SRAM_MODELS] + [str(ROOT / f) for f in SOURCES]
+    command = [
+        "verilator", "--binary", "--timing", "-j", "2", "--threads", "1",
+        "--assert", "--top-module", TOP, "-DFUNCTIONAL",
+        "-Wno-fatal", "-Wno-lint", "-Wno-style",
+        "-Mdir", str(folder / "obj"), "-o", TOP,
+    ] + files
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        print(result.stdout + result.stderr)
+        sys.exit("build failed")
+    return folder / "obj" / TOP
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--case", action="append", choices=CASES)
+    parser.add_argument("--corrupt", action="store_true", help="flip one model coefficient, so the check must fail")
+    parser.add_argument("--test-mode", action="store_true", help="run with the clock gates held open")
+    args = parser.parse_args()
+
+    BUILD.mkdir(parents=True, exist_ok=True)
+    binary = build(BUILD)
+    passed = 0
+    failed = 0
+    for index, name in enumerate(args.case or CASES):
+        folder = BUILD / name
+        folder.mkdir(exist_ok=True)
+        stimulus = make_case(name, args.seed * 100 + index)
+        stimulus.write(folder / "stimulus.txt")
+        command = [str(binary), f"+stimulus={folder / 'stimulus.txt'}", f"+log={folder / 'log.txt'}"]
+        if args.test_mode:
+            command.append("+test_mode")
+        run = subprocess.run(command, capture_output=True, text=True)
+        (folder / "run.txt").write_text(run.stdout + run.stderr)
+        faults, latency = check(folder / "log.txt", stimulus, args.corrupt)
+        if run.returncode != 0 or "%Error" in run.stdout + run.stderr:
+            faults.insert(0, "simulation reported an error, see " + str(folder / "run.txt"))
+        rows = ", ".join(
+            f"L{level} {min(v) / ROW_WORDS:.1f}-{max(v) / ROW_WORDS:.1f} rows" for level, v in sorted(latency.items())
+        )
+        if faults:
+            failed += 1
+            print(f"FAIL {name}")
+            for fault in faults[:20]:
+                print("  " + fault)
+        else:
+            passed += 1
+            print(f"ok   {name} (done after the band's last word: {rows})")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
