@@ -1,10 +1,11 @@
 // Coded output: one packet a band from the chosen lane's buffer.
-// We sweep the ten blocks' lengths once for the payload total, push the band
-// and block headers, then sweep again and cut the buffer into pieces (MagSgn,
-// MEL, VLC, SigProp and MagRef of each block). Each piece is read 8 bytes a
-// cycle through both ports, and a two-stage realigner packs the pieces into
-// whole words. The buffer's three-cycle read can not be held, so a read is
-// issued only while the output queue has room for every word on its way.
+// We sweep the ten blocks' lengths once for the payload total and keep the
+// block headers, then walk the blocks again and cut the buffer into pieces
+// (MagSgn, MEL, VLC, SigProp and MagRef of each block) while the headers go
+// out. Each piece is read 8 bytes a cycle through both ports, and a two-stage
+// realigner packs the pieces into whole words. The buffer's three-cycle read
+// can not be held, so a read is issued only while the output queue has room
+// for every payload word on its way.
 module hte_cod #(
   parameter int LANES = 2
 ) (
@@ -36,15 +37,13 @@ module hte_cod #(
   output logic                   cod_done
 );
 
-  // the output register and seven queue entries
   localparam int QUEUE_WORDS = 8;
-  localparam int QUEUE_ENTRIES = QUEUE_WORDS - 1;
   localparam int READ_STAGES = 4;
+  localparam int BLOCKS = 10;
 
   typedef enum logic [1:0] {
     STATE_IDLE,
     STATE_TOTAL,
-    STATE_HEADER,
     STATE_PAYLOAD
   } state_t;
 
@@ -75,9 +74,14 @@ module hte_cod #(
   logic [7:0]  band_index;
   logic        band_last;
   logic [3:0]  block;
-  logic [3:0]  header_count;
   logic [15:0] payload_bytes;
   logic [13:0] last_word;
+
+  // passes, cleanup and refinement length of each block
+  logic [BLOCKS-1:0][1:0]  header_passes;
+  logic [BLOCKS-1:0][11:0] header_cleanup;
+  logic [BLOCKS-1:0][10:0] header_refine;
+  logic [3:0]              header_index;
 
   assign length_block = block;
 
@@ -124,29 +128,33 @@ module hte_cod #(
     endcase
   end
 
-  // header words
-  logic [1:0]  header_passes;
-  logic [63:0] band_header;
-  logic [63:0] block_header;
+  // header words, band header first
   logic [63:0] header_word;
+  logic        headers_left;
 
-  assign header_passes = band_overrun ? 2'd0 : band_passes;
-  assign band_header = {16'd0, payload_bytes, 8'd0, band_index, 6'd0, band_overrun, band_last,
-                        band_plane, band_lane, header_passes};
-  assign block_header = {32'd0, 1'b0, refine_length, cleanup_length[11:0], block, 2'd0, block_passes};
-  assign header_word = header_count == 4'd0 ? band_header : block_header;
+  always_comb begin
+    header_word = {16'd0, payload_bytes, 8'd0, band_index, 6'd0, band_overrun, band_last,
+                   band_plane, band_lane, band_overrun ? 2'd0 : band_passes};
+    for (int header_block = 0; header_block < BLOCKS; header_block++) begin
+      if (header_index == 4'(header_block + 1)) begin
+        header_word = {32'd0, 1'b0, header_refine[header_block], header_cleanup[header_block],
+                       4'(header_block), 2'd0, header_passes[header_block]};
+      end
+    end
+  end
 
-  // output queue credits
+  assign headers_left = state == STATE_PAYLOAD && header_index <= 4'(BLOCKS);
+  assign last_word = 14'(BLOCKS) + 14'((payload_bytes + 16'd7) >> 3);
+
+  // payload credits
   logic [3:0] reserved;
   logic       room;
-  logic       header_push;
 
   assign room = reserved < 4'(QUEUE_WORDS);
-  assign header_push = state == STATE_HEADER && room;
 
   // piece walk
   pieces_state_t pieces_state;
-  logic [2:0]  piece;
+  logic [2:0]  piece_from;
   logic [7:0]  held_mel;
   logic [10:0] held_magsgn;
   logic [10:0] held_vlc;
@@ -159,13 +167,34 @@ module hte_cod #(
   logic [9:0]  sigprop_sum;
   logic [9:0]  magref_sum;
 
+  logic [4:0]  pieces_wanted;
+  logic [4:0]  pieces_left;
+  logic [2:0]  piece;
+  logic        block_finished;
   logic [10:0] piece_start;
   logic [10:0] piece_length;
-  logic        piece_in_passes;
-  logic        piece_wanted;
 
   always_comb begin
-    piece_in_passes = 1'b1;
+    pieces_wanted[0] = held_magsgn != '0;
+    pieces_wanted[1] = held_mel != '0;
+    pieces_wanted[2] = held_vlc != '0;
+    pieces_wanted[3] = held_sigprop != '0 && band_passes >= 2'd2;
+    pieces_wanted[4] = held_magref != '0 && band_passes == 2'd3;
+    if (band_overrun || held_empty) begin
+      pieces_wanted = '0;
+    end
+    for (int index = 0; index < 5; index++) begin
+      pieces_left[index] = pieces_wanted[index] && 3'(index) >= piece_from;
+    end
+
+    piece = 3'd4;
+    for (int index = 4; index >= 0; index--) begin
+      if (pieces_left[index]) begin
+        piece = 3'(index);
+      end
+    end
+    block_finished = (pieces_left & (pieces_left - 5'd1)) == '0;
+
     case (piece)
       3'd0: begin
         piece_start = 11'd128 + magsgn_sum;
@@ -182,16 +211,13 @@ module hte_cod #(
       3'd3: begin
         piece_start = 11'd1536 + 11'(sigprop_sum);
         piece_length = 11'(held_sigprop);
-        piece_in_passes = band_passes >= 2'd2;
       end
       default: begin
         // MagRef ends at the top of the buffer, so its start wraps from 2048
         piece_start = 11'd0 - 11'(magref_sum) - 11'(held_magref);
         piece_length = 11'(held_magref);
-        piece_in_passes = band_passes == 2'd3;
       end
     endcase
-    piece_wanted = !band_overrun && !held_empty && piece_in_passes && piece_length != '0;
   end
 
   // next piece and the piece being read
@@ -214,6 +240,7 @@ module hte_cod #(
   logic       next_free;
   logic       pieces_write;
   logic       pieces_flush;
+  logic       pieces_step;
 
   assign issue = state == STATE_PAYLOAD && current_valid && room;
   assign current_ends = current_flush || current_span <= 12'd8;
@@ -221,7 +248,9 @@ module hte_cod #(
   assign chunk_count = chunk_end - 4'(current_offset);
   assign next_take = next_valid && (!current_valid || (issue && current_ends));
   assign next_free = !next_valid || next_take;
-  assign pieces_write = state == STATE_PAYLOAD && pieces_state == PIECES_EMIT && piece_wanted && next_free;
+  assign pieces_step = state == STATE_PAYLOAD && pieces_state == PIECES_EMIT
+                       && (pieces_left == '0 || next_free);
+  assign pieces_write = pieces_step && pieces_left != '0;
   assign pieces_flush = state == STATE_PAYLOAD && pieces_state == PIECES_END && next_free;
 
   // read pipeline, stage 0 beside the address
@@ -271,8 +300,8 @@ module hte_cod #(
 
   always_comb begin
     fill_total = 4'(fill) + chunk_bytes;
+    rotated = (chunk_data << {fill, 3'b000}) | (chunk_data >> (7'd64 - {1'b0, fill, 3'b000}));
     for (int byte_index = 0; byte_index < 8; byte_index++) begin
-      rotated[8 * byte_index +: 8] = chunk_data[8 * 3'(byte_index - int'(fill)) +: 8];
       merged[8 * byte_index +: 8] = 3'(byte_index) < fill ? pending[8 * byte_index +: 8]
                                                           : rotated[8 * byte_index +: 8];
       carried[8 * byte_index +: 8] = 4'(byte_index) < fill_total - 4'd8 ? rotated[8 * byte_index +: 8]
@@ -299,17 +328,19 @@ module hte_cod #(
   end
 
   // queue in front of the output register
-  logic                                   push_valid;
-  logic [63:0]                            push_data;
-  logic [QUEUE_ENTRIES-1:0][63:0]         queue;
-  logic [$clog2(QUEUE_ENTRIES)-1:0]       queue_read;
-  logic [$clog2(QUEUE_ENTRIES)-1:0]       queue_write;
-  logic [$clog2(QUEUE_ENTRIES+1)-1:0]     queue_count;
-  logic [13:0]                            words_loaded;
+  logic                   push_valid;
+  logic [63:0]            push_data;
+  logic [QUEUE_WORDS-1:0][63:0] queue;
+  logic [2:0]             queue_read;
+  logic [2:0]             queue_write;
+  logic [3:0]             queue_count;
+  logic [13:0]            words_loaded;
+  logic                   output_payload;
 
   logic pop;
   logic output_free;
   logic queue_ready;
+  logic load_header;
   logic load_from_queue;
   logic load_from_push;
   logic queue_push;
@@ -319,22 +350,14 @@ module hte_cod #(
   assign pop = cod_valid && cod_ready;
   assign output_free = !cod_valid || pop;
   assign queue_ready = queue_count != '0;
-  assign load_from_queue = output_free && queue_ready;
-  assign load_from_push = output_free && !queue_ready && push_valid;
+  assign load_header = output_free && headers_left;
+  assign load_from_queue = output_free && !headers_left && queue_ready;
+  assign load_from_push = output_free && !headers_left && !queue_ready && push_valid;
   assign queue_push = push_valid && !load_from_push;
   assign release_credit = chunk_valid && !word_made;
   assign band_end = pop && cod_last;
 
   assign unit_active = choice_valid || state != STATE_IDLE || reserved != '0 || cod_done;
-
-  function automatic logic [$clog2(QUEUE_ENTRIES)-1:0] queue_after(
-    input logic [$clog2(QUEUE_ENTRIES)-1:0] position
-  );
-    if (position == ($clog2(QUEUE_ENTRIES))'(QUEUE_ENTRIES - 1)) begin
-      return '0;
-    end
-    return position + 1'b1;
-  endfunction
 
   // band sequence
   always_ff @(posedge gated_clk or negedge reset_n) begin
@@ -347,9 +370,10 @@ module hte_cod #(
       band_index <= '0;
       band_last <= 1'b0;
       block <= '0;
-      header_count <= '0;
       payload_bytes <= '0;
-      last_word <= '0;
+      header_passes <= '0;
+      header_cleanup <= '0;
+      header_refine <= '0;
     end else begin
       case (state)
         STATE_IDLE: begin
@@ -368,33 +392,19 @@ module hte_cod #(
 
         STATE_TOTAL: begin
           payload_bytes <= payload_bytes + 16'(cleanup_length) + 16'(refine_length);
-          if (block == 4'd9) begin
-            state <= STATE_HEADER;
+          header_passes[block] <= block_passes;
+          header_cleanup[block] <= cleanup_length[11:0];
+          header_refine[block] <= refine_length;
+          if (block == 4'(BLOCKS - 1)) begin
+            state <= STATE_PAYLOAD;
             block <= '0;
-            header_count <= '0;
           end else begin
             block <= block + 4'd1;
           end
         end
 
-        STATE_HEADER: begin
-          last_word <= 14'd10 + 14'((payload_bytes + 16'd7) >> 3);
-          if (header_push) begin
-            header_count <= header_count + 4'd1;
-            if (header_count != 4'd0) begin
-              if (block == 4'd9) begin
-                state <= STATE_PAYLOAD;
-                block <= '0;
-              end else begin
-                block <= block + 4'd1;
-              end
-            end
-          end
-        end
-
         default: begin
-          if (pieces_state == PIECES_EMIT && (!piece_wanted || next_free) && piece == 3'd4
-              && block != 4'd9) begin
+          if (pieces_step && block_finished && block != 4'(BLOCKS - 1)) begin
             block <= block + 4'd1;
           end
         end
@@ -410,7 +420,7 @@ module hte_cod #(
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
       pieces_state <= PIECES_LOAD;
-      piece <= '0;
+      piece_from <= '0;
       held_mel <= '0;
       held_magsgn <= '0;
       held_vlc <= '0;
@@ -424,7 +434,7 @@ module hte_cod #(
       magref_sum <= '0;
     end else if (state != STATE_PAYLOAD) begin
       pieces_state <= PIECES_LOAD;
-      piece <= '0;
+      piece_from <= '0;
       mel_sum <= '0;
       magsgn_sum <= '0;
       vlc_sum <= '0;
@@ -439,21 +449,20 @@ module hte_cod #(
           held_sigprop <= sigprop_length;
           held_magref <= magref_length;
           held_empty <= block_empty;
-          piece <= '0;
+          piece_from <= '0;
           pieces_state <= PIECES_EMIT;
         end
 
         PIECES_EMIT: begin
-          if (!piece_wanted || next_free) begin
-            if (piece == 3'd4) begin
+          if (pieces_step) begin
+            piece_from <= piece + 3'd1;
+            if (block_finished) begin
               mel_sum <= mel_sum + held_mel;
               magsgn_sum <= magsgn_sum + held_magsgn;
               vlc_sum <= vlc_sum + held_vlc;
               sigprop_sum <= sigprop_sum + held_sigprop;
               magref_sum <= magref_sum + held_magref;
-              pieces_state <= block == 4'd9 ? PIECES_END : PIECES_LOAD;
-            end else begin
-              piece <= piece + 3'd1;
+              pieces_state <= block == 4'(BLOCKS - 1) ? PIECES_END : PIECES_LOAD;
             end
           end
         end
@@ -576,38 +585,52 @@ module hte_cod #(
       queue_write <= '0;
       queue_count <= '0;
       words_loaded <= '0;
+      header_index <= '0;
+      output_payload <= 1'b0;
       cod_data <= '0;
       cod_valid <= 1'b0;
       cod_last <= 1'b0;
       cod_done <= 1'b0;
     end else begin
-      reserved <= reserved + 4'(header_push) + 4'(issue) - 4'(pop) - 4'(release_credit);
+      reserved <= reserved + 4'(issue) - 4'(release_credit) - 4'(pop && output_payload);
 
-      push_valid <= header_push || word_made;
-      push_data <= header_push ? header_word : word_data;
+      push_valid <= word_made;
+      push_data <= word_data;
 
       if (queue_push) begin
-        queue_write <= queue_after(queue_write);
+        queue_write <= queue_write + 3'd1;
       end
       if (load_from_queue) begin
-        queue_read <= queue_after(queue_read);
+        queue_read <= queue_read + 3'd1;
       end
-      queue_count <= queue_count + ($clog2(QUEUE_ENTRIES+1))'(queue_push)
-                     - ($clog2(QUEUE_ENTRIES+1))'(load_from_queue);
+      queue_count <= queue_count + 4'(queue_push) - 4'(load_from_queue);
 
-      if (load_from_queue || load_from_push) begin
-        cod_data <= load_from_queue ? queue[queue_read] : push_data;
+      if (load_header || load_from_queue || load_from_push) begin
+        if (load_header) begin
+          cod_data <= header_word;
+        end else if (load_from_queue) begin
+          cod_data <= queue[queue_read];
+        end else begin
+          cod_data <= push_data;
+        end
         cod_valid <= 1'b1;
         cod_last <= words_loaded == last_word;
+        output_payload <= !load_header;
         words_loaded <= words_loaded + 14'd1;
       end else if (output_free) begin
         cod_data <= '0;
         cod_valid <= 1'b0;
         cod_last <= 1'b0;
+        output_payload <= 1'b0;
+      end
+
+      if (load_header) begin
+        header_index <= header_index + 4'd1;
       end
 
       if (choice_valid && state == STATE_IDLE) begin
         words_loaded <= '0;
+        header_index <= '0;
       end
 
       cod_done <= band_end;

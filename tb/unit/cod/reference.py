@@ -57,6 +57,18 @@ def random_lane(rng, size):
     return [[stream[block] for stream in streams] for block in range(BLOCKS)]
 
 
+def typical_lane(rng):
+    """A detailed band: 1,536 cleanup bytes, most of them in the level-1 blocks."""
+    shares = [330, 330, 330, 110, 110, 110, 54, 54, 54, 54]
+    lengths = []
+    for share in shares:
+        mel = share // 10
+        vlc = share * 3 // 10
+        magsgn = share - mel - vlc
+        lengths.append([mel, magsgn, vlc, rng.randrange(40), rng.randrange(40)])
+    return lengths
+
+
 def packet(lane_lengths, data, passes, lane, plane, overrun, index, last):
     """The band's words: header, ten block headers, payload."""
     sums = [0] * 5
@@ -108,14 +120,19 @@ def main():
         for case in range(args.cases):
             size = rng.choice(["small", "medium", "full"])
             lanes = [random_lane(rng, size) for _ in range(LANES)]
+            if case == 0:
+                lanes = [typical_lane(rng) for _ in range(LANES)]
             buffers = [bytes(rng.randrange(256) for _ in range(2048)) for _ in range(LANES)]
             lane = rng.randrange(LANES)
             overrun = int(rng.random() < 0.08)
             passes = 0 if overrun else rng.randrange(1, 4)
+            if case == 0:
+                lane, overrun, passes = 0, 0, 1
             plane = rng.randrange(16)
             index = rng.randrange(256)
             last = rng.randrange(2)
             ready_mode = case % READY_MODES
+            size = "typical" if case == 0 else size
             gap = rng.choice([0, 1, 2, rng.randrange(50)])
             words = packet(lanes[lane], buffers[lane], passes, lane, plane, overrun, index, last)
             out.write(f"{lane} {passes} {plane} {overrun} {index} {last} {ready_mode} {gap}\n")
