@@ -25,17 +25,28 @@ from model.ht_tables import MEL_EXPONENT, encoder_table, uvlc_fields
 #    appended so that the MEL part never ends in 0xFF.
 # 7. VLC: the two Scup bytes are the first two bytes produced (Scup >> 4,
 #    then Scup & 0xF in the low nibble of the second byte, whose upper
-#    nibble takes the first four VLC bits). The last byte is padded with 0
-#    bits. The second byte is always written, even without VLC bits.
+#    nibble takes the first four VLC bits). The second byte is always
+#    written, even without VLC bits. The last byte is padded with 0 bits.
 # 8. MagSgn: the last byte is padded with 1 bits. If the last byte is then
 #    0xFF it is dropped, because the decoder reads 0xFF past the end.
 # 9. SigProp: the last byte is padded with 0 bits. If the last byte is then
 #    0xFF, one 0x00 byte is appended. An empty SigProp stream is one 0x00
-#    byte, so that a two-pass refinement segment is never empty.
+#    byte, so that a two-pass refinement segment is never empty (a decoder
+#    may reject an empty one).
 # 10. MagRef: the last byte is padded with 0 bits. No byte is appended.
 # 11. No MEL and VLC bytes are merged: the cleanup segment is the plain
 #    concatenation MagSgn, MEL, reversed VLC.
 # 12. An all-zero block at the cleanup plane writes no byte at all.
+#
+# Fixed by the standard, and easy to miss in hardware:
+# - VLC and MagRef start as if the byte before was above 0x8F. For the
+#   second VLC byte the Scup nibble counts as 0xF, so a 0 is stuffed after
+#   three 1 bits in its upper nibble, and the byte after it is judged with
+#   that nibble as 0xF.
+# - SigProp sends, for each group of four columns of a stripe, first the
+#   significance bits and then the signs of the samples that became
+#   significant. A sample is a member when one of its eight neighbours is
+#   significant at the moment it is visited.
 
 _SCUP_LIMIT = 4079
 
@@ -214,6 +225,8 @@ def _as_rows(coefficients):
 
 
 def encode_block(coefficients, plane):
+    if plane < 0:
+        raise ValueError("negative plane")
     coefficients, height, width = _as_rows(coefficients)
     magnitude = [[abs(value) for value in row] for row in coefficients]
     negative = [[1 if value < 0 else 0 for value in row] for row in coefficients]

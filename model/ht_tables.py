@@ -902,3 +902,16 @@ ENCODE_OTHER = _build_encoder_table(CXT_VLC_OTHER)
 
 def encoder_table(initial):
     return ENCODE_INITIAL if initial else ENCODE_OTHER
+
+
+def encoder_rom(initial):
+    """The encoder table as 2048 words for a lookup memory.
+
+    The address is context << 8 | rho << 4 | emb. A word holds the codeword
+    with its first bit in bit 0 (bits 6:0), the codeword length (bits 9:7)
+    and e_k (bits 13:10). Addresses the encoder never uses hold 0."""
+    words = [0] * 2048
+    for (context, rho, emb), entry in encoder_table(initial).items():
+        code = sum(int(bit) << position for position, bit in enumerate(entry.bits))
+        words[context << 8 | rho << 4 | emb] = code | len(entry.bits) << 7 | entry.e_k << 10
+    return words

@@ -164,3 +164,50 @@ def test_extreme_content_reaches_large_magnitudes():
     subbands = dwt.transform_tile(np.array(image, dtype=np.int64) - 512)
     largest = np.abs(subbands[(3, "HH")]).max()
     assert 3700 <= largest < 1 << 13
+
+
+def synthetic_block(rng, index, kind):
+    height = dwt.BLOCK_HEIGHTS[index]
+    width = dwt.BLOCK_WIDTHS[index]
+    # Keep pixels mostly inside 0 to 1023, so that clipping hides nothing
+    limit = 1 << (5 if index == 6 else 7)
+    if kind == "noise":
+        return [[rng.randrange(-limit, limit) for _ in range(width)] for _ in range(height)]
+    if kind == "sparse":
+        block = [[0] * width for _ in range(height)]
+        for _ in range(rng.randrange(1, 6)):
+            block[rng.randrange(height)][rng.randrange(width)] = rng.randrange(-4 * limit, 4 * limit)
+        return block
+    if kind == "full":
+        # All MagSgn bits are 1, which exercises the 0xFF stuffing
+        value = -((1 << rng.randrange(1, limit.bit_length())) - 1)
+        return [[value * rng.choice((0, 1, 1, 1)) for _ in range(width)] for _ in range(height)]
+    raise ValueError(kind)
+
+
+@pytest.mark.parametrize("seed", range(6))
+def test_synthetic_blocks_match_reconstruction(seed, tmp_path):
+    rng = random.Random(1000 + seed)
+    bands = 2
+    subbands = {key: np.zeros(((rows * bands), width), dtype=np.int64)
+                for key, rows, width in zip(dwt.BLOCKS, dwt.BLOCK_HEIGHTS, dwt.BLOCK_WIDTHS)}
+    rebuilt = {key: values.copy() for key, values in subbands.items()}
+    coded_bands = []
+    for band in range(bands):
+        plane = rng.randrange(0, 4)
+        passes = rng.choice((1, 2, 3)) if plane else 1
+        coded = []
+        for index in range(10):
+            block = synthetic_block(rng, index, rng.choice(("noise", "sparse", "full")))
+            streams = encode_block(block, plane)
+            block_passes = 0 if streams.empty else passes
+            coded.append((streams, block_passes))
+            height = dwt.BLOCK_HEIGHTS[index]
+            rows = slice(band * height, (band + 1) * height)
+            rebuilt[dwt.BLOCKS[index]][rows] = reconstruct(block, plane, block_passes)
+        coded_bands.append(coded)
+    image = dwt.inverse_tile(rebuilt) + 512
+    inside = np.mean((image >= 0) & (image <= 1023))
+    assert inside > 0.9
+    expected = np.clip(image, 0, 1023).tolist()
+    assert decode(tile_codestream(coded_bands), tmp_path) == expected

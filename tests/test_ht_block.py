@@ -11,7 +11,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model.ht_block import encode_block, exponent, reconstruct  # noqa: E402
 from model.ht_tables import (CXT_VLC_INITIAL, CXT_VLC_OTHER,  # noqa: E402
-                             MEL_EXPONENT, encoder_table, uvlc_fields)
+                             MEL_EXPONENT, encoder_rom, encoder_table,
+                             uvlc_fields)
 
 SIZES = [(height, width) for height in (2, 4, 8) for width in (32, 64, 128)]
 
@@ -438,3 +439,14 @@ def test_known_block_streams():
     assert streams.magsgn == bytes([0xF9])
     assert streams.vlc == bytes([0x00, 0x76, 0x07, 0x01])
     assert streams.cleanup_segment() == bytes([0xF9, 0x7F, 0x80, 0x01, 0x07, 0x76, 0x00])
+
+
+@pytest.mark.parametrize("initial", (True, False))
+def test_encoder_rom_matches_the_table(initial):
+    words = encoder_rom(initial)
+    for (context, rho, emb), entry in encoder_table(initial).items():
+        word = words[context << 8 | rho << 4 | emb]
+        length = word >> 7 & 7
+        bits = "".join(str(word >> position & 1) for position in range(length))
+        assert (bits, word >> 10) == (entry.bits, entry.e_k)
+    assert sum(1 for word in words if word) == len(encoder_table(initial))
