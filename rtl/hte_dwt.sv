@@ -191,8 +191,10 @@ module hte_dwt (
     .push_data    (first_push_data)
   );
 
+  // A memory frees a cycle for this ring at least every six cycles, and the
+  // packer fills a word for it at most every eight, so one word of room is enough.
   for (genvar m = 0; m < 2; m++) begin : g_ring
-    hte_dwt_write_queue u_queue (
+    hte_dwt_write_queue #(.DEPTH(1)) u_queue (
       .clk          (clk),
       .reset_n      (reset_n),
       .push         (first_push[m]),

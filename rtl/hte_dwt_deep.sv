@@ -305,6 +305,10 @@ module hte_dwt_deep (
   logic [2:0]       serial_left;
 
   always_ff @(posedge clk) begin
+    if (serial_left != 3'd0) begin
+      updated_low[5:0] <= updated_low[7:2];
+      updated_high[5:0] <= updated_high[7:2];
+    end
     if (predicted_valid) begin
       for (int c = 0; c < 8; c++) begin
         logic signed [17:0] sum;
@@ -346,8 +350,8 @@ module hte_dwt_deep (
     .clk        (clk),
     .reset_n    (reset_n),
     .in_valid   (pair_valid),
-    .in_even    ({updated_high[{pair_index, 1'b0}], updated_low[{pair_index, 1'b0}]}),
-    .in_odd     ({updated_high[{pair_index, 1'b1}], updated_low[{pair_index, 1'b1}]}),
+    .in_even    ({updated_high[0], updated_low[0]}),
+    .in_odd     ({updated_high[1], updated_low[1]}),
     .in_first   (updated_first && pair_index == 2'd0),
     .in_last    (updated_last && pair_index == 2'd3),
     .in_tag     (updated_tag),
@@ -400,7 +404,7 @@ module hte_dwt_deep (
   );
 
   for (genvar m = 0; m < 2; m++) begin : g_ring
-    hte_dwt_write_queue u_queue (
+    hte_dwt_write_queue #(.DEPTH(2)) u_queue (
       .clk          (clk),
       .reset_n      (reset_n),
       .push         (ring_push[m]),
@@ -451,7 +455,7 @@ module hte_dwt_deep (
   assign output_entry[2] = {lifted_low[1], out_level ? 4'd8 : 4'd4, out_block_row, lifted_column, out_half, 1'b0};
   assign output_entry[3] = {lifted_high[1], out_level ? 4'd9 : 4'd5, out_block_row, lifted_column, out_half, lifted_last && out_done};
 
-  hte_dwt_output_queue #(.WIDTH(ENTRY_BITS), .DEPTH(16)) u_output (
+  hte_dwt_output_queue #(.WIDTH(ENTRY_BITS), .DEPTH(8)) u_output (
     .clk        (clk),
     .reset_n    (reset_n),
     .push       (output_push),

@@ -75,8 +75,8 @@ module hte_dwt_level1 (
   logic             updated_valid;
   logic [5:0]       updated_index;
   logic [13:0]      updated_tag;
-  logic [5:0][15:0] updated_low;
-  logic [5:0][15:0] updated_high;
+  logic [5:0][10:0] updated_low;
+  logic [5:0][10:0] updated_high;
 
   logic framed_head;
   logic issue;
@@ -166,9 +166,12 @@ module hte_dwt_level1 (
     end
   end
 
-  // update step at phase 1
+  // update step at phase 1, then a shift of one pair at phases 2 and 0
   always_ff @(posedge clk) begin
-    if (phase == 2'd1) begin
+    if (phase != 2'd1) begin
+      updated_low[3:0] <= updated_low[5:2];
+      updated_high[3:0] <= updated_high[5:2];
+    end else begin
       updated_index <= predicted_index;
       updated_tag <= predicted_tag;
       for (int c = 0; c < 6; c++) begin
@@ -176,8 +179,8 @@ module hte_dwt_level1 (
         logic [10:0] low;
         sum = 13'(signed'(predicted_high_before[c])) + 13'(signed'(predicted_high[c])) + 13'sd2;
         low = 11'(signed'(predicted_even[c])) + 11'(sum >>> 2);
-        updated_low[c] <= {{5{low[10]}}, low};
-        updated_high[c] <= {{5{predicted_high[c][10]}}, predicted_high[c]};
+        updated_low[c] <= low;
+        updated_high[c] <= predicted_high[c];
       end
     end
   end
@@ -189,8 +192,8 @@ module hte_dwt_level1 (
   assign pair_index = (phase == 2'd2) ? 2'd0 : ((phase == 2'd0) ? 2'd1 : 2'd2);
   assign last_group = updated_index == 6'd42;
   assign pair_valid = updated_valid && !(last_group && pair_index == 2'd2);
-  assign pair_low = {updated_low[{pair_index, 1'b1}], updated_low[{pair_index, 1'b0}]};
-  assign pair_high = {updated_high[{pair_index, 1'b1}], updated_high[{pair_index, 1'b0}]};
+  assign pair_low = {16'(signed'(updated_low[1])), 16'(signed'(updated_low[0]))};
+  assign pair_high = {16'(signed'(updated_high[1])), 16'(signed'(updated_high[0]))};
   assign pair_first = updated_index == 6'd0 && pair_index == 2'd0;
   assign pair_last = last_group && pair_index == 2'd1;
   assign pair_tag = updated_tag;

@@ -1,5 +1,7 @@
-// Two-entry queue of row-buffer writes waiting for a free memory cycle
-module hte_dwt_write_queue (
+// Queue of row-buffer writes waiting for a free memory cycle
+module hte_dwt_write_queue #(
+  parameter int DEPTH = 2
+) (
   input  logic        clk,
   input  logic        reset_n,
   input  logic        push,
@@ -11,10 +13,13 @@ module hte_dwt_write_queue (
   input  logic        pop
 );
 
-  logic [1:0][71:0] entries;
-  logic             read_pointer;
-  logic             write_pointer;
-  logic [1:0]       count;
+  localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam logic [POINTER_BITS-1:0] LAST = POINTER_BITS'(DEPTH - 1);
+
+  logic [DEPTH-1:0][71:0]  entries;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS:0]   count;
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -24,25 +29,25 @@ module hte_dwt_write_queue (
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      read_pointer <= 1'b0;
-      write_pointer <= 1'b0;
-      count <= 2'd0;
+      read_pointer <= '0;
+      write_pointer <= '0;
+      count <= '0;
     end else begin
       if (push) begin
-        write_pointer <= !write_pointer;
+        write_pointer <= (write_pointer == LAST) ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= !read_pointer;
+        read_pointer <= (read_pointer == LAST) ? '0 : read_pointer + 1'b1;
       end
-      count <= count + 2'(push) - 2'(pop);
+      count <= count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
     end
   end
 
-  assign head_valid = count != 2'd0;
+  assign head_valid = count != '0;
   assign {head_address, head_data} = entries[read_pointer];
 
   room: assert property (@(posedge clk) disable iff (!reset_n)
-    !(push && !pop && count == 2'd2))
+    !(push && !pop && count == (POINTER_BITS+1)'(DEPTH)))
     else $error("hte_dwt_write_queue: overflow");
 
 endmodule
