@@ -10,6 +10,9 @@ foreach master $macro_masters {
 }
 read_def $layout
 
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-save_image -resolution 2.0 $image
+# Metal and vias are hidden, so the picture shows the memories, the cells and the pass-through band.
+set hidden {}
+foreach layer {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1} {
+  lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -resolution 3.5 {*}$hidden $image
