@@ -37,7 +37,8 @@ module hte_cod #(
   output logic                   cod_done
 );
 
-  localparam int QUEUE_WORDS = 8;
+  // payload words on their way, at most; seven keep 8 bytes a cycle over the read loop
+  localparam int QUEUE_WORDS = 7;
   localparam int READ_STAGES = 4;
   localparam int BLOCKS = 10;
 
@@ -328,9 +329,8 @@ module hte_cod #(
   end
 
   // queue in front of the output register
-  logic                   push_valid;
-  logic [63:0]            push_data;
   logic [QUEUE_WORDS-1:0][63:0] queue;
+  logic [63:0]            queue_head;
   logic [2:0]             queue_read;
   logic [2:0]             queue_write;
   logic [3:0]             queue_count;
@@ -352,12 +352,25 @@ module hte_cod #(
   assign queue_ready = queue_count != '0;
   assign load_header = output_free && headers_left;
   assign load_from_queue = output_free && !headers_left && queue_ready;
-  assign load_from_push = output_free && !headers_left && !queue_ready && push_valid;
-  assign queue_push = push_valid && !load_from_push;
+  assign load_from_push = output_free && !headers_left && !queue_ready && word_made;
+  assign queue_push = word_made && !load_from_push;
   assign release_credit = chunk_valid && !word_made;
   assign band_end = pop && cod_last;
 
   assign unit_active = choice_valid || state != STATE_IDLE || reserved != '0 || cod_done;
+
+  always_comb begin
+    queue_head = '0;
+    for (int entry = 0; entry < QUEUE_WORDS; entry++) begin
+      if (queue_read == 3'(entry)) begin
+        queue_head = queue[entry];
+      end
+    end
+  end
+
+  function automatic logic [2:0] queue_after(input logic [2:0] position);
+    return position == 3'(QUEUE_WORDS - 1) ? 3'd0 : position + 3'd1;
+  endfunction
 
   // band sequence
   always_ff @(posedge gated_clk or negedge reset_n) begin
@@ -571,7 +584,7 @@ module hte_cod #(
   // queue entries, read only while counted, so they need no reset
   always_ff @(posedge gated_clk) begin
     if (queue_push) begin
-      queue[queue_write] <= push_data;
+      queue[queue_write] <= word_data;
     end
   end
 
@@ -579,8 +592,6 @@ module hte_cod #(
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
       reserved <= '0;
-      push_valid <= 1'b0;
-      push_data <= '0;
       queue_read <= '0;
       queue_write <= '0;
       queue_count <= '0;
@@ -594,14 +605,11 @@ module hte_cod #(
     end else begin
       reserved <= reserved + 4'(issue) - 4'(release_credit) - 4'(pop && output_payload);
 
-      push_valid <= word_made;
-      push_data <= word_data;
-
       if (queue_push) begin
-        queue_write <= queue_write + 3'd1;
+        queue_write <= queue_after(queue_write);
       end
       if (load_from_queue) begin
-        queue_read <= queue_read + 3'd1;
+        queue_read <= queue_after(queue_read);
       end
       queue_count <= queue_count + 4'(queue_push) - 4'(load_from_queue);
 
@@ -609,9 +617,9 @@ module hte_cod #(
         if (load_header) begin
           cod_data <= header_word;
         end else if (load_from_queue) begin
-          cod_data <= queue[queue_read];
+          cod_data <= queue_head;
         end else begin
-          cod_data <= push_data;
+          cod_data <= word_data;
         end
         cod_valid <= 1'b1;
         cod_last <= words_loaded == last_word;

@@ -4,7 +4,6 @@
 import argparse
 import random
 
-LANES = 2
 BLOCKS = 10
 MEL_BYTES = 128
 CLEANUP_REGION = 1536 - 128
@@ -111,19 +110,21 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cases", type=int, default=300)
+    parser.add_argument("--lanes", type=int, default=2)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    lanes_count = args.lanes
     rng = random.Random(args.seed)
 
     with open(args.out, "w") as out:
         out.write(f"{args.cases}\n")
         for case in range(args.cases):
             size = rng.choice(["small", "medium", "full"])
-            lanes = [random_lane(rng, size) for _ in range(LANES)]
+            lanes = [random_lane(rng, size) for _ in range(lanes_count)]
             if case == 0:
-                lanes = [typical_lane(rng) for _ in range(LANES)]
-            buffers = [bytes(rng.randrange(256) for _ in range(2048)) for _ in range(LANES)]
-            lane = rng.randrange(LANES)
+                lanes = [typical_lane(rng) for _ in range(lanes_count)]
+            buffers = [bytes(rng.randrange(256) for _ in range(2048)) for _ in range(lanes_count)]
+            lane = rng.randrange(lanes_count)
             overrun = int(rng.random() < 0.08)
             passes = 0 if overrun else rng.randrange(1, 4)
             if case == 0:

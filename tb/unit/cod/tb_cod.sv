@@ -1,10 +1,11 @@
 // Output unit testbench: lane models, cod_ready stalls and every word against the reference
-module tb_cod;
+module tb_cod #(
+  parameter int LANES = 2
+);
 
-  localparam int LANES = 2;
   localparam int BLOCKS = 10;
   localparam int MAX_WORDS = 400;
-  localparam int TIMEOUT_CYCLES = 40000;
+  localparam longint TIMEOUT_CYCLES = 40000;
 
   logic clk = 1'b0;
   logic reset_n = 1'b0;
@@ -189,7 +190,7 @@ module tb_cod;
     int file;
     int status;
     int case_count;
-    int failed_cases = 0;
+    int failed_cases;
     string path;
     int lane;
     int passes;
@@ -201,9 +202,12 @@ module tb_cod;
     int gap;
     longint start_cycle;
     int payload_bytes;
-    int slowest_loss = 0;
-    int full_rate_cases = 0;
+    int slowest_loss;
+    int full_rate_cases;
 
+    failed_cases = 0;
+    slowest_loss = 0;
+    full_rate_cases = 0;
     if (!$value$plusargs("cases=%s", path)) path = "cases.txt";
     file = $fopen(path, "r");
     if (file == 0) $fatal(1, "cannot open %s", path);

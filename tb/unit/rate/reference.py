@@ -4,7 +4,6 @@
 import argparse
 import random
 
-LANES = 2
 BUFFER_BYTES = 2048
 
 
@@ -87,6 +86,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cases", type=int, default=3000)
+    parser.add_argument("--lanes", type=int, default=2)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     rng = random.Random(args.seed)
@@ -101,11 +101,11 @@ def main():
             index = rng.randrange(256)
             last = rng.randrange(2)
             limit = min(code_budget, BUFFER_BYTES)
-            lanes = [random_lane(rng, limit) for _ in range(LANES)]
+            lanes = [random_lane(rng, limit) for _ in range(args.lanes)]
             if rng.random() < 0.1:
-                lanes = [lanes[0]] * LANES
+                lanes = [lanes[0]] * args.lanes
             lane, passes, overrun = choose(plane, code_budget, lanes)
-            delays = [rng.choice([0, 0, 1, 2, rng.randrange(40)]) for _ in range(LANES)]
+            delays = [rng.choice([0, 0, 1, 2, rng.randrange(40)]) for _ in range(args.lanes)]
             fields = [budget, plane_min, plane_max, offset] + histogram
             fields += [code_budget, index, last]
             for values, delay in zip(lanes, delays):

@@ -1,7 +1,8 @@
 // Rate control unit testbench: every case of the reference file, bands overlapped
-module tb_rate;
+module tb_rate #(
+  parameter int LANES = 2
+);
 
-  localparam int LANES = 2;
   localparam int ESTIMATE_CYCLES = 20;
   localparam int MAX_CASES = 20000;
 
@@ -268,9 +269,14 @@ module tb_rate;
         idle($urandom_range(0, 8));
         request_estimate(index + 1);
       end
-      report_lane(index, 0);
-      report_lane(index, 1);
-    join
+    join_none
+    for (int lane = 0; lane < LANES; lane++) begin
+      automatic int reporting_lane = lane;
+      fork
+        report_lane(index, reporting_lane);
+      join_none
+    end
+    wait fork;
 
     timeout = 0;
     while (choice_count <= index && timeout < 20) begin
