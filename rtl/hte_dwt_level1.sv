@@ -199,15 +199,34 @@ module hte_dwt_level1 (
   assign pair_tag = updated_tag;
 
   // memory requests for the next cycle
-  logic       odd_head;
-  logic       odd_port;
-  logic       odd_blocked;
-  logic       write_back;
+  // An odd row is written two groups at a time, both memories at one address,
+  // so the level-2/3 steps lose one cycle in six to it rather than one in three.
+  logic             odd_head;
+  logic             odd_hold;
+  logic             odd_write;
+  logic             odd_pair;
+  logic             odd_blocked;
+  logic [5:0][9:0]  odd_held;
+  logic             write_back;
+  logic [1:0]       odd_read;
   logic [1:0][63:0] even_words;
 
   assign odd_head = group_valid && group_kind == KIND_ODD;
-  assign odd_port = group_index[0];
+  assign odd_pair = group_index[0];
+  assign odd_hold = odd_head && !odd_pair && !last_input_group;
   assign write_back = phase == 2'd1 && predicted_valid && predicted_kind inside {KIND_FIRST, KIND_EVEN};
+  assign odd_read[0] = phase == 2'd0 && issue_valid && issue_kind == KIND_EVEN && !issue_index[0];
+  assign odd_read[1] = phase == 2'd0 && issue_valid && issue_kind == KIND_EVEN && issue_index[0];
+
+  logic last_input_group;
+
+  assign last_input_group = group_index == 6'd42;
+
+  always_ff @(posedge clk) begin
+    if (odd_hold) begin
+      odd_held <= group_samples;
+    end
+  end
 
   always_comb begin
     even_words = '0;
@@ -217,17 +236,9 @@ module hte_dwt_level1 (
     end
   end
 
-  always_comb begin
-    odd_blocked = 1'b0;
-    if (phase == 2'd0 && issue_valid && issue_kind == KIND_EVEN && issue_index[0] == odd_port) begin
-      odd_blocked = 1'b1;
-    end
-    if (write_back) begin
-      odd_blocked = 1'b1;
-    end
-  end
-
-  assign group_pop = issue || (odd_head && !odd_blocked);
+  assign odd_blocked = write_back || odd_read[0] || (odd_pair && odd_read[1]);
+  assign odd_write = odd_head && !odd_hold && !odd_blocked;
+  assign group_pop = issue || odd_hold || odd_write;
 
   always_comb begin
     request_valid = '0;
@@ -238,9 +249,11 @@ module hte_dwt_level1 (
       request_valid = 2'b11;
       request_address = {2{2'b00, group_index}};
     end
-    if (phase == 2'd0 && issue_valid && issue_kind == KIND_EVEN) begin
-      request_valid[issue_index[0]] = 1'b1;
-      request_address[issue_index[0]] = ODD_BASE + 8'(issue_index[5:1]);
+    for (int m = 0; m < 2; m++) begin
+      if (odd_read[m]) begin
+        request_valid[m] = 1'b1;
+        request_address[m] = ODD_BASE + 8'(issue_index[5:1]);
+      end
     end
     if (write_back) begin
       request_valid = 2'b11;
@@ -248,11 +261,11 @@ module hte_dwt_level1 (
       request_address = {2{2'b00, predicted_index}};
       request_data = even_words;
     end
-    if (odd_head && !odd_blocked) begin
-      request_valid[odd_port] = 1'b1;
-      request_write[odd_port] = 1'b1;
-      request_address[odd_port] = ODD_BASE + 8'(group_index[5:1]);
-      request_data[odd_port] = {4'd0, group_samples};
+    if (odd_write) begin
+      request_valid = {odd_pair, 1'b1};
+      request_write = {odd_pair, 1'b1};
+      request_address = {2{ODD_BASE + 8'(group_index[5:1])}};
+      request_data = {{4'd0, group_samples}, {4'd0, odd_pair ? odd_held : group_samples}};
     end
   end
 

@@ -246,7 +246,9 @@ def check(log_path, stimulus, corrupt):
         for level in (1, 2, 3):
             if (band, level) in done_cycle:
                 latency.setdefault(level, []).append(done_cycle[(band, level)] - end)
-    return faults, latency
+    end = [e for e in events if e[0] == "E"]
+    figures = {"peak": int(end[0][2]), "clock": int(end[0][3]) / int(end[0][1])} if end else {}
+    return faults, latency, figures
 
 
 def build(folder):
@@ -287,7 +289,7 @@ def main():
             command.append("+test_mode")
         run = subprocess.run(command, capture_output=True, text=True)
         (folder / "run.txt").write_text(run.stdout + run.stderr)
-        faults, latency = check(folder / "log.txt", stimulus, args.corrupt)
+        faults, latency, figures = check(folder / "log.txt", stimulus, args.corrupt)
         if run.returncode != 0 or "%Error" in run.stdout + run.stderr:
             faults.insert(0, "simulation reported an error, see " + str(folder / "run.txt"))
         rows = ", ".join(
@@ -300,7 +302,8 @@ def main():
                 print("  " + fault)
         else:
             passed += 1
-            print(f"ok   {name} (done after the band's last word: {rows})")
+            print(f"ok   {name} (done after the band's last word: {rows}; "
+                  f"port-3 queue peak {figures.get('peak')}, level-2/3 clock on {figures.get('clock', 0):.0%})")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

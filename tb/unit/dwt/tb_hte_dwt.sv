@@ -29,10 +29,12 @@ module tb_hte_dwt;
   int cycle = 0;
   int log_file;
   int output_peak = 0;
+  int deep_cycles = 0;
 
-  // occupancy of the port-3 queue, to size it
+  // occupancy of the port-3 queue and the cycles the level-2/3 clock runs
   always @(posedge clk) begin
     if (int'(dut.u_deep.u_output.count) > output_peak) output_peak = int'(dut.u_deep.u_output.count);
+    if (dut.deep_active) deep_cycles++;
   end
 
   // log of the outputs, sampled at the rising edge
@@ -112,7 +114,7 @@ module tb_hte_dwt;
     pix_valid = 1'b0;
     pix_tile_start = 1'b0;
     repeat (drain) @(posedge clk);
-    $fdisplay(log_file, "E %0d %0d", cycle, output_peak);
+    $fdisplay(log_file, "E %0d %0d %0d", cycle, output_peak, deep_cycles);
     $fclose(log_file);
     $finish;
   end
