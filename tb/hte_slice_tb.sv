@@ -1,0 +1,606 @@
+// Self-checking top-level testbench of hte_slice, driven by model vectors
+`timescale 1ns / 1ps
+
+module hte_slice_tb;
+
+  localparam int INPUT_DEPTH = 65536;
+  localparam int OUTPUT_DEPTH = 32768;
+  localparam int SCRIPT_DEPTH = 1024;
+  localparam int RING_LATENCY = 34;
+  localparam int RING_FRAMES = 4096;
+  localparam int STALL_LIMIT = 30000;
+  localparam int POLL_LIMIT = 64;
+  localparam int BAND_STARTS = 64;
+  localparam longint NO_HOLD = 64'h0000_0000_FFFF_FFFF;
+
+  // script opcodes, as written by the vector generator
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_SIZES = 8'h01;
+  localparam logic [7:0] OP_WATCHDOG = 8'h02;
+  localparam logic [7:0] OP_MODE = 8'h03;
+  localparam logic [7:0] OP_FEED = 8'h04;
+  localparam logic [7:0] OP_WAIT_IN = 8'h05;
+  localparam logic [7:0] OP_WAIT_OUT = 8'h06;
+  localparam logic [7:0] OP_HOLD_OUT = 8'h07;
+  localparam logic [7:0] OP_SKIP_OUT = 8'h08;
+  localparam logic [7:0] OP_ALT = 8'h09;
+  localparam logic [7:0] OP_RING = 8'h0A;
+  localparam logic [7:0] OP_POLL = 8'h0B;
+  localparam logic [7:0] OP_RING_RESET = 8'h0C;
+  localparam logic [7:0] OP_RST_ASSERT = 8'h0D;
+  localparam logic [7:0] OP_RST_RELEASE = 8'h0E;
+  localparam logic [7:0] OP_DELAY = 8'h0F;
+  localparam logic [7:0] OP_IN_BELOW = 8'h10;
+  localparam logic [7:0] OP_READ_MAYBE = 8'h11;
+  localparam logic [7:0] OP_FIGURES = 8'h12;
+
+  // ring frame flags of OP_RING
+  localparam int FLAG_CHECK = 16;
+  localparam int FLAG_MAYBE = 17;
+  localparam int FLAG_AT_ONCE = 18;
+  localparam int FLAG_NO_WAIT = 19;
+
+  // ports
+  logic         clk;
+  logic         rst_n;
+  logic [31:0]  smp_data;
+  logic         smp_valid;
+  logic         smp_ready;
+  logic [63:0]  cod_data;
+  logic         cod_valid;
+  logic         cod_last;
+  logic         cod_ready;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic         ring_in_data;
+  logic         ring_in_frame;
+  logic         ring_out_data;
+  logic         ring_out_frame;
+  logic [255:0] pt_in_data;
+  logic         pt_in_valid;
+  logic [14:0]  pt_in_tag;
+  logic [255:0] pt_out_data;
+  logic         pt_out_valid;
+  logic [14:0]  pt_out_tag;
+  logic         test_mode;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  hte_slice dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .smp_data       (smp_data),
+    .smp_valid      (smp_valid),
+    .smp_ready      (smp_ready),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .cod_data       (cod_data),
+    .cod_valid      (cod_valid),
+    .cod_last       (cod_last),
+    .cod_ready      (cod_ready),
+    .pt_in_data     (pt_in_data),
+    .pt_in_valid    (pt_in_valid),
+    .pt_in_tag      (pt_in_tag),
+    .pt_out_data    (pt_out_data),
+    .pt_out_valid   (pt_out_valid),
+    .pt_out_tag     (pt_out_tag)
+  );
+
+  // vectors
+  logic [31:0] input_words [INPUT_DEPTH];
+  logic [67:0] output_words [OUTPUT_DEPTH];
+  logic [63:0] script [SCRIPT_DEPTH];
+  string       test_name;
+
+  // run state shared by the processes below
+  longint cycle;
+  longint last_progress;
+  longint watchdog_limit;
+  int     input_total;
+  int     output_total;
+  int     accepted;
+  int     feed_limit;
+  int     out_pointer;
+  longint hold_at;
+  int     valid_stall;
+  int     ready_stall;
+  int     hold_period;
+  int     hold_length;
+  bit     alt_armed;
+  bit     alt_skip;
+  int     alt_a;
+  int     alt_b;
+  int     alt_end;
+  bit     clk_checks;
+  bit     ring_checks;
+  longint input_stall_cycles;
+  longint band_start_cycle [BAND_STARTS];
+  longint last_word_cycle;
+  bit     finished;
+
+  task automatic fail(input string message);
+    $display("ERROR at %0t (clk cycle %0d, test %s): %s", $realtime, cycle, test_name, message);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // clocks
+  real clk_period_ns;
+
+  initial begin
+    clk = 1'b0;
+    clk_period_ns = 8.695;
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #3.7;
+    forever #12.5 ring_clk = ~ring_clk;
+  end
+
+  // sample input, output check, pass-through and watchdogs
+  logic [255:0] pt_data_sent [2];
+  logic         pt_valid_sent [2];
+  logic [14:0]  pt_tag_sent [2];
+  int           pt_edges;
+  logic         cod_valid_before;
+  logic         cod_ready_before;
+  logic [63:0]  cod_data_before;
+  logic         cod_last_before;
+  logic         rst_n_before;
+
+  function automatic logic [31:0] junk_word();
+    return $urandom();
+  endfunction
+
+  always @(posedge clk) begin
+    logic [64:0] expected;
+    logic [64:0] observed;
+    bit          long_hold;
+
+    cycle++;
+
+    // pass-through: every beat one cycle later, also in reset
+    if (pt_edges >= 2) begin
+      if (pt_out_data !== pt_data_sent[1] || pt_out_valid !== pt_valid_sent[1] || pt_out_tag !== pt_tag_sent[1])
+        fail($sformatf("pass-through: got valid %b tag %h, expected valid %b tag %h (data %s)",
+                       pt_out_valid, pt_out_tag, pt_valid_sent[1], pt_tag_sent[1],
+                       pt_out_data === pt_data_sent[1] ? "equal" : "differs"));
+    end
+    pt_edges++;
+    pt_data_sent[1] = pt_data_sent[0];
+    pt_valid_sent[1] = pt_valid_sent[0];
+    pt_tag_sent[1] = pt_tag_sent[0];
+    pt_data_sent[0] = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+    pt_valid_sent[0] = 1'($urandom());
+    pt_tag_sent[0] = 15'($urandom());
+    pt_in_data <= pt_data_sent[0];
+    pt_in_valid <= pt_valid_sent[0];
+    pt_in_tag <= pt_tag_sent[0];
+
+    if (clk_checks) begin
+      if (scan_out !== 8'd0)
+        fail($sformatf("scan_out is %h", scan_out));
+      if ($isunknown(smp_ready) || $isunknown(cod_valid) || $isunknown(cod_last))
+        fail($sformatf("unknown control output: smp_ready %b cod_valid %b cod_last %b", smp_ready, cod_valid, cod_last));
+      if (!rst_n && smp_ready)
+        fail("smp_ready high while rst_n is asserted");
+
+      // output stream rules
+      if (!cod_valid && (cod_data !== 64'd0 || cod_last !== 1'b0))
+        fail($sformatf("cod_data %h cod_last %b while cod_valid is low", cod_data, cod_last));
+      if (rst_n && rst_n_before && cod_valid_before && !cod_ready_before) begin
+        if (!cod_valid || cod_data !== cod_data_before || cod_last !== cod_last_before)
+          fail($sformatf("output changed while not taken: %b %h %b after %h %b",
+                         cod_valid, cod_data, cod_last, cod_data_before, cod_last_before));
+      end
+
+      // output words against the model
+      if (cod_valid && cod_ready) begin
+        observed = {cod_last, cod_data};
+        if (alt_armed && out_pointer == alt_a) begin
+          alt_armed = 1'b0;
+          if (observed === output_words[alt_b][64:0]) begin
+            out_pointer = alt_b;
+            $display("note: tile after the interrupted commit took the new set");
+          end else begin
+            alt_skip = 1'b1;
+            $display("note: tile after the interrupted commit kept the previous set");
+          end
+        end
+        if (out_pointer >= output_total)
+          fail($sformatf("output word %h beyond the %0d expected", cod_data, output_total));
+        expected = output_words[out_pointer][64:0];
+        if (observed !== expected)
+          fail($sformatf("output word %0d: got %h last %b, expected %h last %b",
+                         out_pointer, cod_data, cod_last, expected[63:0], expected[64]));
+        out_pointer++;
+        if (alt_skip && out_pointer == alt_b) begin
+          out_pointer = alt_end;
+          alt_skip = 1'b0;
+        end
+        last_progress = cycle;
+      end
+
+      // input stream
+      if (smp_valid && smp_ready) begin
+        if (accepted < BAND_STARTS * 2048 && accepted % 2048 == 0)
+          band_start_cycle[accepted / 2048] = cycle;
+        accepted++;
+        if (accepted == input_total)
+          last_word_cycle = cycle;
+        last_progress = cycle;
+      end else if (smp_valid && accepted > 0 && accepted < input_total) begin
+        input_stall_cycles++;
+      end
+    end
+
+    if (!smp_valid || smp_ready) begin
+      if (accepted < feed_limit && $urandom_range(99) >= valid_stall) begin
+        smp_valid <= 1'b1;
+        smp_data <= input_words[accepted];
+      end else begin
+        smp_valid <= 1'b0;
+        smp_data <= junk_word();
+      end
+    end
+
+    long_hold = hold_period != 0 && (cycle % hold_period) < hold_length;
+    cod_ready <= out_pointer < hold_at && !long_hold && $urandom_range(99) >= ready_stall;
+
+    cod_valid_before = cod_valid;
+    cod_ready_before = cod_ready;
+    cod_data_before = cod_data;
+    cod_last_before = cod_last;
+    rst_n_before = rst_n;
+
+    if (!finished && cycle > watchdog_limit)
+      fail($sformatf("watchdog: the run took more than %0d cycles", watchdog_limit));
+    if (!finished && cycle - last_progress > STALL_LIMIT)
+      fail($sformatf("watchdog: no progress for %0d cycles (%0d of %0d words in, %0d of %0d out)",
+                     STALL_LIMIT, accepted, input_total, out_pointer, output_total));
+  end
+
+  // ring frames: expectations from the control process, checks here
+  logic [31:0] frame_expected [RING_FRAMES];
+  logic [31:0] frame_mask [RING_FRAMES];
+  bit          frame_maybe [RING_FRAMES];
+  logic [15:0] frame_data [RING_FRAMES];
+  bit          frame_taken [RING_FRAMES];
+  int          frames_sent;
+  int          frames_seen;
+  int          frames_due;
+  int          frames_resolved;
+  longint      frame_due [RING_FRAMES];
+  longint      ring_cycle;
+  bit          in_active;
+  bit          in_lost;
+  int          in_bits;
+  longint      in_start;
+  bit          out_active;
+  bit          out_ignore;
+  int          out_bits;
+  longint      out_start;
+  logic [31:0] out_shift;
+
+  task automatic resolve(input int index, input bit taken, input logic [15:0] data);
+    frame_taken[index] = taken;
+    frame_data[index] = data;
+    frames_resolved = index + 1;
+    last_progress = cycle;
+  endtask
+
+  always @(posedge ring_clk) begin
+    int index;
+
+    ring_cycle++;
+
+    if (!ring_rst_n) begin
+      // frames in flight are lost, and the transmitter must be quiet
+      if (ring_checks && ring_out_frame !== 1'b0)
+        fail("ring_out_frame high while ring_rst_n is asserted");
+      for (int i = frames_due; i < frames_seen; i++)
+        resolve(i, 1'b0, 16'd0);
+      frames_due = frames_seen;
+      if (in_active)
+        in_lost = 1'b1;
+      out_active = 1'b0;
+      out_ignore = 1'b1;
+    end
+
+    // frames arriving
+    if (ring_in_frame) begin
+      if (!in_active) begin
+        in_active = 1'b1;
+        in_bits = 0;
+        in_start = ring_cycle;
+        in_lost = !ring_rst_n;
+      end
+      in_bits++;
+      if (in_bits == 32) begin
+        index = frames_seen;
+        if (in_lost) begin
+          resolve(index, 1'b0, 16'd0);
+        end else begin
+          frame_due[index] = in_start + RING_LATENCY;
+        end
+        frames_seen++;
+        if (in_lost)
+          frames_due = frames_seen;
+      end
+    end else begin
+      in_active = 1'b0;
+    end
+
+    // frames leaving
+    if (ring_checks) begin
+      if ($isunknown(ring_out_frame) || $isunknown(ring_out_data))
+        fail($sformatf("unknown ring output: frame %b data %b", ring_out_frame, ring_out_data));
+      if (!ring_out_frame && ring_out_data)
+        fail("ring_out_data high while ring_out_frame is low");
+    end
+
+    if (out_ignore) begin
+      if (ring_rst_n && !ring_out_frame)
+        out_ignore = 1'b0;
+    end else if (ring_out_frame) begin
+      if (!out_active) begin
+        out_active = 1'b1;
+        out_bits = 0;
+        out_start = ring_cycle;
+        if (frames_due >= frames_seen || frame_due[frames_due] != ring_cycle)
+          fail($sformatf("ring frame leaves at ring cycle %0d, none due then", ring_cycle));
+      end
+      out_shift = {out_shift[30:0], ring_out_data};
+      out_bits++;
+      if (out_bits > 32)
+        fail("ring frame longer than 32 bits");
+    end else if (out_active) begin
+      out_active = 1'b0;
+      index = frames_due;
+      if (out_bits != 32)
+        fail($sformatf("ring frame of %0d bits", out_bits));
+      if ((out_shift & frame_mask[index]) !== (frame_expected[index] & frame_mask[index]))
+        fail($sformatf("ring frame %0d: got %h, expected %h (mask %h)", index, out_shift,
+                       frame_expected[index], frame_mask[index]));
+      frames_due++;
+      resolve(index, 1'b1, out_shift[15:0]);
+    end
+
+    // a frame that should have started by now
+    if (!out_ignore && frames_due < frames_seen && !out_active && frame_due[frames_due] < ring_cycle) begin
+      if (frame_maybe[frames_due]) begin
+        frames_due++;
+        resolve(frames_due - 1, 1'b0, 16'd0);
+      end else begin
+        fail($sformatf("no ring frame %0d ring cycles after frame %0d arrived", RING_LATENCY, frames_due));
+      end
+    end
+  end
+
+  // ring master
+  function automatic logic [31:0] answer(input logic [31:0] frame, input logic [15:0] data);
+    logic [1:0] op;
+    logic [3:0] hop;
+    op = frame[31:30];
+    hop = frame[29:26];
+    if ((op == 2'd1 || op == 2'd2) && hop == 4'd0)
+      return {2'd3, 4'd0, 2'd0, frame[23:16], data};
+    if (op == 2'd1 || op == 2'd2)
+      return {op, hop - 4'd1, frame[25:0]};
+    return frame;
+  endfunction
+
+  // ring inputs change on the falling edge, clear of the sampling edge
+  task automatic ring_send(input logic [31:0] frame, input bit at_once);
+    for (int i = 31; i >= 0; i--) begin
+      if (i != 31 || !at_once)
+        @(negedge ring_clk);
+      ring_in_frame = 1'b1;
+      ring_in_data = frame[i];
+    end
+    @(negedge ring_clk);
+    ring_in_frame = 1'b0;
+    ring_in_data = 1'b0;
+  endtask
+
+  task automatic ring_frame(input logic [31:0] frame, input logic [23:0] flags, input bit wait_answer,
+                            output logic [15:0] data, output bit taken);
+    int index;
+    bit access;
+    access = (frame[31:30] == 2'd1 || frame[31:30] == 2'd2) && frame[29:26] == 4'd0;
+    index = frames_sent;
+    frames_sent++;
+    frame_expected[index] = answer(frame, frame[31:30] == 2'd1 ? frame[15:0] : flags[15:0]);
+    frame_mask[index] = (access && frame[31:30] == 2'd2 && !flags[FLAG_CHECK]) ? 32'hFFFF_0000 : 32'hFFFF_FFFF;
+    frame_maybe[index] = flags[FLAG_MAYBE];
+    ring_send(frame, flags[FLAG_AT_ONCE]);
+    data = 16'd0;
+    taken = 1'b0;
+    if (wait_answer) begin
+      while (frames_resolved <= index)
+        @(posedge ring_clk);
+      data = frame_data[index];
+      taken = frame_taken[index];
+    end
+  endtask
+
+  // control
+  bit          maybe_taken;
+  bit          verbose;
+
+  task automatic wait_clk(input int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic run_script();
+    logic [7:0]  op;
+    logic [23:0] a;
+    logic [31:0] b;
+    logic [15:0] data;
+    bit          taken;
+    int          tries;
+    longint      band_cycles;
+
+    for (int step = 0; step < SCRIPT_DEPTH; step++) begin
+      op = script[step][63:56];
+      a = script[step][55:32];
+      b = script[step][31:0];
+      if ($isunknown(script[step]))
+        fail($sformatf("script step %0d is unknown: missing vectors for test '%s'?", step, test_name));
+      if (verbose)
+        $display("%t step %0d: op %h a %h b %h (%0d words in, %0d out)", $realtime, step, op, a, b, accepted, out_pointer);
+      case (op)
+        OP_SIZES: begin
+          input_total = int'(a);
+          output_total = int'(b);
+        end
+        OP_WATCHDOG: watchdog_limit = longint'(b);
+        OP_MODE: begin
+          valid_stall = int'(a[7:0]);
+          ready_stall = int'(a[15:8]);
+          hold_period = int'(b[15:0]);
+          hold_length = int'(b[31:16]);
+        end
+        OP_FEED: feed_limit = int'(b);
+        OP_WAIT_IN: while (accepted < int'(b)) @(negedge clk);
+        OP_WAIT_OUT: while (out_pointer < int'(b)) @(negedge clk);
+        OP_HOLD_OUT: hold_at = longint'(b);
+        OP_SKIP_OUT: out_pointer = int'(b);
+        OP_ALT: begin
+          alt_a = int'(a);
+          alt_b = int'(b[31:16]);
+          alt_end = int'(b[15:0]);
+          alt_armed = 1'b1;
+        end
+        OP_RING: begin
+          ring_frame(b, a, !a[FLAG_NO_WAIT], data, taken);
+          if (a[FLAG_MAYBE])
+            maybe_taken = taken;
+        end
+        OP_POLL: begin
+          tries = 0;
+          do begin
+            ring_frame(b, 24'd0, 1'b1, data, taken);
+            tries++;
+            if (tries > POLL_LIMIT)
+              fail("COMMIT stays busy");
+          end while (data[0]);
+        end
+        OP_RING_RESET: begin
+          fork
+            if (!a[16])
+              ring_frame(b, 24'd0, 1'b0, data, taken);
+            begin
+              // reset edges between clock edges, so no flop sees both at once
+              repeat (int'(a[7:0])) @(posedge ring_clk);
+              @(negedge ring_clk);
+              ring_rst_n = 1'b0;
+              repeat (int'(a[15:8])) @(negedge ring_clk);
+              ring_rst_n = 1'b1;
+            end
+          join
+        end
+        OP_RST_ASSERT: begin
+          @(negedge clk);
+          rst_n = 1'b0;
+        end
+        OP_RST_RELEASE: begin
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+        OP_DELAY: wait_clk(int'(b));
+        OP_IN_BELOW: begin
+          if (accepted >= int'(b))
+            fail($sformatf("step %0d finished after word %0d was accepted", step - 1, b));
+        end
+        OP_READ_MAYBE: begin
+          ring_frame(b, 24'd0, 1'b1, data, taken);
+          if (data !== (maybe_taken ? a[15:0] : b[15:0]))
+            fail($sformatf("register %h reads %h after a write that was %s", b[23:16], data,
+                           maybe_taken ? "answered" : "not answered"));
+        end
+        OP_FIGURES: begin
+          band_cycles = last_word_cycle - band_start_cycle[(input_total - 1) / int'(a)];
+          for (int band = 1; band <= (input_total - 1) / int'(a); band++) begin
+            if (band_start_cycle[band] - band_start_cycle[band - 1] > band_cycles)
+              band_cycles = band_start_cycle[band] - band_start_cycle[band - 1];
+          end
+          $display("FIGURE band_cycles %0d", band_cycles);
+          $display("FIGURE input_stall_cycles %0d", input_stall_cycles);
+        end
+        OP_END: begin
+          while (accepted < input_total || out_pointer < output_total) @(negedge clk);
+          finished = 1'b1;
+          hold_at = NO_HOLD;
+          wait_clk(500);
+          if (out_pointer != output_total)
+            fail($sformatf("%0d output words, expected %0d", out_pointer, output_total));
+          return;
+        end
+        default: fail($sformatf("script step %0d has opcode %h", step, op));
+      endcase
+      last_progress = cycle;
+    end
+    fail("script has no end");
+  endtask
+
+  initial begin
+    int seed;
+    $timeformat(-9, 1, " ns", 0);
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    verbose = $test$plusargs("verbose");
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    $readmemh({"tb/vectors/", test_name, "/input.hex"}, input_words);
+    $readmemh({"tb/vectors/", test_name, "/output.hex"}, output_words);
+    $readmemh({"tb/vectors/", test_name, "/script.hex"}, script);
+
+    cycle = 0;
+    last_progress = 0;
+    watchdog_limit = 1000000;
+    hold_at = NO_HOLD;
+    feed_limit = 0;
+    accepted = 0;
+    out_pointer = 0;
+    input_stall_cycles = 0;
+    smp_valid = 1'b0;
+    smp_data = 32'd0;
+    cod_ready = 1'b0;
+    ring_in_frame = 1'b0;
+    ring_in_data = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'd0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+
+    // both resets from the start, released apart
+    repeat (4) @(posedge ring_clk);
+    ring_rst_n <= 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
+    clk_checks = 1'b1;
+    ring_checks = 1'b1;
+
+    run_script();
+    $display("test %s: %0d words in, %0d words out, %0d ring frames, %0d cycles",
+             test_name, accepted, out_pointer, frames_sent, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
