@@ -37,7 +37,7 @@ module hte_cod #(
   output logic                   cod_done
 );
 
-  // payload words on their way, at most; seven keep 8 bytes a cycle over the read loop
+  // Seven payload words in flight cover the read loop at 8 bytes a cycle.
   localparam int QUEUE_WORDS = 7;
   localparam int READ_STAGES = 4;
   localparam int BLOCKS = 10;
@@ -260,7 +260,7 @@ module hte_cod #(
   logic [READ_STAGES-1:0][1:0] read_offset;
   logic [READ_STAGES-1:0][3:0] read_count;
 
-  // realigner input stage: drop the leading bytes, clear the unused ones
+  // realigner first stage, leading bytes dropped and unused ones cleared
   logic [31:0] lane_data_a;
   logic [31:0] lane_data_b;
   logic [63:0] shifted;
@@ -287,7 +287,7 @@ module hte_cod #(
   logic [3:0]  chunk_bytes;
   logic [63:0] chunk_data;
 
-  // realigner packing stage
+  // realigner second stage, packing behind the pending bytes
   logic [2:0]  fill;
   logic [63:0] pending;
   logic [63:0] rotated;
@@ -342,7 +342,7 @@ module hte_cod #(
   logic queue_ready;
   logic load_header;
   logic load_from_queue;
-  logic load_from_push;
+  logic load_from_realigner;
   logic queue_push;
   logic release_credit;
   logic band_end;
@@ -352,8 +352,8 @@ module hte_cod #(
   assign queue_ready = queue_count != '0;
   assign load_header = output_free && headers_left;
   assign load_from_queue = output_free && !headers_left && queue_ready;
-  assign load_from_push = output_free && !headers_left && !queue_ready && word_made;
-  assign queue_push = word_made && !load_from_push;
+  assign load_from_realigner = output_free && !headers_left && !queue_ready && word_made;
+  assign queue_push = word_made && !load_from_realigner;
   assign release_credit = chunk_valid && !word_made;
   assign band_end = pop && cod_last;
 
@@ -613,7 +613,7 @@ module hte_cod #(
       end
       queue_count <= queue_count + 4'(queue_push) - 4'(load_from_queue);
 
-      if (load_header || load_from_queue || load_from_push) begin
+      if (load_header || load_from_queue || load_from_realigner) begin
         if (load_header) begin
           cod_data <= header_word;
         end else if (load_from_queue) begin
