@@ -1,9 +1,17 @@
+// Coefficient store: two halves of two 512x64 banks, one band per half.
+// Half-quads from the lifting are registered, turned to sign-magnitude and
+// queued per bank, and each queue writes its bank whenever it holds an entry.
+// Reads of the band being coded go out as quad pairs to the lanes when no
+// write waits in that half. The store also counts the exponent histogram and
+// keeps each half's band fields for rate control.
 module hte_store #(
   parameter int LANES = 2
 ) (
   input  logic             clk,
   input  logic             reset_n,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic             test_mode,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0]       write_valid,
   input  logic [3:0]       write_half,
   input  logic [3:0][3:0]  write_block,
@@ -31,6 +39,7 @@ module hte_store #(
   output logic [3:0]       estimate_plane_min,
   output logic [3:0]       estimate_plane_max,
   output logic [3:0]       estimate_plane_offset,
+  // hist_count is the count of the hist_bin presented one cycle earlier
   input  logic [3:0]       hist_bin,
   output logic [12:0]      hist_count,
   output logic             code_ready,
@@ -47,4 +56,403 @@ module hte_store #(
   output logic             pair_last,
   input  logic [LANES-1:0] pair_credit
 );
+
+  localparam int PORTS = 4;
+  localparam int BANKS = 4;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int ENTRY_BITS = 42;
+
+  // A done pulse takes effect three cycles late, once the last write of its
+  // level has passed the input register into the queues and the histogram.
+  localparam int DONE_DELAY = 3;
+
+  // input registers
+  logic [3:0]       input_valid;
+  logic [3:0]       input_half;
+  logic [3:0][3:0]  input_block;
+  logic [3:0][2:0]  input_row;
+  logic [3:0][5:0]  input_column;
+  logic [3:0][31:0] input_data;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      input_valid <= '0;
+    end else begin
+      input_valid <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_half <= write_half;
+    input_block <= write_block;
+    input_row <= write_row;
+    input_column <= write_column;
+    input_data <= write_data;
+  end
+
+  // sign-magnitude half-quads and their bank addresses
+  function automatic logic [15:0] sign_magnitude(input logic [15:0] value);
+    logic [14:0] magnitude;
+    magnitude = value[15] ? 15'(-value) : value[14:0];
+    return {value[15] && magnitude != '0, magnitude};
+  endfunction
+
+  function automatic logic [8:0] store_address(
+    input logic [3:0] block,
+    input logic [1:0] line_pair,
+    input logic [4:0] pair_column
+  );
+    if (block < 4'd3) begin
+      return {block[1:0], line_pair, pair_column};
+    end else if (block < 4'd6) begin
+      return {2'b11, 2'(block - 4'd3), line_pair[0], pair_column[3:0]};
+    end
+    return {4'b1111, 2'(block - 4'd6), pair_column[2:0]};
+  endfunction
+
+  logic [PORTS-1:0][ENTRY_BITS-1:0] entry;
+  logic [BANKS-1:0][PORTS-1:0]      push;
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      entry[port] = {
+        input_row[port][0],
+        store_address(input_block[port], input_row[port][2:1], input_column[port][5:1]),
+        sign_magnitude(input_data[port][31:16]),
+        sign_magnitude(input_data[port][15:0])
+      };
+      for (int bank = 0; bank < BANKS; bank++) begin
+        push[bank][port] = input_valid[port] && {input_half[port], input_column[port][0]} == 2'(bank);
+      end
+    end
+  end
+
+  // write queues
+  logic [BANKS-1:0]                 queue_empty;
+  logic [BANKS-1:0][ENTRY_BITS-1:0] queue_head;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_queue
+    hte_store_queue #(
+      .DEPTH (QUEUE_DEPTH),
+      .WIDTH (ENTRY_BITS),
+      .PORTS (PORTS)
+    ) u_queue (
+      .clk        (clk),
+      .reset_n    (reset_n),
+      .push       (push[bank]),
+      .push_entry (entry),
+      .empty      (queue_empty[bank]),
+      .head_entry (queue_head[bank])
+    );
+  end
+
+  // band fields per half
+  logic [1:0][11:0] half_budget;
+  logic [1:0][3:0]  half_plane_min;
+  logic [1:0][3:0]  half_plane_max;
+  logic [1:0][3:0]  half_plane_offset;
+  logic [1:0][7:0]  half_band_index;
+  logic [1:0]       half_band_last;
+
+  always_ff @(posedge clk) begin
+    if (band_start) begin
+      half_budget[band_half] <= band_budget;
+      half_plane_min[band_half] <= band_plane_min;
+      half_plane_max[band_half] <= band_plane_max;
+      half_plane_offset[band_half] <= band_plane_offset;
+      half_band_index[band_half] <= band_index;
+      half_band_last[band_half] <= band_last;
+    end
+  end
+
+  // done pulses, delayed
+  logic [DONE_DELAY-2:0] level1_delay;
+  logic [DONE_DELAY-2:0] level2_delay;
+  logic [DONE_DELAY-2:0] level3_delay;
+  logic [DONE_DELAY-2:0] level1_delay_half;
+  logic [DONE_DELAY-2:0] level2_delay_half;
+  logic [DONE_DELAY-2:0] level3_delay_half;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      level1_delay <= '0;
+      level2_delay <= '0;
+      level3_delay <= '0;
+    end else begin
+      level1_delay <= {level1_delay[DONE_DELAY-3:0], level1_done};
+      level2_delay <= {level2_delay[DONE_DELAY-3:0], level2_done};
+      level3_delay <= {level3_delay[DONE_DELAY-3:0], level3_done};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    level1_delay_half <= {level1_delay_half[DONE_DELAY-3:0], level1_done_half};
+    level2_delay_half <= {level2_delay_half[DONE_DELAY-3:0], level2_done_half};
+    level3_delay_half <= {level3_delay_half[DONE_DELAY-3:0], level3_done_half};
+  end
+
+  logic level1_seen;
+  logic level2_seen;
+  logic level3_seen;
+  logic level1_seen_half;
+  logic level2_seen_half;
+  logic level3_seen_half;
+
+  assign level1_seen = level1_delay[DONE_DELAY-2];
+  assign level2_seen = level2_delay[DONE_DELAY-2];
+  assign level3_seen = level3_delay[DONE_DELAY-2];
+  assign level1_seen_half = level1_delay_half[DONE_DELAY-2];
+  assign level2_seen_half = level2_delay_half[DONE_DELAY-2];
+  assign level3_seen_half = level3_delay_half[DONE_DELAY-2];
+
+  // estimate request, registered with the last delay stage
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      estimate_request <= 1'b0;
+      estimate_half <= 1'b0;
+    end else begin
+      estimate_request <= level1_seen;
+      if (level1_seen) begin
+        estimate_half <= level1_seen_half;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (level1_seen) begin
+      estimate_budget <= half_budget[level1_seen_half];
+      estimate_plane_min <= half_plane_min[level1_seen_half];
+      estimate_plane_max <= half_plane_max[level1_seen_half];
+      estimate_plane_offset <= half_plane_offset[level1_seen_half];
+    end
+  end
+
+  // histogram
+  logic [7:0]       coefficient_valid;
+  logic [7:0]       coefficient_half;
+  logic [7:0][15:0] coefficient_value;
+  logic [1:0]       band_start_half;
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      for (int side = 0; side < 2; side++) begin
+        coefficient_valid[2 * port + side] = input_valid[port];
+        coefficient_half[2 * port + side] = input_half[port];
+        coefficient_value[2 * port + side] = input_data[port][16 * side +: 16];
+      end
+    end
+    band_start_half = {band_start && band_half, band_start && !band_half};
+  end
+
+  hte_store_histogram u_histogram (
+    .clk               (clk),
+    .reset_n           (reset_n),
+    .coefficient_valid (coefficient_valid),
+    .coefficient_half  (coefficient_half),
+    .coefficient_value (coefficient_value),
+    .level1_clear      (band_start_half),
+    .deep_renew        (band_start_half),
+    .read_half         (estimate_half),
+    .read_bin          (hist_bin),
+    .read_count        (hist_count)
+  );
+
+  // band state per half
+  logic [1:0] level1_ready;
+  logic [1:0] level2_ready;
+  logic [1:0] level3_ready;
+  logic [1:0] read_waiting;
+  logic       next_read_half;
+  logic       code_taken;
+  logic       reader_start;
+
+  logic       reader_active;
+  logic       read_issue;
+  logic       read_half;
+  logic [8:0] read_address;
+  logic [3:0] read_block;
+  logic       read_scan;
+  logic       read_first;
+  logic       read_last;
+  logic       read_band_done;
+
+  assign code_ready = level1_ready[code_half];
+  assign code_budget = half_budget[code_half];
+  assign code_band_index = half_band_index[code_half];
+  assign code_band_last = half_band_last[code_half];
+  assign code_taken = code_start && code_ready;
+  assign reader_start = !reader_active && read_waiting[next_read_half];
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      half_free <= 2'b11;
+      level1_ready <= '0;
+      level2_ready <= '0;
+      level3_ready <= '0;
+      read_waiting <= '0;
+      code_half <= 1'b0;
+      next_read_half <= 1'b0;
+    end else begin
+      for (int half = 0; half < 2; half++) begin
+        if (band_start_half[half]) begin
+          half_free[half] <= 1'b0;
+          level2_ready[half] <= 1'b0;
+          level3_ready[half] <= 1'b0;
+        end else begin
+          if (read_band_done && read_half == 1'(half)) begin
+            half_free[half] <= 1'b1;
+          end
+          if (level2_seen && level2_seen_half == 1'(half)) begin
+            level2_ready[half] <= 1'b1;
+          end
+          if (level3_seen && level3_seen_half == 1'(half)) begin
+            level3_ready[half] <= 1'b1;
+          end
+        end
+
+        if (code_taken && code_half == 1'(half)) begin
+          level1_ready[half] <= 1'b0;
+          read_waiting[half] <= 1'b1;
+        end else begin
+          if (level1_seen && level1_seen_half == 1'(half)) begin
+            level1_ready[half] <= 1'b1;
+          end
+          if (reader_start && next_read_half == 1'(half)) begin
+            read_waiting[half] <= 1'b0;
+          end
+        end
+      end
+      if (code_taken) begin
+        code_half <= !code_half;
+      end
+      if (reader_start) begin
+        next_read_half <= !next_read_half;
+      end
+    end
+  end
+
+  // reads
+  logic [1:0] write_pending;
+
+  assign write_pending = {!(&queue_empty[3:2]), !(&queue_empty[1:0])};
+
+  hte_store_reader #(
+    .LANES (LANES)
+  ) u_reader (
+    .clk           (clk),
+    .reset_n       (reset_n),
+    .start         (reader_start),
+    .start_half    (next_read_half),
+    .level2_ready  (level2_ready),
+    .level3_ready  (level3_ready),
+    .write_pending (write_pending),
+    .pair_credit   (pair_credit),
+    .active        (reader_active),
+    .issue         (read_issue),
+    .read_half     (read_half),
+    .read_address  (read_address),
+    .read_block    (read_block),
+    .read_scan     (read_scan),
+    .read_first    (read_first),
+    .read_last     (read_last),
+    .band_done     (read_band_done)
+  );
+
+  // bank inputs, all from flops
+  logic [BANKS-1:0]       bank_enable;
+  logic [BANKS-1:0]       bank_write;
+  logic [BANKS-1:0][8:0]  bank_address;
+  logic [BANKS-1:0][31:0] bank_data;
+  logic [BANKS-1:0]       bank_mask_upper;
+  logic [BANKS-1:0]       bank_mask_lower;
+  logic [BANKS-1:0][63:0] bank_read_data;
+  logic [BANKS-1:0][63:0] capture;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic read_here;
+
+    assign read_here = read_issue && read_half == 1'(bank / 2);
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        bank_enable[bank] <= 1'b0;
+        bank_write[bank] <= 1'b0;
+      end else begin
+        bank_enable[bank] <= !queue_empty[bank] || read_here;
+        bank_write[bank] <= !queue_empty[bank];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!queue_empty[bank]) begin
+        bank_address[bank] <= queue_head[bank][40:32];
+        bank_data[bank] <= queue_head[bank][31:0];
+        bank_mask_upper[bank] <= queue_head[bank][41];
+        bank_mask_lower[bank] <= !queue_head[bank][41];
+      end else if (read_here) begin
+        bank_address[bank] <= read_address;
+      end
+    end
+
+    hte_sram_512x64 u_sram (
+      .clk        (clk),
+      .enable     (bank_enable[bank]),
+      .write      (bank_write[bank]),
+      .address    (bank_address[bank]),
+      .write_data ({bank_data[bank], bank_data[bank]}),
+      .write_mask ({{32{bank_mask_upper[bank]}}, {32{bank_mask_lower[bank]}}}),
+      .read_data  (bank_read_data[bank])
+    );
+
+    // capture at the macro, no logic in front
+    always_ff @(posedge clk) begin
+      capture[bank] <= bank_read_data[bank];
+    end
+  end
+
+  // quad pair fields alongside the read: address, memory, capture
+  logic [2:0]      flight_valid;
+  logic [2:0]      flight_half;
+  logic [2:0][3:0] flight_block;
+  logic [2:0]      flight_scan;
+  logic [2:0]      flight_first;
+  logic [2:0]      flight_last;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      flight_valid <= '0;
+      pair_valid <= 1'b0;
+    end else begin
+      flight_valid <= {flight_valid[1:0], read_issue};
+      pair_valid <= flight_valid[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_half <= {flight_half[1:0], read_half};
+    flight_block <= {flight_block[1:0], read_block};
+    flight_scan <= {flight_scan[1:0], read_scan};
+    flight_first <= {flight_first[1:0], read_first};
+    flight_last <= {flight_last[1:0], read_last};
+    if (flight_valid[2]) begin
+      pair_data <= flight_half[2] ? {capture[3], capture[2]} : {capture[1], capture[0]};
+      pair_block <= flight_block[2];
+      pair_scan <= flight_scan[2];
+      pair_first <= flight_first[2];
+      pair_last <= flight_last[2];
+    end
+  end
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!reset_n) !(code_start && !code_ready))
+    else $error("code_start while no band is ready to code");
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_check
+    assert property (@(posedge clk) disable iff (!reset_n) !(write_valid[port] && half_free[write_half[port]]))
+      else $error("write on port %0d to a free half", port);
+  end
+  /* verilator lint_on SYNCASYNCNET */
+`endif
+
 endmodule

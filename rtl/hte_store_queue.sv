@@ -1,0 +1,69 @@
+// Write queue of one store bank: up to PORTS entries in a cycle, one out.
+// The bank takes the head in every cycle that the queue holds an entry, because
+// writes go before reads.
+module hte_store_queue #(
+  parameter int DEPTH = 8,
+  parameter int WIDTH = 42,
+  parameter int PORTS = 4
+) (
+  input  logic                        clk,
+  input  logic                        reset_n,
+  input  logic [PORTS-1:0]            push,
+  input  logic [PORTS-1:0][WIDTH-1:0] push_entry,
+  output logic                        empty,
+  output logic [WIDTH-1:0]            head_entry
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int PUSH_BITS = $clog2(PORTS + 1);
+
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
+  logic [POINTER_BITS-1:0]     head;
+  logic [POINTER_BITS-1:0]     tail;
+  logic [COUNT_BITS-1:0]       count;
+
+  // slots of this cycle's entries, in port order
+  logic [PORTS-1:0][POINTER_BITS-1:0] slot;
+  logic [PUSH_BITS-1:0]               pushes;
+
+  always_comb begin
+    pushes = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      slot[port] = tail + POINTER_BITS'(pushes);
+      pushes = pushes + PUSH_BITS'(push[port]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < PORTS; port++) begin
+      if (push[port]) begin
+        entries[slot[port]] <= push_entry[port];
+      end
+    end
+  end
+
+  // pointers
+  assign empty = count == '0;
+  assign head_entry = entries[head];
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+    end else begin
+      tail <= tail + POINTER_BITS'(pushes);
+      head <= head + POINTER_BITS'(!empty);
+      count <= count + COUNT_BITS'(pushes) - COUNT_BITS'(!empty);
+    end
+  end
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!reset_n) int'(count) - int'(!empty) + int'(pushes) <= DEPTH)
+    else $error("store write queue overflow: %0d entries held, %0d more", count, pushes);
+  /* verilator lint_on SYNCASYNCNET */
+`endif
+
+endmodule
