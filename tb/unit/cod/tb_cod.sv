@@ -129,6 +129,8 @@ module tb_cod #(
   longint      last_transfer_cycle = 0;
   int          done_count = 0;
   longint      done_cycle = 0;
+  longint      first_word_cycle = 0;
+  longint      first_read_cycle = 0;
 
   always @(posedge clk) begin
     if (reset_n) begin
@@ -140,6 +142,8 @@ module tb_cod #(
       held_data = cod_data;
       held_last = cod_last;
 
+      if (band_open && position == 0 && cod_valid && first_word_cycle == 0) first_word_cycle = cycle;
+      if (band_open && buffer_read && first_read_cycle == 0) first_read_cycle = cycle;
       if (cod_valid && cod_ready) begin
         if (!band_open || position >= expected_count) begin
           fail("word outside a band");
@@ -241,6 +245,8 @@ module tb_cod #(
       repeat (gap) @(negedge clk);
       ready_mode = mode;
       position = 0;
+      first_word_cycle = 0;
+      first_read_cycle = 0;
       band_open = 1'b1;
       choice_valid = 1'b1;
       choice_lane = 2'(lane);
@@ -279,8 +285,9 @@ module tb_cod #(
         full_rate_cases++;
         if (loss > slowest_loss) slowest_loss = loss;
         if (band < 12) begin
-          $display("band %0d: %0d payload bytes, %0d cycles from choice to cod_done",
-                   band, payload_bytes, done_cycle - start_cycle);
+          $display("band %0d: %0d payload bytes, choice_valid to first read %0d, to cod_valid %0d, to cod_done %0d cycles",
+                   band, payload_bytes, first_read_cycle - start_cycle, first_word_cycle - start_cycle,
+                   done_cycle - start_cycle);
         end
       end
       if (errors != errors_before) failed_cases++;
