@@ -15,6 +15,7 @@ verilog_design2_top: '{top}'
 liberty_files: [{libraries}]
 mode: replace
 reset: {{{resets}}}
+reset_cycles: 4
 golden_x: {golden_x}
 coarse_cells: true
 clock: [{clocks}]
