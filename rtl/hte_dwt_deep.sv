@@ -302,10 +302,10 @@ module hte_dwt_deep (
   logic             updated_first;
   logic             updated_last;
   logic [13:0]      updated_tag;
-  logic [2:0]       serial_left;
+  logic [3:0]       serial;
 
   always_ff @(posedge clk) begin
-    if (serial_left != 3'd0) begin
+    if (pair_valid) begin
       updated_low[5:0] <= updated_low[7:2];
       updated_high[5:0] <= updated_high[7:2];
     end
@@ -322,22 +322,18 @@ module hte_dwt_deep (
     end
   end
 
-  // four pairs to the horizontal lifting
-  logic [1:0] pair_index;
-  logic       pair_valid;
+  // four pairs to the horizontal lifting, one bit a pair
+  logic pair_valid;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      serial_left <= 3'd0;
-    end else if (predicted_valid) begin
-      serial_left <= 3'd4;
-    end else if (serial_left != 3'd0) begin
-      serial_left <= serial_left - 3'd1;
+      serial <= 4'd0;
+    end else begin
+      serial <= {serial[2:0], predicted_valid};
     end
   end
 
-  assign pair_valid = serial_left != 3'd0;
-  assign pair_index = 2'(3'd4 - serial_left);
+  assign pair_valid = serial != 4'd0;
 
   logic                  lifted_valid;
   logic [1:0][1:0][15:0] lifted_low;
@@ -352,8 +348,8 @@ module hte_dwt_deep (
     .in_valid   (pair_valid),
     .in_even    ({updated_high[0], updated_low[0]}),
     .in_odd     ({updated_high[1], updated_low[1]}),
-    .in_first   (updated_first && pair_index == 2'd0),
-    .in_last    (updated_last && pair_index == 2'd3),
+    .in_first   (updated_first && serial[0]),
+    .in_last    (updated_last && serial[3]),
     .in_tag     (updated_tag),
     .out_valid  (lifted_valid),
     .out_low    (lifted_low),
@@ -490,7 +486,7 @@ module hte_dwt_deep (
   end
 
   assign active = post_valid || job_valid || second_count != 2'd0 || third_count != 2'd0
-               || return_valid != '0 || predicted_valid || serial_left != 3'd0
+               || return_valid != '0 || predicted_valid || pair_valid
                || drain != 3'd0 || ring_valid != 2'b00 || !output_empty
                || write_valid || write_done || level2_done || level3_done;
 

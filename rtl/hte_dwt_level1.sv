@@ -202,6 +202,7 @@ module hte_dwt_level1 (
   // An odd row is written two groups at a time, both memories at one address,
   // so the level-2/3 steps lose one cycle in six to it rather than one in three.
   logic             odd_head;
+  logic             last_input_group;
   logic             odd_hold;
   logic             odd_write;
   logic             odd_pair;
@@ -217,8 +218,6 @@ module hte_dwt_level1 (
   assign write_back = phase == 2'd1 && predicted_valid && predicted_kind inside {KIND_FIRST, KIND_EVEN};
   assign odd_read[0] = phase == 2'd0 && issue_valid && issue_kind == KIND_EVEN && !issue_index[0];
   assign odd_read[1] = phase == 2'd0 && issue_valid && issue_kind == KIND_EVEN && issue_index[0];
-
-  logic last_input_group;
 
   assign last_input_group = group_index == 6'd42;
 

@@ -21,9 +21,16 @@ module hte_dwt_write_queue #(
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS:0]   count;
 
+  logic [POINTER_BITS-1:0] write_slot;
+  logic [POINTER_BITS-1:0] read_slot;
+
+  // A single entry is always slot 0.
+  assign write_slot = (DEPTH > 1) ? write_pointer : '0;
+  assign read_slot = (DEPTH > 1) ? read_pointer : '0;
+
   always_ff @(posedge clk) begin
     if (push) begin
-      entries[write_pointer] <= {push_address, push_data};
+      entries[write_slot] <= {push_address, push_data};
     end
   end
 
@@ -44,7 +51,7 @@ module hte_dwt_write_queue #(
   end
 
   assign head_valid = count != '0;
-  assign {head_address, head_data} = entries[read_pointer];
+  assign {head_address, head_data} = entries[read_slot];
 
   room: assert property (@(posedge clk) disable iff (!reset_n)
     !(push && !pop && count == (POINTER_BITS+1)'(DEPTH)))
