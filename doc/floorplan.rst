@@ -1,0 +1,149 @@
+Beppu-HTE slice floorplan
+=========================
+
+The slice is hardened flat, with its eight memories placed by hand. The die is
+a 1.3:1 rectangle, wider than tall. A column of six memories stands along the
+west edge, the two lane buffers sit in the east corners, and a pass-through
+column runs from the south edge to the north edge between them.
+
+.. image:: layout.png
+   :width: 100%
+
+The picture is the placed design with metal hidden: memories, cells and the
+pass-through register band at mid-height.
+
+Die and core
+------------
+
+Every size follows from one number, the core width in ``flow/settings.tcl``.
+The die is that width plus a margin on each side, its height is the width over
+1.3, and the core height is cut down to whole rows. The margins are 20.16 um
+across (42 sites) and 22.68 um up (6 rows), so the core starts on the cells'
+grid and the tracks of every layer stay in step with the sites and rows.
+
+=================  ===================  =====================
+Item               Size (um)            Derivation
+=================  ===================  =====================
+Core               2,270.40 x 1,731.24  4,730 sites, 458 rows
+Die                2,310.72 x 1,776.60  core plus margins
+Aspect             1.301                die width over height
+=================  ===================  =====================
+
+The core width is set again from the first routed area, and the rest follows.
+The routing tracks of Metal1 to Metal5 are laid at 0.48 um across (the site
+width) and 0.42 um up (a ninth of a row), so every cell pin sits on a track in
+both directions.
+
+Memories
+--------
+
+All memory pins are on the bottom edge of the LEF view. A memory placed MX
+faces its pins up, one placed R0 faces them down, and no other orientation is
+used. The memories are found by their masters: the store's banks and the
+lifting's row memories are taken in name order, the lane buffers by lane.
+
+==================  ===============  ======  =============================
+Memory              Master           Orient  Place
+==================  ===============  ======  =============================
+bank 0 (half A)     1P 512x64        MX      west column, south edge
+bank 1 (half A)     1P 512x64        R0      above channel A
+row memory 0        1P 256x64        MX      back to back with bank 1
+row memory 1        1P 256x64        R0      above the lifting logic
+bank 3 (half B)     1P 512x64        MX      back to back with row memory 1
+bank 2 (half B)     1P 512x64        R0      north edge, above channel B
+lane buffer 0       2P 512x32        MX      south-east corner
+lane buffer 1       2P 512x32        R0      north-east corner
+==================  ===============  ======  =============================
+
+The two banks of a half face each other across a channel, so the store's
+logic for that half sits between their pin rows. The row memories face the
+lifting logic between them, and the lane buffers face the lanes.
+
+**Channels.** Each bank drives 64 data outputs and reads 64 data, 64 mask and
+about 13 control pins. The store captures every output in a flop at the
+memory and drives every input from a flop, which makes about 205 flops a
+bank, or 410 scan flops of 63.5 um2 in a channel: 26,000 um2. Along the
+784 um of a bank at a density of 0.6 that takes 55 um, and the write queues
+and the wires that leave both pin rows need as much again. The channels are
+therefore 120.96 um, rounded up to 122.40 um of whole rows.
+
+**Lifting logic.** Whatever height the column leaves between the two row
+memories goes to the lifting logic, and the flow stops if that is under
+250 um. With the present core it is 463.34 um, or 363,000 um2 beside the
+memories. In the first placement the lifting unit's 5,162 flops alone took
+331,000 um2, so its logic also spreads into the store strip east of it.
+
+**Keep-outs.** Rows are cut 5.04 um round every memory, which removes two
+rows above and below it. That leaves the router room to reach the Metal2 pins
+along the edge without cell pins in the way. Memories that stand back to back
+are 7.56 um apart, inside both keep-outs, so no cell is placed between them.
+
+Store strip and pass-through column
+-----------------------------------
+
+East of the column a strip of 250 um holds the store's read path towards the
+lanes. East of it the pass-through column is 350 um wide. Bit *i* of
+``pt_in_*`` on the south edge and bit *i* of ``pt_out_*`` on the north edge
+share one x position, in the same order (data 0 to 255, valid, tag 0 to 14),
+so each wire runs straight up on its own Metal4 track.
+
+**Bus pitch.** The 272 pins are 0.96 um apart, every second Metal4 track,
+which spans 260.16 um and leaves about 45 um of the column on either side. The
+free track between two bits takes vias and the store's traffic that crosses
+the column on Metal3 and Metal5.
+
+**Register band.** The one register stage is fenced into a band at
+mid-height, as wide as the bus plus 10 um on each side. Its 272 scan flops
+(17,270 um2) at a density of 0.6 across 280 um need 103 um, so the band is
+113.4 um (30 rows).
+
+East region and pins
+--------------------
+
+Lane 0 is placed towards the south and lane 1 towards the north, next to
+their buffers, with rate control and the output unit between them. The output
+pins are in the middle of the east edge, between the lane buffers, and the
+other pins on the west edge across from the lifting logic:
+
+=====  ==============================================================
+Edge   Pins
+=====  ==============================================================
+West   clk, rst_n, smp_*, ring_clk, ring_rst_n, ring_in_*, test_mode,
+       scan_en, scan_in
+East   cod_*, ring_out_*, scan_out
+South  pt_in_*
+North  pt_out_*
+=====  ==============================================================
+
+Signal pins and wires use Metal1 to Metal5 only. TopMetal2 belongs to the
+chip.
+
+Power grid
+----------
+
+The standard cells get Metal1 rails of 0.44 um on every row. TopMetal1 straps
+of 2.2 um run upright across the whole core, VDD and VSS 37.8 um apart and a
+pair every 75.6 um, and join the rails through via stacks. These straps are
+the block's supply pins. The memories' supply pins (VDD!, VDDARRAY! and VSS!)
+run upright on Metal4, so each memory gets horizontal Metal5 straps of 2.0 um,
+a VDD and VSS pair every 20 um, which cross those pins and meet the TopMetal1
+straps above. VDDARRAY! is tied to VDD.
+
+Scan
+----
+
+Scan flops replace the plain ones after the floorplan, and the chains are
+stitched after the first global placement, in snake order over bands of
+37.8 um. Chains 0 to 6 share the clk flops in lengths that differ by one at
+most, and chain 7 holds the ring_clk flops. A flop whose output feeds only
+another flop's data pin (the first stage of a synchronizer) is followed by
+that flop in its chain, so no chain ends on or leaves a first stage. The
+``scan_en`` tree is built by placement repair within the library's fanout
+limit of 8.
+
+Checks
+------
+
+``make check-floorplan`` holds the placed DEF to all of the above:
+utilization at most 70%, keep-outs, pin edges and the bus pitch, memory
+orientation and order, routing layers, and the scan chains once stitched.
