@@ -22,8 +22,9 @@
 // 0      read x, d of group g     read x, d of group g
 // 1      odd row of g if g even   odd row of g if g odd
 // 2      write x, d of group g-1  write x, d of group g-1
-// Odd-row writes, ring writes and level-2/3 steps take the cycles left over,
-// in that order, and a level-2/3 access needs both memories free.
+// Odd rows are written two groups at a time at one address. These writes, the
+// ring writes and the level-2/3 steps take the cycles left over, in that order,
+// and a level-2/3 access needs both memories free.
 module hte_dwt (
   input  logic             clk,
   input  logic             reset_n,

@@ -451,6 +451,8 @@ module hte_dwt_deep (
   assign output_entry[2] = {lifted_low[1], out_level ? 4'd8 : 4'd4, out_block_row, lifted_column, out_half, 1'b0};
   assign output_entry[3] = {lifted_high[1], out_level ? 4'd9 : 4'd5, out_block_row, lifted_column, out_half, lifted_last && out_done};
 
+  // Steps start their high-row read at least six (level 2) or eight (level 3)
+  // cycles apart, which leaves at most eight half-quads waiting here.
   hte_dwt_output_queue #(.WIDTH(ENTRY_BITS), .DEPTH(8)) u_output (
     .clk        (clk),
     .reset_n    (reset_n),
