@@ -91,7 +91,10 @@ u_dwt pulses ``level1_done`` with the half once every level-1 coefficient of
 the band is written, and ``level2_done`` and ``level3_done`` likewise for the
 deeper levels. The level-1 rows of a band are complete one input row after its
 last row (at once for a tile's last band). The level-2 rows need three more
-input rows and the level-3 rows seven.
+input rows. The level-3 rows need about nine, because the one write port of
+levels 2 and 3 carries a band's level-2 and level-3 coefficients in the spare
+cycles of odd rows. ``level3_done`` of a band always comes before
+``level1_done`` of the next.
 
 The two row-state memories (256x64 each) hold the vertical lifting state of
 all three levels. Level 1 alone needs about 1.6 memory accesses a cycle on
@@ -204,7 +207,13 @@ stuffing and termination per the standard. The segments of a block are:
   of production. The two-pass candidate ends after the SigProp bytes, whose
   termination is the same in both cases.
 
-The model (``model/``) is the bit-exact reference for every stream.
+The model (``model/``) is the bit-exact reference for every stream. Where
+the standard leaves a choice to the encoder (which codeword when several fit,
+padding, a final 0xFF) the model lists its choice, and the lane makes the same
+one. Two of them cost bytes that a budget must allow for: a SigProp stream
+with no bit is one 0x00 byte, so a two-pass refinement segment is never empty,
+and a MagSgn stream never ends in 0xFF, because the decoder reads 0xFF past
+the end of the stream anyway.
 
 **Lane buffer.** Each lane writes its streams for one band into its own
 512x32 two-port memory, byte *i* in word *i* / 4, bits 8(i mod 4)+7 down to
@@ -299,3 +308,16 @@ Test
 ``test_mode`` bypasses the reset synchronizers and holds every clock gate's
 test enable high. ``scan_en`` selects shift. Chains 0 to 6 hold the ``clk``
 flops, chain 7 the ``ring_clk`` flops; they are stitched in the layout.
+
+Use in a codestream
+-------------------
+
+The blocks of a band are code-blocks of an ordinary HTJ2K tile: one 10-bit
+component, three levels of the reversible 5/3 transform, two guard bits and
+nominal code-blocks of 128x8 (xcb = 7, ycb = 3) with precinct sizes of
+2^5 x 2^1 (LL3), 2^6 x 2^2, 2^7 x 2^3 and 2^8 x 2^4 by resolution, so that
+each band is one precinct in every resolution. A subband's magnitude bits are
+Mb = 11 for LL3, 12 for HL and LH and 13 for HH, and a block coded at plane q
+has Mb - 1 - q zero bit-planes. The model's codestream writer builds such a
+tile from the output, and the conformance test decodes it with an independent
+decoder.
