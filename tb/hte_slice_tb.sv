@@ -330,6 +330,8 @@ module hte_slice_tb;
       in_bits++;
       if (in_bits == 32) begin
         index = frames_seen;
+        if (verbose)
+          $display("%t ring frame %0d in at ring cycle %0d%s", $realtime, index, in_start, in_lost ? ", lost" : "");
         if (in_lost) begin
           resolve(index, 1'b0, 16'd0);
         end else begin
@@ -359,8 +361,11 @@ module hte_slice_tb;
         out_active = 1'b1;
         out_bits = 0;
         out_start = ring_cycle;
-        if (frames_due >= frames_seen || frame_due[frames_due] != ring_cycle)
-          fail($sformatf("ring frame leaves at ring cycle %0d, none due then", ring_cycle));
+        if (frames_due >= frames_seen)
+          fail($sformatf("ring frame leaves at ring cycle %0d, none due", ring_cycle));
+        if (frame_due[frames_due] != ring_cycle)
+          fail($sformatf("ring frame leaves at ring cycle %0d, frame %0d is due at %0d", ring_cycle,
+                         frames_due, frame_due[frames_due]));
       end
       out_shift = {out_shift[30:0], ring_out_data};
       out_bits++;
@@ -369,6 +374,8 @@ module hte_slice_tb;
     end else if (out_active) begin
       out_active = 1'b0;
       index = frames_due;
+      if (verbose)
+        $display("%t ring frame %h out at ring cycle %0d", $realtime, out_shift, out_start);
       if (out_bits != 32)
         fail($sformatf("ring frame of %0d bits", out_bits));
       if ((out_shift & frame_mask[index]) !== (frame_expected[index] & frame_mask[index]))
@@ -384,7 +391,8 @@ module hte_slice_tb;
         frames_due++;
         resolve(frames_due - 1, 1'b0, 16'd0);
       end else begin
-        fail($sformatf("no ring frame %0d ring cycles after frame %0d arrived", RING_LATENCY, frames_due));
+        fail($sformatf("no ring frame %0d ring cycles after frame %0d arrived (due at ring cycle %0d)",
+                       RING_LATENCY, frames_due, frame_due[frames_due]));
       end
     end
   end
@@ -587,14 +595,16 @@ module hte_slice_tb;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
 
-    // both resets from the start, released apart
-    repeat (4) @(posedge ring_clk);
-    ring_rst_n <= 1'b1;
+    // both resets from the start; the ring takes frames once its reset has
+    // passed the synchronizer
+    repeat (4) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
     @(negedge clk);
     rst_n = 1'b1;
     @(negedge clk);
     clk_checks = 1'b1;
     ring_checks = 1'b1;
+    repeat (8) @(negedge ring_clk);
 
     run_script();
     $display("test %s: %0d words in, %0d words out, %0d ring frames, %0d cycles",
