@@ -37,6 +37,16 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that scan controls the resets"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.config_request", "u_ring.config_acknowledge", "u_ring.config_fetch", "u_ring.status_request", "u_ring.status_acknowledge"]
+reason = "request, acknowledge and fetch flags of the configuration and status handshakes, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.config_hold_*", "u_ring.status_hold_*"]
+reason = "holding registers that change only while no request is out, read under the synchronized request"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
