@@ -197,7 +197,7 @@ class Run:
         whole.run(tile_words)
         tile_bands = whole.bands[self.emitted:]
         complete = kept_bands + 1 if kept_words else kept_bands
-        assert sent >= complete * BAND_WORDS + 8 * hte.WORDS_PER_ROW
+        assert sent >= complete * BAND_WORDS + 10 * hte.WORDS_PER_ROW
         assert sent < len(tile_words)
         for band in tile_bands[:kept_bands]:
             self.append_band(band)

@@ -10,12 +10,13 @@ We simulate each band cycle by cycle from the moment its lanes may start:
 * Input. Band n's first word is accepted 2,048 cycles after band n-1's at
   full rate, or later when its store half is still being read for band n-2
   (an input stall). Level 1 of band n completes one input row into band
-  n+1, level 2 three rows later and level 3 seven rows later. For the last
+  n+1, level 2 three rows later and level 3 nine rows later. For the last
   band of a tile all three complete at the end of its input.
 * Write conflicts. The level-2 and level-3 rows of band n that are written
   after its level 1 completes (one row of each, 96 and 64 half-quad writes)
-  land in the half that the lanes read. They are spread evenly over the
-  input row that produces them, and every such write costs the read issue
+  land in the half that the lanes read. The lifting writes them in the
+  spare cycles of odd input rows, so we spread them evenly over the odd
+  rows until level 3 completes, and every such write costs the read issue
   that cycle.
 * Reads. One quad pair a cycle in the store's order (for each block a
   cleanup scan and a refinement scan), one idle cycle at each change of
@@ -156,12 +157,15 @@ def read_schedule(band):
     return scans
 
 
-def conflict_cycles(level2_row, level3_row):
+def conflict_cycles(first, last):
+    """Cycles of the deep writes that land while a band is read."""
+    odd_rows = [row for row in range(first, last, ROW_CYCLES) if (row // ROW_CYCLES) % 2]
+    writes = LEVEL2_WRITES + LEVEL3_WRITES
+    span = len(odd_rows) * ROW_CYCLES
     cycles = set()
-    for row_start, writes in ((level2_row, LEVEL2_WRITES), (level3_row, LEVEL3_WRITES)):
-        if row_start is None:
-            continue
-        cycles.update(row_start + (i * ROW_CYCLES) // writes for i in range(writes))
+    for i in range(writes):
+        offset = (i * span) // writes
+        cycles.add(odd_rows[offset // ROW_CYCLES] + offset % ROW_CYCLES)
     return cycles
 
 
@@ -246,8 +250,8 @@ def estimate(bands):
             conflicts = set()
         else:
             level1 = input_first[n + 1] + ROW_CYCLES + DWT_LATENCY
-            level_done = {1: level1, 2: level1 + 3 * ROW_CYCLES, 3: level1 + 7 * ROW_CYCLES}
-            conflicts = conflict_cycles(level_done[2] - ROW_CYCLES, level_done[3] - ROW_CYCLES)
+            level_done = {1: level1, 2: level1 + 3 * ROW_CYCLES, 3: level1 + 9 * ROW_CYCLES}
+            conflicts = conflict_cycles(input_first[n + 1] + ROW_CYCLES, level_done[3])
         start = max(level1 + ESTIMATE_CYCLES, output_end + 1)
         lanes_done, last_read, reads, lost, changes, waits, stalls = code_band(band, start, level_done, conflicts)
         words = len(band.words)
