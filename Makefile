@@ -83,7 +83,7 @@ lock:
 	signoff run $(CONFIG) --only lock,design --out build/signoff-lock
 
 bench:
-	signoff run $(CONFIG) --only design,bench --out build/signoff-bench
+	tb/run_bench.sh
 
 ci:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff-ci

@@ -5,6 +5,14 @@
     "rtl/hte_clock_gate.sv",
     "rtl/hte_cod.sv",
     "rtl/hte_dwt.sv",
+    "rtl/hte_dwt_deep.sv",
+    "rtl/hte_dwt_horizontal.sv",
+    "rtl/hte_dwt_input.sv",
+    "rtl/hte_dwt_level1.sv",
+    "rtl/hte_dwt_memory.sv",
+    "rtl/hte_dwt_output_queue.sv",
+    "rtl/hte_dwt_ring_packer.sv",
+    "rtl/hte_dwt_write_queue.sv",
     "rtl/hte_lane.sv",
     "rtl/hte_pt.sv",
     "rtl/hte_rate.sv",
@@ -16,6 +24,9 @@
     "rtl/hte_sram_512x32_2p.sv",
     "rtl/hte_sram_512x64.sv",
     "rtl/hte_store.sv",
+    "rtl/hte_store_histogram.sv",
+    "rtl/hte_store_queue.sv",
+    "rtl/hte_store_reader.sv",
     "rtl/hte_sync.sv"
   ],
   "inc": [],
@@ -50,10 +61,20 @@
       "tb/hte_slice_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tb/vectors"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=reset_clk",
+      "+test=reset_ring",
+      "+test=commits",
+      "+test=limits",
+      "+test=tiles",
+      "+test=lanestall",
+      "+test=ring"
     ]
   },
   "spec": "doc/specification.rst",
