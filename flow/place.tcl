@@ -16,6 +16,11 @@ repair_design
 detailed_placement
 check_placement
 
+# supplies of every cell, the new buffers included
+global_connect
+check_power_grid -net VDD -error_file $results/reports/grid_vdd.rpt
+check_power_grid -net VSS -error_file $results/reports/grid_vss.rpt
+
 # reports
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
