@@ -9,9 +9,7 @@ module hte_store #(
 ) (
   input  logic             clk,
   input  logic             reset_n,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic             test_mode,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0]       write_valid,
   input  logic [3:0]       write_half,
   input  logic [3:0][3:0]  write_block,
@@ -139,6 +137,7 @@ module hte_store #(
     ) u_queue (
       .clk        (clk),
       .reset_n    (reset_n),
+      .test_mode  (test_mode),
       .push       (push[bank]),
       .push_entry (entry),
       .empty      (queue_empty[bank]),

@@ -78,9 +78,9 @@ module hte_store_histogram (
     end
   end
 
-  // counts
-  logic [1:0][BINS-1:0][12:0] level1_count;
-  logic [1:0][BINS-1:0][12:0] deep_count;
+  // counts, wide enough for a band's 3,072 level-1 and 1,024 deep coefficients
+  logic [1:0][BINS-1:0][11:0] level1_count;
+  logic [1:0][BINS-1:0][10:0] deep_count;
   logic [1:0]                 deep_stale;
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -94,12 +94,12 @@ module hte_store_histogram (
           if (level1_clear[half]) begin
             level1_count[half][bin] <= '0;
           end else begin
-            level1_count[half][bin] <= level1_count[half][bin] + 13'(level1_increment[half][bin]);
+            level1_count[half][bin] <= level1_count[half][bin] + 12'(level1_increment[half][bin]);
           end
           if (deep_write[half] && deep_stale[half]) begin
-            deep_count[half][bin] <= 13'(deep_increment[half][bin]);
+            deep_count[half][bin] <= 11'(deep_increment[half][bin]);
           end else begin
-            deep_count[half][bin] <= deep_count[half][bin] + 13'(deep_increment[half][bin]);
+            deep_count[half][bin] <= deep_count[half][bin] + 11'(deep_increment[half][bin]);
           end
         end
         if (deep_renew[half]) begin
@@ -116,7 +116,7 @@ module hte_store_histogram (
     if (!reset_n) begin
       read_count <= '0;
     end else begin
-      read_count <= level1_count[read_half][read_bin] + deep_count[!read_half][read_bin];
+      read_count <= 13'(level1_count[read_half][read_bin]) + 13'(deep_count[!read_half][read_bin]);
     end
   end
 

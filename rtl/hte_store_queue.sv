@@ -8,6 +8,7 @@ module hte_store_queue #(
 ) (
   input  logic                        clk,
   input  logic                        reset_n,
+  input  logic                        test_mode,
   input  logic [PORTS-1:0]            push,
   input  logic [PORTS-1:0][WIDTH-1:0] push_entry,
   output logic                        empty,
@@ -35,12 +36,36 @@ module hte_store_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < PORTS; port++) begin
-      if (push[port]) begin
-        entries[slot[port]] <= push_entry[port];
+  // Each entry sits behind its own clock gate, which saves the load mux of every bit.
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic             write;
+    logic [WIDTH-1:0] value;
+    logic             entry_clk;
+    logic [WIDTH-1:0] stored;
+
+    always_comb begin
+      write = 1'b0;
+      value = push_entry[0];
+      for (int port = 0; port < PORTS; port++) begin
+        if (push[port] && slot[port] == POINTER_BITS'(index)) begin
+          write = 1'b1;
+          value = push_entry[port];
+        end
       end
     end
+
+    hte_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= value;
+    end
+
+    assign entries[index] = stored;
   end
 
   // pointers

@@ -26,6 +26,8 @@ BENCHES = {
         "files": [
             "rtl/hte_pkg.sv",
             "rtl/hte_sram_512x64.sv",
+            "rtl/hte_clock_gate.sv",
+            "tb/cells/sg13g2_slgcp_1.sv",
             "rtl/hte_store_queue.sv",
             "rtl/hte_store_histogram.sv",
             "rtl/hte_store_reader.sv",
