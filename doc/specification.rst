@@ -124,7 +124,7 @@ the half, odd ones to the odd bank, so a *quad pair* (quad columns 2j and
 bits 63:0.
 
 The block table gives each block's first address. Within a block the
-address is ``base + line_pair * (width / 8) + quad_column / 2``:
+address is ``base + line_pair * (width / 4) + quad_column / 2``:
 
 =====  =======  ====  ====
 Index  Subband  Size  Base
@@ -141,8 +141,12 @@ Index  Subband  Size  Base
 9      HH3      32x2   504
 =====  =======  ====  ====
 
-Writes have priority over reads and wait in a short queue per bank, so the
-lifting never stalls. A read needs both banks of its half in the same cycle.
+Writes have priority over reads and wait in a queue of eight entries per
+bank, so the lifting never stalls. A queue of depth D cannot overflow while
+every window of n cycles brings at most n + D - 1 writes to its bank. Level 1
+brings at most three in every four cycles and port 3 at most one in four, so
+four entries are enough, and the other four are margin. A read needs both
+banks of its half in the same cycle.
 
 **Histogram.** While it writes a band, the store counts the exponent of each
 coefficient, the bit length of its magnitude (0 for zero, up to 15), in 16

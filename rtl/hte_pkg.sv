@@ -40,7 +40,7 @@ package hte_pkg;
 
   // quad pairs in one line pair, and the block's first store address
   function automatic int block_pairs_per_line(input int block);
-    return block_width(block) / 8;
+    return block_width(block) / 4;
   endfunction
 
   function automatic int block_base(input int block);
