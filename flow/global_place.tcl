@@ -31,6 +31,51 @@ foreach inst [$block getInsts] {
   if {[string match u_pt.* [$inst getName]]} { $group addInst $inst }
 }
 
+# memory pin bands
+# Every memory output is captured in a flop with no logic before it, and every input comes from a
+# flop. Those flops are fenced into a band along the memory's pin edge, as deep as they need at the
+# placement density, so the memory's access time is not spent on wire.
+set scan_masters [dict values $scan_map]
+set keep_out [expr {int(ceil($macro_halo / $row_height) * $row_height * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} continue
+  set members {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      set flop [$other getInst]
+      if {$flop eq $inst || [[$flop getMaster] getName] ni $scan_masters} continue
+      set pin [[$other getMTerm] getName]
+      if {([$iterm isOutputSignal] && $pin eq "D") || ($pin eq "Q" && [llength [$net getITerms]] == 2)} {
+        lappend members $flop
+      }
+    }
+  }
+  if {![llength $members]} continue
+  set area 0
+  foreach flop [lsort -unique $members] {
+    set master [$flop getMaster]
+    set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+  }
+  set box [$inst getBBox]
+  set rows [expr {max(2, int(ceil($area / ([$box getDX] * $place_density) / ($row_height * $dbu))))}]
+  set depth [expr {int($rows * $row_height * $dbu)}]
+  if {[$inst getOrient] eq "MX"} {
+    set bottom [expr {[$box yMax] + $keep_out}]
+    set top [expr {$bottom + $depth}]
+  } else {
+    set top [expr {[$box yMin] - $keep_out}]
+    set bottom [expr {$top - $depth}]
+  }
+  set name [string map {\\ {} . _ \[ _ \] _} [$inst getName]]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [$box xMin] $bottom [$box xMax] $top
+  set group [odb::dbGroup_create $region $name]
+  foreach flop [lsort -unique $members] { $group addInst $flop }
+  puts "[$inst getName]: [llength [lsort -unique $members]] flops in $rows rows"
+}
+
 global_placement -density $place_density
 
 write_db $results/6_global.odb

@@ -92,16 +92,19 @@ proc stitch {block chain unit_list} {
       incr length
     }
   }
-  # The scan output leaves its tie cell for the last flop of the chain.
+  # The constant that drove the scan output is swept back to its tie cell once nothing reads it.
   set port [$block findBTerm scan_out\[$chain\]]
-  set tied [$port getNet]
+  set net [$port getNet]
   $port disconnect
-  if {$tied ne "NULL" && [llength [$tied getITerms]] == 1 && ![llength [$tied getBTerms]]} {
-    set tie [[lindex [$tied getITerms] 0] getInst]
-    if {[llength [$tie getITerms]] <= 1 || [[$tie getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
-      odb::dbInst_destroy $tie
-      odb::dbNet_destroy $tied
-    }
+  while {$net ne "NULL" && ![llength [$net getBTerms]] && [llength [$net getITerms]] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    set master [[$driver getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_tie* $master]} break
+    set input [$driver findITerm A]
+    set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
   }
   $port connect $previous
   return $length
