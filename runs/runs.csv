@@ -2,3 +2,5 @@ run,rtl,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 1,stand-in unit bodies with the eight memories,place,-0.160,-1.604,-0.694,0.10,not routed,148180,31.5,runs/01_bring_up.rst
 2,RTL with the lanes still empty,macros (stopped),,,,,,,,runs/02_missing_memories.rst
 3,RTL with stand-in lane bodies,place,-0.053,-0.083,-0.642,0.0995,not routed,1231060,59.0,runs/03_first_units.rst
+4,RTL with stand-in lane bodies; tie drivers of scan_out swept,place,-0.191,-0.864,-0.678,0.10,not routed,1231500,59.0,runs/04_capture_bands.rst
+5,as run 4 with capture bands at the memories,place,-0.051,-0.204,-0.666,0.10,not routed,1220800,59.0,runs/04_capture_bands.rst
