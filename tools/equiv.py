@@ -30,9 +30,9 @@ log_file: 'equiv.log'
 
 
 def without_scan_outputs(text):
-    text = re.sub(r"^\s*scan_out,\s*\n", "", text, flags=re.M)
-    text = re.sub(r"^\s*output\s+\[7:0\]\s+scan_out;\s*\n", "", text, flags=re.M)
-    return re.sub(r"^\s*assign\s+scan_out\[\d+\]\s*=.*\n", "", text, flags=re.M)
+    # The port becomes an inner wire, so whatever drives it stays legal and is no longer compared.
+    text = re.sub(r"^(\s*)scan_out,\s*\n", "", text, count=1, flags=re.M)
+    return re.sub(r"^(\s*)output\s+\[7:0\]\s+scan_out;", r"\1wire [7:0] scan_out;", text, count=1, flags=re.M)
 
 
 def main():
