@@ -7,6 +7,7 @@ script.hex (the testbench's steps, see OPS).
 
 import argparse
 import copy
+from dataclasses import replace
 from pathlib import Path
 
 from model import content
@@ -47,6 +48,7 @@ RING_NO_WAIT = 1 << 19
 RESET_NO_FRAME = 1 << 16
 
 OP_IDLE, OP_WRITE, OP_READ, OP_RESPONSE = range(4)
+MIXED_FIELDS = ("budget", "plane_min", "plane_max", "plane_offset")
 NO_HOLD = 0xFFFFFFFF
 BAND_WORDS = hte.WORDS_PER_BAND
 DEFAULT_REGISTERS = {0x00: hte.REGISTER_ID, 0x01: 1536, 0x02: 0x00A0, 0x03: 0, 0x04: 8, 0x05: 0}
@@ -187,6 +189,20 @@ class Run:
         assert alternative.status.overruns == self.model.status.overruns
         self.op("ALT", start, b_start << 16 | len(self.expected))
 
+        # a mix of the two sets must give a third output, or the test could not see it
+        kept = [band.words for band in self.model.bands[before:]]
+        taken = [band.words for band in alternative.bands[before:]]
+        for mask in range(1, 2 ** len(MIXED_FIELDS) - 1):
+            fields = {name: getattr(other if mask >> i & 1 else self.committed, name)
+                      for i, name in enumerate(MIXED_FIELDS)}
+            mixed = copy.deepcopy(self.model)
+            del mixed.bands[before:]
+            mixed.commit(replace(self.committed, **fields))
+            mixed.run(words)
+            output = [band.words for band in mixed.bands[before:]]
+            taken_fields = [name for i, name in enumerate(MIXED_FIELDS) if mask >> i & 1]
+            assert output not in (kept, taken), f"a mix with the new {taken_fields} looks like a whole set"
+
     def clk_reset(self, tile_words, sent, kept_bands, kept_words=None):
         """rst_n once `sent` words of a tile are in and its output stopped.
 
@@ -323,22 +339,22 @@ def commits(run):
     words = run.tile(["texture", "texture"]) + run.tile(["texture_soft", "texture", "texture"])
     run.feed(words, commit_at=BAND_WORDS + 16, commit=following, next_tile_at=2 * BAND_WORDS)
 
-    old = hte.Config(budget=1536, plane_min=0, plane_max=10, tile_bands=1)
-    new = hte.Config(budget=400, plane_min=3, plane_max=13, plane_offset=1, tile_bands=1)
-    run.commit(old)
-    for phase, delay in enumerate((12, 31, 33, 35, 40, 70)):
+    # sets chosen so that every mix of their fields codes the tile differently,
+    # after a flat band that leaves no deep bins
+    old = hte.Config(budget=300, plane_min=3, plane_max=11, plane_offset=0, tile_bands=3)
+    new = hte.Config(budget=500, plane_min=6, plane_max=7, plane_offset=1, tile_bands=3)
+    for phase, delay in enumerate((12, 31, 33, 36, 60)):
+        run.commit(hte.Config(budget=1536 - 100 * phase, plane_min=phase, plane_max=10, tile_bands=1))
+        run.feed(run.tile(["flat"]))
+        run.commit(old)
         for address, value in new.registers().items():
             run.write(address, value)
         run.ring_reset(delay, ring_frame=frame(OP_WRITE, 0, 0x05, 1))
         run.op("DELAY", 0, 200)
         run.op("POLL", 0, frame(OP_READ, 0, 0x05, 0))
-        run.feed_alternatives(run.tile(["texture"], first=2 * phase), new)
-        settled = hte.Config(budget=1536 - 100 * phase, plane_min=0, plane_max=10, tile_bands=1)
-        run.commit(settled)
-        run.feed(run.tile(["texture"], first=2 * phase + 1))
-        old = settled
+        run.feed_alternatives(run.tile(["texture_soft", "texture", "ramp"]), new)
     run.check_status()
-    run.finish(watchdog=200_000)
+    run.finish(watchdog=250_000)
 
 
 def limits(run):

@@ -258,7 +258,7 @@ module hte_slice_tb;
     end
 
     long_hold = hold_period != 0 && (cycle % hold_period) < hold_length;
-    cod_ready <= out_pointer < hold_at && !long_hold && $urandom_range(99) >= ready_stall;
+    cod_ready <= clk_checks && out_pointer < hold_at && !long_hold && $urandom_range(99) >= ready_stall;
 
     cod_valid_before = cod_valid;
     cod_ready_before = cod_ready;
