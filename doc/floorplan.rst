@@ -78,6 +78,14 @@ rows above and below it. That leaves the router room to reach the Metal2 pins
 along the edge without cell pins in the way. Memories that stand back to back
 are 7.56 um apart, inside both keep-outs, so no cell is placed between them.
 
+**Capture bands.** A memory's clock-to-output is 6.8 to 6.9 ns at the slow
+corner, which leaves about 1.5 ns of the 8.695 ns cycle. The flops that
+capture a memory's outputs, and those that alone drive its inputs, are
+therefore fenced into a band along its pin edge, just outside the keep-out,
+as deep as they need at the placement density (three rows for the 64 capture
+flops of a bank). Without the band, the placer drew a bank's capture flop
+1,250 um away towards the quad-pair multiplexer.
+
 Store strip and pass-through column
 -----------------------------------
 
