@@ -162,8 +162,8 @@ because its level-3 rows need seven input rows of the current band, or none
 at a tile end.
 
 **Reads.** When rate control pulses ``code_start`` the store reads the
-band's half in this order, one quad pair a cycle at most: for block 0 to 9, a
-cleanup scan and then a refinement scan of the block.
+band's half in this order, one quad pair a cycle at most: the cleanup scans of
+blocks 0 to 9, then the refinement scans of blocks 0 to 9.
 
 * Cleanup scan: line pair by line pair, quad pairs left to right.
 * Refinement scan: stripe by stripe (a stripe is two line pairs, or one in a
@@ -188,13 +188,12 @@ Lane *k* codes every block of the band with its cleanup pass at plane
 p + k, where p is the band's plane from rate control. A sample with magnitude
 m is significant at plane q when ``m >> q`` is not zero.
 
-For each block the lane runs, per ISO/IEC 15444-15:
-
-1. the cleanup pass at plane q = p + k, which writes three byte streams: MEL,
-   VLC (context VLC and the exponent UVLC codes of quad pairs, in the order
-   the standard reads them backward) and MagSgn;
-2. the SigProp and MagRef passes at plane q - 1, in one refinement scan,
-   which write the SigProp and MagRef streams.
+The lane runs, per ISO/IEC 15444-15, the cleanup pass of every block at
+plane q = p + k, which writes three byte streams per block (MEL, VLC with the
+context VLC and exponent UVLC codes of the quad pairs, and MagSgn), and then
+the SigProp and MagRef passes of every block at plane q - 1, in one
+refinement scan per block, which write the SigProp and MagRef streams. All
+cleanup bytes of a band are thus written before any refinement byte.
 
 A block with no sample significant at q is *empty*: it writes no byte in any
 stream, and is sent with zero passes. At q = 0 there is no plane below, so the
@@ -220,26 +219,33 @@ and a MagSgn stream never ends in 0xFF, because the decoder reads 0xFF past
 the end of the stream anyway.
 
 **Lane buffer.** Each lane writes its streams for one band into its own
-512x32 two-port memory, byte *i* in word *i* / 4, bits 8(i mod 4)+7 down to
-8(i mod 4). The streams of the ten blocks follow one another without gaps:
+512x32 memory with two read-write ports (``RM_IHPSG13_2P_512x32_c2_bm_bist``),
+byte *i* in word *i* / 4, bits 8(i mod 4)+7 down to 8(i mod 4). Bytes go to
+two fronts: the upward front starts at byte 0 and the downward front at byte
+2047.
 
-=============  ==========================  =================
-Stream         Bytes                       Direction
-=============  ==========================  =================
-MEL            0 to 127                    upward from 0
-MagSgn         128 up                      upward
-VLC            1535 down                   downward
-SigProp        1536 up                     upward
-MagRef         2047 down                   downward
-=============  ==========================  =================
+==================  ===============================================
+Front               Bytes, in order
+==================  ===============================================
+upward              MagSgn of blocks 0 to 9, then SigProp of 0 to 9
+downward            VLC and MEL of block 0, of block 1, and so on to
+                    block 9, then MagRef of blocks 0 to 9
+==================  ===============================================
 
-A downward stream puts its first byte at the top of its region, so reading a
-block's VLC or MagRef bytes upward gives them in segment order. The cleanup
-streams fit when MEL stays within its 128 bytes and the MagSgn and VLC
-regions do not meet; otherwise every candidate of the lane is invalid. The
-refinement streams fit when SigProp and MagRef do not meet; otherwise the
-lane stops writing refinement bytes and its two- and three-pass candidates
-are invalid. Fitting depends only on the band's own bytes.
+The MEL bytes of a block are held in the lane (at most 64 bytes a block) and
+are put on the downward front when the block's cleanup scan ends, last byte
+first, together with the final values of the two Scup bytes of its VLC
+stream. Reading a downward front upward gives its bytes in segment order, so
+a block's cleanup segment is two pieces (its MagSgn bytes, then its MEL and
+VLC bytes) and its refinement segment two more (SigProp, then MagRef).
+
+The cleanup fits when all cleanup bytes of the band fit between the fronts and
+no block has more than 64 MEL bytes; otherwise every candidate of the lane is
+invalid and the lane stops writing. The refinement fits when all bytes of the
+band fit; otherwise the lane stops writing refinement bytes when the fronts
+meet, and its two- and three-pass candidates are invalid. Fitting depends only
+on the band's own bytes. A lane that has stopped writing no longer waits for
+the write port.
 
 A lane reports, per band: the cleanup, SigProp and MagRef byte totals, the
 two fit flags, and per block the five stream lengths, which u_cod reads
@@ -261,7 +267,8 @@ bins *H(e)* and computes, for each plane q from 15 down to 0,
 that is, each significant coefficient is counted with its magnitude bits above
 q, a sign bit and one more bit for the VLC and UVLC codes. The plane p is the
 smallest q within the snapshot's limits [p_min, p_max'] whose estimate is at
-most the budget, or p_max' if none is; here p_max' = max(p_min, p_max). The
+most the budget (taken as at most 2,048, the lane buffer's size), or p_max'
+if none is; here p_max' = max(p_min, p_max). The
 signed 4-bit plane offset is then added and the result held to the limits
 again. Rate control keeps p with the half.
 
@@ -270,7 +277,7 @@ When both lanes report, the candidates are taken in this order: lane 0 with
 three, two and one passes, then lane 1 with three, two and one. A candidate's
 total is the cleanup bytes, plus the SigProp bytes for two or three passes,
 plus the MagRef bytes for three. The first valid candidate whose total is at
-most the budget (taken as at most 2,048) is chosen. If none is, the band is
+most the budget (taken as at most 2,048, as in the estimate) is chosen. If none is, the band is
 sent with every block empty and an overrun is counted.
 
 Output stream

@@ -15,9 +15,7 @@ LEVEL1_BLOCKS = 3
 BINS = 16
 
 # lane buffer, in bytes
-MEL_BYTES = 128
-CLEANUP_REGION = 1536 - 128
-REFINE_REGION = 2048 - 1536
+MEL_BLOCK_BYTES = 64
 BUFFER_BYTES = 2048
 
 REGISTER_ID = 0x4854
@@ -157,9 +155,10 @@ def choose_plane(bins, config):
     """The band's plane p from its histogram and the snapshot's limits."""
     plane_min = config.plane_min & 0xF
     plane_max = max(plane_min, config.plane_max & 0xF)
+    budget = min(config.budget, BUFFER_BYTES)
     estimate = plane_max
     for plane in range(plane_min, plane_max + 1):
-        if estimate_bytes(bins, plane) <= config.budget:
+        if estimate_bytes(bins, plane) <= budget:
             estimate = plane
             break
     plane = min(max(estimate + config.offset, plane_min), plane_max)
@@ -195,6 +194,21 @@ class Encoder:
         return self.cache[key]
 
 
+def buffer_fits(streams, plane):
+    """Cleanup and refinement fit flags of the two-front lane buffer.
+
+    Every block's cleanup streams are written before any refinement stream,
+    so the cleanup fits when its bytes alone fit (and no block's MEL is above
+    its staging size), and the refinement fits when all bytes together do.
+    """
+    cleanup = sum(len(block.mel) + len(block.magsgn) + len(block.vlc) for block in streams)
+    refinement = sum(len(block.sigprop) + len(block.magref) for block in streams)
+    mel_fits = all(len(block.mel) <= MEL_BLOCK_BYTES for block in streams)
+    cleanup_fits = mel_fits and cleanup <= BUFFER_BYTES
+    refine_fits = cleanup_fits and plane > 0 and cleanup + refinement <= BUFFER_BYTES
+    return cleanup_fits, refine_fits
+
+
 def code_lane(blocks, plane, encoder):
     streams = [encoder(block, plane) for block in blocks]
     mel = sum(len(s.mel) for s in streams)
@@ -202,6 +216,7 @@ def code_lane(blocks, plane, encoder):
     vlc = sum(len(s.vlc) for s in streams)
     sigprop = sum(len(s.sigprop) for s in streams)
     magref = sum(len(s.magref) for s in streams)
+    cleanup_fits, refine_fits = buffer_fits(streams, plane)
     return Lane(
         plane=plane,
         blocks=streams,
@@ -210,8 +225,8 @@ def code_lane(blocks, plane, encoder):
         vlc=vlc,
         sigprop=sigprop,
         magref=magref,
-        cleanup_fits=mel <= MEL_BYTES and magsgn + vlc <= CLEANUP_REGION,
-        refine_fits=sigprop + magref <= REFINE_REGION,
+        cleanup_fits=cleanup_fits,
+        refine_fits=refine_fits,
     )
 
 

@@ -1,6 +1,6 @@
 // Read order of one band and the lanes' credits.
-// For each block the reader walks a cleanup scan and then a refinement scan,
-// one quad pair per issue, and moves to the next scan or block on the same
+// The reader walks the cleanup scans of all ten blocks and then their
+// refinement scans, one quad pair per issue, and moves to the next scan or block on the same
 // edge, so a change costs no cycle. An issue needs a credit from every lane,
 // no write waiting in the half, and for a deep block its level done.
 module hte_store_reader #(
@@ -121,13 +121,13 @@ module hte_store_reader #(
       if (read_last) begin
         line_pair <= '0;
         column <= '0;
-        read_scan <= !read_scan;
-        if (read_scan) begin
-          if (read_block == LAST_BLOCK) begin
-            active <= 1'b0;
-          end else begin
-            read_block <= read_block + 4'd1;
-          end
+        if (read_block != LAST_BLOCK) begin
+          read_block <= read_block + 4'd1;
+        end else if (!read_scan) begin
+          read_block <= '0;
+          read_scan <= 1'b1;
+        end else begin
+          active <= 1'b0;
         end
       end else if (read_scan && !line_pair[0] && last_line_pair != '0) begin
         line_pair[0] <= 1'b1;

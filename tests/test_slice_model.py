@@ -25,7 +25,7 @@ def fake_encode(coefficients, plane):
         vlc=bytes(range(2 + count // 16)),
         magsgn=bytes([0x80 | plane]) * ((bits + 7) // 8),
         sigprop=bytes([0x40]) * (1 + below // 4),
-        magref=bytes(i & 0xFF for i in range(1 + count // 2)),
+        magref=bytes(i & 0xFF for i in range(1 + count // 8)),
     )
 
 
@@ -33,6 +33,8 @@ def lane(cleanup=100, sigprop=20, magref=10, plane=3, mel=0):
     """Lane report with given totals, split as the buffer rules see them."""
     magsgn = cleanup - mel - cleanup // 4
     vlc = cleanup // 4
+    block = SimpleNamespace(mel=bytes(mel), magsgn=bytes(magsgn), vlc=bytes(vlc), sigprop=bytes(sigprop), magref=bytes(magref))
+    cleanup_fits, refine_fits = hte.buffer_fits([block], plane)
     return hte.Lane(
         plane=plane,
         blocks=[],
@@ -41,8 +43,8 @@ def lane(cleanup=100, sigprop=20, magref=10, plane=3, mel=0):
         vlc=vlc,
         sigprop=sigprop,
         magref=magref,
-        cleanup_fits=mel <= hte.MEL_BYTES and magsgn + vlc <= hte.CLEANUP_REGION,
-        refine_fits=sigprop + magref <= hte.REFINE_REGION,
+        cleanup_fits=cleanup_fits,
+        refine_fits=refine_fits,
     )
 
 
@@ -187,17 +189,17 @@ def test_histogram_takes_deep_bins_of_band_before():
 
 
 # candidates and the buffer
-def test_buffer_region_limits():
-    assert lane(cleanup=1408 + 128, mel=128).cleanup_fits
-    assert not lane(cleanup=1408 + 129, mel=129).cleanup_fits
-    assert lane(cleanup=1408).cleanup_fits
-    assert not lane(cleanup=1409).cleanup_fits
-    assert lane(sigprop=400, magref=112).refine_fits
-    assert not lane(sigprop=400, magref=113).refine_fits
+def test_buffer_front_limits():
+    assert lane(cleanup=2048, sigprop=0, magref=0, mel=64).cleanup_fits
+    assert not lane(cleanup=2049, sigprop=0, magref=0).cleanup_fits
+    assert not lane(cleanup=500, mel=65).cleanup_fits
+    assert lane(cleanup=1500, sigprop=400, magref=148).refine_fits
+    assert not lane(cleanup=1500, sigprop=400, magref=149).refine_fits
+    assert lane(cleanup=1500, sigprop=400, magref=149).cleanup_fits
 
 
 def test_overflowing_refinement_leaves_one_pass_candidate():
-    lanes = [lane(cleanup=1000, sigprop=400, magref=200, plane=4), lane(cleanup=600, sigprop=100, magref=50, plane=5)]
+    lanes = [lane(cleanup=1000, sigprop=700, magref=400, plane=4), lane(cleanup=600, sigprop=100, magref=50, plane=5)]
     assert not lanes[0].valid(3) and not lanes[0].valid(2) and lanes[0].valid(1)
     assert hte.choose_candidate(lanes, 1001) == (0, 1)
     assert hte.choose_candidate(lanes, 999) == (1, 3)
@@ -205,7 +207,7 @@ def test_overflowing_refinement_leaves_one_pass_candidate():
 
 
 def test_cleanup_overflow_invalidates_lane():
-    lanes = [lane(cleanup=1500, plane=2), lane(cleanup=700, sigprop=50, magref=30, plane=3)]
+    lanes = [lane(cleanup=2100, plane=2), lane(cleanup=700, sigprop=50, magref=30, plane=3)]
     assert not lanes[0].cleanup_fits
     assert hte.choose_candidate(lanes, 2048) == (1, 3)
     assert hte.choose_candidate(lanes, 4095) == (1, 3)
@@ -218,7 +220,7 @@ def test_nothing_fits():
 
 
 def test_budget_is_held_to_buffer_size():
-    lanes = [lane(cleanup=1536, mel=128, sigprop=300, magref=200, plane=2), lane(cleanup=10, plane=3)]
+    lanes = [lane(cleanup=1536, mel=64, sigprop=300, magref=200, plane=2), lane(cleanup=10, plane=3)]
     assert lanes[0].total(3) == 2036
     assert hte.choose_candidate(lanes, 4000) == (0, 3)
     lanes[0].magref = 212
@@ -244,7 +246,7 @@ def test_band_at_plane_zero_end_to_end():
 
 def test_overflow_band_end_to_end():
     # budget just above the cleanup bytes of lane 0, whose refinement overflows
-    words = tile([noise(4, 10)])
+    words = tile([noise(10, 10)])
     config = hte.Config(budget=2048, plane_min=1, plane_max=1, tile_bands=1)
     band = hte.SliceModel(config, fake_encode).run(words).bands[0]
     lane0 = band.lanes[0]

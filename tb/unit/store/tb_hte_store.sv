@@ -160,13 +160,13 @@ module tb_hte_store;
   endfunction
 
   task automatic expect_band(input int band);
-    for (int block = 0; block < BLOCKS; block++) begin
-      int line_pairs = block_height(block) / 2;
-      int columns = block_width(block) / 4;
-      int stripe = line_pairs > 1 ? 2 : 1;
-      int order_line [$];
-      int order_column [$];
-      for (int scan = 0; scan < 2; scan++) begin
+    for (int scan = 0; scan < 2; scan++) begin
+      for (int block = 0; block < BLOCKS; block++) begin
+        int line_pairs = block_height(block) / 2;
+        int columns = block_width(block) / 4;
+        int stripe = line_pairs > 1 ? 2 : 1;
+        int order_line [$];
+        int order_column [$];
         order_line = {};
         order_column = {};
         if (scan == 0) begin
