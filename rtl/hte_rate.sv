@@ -121,7 +121,11 @@ module hte_rate #(
       if (estimate_request) begin
         estimate_state <= ESTIMATE_PRIME;
         walk_half <= estimate_half;
-        walk_budget <= estimate_budget;
+        if (estimate_budget > 12'd2048) begin
+          walk_budget <= 12'd2048;
+        end else begin
+          walk_budget <= estimate_budget;
+        end
         walk_plane_min <= estimate_plane_min;
         if (estimate_plane_max > estimate_plane_min) begin
           walk_plane_max <= estimate_plane_max;

@@ -9,6 +9,7 @@ BUFFER_BYTES = 2048
 
 def estimate_plane(histogram, budget, plane_min, plane_max, offset):
     upper = max(plane_min, plane_max)
+    budget = min(budget, BUFFER_BYTES)
     best = upper
     for plane in range(upper, plane_min - 1, -1):
         above = sum(histogram[e] for e in range(plane + 1, 16))
