@@ -87,7 +87,8 @@ Ring frames
 
 A frame is 32 bits sent most significant first, with ``ring_in_frame`` high
 for exactly those 32 cycles. Frames are separated by at least one cycle with
-``ring_in_frame`` low.
+``ring_in_frame`` low. A frame whose marker falls before 32 bits is dropped,
+and bits after the 32nd are ignored until the marker falls.
 
 =======  =========  ================================================
 Bits     Field      Meaning
@@ -126,8 +127,13 @@ Address  Name        Type  Reset      Fields
 =======  ==========  ====  =========  =============================================
 
 Other addresses read as zero and ignore writes. Registers 0x01 to 0x04 are
-working copies; a write to COMMIT copies them into the committed set and
-sends that set to the clk side through the handshake. The status registers
+working copies. A write to COMMIT, whatever its data, copies them into the
+committed set and sends that set to the clk side through the handshake. The
+committed set resets with ``ring_rst_n`` to the reset values of the table, so
+the clk side fetches those after power-up even when nothing was committed. A
+COMMIT written while a transfer is busy updates the committed set at once, and
+one more transfer follows the current one. A read response carries the value
+of the register in the cycle its frame was received. The status registers
 0x08 to 0x0B are copies of clk-side counters, refreshed after each band and
 after ``rst_n``.
 
@@ -157,9 +163,13 @@ Resets alone
 =============  =============================================================
 Reset          Effect
 =============  =============================================================
-rst_n          The clk side returns to idle and drops the bands in flight.
-               smp_ready is low until the committed set is fetched from the
-               ring side. The ring side and the pass-through keep running.
+rst_n          The clk side returns to idle and drops the bands in flight,
+               including a packet being sent, whose words stop without
+               cod_last. The sink must therefore be reset with the slice; the
+               first word after reset is always a band header. smp_ready is
+               low until the clk side has fetched the set that the ring side
+               holds at that time. The ring side and the pass-through keep
+               running.
 ring_rst_n     The ring registers return to their reset values and frames in
                flight are lost. The clk side keeps its committed set and goes
                on coding.

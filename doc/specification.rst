@@ -141,7 +141,9 @@ Index  Subband  Size  Base
 9      HH3      32x2   504
 =====  =======  ====  ====
 
-Writes have priority over reads and wait in a queue of eight entries per
+The store converts each coefficient to sign-magnitude as it enters the bank's
+queue, and counts the exponents of the converted values. Writes have priority
+over reads and wait in a queue of eight entries per
 bank, so the lifting never stalls. A queue of depth D cannot overflow while
 every window of n cycles brings at most n + D - 1 writes to its bank. Level 1
 brings at most three in every four cycles and port 3 at most one in four, so
