@@ -131,17 +131,132 @@ Findings on the plan
      - Bench run ``resets``: every beat arrives one cycle later while
        ``rst_n`` is asserted.
 
+Findings on the specified plan
+------------------------------
+
+The specification was reviewed again in the same way, by a reader who had
+only the requirements and the specification. Its findings and their outcome:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 14
+     - The store address stepped by width/8 per line pair, so HL1 row 2
+       column 0 and row 0 column 64 both landed at address 16 of bank 0.
+     - high
+     - The step is width/4 quad pairs per line pair, which fills the block
+       table exactly.
+     - Store unit test (a distinct value in every coefficient, both scans
+       read back).
+   * - 15
+     - A fixed MEL region of 128 bytes overflowed on a sparse band built so
+       that every quad is a MEL event (177 bytes), and the band went out
+       empty.
+     - high
+     - MEL bytes are held per block (64 bytes a block, 640 a band) and go on
+       the downward front after the block's VLC bytes.
+     - Model unit test of the fit rules. A bench case with that band is not
+       written yet.
+   * - 16
+     - The fixed split of 1,408 cleanup and 512 refinement bytes made a
+       lane-0 cleanup of 1,409 to 1,536 bytes invalid at a budget of 1,536,
+       and a two-pass candidate that fitted was not sent.
+     - medium
+     - Two fronts: all cleanup bytes are written before any refinement
+       byte, so the cleanup fits whenever its own bytes fit the buffer.
+     - Model unit tests of the fit rules; bench runs ``workload`` and
+       ``limits``.
+   * - 17
+     - The estimate used the raw 12-bit budget while the choice capped it at
+       2,048, so a budget of 4,095 aimed both lanes past what a buffer
+       holds and the band went out empty.
+     - medium
+     - The estimate caps the budget at 2,048 as the choice does.
+     - Rate control unit test (budgets up to 4,095).
+   * - 18
+     - On the first band after reset the previous band's deep bins are zero,
+       so a band with all its energy in levels 2 and 3 is underestimated by
+       several planes and can go out empty.
+     - medium
+     - None. The band's own level-2 bins are not complete until three rows
+       after the band, which would delay the lanes. Real content has energy
+       at level 1 as well, and the overrun is counted.
+     - Not tested. Listed as a known weakness.
+   * - 19
+     - A lane whose cleanup overflowed kept packing and stalling, and with
+       PLANES = 0x00 on noise the stalls exceeded the band's margin, so the
+       input stalled.
+     - high
+     - A lane that has stopped writing no longer waits for the write port.
+     - Bench run ``lanestall``; a PLANES = 0x00 noise run is not written
+       yet.
+   * - 20
+     - The specification had no floorplan, pin, clock or power section.
+     - high
+     - The floorplan document derives them from the placed design.
+     - Floorplan check in CI and ``signoff run --early`` on the placed DEF.
+   * - 21
+     - After power-up with no commit, the clk side fetched holding registers
+       without reset.
+     - high
+     - The ring-side committed set resets to the register reset values; only
+       the holding registers are without reset.
+     - Bench four-state run from reset; ring unit test.
+   * - 22
+     - A commit interrupted by ``rst_n``, and a commit while busy, had no
+       stated outcome.
+     - medium
+     - After ``rst_n`` the clk side takes the set the ring side holds at
+       fetch time. A commit while busy updates the committed set and one
+       more transfer follows.
+     - Ring unit test (``rst_n`` at 32 phases of a commit; commit while
+       busy).
+   * - 23
+     - A frame cut short upstream could make the receiver take bits of the
+       next frame.
+     - medium
+     - A frame whose marker falls early is dropped.
+     - Ring unit test (``ring_rst_n`` in the middle of a frame).
+   * - 24
+     - A ring read could return a value torn by a status refresh.
+     - low
+     - The response is loaded whole in the cycle the frame is received.
+     - Ring unit test of register reads.
+   * - 25
+     - ``rst_n`` in the middle of a packet dropped ``cod_valid`` without a
+       transfer or ``cod_last``.
+     - medium
+     - Stated in the interface: the sink is reset with the slice, and the
+       first word after reset is a band header.
+     - Bench run ``reset_clk``.
+   * - 26
+     - No unit was named for the conversion to sign-magnitude.
+     - low
+     - The store converts as a coefficient enters its bank queue.
+     - Store unit test; bench runs against the model.
+   * - 27
+     - The output's 8 bytes a cycle depended on a memory that is not named.
+     - low
+     - The lane buffer is the kit's 512x32 memory with two read-write ports.
+     - Output unit test with the memory's own model in the bench.
+
 Changes made while writing the specification
 --------------------------------------------
 
 These changes to the plan are in the specification. They are listed here so
 that the next review covers them.
 
-* The lane buffer is split into five stream regions instead of one cleanup
-  region from the bottom and one refinement region from the top. A lane
-  writes three cleanup streams and two refinement streams at once, and each
-  must stay in one piece to form its segment, so MEL has a fixed region of 128
-  bytes and MagSgn meets VLC, SigProp meets MagRef.
+* The lane buffer is written on two fronts. The upward front takes MagSgn
+  and then SigProp, the downward front VLC with MEL and then MagRef, and the
+  store reads all cleanup scans before the refinement scans, so the plan's
+  rule (cleanup first, refinement stops where they meet) holds while each
+  stream stays in one piece.
 * The refinement scan reads a block stripe by stripe, column by column, so
   that SigProp sees whole 4-row stripe columns without a line store in the
   lane.
