@@ -1,11 +1,11 @@
 // Coded output: one packet a band from the chosen lane's buffer.
-// We sweep the ten blocks' lengths once for the payload total and keep the
-// block headers, then walk the blocks again and cut the buffer into pieces
-// (MagSgn, MEL, VLC, SigProp and MagRef of each block) while the headers go
-// out. Each piece is read 8 bytes a cycle through both ports, and a two-stage
-// realigner packs the pieces into whole words. The buffer's three-cycle read
-// can not be held, so a read is issued only while the output queue has room
-// for every payload word on its way.
+// We sweep the ten blocks' lengths once for the payload total, the block
+// headers and where the refinement streams start, then walk the blocks again
+// and cut the buffer into pieces (MagSgn, MEL with VLC, SigProp and MagRef of
+// each block) while the headers go out. Each piece is read 8 bytes a cycle
+// through both ports, and a two-stage realigner packs the pieces into whole
+// words. The buffer's three-cycle read can not be held, so a read is issued
+// only while the output queue has room for every payload word on its way.
 module hte_cod #(
   parameter int LANES = 2
 ) (
@@ -41,6 +41,7 @@ module hte_cod #(
   localparam int QUEUE_WORDS = 7;
   localparam int READ_STAGES = 4;
   localparam int BLOCKS = 10;
+  localparam int PIECES = 4;
 
   typedef enum logic [1:0] {
     STATE_IDLE,
@@ -154,69 +155,67 @@ module hte_cod #(
   assign room = reserved < 4'(QUEUE_WORDS);
 
   // piece walk
+  // The fronts are byte addresses modulo 2048, so the downward cleanup front
+  // starts at 0 and its first piece wraps to the top of the buffer.
   pieces_state_t pieces_state;
   logic [2:0]  piece_from;
-  logic [7:0]  held_mel;
   logic [10:0] held_magsgn;
-  logic [10:0] held_vlc;
+  logic [11:0] held_downward;
   logic [9:0]  held_sigprop;
   logic [9:0]  held_magref;
   logic        held_empty;
-  logic [7:0]  mel_sum;
-  logic [10:0] magsgn_sum;
-  logic [10:0] vlc_sum;
-  logic [9:0]  sigprop_sum;
-  logic [9:0]  magref_sum;
+  logic [10:0] magsgn_front;
+  logic [10:0] downward_front;
+  logic [10:0] sigprop_front;
+  logic [10:0] magref_front;
 
-  logic [4:0]  pieces_wanted;
-  logic [4:0]  pieces_left;
+  logic [PIECES-1:0] pieces_wanted;
+  logic [PIECES-1:0] pieces_left;
   logic [2:0]  piece;
   logic        block_finished;
+  logic [10:0] downward_start;
+  logic [10:0] magref_start;
   logic [10:0] piece_start;
-  logic [10:0] piece_length;
+  logic [11:0] piece_length;
 
   always_comb begin
     pieces_wanted[0] = held_magsgn != '0;
-    pieces_wanted[1] = held_mel != '0;
-    pieces_wanted[2] = held_vlc != '0;
-    pieces_wanted[3] = held_sigprop != '0 && band_passes >= 2'd2;
-    pieces_wanted[4] = held_magref != '0 && band_passes == 2'd3;
+    pieces_wanted[1] = held_downward != '0;
+    pieces_wanted[2] = held_sigprop != '0 && band_passes >= 2'd2;
+    pieces_wanted[3] = held_magref != '0 && band_passes == 2'd3;
     if (band_overrun || held_empty) begin
       pieces_wanted = '0;
     end
-    for (int index = 0; index < 5; index++) begin
+    for (int index = 0; index < PIECES; index++) begin
       pieces_left[index] = pieces_wanted[index] && 3'(index) >= piece_from;
     end
 
-    piece = 3'd4;
-    for (int index = 4; index >= 0; index--) begin
+    piece = 3'(PIECES - 1);
+    for (int index = PIECES - 1; index >= 0; index--) begin
       if (pieces_left[index]) begin
         piece = 3'(index);
       end
     end
-    block_finished = (pieces_left & (pieces_left - 5'd1)) == '0;
+    block_finished = (pieces_left & (pieces_left - 4'd1)) == '0;
 
+    downward_start = downward_front - held_downward[10:0];
+    magref_start = magref_front - 11'(held_magref);
     case (piece)
       3'd0: begin
-        piece_start = 11'd128 + magsgn_sum;
-        piece_length = held_magsgn;
+        piece_start = magsgn_front;
+        piece_length = 12'(held_magsgn);
       end
       3'd1: begin
-        piece_start = 11'(mel_sum);
-        piece_length = 11'(held_mel);
+        piece_start = downward_start;
+        piece_length = held_downward;
       end
       3'd2: begin
-        piece_start = 11'd1536 - vlc_sum - held_vlc;
-        piece_length = held_vlc;
-      end
-      3'd3: begin
-        piece_start = 11'd1536 + 11'(sigprop_sum);
-        piece_length = 11'(held_sigprop);
+        piece_start = sigprop_front;
+        piece_length = 12'(held_sigprop);
       end
       default: begin
-        // MagRef ends at the top of the buffer, so its start wraps from 2048
-        piece_start = 11'd0 - 11'(magref_sum) - 11'(held_magref);
-        piece_length = 11'(held_magref);
+        piece_start = magref_start;
+        piece_length = 12'(held_magref);
       end
     endcase
   end
@@ -434,31 +433,30 @@ module hte_cod #(
     if (!reset_n) begin
       pieces_state <= PIECES_LOAD;
       piece_from <= '0;
-      held_mel <= '0;
       held_magsgn <= '0;
-      held_vlc <= '0;
+      held_downward <= '0;
       held_sigprop <= '0;
       held_magref <= '0;
       held_empty <= 1'b0;
-      mel_sum <= '0;
-      magsgn_sum <= '0;
-      vlc_sum <= '0;
-      sigprop_sum <= '0;
-      magref_sum <= '0;
-    end else if (state != STATE_PAYLOAD) begin
+      magsgn_front <= '0;
+      downward_front <= '0;
+      sigprop_front <= '0;
+      magref_front <= '0;
+    end else if (state == STATE_IDLE) begin
       pieces_state <= PIECES_LOAD;
       piece_from <= '0;
-      mel_sum <= '0;
-      magsgn_sum <= '0;
-      vlc_sum <= '0;
-      sigprop_sum <= '0;
-      magref_sum <= '0;
+      magsgn_front <= '0;
+      downward_front <= '0;
+      sigprop_front <= '0;
+      magref_front <= '0;
+    end else if (state == STATE_TOTAL) begin
+      sigprop_front <= sigprop_front + magsgn_length;
+      magref_front <= magref_front - 11'(mel_length) - vlc_length;
     end else begin
       case (pieces_state)
         PIECES_LOAD: begin
-          held_mel <= mel_length;
           held_magsgn <= magsgn_length;
-          held_vlc <= vlc_length;
+          held_downward <= 12'(mel_length) + 12'(vlc_length);
           held_sigprop <= sigprop_length;
           held_magref <= magref_length;
           held_empty <= block_empty;
@@ -470,11 +468,10 @@ module hte_cod #(
           if (pieces_step) begin
             piece_from <= piece + 3'd1;
             if (block_finished) begin
-              mel_sum <= mel_sum + held_mel;
-              magsgn_sum <= magsgn_sum + held_magsgn;
-              vlc_sum <= vlc_sum + held_vlc;
-              sigprop_sum <= sigprop_sum + held_sigprop;
-              magref_sum <= magref_sum + held_magref;
+              magsgn_front <= magsgn_front + held_magsgn;
+              downward_front <= downward_start;
+              sigprop_front <= sigprop_front + 11'(held_sigprop);
+              magref_front <= magref_start;
               pieces_state <= block == 4'(BLOCKS - 1) ? PIECES_END : PIECES_LOAD;
             end
           end

@@ -5,9 +5,9 @@ import argparse
 import random
 
 BLOCKS = 10
-MEL_BYTES = 128
-CLEANUP_REGION = 1536 - 128
-REFINE_REGION = 2048 - 1536
+BUFFER_BYTES = 2048
+MEL_BLOCK_BYTES = 64
+STREAM_LIMITS = (MEL_BLOCK_BYTES, 2047, 2047, 1023, 1023)
 READY_MODES = 4
 
 
@@ -24,26 +24,34 @@ def split(rng, total, parts, empty):
 
 
 def random_lane(rng, size):
-    """Five stream lengths per block, laid out as the lane buffer holds them."""
+    """Five stream lengths per block (MEL, MagSgn, VLC, SigProp, MagRef) that fit one buffer."""
     empty = [rng.random() < 0.2 for _ in range(BLOCKS)]
     if rng.random() < 0.05:
         empty = [True] * BLOCKS
     scale = {"small": 0.05, "medium": 0.5, "full": 1.0}[size]
-    mel_total = rng.randrange(int(MEL_BYTES * scale) + 1)
-    cleanup_total = rng.randrange(int(CLEANUP_REGION * scale) + 1)
+    total = rng.randrange(int(BUFFER_BYTES * scale) + 1)
     if size == "full":
-        cleanup_total = CLEANUP_REGION - rng.randrange(16)
-        mel_total = MEL_BYTES - rng.randrange(4)
-    magsgn_total = rng.randrange(cleanup_total + 1)
-    refine_total = rng.randrange(int(REFINE_REGION * scale) + 1)
+        total = BUFFER_BYTES - rng.randrange(16)
+    cleanup_total = rng.choice([total, rng.randrange(total + 1)])
+    mel_total = rng.randrange(min(cleanup_total, int(MEL_BLOCK_BYTES * BLOCKS * scale)) + 1)
+    magsgn_total = rng.randrange(cleanup_total - mel_total + 1)
+    refine_total = total - cleanup_total
     sigprop_total = rng.randrange(refine_total + 1)
     streams = [
         split(rng, mel_total, BLOCKS, empty),
         split(rng, magsgn_total, BLOCKS, empty),
-        split(rng, cleanup_total - magsgn_total, BLOCKS, empty),
+        split(rng, cleanup_total - mel_total - magsgn_total, BLOCKS, empty),
         split(rng, sigprop_total, BLOCKS, empty),
         split(rng, refine_total - sigprop_total, BLOCKS, empty),
     ]
+    # MEL bytes above a block's staging size go to its VLC
+    for block in range(BLOCKS):
+        excess = max(0, streams[0][block] - MEL_BLOCK_BYTES)
+        streams[0][block] -= excess
+        streams[2][block] += excess
+    for stream, limit in zip(streams, STREAM_LIMITS):
+        for block in range(BLOCKS):
+            stream[block] = min(stream[block], limit)
     # a non-empty block with every length zero would read as empty
     for block in range(BLOCKS):
         if not empty[block] and all(stream[block] == 0 for stream in streams):
@@ -64,32 +72,59 @@ def typical_lane(rng):
         mel = share // 10
         vlc = share * 3 // 10
         magsgn = share - mel - vlc
-        lengths.append([mel, magsgn, vlc, rng.randrange(40), rng.randrange(40)])
+        lengths.append([mel, magsgn, vlc, rng.randrange(25), rng.randrange(25)])
     return lengths
 
 
-def packet(lane_lengths, data, passes, lane, plane, overrun, index, last):
+def lay_out(rng, lane_lengths):
+    """Random stream bytes of every block, and the buffer that holds them on its two fronts.
+
+    The upward front takes every block's MagSgn and then every block's SigProp.
+    The downward front takes every block's MEL and VLC and then every block's
+    MagRef, each piece placed below the last so that it reads upward in
+    segment order. Bytes between the fronts are noise.
+    """
+    streams = []
+    for lengths in lane_lengths:
+        streams.append([bytes(rng.randrange(256) for _ in range(length)) for length in lengths])
+    buffer = bytearray(rng.randrange(256) for _ in range(BUFFER_BYTES))
+    upward = 0
+    downward = BUFFER_BYTES
+
+    def put_up(piece):
+        nonlocal upward
+        buffer[upward:upward + len(piece)] = piece
+        upward += len(piece)
+
+    def put_down(piece):
+        nonlocal downward
+        downward -= len(piece)
+        buffer[downward:downward + len(piece)] = piece
+
+    for mel, magsgn, vlc, _, _ in streams:
+        put_up(magsgn)
+        put_down(mel + vlc)
+    for _, _, _, sigprop, magref in streams:
+        put_up(sigprop)
+        put_down(magref)
+    assert upward <= downward
+    return streams, bytes(buffer)
+
+
+def packet(streams, passes, lane, plane, overrun, index, last):
     """The band's words: header, ten block headers, payload."""
-    sums = [0] * 5
     payload = b""
     block_words = []
-    for block, (mel, magsgn, vlc, sigprop, magref) in enumerate(lane_lengths):
-        magsgn_bytes = data[128 + sums[1]:128 + sums[1] + magsgn]
-        mel_bytes = data[sums[0]:sums[0] + mel]
-        vlc_bytes = data[1536 - sums[2] - vlc:1536 - sums[2]]
-        sigprop_bytes = data[1536 + sums[3]:1536 + sums[3] + sigprop]
-        magref_bytes = data[2048 - sums[4] - magref:2048 - sums[4]]
-        for stream, length in enumerate((mel, magsgn, vlc, sigprop, magref)):
-            sums[stream] += length
-        if overrun or (mel, magsgn, vlc, sigprop, magref) == (0, 0, 0, 0, 0):
+    for block, (mel, magsgn, vlc, sigprop, magref) in enumerate(streams):
+        if overrun or not (mel or magsgn or vlc or sigprop or magref):
             block_words.append(block << 4)
             continue
-        cleanup = magsgn_bytes + mel_bytes + vlc_bytes
+        cleanup = magsgn + mel + vlc
         refinement = b""
         if passes >= 2:
-            refinement += sigprop_bytes
+            refinement += sigprop
         if passes == 3:
-            refinement += magref_bytes
+            refinement += magref
         payload += cleanup + refinement
         block_words.append(passes | block << 4 | len(cleanup) << 8 | len(refinement) << 20)
     header = (
@@ -123,7 +158,8 @@ def main():
             lanes = [random_lane(rng, size) for _ in range(lanes_count)]
             if case == 0:
                 lanes = [typical_lane(rng) for _ in range(lanes_count)]
-            buffers = [bytes(rng.randrange(256) for _ in range(2048)) for _ in range(lanes_count)]
+            laid = [lay_out(rng, lengths) for lengths in lanes]
+            buffers = [buffer for _, buffer in laid]
             lane = rng.randrange(lanes_count)
             overrun = int(rng.random() < 0.08)
             passes = 0 if overrun else rng.randrange(1, 4)
@@ -135,12 +171,12 @@ def main():
             ready_mode = case % READY_MODES
             size = "typical" if case == 0 else size
             gap = rng.choice([0, 1, 2, rng.randrange(50)])
-            words = packet(lanes[lane], buffers[lane], passes, lane, plane, overrun, index, last)
+            words = packet(laid[lane][0], passes, lane, plane, overrun, index, last)
             out.write(f"{lane} {passes} {plane} {overrun} {index} {last} {ready_mode} {gap}\n")
             for lengths in lanes:
                 out.write(" ".join(str(value) for block in lengths for value in block) + "\n")
             for data in buffers:
-                out.write(" ".join(data[i:i + 4][::-1].hex() for i in range(0, 2048, 4)) + "\n")
+                out.write(" ".join(data[i:i + 4][::-1].hex() for i in range(0, BUFFER_BYTES, 4)) + "\n")
             out.write(f"{len(words)} " + " ".join(f"{word:016x}" for word in words) + "\n")
 
 

@@ -4,6 +4,8 @@ module tb_cod #(
 );
 
   localparam int BLOCKS = 10;
+  localparam int BUFFER_BYTES = 2048;
+  localparam int MEL_BLOCK_BYTES = 64;
   localparam int MAX_WORDS = 400;
   localparam longint TIMEOUT_CYCLES = 40000;
 
@@ -232,6 +234,25 @@ module tb_cod #(
           end
         end
       end
+
+      // cases must fit one lane buffer
+      for (int buffer = 0; buffer < LANES; buffer++) begin
+        int buffer_bytes;
+        buffer_bytes = 0;
+        for (int block = 0; block < BLOCKS; block++) begin
+          if (lengths[buffer][block][0] > MEL_BLOCK_BYTES) begin
+            $fatal(1, "band %0d: lane %0d block %0d has %0d MEL bytes", band, buffer, block,
+                   lengths[buffer][block][0]);
+          end
+          for (int stream = 0; stream < 5; stream++) begin
+            buffer_bytes += lengths[buffer][block][stream];
+          end
+        end
+        if (buffer_bytes > BUFFER_BYTES) begin
+          $fatal(1, "band %0d: lane %0d holds %0d bytes", band, buffer, buffer_bytes);
+        end
+      end
+
       for (int buffer = 0; buffer < LANES; buffer++) begin
         for (int word = 0; word < 512; word++) begin
           status = $fscanf(file, "%h", memory[buffer][word]);
