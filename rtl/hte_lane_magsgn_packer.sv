@@ -1,32 +1,46 @@
-// Forward byte packer with a stuffed bit after every 0xFF (MagSgn, SigProp).
-// Bits enter least significant first, up to 32 a cycle, and leave as up to four
-// bytes a cycle. We flag every bit position where eight ones start, then resolve
-// the width of the four bytes (seven after an 0xFF, else eight) as a short chain
-// on those flags, so the position update closes in one cycle.
-module hte_lane_magsgn_packer (
-  input  logic        clk,
-  input  logic        reset_n,
+// Forward byte packer with a stuffed bit after every 0xFF (MagSgn, SigProp, MEL).
+// Bits enter least significant first, up to IN_WIDTH a cycle, and leave as up to
+// four bytes a cycle. We flag every bit position where eight ones start and
+// resolve the widths of the four bytes (seven after an 0xFF, else eight) as a
+// short chain on those flags, so the position update closes in one cycle. A
+// chunk marked last ends its block at a bit boundary held beside the bits; the
+// byte that reaches it is padded and the next block starts on a fresh byte.
+//
+// MagSgn pads with ones and never ends a block in 0xFF: a whole 0xFF that ends
+// exactly at the last bit is held back until more bits come, and dropped at the
+// block end. The others pad with zeros and follow a final 0xFF with 0x00. MEL
+// fills bytes from the most significant bit, so after an 0xFF its stuffed zero
+// comes first.
+module hte_lane_magsgn_packer #(
+  parameter int IN_WIDTH = 32,
+  parameter bit MSB_FIRST = 1'b0,
+  parameter bit PAD_ONES = 1'b1,
+  localparam int LENGTH_BITS = $clog2(IN_WIDTH + 1)
+) (
+  input  logic                   clk,
+  input  logic                   reset_n,
+  input  logic                   clear,
 
-  input  logic        in_valid,
-  input  logic [31:0] in_data,
-  input  logic [5:0]  in_length,
-  output logic        in_ready,
+  input  logic                   in_valid,
+  input  logic [IN_WIDTH-1:0]    in_data,
+  input  logic [LENGTH_BITS-1:0] in_length,
+  input  logic                   in_last,
+  output logic                   in_ready,
 
-  input  logic        out_enable,
-  output logic [2:0]  out_count,
-  output logic [31:0] out_data,
-  output logic        out_retract,
-
-  input  logic        finish,
-  output logic        finish_done,
-  output logic        empty
+  input  logic                   out_enable,
+  output logic [2:0]             out_count,
+  output logic [31:0]            out_data,
+  output logic                   out_end,
+  output logic                   idle
 );
 
-  localparam int WIDTH = 48;
+  localparam int WIDTH = IN_WIDTH + 16;
 
   logic [WIDTH-1:0] bits;
   logic [5:0]       count;
   logic             last_ff;
+  logic             boundary_valid;
+  logic [5:0]       boundary;
 
   // eight ones from each start
   logic [31:0] window;
@@ -42,120 +56,188 @@ module hte_lane_magsgn_packer (
 
   // byte starts and widths
   logic [5:0] start [5];
-  logic [3:0] width [4];
   logic [3:0] is_ff;
+  logic [3:0] short_byte;
 
   always_comb begin
+    logic previous_ff;
+    previous_ff = last_ff;
     start[0] = 6'd0;
     for (int k = 0; k < 4; k++) begin
-      if (k == 0) begin
-        width[k] = last_ff ? 4'd7 : 4'd8;
-        is_ff[k] = !last_ff && ones[start[k][4:0]];
-      end else begin
-        width[k] = is_ff[k-1] ? 4'd7 : 4'd8;
-        is_ff[k] = !is_ff[k-1] && ones[start[k][4:0]];
-      end
-      start[k+1] = start[k] + 6'(width[k]);
+      short_byte[k] = previous_ff;
+      is_ff[k] = !previous_ff && ones[start[k][4:0]];
+      start[k+1] = start[k] + (previous_ff ? 6'd7 : 6'd8);
+      previous_ff = is_ff[k];
     end
   end
 
-  // bytes ready to leave
-  logic [2:0]  ready_bytes;
-  logic [5:0]  consumed;
-  logic [31:0] byte_data;
-  logic        next_last_ff;
+  // byte values, the last one of a block padded
+  logic [7:0] plain [4];
+  logic [7:0] padded [4];
+
+  function automatic logic [7:0] compose(input logic [7:0] raw, input logic seven);
+    logic [7:0] value;
+    if (MSB_FIRST) begin
+      for (int i = 0; i < 8; i++) value[7-i] = raw[i];
+      if (seven) value = {1'b0, value[7:1]};
+    end else begin
+      value = raw;
+      if (seven) value[7] = 1'b0;
+    end
+    return value;
+  endfunction
 
   always_comb begin
-    ready_bytes = 3'd0;
     for (int k = 0; k < 4; k++) begin
-      if (start[k+1] <= count) begin
-        ready_bytes = 3'(k + 1);
+      logic [7:0] raw;
+      logic [7:0] keep;
+      logic [5:0] valid_bits;
+      raw = window[start[k][4:0] +: 8];
+      valid_bits = boundary - start[k];
+      for (int i = 0; i < 8; i++) keep[i] = 6'(i) < valid_bits;
+      plain[k] = compose(raw, short_byte[k]);
+      padded[k] = compose(PAD_ONES ? (raw | ~keep) : (raw & keep), short_byte[k]);
+    end
+  end
+
+  // which bytes leave this cycle
+  logic       at_start;
+  logic [3:0] final_byte;
+  logic [3:0] available;
+  logic [2:0] taken;
+  logic       resolved;
+  logic [2:0] emit_count;
+  logic [31:0] emit_data;
+  logic [5:0] consumed;
+  logic       next_last_ff;
+
+  assign at_start = boundary_valid && boundary == 6'd0;
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      final_byte[k] = boundary_valid && !at_start && !seen && start[k+1] >= boundary;
+      seen = seen || final_byte[k];
+      if (final_byte[k]) begin
+        // a final 0xFF at the fourth byte waits, so that its 0x00 fits next cycle
+        available[k] = PAD_ONES || k < 3 || padded[k] != 8'hff;
+      end else begin
+        available[k] = !seen && start[k+1] <= count
+                       && !(PAD_ONES && !boundary_valid && is_ff[k] && start[k+1] == count);
       end
     end
-    if (!out_enable) begin
-      ready_bytes = 3'd0;
+
+    taken = 3'd0;
+    for (int k = 3; k >= 0; k--) begin
+      if (!available[k]) taken = 3'(k);
+    end
+    if (available == 4'hf) taken = 3'd4;
+    if (!out_enable) taken = 3'd0;
+
+    resolved = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (final_byte[k] && 3'(k) < taken) resolved = 1'b1;
+    end
+    if (at_start && out_enable) resolved = 1'b1;
+
+    emit_data = 32'd0;
+    emit_count = taken;
+    for (int k = 0; k < 4; k++) begin
+      emit_data[8*k +: 8] = final_byte[k] ? padded[k] : plain[k];
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (final_byte[k] && 3'(k) < taken && padded[k] == 8'hff) begin
+        if (PAD_ONES) begin
+          emit_count = 3'(k);
+        end else begin
+          emit_count = 3'(k + 2);
+          if (k < 3) emit_data[8*(k+1) +: 8] = 8'h00;
+        end
+      end
+    end
+    if (at_start) begin
+      emit_count = (!PAD_ONES && last_ff && out_enable) ? 3'd1 : 3'd0;
+      emit_data = 32'd0;
     end
 
-    consumed = start[ready_bytes];
-    case (ready_bytes)
+    consumed = resolved ? boundary : start[taken];
+    case (taken)
       3'd1:    next_last_ff = is_ff[0];
       3'd2:    next_last_ff = is_ff[1];
       3'd3:    next_last_ff = is_ff[2];
       3'd4:    next_last_ff = is_ff[3];
       default: next_last_ff = last_ff;
     endcase
-
-    for (int k = 0; k < 4; k++) begin
-      byte_data[8*k +: 8] = window[start[k][4:0] +: 8];
-      if (width[k] == 4'd7) begin
-        byte_data[8*k+7] = 1'b0;
-      end
-    end
+    if (resolved) next_last_ff = 1'b0;
   end
 
   // input acceptance from registered state only
-  logic       take;
-  logic [5:0] take_length;
-  logic [31:0] take_data;
-
-  assign in_ready = !finish && (out_enable ? (count <= 6'd46) : (count <= 6'd16));
-  assign take = in_valid && in_ready;
-  assign take_length = take ? in_length : 6'd0;
+  logic                take;
+  logic [5:0]          take_length;
+  logic [IN_WIDTH-1:0] take_data;
 
   always_comb begin
-    for (int j = 0; j < 32; j++) begin
-      take_data[j] = take && in_data[j] && (6'(j) < in_length);
+    if (boundary_valid) begin
+      in_ready = count <= 6'(WIDTH - IN_WIDTH) && !in_last;
+    end else if (out_enable) begin
+      in_ready = count <= 6'd46;
+    end else begin
+      in_ready = count <= 6'(WIDTH - IN_WIDTH);
     end
   end
 
-  logic [WIDTH+31:0] merged;
-  logic [WIDTH-1:0]  shifted;
+  assign take = in_valid && in_ready;
+  assign take_length = take ? 6'(in_length) : 6'd0;
 
-  assign merged = {32'd0, bits} | ({{WIDTH{1'b0}}, take_data} << count);
+  always_comb begin
+    for (int j = 0; j < IN_WIDTH; j++) begin
+      take_data[j] = take && in_data[j] && (LENGTH_BITS'(j) < in_length);
+    end
+  end
+
+  logic [WIDTH+IN_WIDTH-1:0] merged;
+  logic [WIDTH-1:0]          shifted;
+
+  assign merged = {{IN_WIDTH{1'b0}}, bits} | ({{WIDTH{1'b0}}, take_data} << count);
   assign shifted = WIDTH'(merged >> consumed);
 
-  // final byte, padded with ones
-  logic       drained;
-  logic [7:0] tail;
-
-  assign drained = count < (last_ff ? 6'd7 : 6'd8);
-  assign empty = (count == 6'd0);
-
-  always_comb begin
-    tail = bits[7:0] | (8'hff << count[2:0]);
-    if (last_ff) begin
-      tail[7] = 1'b0;
-    end
-  end
-
-  logic closing;
-  assign closing = finish && drained && out_enable && !finish_done;
+  assign idle = count == 6'd0 && !boundary_valid;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       bits <= '0;
       count <= 6'd0;
       last_ff <= 1'b0;
+      boundary_valid <= 1'b0;
+      boundary <= 6'd0;
       out_count <= 3'd0;
       out_data <= 32'd0;
-      out_retract <= 1'b0;
-      finish_done <= 1'b0;
-    end else if (closing) begin
+      out_end <= 1'b0;
+    end else if (clear) begin
       bits <= '0;
       count <= 6'd0;
       last_ff <= 1'b0;
-      out_count <= (count != 6'd0 && tail != 8'hff) ? 3'd1 : 3'd0;
-      out_data <= {24'd0, tail};
-      out_retract <= (count == 6'd0) && last_ff;
-      finish_done <= 1'b1;
+      boundary_valid <= 1'b0;
+      boundary <= 6'd0;
+      out_count <= 3'd0;
+      out_data <= 32'd0;
+      out_end <= 1'b0;
     end else begin
       bits <= shifted;
       count <= count + take_length - consumed;
       last_ff <= next_last_ff;
-      out_count <= ready_bytes;
-      out_data <= byte_data;
-      out_retract <= 1'b0;
-      finish_done <= 1'b0;
+      if (take && in_last) begin
+        boundary_valid <= 1'b1;
+        boundary <= count + take_length - consumed;
+      end else if (resolved) begin
+        boundary_valid <= 1'b0;
+      end else begin
+        boundary <= boundary - consumed;
+      end
+      out_count <= emit_count;
+      out_data <= emit_data;
+      out_end <= resolved;
     end
   end
 

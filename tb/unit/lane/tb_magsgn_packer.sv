@@ -1,153 +1,187 @@
-// Random test of the MagSgn packer against a bit-serial reference
-module tb_magsgn_packer;
+// Random test of the forward packer against a bit-serial reference.
+// MODE 0 packs MagSgn, 1 SigProp, 2 MEL.
+module tb_magsgn_packer #(
+  parameter int MODE = 0
+);
 
   timeunit 1ns;
   timeprecision 1ps;
 
+  localparam bit MSB_FIRST = MODE == 2;
+  localparam bit PAD_ONES = MODE == 0;
+
   logic        clk = 1'b0;
   logic        reset_n = 1'b0;
-  logic        in_valid;
-  logic [31:0] in_data;
-  logic [5:0]  in_length;
+  logic        in_valid = 1'b0;
+  logic [31:0] in_data = '0;
+  logic [5:0]  in_length = '0;
+  logic        in_last = 1'b0;
   logic        in_ready;
-  logic        out_enable;
+  logic        out_enable = 1'b1;
   logic [2:0]  out_count;
   logic [31:0] out_data;
-  logic        out_retract;
-  logic        finish;
-  logic        finish_done;
-  logic        empty;
+  logic        out_end;
+  logic        idle;
 
-  hte_lane_magsgn_packer dut (
-    .clk         (clk),
-    .reset_n     (reset_n),
-    .in_valid    (in_valid),
-    .in_data     (in_data),
-    .in_length   (in_length),
-    .in_ready    (in_ready),
-    .out_enable  (out_enable),
-    .out_count   (out_count),
-    .out_data    (out_data),
-    .out_retract (out_retract),
-    .finish      (finish),
-    .finish_done (finish_done),
-    .empty       (empty)
+  hte_lane_magsgn_packer #(
+    .IN_WIDTH  (32),
+    .MSB_FIRST (MSB_FIRST),
+    .PAD_ONES  (PAD_ONES)
+  ) dut (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .clear      (1'b0),
+    .in_valid   (in_valid),
+    .in_data    (in_data),
+    .in_length  (in_length),
+    .in_last    (in_last),
+    .in_ready   (in_ready),
+    .out_enable (out_enable),
+    .out_count  (out_count),
+    .out_data   (out_data),
+    .out_end    (out_end),
+    .idle       (idle)
   );
 
   always #5 clk = ~clk;
 
-  // reference packer, one bit at a time
+  // reference, one bit at a time
   byte unsigned expected [$];
-  int  unsigned ref_tmp;
-  int           ref_used;
-  int           ref_max;
+  int           expected_ends [$];
+  int unsigned  ref_value = 0;
+  int           ref_count = 0;
+  int           ref_capacity = 8;
+  int           ref_start = 0;
+
+  task automatic ref_emit();
+    expected.push_back(8'(ref_value));
+    ref_capacity = (ref_value == 32'hff) ? 7 : 8;
+    ref_value = 0;
+    ref_count = 0;
+  endtask
 
   task automatic ref_bit(input bit value);
-    ref_tmp |= int'(value) << ref_used;
-    ref_used++;
-    if (ref_used == ref_max) begin
-      expected.push_back(8'(ref_tmp));
-      ref_max = (ref_tmp == 32'hff) ? 7 : 8;
-      ref_tmp = 0;
-      ref_used = 0;
-    end
+    if (MSB_FIRST) ref_value = (ref_value << 1) | int'(value);
+    else ref_value |= int'(value) << ref_count;
+    ref_count++;
+    if (ref_count == ref_capacity) ref_emit();
   endtask
 
   task automatic ref_finish();
-    if (ref_used != 0) begin
-      ref_tmp |= ((1 << (ref_max - ref_used)) - 1) << ref_used;
-      if (ref_tmp != 32'hff) expected.push_back(8'(ref_tmp));
-    end else if (ref_max == 7) begin
-      void'(expected.pop_back());
+    if (PAD_ONES) begin
+      if (ref_count != 0) begin
+        ref_value |= ((1 << (ref_capacity - ref_count)) - 1) << ref_count;
+        ref_emit();
+      end
+      if (expected.size() > ref_start && expected[$] == 8'hff) void'(expected.pop_back());
+    end else begin
+      if (ref_count != 0) begin
+        if (MSB_FIRST) ref_value <<= ref_capacity - ref_count;
+        ref_emit();
+      end
+      if (expected.size() == ref_start || expected[$] == 8'hff) expected.push_back(8'h00);
     end
-    ref_tmp = 0;
-    ref_used = 0;
-    ref_max = 8;
+    ref_value = 0;
+    ref_count = 0;
+    ref_capacity = 8;
+    ref_start = expected.size();
+    expected_ends.push_back(expected.size());
   endtask
 
   // collected output
   byte unsigned produced [$];
+  int           produced_ends [$];
 
   always @(posedge clk) begin
     if (reset_n) begin
       for (int k = 0; k < int'(out_count); k++) produced.push_back(out_data[8*k +: 8]);
-      if (out_retract) void'(produced.pop_back());
+      if (out_end) produced_ends.push_back(produced.size());
     end
   end
 
+  // one input word, held until taken
+  task automatic send(input logic [31:0] value, input int length, input bit last);
+    bit accepted;
+    accepted = 1'b0;
+    while (!accepted) begin
+      @(negedge clk);
+      in_valid = 1'b1;
+      in_data = value;
+      in_length = 6'(length);
+      in_last = last;
+      out_enable = ($urandom_range(0, 5) != 0);
+      #1;
+      accepted = in_ready;
+      @(posedge clk);
+    end
+    @(negedge clk);
+    in_valid = 1'b0;
+    in_last = 1'b0;
+  endtask
+
   int errors = 0;
-  int seed;
+  int seed = 1;
 
   initial begin
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    ref_tmp = 0;
-    ref_used = 0;
-    ref_max = 8;
-    in_valid = 1'b0;
-    in_data = '0;
-    in_length = '0;
-    out_enable = 1'b1;
-    finish = 1'b0;
     repeat (3) @(posedge clk);
     reset_n = 1'b1;
 
-    for (int segment = 0; segment < 300; segment++) begin
+    for (int segment = 0; segment < 400; segment++) begin
       int words;
       int mode;
-      words = $urandom_range(0, 60);
-      mode = $urandom_range(0, 3);
+      int bits_sent;
+      words = $urandom_range(0, 40);
+      mode = $urandom_range(0, 4);
+      bits_sent = 0;
       for (int w = 0; w < words; w++) begin
         logic [31:0] value;
         int          length;
-        bit          accepted;
         length = (mode == 0) ? $urandom_range(0, 32) : (mode == 1) ? 32 : $urandom_range(0, 9);
         value = (mode == 3 || $urandom_range(0, 3) == 0) ? 32'hffff_ffff : $urandom();
-        if ($urandom_range(0, 7) == 0) value = value & 32'h7fff_7fff;
-        accepted = 1'b0;
-        while (!accepted) begin
-          @(negedge clk);
-          in_valid = 1'b1;
-          in_data = value;
-          in_length = 6'(length);
-          out_enable = ($urandom_range(0, 5) != 0);
-          #1;
-          accepted = in_ready;
-          @(posedge clk);
-        end
+        if (mode == 4) value = $urandom_range(0, 1) ? 32'hffff_ffff : 32'h7fff_ffff;
+        if (!PAD_ONES && w == words - 1 && bits_sent + length == 0) length = 8;
+        send(value, length, w == words - 1);
         for (int b = 0; b < length; b++) ref_bit(value[b]);
-        if ($urandom_range(0, 4) == 0) begin
-          @(negedge clk);
-          in_valid = 1'b0;
-          @(posedge clk);
-        end
+        bits_sent += length;
+        if ($urandom_range(0, 4) == 0) @(negedge clk);
       end
-      @(negedge clk);
-      in_valid = 1'b0;
-      out_enable = 1'b1;
-      finish = 1'b1;
-      do @(negedge clk); while (!finish_done);
-      finish = 1'b0;
+      if (words == 0) begin
+        send(32'd0, PAD_ONES ? 0 : 8, 1'b1);
+        if (!PAD_ONES) for (int b = 0; b < 8; b++) ref_bit(1'b0);
+      end
       ref_finish();
-      @(posedge clk);
-      @(posedge clk);
-      if (produced.size() != expected.size()) begin
-        $display("segment %0d: %0d bytes, expected %0d", segment, produced.size(), expected.size());
+    end
+    @(negedge clk);
+    out_enable = 1'b1;
+    repeat (10) @(posedge clk);
+
+    if (produced.size() != expected.size()) begin
+      $display("%0d bytes, expected %0d", produced.size(), expected.size());
+      errors++;
+    end
+    foreach (expected[i]) begin
+      if (i < produced.size() && produced[i] != expected[i]) begin
+        $display("byte %0d: %02x, expected %02x", i, produced[i], expected[i]);
         errors++;
-      end else begin
-        foreach (expected[i]) begin
-          if (produced[i] != expected[i]) begin
-            $display("segment %0d byte %0d: %02x, expected %02x", segment, i, produced[i], expected[i]);
-            errors++;
-            break;
-          end
+        break;
+      end
+    end
+    if (produced_ends.size() != expected_ends.size()) begin
+      $display("%0d block ends, expected %0d", produced_ends.size(), expected_ends.size());
+      errors++;
+    end else begin
+      foreach (expected_ends[i]) begin
+        if (produced_ends[i] != expected_ends[i]) begin
+          $display("block %0d ends after byte %0d, expected %0d", i, produced_ends[i], expected_ends[i]);
+          errors++;
+          break;
         end
       end
-      produced.delete();
-      expected.delete();
     end
-    if (errors == 0) $display("PASS tb_magsgn_packer");
-    else $display("FAIL tb_magsgn_packer: %0d errors", errors);
+    if (errors == 0) $display("PASS tb_magsgn_packer mode %0d, %0d bytes", MODE, expected.size());
+    else $display("FAIL tb_magsgn_packer mode %0d: %0d errors", MODE, errors);
     $finish;
   end
 
