@@ -1,0 +1,159 @@
+// Random test of the reverse packer against a bit-serial reference
+module tb_vlc_packer;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  logic        clk = 1'b0;
+  logic        reset_n = 1'b0;
+  logic        in_valid = 1'b0;
+  logic [31:0] in_data = '0;
+  logic [5:0]  in_length = '0;
+  logic        in_last = 1'b0;
+  logic        in_ready;
+  logic        out_enable = 1'b1;
+  logic [2:0]  out_count;
+  logic [31:0] out_data;
+  logic        out_end;
+  logic        idle;
+
+  hte_lane_vlc_packer #(
+    .IN_WIDTH (32)
+  ) dut (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .clear      (1'b0),
+    .in_valid   (in_valid),
+    .in_data    (in_data),
+    .in_length  (in_length),
+    .in_last    (in_last),
+    .in_ready   (in_ready),
+    .out_enable (out_enable),
+    .out_count  (out_count),
+    .out_data   (out_data),
+    .out_end    (out_end),
+    .idle       (idle)
+  );
+
+  always #5 clk = ~clk;
+
+  // reference, one bit at a time
+  byte unsigned expected [$];
+  int           expected_ends [$];
+  int unsigned  ref_value = 0;
+  int           ref_count = 0;
+  bit           ref_above = 1'b1;
+
+  task automatic ref_emit();
+    expected.push_back(8'(ref_value));
+    ref_above = ref_value > 32'h8f;
+    ref_value = 0;
+    ref_count = 0;
+  endtask
+
+  task automatic ref_bit(input bit value);
+    ref_value |= int'(value) << ref_count;
+    ref_count++;
+    if (ref_count == 8) ref_emit();
+    else if (ref_count == 7 && ref_above && ref_value == 32'h7f) ref_emit();
+  endtask
+
+  task automatic ref_finish();
+    if (ref_count != 0) ref_emit();
+    ref_value = 0;
+    ref_count = 0;
+    ref_above = 1'b1;
+    expected_ends.push_back(expected.size());
+  endtask
+
+  // collected output
+  byte unsigned produced [$];
+  int           produced_ends [$];
+
+  always @(posedge clk) begin
+    if (reset_n) begin
+      for (int k = 0; k < int'(out_count); k++) produced.push_back(out_data[8*k +: 8]);
+      if (out_end) produced_ends.push_back(produced.size());
+    end
+  end
+
+  // one input word, held until taken
+  task automatic send(input logic [31:0] value, input int length, input bit last);
+    bit accepted;
+    accepted = 1'b0;
+    while (!accepted) begin
+      @(negedge clk);
+      in_valid = 1'b1;
+      in_data = value;
+      in_length = 6'(length);
+      in_last = last;
+      out_enable = ($urandom_range(0, 5) != 0);
+      #1;
+      accepted = in_ready;
+      @(posedge clk);
+    end
+    @(negedge clk);
+    in_valid = 1'b0;
+    in_last = 1'b0;
+  endtask
+
+  int errors = 0;
+  int seed = 1;
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    repeat (3) @(posedge clk);
+    reset_n = 1'b1;
+
+    for (int segment = 0; segment < 400; segment++) begin
+      int words;
+      int mode;
+      words = $urandom_range(0, 40);
+      mode = $urandom_range(0, 4);
+      for (int w = 0; w < words; w++) begin
+        logic [31:0] value;
+        int          length;
+        length = (mode == 0) ? $urandom_range(0, 32) : (mode == 1) ? 32 : $urandom_range(0, 9);
+        value = (mode == 3 || $urandom_range(0, 3) == 0) ? 32'hffff_ffff : $urandom();
+        if (mode == 4) value = {$urandom_range(0, 1) ? 16'hffff : 16'hbf7f, $urandom_range(0, 1) ? 16'hffff : 16'hf7f9};
+        send(value, length, w == words - 1);
+        for (int b = 0; b < length; b++) ref_bit(value[b]);
+        if ($urandom_range(0, 4) == 0) @(negedge clk);
+      end
+      if (words == 0) send(32'd0, 0, 1'b1);
+      ref_finish();
+    end
+    @(negedge clk);
+    out_enable = 1'b1;
+    repeat (10) @(posedge clk);
+
+    if (produced.size() != expected.size()) begin
+      $display("%0d bytes, expected %0d", produced.size(), expected.size());
+      errors++;
+    end
+    foreach (expected[i]) begin
+      if (i < produced.size() && produced[i] != expected[i]) begin
+        $display("byte %0d: %02x, expected %02x", i, produced[i], expected[i]);
+        errors++;
+        break;
+      end
+    end
+    if (produced_ends.size() != expected_ends.size()) begin
+      $display("%0d block ends, expected %0d", produced_ends.size(), expected_ends.size());
+      errors++;
+    end else begin
+      foreach (expected_ends[i]) begin
+        if (produced_ends[i] != expected_ends[i]) begin
+          $display("block %0d ends after byte %0d, expected %0d", i, produced_ends[i], expected_ends[i]);
+          errors++;
+          break;
+        end
+      end
+    end
+    if (errors == 0) $display("PASS tb_vlc_packer, %0d bytes", expected.size());
+    else $display("FAIL tb_vlc_packer: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
