@@ -1,3 +1,10 @@
+// Coding lane: codes every block of a band at its cleanup plane, then the
+// refinement passes one plane below, into its own lane buffer. Quad pairs wait
+// in an eight-entry queue and move through one pipeline that stalls as a whole
+// when a packer or the write port falls behind. The cleanup branch feeds the
+// MagSgn, VLC and MEL packers, the refinement branch the SigProp and MagRef
+// packers, and the writer puts their bytes on the buffer's two fronts. While
+// idle the lane serves the output unit's reads on both ports.
 module hte_lane (
   input  logic         clk,
   input  logic         reset_n,
@@ -29,4 +36,487 @@ module hte_lane (
   output logic [31:0]  buffer_data_a,
   output logic [31:0]  buffer_data_b
 );
+
+  // band control
+  logic       busy;
+  logic [3:0] plane;
+  logic       band_coded;
+  logic       writer_done;
+  logic       cleanup_ok;
+  logic       refine_ok;
+
+  assign band_coded = plane != 4'd0;
+
+  // input queue
+  logic         advance;
+  logic         queue_valid;
+  logic [134:0] queue_entry;
+  logic         queue_pop;
+
+  hte_lane_queue u_queue (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .push       (pair_valid),
+    .push_entry ({pair_last, pair_first, pair_scan, pair_block, pair_data}),
+    .pop        (queue_pop),
+    .head_valid (queue_valid),
+    .head_entry (queue_entry),
+    .credit     (pair_credit)
+  );
+
+  assign queue_pop = advance && queue_valid;
+
+  // queue head register
+  logic         a_valid;
+  logic [127:0] a_data;
+  logic [3:0]   a_block;
+  logic         a_scan;
+  logic         a_first;
+  logic         a_last;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      a_valid <= 1'b0;
+    end else if (code_start) begin
+      a_valid <= 1'b0;
+    end else if (advance) begin
+      a_valid <= queue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      {a_last, a_first, a_scan, a_block, a_data} <= queue_entry;
+    end
+  end
+
+  // sample decode
+  logic [7:0]       decoded_significant;
+  logic [7:0][4:0]  decoded_exponent;
+  logic [7:0][15:0] decoded_value;
+  logic [7:0]       decoded_bit;
+  logic [7:0]       decoded_sign;
+
+  hte_lane_decode u_decode (
+    .pair_data   (a_data),
+    .plane       (plane),
+    .significant (decoded_significant),
+    .exponent    (decoded_exponent),
+    .value       (decoded_value),
+    .refine_bit  (decoded_bit),
+    .sign        (decoded_sign)
+  );
+
+  logic             b_valid;
+  logic [3:0]       b_block;
+  logic             b_scan;
+  logic             b_first;
+  logic             b_last;
+  logic [7:0]       b_significant;
+  logic [7:0][4:0]  b_exponent;
+  logic [7:0][15:0] b_value;
+  logic [7:0]       b_bit;
+  logic [7:0]       b_sign;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      b_valid <= 1'b0;
+    end else if (code_start) begin
+      b_valid <= 1'b0;
+    end else if (advance) begin
+      b_valid <= a_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && a_valid) begin
+      b_block <= a_block;
+      b_scan <= a_scan;
+      b_first <= a_first;
+      b_last <= a_last;
+      b_significant <= decoded_significant;
+      b_exponent <= decoded_exponent;
+      b_value <= decoded_value;
+      b_bit <= decoded_bit;
+      b_sign <= decoded_sign;
+    end
+  end
+
+  // cleanup branch
+  logic         cleanup_valid;
+  logic         cleanup_last;
+  logic         cleanup_empty;
+  logic [3:0]   cleanup_block;
+  logic [127:0] cleanup_magsgn;
+  logic [7:0]   cleanup_magsgn_length;
+  logic [33:0]  cleanup_vlc;
+  logic [5:0]   cleanup_vlc_length;
+  logic [19:0]  cleanup_mel;
+  logic [4:0]   cleanup_mel_length;
+  logic         row_write;
+  logic [3:0]   row_write_bits;
+
+  hte_lane_cleanup u_cleanup (
+    .clk               (clk),
+    .reset_n           (reset_n),
+    .advance           (advance),
+    .in_valid          (b_valid && !b_scan),
+    .in_block          (b_block),
+    .in_first          (b_first),
+    .in_last           (b_last),
+    .in_significant    (b_significant),
+    .in_exponent       (b_exponent),
+    .in_value          (b_value),
+    .out_valid         (cleanup_valid),
+    .out_last          (cleanup_last),
+    .out_empty         (cleanup_empty),
+    .out_block         (cleanup_block),
+    .out_magsgn        (cleanup_magsgn),
+    .out_magsgn_length (cleanup_magsgn_length),
+    .out_vlc           (cleanup_vlc),
+    .out_vlc_length    (cleanup_vlc_length),
+    .out_mel           (cleanup_mel),
+    .out_mel_length    (cleanup_mel_length),
+    .row_write         (row_write),
+    .row_write_bits    (row_write_bits)
+  );
+
+  // empty blocks of the band
+  logic [9:0] block_empty;
+  logic       cleanup_take;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      block_empty <= 10'd0;
+    end else if (code_start) begin
+      block_empty <= 10'd0;
+    end else if (cleanup_take && cleanup_last) begin
+      block_empty[cleanup_block] <= cleanup_empty;
+    end
+  end
+
+  // refinement branch
+  logic        refine_valid;
+  logic        refine_last;
+  logic [31:0] refine_sigprop;
+  logic [5:0]  refine_sigprop_length;
+  logic [15:0] refine_magref;
+  logic [4:0]  refine_magref_length;
+
+  hte_lane_refine u_refine (
+    .clk                (clk),
+    .reset_n            (reset_n),
+    .advance            (advance),
+    .band_start         (code_start),
+    .band_coded         (band_coded),
+    .writing            (cleanup_ok && refine_ok),
+    .row_write          (row_write),
+    .row_write_block    (b_block[1:0]),
+    .row_write_bits     (row_write_bits),
+    .in_valid           (b_valid && b_scan),
+    .in_block           (b_block),
+    .in_first           (b_first),
+    .in_block_empty     (block_empty[b_block]),
+    .in_significant     (b_significant),
+    .in_bit             (b_bit),
+    .in_sign            (b_sign),
+    .out_valid          (refine_valid),
+    .out_last           (refine_last),
+    .out_sigprop        (refine_sigprop),
+    .out_sigprop_length (refine_sigprop_length),
+    .out_magref         (refine_magref),
+    .out_magref_length  (refine_magref_length)
+  );
+
+  // packers
+  logic        magsgn_in_valid;
+  logic [31:0] magsgn_in_data;
+  logic [5:0]  magsgn_in_length;
+  logic        magsgn_in_last;
+  logic        magsgn_in_ready;
+  logic        vlc_in_ready;
+  logic        mel_in_ready;
+  logic        sigprop_in_ready;
+  logic        magref_in_ready;
+
+  logic [2:0]  magsgn_count;
+  logic [31:0] magsgn_data;
+  logic        magsgn_end;
+  logic        magsgn_enable;
+  logic [2:0]  vlc_count;
+  logic [31:0] vlc_data;
+  logic        vlc_end;
+  logic        vlc_enable;
+  logic [2:0]  mel_count;
+  logic [31:0] mel_data;
+  logic        mel_end;
+  logic        mel_enable;
+  logic [2:0]  sigprop_count;
+  logic [31:0] sigprop_data;
+  logic        sigprop_end;
+  logic        sigprop_enable;
+  logic [2:0]  magref_count;
+  logic [31:0] magref_data;
+  logic        magref_end;
+  logic        magref_enable;
+
+  // MagSgn splitter: a pair's string leaves in 32-bit chunks
+  logic [127:0] split_bits;
+  logic [7:0]   split_length;
+  logic         split_last;
+  logic         split_active;
+  logic         split_free;
+
+  assign magsgn_in_valid = split_active;
+  assign magsgn_in_data = split_bits[31:0];
+  assign magsgn_in_length = (split_length >= 8'd32) ? 6'd32 : 6'(split_length);
+  assign magsgn_in_last = split_last && split_length <= 8'd32;
+  assign split_free = !split_active || (split_length <= 8'd32 && magsgn_in_ready);
+
+  // the pipeline moves when every branch output can leave
+  logic refine_take;
+
+  assign cleanup_take = cleanup_valid && split_free && vlc_in_ready && mel_in_ready;
+  assign refine_take = refine_valid && sigprop_in_ready && magref_in_ready;
+  assign advance = busy && (!cleanup_valid || cleanup_take) && (!refine_valid || refine_take);
+
+  logic cleanup_pass;
+  assign cleanup_pass = cleanup_valid && advance;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      split_active <= 1'b0;
+      split_bits <= '0;
+      split_length <= 8'd0;
+      split_last <= 1'b0;
+    end else if (code_start) begin
+      split_active <= 1'b0;
+      split_length <= 8'd0;
+      split_last <= 1'b0;
+    end else if (cleanup_pass) begin
+      split_bits <= cleanup_magsgn;
+      split_length <= cleanup_ok ? cleanup_magsgn_length : 8'd0;
+      split_last <= cleanup_last;
+      split_active <= cleanup_last || (cleanup_ok && cleanup_magsgn_length != 8'd0);
+    end else if (split_active && magsgn_in_ready) begin
+      split_bits <= split_bits >> 32;
+      split_length <= (split_length >= 8'd32) ? split_length - 8'd32 : 8'd0;
+      split_active <= split_length > 8'd32;
+    end
+  end
+
+  hte_lane_magsgn_packer #(
+    .IN_WIDTH  (32),
+    .MSB_FIRST (1'b0),
+    .PAD_ONES  (1'b1)
+  ) u_magsgn (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .clear      (code_start),
+    .in_valid   (magsgn_in_valid),
+    .in_data    (magsgn_in_data),
+    .in_length  (magsgn_in_length),
+    .in_last    (magsgn_in_last),
+    .in_ready   (magsgn_in_ready),
+    .out_enable (magsgn_enable),
+    .out_count  (magsgn_count),
+    .out_data   (magsgn_data),
+    .out_end    (magsgn_end)
+  );
+
+  hte_lane_vlc_packer #(
+    .IN_WIDTH (34)
+  ) u_vlc (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .clear      (code_start),
+    .in_valid   (cleanup_pass),
+    .in_data    (cleanup_vlc),
+    .in_length  (cleanup_ok ? cleanup_vlc_length : 6'd0),
+    .in_last    (cleanup_last),
+    .in_ready   (vlc_in_ready),
+    .out_enable (vlc_enable),
+    .out_count  (vlc_count),
+    .out_data   (vlc_data),
+    .out_end    (vlc_end)
+  );
+
+  hte_lane_magsgn_packer #(
+    .IN_WIDTH  (20),
+    .MSB_FIRST (1'b1),
+    .PAD_ONES  (1'b0)
+  ) u_mel (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .clear      (code_start),
+    .in_valid   (cleanup_pass),
+    .in_data    (cleanup_mel),
+    .in_length  (cleanup_ok ? cleanup_mel_length : 5'd0),
+    .in_last    (cleanup_last),
+    .in_ready   (mel_in_ready),
+    .out_enable (mel_enable),
+    .out_count  (mel_count),
+    .out_data   (mel_data),
+    .out_end    (mel_end)
+  );
+
+  hte_lane_magsgn_packer #(
+    .IN_WIDTH  (32),
+    .MSB_FIRST (1'b0),
+    .PAD_ONES  (1'b0)
+  ) u_sigprop (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .clear      (code_start),
+    .in_valid   (refine_valid && advance),
+    .in_data    (refine_sigprop),
+    .in_length  (refine_sigprop_length),
+    .in_last    (refine_last),
+    .in_ready   (sigprop_in_ready),
+    .out_enable (sigprop_enable),
+    .out_count  (sigprop_count),
+    .out_data   (sigprop_data),
+    .out_end    (sigprop_end)
+  );
+
+  hte_lane_vlc_packer #(
+    .IN_WIDTH (16)
+  ) u_magref (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .clear      (code_start),
+    .in_valid   (refine_valid && advance),
+    .in_data    (refine_magref),
+    .in_length  (refine_magref_length),
+    .in_last    (refine_last),
+    .in_ready   (magref_in_ready),
+    .out_enable (magref_enable),
+    .out_count  (magref_count),
+    .out_data   (magref_data),
+    .out_end    (magref_end)
+  );
+
+  // writer
+  logic        write_valid;
+  logic [8:0]  write_address;
+  logic [31:0] write_data;
+  logic [31:0] write_mask;
+
+  hte_lane_writer u_writer (
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .band_start     (code_start),
+    .band_coded     (band_coded),
+    .block_empty    (block_empty),
+    .magsgn_count   (magsgn_count),
+    .magsgn_data    (magsgn_data),
+    .magsgn_end     (magsgn_end),
+    .magsgn_enable  (magsgn_enable),
+    .sigprop_count  (sigprop_count),
+    .sigprop_data   (sigprop_data),
+    .sigprop_end    (sigprop_end),
+    .sigprop_enable (sigprop_enable),
+    .vlc_count      (vlc_count),
+    .vlc_data       (vlc_data),
+    .vlc_end        (vlc_end),
+    .vlc_enable     (vlc_enable),
+    .magref_count   (magref_count),
+    .magref_data    (magref_data),
+    .magref_end     (magref_end),
+    .magref_enable  (magref_enable),
+    .mel_count      (mel_count),
+    .mel_data       (mel_data),
+    .mel_end        (mel_end),
+    .mel_enable     (mel_enable),
+    .write_valid    (write_valid),
+    .write_address  (write_address),
+    .write_data     (write_data),
+    .write_mask     (write_mask),
+    .cleanup_ok     (cleanup_ok),
+    .refine_ok      (refine_ok),
+    .done           (writer_done),
+    .cleanup_total  (cleanup_bytes),
+    .sigprop_total  (sigprop_bytes),
+    .magref_total   (magref_bytes),
+    .cleanup_fits   (cleanup_fits),
+    .refine_fits    (refine_fits),
+    .length_block   (length_block),
+    .length_mel     (length_mel),
+    .length_magsgn  (length_magsgn),
+    .length_vlc     (length_vlc),
+    .length_sigprop (length_sigprop),
+    .length_magref  (length_magref)
+  );
+
+  // lane buffer ports
+  logic        memory_a_enable;
+  logic        memory_write;
+  logic [8:0]  memory_a_address;
+  logic [31:0] memory_write_data;
+  logic [31:0] memory_write_mask;
+  logic        memory_b_enable;
+  logic [8:0]  memory_b_address;
+  logic [31:0] memory_a_data;
+  logic [31:0] memory_b_data;
+
+  // band start and end
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      busy <= 1'b0;
+      plane <= 4'd0;
+      lane_done <= 1'b0;
+    end else begin
+      lane_done <= 1'b0;
+      if (code_start) begin
+        busy <= 1'b1;
+        plane <= code_plane;
+      end else if (busy && writer_done && !memory_write) begin
+        busy <= 1'b0;
+        lane_done <= 1'b1;
+      end
+    end
+  end
+
+  // lane buffer: every input from a flop, every output caught in a flop
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      memory_a_enable <= 1'b0;
+      memory_write <= 1'b0;
+      memory_a_address <= 9'd0;
+      memory_write_data <= 32'd0;
+      memory_write_mask <= 32'd0;
+      memory_b_enable <= 1'b0;
+      memory_b_address <= 9'd0;
+    end else begin
+      memory_a_enable <= busy ? write_valid : buffer_read;
+      memory_write <= busy && write_valid;
+      memory_a_address <= busy ? write_address : buffer_address_a;
+      memory_write_data <= write_data;
+      memory_write_mask <= write_mask;
+      memory_b_enable <= !busy && buffer_read;
+      memory_b_address <= buffer_address_b;
+    end
+  end
+
+  hte_sram_512x32_2p u_buffer (
+    .clk          (clk),
+    .a_enable     (memory_a_enable),
+    .a_write      (memory_write),
+    .a_address    (memory_a_address),
+    .a_write_data (memory_write_data),
+    .a_write_mask (memory_write_mask),
+    .a_read_data  (memory_a_data),
+    .b_enable     (memory_b_enable),
+    .b_write      (1'b0),
+    .b_address    (memory_b_address),
+    .b_write_data (32'd0),
+    .b_write_mask (32'd0),
+    .b_read_data  (memory_b_data)
+  );
+
+  always_ff @(posedge clk) begin
+    buffer_data_a <= memory_a_data;
+    buffer_data_b <= memory_b_data;
+  end
+
 endmodule

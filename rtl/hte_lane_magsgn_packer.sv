@@ -30,8 +30,7 @@ module hte_lane_magsgn_packer #(
   input  logic                   out_enable,
   output logic [2:0]             out_count,
   output logic [31:0]            out_data,
-  output logic                   out_end,
-  output logic                   idle
+  output logic                   out_end
 );
 
   localparam int WIDTH = IN_WIDTH + 16;
@@ -201,8 +200,6 @@ module hte_lane_magsgn_packer #(
 
   assign merged = {{IN_WIDTH{1'b0}}, bits} | ({{WIDTH{1'b0}}, take_data} << count);
   assign shifted = WIDTH'(merged >> consumed);
-
-  assign idle = count == 6'd0 && !boundary_valid;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin

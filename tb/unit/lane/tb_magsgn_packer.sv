@@ -21,7 +21,6 @@ module tb_magsgn_packer #(
   logic [2:0]  out_count;
   logic [31:0] out_data;
   logic        out_end;
-  logic        idle;
 
   hte_lane_magsgn_packer #(
     .IN_WIDTH  (32),
@@ -39,8 +38,7 @@ module tb_magsgn_packer #(
     .out_enable (out_enable),
     .out_count  (out_count),
     .out_data   (out_data),
-    .out_end    (out_end),
-    .idle       (idle)
+    .out_end    (out_end)
   );
 
   always #5 clk = ~clk;

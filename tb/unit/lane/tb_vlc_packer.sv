@@ -15,7 +15,6 @@ module tb_vlc_packer;
   logic [2:0]  out_count;
   logic [31:0] out_data;
   logic        out_end;
-  logic        idle;
 
   hte_lane_vlc_packer #(
     .IN_WIDTH (32)
@@ -31,8 +30,7 @@ module tb_vlc_packer;
     .out_enable (out_enable),
     .out_count  (out_count),
     .out_data   (out_data),
-    .out_end    (out_end),
-    .idle       (idle)
+    .out_end    (out_end)
   );
 
   always #5 clk = ~clk;

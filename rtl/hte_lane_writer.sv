@@ -1,0 +1,821 @@
+// Lane buffer writer. Bytes go to two fronts of the 2,048-byte buffer: upward
+// MagSgn of blocks 0 to 9 and then SigProp, downward each block's VLC, its MEL
+// and then MagRef. Each front gathers bytes into words and queues masked word
+// writes for port A. MEL bytes wait in a 64-byte staging store until the
+// block's VLC has ended; then we copy them below the VLC and patch the two
+// Scup bytes at the block's top. The writer also counts every stream's bytes
+// per block and checks that the fronts never meet.
+module hte_lane_writer (
+  input  logic         clk,
+  input  logic         reset_n,
+  input  logic         band_start,
+  input  logic         band_coded,
+  input  logic [9:0]   block_empty,
+
+  input  logic [2:0]   magsgn_count,
+  input  logic [31:0]  magsgn_data,
+  input  logic         magsgn_end,
+  output logic         magsgn_enable,
+  input  logic [2:0]   sigprop_count,
+  input  logic [31:0]  sigprop_data,
+  input  logic         sigprop_end,
+  output logic         sigprop_enable,
+  input  logic [2:0]   vlc_count,
+  input  logic [31:0]  vlc_data,
+  input  logic         vlc_end,
+  output logic         vlc_enable,
+  input  logic [2:0]   magref_count,
+  input  logic [31:0]  magref_data,
+  input  logic         magref_end,
+  output logic         magref_enable,
+  input  logic [2:0]   mel_count,
+  input  logic [31:0]  mel_data,
+  input  logic         mel_end,
+  output logic         mel_enable,
+
+  output logic         write_valid,
+  output logic [8:0]   write_address,
+  output logic [31:0]  write_data,
+  output logic [31:0]  write_mask,
+
+  output logic         cleanup_ok,
+  output logic         refine_ok,
+  output logic         done,
+  output logic [11:0]  cleanup_total,
+  output logic [11:0]  sigprop_total,
+  output logic [11:0]  magref_total,
+  output logic         cleanup_fits,
+  output logic         refine_fits,
+
+  input  logic [3:0]   length_block,
+  output logic [7:0]   length_mel,
+  output logic [10:0]  length_magsgn,
+  output logic [10:0]  length_vlc,
+  output logic [9:0]   length_sigprop,
+  output logic [9:0]   length_magref
+);
+
+  localparam int QUEUE = 4;
+
+  typedef enum logic [2:0] {
+    DOWN_VLC,
+    DOWN_MEL,
+    DOWN_COPY,
+    DOWN_PATCH,
+    DOWN_MAGREF,
+    DOWN_FLUSH,
+    DOWN_DONE
+  } down_state_t;
+
+  typedef enum logic [1:0] {
+    UP_MAGSGN,
+    UP_SIGPROP,
+    UP_FLUSH,
+    UP_DONE
+  } up_state_t;
+
+  // word write queues, one a front
+  logic [QUEUE-1:0][8:0]  up_queue_address;
+  logic [QUEUE-1:0][31:0] up_queue_data;
+  logic [QUEUE-1:0][3:0]  up_queue_lanes;
+  logic [2:0]             up_queue_count;
+  logic [QUEUE-1:0][8:0]  down_queue_address;
+  logic [QUEUE-1:0][31:0] down_queue_data;
+  logic [QUEUE-1:0][31:0] down_queue_mask;
+  logic [2:0]             down_queue_count;
+
+  logic        up_push;
+  logic [8:0]  up_push_address;
+  logic [31:0] up_push_data;
+  logic [3:0]  up_push_lanes;
+  logic        down_push;
+  logic [8:0]  down_push_address;
+  logic [31:0] down_push_data;
+  logic [31:0] down_push_mask;
+  logic        up_pop;
+  logic        down_pop;
+
+  // fronts and checks
+  up_state_t   up_state;
+  down_state_t down_state;
+  logic [11:0] up_position;
+  logic [11:0] down_position;
+  logic        down_unstarted;
+  logic        mel_over;
+
+  logic up_room;
+  logic down_room;
+
+  assign up_room = up_queue_count <= 3'd1;
+  assign down_room = down_queue_count <= 3'd1;
+
+  // upward bytes of this cycle
+  logic [2:0]  up_count;
+  logic [31:0] up_data;
+  logic        up_writing;
+  logic [2:0]  down_count;
+  logic [31:0] down_data;
+  logic        down_writing;
+
+  logic refine_fit_now;
+
+  always_comb begin
+    up_count = 3'd0;
+    up_data = magsgn_data;
+    if (up_state == UP_MAGSGN) begin
+      up_count = magsgn_count;
+    end else if (up_state == UP_SIGPROP) begin
+      up_count = sigprop_count;
+      up_data = sigprop_data;
+    end
+    down_count = 3'd0;
+    down_data = vlc_data;
+    if (down_state == DOWN_VLC) begin
+      down_count = vlc_count;
+    end else if (down_state == DOWN_MAGREF) begin
+      down_count = magref_count;
+      down_data = magref_data;
+    end
+    refine_fit_now = 13'(up_position) + 13'(up_count) + 13'(down_count) <= 13'(down_position) + 13'd1;
+    up_writing = (up_state == UP_MAGSGN) ? cleanup_ok : (cleanup_ok && refine_ok && refine_fit_now);
+    down_writing = (down_state == DOWN_VLC) ? cleanup_ok : (cleanup_ok && refine_ok && refine_fit_now);
+  end
+
+  // enables: no waiting once the front has stopped writing
+  // Refinement bytes wait until both fronts hold all cleanup bytes, so the
+  // fronts' positions give an exact check for them.
+  logic cleanup_placed;
+
+  assign cleanup_placed = up_state != UP_MAGSGN
+                          && (down_state == DOWN_MAGREF || down_state == DOWN_FLUSH || down_state == DOWN_DONE);
+  assign magsgn_enable = up_state == UP_MAGSGN && (up_room || !cleanup_ok);
+  assign sigprop_enable = up_state == UP_SIGPROP && cleanup_placed
+                          && (up_room || !cleanup_ok || !refine_ok);
+  assign vlc_enable = down_state == DOWN_VLC && !vlc_end && (down_room || !cleanup_ok);
+  assign magref_enable = down_state == DOWN_MAGREF && cleanup_placed
+                         && (down_room || !cleanup_ok || !refine_ok);
+
+  // upward gatherer
+  logic [31:0] up_pending;
+  logic [3:0]  up_pending_lanes;
+  logic        up_flush;
+
+  logic [63:0] up_placed;
+  logic [7:0]  up_lanes;
+
+  // bytes beyond the count are cleared before they are placed
+  function automatic logic [31:0] kept_bytes(input logic [31:0] data, input logic [2:0] count);
+    logic [31:0] kept;
+    for (int i = 0; i < 4; i++) kept[8*i +: 8] = (3'(i) < count) ? data[8*i +: 8] : 8'd0;
+    return kept;
+  endfunction
+
+  always_comb begin
+    up_placed = 64'(kept_bytes(up_data, up_count)) << {up_position[1:0], 3'b000};
+    up_lanes = 8'((8'd1 << up_count) - 8'd1) << up_position[1:0];
+  end
+
+  always_comb begin
+    logic [31:0] placed;
+    logic [3:0]  lanes;
+    placed = up_placed[31:0];
+    lanes = up_lanes[3:0];
+    up_push = 1'b0;
+    up_push_address = up_position[10:2];
+    up_push_data = up_pending | placed;
+    up_push_lanes = up_pending_lanes | lanes;
+    if (up_writing && up_count != 3'd0 && lanes[3]) begin
+      up_push = 1'b1;
+    end
+    if (up_flush && up_pending_lanes != 4'd0) begin
+      up_push = 1'b1;
+      up_push_data = up_pending;
+      up_push_lanes = up_pending_lanes;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (band_start) begin
+      up_pending <= 32'd0;
+      up_pending_lanes <= 4'd0;
+    end else if (up_flush) begin
+      up_pending <= 32'd0;
+      up_pending_lanes <= 4'd0;
+    end else if (up_writing && up_count != 3'd0) begin
+      if (up_lanes[3]) begin
+        up_pending <= up_placed[63:32];
+        up_pending_lanes <= up_lanes[7:4];
+      end else begin
+        up_pending <= up_pending | up_placed[31:0];
+        up_pending_lanes <= up_pending_lanes | up_lanes[3:0];
+      end
+    end
+  end
+
+  // downward gatherer, bytes placed from the top lane down
+  logic [31:0] down_pending;
+  logic [3:0]  down_pending_lanes;
+  logic        down_flush;
+  logic        down_gather_push;
+  logic [31:0] down_gather_data;
+  logic [3:0]  down_gather_lanes;
+  logic [31:0] down_next_pending;
+  logic [3:0]  down_next_lanes;
+
+  always_comb begin
+    logic [63:0] placed;
+    logic [7:0]  lanes;
+    logic [2:0]  top;
+    // lanes 7..4 stand for the current word, 3..0 for the word below
+    top = 3'd4 + 3'(down_position[1:0]);
+    placed = 64'd0;
+    lanes = 8'd0;
+    for (int i = 0; i < 4; i++) begin
+      if (3'(i) < down_count) begin
+        placed[8 * (top - 3'(i)) +: 8] = down_data[8*i +: 8];
+        lanes[top - 3'(i)] = 1'b1;
+      end
+    end
+    down_gather_push = down_writing && down_count != 3'd0 && lanes[4];
+    down_gather_data = down_pending | placed[63:32];
+    down_gather_lanes = down_pending_lanes | lanes[7:4];
+    down_next_pending = lanes[4] ? placed[31:0] : (down_pending | placed[63:32]);
+    down_next_lanes = lanes[4] ? lanes[3:0] : (down_pending_lanes | lanes[7:4]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (band_start || down_flush) begin
+      down_pending <= 32'd0;
+      down_pending_lanes <= 4'd0;
+    end else if (down_writing && down_count != 3'd0) begin
+      down_pending <= down_next_pending;
+      down_pending_lanes <= down_next_lanes;
+    end
+  end
+
+  // MEL staging store, 16 words, a block starting at a word boundary
+  logic [15:0][31:0] staging;
+  logic [3:0]        staging_write;
+  logic [4:0]        staging_used;
+  logic [31:0]       mel_word;
+  logic [1:0]        mel_lane;
+  logic [6:0]        mel_bytes;
+  logic [3:0]        mel_block;
+  logic [3:0]        mel_start;
+
+  // finished MEL blocks: bytes, first staging word, empty
+  logic [1:0][6:0]   mel_done_bytes;
+  logic [1:0][3:0]   mel_done_start;
+  logic [1:0]        mel_done_empty;
+  logic [1:0]        mel_done_count;
+  logic              mel_done_pop;
+  logic [4:0]        mel_free_words;
+
+  assign mel_enable = (staging_used <= 5'd14 && mel_done_count <= 2'd1) || mel_over || !cleanup_ok;
+
+  logic [63:0] mel_placed;
+
+  always_comb begin
+    mel_placed = 64'(kept_bytes(mel_data, mel_count)) << {mel_lane, 3'b000};
+    mel_word = (mel_lane == 2'd0) ? 32'd0 : staging[staging_write];
+    mel_word = mel_word | mel_placed[31:0];
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      staging_write <= 4'd0;
+      staging_used <= 5'd0;
+      mel_lane <= 2'd0;
+      mel_bytes <= 7'd0;
+      mel_block <= 4'd0;
+      mel_start <= 4'd0;
+      mel_done_count <= 2'd0;
+      mel_over <= 1'b0;
+    end else if (band_start) begin
+      staging_write <= 4'd0;
+      staging_used <= 5'd0;
+      mel_lane <= 2'd0;
+      mel_bytes <= 7'd0;
+      mel_block <= 4'd0;
+      mel_start <= 4'd0;
+      mel_done_count <= 2'd0;
+      mel_over <= 1'b0;
+    end else begin
+      logic [4:0] fill;
+      logic [3:0] next_write;
+      logic [4:0] written;
+      logic [7:0] bytes_now;
+      fill = 5'(mel_lane) + 5'(mel_count);
+      next_write = staging_write;
+      written = 5'd0;
+      bytes_now = 8'(mel_bytes) + 8'(mel_count);
+      if (mel_count != 3'd0 && !mel_over && bytes_now <= 8'd64) begin
+        if (fill >= 5'd4) begin
+          next_write = staging_write + 4'd1;
+          written = 5'd1;
+        end
+      end
+      if (bytes_now > 8'd64) begin
+        mel_over <= 1'b1;
+      end
+      if (mel_end) begin
+        // the last partial word counts as used
+        if (fill[1:0] != 2'd0 && !mel_over && bytes_now <= 8'd64) begin
+          next_write = next_write + 4'd1;
+          written = written + 5'd1;
+        end
+        mel_lane <= 2'd0;
+        mel_bytes <= 7'd0;
+        mel_block <= mel_block + 4'd1;
+        mel_start <= next_write;
+      end else begin
+        mel_lane <= fill[1:0];
+        mel_bytes <= bytes_now[6:0];
+      end
+      staging_write <= next_write;
+      staging_used <= staging_used + written - (mel_done_pop ? mel_free_words : 5'd0);
+      case ({mel_end, mel_done_pop})
+        2'b10: mel_done_count <= mel_done_count + 2'd1;
+        2'b01: mel_done_count <= mel_done_count - 2'd1;
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mel_count != 3'd0 && !mel_over && 8'(mel_bytes) + 8'(mel_count) <= 8'd64) begin
+      staging[staging_write] <= mel_word;
+      if (5'(mel_lane) + 5'(mel_count) > 5'd4) begin
+        staging[staging_write + 4'd1] <= mel_placed[63:32];
+      end
+    end
+    if (mel_done_pop) begin
+      mel_done_bytes[0] <= mel_done_bytes[1];
+      mel_done_start[0] <= mel_done_start[1];
+      mel_done_empty[0] <= mel_done_empty[1];
+    end
+    if (mel_end) begin
+      logic slot;
+      slot = mel_done_count[0] ^ mel_done_pop;
+      if (mel_done_count == 2'd2) slot = 1'b1;
+      mel_done_bytes[slot] <= 7'(8'(mel_bytes) + 8'(mel_count));
+      mel_done_start[slot] <= mel_start;
+      mel_done_empty[slot] <= block_empty[mel_block];
+    end
+  end
+
+  // downward sequence of a block: VLC, MEL copy, Scup patch
+  logic [3:0]  down_block;
+  logic [11:0] block_top;
+  logic [10:0] block_vlc;
+  logic [6:0]  copy_bytes;
+  logic [3:0]  copy_read;
+  logic [4:0]  copy_words;
+  logic [4:0]  copy_step;
+  logic [11:0] copy_low;
+  logic [31:8] copy_previous;
+  logic        patch_second;
+  logic [11:0] scup;
+
+  assign mel_free_words = 5'((8'(mel_done_bytes[0]) + 8'd3) >> 2);
+
+  // lowest address of the block's MEL bytes, right below its VLC
+  logic [11:0] mel_low;
+  logic [4:0]  mel_words;
+
+  assign mel_low = down_position + 12'd1 - 12'(mel_done_bytes[0]);
+  assign mel_words = 5'(down_position[11:2] - mel_low[11:2]) + 5'd1;
+
+  // copy words: the staging bytes turned by the destination's lane
+  logic [31:0] copy_word;
+  logic [31:0] copy_mask;
+  logic [8:0]  copy_address;
+
+  always_comb begin
+    logic [31:0] current;
+    logic [1:0]  turn;
+    logic [11:0] word_base;
+    current = staging[copy_read];
+    turn = copy_low[1:0];
+    case (turn)
+      2'd1:    copy_word = {current[23:0], copy_previous[31:24]};
+      2'd2:    copy_word = {current[15:0], copy_previous[31:16]};
+      2'd3:    copy_word = {current[7:0], copy_previous[31:8]};
+      default: copy_word = current;
+    endcase
+    word_base = {copy_low[11:2] + 10'(copy_step), 2'b00};
+    copy_address = word_base[10:2];
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [11:0] address;
+      address = word_base + 12'(lane);
+      copy_mask[8*lane +: 8] = (address >= copy_low && address < copy_low + 12'(copy_bytes)) ? 8'hff : 8'h00;
+    end
+  end
+
+  // patch words
+  logic [8:0]  patch_address;
+  logic [31:0] patch_data;
+  logic [31:0] patch_mask;
+
+  always_comb begin
+    logic [2:0] lane;
+    lane = 3'(block_top[1:0]);
+    patch_data = 32'd0;
+    patch_mask = 32'd0;
+    if (!patch_second) begin
+      patch_address = block_top[10:2];
+      patch_data[8*lane +: 8] = scup[11:4];
+      patch_mask[8*lane +: 8] = 8'hff;
+      if (lane != 3'd0) begin
+        patch_data[8*(lane-3'd1) +: 8] = {4'd0, scup[3:0]};
+        patch_mask[8*(lane-3'd1) +: 8] = 8'h0f;
+      end
+    end else begin
+      patch_address = block_top[10:2] - 9'd1;
+      patch_data[31:24] = {4'd0, scup[3:0]};
+      patch_mask[31:24] = 8'h0f;
+    end
+  end
+
+  // per-block counts
+  logic [10:0] magsgn_block_bytes;
+  logic [9:0]  sigprop_block_bytes;
+  logic [9:0]  magref_block_bytes;
+  logic [3:0]  magsgn_block;
+  logic [3:0]  sigprop_block;
+  logic [3:0]  magref_block;
+
+  logic [9:0][7:0]  store_mel;
+  logic [9:0][10:0] store_magsgn;
+  logic [9:0][10:0] store_vlc;
+  logic [9:0][9:0]  store_sigprop;
+  logic [9:0][9:0]  store_magref;
+
+  assign length_mel = store_mel[length_block];
+  assign length_magsgn = store_magsgn[length_block];
+  assign length_vlc = store_vlc[length_block];
+  assign length_sigprop = store_sigprop[length_block];
+  assign length_magref = store_magref[length_block];
+
+  logic block_is_empty;
+
+  assign block_is_empty = mel_done_empty[0];
+
+  always_comb begin
+    down_push = 1'b0;
+    down_push_address = down_position[10:2];
+    down_push_data = down_gather_data;
+    down_push_mask = {{8{down_gather_lanes[3]}}, {8{down_gather_lanes[2]}},
+                      {8{down_gather_lanes[1]}}, {8{down_gather_lanes[0]}}};
+    down_flush = 1'b0;
+    if (down_gather_push) begin
+      down_push = 1'b1;
+    end
+    case (down_state)
+      DOWN_MEL: begin
+        if (mel_done_count != 2'd0) begin
+          if (!block_is_empty && cleanup_ok && down_pending_lanes != 4'd0 && down_room) begin
+            down_flush = 1'b1;
+            down_push = 1'b1;
+            down_push_data = down_pending;
+            down_push_mask = {{8{down_pending_lanes[3]}}, {8{down_pending_lanes[2]}},
+                              {8{down_pending_lanes[1]}}, {8{down_pending_lanes[0]}}};
+          end
+        end
+      end
+      DOWN_COPY: begin
+        if (cleanup_ok && down_room) begin
+          down_push = 1'b1;
+          down_push_address = copy_address;
+          down_push_data = copy_word;
+          down_push_mask = copy_mask;
+        end
+      end
+      DOWN_PATCH: begin
+        if (cleanup_ok && down_room) begin
+          down_push = 1'b1;
+          down_push_address = patch_address;
+          down_push_data = patch_data;
+          down_push_mask = patch_mask;
+        end
+      end
+      DOWN_FLUSH: begin
+        if (cleanup_ok && down_pending_lanes != 4'd0 && down_room) begin
+          down_flush = 1'b1;
+          down_push = 1'b1;
+          down_push_data = down_pending;
+          down_push_mask = {{8{down_pending_lanes[3]}}, {8{down_pending_lanes[2]}},
+                            {8{down_pending_lanes[1]}}, {8{down_pending_lanes[0]}}};
+        end
+      end
+      default: ;
+    endcase
+  end
+
+  always_comb begin
+    up_flush = up_state == UP_FLUSH && up_pending_lanes != 4'd0 && up_room && cleanup_ok;
+  end
+
+  // sequencing and counting
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      up_state <= UP_MAGSGN;
+      down_state <= DOWN_VLC;
+      up_position <= 12'd0;
+      down_position <= 12'd2046;
+      down_unstarted <= 1'b1;
+      down_block <= 4'd0;
+      block_top <= 12'd2047;
+      block_vlc <= 11'd0;
+      copy_bytes <= 7'd0;
+      copy_read <= 4'd0;
+      copy_words <= 5'd0;
+      copy_step <= 5'd0;
+      copy_low <= 12'd0;
+      copy_previous <= 24'd0;
+      patch_second <= 1'b0;
+      scup <= 12'd0;
+      cleanup_ok <= 1'b1;
+      refine_ok <= 1'b1;
+      magsgn_block_bytes <= 11'd0;
+      sigprop_block_bytes <= 10'd0;
+      magref_block_bytes <= 10'd0;
+      magsgn_block <= 4'd0;
+      sigprop_block <= 4'd0;
+      magref_block <= 4'd0;
+      sigprop_total <= 12'd0;
+      magref_total <= 12'd0;
+    end else if (band_start) begin
+      up_state <= UP_MAGSGN;
+      down_state <= DOWN_VLC;
+      up_position <= 12'd0;
+      down_position <= 12'd2046;
+      down_unstarted <= 1'b1;
+      down_block <= 4'd0;
+      block_top <= 12'd2047;
+      block_vlc <= 11'd0;
+      copy_step <= 5'd0;
+      patch_second <= 1'b0;
+      cleanup_ok <= 1'b1;
+      refine_ok <= 1'b1;
+      magsgn_block_bytes <= 11'd0;
+      sigprop_block_bytes <= 10'd0;
+      magref_block_bytes <= 10'd0;
+      magsgn_block <= 4'd0;
+      sigprop_block <= 4'd0;
+      magref_block <= 4'd0;
+      sigprop_total <= 12'd0;
+      magref_total <= 12'd0;
+    end else begin
+      // live fit checks
+      if (!cleanup_placed
+          && up_position > down_position + 12'd1 + (down_unstarted ? 12'd1 : 12'd0)) begin
+        cleanup_ok <= 1'b0;
+      end
+      if (mel_over) begin
+        cleanup_ok <= 1'b0;
+      end
+      if ((up_state == UP_SIGPROP && up_count != 3'd0) || (down_state == DOWN_MAGREF && down_count != 3'd0)) begin
+        if (!refine_fit_now) refine_ok <= 1'b0;
+      end
+
+      // upward front
+      if (up_state == UP_MAGSGN || up_state == UP_SIGPROP) begin
+        up_position <= up_position + 12'(up_count);
+      end
+      case (up_state)
+        UP_MAGSGN: begin
+          if (magsgn_end) begin
+            store_magsgn[magsgn_block] <= magsgn_block_bytes + 11'(magsgn_count);
+            magsgn_block_bytes <= 11'd0;
+            magsgn_block <= magsgn_block + 4'd1;
+            if (magsgn_block == 4'd9) up_state <= UP_SIGPROP;
+          end else begin
+            magsgn_block_bytes <= magsgn_block_bytes + 11'(magsgn_count);
+          end
+        end
+        UP_SIGPROP: begin
+          if (sigprop_end) begin
+            store_sigprop[sigprop_block] <= sigprop_block_bytes + 10'(sigprop_count);
+            sigprop_block_bytes <= 10'd0;
+            sigprop_block <= sigprop_block + 4'd1;
+            sigprop_total <= sigprop_total + 12'(sigprop_block_bytes) + 12'(sigprop_count);
+            if (sigprop_block == 4'd9) up_state <= UP_FLUSH;
+          end else begin
+            sigprop_block_bytes <= sigprop_block_bytes + 10'(sigprop_count);
+          end
+        end
+        UP_FLUSH: begin
+          if (!up_flush && down_state == DOWN_DONE) up_state <= UP_DONE;
+        end
+        default: ;
+      endcase
+
+      // downward front
+      case (down_state)
+        DOWN_VLC: begin
+          down_position <= down_position - 12'(down_count);
+          if (down_count != 3'd0) down_unstarted <= 1'b0;
+          block_vlc <= block_vlc + 11'(vlc_count);
+          if (vlc_end) down_state <= DOWN_MEL;
+        end
+        DOWN_MEL: begin
+          if (mel_done_count != 2'd0 && !(cleanup_ok && !block_is_empty && down_pending_lanes != 4'd0)) begin
+            if (block_is_empty || !cleanup_ok) begin
+              store_mel[down_block] <= block_is_empty ? 8'd0 : 8'(mel_done_bytes[0]);
+              store_vlc[down_block] <= block_is_empty ? 11'd0 : block_vlc + 11'd1;
+              block_vlc <= 11'd0;
+              down_block <= down_block + 4'd1;
+              down_unstarted <= 1'b1;
+              if (down_block == 4'd9) begin
+                down_state <= DOWN_MAGREF;
+                down_position <= block_top;
+              end else begin
+                down_state <= DOWN_VLC;
+              end
+            end else begin
+              copy_bytes <= mel_done_bytes[0];
+              copy_read <= mel_done_start[0];
+              copy_low <= mel_low;
+              copy_words <= mel_words;
+              copy_step <= 5'd0;
+              down_state <= (mel_done_bytes[0] == 7'd0) ? DOWN_PATCH : DOWN_COPY;
+              scup <= 12'(mel_done_bytes[0]) + 12'(block_vlc) + 12'd1;
+              patch_second <= 1'b0;
+            end
+          end
+        end
+        DOWN_COPY: begin
+          if (!cleanup_ok || down_room) begin
+            copy_previous <= staging[copy_read][31:8];
+            copy_read <= copy_read + 4'd1;
+            copy_step <= copy_step + 5'd1;
+            if (copy_step + 5'd1 == copy_words) begin
+              down_state <= DOWN_PATCH;
+            end
+          end
+        end
+        DOWN_PATCH: begin
+          if (!cleanup_ok || down_room) begin
+            if (block_top[1:0] == 2'd0 && !patch_second) begin
+              patch_second <= 1'b1;
+            end else begin
+              store_mel[down_block] <= 8'(copy_bytes);
+              store_vlc[down_block] <= block_vlc + 11'd1;
+              block_vlc <= 11'd0;
+              down_block <= down_block + 4'd1;
+              down_unstarted <= 1'b1;
+              block_top <= copy_low - 12'd1;
+              if (down_block == 4'd9) begin
+                down_state <= DOWN_MAGREF;
+                down_position <= copy_low - 12'd1;
+              end else begin
+                down_state <= DOWN_VLC;
+                down_position <= copy_low - 12'd2;
+              end
+            end
+          end
+        end
+        DOWN_MAGREF: begin
+          down_position <= down_position - 12'(down_count);
+          if (magref_end) begin
+            store_magref[magref_block] <= magref_block_bytes + 10'(magref_count);
+            magref_block_bytes <= 10'd0;
+            magref_block <= magref_block + 4'd1;
+            magref_total <= magref_total + 12'(magref_block_bytes) + 12'(magref_count);
+            if (magref_block == 4'd9) down_state <= DOWN_FLUSH;
+          end else begin
+            magref_block_bytes <= magref_block_bytes + 10'(magref_count);
+          end
+        end
+        DOWN_FLUSH: begin
+          if (!down_flush) down_state <= DOWN_DONE;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // cleanup total: MagSgn at its block ends, MEL and VLC when the downward block is done
+  logic [11:0] magsgn_add;
+  logic [11:0] down_add;
+
+  always_comb begin
+    magsgn_add = (up_state == UP_MAGSGN && magsgn_end) ? 12'(magsgn_block_bytes) + 12'(magsgn_count) : 12'd0;
+    down_add = 12'd0;
+    if (down_state == DOWN_MEL && mel_done_count != 2'd0 && !block_is_empty && !cleanup_ok) begin
+      down_add = 12'(mel_done_bytes[0]) + 12'(block_vlc) + 12'd1;
+    end
+    if (down_state == DOWN_PATCH && (!cleanup_ok || down_room) && !(block_top[1:0] == 2'd0 && !patch_second)) begin
+      down_add = 12'(copy_bytes) + 12'(block_vlc) + 12'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      cleanup_total <= 12'd0;
+    end else if (band_start) begin
+      cleanup_total <= 12'd0;
+    end else begin
+      cleanup_total <= cleanup_total + magsgn_add + down_add;
+    end
+  end
+
+  // the block's MEL leaves the staging store once the downward sequence is past it
+  logic mel_release;
+  assign mel_release = (down_state == DOWN_MEL && mel_done_count != 2'd0
+                        && (block_is_empty || !cleanup_ok))
+                       || (down_state == DOWN_PATCH && (!cleanup_ok || down_room)
+                           && !(block_top[1:0] == 2'd0 && !patch_second));
+
+  assign mel_done_pop = mel_release;
+
+  // queues
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      up_queue_count <= 3'd0;
+      down_queue_count <= 3'd0;
+    end else if (band_start) begin
+      up_queue_count <= 3'd0;
+      down_queue_count <= 3'd0;
+    end else begin
+      up_queue_count <= up_queue_count + 3'(up_push) - 3'(up_pop);
+      down_queue_count <= down_queue_count + 3'(down_push) - 3'(down_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (up_pop) begin
+      for (int i = 0; i < QUEUE - 1; i++) begin
+        up_queue_address[i] <= up_queue_address[i+1];
+        up_queue_data[i] <= up_queue_data[i+1];
+        up_queue_lanes[i] <= up_queue_lanes[i+1];
+      end
+    end
+    if (up_push) begin
+      logic [2:0] slot;
+      slot = up_queue_count - 3'(up_pop);
+      up_queue_address[slot] <= up_push_address;
+      up_queue_data[slot] <= up_push_data;
+      up_queue_lanes[slot] <= up_push_lanes;
+    end
+    if (down_pop) begin
+      for (int i = 0; i < QUEUE - 1; i++) begin
+        down_queue_address[i] <= down_queue_address[i+1];
+        down_queue_data[i] <= down_queue_data[i+1];
+        down_queue_mask[i] <= down_queue_mask[i+1];
+      end
+    end
+    if (down_push) begin
+      logic [2:0] slot;
+      slot = down_queue_count - 3'(down_pop);
+      down_queue_address[slot] <= down_push_address;
+      down_queue_data[slot] <= down_push_data;
+      down_queue_mask[slot] <= down_push_mask;
+    end
+  end
+
+  // port A, the two fronts taking turns
+  logic down_turn;
+
+  always_comb begin
+    down_pop = 1'b0;
+    up_pop = 1'b0;
+    if (down_queue_count != 3'd0 && (down_turn || up_queue_count == 3'd0)) begin
+      down_pop = 1'b1;
+    end else if (up_queue_count != 3'd0) begin
+      up_pop = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      down_turn <= 1'b0;
+    end else if (down_pop || up_pop) begin
+      down_turn <= up_pop;
+    end
+  end
+
+  always_comb begin
+    write_valid = down_pop || up_pop;
+    write_address = down_pop ? down_queue_address[0] : up_queue_address[0];
+    write_data = down_pop ? down_queue_data[0] : up_queue_data[0];
+    write_mask = down_pop ? down_queue_mask[0]
+                          : {{8{up_queue_lanes[0][3]}}, {8{up_queue_lanes[0][2]}},
+                             {8{up_queue_lanes[0][1]}}, {8{up_queue_lanes[0][0]}}};
+  end
+
+  // band results
+  assign done = up_state == UP_DONE && down_state == DOWN_DONE
+                && up_queue_count == 3'd0 && down_queue_count == 3'd0;
+
+  always_comb begin
+    logic [12:0] cleanup_sum;
+    logic [13:0] all_sum;
+    cleanup_sum = 13'(cleanup_total);
+    all_sum = 14'(cleanup_total) + 14'(sigprop_total) + 14'(magref_total);
+    cleanup_fits = cleanup_ok && !mel_over && cleanup_sum <= 13'd2048;
+    refine_fits = cleanup_fits && band_coded && refine_ok && all_sum <= 14'd2048;
+  end
+
+endmodule

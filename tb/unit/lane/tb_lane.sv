@@ -1,0 +1,296 @@
+// Lane testbench: bands of quad pairs from a case file, checked against the
+// model's lengths, totals, fit flags and buffer bytes read back through the
+// output ports.
+module tb_lane;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  logic         clk = 1'b0;
+  logic         reset_n = 1'b0;
+  logic         code_start = 1'b0;
+  logic [3:0]   code_plane = 4'd0;
+  logic         pair_valid = 1'b0;
+  logic [127:0] pair_data = '0;
+  logic [3:0]   pair_block = 4'd0;
+  logic         pair_scan = 1'b0;
+  logic         pair_first = 1'b0;
+  logic         pair_last = 1'b0;
+  logic         pair_credit;
+  logic         lane_done;
+  logic [11:0]  cleanup_bytes;
+  logic [11:0]  sigprop_bytes;
+  logic [11:0]  magref_bytes;
+  logic         cleanup_fits;
+  logic         refine_fits;
+  logic [3:0]   length_block = 4'd0;
+  logic [7:0]   length_mel;
+  logic [10:0]  length_magsgn;
+  logic [10:0]  length_vlc;
+  logic [9:0]   length_sigprop;
+  logic [9:0]   length_magref;
+  logic         buffer_read = 1'b0;
+  logic [8:0]   buffer_address_a = 9'd0;
+  logic [8:0]   buffer_address_b = 9'd0;
+  logic [31:0]  buffer_data_a;
+  logic [31:0]  buffer_data_b;
+
+  hte_lane dut (
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .test_mode        (1'b0),
+    .code_start       (code_start),
+    .code_plane       (code_plane),
+    .pair_valid       (pair_valid),
+    .pair_data        (pair_data),
+    .pair_block       (pair_block),
+    .pair_scan        (pair_scan),
+    .pair_first       (pair_first),
+    .pair_last        (pair_last),
+    .pair_credit      (pair_credit),
+    .lane_done        (lane_done),
+    .cleanup_bytes    (cleanup_bytes),
+    .sigprop_bytes    (sigprop_bytes),
+    .magref_bytes     (magref_bytes),
+    .cleanup_fits     (cleanup_fits),
+    .refine_fits      (refine_fits),
+    .length_block     (length_block),
+    .length_mel       (length_mel),
+    .length_magsgn    (length_magsgn),
+    .length_vlc       (length_vlc),
+    .length_sigprop   (length_sigprop),
+    .length_magref    (length_magref),
+    .buffer_read      (buffer_read),
+    .buffer_address_a (buffer_address_a),
+    .buffer_address_b (buffer_address_b),
+    .buffer_data_a    (buffer_data_a),
+    .buffer_data_b    (buffer_data_b)
+  );
+
+  always #5 clk = ~clk;
+
+  // the store's side of the credits
+  int credits = 8;
+  int credit_errors = 0;
+
+  always @(posedge clk) begin
+    if (pair_credit) credits++;
+    if (credits > 8) credit_errors++;
+  end
+
+  // one band from the case file
+  typedef struct {
+    logic [3:0]   block;
+    logic         scan;
+    logic         first;
+    logic         last;
+    logic [127:0] data;
+  } pair_t;
+
+  pair_t pairs [$];
+  int    file;
+  int    dump = 0;
+  int    gap_percent = 20;
+  int    seed = 1;
+  int    bands_passed = 0;
+  int    bands_failed = 0;
+  int    cycles_total = 0;
+  int    pairs_total = 0;
+
+  task automatic send_pairs();
+    int index;
+    index = 0;
+    while (index < pairs.size()) begin
+      @(negedge clk);
+      pair_valid = 1'b0;
+      if (credits > 0 && $urandom_range(0, 99) >= gap_percent) begin
+        pair_valid = 1'b1;
+        pair_block = pairs[index].block;
+        pair_scan = pairs[index].scan;
+        pair_first = pairs[index].first;
+        pair_last = pairs[index].last;
+        pair_data = pairs[index].data;
+        credits--;
+        index++;
+      end
+    end
+    @(negedge clk);
+    pair_valid = 1'b0;
+  endtask
+
+  int read_words [512];
+
+  task automatic read_buffer();
+    for (int step = 0; step < 256 + 3; step++) begin
+      @(negedge clk);
+      buffer_read = step < 256;
+      buffer_address_a = 9'(step);
+      buffer_address_b = 9'(step + 256);
+      if (step >= 3) begin
+        read_words[step - 3] = buffer_data_a;
+        read_words[step - 3 + 256] = buffer_data_b;
+      end
+    end
+    @(negedge clk);
+    buffer_read = 1'b0;
+  endtask
+
+  initial begin
+    string path;
+    string dump_path;
+    int    band_count;
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("gaps=%d", gap_percent));
+    void'($urandom(seed));
+    if (!$value$plusargs("cases=%s", path)) path = "lane_cases.txt";
+    if ($value$plusargs("dump=%s", dump_path)) dump = $fopen(dump_path, "w");
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("FAIL cannot open %s", path);
+      $finish;
+    end
+    void'($fscanf(file, "bands %d\n", band_count));
+
+    repeat (4) @(posedge clk);
+    reset_n = 1'b1;
+    repeat (2) @(posedge clk);
+
+    for (int band = 0; band < band_count; band++) begin
+      int plane;
+      int pair_count;
+      int expect_cleanup_fits;
+      int expect_refine_fits;
+      int check_cleanup;
+      int check_refine;
+      int expect_cleanup;
+      int expect_sigprop;
+      int expect_magref;
+      int lengths [10][5];
+      int word_count;
+      int errors;
+      int start_cycle;
+      int done_cycle;
+      string label;
+
+      void'($fscanf(file, "band %d %d %s\n", plane, pair_count, label));
+      pairs.delete();
+      for (int i = 0; i < pair_count; i++) begin
+        pair_t p;
+        int block;
+        int scan;
+        int first;
+        int last;
+        void'($fscanf(file, "%d %d %d %d %h\n", block, scan, first, last, p.data));
+        p.block = 4'(block);
+        p.scan = scan[0];
+        p.first = first[0];
+        p.last = last[0];
+        pairs.push_back(p);
+      end
+      void'($fscanf(file, "expect %d %d %d %d %d %d %d\n", expect_cleanup_fits, expect_refine_fits,
+                    check_cleanup, check_refine, expect_cleanup, expect_sigprop, expect_magref));
+      for (int b = 0; b < 10; b++) begin
+        void'($fscanf(file, "%d %d %d %d %d\n", lengths[b][0], lengths[b][1], lengths[b][2],
+                      lengths[b][3], lengths[b][4]));
+      end
+
+      // code the band
+      errors = 0;
+      @(negedge clk);
+      code_start = 1'b1;
+      code_plane = 4'(plane);
+      @(negedge clk);
+      code_start = 1'b0;
+      start_cycle = cycles_total;
+      fork
+        send_pairs();
+        begin
+          int waited;
+          waited = 0;
+          while (!lane_done && waited < 20000) begin
+            @(posedge clk);
+            waited++;
+          end
+          done_cycle = cycles_total;
+          if (!lane_done) begin
+            $display("band %0d (%s): no lane_done", band, label);
+            errors++;
+          end
+        end
+      join
+      repeat (2) @(negedge clk);
+
+      // results
+      if (cleanup_fits !== expect_cleanup_fits[0] || refine_fits !== expect_refine_fits[0]) begin
+        $display("band %0d (%s): fits %0d %0d, expected %0d %0d", band, label,
+                 cleanup_fits, refine_fits, expect_cleanup_fits, expect_refine_fits);
+        errors++;
+      end
+      if (check_cleanup != 0 && cleanup_bytes !== 12'(expect_cleanup)) begin
+        $display("band %0d (%s): cleanup bytes %0d, expected %0d", band, label, cleanup_bytes, expect_cleanup);
+        errors++;
+      end
+      if (check_refine != 0 && (sigprop_bytes !== 12'(expect_sigprop) || magref_bytes !== 12'(expect_magref))) begin
+        $display("band %0d (%s): refinement bytes %0d %0d, expected %0d %0d", band, label,
+                 sigprop_bytes, magref_bytes, expect_sigprop, expect_magref);
+        errors++;
+      end
+      for (int b = 0; b < 10; b++) begin
+        length_block = 4'(b);
+        #1;
+        if (check_cleanup != 0 && (int'(length_mel) != lengths[b][0] || int'(length_magsgn) != lengths[b][1]
+                                   || int'(length_vlc) != lengths[b][2])) begin
+          $display("band %0d (%s) block %0d: MEL %0d MagSgn %0d VLC %0d, expected %0d %0d %0d", band, label, b,
+                   length_mel, length_magsgn, length_vlc, lengths[b][0], lengths[b][1], lengths[b][2]);
+          errors++;
+        end
+        if (check_refine != 0 && (int'(length_sigprop) != lengths[b][3] || int'(length_magref) != lengths[b][4])) begin
+          $display("band %0d (%s) block %0d: SigProp %0d MagRef %0d, expected %0d %0d", band, label, b,
+                   length_sigprop, length_magref, lengths[b][3], lengths[b][4]);
+          errors++;
+        end
+      end
+
+      // buffer bytes
+      read_buffer();
+      if (dump != 0) begin
+        for (int i = 0; i < 512; i++) $fdisplay(dump, "%0d %0d %08x", band, i, read_words[i]);
+      end
+      void'($fscanf(file, "words %d\n", word_count));
+      for (int i = 0; i < word_count; i++) begin
+        int          index;
+        logic [31:0] expected;
+        logic [31:0] mask;
+        void'($fscanf(file, "%d %h %h\n", index, expected, mask));
+        if (((read_words[index] ^ expected) & mask) != 32'd0) begin
+          if (errors < 8) begin
+            $display("band %0d (%s) word %0d: %08x, expected %08x under %08x", band, label, index,
+                     read_words[index], expected, mask);
+          end
+          errors++;
+        end
+      end
+
+      if (errors == 0) begin
+        bands_passed++;
+        $display("ok   band %0d (%s) plane %0d, %0d pairs in %0d cycles", band, label, plane,
+                 pair_count, done_cycle - start_cycle);
+      end else begin
+        bands_failed++;
+        $display("FAIL band %0d (%s) plane %0d: %0d errors", band, label, plane, errors);
+      end
+      pairs_total += pair_count;
+    end
+
+    if (credit_errors != 0) begin
+      $display("FAIL more than 8 credits returned");
+      bands_failed++;
+    end
+    $display("%0d passed, %0d failed", bands_passed, bands_failed);
+    $display("%0d pairs in %0d cycles", pairs_total, cycles_total);
+    $finish;
+  end
+
+  always @(posedge clk) cycles_total++;
+
+endmodule
