@@ -580,7 +580,8 @@ module hte_lane_writer (
       end
 
       // upward front
-      if (up_state == UP_MAGSGN || up_state == UP_SIGPROP) begin
+      // a front moves only for the bytes it takes
+      if (up_writing) begin
         up_position <= up_position + 12'(up_count);
       end
       case (up_state)
@@ -614,7 +615,7 @@ module hte_lane_writer (
       // downward front
       case (down_state)
         DOWN_VLC: begin
-          down_position <= down_position - 12'(down_count);
+          if (down_writing) down_position <= down_position - 12'(down_count);
           if (down_count != 3'd0) down_unstarted <= 1'b0;
           block_vlc <= block_vlc + 11'(vlc_count);
           if (vlc_end) down_state <= DOWN_MEL;
@@ -677,7 +678,7 @@ module hte_lane_writer (
           end
         end
         DOWN_MAGREF: begin
-          down_position <= down_position - 12'(down_count);
+          if (down_writing) down_position <= down_position - 12'(down_count);
           if (magref_end) begin
             store_magref[magref_block] <= magref_block_bytes + 10'(magref_count);
             magref_block_bytes <= 10'd0;

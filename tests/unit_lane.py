@@ -70,12 +70,21 @@ def ramp_block(height, width, step):
             for row in range(height)]
 
 
+def isolated_block(rng, height, width, period):
+    block = [[0] * width for _ in range(height)]
+    for line_pair in range(height // 2):
+        for quad in range(width // 2):
+            if (quad + line_pair) % period == 0:
+                block[2 * line_pair + rng.randint(0, 1)][2 * quad + rng.randint(0, 1)] = rng.choice((-1, 1))
+    return block
+
+
 def band_blocks(rng, kind):
     blocks = []
     for index, (height, width) in enumerate(SIZES):
         choice = kind
         if kind == "mixed":
-            choice = rng.choice(["noise", "sparse", "flat", "large", "ramp", "zero"])
+            choice = rng.choice(["noise", "sparse", "flat", "large", "ramp", "zero", "isolated"])
         if choice == "noise":
             blocks.append(noise_block(rng, height, width, rng.choice((2, 8, 40, 300))))
         elif choice == "sparse":
@@ -85,6 +94,8 @@ def band_blocks(rng, kind):
             blocks.append(flat_block(height, width, rng.choice((0, 1, -5, 100))))
         elif choice == "large":
             blocks.append(large_block(rng, height, width))
+        elif choice == "isolated":
+            blocks.append(isolated_block(rng, height, width, rng.randint(2, 7)))
         elif choice == "ramp":
             blocks.append(ramp_block(height, width, rng.randint(1, 40)))
         else:
@@ -185,12 +196,14 @@ def expected_band(blocks, plane):
 
 
 def cases(rng, count):
-    kinds = ["noise", "sparse", "flat", "large", "ramp", "mixed", "zero"]
+    kinds = ["noise", "sparse", "flat", "large", "ramp", "mixed", "zero", "isolated"]
     for number in range(count):
         kind = kinds[number % len(kinds)]
         plane = rng.choice((0, 1, 2, 3, 4, 5, 6, 6, 8, 12))
         if kind == "noise" and number % 3 == 0:
             plane = rng.randint(3, 7)
+        if kind == "isolated":
+            plane = 0
         yield f"{kind}-{number}", plane, band_blocks(rng, kind)
 
 
