@@ -47,6 +47,21 @@ module hte_lane (
 
   assign band_coded = plane != 4'd0;
 
+  // The datapath clock runs from code_start until the band is written. The
+  // control, the memory's input flops and the capture flops stay on clk, so
+  // that idle reads and the next code_start are always seen.
+  logic datapath_enable;
+  logic datapath_clk;
+
+  assign datapath_enable = busy || code_start;
+
+  hte_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (datapath_enable),
+    .test_enable (test_mode),
+    .gated_clk   (datapath_clk)
+  );
+
   // input queue
   logic         advance;
   logic         queue_valid;
@@ -54,7 +69,7 @@ module hte_lane (
   logic         queue_pop;
 
   hte_lane_queue u_queue (
-    .clk        (clk),
+    .clk        (datapath_clk),
     .reset_n    (reset_n),
     .push       (pair_valid),
     .push_entry ({pair_last, pair_first, pair_scan, pair_block, pair_data}),
@@ -74,7 +89,7 @@ module hte_lane (
   logic         a_first;
   logic         a_last;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge datapath_clk or negedge reset_n) begin
     if (!reset_n) begin
       a_valid <= 1'b0;
     end else if (code_start) begin
@@ -84,7 +99,7 @@ module hte_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (queue_pop) begin
       {a_last, a_first, a_scan, a_block, a_data} <= queue_entry;
     end
@@ -118,7 +133,7 @@ module hte_lane (
   logic [7:0]       b_bit;
   logic [7:0]       b_sign;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge datapath_clk or negedge reset_n) begin
     if (!reset_n) begin
       b_valid <= 1'b0;
     end else if (code_start) begin
@@ -128,7 +143,7 @@ module hte_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (advance && a_valid) begin
       b_block <= a_block;
       b_scan <= a_scan;
@@ -157,7 +172,7 @@ module hte_lane (
   logic [3:0]   row_write_bits;
 
   hte_lane_cleanup u_cleanup (
-    .clk               (clk),
+    .clk               (datapath_clk),
     .reset_n           (reset_n),
     .advance           (advance),
     .in_valid          (b_valid && !b_scan),
@@ -185,7 +200,7 @@ module hte_lane (
   logic [9:0] block_empty;
   logic       cleanup_take;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge datapath_clk or negedge reset_n) begin
     if (!reset_n) begin
       block_empty <= 10'd0;
     end else if (code_start) begin
@@ -204,7 +219,7 @@ module hte_lane (
   logic [4:0]  refine_magref_length;
 
   hte_lane_refine u_refine (
-    .clk                (clk),
+    .clk                (datapath_clk),
     .reset_n            (reset_n),
     .advance            (advance),
     .band_start         (code_start),
@@ -283,7 +298,7 @@ module hte_lane (
   logic cleanup_pass;
   assign cleanup_pass = cleanup_valid && advance;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge datapath_clk or negedge reset_n) begin
     if (!reset_n) begin
       split_active <= 1'b0;
       split_bits <= '0;
@@ -310,7 +325,7 @@ module hte_lane (
     .MSB_FIRST (1'b0),
     .PAD_ONES  (1'b1)
   ) u_magsgn (
-    .clk        (clk),
+    .clk        (datapath_clk),
     .reset_n    (reset_n),
     .clear      (code_start),
     .in_valid   (magsgn_in_valid),
@@ -327,7 +342,7 @@ module hte_lane (
   hte_lane_vlc_packer #(
     .IN_WIDTH (34)
   ) u_vlc (
-    .clk        (clk),
+    .clk        (datapath_clk),
     .reset_n    (reset_n),
     .clear      (code_start),
     .in_valid   (cleanup_pass),
@@ -346,7 +361,7 @@ module hte_lane (
     .MSB_FIRST (1'b1),
     .PAD_ONES  (1'b0)
   ) u_mel (
-    .clk        (clk),
+    .clk        (datapath_clk),
     .reset_n    (reset_n),
     .clear      (code_start),
     .in_valid   (cleanup_pass),
@@ -365,7 +380,7 @@ module hte_lane (
     .MSB_FIRST (1'b0),
     .PAD_ONES  (1'b0)
   ) u_sigprop (
-    .clk        (clk),
+    .clk        (datapath_clk),
     .reset_n    (reset_n),
     .clear      (code_start),
     .in_valid   (refine_valid && advance),
@@ -382,7 +397,7 @@ module hte_lane (
   hte_lane_vlc_packer #(
     .IN_WIDTH (16)
   ) u_magref (
-    .clk        (clk),
+    .clk        (datapath_clk),
     .reset_n    (reset_n),
     .clear      (code_start),
     .in_valid   (refine_valid && advance),
@@ -403,7 +418,7 @@ module hte_lane (
   logic [31:0] write_mask;
 
   hte_lane_writer u_writer (
-    .clk            (clk),
+    .clk            (datapath_clk),
     .reset_n        (reset_n),
     .band_start     (code_start),
     .band_coded     (band_coded),

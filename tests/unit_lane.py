@@ -28,6 +28,8 @@ SRAM_MODELS = [
 ]
 
 RTL = [
+    "tb/cells/sg13g2_slgcp_1.sv",
+    "rtl/hte_clock_gate.sv",
     "rtl/hte_sram_512x32_2p.sv",
     "rtl/hte_lane_queue.sv",
     "rtl/hte_lane_decode.sv",
