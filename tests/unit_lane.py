@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Unit test of the coding lane against the block coder model.
+"""Unit tests of the coding lane.
 
-Builds bands of ten blocks (noise, sparse, flat, large magnitudes, mixed), codes
-them with model.ht_block at planes 0 to 6 and more, writes the quad pairs in the
-store's two scan orders with the expected lengths, totals, fit flags and buffer
-words, and runs tb/unit/lane/tb_lane.sv on them in Verilator."""
+The packer testbenches check the forward packer (MagSgn, SigProp and MEL tails)
+and the reverse packer against bit-serial references. The lane testbench takes
+bands of ten blocks (noise, sparse, flat, large magnitudes, ramps, isolated
+quads, mixed), coded by model.ht_block at planes 0 to 12, as quad pairs in the
+store's two scan orders with random input gaps, and compares the lengths,
+totals, fit flags and every buffer byte read back through the output ports."""
 
 import argparse
 import os
@@ -233,17 +235,41 @@ def write_cases(path, rng, count):
     return summary
 
 
-def build():
-    pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
-    folder = BUILD / "obj_lane"
-    files = [str(pdk / model) for model in SRAM_MODELS] + [str(ROOT / f) for f in RTL]
-    command = ["verilator", "--binary", "--timing", "-j", "2", "--top-module", "tb_lane",
-               "-DFUNCTIONAL", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Mdir", str(folder)] + files
+PACKER_BENCHES = [
+    ("magsgn", "tb_magsgn_packer", ["-GMODE=0"], ["rtl/hte_lane_magsgn_packer.sv", "tb/unit/lane/tb_magsgn_packer.sv"]),
+    ("sigprop", "tb_magsgn_packer", ["-GMODE=1"], ["rtl/hte_lane_magsgn_packer.sv", "tb/unit/lane/tb_magsgn_packer.sv"]),
+    ("mel", "tb_magsgn_packer", ["-GMODE=2"], ["rtl/hte_lane_magsgn_packer.sv", "tb/unit/lane/tb_magsgn_packer.sv"]),
+    ("reverse", "tb_vlc_packer", [], ["rtl/hte_lane_vlc_packer.sv", "tb/unit/lane/tb_vlc_packer.sv"]),
+]
+
+
+def build(name, top, options, files):
+    folder = BUILD / f"obj_{name}"
+    command = ["verilator", "--binary", "--timing", "-j", "2", "--top-module", top,
+               "-DFUNCTIONAL", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Mdir", str(folder)] + options + files
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
         print(result.stdout + result.stderr)
         return None
-    return folder / "Vtb_lane"
+    return folder / f"V{top}"
+
+
+def run_packers(seeds):
+    passed = failed = 0
+    for name, top, options, files in PACKER_BENCHES:
+        binary = build(name, top, options, [str(ROOT / f) for f in files])
+        for seed in range(1, seeds + 1):
+            if binary is None:
+                failed += 1
+                continue
+            result = subprocess.run([str(binary), f"+seed={seed}"], capture_output=True, text=True)
+            ok = result.returncode == 0 and "PASS" in result.stdout
+            print(f"{'PASS' if ok else 'FAIL'} packer {name} seed {seed}")
+            if not ok:
+                print(result.stdout[-2000:])
+            passed += int(ok)
+            failed += int(not ok)
+    return passed, failed
 
 
 def main():
@@ -251,23 +277,38 @@ def main():
     parser.add_argument("--bands", type=int, default=60)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--gaps", type=int, default=20, help="percent of cycles without a quad pair")
+    parser.add_argument("--packer-seeds", type=int, default=3)
     arguments = parser.parse_args()
 
     BUILD.mkdir(parents=True, exist_ok=True)
+    passed, failed = run_packers(arguments.packer_seeds)
+
     path = BUILD / f"lane_cases_{arguments.seed}.txt"
     summary = write_cases(path, random.Random(arguments.seed), arguments.bands)
     print(f"{summary['bands']} bands, {summary['cleanup_fits']} with the cleanup fitting, "
           f"{summary['refine_fits']} with the refinement fitting")
-    binary = build()
+    pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
+    files = [str(pdk / model) for model in SRAM_MODELS] + [str(ROOT / f) for f in RTL]
+    binary = build("lane", "tb_lane", [], files)
     if binary is None:
-        print("0 passed, 1 failed")
-        return 1
-    result = subprocess.run([str(binary), f"+cases={path}", f"+seed={arguments.seed}",
-                             f"+gaps={arguments.gaps}"], capture_output=True, text=True)
-    print(result.stdout.rstrip())
-    lines = result.stdout.splitlines()
-    ok = result.returncode == 0 and any(line.endswith(" 0 failed") for line in lines)
-    return 0 if ok else 1
+        failed += 1
+    else:
+        result = subprocess.run([str(binary), f"+cases={path}", f"+seed={arguments.seed}",
+                                 f"+gaps={arguments.gaps}"], capture_output=True, text=True)
+        lines = [line for line in result.stdout.splitlines() if not line.startswith("- ")]
+        for line in lines:
+            if line.startswith(("ok ", "FAIL", "band ")) or "pairs in" in line:
+                print(line)
+        for line in lines:
+            words = line.split()
+            if len(words) == 4 and words[1:4:2] == ["passed,", "failed"]:
+                passed += int(words[0])
+                failed += int(words[2])
+                break
+        else:
+            failed += 1
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
 
 
 if __name__ == "__main__":
