@@ -353,8 +353,13 @@ def commits(run):
         run.op("DELAY", 0, 200)
         run.op("POLL", 0, frame(OP_READ, 0, 0x05, 0))
         run.feed_alternatives(run.tile(["texture_soft", "texture", "ramp"]), new)
+
+    # a last tile on a known set, so the status read at the end does not depend
+    # on which set the last interrupted commit left
+    run.commit(hte.Config(budget=1200, tile_bands=1))
+    run.feed(run.tile(["texture"]))
     run.check_status()
-    run.finish(watchdog=250_000)
+    run.finish(watchdog=260_000)
 
 
 def limits(run):
