@@ -234,10 +234,11 @@ module hte_lane_cleanup (
   end
 
   // MEL symbols and UVLC
-  logic [2:0]  symbol_valid;
-  logic [2:0]  symbol;
-  logic [19:0] mel_bits;
-  logic [4:0]  mel_length;
+  logic [2:0]      symbol_valid;
+  logic [2:0]      symbol;
+  logic [2:0][5:0] mel_code;
+  logic [2:0][2:0] mel_code_length;
+  logic            mel_close;
   logic [15:0] uvlc_bits;
   logic [4:0]  uvlc_length;
 
@@ -258,8 +259,9 @@ module hte_lane_cleanup (
     .block_last   (c_last),
     .symbol_valid (symbol_valid),
     .symbol       (symbol),
-    .bits         (mel_bits),
-    .length       (mel_length)
+    .code         (mel_code),
+    .code_length  (mel_code_length),
+    .close        (mel_close)
   );
 
   hte_lane_uvlc u_uvlc (
@@ -280,8 +282,9 @@ module hte_lane_cleanup (
   logic [1:0][2:0]  d_codeword_length;
   logic [15:0]      d_uvlc;
   logic [4:0]       d_uvlc_length;
-  logic [19:0]      d_mel;
-  logic [4:0]       d_mel_length;
+  logic [2:0][5:0] d_mel_code;
+  logic [2:0][2:0] d_mel_code_length;
+  logic            d_mel_close;
   logic [7:0][15:0] d_field;
   logic [7:0][4:0]  d_field_length;
 
@@ -305,8 +308,9 @@ module hte_lane_cleanup (
       end
       d_uvlc <= uvlc_bits;
       d_uvlc_length <= uvlc_length;
-      d_mel <= mel_bits;
-      d_mel_length <= mel_length;
+      d_mel_code <= mel_code;
+      d_mel_code_length <= mel_code_length;
+      d_mel_close <= mel_close;
       d_field <= field;
       d_field_length <= field_length;
     end
@@ -337,6 +341,23 @@ module hte_lane_cleanup (
       vlc_started <= 1'b0;
     end else if (advance && d_valid) begin
       vlc_started <= (d_first ? 1'b0 : vlc_started) || vlc_body_length != 5'd0;
+    end
+  end
+
+  // join stage: MEL codes in sending order
+  logic [19:0] mel_bits;
+  logic [4:0]  mel_length;
+
+  always_comb begin
+    mel_bits = 20'd0;
+    mel_length = 5'd0;
+    for (int i = 0; i < 3; i++) begin
+      mel_bits = mel_bits | (20'(d_mel_code[i]) << mel_length);
+      mel_length = mel_length + 5'(d_mel_code_length[i]);
+    end
+    if (d_mel_close) begin
+      mel_bits = mel_bits | (20'd1 << mel_length);
+      mel_length = mel_length + 5'd1;
     end
   end
 
@@ -389,8 +410,8 @@ module hte_lane_cleanup (
       e_quad_length <= quad_length;
       e_vlc <= vlc_bits;
       e_vlc_length <= vlc_length;
-      e_mel <= d_mel;
-      e_mel_length <= d_mel_length;
+      e_mel <= mel_bits;
+      e_mel_length <= mel_length;
     end
   end
 

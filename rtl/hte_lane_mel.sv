@@ -1,7 +1,8 @@
 // MEL run coder for one quad pair: up to three symbols and the block's closing
-// bit a cycle, as a bit string in sending order (first bit in bit 0). The state
-// steps through the symbols in order; a run that reaches its threshold sends a
-// one, and a significant symbol sends a zero and the run in exponent bits.
+// bit a cycle. The state steps through the symbols in order; a run that reaches
+// its threshold sends a one, and a significant symbol sends a zero and the run
+// in exponent bits. Each symbol's code leaves separately (first bit in bit 0),
+// so that joining them is left to the next pipeline stage.
 module hte_lane_mel (
   input  logic        clk,
   input  logic        reset_n,
@@ -10,8 +11,9 @@ module hte_lane_mel (
   input  logic        block_last,
   input  logic [2:0]  symbol_valid,
   input  logic [2:0]  symbol,
-  output logic [19:0] bits,
-  output logic [4:0]  length
+  output logic [2:0][5:0] code,
+  output logic [2:0][2:0] code_length,
+  output logic        close
 );
 
   logic [3:0] state;
@@ -35,20 +37,16 @@ module hte_lane_mel (
     logic [3:0] k;
     logic [4:0] r;
     logic [2:0] e;
-    logic [5:0] code;
-    logic [2:0] code_length;
     k = block_first ? 4'd0 : state;
     r = block_first ? 5'd0 : run;
-    bits = 20'd0;
-    length = 5'd0;
     for (int i = 0; i < 3; i++) begin
       e = exponent(k);
-      code = 6'd0;
-      code_length = 3'd0;
+      code[i] = 6'd0;
+      code_length[i] = 3'd0;
       if (symbol_valid[i] && !symbol[i]) begin
         if ((r | ~(5'h1f >> (3'd5 - e))) == 5'h1f) begin
-          code = 6'd1;
-          code_length = 3'd1;
+          code[i] = 6'd1;
+          code_length[i] = 3'd1;
           r = 5'd0;
           k = (k == 4'd12) ? k : k + 4'd1;
         end else begin
@@ -56,19 +54,14 @@ module hte_lane_mel (
         end
       end else if (symbol_valid[i]) begin
         for (int b = 0; b < 5; b++) begin
-          if (3'(b) < e) code[b + 1] = r[3'(e - 3'd1 - 3'(b))];
+          if (3'(b) < e) code[i][b + 1] = r[3'(e - 3'd1 - 3'(b))];
         end
-        code_length = e + 3'd1;
+        code_length[i] = e + 3'd1;
         r = 5'd0;
         k = (k == 4'd0) ? k : k - 4'd1;
       end
-      bits = bits | (20'(code) << length);
-      length = length + 5'(code_length);
     end
-    if (block_last && r != 5'd0) begin
-      bits = bits | (20'd1 << length);
-      length = length + 5'd1;
-    end
+    close = block_last && r != 5'd0;
     next_state = k;
     next_run = r;
   end

@@ -371,36 +371,74 @@ module hte_lane_refine (
     end
   end
 
-  // packing stage: member bits then the new signs, and the refinement bits
-  logic [31:0] sigprop_bits;
-  logic [5:0]  sigprop_length;
-  logic [15:0] magref_bits;
-  logic [4:0]  magref_length;
-
+  // compaction stage: member bits, new signs and refinement bits each packed low
   function automatic logic [4:0] ones_below(input logic [15:0] mask, input int i);
     return 5'($countones(mask & ((16'd1 << i) - 16'd1)));
   endfunction
 
+  logic [15:0] member_bits;
+  logic [15:0] sign_bits;
+  logic [15:0] magref_bits;
+
   always_comb begin
-    logic [4:0] members_total;
-    logic [4:0] added_total;
-    logic [4:0] significant_total;
-    members_total = 5'($countones(k_member));
-    added_total = 5'($countones(k_added));
-    significant_total = 5'($countones(k_significant));
-    sigprop_bits = 32'd0;
+    member_bits = 16'd0;
+    sign_bits = 16'd0;
     magref_bits = 16'd0;
     for (int i = 0; i < 16; i++) begin
-      if (k_member[i]) sigprop_bits[ones_below(k_member, i)] = k_bit[i];
-      if (k_added[i]) sigprop_bits[5'(members_total + ones_below(k_added, i))] = k_sign[i];
+      if (k_member[i]) member_bits[4'(ones_below(k_member, i))] = k_bit[i];
+      if (k_added[i]) sign_bits[4'(ones_below(k_added, i))] = k_sign[i];
       if (k_significant[i]) magref_bits[4'(ones_below(k_significant, i))] = k_bit[i];
     end
-    sigprop_length = 6'(members_total) + 6'(added_total);
-    magref_length = significant_total;
-    if (!k_active) begin
+  end
+
+  logic        p_valid;
+  logic        p_last;
+  logic        p_active;
+  logic        p_empty_stream;
+  logic [15:0] p_member_bits;
+  logic [4:0]  p_member_count;
+  logic [15:0] p_sign_bits;
+  logic [4:0]  p_sign_count;
+  logic [15:0] p_magref_bits;
+  logic [4:0]  p_magref_count;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      p_valid <= 1'b0;
+    end else if (band_start) begin
+      p_valid <= 1'b0;
+    end else if (advance) begin
+      p_valid <= k_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && k_valid) begin
+      p_last <= k_last;
+      p_active <= k_active;
+      p_empty_stream <= k_empty_stream;
+      p_member_bits <= member_bits;
+      p_member_count <= 5'($countones(k_member));
+      p_sign_bits <= sign_bits;
+      p_sign_count <= 5'($countones(k_added));
+      p_magref_bits <= magref_bits;
+      p_magref_count <= 5'($countones(k_significant));
+    end
+  end
+
+  // joining stage: the signs follow the member bits
+  logic [31:0] sigprop_bits;
+  logic [5:0]  sigprop_length;
+  logic [4:0]  magref_length;
+
+  always_comb begin
+    sigprop_bits = 32'(p_member_bits) | (32'(p_sign_bits) << p_member_count);
+    sigprop_length = 6'(p_member_count) + 6'(p_sign_count);
+    magref_length = p_magref_count;
+    if (!p_active) begin
       sigprop_length = 6'd0;
       magref_length = 5'd0;
-    end else if (k_empty_stream) begin
+    end else if (p_empty_stream) begin
       sigprop_bits = 32'd0;
       sigprop_length = 6'd8;
     end
@@ -412,16 +450,16 @@ module hte_lane_refine (
     end else if (band_start) begin
       out_valid <= 1'b0;
     end else if (advance) begin
-      out_valid <= k_valid;
+      out_valid <= p_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance && k_valid) begin
-      out_last <= k_last;
+    if (advance && p_valid) begin
+      out_last <= p_last;
       out_sigprop <= sigprop_bits;
       out_sigprop_length <= sigprop_length;
-      out_magref <= magref_bits;
+      out_magref <= p_magref_bits;
       out_magref_length <= magref_length;
     end
   end
