@@ -14,6 +14,16 @@
     "rtl/hte_dwt_ring_packer.sv",
     "rtl/hte_dwt_write_queue.sv",
     "rtl/hte_lane.sv",
+    "rtl/hte_lane_cleanup.sv",
+    "rtl/hte_lane_decode.sv",
+    "rtl/hte_lane_magsgn_packer.sv",
+    "rtl/hte_lane_mel.sv",
+    "rtl/hte_lane_queue.sv",
+    "rtl/hte_lane_refine.sv",
+    "rtl/hte_lane_uvlc.sv",
+    "rtl/hte_lane_vlc_packer.sv",
+    "rtl/hte_lane_vlc_rom.sv",
+    "rtl/hte_lane_writer.sv",
     "rtl/hte_pt.sv",
     "rtl/hte_rate.sv",
     "rtl/hte_reset_sync.sv",
