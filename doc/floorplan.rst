@@ -24,12 +24,16 @@ grid and the tracks of every layer stay in step with the sites and rows.
 =================  ===================  =====================
 Item               Size (um)            Derivation
 =================  ===================  =====================
-Core               2,270.40 x 1,731.24  4,730 sites, 458 rows
-Die                2,310.72 x 1,776.60  core plus margins
-Aspect             1.301                die width over height
+Core               2,760.00 x 2,105.46  5,750 sites, 557 rows
+Die                2,800.32 x 2,150.82  core plus margins
+Aspect             1.302                die width over height
 =================  ===================  =====================
 
-The core width is set again from the first routed area, and the rest follows.
+The first placement of the complete RTL held 2.59 mm2 of cells beside
+1.09 mm2 of memories. A core width of 2,760 um puts that at 63% of the core,
+with the cells filling 55% of the rows that the memories leave, which leaves
+room for the clock tree and timing repair. The width is set again from the
+first routed area, and the rest follows.
 The routing tracks of Metal1 to Metal5 are laid at 0.48 um across (the site
 width) and 0.42 um up (a ninth of a row), so every cell pin sits on a track in
 both directions.
@@ -69,9 +73,8 @@ therefore 120.96 um, rounded up to 122.40 um of whole rows.
 
 **Lifting logic.** Whatever height the column leaves between the two row
 memories goes to the lifting logic, and the flow stops if that is under
-250 um. With the present core it is 463.34 um, or 363,000 um2 beside the
-memories. In the first placement the lifting unit's 5,162 flops alone took
-331,000 um2, so its logic also spreads into the store strip east of it.
+250 um. With the present core it is 837.56 um, or 657,000 um2 beside the
+memories, against some 385,000 um2 of lifting logic and its 4,636 flops.
 
 **Keep-outs.** Rows are cut 5.04 um round every memory, which removes two
 rows above and below it. That leaves the router room to reach the Metal2 pins

@@ -15,4 +15,4 @@ set hidden {}
 foreach layer {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1} {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -resolution 3.5 {*}$hidden $image
+save_image -resolution 3.7 {*}$hidden $image

@@ -4,3 +4,5 @@ run,rtl,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 3,RTL with stand-in lane bodies,place,-0.053,-0.083,-0.642,0.0995,not routed,1231060,59.0,runs/03_first_units.rst
 4,RTL with stand-in lane bodies; tie drivers of scan_out swept,place,-0.191,-0.864,-0.678,0.10,not routed,1231500,59.0,runs/04_capture_bands.rst
 5,as run 4 with capture bands at the memories,place,-0.051,-0.204,-0.666,0.10,not routed,1220800,59.0,runs/04_capture_bands.rst
+6,complete RTL with the lanes before their commit; core 3040.32 um,place,0.756,0.000,-0.659,0.10,not routed,2607690,52.4,runs/06_complete_rtl.rst
+7,as run 6; core 2760.00 um,place,0.984,0.000,-0.665,0.10,not routed,2594351,63.4,runs/06_complete_rtl.rst
