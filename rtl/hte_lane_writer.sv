@@ -222,20 +222,19 @@ module hte_lane_writer (
   logic [31:0] down_next_pending;
   logic [3:0]  down_next_lanes;
 
+  // Bytes are reversed and shifted down from the top lane. A part-select
+  // with a moving base is avoided here, because one synthesis reader
+  // drops such writes.
   always_comb begin
     logic [63:0] placed;
     logic [7:0]  lanes;
-    logic [2:0]  top;
+    logic [31:0] kept;
+    logic [5:0]  shift;
     // lanes 7..4 stand for the current word, 3..0 for the word below
-    top = 3'd4 + 3'(down_position[1:0]);
-    placed = 64'd0;
-    lanes = 8'd0;
-    for (int i = 0; i < 4; i++) begin
-      if (3'(i) < down_count) begin
-        placed[8 * (top - 3'(i)) +: 8] = down_data[8*i +: 8];
-        lanes[top - 3'(i)] = 1'b1;
-      end
-    end
+    kept = kept_bytes(down_data, down_count);
+    shift = {2'd3 - down_position[1:0], 3'b000};
+    placed = {kept[7:0], kept[15:8], kept[23:16], kept[31:24], 32'd0} >> shift;
+    lanes = 8'(8'hff << (4'd8 - 4'(down_count))) >> shift[5:3];
     down_gather_push = down_writing && down_count != 3'd0 && lanes[4];
     down_gather_data = down_pending | placed[63:32];
     down_gather_lanes = down_pending_lanes | lanes[7:4];
@@ -418,17 +417,17 @@ module hte_lane_writer (
   logic [31:0] patch_mask;
 
   always_comb begin
-    logic [2:0] lane;
-    lane = 3'(block_top[1:0]);
+    logic [1:0] lane;
+    lane = block_top[1:0];
     patch_data = 32'd0;
     patch_mask = 32'd0;
     if (!patch_second) begin
       patch_address = block_top[10:2];
-      patch_data[8*lane +: 8] = scup[11:4];
-      patch_mask[8*lane +: 8] = 8'hff;
-      if (lane != 3'd0) begin
-        patch_data[8*(lane-3'd1) +: 8] = {4'd0, scup[3:0]};
-        patch_mask[8*(lane-3'd1) +: 8] = 8'h0f;
+      patch_data = 32'(scup[11:4]) << {lane, 3'b000};
+      patch_mask = 32'hff << {lane, 3'b000};
+      if (lane != 2'd0) begin
+        patch_data = patch_data | (32'(scup[3:0]) << {lane - 2'd1, 3'b000});
+        patch_mask = patch_mask | (32'h0f << {lane - 2'd1, 3'b000});
       end
     end else begin
       patch_address = block_top[10:2] - 9'd1;
