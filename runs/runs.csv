@@ -9,3 +9,4 @@ run,rtl,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 8,complete RTL at 1260039 with LANES 1,synthesis,,,,,,,,runs/08_lane_count.rst
 9,complete RTL at 1260039 with LANES 2,synthesis,,,,,,,,runs/08_lane_count.rst
 10,complete RTL at 1260039 with LANES 3,synthesis,,,,,,,,runs/08_lane_count.rst
+8,complete RTL as committed; core 2760.00 um,place,0.934,0.000,-0.677,0.10,not routed,2588904,63.3,runs/08_committed_rtl.rst
