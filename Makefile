@@ -95,3 +95,10 @@ ci:
 
 clean:
 	rm -rf $(FLOW)
+
+# clock tree: trees, the SDC again against them, repair at both corners
+.PHONY: cts
+LATE := flow/corners.tcl flow/timing_report.tcl flow/clock_report.tcl
+$(eval $(call stage,9_cts,cts,$(LATE) $(FLOW)/8_place.odb))
+cts: $(FLOW)/9_cts.odb
+	@cat $(FLOW)/reports/cts_slack.rpt $(FLOW)/reports/cts_clocks.rpt
