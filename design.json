@@ -84,6 +84,7 @@
       "+test=limits",
       "+test=tiles",
       "+test=lanestall",
+      "+test=noise",
       "+test=ring"
     ]
   },

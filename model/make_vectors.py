@@ -39,6 +39,7 @@ OPS = {
     "IN_BELOW": 0x10,     # fail unless fewer than B words are accepted
     "READ_MAYBE": 0x11,   # read frame B; data A[15:0] if the last optional frame was taken, else B[15:0]
     "FIGURES": 0x12,      # A words a band: print band_cycles and input_stall_cycles
+    "INPUT_STALLS": 0x13, # fail if the input has stalled for more than B cycles so far
 }
 
 RING_CHECK = 1 << 16
@@ -278,6 +279,7 @@ def workload(run):
     assert not any(band.overrun for band in run.bands), "a workload band overran"
     run.wait_output()
     run.op("FIGURES", BAND_WORDS)
+    run.op("INPUT_STALLS", 0, 0)
     run.check_status()
     run.finish(watchdog=120_000)
 
@@ -382,6 +384,7 @@ def limits(run):
         (hte.Config(budget=1536, tile_bands=2), ["flat", "texture"]),
     ]
     cases.insert(5, overflow_case(run))
+    cases.insert(6, full_buffer_case(run))
     for config, names in cases:
         run.commit(config)
         run.feed(run.tile(names))
@@ -401,6 +404,20 @@ def overflow_case(run):
                 budget = lane.cleanup_bytes + 1
                 return hte.Config(budget=budget, plane_min=plane, plane_max=plane, tile_bands=1), [name]
     raise AssertionError("no content overflows the refinement region")
+
+
+def full_buffer_case(run):
+    """Lane 0's cleanup fills the buffer to the last byte and its refinement cannot fit.
+
+    Its SigProp bytes are ready while block 9's MEL bytes are still being
+    placed, so SigProp written too early would land on them.
+    """
+    config = hte.Config(budget=2048, plane_min=5, plane_max=5, tile_bands=1)
+    band = hte.SliceModel(config, run.encoder).run(run.tile(["texture_full"])).bands[0]
+    lane = band.lanes[0]
+    assert lane.cleanup_bytes == hte.BUFFER_BYTES and lane.blocks[9].mel and lane.sigprop
+    assert (band.lane, band.passes) == (0, 1)
+    return config, ["texture_full"]
 
 
 def tiles(run):
@@ -426,6 +443,17 @@ def lanestall(run):
     assert not any(band.overrun for band in run.bands), "a lane-stall band overran"
     run.check_status()
     run.finish(watchdog=100_000)
+
+
+def noise(run):
+    """Noise at PLANES = 0x00: both lanes overflow and stop writing, and the input never stalls."""
+    run.commit(hte.Config(budget=2048, plane_min=0, plane_max=0, tile_bands=4))
+    run.feed(run.tile(["extreme_random", "texture", "extreme_random", "texture"]))
+    assert all(not lane.cleanup_fits for band in run.bands for lane in band.lanes), "a noise band fitted"
+    run.wait_output()
+    run.op("INPUT_STALLS", 0, 0)
+    run.check_status()
+    run.finish(watchdog=60_000)
 
 
 def ring(run):
@@ -472,6 +500,7 @@ RUNS = {
     "limits": limits,
     "tiles": tiles,
     "lanestall": lanestall,
+    "noise": noise,
     "ring": ring,
 }
 

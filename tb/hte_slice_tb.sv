@@ -33,6 +33,7 @@ module hte_slice_tb;
   localparam logic [7:0] OP_IN_BELOW = 8'h10;
   localparam logic [7:0] OP_READ_MAYBE = 8'h11;
   localparam logic [7:0] OP_FIGURES = 8'h12;
+  localparam logic [7:0] OP_INPUT_STALLS = 8'h13;
 
   // ring frame flags of OP_RING
   localparam int FLAG_CHECK = 16;
@@ -548,6 +549,10 @@ module hte_slice_tb;
           end
           $display("FIGURE band_cycles %0d", band_cycles);
           $display("FIGURE input_stall_cycles %0d", input_stall_cycles);
+        end
+        OP_INPUT_STALLS: begin
+          if (input_stall_cycles > longint'(b))
+            fail($sformatf("the input stalled for %0d cycles, at most %0d expected", input_stall_cycles, b));
         end
         OP_END: begin
           while (accepted < input_total || out_pointer < output_total) @(negedge clk);

@@ -6,7 +6,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # each entry is one run's plusargs after +test=
@@ -19,6 +19,7 @@ runs=(
   "limits"
   "tiles"
   "lanestall"
+  "noise"
   "ring"
 )
 if [ $# -gt 0 ]; then
