@@ -32,7 +32,7 @@ $(FLOW)/$(1).odb: $(call hashed,flow/$(2).tcl $(COMMON) $(SDC) $(3))
 	$(PNR_RUN) flow/$(2).tcl > $(LOGS)/$(2).log 2>&1 || (tail -20 $(LOGS)/$(2).log; exit 1)
 endef
 
-.PHONY: all synth floorplan place picture equiv early check-floorplan bench lock ci clean FORCE
+.PHONY: all synth floorplan place picture equiv early check-floorplan scan-check bench lock ci clean FORCE
 FORCE:
 
 all: place picture
@@ -77,6 +77,10 @@ early: $(FLOW)/$(DESIGN).place.def
 
 check-floorplan: $(FLOW)/$(DESIGN).place.def
 	python3 flow/check_floorplan.py --settings flow/settings.tcl --def $(FLOW)/$(DESIGN).place.def
+
+# scan shift through every chain of the placed netlist
+scan-check: $(FLOW)/$(DESIGN).place.v
+	tools/scan_shift.sh $(FLOW)/$(DESIGN).place.v $(LOGS)/scan_stitch.log
 
 lock:
 	signoff validate $(CONFIG)
