@@ -3,7 +3,8 @@
 
 module xcheck_tb;
 
-  localparam int CYCLES = 600;
+  localparam int BAND_WORDS = 2048;
+  localparam int CYCLE_LIMIT = 20000;
 
   logic         clk = 1'b0;
   logic         ring_clk = 1'b0;
@@ -68,6 +69,9 @@ module xcheck_tb;
   int  ring_edges;
   int  errors;
 
+  int  packets;
+  int  words_out;
+
   always @(posedge clk) begin
     clk_edges++;
     if (clk_edges > 2) begin
@@ -76,6 +80,15 @@ module xcheck_tb;
                clk_edges, smp_ready, cod_valid, cod_last, pt_out_valid);
         errors++;
       end
+      if (cod_valid === 1'b1 && $isunknown(cod_data)) begin
+        $error("unknown cod_data %h in output word %0d", cod_data, words_out);
+        errors++;
+      end
+    end
+    if (cod_valid === 1'b1 && cod_ready) begin
+      words_out++;
+      if (cod_last === 1'b1)
+        packets++;
     end
   end
 
@@ -110,20 +123,25 @@ module xcheck_tb;
     repeat (4) @(negedge ring_clk);
     ring_read_id();
 
-    // a few sample words with a start-of-tile flag
-    @(negedge clk);
-    smp_valid = 1'b1;
-    smp_data = 32'h8200_0200;
-    repeat (64) begin
+    // three bands of a tile at full rate, so that the first band is coded and sent
+    for (int word = 0; word < 3 * BAND_WORDS; word++) begin
       @(negedge clk);
-      smp_data = 32'h0200_0200;
+      smp_valid = 1'b1;
+      smp_data = {word == 0, 5'd0, 10'($urandom_range(1023)), 6'd0, 10'($urandom_range(1023))};
+      do @(posedge clk); while (!smp_ready);
     end
+    @(negedge clk);
     smp_valid = 1'b0;
 
-    while (clk_edges < CYCLES)
+    while (packets == 0 && clk_edges < CYCLE_LIMIT)
       @(negedge clk);
+    repeat (200) @(negedge clk);
+    if (packets == 0) begin
+      $error("no band left the slice within %0d cycles", CYCLE_LIMIT);
+      errors++;
+    end
     if (errors == 0)
-      $display("XCHECK PASS");
+      $display("XCHECK PASS: %0d words out", words_out);
     else
       $display("XCHECK FAIL: %0d unknown samples", errors);
     $finish;
