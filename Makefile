@@ -106,3 +106,10 @@ LATE := flow/corners.tcl flow/timing_report.tcl flow/clock_report.tcl
 $(eval $(call stage,9_cts,cts,$(LATE) $(FLOW)/8_place.odb))
 cts: $(FLOW)/9_cts.odb
 	@cat $(FLOW)/reports/cts_slack.rpt $(FLOW)/reports/cts_clocks.rpt
+
+# routing: global, antennas, detailed, fill
+.PHONY: route
+$(eval $(call stage,10_route,route,$(LATE) $(FLOW)/9_cts.odb))
+$(FLOW)/$(DESIGN).route.def: $(FLOW)/10_route.odb
+route: $(FLOW)/10_route.odb
+	@cat $(FLOW)/reports/global_route_slack.rpt $(FLOW)/reports/route_slack.rpt
