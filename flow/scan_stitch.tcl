@@ -49,6 +49,7 @@ foreach inst $flops {
   set load [lindex $loads 0]
   set next [$load getInst]
   if {[[$load getMTerm] getName] ne "D" || [[$next getMaster] getName] ni $scan_masters} continue
+  if {[clock_port [$next findITerm CLK]] ne [clock_port [$inst findITerm CLK]]} continue
   set successor([$inst getName]) $next
   set has_predecessor([$next getName]) 1
 }
