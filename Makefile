@@ -63,8 +63,8 @@ place: $(FLOW)/8_place.odb
 
 # layout picture
 picture: doc/layout.png
-doc/layout.png: $(call hashed,$(FLOW)/$(DESIGN).place.def flow/picture.tcl)
-	LAYOUT=$(FLOW)/$(DESIGN).place.def IMAGE=$@ $(VIEWER_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
+doc/layout.png: $(call hashed,$(FLOW)/$(DESIGN).route.def flow/picture.tcl)
+	LAYOUT=$(FLOW)/$(DESIGN).route.def IMAGE=$@ $(VIEWER_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
 
 # checks
 equiv: $(FLOW)/$(DESIGN).place.v
@@ -113,3 +113,28 @@ $(eval $(call stage,10_route,route,$(LATE) $(FLOW)/9_cts.odb))
 $(FLOW)/$(DESIGN).route.def: $(FLOW)/10_route.odb
 route: $(FLOW)/10_route.odb
 	@cat $(FLOW)/reports/global_route_slack.rpt $(FLOW)/reports/route_slack.rpt
+
+# hand-off views: GDS, netlist, constraints, abstract, and Liberty at each corner
+.PHONY: finish
+MACRO_NAMES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+VIEW_SDC := $(FLOW)/views/$(DESIGN).func.sdc
+
+$(FLOW)/$(DESIGN).gds: $(call hashed,$(FLOW)/$(DESIGN).route.def flow/stream_gds.py)
+	$(PYTHON_EXE) flow/stream_gds.py --def $(FLOW)/$(DESIGN).route.def --map $(PLATFORM)/sg13g2.map \
+	  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --gds $(PLATFORM)/gds/sg13g2_stdcell.gds \
+	  $(foreach macro,$(MACRO_NAMES),--lef $(SRAM)/lef/$(macro).lef --gds $(SRAM)/gds/$(macro).gds) \
+	  --out $@ > $(LOGS)/stream.log 2>&1 || (tail -20 $(LOGS)/stream.log; exit 1)
+
+$(FLOW)/$(DESIGN).v $(FLOW)/$(DESIGN).sdc $(FLOW)/$(DESIGN).lef &: $(call hashed,flow/finish.tcl $(COMMON) $(SDC) $(LATE) $(FLOW)/10_route.odb)
+	$(PNR_RUN) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || (tail -20 $(LOGS)/finish.log; exit 1)
+
+# The views' constraints leave out set_driving_cell, which would add the port driver to every arc.
+$(VIEW_SDC): $(SDC)
+	@mkdir -p $(@D)
+	for file in $(SDC); do grep -v '^set_driving_cell' $$file > $(@D)/$$(basename $$file); done
+
+$(FLOW)/$(DESIGN)_%.lib: $(call hashed,flow/timing_view.tcl $(COMMON) $(LATE) $(FLOW)/10_route.odb) $(VIEW_SDC)
+	CORNER=$* VIEW_SDC=$(VIEW_SDC) $(PNR_RUN) flow/timing_view.tcl > $(LOGS)/view_$*.log 2>&1 || (tail -20 $(LOGS)/view_$*.log; exit 1)
+
+finish: $(addprefix $(FLOW)/$(DESIGN),.gds .v .sdc .lef _slow.lib _fast.lib) doc/layout.png

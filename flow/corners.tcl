@@ -13,10 +13,14 @@ set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach master $macro_masters {
   lappend fast_libs $memories/lib/${master}_fast_1p32V_m55C.lib
 }
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
+
+# A caller may name one corner alone.
+if {![info exists corners]} {
+  set corners {slow fast}
 }
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [set ${corner}_libs] {
+    read_liberty -corner $corner $lib
+  }
 }
