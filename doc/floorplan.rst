@@ -9,8 +9,9 @@ column runs from the south edge to the north edge between them.
 .. image:: layout.png
    :width: 100%
 
-The picture is the placed design with metal hidden: memories, cells and the
-pass-through register band at mid-height.
+The picture is the routed design with Metal1 to Metal3 hidden. It shows the
+memories, the Metal4 and Metal5 wiring over the rows and the TopMetal1 supply
+straps.
 
 Die and core
 ------------

@@ -10,9 +10,10 @@ foreach master $macro_masters {
 }
 read_def $layout
 
-# Metal and vias are hidden, so the picture shows the memories, the cells and the pass-through band.
+# The lower metal and all vias are hidden, so the picture shows the memories, the Metal4 and Metal5
+# wiring over the rows and the TopMetal1 supply straps.
 set hidden {}
-foreach layer {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1} {
+foreach layer {Metal1 Via1 Metal2 Via2 Metal3 Via3 Via4 TopVia1} {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -resolution 3.7 {*}$hidden $image
+save_image -resolution 5 {*}$hidden $image

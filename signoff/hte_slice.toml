@@ -1,9 +1,17 @@
 include = "signoff/hte_slice.limits.toml"
 design = "design.json"
 
+# The whole run takes about an hour at this size, so every tool gets three times its usual time.
+patience = 3
+
 [files]
 synth = "build/flow/synth/hte_slice.v"
-def = "build/flow/hte_slice.place.def"
+def = "build/flow/hte_slice.route.def"
+gds = "build/flow/hte_slice.gds"
+
+# The block is over 10,000 cells, so the decks leave out the extra rules, as a release does.
+[decks]
+extra_rules = false
 
 # memories
 [[macro]]
