@@ -85,6 +85,7 @@
       "+test=tiles",
       "+test=lanestall",
       "+test=noise",
+      "+test=sparse",
       "+test=ring"
     ]
   },

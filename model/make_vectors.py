@@ -10,7 +10,10 @@ import copy
 from dataclasses import replace
 from pathlib import Path
 
+import numpy as np
+
 from model import content
+from model import dwt
 from model import slice as hte
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -456,6 +459,44 @@ def noise(run):
     run.finish(watchdog=60_000)
 
 
+def sparse_band_words(value=40):
+    """Words of a one-band tile built from its coefficients through the inverse transform.
+
+    Below the first line pair, every other quad of every block holds one
+    coefficient at its top left. No quad then has a significant neighbour, so
+    every quad is a MEL event, and the alternating symbols cost about 1.5 bits
+    a quad.
+    """
+    subbands = {}
+    for key, height, width in zip(dwt.BLOCKS, dwt.BLOCK_HEIGHTS, dwt.BLOCK_WIDTHS):
+        block = np.zeros((height, width), dtype=np.int64)
+        if key != (dwt.LEVELS, "LL"):
+            for row in range(2 if height > 2 else 0, height, 2):
+                for column in range(2, width, 4):
+                    block[row, column] = value if (row // 2 + column // 4) % 2 else -value
+        subbands[key] = block
+    samples = dwt.inverse_tile(subbands) + hte.LEVEL_SHIFT
+    assert samples.min() >= 0 and samples.max() <= 1023
+    words = content.words(samples)
+    words[0] |= hte.START_OF_TILE
+    return words
+
+
+def sparse(run):
+    """A sparse band with more MEL bytes than a fixed 128-byte MEL region held, at one and three passes."""
+    words = sparse_band_words()
+    for config in (hte.Config(budget=1536, tile_bands=1),
+                   hte.Config(budget=2048, plane_min=3, plane_max=3, tile_bands=1)):
+        run.commit(config)
+        run.feed(words)
+        band = run.bands[-1]
+        mel = [len(block.mel) for block in band.lanes[band.lane].blocks]
+        assert sum(mel) > 128 and max(mel) <= hte.MEL_BLOCK_BYTES and not band.overrun
+    assert [band.passes for band in run.bands] == [1, 3]
+    run.check_status()
+    run.finish(watchdog=40_000)
+
+
 def ring(run):
     """Frames of every kind, forwarded and answered, some back to back."""
     run.read(0x00)
@@ -501,6 +542,7 @@ RUNS = {
     "tiles": tiles,
     "lanestall": lanestall,
     "noise": noise,
+    "sparse": sparse,
     "ring": ring,
 }
 

@@ -20,6 +20,7 @@ runs=(
   "tiles"
   "lanestall"
   "noise"
+  "sparse"
   "ring"
 )
 if [ $# -gt 0 ]; then
