@@ -13,6 +13,13 @@ gds = "build/flow/hte_slice.gds"
 [decks]
 extra_rules = false
 
+# unused inputs
+[[allow]]
+what = "unread_input"
+names = ["smp_data[10]", "smp_data[11]", "smp_data[12]", "smp_data[13]", "smp_data[14]", "smp_data[15]",
+         "smp_data[26]", "smp_data[27]", "smp_data[28]", "smp_data[29]", "smp_data[30]"]
+reason = "the sample word carries two samples in bits 9:0 and 25:16 and the tile start in bit 31, so bits 15:10 and 30:26 are unused"
+
 # memories
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
