@@ -138,3 +138,10 @@ $(FLOW)/$(DESIGN)_%.lib: $(call hashed,flow/timing_view.tcl $(COMMON) $(LATE) $(
 	CORNER=$* VIEW_SDC=$(VIEW_SDC) $(PNR_RUN) flow/timing_view.tcl > $(LOGS)/view_$*.log 2>&1 || (tail -20 $(LOGS)/view_$*.log; exit 1)
 
 finish: $(addprefix $(FLOW)/$(DESIGN),.gds .v .sdc .lef _slow.lib _fast.lib) doc/layout.png
+
+# own checks of the routed block: floorplan, utilization and layers, the packer loop, memory input hold
+.PHONY: check-route
+check-route: $(FLOW)/$(DESIGN).route.def $(FLOW)/10_route.odb
+	python3 flow/check_floorplan.py --settings flow/settings.tcl --def $(FLOW)/$(DESIGN).route.def
+	$(PNR_RUN) flow/check_timing.tcl > $(LOGS)/check_timing.log 2>&1 || (tail -8 $(LOGS)/check_timing.log; exit 1)
+	@cat $(FLOW)/reports/check_timing.rpt

@@ -7,6 +7,8 @@ import subprocess
 import sys
 from collections import defaultdict
 
+# Hold repair puts delay cells into scan paths, and they pass a chain on as buffers do.
+REPEATERS = ("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate")
 ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
 
@@ -148,7 +150,9 @@ def main():
     # utilization
     masters = set(settings["macro_masters"].split())
     macros = {name: item for name, item in placed.items() if item[0] in masters}
-    cells = {name: item for name, item in placed.items() if item[0] not in masters}
+    # Fill and decap cells hold no logic and are left out of the cell area, as the sign-off does.
+    physical = re.compile(r"sg13g2_(fill|decap)_\d+$")
+    cells = {name: item for name, item in placed.items() if item[0] not in masters and not physical.match(item[0])}
     area = lambda item: sizes[item[0]][0] * sizes[item[0]][1]
     cell_area = sum(area(item) for item in cells.values())
     macro_area = sum(area(item) for item in macros.values())
@@ -290,7 +294,7 @@ def main():
         for inst, pin in loads.get(net, []):
             if inst in flops and pin == "SCD":
                 found.append(inst)
-            elif inst in placed and placed[inst][0].startswith(("sg13g2_buf", "sg13g2_inv")) and pin == "A" and seen < 16:
+            elif inst in placed and placed[inst][0].startswith(REPEATERS) and pin == "A" and seen < 16:
                 found += scan_successors(net_of.get((inst, "X"), net_of.get((inst, "Y"))), seen + 1)
         return found
 
@@ -298,7 +302,7 @@ def main():
         for inst, pin in loads.get(net, []):
             if inst == "PIN" and pin == port:
                 return True
-            if inst in placed and placed[inst][0].startswith(("sg13g2_buf", "sg13g2_inv")) and pin == "A" and seen < 16:
+            if inst in placed and placed[inst][0].startswith(REPEATERS) and pin == "A" and seen < 16:
                 if reaches_port(net_of.get((inst, "X"), net_of.get((inst, "Y"))), port, seen + 1):
                     return True
         return False
@@ -351,7 +355,7 @@ def main():
         net = pending.pop()
         worst = max(worst, len(loads.get(net, [])))
         for inst, pin in loads.get(net, []):
-            if inst in placed and placed[inst][0].startswith(("sg13g2_buf", "sg13g2_inv")) and pin == "A":
+            if inst in placed and placed[inst][0].startswith(REPEATERS) and pin == "A":
                 pending.append(net_of.get((inst, "X"), net_of.get((inst, "Y"))))
             elif pin == "SCE":
                 enables += 1

@@ -1,0 +1,92 @@
+# Own timing checks of a layout: the MagSgn packers' loop, and hold at the memories' inputs
+source flow/corners.tcl
+set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "$results/10_route.odb"}]
+read_db $layout
+source $platform/setRC.tcl
+
+# A routed layout is extracted, a placed one estimated.
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+} else {
+  estimate_parasitics -placement
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+set failures 0
+set report [open $results/reports/check_timing.rpt w]
+proc note {text} {
+  puts $::report $text
+  puts $text
+}
+note "layout $layout ([expr {$routed ? "extracted" : "estimated"}])"
+
+# packer loop
+# Every path that starts and ends on a MagSgn packer's registers counts; none is left out by an
+# exception, so a path that an exception hid would show as a missing path.
+set packer [expr {[info exists ::env(PACKER)] ? $::env(PACKER) : "u_lane?*?.u_coder.u_magsgn.*"}]
+set registers {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string match $packer $name] && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+    lappend registers [get_cells [$inst getName]]
+  }
+}
+if {![llength $registers]} {
+  note "FAIL  packer loop: no registers match $packer"
+  incr failures
+} else {
+  with_output_to_variable text {
+    report_checks -path_delay max -scenes slow -from $registers -to $registers -format end -digits 3
+  }
+  if {[regexp -line {\s(-?\d+\.\d+) \((MET|VIOLATED)\)$} $text -> slack]} {
+    note "[expr {$slack >= 0 ? "PASS" : "FAIL"}]  packer loop: worst setup slack $slack ns at the slow corner over [llength $registers] registers"
+    if {$slack < 0} { incr failures }
+    report_checks -path_delay max -scenes slow -from $registers -to $registers -format full_clock_expanded \
+      -digits 3 >> $results/reports/check_timing_paths.rpt
+  } else {
+    note "FAIL  packer loop: no timed path between the [llength $registers] registers"
+    incr failures
+  }
+}
+
+# memory inputs
+# Hold at every memory input pin but the clocks, at each corner.
+set pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![string match *_CLK $name]} {
+      lappend pins [get_pins [$inst getName]/$name]
+    }
+  }
+}
+if {![llength $pins]} {
+  note "FAIL  memory inputs: no connected input pins"
+  incr failures
+}
+foreach corner {slow fast} {
+  if {![llength $pins]} break
+  with_output_to_variable text {
+    report_checks -path_delay min -scenes $corner -to $pins -format end -digits 3
+  }
+  if {[regexp -line {^(\S+).*\s(-?\d+\.\d+) \((MET|VIOLATED)\)$} $text -> pin slack]} {
+    note "[expr {$slack >= 0 ? "PASS" : "FAIL"}]  memory inputs: worst hold slack $slack ns at the $corner corner, at $pin, over [llength $pins] pins"
+    if {$slack < 0} { incr failures }
+  } else {
+    note "FAIL  memory inputs: no timed hold path at the $corner corner"
+    incr failures
+  }
+}
+
+close $report
+if {$failures} {
+  puts "$failures failed"
+  exit 1
+}
