@@ -161,8 +161,8 @@ only the requirements and the specification. Its findings and their outcome:
      - high
      - MEL bytes are held per block (64 bytes a block, 640 a band) and go on
        the downward front after the block's VLC bytes.
-     - Model unit test of the fit rules. A bench case with that band is not
-       written yet.
+     - Model unit test of the fit rules; bench run ``sparse`` (147 MEL bytes
+       in a band, sent at one and at three passes).
    * - 16
      - The fixed split of 1,408 cleanup and 512 refinement bytes made a
        lane-0 cleanup of 1,409 to 1,536 bytes invalid at a budget of 1,536,
@@ -194,8 +194,8 @@ only the requirements and the specification. Its findings and their outcome:
        input stalled.
      - high
      - A lane that has stopped writing no longer waits for the write port.
-     - Bench run ``lanestall``; a PLANES = 0x00 noise run is not written
-       yet.
+     - Bench runs ``lanestall`` and ``noise`` (PLANES = 0x00 on noise, both
+       lanes overflowing), which fail on any input stall.
    * - 20
      - The specification had no floorplan, pin, clock or power section.
      - high
