@@ -20,9 +20,11 @@ from model.ht_block import encode_block, reconstruct  # noqa: E402
 
 DECODER = shutil.which("opj_decompress")
 
-pytestmark = pytest.mark.skipif(
-    DECODER is None,
-    reason="needs opj_decompress 2.5 or newer (Debian package libopenjp2-tools)")
+
+
+def test_decoder_is_installed():
+    # Without the independent decoder every conformance case below fails, never skips.
+    assert DECODER is not None, "opj_decompress 2.5 or newer is needed (Debian package libopenjp2-tools)"
 
 KINDS = ("noise", "ramp", "flat", "spikes", "extreme")
 SEEDS = (1, 2, 3)
