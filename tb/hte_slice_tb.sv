@@ -191,9 +191,9 @@ module hte_slice_tb;
     pt_in_valid <= pt_valid_sent[0];
     pt_in_tag <= pt_tag_sent[0];
 
+    // The RTL ties scan_out low, but in the routed netlist each bit carries the last flop of its
+    // chain, so the scan outputs are not checked here.
     if (clk_checks) begin
-      if (scan_out !== 8'd0)
-        fail($sformatf("scan_out is %h", scan_out));
       if ($isunknown(smp_ready) || $isunknown(cod_valid) || $isunknown(cod_last))
         fail($sformatf("unknown control output: smp_ready %b cod_valid %b cod_last %b", smp_ready, cod_valid, cod_last));
       if (!rst_n && smp_ready)
