@@ -25,16 +25,19 @@ grid and the tracks of every layer stay in step with the sites and rows.
 =================  ===================  =====================
 Item               Size (um)            Derivation
 =================  ===================  =====================
-Core               2,760.00 x 2,105.46  5,750 sites, 557 rows
-Die                2,800.32 x 2,150.82  core plus margins
-Aspect             1.302                die width over height
+Core               3,048.00 x 2,328.48  6,350 sites, 616 rows
+Die                3,088.32 x 2,373.84  core plus margins
+Aspect             1.301                die width over height
 =================  ===================  =====================
 
-The first placement of the complete RTL held 2.59 mm2 of cells beside
-1.09 mm2 of memories. A core width of 2,760 um puts that at 63% of the core,
-with the cells filling 55% of the rows that the memories leave, which leaves
-room for the clock tree and timing repair. The width is set again from the
-first routed area, and the rest follows.
+The outline was fixed at RTL freeze from the routed area of the first full
+pass on a 2,760 um core (run 12). Its final cells, with the clock tree, the
+repair and hold cells and the scan flops, took 2,658,300 um2 and the
+memories 1,100,980 um2 of the core. At 53% these need a core of
+7,093,000 um2, and the 1.3:1 die that holds it has a core 3,048 um wide.
+Routed on that core (run 13) the cells and memories fill 53.0% of it, against
+52.0% after placement and 52.9% after the clock tree.
+
 The routing tracks of Metal1 to Metal5 are laid at 0.48 um across (the site
 width) and 0.42 um up (a ninth of a row), so every cell pin sits on a track in
 both directions.

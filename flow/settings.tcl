@@ -28,7 +28,7 @@ set site_width 0.48
 set row_height 3.78
 set core_margin_x 20.16
 set core_margin_y 22.68
-set core_width 2760.00
+set core_width 3048.00
 set die_aspect 1.3
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set core_rows [expr {int(($die_width / $die_aspect - 2 * $core_margin_y) / $row_height)}]

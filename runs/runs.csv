@@ -6,7 +6,9 @@ run,rtl,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 5,as run 4 with capture bands at the memories,place,-0.051,-0.204,-0.666,0.10,not routed,1220800,59.0,runs/04_capture_bands.rst
 6,complete RTL with the lanes before their commit; core 3040.32 um,place,0.756,0.000,-0.659,0.10,not routed,2607690,52.4,runs/06_complete_rtl.rst
 7,as run 6; core 2760.00 um,place,0.984,0.000,-0.665,0.10,not routed,2594351,63.4,runs/06_complete_rtl.rst
-8,complete RTL at 1260039 with LANES 1,synthesis,,,,,,,,runs/08_lane_count.rst
-9,complete RTL at 1260039 with LANES 2,synthesis,,,,,,,,runs/08_lane_count.rst
-10,complete RTL at 1260039 with LANES 3,synthesis,,,,,,,,runs/08_lane_count.rst
 8,complete RTL as committed; core 2760.00 um,place,0.934,0.000,-0.677,0.10,not routed,2588904,63.3,runs/08_committed_rtl.rst
+9,complete RTL at 1260039 with LANES 1,synthesis,,,,,,,,runs/09_lane_count.rst
+10,complete RTL at 1260039 with LANES 2,synthesis,,,,,,,,runs/09_lane_count.rst
+11,complete RTL at 1260039 with LANES 3,synthesis,,,,,,,,runs/09_lane_count.rst
+12,complete RTL at 1260039; core 2760.00 um; first full pass,sign-off,1.111,0.000,0.055,30,0,2658297,64.5,runs/13_frozen_outline.rst
+13,as run 12; core 3048.00 um (outline at RTL freeze),route,1.15,0.000,0.04,6,0,2658426,53.0,runs/13_frozen_outline.rst
