@@ -90,7 +90,7 @@ bench:
 	tb/run_bench.sh
 
 ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) early

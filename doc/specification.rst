@@ -1,6 +1,9 @@
 Beppu-HTE slice specification
 =============================
 
+The RTL is frozen at commit 1260039. A later RTL change needs a reason from a
+report, a review finding or a failing test, and is recorded with it.
+
 ``hte_slice`` encodes one 256-column tile of one image component with the
 High-Throughput JPEG 2000 block coder (ISO/IEC 15444-15, *Information
 technology - JPEG 2000 image coding system - Part 15: High-Throughput JPEG
