@@ -1,9 +1,6 @@
 Beppu-HTE slice specification
 =============================
 
-The RTL is frozen at commit 1260039. A later RTL change needs a reason from a
-report, a review finding or a failing test, and is recorded with it.
-
 ``hte_slice`` encodes one 256-column tile of one image component with the
 High-Throughput JPEG 2000 block coder (ISO/IEC 15444-15, *Information
 technology - JPEG 2000 image coding system - Part 15: High-Throughput JPEG
@@ -337,3 +334,11 @@ Mb = 11 for LL3, 12 for HL and LH and 13 for HH, and a block coded at plane q
 has Mb - 1 - q zero bit-planes. The model's codestream writer builds such a
 tile from the output, and the conformance test decodes it with an independent
 decoder.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1260039, and the outline was fixed from the first
+routed pass on it (see the floorplan document). A later RTL change needs a
+reason from a report, a review finding or a failing test, and is recorded
+with it.
