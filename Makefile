@@ -145,3 +145,8 @@ check-route: $(FLOW)/$(DESIGN).route.def $(FLOW)/10_route.odb
 	python3 flow/check_floorplan.py --settings flow/settings.tcl --def $(FLOW)/$(DESIGN).route.def
 	$(PNR_RUN) flow/check_timing.tcl > $(LOGS)/check_timing.log 2>&1 || (tail -8 $(LOGS)/check_timing.log; exit 1)
 	@cat $(FLOW)/reports/check_timing.rpt
+
+# the whole sign-off of the routed block, with the project's own checks
+.PHONY: signoff
+signoff: finish check-route scan-check
+	signoff run $(CONFIG) --out build/signoff
