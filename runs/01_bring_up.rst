@@ -9,22 +9,13 @@ traffic through the flow.
 Findings
 --------
 
-The first floorplan stage snapped the core up by one row:
-
-.. code-block:: text
-
-   [WARNING IFP-0028] Core area lower left (20.160, 20.160) snapped to (20.160, 22.680).
-
+The first floorplan stage moved the core's lower edge from 20.16 to 22.68 um,
+onto the row grid (the message is kept in the tools' log excerpts).
 The core must start on a whole row from the die origin, so the margins became
 20.16 um across (42 sites) and 22.68 um up (6 rows).
 
-odb could not swap a flop for its scan twin, because the masters differ in pin
-count:
-
-.. code-block:: text
-
-   [WARNING ODB-0045] Failed(termSize) to swap: sg13g2_dfrbpq_1 -> sg13g2_sdfrbpq_1 u_clk_reset.stage1$_DFF_PN0_
-
+odb could not swap ``sg13g2_dfrbpq_1`` for its scan twin
+``sg13g2_sdfrbpq_1`` in place, because the masters differ in pin count.
 The swap now makes a new scan flop under the same name and moves every
 connection over.
 

@@ -2,11 +2,8 @@ Runs 6 and 7: the complete RTL, and the core resized
 ====================================================
 
 With the lanes written (still being edited, before their commit), synthesis
-gave five times the planned size:
-
-.. code-block:: text
-
-   [FLOW-040] 150420 cells, 21692 of them registers, area 3309213.0
+gave five times the planned size: 150,420 cells, 21,692 of them registers, in
+3.31 mm2 with the memories.
 
 The area includes the memories (1.09 mm2), so the cells take 2.2 mm2 before
 placement and 2.6 mm2 after repair. On the 2,270 um core of the earlier runs
