@@ -137,7 +137,11 @@ $(VIEW_SDC): $(SDC)
 $(FLOW)/$(DESIGN)_%.lib: $(call hashed,flow/timing_view.tcl $(COMMON) $(LATE) $(FLOW)/10_route.odb) $(VIEW_SDC)
 	CORNER=$* VIEW_SDC=$(VIEW_SDC) $(PNR_RUN) flow/timing_view.tcl > $(LOGS)/view_$*.log 2>&1 || (tail -20 $(LOGS)/view_$*.log; exit 1)
 
-finish: $(addprefix $(FLOW)/$(DESIGN),.gds .v .sdc .lef _slow.lib _fast.lib) doc/layout.png
+# pass-through pin order for the chip, checked for the same x on both edges
+doc/pass_through_pins.csv: $(call hashed,$(FLOW)/$(DESIGN).route.def flow/pin_order.py)
+	python3 flow/pin_order.py --def $(FLOW)/$(DESIGN).route.def --out $@
+
+finish: $(addprefix $(FLOW)/$(DESIGN),.gds .v .sdc .lef _slow.lib _fast.lib) doc/layout.png doc/pass_through_pins.csv
 
 # own checks of the routed block: floorplan, utilization and layers, the packer loop, memory input hold
 .PHONY: check-route
