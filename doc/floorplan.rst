@@ -31,11 +31,11 @@ Aspect             1.301                die width over height
 =================  ===================  =====================
 
 The outline was fixed at RTL freeze from the routed area of the first full
-pass on a 2,760 um core (run 12). Its final cells, with the clock tree, the
+pass on a 2,760 um core (run 17). Its final cells, with the clock tree, the
 repair and hold cells and the scan flops, took 2,658,300 um2 and the
 memories 1,100,980 um2 of the core. At 53% these need a core of
 7,093,000 um2, and the 1.3:1 die that holds it has a core 3,048 um wide.
-Routed on that core (run 13) the cells and memories fill 53.0% of it, against
+Routed on that core (run 18) the cells and memories fill 53.0% of it, against
 52.0% after placement and 52.9% after the clock tree.
 
 The routing tracks of Metal1 to Metal5 are laid at 0.48 um across (the site

@@ -10,9 +10,9 @@ run,rtl,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 9,complete RTL at 1260039 with LANES 1,synthesis,,,,,,,,runs/09_lane_count.rst
 10,complete RTL at 1260039 with LANES 2,synthesis,,,,,,,,runs/09_lane_count.rst
 11,complete RTL at 1260039 with LANES 3,synthesis,,,,,,,,runs/09_lane_count.rst
-12,complete RTL at 1260039; core 2760.00 um; first full pass,sign-off,1.111,0.000,0.055,30,0,2658297,64.5,runs/13_frozen_outline.rst
-13,as run 12; core 3048.00 um (outline at RTL freeze),route,1.15,0.000,0.04,6,0,2658426,53.0,runs/13_frozen_outline.rst
 14,complete RTL as committed (run 8's placement),cts,1.080,0.000,0.100,,not routed,,,runs/14_clock_tree_and_route.rst
 15,as run 14; layer cuts 0.65/0.5/0.15 and no repair on global routes,route,1.110,0.000,-0.080,2694 tracks on 1450 edges,0,,,runs/14_clock_tree_and_route.rst
 16,as run 15 with cuts 0.3/0.25/0.1 and hold margin 0.1 on global routes,route,1.110,0.000,0.020,30 tracks on 30 edges,0,,,runs/14_clock_tree_and_route.rst
 17,as run 16 with hold margin 0.15 on global routes,route,1.111,0.000,0.055,33 tracks on 32 edges,0,2658297,64.5,runs/14_clock_tree_and_route.rst
+18,as run 17; core 3048.00 um (outline at RTL freeze),route,1.15,0.000,0.04,6 tracks on 6 edges,0,2658426,53.0,runs/18_frozen_outline.rst
+19,run 18 through the whole sign-off at commit 089c025,sign-off,1.139,0.000,0.046,,0,2658448,52.8,runs/19_signoff.rst
