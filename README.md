@@ -9,7 +9,7 @@ and rate control sends the deepest result that fits the band's byte budget on
 a 64-bit stream. A 272-bit pass-through bus crosses the block with one
 register stage.
 
-<img src="doc/layout.png" alt="Placed hte_slice" width="360">
+<img src="doc/layout.png" alt="Routed hte_slice" width="360">
 
 The slice is **not signed off**: the whole sign-off ends open on the cell
 count alone (`signoff/pending`). Every other check passes.
