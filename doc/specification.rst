@@ -91,7 +91,7 @@ u_dwt pulses ``level1_done`` with the half once every level-1 coefficient of
 the band is written, and ``level2_done`` and ``level3_done`` likewise for the
 deeper levels. The level-1 rows of a band are complete one input row after its
 last row (at once for a tile's last band). The level-2 rows need three more
-input rows. The level-3 rows need about nine, because the one write port of
+input rows. The level-3 rows need about ten, because the one write port of
 levels 2 and 3 carries a band's level-2 and level-3 coefficients in the spare
 cycles of odd rows. ``level3_done`` of a band always comes before
 ``level1_done`` of the next.
