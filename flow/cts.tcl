@@ -22,32 +22,22 @@ report_cts -out_file $results/reports/cts.rpt
 # A clock gate or port that drives register or memory clock pins itself has no tree in
 # sign-off's view, so its net gets one buffer.
 set block [ord::get_db_block]
-set direct {}
+set sources {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] ne "sg13g2_slgcp_1"} continue
-  set net [[$inst findITerm GCLK] getNet]
-  foreach load [$net getITerms] {
-    set cell [[$load getInst] getMaster]
-    if {[$cell isBlock] || [string match sg13g2_*df* [$cell getName]]} {
-      lappend direct [$net getName]
-      break
-    }
-  }
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} { lappend sources [[$inst findITerm GCLK] getNet] }
 }
 foreach port {clk ring_clk} {
-  set net [[$block findBTerm $port] getNet]
+  lappend sources [[$block findBTerm $port] getNet]
+}
+foreach net $sources {
   foreach load [$net getITerms] {
     set cell [[$load getInst] getMaster]
     if {[$cell isBlock] || [string match sg13g2_*df* [$cell getName]]} {
-      lappend direct [$net getName]
+      puts "buffering clock net [$net getName]"
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]]
       break
     }
   }
-}
-foreach name [lsort -unique $direct] {
-  puts "buffering clock net $name"
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name]
 }
 
 # port budgets against the built tree
