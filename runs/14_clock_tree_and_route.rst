@@ -119,3 +119,33 @@ check is gone, and every gate simulation of the final netlist, the power
 workload and therefore the drop analysis had failed on it. The size row stays
 pending. The density rules and the kit's extra rules were not run, and the
 own checks time functional mode only.
+
+On the 3,048 um core
+--------------------
+
+Run 13 took the same stages on the outline fixed at RTL freeze. Global
+routing there ended with no edge over its reduced capacity, and the own
+checks gave:
+
+=========================================  ==========================
+Check                                      Result
+=========================================  ==========================
+Utilization (cells and memories / core)    52.8%
+MagSgn packer loop, worst setup, slow      +1.510 ns
+Hold at memory inputs, slow                +0.138 ns (lane buffer 0 B_ADDR[5])
+Hold at memory inputs, fast                +0.037 ns (lane buffer 0 B_ADDR[5])
+=========================================  ==========================
+
+Our second whole run on this layout (``build/signoff-full2``) was ended by the
+machine's memory limit 13 minutes in, when a second whole run and a CI run
+started beside it. The whole run in ``build/signoff`` covers the same
+layout and GDS, with the bench fix and the unread-input list in. It ended
+OPEN on the cell count alone:
+
+.. code-block:: text
+
+   setup_slack_ns 1.139  hold_slack_ns 0.046  clock_skew_ns 0.263  port_skew_ns 0.111
+   power_mw 141.2  ir_drop_pct 0.58  drc_violations 0  router_violations 0  utilisation_pct 52.8
+
+Gate simulation of the final netlist, power and drop now pass, with 0.58%
+of drop on VDD against the 3% limit.
