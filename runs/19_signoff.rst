@@ -18,14 +18,19 @@ check alone; every other check passed, in both modes and at every corner.
    PASS  drc          3 of 3 items passed
    SIGNOFF OPEN hte_slice (not signed off): 28 passed; open: size; not applicable: frozen, rebuilt, levels, faults, record
 
-The first whole run (run 17, on the 2,760 um core) had also failed gate
-simulation of the final netlist, because the bench required ``scan_out`` to
-be zero and the routed chains drive it; the bench no longer checks it. That
-run could not measure power and drop for the same reason. Its other misses
-were pending rows left from before routing, which were removed.
+The first whole run (run 12, on the layout of run 17 and its 2,760 um core)
+had also failed gate simulation of the final netlist, because the bench
+required ``scan_out`` to be zero and the routed chains drive it; the bench no
+longer checks it. That run could not measure power and drop for the same
+reason, and it failed the structure check on the eleven unused bits of
+``smp_data``, which are now listed with their reason. Its other misses were
+pending rows left from before routing, which were removed. A second whole
+run on that layout (run 13) was stopped by the machine running out of memory
+while run 19 and a CI run ran beside it; it was not repeated, because run 19
+covers the same fixes on the frozen outline.
 
 =========================  ========  ========
-Figure                     Run 17    Run 19
+Figure                     Run 12    Run 19
 =========================  ========  ========
 Setup slack, slow (ns)     +1.111    +1.139
 Hold slack, fast (ns)      +0.055    +0.046

@@ -10,6 +10,8 @@ run,rtl,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 9,complete RTL at 1260039 with LANES 1,synthesis,,,,,,,,runs/09_lane_count.rst
 10,complete RTL at 1260039 with LANES 2,synthesis,,,,,,,,runs/09_lane_count.rst
 11,complete RTL at 1260039 with LANES 3,synthesis,,,,,,,,runs/09_lane_count.rst
+12,whole sign-off of run 17 (core 2760.00 um),sign-off (fail),1.111,0.000,0.055,,0,2658297,64.5,runs/19_signoff.rst
+13,second whole sign-off of run 17 after the bench and allow fixes,sign-off (stopped: out of memory beside run 19 and a CI run),,,,,,,,runs/19_signoff.rst
 14,complete RTL as committed (run 8's placement),cts,1.080,0.000,0.100,,not routed,,,runs/14_clock_tree_and_route.rst
 15,as run 14; layer cuts 0.65/0.5/0.15 and no repair on global routes,route,1.110,0.000,-0.080,2694 tracks on 1450 edges,0,,,runs/14_clock_tree_and_route.rst
 16,as run 15 with cuts 0.3/0.25/0.1 and hold margin 0.1 on global routes,route,1.110,0.000,0.020,30 tracks on 30 edges,0,,,runs/14_clock_tree_and_route.rst
