@@ -160,5 +160,5 @@ Checks
 ------
 
 ``make check-floorplan`` holds the placed DEF to all of the above:
-utilization at most 70%, keep-outs, pin edges and the bus pitch, memory
+utilization at most 55%, keep-outs, pin edges and the bus pitch, memory
 orientation and order, routing layers, and the scan chains once stitched.

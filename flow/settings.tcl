@@ -34,7 +34,8 @@ set die_width [expr {$core_width + 2 * $core_margin_x}]
 set core_rows [expr {int(($die_width / $die_aspect - 2 * $core_margin_y) / $row_height)}]
 set core_height [expr {$core_rows * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
-set max_utilization 0.70
+# The outline gives 53% routed, so a placed design above 55% means the cells grew.
+set max_utilization 0.55
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
