@@ -78,6 +78,11 @@ early: $(FLOW)/$(DESIGN).place.def
 check-floorplan: $(FLOW)/$(DESIGN).place.def
 	python3 flow/check_floorplan.py --settings flow/settings.tcl --def $(FLOW)/$(DESIGN).place.def
 
+# four-state simulation from reset: no control output unknown
+.PHONY: xcheck
+xcheck:
+	XCHECK_BUILD=build/xcheck tools/xcheck.sh
+
 # scan shift through every chain of the placed netlist
 scan-check: $(FLOW)/$(DESIGN).place.v
 	tools/scan_shift.sh $(FLOW)/$(DESIGN).place.v $(LOGS)/scan_stitch.log
@@ -152,5 +157,5 @@ check-route: $(FLOW)/$(DESIGN).route.def $(FLOW)/10_route.odb
 
 # the whole sign-off of the routed block, with the project's own checks
 .PHONY: signoff
-signoff: finish check-route scan-check
+signoff: finish check-route scan-check xcheck
 	signoff run $(CONFIG) --out build/signoff

@@ -26,7 +26,7 @@ Figures are from the whole sign-off run 19 at commit 089c025 (RTL frozen at
 | Ring clock, 25 ns | met | met (slack check, every mode and corner) |
 | Sustained input | 2,048 cycles a band | 2,048 (`bench_band_cycles`) |
 | Input stall in the workload | 0 cycles | 0 (`bench_input_stall_cycles`) |
-| Packer loop in one cycle, no exception | single cycle | worst slack +1.51 ns, routed (`make check-route`) |
+| Packer loop in one cycle, no exception | single cycle | worst slack +1.51 ns on the routed database of run 18 (`make check-route`) |
 | Output bit-exact against the model | every word | every word of twelve bench runs, RTL and netlists |
 | Static IR drop | 3% a rail | 0.58% (6.9 mV) |
 | Outline | 1.3:1, 53% utilization | 3,088.32 x 2,373.84 um (1.301), 52.8% |
@@ -86,6 +86,8 @@ what it reads changes:
 | `early` | the sign-off's constraint checks on the placed DEF |
 | `check-floorplan` | the placed design against the floorplan targets |
 | `scan-check` | a shift through every scan chain of the placed netlist |
+| `xcheck` | four-state simulation from reset, no control output unknown |
+| `signoff` | the views, the own checks above and the whole sign-off |
 | `bench` | the top-level testbench runs |
 
 ## Hand-off
