@@ -35,6 +35,13 @@ def bursts(rng, amplitude, strips, columns):
     return samples
 
 
+def blocks(rng, size, amplitude, noise):
+    levels = rng.integers(-amplitude, amplitude + 1, (ROWS // size + 1, COLUMNS // size + 1))
+    rows, columns = np.mgrid[0:ROWS, 0:COLUMNS]
+    detail = rng.integers(-noise, noise + 1, (ROWS, COLUMNS))
+    return 512 + levels[rows // size, columns // size] + detail
+
+
 def extreme(rng, pattern):
     if pattern == "checker":
         rows, columns = np.mgrid[0:ROWS, 0:COLUMNS]
@@ -61,6 +68,8 @@ def band(name, index=0, contents=None):
         samples = extreme(rng, **spec)
     elif kind == "bursts":
         samples = bursts(rng, **spec)
+    elif kind == "blocks":
+        samples = blocks(rng, **spec)
     else:
         raise ValueError(f"unknown content kind {kind}")
     return np.clip(samples, 0, 1023).astype(np.int64)

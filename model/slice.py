@@ -11,7 +11,6 @@ WORDS_PER_BAND = WORDS_PER_ROW * dwt.BAND_ROWS
 START_OF_TILE = 1 << 31
 LEVEL_SHIFT = 512
 BLOCKS = len(dwt.BLOCKS)
-LEVEL1_BLOCKS = 3
 BINS = 16
 
 # lane buffer, in bytes
@@ -83,6 +82,7 @@ class Lane:
     magref: int
     cleanup_fits: bool
     refine_fits: bool
+    magref_fits: bool
 
     @property
     def cleanup_bytes(self):
@@ -101,7 +101,9 @@ class Lane:
             return False
         if passes == 1:
             return True
-        return self.refine_fits and self.plane > 0
+        if self.plane == 0 or not self.refine_fits:
+            return False
+        return passes == 2 or self.magref_fits
 
 
 @dataclass
@@ -195,18 +197,22 @@ class Encoder:
 
 
 def buffer_fits(streams, plane):
-    """Cleanup and refinement fit flags of the two-front lane buffer.
+    """Fit flags of the two-front lane buffer: cleanup, SigProp and MagRef.
 
     Every block's cleanup streams are written before any refinement stream,
     so the cleanup fits when its bytes alone fit (and no block's MEL is above
-    its staging size), and the refinement fits when all bytes together do.
+    its staging size). SigProp may overwrite MagRef where the refinement
+    fronts meet, so SigProp fits when the cleanup and SigProp bytes fit, and
+    MagRef only when all bytes together do.
     """
     cleanup = sum(len(block.mel) + len(block.magsgn) + len(block.vlc) for block in streams)
-    refinement = sum(len(block.sigprop) + len(block.magref) for block in streams)
+    sigprop = sum(len(block.sigprop) for block in streams)
+    magref = sum(len(block.magref) for block in streams)
     mel_fits = all(len(block.mel) <= MEL_BLOCK_BYTES for block in streams)
     cleanup_fits = mel_fits and cleanup <= BUFFER_BYTES
-    refine_fits = cleanup_fits and plane > 0 and cleanup + refinement <= BUFFER_BYTES
-    return cleanup_fits, refine_fits
+    refine_fits = cleanup_fits and plane > 0 and cleanup + sigprop <= BUFFER_BYTES
+    magref_fits = refine_fits and cleanup + sigprop + magref <= BUFFER_BYTES
+    return cleanup_fits, refine_fits, magref_fits
 
 
 def code_lane(blocks, plane, encoder):
@@ -216,7 +222,7 @@ def code_lane(blocks, plane, encoder):
     vlc = sum(len(s.vlc) for s in streams)
     sigprop = sum(len(s.sigprop) for s in streams)
     magref = sum(len(s.magref) for s in streams)
-    cleanup_fits, refine_fits = buffer_fits(streams, plane)
+    cleanup_fits, refine_fits, magref_fits = buffer_fits(streams, plane)
     return Lane(
         plane=plane,
         blocks=streams,
@@ -227,6 +233,7 @@ def code_lane(blocks, plane, encoder):
         magref=magref,
         cleanup_fits=cleanup_fits,
         refine_fits=refine_fits,
+        magref_fits=magref_fits,
     )
 
 
@@ -313,7 +320,6 @@ class SliceModel:
         self.bands = []
         self.tile_words = None
         self.snapshot = None
-        self.previous_deep = [0] * BINS
         self.tiles = 0
 
     def commit(self, config):
@@ -348,9 +354,7 @@ class SliceModel:
         self.tiles += 1
 
     def code_band(self, index, last, blocks, config):
-        level1 = histogram(blocks[:LEVEL1_BLOCKS])
-        bins = [own + deep for own, deep in zip(level1, self.previous_deep)]
-        self.previous_deep = histogram(blocks[LEVEL1_BLOCKS:])
+        bins = histogram(blocks)
 
         estimate, plane = choose_plane(bins, config)
         lanes = [code_lane(blocks, (plane + lane) & 0xF, self.encoder) for lane in range(2)]

@@ -5,6 +5,7 @@ from types import SimpleNamespace
 import numpy as np
 import pytest
 
+from model import content
 from model import dwt
 from model import slice as hte
 from model import timeline
@@ -34,7 +35,7 @@ def lane(cleanup=100, sigprop=20, magref=10, plane=3, mel=0):
     magsgn = cleanup - mel - cleanup // 4
     vlc = cleanup // 4
     block = SimpleNamespace(mel=bytes(mel), magsgn=bytes(magsgn), vlc=bytes(vlc), sigprop=bytes(sigprop), magref=bytes(magref))
-    cleanup_fits, refine_fits = hte.buffer_fits([block], plane)
+    cleanup_fits, refine_fits, magref_fits = hte.buffer_fits([block], plane)
     return hte.Lane(
         plane=plane,
         blocks=[],
@@ -45,6 +46,7 @@ def lane(cleanup=100, sigprop=20, magref=10, plane=3, mel=0):
         magref=magref,
         cleanup_fits=cleanup_fits,
         refine_fits=refine_fits,
+        magref_fits=magref_fits,
     )
 
 
@@ -172,20 +174,27 @@ def test_detailed_band_after_flat_band_gets_its_own_plane():
     assert not first_of_tile.overrun
 
 
-def test_histogram_takes_deep_bins_of_band_before():
+def test_histogram_is_the_bands_own_at_every_level():
     words = tile([noise(200, 6), noise(200, 7)]) + tile([noise(200, 8)])
     model = hte.SliceModel(hte.Config(tile_bands=2), fake_encode)
     model.run(words[:2 * hte.WORDS_PER_BAND] + [hte.Config(tile_bands=1)] + words[2 * hte.WORDS_PER_BAND:])
-    first, second, third = model.bands
-    assert first.histogram == hte.histogram(first.blocks[:3])
-    deep = hte.histogram(first.blocks[3:])
-    own = hte.histogram(second.blocks[:3])
-    assert second.histogram == [a + b for a, b in zip(own, deep)]
-    deep = hte.histogram(second.blocks[3:])
-    own = hte.histogram(third.blocks[:3])
-    assert third.histogram == [a + b for a, b in zip(own, deep)]
-    assert sum(first.histogram) == 3072
-    assert sum(third.histogram) == 4096
+    for band in model.bands:
+        assert band.histogram == hte.histogram(band.blocks)
+        assert sum(band.histogram) == 4096
+
+
+def test_deep_detail_after_flat_band_is_not_sent_empty():
+    # a band whose energy is mostly in levels 2 and 3, after a flat band: an
+    # estimate from the band before's deep bins sent it empty at 1,536 bytes
+    flat_words = content.words(content.band("flat"))
+    detail_words = content.words(content.band("blocks"))
+    words = flat_words + detail_words + flat_words
+    words[0] |= hte.START_OF_TILE
+    model = hte.SliceModel(hte.Config(budget=1536, plane_min=0, plane_max=10, tile_bands=3)).run(words)
+    band = model.bands[1]
+    assert not band.overrun
+    assert band.lanes[band.lane].total(band.passes) <= 1536
+    assert band.histogram == hte.histogram(band.blocks)
 
 
 # candidates and the buffer
@@ -193,17 +202,34 @@ def test_buffer_front_limits():
     assert lane(cleanup=2048, sigprop=0, magref=0, mel=64).cleanup_fits
     assert not lane(cleanup=2049, sigprop=0, magref=0).cleanup_fits
     assert not lane(cleanup=500, mel=65).cleanup_fits
-    assert lane(cleanup=1500, sigprop=400, magref=148).refine_fits
-    assert not lane(cleanup=1500, sigprop=400, magref=149).refine_fits
+    assert lane(cleanup=1500, sigprop=400, magref=148).magref_fits
+    assert not lane(cleanup=1500, sigprop=400, magref=149).magref_fits
+    assert lane(cleanup=1500, sigprop=400, magref=149).refine_fits
     assert lane(cleanup=1500, sigprop=400, magref=149).cleanup_fits
+    assert lane(cleanup=1500, sigprop=548, magref=0).refine_fits
+    assert not lane(cleanup=1500, sigprop=549, magref=0).refine_fits
 
 
-def test_overflowing_refinement_leaves_one_pass_candidate():
+def test_overflowing_magref_leaves_two_pass_candidate():
     lanes = [lane(cleanup=1000, sigprop=700, magref=400, plane=4), lane(cleanup=600, sigprop=100, magref=50, plane=5)]
-    assert not lanes[0].valid(3) and not lanes[0].valid(2) and lanes[0].valid(1)
+    assert not lanes[0].valid(3) and lanes[0].valid(2) and lanes[0].valid(1)
     assert hte.choose_candidate(lanes, 1001) == (0, 1)
     assert hte.choose_candidate(lanes, 999) == (1, 3)
-    assert hte.choose_candidate(lanes, 1600) == (0, 1)
+    assert hte.choose_candidate(lanes, 1700) == (0, 2)
+    assert hte.choose_candidate(lanes, 2048) == (0, 2)
+
+
+def test_two_pass_candidate_chosen_when_magref_overflows():
+    # 1,500 cleanup, 150 SigProp and 420 MagRef bytes: 2,070 in all
+    lanes = [lane(cleanup=1500, sigprop=150, magref=420, plane=2), lane(cleanup=1100, sigprop=120, magref=300, plane=3)]
+    assert lanes[0].total(3) == 2070
+    assert hte.choose_candidate(lanes, 1700) == (0, 2)
+
+
+def test_overflowing_sigprop_leaves_one_pass_candidate():
+    lanes = [lane(cleanup=1000, sigprop=1100, magref=0, plane=4), lane(cleanup=600, sigprop=100, magref=50, plane=5)]
+    assert not lanes[0].valid(3) and not lanes[0].valid(2) and lanes[0].valid(1)
+    assert hte.choose_candidate(lanes, 2048) == (0, 1)
 
 
 def test_cleanup_overflow_invalidates_lane():
@@ -250,11 +276,15 @@ def test_overflow_band_end_to_end():
     config = hte.Config(budget=2048, plane_min=1, plane_max=1, tile_bands=1)
     band = hte.SliceModel(config, fake_encode).run(words).bands[0]
     lane0 = band.lanes[0]
-    assert lane0.cleanup_fits and not lane0.refine_fits
+    assert lane0.cleanup_fits and lane0.refine_fits and not lane0.magref_fits
     config = hte.Config(budget=lane0.cleanup_bytes + 1, plane_min=1, plane_max=1, tile_bands=1)
     band = hte.SliceModel(config, fake_encode).run(words).bands[0]
     assert (band.lane, band.passes) == (0, 1)
     assert band.header & 3 == 1
+    config = hte.Config(budget=lane0.total(2), plane_min=1, plane_max=1, tile_bands=1)
+    band = hte.SliceModel(config, fake_encode).run(words).bands[0]
+    assert (band.lane, band.passes) == (0, 2)
+    assert band.header & 3 == 2
 
 
 def test_nothing_fits_end_to_end():
