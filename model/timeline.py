@@ -1,43 +1,43 @@
 """Cycle estimate of the band pipeline, from the bands of the slice model.
 
 This is an estimate, not a cycle-accurate model of the RTL. It follows the
-specification's pipeline with the latencies below, which are assumptions
-until the RTL gives its own, and it is meant to show the throughput margin
-of a content before the RTL runs it.
+specification's pipeline with the latencies below, taken from the RTL's
+workload run, and it is meant to show the throughput margin of a content
+before the RTL runs it.
 
 We simulate each band cycle by cycle from the moment its lanes may start:
 
-* Input. Band n's first word is accepted 2,048 cycles after band n-1's at
-  full rate, or later when its store half is still being read for band n-2
-  (an input stall). Level 1 of band n completes one input row into band
-  n+1, level 2 three rows later and level 3 nine rows later. For the last
-  band of a tile all three complete at the end of its input.
-* Write conflicts. The level-2 and level-3 rows of band n that are written
-  after its level 1 completes (one row of each, 96 and 64 half-quad writes)
-  land in the half that the lanes read. The lifting writes them in the
-  spare cycles of odd input rows, so we spread them evenly over the odd
-  rows until level 3 completes, and every such write costs the read issue
-  that cycle.
-* Reads. One quad pair a cycle in the store's order (for each block a
-  cleanup scan and a refinement scan), one idle cycle at each change of
-  scan, no deep block before its level is done, and only while every lane
-  holds a credit. A quad pair reaches the lanes READ_LATENCY cycles after
-  issue and its credit is back CREDIT_LATENCY cycles after the lane takes it.
+* Input. Band n's first word follows band n-1's last at full rate. Band n
+  uses the store half of band n-2, so its word 0 waits until band n-2 has
+  started coding, its word 256 (input row 2) until band n-2's last level-1
+  read, and its word 768 (input row 6) until band n-2's last read. Every
+  such wait is an input stall.
+* Levels. The level-3 rows of band n, written last, are complete
+  LEVEL3_LATENCY cycles after input row 9 of band n+1 has started, or at
+  the end of band n's input for the last band of a tile.
+* Reads. The lanes start once the estimate is done, ESTIMATE_CYCLES after
+  level 3, and once the output has sent the band before. One quad pair a
+  cycle in the store's order (for each block a cleanup scan, then for each
+  block a refinement scan), one idle cycle at each change of scan, and only
+  while every lane holds a credit. A quad pair reaches the lanes
+  READ_LATENCY cycles after issue and its credit is back CREDIT_LATENCY
+  cycles after the lane takes it.
 * Packers. Each lane writes 4 bytes a cycle to its buffer. The bytes a
   quad pair adds to each stream are estimated from its coefficients (bits
   above the plane and a sign for MagSgn, one unit plus one per significant
   sample for MEL and VLC, newly significant samples for SigProp,
   significant samples for MagRef) and scaled so that every block's streams
   add up to the byte counts of the model. A lane takes no quad pair while
-  more than PACKER_BYTES bytes wait for the port.
+  more than PACKER_BYTES bytes wait for the port, and writes nothing once it
+  has placed as many bytes as the buffer holds, because a stream that no
+  longer fits stops writing.
 * Output. After both lanes finish, rate control chooses in CHOICE_CYCLES
   and the output sends the band header, ten block headers and the payload,
-  8 bytes a cycle, from OUTPUT_LATENCY cycles on. The lanes start the next
-  band only after that.
+  8 bytes a cycle, from OUTPUT_LATENCY cycles on.
 
-A band's busy time runs from its lanes' start to its last output word; the
-stall margin is 2,048 cycles less that time. While every band's margin is
-positive, the lanes keep up with the input.
+The margins are how much later each step of band n could come before band
+n+2's input stalls: the start against its word 0, the last level-1 read
+against its word 256 and the last read against its word 768.
 """
 
 import argparse
@@ -51,7 +51,9 @@ from model import slice as hte
 ROW_CYCLES = hte.WORDS_PER_ROW
 BAND_CYCLES = hte.WORDS_PER_BAND
 DWT_LATENCY = 8
-ESTIMATE_CYCLES = 20
+LEVEL3_ROWS = 9
+LEVEL3_LATENCY = 93
+ESTIMATE_CYCLES = 25
 READ_LATENCY = 4
 CREDIT_LATENCY = 2
 LANE_CREDITS = 8
@@ -60,39 +62,30 @@ PACKER_BYTES = 4
 CHOICE_CYCLES = 4
 OUTPUT_LATENCY = 4
 HEADER_WORDS = 11
-LEVEL2_WRITES = 96
-LEVEL3_WRITES = 64
+LEVEL1_BLOCKS = 3
+GATES = ((0, "start"), (2, "level1_free"), (6, "half_free"))
 
 
 @dataclass
 class BandTiming:
     index: int
     input_first: int
-    level1_done: int
+    input_stall: int
     level3_done: int
     start: int
     reads: int
-    write_conflicts: int
     scan_changes: int
-    level_waits: int
     packer_stalls: int
+    level1_free: int
+    half_free: int
     lanes_done: int
     output_words: int
     output_end: int
-    half_free: int
-    input_stall: int
+    margins: tuple = ()
 
     @property
     def lane_cycles(self):
         return self.lanes_done - self.start
-
-    @property
-    def busy(self):
-        return self.output_end - self.start
-
-    @property
-    def margin(self):
-        return BAND_CYCLES - self.busy
 
 
 def quad_pairs(block, scan):
@@ -148,28 +141,15 @@ def stream_bytes(block, streams, plane):
 
 
 def read_schedule(band):
-    """Scans in store order: (block, bytes per quad pair for each lane)."""
-    scans = []
+    """Scans in store order, every cleanup scan first: (block, bytes per quad pair for each lane)."""
+    per_block = []
     for index, block in enumerate(band.blocks):
-        per_lane = [stream_bytes(block, lane.blocks[index], lane.plane) for lane in band.lanes]
-        for scan in (0, 1):
-            scans.append((index, [lane_bytes[scan] for lane_bytes in per_lane]))
-    return scans
+        per_block.append([stream_bytes(block, lane.blocks[index], lane.plane) for lane in band.lanes])
+    return [(index, [lane_bytes[scan] for lane_bytes in per_lane])
+            for scan in (0, 1) for index, per_lane in enumerate(per_block)]
 
 
-def conflict_cycles(first, last):
-    """Cycles of the deep writes that land while a band is read."""
-    odd_rows = [row for row in range(first, last, ROW_CYCLES) if (row // ROW_CYCLES) % 2]
-    writes = LEVEL2_WRITES + LEVEL3_WRITES
-    span = len(odd_rows) * ROW_CYCLES
-    cycles = set()
-    for i in range(writes):
-        offset = (i * span) // writes
-        cycles.add(odd_rows[offset // ROW_CYCLES] + offset % ROW_CYCLES)
-    return cycles
-
-
-def code_band(band, start, level_done, conflicts):
+def code_band(band, start):
     """Cycle-by-cycle read issue and lane progress of one band."""
     scans = read_schedule(band)
     lane_count = len(band.lanes)
@@ -177,13 +157,14 @@ def code_band(band, start, level_done, conflicts):
     credit_returns = [[] for _ in range(lane_count)]
     queues = [[] for _ in range(lane_count)]
     pending = [0.0] * lane_count
+    placed = [0.0] * lane_count
 
     scan_index = 0
     position = 0
     bubble = False
-    reads = lost = changes = waits = stalls = 0
+    reads = changes = stalls = 0
     cycle = start
-    last_read = start
+    last_read = last_level1_read = start
     total_reads = sum(len(bytes_[0]) for _, bytes_ in scans)
     taken = [0] * lane_count
 
@@ -195,20 +176,17 @@ def code_band(band, start, level_done, conflicts):
 
         if scan_index < len(scans):
             block, lane_bytes = scans[scan_index]
-            level = dwt.BLOCKS[block][0]
             if bubble:
                 bubble = False
                 changes += 1
-            elif cycle < level_done[level]:
-                waits += 1
-            elif cycle in conflicts:
-                lost += 1
             elif min(credits) > 0:
                 for lane in range(lane_count):
                     credits[lane] -= 1
                     queues[lane].append((cycle + READ_LATENCY, lane_bytes[lane][position]))
                 reads += 1
                 last_read = cycle
+                if block < LEVEL1_BLOCKS:
+                    last_level1_read = cycle
                 position += 1
                 if position == len(lane_bytes[0]):
                     scan_index += 1
@@ -223,67 +201,88 @@ def code_band(band, start, level_done, conflicts):
                     stalled = True
                     continue
                 _, bytes_ = queues[lane].pop(0)
-                pending[lane] += bytes_
+                written = min(bytes_, max(0.0, hte.BUFFER_BYTES - placed[lane]))
+                placed[lane] += written
+                pending[lane] += written
                 taken[lane] += 1
                 credit_returns[lane].append(cycle + CREDIT_LATENCY)
         stalls += int(stalled)
         cycle += 1
 
-    return cycle, last_read, reads, lost, changes, waits, stalls
+    return cycle, last_read, last_level1_read, reads, changes, stalls
 
 
 def estimate(bands):
     """Timing of every band of a run of whole tiles at full input rate."""
     count = len(bands)
-    input_first = [0] * count
-    half_free = [0] * count
+    first = [0] * count
+    gate_stalls = [(0, 0)] * count
+    input_end = [0] * count
     timings = [None] * count
     output_end = -1
 
-    def finish(n):
+    def row_time(n, row):
+        """Cycle at which band n's input reaches the first word of a row."""
+        row2_stall, row6_stall = gate_stalls[n]
+        return first[n] + row * ROW_CYCLES + (row2_stall if row >= 2 else 0) + (row6_stall if row >= 6 else 0)
+
+    def take_input(n):
+        """First word of band n and the stalls at its three gates."""
+        first[n] = input_end[n - 1] if n else 0
+        stall = 0
+        row2_stall = row6_stall = 0
+        if n >= 2:
+            older = timings[n - 2]
+            begin = max(first[n], older.start + 1)
+            stall = begin - first[n]
+            first[n] = begin
+            row2_stall = max(0, older.level1_free + 1 - (first[n] + 2 * ROW_CYCLES))
+            row6_stall = max(0, older.half_free + 1 - (first[n] + 6 * ROW_CYCLES + row2_stall))
+        gate_stalls[n] = (row2_stall, row6_stall)
+        input_end[n] = first[n] + BAND_CYCLES + row2_stall + row6_stall
+        return stall + row2_stall + row6_stall
+
+    def finish(n, stall):
         nonlocal output_end
         band = bands[n]
-        band_end = input_first[n] + BAND_CYCLES
         if band.last:
-            level1 = band_end + DWT_LATENCY
-            level_done = {1: level1, 2: level1, 3: level1}
-            conflicts = set()
+            level3 = input_end[n] + DWT_LATENCY
         else:
-            level1 = input_first[n + 1] + ROW_CYCLES + DWT_LATENCY
-            level_done = {1: level1, 2: level1 + 3 * ROW_CYCLES, 3: level1 + 9 * ROW_CYCLES}
-            conflicts = conflict_cycles(input_first[n + 1] + ROW_CYCLES, level_done[3])
-        start = max(level1 + ESTIMATE_CYCLES, output_end + 1)
-        lanes_done, last_read, reads, lost, changes, waits, stalls = code_band(band, start, level_done, conflicts)
+            level3 = row_time(n + 1, LEVEL3_ROWS) + LEVEL3_LATENCY
+        start = max(level3 + ESTIMATE_CYCLES, output_end + 1)
+        lanes_done, last_read, last_level1_read, reads, changes, stalls = code_band(band, start)
         words = len(band.words)
         output_end = lanes_done + CHOICE_CYCLES + OUTPUT_LATENCY + words
-        half_free[n] = last_read + 1
-        stall = input_first[n] - (input_first[n - 1] + BAND_CYCLES) if n else 0
         timings[n] = BandTiming(
             index=n,
-            input_first=input_first[n],
-            level1_done=level1,
-            level3_done=level_done[3],
+            input_first=first[n],
+            input_stall=stall,
+            level3_done=level3,
             start=start,
             reads=reads,
-            write_conflicts=lost,
             scan_changes=changes,
-            level_waits=waits,
             packer_stalls=stalls,
+            level1_free=last_level1_read + 1,
+            half_free=last_read + 1,
             lanes_done=lanes_done,
             output_words=words,
             output_end=output_end,
-            half_free=half_free[n],
-            input_stall=stall,
         )
 
+    stalls = [0] * count
     for n in range(count):
+        stalls[n] = take_input(n)
         if n:
-            input_first[n] = input_first[n - 1] + BAND_CYCLES
-            if n >= 2:
-                input_first[n] = max(input_first[n], half_free[n - 2] + 1)
-            finish(n - 1)
+            finish(n - 1, stalls[n - 1])
     if count:
-        finish(count - 1)
+        finish(count - 1, stalls[count - 1])
+
+    # margins against the gates of band n+2, at full rate from band n+1 on
+    for n, timing in enumerate(timings):
+        following = (input_end[n + 1] if n + 1 < count else input_end[n] + BAND_CYCLES)
+        gates = (following, following + 2 * ROW_CYCLES, following + 6 * ROW_CYCLES)
+        events = (timing.start, timing.level1_free, timing.half_free)
+        timing.margins = tuple(gate - event for gate, event in zip(gates, events))
     return timings
 
 
@@ -299,16 +298,17 @@ def band_cycles(timings):
 
 def report(timings):
     lines = [
-        "band  start  reads  lost  changes  waits  stalls  lanes  words  busy  margin  in-stall",
+        "band  first  level3  start  reads  changes  stalls  lanes  words  margins (start, level 1, half)  in-stall",
     ]
     for t in timings:
+        margins = " ".join(f"{m:6d}" for m in t.margins)
         lines.append(
-            f"{t.index:4d} {t.start:6d} {t.reads:6d} {t.write_conflicts:5d} {t.scan_changes:8d}"
-            f" {t.level_waits:6d} {t.packer_stalls:7d} {t.lane_cycles:6d} {t.output_words:6d}"
-            f" {t.busy:5d} {t.margin:7d} {t.input_stall:9d}"
+            f"{t.index:4d} {t.input_first:6d} {t.level3_done:7d} {t.start:6d} {t.reads:6d} {t.scan_changes:8d}"
+            f" {t.packer_stalls:7d} {t.lane_cycles:6d} {t.output_words:6d}   {margins}          {t.input_stall:9d}"
         )
+    smallest = min(min(t.margins) for t in timings)
     lines.append(f"band_cycles {band_cycles(timings)}  input_stall_cycles {input_stall_cycles(timings)}"
-                 f"  smallest margin {min(t.margin for t in timings)}")
+                 f"  smallest margin {smallest}")
     return "\n".join(lines)
 
 

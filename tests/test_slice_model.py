@@ -346,7 +346,7 @@ def test_timeline_of_sustained_flat_input():
     for band in bands:
         assert band.reads == 1024
         assert band.packer_stalls == 0
-        assert band.margin > 0
+        assert min(band.margins) > 0
     assert timeline.input_stall_cycles(bands) == 0
 
 
