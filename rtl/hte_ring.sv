@@ -2,7 +2,9 @@
 // and status crossings to clk. A frame is shifted in, performed or passed on,
 // and shifted out again 34 ring_clk cycles after its first bit. A commit sends
 // the committed set to clk through holding registers under a four-phase
-// handshake, and the clk-side counters come back the same way.
+// handshake, and the clk-side counters come back the same way. The fetch that
+// clk makes after its reset is answered only once a set has been committed
+// since the last ring reset, so clk cannot start on a set nobody committed.
 module hte_ring (
   input  logic        ring_clk,
   input  logic        ring_reset_n,
@@ -134,6 +136,7 @@ module hte_ring (
   logic [3:0]  committed_plane_offset;
   logic [7:0]  committed_tile_bands;
   logic        commit_write;
+  logic        commit_done;
 
   assign commit_write = register_write && (frame_address == ADDRESS_COMMIT);
 
@@ -174,6 +177,15 @@ module hte_ring (
     end
   end
 
+  // committed since ring reset
+  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+    if (!ring_reset_n) begin
+      commit_done <= 1'b0;
+    end else if (commit_write) begin
+      commit_done <= 1'b1;
+    end
+  end
+
   // configuration handshake, source side
   logic        config_request;
   logic        config_load;
@@ -208,11 +220,12 @@ module hte_ring (
 
   assign config_idle = ring_settled && !config_load && !config_request && !config_release
                        && !config_acknowledge_synced;
-  assign config_start = config_idle && (config_pending || config_fetch_synced);
+  assign config_start = config_idle && (config_pending || (config_fetch_synced && commit_done));
   assign commit_busy = config_pending || config_load || config_request || config_release;
 
   // A commit during a transfer updates the committed set at once and is sent
-  // when the current transfer has ended.
+  // when the current transfer has ended. A fetch that finds no commit since the
+  // ring reset waits for the next one.
   always_ff @(posedge ring_clk or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
       config_pending <= 1'b0;
@@ -294,7 +307,7 @@ module hte_ring (
       ADDRESS_PLANES:   read_value = {8'd0, work_plane_max, work_plane_min};
       ADDRESS_OFFSET:   read_value = {12'd0, work_plane_offset};
       ADDRESS_TILE:     read_value = {8'd0, work_tile_bands};
-      ADDRESS_COMMIT:   read_value = {15'd0, commit_busy};
+      ADDRESS_COMMIT:   read_value = {14'd0, commit_done, commit_busy};
       ADDRESS_BANDS:    read_value = status_bands;
       ADDRESS_OVERRUNS: read_value = status_overruns;
       ADDRESS_LAST:     read_value = status_last;

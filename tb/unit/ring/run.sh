@@ -3,7 +3,7 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/ring/sim
+build=${RING_BUILD:-$root/build/ring/sim}
 mkdir -p "$build"
 
 verilator --lint-only -Wall --top-module hte_ring \

@@ -308,6 +308,7 @@ module tb_ring;
 
   logic [31:0] model_work = RESET_SET;
   logic [31:0] model_committed = RESET_SET;
+  bit          model_commit_done = 1'b0;
   bit          allowed_sets[logic [31:0]];
 
   function automatic logic [15:0] model_register(input logic [7:0] address);
@@ -317,6 +318,7 @@ module tb_ring;
       8'h02: return {8'd0, model_work[15:12], model_work[19:16]};
       8'h03: return {12'd0, model_work[11:8]};
       8'h04: return {8'd0, model_work[7:0]};
+      8'h05: return {14'd0, model_commit_done, 1'b0};
       default: return 16'd0;
     endcase
   endfunction
@@ -329,6 +331,7 @@ module tb_ring;
       8'h04: model_work[7:0] = data[7:0];
       8'h05: begin
         model_committed = model_work;
+        model_commit_done = 1'b1;
         allowed_sets[model_work] = 1'b1;
       end
       default: ;
@@ -350,6 +353,7 @@ module tb_ring;
   task automatic ring_reset_model();
     model_work = RESET_SET;
     model_committed = RESET_SET;
+    model_commit_done = 1'b0;
   endtask
 
   // a set that differs from the given one in every field
@@ -389,6 +393,9 @@ module tb_ring;
         fail($sformatf("clk side took set %08h, which was never committed", cfg_set));
       end
       cfg_changes++;
+    end
+    if (checking && cfg_valid && !cfg_valid_seen && !model_commit_done) begin
+      fail("cfg_valid rose with nothing committed since the ring reset");
     end
     if (cfg_valid_seen && !cfg_valid && clk_reset_n) begin
       fail("cfg_valid fell without rst_n");
@@ -495,20 +502,108 @@ module tb_ring;
     ring_cycles(20);
   endtask
 
+  // Local accesses stay on the map or just past it, and commits stay rare. A
+  // COMMIT read is only predictable while no transfer can be running.
+  task automatic random_frame(input bit commits, output logic [31:0] frame,
+                              output bit committed);
+    logic [1:0] op;
+    logic [3:0] hop;
+    logic [7:0] address;
+    frame = $urandom();
+    op = frame[31:30];
+    hop = frame[29:26];
+    committed = 1'b0;
+    if ((op == 2'd1 || op == 2'd2) && hop == 4'd0) begin
+      address = 8'($urandom_range(15));
+      if (address == 8'h05 && op == 2'd1 && (!commits || $urandom_range(3) != 0)) begin
+        address = 8'h06;
+      end
+      frame[23:16] = address;
+      if (op == 2'd1) begin
+        model_write(address, frame[15:0]);
+        committed = address == 8'h05;
+      end else if (address < 8'h08 && (address != 8'h05 || !commits)) begin
+        expect_read[monitor_in_count] = model_register(address);
+      end
+    end
+  endtask
+
+  task automatic check_frame_count();
+    if (monitor_out_count + monitor_lost != monitor_in_count) begin
+      fail($sformatf("%0d frames in, %0d out, %0d lost", monitor_in_count, monitor_out_count,
+                     monitor_lost));
+    end
+  endtask
+
+  // Frames pass while cfg_valid is watched for clk_count cycles after clk_reset_n.
+  task automatic expect_no_fetch(input int clk_count);
+    logic [31:0] frame;
+    bit committed;
+    bit done;
+    int base;
+    int valid_cycles;
+    done = 1'b0;
+    valid_cycles = 0;
+    base = monitor_in_count;
+    fork
+      begin
+        wait (clk_reset_n);
+        repeat (clk_count) begin
+          @(posedge clk);
+          if (cfg_valid !== 1'b0) valid_cycles++;
+        end
+        done = 1'b1;
+      end
+      begin
+        ring_settle();
+        while (!done) begin
+          random_frame(1'b0, frame, committed);
+          send_frame(frame, 1 + $urandom_range(3));
+        end
+      end
+    join
+    ring_cycles(40);
+    check_frame_count();
+    if (monitor_in_count - base < 8) begin
+      fail($sformatf("only %0d frames passed while cfg_valid was watched", monitor_in_count - base));
+    end
+    if (valid_cycles != 0) begin
+      fail($sformatf("cfg_valid high for %0d of %0d clk cycles with nothing committed",
+                     valid_cycles, clk_count));
+    end
+  endtask
+
   // tests
   task automatic test_power_up();
     begin_test("power_up");
-    allowed_sets[RESET_SET] = 1'b1;
     #(3 * ring_ps + $urandom_range(ring_ps));
     ring_rst_n = 1'b1;
     #($urandom_range(4 * ring_ps));
     rst_n = 1'b1;
-    ring_settle();
-    wait_cfg(RESET_SET);
+    expect_no_fetch(2000);
     for (int address = 0; address < 16; address++) begin
       expect_register(8'(address), model_register(8'(address)));
     end
     expect_register(8'hFF, 16'd0);
+    if (cfg_valid) begin
+      fail("cfg_valid high with nothing committed");
+    end
+    end_test();
+  endtask
+
+  task automatic test_first_commit();
+    logic [31:0] set;
+    begin_test("first_commit");
+    set = fresh_set(model_committed);
+    write_set(set);
+    ring_cycles(100);
+    if (cfg_valid) begin
+      fail("cfg_valid high before the first commit");
+    end
+    write_register(8'h05, 16'h0001);
+    wait_cfg(set);
+    ring_cycles(20);
+    expect_register(8'h05, 16'h0002);
     end_test();
   endtask
 
@@ -516,38 +611,19 @@ module tb_ring;
     int base;
     int count;
     bit committed;
+    bit frame_committed;
     logic [31:0] frame;
-    logic [1:0] op;
-    logic [3:0] hop;
-    logic [7:0] address;
     begin_test("traffic");
     base = monitor_in_count;
     count = 400;
     committed = 1'b0;
     for (int index = 0; index < count; index++) begin
-      frame = $urandom();
-      op = frame[31:30];
-      hop = frame[29:26];
-      address = frame[23:16];
-      if ((op == 2'd1 || op == 2'd2) && hop == 4'd0) begin
-        // local accesses stay on the map or just past it, and commits stay rare
-        address = 8'($urandom_range(15));
-        if (address == 8'h05 && $urandom_range(3) != 0) address = 8'h06;
-        frame[23:16] = address;
-        if (op == 2'd1) begin
-          model_write(address, frame[15:0]);
-          committed |= address == 8'h05;
-        end else if (address != 8'h05 && address < 8'h08) begin
-          expect_read[base + index] = model_register(address);
-        end
-      end
+      random_frame(1'b1, frame, frame_committed);
+      committed |= frame_committed;
       send_frame(frame, ($urandom_range(2) == 0) ? 1 + $urandom_range(5) : 1);
     end
     ring_cycles(40);
-    if (monitor_out_count + monitor_lost != monitor_in_count) begin
-      fail($sformatf("%0d frames in, %0d out, %0d lost", monitor_in_count, monitor_out_count,
-                     monitor_lost));
-    end
+    check_frame_count();
     if (monitor_in_count - base != count) begin
       fail($sformatf("monitor took %0d of %0d frames", monitor_in_count - base, count));
     end
@@ -592,7 +668,7 @@ module tb_ring;
       end
       write_register(8'h05, 16'h0001);
       wait_cfg(set);
-      expect_register(8'h05, 16'h0000);
+      expect_register(8'h05, 16'h0002);
     end
     end_test();
   endtask
@@ -630,6 +706,7 @@ module tb_ring;
     ring_cycles(10);
     expect_status();
     expect_register(8'h08, 16'd0);
+    expect_register(8'h05, 16'h0002);
     end_test();
   endtask
 
@@ -649,9 +726,62 @@ module tb_ring;
     end
     ring_rst_n = 1'b1;
     ring_reset_model();
-    wait_cfg(RESET_SET);
     ring_settle();
     expect_register(8'h01, 16'd1536);
+    expect_register(8'h05, 16'h0000);
+    expect_no_fetch(2000);
+    write_set(fresh_set(model_committed));
+    write_register(8'h05, 16'h0001);
+    wait_cfg(model_committed);
+    end_test();
+  endtask
+
+  task automatic test_ring_reset_then_clk_reset();
+    logic [31:0] kept_set;
+    logic [31:0] new_set;
+    bit done;
+    int disturbed;
+    begin_test("ring_reset_then_clk_reset");
+    kept_set = fresh_set(cfg_set);
+    write_set(kept_set);
+    write_register(8'h05, 16'h0001);
+    wait_cfg(kept_set);
+    ring_cycles(20);
+    expect_register(8'h05, 16'h0002);
+
+    // ring_rst_n alone
+    done = 1'b0;
+    disturbed = 0;
+    fork
+      begin
+        while (!done) begin
+          @(posedge clk);
+          if (!(cfg_valid && cfg_set == kept_set)) disturbed++;
+        end
+      end
+      begin
+        pulse_ring_reset(1 + $urandom_range(10));
+        ring_settle();
+        expect_register(8'h01, 16'd1536);
+        expect_register(8'h05, 16'h0000);
+        ring_cycles(200);
+        done = 1'b1;
+      end
+    join
+    if (disturbed != 0) begin
+      fail($sformatf("ring_rst_n moved the clk side off %08h for %0d clk cycles", kept_set,
+                     disturbed));
+    end
+
+    // then rst_n alone
+    pulse_clk_reset(1 + $urandom_range(20));
+    expect_no_fetch(2000);
+    new_set = fresh_set(kept_set);
+    write_set(new_set);
+    write_register(8'h05, 16'h0001);
+    wait_cfg(new_set);
+    ring_cycles(20);
+    expect_register(8'h05, 16'h0002);
     end_test();
   endtask
 
@@ -663,11 +793,11 @@ module tb_ring;
     first_set = fresh_set(model_committed);
     write_set(first_set);
     write_register(8'h05, 16'h0001);
-    expect_register(8'h05, 16'h0001);
+    expect_register(8'h05, 16'h0003);
     second_set = fresh_set(first_set);
     write_set(second_set);
     write_register(8'h05, 16'h0001);
-    expect_register(8'h05, 16'h0001);
+    expect_register(8'h05, 16'h0003);
     if (cfg_valid) begin
       fail("cfg_valid high in rst_n");
     end
@@ -675,7 +805,7 @@ module tb_ring;
     rst_n = 1'b1;
     wait_cfg(second_set);
     ring_cycles(20);
-    expect_register(8'h05, 16'h0000);
+    expect_register(8'h05, 16'h0002);
     end_test();
   endtask
 
@@ -789,12 +919,14 @@ module tb_ring;
 
   initial begin
     test_power_up();
+    test_first_commit();
     test_traffic();
     test_registers();
     test_commit();
     test_status();
     test_clk_reset();
     test_clk_reset_during_ring_reset();
+    test_ring_reset_then_clk_reset();
     test_commit_while_busy();
     test_ring_reset_sweep();
     test_clk_reset_sweep();
