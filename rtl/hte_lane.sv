@@ -1,10 +1,9 @@
 // Coding lane: codes every block of a band at its cleanup plane, then the
-// refinement passes one plane below, into its own lane buffer. Quad pairs wait
-// in an eight-entry queue and move through one pipeline that stalls as a whole
-// when a packer or the write port falls behind. The cleanup branch feeds the
-// MagSgn, VLC and MEL packers, the refinement branch the SigProp and MagRef
-// packers, and the writer puts their bytes on the buffer's two fronts. While
-// idle the lane serves the output unit's reads on both ports.
+// refinement passes one plane below, into its own lane buffer. Quad pairs move
+// from an eight-entry queue through one pipeline that stalls as a whole when a
+// packer or the write port falls behind. The writer puts the five packers'
+// bytes on the buffer's two fronts and reports whether one, two or three passes
+// fit. While idle the lane serves the output unit's reads on both ports.
 module hte_lane (
   input  logic         clk,
   input  logic         reset_n,
@@ -24,6 +23,7 @@ module hte_lane (
   output logic [11:0]  magref_bytes,
   output logic         cleanup_fits,
   output logic         refine_fits,
+  output logic         magref_fits,
   input  logic [3:0]   length_block,
   output logic [7:0]   length_mel,
   output logic [10:0]  length_magsgn,
@@ -455,6 +455,7 @@ module hte_lane (
     .magref_total   (magref_bytes),
     .cleanup_fits   (cleanup_fits),
     .refine_fits    (refine_fits),
+    .magref_fits    (magref_fits),
     .length_block   (length_block),
     .length_mel     (length_mel),
     .length_magsgn  (length_magsgn),

@@ -1,10 +1,10 @@
 // Lane buffer writer. Bytes go to two fronts of the 2,048-byte buffer: upward
 // MagSgn of blocks 0 to 9 and then SigProp, downward each block's VLC, its MEL
 // and then MagRef. Each front gathers bytes into words and queues masked word
-// writes for port A. MEL bytes wait in a 64-byte staging store until the
-// block's VLC has ended; then we copy them below the VLC and patch the two
-// Scup bytes at the block's top. The writer also counts every stream's bytes
-// per block and checks that the fronts never meet.
+// writes for port A, and MEL bytes wait in a staging store until the block's
+// VLC has ended. Where the refinement fronts meet, SigProp goes on up to the
+// lowest cleanup byte over MagRef's bytes, and MagRef stops, so the two-pass
+// candidate survives a MagRef overflow.
 module hte_lane_writer (
   input  logic         clk,
   input  logic         reset_n,
@@ -46,6 +46,7 @@ module hte_lane_writer (
   output logic [11:0]  magref_total,
   output logic         cleanup_fits,
   output logic         refine_fits,
+  output logic         magref_fits,
 
   input  logic [3:0]   length_block,
   output logic [7:0]   length_mel,
@@ -102,6 +103,7 @@ module hte_lane_writer (
   logic [11:0] down_position;
   logic        down_unstarted;
   logic        mel_over;
+  logic        magref_ok;
 
   logic up_room;
   logic down_room;
@@ -117,7 +119,16 @@ module hte_lane_writer (
   logic [31:0] down_data;
   logic        down_writing;
 
-  logic refine_fit_now;
+  // refinement checks: SigProp against the cleanup, MagRef against SigProp
+  logic [2:0] sigprop_now;
+  logic [2:0] magref_now;
+  logic       sigprop_fit_now;
+  logic       sigprop_writing;
+  logic       magref_fit_now;
+  logic       magref_writing;
+
+  // From DOWN_MAGREF on, block_top is the highest free byte below the cleanup.
+  logic [11:0] block_top;
 
   always_comb begin
     up_count = 3'd0;
@@ -136,9 +147,16 @@ module hte_lane_writer (
       down_count = magref_count;
       down_data = magref_data;
     end
-    refine_fit_now = 13'(up_position) + 13'(up_count) + 13'(down_count) <= 13'(down_position) + 13'd1;
-    up_writing = (up_state == UP_MAGSGN) ? cleanup_ok : (cleanup_ok && refine_ok && refine_fit_now);
-    down_writing = (down_state == DOWN_VLC) ? cleanup_ok : (cleanup_ok && refine_ok && refine_fit_now);
+
+    sigprop_now = (up_state == UP_SIGPROP) ? up_count : 3'd0;
+    magref_now = (down_state == DOWN_MAGREF) ? down_count : 3'd0;
+    sigprop_fit_now = 13'(up_position) + 13'(sigprop_now) <= 13'(block_top) + 13'd1;
+    sigprop_writing = cleanup_ok && refine_ok && sigprop_fit_now;
+    magref_fit_now = 13'(up_position) + 13'(sigprop_now) + 13'(magref_now) <= 13'(down_position) + 13'd1;
+    magref_writing = sigprop_writing && magref_ok && magref_fit_now;
+
+    up_writing = (up_state == UP_MAGSGN) ? cleanup_ok : sigprop_writing;
+    down_writing = (down_state == DOWN_VLC) ? cleanup_ok : magref_writing;
   end
 
   // enables: no waiting once the front has stopped writing
@@ -153,7 +171,7 @@ module hte_lane_writer (
                           && (up_room || !cleanup_ok || !refine_ok);
   assign vlc_enable = down_state == DOWN_VLC && !vlc_end && (down_room || !cleanup_ok);
   assign magref_enable = down_state == DOWN_MAGREF && cleanup_placed
-                         && (down_room || !cleanup_ok || !refine_ok);
+                         && (down_room || !cleanup_ok || !refine_ok || !magref_ok);
 
   // upward gatherer
   logic [31:0] up_pending;
@@ -365,7 +383,6 @@ module hte_lane_writer (
 
   // downward sequence of a block: VLC, MEL copy, Scup patch
   logic [3:0]  down_block;
-  logic [11:0] block_top;
   logic [10:0] block_vlc;
   logic [6:0]  copy_bytes;
   logic [3:0]  copy_read;
@@ -498,8 +515,10 @@ module hte_lane_writer (
           down_push_mask = patch_mask;
         end
       end
+      // A stopped MagRef's last partial word is dropped, because SigProp
+      // may have written over its bytes since.
       DOWN_FLUSH: begin
-        if (cleanup_ok && down_pending_lanes != 4'd0 && down_room) begin
+        if (cleanup_ok && magref_ok && down_pending_lanes != 4'd0 && down_room) begin
           down_flush = 1'b1;
           down_push = 1'b1;
           down_push_data = down_pending;
@@ -536,6 +555,7 @@ module hte_lane_writer (
       scup <= 12'd0;
       cleanup_ok <= 1'b1;
       refine_ok <= 1'b1;
+      magref_ok <= 1'b1;
       magsgn_block_bytes <= 11'd0;
       sigprop_block_bytes <= 10'd0;
       magref_block_bytes <= 10'd0;
@@ -557,6 +577,7 @@ module hte_lane_writer (
       patch_second <= 1'b0;
       cleanup_ok <= 1'b1;
       refine_ok <= 1'b1;
+      magref_ok <= 1'b1;
       magsgn_block_bytes <= 11'd0;
       sigprop_block_bytes <= 10'd0;
       magref_block_bytes <= 10'd0;
@@ -574,8 +595,12 @@ module hte_lane_writer (
       if (mel_over) begin
         cleanup_ok <= 1'b0;
       end
-      if ((up_state == UP_SIGPROP && up_count != 3'd0) || (down_state == DOWN_MAGREF && down_count != 3'd0)) begin
-        if (!refine_fit_now) refine_ok <= 1'b0;
+      if ((sigprop_now != 3'd0 || magref_now != 3'd0) && !magref_fit_now) begin
+        magref_ok <= 1'b0;
+      end
+      if (sigprop_now != 3'd0 && !sigprop_fit_now) begin
+        refine_ok <= 1'b0;
+        magref_ok <= 1'b0;
       end
 
       // upward front
@@ -776,12 +801,14 @@ module hte_lane_writer (
   end
 
   // port A, the two fronts taking turns
+  // Once MagRef has stopped, its queued words go first. SigProp words pushed
+  // from then on may cover the same bytes and must land after them.
   logic down_turn;
 
   always_comb begin
     down_pop = 1'b0;
     up_pop = 1'b0;
-    if (down_queue_count != 3'd0 && (down_turn || up_queue_count == 3'd0)) begin
+    if (down_queue_count != 3'd0 && (down_turn || up_queue_count == 3'd0 || !magref_ok)) begin
       down_pop = 1'b1;
     end else if (up_queue_count != 3'd0) begin
       up_pop = 1'b1;
@@ -811,11 +838,14 @@ module hte_lane_writer (
 
   always_comb begin
     logic [12:0] cleanup_sum;
+    logic [13:0] sigprop_sum;
     logic [13:0] all_sum;
     cleanup_sum = 13'(cleanup_total);
-    all_sum = 14'(cleanup_total) + 14'(sigprop_total) + 14'(magref_total);
+    sigprop_sum = 14'(cleanup_total) + 14'(sigprop_total);
+    all_sum = sigprop_sum + 14'(magref_total);
     cleanup_fits = cleanup_ok && !mel_over && cleanup_sum <= 13'd2048;
-    refine_fits = cleanup_fits && band_coded && refine_ok && all_sum <= 14'd2048;
+    refine_fits = cleanup_fits && band_coded && refine_ok && sigprop_sum <= 14'd2048;
+    magref_fits = refine_fits && magref_ok && all_sum <= 14'd2048;
   end
 
 endmodule

@@ -12,13 +12,6 @@ package hte_pkg;
   localparam int PLANE_BITS = 4;
   localparam int TILE_BANDS_BITS = 8;
 
-  // lane buffer regions, in 32-bit words
-  localparam int MEL_FIRST_WORD = 0;
-  localparam int MAGSGN_FIRST_WORD = 32;
-  localparam int VLC_FIRST_WORD = 383;
-  localparam int SIGPROP_FIRST_WORD = 384;
-  localparam int MAGREF_FIRST_WORD = 511;
-
   // code-block table, in store order: HL1 LH1 HH1 HL2 LH2 HH2 LL3 HL3 LH3 HH3
   function automatic int block_level(input int block);
     if (block < 3) return 1;

@@ -4,7 +4,8 @@
 // bytes(q) needs only additions. The smallest plane in the limits that fits
 // is offset, clamped and kept with its half. The lanes start when the store,
 // the estimate and the output are all ready, and once every lane has reported
-// we send the first candidate, deepest first, whose total fits the budget.
+// we send the first candidate, deepest first, whose passes all fit the lane's
+// buffer and whose total fits the budget.
 module hte_rate #(
   parameter int LANES = 2
 ) (
@@ -31,6 +32,7 @@ module hte_rate #(
   input  logic [LANES-1:0][11:0] lane_magref_bytes,
   input  logic [LANES-1:0]       lane_cleanup_fits,
   input  logic [LANES-1:0]       lane_refine_fits,
+  input  logic [LANES-1:0]       lane_magref_fits,
   output logic                   choice_valid,
   output logic [1:0]             choice_lane,
   output logic [1:0]             choice_passes,
@@ -197,14 +199,16 @@ module hte_rate #(
       logic [13:0] one_pass;
       logic [13:0] two_passes;
       logic [13:0] three_passes;
-      logic        refine_valid;
+      logic        two_valid;
+      logic        three_valid;
       one_pass = {2'b00, lane_cleanup_bytes[lane]};
       two_passes = one_pass + {2'b00, lane_sigprop_bytes[lane]};
       three_passes = two_passes + {2'b00, lane_magref_bytes[lane]};
-      refine_valid = lane_cleanup_fits[lane] && lane_refine_fits[lane]
-                     && (band_plane + 4'(lane)) != 4'd0;
-      report_fits[3 * lane] = refine_valid && three_passes <= {1'b0, band_limit};
-      report_fits[3 * lane + 1] = refine_valid && two_passes <= {1'b0, band_limit};
+      two_valid = lane_cleanup_fits[lane] && lane_refine_fits[lane]
+                  && (band_plane + 4'(lane)) != 4'd0;
+      three_valid = two_valid && lane_magref_fits[lane];
+      report_fits[3 * lane] = three_valid && three_passes <= {1'b0, band_limit};
+      report_fits[3 * lane + 1] = two_valid && two_passes <= {1'b0, band_limit};
       report_fits[3 * lane + 2] = lane_cleanup_fits[lane] && one_pass <= {1'b0, band_limit};
     end
   end

@@ -94,6 +94,8 @@ module hte_slice #(
   );
 
   // sample framing
+  logic [1:0]                 half_taken;
+  logic [1:0]                 level1_free;
   logic [1:0]                 half_free;
   logic                       band_start;
   logic                       band_half;
@@ -120,6 +122,8 @@ module hte_slice #(
     .cfg_plane_max     (cfg_plane_max),
     .cfg_plane_offset  (cfg_plane_offset),
     .cfg_tile_bands    (cfg_tile_bands),
+    .half_taken        (half_taken),
+    .level1_free       (level1_free),
     .half_free         (half_free),
     .band_start        (band_start),
     .band_half         (band_half),
@@ -143,8 +147,6 @@ module hte_slice #(
   logic [3:0][2:0]  write_row;
   logic [3:0][5:0]  write_column;
   logic [3:0][31:0] write_data;
-  logic             level1_done;
-  logic             level1_done_half;
   logic             level2_done;
   logic             level2_done_half;
   logic             level3_done;
@@ -164,8 +166,8 @@ module hte_slice #(
     .write_row        (write_row),
     .write_column     (write_column),
     .write_data       (write_data),
-    .level1_done      (level1_done),
-    .level1_done_half (level1_done_half),
+    .level1_done      (),
+    .level1_done_half (),
     .level2_done      (level2_done),
     .level2_done_half (level2_done_half),
     .level3_done      (level3_done),
@@ -208,8 +210,6 @@ module hte_slice #(
     .write_row             (write_row),
     .write_column          (write_column),
     .write_data            (write_data),
-    .level1_done           (level1_done),
-    .level1_done_half      (level1_done_half),
     .level2_done           (level2_done),
     .level2_done_half      (level2_done_half),
     .level3_done           (level3_done),
@@ -222,6 +222,8 @@ module hte_slice #(
     .band_plane_offset     (band_plane_offset),
     .band_index            (band_index),
     .band_last             (band_last),
+    .half_taken            (half_taken),
+    .level1_free           (level1_free),
     .half_free             (half_free),
     .estimate_request      (estimate_request),
     .estimate_half         (estimate_half),
@@ -253,6 +255,7 @@ module hte_slice #(
   logic [LANES-1:0][11:0]  lane_magref_bytes;
   logic [LANES-1:0]        lane_cleanup_fits;
   logic [LANES-1:0]        lane_refine_fits;
+  logic [LANES-1:0]        lane_magref_fits;
   logic [3:0]              length_block;
   logic [LANES-1:0][7:0]   length_mel;
   logic [LANES-1:0][10:0]  length_magsgn;
@@ -285,6 +288,7 @@ module hte_slice #(
       .magref_bytes     (lane_magref_bytes[lane]),
       .cleanup_fits     (lane_cleanup_fits[lane]),
       .refine_fits      (lane_refine_fits[lane]),
+      .magref_fits      (lane_magref_fits[lane]),
       .length_block     (length_block),
       .length_mel       (length_mel[lane]),
       .length_magsgn    (length_magsgn[lane]),
@@ -335,6 +339,7 @@ module hte_slice #(
     .lane_magref_bytes     (lane_magref_bytes),
     .lane_cleanup_fits     (lane_cleanup_fits),
     .lane_refine_fits      (lane_refine_fits),
+    .lane_magref_fits      (lane_magref_fits),
     .choice_valid          (choice_valid),
     .choice_lane           (choice_lane),
     .choice_passes         (choice_passes),

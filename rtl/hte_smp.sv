@@ -1,8 +1,9 @@
 // Sample input: DC level shift, tile framing and band starts.
 // Words are counted as they are accepted, and every accepted word of a tile
 // leaves on pix_* at the next edge, because the lifting cannot wait. The ready
-// flop looks one word ahead: when the next word would open a band, it stays low
-// until the store half of that band is free.
+// flop looks one word ahead and holds words 0, 256 and 768 of each band until
+// the band before in the same store half has been taken for coding, has had its
+// level-1 blocks read, and has been read completely.
 module hte_smp (
   input  logic        clk,
   input  logic        reset_n,
@@ -17,6 +18,8 @@ module hte_smp (
   input  logic [3:0]  cfg_plane_max,
   input  logic [3:0]  cfg_plane_offset,
   input  logic [7:0]  cfg_tile_bands,
+  input  logic [1:0]  half_taken,
+  input  logic [1:0]  level1_free,
   input  logic [1:0]  half_free,
   output logic        band_start,
   output logic        band_half,
@@ -38,6 +41,11 @@ module hte_smp (
 
   localparam int BAND_WORDS = BAND_ROWS * WORDS_PER_ROW;
   localparam logic [10:0] LAST_WORD = 11'(BAND_WORDS - 1);
+
+  // The lifting writes level 1 from input row 2 on and the deep levels from
+  // input row 6 on, so these rows wait for the reads of the band before.
+  localparam logic [10:0] LEVEL1_WORD = 11'(2 * WORDS_PER_ROW);
+  localparam logic [10:0] DEEP_WORD = 11'(6 * WORDS_PER_ROW);
 
   // framing state
   logic        in_tile;
@@ -107,23 +115,32 @@ module hte_smp (
   end
 
   // ready, one word ahead
-  logic opens_band;
-  logic opening_half;
+  logic [10:0] next_word;
+  logic        opening_half;
+  logic        current_half;
+  logic        gate_open;
 
+  // word_count is 0 outside a tile, so a tile start counts on to 1 like any word 0
   always_comb begin
-    if (transfer) begin
-      opens_band = in_tile ? band_end : ~smp_data[31];
-    end else begin
-      opens_band = ~in_tile | (word_count == '0);
-    end
+    next_word = (transfer & (in_tile | smp_data[31])) ? word_count + 11'd1 : word_count;
     opening_half = next_half ^ first_word;
+    current_half = ~next_half;
+    if (next_word == '0) begin
+      gate_open = half_taken[opening_half];
+    end else if (next_word == LEVEL1_WORD) begin
+      gate_open = level1_free[current_half];
+    end else if (next_word == DEEP_WORD) begin
+      gate_open = half_free[current_half];
+    end else begin
+      gate_open = 1'b1;
+    end
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       smp_ready <= 1'b0;
     end else begin
-      smp_ready <= cfg_valid & (~opens_band | half_free[opening_half]);
+      smp_ready <= cfg_valid & gate_open;
     end
   end
 

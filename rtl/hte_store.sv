@@ -1,9 +1,12 @@
 // Coefficient store: two halves of two 512x64 banks, one band per half.
 // Half-quads from the lifting are registered, turned to sign-magnitude and
 // queued per bank, and each queue writes its bank whenever it holds an entry.
-// Reads of the band being coded go out as quad pairs to the lanes when no
-// write waits in that half. The store also counts the exponent histogram and
-// keeps each half's band fields for rate control.
+// Once level2_done of a band is seen, the store asks rate control for the
+// estimate from the histogram, and when the band is taken its quad pairs go
+// out to the lanes in the cycles that no write waits in that half, the
+// level-3 blocks only after level3_done.
+// Three flags per half tell the sample input how far the next band of the
+// half may be written while this one is still being read.
 module hte_store #(
   parameter int LANES = 2
 ) (
@@ -16,8 +19,6 @@ module hte_store #(
   input  logic [3:0][2:0]  write_row,
   input  logic [3:0][5:0]  write_column,
   input  logic [3:0][31:0] write_data,
-  input  logic             level1_done,
-  input  logic             level1_done_half,
   input  logic             level2_done,
   input  logic             level2_done_half,
   input  logic             level3_done,
@@ -30,6 +31,8 @@ module hte_store #(
   input  logic [3:0]       band_plane_offset,
   input  logic [7:0]       band_index,
   input  logic             band_last,
+  output logic [1:0]       half_taken,
+  output logic [1:0]       level1_free,
   output logic [1:0]       half_free,
   output logic             estimate_request,
   output logic             estimate_half,
@@ -59,6 +62,7 @@ module hte_store #(
   localparam int BANKS = 4;
   localparam int QUEUE_DEPTH = 8;
   localparam int ENTRY_BITS = 42;
+  localparam logic [3:0] FIRST_LEVEL3_BLOCK = 4'd6;
 
   // A done pulse takes effect three cycles late, once the last write of its
   // level has passed the input register into the queues and the histogram.
@@ -165,42 +169,33 @@ module hte_store #(
   end
 
   // done pulses, delayed
-  logic [DONE_DELAY-2:0] level1_delay;
   logic [DONE_DELAY-2:0] level2_delay;
   logic [DONE_DELAY-2:0] level3_delay;
-  logic [DONE_DELAY-2:0] level1_delay_half;
   logic [DONE_DELAY-2:0] level2_delay_half;
   logic [DONE_DELAY-2:0] level3_delay_half;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      level1_delay <= '0;
       level2_delay <= '0;
       level3_delay <= '0;
     end else begin
-      level1_delay <= {level1_delay[DONE_DELAY-3:0], level1_done};
       level2_delay <= {level2_delay[DONE_DELAY-3:0], level2_done};
       level3_delay <= {level3_delay[DONE_DELAY-3:0], level3_done};
     end
   end
 
   always_ff @(posedge clk) begin
-    level1_delay_half <= {level1_delay_half[DONE_DELAY-3:0], level1_done_half};
     level2_delay_half <= {level2_delay_half[DONE_DELAY-3:0], level2_done_half};
     level3_delay_half <= {level3_delay_half[DONE_DELAY-3:0], level3_done_half};
   end
 
-  logic level1_seen;
   logic level2_seen;
   logic level3_seen;
-  logic level1_seen_half;
   logic level2_seen_half;
   logic level3_seen_half;
 
-  assign level1_seen = level1_delay[DONE_DELAY-2];
   assign level2_seen = level2_delay[DONE_DELAY-2];
   assign level3_seen = level3_delay[DONE_DELAY-2];
-  assign level1_seen_half = level1_delay_half[DONE_DELAY-2];
   assign level2_seen_half = level2_delay_half[DONE_DELAY-2];
   assign level3_seen_half = level3_delay_half[DONE_DELAY-2];
 
@@ -210,19 +205,19 @@ module hte_store #(
       estimate_request <= 1'b0;
       estimate_half <= 1'b0;
     end else begin
-      estimate_request <= level1_seen;
-      if (level1_seen) begin
-        estimate_half <= level1_seen_half;
+      estimate_request <= level2_seen;
+      if (level2_seen) begin
+        estimate_half <= level2_seen_half;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (level1_seen) begin
-      estimate_budget <= half_budget[level1_seen_half];
-      estimate_plane_min <= half_plane_min[level1_seen_half];
-      estimate_plane_max <= half_plane_max[level1_seen_half];
-      estimate_plane_offset <= half_plane_offset[level1_seen_half];
+    if (level2_seen) begin
+      estimate_budget <= half_budget[level2_seen_half];
+      estimate_plane_min <= half_plane_min[level2_seen_half];
+      estimate_plane_max <= half_plane_max[level2_seen_half];
+      estimate_plane_offset <= half_plane_offset[level2_seen_half];
     end
   end
 
@@ -230,6 +225,7 @@ module hte_store #(
   logic [7:0]       coefficient_valid;
   logic [7:0]       coefficient_half;
   logic [7:0][15:0] coefficient_value;
+  logic [7:0]       coefficient_level3;
   logic [1:0]       band_start_half;
 
   always_comb begin
@@ -238,6 +234,7 @@ module hte_store #(
         coefficient_valid[2 * port + side] = input_valid[port];
         coefficient_half[2 * port + side] = input_half[port];
         coefficient_value[2 * port + side] = input_data[port][16 * side +: 16];
+        coefficient_level3[2 * port + side] = input_block[port] >= FIRST_LEVEL3_BLOCK;
       end
     end
     band_start_half = {band_start && band_half, band_start && !band_half};
@@ -248,17 +245,17 @@ module hte_store #(
     .reset_n           (reset_n),
     .coefficient_valid (coefficient_valid),
     .coefficient_half  (coefficient_half),
+    .coefficient_level3 (coefficient_level3),
     .coefficient_value (coefficient_value),
-    .level1_clear      (band_start_half),
-    .deep_renew        (band_start_half),
+    .clear             (band_start_half),
+    .level3_renew      (band_start_half),
     .read_half         (estimate_half),
     .read_bin          (hist_bin),
     .read_count        (hist_count)
   );
 
   // band state per half
-  logic [1:0] level1_ready;
-  logic [1:0] level2_ready;
+  logic [1:0] band_written;
   logic [1:0] level3_ready;
   logic [1:0] read_waiting;
   logic       next_read_half;
@@ -273,20 +270,24 @@ module hte_store #(
   logic       read_scan;
   logic       read_first;
   logic       read_last;
+  logic       read_level1_done;
   logic       read_band_done;
 
-  assign code_ready = level1_ready[code_half];
+  assign code_ready = band_written[code_half];
   assign code_budget = half_budget[code_half];
   assign code_band_index = half_band_index[code_half];
   assign code_band_last = half_band_last[code_half];
   assign code_taken = code_start && code_ready;
   assign reader_start = !reader_active && read_waiting[next_read_half];
 
+  // Nothing that the reads or rate control still need of a band may change at
+  // band_start, because the next band of the half starts while this one is read.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
+      half_taken <= 2'b11;
+      level1_free <= 2'b11;
       half_free <= 2'b11;
-      level1_ready <= '0;
-      level2_ready <= '0;
+      band_written <= '0;
       level3_ready <= '0;
       read_waiting <= '0;
       code_half <= 1'b0;
@@ -294,31 +295,36 @@ module hte_store #(
     end else begin
       for (int half = 0; half < 2; half++) begin
         if (band_start_half[half]) begin
+          half_taken[half] <= 1'b0;
+        end else if (code_taken && code_half == 1'(half)) begin
+          half_taken[half] <= 1'b1;
+        end
+
+        if (code_taken && code_half == 1'(half)) begin
+          level1_free[half] <= 1'b0;
           half_free[half] <= 1'b0;
-          level2_ready[half] <= 1'b0;
-          level3_ready[half] <= 1'b0;
+          band_written[half] <= 1'b0;
+          read_waiting[half] <= 1'b1;
         end else begin
+          if (read_level1_done && read_half == 1'(half)) begin
+            level1_free[half] <= 1'b1;
+          end
           if (read_band_done && read_half == 1'(half)) begin
             half_free[half] <= 1'b1;
           end
           if (level2_seen && level2_seen_half == 1'(half)) begin
-            level2_ready[half] <= 1'b1;
-          end
-          if (level3_seen && level3_seen_half == 1'(half)) begin
-            level3_ready[half] <= 1'b1;
-          end
-        end
-
-        if (code_taken && code_half == 1'(half)) begin
-          level1_ready[half] <= 1'b0;
-          read_waiting[half] <= 1'b1;
-        end else begin
-          if (level1_seen && level1_seen_half == 1'(half)) begin
-            level1_ready[half] <= 1'b1;
+            band_written[half] <= 1'b1;
           end
           if (reader_start && next_read_half == 1'(half)) begin
             read_waiting[half] <= 1'b0;
           end
+        end
+      end
+      for (int half = 0; half < 2; half++) begin
+        if (level3_seen && level3_seen_half == 1'(half)) begin
+          level3_ready[half] <= 1'b1;
+        end else if (read_band_done && read_half == 1'(half)) begin
+          level3_ready[half] <= 1'b0;
         end
       end
       if (code_taken) begin
@@ -342,9 +348,8 @@ module hte_store #(
     .reset_n       (reset_n),
     .start         (reader_start),
     .start_half    (next_read_half),
-    .level2_ready  (level2_ready),
-    .level3_ready  (level3_ready),
     .write_pending (write_pending),
+    .level3_ready  (level3_ready),
     .pair_credit   (pair_credit),
     .active        (reader_active),
     .issue         (read_issue),
@@ -354,6 +359,7 @@ module hte_store #(
     .read_scan     (read_scan),
     .read_first    (read_first),
     .read_last     (read_last),
+    .level1_done   (read_level1_done),
     .band_done     (read_band_done)
   );
 
@@ -447,10 +453,22 @@ module hte_store #(
   assert property (@(posedge clk) disable iff (!reset_n) !(code_start && !code_ready))
     else $error("code_start while no band is ready to code");
 
-  for (genvar port = 0; port < PORTS; port++) begin : g_check
-    assert property (@(posedge clk) disable iff (!reset_n) !(write_valid[port] && half_free[write_half[port]]))
-      else $error("write on port %0d to a free half", port);
+  // The input gates at words 256 and 768 keep the next band's writes off the
+  // blocks that are still to be read, and these checks hold them to it.
+  for (genvar port = 0; port < PORTS - 1; port++) begin : g_check
+    assert property (@(posedge clk) disable iff (!reset_n) !(write_valid[port] && !level1_free[write_half[port]]))
+      else $error("level-1 write on port %0d into half %0d before its level-1 blocks were read", port, write_half[port]);
   end
+
+  // A band's own level-3 rows may still come while it is read, but not once
+  // its level3_done has been seen.
+  assert property (@(posedge clk) disable iff (!reset_n)
+                   !(write_valid[3] && write_block[3] < FIRST_LEVEL3_BLOCK && !half_free[write_half[3]]))
+    else $error("level-2 write into half %0d before the half was read", write_half[3]);
+
+  assert property (@(posedge clk) disable iff (!reset_n)
+                   !(write_valid[3] && !half_free[write_half[3]] && level3_ready[write_half[3]]))
+    else $error("level-3 write into half %0d after its band's level 3 and before the half was read", write_half[3]);
   /* verilator lint_on SYNCASYNCNET */
 `endif
 

@@ -1,21 +1,24 @@
-// Exponent histogram of the store: a level-1 set and a deep set per half.
-// Each cycle up to six level-1 and two deep coefficients are counted, two
-// cycles after they arrive. A deep set is restarted by the first deep write
-// after renew, so it keeps the band before until the new band's deep rows come.
+// Exponent histogram of the store: per half, one set for levels 1 and 2 and
+// one for level 3. Up to eight coefficients are counted each cycle, two cycles
+// after they arrive. The first set is cleared by band_start. A level-3 set is
+// restarted by the first level-3 write after renew, so it keeps the band before
+// until the new band's level-3 rows come, and a read adds the other half's
+// level-3 set, the band before's, to the half's own levels 1 and 2.
 module hte_store_histogram (
   input  logic             clk,
   input  logic             reset_n,
   input  logic [7:0]       coefficient_valid,
   input  logic [7:0]       coefficient_half,
+  input  logic [7:0]       coefficient_level3,
   input  logic [7:0][15:0] coefficient_value,
-  input  logic [1:0]       level1_clear,
-  input  logic [1:0]       deep_renew,
+  input  logic [1:0]       clear,
+  input  logic [1:0]       level3_renew,
   input  logic             read_half,
   input  logic [3:0]       read_bin,
   output logic [12:0]      read_count
 );
 
-  localparam int LEVEL1_COEFFICIENTS = 6;
+  localparam int COEFFICIENTS = 8;
   localparam int BINS = 16;
 
   function automatic logic [3:0] bit_length(input logic [15:0] value);
@@ -30,9 +33,10 @@ module hte_store_histogram (
   endfunction
 
   // exponents
-  logic [7:0]      exponent_valid;
-  logic [7:0]      exponent_half;
-  logic [7:0][3:0] exponent;
+  logic [COEFFICIENTS-1:0]      exponent_valid;
+  logic [COEFFICIENTS-1:0]      exponent_half;
+  logic [COEFFICIENTS-1:0]      exponent_level3;
+  logic [COEFFICIENTS-1:0][3:0] exponent;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -44,79 +48,81 @@ module hte_store_histogram (
 
   always_ff @(posedge clk) begin
     exponent_half <= coefficient_half;
-    for (int i = 0; i < 8; i++) begin
+    exponent_level3 <= coefficient_level3;
+    for (int i = 0; i < COEFFICIENTS; i++) begin
       exponent[i] <= bit_length(coefficient_value[i]);
     end
   end
 
   // increments per half and bin
-  logic [1:0][BINS-1:0][2:0] level1_increment;
-  logic [1:0][BINS-1:0][1:0] deep_increment;
-  logic [1:0]                deep_write;
+  logic [1:0][BINS-1:0][3:0] upper_increment;
+  logic [1:0][BINS-1:0][1:0] level3_increment;
+  logic [1:0]                level3_write;
 
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      deep_write[half] = 1'b0;
+      level3_write[half] = 1'b0;
       for (int bin = 0; bin < BINS; bin++) begin
-        level1_increment[half][bin] = '0;
-        deep_increment[half][bin] = '0;
-        for (int i = 0; i < 8; i++) begin
+        upper_increment[half][bin] = '0;
+        level3_increment[half][bin] = '0;
+        for (int i = 0; i < COEFFICIENTS; i++) begin
           if (exponent_valid[i] && exponent_half[i] == 1'(half) && exponent[i] == 4'(bin)) begin
-            if (i < LEVEL1_COEFFICIENTS) begin
-              level1_increment[half][bin] = level1_increment[half][bin] + 3'd1;
+            if (exponent_level3[i]) begin
+              level3_increment[half][bin] = level3_increment[half][bin] + 2'd1;
             end else begin
-              deep_increment[half][bin] = deep_increment[half][bin] + 2'd1;
+              upper_increment[half][bin] = upper_increment[half][bin] + 4'd1;
             end
           end
         end
       end
-      for (int i = LEVEL1_COEFFICIENTS; i < 8; i++) begin
-        if (exponent_valid[i] && exponent_half[i] == 1'(half)) begin
-          deep_write[half] = 1'b1;
+      for (int i = 0; i < COEFFICIENTS; i++) begin
+        if (exponent_valid[i] && exponent_half[i] == 1'(half) && exponent_level3[i]) begin
+          level3_write[half] = 1'b1;
         end
       end
     end
   end
 
-  // counts, wide enough for a band's 3,072 level-1 and 1,024 deep coefficients
-  logic [1:0][BINS-1:0][11:0] level1_count;
-  logic [1:0][BINS-1:0][10:0] deep_count;
-  logic [1:0]                 deep_stale;
+  // counts, wide enough for a band's 3,840 coefficients of levels 1 and 2 and
+  // its 256 of level 3
+  logic [1:0][BINS-1:0][11:0] upper_count;
+  logic [1:0][BINS-1:0][8:0]  level3_count;
+  logic [1:0]                 level3_stale;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      level1_count <= '0;
-      deep_count <= '0;
-      deep_stale <= '0;
+      upper_count <= '0;
+      level3_count <= '0;
+      level3_stale <= '0;
     end else begin
       for (int half = 0; half < 2; half++) begin
         for (int bin = 0; bin < BINS; bin++) begin
-          if (level1_clear[half]) begin
-            level1_count[half][bin] <= '0;
+          if (clear[half]) begin
+            upper_count[half][bin] <= '0;
           end else begin
-            level1_count[half][bin] <= level1_count[half][bin] + 12'(level1_increment[half][bin]);
+            upper_count[half][bin] <= upper_count[half][bin] + 12'(upper_increment[half][bin]);
           end
-          if (deep_write[half] && deep_stale[half]) begin
-            deep_count[half][bin] <= 11'(deep_increment[half][bin]);
+          if (level3_write[half] && level3_stale[half]) begin
+            level3_count[half][bin] <= 9'(level3_increment[half][bin]);
           end else begin
-            deep_count[half][bin] <= deep_count[half][bin] + 11'(deep_increment[half][bin]);
+            level3_count[half][bin] <= level3_count[half][bin] + 9'(level3_increment[half][bin]);
           end
         end
-        if (deep_renew[half]) begin
-          deep_stale[half] <= 1'b1;
-        end else if (deep_write[half]) begin
-          deep_stale[half] <= 1'b0;
+        if (level3_renew[half]) begin
+          level3_stale[half] <= 1'b1;
+        end else if (level3_write[half]) begin
+          level3_stale[half] <= 1'b0;
         end
       end
     end
   end
 
-  // read: the band's own level 1 and the band before's deep set
+  // read: own levels 1 and 2, and level 3 of the band before
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       read_count <= '0;
     end else begin
-      read_count <= 13'(level1_count[read_half][read_bin]) + 13'(deep_count[!read_half][read_bin]);
+      read_count <= 13'(upper_count[read_half][read_bin]) + 13'(level3_count[!read_half][read_bin]);
     end
   end
 

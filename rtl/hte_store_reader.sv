@@ -1,8 +1,9 @@
 // Read order of one band and the lanes' credits.
 // The reader walks the cleanup scans of all ten blocks and then their
-// refinement scans, one quad pair per issue, and moves to the next scan or block on the same
-// edge, so a change costs no cycle. An issue needs a credit from every lane,
-// no write waiting in the half, and for a deep block its level done.
+// refinement scans, one quad pair per issue, and moves to the next scan or
+// block on the same edge, so a change costs no cycle. An issue needs a credit
+// from every lane and no write waiting in the half. Levels 1 and 2 are written
+// before the band is started, and a level-3 block waits for level3_ready.
 module hte_store_reader #(
   parameter int LANES = 2,
   parameter int CREDITS = 8
@@ -11,9 +12,8 @@ module hte_store_reader #(
   input  logic             reset_n,
   input  logic             start,
   input  logic             start_half,
-  input  logic [1:0]       level2_ready,
-  input  logic [1:0]       level3_ready,
   input  logic [1:0]       write_pending,
+  input  logic [1:0]       level3_ready,
   input  logic [LANES-1:0] pair_credit,
   output logic             active,
   output logic             issue,
@@ -23,10 +23,13 @@ module hte_store_reader #(
   output logic             read_scan,
   output logic             read_first,
   output logic             read_last,
+  output logic             level1_done,
   output logic             band_done
 );
 
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
+  localparam logic [3:0] LAST_LEVEL1_BLOCK = 4'd2;
+  localparam logic [3:0] FIRST_LEVEL3_BLOCK = 4'd6;
   localparam logic [3:0] LAST_BLOCK = 4'd9;
 
   // position in the band
@@ -94,11 +97,10 @@ module hte_store_reader #(
     end
   end
 
-  // issue
-  logic block_ready;
-
-  assign block_ready = level1 || (level2 ? level2_ready[read_half] : level3_ready[read_half]);
-  assign issue = active && block_ready && credit_ready && !write_pending[read_half];
+  // issue, and the last reads of level 1 and of the band
+  assign issue = active && credit_ready && !write_pending[read_half]
+                 && (read_block < FIRST_LEVEL3_BLOCK || level3_ready[read_half]);
+  assign level1_done = issue && read_last && read_scan && read_block == LAST_LEVEL1_BLOCK;
   assign band_done = issue && read_last && read_scan && read_block == LAST_BLOCK;
 
   // next quad pair

@@ -4,9 +4,11 @@
 The packer testbenches check the forward packer (MagSgn, SigProp and MEL tails)
 and the reverse packer against bit-serial references. The lane testbench takes
 bands of ten blocks (noise, sparse, flat, large magnitudes, ramps, isolated
-quads, mixed), coded by model.ht_block at planes 0 to 12, as quad pairs in the
-store's two scan orders with random input gaps, and compares the lengths,
-totals, fit flags and every buffer byte read back through the output ports."""
+quads, mixed), coded by model.ht_block at planes 0 to 12, and squeezed bands
+whose SigProp or MagRef bytes end near the buffer's end, as quad pairs in the
+store's two scan orders with random input gaps. It compares the lengths,
+totals, fit flags and every buffer byte that a valid candidate sends, read back
+through the output ports."""
 
 import argparse
 import os
@@ -21,7 +23,7 @@ sys.path.insert(0, str(ROOT))
 from model.ht_block import encode_block  # noqa: E402
 from model.slice import BUFFER_BYTES, MEL_BLOCK_BYTES  # noqa: E402
 
-BUILD = ROOT / "build" / "lane"
+BUILD = Path(os.environ.get("LANE_BUILD", ROOT / "build" / "lane"))
 SIZES = [(8, 128)] * 3 + [(4, 64)] * 3 + [(2, 32)] * 4
 
 SRAM_MODELS = [
@@ -81,6 +83,12 @@ def isolated_block(rng, height, width, period):
             if (quad + line_pair) % period == 0:
                 block[2 * line_pair + rng.randint(0, 1)][2 * quad + rng.randint(0, 1)] = rng.choice((-1, 1))
     return block
+
+
+def dense_block(rng, height, width, plane, density, upper):
+    low = 1 << plane
+    return [[rng.choice((-1, 1)) * (rng.randint(low, upper) if rng.random() < density else rng.randint(0, low - 1))
+             for _ in range(width)] for _ in range(height)]
 
 
 def band_blocks(rng, kind):
@@ -149,22 +157,31 @@ def band_pairs(blocks):
 
 # expected buffer
 
+def band_totals(streams):
+    cleanup = sum(len(s.mel) + len(s.magsgn) + len(s.vlc) for s in streams)
+    sigprop = sum(len(s.sigprop) for s in streams)
+    magref = sum(len(s.magref) for s in streams)
+    return cleanup, sigprop, magref
+
+
 def expected_band(blocks, plane):
     streams = [encode_block(block, plane) for block in blocks]
     for s in streams:
         if plane == 0:
             s.sigprop = b""
             s.magref = b""
-    cleanup = sum(len(s.mel) + len(s.magsgn) + len(s.vlc) for s in streams)
-    refinement = sum(len(s.sigprop) + len(s.magref) for s in streams)
+    cleanup, sigprop, magref = band_totals(streams)
     mel_fits = all(len(s.mel) <= MEL_BLOCK_BYTES for s in streams)
     cleanup_fits = mel_fits and cleanup <= BUFFER_BYTES
-    refine_fits = cleanup_fits and plane > 0 and cleanup + refinement <= BUFFER_BYTES
+    refine_fits = cleanup_fits and plane > 0 and cleanup + sigprop <= BUFFER_BYTES
+    magref_fits = refine_fits and cleanup + sigprop + magref <= BUFFER_BYTES
 
+    # only the bytes that a valid candidate sends are compared
     upward = b"".join(s.magsgn for s in streams)
     downward = b"".join(s.vlc + s.mel[::-1] for s in streams)
     if refine_fits:
         upward += b"".join(s.sigprop for s in streams)
+    if magref_fits:
         downward += b"".join(s.magref for s in streams)
     buffer = {}
     if cleanup_fits:
@@ -189,14 +206,66 @@ def expected_band(blocks, plane):
     return {
         "cleanup_fits": cleanup_fits,
         "refine_fits": refine_fits,
+        "magref_fits": magref_fits,
         "check_cleanup": cleanup_fits,
         "check_refine": refine_fits or (plane == 0 and cleanup_fits),
         "cleanup": cleanup,
-        "sigprop": sum(len(s.sigprop) for s in streams),
-        "magref": sum(len(s.magref) for s in streams),
+        "sigprop": sigprop,
+        "magref": magref,
         "lengths": lengths,
         "words": words,
     }
+
+
+# Squeezed bands: six dense blocks set the bulk of the bytes and the four small
+# blocks are redrawn until one total hits its target exactly. The targets put
+# the end of SigProp or MagRef at the last free byte or one past it, and
+# include a band like 1,500 cleanup, 150 SigProp and 420 MagRef bytes.
+SQUEEZES = [
+    ("magref-over", "all", 2070),
+    ("sigprop-edge", "sigprop", 2048),
+    ("sigprop-over-one", "sigprop", 2049),
+    ("sigprop-over", "sigprop", 2100),
+    ("magref-edge", "all", 2048),
+    ("magref-over-one", "all", 2049),
+]
+
+
+def squeezed_blocks(rng, plane, quantity, target):
+    low = 1 << plane
+
+    def measure(streams):
+        cleanup, sigprop, magref = band_totals(streams)
+        return cleanup + sigprop + (magref if quantity == "all" else 0)
+
+    for _ in range(4):
+        density = rng.choice((0.7, 0.8, 0.9))
+        seed = rng.randrange(1 << 30)
+
+        def bulk(upper):
+            bulk_rng = random.Random(seed)
+            blocks = [dense_block(bulk_rng, height, width, plane, density, upper) for height, width in SIZES[:6]]
+            return blocks, [encode_block(block, plane) for block in blocks]
+
+        # smallest magnitude range that leaves at most 125 bytes to the four
+        # small blocks, which give 80 to 140
+        lowest, highest = low, 8 * low
+        while lowest < highest:
+            middle = (lowest + highest) // 2
+            if measure(bulk(middle)[1]) < target - 125:
+                lowest = middle + 1
+            else:
+                highest = middle
+        blocks, streams = bulk(lowest)
+
+        for _ in range(2000):
+            small = [dense_block(rng, height, width, plane, rng.random(), rng.randint(low, 4 * low))
+                     for height, width in SIZES[6:]]
+            every = streams + [encode_block(block, plane) for block in small]
+            if (measure(every) == target and band_totals(every)[0] <= BUFFER_BYTES
+                    and all(len(s.mel) <= MEL_BLOCK_BYTES for s in every)):
+                return blocks + small
+    raise RuntimeError(f"no squeezed band for {quantity} bytes {target} at plane {plane}")
 
 
 def cases(rng, count):
@@ -209,24 +278,35 @@ def cases(rng, count):
         if kind == "isolated":
             plane = 0
         yield f"{kind}-{number}", plane, band_blocks(rng, kind)
+    for name, quantity, target in SQUEEZES:
+        for plane in (4, 6):
+            yield f"{name}-{plane}", plane, squeezed_blocks(rng, plane, quantity, target)
+
+
+FLAG_NAMES = {
+    (0, 0, 0): "no candidate",
+    (1, 0, 0): "one pass only",
+    (1, 1, 0): "up to two passes",
+    (1, 1, 1): "all three passes",
+}
 
 
 def write_cases(path, rng, count):
-    summary = {"cleanup_fits": 0, "refine_fits": 0, "bands": 0}
+    bands = list(cases(rng, count))
+    summary = dict.fromkeys(FLAG_NAMES.values(), 0)
     with open(path, "w") as out:
-        out.write(f"bands {count}\n")
-        for label, plane, blocks in cases(rng, count):
+        out.write(f"bands {len(bands)}\n")
+        for label, plane, blocks in bands:
             pairs = band_pairs(blocks)
             expect = expected_band(blocks, plane)
-            summary["bands"] += 1
-            summary["cleanup_fits"] += int(expect["cleanup_fits"])
-            summary["refine_fits"] += int(expect["refine_fits"])
+            flags = (int(expect["cleanup_fits"]), int(expect["refine_fits"]), int(expect["magref_fits"]))
+            summary[FLAG_NAMES[flags]] += 1
             out.write(f"band {plane} {len(pairs)} {label}\n")
             for block, scan, first, last, word in pairs:
                 out.write(f"{block} {scan} {first} {last} {word:032x}\n")
-            out.write("expect {} {} {} {} {} {} {}\n".format(
-                int(expect["cleanup_fits"]), int(expect["refine_fits"]), int(expect["check_cleanup"]),
-                int(expect["check_refine"]), expect["cleanup"], expect["sigprop"], expect["magref"]))
+            out.write("expect {} {} {} {} {} {} {} {}\n".format(
+                *flags, int(expect["check_cleanup"]), int(expect["check_refine"]),
+                expect["cleanup"], expect["sigprop"], expect["magref"]))
             for lengths in expect["lengths"]:
                 out.write(" ".join(str(value) for value in lengths) + "\n")
             out.write(f"words {len(expect['words'])}\n")
@@ -285,8 +365,8 @@ def main():
 
     path = BUILD / f"lane_cases_{arguments.seed}.txt"
     summary = write_cases(path, random.Random(arguments.seed), arguments.bands)
-    print(f"{summary['bands']} bands, {summary['cleanup_fits']} with the cleanup fitting, "
-          f"{summary['refine_fits']} with the refinement fitting")
+    counts = ", ".join(f"{number} with {name}" for name, number in summary.items())
+    print(f"{sum(summary.values())} bands: {counts}")
     pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
     files = [str(pdk / model) for model in SRAM_MODELS] + [str(ROOT / f) for f in RTL]
     binary = build("lane", "tb_lane", [], files)

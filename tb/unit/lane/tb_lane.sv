@@ -1,6 +1,5 @@
 // Lane testbench: bands of quad pairs from a case file, checked against the
-// model's lengths, totals, fit flags and buffer bytes read back through the
-// output ports.
+// model's lengths, totals, fit flags and the buffer bytes of valid candidates
 module tb_lane;
 
   timeunit 1ns;
@@ -23,6 +22,7 @@ module tb_lane;
   logic [11:0]  magref_bytes;
   logic         cleanup_fits;
   logic         refine_fits;
+  logic         magref_fits;
   logic [3:0]   length_block = 4'd0;
   logic [7:0]   length_mel;
   logic [10:0]  length_magsgn;
@@ -54,6 +54,7 @@ module tb_lane;
     .magref_bytes     (magref_bytes),
     .cleanup_fits     (cleanup_fits),
     .refine_fits      (refine_fits),
+    .magref_fits      (magref_fits),
     .length_block     (length_block),
     .length_mel       (length_mel),
     .length_magsgn    (length_magsgn),
@@ -160,6 +161,7 @@ module tb_lane;
       int pair_count;
       int expect_cleanup_fits;
       int expect_refine_fits;
+      int expect_magref_fits;
       int check_cleanup;
       int check_refine;
       int expect_cleanup;
@@ -168,6 +170,7 @@ module tb_lane;
       int lengths [10][5];
       int word_count;
       int errors;
+      int word_errors;
       int start_cycle;
       int done_cycle;
       string label;
@@ -187,8 +190,9 @@ module tb_lane;
         p.last = last[0];
         pairs.push_back(p);
       end
-      void'($fscanf(file, "expect %d %d %d %d %d %d %d\n", expect_cleanup_fits, expect_refine_fits,
-                    check_cleanup, check_refine, expect_cleanup, expect_sigprop, expect_magref));
+      void'($fscanf(file, "expect %d %d %d %d %d %d %d %d\n", expect_cleanup_fits, expect_refine_fits,
+                    expect_magref_fits, check_cleanup, check_refine, expect_cleanup, expect_sigprop,
+                    expect_magref));
       for (int b = 0; b < 10; b++) begin
         void'($fscanf(file, "%d %d %d %d %d\n", lengths[b][0], lengths[b][1], lengths[b][2],
                       lengths[b][3], lengths[b][4]));
@@ -196,6 +200,7 @@ module tb_lane;
 
       // code the band
       errors = 0;
+      word_errors = 0;
       @(negedge clk);
       code_start = 1'b1;
       code_plane = 4'(plane);
@@ -221,9 +226,11 @@ module tb_lane;
       repeat (2) @(negedge clk);
 
       // results
-      if (cleanup_fits !== expect_cleanup_fits[0] || refine_fits !== expect_refine_fits[0]) begin
-        $display("band %0d (%s): fits %0d %0d, expected %0d %0d", band, label,
-                 cleanup_fits, refine_fits, expect_cleanup_fits, expect_refine_fits);
+      if (cleanup_fits !== expect_cleanup_fits[0] || refine_fits !== expect_refine_fits[0]
+          || magref_fits !== expect_magref_fits[0]) begin
+        $display("band %0d (%s): fits %0d %0d %0d, expected %0d %0d %0d", band, label,
+                 cleanup_fits, refine_fits, magref_fits, expect_cleanup_fits, expect_refine_fits,
+                 expect_magref_fits);
         errors++;
       end
       if (check_cleanup != 0 && cleanup_bytes !== 12'(expect_cleanup)) begin
@@ -263,12 +270,17 @@ module tb_lane;
         logic [31:0] mask;
         void'($fscanf(file, "%d %h %h\n", index, expected, mask));
         if (((read_words[index] ^ expected) & mask) != 32'd0) begin
-          if (errors < 8) begin
+          if (word_errors < 8) begin
             $display("band %0d (%s) word %0d: %08x, expected %08x under %08x", band, label, index,
                      read_words[index], expected, mask);
           end
-          errors++;
+          word_errors++;
         end
+      end
+
+      if (word_errors != 0) begin
+        $display("band %0d (%s): %0d of %0d buffer words wrong", band, label, word_errors, word_count);
+        errors++;
       end
 
       if (errors == 0) begin

@@ -22,12 +22,12 @@ def estimate_plane(histogram, budget, plane_min, plane_max, offset):
 
 def choose(plane, budget, lanes):
     limit = min(budget, BUFFER_BYTES)
-    for lane, (cleanup, sigprop, magref, cleanup_fits, refine_fits) in enumerate(lanes):
-        refine_valid = cleanup_fits and refine_fits and (plane + lane) % 16 != 0
+    for lane, (cleanup, sigprop, magref, cleanup_fits, refine_fits, magref_fits) in enumerate(lanes):
+        two_valid = cleanup_fits and refine_fits and (plane + lane) % 16 != 0
+        valid = {3: two_valid and magref_fits, 2: two_valid, 1: cleanup_fits}
         totals = {3: cleanup + sigprop + magref, 2: cleanup + sigprop, 1: cleanup}
         for passes in (3, 2, 1):
-            valid = refine_valid if passes > 1 else cleanup_fits
-            if valid and totals[passes] <= limit:
+            if valid[passes] and totals[passes] <= limit:
                 return lane, passes, 0
     return 0, 0, 1
 
@@ -80,7 +80,8 @@ def random_lane(rng, limit):
     magref = min(magref, 4095)
     cleanup_fits = int(rng.random() < 0.85)
     refine_fits = int(rng.random() < 0.75)
-    return cleanup, sigprop, magref, cleanup_fits, refine_fits
+    magref_fits = int(rng.random() < 0.6)
+    return cleanup, sigprop, magref, cleanup_fits, refine_fits, magref_fits
 
 
 def main():
@@ -92,6 +93,7 @@ def main():
     args = parser.parse_args()
     rng = random.Random(args.seed)
 
+    decided = 0
     with open(args.out, "w") as out:
         out.write(f"{args.cases}\n")
         for _ in range(args.cases):
@@ -106,6 +108,8 @@ def main():
             if rng.random() < 0.1:
                 lanes = [lanes[0]] * args.lanes
             lane, passes, overrun = choose(plane, code_budget, lanes)
+            ignored = [values[:5] + (1,) for values in lanes]
+            decided += choose(plane, code_budget, ignored) != (lane, passes, overrun)
             delays = [rng.choice([0, 0, 1, 2, rng.randrange(40)]) for _ in range(args.lanes)]
             fields = [budget, plane_min, plane_max, offset] + histogram
             fields += [code_budget, index, last]
@@ -113,6 +117,7 @@ def main():
                 fields += list(values) + [delay]
             fields += [plane, lane, passes, overrun, (plane + lane) % 16]
             out.write(" ".join(str(value) for value in fields) + "\n")
+    print(f"{args.cases} cases, {decided} where the MagRef fit flag changes the choice")
 
 
 if __name__ == "__main__":

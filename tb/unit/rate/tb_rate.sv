@@ -33,6 +33,7 @@ module tb_rate #(
   logic [LANES-1:0][11:0] lane_magref_bytes = '0;
   logic [LANES-1:0]       lane_cleanup_fits = '0;
   logic [LANES-1:0]       lane_refine_fits = '0;
+  logic [LANES-1:0]       lane_magref_fits = '0;
   logic                   choice_valid;
   logic [1:0]             choice_lane;
   logic [1:0]             choice_passes;
@@ -71,6 +72,7 @@ module tb_rate #(
     .lane_magref_bytes     (lane_magref_bytes),
     .lane_cleanup_fits     (lane_cleanup_fits),
     .lane_refine_fits      (lane_refine_fits),
+    .lane_magref_fits      (lane_magref_fits),
     .choice_valid          (choice_valid),
     .choice_lane           (choice_lane),
     .choice_passes         (choice_passes),
@@ -89,7 +91,7 @@ module tb_rate #(
   int snapshot [MAX_CASES][4];
   int histogram [MAX_CASES][16];
   int band [MAX_CASES][3];
-  int lane_case [MAX_CASES][LANES][6];
+  int lane_case [MAX_CASES][LANES][7];
   int expected [MAX_CASES][5];
 
   int errors = 0;
@@ -196,13 +198,14 @@ module tb_rate #(
   endtask
 
   task automatic report_lane(input int index, input int lane);
-    idle(lane_case[index][lane][5]);
+    idle(lane_case[index][lane][6]);
     lane_done[lane] = 1'b1;
     lane_cleanup_bytes[lane] = 12'(lane_case[index][lane][0]);
     lane_sigprop_bytes[lane] = 12'(lane_case[index][lane][1]);
     lane_magref_bytes[lane] = 12'(lane_case[index][lane][2]);
     lane_cleanup_fits[lane] = lane_case[index][lane][3] != 0;
     lane_refine_fits[lane] = lane_case[index][lane][4] != 0;
+    lane_magref_fits[lane] = lane_case[index][lane][5] != 0;
     last_lane_cycle = cycle > last_lane_cycle ? cycle : last_lane_cycle;
     @(negedge clk);
     lane_done[lane] = 1'b0;
@@ -211,6 +214,7 @@ module tb_rate #(
     lane_magref_bytes[lane] = 12'($urandom);
     lane_cleanup_fits[lane] = 1'($urandom);
     lane_refine_fits[lane] = 1'($urandom);
+    lane_magref_fits[lane] = 1'($urandom);
   endtask
 
   task automatic run_case(input int index);
@@ -321,7 +325,7 @@ module tb_rate #(
       for (int bin = 0; bin < 16; bin++) status = $fscanf(file, "%d", histogram[index][bin]);
       for (int field = 0; field < 3; field++) status = $fscanf(file, "%d", band[index][field]);
       for (int lane = 0; lane < LANES; lane++) begin
-        for (int field = 0; field < 6; field++) status = $fscanf(file, "%d", lane_case[index][lane][field]);
+        for (int field = 0; field < 7; field++) status = $fscanf(file, "%d", lane_case[index][lane][field]);
       end
       for (int field = 0; field < 5; field++) status = $fscanf(file, "%d", expected[index][field]);
     end
