@@ -12,6 +12,7 @@ START_OF_TILE = 1 << 31
 LEVEL_SHIFT = 512
 BLOCKS = len(dwt.BLOCKS)
 BINS = 16
+LEVEL3_FIRST_BLOCK = 6
 
 # lane buffer, in bytes
 MEL_BLOCK_BYTES = 64
@@ -320,6 +321,7 @@ class SliceModel:
         self.bands = []
         self.tile_words = None
         self.snapshot = None
+        self.previous_level3 = [0] * BINS
         self.tiles = 0
 
     def commit(self, config):
@@ -354,7 +356,9 @@ class SliceModel:
         self.tiles += 1
 
     def code_band(self, index, last, blocks, config):
-        bins = histogram(blocks)
+        own = histogram(blocks[:LEVEL3_FIRST_BLOCK])
+        bins = [count + earlier for count, earlier in zip(own, self.previous_level3)]
+        self.previous_level3 = histogram(blocks[LEVEL3_FIRST_BLOCK:])
 
         estimate, plane = choose_plane(bins, config)
         lanes = [code_lane(blocks, (plane + lane) & 0xF, self.encoder) for lane in range(2)]

@@ -12,11 +12,13 @@ We simulate each band cycle by cycle from the moment its lanes may start:
   started coding, its word 256 (input row 2) until band n-2's last level-1
   read, and its word 768 (input row 6) until band n-2's last read. Every
   such wait is an input stall.
-* Levels. The level-3 rows of band n, written last, are complete
-  LEVEL3_LATENCY cycles after input row 9 of band n+1 has started, or at
-  the end of band n's input for the last band of a tile.
+* Levels. The level-2 rows of band n are complete LEVEL2_LATENCY cycles
+  after input row 3 of band n+1 has started, and the level-3 rows, written
+  last, LEVEL3_LATENCY cycles after its row 9 has started. For the last band
+  of a tile both are complete at the end of band n's input.
 * Reads. The lanes start once the estimate is done, ESTIMATE_CYCLES after
-  level 3, and once the output has sent the band before. One quad pair a
+  level 2, and once the output has sent the band before. No level-3 block
+  is read before level 3 is complete. One quad pair a
   cycle in the store's order (for each block a cleanup scan, then for each
   block a refinement scan), one idle cycle at each change of scan, and only
   while every lane holds a credit. A quad pair reaches the lanes
@@ -51,8 +53,11 @@ from model import slice as hte
 ROW_CYCLES = hte.WORDS_PER_ROW
 BAND_CYCLES = hte.WORDS_PER_BAND
 DWT_LATENCY = 8
+LEVEL2_ROWS = 3
+LEVEL2_LATENCY = 144
 LEVEL3_ROWS = 9
 LEVEL3_LATENCY = 93
+LEVEL3_FIRST_BLOCK = 6
 ESTIMATE_CYCLES = 25
 READ_LATENCY = 4
 CREDIT_LATENCY = 2
@@ -71,10 +76,12 @@ class BandTiming:
     index: int
     input_first: int
     input_stall: int
+    level2_done: int
     level3_done: int
     start: int
     reads: int
     scan_changes: int
+    level_waits: int
     packer_stalls: int
     level1_free: int
     half_free: int
@@ -149,7 +156,7 @@ def read_schedule(band):
             for scan in (0, 1) for index, per_lane in enumerate(per_block)]
 
 
-def code_band(band, start):
+def code_band(band, start, level3_done):
     """Cycle-by-cycle read issue and lane progress of one band."""
     scans = read_schedule(band)
     lane_count = len(band.lanes)
@@ -162,7 +169,7 @@ def code_band(band, start):
     scan_index = 0
     position = 0
     bubble = False
-    reads = changes = stalls = 0
+    reads = changes = waits = stalls = 0
     cycle = start
     last_read = last_level1_read = start
     total_reads = sum(len(bytes_[0]) for _, bytes_ in scans)
@@ -179,6 +186,8 @@ def code_band(band, start):
             if bubble:
                 bubble = False
                 changes += 1
+            elif block >= LEVEL3_FIRST_BLOCK and cycle < level3_done:
+                waits += 1
             elif min(credits) > 0:
                 for lane in range(lane_count):
                     credits[lane] -= 1
@@ -209,7 +218,7 @@ def code_band(band, start):
         stalls += int(stalled)
         cycle += 1
 
-    return cycle, last_read, last_level1_read, reads, changes, stalls
+    return cycle, last_read, last_level1_read, reads, changes, waits, stalls
 
 
 def estimate(bands):
@@ -246,21 +255,24 @@ def estimate(bands):
         nonlocal output_end
         band = bands[n]
         if band.last:
-            level3 = input_end[n] + DWT_LATENCY
+            level2 = level3 = input_end[n] + DWT_LATENCY
         else:
+            level2 = row_time(n + 1, LEVEL2_ROWS) + LEVEL2_LATENCY
             level3 = row_time(n + 1, LEVEL3_ROWS) + LEVEL3_LATENCY
-        start = max(level3 + ESTIMATE_CYCLES, output_end + 1)
-        lanes_done, last_read, last_level1_read, reads, changes, stalls = code_band(band, start)
+        start = max(level2 + ESTIMATE_CYCLES, output_end + 1)
+        lanes_done, last_read, last_level1_read, reads, changes, waits, stalls = code_band(band, start, level3)
         words = len(band.words)
         output_end = lanes_done + CHOICE_CYCLES + OUTPUT_LATENCY + words
         timings[n] = BandTiming(
             index=n,
             input_first=first[n],
             input_stall=stall,
+            level2_done=level2,
             level3_done=level3,
             start=start,
             reads=reads,
             scan_changes=changes,
+            level_waits=waits,
             packer_stalls=stalls,
             level1_free=last_level1_read + 1,
             half_free=last_read + 1,
@@ -298,12 +310,12 @@ def band_cycles(timings):
 
 def report(timings):
     lines = [
-        "band  first  level3  start  reads  changes  stalls  lanes  words  margins (start, level 1, half)  in-stall",
+        "band  first  level2  start  waits  changes  stalls  lanes  words  margins (start, level 1, half)  in-stall",
     ]
     for t in timings:
         margins = " ".join(f"{m:6d}" for m in t.margins)
         lines.append(
-            f"{t.index:4d} {t.input_first:6d} {t.level3_done:7d} {t.start:6d} {t.reads:6d} {t.scan_changes:8d}"
+            f"{t.index:4d} {t.input_first:6d} {t.level2_done:7d} {t.start:6d} {t.level_waits:6d} {t.scan_changes:8d}"
             f" {t.packer_stalls:7d} {t.lane_cycles:6d} {t.output_words:6d}   {margins}          {t.input_stall:9d}"
         )
     smallest = min(min(t.margins) for t in timings)

@@ -174,18 +174,24 @@ def test_detailed_band_after_flat_band_gets_its_own_plane():
     assert not first_of_tile.overrun
 
 
-def test_histogram_is_the_bands_own_at_every_level():
+def test_histogram_takes_own_levels_1_and_2_and_level_3_of_band_before():
     words = tile([noise(200, 6), noise(200, 7)]) + tile([noise(200, 8)])
     model = hte.SliceModel(hte.Config(tile_bands=2), fake_encode)
     model.run(words[:2 * hte.WORDS_PER_BAND] + [hte.Config(tile_bands=1)] + words[2 * hte.WORDS_PER_BAND:])
-    for band in model.bands:
-        assert band.histogram == hte.histogram(band.blocks)
-        assert sum(band.histogram) == 4096
+    first, second, third = model.bands
+    assert first.histogram == hte.histogram(first.blocks[:6])
+    for before, band in ((first, second), (second, third)):
+        own = hte.histogram(band.blocks[:6])
+        level3 = hte.histogram(before.blocks[6:])
+        assert band.histogram == [a + b for a, b in zip(own, level3)]
+    assert sum(first.histogram) == 3840
+    assert sum(third.histogram) == 4096
 
 
 def test_deep_detail_after_flat_band_is_not_sent_empty():
     # a band whose energy is mostly in levels 2 and 3, after a flat band: an
-    # estimate from the band before's deep bins sent it empty at 1,536 bytes
+    # estimate from the band before's level-2 and level-3 bins sent it empty
+    # at 1,536 bytes
     flat_words = content.words(content.band("flat"))
     detail_words = content.words(content.band("blocks"))
     words = flat_words + detail_words + flat_words
@@ -194,7 +200,9 @@ def test_deep_detail_after_flat_band_is_not_sent_empty():
     band = model.bands[1]
     assert not band.overrun
     assert band.lanes[band.lane].total(band.passes) <= 1536
-    assert band.histogram == hte.histogram(band.blocks)
+    own = hte.histogram(band.blocks[:6])
+    level3 = hte.histogram(model.bands[0].blocks[6:])
+    assert band.histogram == [a + b for a, b in zip(own, level3)]
 
 
 # candidates and the buffer
