@@ -86,7 +86,12 @@
       "+test=lanestall",
       "+test=noise",
       "+test=sparse",
-      "+test=ring"
+      "+test=ring",
+      "+test=deepdetail",
+      "+test=tilebudgets",
+      "+test=pause",
+      "+test=twopass",
+      "+test=powerup"
     ]
   },
   "spec": "doc/specification.rst",

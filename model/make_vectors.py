@@ -43,12 +43,16 @@ OPS = {
     "READ_MAYBE": 0x11,   # read frame B; data A[15:0] if the last optional frame was taken, else B[15:0]
     "FIGURES": 0x12,      # A words a band: print band_cycles and input_stall_cycles
     "INPUT_STALLS": 0x13, # fail if the input has stalled for more than B cycles so far
+    "INPUT_LEAD": 0x14,   # fail unless A bands took their first word B cycles or more before the header two bands back
+    "OUT_REACHED": 0x15,  # fail unless the output pointer has reached B
+    "NO_INPUT": 0x16,     # B clk cycles, failing at once if a word is accepted
 }
 
 RING_CHECK = 1 << 16
 RING_MAYBE = 1 << 17
 RING_AT_ONCE = 1 << 18
 RING_NO_WAIT = 1 << 19
+RING_COMMITTED = 1 << 20
 RESET_NO_FRAME = 1 << 16
 
 OP_IDLE, OP_WRITE, OP_READ, OP_RESPONSE = range(4)
@@ -56,6 +60,8 @@ MIXED_FIELDS = ("budget", "plane_min", "plane_max", "plane_offset")
 NO_HOLD = 0xFFFFFFFF
 BAND_WORDS = hte.WORDS_PER_BAND
 DEFAULT_REGISTERS = {0x00: hte.REGISTER_ID, 0x01: 1536, 0x02: 0x00A0, 0x03: 0, 0x04: 8, 0x05: 0}
+COMMITTED_BIT = 0x0002
+assert hte.Config().registers() == {address: DEFAULT_REGISTERS[address] for address in (0x01, 0x02, 0x03, 0x04)}
 
 
 def frame(op, hop, address, data):
@@ -78,6 +84,8 @@ class Run:
         self.bands = []
         self.release_pending = False
         self.bands_since_ring_reset = None
+        self.ring_committed = False
+        self.clk_holds_set = False
         self.contents = content.load()
 
     # script
@@ -94,6 +102,9 @@ class Run:
             expected = data
             if address in (0x01, 0x02, 0x03, 0x04):
                 self.working[address] = data
+            if address == 0x05:
+                self.ring_committed = True
+                self.clk_holds_set = True
         elif hop == 0 and op == OP_READ:
             expected = self.register(address)
             flags |= RING_CHECK
@@ -105,9 +116,15 @@ class Run:
     def read(self, address):
         self.ring(OP_READ, address)
 
+    def read_committed(self):
+        """COMMIT read once no transfer is busy, checked on its committed bit alone."""
+        self.ring(OP_READ, 0x05, flags=RING_COMMITTED)
+
     def register(self, address):
+        if address == 0x05:
+            return COMMITTED_BIT if self.ring_committed else 0
         if address in self.working:
-            return self.working[address] if address != 0x05 else 0
+            return self.working[address]
         if address in (0x08, 0x09, 0x0A, 0x0B):
             if self.bands_since_ring_reset == 0:
                 return 0
@@ -142,6 +159,7 @@ class Run:
 
     def feed(self, words, commit_at=None, commit=None, next_tile_at=None):
         """Offers words; optionally commits once word commit_at is accepted."""
+        assert self.clk_holds_set, "words offered while the clk side holds no set"
         base = len(self.inputs)
         self.inputs.extend(words)
         self.op("FEED", 0, len(self.inputs))
@@ -235,8 +253,31 @@ class Run:
         self.op("SKIP_OUT", 0, len(self.expected))
         self.op("HOLD_OUT", 0, NO_HOLD)
         self.release_pending = True
+        self.clk_holds_set = self.ring_committed
         self.model = hte.SliceModel(self.committed, self.encoder)
         self.emitted = 0
+
+    def quiet_clk_reset(self):
+        """rst_n alone once every band is out; the model restarts from the committed set."""
+        self.wait_output()
+        self.op("DELAY", 0, 400)
+        self.op("RST_ASSERT")
+        self.op("DELAY", 0, 5)
+        self.op("RST_RELEASE")
+        self.clk_holds_set = self.ring_committed
+        self.model = hte.SliceModel(self.committed, self.encoder)
+        self.emitted = 0
+
+    def feed_after_commit(self, words, config, cycles=5000):
+        """Words offered while the clk side has no set: none is taken for `cycles`, then config lets them in."""
+        base = len(self.inputs)
+        self.inputs.extend(words)
+        self.op("FEED", 0, len(self.inputs))
+        self.op("NO_INPUT", 0, cycles)
+        self.op("IN_BELOW", 0, base + 1)
+        self.commit(config, settled=False)
+        self.model.run(words)
+        self.take_bands()
 
     def ring_reset(self, delay, length=3, ring_frame=None):
         """ring_rst_n, during a frame or on a quiet ring."""
@@ -246,6 +287,7 @@ class Run:
             ring_frame = 0
         self.op("RING_RESET", flags, ring_frame)
         self.working = dict(DEFAULT_REGISTERS)
+        self.ring_committed = False
         self.bands_since_ring_reset = 0
 
     def wait_output(self):
@@ -277,7 +319,8 @@ class Run:
 
 # runs
 def workload(run):
-    """16 detailed bands at full rate from reset, with the reset configuration."""
+    """16 detailed bands at full rate, with the reset configuration committed."""
+    run.commit(hte.Config())
     run.feed(run.tile(["texture"] * 8) + run.tile(["texture"] * 8, first=8))
     assert not any(band.overrun for band in run.bands), "a workload band overran"
     run.wait_output()
@@ -403,7 +446,7 @@ def overflow_case(run):
             config = hte.Config(budget=2048, plane_min=plane, plane_max=plane, tile_bands=1)
             band = hte.SliceModel(config, run.encoder).run(words).bands[0]
             lane = band.lanes[0]
-            if lane.cleanup_fits and not lane.refine_fits and plane > 0:
+            if lane.cleanup_fits and not lane.magref_fits and plane > 0:
                 budget = lane.cleanup_bytes + 1
                 return hte.Config(budget=budget, plane_min=plane, plane_max=plane, tile_bands=1), [name]
     raise AssertionError("no content overflows the refinement region")
@@ -425,8 +468,8 @@ def full_buffer_case(run):
 
 def tiles(run):
     """Dropped words, one-band tiles back to back, zero bands a tile."""
-    run.feed([0x12345678, 0x7FFFFFFF, 0, 0x40000000, 0x3FF03FF, 0x55AA55AA, 0x1] * 5)
     run.commit(hte.Config(budget=1536, tile_bands=1))
+    run.feed([0x12345678, 0x7FFFFFFF, 0, 0x40000000, 0x3FF03FF, 0x55AA55AA, 0x1] * 5)
     run.feed(run.tile(["texture"]) + run.tile(["ramp"]) + run.tile(["checker"]) + run.tile(["texture_soft"]))
     run.feed([0x0000BEEF, 0x00010002, 0x7FFF0000])
     run.commit(hte.Config(budget=1000, tile_bands=0))
@@ -532,6 +575,156 @@ def ring(run):
     run.finish(watchdog=80_000)
 
 
+def coded_alike(words, config, others, encoder):
+    """The sets in `others` whose budget and planes code the tile exactly as `config` does."""
+    def packets(fields):
+        model = hte.SliceModel(replace(fields, tile_bands=config.tile_bands), encoder).run(words)
+        return [band.words for band in model.bands]
+
+    own = packets(config)
+    assert own, "the words are not a whole tile"
+    return [other for other in others if packets(other) == own]
+
+
+def deepdetail(run):
+    """Detail mostly in levels 2 and 3 after a flat band, first in a tile and first after rst_n."""
+    config = hte.Config(budget=1536, plane_min=0, plane_max=10, tile_bands=3)
+    run.commit(config)
+    run.feed(run.tile(["flat", "blocks", "flat"]))
+    run.commit(replace(config, tile_bands=2))
+    run.feed(run.tile(["blocks", "flat"], first=1))
+    run.quiet_clk_reset()
+    run.feed(run.tile(["blocks", "flat"], first=1))
+
+    assert not any(band.overrun for band in run.bands), "a band was sent empty"
+    for band in (run.bands[1], run.bands[3], run.bands[5]):
+        assert not all(block.empty for block in band.lanes[band.lane].blocks)
+        _, level1_plane = hte.choose_plane(hte.histogram(band.blocks[:3]), band.config)
+        assert level1_plane != band.plane, "the level-1 bins alone give the same plane"
+    run.check_status()
+    run.finish(watchdog=60_000)
+
+
+TILE_BUDGETS = (1536, 400, 1200, 300, 1800, 650, 2048, 1000, 1400, 250, 500, 800)
+
+
+def tilebudgets(run):
+    """One-band tiles, each with its own budget committed during the tile before, under long output holds."""
+    run.mode(hold_period=4096, hold_length=2600)
+    configs = [hte.Config(budget=budget, tile_bands=1) for budget in TILE_BUDGETS]
+    names = ["texture", "texture", "texture", "texture_soft"]
+    tiles = [run.tile([names[index % len(names)]], first=index) for index in range(len(configs))]
+
+    # a band coded with a neighbour's budget must give another packet
+    for index, words in enumerate(tiles):
+        neighbours = configs[max(0, index - 3):index] + configs[index + 1:index + 4]
+        alike = coded_alike(words, configs[index], neighbours, run.encoder)
+        assert not alike, f"tile {index} codes alike with {alike}"
+
+    run.commit(configs[0])
+    for index, words in enumerate(tiles[:-1]):
+        run.feed(words, commit_at=16, commit=configs[index + 1], next_tile_at=BAND_WORDS - 256)
+    run.feed(tiles[-1])
+    assert [band.config.budget for band in run.bands] == list(TILE_BUDGETS)
+    run.wait_output()
+
+    # The holds must make bands wait at word 0 for the band two before to
+    # start coding, so that their snapshot lands in a half whose band is still
+    # being coded. Such a band leads that band's header by a whole coding pass.
+    run.op("INPUT_LEAD", 3, 512)
+    run.check_status()
+    run.finish(watchdog=120_000)
+
+
+# input stops within a band (word: cycles), in the bands after a tile's first
+PAUSES = {200: 1000, 452: 1100, 700: 1300, 900: 1600, 1500: 2000}
+
+
+def pause(run):
+    """Texture tiles with the input stopped at points of a band, and for long after each tile."""
+    run.commit(hte.Config(budget=1536, plane_min=0, plane_max=10, tile_bands=4))
+    for first in (0, 4):
+        words = run.tile(["texture"] * 4, first=first)
+        stops = {band * BAND_WORDS + word: cycles for band in (1, 2, 3) for word, cycles in PAUSES.items()}
+        start = 0
+        for stop in sorted(stops):
+            run.feed(words[start:stop])
+            run.op("WAIT_IN", 0, len(run.inputs))
+            run.op("DELAY", 0, stops[stop])
+            start = stop
+        run.feed(words[start:])
+
+        # the tile's last band is coded with no further input
+        run.op("WAIT_IN", 0, len(run.inputs))
+        run.op("DELAY", 0, 6000)
+        run.op("OUT_REACHED", 0, len(run.expected))
+    assert not any(band.overrun for band in run.bands), "a pause band overran"
+    run.check_status()
+    run.finish(watchdog=120_000)
+
+
+def twopass(run):
+    """Lane 0's SigProp fits the buffer and its MagRef does not, then SigProp itself overflows."""
+    one = dict(tile_bands=1)
+    cases = [
+        (hte.Config(budget=1800, plane_min=4, plane_max=10, **one), "texture_soft", 0, 2),
+        (hte.Config(budget=1800, plane_min=6, plane_max=10, **one), "texture", 2, 2),
+        (hte.Config(budget=1900, plane_min=8, plane_max=10, **one), "extreme_random", 1, 2),
+        (hte.Config(budget=1900, plane_min=4, plane_max=10, **one), "blocks", 0, 1),
+    ]
+    for config, name, variant, passes in cases:
+        run.commit(config)
+        run.feed(run.tile([name], first=variant))
+        band = run.bands[-1]
+        lane = band.lanes[0]
+        assert (band.lane, band.passes) == (0, passes), f"{name}: lane {band.lane} with {band.passes} passes"
+        if passes == 2:
+            assert lane.refine_fits and not lane.magref_fits
+        else:
+            assert lane.cleanup_fits and not lane.refine_fits and lane.sigprop
+    run.check_status()
+    run.finish(watchdog=60_000)
+
+
+def powerup(run):
+    """No sample is taken before the first commit, nor after ring_rst_n and then rst_n before the next."""
+    first = hte.Config(budget=700, plane_min=2, plane_max=12, plane_offset=1, tile_bands=2)
+    second = hte.Config(budget=1100, plane_min=1, plane_max=9, tile_bands=3)
+    third = hte.Config(budget=500, plane_min=3, plane_max=11, plane_offset=0xF, tile_bands=2)
+
+    # from power-up
+    run.read_committed()
+    words = run.tile(["texture", "texture_soft"])
+    assert not coded_alike(words, first, [hte.Config()], run.encoder)
+    run.feed_after_commit(words, first)
+    run.read_committed()
+
+    # ring_rst_n in mid-tile: the clk side keeps its set for this tile and the next
+    run.commit(second)
+    words = run.tile(["texture_soft", "texture", "ramp"], first=2)
+    assert not coded_alike(words, second, [hte.Config()], run.encoder)
+    run.feed(words[:BAND_WORDS + 300])
+    run.op("WAIT_IN", 0, len(run.inputs))
+    run.ring_reset(delay=9)
+
+    # A frame that starts as the reset is released can be lost, so the read waits.
+    run.op("DELAY", 0, 200)
+    run.read_committed()
+    run.feed(words[BAND_WORDS + 300:])
+    words = run.tile(["texture", "checker", "texture"], first=5)
+    assert not coded_alike(words, second, [hte.Config()], run.encoder)
+    run.feed(words)
+
+    # rst_n after ring_rst_n: nothing until the next commit
+    run.quiet_clk_reset()
+    words = run.tile(["texture", "ramp"], first=8)
+    assert not coded_alike(words, third, [second, hte.Config()], run.encoder)
+    run.feed_after_commit(words, third)
+    run.read_committed()
+    run.check_status()
+    run.finish(watchdog=80_000)
+
+
 RUNS = {
     "workload": workload,
     "stalls": stalls,
@@ -544,6 +737,11 @@ RUNS = {
     "noise": noise,
     "sparse": sparse,
     "ring": ring,
+    "deepdetail": deepdetail,
+    "tilebudgets": tilebudgets,
+    "pause": pause,
+    "twopass": twopass,
+    "powerup": powerup,
 }
 
 

@@ -34,12 +34,16 @@ module hte_slice_tb;
   localparam logic [7:0] OP_READ_MAYBE = 8'h11;
   localparam logic [7:0] OP_FIGURES = 8'h12;
   localparam logic [7:0] OP_INPUT_STALLS = 8'h13;
+  localparam logic [7:0] OP_INPUT_LEAD = 8'h14;
+  localparam logic [7:0] OP_OUT_REACHED = 8'h15;
+  localparam logic [7:0] OP_NO_INPUT = 8'h16;
 
   // ring frame flags of OP_RING
   localparam int FLAG_CHECK = 16;
   localparam int FLAG_MAYBE = 17;
   localparam int FLAG_AT_ONCE = 18;
   localparam int FLAG_NO_WAIT = 19;
+  localparam int FLAG_COMMITTED = 20;
 
   // ports
   logic         clk;
@@ -126,6 +130,9 @@ module hte_slice_tb;
   bit     ring_checks = 0;
   longint input_stall_cycles = 0;
   longint band_start_cycle [BAND_STARTS];
+  longint header_cycle [BAND_STARTS];
+  int     packets_offered = 0;
+  bit     packet_open = 0;
   longint last_word_cycle = 0;
   bit     finished = 0;
 
@@ -207,6 +214,18 @@ module hte_slice_tb;
           fail($sformatf("output changed while not taken: %b %h %b after %h %b",
                          cod_valid, cod_data, cod_last, cod_data_before, cod_last_before));
       end
+
+      // first offer of each packet, for the input lead
+      if (!rst_n) begin
+        packet_open = 1'b0;
+      end else if (cod_valid && !packet_open) begin
+        if (packets_offered < BAND_STARTS)
+          header_cycle[packets_offered] = cycle;
+        packets_offered++;
+        packet_open = 1'b1;
+      end
+      if (cod_valid && cod_ready && cod_last)
+        packet_open = 1'b0;
 
       // output words against the model
       if (cod_valid && cod_ready) begin
@@ -433,7 +452,12 @@ module hte_slice_tb;
     index = frames_sent;
     frames_sent++;
     frame_expected[index] = answer(frame, frame[31:30] == 2'd1 ? frame[15:0] : flags[15:0]);
-    frame_mask[index] = (access && frame[31:30] == 2'd2 && !flags[FLAG_CHECK]) ? 32'hFFFF_0000 : 32'hFFFF_FFFF;
+    if (access && frame[31:30] == 2'd2 && !flags[FLAG_CHECK])
+      frame_mask[index] = 32'hFFFF_0000;
+    else if (access && frame[31:30] == 2'd2 && flags[FLAG_COMMITTED])
+      frame_mask[index] = 32'hFFFF_0002;
+    else
+      frame_mask[index] = 32'hFFFF_FFFF;
     frame_maybe[index] = flags[FLAG_MAYBE];
     ring_send(frame, flags[FLAG_AT_ONCE]);
     data = 16'd0;
@@ -462,6 +486,9 @@ module hte_slice_tb;
     bit          taken;
     int          tries;
     longint      band_cycles;
+    longint      lead;
+    int          lead_bands;
+    int          accepted_before;
 
     for (int step = 0; step < SCRIPT_DEPTH; step++) begin
       op = script[step][63:56];
@@ -553,6 +580,37 @@ module hte_slice_tb;
         OP_INPUT_STALLS: begin
           if (input_stall_cycles > longint'(b))
             fail($sformatf("the input stalled for %0d cycles, at most %0d expected", input_stall_cycles, b));
+        end
+        OP_INPUT_LEAD: begin
+          // lead of band n's first word over the offer of band n - 2's header
+          lead = 0;
+          lead_bands = 0;
+          for (int band = 2; band < BAND_STARTS && band <= (accepted - 1) / 2048; band++) begin
+            if (band - 2 < packets_offered) begin
+              if (header_cycle[band - 2] - band_start_cycle[band] > lead)
+                lead = header_cycle[band - 2] - band_start_cycle[band];
+              if (header_cycle[band - 2] - band_start_cycle[band] >= longint'(b))
+                lead_bands++;
+            end
+          end
+          $display("FIGURE input_lead_cycles %0d", lead);
+          $display("FIGURE input_lead_bands %0d", lead_bands);
+          if (lead_bands < int'(a))
+            fail($sformatf("%0d bands led the header two bands back by %0d cycles, %0d expected (best lead %0d)",
+                           lead_bands, b, a, lead));
+        end
+        OP_NO_INPUT: begin
+          accepted_before = accepted;
+          for (int wait_cycle = 0; wait_cycle < int'(b); wait_cycle++) begin
+            @(negedge clk);
+            if (accepted != accepted_before)
+              fail($sformatf("sample word %0d accepted %0d cycles into a wait of %0d in which none may be",
+                             accepted_before, wait_cycle + 1, b));
+          end
+        end
+        OP_OUT_REACHED: begin
+          if (out_pointer < int'(b))
+            fail($sformatf("%0d output words after step %0d, expected %0d", out_pointer, step - 1, b));
         end
         OP_END: begin
           while (accepted < input_total || out_pointer < output_total) @(negedge clk);

@@ -22,6 +22,11 @@ runs=(
   "noise"
   "sparse"
   "ring"
+  "deepdetail"
+  "tilebudgets"
+  "pause"
+  "twopass"
+  "powerup"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")
@@ -64,7 +69,7 @@ for run in "${runs[@]}"; do
     result=FAIL
     failed=$((failed + 1))
   fi
-  printf '%-10s %-5s %6.1f s  %s\n' "$test" "$result" "$seconds" "$(grep -m 1 -E '^ERROR' "$log")"
+  printf '%-11s %-5s %6.1f s  %s\n' "$test" "$result" "$seconds" "$(grep -m 1 -E '^ERROR' "$log")"
   grep '^FIGURE' "$log"
 done
 total=$(echo "$(date +%s.%N) - $total_start" | bc)

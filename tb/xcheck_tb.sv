@@ -101,10 +101,8 @@ module xcheck_tb;
     end
   end
 
-  // one read of ID, so the ring transmitter leaves idle
-  task automatic ring_read_id();
-    logic [31:0] frame;
-    frame = {2'd2, 4'd0, 2'd0, 8'h00, 16'd0};
+  // one ring frame, most significant bit first
+  task automatic ring_send(input logic [31:0] frame);
     for (int i = 31; i >= 0; i--) begin
       @(negedge ring_clk);
       ring_in_frame = 1'b1;
@@ -121,7 +119,11 @@ module xcheck_tb;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     repeat (4) @(negedge ring_clk);
-    ring_read_id();
+
+    // a read of ID, so the transmitter leaves idle, then a commit of the
+    // reset values, without which the slice takes no sample
+    ring_send({2'd2, 4'd0, 2'd0, 8'h00, 16'd0});
+    ring_send({2'd1, 4'd0, 2'd0, 8'h05, 16'd1});
 
     // three bands of a tile at full rate, so that the first band is coded and sent
     for (int word = 0; word < 3 * BAND_WORDS; word++) begin
