@@ -264,3 +264,121 @@ that the next review covers them.
   and the deep histogram of a half is cleared by the first deep write of the
   next band of that half, so the previous band's deep bins are always the
   ones read.
+
+Further cases on the plan
+-------------------------
+
+Six more cases were worked through the plan in the same way. Three held and
+were fixed; the other three did not hold, and each got the test that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 28
+     - A flat band followed by a band with most of its energy in levels 2
+       and 3: the estimate took the deep bins of the flat band and chose a
+       plane at which the two lanes' cleanup came to about 2,600 and 1,900
+       bytes against a budget of 1,536, so the band went out empty.
+     - high
+     - The estimate takes the band's own bins at levels 1 and 2 and starts
+       the lanes on ``level2_done``. Only the 256 level-3 coefficients still
+       come from the band before (see finding 31 for why the lanes do not
+       wait for level 3).
+     - Model test of the flat band and the ``blocks`` content; bench run
+       ``deepdetail`` (the same content after a flat band, as a tile's first
+       band and after ``rst_n``), which failed on the previous RTL.
+   * - 29
+     - Lane 0 with 1,500 cleanup, 150 SigProp and 420 MagRef bytes against a
+       budget of 1,700: the refinement fronts met, both refinement
+       candidates were invalid and one pass was sent, although two passes
+       (1,650 bytes) fitted.
+     - medium
+     - SigProp has priority: where the fronts meet MagRef stops and SigProp
+       writes over its bytes, so the two-pass candidate needs only the
+       cleanup and SigProp bytes to fit.
+     - Model tests of the fit rules; lane unit test with bands built to
+       2,048 and 2,049 bytes on each rule; bench run ``twopass``, which
+       failed on the previous RTL.
+   * - 30
+     - After power-up with no commit, and after ``ring_rst_n`` followed by
+       ``rst_n``, the clk side fetched the ring side's reset values, which
+       nobody had committed, and coded a tile on them.
+     - high
+     - The ring side answers the fetch only once a set has been committed
+       since its own reset (bit 1 of COMMIT).
+     - Ring unit test (power-up, ``ring_rst_n`` then ``rst_n``, the COMMIT
+       bits); bench run ``powerup``, which failed on the previous RTL.
+
+Cases that did not hold for the plan:
+
+* A budget change at every tile with ``cod_ready`` held low, so that up to
+  five bands are in flight, did not move a band onto the next tile's budget,
+  because rate control latches the budget when it starts the lanes. Bench
+  run ``tilebudgets`` (twelve one-band tiles, each with its own budget)
+  passes, and fails on a copy of the RTL that reads the budget from the
+  store at the choice.
+* A ``ring_rst_n`` in the middle of a frame passing through one slice did
+  not send a false frame to the next, because the receiver waits for the
+  marker low and the transmitter sends only whole frames. The two-slice ring
+  test resets slice 1 at every bit phase of a frame in and out, and fails on
+  a copy whose receiver does not wait.
+* A pause of the input while a band's deep rows were incomplete did not let
+  the lanes read unwritten level-2 or level-3 coefficients, because deep
+  blocks wait for their level. Bench run ``pause`` stops the input for
+  1,000 to 2,000 cycles at five points of a band and after a tile's last
+  band.
+
+Findings on the revised plan
+----------------------------
+
+The plan with the fixes above, in a first form that started the lanes only
+after ``level3_done``, was reviewed again by a reader who had only the
+requirements, the specification and the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 31
+     - With the lanes waiting for level 3, the last level-1 read of band n
+       came about 96 cycles before word 256 of band n + 2 needed it, so any
+       larger sum of packer stalls stalled the input. (The requirements' lane
+       time of about 1,550 cycles assumes three scans a band; the plan reads
+       two, 1,024 quad pairs.)
+     - high
+     - The lanes start on ``level2_done`` with the level-3 bins of the band
+       before, and wait for ``level3_done`` only before the level-3 blocks.
+       The noise run had shown the fault: 546 stalled input cycles a band.
+     - Bench runs ``noise`` and ``workload`` with no input stall; margins
+       in the band timeline.
+   * - 32
+     - Level-1 writes of band n + 2 leave no cycle with both banks of the
+       half free, so band n's last reads wait through each even input row,
+       and the last read and the output end later than the timeline said.
+     - medium
+     - None in the design: the wait costs margin, not data. The timeline is
+       taken from the RTL's workload run.
+     - Band timeline figures from the bench run ``workload``.
+   * - 33
+     - A commit in flight when ``rst_n`` asserted had two outcomes in the
+       interface document: the previous set, or the set the fetch returns.
+     - low
+     - The clk side holds what its fetch returns, the last committed set;
+       only a ``ring_rst_n`` leaves it on its previous set.
+     - Ring unit test (``rst_n`` at 32 phases of a commit).
+   * - 34
+     - The status counters had no rule at 65,535.
+     - low
+     - They wrap to 0.
+     - Not tested (65,536 bands take 1.2 s of traffic).

@@ -119,7 +119,7 @@ Address  Name        Type  Reset      Fields
 0x02     PLANES      rw    0x00A0     3:0 p_min, 7:4 p_max
 0x03     OFFSET      rw    0          3:0 signed plane offset
 0x04     TILE        rw    8          7:0 bands per tile (0 is taken as 1)
-0x05     COMMIT      rw    0          write: commit 0x01 to 0x04; read: 0 busy flag
+0x05     COMMIT      rw    0          write: commit 0x01 to 0x04; read: 0 busy, 1 committed
 0x08     BANDS       ro    0          15:0 bands sent since rst_n
 0x09     OVERRUNS    ro    0          15:0 bands sent empty since rst_n
 0x0A     LAST        ro    0          1:0 passes, 3:2 lane, 7:4 plane, 15:8 band index
@@ -129,21 +129,25 @@ Address  Name        Type  Reset      Fields
 Other addresses read as zero and ignore writes. Registers 0x01 to 0x04 are
 working copies. A write to COMMIT, whatever its data, copies them into the
 committed set and sends that set to the clk side through the handshake. The
-committed set resets with ``ring_rst_n`` to the reset values of the table, so
-the clk side fetches those after power-up even when nothing was committed. A
+committed flag (bit 1 of COMMIT) is set by the first commit after
+``ring_rst_n``. The clk side's fetch after ``rst_n`` is answered only while it
+is set, so after power-up no sample is accepted until the first commit. A
 COMMIT written while a transfer is busy updates the committed set at once, and
 one more transfer follows the current one. A read response carries the value
 of the register in the cycle its frame was received. The status registers
 0x08 to 0x0B are copies of clk-side counters, refreshed after each band and
-after ``rst_n``.
+after ``rst_n``. The counters wrap from 65,535 to 0.
 
 Where requests meet
 -------------------
 
 * **Lifting writes and lane reads on one store bank.** The write goes first;
-  the read waits. Only level-2 and level-3 writes of the band being coded can
-  meet its reads. The outcome does not depend on the order, because a block
-  is read only after all its rows are written.
+  the read waits. A band is read only after all its rows are written, and
+  the writes that meet its reads belong to the next band of the same half.
+  Those writes reach only parts of the half that have been read already,
+  because the sample input holds that band at words 0, 256 and 768 until the
+  store releases the half step by step (see the specification), so the
+  outcome does not depend on the order.
 * **The two ports of a lane buffer.** The lane writes through port A while it
   codes. The output reads through ports A and B only while every lane is
   idle, so the ports never meet on one address.
@@ -152,10 +156,16 @@ Where requests meet
   A commit that completes in a later cycle applies from the next tile.
 * **A ring frame against ``ring_rst_n``.** A frame that is being received or
   sent when ``ring_rst_n`` asserts is lost. After release the receiver waits
-  for ``ring_in_frame`` low, so it never takes the tail of a frame.
-* **A commit against ``ring_rst_n`` or ``rst_n``.** A reset of either side
-  can end a transfer early; the clk side then keeps its previous committed
-  set, never a mix of two.
+  for ``ring_in_frame`` low, so it never takes the tail of a frame, and the
+  transmitter sends only whole frames, so the next slice never sees the
+  tail either. A frame whose first bit arrives in the first ``ring_clk``
+  cycle after the release can be lost too, because the receiver has not yet
+  seen the marker low.
+* **A commit against ``ring_rst_n`` or ``rst_n``.** A ``ring_rst_n`` can end
+  a transfer early; the clk side then keeps its previous set, never a mix of
+  two. After ``rst_n`` the clk side holds what its fetch returns, which is
+  the ring side's last committed set, so a commit in flight when ``rst_n``
+  asserts is the one the clk side takes after it.
 
 Resets alone
 ------------
@@ -167,10 +177,12 @@ rst_n          The clk side returns to idle and drops the bands in flight,
                including a packet being sent, whose words stop without
                cod_last. The sink must therefore be reset with the slice; the
                first word after reset is always a band header. smp_ready is
-               low until the clk side has fetched the set that the ring side
-               holds at that time. The ring side and the pass-through keep
+               low until the clk side has fetched the last committed set,
+               which the ring side gives only once a set has been committed
+               since its own reset. The ring side and the pass-through keep
                running.
-ring_rst_n     The ring registers return to their reset values and frames in
-               flight are lost. The clk side keeps its committed set and goes
-               on coding.
+ring_rst_n     The ring registers return to their reset values, the committed
+               flag is cleared and frames in flight are lost. The clk side
+               keeps its committed set and goes on coding. A later rst_n
+               waits for a new commit.
 =============  =============================================================

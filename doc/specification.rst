@@ -50,11 +50,21 @@ transferred when ``smp_valid`` and ``smp_ready`` are both high.
 * When u_smp accepts a start-of-tile word it takes a snapshot of the
   committed configuration (budget, plane limits, plane offset, bands per
   tile). The snapshot belongs to every band of that tile.
-* Before the first word of each band, ``smp_ready`` stays low until the store
-  half of that band is free (``half_free``). At the sustained rate the half
-  is free long before it is needed, so the input does not stall.
+* A band's store half still holds the band two before it, whose lanes start
+  late (see the band timeline below). The band's input is therefore held at
+  three words until the store has released what that word's coefficients
+  will overwrite. ``smp_ready`` stays low before word 0 of the band (a
+  start-of-tile word included) until the band two before has been taken for
+  coding (``half_taken``), before word 256, the first of input row 2, until
+  its level-1 blocks have been read (``level1_free``), and before word 768,
+  the first of input row 6, until the whole half has been read
+  (``half_free``). The first level-1 coefficient of a band is written from
+  input row 2 on and the first level-2 coefficient from input row 6 on, so
+  no write reaches a part of the half that is still to be read. The store
+  checks this with an assertion on every write.
 * ``smp_ready`` is low while ``rst_n`` is asserted and after its release until
-  the clk side holds a committed configuration fetched from the ring side.
+  the clk side holds a configuration committed on the ring side. After
+  power-up, and after ``ring_rst_n``, that takes a new commit.
 
 On the first word of each band u_smp pulses ``band_start`` with the band's
 half, the snapshot fields, the band's index in its tile and a flag for the
@@ -71,14 +81,13 @@ result is exactly that of one whole-tile transform.
 
 Each band gives these subband rows:
 
-======  =======  ==========  ============  =======
-Level   Blocks   Width       Rows a band   Block
-======  =======  ==========  ============  =======
-1       HL LH HH 128         8             128x8
-2       HL LH HH 64          4             64x4
-3       LL HL LH 32          2             32x2
-        HH
-======  =======  ==========  ============  =======
+======  ===============  =====  ===========  =====
+Level   Blocks           Width  Rows a band  Block
+======  ===============  =====  ===========  =====
+1       HL LH HH         128    8            128x8
+2       HL LH HH         64     4            64x4
+3       LL HL LH HH      32     2            32x2
+======  ===============  =====  ===========  =====
 
 Coefficients are written to the store as *half-quads*: two horizontally
 neighbouring coefficients of one subband row, 16-bit two's complement, the
@@ -87,14 +96,13 @@ band half, the block index, the row within the block (0 to 7) and the quad
 column (coefficient column / 2). Ports 0, 1 and 2 carry HL1, LH1 and HH1;
 port 3 carries blocks 3 to 9. u_dwt never waits for the store.
 
-u_dwt pulses ``level1_done`` with the half once every level-1 coefficient of
-the band is written, and ``level2_done`` and ``level3_done`` likewise for the
-deeper levels. The level-1 rows of a band are complete one input row after its
-last row (at once for a tile's last band). The level-2 rows need three more
-input rows. The level-3 rows need about ten, because the one write port of
-levels 2 and 3 carries a band's level-2 and level-3 coefficients in the spare
-cycles of odd rows. ``level3_done`` of a band always comes before
-``level1_done`` of the next.
+u_dwt pulses ``level2_done`` with the half once every level-2 coefficient of
+the band is written, and ``level3_done`` once every level-3 coefficient is.
+The level-1 rows of a band are complete one input row after its last row, the
+level-2 rows about four rows after it, and the level-3 rows, which are written
+last, about ten rows after it, because the one write port of levels 2 and 3
+carries their coefficients in the spare cycles of odd rows. At a tile's last
+band every level completes at once, with no further input.
 
 The two row-state memories (256x64 each) hold the vertical lifting state of
 all three levels. Level 1 alone needs about 1.6 memory accesses a cycle on
@@ -126,20 +134,20 @@ bits 63:0.
 The block table gives each block's first address. Within a block the
 address is ``base + line_pair * (width / 4) + quad_column / 2``:
 
-=====  =======  ====  ====
-Index  Subband  Size  Base
-=====  =======  ====  ====
-0      HL1      128x8    0
-1      LH1      128x8  128
-2      HH1      128x8  256
-3      HL2      64x4   384
-4      LH2      64x4   416
-5      HH2      64x4   448
-6      LL3      32x2   480
-7      HL3      32x2   488
-8      LH3      32x2   496
-9      HH3      32x2   504
-=====  =======  ====  ====
+=====  =======  =====  ====
+Index  Subband  Size   Base
+=====  =======  =====  ====
+0      HL1      128x8     0
+1      LH1      128x8   128
+2      HH1      128x8   256
+3      HL2      64x4    384
+4      LH2      64x4    416
+5      HH2      64x4    448
+6      LL3      32x2    480
+7      HL3      32x2    488
+8      LH3      32x2    496
+9      HH3      32x2    504
+=====  =======  =====  ====
 
 The store converts each coefficient to sign-magnitude as it enters the bank's
 queue, and counts the exponents of the converted values. Writes have priority
@@ -152,20 +160,25 @@ banks of its half in the same cycle.
 
 **Histogram.** While it writes a band, the store counts the exponent of each
 coefficient, the bit length of its magnitude (0 for zero, up to 15), in 16
-bins: one set for level 1 (blocks 0 to 2) and one for levels 2 and 3 (blocks
-3 to 9), per half. A half's level-1 set is cleared by the band's
-``band_start``. Its deep set is cleared by the first deep write of the next
-band of that half. On ``level1_done`` the store raises ``estimate_request``
-with the half and the band's snapshot. Rate control then reads 16 bins
-through ``hist_bin``/``hist_count``; the count of bin *e* is the band's own
-level-1 count plus the deep count of the band before it (zero for the first
-band after reset). The deep set of the band before is always complete by then,
-because its level-3 rows need seven input rows of the current band, or none
-at a tile end.
+bins: one set for levels 1 and 2 (blocks 0 to 5) and one for level 3 (blocks
+6 to 9), per half. A half's first set is cleared by the band's
+``band_start``; its level-3 set is cleared by the first level-3 write of the
+next band of that half. On ``level2_done`` the store raises
+``estimate_request`` with the half and the band's snapshot, and rate control
+reads 16 bins through ``hist_bin``/``hist_count``. The count of bin *e* is the
+band's own count at levels 1 and 2 plus the level-3 count of the band before
+(zero for the first band after reset).
 
-**Reads.** When rate control pulses ``code_start`` the store reads the
-band's half in this order, one quad pair a cycle at most: the cleanup scans of
-blocks 0 to 9, then the refinement scans of blocks 0 to 9.
+The estimate thus rests on the band's own coefficients for 3,840 of its
+4,096 coefficients. Only the 256 level-3 coefficients come from the band
+before, because the band's own level-3 rows are complete about 700 cycles
+after its level-2 rows, and lanes that waited for them would have too little
+time left for packer stalls (see the band timeline).
+
+**Reads.** A band can be coded once its ``level2_done`` has been seen. When
+rate control pulses ``code_start`` the store reads the band's half in this
+order, one quad pair a cycle at most: the cleanup scans of blocks 0 to 9,
+then the refinement scans of blocks 0 to 9.
 
 * Cleanup scan: line pair by line pair, quad pairs left to right.
 * Refinement scan: stripe by stripe (a stripe is two line pairs, or one in a
@@ -174,11 +187,28 @@ blocks 0 to 9, then the refinement scans of blocks 0 to 9.
 
 Each quad pair goes out with its block index, the scan (0 cleanup, 1
 refinement) and flags for the first and last quad pair of the scan. A block
-of level 2 is read only after ``level2_done`` for the half, and of level 3
-after ``level3_done``. The store issues a read only when every lane has a
-credit. Each lane starts with 8 credits and returns one, registered, for each
-quad pair that it takes from its input queue. Once the last quad pair is read
-the half is free again.
+of level 3 is read only after ``level3_done`` for the half, and every other
+block is complete before the first read, so a pause of the input can delay
+the band but never lets a lane read a coefficient that is not yet written.
+The store issues a read only when every lane has a credit. Each lane starts
+with 8 credits and returns one, registered, for each quad pair that it takes
+from its input queue.
+
+**Release of a half.** Three flags per half tell u_smp how far the next band
+of that half may go (see the sample input above). All three are set after
+reset.
+
+=================  ===============================  ====================================
+Flag               Cleared                          Set
+=================  ===============================  ====================================
+``half_taken``     by ``band_start``                when the band is taken for coding
+``level1_free``    when the band is taken           when the last read of block 2 is issued
+``half_free``      when the band is taken           when the last read of the band is issued
+=================  ===============================  ====================================
+
+Rate control latches the band's budget, index and last-band flag when it
+starts the lanes, so the next band's ``band_start`` may then replace the
+half's snapshot while the band is still being read.
 
 Every memory output is captured in a flop at the macro with no logic before
 it, and every memory input comes from a flop.
@@ -243,14 +273,18 @@ VLC bytes) and its refinement segment two more (SigProp, then MagRef).
 
 The cleanup fits when all cleanup bytes of the band fit between the fronts and
 no block has more than 64 MEL bytes; otherwise every candidate of the lane is
-invalid and the lane stops writing. The refinement fits when all bytes of the
-band fit; otherwise the lane stops writing refinement bytes when the fronts
-meet, and its two- and three-pass candidates are invalid. Fitting depends only
-on the band's own bytes. A lane that has stopped writing no longer waits for
-the write port.
+invalid and the lane stops writing. SigProp has priority over MagRef: where
+the refinement fronts meet, MagRef stops writing and SigProp goes on over the
+MagRef bytes already written, up to the last cleanup byte of the downward
+front. The two-pass candidate is valid when the cleanup and SigProp bytes fit
+the buffer, and the three-pass candidate when all bytes of the band fit. For
+example, 1,500 cleanup, 150 SigProp and 420 MagRef bytes leave a valid
+two-pass candidate of 1,650 bytes. Fitting depends only on the band's own
+bytes. A stream that has stopped writing no longer waits for the write
+port.
 
 A lane reports, per band: the cleanup, SigProp and MagRef byte totals, the
-two fit flags, and per block the five stream lengths, which u_cod reads
+three fit flags (cleanup, SigProp, MagRef), and per block the five stream lengths, which u_cod reads
 through ``length_block``. The lane writes through port A; the output reads
 through both ports, 8 bytes a cycle, while the lanes are idle.
 
@@ -274,13 +308,16 @@ if none is; here p_max' = max(p_min, p_max). The
 signed 4-bit plane offset is then added and the result held to the limits
 again. Rate control keeps p with the half.
 
-**Choice.** Lanes start a band only after u_cod has sent the band before.
+**Choice.** Lanes start a band once its estimate is done and u_cod has sent
+the band before.
 When both lanes report, the candidates are taken in this order: lane 0 with
 three, two and one passes, then lane 1 with three, two and one. A candidate's
 total is the cleanup bytes, plus the SigProp bytes for two or three passes,
 plus the MagRef bytes for three. The first valid candidate whose total is at
 most the budget (taken as at most 2,048, as in the estimate) is chosen. If none is, the band is
-sent with every block empty and an overrun is counted.
+sent with every block empty and an overrun is counted. A candidate with two
+or three passes is valid only at a plane above 0 and when its fit flags are
+set (see the lane buffer).
 
 Output stream
 -------------
@@ -295,6 +332,39 @@ bits 7:0), with ``cod_last`` on its last word:
 
 The field layout of both headers is in the interface document.
 
+Band timeline
+-------------
+
+The table follows band *n* at the sustained rate, in cycles from its first
+input word, together with the input of band *n* + 2, which uses the same store
+half. The figures are from the bench run ``workload`` on the RTL of commit
+2195d96, and the noise run's are in brackets where they differ.
+
+=====================================================  ===============
+Event                                                  Cycle
+=====================================================  ===============
+last input word of band *n*                            2,047
+``level2_done`` of band *n*                            2,575
+estimate done, lanes start                             2,598
+``level3_done`` of band *n*                            3,293
+last level-1 read issued (``level1_free``)             3,727 (3,976)
+last read issued (``half_free``)                       3,856 (4,104)
+output of band *n* ends                                4,094
+band *n* + 2: word 0 (needs ``half_taken``)            4,096
+band *n* + 2: word 256 (needs ``level1_free``)         4,352
+band *n* + 2: word 768 (needs ``half_free``)           4,864
+=====================================================  ===============
+
+The lanes read the cleanup scans of levels 1 and 2 (480 quad pairs) before
+``level3_done`` and wait there for the level-3 blocks, so a band's reads take
+about 1,260 cycles, of which about 200 are that wait. The narrowest margin is
+at word 256 of band *n* + 2: 625 cycles on the workload and 376 on the noise
+run, whose lanes stall while they fill their buffers. That margin is what
+packer stalls can use before the input stalls. The output of band *n* - 1 must
+end before the lanes start band *n*, which leaves about 550 cycles for
+``cod_ready`` back-pressure. A band is sent about 2,050 cycles after its last
+input word.
+
 Ring and configuration
 ----------------------
 
@@ -308,7 +378,9 @@ Resets
 
 ``rst_n`` alone resets the clk side. It then fetches the last committed
 configuration from the ring side, and ``smp_ready`` stays low until the fetch
-completes. ``ring_rst_n`` alone resets the ring receiver, transmitter and
+completes. The ring side answers the fetch only while it holds a set
+committed since its own reset, so after power-up, or after ``ring_rst_n``
+followed by ``rst_n``, the slice waits for a commit. ``ring_rst_n`` alone resets the ring receiver, transmitter and
 registers; the clk side keeps coding with its last committed configuration
 until the next commit. After ``ring_rst_n`` the receiver waits for
 ``ring_in_frame`` low before it takes a frame. The pass-through register has
@@ -338,7 +410,27 @@ decoder.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 1260039, and the outline was fixed from the first
+The RTL was frozen at commit 1260039, and the outline was fixed from the first
 routed pass on it (see the floorplan document). A later RTL change needs a
 reason from a report, a review finding or a failing test, and is recorded
-with it.
+here with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Commit
+     - Change
+     - Reason
+   * - 131528d
+     - The ring side answers the clk side's fetch only after a commit since
+       its own reset.
+     - Design review finding 30.
+   * - 2195d96
+     - Estimate from the band's own level-1 and level-2 bins, lanes started
+       on ``level2_done``, the store half released in three steps.
+     - Design review findings 28 and 31; bench runs ``deepdetail`` and
+       ``noise``.
+   * - 2195d96
+     - SigProp priority over MagRef in the lane buffer, and a third fit flag.
+     - Design review finding 29.
