@@ -86,12 +86,7 @@
       "+test=lanestall",
       "+test=noise",
       "+test=sparse",
-      "+test=ring",
-      "+test=deepdetail",
-      "+test=tilebudgets",
-      "+test=pause",
-      "+test=twopass",
-      "+test=powerup"
+      "+test=ring"
     ]
   },
   "spec": "doc/specification.rst",

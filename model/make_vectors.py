@@ -331,13 +331,15 @@ def workload(run):
 
 
 def stalls(run):
-    """Random stalls on both streams and long output holds."""
+    """Random stalls on both streams and long output holds, then long input pauses."""
     run.mode(valid_stall=30, ready_stall=40, hold_period=3000, hold_length=2500)
     run.commit(hte.Config(budget=1536, tile_bands=3))
     run.feed(run.tile(["texture", "texture_soft", "texture"]))
     run.feed(run.tile(["ramp", "texture", "checker"]))
     run.check_status()
-    run.finish(watchdog=200_000)
+    run.mode()
+    pauses(run)
+    run.finish(watchdog=320_000)
 
 
 def reset_clk(run):
@@ -357,7 +359,8 @@ def reset_clk(run):
 
 
 def reset_ring(run):
-    """ring_rst_n in mid-traffic: coding goes on, the ring works after release."""
+    """Power-up with no commit, then ring_rst_n in mid-traffic: coding goes on, the ring works after release."""
+    power_up(run)
     config = hte.Config(budget=1100, plane_min=0, plane_max=11, plane_offset=1, tile_bands=3)
     run.commit(config)
     tile = run.tile(["texture", "texture_soft", "texture"])
@@ -376,7 +379,7 @@ def reset_ring(run):
     run.read(0x00)
     run.feed(run.tile(["ramp", "texture", "texture"], first=3))
     run.check_status()
-    run.finish(watchdog=120_000)
+    run.finish(watchdog=200_000)
 
 
 def commits(run):
@@ -407,7 +410,8 @@ def commits(run):
     run.commit(hte.Config(budget=1200, tile_bands=1))
     run.feed(run.tile(["texture"]))
     run.check_status()
-    run.finish(watchdog=260_000)
+    tile_budgets(run)
+    run.finish(watchdog=380_000)
 
 
 def limits(run):
@@ -435,7 +439,9 @@ def limits(run):
         run.commit(config)
         run.feed(run.tile(names))
     run.check_status()
-    run.finish(watchdog=250_000)
+    two_pass(run)
+    deep_detail(run)
+    run.finish(watchdog=370_000)
 
 
 def overflow_case(run):
@@ -586,8 +592,9 @@ def coded_alike(words, config, others, encoder):
     return [other for other in others if packets(other) == own]
 
 
-def deepdetail(run):
+def deep_detail(run):
     """Detail mostly in levels 2 and 3 after a flat band, first in a tile and first after rst_n."""
+    first_band = len(run.bands)
     config = hte.Config(budget=1536, plane_min=0, plane_max=10, tile_bands=3)
     run.commit(config)
     run.feed(run.tile(["flat", "blocks", "flat"]))
@@ -596,21 +603,22 @@ def deepdetail(run):
     run.quiet_clk_reset()
     run.feed(run.tile(["blocks", "flat"], first=1))
 
-    assert not any(band.overrun for band in run.bands), "a band was sent empty"
-    for band in (run.bands[1], run.bands[3], run.bands[5]):
+    bands = run.bands[first_band:]
+    assert not any(band.overrun for band in bands), "a band was sent empty"
+    for band in (bands[1], bands[3], bands[5]):
         assert not all(block.empty for block in band.lanes[band.lane].blocks)
         _, level1_plane = hte.choose_plane(hte.histogram(band.blocks[:3]), band.config)
         assert level1_plane != band.plane, "the level-1 bins alone give the same plane"
     run.check_status()
-    run.finish(watchdog=60_000)
 
 
 TILE_BUDGETS = (1536, 400, 1200, 300, 1800, 650, 2048, 1000, 1400, 250, 500, 800)
 
 
-def tilebudgets(run):
+def tile_budgets(run):
     """One-band tiles, each with its own budget committed during the tile before, under long output holds."""
-    run.mode(hold_period=4096, hold_length=2600)
+    first_band = len(run.bands)
+    run.mode(hold_period=4096, hold_length=3000)
     configs = [hte.Config(budget=budget, tile_bands=1) for budget in TILE_BUDGETS]
     names = ["texture", "texture", "texture", "texture_soft"]
     tiles = [run.tile([names[index % len(names)]], first=index) for index in range(len(configs))]
@@ -625,7 +633,7 @@ def tilebudgets(run):
     for index, words in enumerate(tiles[:-1]):
         run.feed(words, commit_at=16, commit=configs[index + 1], next_tile_at=BAND_WORDS - 256)
     run.feed(tiles[-1])
-    assert [band.config.budget for band in run.bands] == list(TILE_BUDGETS)
+    assert [band.config.budget for band in run.bands[first_band:]] == list(TILE_BUDGETS)
     run.wait_output()
 
     # The holds must make bands wait at word 0 for the band two before to
@@ -633,15 +641,16 @@ def tilebudgets(run):
     # being coded. Such a band leads that band's header by a whole coding pass.
     run.op("INPUT_LEAD", 3, 512)
     run.check_status()
-    run.finish(watchdog=120_000)
+    run.mode()
 
 
 # input stops within a band (word: cycles), in the bands after a tile's first
 PAUSES = {200: 1000, 452: 1100, 700: 1300, 900: 1600, 1500: 2000}
 
 
-def pause(run):
+def pauses(run):
     """Texture tiles with the input stopped at points of a band, and for long after each tile."""
+    first_band = len(run.bands)
     run.commit(hte.Config(budget=1536, plane_min=0, plane_max=10, tile_bands=4))
     for first in (0, 4):
         words = run.tile(["texture"] * 4, first=first)
@@ -658,12 +667,11 @@ def pause(run):
         run.op("WAIT_IN", 0, len(run.inputs))
         run.op("DELAY", 0, 6000)
         run.op("OUT_REACHED", 0, len(run.expected))
-    assert not any(band.overrun for band in run.bands), "a pause band overran"
+    assert not any(band.overrun for band in run.bands[first_band:]), "a pause band overran"
     run.check_status()
-    run.finish(watchdog=120_000)
 
 
-def twopass(run):
+def two_pass(run):
     """Lane 0's SigProp fits the buffer and its MagRef does not, then SigProp itself overflows."""
     one = dict(tile_bands=1)
     cases = [
@@ -683,10 +691,9 @@ def twopass(run):
         else:
             assert lane.cleanup_fits and not lane.refine_fits and lane.sigprop
     run.check_status()
-    run.finish(watchdog=60_000)
 
 
-def powerup(run):
+def power_up(run):
     """No sample is taken before the first commit, nor after ring_rst_n and then rst_n before the next."""
     first = hte.Config(budget=700, plane_min=2, plane_max=12, plane_offset=1, tile_bands=2)
     second = hte.Config(budget=1100, plane_min=1, plane_max=9, tile_bands=3)
@@ -722,7 +729,6 @@ def powerup(run):
     run.feed_after_commit(words, third)
     run.read_committed()
     run.check_status()
-    run.finish(watchdog=80_000)
 
 
 RUNS = {
@@ -737,11 +743,6 @@ RUNS = {
     "noise": noise,
     "sparse": sparse,
     "ring": ring,
-    "deepdetail": deepdetail,
-    "tilebudgets": tilebudgets,
-    "pause": pause,
-    "twopass": twopass,
-    "powerup": powerup,
 }
 
 

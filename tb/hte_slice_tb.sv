@@ -3,7 +3,7 @@
 
 module hte_slice_tb;
 
-  localparam int INPUT_DEPTH = 65536;
+  localparam int INPUT_DEPTH = 131072;
   localparam int OUTPUT_DEPTH = 32768;
   localparam int SCRIPT_DEPTH = 1024;
   localparam int RING_LATENCY = 34;

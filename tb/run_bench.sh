@@ -22,11 +22,6 @@ runs=(
   "noise"
   "sparse"
   "ring"
-  "deepdetail"
-  "tilebudgets"
-  "pause"
-  "twopass"
-  "powerup"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")
