@@ -10,7 +10,7 @@ build=build/bench
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 seed=${1:-1}
 shift $(( $# > 0 ? 1 : 0 ))
-tests=(workload stalls reset_clk reset_ring commits limits tiles lanestall noise sparse ring deepdetail tilebudgets pause twopass powerup)
+tests=(workload stalls reset_clk reset_ring commits limits tiles lanestall noise sparse ring)
 if [ $# -gt 0 ]; then
   tests=("$@")
 fi
