@@ -382,3 +382,45 @@ requirements, the specification and the interface document.
      - low
      - They wrap to 0.
      - Not tested (65,536 bands take 1.2 s of traffic).
+
+The plan in its final form, with the lanes started on ``level2_done``, was
+reviewed once more in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 35
+     - The plan did not say when the store forgets a ``level3_done``.
+       Cleared when the band is taken, it is lost at a tile's last band,
+       where both pulses come before the lanes start; cleared by the next
+       ``band_start`` of the half, it is lost after a long ``cod_ready``
+       hold. Either way the lanes wait for level 3 for ever.
+     - high
+     - The RTL already clears the level-3 flag when the band's last read is
+       issued. The specification now states both flags' rules.
+     - Bench runs ``limits`` and ``commits`` (one-band tiles) and
+       ``stalls`` (output holds of 2,500 cycles); store unit test.
+   * - 36
+     - The margin for packer stalls and the allowance for ``cod_ready``
+       holds were given as two figures, but both are spent from one budget,
+       and the reads left after ``level1_free`` slow down under the next
+       band's level-1 writes.
+     - medium
+     - The band timeline states the joint condition with the workload's
+       figures. No design change: the workload and noise runs keep their
+       input stall at 0.
+     - Bench runs ``workload``, ``noise`` and ``stalls``; model timeline.
+   * - 37
+     - The interface said a band is read only after all its rows are
+       written, and the specification's assertion covered every write, yet
+       a band's own level-3 rows are written while its other blocks are read.
+     - low
+     - Both texts name the band's own level-3 writes; the assertions allow
+       them until ``level3_done`` and check the next band's writes.
+     - Store assertions in every bench run.

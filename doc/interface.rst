@@ -142,12 +142,13 @@ Where requests meet
 -------------------
 
 * **Lifting writes and lane reads on one store bank.** The write goes first;
-  the read waits. A band is read only after all its rows are written, and
-  the writes that meet its reads belong to the next band of the same half.
-  Those writes reach only parts of the half that have been read already,
-  because the sample input holds that band at words 0, 256 and 768 until the
-  store releases the half step by step (see the specification), so the
-  outcome does not depend on the order.
+  the read waits. Two kinds of write meet a band's reads. The band's own
+  level-3 rows are still written while its level-1 and level-2 blocks are
+  read, but no level-3 block is read before ``level3_done``. The next band
+  of the same half writes only parts of the half that have been read
+  already, because the sample input holds it at words 0, 256 and 768 until
+  the store releases the half step by step (see the specification). The
+  outcome therefore does not depend on the order.
 * **The two ports of a lane buffer.** The lane writes through port A while it
   codes. The output reads through ports A and B only while every lane is
   idle, so the ports never meet on one address.

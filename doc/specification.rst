@@ -60,8 +60,8 @@ transferred when ``smp_valid`` and ``smp_ready`` are both high.
   the first of input row 6, until the whole half has been read
   (``half_free``). The first level-1 coefficient of a band is written from
   input row 2 on and the first level-2 coefficient from input row 6 on, so
-  no write reaches a part of the half that is still to be read. The store
-  checks this with an assertion on every write.
+  no write of the band reaches a part of the half that the band two before
+  still has to read. The store checks this with an assertion on every write.
 * ``smp_ready`` is low while ``rst_n`` is asserted and after its release until
   the clk side holds a configuration committed on the ring side. After
   power-up, and after ``ring_rst_n``, that takes a new commit.
@@ -196,7 +196,13 @@ from its input queue.
 
 **Release of a half.** Three flags per half tell u_smp how far the next band
 of that half may go (see the sample input above). All three are set after
-reset.
+reset. Two more flags per half record the done pulses of the band in the
+half: the level-2 flag is set by ``level2_done`` and cleared when the band is
+taken for coding, which it allows; the level-3 flag is set by ``level3_done``
+and cleared when the band's last read is issued. Neither is cleared by
+``band_start`` or, for level 3, by taking the band, because at a tile's last
+band both pulses come before the lanes start, and after a long ``cod_ready``
+hold the next band of the half can start before the lanes reach level 3.
 
 =================  ===============================  ====================================
 Flag               Cleared                          Set
@@ -359,11 +365,18 @@ The lanes read the cleanup scans of levels 1 and 2 (480 quad pairs) before
 ``level3_done`` and wait there for the level-3 blocks, so a band's reads take
 about 1,260 cycles, of which about 200 are that wait. The narrowest margin is
 at word 256 of band *n* + 2: 625 cycles on the workload and 376 on the noise
-run, whose lanes stall while they fill their buffers. That margin is what
-packer stalls can use before the input stalls. The output of band *n* - 1 must
-end before the lanes start band *n*, which leaves about 550 cycles for
-``cod_ready`` back-pressure. A band is sent about 2,050 cycles after its last
-input word.
+run, whose lanes stall while they fill their buffers. The output of band
+*n* - 1 must end before the lanes start band *n*, about 550 cycles before
+then on the workload.
+
+These two margins are one budget, not two. Packer stalls and ``cod_ready``
+holds both make a band's lanes later, and a band whose lanes start late uses
+up the wait for level 3 of the band after it (about 215 cycles) before it
+delays that band too. The input does not stall while, for every band *n*,
+its last level-1 read comes before word 256 of band *n* + 2. On the workload
+that holds roughly while twice the packer stalls of a band plus the
+``cod_ready`` hold of the band before stay under 1,390 cycles. A band is sent
+about 2,050 cycles after its last input word.
 
 Ring and configuration
 ----------------------
