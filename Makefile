@@ -94,6 +94,18 @@ lock:
 bench:
 	tb/run_bench.sh
 
+# unit testbenches: lifting, store and sample input, lanes, rate control,
+# output, ring, and two slices on one ring
+.PHONY: units
+units:
+	python3 tests/unit_dwt.py
+	python3 tests/unit_store.py
+	python3 tests/unit_lane.py
+	$(MAKE) -C tb/unit/rate
+	$(MAKE) -C tb/unit/cod
+	tb/unit/ring/run.sh
+	tb/unit/ring/run_chain.sh
+
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) place

@@ -8,7 +8,6 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BUILD = ROOT / "build" / "store"
 
 SRAM_MODELS = [
     "ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v",
@@ -40,13 +39,14 @@ BENCHES = {
             ["+seed={seed}", "+lanes_slow=1"],
             ["+seed={seed}", "+deep_late=1"],
             ["+seed={seed}", "+skewed=1", "+deep_late=1"],
+            ["+seed={seed}", "+tile_bands=3"],
         ],
     },
 }
 
 
-def build(name, bench):
-    folder = BUILD / name
+def build(name, bench, build_root):
+    folder = build_root / name
     folder.mkdir(parents=True, exist_ok=True)
     files = [str(ROOT / f) for f in bench["files"]]
     if bench.get("models"):
@@ -69,13 +69,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("benches", nargs="*", default=list(BENCHES))
     parser.add_argument("--seeds", type=int, default=3)
+    parser.add_argument("--build", type=Path, default=ROOT / "build" / "store",
+                        help="folder for the simulator's build")
     arguments = parser.parse_args()
 
     passed = 0
     failed = 0
     for name in arguments.benches:
         bench = BENCHES[name]
-        binary = build(name, bench)
+        binary = build(name, bench, arguments.build.resolve())
         if binary is None:
             print(f"FAIL {name}: build")
             failed += 1

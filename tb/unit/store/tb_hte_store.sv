@@ -14,6 +14,7 @@ module tb_hte_store;
   int bands = 8;
   int lanes_slow = 0;
   int deep_late = 0;
+  int tile_bands = 0;
   int skewed = 0;
 
   logic clk = 1'b0;
@@ -29,8 +30,6 @@ module tb_hte_store;
   logic [3:0][2:0]  write_row = '0;
   logic [3:0][5:0]  write_column = '0;
   logic [3:0][31:0] write_data = '0;
-  logic             level1_done = 1'b0;
-  logic             level1_done_half = 1'b0;
   logic             level2_done = 1'b0;
   logic             level2_done_half = 1'b0;
   logic             level3_done = 1'b0;
@@ -43,6 +42,8 @@ module tb_hte_store;
   logic [3:0]       band_plane_offset = '0;
   logic [7:0]       band_index = '0;
   logic             band_last = 1'b0;
+  logic [1:0]       half_taken;
+  logic [1:0]       level1_free;
   logic [1:0]       half_free;
   logic             estimate_request;
   logic             estimate_half;
@@ -99,8 +100,8 @@ module tb_hte_store;
   logic [3:0]  field_plane_offset [MAX_BANDS];
   logic [7:0]  field_index [MAX_BANDS];
   logic        field_last [MAX_BANDS];
-  int          level1_bins [MAX_BANDS][16];
-  int          deep_bins [MAX_BANDS][16];
+  int          upper_counts [MAX_BANDS][16];
+  int          level3_counts [MAX_BANDS][16];
 
   function automatic int random_coefficient();
     int exponent = $urandom_range(0, 15);
@@ -110,18 +111,18 @@ module tb_hte_store;
 
   task automatic make_band(input int band);
     for (int e = 0; e < 16; e++) begin
-      level1_bins[band][e] = 0;
-      deep_bins[band][e] = 0;
+      upper_counts[band][e] = 0;
+      level3_counts[band][e] = 0;
     end
     for (int block = 0; block < BLOCKS; block++) begin
       for (int row = 0; row < block_height(block); row++) begin
         for (int column = 0; column < block_width(block); column++) begin
           int value = random_coefficient();
           coefficient[band][block][row][column] = value;
-          if (block < 3) begin
-            level1_bins[band][bit_length(value)]++;
+          if (block < 6) begin
+            upper_counts[band][bit_length(value)]++;
           end else begin
-            deep_bins[band][bit_length(value)]++;
+            level3_counts[band][bit_length(value)]++;
           end
         end
       end
@@ -131,8 +132,18 @@ module tb_hte_store;
     field_plane_max[band] = 4'($urandom());
     field_plane_offset[band] = 4'($urandom());
     field_index[band] = 8'($urandom());
-    field_last[band] = 1'($urandom());
+    field_last[band] = tile_bands > 0 ? tile_end(band) : 1'($urandom());
   endtask
+
+  function automatic logic tile_end(input int band);
+    return tile_bands > 0 && band % tile_bands == tile_bands - 1;
+  endfunction
+
+  // The estimate sees the band's own levels 1 and 2 and the level 3 of the
+  // band before, whose rows are complete by then.
+  function automatic int histogram_count(input int band, input int bin);
+    return upper_counts[band][bin] + (band > 0 ? level3_counts[band - 1][bin] : 0);
+  endfunction
 
   function automatic logic [31:0] half_quad(input int band, input int block, input int row, input int quad_column);
     return {16'(coefficient[band][block][row][2 * quad_column + 1]), 16'(coefficient[band][block][row][2 * quad_column])};
@@ -204,24 +215,28 @@ module tb_hte_store;
   // checking
   int errors = 0;
   int cycle = 0;
+  logic finishing = 1'b0;
 
   task automatic fail(input string what);
     errors++;
-    if (errors <= 12) begin
+    if (errors <= 12 || finishing) begin
       $display("ERROR cycle %0d: %s", cycle, what);
     end
   endtask
 
-  // lifting model: input rows advance by a row clock that pauses while a
-  // band waits for its half
+  // Lifting model: input rows advance by a row clock that pauses, as the
+  // sample input does, before rows 0, 2 and 6 of a band until the store lets
+  // go of the half (half_taken, level1_free, half_free).
   typedef struct {
     int band;
     int block;
     int row;
     int column;
-    logic last_level2;
-    logic last_level3;
+    int done_level;
   } deep_write_t;
+
+  localparam int GATE_ROW [3] = '{0, 2, 6};
+  localparam int NEVER = 1 << 30;
 
   deep_write_t deep_queue [$];
   int   row_number = 0;
@@ -230,48 +245,53 @@ module tb_hte_store;
   int   skew [3];
   int   level2_done_cycle [MAX_BANDS];
   int   level3_done_cycle [MAX_BANDS];
-  int   level1_done_cycle [MAX_BANDS];
   int   band_start_cycle [MAX_BANDS];
-  int   pending_done_level [$];
-  int   pending_done_band [$];
-  int   pending_done_time [$];
+  int   taken_cycle [MAX_BANDS];
+  int   level2_pending_band [$];
+  int   level2_pending_time [$];
+  int   level3_pending_band [$];
+  int   level3_pending_time [$];
+  int   level2_last_time = 0;
+  int   level3_last_time = 0;
   int   input_stall_cycles = 0;
+  int   gate_stall_cycles [3] = '{0, 0, 0};
   int   last_deep_slot = -4;
+  int   level3_writes_taken = 0;
 
+  // The last write of a level carries its done pulse.
+  task automatic queue_deep_row(input int band, input int level, input int row);
+    int first_block = level == 2 ? 3 : 6;
+    int last_block = level == 2 ? 5 : 9;
+    int last_row = level == 2 ? 3 : 1;
+    int columns = level == 2 ? 32 : 16;
+    for (int block = first_block; block <= last_block; block++) begin
+      for (int column = 0; column < columns; column++) begin
+        deep_write_t item;
+        item.band = band;
+        item.block = block;
+        item.row = row;
+        item.column = column;
+        item.done_level = row == last_row && block == last_block && column == columns - 1 ? level : 0;
+        deep_queue.push_back(item);
+      end
+    end
+  endtask
+
+  // Level-2 row k of band n is written during input row 16n+4k+7 and level-3
+  // row m during 16n+8m+17, so level2_done comes about 2,550 cycles after the
+  // band's first word and level3_done about 3,280, as in the slice. Level-3
+  // row 1 then lands while the band is read. The last band of a tile has no
+  // following input, so all its remaining rows come at row 16n+16.
   task automatic queue_deep_rows();
-    // level-2 row k of band n during row 16n+4k+7, level-3 row m during 16n+8m+15
     for (int band = 0; band < bands; band++) begin
+      int flush_row = tile_end(band) ? 16 * band + 16 : NEVER;
       for (int k = 0; k < 4; k++) begin
-        if (row_number == 16 * band + 4 * k + 7) begin
-          for (int block = 3; block < 6; block++) begin
-            for (int column = 0; column < 32; column++) begin
-              deep_write_t item;
-              item.band = band;
-              item.block = block;
-              item.row = k;
-              item.column = column;
-              item.last_level2 = k == 3 && block == 5 && column == 31;
-              item.last_level3 = 1'b0;
-              deep_queue.push_back(item);
-            end
-          end
-        end
+        int row = 16 * band + 4 * k + 7;
+        if (row_number == (row < flush_row ? row : flush_row)) queue_deep_row(band, 2, k);
       end
       for (int m = 0; m < 2; m++) begin
-        if (row_number == 16 * band + 8 * m + 15) begin
-          for (int block = 6; block < 10; block++) begin
-            for (int column = 0; column < 16; column++) begin
-              deep_write_t item;
-              item.band = band;
-              item.block = block;
-              item.row = m;
-              item.column = column;
-              item.last_level2 = 1'b0;
-              item.last_level3 = m == 1 && block == 9 && column == 15;
-              deep_queue.push_back(item);
-            end
-          end
-        end
+        int row = 16 * band + 8 * m + 17;
+        if (row_number == (row < flush_row ? row : flush_row)) queue_deep_row(band, 3, m);
       end
     end
   endtask
@@ -297,7 +317,7 @@ module tb_hte_store;
   int   bands_read = 0;
   int   gap_credit = 0;
   int   gap_write = 0;
-  int   gap_deep = 0;
+  int   gap_level3 = 0;
   int   lane_fill [LANES];
   int   lane_stall [LANES];
 
@@ -311,10 +331,18 @@ module tb_hte_store;
   int   code_starts_seen = 0;
   int   code_delay = 0;
   int   estimate_expected_cycle [$];
-  int   estimate_expected_half [$];
+  int   estimate_expected_band [$];
 
-  // half_free history of the store
-  logic [1:0] half_free_history [16];
+  // Half flags: what the store showed, and the events that move them, by
+  // cycle modulo 16. Reads are known four cycles after their issue, so the
+  // flags are checked four cycles late against a model of their own.
+  logic [2:0][1:0] flag_history [16];
+  logic [1:0]      band_start_event [16];
+  logic [1:0]      taken_event [16];
+  logic [1:0]      level1_read_event [16];
+  logic [1:0]      last_read_event [16];
+  logic [2:0][1:0] flag_model;
+  string           flag_name [3] = '{"half_taken", "level1_free", "half_free"};
 
   // one clock edge of the models; locals are automatic so their initial values apply every cycle
   always @(posedge clk) begin
@@ -335,6 +363,13 @@ module tb_hte_store;
       end
       for (int lane = 0; lane < LANES; lane++) begin
         credit_model[lane] = CREDITS;
+      end
+      flag_model = '1;
+      for (int i = 0; i < 16; i++) begin
+        band_start_event[i] = '0;
+        taken_event[i] = '0;
+        level1_read_event[i] = '0;
+        last_read_event[i] = '0;
       end
     end else begin
       int slot;
@@ -367,7 +402,11 @@ module tb_hte_store;
       for (int lane = 0; lane < LANES; lane++) begin
         credit_pulse_history[slot][lane] = pair_credit[lane];
       end
-      half_free_history[slot] = half_free;
+      flag_history[slot] = {half_free, level1_free, half_taken};
+      band_start_event[slot] = band_start ? 2'b01 << band_half : 2'b00;
+      taken_event[slot] = code_start && code_ready ? 2'b01 << code_half : 2'b00;
+      level1_read_event[(cycle + 16 - READ_LATENCY) % 16] = '0;
+      last_read_event[(cycle + 16 - READ_LATENCY) % 16] = '0;
 
       // quad pairs against the expected order
       pair_arrived = pair_valid;
@@ -383,20 +422,19 @@ module tb_hte_store;
                            want.band, pair_block, pair_scan, pair_first, pair_last,
                            want.block, want.scan, want.first, want.last));
           end
-          if (want.block >= 3 && want.block < 6 && cycle - level2_done_cycle[want.band] < DONE_LATENCY + READ_LATENCY) begin
-            fail("level-2 block read before level2_done");
+          if (cycle - level2_done_cycle[want.band] < DONE_LATENCY + READ_LATENCY) begin
+            fail($sformatf("band %0d block %0d read before its level2_done", want.band, want.block));
           end
           if (want.block >= 6 && cycle - level3_done_cycle[want.band] < DONE_LATENCY + READ_LATENCY) begin
-            fail("level-3 block read before level3_done");
+            fail($sformatf("band %0d block %0d read before its level3_done", want.band, want.block));
           end
           pairs_received++;
           pairs_band++;
+          if (want.block == 2 && want.scan && want.last) begin
+            level1_read_event[(cycle + 16 - READ_LATENCY) % 16] = 2'b01 << (want.band % 2);
+          end
           if (want.block == 9 && want.scan && want.last) begin
-            // the half was freed the cycle after the last read was issued
-            if (half_free_history[(cycle + 13) % 16][want.band % 2] !== 1'b1 ||
-                half_free_history[(cycle + 12) % 16][want.band % 2] !== 1'b0) begin
-              fail("half_free did not rise the cycle after the last read");
-            end
+            last_read_event[(cycle + 16 - READ_LATENCY) % 16] = 2'b01 << (want.band % 2);
             if (pairs_band != 1024) fail($sformatf("%0d quad pairs in band %0d", pairs_band, want.band));
             pairs_band = 0;
             reading_band = -1;
@@ -416,22 +454,20 @@ module tb_hte_store;
         pair_t next = expected[0];
         logic credit_short = 1'b0;
         logic write_wait = pending_history[(x + 16) % 16][reading_band % 2];
-        logic deep_wait = 1'b0;
+        logic level3_wait = next.block >= 6 && x < level3_done_cycle[reading_band] + DONE_LATENCY;
         for (int lane = 0; lane < LANES; lane++) begin
           if (credit_model[lane] == 0) credit_short = 1'b1;
         end
-        if (next.block >= 3 && next.block < 6) deep_wait = x < level2_done_cycle[reading_band] + DONE_LATENCY;
-        if (next.block >= 6) deep_wait = x < level3_done_cycle[reading_band] + DONE_LATENCY;
         if (pair_valid) begin
           if (credit_short) fail("read issued without a credit from every lane");
           if (write_wait) fail("read issued while a write waited in its half");
         end else begin
-          if (!credit_short && !write_wait && !deep_wait) begin
+          if (!credit_short && !write_wait && !level3_wait) begin
             fail($sformatf("idle read cycle %0d without a reason (next block %0d scan %0d)", x, next.block, next.scan));
           end
           if (credit_short) gap_credit++;
           else if (write_wait) gap_write++;
-          else if (deep_wait) gap_deep++;
+          else gap_level3++;
         end
       end
 
@@ -441,23 +477,26 @@ module tb_hte_store;
         if (credit_model[lane] > CREDITS) fail("credit model above its start");
       end
 
-      // half_free, checked one cycle after each change it must show
-      for (int half = 0; half < 2; half++) begin
-        if (half_free_history[(cycle + 15) % 16][half] === 1'b1 && !half_free[half]) begin
-          if (!(band_start_cycle[bands_started - 1] == cycle - 1 && (bands_started - 1) % 2 == half)) begin
-            fail("half_free fell without a band_start");
+      // half flags of cycle x against their model
+      if (x >= 1) begin
+        int previous = (x + 15) % 16;
+        flag_model[0] = (flag_model[0] & ~band_start_event[previous]) | taken_event[previous];
+        flag_model[1] = (flag_model[1] & ~taken_event[previous]) | level1_read_event[previous];
+        flag_model[2] = (flag_model[2] & ~taken_event[previous]) | last_read_event[previous];
+        for (int flag = 0; flag < 3; flag++) begin
+          if (flag_history[(x + 16) % 16][flag] !== flag_model[flag]) begin
+            fail($sformatf("%s %b at cycle %0d, expected %b", flag_name[flag], flag_history[(x + 16) % 16][flag], x, flag_model[flag]));
+            flag_model[flag] = flag_history[(x + 16) % 16][flag];
           end
         end
-      end
-      if (band_start && !half_free_history[(cycle + 15) % 16][band_half] && cycle > 1) begin
-        fail("band_start into a half that was not free");
       end
 
       // estimate request and histogram reads
       if (estimate_expected_cycle.size() > 0 && estimate_expected_cycle[0] == cycle) begin
-        if (!estimate_request) fail("estimate_request missing three cycles after level1_done");
+        if (!estimate_request) fail($sformatf("estimate_request of band %0d missing three cycles after level2_done",
+                                              estimate_expected_band[0]));
         void'(estimate_expected_cycle.pop_front());
-        void'(estimate_expected_half.pop_front());
+        void'(estimate_expected_band.pop_front());
       end else if (estimate_request) begin
         fail("estimate_request at an unexpected cycle");
       end
@@ -473,17 +512,22 @@ module tb_hte_store;
         hist_reads_left = 16;
       end
       if (hist_check_bin >= 0) begin
-        int want = level1_bins[hist_band][hist_check_bin] + (hist_band > 0 ? deep_bins[hist_band - 1][hist_check_bin] : 0);
+        int want = histogram_count(hist_band, hist_check_bin);
         if (int'(hist_count) != want) begin
           fail($sformatf("band %0d bin %0d: hist_count %0d, expected %0d", hist_band, hist_check_bin, hist_count, want));
         end
       end
 
-      // code_ready: some band has its estimate and has not started
-      if (code_ready !== (estimates_seen > code_starts_seen)) begin
-        fail($sformatf("code_ready %0b with %0d estimates and %0d starts", code_ready, estimates_seen, code_starts_seen));
+      // code_ready: the next band to code has had its level2_done seen
+      if (code_starts_seen < bands &&
+          code_ready !== (cycle >= level2_done_cycle[code_starts_seen] + DONE_LATENCY)) begin
+        fail($sformatf("code_ready %0b for band %0d, level2_done at cycle %0d", code_ready, code_starts_seen,
+                       level2_done_cycle[code_starts_seen]));
       end
-      if (code_ready) begin
+      if (code_starts_seen >= bands && code_ready) begin
+        fail("code_ready with every band taken");
+      end
+      if (code_ready && code_starts_seen < bands) begin
         int band = code_starts_seen;
         if (code_half !== 1'(band % 2) || code_budget !== field_budget[band] ||
             code_band_index !== field_index[band] || code_band_last !== field_last[band]) begin
@@ -492,6 +536,7 @@ module tb_hte_store;
       end
 
       if (code_start) begin
+        taken_cycle[code_starts_seen] = cycle;
         code_starts_seen++;
       end
 
@@ -539,15 +584,22 @@ module tb_hte_store;
       // lifting: row clock, level-1 writes on ports 0 to 2, deep writes on port 3
       write_valid <= '0;
       band_start <= 1'b0;
-      level1_done <= 1'b0;
       level2_done <= 1'b0;
       level3_done <= 1'b0;
       begin
         logic tick = 1'b1;
         int   band_row = row_number % 16;
         int   new_band = row_number / 16;
-        if (row_slot == 0 && band_row == 0 && new_band < bands && bands_started == new_band) begin
-          if (half_free[new_band % 2]) begin
+        if (row_slot == 0 && new_band < bands && (band_row == GATE_ROW[1] || band_row == GATE_ROW[2])) begin
+          int gate = band_row == GATE_ROW[1] ? 1 : 2;
+          if (!(gate == 1 ? level1_free[new_band % 2] : half_free[new_band % 2])) begin
+            tick = 1'b0;
+            input_stall_cycles++;
+            gate_stall_cycles[gate]++;
+          end
+        end
+        if (row_slot == 0 && band_row == GATE_ROW[0] && new_band < bands && bands_started == new_band) begin
+          if (half_taken[new_band % 2]) begin
             band_start <= 1'b1;
             band_half <= 1'(new_band % 2);
             band_budget <= field_budget[new_band];
@@ -561,6 +613,7 @@ module tb_hte_store;
           end else begin
             tick = 1'b0;
             input_stall_cycles++;
+            gate_stall_cycles[0]++;
           end
         end
         if (tick && lanes_slow && $urandom_range(0, 99) < 3) begin
@@ -589,13 +642,6 @@ module tb_hte_store;
                 write_data[port] <= half_quad(band, port, row, column);
               end
             end
-            if (row == 7 && row_slot == ROW_CYCLES - 1) begin
-              level1_done <= 1'b1;
-              level1_done_half <= 1'(band % 2);
-              level1_done_cycle[band] = cycle + 1;
-              estimate_expected_cycle.push_back(cycle + 1 + DONE_LATENCY);
-              estimate_expected_half.push_back(band % 2);
-            end
           end
 
           // port 3 fills the free slot of each bank while level 1 writes, else runs free
@@ -611,10 +657,20 @@ module tb_hte_store;
               write_column[3] <= 6'(item.column);
               write_data[3] <= half_quad(item.band, item.block, item.row, item.column);
               last_deep_slot = row_slot;
-              if (item.last_level2 || item.last_level3) begin
-                pending_done_level.push_back(item.last_level2 ? 2 : 3);
-                pending_done_band.push_back(item.band);
-                pending_done_time.push_back(cycle + 1 + (deep_late ? $urandom_range(0, 2500) : 0));
+              if (item.block >= 6 && taken_cycle[item.band] <= cycle) begin
+                level3_writes_taken++;
+              end
+              if (item.done_level == 2) begin
+                int done_time = cycle + 1 + (deep_late ? $urandom_range(0, 300) : 0);
+                level2_last_time = done_time > level2_last_time ? done_time : level2_last_time + 1;
+                level2_pending_band.push_back(item.band);
+                level2_pending_time.push_back(level2_last_time);
+              end
+              if (item.done_level == 3) begin
+                int done_time = cycle + 1 + (deep_late ? $urandom_range(0, 2500) : 0);
+                level3_last_time = done_time > level3_last_time ? done_time : level3_last_time + 1;
+                level3_pending_band.push_back(item.band);
+                level3_pending_time.push_back(level3_last_time);
               end
             end
           end
@@ -628,23 +684,22 @@ module tb_hte_store;
         end
       end
 
-      // deep done pulses, possibly held back
-      for (int i = 0; i < pending_done_time.size(); i++) begin
-        if (pending_done_time[i] <= cycle + 1) begin
-          if (pending_done_level[i] == 2) begin
-            level2_done <= 1'b1;
-            level2_done_half <= 1'(pending_done_band[i] % 2);
-            level2_done_cycle[pending_done_band[i]] = cycle + 1;
-          end else begin
-            level3_done <= 1'b1;
-            level3_done_half <= 1'(pending_done_band[i] % 2);
-            level3_done_cycle[pending_done_band[i]] = cycle + 1;
-          end
-          pending_done_time.delete(i);
-          pending_done_level.delete(i);
-          pending_done_band.delete(i);
-          break;
-        end
+      // done pulses in band order, possibly held back
+      if (level2_pending_time.size() > 0 && level2_pending_time[0] <= cycle + 1) begin
+        int band = level2_pending_band.pop_front();
+        void'(level2_pending_time.pop_front());
+        level2_done <= 1'b1;
+        level2_done_half <= 1'(band % 2);
+        level2_done_cycle[band] = cycle + 1;
+        estimate_expected_cycle.push_back(cycle + 1 + DONE_LATENCY);
+        estimate_expected_band.push_back(band);
+      end
+      if (level3_pending_time.size() > 0 && level3_pending_time[0] <= cycle + 1) begin
+        int band = level3_pending_band.pop_front();
+        void'(level3_pending_time.pop_front());
+        level3_done <= 1'b1;
+        level3_done_half <= 1'(band % 2);
+        level3_done_cycle[band] = cycle + 1;
       end
     end
   endtask
@@ -658,14 +713,16 @@ module tb_hte_store;
     end
     if ($value$plusargs("deep_late=%d", deep_late)) begin
     end
+    if ($value$plusargs("tile_bands=%d", tile_bands)) begin
+    end
     if ($value$plusargs("skewed=%d", skewed)) begin
     end
     void'($urandom(seed));
     for (int band = 0; band < bands; band++) begin
       make_band(band);
-      level1_done_cycle[band] = 1 << 30;
-      level2_done_cycle[band] = 1 << 30;
-      level3_done_cycle[band] = 1 << 30;
+      level2_done_cycle[band] = NEVER;
+      level3_done_cycle[band] = NEVER;
+      taken_cycle[band] = NEVER;
     end
     repeat (3) @(negedge clk);
     reset_n = 1'b1;
@@ -678,12 +735,15 @@ module tb_hte_store;
   end
 
   task automatic finish_test();
+    finishing = 1'b1;
     if (bands_read != bands) fail($sformatf("%0d of %0d bands read", bands_read, bands));
     if (estimates_seen != bands) fail("estimate count");
+    if (code_starts_seen != bands) fail("code_start count");
     if (expected.size() != 0) fail("quad pairs missing");
     if (queue_peak > 8) fail("queue model above its depth");
-    $display("store: %0d bands, %0d quad pairs, queue peak %0d, input stall %0d cycles, read gaps: credit %0d write %0d deep %0d",
-             bands_read, pairs_received, queue_peak, input_stall_cycles, gap_credit, gap_write, gap_deep);
+    $display("store: %0d bands, %0d quad pairs, queue peak %0d, input stall %0d cycles (rows 0/2/6: %0d %0d %0d), read gaps: credit %0d write %0d level 3 %0d, level-3 writes after the take %0d",
+             bands_read, pairs_received, queue_peak, input_stall_cycles, gate_stall_cycles[0], gate_stall_cycles[1],
+             gate_stall_cycles[2], gap_credit, gap_write, gap_level3, level3_writes_taken);
     if (errors == 0) begin
       $display("PASS tb_hte_store seed %0d", seed);
     end else begin
