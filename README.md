@@ -16,29 +16,31 @@ count alone (`signoff/pending`). Every other check passes.
 
 ## Targets and results
 
-Figures are from the whole sign-off run 19 at commit 089c025 (RTL frozen at
-1260039), unless a row names another run.
+Figures are from the whole sign-off run 21 at commit e7c3ead (RTL of commit
+2195d96, changed after the freeze at 1260039 for the review cases listed in
+the specification), unless a row names another run.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Setup, `clk` at 8.695 ns, slow corner with OCV | 0 ns | +1.139 ns (func), +1.783 ns (shift) |
-| Hold, fast corner | 0 ns | +0.046 ns |
+| Setup, `clk` at 8.695 ns, slow corner with OCV | 0 ns | +1.003 ns (func), +2.602 ns (shift) |
+| Hold, fast corner | 0 ns | +0.028 ns |
 | Ring clock, 25 ns | met | met (slack check, every mode and corner) |
 | Sustained input | 2,048 cycles a band | 2,048 (`bench_band_cycles`) |
 | Input stall in the workload | 0 cycles | 0 (`bench_input_stall_cycles`) |
-| Packer loop in one cycle, no exception | single cycle | worst slack +1.51 ns on the routed database of run 18 (`make check-route`) |
-| Output bit-exact against the model | every word | every word of twelve bench runs, RTL and netlists |
-| Static IR drop | 3% a rail | 0.58% (6.9 mV) |
-| Outline | 1.3:1, 53% utilization | 3,088.32 x 2,373.84 um (1.301), 52.8% |
-| Cells | 62,000 planned (93,000 allowed) | 135,673 (buffers and ties aside), **open** |
-| Mutants caught | 26 of 30, 14 of 20 control | pass |
-| Line and branch coverage | 90% | pass |
+| Packer loop in one cycle, no exception | single cycle | worst slack +1.347 ns on the routed database of run 20 (`make check-route`) |
+| Output bit-exact against the model | every word | every word of the eleven bench runs, RTL and netlists |
+| Static IR drop | 3% a rail | 0.61% (7.3 mV) |
+| Outline | 1.3:1, 53% utilization | 3,088.32 x 2,373.84 um (1.301), 53.0% |
+| Cells | 62,000 planned (93,000 allowed) | 137,690 (buffers and ties aside), **open** |
+| Mutants caught | 85% of all, 70% of control | 26 of 30, 19 of 20 control |
+| Line and branch coverage | 90% | 98.9% of lines, 98.0% of branches |
 | DRC, LVS, antennas, routing | none | none |
-| Power on the workload | | 141 mW |
+| Power on the workload | | 127 mW |
 
 The slice is one level, so the sign-off's timing is already flat. The cell
 count is open at 2.2 times the ceiling. Runs 9 to 11 in `runs/` give the
-counts for one to three lanes and why two lanes stay.
+counts for one to three lanes and why two lanes stay. The sign-off commands
+and figures of each run are in `runs/` (run 21 in `runs/20_review_cases.rst`).
 
 ## Layout of the repository
 
@@ -89,6 +91,7 @@ what it reads changes:
 | `xcheck` | four-state simulation from reset, no control output unknown |
 | `signoff` | the views, the own checks above and the whole sign-off |
 | `bench` | the top-level testbench runs |
+| `units` | the unit testbenches, with a test of two slices on one ring |
 
 ## Hand-off
 
@@ -101,9 +104,24 @@ are under `build/signoff/` after `make signoff`; short excerpts are in
 ## Status
 
 Closed: specification, model and decoder conformance, the whole RTL (frozen
-at 1260039), the testbench with mutants and coverage, constraints for both
-modes, scan, clock trees, routing, GDS and every sign-off check but one.
+at 1260039 and changed since for the review cases that the specification's
+RTL freeze section lists), the testbench with mutants and coverage,
+constraints for both modes, scan, clock trees, routing, GDS and every
+sign-off check but one.
 
 Open: the cell count. The largest parts are each lane's cleanup coder and
 buffer writer, the lifting's level-2/3 engine and the store's histogram and
 write queues.
+
+Known weaknesses:
+
+* The plane estimate takes the 256 level-3 coefficients of a band from the
+  band before, and its byte formula underestimates some contents (fine
+  textures, sharp steps after a dark band), so such a band can still go out
+  empty; the overrun is counted.
+* The margin for packer stalls at the next band's word 256 is 625 cycles on
+  the workload and 376 on the noise run (run 20), one budget shared with
+  `cod_ready` holds.
+* Mutants 4, 5, 10, 24 and 111 survive the bench. Mutant 10 fails the
+  store's unit test, 5 and 111 are argued unobservable at the ports in the
+  run records, and 4 and 24 have neither a test nor an argument yet.
