@@ -5,7 +5,7 @@ Six cases worked through the plan (review findings 28 to 30 and the three
 that did not hold) asked for a test each. Three of the tests failed on the
 RTL frozen at 1260039, and the RTL was changed for them (see the RTL freeze
 section of the specification). The routed block of the changed RTL (commit
-2195d96) went through the whole sign-off at commit e7c3ead, with
+2195d96) went through the whole sign-off at commit 470fb31, with
 ``--record``; the run table calls the layout run 20 and the sign-off run 21.
 
 Cases and tests

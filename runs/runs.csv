@@ -19,4 +19,4 @@ run,rtl,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 18,as run 17; core 3048.00 um (outline at RTL freeze),route,1.15,0.000,0.04,6 tracks on 6 edges,0,2658426,53.0,runs/18_frozen_outline.rst
 19,run 18 through the whole sign-off at commit 089c025,sign-off,1.139,0.000,0.046,,0,2658448,52.8,runs/19_signoff.rst
 20,RTL of 2195d96 (review cases); frozen outline and settings,route,1.06,0.000,0.06,1 track on 1 edge,0,2671374,53.0,runs/20_review_cases.rst
-21,run 20 through the whole sign-off at commit e7c3ead,sign-off,1.003,0.000,0.028,,0,2671370,53.0,runs/20_review_cases.rst
+21,run 20 through the whole sign-off at commit 470fb31,sign-off,1.003,0.000,0.028,,0,2671370,53.0,runs/20_review_cases.rst

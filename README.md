@@ -16,7 +16,7 @@ count alone (`signoff/pending`). Every other check passes.
 
 ## Targets and results
 
-Figures are from the whole sign-off run 21 at commit e7c3ead (RTL of commit
+Figures are from the whole sign-off run 21 at commit 470fb31 (RTL of commit
 2195d96, changed after the freeze at 1260039 for the review cases listed in
 the specification), unless a row names another run.
 
