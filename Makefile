@@ -108,6 +108,7 @@ units:
 
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	$(MAKE) units
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) early

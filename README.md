@@ -70,7 +70,7 @@ The test command is:
     make ci
 
 It runs the sign-off's lock, design, bench, coverage and mutant checks, the
-flow through placement, the equivalence of the placed netlist with the RTL,
+unit testbenches, the flow through placement, the equivalence of the placed netlist with the RTL,
 the sign-off's early check on the placed design, the floorplan check and the
 model's tests. `.ci/run` installs what it needs and calls it.
 
