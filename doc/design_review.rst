@@ -184,10 +184,12 @@ only the requirements and the specification. Its findings and their outcome:
        so a band with all its energy in levels 2 and 3 is underestimated by
        several planes and can go out empty.
      - medium
-     - None. The band's own level-2 bins are not complete until three rows
-       after the band, which would delay the lanes. Real content has energy
-       at level 1 as well, and the overrun is counted.
-     - Not tested. Listed as a known weakness.
+     - At first none, because the band's own level-2 bins come three rows
+       after the band. Since finding 28 the lanes wait for them, so only the
+       256 level-3 coefficients of the first band are left unestimated; the
+       overrun is counted.
+     - Bench run ``limits`` (deep detail as the first band after ``rst_n``).
+       The level-3 part is listed as a known weakness.
    * - 19
      - A lane whose cleanup overflowed kept packing and stalling, and with
        PLANES = 0x00 on noise the stalls exceeded the band's margin, so the
