@@ -293,8 +293,9 @@ were fixed; the other three did not hold, and each got the test that shows it.
        come from the band before (see finding 31 for why the lanes do not
        wait for level 3).
      - Model test of the flat band and the ``blocks`` content; bench run
-       ``deepdetail`` (the same content after a flat band, as a tile's first
-       band and after ``rst_n``), which failed on the previous RTL.
+       ``limits``, whose deep-detail part (the same content after a flat
+       band, as a tile's first band and after ``rst_n``) failed on the
+       previous RTL.
    * - 29
      - Lane 0 with 1,500 cleanup, 150 SigProp and 420 MagRef bytes against a
        budget of 1,700: the refinement fronts met, both refinement
@@ -305,8 +306,8 @@ were fixed; the other three did not hold, and each got the test that shows it.
        writes over its bytes, so the two-pass candidate needs only the
        cleanup and SigProp bytes to fit.
      - Model tests of the fit rules; lane unit test with bands built to
-       2,048 and 2,049 bytes on each rule; bench run ``twopass``, which
-       failed on the previous RTL.
+       2,048 and 2,049 bytes on each rule; bench run ``limits``, whose
+       two-pass part failed on the previous RTL.
    * - 30
      - After power-up with no commit, and after ``ring_rst_n`` followed by
        ``rst_n``, the clk side fetched the ring side's reset values, which
@@ -315,15 +316,17 @@ were fixed; the other three did not hold, and each got the test that shows it.
      - The ring side answers the fetch only once a set has been committed
        since its own reset (bit 1 of COMMIT).
      - Ring unit test (power-up, ``ring_rst_n`` then ``rst_n``, the COMMIT
-       bits); bench run ``powerup``, which failed on the previous RTL.
+       bits); bench run ``reset_ring``, whose power-up part failed on the
+       previous RTL.
 
 Cases that did not hold for the plan:
 
-* A budget change at every tile with ``cod_ready`` held low, so that up to
-  five bands are in flight, did not move a band onto the next tile's budget,
+* A budget change at every tile with ``cod_ready`` held low, so that a band
+  starts while the band two before it is still being coded, did not move a
+  band onto the next tile's budget,
   because rate control latches the budget when it starts the lanes. Bench
-  run ``tilebudgets`` (twelve one-band tiles, each with its own budget)
-  passes, and fails on a copy of the RTL that reads the budget from the
+  run ``commits`` passes (it ends with twelve one-band tiles, each with its
+  own budget), and fails on a copy of the RTL that reads the budget from the
   store at the choice.
 * A ``ring_rst_n`` in the middle of a frame passing through one slice did
   not send a false frame to the next, because the receiver waits for the
@@ -332,9 +335,9 @@ Cases that did not hold for the plan:
   a copy whose receiver does not wait.
 * A pause of the input while a band's deep rows were incomplete did not let
   the lanes read unwritten level-2 or level-3 coefficients, because deep
-  blocks wait for their level. Bench run ``pause`` stops the input for
-  1,000 to 2,000 cycles at five points of a band and after a tile's last
-  band.
+  blocks wait for their level. Bench run ``stalls`` ends by stopping the
+  input for 1,000 to 2,000 cycles at five points of a band and after a
+  tile's last band.
 
 Findings on the revised plan
 ----------------------------

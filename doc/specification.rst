@@ -442,7 +442,7 @@ here with it.
    * - 2195d96
      - Estimate from the band's own level-1 and level-2 bins, lanes started
        on ``level2_done``, the store half released in three steps.
-     - Design review findings 28 and 31; bench runs ``deepdetail`` and
+     - Design review findings 28 and 31; bench runs ``limits`` and
        ``noise``.
    * - 2195d96
      - SigProp priority over MagRef in the lane buffer, and a third fit flag.
