@@ -100,3 +100,13 @@ histogram half bit) survives the bench, because a few counts of the
 level-3 set rarely move the plane. A copy of the store with that half bit
 forced for the same coefficient fails 15 of the 18 runs of the store's unit
 test, which sign-off's mutant check does not run.
+
+Continuous integration
+----------------------
+
+``.ci/run`` passed from a clean clone of commit 10c6363 in about 22 minutes, with
+the unit testbenches now part of ``make ci`` (about three of those minutes):
+sign-off's lock, design, bench, coverage and mutant checks, every unit
+testbench, the flow through placement, equivalence of the placed netlist,
+the early sign-off on the placed DEF, the floorplan and scan check and 394
+model tests. That is a little over the 20 minutes that CI aims at.
