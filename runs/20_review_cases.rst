@@ -101,6 +101,30 @@ level-3 set rarely move the plane. A copy of the store with that half bit
 forced for the same coefficient fails 15 of the 18 runs of the store's unit
 test, which sign-off's mutant check does not run.
 
+Mutant survivors
+----------------
+
+Sign-off's mutant check passed with five survivors. Mutants 5 and 111 are the
+ones earlier records argue unobservable at the ports. For the other three:
+
+* Mutant 10 holds a half bit of the level-3 histogram at 1, so some level-3
+  counts land in the other half's set. A few counts seldom move a band's
+  plane, so the bench passes. A copy of the store with the same fault fails
+  15 of the 18 runs of the store's unit test, which compares every bin.
+* Mutant 4 holds bit 13 of a lane's joined MEL code at 1. The packer takes
+  only as many bits as the code's length, and that length is at most 11: a
+  significant symbol at the top MEL state gives 6 bits and lowers the state,
+  and the only symbol that can follow it in the same quad pair, the initial
+  line pair's second-u event, gives at most 5. A probe in the bench saw at
+  most 11 bits (run ``limits``), so bit 13 is never read.
+* Mutant 24 writes one data bit of slot 0 of a lifting ring-write queue on
+  every push, also on pushes into slot 1. That matters only while slot 0 is
+  still unread, which needs two entries in the queue. A probe in the
+  ``workload``, ``stalls``, ``limits`` and ``tiles`` runs never saw either
+  ring queue hold two entries, because the memory schedule of the lifting
+  depends only on the input's timing. This is an observation of those runs,
+  not a proof.
+
 Continuous integration
 ----------------------
 

@@ -123,5 +123,5 @@ Known weaknesses:
   the workload and 376 on the noise run (run 20), one budget shared with
   `cod_ready` holds.
 * Mutants 4, 5, 10, 24 and 111 survive the bench. Mutant 10 fails the
-  store's unit test, 5 and 111 are argued unobservable at the ports in the
-  run records, and 4 and 24 have neither a test nor an argument yet.
+  store's unit test, 4, 5 and 111 are argued unobservable at the ports in the
+  run records, and 24 rests on a probe of four runs, not a proof.
