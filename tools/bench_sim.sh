@@ -31,8 +31,10 @@ files="$build/bench.f"
 failed=0
 for test in "${tests[@]}"; do
   log="$build/$test.4state.log"
+  # poppy prints a failed assertion and goes on, then exits 1 at the end
   poppy sim -f "$files" --top hte_slice_tb --seed "$seed" --threads 2 +notimingchecks +test="$test" +seed="$seed" > "$log" 2>&1
-  if [ "$(tail -n 1 "$log")" = "BENCH PASS" ]; then
+  status=$?
+  if [ "$status" -eq 0 ] && grep -qx 'BENCH PASS' "$log" && ! grep -q 'BENCH FAIL' "$log"; then
     echo "$test pass"
   else
     echo "$test FAIL $(grep -m 1 -E '^ERROR|rror' "$log")"
