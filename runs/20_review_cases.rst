@@ -31,7 +31,14 @@ The first bench failures read:
    ERROR (test powerup): sample word 0 accepted 3 cycles into a wait of 5000 in which none may be
 
 These runs were later folded into ``limits``, ``reset_ring``, ``commits`` and
-``stalls``, because sign-off takes at most 12 bench runs.
+``stalls``, because sign-off takes at most 12 bench runs. A partial sign-off
+(lock, design, bench, coverage and mutants) on the 16 separate runs had
+failed on exactly that:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed
+           fail bench/runs: 16 runs (at most 12)
 
 The lane start
 --------------
