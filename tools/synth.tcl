@@ -38,6 +38,17 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# unit report
+# With UNIT_REPORT set, the units keep their borders, each built where it stands, so the cell count
+# of each can be read. That netlist is for the report alone and never goes to the layout.
+if {[info exists ::env(UNIT_REPORT)]} {
+  set_keep_hierarchy -in_place {
+    hte_dwt hte_smp hte_store hte_rate hte_cod hte_ring hte_pt
+    hte_lane hte_lane_queue hte_lane_decode hte_lane_cleanup hte_lane_refine
+    hte_lane_magsgn_packer hte_lane_vlc_packer hte_lane_writer
+  }
+}
+
 read_rtl -top hte_slice {*}$sources
 read_sdc -read_dir /opt/signoff $root/constraints/hte_slice.func.sdc
 
