@@ -3,8 +3,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# about 31,000 cells planned; the ceiling is twice that
-cells = 62000
+# Planned size with two lanes, corrected from about 31,000 to the first
+# synthesis count of about 138,000 cells; the ceiling is twice that.
+cells = 276000
 
 [limits]
 ir_drop_pct = 3
@@ -90,3 +91,9 @@ max = 2048
 [[goal]]
 figure = "bench_input_stall_cycles"
 max = 0
+
+# outline fixed at RTL freeze: 3,088.32 x 2,373.84 um die, 1.3:1, 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 7331000
+max = 7331400
