@@ -2,10 +2,15 @@
 include tools/tools.mk
 
 DESIGN := hte_slice
-FLOW := build/flow
+FLOW ?= build/flow
+export FLOW_RESULTS := $(FLOW)
 HASH := $(FLOW)/hash
 LOGS := $(FLOW)/logs
 CONFIG := signoff/$(DESIGN).toml
+
+# the database that the views, the picture, the own checks and sign-off read: the ECO stage's
+FINAL_DB := $(FLOW)/11_eco.odb
+FINAL_DEF := $(FLOW)/$(DESIGN).eco.def
 
 RTL := rtl/hte_pkg.sv $(filter-out rtl/hte_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := $(wildcard constraints/$(DESIGN).*.sdc)
@@ -53,10 +58,11 @@ $(eval $(call stage,4_scan,scan_swap,$(FLOW)/3_pins.odb))
 $(eval $(call stage,5_pdn,pdn,$(FLOW)/4_scan.odb))
 floorplan: $(FLOW)/5_pdn.odb
 
-# placement: a first global placement, the chains stitched on it, then the final placement
+# placement: a first global placement, the chains stitched on it, spare cells, then the final placement
 $(eval $(call stage,6_global,global_place,$(FLOW)/5_pdn.odb))
 $(eval $(call stage,7_stitched,scan_stitch,$(FLOW)/6_global.odb))
-$(eval $(call stage,8_place,place,$(FLOW)/7_stitched.odb))
+$(eval $(call stage,7_spares,spares,$(FLOW)/7_stitched.odb))
+$(eval $(call stage,8_place,place,$(FLOW)/7_spares.odb))
 $(FLOW)/$(DESIGN).place.def $(FLOW)/$(DESIGN).place.v: $(FLOW)/8_place.odb
 place: $(FLOW)/8_place.odb
 	@cat $(FLOW)/reports/place_slack.rpt
@@ -83,9 +89,9 @@ check-floorplan: $(FLOW)/$(DESIGN).place.def
 xcheck:
 	XCHECK_BUILD=build/xcheck tools/xcheck.sh
 
-# scan shift through every chain of the placed netlist
-scan-check: $(FLOW)/$(DESIGN).place.v
-	tools/scan_shift.sh $(FLOW)/$(DESIGN).place.v $(LOGS)/scan_stitch.log
+# scan shift through every chain of the final netlist
+scan-check: $(FLOW)/$(DESIGN).v
+	tools/scan_shift.sh $(FLOW)/$(DESIGN).v $(LOGS)/scan_stitch.log
 
 lock:
 	signoff validate $(CONFIG)
@@ -120,7 +126,7 @@ clean:
 
 # clock tree: trees, the SDC again against them, repair at both corners
 .PHONY: cts
-LATE := flow/corners.tcl flow/timing_report.tcl flow/clock_report.tcl
+LATE := flow/corners.tcl flow/timing_report.tcl flow/clock_report.tcl flow/memory_hold.tcl flow/parasitics.tcl
 $(eval $(call stage,9_cts,cts,$(LATE) $(FLOW)/8_place.odb))
 cts: $(FLOW)/9_cts.odb
 	@cat $(FLOW)/reports/cts_slack.rpt $(FLOW)/reports/cts_clocks.rpt
@@ -132,43 +138,99 @@ $(FLOW)/$(DESIGN).route.def: $(FLOW)/10_route.odb
 route: $(FLOW)/10_route.odb
 	@cat $(FLOW)/reports/global_route_slack.rpt $(FLOW)/reports/route_slack.rpt
 
-# hand-off views: GDS, netlist, constraints, abstract, and Liberty at each corner
-.PHONY: finish
+# post-route ECO: repair on extracted wires, incremental route of the touched nets, fill
+.PHONY: eco
+$(eval $(call stage,11_eco,eco,$(LATE) $(FLOW)/10_route.odb))
+$(FLOW)/$(DESIGN).eco.def: $(FLOW)/11_eco.odb
+
+# each mode's timing at both corners, before and after the ECO
+MODE_TIMING := $(call hashed,flow/mode_timing.tcl $(COMMON) $(SDC) $(LATE))
+$(FLOW)/reports/route_%_slack.rpt: $(MODE_TIMING) $(call hashed,$(FLOW)/10_route.odb)
+	MODE=$* TAG=route LAYOUT=$(FLOW)/10_route.odb $(PNR_RUN) flow/mode_timing.tcl > $(LOGS)/route_$*_timing.log 2>&1 || (tail -20 $(LOGS)/route_$*_timing.log; exit 1)
+$(FLOW)/reports/eco_%_slack.rpt: $(MODE_TIMING) $(call hashed,$(FLOW)/11_eco.odb)
+	MODE=$* TAG=eco LAYOUT=$(FLOW)/11_eco.odb $(PNR_RUN) flow/mode_timing.tcl > $(LOGS)/eco_$*_timing.log 2>&1 || (tail -20 $(LOGS)/eco_$*_timing.log; exit 1)
+
+eco: $(FLOW)/11_eco.odb $(foreach tag,route eco,$(foreach mode,func shift,$(FLOW)/reports/$(tag)_$(mode)_slack.rpt))
+	@cat $(FLOW)/reports/eco_hold_spread.rpt
+	@for file in $^; do case $$file in *_slack.rpt) echo "$$file"; cat $$file;; esac; done
+
+# hand-off views, each written from the final database or its DEF, and gathered with the
+# sign-off report of the same run
+SIGNOFF_DIR := build/signoff/$(DESIGN)
+
+.PHONY: finish handoff
 MACRO_NAMES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-VIEW_SDC := $(FLOW)/views/$(DESIGN).func.sdc
+KIT_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACRO_NAMES),$(SRAM)/lef/$(macro).lef)
+FAST_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach macro,$(MACRO_NAMES),$(MEMORIES)/$(macro)_fast_1p32V_m55C.lib)
+VIEW_INPUTS := $(call hashed,flow/final_db.tcl $(COMMON) $(KIT_LEFS) $(SLOW_LIBS)) $(HASH)/final.odb.sha256
+TIMING_INPUTS := $(call hashed,flow/corners.tcl flow/parasitics.tcl $(FAST_LIBS) $(PLATFORM)/setRC.tcl $(PLATFORM)/rcx_patterns.rules /opt/signoff/sdc.tcl)
 
-$(FLOW)/$(DESIGN).gds: $(call hashed,$(FLOW)/$(DESIGN).route.def flow/stream_gds.py)
-	$(PYTHON_EXE) flow/stream_gds.py --def $(FLOW)/$(DESIGN).route.def --map $(PLATFORM)/sg13g2.map \
+# The final database and DEF are hashed under fixed names too, so that the views follow FINAL_DB
+# and FINAL_DEF when they are pointed back to an earlier choice.
+$(HASH)/final.odb.sha256: $(FINAL_DB) FORCE
+$(HASH)/final.def.sha256: $(FINAL_DEF) FORCE
+$(HASH)/final.odb.sha256 $(HASH)/final.def.sha256:
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Views run side by side under make -j, so each takes fewer threads than a stage.
+export VIEW_THREADS ?= 4
+
+# GDS with the cells' and memories' layouts
+$(FLOW)/$(DESIGN).gds: $(HASH)/final.def.sha256 $(call hashed,flow/stream_gds.py $(PLATFORM)/sg13g2.map $(KIT_LEFS) \
+  $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACRO_NAMES),$(SRAM)/gds/$(macro).gds))
+	$(PYTHON_EXE) flow/stream_gds.py --def $(FINAL_DEF) --map $(PLATFORM)/sg13g2.map \
 	  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --gds $(PLATFORM)/gds/sg13g2_stdcell.gds \
 	  $(foreach macro,$(MACRO_NAMES),--lef $(SRAM)/lef/$(macro).lef --gds $(SRAM)/gds/$(macro).gds) \
 	  --out $@ > $(LOGS)/stream.log 2>&1 || (tail -20 $(LOGS)/stream.log; exit 1)
 
-$(FLOW)/$(DESIGN).v $(FLOW)/$(DESIGN).sdc $(FLOW)/$(DESIGN).lef &: $(call hashed,flow/finish.tcl $(COMMON) $(SDC) $(LATE) $(FLOW)/10_route.odb)
-	$(PNR_RUN) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || (tail -20 $(LOGS)/finish.log; exit 1)
+# netlist and abstract
+$(FLOW)/$(DESIGN).v $(FLOW)/$(DESIGN).lef &: $(call hashed,flow/finish.tcl) $(VIEW_INPUTS)
+	FINAL_DB=$(FINAL_DB) $(PNR_RUN) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || (tail -20 $(LOGS)/finish.log; exit 1)
 
-# The views' constraints leave out set_driving_cell, which would add the port driver to every arc.
-$(VIEW_SDC): $(SDC)
+# constraints of each mode, func and shift
+$(FLOW)/$(DESIGN).%.sdc: $(call hashed,flow/sdc_view.tcl $(SDC)) $(VIEW_INPUTS) $(TIMING_INPUTS)
+	MODE=$* FINAL_DB=$(FINAL_DB) $(PNR_RUN) flow/sdc_view.tcl > $(LOGS)/sdc_$*.log 2>&1 || (tail -20 $(LOGS)/sdc_$*.log; exit 1)
+
+# Liberty and SPEF at each corner
+# The Liberty's constraints leave out set_driving_cell, which would add the port driver to every arc.
+VIEW_SDC := $(FLOW)/views/$(DESIGN).func.sdc
+$(VIEW_SDC): $(call hashed,$(SDC))
 	@mkdir -p $(@D)
-	for file in $(SDC); do grep -v '^set_driving_cell' $$file > $(@D)/$$(basename $$file); done
+	for file in $(SDC); do grep -v '^\s*set_driving_cell' $$file > $(@D)/$$(basename $$file) || exit 1; done
+	! grep -n '^[^#]*set_driving_cell' $(addprefix $(@D)/,$(notdir $(SDC)))
 
-$(FLOW)/$(DESIGN)_%.lib: $(call hashed,flow/timing_view.tcl $(COMMON) $(LATE) $(FLOW)/10_route.odb) $(VIEW_SDC)
-	CORNER=$* VIEW_SDC=$(VIEW_SDC) $(PNR_RUN) flow/timing_view.tcl > $(LOGS)/view_$*.log 2>&1 || (tail -20 $(LOGS)/view_$*.log; exit 1)
+$(FLOW)/$(DESIGN)_%.lib $(FLOW)/$(DESIGN)_%.spef: $(call hashed,flow/timing_view.tcl) $(VIEW_INPUTS) $(TIMING_INPUTS) $(VIEW_SDC)
+	CORNER=$* VIEW_SDC=$(VIEW_SDC) FINAL_DB=$(FINAL_DB) $(PNR_RUN) flow/timing_view.tcl > $(LOGS)/view_$*.log 2>&1 || (tail -20 $(LOGS)/view_$*.log; exit 1)
+
+# scan chain order for the chip's test insertion, checked against the stitching
+$(FLOW)/$(DESIGN).scan_chains.csv: $(call hashed,flow/scan_order.tcl $(LOGS)/scan_stitch.log) $(VIEW_INPUTS)
+	STITCH_LOG=$(LOGS)/scan_stitch.log FINAL_DB=$(FINAL_DB) $(PNR_RUN) flow/scan_order.tcl > $(LOGS)/scan_order.log 2>&1 || (tail -20 $(LOGS)/scan_order.log; exit 1)
+	@grep "^scan order:" $(LOGS)/scan_order.log
 
 # pass-through pin order for the chip, checked for the same x on both edges
-doc/pass_through_pins.csv: $(call hashed,$(FLOW)/$(DESIGN).route.def flow/pin_order.py)
-	python3 flow/pin_order.py --def $(FLOW)/$(DESIGN).route.def --out $@
+doc/pass_through_pins.csv: $(HASH)/final.def.sha256 $(call hashed,flow/pin_order.py)
+	python3 flow/pin_order.py --def $(FINAL_DEF) --out $@
 
-finish: $(addprefix $(FLOW)/$(DESIGN),.gds .v .sdc .lef _slow.lib _fast.lib) doc/layout.png doc/pass_through_pins.csv
+VIEWS := $(addprefix $(FLOW)/$(DESIGN),.gds .v .lef .func.sdc .shift.sdc _slow.lib _fast.lib _slow.spef _fast.spef .scan_chains.csv) \
+  doc/pass_through_pins.csv
+finish: $(VIEWS) doc/layout.png
+
+# The gather builds nothing, and fails on a view that is newer than the sign-off report.
+handoff:
+	python3 flow/handoff.py --out build/handoff --signoff $(SIGNOFF_DIR) $(VIEWS)
 
 # own checks of the routed block: floorplan, utilization and layers, the packer loop, memory input hold
 .PHONY: check-route
-check-route: $(FLOW)/$(DESIGN).route.def $(FLOW)/10_route.odb
-	python3 flow/check_floorplan.py --settings flow/settings.tcl --def $(FLOW)/$(DESIGN).route.def
-	$(PNR_RUN) flow/check_timing.tcl > $(LOGS)/check_timing.log 2>&1 || (tail -8 $(LOGS)/check_timing.log; exit 1)
+check-route: $(FINAL_DEF) $(FINAL_DB)
+	python3 flow/check_floorplan.py --settings flow/settings.tcl --def $(FINAL_DEF)
+	LAYOUT=$(FINAL_DB) $(PNR_RUN) flow/check_timing.tcl > $(LOGS)/check_timing.log 2>&1 || (tail -8 $(LOGS)/check_timing.log; exit 1)
 	@cat $(FLOW)/reports/check_timing.rpt
 
 # the whole sign-off of the routed block, with the project's own checks
 .PHONY: signoff
-signoff: finish check-route scan-check xcheck
-	signoff run $(CONFIG) --out build/signoff
+# SIGNOFF_FLAGS takes --record or --release.
+signoff: eco finish check-route scan-check xcheck
+	signoff run $(CONFIG) --out build/signoff $(SIGNOFF_FLAGS)

@@ -1,6 +1,6 @@
 # Own timing checks of a layout: the MagSgn packers' loop, and hold at the memories' inputs
 source flow/corners.tcl
-set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "$results/10_route.odb"}]
+set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "$results/11_eco.odb"}]
 read_db $layout
 source $platform/setRC.tcl
 
@@ -11,7 +11,8 @@ foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  source flow/parasitics.tcl
+  extract_corners $results/parasitics/check
 } else {
   estimate_parasitics -placement
 }
@@ -56,33 +57,25 @@ if {![llength $registers]} {
 }
 
 # memory inputs
-# Hold at every memory input pin but the clocks, at each corner.
-set pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set name [[$iterm getMTerm] getName]
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![string match *_CLK $name]} {
-      lappend pins [get_pins [$inst getName]/$name]
+# Hold at every untied memory input but the clocks, at each corner. At the fast corner no pin may
+# end inside the ECO's hold margin.
+source flow/memory_hold.tcl
+foreach {corner floor} [list slow 0.0 fast $eco_hold_margin] {
+  if {[catch {write_memory_hold $corner $results/reports/check_memory_hold_$corner.rpt} slacks]} {
+    note "FAIL  memory inputs: $slacks"
+    incr failures
+    continue
+  }
+  set worst ""
+  dict for {pin slack} $slacks {
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set worst_pin $pin
     }
   }
-}
-if {![llength $pins]} {
-  note "FAIL  memory inputs: no connected input pins"
-  incr failures
-}
-foreach corner {slow fast} {
-  if {![llength $pins]} break
-  with_output_to_variable text {
-    report_checks -path_delay min -scenes $corner -to $pins -format end -digits 3
-  }
-  if {[regexp -line {^(\S+).*\s(-?\d+\.\d+) \((MET|VIOLATED)\)$} $text -> pin slack]} {
-    note "[expr {$slack >= 0 ? "PASS" : "FAIL"}]  memory inputs: worst hold slack $slack ns at the $corner corner, at $pin, over [llength $pins] pins"
-    if {$slack < 0} { incr failures }
-  } else {
-    note "FAIL  memory inputs: no timed hold path at the $corner corner"
-    incr failures
-  }
+  set verdict [expr {$worst >= $floor ? "PASS" : "FAIL"}]
+  note "$verdict  memory inputs: worst hold slack $worst ns at the $corner corner, at $worst_pin, over [dict size $slacks] pins (floor $floor ns)"
+  if {$verdict eq "FAIL"} { incr failures }
 }
 
 close $report

@@ -1,6 +1,6 @@
 # Placement: global from the stitched start, repair, then detailed
 source flow/load.tcl
-read_db $results/7_stitched.odb
+read_db $results/7_spares.odb
 read_sdc $sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers

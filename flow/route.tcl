@@ -33,6 +33,8 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_timing_summary global_route
+source flow/memory_hold.tcl
+write_memory_hold fast $results/reports/global_route_memory_hold.rpt
 
 # Detailed routing does not start on a route that misses setup by more than a small share of
 # the period, since the wires it adds only make that worse. Such a run is stopped and mended.
@@ -65,7 +67,8 @@ write_def $results/$design.route.def
 # timing on extracted wires, functional mode
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+source flow/parasitics.tcl
+extract_corners $results/parasitics/route
 report_timing_summary route
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/route_electrical.rpt
 set clock_stage route

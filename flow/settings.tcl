@@ -1,7 +1,7 @@
 # Flow settings for hte_slice, by stage
 
 set design hte_slice
-set results build/flow
+set results [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/flow"}]
 set threads 8
 
 # views
@@ -19,6 +19,11 @@ foreach master $macro_masters {
 }
 set netlist $results/synth/$design.v
 set sdc constraints/$design.func.sdc
+
+# extraction
+# Capacitance of each corner against the nominal rules, as the sign-off's RC corners: maximum at
+# the slow corner, minimum at the fast one.
+set rc_scale {slow 1.12 fast 0.88}
 
 # floorplan
 # The core width is the one size to change; the die keeps 1.3:1 and the core height is cut to
@@ -83,3 +88,28 @@ set scan_fanout 8
 set signal_layers Metal2-Metal5
 set place_density 0.60
 set pass_band_height 113.4
+
+# spare cells
+# Clusters by unit, each cluster one row of these masters and a tie cell.
+set spare_units {
+  lane0 u_lane?0?.* 3
+  lane1 u_lane?1?.* 3
+  rate u_rate.* 1
+  output u_cod.* 1
+  store_strip u_store.* 2
+}
+set spare_cluster {
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 2
+  sg13g2_inv_2 2
+  sg13g2_buf_2 2
+  sg13g2_mux2_1 1
+  sg13g2_dfrbpq_1 2
+}
+
+# post-route ECO
+# Hold margin at the fast corner: the largest drop of a memory input's hold slack from the global
+# route's estimate to extraction, over the pins under the window, plus the gap seen between the
+# flow's extraction and sign-off's (floorplan document, section Post-route ECO).
+set eco_spread_window 0.30
+set eco_hold_margin 0.18

@@ -16,6 +16,11 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
+    missing = [path for path in [args.layout, args.map] + args.lef + args.gds if not os.path.isfile(path)]
+    if missing:
+        print(f"missing input {', '.join(missing)}", file=sys.stderr)
+        return 1
+
     # LEF paths are given whole, because the reader counts relative ones from the DEF's folder
     # and drops the vias, with only a warning, when it misses them.
     options = db.LoadLayoutOptions()

@@ -4,10 +4,14 @@ design = "design.json"
 # The whole run takes about an hour at this size, so every tool gets three times its usual time.
 patience = 3
 
+# the flow's build folder; a trial layout elsewhere is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/hte_slice.v"
-def = "build/flow/hte_slice.route.def"
-gds = "build/flow/hte_slice.gds"
+synth = "$flow/synth/hte_slice.v"
+def = "$flow/hte_slice.eco.def"
+gds = "$flow/hte_slice.gds"
 
 # The block is over 10,000 cells, so the decks leave out the extra rules, as a release does.
 [decks]
