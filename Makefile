@@ -69,8 +69,8 @@ place: $(FLOW)/8_place.odb
 
 # layout picture
 picture: doc/layout.png
-doc/layout.png: $(call hashed,$(FLOW)/$(DESIGN).route.def flow/picture.tcl)
-	LAYOUT=$(FLOW)/$(DESIGN).route.def IMAGE=$@ $(VIEWER_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
+doc/layout.png: $(HASH)/final.def.sha256 $(call hashed,flow/picture.tcl flow/settings.tcl)
+	LAYOUT=$(FINAL_DEF) IMAGE=$@ $(VIEWER_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
 
 # checks
 equiv: $(FLOW)/$(DESIGN).place.v
