@@ -50,6 +50,15 @@ $(FLOW)/synth/$(DESIGN).v: $(call hashed,$(RTL) $(SDC) $(TOOL_FILES))
 	$(SYNTH_RUN) $(FLOW)/synth $(RTL) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
 	@grep -h "FLOW-040" $(LOGS)/synth.log
 
+# cells, registers and area of each unit, from a synthesis that keeps the units' borders
+.PHONY: unit-sizes
+unit-sizes: doc/unit_sizes.rst
+doc/unit_sizes.rst: $(call hashed,$(RTL) $(SDC) $(TOOL_FILES) flow/unit_sizes.py) $(FLOW)/synth/$(DESIGN).v
+	@mkdir -p $(FLOW)/units
+	rm -rf $(FLOW)/units/stages
+	UNIT_REPORT=1 $(SYNTH_RUN) $(FLOW)/units $(RTL) > $(LOGS)/units.log 2>&1 || (tail -20 $(LOGS)/units.log; exit 1)
+	python3 flow/unit_sizes.py --report $(FLOW)/units/cells.rpt --flat $(FLOW)/synth/cells.rpt --out $@
+
 # floorplan: die, memories, pins, scan flops and power grid
 $(eval $(call stage,1_floorplan,floorplan,$(FLOW)/synth/$(DESIGN).v))
 $(eval $(call stage,2_macros,macros,$(FLOW)/1_floorplan.odb))

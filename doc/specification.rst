@@ -420,6 +420,27 @@ has Mb - 1 - q zero bit-planes. The model's codestream writer builds such a
 tile from the output, and the conformance test decodes it with an independent
 decoder.
 
+Size
+----
+
+The planned size with two lanes is about 138,000 cells, and the
+specification's limit is twice that, 276,000. The table gives each unit from a
+synthesis of the signed-off RTL that keeps the units' borders (``make
+unit-sizes``). Each lane row is one lane, and the slice holds two.
+
+.. include:: unit_sizes.rst
+
+The first plan gave the slice about 31,000 cells, with some 8,000 flops and
+0.75 mm2 of synthesized cells. A lane alone takes about 46,000 cells (47,900 in
+the first flat synthesis of both lane counts, recorded in the lane-count run).
+The plan gave a lane about a fifth of that, but each lane codes a whole quad
+pair a cycle. Its cleanup coder looks up two CxtVLC codes and forms
+the MEL and U-VLC parts in the same cycle, five packers each carry their own
+shifter and byte stuffing, and the writer queues words for both ends of the
+lane buffer. The input queue holds eight quad pairs of coefficients ahead of
+the decode. Synthesis also keeps every register as written, so that sign-off
+can pair them with the RTL, which costs about 5% more cells.
+
 RTL freeze
 ----------
 
