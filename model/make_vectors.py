@@ -441,6 +441,7 @@ def limits(run):
     run.check_status()
     two_pass(run)
     deep_detail(run)
+    level3_carry(run)
     run.finish(watchdog=370_000)
 
 
@@ -610,6 +611,37 @@ def deep_detail(run):
         _, level1_plane = hte.choose_plane(hte.histogram(band.blocks[:3]), band.config)
         assert level1_plane != band.plane, "the level-1 bins alone give the same plane"
     run.check_status()
+
+
+def level3_carry(run):
+    """A flat band on a tight budget, whose plane rests on the level-3 bins of the detailed band before it."""
+    config = hte.Config(budget=240, plane_min=0, plane_max=10, tile_bands=2)
+    run.commit(config)
+    assert len(run.model.bands) % 2 == 0, "the detailed band should use store half 0"
+    run.feed(run.tile(["blocks", "flat"]))
+
+    detailed, flat = run.bands[-2:]
+    assert not flat.overrun and not all(block.empty for block in flat.lanes[flat.lane].blocks)
+    own = hte.histogram(flat.blocks[:hte.LEVEL3_FIRST_BLOCK])
+    level3 = detailed.blocks[hte.LEVEL3_FIRST_BLOCK:]
+
+    # The store counts the two coefficients of a half-quad separately. Leaving
+    # either one out of the level-3 bins must change the coded blocks, not just
+    # the lane named in the band header.
+    for side in (0, 1):
+        bins = [a + b for a, b in zip(own, hte.histogram([block[:, side::2] for block in level3]))]
+        _, plane = hte.choose_plane(bins, config)
+        assert coded_at(flat, plane, run.encoder)[1:] != flat.words[1:], "the level-3 bins do not move the plane"
+    run.check_status()
+
+
+def coded_at(band, plane, encoder):
+    """Packet words of a band coded at another plane."""
+    lanes = [hte.code_lane(band.blocks, (plane + lane) & 0xF, encoder) for lane in range(2)]
+    choice = hte.choose_candidate(lanes, band.config.budget)
+    lane, passes = choice if choice else (0, 0)
+    other = replace(band, plane=plane, lanes=lanes, lane=lane, passes=passes, overrun=choice is None)
+    return hte.band_packet(other)
 
 
 TILE_BUDGETS = (1536, 400, 1200, 300, 1800, 650, 2048, 1000, 1400, 250, 500, 800)
