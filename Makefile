@@ -121,14 +121,24 @@ units:
 	tb/unit/ring/run.sh
 	tb/unit/ring/run_chain.sh
 
+# CI runs its three branches side by side: sign-off's RTL checks, the unit testbenches with the
+# model tests, and the flow through placement with its checks.
+.PHONY: ci-signoff ci-tests ci-flow
 ci:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	$(MAKE) -j 3 --output-sync=target ci-signoff ci-tests ci-flow
+
+ci-signoff:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 6
+
+ci-tests:
 	$(MAKE) units
+	if [ -d tests ] && find tests -name 'test_*.py' | grep -q .; then python3 -m pytest -q tests; fi
+
+ci-flow:
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
-	if [ -d tests ] && find tests -name 'test_*.py' | grep -q .; then python3 -m pytest -q tests; fi
 
 clean:
 	rm -rf $(FLOW)
