@@ -46,6 +46,8 @@ OPS = {
     "INPUT_LEAD": 0x14,   # fail unless A bands took their first word B cycles or more before the header two bands back
     "OUT_REACHED": 0x15,  # fail unless the output pointer has reached B
     "NO_INPUT": 0x16,     # B clk cycles, failing at once if a word is accepted
+    "OVERRUNS": 0x17,     # read OVERRUNS, fail unless it counts the overrun headers since rst_n; A[0] prints it
+    "BANDS": 0x18,        # print bands_coded and bands_empty, fail unless A bands were sent, at most B empty
 }
 
 RING_CHECK = 1 << 16
@@ -293,11 +295,13 @@ class Run:
     def wait_output(self):
         self.op("WAIT_OUT", 0, len(self.expected))
 
-    def check_status(self):
+    def check_status(self, figures=False):
         self.wait_output()
         self.op("DELAY", 0, 300)
         for address in (0x08, 0x09, 0x0A, 0x0B):
             self.read(address)
+        assert self.bands_since_ring_reset != 0, "OVERRUNS reads zero until a band follows ring_rst_n"
+        self.op("OVERRUNS", int(figures))
 
     def finish(self, watchdog):
         self.ops.insert(0, OPS["WATCHDOG"] << 56 | watchdog)
@@ -322,11 +326,13 @@ def workload(run):
     """16 detailed bands at full rate, with the reset configuration committed."""
     run.commit(hte.Config())
     run.feed(run.tile(["texture"] * 8) + run.tile(["texture"] * 8, first=8))
+    assert len(run.bands) == 16, "the workload is not 16 bands"
     assert not any(band.overrun for band in run.bands), "a workload band overran"
     run.wait_output()
     run.op("FIGURES", BAND_WORDS)
     run.op("INPUT_STALLS", 0, 0)
-    run.check_status()
+    run.op("BANDS", len(run.bands), 0)
+    run.check_status(figures=True)
     run.finish(watchdog=120_000)
 
 

@@ -12,6 +12,8 @@ module hte_slice_tb;
   localparam int POLL_LIMIT = 64;
   localparam int BAND_STARTS = 64;
   localparam longint NO_HOLD = 64'h0000_0000_FFFF_FFFF;
+  localparam int HEADER_OVERRUN = 9;
+  localparam logic [7:0] REG_OVERRUNS = 8'h09;
 
   // script opcodes, as written by the vector generator
   localparam logic [7:0] OP_END = 8'h00;
@@ -37,6 +39,8 @@ module hte_slice_tb;
   localparam logic [7:0] OP_INPUT_LEAD = 8'h14;
   localparam logic [7:0] OP_OUT_REACHED = 8'h15;
   localparam logic [7:0] OP_NO_INPUT = 8'h16;
+  localparam logic [7:0] OP_OVERRUNS = 8'h17;
+  localparam logic [7:0] OP_BANDS = 8'h18;
 
   // ring frame flags of OP_RING
   localparam int FLAG_CHECK = 16;
@@ -134,6 +138,10 @@ module hte_slice_tb;
   int     packets_offered = 0;
   bit     packet_open = 0;
   longint last_word_cycle = 0;
+  bit     header_next = 1;
+  int     bands_coded = 0;
+  int     bands_empty = 0;
+  int     overrun_headers = 0;
   bit     finished = 0;
 
   task automatic fail(input string message);
@@ -227,6 +235,12 @@ module hte_slice_tb;
       if (cod_valid && cod_ready && cod_last)
         packet_open = 1'b0;
 
+      // OVERRUNS counts from rst_n, and a packet cut short by rst_n is followed by a header.
+      if (!rst_n) begin
+        header_next = 1'b1;
+        overrun_headers = 0;
+      end
+
       // output words against the model
       if (cod_valid && cod_ready) begin
         observed = {cod_last, cod_data};
@@ -251,6 +265,15 @@ module hte_slice_tb;
           out_pointer = alt_end;
           alt_skip = 1'b0;
         end
+
+        // band counts from the headers
+        if (header_next && cod_data[HEADER_OVERRUN]) begin
+          bands_empty++;
+          overrun_headers++;
+        end else if (header_next) begin
+          bands_coded++;
+        end
+        header_next = cod_last;
         last_progress = cycle;
       end
 
@@ -607,6 +630,24 @@ module hte_slice_tb;
               fail($sformatf("sample word %0d accepted %0d cycles into a wait of %0d in which none may be",
                              accepted_before, wait_cycle + 1, b));
           end
+        end
+        OP_OVERRUNS: begin
+          ring_frame({2'd2, 4'd0, 2'd0, REG_OVERRUNS, 16'd0}, 24'd0, 1'b1, data, taken);
+          if (!taken)
+            fail("no response to the OVERRUNS read");
+          if (a[0])
+            $display("FIGURE overruns %0d", data);
+          if (data !== 16'(overrun_headers))
+            fail($sformatf("OVERRUNS reads %0d, but %0d band headers since rst_n had the overrun bit",
+                           data, overrun_headers));
+        end
+        OP_BANDS: begin
+          $display("FIGURE bands_coded %0d", bands_coded);
+          $display("FIGURE bands_empty %0d", bands_empty);
+          if (bands_empty > int'(b))
+            fail($sformatf("%0d bands sent empty, at most %0d expected", bands_empty, b));
+          if (bands_coded + bands_empty != int'(a))
+            fail($sformatf("%0d bands sent, %0d expected", bands_coded + bands_empty, a));
         end
         OP_OUT_REACHED: begin
           if (out_pointer < int'(b))
