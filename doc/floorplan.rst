@@ -9,9 +9,9 @@ column runs from the south edge to the north edge between them.
 .. image:: layout.png
    :width: 100%
 
-The picture is the routed design with Metal1 to Metal3 hidden. It shows the
-memories, the Metal4 and Metal5 wiring over the rows and the TopMetal1 supply
-straps.
+The picture is the final layout with its wiring hidden. Standard cells are
+coloured by unit, the memories are outlined, and the pass-through column is
+shaded, with its register band in red at mid-height.
 
 Die and core
 ------------
@@ -155,6 +155,67 @@ another flop's data pin (the first stage of a synchronizer) is followed by
 that flop in its chain, so no chain ends on or leaves a first stage. The
 ``scan_en`` tree is built by placement repair within the library's fanout
 limit of 8.
+
+Spare cells
+-----------
+
+Ten clusters of spare cells are placed for metal-only changes. A cluster is
+one row of two NAND2, two NOR2, two inverters, two buffers, a multiplexer and
+two reset flops, with a tie-low cell that holds every input. Their outputs are
+left open, and the flops have their clock and reset tied as well, so they sit
+in reset and join no clock tree. Every instance name starts with ``spare_``,
+then the unit and the cluster's index (``spare_lane0_1_mux2_1_0``).
+
+============  ========  =============================================
+Unit          Clusters  Place
+============  ========  =============================================
+Lane 0        3         spread along the lane's registers
+Lane 1        3         spread along the lane's registers
+Rate control  1         among its registers
+Output unit   1         among its registers
+Store strip   2         the store's registers east of the memory column
+============  ========  =============================================
+
+The clusters are placed after the chains are stitched and before the final
+global placement. The first placement is queried for each unit's registers,
+the unit is cut into as many slices as it has clusters along its longer side,
+and a cluster goes to the median register of each slice. The spares are fixed
+there, so placement and the later repairs work round them. The 120 cells take
+1,851 um2, under 0.1% of the cell area, inside the frozen outline.
+
+Post-route ECO
+--------------
+
+Hold is repaired at global route with a margin of 0.15 ns, but the estimate
+there is optimistic at some memory inputs, whose nets run along the crowded
+pin edge. In run 21 the worst memory input ended at 0.028 ns at the sign-off,
+although the global route had left every endpoint at 0.15 ns or more. The ECO
+stage (``make eco``) therefore repairs the routed database on extracted wires.
+
+Every extraction of the flow from routing on is read at the sign-off's RC
+corners. The vias get the technology LEF's resistance back (the platform's RC
+settings lower it tenfold for the estimates), and each corner reads its own
+SPEF, whose capacitance is the nominal rules' times 1.12 at the slow corner
+and 0.88 at the fast one. The flow's slack is then read on the same wires as
+the sign-off's.
+
+The stage measures, at the fast corner, how far each memory input's hold
+slack dropped from the global route to extraction. Only pins under 0.30 ns at
+global route count, since those are the ones that hold repair can reach. Pins
+far above it drop more on long wires but end with slack to spare. The
+largest such drop was 0.150 ns and 0.112 ns on nominal wires (runs 22 and
+23), and 0.151 ns once read at the corners (run 24). The margin is 0.18 ns,
+that drop with 0.03 ns to spare for the spread between layouts, and the stage
+stops if a layout's drop exceeds it.
+
+The margin is applied as extra hold uncertainty on the memories' clock pins
+only, so the repair adds delay cells at the memory inputs and leaves the
+rest of the block at the global route's margin. Setup, slew, capacitance and
+fanout are repaired on the same extraction. The nets of every added, resized
+or moved cell then lose their wires and are routed again, with an antenna
+check, new fill and a second extraction. ``make check-route`` requires every
+untied memory input to keep the margin at the fast corner. The views, the
+picture and the sign-off all read this stage's database.
 
 Checks
 ------
