@@ -1,18 +1,21 @@
 name,figure,value
 hte_slice,bench_band_cycles,2048
+hte_slice,bench_bands_coded,16
+hte_slice,bench_bands_empty,0
 hte_slice,bench_input_lead_bands,7
 hte_slice,bench_input_lead_cycles,1279
 hte_slice,bench_input_stall_cycles,0
-hte_slice,cell_area_um2,2.67137e+06
+hte_slice,bench_overruns,0
+hte_slice,cell_area_um2,2.6803e+06
 hte_slice,core_area_um2,7.09721e+06
 hte_slice,die_area_um2,7.33118e+06
 hte_slice,excepted_endpoints,10618
 hte_slice,exceptions,10
-hte_slice,hold_slack_ns,0.027806
+hte_slice,hold_slack_ns,0.094799
 hte_slice,max_delays_ns,8.695
 hte_slice,period_ns,8.695
-hte_slice,power_mw,126.619
-hte_slice,setup_slack_ns,1.00273
+hte_slice,power_mw,128.055
+hte_slice,setup_slack_ns,1.03777
 hte_slice,synth_cells,149608
 hte_slice,timed_endpoints,97762
-hte_slice,wire_length_um,9.63631e+06
+hte_slice,wire_length_um,9.70102e+06
