@@ -175,7 +175,7 @@ eco: $(FLOW)/11_eco.odb $(foreach tag,route eco,$(foreach mode,func shift,$(FLOW
 
 # hand-off views, each written from the final database or its DEF, and gathered with the
 # sign-off report of the same run
-SIGNOFF_DIR := build/signoff/$(DESIGN)
+SIGNOFF_DIR := build/signoff
 
 .PHONY: finish handoff
 MACRO_NAMES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist

@@ -2,6 +2,7 @@
 """Gathers the hand-off views and the sign-off report of the same run, with a manifest."""
 
 import argparse
+import csv
 import hashlib
 import json
 import os
@@ -86,14 +87,11 @@ def main():
         size, digest = copy_with_hash(path, os.path.join(arguments.out, name))
         rows.append((name, size, digest, "signoff"))
 
-    for row in rows:
-        if "," in row[0]:
-            print(f"FAIL  file name {row[0]} holds a comma", file=sys.stderr)
-            return 1
-    with open(os.path.join(arguments.out, MANIFEST), "w") as handle:
-        handle.write("file,bytes,sha256,target\n")
-        for row in rows:
-            handle.write(",".join(str(field) for field in row) + "\n")
+    # Some of the sign-off's log names hold commas, so the manifest quotes its fields.
+    with open(os.path.join(arguments.out, MANIFEST), "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(("file", "bytes", "sha256", "target"))
+        writer.writerows(rows)
     print(f"wrote {arguments.out}: {len(arguments.views)} views and {len(signoff_files)} sign-off files, "
           f"listed in {MANIFEST}")
     return 0
