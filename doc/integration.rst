@@ -1,0 +1,402 @@
+Beppu-HTE slice integration
+===========================
+
+``hte_slice`` is hardened as one flat block with its eight memories inside,
+and the chip carries four copies of it side by side. Each copy takes its own
+tile on the sample stream and sends its coded bands on its own output stream.
+The copies share ``clk`` and ``ring_clk``, are configured over one serial ring
+that runs through all four, and carry a 272-bit pass-through bus from their
+south edge to their north edge. The block has one supply, VDD and VSS, and no
+level shifters or power switches.
+
+These notes say where things are on the outline and what the chip must
+provide. Each figure names where it comes from. "Run 25" is the closure run
+at commit 1d2074e, the whole sign-off of the final layout (the run record
+Closure: spare cells, post-route ECO and sign-off). The pins, straps, bands
+and chain lengths were measured on that layout's DEF and views.
+
+Outline
+-------
+
+The point (0, 0) is the south-west corner of the die in the DEF, the abstract
+LEF (``FOREIGN hte_slice 0 0``) and the GDS, whose top cell spans exactly the
+die (run 25). The core is inset by 42 sites across and 6 rows up, so
+the tracks of the block line up with its rows.
+
+======  ================  ======================  ======================
+Box     Lower left (um)   Upper right (um)        Size (um)
+======  ================  ======================  ======================
+Die     0, 0              3,088.32, 2,373.84      3,088.32 x 2,373.84
+Core    20.16, 22.68      3,068.16, 2,351.16      3,048.00 x 2,328.48
+======  ================  ======================  ======================
+
+The die is 7.331 mm2 (run 25) and the core holds 616 rows of 3.78 um
+(run 25). Every copy must be placed R0. A mirrored copy would swap the
+west and east pins and break the ring order described below.
+
+The abstract LEF obstructs Metal1 to TopMetal1 over the whole outline
+(run 25), so no chip wire can pass between two abutted copies.
+The ring, scan and stream wires between neighbours need a channel between
+the copies, whose width is the chip's choice.
+
+Pins
+----
+
+The pass-through pins are placed by the floorplan script at fixed positions.
+The other pins are spread by the pin placer within a window of each edge,
+so their exact positions can change with the netlist and must be taken from
+the hand-off LEF of the final run. Every pin reaches the die edge.
+
+=====  =====  =====================================  =======  ========================  ===========
+Edge   Count  Pins                                   Layer    Span (um)                 Pitch (um)
+=====  =====  =====================================  =======  ========================  ===========
+West   50     clk, rst_n, smp_*, ring_clk,           Metal3   y = 669.48 to 1,705.20    2.52 least
+              ring_rst_n, ring_in_*, test_mode,
+              scan_en, scan_in[7:0]
+East   77     cod_*, ring_out_*, scan_out[7:0]       Metal3   y = 959.28 to 1,380.12    2.52 least
+South  272    pt_in_data, pt_in_valid, pt_in_tag     Metal4   x = 1,099.68 to 1,359.84  0.96
+North  272    pt_out_data, pt_out_valid, pt_out_tag  Metal4   x = 1,099.68 to 1,359.84  0.96
+=====  =====  =====================================  =======  ========================  ===========
+
+The figures above were measured on run 25. A Metal3 pin is
+0.72 um deep and 0.20 um wide, a Metal4 pin 0.20 um wide and 0.72 um deep.
+Every pin sits on a routing track (Metal3 at 0.42 um from y = 0.42, Metal4 at
+0.48 um from x = 0.48). The least side pitch is the pin placer's minimum
+distance in the flow settings. The west pins face the lifting logic between
+the row memories, and the east pins face the gap between the lane buffers
+(see the floorplan document, section East region and pins).
+
+The single pins that the chip connects between copies or to its clock and
+reset trees were at these places on run 25:
+
+=================  =====  =========
+Pin                Edge   y (um)
+=================  =====  =========
+clk                West   1,213.80
+rst_n              West   1,130.64
+ring_clk           West   1,052.52
+ring_rst_n         West   1,118.04
+ring_in_data       West   1,032.36
+ring_in_frame      West   1,004.64
+ring_out_data      East   974.40
+ring_out_frame     East   981.96
+=================  =====  =========
+
+Pass-through
+------------
+
+The bus carries 256 data bits, a valid bit and 15 tag bits. Bit *i* enters on
+the south edge and leaves on the north edge at the same x, in the order data
+0 to 255, valid, tag 0 to 14, on every second Metal4 track. The order, the
+x of every bit and its layer are listed in ``doc/pass_through_pins.csv``,
+which the flow writes from the routed DEF and checks for the same x on both
+edges. Bit 0 (``pt_in_data[0]`` and ``pt_out_data[0]``) is at x = 1,099.68 um
+and tag 14 at x = 1,359.84 um.
+
+Each bit has exactly one register stage and no logic. The 272 registers
+have no reset and no clock gate, so a reset of one slice never stops the bus
+for the others. They are fenced into a band at mid-height, which on
+run 25 spans x = 1,089.58 to 1,369.94 um and y = 1,130.22 to
+1,243.62 um (30 rows). Each bit runs from its south pin through an input
+buffer in the first row, up about 1.1 mm to its register, and on to an
+output buffer in the last row. On the routed layout of commit 1fa3732, before
+the spare cells, 93% of the 324 mm of wire from the input buffers to the
+registers was on Metal4, within 7.2 um of the pin's x for the median bit and
+37 um at most. That share was not measured again on run 25.
+
+Every copy has the bus at the same offset from its own origin. With the
+copies placed at one y and a pitch *P*, bit *i* of copy *k* is at
+x = *k* *P* + 1,099.68 + 0.96 *i* um on both edges, where *i* is the bit's
+position in the pin order (valid is position 256). A block or another slice
+placed against the north edge at the same offset meets the pins bit for bit.
+Each slice that a beat crosses adds one ``clk`` cycle. Because the registers
+have no reset, ``pt_out_valid`` is unknown after power-up until the first
+``clk`` edge has taken a known ``pt_in_valid``, so the chip must hold
+``pt_in_valid`` low from power-up.
+
+Routing layers
+--------------
+
+Signals use Metal1 to Metal5, and Metal1 only to enter a cell pin. The supply
+uses Metal1 rails, Metal5 straps over the memories and the TopMetal1 straps.
+On run 25 no wire or shape of the block is on TopMetal2.
+
+==========  =========  ==========================================  ==================
+Layer       Direction  Use in the block                            For the chip
+==========  =========  ==========================================  ==================
+Metal1      across     rails of 0.44 um on every row, cell pins    blocked
+Metal2      up         signals, grid via stacks                    blocked
+Metal3      across     signals, west and east pins                 blocked
+Metal4      up         signals, south and north pins, memory       blocked
+                       supply pins
+Metal5      across     signals, 2.0 um straps over the memories    blocked
+TopMetal1   up         VDD and VSS straps, the block's supply      blocked, except
+                       pins                                        vias onto straps
+TopMetal2   across     not used                                    free
+==========  =========  ==========================================  ==================
+
+Supply pins
+-----------
+
+The block's supply pins are its TopMetal1 straps, which run up the whole core
+and join the rails through via stacks. The chip connects to them from
+TopMetal2 straps of its own, which run across the block, through TopVia2.
+
+===================  ===========================================  ==================
+Item                 Value                                        Source
+===================  ===========================================  ==================
+Width                2.2 um                                       flow settings
+Pitch of one net     75.6 um                                      flow settings
+VSS to next VDD      37.8 um                                      run 25
+Offset               13.6 um from the core's west edge to the     flow settings
+                     centre of the first strap (VSS, x = 33.76)
+VSS straps           41, centres x = 33.76 to 3,057.76 um         run 25
+VDD straps           40, centres x = 71.56 to 3,019.96 um         run 25
+Length               y = 22.46 to 2,351.38 um                     run 25
+===================  ===========================================  ==================
+
+Each memory's array supply (``VDDARRAY!``) is tied to VDD inside the block.
+
+IR drop
+-------
+
+The block's limit is 3% of the supply a rail. Run 25 measured a static drop
+of 0.61% (7.3 mV) on VDD and 0.48% (5.8 mV) on VSS, at the run's workload
+power (see Power below). No feed points were given, so the sign-off held every
+TopMetal1 strap of a net at the supply over its whole length and solved
+from there down to the rails and the memories' pins.
+
+This is the block's share of the chip's drop. It is a best case for the
+feed, because the chip reaches the straps only where its TopMetal2 straps
+cross them. The chip's own analysis must add the drop from the bumps to the
+straps and along them, and keep the sum within the chip's limit. The
+figure is an estimate for the reasons given under Caveats.
+
+Clocks
+------
+
+==========  ===================  ==============  =================================
+Clock       Functional mode      Shift mode      Drives
+==========  ===================  ==============  =================================
+clk         115 MHz (8.695 ns)   25 MHz (40 ns)  core, pass-through, chains 0 to 6
+ring_clk    40 MHz (25 ns)       25 MHz (40 ns)  ring and its registers, chain 7
+==========  ===================  ==============  =================================
+
+``ring_clk`` is asynchronous to ``clk`` and crosses through two-stage
+synchronizers and holding registers only. The constraints use 0.26 ns of
+setup and 0.05 ns of hold uncertainty and 5% derates on cells and nets.
+All four copies must take the same ``ring_clk``, because each ring hop is
+timed on it. Copies joined by the pass-through must take the same ``clk``.
+
+The chip should see each ``clk`` pin as a clock sink with the block's own
+insertion delay. On run 25 the mean clock arrival at the registers
+was 2.20 ns at the slow corner and 0.95 ns at the fast corner for ``clk``,
+and 0.99 ns and 0.42 ns for ``ring_clk``. Run 25 measured 0.082 ns of spread
+between the ``clk`` registers that serve ports.
+
+Resets and first commit
+-----------------------
+
+Both resets are active low, assert asynchronously and release through a
+two-stage synchronizer on their own clock, so their clock must run while
+they release.
+
+==============  ==========  =====================================================
+Reset           Clock       Effect
+==============  ==========  =====================================================
+``rst_n``       clk         the clk side returns to idle and drops its bands
+``ring_rst_n``  ring_clk    the ring registers reset and the commit flag clears
+==============  ==========  =====================================================
+
+At power-up both resets are asserted with both clocks running. The testbench
+releases ``ring_rst_n`` first and ``rst_n`` after it, and we recommend the
+same order. After ``rst_n`` the clk side fetches the configuration from the
+ring side, which answers only once a set has been committed since its own
+reset. ``smp_ready`` therefore stays low until the first commit.
+
+Each copy is configured by writing BUDGET, PLANES, OFFSET and TILE
+(addresses 0x01 to 0x04) and then COMMIT (0x05) with any data. A read of
+COMMIT returns the transfer's busy bit in bit 0 and the committed flag in
+bit 1, and the first sample word may be sent once bit 1 is set. After a
+``ring_rst_n`` alone the clk side keeps coding with its last set, but a
+later ``rst_n`` again waits for a new commit. The frame format and the
+register map are in the interface document, sections Ring frames and
+Registers.
+
+Ring
+----
+
+The four copies form one chain on ``ring_clk``. The ring controller drives
+slice 0's ``ring_in_*``, slice *k*'s ``ring_out_*`` on its east edge drives
+slice *k* + 1's ``ring_in_*`` on its west edge, and slice 3's ``ring_out_*``
+returns to the controller. A slice is addressed by its place on the ring,
+so there is no strap pin. A frame for slice *k* carries hop *k*. Each slice
+lowers a non-zero hop by one, takes a frame whose hop is 0, and passes its
+response on unchanged, so every frame returns to the controller.
+
+Every slice forwards a frame 34 ``ring_clk`` cycles after its first bit
+arrives, so a frame comes back from four slices after 136 cycles (3.4 us at
+40 MHz). For example, a budget of 1,200 bytes for slice 2 is the write
+0x480104B0, its commit 0x48050000, and a read of COMMIT 0x88050000, whose
+response 0xC0050002 says that the set is committed and no transfer is busy.
+
+Port budgets
+------------
+
+A budget is the share of the period that the chip may take outside the
+block. It counts from the mean clock arrival at the block's own port
+registers, not from the clock pin. Every input is constrained with a
+``sg13g2_buf_4`` driver and every output with a 20 fF load. Every minimum
+delay is 0 ns. The figures are from the constraints of each mode.
+
+=================================  ========  ===========  =============
+Ports                              Clock     Delay (ns)   Share
+=================================  ========  ===========  =============
+smp_data, smp_valid (in)           clk       3.9          44.9%
+smp_ready (out)                    clk       3.9          44.9%
+cod_ready (in)                     clk       3.5          40.3%
+cod_data, cod_valid, cod_last      clk       3.5          40.3%
+(out)
+pt_in_* (in)                       clk       4.35         50.0%
+pt_out_* (out)                     clk       4.35         50.0%
+ring_in_* (in)                     ring_clk  10.0         40.0%
+ring_out_* (out)                   ring_clk  10.0         40.0%
+scan_in, scan_out 0 to 6           clk       2.61         30%
+scan_in, scan_out 7                ring_clk  7.5          30%
+every port, shift mode             both      12.0         30%
+=================================  ========  ===========  =============
+
+``rst_n`` and ``ring_rst_n`` are bounded to one ``clk`` period (8.695 ns)
+from the port, without a hold check. ``test_mode`` and ``scan_en`` are held
+constant in each mode and have no budget.
+
+The budgets hold each copy on its own. Where ``pt_out`` or ``ring_out`` of
+one copy drives the next copy directly, both copies' internal delays and the
+wire share one period, so the chip must time that path with the Liberty
+views. With these budgets,
+run 25 met setup with +1.038 ns in the functional mode and +1.587 ns in shift
+at the slow corner, and hold with +0.095 ns at the fast corner.
+
+Scan
+----
+
+``test_mode`` bypasses the reset synchronizers and holds every clock gate's
+test enable high, and ``scan_en`` selects shift. During shift both are high
+and ``rst_n`` and ``ring_rst_n`` must be held high, because the resets then
+reach the registers directly. Both clocks shift at 25 MHz.
+
+The chains are stitched in the layout, in snake order over bands of the
+first placement. The lengths below are from the scan chain order view of
+run 25, traced through the nets and equal to the stitching. The spare flops
+are added after stitching and are on no chain.
+
+=====  ========  ======  ============  =============
+Chain  Clock     Flops   scan_in pin   scan_out pin
+=====  ========  ======  ============  =============
+0      clk       3,073   scan_in[0]    scan_out[0]
+1      clk       3,072   scan_in[1]    scan_out[1]
+2      clk       3,072   scan_in[2]    scan_out[2]
+3      clk       3,073   scan_in[3]    scan_out[3]
+4      clk       3,072   scan_in[4]    scan_out[4]
+5      clk       3,072   scan_in[5]    scan_out[5]
+6      clk       3,072   scan_in[6]    scan_out[6]
+7      ring_clk  257     scan_in[7]    scan_out[7]
+=====  ========  ======  ============  =============
+
+The 21,763 flops are every register of the synthesis. The
+``scan_in`` pins are on the west edge and the ``scan_out`` pins on the east
+edge, so a chain can be joined to the same chain of the next copy. Chain 7
+must only be joined to another chain on ``ring_clk``.
+
+Power
+-----
+
+Run 25 gives 128.1 mW for one slice on the workload bench run, which feeds
+samples at the full rate. It is taken at the typical corner, from the
+activity of the routed netlist simulated without cell delays, so glitch
+power is left out. Four copies on the same load take about 512 mW. Both
+figures are estimates (see Caveats).
+
+Spare cells
+-----------
+
+Spare cells are placed for metal-only changes: 120 cells in ten clusters
+over the lanes, rate control, the output unit and the store strip. Their
+instance names start with ``spare_``, their inputs (clocks and resets
+included) are tied low, and their outputs are left open.
+The set of cells and their locations are listed in the floorplan document,
+section Spare cells.
+
+Hand-off views
+--------------
+
+Every view is read from the database of the post-route ECO stage, so all of
+them describe the same layout. ``make finish`` writes the views and
+``make handoff`` collects them with the sign-off report.
+
+============================  ==============================================  =========
+View                          Built from                                      Target
+============================  ==============================================  =========
+GDS                           ECO stage's DEF, merged with the kit's cell     finish
+                              and memory layouts
+Abstract LEF                  ECO database, pins and supply straps with the   finish
+                              outline obstructed up to TopMetal1
+Liberty, slow corner          ECO database with extracted parasitics, one     finish
+                              corner in a session of its own, func-mode
+                              constraints without the port driving cell
+Liberty, fast corner          as the slow view, in its own session            finish
+Netlist                       ECO database, fill cells left out               finish
+SPEF, slow and fast           extraction of the ECO database at the           finish
+                              corner's RC, written in each Liberty view's
+                              session
+SDC, func and shift           each mode's constraints as read on the ECO      finish
+                              database
+Scan chain order              the chains traced on the ECO database           finish
+Pass-through pin order        ECO stage's DEF, checked for the same x on      finish
+                              both edges
+Sign-off report               the whole sign-off of that layout               handoff
+============================  ==============================================  =========
+
+Each Liberty view is written alone because, with both corners loaded, the
+fast view would take the slow corner's clock-to-output and hide hold misses
+at the top. The port driving cell is left out because it would add its delay
+to every arc. The slow corner is 1.08 V at 125 C. The fast corner is 1.32 V
+at -40 C for the cells and at -55 C for the memories, which are
+characterized there.
+
+Caveats
+-------
+
+The kit gives each memory an abstract LEF, a GDS layout, a CDL netlist, a
+Verilog model, a datasheet and Liberty views at the slow, typical and fast
+corners. Some figures rest on only part of that.
+
+* The power (128.1 mW, run 25) uses the typical corner alone, with the
+  memories' typical Liberty, and leaves out glitches. It is an estimate.
+* The static drop (0.61%, run 25) is taken at that power and follows the
+  current only to the memories' supply pins of their abstract view. It is an
+  estimate.
+* The kit has one nominal set of extraction rules. The slow and fast SPEF
+  scale its capacitance by 1.12 and 0.88, as the sign-off's RC corners do,
+  and keep the nominal resistance, and the Liberty views are timed on them.
+* DRC and LVS treat the memories as black boxes. Their pins are compared and
+  the spacing and shorts to their metal are checked, but not their inside.
+* The DRC of run 25 ran the kit's main rules. The block has over 10,000
+  cells, so the extra rules were left out as in a release, and the density
+  rules were not run.
+
+Not checked:
+
+* Flat timing of the four copies together, and of the copies with the chip.
+  The sign-off timed one block, and the Liberty views were not compared with
+  the layout.
+* Hold at the top with the block's views, including the direct links of
+  ``pt_out`` to ``pt_in`` and ``ring_out`` to ``ring_in`` between copies.
+* The capture cycle of a scan test (``test_mode`` high, ``scan_en`` low) has
+  no timed mode, and no fault coverage was measured.
+* A ring of more than two slices. The ring unit test simulates two slices
+  on one ring, at four clock ratios.
+* Current density in the grid, and the drop with the chip's real feed.
+
+Run 25 gave SIGNOFF PASS on every check of the sign-off, and the project's
+own checks passed in the same run.
