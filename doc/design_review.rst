@@ -429,3 +429,53 @@ reviewed once more in the same way.
      - Both texts name the band's own level-3 writes; the assertions allow
        them until ``level3_done`` and check the next band's writes.
      - Store assertions in every bench run.
+
+Findings at closure
+-------------------
+
+These came from our own runs while the block was taken to sign-off, not from
+a reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 38
+     - The flow read hold at the memory inputs 0.03 ns better than the
+       sign-off (0.06 ns against 0.028 ns in run 21). Its extraction used
+       the platform's via resistance, a tenth of the kit's, and one nominal
+       RC for both corners, while the sign-off times the slow corner at
+       1.12 and the fast corner at 0.88 times the nominal capacitance.
+     - medium
+     - Every extraction of the flow from routing on restores the kit's via
+       resistance and reads one SPEF a corner at the sign-off's RC corners.
+       The post-route ECO stage repairs on those wires, with a margin of
+       0.18 ns at the memory inputs.
+     - Runs 23 and 24 (the flow's slack within 15 ps of the sign-off's)
+       and the closure run.
+   * - 39
+     - The spare cells' flops were first placed with their clock pins
+       floating, because the script tied only pins of signal type and a
+       clock pin has its own type.
+     - medium
+     - Every input of a spare cell, the clock included, is tied to the
+       cluster's tie cell.
+     - Placed DEF of run 23, read by hand. The sign-off's structure check
+       passes with the spares in.
+   * - 40
+     - Mutant 10 was recorded as a half bit of the level-3 histogram held
+       at 1. The mutated netlist shows a narrower fault, the count of bin 14
+       of the right-hand coefficient of a half-quad. Bin 14 needs a
+       magnitude of 8,192 or more, and the transform of 10-bit samples gives
+       at most 3,868 there, so no input of the slice reaches it.
+     - low
+     - None in the design. The mutant stays an argued survivor. A directed
+       case for the broader fault (a flat band whose plane rests on the
+       level-3 bins of the band before) was added to the bench.
+     - Bench run ``limits``; store unit test (which drives arbitrary
+       coefficients and catches the mutant).
