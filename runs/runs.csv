@@ -20,3 +20,7 @@ run,rtl,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 19,run 18 through the whole sign-off at commit 089c025,sign-off,1.139,0.000,0.046,,0,2658448,52.8,runs/19_signoff.rst
 20,RTL of 2195d96 (review cases); frozen outline and settings,route,1.06,0.000,0.06,1 track on 1 edge,0,2671374,53.0,runs/20_review_cases.rst
 21,run 20 through the whole sign-off at commit 470fb31,sign-off,1.003,0.000,0.028,,0,2671370,53.0,runs/20_review_cases.rst
+22,as run 20 with spare cells and the post-route ECO stage; ECO hold margin 0.18 ns on every endpoint (nominal extraction),eco,1.08,0.000,0.18,,0,,,runs/22_closure.rst
+23,as run 22 with the margin on the memories' clock pins only and the spare clocks tied,eco,1.035,0.000,0.095,,0,2680100,,runs/22_closure.rst
+24,as run 23 with every extraction at the sign-off's RC corners,eco,1.02,0.000,0.09,1 track on 1 edge,0,2680304,53.1,runs/22_closure.rst
+25,run 24 through the whole sign-off from a clean checkout at commit 1d2074e,sign-off,1.038,0.000,0.095,,0,2680304,53.1,runs/22_closure.rst

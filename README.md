@@ -9,38 +9,40 @@ and rate control sends the deepest result that fits the band's byte budget on
 a 64-bit stream. A 272-bit pass-through bus crosses the block with one
 register stage.
 
-<img src="doc/layout.png" alt="Routed hte_slice" width="360">
+<img src="doc/layout.png" alt="hte_slice layout, cells coloured by unit" width="800">
 
-The slice is **not signed off**: the whole sign-off ends open on the cell
-count alone (`signoff/pending`). Every other check passes.
+The slice is **signed off**: `make signoff` from a clean checkout of commit
+1d2074e gives SIGNOFF PASS (run 25), with the project's own checks passing
+and an empty pending list.
 
 ## Targets and results
 
-Figures are from the whole sign-off run 21 at commit 470fb31 (RTL of commit
+Figures are from the closure run 25 at commit 1d2074e (RTL of commit
 2195d96, changed after the freeze at 1260039 for the review cases listed in
-the specification), unless a row names another run.
+the specification), unless a row names another source.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Setup, `clk` at 8.695 ns, slow corner with OCV | 0 ns | +1.003 ns (func), +2.602 ns (shift) |
-| Hold, fast corner | 0 ns | +0.028 ns |
+| Setup, `clk` at 8.695 ns, slow corner with OCV | 0 ns | +1.038 ns (func), +1.587 ns (shift) |
+| Hold, fast corner | 0 ns | +0.095 ns |
 | Ring clock, 25 ns | met | met (slack check, every mode and corner) |
 | Sustained input | 2,048 cycles a band | 2,048 (`bench_band_cycles`) |
 | Input stall in the workload | 0 cycles | 0 (`bench_input_stall_cycles`) |
-| Packer loop in one cycle, no exception | single cycle | worst slack +1.347 ns on the routed database of run 20 (`make check-route`) |
+| Workload bands, 16 at 1,536 bytes (3 bits a sample) | none empty | 16 coded, 0 empty, OVERRUNS 0 |
+| Packer loop in one cycle, no exception | single cycle | +1.274 ns, `u_magsgn.bits[3]` to `bits[6]` of lane 1 (`make check-route`) |
+| Memory-input hold after the ECO | 0.18 ns margin | +0.219 ns at the fast corner (`make check-route`) |
 | Output bit-exact against the model | every word | every word of the eleven bench runs, RTL and netlists |
 | Static IR drop | 3% a rail | 0.61% (7.3 mV) |
-| Outline | 1.3:1, 53% utilization | 3,088.32 x 2,373.84 um (1.301), 53.0% |
-| Cells | 62,000 planned (93,000 allowed) | 137,690 (buffers and ties aside), **open** |
+| Outline | 7,331,000 to 7,331,400 um2 | 3,088.32 x 2,373.84 um, 7,331,178 um2, 53.1% used |
+| Cells | 276,000 | 137,687 (buffers and ties aside) |
 | Mutants caught | 85% of all, 70% of control | 26 of 30, 19 of 20 control |
 | Line and branch coverage | 90% | 98.9% of lines, 98.0% of branches |
 | DRC, LVS, antennas, routing | none | none |
-| Power on the workload | | 127 mW |
+| Power on the workload | | 128.1 mW (typical corner, estimate) |
 
-The slice is one level, so the sign-off's timing is already flat. The cell
-count is open at 2.2 times the ceiling. Runs 9 to 11 in `runs/` give the
-counts for one to three lanes and why two lanes stay. The sign-off commands
-and figures of each run are in `runs/` (run 21 in `runs/20_review_cases.rst`).
+The slice is one level, so the sign-off's timing is already flat. The
+sign-off commands and figures of each run are in `runs/` (run 25 in
+`runs/22_closure.rst`), and the specification gives the cells of each unit.
 
 ## Layout of the repository
 
@@ -51,9 +53,9 @@ and figures of each run are in `runs/` (run 21 in `runs/20_review_cases.rst`).
 | `model/` | Python model: block coder, transform, slice, timeline, vector generator |
 | `tests/` | model and conformance tests, unit test drivers, test inputs |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | floorplan, memories, pins, power grid, scan, placement, clock tree and routing stages |
+| `flow/` | floorplan, memories, pins, power grid, scan, spare cells, placement, clock tree, routing, ECO and view stages |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
-| `doc/` | specification, interface, floorplan, design review |
+| `doc/` | specification, interface, floorplan, integration notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names a tool, with their versions (see `tools/README.rst`) |
 
@@ -69,10 +71,11 @@ The test command is:
 
     make ci
 
-It runs the sign-off's lock, design, bench, coverage and mutant checks, the
-unit testbenches, the flow through placement, the equivalence of the placed netlist with the RTL,
-the sign-off's early check on the placed design, the floorplan check and the
-model's tests. `.ci/run` installs what it needs and calls it.
+It runs three branches side by side: the sign-off's lock, design, bench,
+coverage and mutant checks; the unit testbenches and the model's tests; and
+the flow through placement, the equivalence of the placed netlist with the
+RTL, the sign-off's early check on the placed design and the floorplan check.
+`.ci/run` installs what it needs and calls it.
 
 Other targets of the Makefile, each stage redone only when the content of
 what it reads changes:
@@ -80,48 +83,60 @@ what it reads changes:
 | Target | Result |
 |---|---|
 | `synth` | the synthesized netlist |
+| `unit-sizes` | `doc/unit_sizes.rst`, cells, registers and area of each unit |
 | `floorplan` | die, memories, pins, scan flops and power grid |
-| `place` | the placed design, its DEF and netlist |
+| `place` | spare cells and the placed design, its DEF and netlist |
 | `cts`, `route` | clock trees and repair, then the routed and filled design |
+| `eco` | the post-route ECO on extracted wires, with each mode's timing before and after |
+| `finish` | every hand-off view from the ECO database, and the picture |
+| `handoff` | the views and the sign-off report in `build/handoff/`, with a manifest |
 | `picture` | `doc/layout.png` |
 | `equiv` | equivalence of the placed netlist with the RTL |
 | `early` | the sign-off's constraint checks on the placed DEF |
 | `check-floorplan` | the placed design against the floorplan targets |
-| `scan-check` | a shift through every scan chain of the placed netlist |
+| `check-route` | the final layout against the floorplan targets, the packer loop and memory-input hold |
+| `scan-check` | a shift through every scan chain of the final netlist |
 | `xcheck` | four-state simulation from reset, no control output unknown |
-| `signoff` | the views, the own checks above and the whole sign-off |
+| `signoff` | the ECO, the views, the own checks above and the whole sign-off (`SIGNOFF_FLAGS=--record` or `--release`) |
 | `bench` | the top-level testbench runs |
 | `units` | the unit testbenches, with a test of two slices on one ring |
 
 ## Hand-off
 
-`make finish` writes the GDS, the abstract LEF, Liberty views at the slow and
-fast corners, the routed netlist and its SDC under `build/flow/`, and the
-pass-through pin order to `doc/pass_through_pins.csv`. The sign-off reports
-are under `build/signoff/` after `make signoff`; short excerpts are in
-`runs/`.
+`make finish` writes, from the ECO stage's database, the GDS merged with the
+memories' layouts, the abstract LEF, Liberty and SPEF at the slow and fast
+corners (each corner in a session of its own), the routed netlist, the SDC of
+the `func` and `shift` modes, the scan chain order and the pass-through pin
+order (`doc/pass_through_pins.csv`). `make handoff` gathers them with the
+sign-off report of the same run into `build/handoff/`, whose `MANIFEST.csv`
+gives each file's size, SHA-256 and the target that built it. The
+integration notes (`doc/integration.rst`) say how the chip uses them.
 
 ## Status
 
 Closed: specification, model and decoder conformance, the whole RTL (frozen
 at 1260039 and changed since for the review cases that the specification's
 RTL freeze section lists), the testbench with mutants and coverage,
-constraints for both modes, scan, clock trees, routing, GDS and every
-sign-off check but one.
-
-Open: the cell count. The largest parts are each lane's cleanup coder and
-buffer writer, the lifting's level-2/3 engine and the store's histogram and
-write queues.
+constraints for both modes, scan, spare cells, clock trees, routing, the
+post-route ECO, the hand-off views and every sign-off check.
 
 Known weaknesses:
 
 * The plane estimate takes the 256 level-3 coefficients of a band from the
   band before, and its byte formula underestimates some contents (fine
   textures, sharp steps after a dark band), so such a band can still go out
-  empty; the overrun is counted.
+  empty. The overrun is counted.
 * The margin for packer stalls at the next band's word 256 is 625 cycles on
   the workload and 376 on the noise run (run 20), one budget shared with
   `cod_ready` holds.
-* Mutants 4, 5, 10, 24 and 111 survive the bench. Mutant 10 fails the
-  store's unit test, 4, 5 and 111 are argued unobservable at the ports in the
-  run records, and 24 rests on a probe of four runs, not a proof.
+* Mutants 4, 5, 10, 24 and 111 survive the bench, and the mutant check
+  passes with none to spare. Mutants 4, 5, 10 and 111 are argued
+  unobservable at the ports in the run records (10 needs a coefficient
+  magnitude that 10-bit samples never reach). Mutant 24 needs two entries in
+  a lifting ring-write queue, which an enumeration of the schedule and a
+  probe of 750 runs never found, but this is not a proof.
+* The corner SPEF views scale the kit's one nominal rule set, as the
+  sign-off does, and power and the static drop rest on the memories'
+  typical and abstract views, so both are estimates.
+* The DRC ran the kit's main rules without the extra and density rules, as a
+  release of this size does.
