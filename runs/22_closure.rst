@@ -13,6 +13,10 @@ closure run itself.
 Trial layouts
 -------------
 
+The session began with a rebuild of commit 1fa3732 on an empty build folder,
+which gave run 20's slacks again (setup +1.06 ns, fast hold +0.06 ns at the
+route stage), so the flow still repeats exactly at a fixed thread count.
+
 Runs 22 to 24 were built from the committed flow with one change each, in a
 trial folder, and judged at the ECO stage and by parts of the sign-off.
 
@@ -207,14 +211,23 @@ registers, which are ``clk`` to ``clk``.
 Continuous integration
 ----------------------
 
-CI now runs its three branches side by side. The time from a clean clone is
-given in the release record.
+CI now runs its three branches side by side: sign-off's RTL checks, the
+unit testbenches with the model tests, and the flow through placement with
+equivalence, the early check and the floorplan check. ``.ci/run`` passed from
+a clean clone of commit 2ac4019 with an empty home folder in 10 minutes
+36 seconds, against about 22 minutes before. Sign-off's mutant check (about
+10 minutes) is now the longest branch.
 
 Not run or not settled
 ----------------------
 
 * The DRC left out the kit's extra rules and density, as a release of this
   size does.
+* The sign-off's comparison of the final netlist with the RTL proved all but
+  15 of 67,954 compare points. Those 15 (``u_cod.magref_front[10]``,
+  ``u_cod.payload_bytes[10]``, ``u_cod.payload_bytes[11]`` and 12 more) rest
+  on 20,000 random cycles, as the check allows. The comparison with the
+  synthesized netlist is a full proof.
 * Mutants 4, 5, 10, 24 and 111 survive, 10 and 24 as argued above. The
   mutant check passes with no survivor to spare.
 * The ECO margin rests on the drop measured on runs 22 to 24. A layout whose

@@ -24,3 +24,4 @@ run,rtl,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 23,as run 22 with the margin on the memories' clock pins only and the spare clocks tied,eco,1.035,0.000,0.095,,0,2680100,,runs/22_closure.rst
 24,as run 23 with every extraction at the sign-off's RC corners,eco,1.02,0.000,0.09,1 track on 1 edge,0,2680304,53.1,runs/22_closure.rst
 25,run 24 through the whole sign-off from a clean checkout at commit 1d2074e,sign-off,1.038,0.000,0.095,,0,2680304,53.1,runs/22_closure.rst
+26,release 1.0: clean checkout of 4435315 through make signoff with the release bars,sign-off,1.038,0.000,0.095,,0,2680304,53.1,runs/26_release.rst

@@ -11,9 +11,11 @@ register stage.
 
 <img src="doc/layout.png" alt="hte_slice layout, cells coloured by unit" width="800">
 
-The slice is **signed off**: `make signoff` from a clean checkout of commit
-1d2074e gives SIGNOFF PASS (run 25), with the project's own checks passing
-and an empty pending list.
+The slice is **signed off** and released. **Release 1.0 is commit 4435315**:
+from a clean checkout of it, `make signoff SIGNOFF_FLAGS=--release` gives
+SIGNOFF PASS under the release bars with the project's own checks passing
+(run 26, `runs/26_release.rst`), on the layout that the closure run 25 at
+commit 1d2074e signed off with the same figures. The pending list is empty.
 
 ## Targets and results
 
