@@ -232,5 +232,10 @@ Not run or not settled
   mutant check passes with no survivor to spare.
 * The ECO margin rests on the drop measured on runs 22 to 24. A layout whose
   drop exceeds 0.18 ns stops the stage rather than passing it.
+* The ECO stage removes the wires of the signal nets of every added, resized
+  or moved cell, but not of their clock nets, so a moved flop's clock pin
+  relies on the router's incremental pass. The sign-off's routing check
+  found no open. The stage also repeats the SDC's 0.05 ns hold uncertainty
+  when it adds the margin at the memories' clock pins.
 * The port skew rose from 0.055 ns to 0.082 ns, within the sign-off's bound,
   because the clock arrivals are now read at the corners' RC.

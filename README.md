@@ -142,3 +142,8 @@ Known weaknesses:
   typical and abstract views, so both are estimates.
 * The DRC ran the kit's main rules without the extra and density rules, as a
   release of this size does.
+* The ECO stage removes the wires of the signal nets of every added, resized
+  or moved cell, but not of their clock nets, so a moved flop's clock pin
+  relies on the router's incremental pass. The sign-off found no open in
+  runs 25 and 26. The stage also repeats the SDC's 0.05 ns hold uncertainty
+  when it adds the margin at the memories' clock pins.
