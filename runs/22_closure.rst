@@ -13,7 +13,8 @@ closure run itself.
 Trial layouts
 -------------
 
-The session began with a rebuild of commit 1fa3732 on an empty build folder,
+The work began with a rebuild of commit 1fa3732 on an empty build folder
+(run 27 in the table, numbered after the others),
 which gave run 20's slacks again (setup +1.06 ns, fast hold +0.06 ns at the
 route stage), so the flow still repeats exactly at a fixed thread count.
 
@@ -143,8 +144,8 @@ folder. ``make eco finish check-route scan-check xcheck`` rebuilt every
 stage from synthesis to the views in 10 minutes, and ``make signoff
 SIGNOFF_FLAGS=--record`` then found them up to date and ran the project's own
 checks and the whole sign-off (50 minutes). A first try with both ``--record``
-and ``--release`` was refused by the sign-off, which writes the record only
-in a run of its own.
+and ``--release`` (run 28 in the table) was refused by the sign-off, which
+writes the record only in a run of its own.
 
 .. code-block:: text
 

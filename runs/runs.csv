@@ -25,3 +25,5 @@ run,rtl,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 24,as run 23 with every extraction at the sign-off's RC corners,eco,1.02,0.000,0.09,1 track on 1 edge,0,2680304,53.1,runs/22_closure.rst
 25,run 24 through the whole sign-off from a clean checkout at commit 1d2074e,sign-off,1.038,0.000,0.095,,0,2680304,53.1,runs/22_closure.rst
 26,release 1.0: clean checkout of 4435315 through make signoff with the release bars,sign-off,1.038,0.000,0.095,,0,2680304,53.1,runs/26_release.rst
+27,rebuild of commit 1fa3732 on an empty build folder at the start of the closure work (before run 22); repeats run 20,route,1.06,0.000,0.06,,0,,,runs/22_closure.rst
+28,run 25's checkout through make signoff with --record and --release together (before run 25's record run); refused by the sign-off before any check,sign-off,,,,,,,,runs/22_closure.rst
