@@ -253,3 +253,22 @@ check-route: $(FINAL_DEF) $(FINAL_DB)
 # SIGNOFF_FLAGS takes --record or --release.
 signoff: eco finish check-route scan-check xcheck
 	signoff run $(CONFIG) --out build/signoff $(SIGNOFF_FLAGS)
+
+# Release 1.1 is an ECO of release 1.0. Its RTL and test changes are patches that apply to a copy
+# of the 1.0 sources in build/eco/src; the 1.0 files stay as they are, so the targets above still
+# rebuild the 1.0 database that the ECO starts from.
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := eco/rtl.patch eco/test.patch
+ECO_COPIED := rtl model tb tests
+ECO_INPUTS := $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort)
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/applied
+$(ECO_SRC)/applied: $(call hashed,$(ECO_PATCHES) $(ECO_INPUTS))
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	@touch $@
