@@ -17,6 +17,14 @@ synth = "$eco/synth/hte_slice.v"
 def = "$eco/hte_slice.def"
 gds = "$eco/hte_slice.gds"
 
+# The ECO starts from the 1.0 final layout. Only its own cells (prefix eco_) and the gates that it
+# removed may differ in placement; the outline, pins and clock tree stay.
+[frozen]
+start = "$flow/hte_slice.eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["eco_*"]
+reason = "eco_* are the new estimate's gates and the repair buffers of the ECO, placed in free sites near their loads"
+
 # The block is over 10,000 cells, so the decks leave out the extra rules, as a release does.
 [decks]
 extra_rules = false
