@@ -304,15 +304,41 @@ bins *H(e)* and computes, for each plane q from 15 down to 0,
 
    S1(q) = sum of H(e) for e > q
    S2(q) = sum of e * H(e) for e > q
-   bytes(q) = (S2(q) - (q - 2) * S1(q)) / 8      (integer division)
+   V(q) = S2(q) - (q - 2) * S1(q)
+   bytes(q) = V(q) / 8                 (integer division)
+   safe(q) = 3 * V(q) / 8              (integer division)
 
-that is, each significant coefficient is counted with its magnitude bits above
-q, a sign bit and one more bit for the VLC and UVLC codes. The plane p is the
-smallest q within the snapshot's limits [p_min, p_max'] whose estimate is at
-most the budget (taken as at most 2,048, the lane buffer's size), or p_max'
-if none is; here p_max' = max(p_min, p_max). The
-signed 4-bit plane offset is then added and the result held to the limits
-again. Rate control keeps p with the half.
+that is, bytes(q) counts each significant coefficient with its magnitude bits
+above q, a sign bit and one more bit for the VLC and UVLC codes. The limits
+are [p_min, p_max'] with p_max' = max(p_min, p_max), and the budget is taken
+as at most 2,048, the lane buffer's size.
+
+The *safe plane* is the smallest q within the limits whose safe(q) is at most
+the budget. The plane p is one below the safe plane if that plane is within
+the limits and its bytes(q) is at most the budget, and the safe plane
+otherwise. If no plane is safe, p is p_max'. The signed 4-bit plane offset is
+then added and the result held to the limits again. Rate control keeps p with
+the half.
+
+So lane 1 codes at the safe plane or above it, and lane 0 one plane deeper,
+where the plain estimate says the band may still fit. For example, the
+workload's texture band at 1,536 bytes has bytes(6) = 1,023 and bytes(7) =
+432, so its safe plane is 7 (safe(7) = 1,297) and p = 6, where lane 0 sends
+1,412 bytes in one pass. A band of sparse bursts at the same budget has
+bytes(0) = 1,305, and its cleanup takes 1,907 bytes at plane 0 and 1,693 at
+plane 1. Its safe plane is 5 (safe(5) = 1,472), so p = 4, and lane 0 sends
+1,306 bytes in three passes.
+
+The factor of 3 comes from the model sweep in the release 1.1 run record. The
+plain estimate falls short of the real cleanup bytes by up to 1.7 times,
+because every sample of a significant quad pays for the quad's largest
+exponent and sparse quads pay the VLC and MEL codes alone. It falls short by
+up to 2.2 times in the first band after ``rst_n``, or after a band with no
+level-3 energy, because the band's own level-3 bins are not yet counted.
+Release 1.0 took p as the smallest plane in the limits whose bytes(q) fitted,
+so both lanes could overflow and the band went out empty, as the bursts band
+above did. The walk compares safe(q) and bytes(q - 1) at each step instead of
+bytes(q), keeps no other state and takes as many cycles as in 1.0.
 
 **Choice.** Lanes start a band once its estimate is done and u_cod has sent
 the band before.
@@ -468,3 +494,10 @@ here with it.
    * - 2195d96
      - SigProp priority over MagRef in the lane buffer, and a third fit flag.
      - Design review finding 29.
+   * - 1546f93
+     - Release 1.1: the plane estimate aims lane 1 at the safe plane, at
+       three times the estimate, and lane 0 one plane deeper. The change is a
+       patch applied to a copy of the 1.0 RTL and laid out as an ECO on the
+       1.0 database.
+     - Bands sent empty on 1.0 (bench run ``estimate``, the model sweep of
+       release 1.1).
