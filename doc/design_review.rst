@@ -479,3 +479,79 @@ a reading of the plan.
        level-3 bins of the band before) was added to the bench.
      - Bench run ``limits``; store unit test (which drives arbitrary
        coefficients and catches the mutant).
+
+Findings on the release 1.1 change
+----------------------------------
+
+Release 1.1 changes the plane estimate of rate control (the specification's
+Rate control section). The change was reviewed by a reader who had only the
+customer's requirements, the specification with the change and the change
+itself, and who ran the model on the cases below. The workload keeps the same
+planes and bytes, and no case of the review made the lane buffer overflow
+into the output or stalled the input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 41
+     - The band's own level-3 coefficients are not in the histogram, so the
+       shortfall of the estimate has no bound when they carry the band. A
+       flat dark band after a grey band has H(0) = 4,096 and no other bin,
+       so p = 0. Both lanes make more than a budget of 64 bytes (102 and
+       94), and the band goes out empty although planes 4 to 8 fit. At
+       1,200 bytes a band whose level-3 coefficients are random within
+       plus or minus 300, after a grey band, gets p = 0, its lanes make
+       1,434 and 1,280 bytes (359 of them in level-3 blocks), and it goes
+       out empty although plane 2 fits with 1,102 bytes.
+     - medium
+     - None in release 1.1. Rate control has no count of the band's own
+       level 3 before the lanes start, and a stand-in (for example the
+       largest step of the band's samples from the input unit) needs a new
+       signal and registers outside rate control. The specification says
+       that the margin does not cover this case. Listed as a known
+       weakness.
+     - Sweep rows that follow a grey or dark band (release 1.1 run record).
+   * - 42
+     - Sparse detail of low amplitude is more than three times short. A
+       band in which 4% of the level-1 coefficients are plus or minus 16
+       and the rest 0 has safe(3) = 193 and bytes(2) = 80, so p = 2 at
+       budgets of 193 to 207. Lane 1 at plane 3 makes 208 bytes, 3.25 times
+       bytes(3), and the band goes out empty although plane 4 fits with 150
+       bytes.
+     - medium
+     - None. A margin that covers it moves dense bands by several planes
+       (finding 43). Listed as a known weakness for budgets under about
+       300 bytes.
+     - Sweep rows at small budgets (release 1.1 run record).
+   * - 43
+     - Dense content with a narrow histogram loses bytes, because bytes(q)
+       falls by only S1 bits a plane and the factor of 3 moves the safe
+       plane by several planes. A checkerboard band at 1,536 bytes has
+       H(11) = 1,024 and an estimate within 5% of its cleanup bytes, but
+       its safe plane is 9 and p = 8, so release 1.1 sends 770 bytes where
+       1.0 sent 1,475.
+     - medium
+     - Margins of the form a V(q) + b S1(q) were compared on the sweep's
+       381 bands. Every form that leaves no band empty at 1,024, 1,536 and
+       2,048 bytes loses as much on the checkerboard, and (V + 6 S1) / 8
+       leaves 10 bands empty. The factor of 3 stays, and the loss is listed
+       as a known weakness with its figures.
+     - Sweep table of bytes sent on 1.0 and 1.1 (release 1.1 run record).
+   * - 44
+     - At p = 15 lane 1 codes plane 0, because the lanes add their index
+       modulo 16. With plane_max 15 and offset +7 on a checkerboard at
+       1,536 bytes, 1.1 gives p = 15, lane 0 is empty, lane 1 writes 1,766
+       bytes that are never sent, and the band goes out with no byte. The
+       packer stalls of the band rise from 29 to 313 cycles, and the input
+       does not stall. Release 1.0 behaves the same once p reaches 15.
+     - low
+     - None in release 1.1, since the lanes' plane adder lies outside rate
+       control. The specification states the wrap, and the ring's
+       plane_max keeps p below 15 in use.
+     - Bench run ``limits`` (plane_max 15, offset +7).

@@ -223,7 +223,9 @@ Coding lanes
 ------------
 
 Lane *k* codes every block of the band with its cleanup pass at plane
-p + k, where p is the band's plane from rate control. A sample with magnitude
+p + k, where p is the band's plane from rate control. The sum is taken modulo
+16, so at p = 15 lane 1 codes plane 0. Its bytes are never sent, because no
+magnitude reaches plane 15 and lane 0's empty candidate always fits. A sample with magnitude
 m is significant at plane q when ``m >> q`` is not zero.
 
 The lane runs, per ISO/IEC 15444-15, the cleanup pass of every block at
@@ -330,11 +332,16 @@ plane 1. Its safe plane is 5 (safe(5) = 1,472), so p = 4, and lane 0 sends
 1,306 bytes in three passes.
 
 The factor of 3 comes from the model sweep in the release 1.1 run record. The
-plain estimate falls short of the real cleanup bytes by up to 1.7 times,
-because every sample of a significant quad pays for the quad's largest
-exponent and sparse quads pay the VLC and MEL codes alone. It falls short by
-up to 2.2 times in the first band after ``rst_n``, or after a band with no
-level-3 energy, because the band's own level-3 bins are not yet counted.
+plain estimate falls short of the real cleanup bytes by up to 1.7 times in
+that sweep, because every sample of a significant quad pays for the quad's
+largest exponent and sparse quads pay the VLC and MEL codes alone. It falls
+short by up to 2.2 times in the sweep's first bands after ``rst_n`` or after a
+band with no level-3 energy, because the band's own level-3 bins are not yet
+counted. The margin does not cover a band whose own level-3 coefficients
+carry most of its bytes after such a band, nor sparse detail of small
+amplitude at budgets under about 300 bytes, where the shortfall exceeds 3
+times (design review findings 41 and 42). Such a band can still go out empty,
+and the overrun is counted.
 Release 1.0 took p as the smallest plane in the limits whose bytes(q) fitted,
 so both lanes could overflow and the band went out empty, as the bursts band
 above did. The walk compares safe(q) and bytes(q - 1) at each step instead of
