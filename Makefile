@@ -7,10 +7,36 @@ export FLOW_RESULTS := $(FLOW)
 HASH := $(FLOW)/hash
 LOGS := $(FLOW)/logs
 CONFIG := signoff/$(DESIGN).toml
+ECO := build/eco
+ECO_SRC := $(ECO)/src
 
-# the database that the views, the picture, the own checks and sign-off read: the ECO stage's
+# The release whose views, picture, own checks and sign-off the targets give: 1.1 (the default),
+# the functional ECO on the 1.0 final database, or 1.0, whose final database is its post-route
+# ECO stage's.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+RELEASE_CONFIG := $(CONFIG)
 FINAL_DB := $(FLOW)/11_eco.odb
 FINAL_DEF := $(FLOW)/$(DESIGN).eco.def
+VIEW_DIR := $(FLOW)
+SIGNOFF_DIR := build/signoff
+HANDOFF_DIR := build/handoff-1.0
+SOURCES := .
+SOURCES_MADE :=
+else ifeq ($(RELEASE),1.1)
+RELEASE_CONFIG := signoff/$(DESIGN)_1_1.toml
+FINAL_DB := $(ECO)/$(DESIGN).odb
+FINAL_DEF := $(ECO)/$(DESIGN).def
+VIEW_DIR := $(ECO)/final
+SIGNOFF_DIR := build/signoff-1.1
+HANDOFF_DIR := build/handoff
+SOURCES := $(ECO_SRC)
+SOURCES_MADE := $(ECO_SRC)/applied
+else
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
+VIEW_HASH := $(VIEW_DIR)/hash
+VIEW_LOGS := $(VIEW_DIR)/logs
 
 RTL := rtl/hte_pkg.sv $(filter-out rtl/hte_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := $(wildcard constraints/$(DESIGN).*.sdc)
@@ -78,8 +104,9 @@ place: $(FLOW)/8_place.odb
 
 # layout picture
 picture: doc/layout.png
-doc/layout.png: $(HASH)/final.def.sha256 $(call hashed,flow/picture.tcl flow/settings.tcl)
-	LAYOUT=$(FINAL_DEF) IMAGE=$@ $(VIEWER_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
+doc/layout.png: $(VIEW_HASH)/final.def.sha256 $(call hashed,flow/picture.tcl flow/settings.tcl)
+	@mkdir -p $(VIEW_LOGS)
+	LAYOUT=$(FINAL_DEF) IMAGE=$@ $(VIEWER_RUN) flow/picture.tcl > $(VIEW_LOGS)/picture.log 2>&1 || (tail -20 $(VIEW_LOGS)/picture.log; exit 1)
 
 # checks
 equiv: $(FLOW)/$(DESIGN).place.v
@@ -95,12 +122,12 @@ check-floorplan: $(FLOW)/$(DESIGN).place.def
 
 # four-state simulation from reset: no control output unknown
 .PHONY: xcheck
-xcheck:
-	XCHECK_BUILD=build/xcheck tools/xcheck.sh
+xcheck: $(SOURCES_MADE)
+	XCHECK_BUILD=build/xcheck XCHECK_SOURCES=$(SOURCES) tools/xcheck.sh
 
 # scan shift through every chain of the final netlist
-scan-check: $(FLOW)/$(DESIGN).v
-	tools/scan_shift.sh $(FLOW)/$(DESIGN).v $(LOGS)/scan_stitch.log
+scan-check: $(VIEW_DIR)/$(DESIGN).v
+	tools/scan_shift.sh $(VIEW_DIR)/$(DESIGN).v $(LOGS)/scan_stitch.log
 
 lock:
 	signoff validate $(CONFIG)
@@ -121,18 +148,21 @@ units:
 	tb/unit/ring/run.sh
 	tb/unit/ring/run_chain.sh
 
-# CI runs its three branches side by side: sign-off's RTL checks, the unit testbenches with the
-# model tests, and the flow through placement with its checks.
+# CI runs its three branches side by side: sign-off's RTL checks of both releases, the unit
+# testbenches with the model tests of both, and the 1.0 flow through placement with its checks.
 .PHONY: ci-signoff ci-tests ci-flow
 ci:
 	$(MAKE) -j 3 --output-sync=target ci-signoff ci-tests ci-flow
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 6
+	$(MAKE) eco-sources
+	signoff run signoff/$(DESIGN)_1_1.toml --only lock,design,bench --out build/signoff-ci-1.1 -j 6
 
 ci-tests:
 	$(MAKE) units
 	if [ -d tests ] && find tests -name 'test_*.py' | grep -q .; then python3 -m pytest -q tests; fi
+	$(MAKE) eco-units
 
 ci-flow:
 	$(MAKE) place
@@ -173,23 +203,22 @@ eco: $(FLOW)/11_eco.odb $(foreach tag,route eco,$(foreach mode,func shift,$(FLOW
 	@cat $(FLOW)/reports/eco_hold_spread.rpt
 	@for file in $^; do case $$file in *_slack.rpt) echo "$$file"; cat $$file;; esac; done
 
-# hand-off views, each written from the final database or its DEF, and gathered with the
-# sign-off report of the same run
-SIGNOFF_DIR := build/signoff
+# hand-off views, each written from the release's final database or its DEF into VIEW_DIR, and
+# gathered with the sign-off report of the same run
 
 .PHONY: finish handoff
 MACRO_NAMES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 KIT_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACRO_NAMES),$(SRAM)/lef/$(macro).lef)
 FAST_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach macro,$(MACRO_NAMES),$(MEMORIES)/$(macro)_fast_1p32V_m55C.lib)
-VIEW_INPUTS := $(call hashed,flow/final_db.tcl $(COMMON) $(KIT_LEFS) $(SLOW_LIBS)) $(HASH)/final.odb.sha256
+VIEW_INPUTS := $(call hashed,flow/final_db.tcl $(COMMON) $(KIT_LEFS) $(SLOW_LIBS)) $(VIEW_HASH)/final.odb.sha256
 TIMING_INPUTS := $(call hashed,flow/corners.tcl flow/parasitics.tcl $(FAST_LIBS) $(PLATFORM)/setRC.tcl $(PLATFORM)/rcx_patterns.rules /opt/signoff/sdc.tcl)
 
 # The final database and DEF are hashed under fixed names too, so that the views follow FINAL_DB
 # and FINAL_DEF when they are pointed back to an earlier choice.
-$(HASH)/final.odb.sha256: $(FINAL_DB) FORCE
-$(HASH)/final.def.sha256: $(FINAL_DEF) FORCE
-$(HASH)/final.odb.sha256 $(HASH)/final.def.sha256:
+$(VIEW_HASH)/final.odb.sha256: $(FINAL_DB) FORCE
+$(VIEW_HASH)/final.def.sha256: $(FINAL_DEF) FORCE
+$(VIEW_HASH)/final.odb.sha256 $(VIEW_HASH)/final.def.sha256:
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -198,72 +227,76 @@ $(HASH)/final.odb.sha256 $(HASH)/final.def.sha256:
 export VIEW_THREADS ?= 4
 
 # GDS with the cells' and memories' layouts
-$(FLOW)/$(DESIGN).gds: $(HASH)/final.def.sha256 $(call hashed,flow/stream_gds.py $(PLATFORM)/sg13g2.map $(KIT_LEFS) \
+$(VIEW_DIR)/$(DESIGN).gds: $(VIEW_HASH)/final.def.sha256 $(call hashed,flow/stream_gds.py $(PLATFORM)/sg13g2.map $(KIT_LEFS) \
   $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACRO_NAMES),$(SRAM)/gds/$(macro).gds))
+	@mkdir -p $(VIEW_LOGS)
 	$(PYTHON_EXE) flow/stream_gds.py --def $(FINAL_DEF) --map $(PLATFORM)/sg13g2.map \
 	  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --gds $(PLATFORM)/gds/sg13g2_stdcell.gds \
 	  $(foreach macro,$(MACRO_NAMES),--lef $(SRAM)/lef/$(macro).lef --gds $(SRAM)/gds/$(macro).gds) \
-	  --out $@ > $(LOGS)/stream.log 2>&1 || (tail -20 $(LOGS)/stream.log; exit 1)
+	  --out $@ > $(VIEW_LOGS)/stream.log 2>&1 || (tail -20 $(VIEW_LOGS)/stream.log; exit 1)
 
 # netlist and abstract
-$(FLOW)/$(DESIGN).v $(FLOW)/$(DESIGN).lef &: $(call hashed,flow/finish.tcl) $(VIEW_INPUTS)
-	FINAL_DB=$(FINAL_DB) $(PNR_RUN) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || (tail -20 $(LOGS)/finish.log; exit 1)
+$(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).lef &: $(call hashed,flow/finish.tcl) $(VIEW_INPUTS)
+	@mkdir -p $(VIEW_LOGS)
+	FLOW_RESULTS=$(VIEW_DIR) FINAL_DB=$(FINAL_DB) $(PNR_RUN) flow/finish.tcl > $(VIEW_LOGS)/finish.log 2>&1 || (tail -20 $(VIEW_LOGS)/finish.log; exit 1)
 
 # constraints of each mode, func and shift
-$(FLOW)/$(DESIGN).%.sdc: $(call hashed,flow/sdc_view.tcl $(SDC)) $(VIEW_INPUTS) $(TIMING_INPUTS)
-	MODE=$* FINAL_DB=$(FINAL_DB) $(PNR_RUN) flow/sdc_view.tcl > $(LOGS)/sdc_$*.log 2>&1 || (tail -20 $(LOGS)/sdc_$*.log; exit 1)
+$(VIEW_DIR)/$(DESIGN).%.sdc: $(call hashed,flow/sdc_view.tcl $(SDC)) $(VIEW_INPUTS) $(TIMING_INPUTS)
+	@mkdir -p $(VIEW_LOGS)
+	FLOW_RESULTS=$(VIEW_DIR) MODE=$* FINAL_DB=$(FINAL_DB) $(PNR_RUN) flow/sdc_view.tcl > $(VIEW_LOGS)/sdc_$*.log 2>&1 || (tail -20 $(VIEW_LOGS)/sdc_$*.log; exit 1)
 
 # Liberty and SPEF at each corner
 # The Liberty's constraints leave out set_driving_cell, which would add the port driver to every arc.
-VIEW_SDC := $(FLOW)/views/$(DESIGN).func.sdc
+VIEW_SDC := $(VIEW_DIR)/views/$(DESIGN).func.sdc
 $(VIEW_SDC): $(call hashed,$(SDC))
 	@mkdir -p $(@D)
 	for file in $(SDC); do grep -v '^\s*set_driving_cell' $$file > $(@D)/$$(basename $$file) || exit 1; done
 	! grep -n '^[^#]*set_driving_cell' $(addprefix $(@D)/,$(notdir $(SDC)))
 
-$(FLOW)/$(DESIGN)_%.lib $(FLOW)/$(DESIGN)_%.spef: $(call hashed,flow/timing_view.tcl) $(VIEW_INPUTS) $(TIMING_INPUTS) $(VIEW_SDC)
-	CORNER=$* VIEW_SDC=$(VIEW_SDC) FINAL_DB=$(FINAL_DB) $(PNR_RUN) flow/timing_view.tcl > $(LOGS)/view_$*.log 2>&1 || (tail -20 $(LOGS)/view_$*.log; exit 1)
+$(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%.spef: $(call hashed,flow/timing_view.tcl) $(VIEW_INPUTS) $(TIMING_INPUTS) $(VIEW_SDC)
+	@mkdir -p $(VIEW_LOGS)
+	FLOW_RESULTS=$(VIEW_DIR) CORNER=$* VIEW_SDC=$(VIEW_SDC) FINAL_DB=$(FINAL_DB) $(PNR_RUN) flow/timing_view.tcl > $(VIEW_LOGS)/view_$*.log 2>&1 || (tail -20 $(VIEW_LOGS)/view_$*.log; exit 1)
 
 # scan chain order for the chip's test insertion, checked against the stitching
-$(FLOW)/$(DESIGN).scan_chains.csv: $(call hashed,flow/scan_order.tcl $(LOGS)/scan_stitch.log) $(VIEW_INPUTS)
-	STITCH_LOG=$(LOGS)/scan_stitch.log FINAL_DB=$(FINAL_DB) $(PNR_RUN) flow/scan_order.tcl > $(LOGS)/scan_order.log 2>&1 || (tail -20 $(LOGS)/scan_order.log; exit 1)
-	@grep "^scan order:" $(LOGS)/scan_order.log
+$(VIEW_DIR)/$(DESIGN).scan_chains.csv: $(call hashed,flow/scan_order.tcl $(LOGS)/scan_stitch.log) $(VIEW_INPUTS)
+	@mkdir -p $(VIEW_LOGS)
+	FLOW_RESULTS=$(VIEW_DIR) STITCH_LOG=$(LOGS)/scan_stitch.log FINAL_DB=$(FINAL_DB) $(PNR_RUN) flow/scan_order.tcl > $(VIEW_LOGS)/scan_order.log 2>&1 || (tail -20 $(VIEW_LOGS)/scan_order.log; exit 1)
+	@grep "^scan order:" $(VIEW_LOGS)/scan_order.log
 
 # pass-through pin order for the chip, checked for the same x on both edges
-doc/pass_through_pins.csv: $(HASH)/final.def.sha256 $(call hashed,flow/pin_order.py)
+doc/pass_through_pins.csv: $(VIEW_HASH)/final.def.sha256 $(call hashed,flow/pin_order.py)
 	python3 flow/pin_order.py --def $(FINAL_DEF) --out $@
 
-VIEWS := $(addprefix $(FLOW)/$(DESIGN),.gds .v .lef .func.sdc .shift.sdc _slow.lib _fast.lib _slow.spef _fast.spef .scan_chains.csv) \
+VIEWS := $(addprefix $(VIEW_DIR)/$(DESIGN),.gds .v .lef .func.sdc .shift.sdc _slow.lib _fast.lib _slow.spef _fast.spef .scan_chains.csv) \
   doc/pass_through_pins.csv
 finish: $(VIEWS) doc/layout.png
 
 # The gather builds nothing, and fails on a view that is newer than the sign-off report.
 handoff:
-	python3 flow/handoff.py --out build/handoff --signoff $(SIGNOFF_DIR) $(VIEWS)
+	python3 flow/handoff.py --out $(HANDOFF_DIR) --signoff $(SIGNOFF_DIR) $(VIEWS)
 
 # own checks of the routed block: floorplan, utilization and layers, the packer loop, memory input hold
 .PHONY: check-route
 check-route: $(FINAL_DEF) $(FINAL_DB)
 	python3 flow/check_floorplan.py --settings flow/settings.tcl --def $(FINAL_DEF)
-	LAYOUT=$(FINAL_DB) $(PNR_RUN) flow/check_timing.tcl > $(LOGS)/check_timing.log 2>&1 || (tail -8 $(LOGS)/check_timing.log; exit 1)
-	@cat $(FLOW)/reports/check_timing.rpt
+	@mkdir -p $(VIEW_LOGS) $(VIEW_DIR)/reports
+	FLOW_RESULTS=$(VIEW_DIR) LAYOUT=$(FINAL_DB) $(PNR_RUN) flow/check_timing.tcl > $(VIEW_LOGS)/check_timing.log 2>&1 || (tail -8 $(VIEW_LOGS)/check_timing.log; exit 1)
+	@cat $(VIEW_DIR)/reports/check_timing.rpt
 
-# the whole sign-off of the routed block, with the project's own checks
+# the whole sign-off of the release's routed block, with the project's own checks
 .PHONY: signoff
 # SIGNOFF_FLAGS takes --record or --release.
-signoff: eco finish check-route scan-check xcheck
-	signoff run $(CONFIG) --out build/signoff $(SIGNOFF_FLAGS)
+signoff: eco $(if $(SOURCES_MADE),eco-layout) finish check-route scan-check xcheck
+	signoff run $(RELEASE_CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS)
 
 # Release 1.1 is an ECO of release 1.0. Its RTL and test changes are patches that apply to a copy
 # of the 1.0 sources in build/eco/src; the 1.0 files stay as they are, so the targets above still
 # rebuild the 1.0 database that the ECO starts from.
-ECO := build/eco
-ECO_SRC := $(ECO)/src
 ECO_PATCHES := eco/rtl.patch eco/test.patch
 ECO_COPIED := rtl model tb tests
 ECO_INPUTS := $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort)
 
-.PHONY: eco-sources
+.PHONY: eco-sources eco-units eco-bench estimate-on-1.0
 eco-sources: $(ECO_SRC)/applied
 $(ECO_SRC)/applied: $(call hashed,$(ECO_PATCHES) $(ECO_INPUTS))
 	rm -rf $(ECO_SRC)
@@ -272,3 +305,64 @@ $(ECO_SRC)/applied: $(call hashed,$(ECO_PATCHES) $(ECO_INPUTS))
 	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	@touch $@
+
+# release 1.1's rate unit testbench and model tests, in the copy
+eco-units: $(ECO_SRC)/applied
+	$(MAKE) -C $(ECO_SRC)/tb/unit/rate
+	cd $(ECO_SRC) && python3 -m pytest -q tests
+	$(MAKE) estimate-on-1.0
+
+# every run of the 1.1 bench on the 1.1 RTL
+eco-bench: $(ECO_SRC)/applied
+	BENCH_BUILD=$(CURDIR)/build/bench-1.1 $(ECO_SRC)/tb/run_bench.sh
+
+# The bench run 'estimate' holds the bands that 1.0 sent empty, so it must fail on the 1.0 RTL.
+estimate-on-1.0: $(ECO_SRC)/applied
+	BENCH_BUILD=build/bench-estimate-1.0 $(ECO_SRC)/tb/estimate_fails_on.sh rtl
+
+# Synthesis of the patched RTL and the ECO stage on the 1.0 final database. The ECO keeps its own
+# hashes under build/eco and reads the 1.0 database as a plain file, so nothing here can start a
+# rebuild of the 1.0 flow.
+ECO_HASH := $(ECO)/hash
+ECO_LOGS := $(ECO)/logs
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+eco_hashed = $(addprefix $(ECO_HASH)/,$(addsuffix .sha256,$(1)))
+
+$(ECO_HASH)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_RTL): $(ECO_SRC)/applied
+
+.PHONY: eco-synth eco-layout
+eco-synth: $(ECO)/synth/$(DESIGN).v
+$(ECO)/synth/$(DESIGN).v: $(call eco_hashed,$(ECO_RTL) $(SDC) $(TOOL_FILES))
+	@mkdir -p $(@D) $(ECO_LOGS)
+	rm -rf $(ECO)/synth/stages
+	$(SYNTH_RUN) $(ECO)/synth $(ECO_RTL) > $(ECO_LOGS)/synth.log 2>&1 || (tail -20 $(ECO_LOGS)/synth.log; exit 1)
+	@grep -h "FLOW-040" $(ECO_LOGS)/synth.log
+
+# The 1.0 final database and its DEF are hashed by a rule of their own that does not name them as
+# prerequisites.
+ECO_START := $(FLOW)/11_eco.odb $(FLOW)/$(DESIGN).eco.def
+$(ECO_HASH)/start.sha256: FORCE | $(ECO_START)
+	@mkdir -p $(@D)
+	@for file in $(ECO_START); do test -f $$file || { echo "$$file is missing: make eco builds the 1.0 layout"; exit 1; }; done
+	@sha256sum $(ECO_START) | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO)/$(DESIGN).odb: $(call eco_hashed,eco/eco.tcl $(COMMON) $(SDC) $(LATE) $(ECO)/synth/$(DESIGN).v) $(ECO_HASH)/start.sha256
+	@mkdir -p $(ECO_LOGS) $(ECO)/reports
+	ECO_RESULTS=$(ECO) $(PNR_RUN) eco/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 || (tail -20 $(ECO_LOGS)/eco.log; exit 1)
+$(ECO)/$(DESIGN).def $(ECO)/$(DESIGN).v: $(ECO)/$(DESIGN).odb
+
+eco-layout: $(ECO)/$(DESIGN).odb
+	@cat $(ECO)/reports/eco_summary.rpt
+
+# the ECO's netlist against the patched RTL
+.PHONY: eco-equiv
+eco-equiv: $(ECO)/$(DESIGN).v
+	$(EQUIV_RUN) --top $(DESIGN) --netlist $(ECO)/$(DESIGN).v --stages $(ECO)/synth/stages \
+	  --work $(ECO)/equiv --budget $(EQUIV_BUDGET) $(addprefix --lib ,$(SLOW_LIBS)) \
+	  --clock clk --clock ring_clk --reset rst_n --reset ring_rst_n $(ECO_RTL)

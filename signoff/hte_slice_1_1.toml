@@ -15,15 +15,22 @@ eco = "build/eco"
 [files]
 synth = "$eco/synth/hte_slice.v"
 def = "$eco/hte_slice.def"
-gds = "$eco/hte_slice.gds"
+gds = "$eco/final/hte_slice.gds"
 
 # The ECO starts from the 1.0 final layout. Only its own cells (prefix eco_) and the gates that it
 # removed may differ in placement; the outline, pins and clock tree stay.
 [frozen]
 start = "$flow/hte_slice.eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["eco_*"]
-reason = "eco_* are the new estimate's gates and the repair buffers of the ECO, placed in free sites near their loads"
+except = ["_140161_", "_140209_", "_140210_", "_140211_", "_140212_", "_140213_", "_140215_", "_140216_",
+          "_140223_", "_140224_", "_140225_", "_140226_", "_140227_", "_140228_", "_140229_",
+          "_140230_", "_140231_", "_140232_", "_140233_", "_140582_", "_140583_", "_140584_", "_140585_",
+          "_140586_", "_140587_", "_140588_", "_140589_", "_140590_", "_140591_", "_140730_", "_140750_",
+          "_140754_", "_141183_", "_141184_", "_162047_", "_162161_", "_162162_", "_162163_", "_162164_",
+          "_162165_", "_162166_", "_162943_", "_182937_", "_200324_", "_200327_", "_215643_", "_215644_",
+          "_215645_", "_215646_", "_215647_", "_215648_", "_215649_", "_215650_", "_215651_", "rebuffer18643",
+          "rebuffer18644", "rebuffer4329", "rebuffer4330", "remap27706", "remap28340"]
+reason = "these gates made the old next state of u_rate.walk_best (the comparator walk_bytes and walk_fits with its inverters and repair buffers) and were removed once they drove nothing. The ECO's own cells (prefix eco_) are new, placed in free sites near their loads, so no start cell moves for them"
 
 # The block is over 10,000 cells, so the decks leave out the extra rules, as a release does.
 [decks]
