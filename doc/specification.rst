@@ -331,17 +331,18 @@ bytes(0) = 1,305, and its cleanup takes 1,907 bytes at plane 0 and 1,693 at
 plane 1. Its safe plane is 5 (safe(5) = 1,472), so p = 4, and lane 0 sends
 1,306 bytes in three passes.
 
-The factor of 3 comes from the model sweep in the release 1.1 run record. The
-plain estimate falls short of the real cleanup bytes by up to 1.7 times in
-that sweep, because every sample of a significant quad pays for the quad's
-largest exponent and sparse quads pay the VLC and MEL codes alone. It falls
-short by up to 2.2 times in the sweep's first bands after ``rst_n`` or after a
+The factor of 3 comes from the model sweep in the release 1.1 run record.
+With it no band of the sweep at 1,024, 1,536 or 2,048 bytes is sent empty,
+and the workload keeps its planes and bytes. The plain estimate falls short of
+the real cleanup bytes, because every sample of a significant quad pays for
+the quad's largest exponent and sparse quads pay the VLC and MEL codes alone.
+The shortfall grows at coarse planes, where few coefficients are significant
+(the sweep's lane 1 ratio), and in the first band after ``rst_n`` or after a
 band with no level-3 energy, because the band's own level-3 bins are not yet
 counted. The margin does not cover a band whose own level-3 coefficients
 carry most of its bytes after such a band, nor sparse detail of small
-amplitude at budgets under about 300 bytes, where the shortfall exceeds 3
-times (design review findings 41 and 42). Such a band can still go out empty,
-and the overrun is counted.
+amplitude at budgets under about 300 bytes (design review findings 41 and
+42). Such a band can still go out empty, and the overrun is counted.
 Release 1.0 took p as the smallest plane in the limits whose bytes(q) fitted,
 so both lanes could overflow and the band went out empty, as the bursts band
 above did. The walk compares safe(q) and bytes(q - 1) at each step instead of

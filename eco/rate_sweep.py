@@ -65,6 +65,17 @@ def sent_bytes(bands):
     return sum(band.header >> 32 for band in bands)
 
 
+def lane1_ratio(hte, bands):
+    """Largest ratio of lane 1's cleanup bytes to the plain estimate at its plane, over the bands."""
+    ratios = []
+    for band in bands:
+        lane = band.lanes[1]
+        estimate = hte.estimate_bytes(band.histogram, lane.plane)
+        if estimate > 0 and lane.cleanup_fits:
+            ratios.append(lane.cleanup_bytes / estimate)
+    return f"{max(ratios):.2f}" if ratios else "-"
+
+
 def digits(planes, missing):
     return "".join(missing if plane is None else f"{plane:x}" for plane in planes)
 
@@ -134,6 +145,7 @@ class Sweep:
                     "deepest": digits(deepest, "!"),
                     "old_bytes": sent_bytes(old_bands),
                     "new_bytes": sent_bytes(new_bands),
+                    "ratio": lane1_ratio(self.hte, new_bands),
                 })
         return rows
 
@@ -208,12 +220,13 @@ def main():
 
     rows = sweep.content_rows()
     lines = [f"Contents, {TILE_BANDS}-band tiles from rst_n (workload: two tiles), planes 0 to 10",
-             "Planes are hexadecimal, one a band: '-' is a band sent empty, '!' one that fits at no plane.", ""]
+             "Planes are hexadecimal, one a band: '-' is a band sent empty, '!' one that fits at no plane.",
+             "Lane 1 ratio: the largest ratio of lane 1's cleanup bytes on 1.1 to the plain estimate at its plane.", ""]
     lines += table(rows, [
         ("content", "content"), ("budget", "budget"), ("bands", "bands"),
         ("empty 1.0", "old_empty"), ("empty 1.1", "new_empty"),
         ("plane 1.0", "old_planes"), ("plane 1.1", "new_planes"), ("deepest", "deepest"),
-        ("bytes 1.0", "old_bytes"), ("bytes 1.1", "new_bytes"),
+        ("bytes 1.0", "old_bytes"), ("bytes 1.1", "new_bytes"), ("lane 1 ratio", "ratio"),
     ])
     lines.append(f"all contents: {sum(row['bands'] for row in rows)} bands, "
                  f"{sum(row['old_empty'] for row in rows)} sent empty on 1.0, "
