@@ -537,11 +537,14 @@ into the output or stalled the input.
        its safe plane is 9 and p = 8, so release 1.1 sends 770 bytes where
        1.0 sent 1,475.
      - medium
-     - Margins of the form a V(q) + b S1(q) were compared on the sweep's
-       381 bands. Every form that leaves no band empty at 1,024, 1,536 and
-       2,048 bytes loses as much on the checkerboard, and (V + 6 S1) / 8
-       leaves 10 bands empty. The factor of 3 stays, and the loss is listed
-       as a known weakness with its figures.
+     - None. A histogram of exponents cannot tell a narrow dense band from
+       a sparse one, and a margin for the second costs the first. Margins of
+       the form a V(q) + b S1(q) were also tried on 381 model bands by a
+       script outside the project, which is not committed, so this is an
+       argument and not a result: every form tried that left no band empty
+       at 1,024, 1,536 and 2,048 bytes lost as much on the checkerboard. The
+       factor of 3 stays, and the loss is listed as a known weakness with
+       the sweep's figures.
      - Sweep table of bytes sent on 1.0 and 1.1 (release 1.1 run record).
    * - 44
      - At p = 15 lane 1 codes plane 0, because the lanes add their index
