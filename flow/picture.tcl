@@ -23,10 +23,11 @@ set dbu [$block getDefUnits]
 
 # units
 # Legend text, highlight group and the colour of that group, then the instance name prefixes.
-# The viewer has sixteen fixed highlight colours, and these nine are the brightest on black.
+# The viewer has sixteen fixed highlight colours. Eight of these are the brightest on black, and
+# the sample input takes blue, the only hue left that is far from all of them.
 set units {
   lifting {lifting}         0  #00ff00 {u_dwt.}
-  input   {sample input}    15 #40e0d0 {u_smp.}
+  input   {sample input}    7  #0000ff {u_smp.}
   store   {store}           1  #ffff00 {u_store.}
   lane0   {lane 0}          2  #00ffff {u_lane[0].}
   lane1   {lane 1}          3  #ff00ff {u_lane[1].}
