@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Largest level-2 and level-3 coefficient magnitudes that 10-bit samples can give, bounded and reached."""
+"""Largest coefficient magnitudes of every subband that 10-bit samples can give, bounded and reached."""
 
 import argparse
 import sys
@@ -14,7 +14,7 @@ from model import dwt  # noqa: E402
 
 SAMPLE_BITS = 10
 MAX_BANDS = 255
-SUBBANDS = ((2, "HL"), (2, "LH"), (2, "HH"), (3, "LL"), (3, "HL"), (3, "LH"), (3, "HH"))
+SUBBANDS = ((1, "HL"), (1, "LH"), (1, "HH"), (2, "HL"), (2, "LH"), (2, "HH"), (3, "LL"), (3, "HL"), (3, "LH"), (3, "HH"))
 
 
 # linear part of the lifting, on the rows of an operator matrix
@@ -149,7 +149,7 @@ def main():
         print("FAIL: the model passes its bound, so the bound is wrong")
     if over or failed:
         return 1
-    print(f"PASS: every level-2 and level-3 magnitude is at most {largest:.0f}, under {args.limit}")
+    print(f"PASS: every subband magnitude is at most {largest:.0f}, under {args.limit}")
     return 0
 
 
