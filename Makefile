@@ -129,6 +129,14 @@ xcheck: $(SOURCES_MADE)
 scan-check: $(VIEW_DIR)/$(DESIGN).v
 	tools/scan_shift.sh $(VIEW_DIR)/$(DESIGN).v $(LOGS)/scan_stitch.log
 
+# the arguments for the mutant survivors 24 and 10, outside CI (about six minutes); the mutated
+# netlist comes from the sign-off's mutant check of the release
+.PHONY: mutant-checks
+mutant-checks:
+	python3 tests/formal/mutant24_ring_queue.py
+	python3 tests/mutant10_magnitude.py
+	python3 tests/mutant10_cone.py --mutated $(SIGNOFF_DIR)/mutants/mutated.v --mutant 10
+
 lock:
 	signoff validate $(CONFIG)
 	signoff run $(CONFIG) --only lock,design --out build/signoff-lock

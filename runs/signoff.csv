@@ -19,3 +19,24 @@ hte_slice,setup_slack_ns,1.03777
 hte_slice,synth_cells,149608
 hte_slice,timed_endpoints,97762
 hte_slice,wire_length_um,9.70102e+06
+hte_slice-1.1,bench_band_cycles,2048
+hte_slice-1.1,bench_bands_coded,16
+hte_slice-1.1,bench_bands_empty,0
+hte_slice-1.1,bench_estimate_bands_empty,0
+hte_slice-1.1,bench_input_lead_bands,7
+hte_slice-1.1,bench_input_lead_cycles,1234
+hte_slice-1.1,bench_input_stall_cycles,0
+hte_slice-1.1,bench_overruns,0
+hte_slice-1.1,cell_area_um2,2.68423e+06
+hte_slice-1.1,core_area_um2,7.09721e+06
+hte_slice-1.1,die_area_um2,7.33118e+06
+hte_slice-1.1,excepted_endpoints,10618
+hte_slice-1.1,exceptions,10
+hte_slice-1.1,hold_slack_ns,0.096071
+hte_slice-1.1,max_delays_ns,8.695
+hte_slice-1.1,period_ns,8.695
+hte_slice-1.1,power_mw,128.072
+hte_slice-1.1,setup_slack_ns,0.535406
+hte_slice-1.1,synth_cells,149714
+hte_slice-1.1,timed_endpoints,97762
+hte_slice-1.1,wire_length_um,9.72134e+06
