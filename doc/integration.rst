@@ -11,9 +11,11 @@ level shifters or power switches.
 
 These notes say where things are on the outline and what the chip must
 provide. Each figure names where it comes from. "Run 25" is the closure run
-at commit 1d2074e, the whole sign-off of the final layout (the run record
-Closure: spare cells, post-route ECO and sign-off). The pins, straps, bands
-and chain lengths were measured on that layout's DEF and views.
+of release 1.0 at commit 1d2074e, the whole sign-off of its final layout
+(the run record Closure: spare cells, post-route ECO and sign-off). The pins,
+straps, bands and chain lengths were measured on that layout's DEF and
+views, and release 1.1 keeps all of them (section Release 1.1). "Run 31" is
+the whole sign-off of the 1.1 layout at commit 9517113.
 
 Outline
 -------
@@ -330,8 +332,11 @@ section Spare cells.
 Hand-off views
 --------------
 
-Every view is read from the database of the post-route ECO stage, so all of
-them describe the same layout. ``make finish`` writes the views and
+Every view is read from the release's final database, so all of them
+describe the same layout. For release 1.1 that is the database of its ECO
+(``build/eco``), for release 1.0 that of the post-route ECO stage
+(``RELEASE=1.0``, ``build/flow``). In the table below, "ECO database" is the
+release's final database. ``make finish`` writes the views and
 ``make handoff`` collects them with the sign-off report.
 
 ============================  ==============================================  =========
@@ -363,6 +368,39 @@ at the top. The port driving cell is left out because it would add its delay
 to every arc. The slow corner is 1.08 V at 125 C. The fast corner is 1.32 V
 at -40 C for the cells and at -55 C for the memories, which are
 characterized there.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one thing the chip can see: rate control's choice of
+plane, so that a band that release 1.0 sent with every block empty now goes
+out coded (the specification's Rate control section). Ports, registers,
+stream formats and the ring's register map are unchanged. The layout is an
+ECO on the 1.0 layout (run 31): 493 cells were added and 60 removed, no cell
+of 1.0 moved, and the outline, pins, supply straps, clock tree and scan
+chains are as before.
+
+=========================  ==========================================================
+View                       Release 1.1 against 1.0
+=========================  ==========================================================
+Abstract LEF               equal (SHA-256 7f4190566b496b91...), keep it
+SDC, func and shift        equal, keep them
+Scan chain order           equal, keep it
+Pass-through pin order     equal, keep it
+GDS                        new cells and wires beside rate control, take it again
+Netlist                    new gates in rate control, take it again
+Liberty, slow and fast     the shortest ``clk`` period at the slow corner rose from
+                           7.68 ns to 8.30 ns, arcs moved by under 0.2 ps, take both
+SPEF, slow and fast        take both
+=========================  ==========================================================
+
+The worst path inside the block is now rate control's plane estimate, with
+0.535 ns of setup slack at 115 MHz (run 31), where 1.0 had 1.038 ns on a lane
+buffer read. Hold at the fast corner is +0.096 ns and the memory-input hold
++0.220 ns. Nothing at the ports moved, so port timing at the top is within
+0.2 ps of 1.0's. A chip that already carries 1.0's views takes the GDS,
+netlist, Liberty and SPEF again, reruns its timing with them, and keeps the
+rest.
 
 Caveats
 -------

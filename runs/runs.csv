@@ -27,3 +27,6 @@ run,rtl,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 26,release 1.0: clean checkout of 4435315 through make signoff with the release bars,sign-off,1.038,0.000,0.095,,0,2680304,53.1,runs/26_release.rst
 27,rebuild of commit 1fa3732 on an empty build folder at the start of the closure work (before run 22); repeats run 20,route,1.06,0.000,0.06,,0,,,runs/22_closure.rst
 28,run 25's checkout through make signoff with --record and --release together (before run 25's record run); refused by the sign-off before any check,sign-off,,,,,,,,runs/22_closure.rst
+29,rebuild of release 1.0 at commit 1546f93 on an empty build folder (make eco finish check-route); final DEF equal by hash to run 26's,eco,1.02,0.000,0.09,,0,,,runs/30_eco.rst
+30,release 1.1 ECO (eco/eco.tcl) on run 29's final database (660 nets routed again); partial sign-off failed in frozen: the except list named the new eco_* cells,eco,0.39,0.000,0.10,,0,,,runs/30_eco.rst
+31,run 30's ECO with the frozen list mended: make signoff --record on the 1.1 configuration at commit 9517113,sign-off,0.535,0.000,0.096,,0,2684230,53.2,runs/30_eco.rst
