@@ -80,7 +80,8 @@ Sign-off of the ECO layout
 --------------------------
 
 Run 31 ran ``make signoff SIGNOFF_FLAGS=--record`` at commit 9517113 on the
-run 29 database: the ECO, the 1.1 views, the project's own checks on the ECO
+run 29 database (with the picture's new colours, committed later in 396f6ee,
+already in the working tree): the ECO, the 1.1 views, the project's own checks on the ECO
 layout and the whole sign-off of the 1.1 configuration, in 76 minutes.
 
 .. code-block:: text
