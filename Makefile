@@ -329,8 +329,8 @@ estimate-on-1.0: $(ECO_SRC)/applied
 	BENCH_BUILD=build/bench-estimate-1.0 $(ECO_SRC)/tb/estimate_fails_on.sh rtl
 
 # Synthesis of the patched RTL and the ECO stage on the 1.0 final database. The ECO keeps its own
-# hashes under build/eco and reads the 1.0 database as a plain file, so nothing here can start a
-# rebuild of the 1.0 flow.
+# hashes under build/eco. The 1.0 database and DEF are built first when they are missing or out of
+# date, and the ECO is redone only when their content changes.
 ECO_HASH := $(ECO)/hash
 ECO_LOGS := $(ECO)/logs
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))

@@ -78,7 +78,7 @@ proc figures {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::results/reports/${stage}_electrical.rpt
   dict set figures "slew violations" [sta::max_slew_violation_count]
   dict set figures "capacitance violations" [sta::max_capacitance_violation_count]
-  detailed_route -check_only -output_drc $::results/reports/${stage}_drc.rpt
+  drt::check_drc -output_file $::results/reports/${stage}_drc.rpt
   set file [open $::results/reports/${stage}_drc.rpt]
   dict set figures "router DRC violations" [regexp -all -line {^violation type:} [read $file]]
   close $file
