@@ -27,6 +27,12 @@ swept. The new cells start at the mean place of what they connect to and are
 legalized with every start cell held, and the 489 nets of new cells are
 routed again. No antenna violation was found after routing.
 
+The router's own command that has a routed design take on a new netlist was
+tried first on the 1.0 database with the new synthesis. It rewired 21,770
+cells, the scan flops among them, removed 4,320 cells (repair buffers too)
+and stripped the wires of 54,299 nets, so it is no cone copy, and the script
+makes plain odb edits instead.
+
 The repair on extraction at the sign-off's RC corners then inserted 30
 buffers on 29 nets whose fanout the copied cones had raised over 8, and 76
 hold buffers, 0.18 ns being the 1.0 margin at the memories' clock pins. The
@@ -129,5 +135,19 @@ Not settled
   layout rests on the sign-off's
   equiv check against the patched RTL's synthesis and on its rtl check, both
   passed.
-* The hold repair padded 96 endpoints that met the margin narrowly. They are
-  among the 76 hold buffers counted above.
+* The patched RTL was proved equal to its synthesis by the project's
+  equivalence script in 2.4 minutes, but only on a copy of the netlist
+  written by the router, because the script refuses the synthesized
+  netlist's module header (exit 3). That run is not a make target. With the
+  sign-off's equiv check (ECO netlist against that synthesis) it makes a
+  chain from the ECO layout to the patched RTL.
+* The hold repair padded 96 endpoints that met the margin narrowly, as the
+  1.0 stage's command does. They are the 76 hold buffers counted above. A
+  repair of missed endpoints alone would leave them out.
+* The changed register is named in the script, not derived from the patch.
+  Only the equivalence checks show that nothing else needed to change.
+* The summary's slew and capacitance counts cover the func mode only. The
+  sign-off's electrical check covers both modes and passed.
+* After the release run, commit 330ffd5 replaced a router-only option in the
+  stage's DRC count by OpenROAD's ``drt::check_drc``. The stage's DEF was
+  byte for byte the same (SHA-256 beginning a97445c739ea0888).
