@@ -30,3 +30,4 @@ run,rtl,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 29,rebuild of release 1.0 at commit 1546f93 on an empty build folder (make eco finish check-route); final DEF equal by hash to run 26's,eco,1.02,0.000,0.09,,0,,,runs/30_eco.rst
 30,release 1.1 ECO (eco/eco.tcl) on run 29's final database (660 nets routed again); partial sign-off failed in frozen: the except list named the new eco_* cells,eco,0.39,0.000,0.10,,0,,,runs/30_eco.rst
 31,run 30's ECO with the frozen list mended: make signoff --record on the 1.1 configuration at commit 9517113,sign-off,0.535,0.000,0.096,,0,2684230,53.2,runs/30_eco.rst
+32,release 1.1: clean checkout of bd71cf7 through make signoff with the release bars,sign-off,0.535,0.000,0.096,,0,2684230,53.2,runs/32_release_1_1.rst

@@ -16,17 +16,21 @@ estimate falls short is no longer sent empty. It was laid out as a functional
 ECO on the release 1.0 layout: the outline, pins, supply straps, clock tree
 and scan chains are those of 1.0, and 493 cells were added and 60 removed.
 
-The release 1.1 layout is **signed off**: `make signoff SIGNOFF_FLAGS=--record`
-gave SIGNOFF PASS with the project's own checks passing (run 31 at commit
-9517113, `runs/30_eco.rst`). **Release 1.0 is commit 4435315** and still
-builds from this tree, since its RTL, tests and flow are unchanged and the
-1.1 changes are patches in `eco/` (`make signoff RELEASE=1.0` signs it off
-as before, `runs/26_release.rst`). The pending list is empty.
+The slice is **signed off** and released. **Release 1.1 is commit bd71cf7**:
+from a clean checkout of it, `make signoff SIGNOFF_FLAGS=--release` builds
+release 1.0, applies the ECO and gives SIGNOFF PASS under the release bars
+with the project's own checks passing (run 32, `runs/32_release_1_1.rst`),
+with the same figures as the record run 31 at commit 9517113
+(`runs/30_eco.rst`). **Release 1.0 is commit 4435315** and still builds from
+this tree, since its RTL, tests and flow are unchanged and the 1.1 changes
+are patches in `eco/` (`make signoff RELEASE=1.0` signs it off as before,
+`runs/26_release.rst`). The pending list is empty.
 
 ## Targets and results
 
-Figures of release 1.1 are from run 31 at commit 9517113, unless a row names
-another source. The 1.0 column is the release run 26.
+Figures of release 1.1 are from the release run 32 at commit bd71cf7, equal
+to run 31's, unless a row names another source. The 1.0 column is the
+release run 26.
 
 | Target | Limit | 1.1 | 1.0 |
 |---|---|---|---|
