@@ -127,3 +127,30 @@ Not run
   and about 200 bytes stay empty on 1.1, and the sweep has no row for them.
 * Mutant survivors 5, 10, 24 and 111 are the same as in 1.0. Mutant 4 is now
   proved equal by the sign-off. None of them is in rate control.
+
+Mutant survivors 24 and 10
+--------------------------
+
+The closure record of 1.0 argued both survivors with work that no committed
+file held. ``make mutant-checks`` now runs it.
+
+* Mutant 24. ``tests/formal/mutant24_ring_queue.py`` proves on the RTL, in
+  four unbounded proofs (221 s), that the memory-1 ring-write queue of the
+  lifting never holds two entries, so the mutant, which needs two, is never
+  reached. It assumes that the level-1 input queue never overflows (the
+  RTL's own assertion, checked in simulation only) and that tile starts come
+  only between tiles. A copy of the RTL in which memory 1 is refused for ten
+  cycles after every deep grant fails the proof at step 461.
+* Mutant 10. ``tests/mutant10_magnitude.py`` bounds every subband's
+  magnitude from 10-bit samples at 3,903 (HH3, reached 3,868 by the model),
+  under the 8,192 of bin 14, and fails with 12-bit samples.
+  ``tests/mutant10_cone.py --mutated`` traces the mutant in the sign-off's
+  mutated netlist: it reaches only the bin-14 counters of half 1, the
+  level-3 set and the set of levels 1 and 2 (90 s, PASS). Its first version
+  asked for the level-3 set alone and failed on the other bin-14 counter,
+  which the 1.0 record's claim (bin 14 of a level-2 or level-3 half-quad)
+  includes, so the check now asks for bin 14 of both sets. Run on the
+  project's synthesized netlist, the same script fails (6 s): that netlist
+  keeps the two half flops apart, so the flop reaches every bin and the 1.0
+  record's "synthesis merged the two half flops" does not hold there. That
+  run stays as a listed miss.
