@@ -516,10 +516,11 @@ into the output or stalled the input.
        signal and registers outside rate control. The specification says
        that the margin does not cover this case. Listed as a known
        weakness.
-     - None committed. The cases were run on the model by the review
-       outside the project; the sweep's ``step_dark`` and ``blocks_deep``
-       rows (release 1.1 run record) cover the nearby cases that the margin
-       does save.
+     - Model test ``test_level3_band_after_grey_band_is_not_sent_empty``
+       (the grey and dark case at 64 bytes), marked as an expected failure,
+       a listed miss. The 1,200-byte case was run by the review outside the
+       project. The sweep's ``step_dark`` and ``blocks_deep`` rows (release
+       1.1 run record) cover the nearby cases that the margin does save.
    * - 42
      - Sparse detail of low amplitude is more than three times short. A
        band in which 4% of the level-1 coefficients are plus or minus 16
@@ -531,8 +532,8 @@ into the output or stalled the input.
      - None. A margin that covers it moves dense bands by several planes
        (finding 43). Listed as a known weakness for budgets under about
        300 bytes.
-     - None committed. The case was run on the model by the review outside
-       the project, and the sweep has no budget under 1,024 bytes.
+     - Model test ``test_sparse_small_detail_is_not_sent_empty`` (the same
+       band at 200 bytes), marked as an expected failure, a listed miss.
    * - 43
      - Dense content with a narrow histogram loses bytes, because bytes(q)
        falls by only S1 bits a plane and the factor of 3 moves the safe
@@ -561,6 +562,6 @@ into the output or stalled the input.
      - None in release 1.1, since the lanes' plane adder lies outside rate
        control. The specification states the wrap, and the ring's
        plane_max keeps p below 15 in use.
-     - None. The bench run ``limits`` sets plane_max 15 and offset +7,
-       which takes p to 13 on its texture band, so p = 15 is not
-       simulated.
+     - Model test ``test_lane_one_wraps_to_plane_zero_at_plane_15`` (the
+       checkerboard case). The bench run ``limits`` takes p only to 13, so
+       the RTL is not simulated at p = 15.

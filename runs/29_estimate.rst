@@ -93,7 +93,9 @@ whose own level-3 coefficients carry it, after a grey band (budget 64, and
 1,200 for a level-3 test band), and sparse detail of amplitude 16 at budgets
 of 193 to 207 bytes. One shows the byte loss on dense content with a narrow
 histogram. One shows that at p = 15 lane 1 codes plane 0, which 1.0 does too.
-None of them changes the design of the ECO. They are known weaknesses.
+None of them changes the design of the ECO. They are known weaknesses. The
+model tests of 1.1 hold the first two as expected failures (listed misses)
+and the last as the documented behaviour.
 
 Tests
 -----
@@ -106,7 +108,8 @@ Bench run ``estimate`` on 1.0 RTL           fails at output word 24 (``make esti
 All 12 bench runs on 1.1 RTL                pass, 8.7 s of simulation
 Rate unit testbench, 1.1 RTL                3,000 cases passed, 22 of them worked by hand
 Rate unit testbench, 1.0 RTL                156 cases fail
-Model tests (pytest)                        403 passed; 6 of the new ones fail on 1.0's model
+Model tests (pytest)                        404 passed, 2 expected failures (findings
+                                            41, 42); 6 of the new ones fail on 1.0's model
 Sign-off design, bench, coverage, mutants   pass; mutants 27 of 30 and 19 of 20 control
 =========================================  ================================================
 
@@ -124,7 +127,8 @@ Not run
 -------
 
 * The sweep covers budgets of 1,024 to 2,048 bytes. The review's cases at 64
-  and about 200 bytes stay empty on 1.1, and the sweep has no row for them.
+  and 200 bytes stay empty on 1.1. They are model tests marked as expected
+  failures, and the sweep has no row for them.
 * Mutant survivors 5, 10, 24 and 111 are the same as in 1.0. Mutant 4 is now
   proved equal by the sign-off. None of them is in rate control.
 

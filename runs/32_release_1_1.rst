@@ -29,7 +29,10 @@ sign-off report into ``build/handoff/``.
    SIGNOFF PASS hte_slice-1.1: 31 passed; not applicable: rebuilt, levels, faults
 
 Every figure equals run 31's, which the record check compared with
-``runs/signoff.csv``. The ECO's DEF has the same SHA-256 as run 31's, so the
+``runs/signoff.csv``. The goals of the change were added after run 31, and a
+partial run of bench, frozen and goals (run 35) passed them first. Its only
+failure was the die area goal, which needs the placement check that it left
+out. The ECO's DEF has the same SHA-256 as run 31's, so the
 stage repeats exactly from a clean checkout.
 
 =================================  ==================================================

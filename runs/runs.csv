@@ -31,3 +31,6 @@ run,rtl,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 30,release 1.1 ECO (eco/eco.tcl) on run 29's final database (660 nets routed again); partial sign-off failed in frozen: the except list named the new eco_* cells,eco,0.39,0.000,0.10,,0,,,runs/30_eco.rst
 31,run 30's ECO with the frozen list mended: make signoff --record on the 1.1 configuration at commit 9517113,sign-off,0.535,0.000,0.096,,0,2684230,53.2,runs/30_eco.rst
 32,release 1.1: clean checkout of bd71cf7 through make signoff with the release bars,sign-off,0.535,0.000,0.096,,0,2684230,53.2,runs/32_release_1_1.rst
+33,release 1.1 sources: sign-off of design and bench and coverage and mutants on the patched RTL (before run 31; mutants 27 of 30),sign-off (partial),,,,,,,,runs/29_estimate.rst
+34,run 30's ECO layout: sign-off of slack and electrical only (before run 31),sign-off (partial),0.535,0.000,0.096,,,,,runs/30_eco.rst
+35,run 31's layout: sign-off of bench and frozen and goals only with the new goals (before run 32); the goals of the change passed and die_area failed for want of a placement check,sign-off (partial),,,,,,,,runs/32_release_1_1.rst

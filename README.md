@@ -24,7 +24,11 @@ with the same figures as the record run 31 at commit 9517113
 (`runs/30_eco.rst`). **Release 1.0 is commit 4435315** and still builds from
 this tree, since its RTL, tests and flow are unchanged and the 1.1 changes
 are patches in `eco/` (`make signoff RELEASE=1.0` signs it off as before,
-`runs/26_release.rst`). The pending list is empty.
+`runs/26_release.rst`). The pending list holds no sign-off item. It holds
+two rows of the project's own checks, added after the release run: the
+mutant-10 cone check on the synthesized netlist, which fails, and the
+equivalence run of the ECO netlist, which gives no answer (see the weaknesses
+below).
 
 ## Targets and results
 
@@ -34,14 +38,14 @@ release run 26.
 
 | Target | Limit | 1.1 | 1.0 |
 |---|---|---|---|
-| Setup, `clk` at 8.695 ns, slow corner with OCV | 0 ns | +0.535 ns (func), +1.49 ns (shift, flow) | +1.038 ns, +1.587 ns |
+| Setup, `clk` at 8.695 ns, slow corner with OCV | 0 ns | +0.535 ns (func), +1.49 ns (shift, the ECO stage's extraction) | +1.038 ns, +1.587 ns |
 | Hold, fast corner | 0 ns | +0.096 ns | +0.095 ns |
 | Ring clock, 25 ns | met | met | met |
 | Sustained input | 2,048 cycles a band | 2,048 | 2,048 |
 | Input stall in the workload | 0 cycles | 0 | 0 |
 | Workload bands, 16 at 1,536 bytes (3 bits a sample) | none empty | 16 coded, 0 empty, 22,657 bytes | 16 coded, 0 empty, 22,657 bytes |
 | Bands sent empty, bench run `estimate` | 0 | 0 | fails the run (`make estimate-on-1.0`) |
-| Bands sent empty, model sweep of 504 bands at 1,024 to 2,048 bytes | none that fits | 0 | 79 |
+| Bands sent empty, model sweep of 504 bands at 1,024 to 2,048 bytes (`eco/rate_sweep.py` at 26a6865, `runs/29_estimate.rst`) | none that fits | 0 | 79 |
 | Packer loop in one cycle, no exception | single cycle | +1.274 ns (`make check-route`) | +1.274 ns |
 | Memory-input hold | 0.18 ns margin | +0.220 ns at the fast corner | +0.219 ns |
 | Output bit-exact against the model | every word | every word of the twelve bench runs, RTL and netlists | eleven runs |
@@ -154,8 +158,9 @@ Known weaknesses:
 * The 1.1 estimate still cannot see a band's own level-3 coefficients, so a
   band that they carry, after a grey or dark band, can go out empty, and so
   can sparse detail of small amplitude at budgets under about 300 bytes
-  (design review findings 41 and 42). No band of the sweep at 1,024 to 2,048
-  bytes does.
+  (design review findings 41 and 42). Two model tests of 1.1 hold these
+  cases as expected failures. No band of the sweep at 1,024 to 2,048 bytes
+  goes out empty.
 * The margin of the 1.1 estimate costs bytes where the plain estimate was
   already right: the checkerboard at 2,048 bytes sends about half of 1.0's
   bytes, sparse bursts 20% less, fine textures up to 14% less (finding 43,
