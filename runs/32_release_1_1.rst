@@ -3,9 +3,10 @@ Release 1.1
 
 Release 1.1 of ``hte_slice`` is commit bd71cf7. It is release 1.0 (commit
 4435315) with the plane estimate of the previous two records, laid out as an
-ECO on the 1.0 layout. Later commits change only documents, the run records
-and one command of the ECO's DRC count (commit 330ffd5, with a byte-identical
-ECO layout).
+ECO on the 1.0 layout. Later commits change only documents, the run records,
+the pending list, three model tests of the review's findings in the test
+patch (e17fefe), and one command of the ECO's DRC count (commit 330ffd5, with
+a byte-identical ECO layout).
 
 The release run (run 32) started from a clean clone of bd71cf7 with an empty
 build folder. ``make signoff SIGNOFF_FLAGS=--release`` built release 1.0 from
