@@ -6,35 +6,14 @@ FLOW ?= build/flow
 export FLOW_RESULTS := $(FLOW)
 HASH := $(FLOW)/hash
 LOGS := $(FLOW)/logs
-CONFIG := signoff/$(DESIGN).toml
-ECO := build/eco
-ECO_SRC := $(ECO)/src
+CONFIG := signoff/$(DESIGN)_2.toml
 
-# The release whose views, picture, own checks and sign-off the targets give: 1.1 (the default),
-# the functional ECO on the 1.0 final database, or 1.0, whose final database is its post-route
-# ECO stage's.
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
-RELEASE_CONFIG := $(CONFIG)
+# The final database is the post-route ECO stage's.
 FINAL_DB := $(FLOW)/11_eco.odb
 FINAL_DEF := $(FLOW)/$(DESIGN).eco.def
 VIEW_DIR := $(FLOW)
 SIGNOFF_DIR := build/signoff
-HANDOFF_DIR := build/handoff-1.0
-SOURCES := .
-SOURCES_MADE :=
-else ifeq ($(RELEASE),1.1)
-RELEASE_CONFIG := signoff/$(DESIGN)_1_1.toml
-FINAL_DB := $(ECO)/$(DESIGN).odb
-FINAL_DEF := $(ECO)/$(DESIGN).def
-VIEW_DIR := $(ECO)/final
-SIGNOFF_DIR := build/signoff-1.1
 HANDOFF_DIR := build/handoff
-SOURCES := $(ECO_SRC)
-SOURCES_MADE := $(ECO_SRC)/applied
-else
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
-endif
 VIEW_HASH := $(VIEW_DIR)/hash
 VIEW_LOGS := $(VIEW_DIR)/logs
 
@@ -122,8 +101,8 @@ check-floorplan: $(FLOW)/$(DESIGN).place.def
 
 # four-state simulation from reset: no control output unknown
 .PHONY: xcheck
-xcheck: $(SOURCES_MADE)
-	XCHECK_BUILD=build/xcheck XCHECK_SOURCES=$(SOURCES) tools/xcheck.sh
+xcheck:
+	XCHECK_BUILD=build/xcheck XCHECK_SOURCES=. tools/xcheck.sh
 
 # scan shift through every chain of the final netlist
 scan-check: $(VIEW_DIR)/$(DESIGN).v
@@ -156,21 +135,18 @@ units:
 	tb/unit/ring/run.sh
 	tb/unit/ring/run_chain.sh
 
-# CI runs its three branches side by side: sign-off's RTL checks of both releases, the unit
-# testbenches with the model tests of both, and the 1.0 flow through placement with its checks.
+# CI runs its three branches side by side: sign-off's RTL checks, the unit testbenches with the
+# model tests, and the flow through placement with its checks.
 .PHONY: ci-signoff ci-tests ci-flow
 ci:
 	$(MAKE) -j 3 --output-sync=target ci-signoff ci-tests ci-flow
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 6
-	$(MAKE) eco-sources
-	signoff run signoff/$(DESIGN)_1_1.toml --only lock,design,bench --out build/signoff-ci-1.1 -j 6
 
 ci-tests:
 	$(MAKE) units
-	if [ -d tests ] && find tests -name 'test_*.py' | grep -q .; then python3 -m pytest -q tests; fi
-	$(MAKE) eco-units
+	python3 -m pytest -q tests
 
 ci-flow:
 	$(MAKE) place
@@ -294,83 +270,16 @@ check-route: $(FINAL_DEF) $(FINAL_DB)
 # the whole sign-off of the release's routed block, with the project's own checks
 .PHONY: signoff
 # SIGNOFF_FLAGS takes --record or --release.
-signoff: eco $(if $(SOURCES_MADE),eco-layout) finish check-route scan-check xcheck
-	signoff run $(RELEASE_CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS)
+signoff: eco finish check-route scan-check xcheck
+	signoff run $(CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS)
 
-# Release 1.1 is an ECO of release 1.0. Its RTL and test changes are patches that apply to a copy
-# of the 1.0 sources in build/eco/src; the 1.0 files stay as they are, so the targets above still
-# rebuild the 1.0 database that the ECO starts from.
-ECO_PATCHES := eco/rtl.patch eco/test.patch
-ECO_COPIED := rtl model tb tests
-ECO_INPUTS := $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort)
-
-.PHONY: eco-sources eco-units eco-bench estimate-on-1.0
-eco-sources: $(ECO_SRC)/applied
-$(ECO_SRC)/applied: $(call hashed,$(ECO_PATCHES) $(ECO_INPUTS))
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	@touch $@
-
-# release 1.1's rate unit testbench and model tests, in the copy
-eco-units: $(ECO_SRC)/applied
-	$(MAKE) -C $(ECO_SRC)/tb/unit/rate
-	cd $(ECO_SRC) && python3 -m pytest -q tests
-	$(MAKE) estimate-on-1.0
-
-# every run of the 1.1 bench on the 1.1 RTL
-eco-bench: $(ECO_SRC)/applied
-	BENCH_BUILD=$(CURDIR)/build/bench-1.1 $(ECO_SRC)/tb/run_bench.sh
-
-# The bench run 'estimate' holds the bands that 1.0 sent empty, so it must fail on the 1.0 RTL.
-estimate-on-1.0: $(ECO_SRC)/applied
-	BENCH_BUILD=build/bench-estimate-1.0 $(ECO_SRC)/tb/estimate_fails_on.sh rtl
-
-# Synthesis of the patched RTL and the ECO stage on the 1.0 final database. The ECO keeps its own
-# hashes under build/eco. The 1.0 database and DEF are built first when they are missing or out of
-# date, and the ECO is redone only when their content changes.
-ECO_HASH := $(ECO)/hash
-ECO_LOGS := $(ECO)/logs
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
-eco_hashed = $(addprefix $(ECO_HASH)/,$(addsuffix .sha256,$(1)))
-
-$(ECO_HASH)/%.sha256: % FORCE
-	@mkdir -p $(@D)
-	@sha256sum $* | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO_RTL): $(ECO_SRC)/applied
-
-.PHONY: eco-synth eco-layout
-eco-synth: $(ECO)/synth/$(DESIGN).v
-$(ECO)/synth/$(DESIGN).v: $(call eco_hashed,$(ECO_RTL) $(SDC) $(TOOL_FILES))
-	@mkdir -p $(@D) $(ECO_LOGS)
-	rm -rf $(ECO)/synth/stages
-	$(SYNTH_RUN) $(ECO)/synth $(ECO_RTL) > $(ECO_LOGS)/synth.log 2>&1 || (tail -20 $(ECO_LOGS)/synth.log; exit 1)
-	@grep -h "FLOW-040" $(ECO_LOGS)/synth.log
-
-# The 1.0 final database and its DEF are hashed by a rule of their own that does not name them as
-# prerequisites.
-ECO_START := $(FLOW)/11_eco.odb $(FLOW)/$(DESIGN).eco.def
-$(ECO_HASH)/start.sha256: FORCE | $(ECO_START)
-	@mkdir -p $(@D)
-	@for file in $(ECO_START); do test -f $$file || { echo "$$file is missing: make eco builds the 1.0 layout"; exit 1; }; done
-	@sha256sum $(ECO_START) | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO)/$(DESIGN).odb: $(call eco_hashed,eco/eco.tcl $(COMMON) $(SDC) $(LATE) $(ECO)/synth/$(DESIGN).v) $(ECO_HASH)/start.sha256
-	@mkdir -p $(ECO_LOGS) $(ECO)/reports
-	ECO_RESULTS=$(ECO) $(PNR_RUN) eco/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 || (tail -20 $(ECO_LOGS)/eco.log; exit 1)
-$(ECO)/$(DESIGN).def $(ECO)/$(DESIGN).v: $(ECO)/$(DESIGN).odb
-
-eco-layout: $(ECO)/$(DESIGN).odb
-	@cat $(ECO)/reports/eco_summary.rpt
-
-# the ECO's netlist against the patched RTL
-.PHONY: eco-equiv
-eco-equiv: $(ECO)/$(DESIGN).v
-	$(EQUIV_RUN) --top $(DESIGN) --netlist $(ECO)/$(DESIGN).v --stages $(ECO)/synth/stages \
-	  --work $(ECO)/equiv --budget $(EQUIV_BUDGET) $(addprefix --lib ,$(SLOW_LIBS)) \
-	  --clock clk --clock ring_clk --reset rst_n --reset ring_rst_n $(ECO_RTL)
+# Releases 1.0 and 1.1, each rebuilt and signed off from its own commit in a clone under build/.
+# RELEASE_FLAGS=--release applies the release bars.
+RELEASE_1.0 := 4435315
+RELEASE_1.1 := bd71cf7
+.PHONY: release-1.0 release-1.1
+release-1.0 release-1.1: release-%:
+	rm -rf build/release-$*
+	git clone -q --no-checkout . build/release-$*
+	git -C build/release-$* checkout -q --detach $(RELEASE_$*)
+	$(MAKE) -C build/release-$* signoff SIGNOFF_FLAGS="$(RELEASE_FLAGS)"

@@ -86,7 +86,8 @@
       "+test=lanestall",
       "+test=noise",
       "+test=sparse",
-      "+test=ring"
+      "+test=ring",
+      "+test=estimate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -42,6 +42,12 @@ def blocks(rng, size, amplitude, noise):
     return 512 + levels[rows // size, columns // size] + detail
 
 
+def step(low, high, row, column):
+    samples = np.full((ROWS, COLUMNS), low, dtype=np.int64)
+    samples[row:, column:] = high
+    return samples
+
+
 def extreme(rng, pattern):
     if pattern == "checker":
         rows, columns = np.mgrid[0:ROWS, 0:COLUMNS]
@@ -56,6 +62,7 @@ def band(name, index=0, contents=None):
     """
     spec = dict((contents or load())[name])
     kind = spec.pop("kind")
+    spec.pop("after", None)
     rng = np.random.default_rng(spec.pop("seed", 0) + index)
     if kind == "texture":
         samples = texture(rng, **spec)
@@ -70,9 +77,23 @@ def band(name, index=0, contents=None):
         samples = bursts(rng, **spec)
     elif kind == "blocks":
         samples = blocks(rng, **spec)
+    elif kind == "step":
+        samples = step(**spec)
     else:
         raise ValueError(f"unknown content kind {kind}")
     return np.clip(samples, 0, 1023).astype(np.int64)
+
+
+def sequence(name, bands, contents=None):
+    """Content names of a tile of `bands` bands of a content.
+
+    A content with "after" takes every other band, after a band of the
+    content it names.
+    """
+    spec = (contents or load())[name]
+    if "after" in spec:
+        return [spec["after"] if index % 2 == 0 else name for index in range(bands)]
+    return [name] * bands
 
 
 def words(samples):

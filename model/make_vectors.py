@@ -48,6 +48,7 @@ OPS = {
     "NO_INPUT": 0x16,     # B clk cycles, failing at once if a word is accepted
     "OVERRUNS": 0x17,     # read OVERRUNS, fail unless it counts the overrun headers since rst_n; A[0] prints it
     "BANDS": 0x18,        # print bands_coded and bands_empty, fail unless A bands were sent, at most B empty
+    "EMPTY": 0x19,        # print RUN_bands_empty, fail if more than B bands were sent empty
 }
 
 RING_CHECK = 1 << 16
@@ -716,7 +717,7 @@ def two_pass(run):
         (hte.Config(budget=1800, plane_min=4, plane_max=10, **one), "texture_soft", 0, 2),
         (hte.Config(budget=1800, plane_min=6, plane_max=10, **one), "texture", 2, 2),
         (hte.Config(budget=1900, plane_min=8, plane_max=10, **one), "extreme_random", 1, 2),
-        (hte.Config(budget=1900, plane_min=4, plane_max=10, **one), "blocks", 0, 1),
+        (hte.Config(budget=1900, plane_min=4, plane_max=4, **one), "blocks", 0, 1),
     ]
     for config, name, variant, passes in cases:
         run.commit(config)
@@ -769,6 +770,51 @@ def power_up(run):
     run.check_status()
 
 
+def plain_plane(bins, config):
+    """Release 1.0's plane: the smallest plane in the limits whose plain estimate fits."""
+    plane_min = config.plane_min & 0xF
+    plane_max = max(plane_min, config.plane_max & 0xF)
+    budget = min(config.budget, hte.BUFFER_BYTES)
+    estimate = next((plane for plane in range(plane_min, plane_max + 1)
+                     if hte.estimate_bytes(bins, plane) <= budget), plane_max)
+    return min(max(estimate + config.offset, plane_min), plane_max)
+
+
+def empty_on_plain(band, encoder):
+    return bool(coded_at(band, plain_plane(band.histogram, band.config), encoder)[0] >> 9 & 1)
+
+
+def estimate(run):
+    """Bands that the plain estimate of release 1.0 sent empty, at 1,024, 1,536 and 2,048 bytes.
+
+    A sharp step after a dark band, lines of bursts, and deep detail in
+    levels 2 and 3 as the first band after rst_n, which has no level-3 bins
+    of a band before.
+    """
+    cases = [
+        (1024, ["flat_dark", "step_dark", "flat_dark"], False, [1]),
+        (1536, ["bursts_lines"], False, [0]),
+        (2048, ["blocks_deep", "flat"], True, [0]),
+    ]
+    for budget, names, reset, empty in cases:
+        run.commit(hte.Config(budget=budget, tile_bands=len(names)))
+        if reset:
+            run.quiet_clk_reset()
+        first_band = len(run.bands)
+        run.feed(run.tile(names))
+        bands = run.bands[first_band:]
+        plain_empty = [index for index, band in enumerate(bands) if empty_on_plain(band, run.encoder)]
+        assert plain_empty == empty, f"{names} at {budget} bytes: bands {plain_empty} empty on the plain estimate"
+        assert not any(band.overrun for band in bands), f"{names} at {budget} bytes: a band was sent empty"
+        assert not reset or run.model.bands[0] is bands[0], "the deep band is not the first after rst_n"
+
+    run.wait_output()
+    run.op("BANDS", len(run.bands), 0)
+    run.op("EMPTY", 0, 0)
+    run.check_status()
+    run.finish(watchdog=60_000)
+
+
 RUNS = {
     "workload": workload,
     "stalls": stalls,
@@ -781,6 +827,7 @@ RUNS = {
     "noise": noise,
     "sparse": sparse,
     "ring": ring,
+    "estimate": estimate,
 }
 
 

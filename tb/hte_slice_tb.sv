@@ -41,6 +41,7 @@ module hte_slice_tb;
   localparam logic [7:0] OP_NO_INPUT = 8'h16;
   localparam logic [7:0] OP_OVERRUNS = 8'h17;
   localparam logic [7:0] OP_BANDS = 8'h18;
+  localparam logic [7:0] OP_EMPTY = 8'h19;
 
   // ring frame flags of OP_RING
   localparam int FLAG_CHECK = 16;
@@ -109,6 +110,7 @@ module hte_slice_tb;
   logic [67:0] output_words [OUTPUT_DEPTH];
   logic [63:0] script [SCRIPT_DEPTH];
   string       test_name;
+  string       vectors;
 
   // run state shared by the processes below, all set at time zero because a
   // netlist simulation fills variables without an initial value at random
@@ -518,7 +520,7 @@ module hte_slice_tb;
       a = script[step][55:32];
       b = script[step][31:0];
       if ($isunknown(script[step]))
-        fail($sformatf("script step %0d is unknown: missing vectors for test '%s'?", step, test_name));
+        fail($sformatf("script step %0d is unknown: missing vectors in %s?", step, vectors));
       if (verbose)
         $display("%t step %0d: op %h a %h b %h (%0d words in, %0d out)", $realtime, step, op, a, b, accepted, out_pointer);
       case (op)
@@ -649,6 +651,11 @@ module hte_slice_tb;
           if (bands_coded + bands_empty != int'(a))
             fail($sformatf("%0d bands sent, %0d expected", bands_coded + bands_empty, a));
         end
+        OP_EMPTY: begin
+          $display("FIGURE %s_bands_empty %0d", test_name, bands_empty);
+          if (bands_empty > int'(b))
+            fail($sformatf("%0d bands sent empty, at most %0d expected", bands_empty, b));
+        end
         OP_OUT_REACHED: begin
           if (out_pointer < int'(b))
             fail($sformatf("%0d output words after step %0d, expected %0d", out_pointer, step - 1, b));
@@ -669,6 +676,17 @@ module hte_slice_tb;
     fail("script has no end");
   endtask
 
+  // The vectors are read from beside this file, not from the folder the bench
+  // runs in, so that a patched copy of the bench reads its own.
+  function automatic string source_folder();
+    string path = `__FILE__;
+    for (int i = path.len() - 1; i > 0; i--) begin
+      if (path[i] == "/")
+        return path.substr(0, i - 1);
+    end
+    return ".";
+  endfunction
+
   initial begin
     int seed;
     $timeformat(-9, 1, " ns", 0);
@@ -677,9 +695,10 @@ module hte_slice_tb;
     verbose = $test$plusargs("verbose");
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
-    $readmemh({"tb/vectors/", test_name, "/input.hex"}, input_words);
-    $readmemh({"tb/vectors/", test_name, "/output.hex"}, output_words);
-    $readmemh({"tb/vectors/", test_name, "/script.hex"}, script);
+    vectors = {source_folder(), "/vectors/", test_name};
+    $readmemh({vectors, "/input.hex"}, input_words);
+    $readmemh({vectors, "/output.hex"}, output_words);
+    $readmemh({vectors, "/script.hex"}, script);
 
     cycle = 0;
     last_progress = 0;

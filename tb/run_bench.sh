@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
 # Build the top-level testbench once in Verilator and run its tests.
 # Usage: tb/run_bench.sh [TEST ...]   (default: every test below)
+# BENCH_RTL names another RTL folder, BENCH_BUILD the build folder.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 build=${BENCH_BUILD:-build/bench}
+rtl_dir=${BENCH_RTL:-rtl}
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # each entry is one run's plusargs after +test=
@@ -22,6 +24,7 @@ runs=(
   "noise"
   "sparse"
   "ring"
+  "estimate"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")
@@ -29,7 +32,7 @@ fi
 
 # build
 mkdir -p "$build"
-rtl=(rtl/hte_pkg.sv $(ls rtl/*.sv | grep -v '/hte_pkg\.sv$'))
+rtl=("$rtl_dir/hte_pkg.sv" $(ls "$rtl_dir"/*.sv | grep -v '/hte_pkg\.sv$'))
 verilator --binary --timing -j 2 -Wno-fatal --top-module hte_slice_tb \
   -Mdir "$build/obj" -o hte_slice_tb \
   "${rtl[@]}" \

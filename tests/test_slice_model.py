@@ -1,5 +1,6 @@
 """Unit tests of the slice model with a stand-in block coder."""
 
+from dataclasses import replace
 from types import SimpleNamespace
 
 import numpy as np
@@ -142,13 +143,82 @@ def test_estimate_counts_bits_above_plane():
     assert hte.estimate_bytes(bins, 5) == 0
 
 
-def test_plane_is_smallest_within_budget():
+def test_safe_estimate_takes_three_eighths_of_the_bits():
+    bins = [0] * 16
+    bins[3] = 1
+    # one coefficient three bits above plane 2: 0 bytes plain, floor(9 / 8) safe
+    assert hte.estimate_bits(bins, 2) == 3
+    assert hte.estimate_bytes(bins, 2) == 0
+    assert hte.safe_bytes(bins, 2) == 1
+    bins[3] = 3
+    assert (hte.estimate_bytes(bins, 2), hte.safe_bytes(bins, 2)) == (1, 3)
+
+
+def test_plane_is_one_below_the_safe_plane():
     bins = [0] * 16
     bins[8] = 4096
-    config = hte.Config(budget=1536)
-    # 4096 * (8 - q + 2) / 8 <= 1536 needs q >= 7
-    assert hte.choose_plane(bins, config) == (7, 7)
+    # 4096 * (10 - q) bits below plane 8 and none from it: plane 8 is the safe
+    # plane, and plane 7's plain estimate of 1,536 bytes fits exactly
+    assert hte.choose_plane(bins, hte.Config(budget=1536)) == (7, 7)
+    assert hte.choose_plane(bins, hte.Config(budget=1535)) == (8, 8)
     assert hte.choose_plane(bins, hte.Config(budget=0)) == (8, 8)
+
+
+# 1,024 coefficients in bin 8: plane 7 is safe from 1,152 bytes (3 * 3,072 / 8),
+# its plain estimate is 384 bytes, and plane 6's is 512
+def bin8_bins():
+    bins = [0] * 16
+    bins[8] = 1024
+    return bins
+
+
+def test_safe_plane_margin():
+    assert hte.choose_plane(bin8_bins(), hte.Config(budget=1024)) == (7, 7)
+    assert hte.choose_plane(bin8_bins(), hte.Config(budget=1151)) == (7, 7)
+    assert hte.choose_plane(bin8_bins(), hte.Config(budget=1152)) == (6, 6)
+
+
+def test_deeper_plane_needs_its_plain_estimate_to_fit():
+    assert hte.choose_plane(bin8_bins(), hte.Config(budget=383)) == (8, 8)
+    assert hte.choose_plane(bin8_bins(), hte.Config(budget=384)) == (7, 7)
+
+
+def test_safe_plane_at_plane_min_goes_no_deeper():
+    assert hte.choose_plane(bin8_bins(), hte.Config(budget=1024, plane_min=8)) == (8, 8)
+    assert hte.choose_plane(bin8_bins(), hte.Config(budget=1024, plane_min=7)) == (7, 7)
+
+
+def test_no_safe_plane_gives_plane_max():
+    bins = [0] * 16
+    bins[15] = 4096
+    # 4096 * (17 - q) bits: even plane 10 needs 10,752 bytes to be safe
+    assert hte.choose_plane(bins, hte.Config(budget=100)) == (10, 10)
+    assert hte.choose_plane(bins, hte.Config(budget=100, plane_min=3, plane_max=1)) == (3, 3)
+    assert hte.choose_plane(bin8_bins(), hte.Config(budget=1024, plane_max=7)) == (7, 7)
+
+
+def test_safe_plane_budget_is_held_to_buffer_size():
+    bins = [0] * 16
+    bins[8] = 2048
+    # at 4,095 bytes plane 5 would be safe (3,840) and plane 4 sent (1,536 plain)
+    assert hte.choose_plane(bins, hte.Config(budget=2048)) == (7, 7)
+    assert hte.choose_plane(bins, hte.Config(budget=4095)) == (7, 7)
+
+
+def test_largest_sums():
+    bins = [0] * 16
+    bins[15] = 4096
+    assert hte.estimate_bits(bins, 0) == 69632
+    assert hte.choose_plane(bins, hte.Config(budget=4095, plane_max=15)) == (14, 14)
+    assert hte.choose_plane(bins, hte.Config(budget=4095, plane_max=0)) == (0, 0)
+
+
+def test_offset_and_clamp_follow_the_safe_plane():
+    config = hte.Config(budget=1024)
+    assert hte.choose_plane(bin8_bins(), replace(config, plane_offset=0xF)) == (7, 6)
+    assert hte.choose_plane(bin8_bins(), replace(config, plane_offset=0x7)) == (7, 10)
+    assert hte.choose_plane(bin8_bins(), replace(config, plane_offset=0x8, plane_min=2)) == (7, 2)
+    assert hte.choose_plane(bin8_bins(), replace(config, plane_offset=0x7, plane_max=15)) == (7, 14)
 
 
 def test_plane_limits_and_offset():
@@ -376,3 +446,49 @@ def test_choice_is_within_budget(budget):
         assert all(not band.lanes[k].valid(p) or band.lanes[k].total(p) > min(budget, 2048) for k in (0, 1) for p in (1, 2, 3))
     else:
         assert band.lanes[band.lane].total(band.passes) <= min(budget, 2048)
+
+
+# design review of the 1.1 estimate
+def single_band_tiles(bands, config):
+    """Each band a tile of its own, coded from rst_n with one configuration."""
+    words = []
+    for samples in bands:
+        tile = content.words(np.asarray(samples, dtype=np.int64))
+        tile[0] |= hte.START_OF_TILE
+        words += tile
+    return hte.SliceModel(replace(config, tile_bands=1)).run(words).bands
+
+
+@pytest.mark.xfail(strict=True, reason="design review finding 41: the band's own level 3 is not in the estimate")
+def test_level3_band_after_grey_band_is_not_sent_empty():
+    grey = np.full((dwt.BAND_ROWS, dwt.TILE_COLUMNS), 512)
+    dark = np.full((dwt.BAND_ROWS, dwt.TILE_COLUMNS), 3)
+    bands = single_band_tiles([grey, dark], hte.Config(budget=64))
+    assert bands[1].histogram == [dwt.BAND_ROWS * dwt.TILE_COLUMNS] + [0] * 15
+    assert not bands[1].overrun
+
+
+@pytest.mark.xfail(strict=True, reason="design review finding 42: sparse detail of small amplitude is over 3 times short")
+def test_sparse_small_detail_is_not_sent_empty():
+    rng = np.random.default_rng(2024)
+    subbands = {}
+    for level in range(1, dwt.LEVELS + 1):
+        for name in ("HL", "LH", "HH"):
+            subbands[(level, name)] = np.zeros((dwt.BAND_ROWS >> level, dwt.TILE_COLUMNS >> level), dtype=np.int64)
+    subbands[(dwt.LEVELS, "LL")] = np.zeros((dwt.BAND_ROWS >> dwt.LEVELS, dwt.TILE_COLUMNS >> dwt.LEVELS), dtype=np.int64)
+    for name in ("HL", "LH", "HH"):
+        detail = subbands[(1, name)]
+        chosen = rng.random(detail.shape) < 0.04
+        detail[chosen] = rng.choice([-1, 1], chosen.sum()) * 16
+    samples = dwt.inverse_tile(subbands) + 512
+    assert samples.min() >= 0 and samples.max() <= 1023
+    band = single_band_tiles([samples], hte.Config(budget=200))[0]
+    assert not band.overrun
+
+
+def test_lane_one_wraps_to_plane_zero_at_plane_15():
+    band = single_band_tiles([content.band("checker")], hte.Config(budget=1536, plane_max=15, plane_offset=7))[0]
+    assert band.plane == 15
+    assert band.lanes[1].plane == 0
+    assert (band.lane, band.passes, band.overrun) == (0, 3, False)
+    assert band.lanes[0].cleanup_bytes == 0

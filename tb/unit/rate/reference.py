@@ -7,17 +7,63 @@ import random
 BUFFER_BYTES = 2048
 
 
+def estimate_bits(histogram, plane):
+    """Eight times the plain estimate at a plane: two bits and the bits above the plane, a coefficient."""
+    return sum((e - plane + 2) * histogram[e] for e in range(plane + 1, 16))
+
+
 def estimate_plane(histogram, budget, plane_min, plane_max, offset):
     upper = max(plane_min, plane_max)
     budget = min(budget, BUFFER_BYTES)
-    best = upper
-    for plane in range(upper, plane_min - 1, -1):
-        above = sum(histogram[e] for e in range(plane + 1, 16))
-        bits = sum(e * histogram[e] for e in range(plane + 1, 16))
-        if (bits - (plane - 2) * above) // 8 <= budget:
-            best = plane
+    planes = range(plane_min, upper + 1)
+    safe = [plane for plane in planes if 3 * estimate_bits(histogram, plane) // 8 <= budget]
+    if not safe:
+        best = upper
+    elif safe[0] - 1 in planes and estimate_bits(histogram, safe[0] - 1) // 8 <= budget:
+        best = safe[0] - 1
+    else:
+        best = safe[0]
     signed = offset - 16 if offset >= 8 else offset
     return min(max(best + signed, plane_min), upper)
+
+
+def bins(**counts):
+    histogram = [0] * 16
+    for name, count in counts.items():
+        histogram[int(name[1:])] = count
+    return histogram
+
+
+# Edge cases worked by hand: histogram, budget, plane_min, plane_max, offset, plane.
+# 1,024 coefficients in bin 8 give 1,024 * (10 - q) bits below plane 8 and none
+# from plane 8 up, so plane 8 is safe at any budget, plane 7 is not at 1,024
+# bytes (3 * 3,072 / 8 = 1,152), and plane 7's plain estimate is 384 bytes.
+DIRECTED = [
+    (bins(b8=1024), 1024, 0, 10, 0, 7),       # lane 0 one plane deeper than the safe plane
+    (bins(b8=1024), 1024, 7, 10, 0, 7),       # the deeper plane at plane_min
+    (bins(b8=1024), 1024, 8, 10, 0, 8),       # safe plane at plane_min, the deeper one below it
+    (bins(b8=1024), 300, 0, 10, 0, 8),        # the deeper plane's plain estimate does not fit
+    (bins(b8=1024), 384, 0, 10, 0, 7),        # ... and just fits
+    (bins(b8=1024), 1151, 0, 10, 0, 7),       # plane 7 one byte short of safe
+    (bins(b8=1024), 1152, 0, 10, 0, 6),       # plane 7 safe, plane 6's plain 512 fits
+    (bins(b8=1024), 1024, 0, 7, 0, 7),        # no plane safe: plane_max
+    (bins(b15=4096), 100, 0, 10, 0, 10),      # no plane safe, a full band in the top bin
+    (bins(b15=4096), 100, 3, 1, 0, 3),        # no plane safe, plane_max below plane_min
+    (bins(b8=1024), 1024, 0, 10, 0xF, 6),     # offset -1
+    (bins(b8=1024), 1024, 0, 10, 7, 10),      # offset +7, clamped to plane_max
+    (bins(b8=1024), 1024, 2, 10, 8, 2),       # offset -8, clamped to plane_min
+    (bins(b8=1024), 1024, 0, 15, 7, 14),      # offset +7 within the limits
+    (bins(b8=2048), 2048, 0, 10, 0, 7),       # 2,048 * (10 - q) bits: plane 7 needs 2,304 bytes to be safe
+    (bins(b8=2048), 2049, 0, 10, 0, 7),       # budgets above 2,048 are taken as 2,048
+    (bins(b8=2048), 4095, 0, 10, 0, 7),       # ... uncapped, plane 5 would be safe and plane 4 sent
+    (bins(b15=4096), 4095, 0, 15, 0, 14),     # largest sums: 69,632 bits at plane 0
+    (bins(b15=4096), 4095, 0, 0, 0, 0),       # ... with the walk ending at plane 0
+    # 256 in every bin: 256 * (n * (n + 1) / 2 + 2 * n) bits with n = 15 - q, so plane 11
+    # is safe (4,608 bits) and plane 10's plain estimate is 800 bytes
+    (bins(**{f"b{e}": 256 for e in range(16)}), 2048, 0, 15, 0, 10),
+    (bins(), 0, 0, 10, 0, 0),                 # an empty band is safe everywhere
+    (bins(), 0, 5, 2, 0xC, 5),                # ... and clamped up to plane_min
+]
 
 
 def choose(plane, budget, lanes):
@@ -93,12 +139,20 @@ def main():
     args = parser.parse_args()
     rng = random.Random(args.seed)
 
+    for histogram, budget, plane_min, plane_max, offset, plane in DIRECTED:
+        worked = estimate_plane(histogram, budget, plane_min, plane_max, offset)
+        assert worked == plane, f"{histogram} {budget} {plane_min} {plane_max} {offset}: {worked}, worked by hand {plane}"
+    assert args.cases >= len(DIRECTED), f"at least {len(DIRECTED)} cases"
+
     decided = 0
     with open(args.out, "w") as out:
         out.write(f"{args.cases}\n")
-        for _ in range(args.cases):
-            histogram = random_histogram(rng)
-            budget, plane_min, plane_max, offset = random_snapshot(rng)
+        for number in range(args.cases):
+            if number < len(DIRECTED):
+                histogram, budget, plane_min, plane_max, offset, _ = DIRECTED[number]
+            else:
+                histogram = random_histogram(rng)
+                budget, plane_min, plane_max, offset = random_snapshot(rng)
             plane = estimate_plane(histogram, budget, plane_min, plane_max, offset)
             code_budget = rng.choice([budget, rng.randrange(4096), 2048, 2049, 0])
             index = rng.randrange(256)

@@ -1,11 +1,14 @@
-# Beppu-HTE slice: the specification's limits
+# Beppu-HTE slice, version 2.0: the specification's limits
+#
+# Version 2.0 is the area-recovered derivative of release 1.1: the same
+# function bit for bit, ports, pin edges, eight memories, clocks, modes and
+# targets, with fewer cells in a smaller outline at the same 53% utilization.
 
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size with two lanes, corrected from about 31,000 to the first
-# synthesis count of about 138,000 cells; the ceiling is twice that.
-cells = 276000
+# Planned size of version 2.0 about 110,000 cells; the ceiling is twice that.
+cells = 220000
 
 [limits]
 ir_drop_pct = 3
@@ -92,8 +95,30 @@ max = 2048
 figure = "bench_input_stall_cycles"
 max = 0
 
-# outline fixed at RTL freeze: 3,088.32 x 2,373.84 um die, 1.3:1, 53% utilization
+# the workload at 1,536 bytes a band: 16 bands coded, none empty, no overrun
+[[goal]]
+figure = "bench_bands_coded"
+min = 16
+
+[[goal]]
+figure = "bench_bands_empty"
+max = 0
+
+[[goal]]
+figure = "bench_overruns"
+max = 0
+
+# no band of the bench run 'estimate' goes out empty, as in release 1.1
+[[goal]]
+figure = "bench_estimate_bands_empty"
+max = 0
+
+# area: at least 20% less standard-cell area than release 1.1 (2,684,230 um2),
+# and the outline that this gives at 53% utilization and 1.3:1
+[[goal]]
+figure = "cell_area_um2"
+max = 2150000
+
 [[goal]]
 figure = "die_area_um2"
-min = 7331000
-max = 7331400
+max = 6320000

@@ -1,4 +1,6 @@
-include = "signoff/hte_slice.limits.toml"
+# Version 2.0, the area-recovered slice
+include = "signoff/hte_slice_2.limits.toml"
+name = "hte_slice-2.0"
 design = "design.json"
 
 # The whole run takes about an hour at this size, so every tool gets three times its usual time.

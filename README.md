@@ -11,24 +11,25 @@ register stage.
 
 <img src="doc/layout.png" alt="hte_slice layout, cells coloured by unit" width="800">
 
-Release 1.1 changes rate control's plane estimate so that a band whose
-estimate falls short is no longer sent empty. It was laid out as a functional
-ECO on the release 1.0 layout: the outline, pins, supply straps, clock tree
-and scan chains are those of 1.0, and 493 cells were added and 60 removed.
+Version 2.0 is under way on this line: the function of release 1.1 bit for
+bit, with the same ports, pin order, memories, clocks, modes and targets,
+in fewer cells and a smaller outline (the specification's Size section).
+Its sign-off configuration is `signoff/hte_slice_2.toml` (`hte_slice-2.0`).
 
-The slice is **signed off** and released. **Release 1.1 is commit bd71cf7**:
-from a clean checkout of it, `make signoff SIGNOFF_FLAGS=--release` builds
-release 1.0, applies the ECO and gives SIGNOFF PASS under the release bars
-with the project's own checks passing (run 32, `runs/32_release_1_1.rst`),
-with the same figures as the record run 31 at commit 9517113
-(`runs/30_eco.rst`). **Release 1.0 is commit 4435315** and still builds from
-this tree, since its RTL, tests and flow are unchanged and the 1.1 changes
-are patches in `eco/` (`make signoff RELEASE=1.0` signs it off as before,
-`runs/26_release.rst`). The pending list holds no sign-off item. It holds
-two rows of the project's own checks, added after the release run: the
-mutant-10 cone check on the synthesized netlist, which fails, and the
-equivalence run of the ECO netlist, which gives no answer (see the weaknesses
-below).
+## Releases
+
+Releases 1.0 and 1.1 are signed off and handed over. Each is rebuilt and
+signed off from its own commit, in a clone under `build/`:
+
+| Release | Commit | Command | Record |
+|---|---|---|---|
+| 1.0 | 4435315 | `make release-1.0` | `runs/26_release.rst` (run 26) |
+| 1.1 | bd71cf7 | `make release-1.1` | `runs/32_release_1_1.rst` (run 32) |
+
+`RELEASE_FLAGS=--release` applies the release bars. Release 1.1 is a
+functional ECO on the 1.0 layout, so its target builds the 1.0 database first.
+The figures below are those of the 1.x releases until version 2.0 has its
+own sign-off run.
 
 ## Targets and results
 
