@@ -10,7 +10,7 @@ set macros {
   RM_IHPSG13_2P_512x32_c2_bm_bist
 }
 
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 8}]
 
 # technology and views
 read_lef -tech $platform/lef/sg13g2_tech.lef
