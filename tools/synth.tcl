@@ -41,7 +41,10 @@ set_keep_registers
 # unit report
 # With UNIT_REPORT set, the units keep their borders, each built where it stands, so the cell count
 # of each can be read. That netlist is for the report alone and never goes to the layout.
-if {[info exists ::env(UNIT_REPORT)]} {
+# With UNIT_REPORT set to modules, every module keeps its border, for the area breakdown by structure.
+if {[info exists ::env(UNIT_REPORT)] && $::env(UNIT_REPORT) eq "modules"} {
+  set_keep_hierarchy -all -in_place
+} elseif {[info exists ::env(UNIT_REPORT)]} {
   set_keep_hierarchy -in_place {
     hte_dwt hte_smp hte_store hte_rate hte_cod hte_ring hte_pt
     hte_lane hte_lane_queue hte_lane_decode hte_lane_cleanup hte_lane_refine
