@@ -64,6 +64,23 @@ doc/unit_sizes.rst: $(call hashed,$(RTL) $(SDC) $(TOOL_FILES) flow/unit_sizes.py
 	UNIT_REPORT=1 $(SYNTH_RUN) $(FLOW)/units $(RTL) > $(LOGS)/units.log 2>&1 || (tail -20 $(LOGS)/units.log; exit 1)
 	python3 flow/unit_sizes.py --report $(FLOW)/units/cells.rpt --flat $(FLOW)/synth/cells.rpt --out $@
 
+# area by structure and kind of cell, and what the layout adds, from a synthesis that keeps every
+# module's border, the flat synthesis and the final netlist; BREAKDOWN_* point it at another build
+BREAKDOWN_SYNTH ?= $(FLOW)/synth/$(DESIGN).v
+BREAKDOWN_FINAL ?= $(VIEW_DIR)/$(DESIGN).v
+BREAKDOWN_OUT ?= doc/area_breakdown.rst
+BREAKDOWN_SOURCE ?= the synthesis and final netlist of $(FLOW)
+.PHONY: area-breakdown
+area-breakdown: $(FLOW)/modules/cells.rpt
+	python3 flow/area_breakdown.py --modules $(FLOW)/modules/cells.rpt --synth $(BREAKDOWN_SYNTH) \
+	  --final $(BREAKDOWN_FINAL) --lib $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --source "$(BREAKDOWN_SOURCE)" --out $(BREAKDOWN_OUT)
+
+$(FLOW)/modules/cells.rpt: $(call hashed,$(RTL) $(SDC) $(TOOL_FILES))
+	@mkdir -p $(@D) $(LOGS)
+	rm -rf $(@D)/stages
+	UNIT_REPORT=modules $(SYNTH_RUN) $(@D) $(RTL) > $(LOGS)/modules.log 2>&1 || (tail -20 $(LOGS)/modules.log; exit 1)
+
 # floorplan: die, memories, pins, scan flops and power grid
 $(eval $(call stage,1_floorplan,floorplan,$(FLOW)/synth/$(DESIGN).v))
 $(eval $(call stage,2_macros,macros,$(FLOW)/1_floorplan.odb))
