@@ -457,23 +457,117 @@ decoder.
 Size
 ----
 
-The planned size with two lanes is about 138,000 cells, and the
-specification's limit is twice that, 276,000. The table gives each unit from a
-synthesis of the signed-off RTL that keeps the units' borders (``make
-unit-sizes``). Each lane row is one lane, and the slice holds two.
+Version 2.0 has the function of release 1.1 bit for bit, with the same
+ports, memories, clocks and modes, and at least 20% less standard-cell area
+after layout: at most 2,150,000 um2 against 2,684,230 in release 1.1, in a
+die of at most 6,320,000 um2 at 53% utilization and 1.3:1. The planned size
+is about 110,000 cells, and the specification's limit is twice that, 220,000.
+The table gives each unit from a synthesis that keeps the units' borders
+(``make unit-sizes``). Each lane row is one lane, and the slice holds two.
 
 .. include:: unit_sizes.rst
 
-The first plan gave the slice about 31,000 cells, with some 8,000 flops and
-0.75 mm2 of synthesized cells. A lane alone takes about 46,000 cells (47,900 in
-the first flat synthesis of both lane counts, recorded in the lane-count run).
-The plan gave a lane about a fifth of that, but each lane codes a whole quad
-pair a cycle. Its cleanup coder looks up two CxtVLC codes and forms
-the MEL and U-VLC parts in the same cycle, five packers each carry their own
-shifter and byte stuffing, and the writer queues words for both ends of the
-lane buffer. The input queue holds eight quad pairs of coefficients ahead of
-the decode. Synthesis also keeps every register as written, so that sign-off
-can pair them with the RTL, which costs about 5% more cells.
+Where the area goes
+~~~~~~~~~~~~~~~~~~~
+
+The area breakdown of release 1.1 (``make area-breakdown``, in
+``doc/area_breakdown_1_1.rst``) shows where the area of 1.1 goes. Of
+2,210,000 um2 of synthesized cells, the 21,777 flops take 1,067,000 and the
+logic that selects and enables their inputs another 561,000. The layout then
+adds 317,000 um2 for the scan swap (14.5 um2 a flop), 130,000 of setup
+repair, 66,000 of clock tree and 18,000 of hold cells. Flops are thus the
+main lever: each one removed saves about 64 um2 of scan flop and most of its
+input selection.
+
+By structure, the queues hold 4,396 flops (the lanes' input queues, the
+bank write queues and the lifting's queues), the lane buffer writers 3,650,
+the cleanup and refinement context 3,882 and the lifting datapaths 3,806. The
+CxtVLC lookups are 78,000 um2 of logic without flops, and the five packers of
+each lane 190,000 um2 with their shifters and byte stuffing.
+
+Two changes of synthesis were weighed and left out. Synthesis that may join
+equal and constant registers saves 585 registers and 118,000 um2, but the
+sign-off pairs registers with the RTL by name, so we remove the same
+redundancy in the RTL instead. Clock gates inferred by synthesis gate only 64
+bits of this RTL, because its wide enables are already behind the
+instantiated gates or are late, so the explicit gates stay the method.
+
+Area plan
+~~~~~~~~~
+
+Every change keeps the output words, the band of 2,048 cycles and the
+packer loop in one cycle. The table gives each unit's synthesized flops and
+area in release 1.1 and the target of 2.0.
+
+=========================================  ===========  =========  ===========  =========
+Unit                                       Flops (1.1)  um2 (1.1)  Flops (2.0)  um2 (2.0)
+=========================================  ===========  =========  ===========  =========
+Lane writer, each lane                           1,825    180,027          900     95,000
+Lane input queues, both lanes                    2,160    177,000        1,080     95,000
+Lane coder and control, each lane                3,053    374,157        2,450    285,000
+Store                                            3,050    324,940        2,200    250,000
+Lifting                                          4,636    398,478        3,300    300,000
+Output, ring, sample input, rate control         1,877    162,690        1,400    128,000
+=========================================  ===========  =========  ===========  =========
+
+The lane coder row holds the decode, the cleanup and refinement coders, the
+packers and the lane's own pipeline and control. The input queues' area in 1.1 is an
+estimate from their 2,160 flops and the input selection of each.
+
+That gives about 15,600 flops and 1,600,000 um2 of synthesized cells. With
+the scan swap (226,000 um2) and the layout's repair, tree and hold cells
+(about 180,000 against 232,000 in 1.1) the final standard cells come to about
+2,010,000 um2, 7% under the goal.
+
+The structures that change, with their cost in cycles:
+
+* **Lane input queue.** Both lanes take every quad pair in the same cycle,
+  because the store issues a read only when every lane has a credit, so
+  their queues hold the same entries at the same write index. One storage of
+  eight entries with a read pointer, a count and a registered credit per lane
+  replaces the two queues. An entry is written again only after both lanes
+  have taken it, which the credits already ensure. No cycle is lost.
+* **Bank write queues.** The depth follows from the store's own argument: a
+  queue of depth D holds every write while each window of n cycles brings at
+  most n + D - 1 writes to its bank, and level 1 brings at most three writes
+  in four cycles. Writes keep priority over reads, so the depth costs no
+  read cycle.
+* **Histogram.** Bin 0 is never read by the estimate, which sums bins
+  above the plane, and a count needs only the width that a band can fill:
+  3,840 coefficients at levels 1 and 2, 256 at level 3.
+* **Lane writer.** One word assembler per front, since a front takes
+  MagSgn then SigProp (upward) or VLC and MEL then MagRef (downward), never
+  two streams at once, and queues sized by what the packers produce against
+  the free cycles of port A. Any new stall of a packer comes out of the
+  margin for packer stalls at word 256 of band n + 2, 625 cycles on the
+  workload and 376 on the noise run, which must stay within a few cycles.
+* **Lane coder.** One shifter and byte stuffer for each pair of packers that
+  never write in the same cycle: MagSgn with SigProp, VLC with MagRef,
+  because the cleanup scans of a band end before its refinement scans
+  begin. Pipeline and context registers carry only the bits that later
+  stages read. The MagSgn loop stays a single cycle with no exception.
+* **Lifting.** Level 2 runs at a quarter and level 3 at a sixteenth of the
+  sample rate, so they share one datapath in time, with registers as wide as
+  their level needs and queues sized by the schedule. ``level2_done`` and
+  ``level3_done`` may move by a few tens of cycles at most.
+* **Output unit and the small units.** The output queue is sized by the
+  buffer read's latency against one word a cycle, and equal registers go.
+* **Layout.** Setup repair runs on the tree's real latencies with sizing
+  before buffering, and the hold margin goes to the memory inputs only.
+
+Nothing of the function, the throughput, the memories, full scan or clock
+gating is cut. The outline is fixed at RTL freeze from the frozen RTL's first
+routed pass (see the floorplan document).
+
+Release 1.1 for comparison
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 had about 138,000 cells with two lanes. The first plan of the
+slice gave it about 31,000 cells, some 8,000 flops and 0.75 mm2 of
+synthesized cells, but each lane codes a whole quad pair a cycle: its
+cleanup coder looks up two CxtVLC codes and forms the MEL and U-VLC parts in
+the same cycle, five packers each carry their own shifter and byte stuffing,
+and the writer queues words for both ends of the lane buffer.
 
 RTL freeze
 ----------
