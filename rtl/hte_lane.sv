@@ -10,13 +10,9 @@ module hte_lane (
   input  logic         test_mode,
   input  logic         code_start,
   input  logic [3:0]   code_plane,
-  input  logic         pair_valid,
-  input  logic [127:0] pair_data,
-  input  logic [3:0]   pair_block,
-  input  logic         pair_scan,
-  input  logic         pair_first,
-  input  logic         pair_last,
-  output logic         pair_credit,
+  input  logic         queue_valid,
+  input  logic [134:0] queue_entry,
+  output logic         queue_pop,
   output logic         lane_done,
   output logic [11:0]  cleanup_bytes,
   output logic [11:0]  sigprop_bytes,
@@ -62,22 +58,8 @@ module hte_lane (
     .gated_clk   (datapath_clk)
   );
 
-  // input queue
-  logic         advance;
-  logic         queue_valid;
-  logic [134:0] queue_entry;
-  logic         queue_pop;
-
-  hte_lane_queue u_queue (
-    .clk        (datapath_clk),
-    .reset_n    (reset_n),
-    .push       (pair_valid),
-    .push_entry ({pair_last, pair_first, pair_scan, pair_block, pair_data}),
-    .pop        (queue_pop),
-    .head_valid (queue_valid),
-    .head_entry (queue_entry),
-    .credit     (pair_credit)
-  );
+  // head of the lanes' input queue
+  logic advance;
 
   assign queue_pop = advance && queue_valid;
 

@@ -248,6 +248,25 @@ module hte_slice #(
     .pair_credit           (pair_credit)
   );
 
+  // lanes' input queue
+  logic [LANES-1:0]          queue_valid;
+  logic [LANES-1:0][134:0]   queue_entry;
+  logic [LANES-1:0]          queue_pop;
+
+  hte_lane_queue #(
+    .LANES (LANES)
+  ) u_queue (
+    .clk        (clk),
+    .reset_n    (clk_reset_n),
+    .test_mode  (test_mode),
+    .push       (pair_valid),
+    .push_entry ({pair_last, pair_first, pair_scan, pair_block, pair_data}),
+    .pop        (queue_pop),
+    .head_valid (queue_valid),
+    .head_entry (queue_entry),
+    .credit     (pair_credit)
+  );
+
   // coding lanes
   logic [LANES-1:0]        lane_done;
   logic [LANES-1:0][11:0]  lane_cleanup_bytes;
@@ -275,13 +294,9 @@ module hte_slice #(
       .test_mode        (test_mode),
       .code_start       (code_start),
       .code_plane       (code_plane + PLANE_BITS'(lane)),
-      .pair_valid       (pair_valid),
-      .pair_data        (pair_data),
-      .pair_block       (pair_block),
-      .pair_scan        (pair_scan),
-      .pair_first       (pair_first),
-      .pair_last        (pair_last),
-      .pair_credit      (pair_credit[lane]),
+      .queue_valid      (queue_valid[lane]),
+      .queue_entry      (queue_entry[lane]),
+      .queue_pop        (queue_pop[lane]),
       .lane_done        (lane_done[lane]),
       .cleanup_bytes    (lane_cleanup_bytes[lane]),
       .sigprop_bytes    (lane_sigprop_bytes[lane]),

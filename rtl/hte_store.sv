@@ -60,21 +60,24 @@ module hte_store #(
 
   localparam int PORTS = 4;
   localparam int BANKS = 4;
+  localparam int DEEP_PORT = 3;
   localparam int QUEUE_DEPTH = 8;
-  localparam int ENTRY_BITS = 42;
+  localparam int ENTRY_BITS = 36;
   localparam logic [3:0] FIRST_LEVEL3_BLOCK = 4'd6;
 
   // A done pulse takes effect three cycles late, once the last write of its
   // level has passed the input register into the queues and the histogram.
   localparam int DONE_DELAY = 3;
 
-  // input registers
+  // Input registers. Ports 0 to 2 always carry blocks 0 to 2, so only port 3
+  // has a block register. A coefficient of 10-bit samples stays under 4,096 in
+  // magnitude, so 13 bits of each are kept.
   logic [3:0]       input_valid;
   logic [3:0]       input_half;
-  logic [3:0][3:0]  input_block;
+  logic [3:0]       input_block;
   logic [3:0][2:0]  input_row;
   logic [3:0][5:0]  input_column;
-  logic [3:0][31:0] input_data;
+  logic [3:0][25:0] input_data;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -86,17 +89,27 @@ module hte_store #(
 
   always_ff @(posedge clk) begin
     input_half <= write_half;
-    input_block <= write_block;
+    input_block <= write_block[DEEP_PORT];
     input_row <= write_row;
     input_column <= write_column;
-    input_data <= write_data;
+    for (int port = 0; port < PORTS; port++) begin
+      input_data[port] <= {write_data[port][28:16], write_data[port][12:0]};
+    end
+  end
+
+  logic [3:0][3:0] port_block;
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      port_block[port] = port == DEEP_PORT ? input_block : 4'(port);
+    end
   end
 
   // sign-magnitude half-quads and their bank addresses
-  function automatic logic [15:0] sign_magnitude(input logic [15:0] value);
-    logic [14:0] magnitude;
-    magnitude = value[15] ? 15'(-value) : value[14:0];
-    return {value[15] && magnitude != '0, magnitude};
+  function automatic logic [12:0] sign_magnitude(input logic [12:0] value);
+    logic [11:0] magnitude;
+    magnitude = value[12] ? 12'(-value) : value[11:0];
+    return {value[12] && magnitude != '0, magnitude};
   endfunction
 
   function automatic logic [8:0] store_address(
@@ -119,9 +132,9 @@ module hte_store #(
     for (int port = 0; port < PORTS; port++) begin
       entry[port] = {
         input_row[port][0],
-        store_address(input_block[port], input_row[port][2:1], input_column[port][5:1]),
-        sign_magnitude(input_data[port][31:16]),
-        sign_magnitude(input_data[port][15:0])
+        store_address(port_block[port], input_row[port][2:1], input_column[port][5:1]),
+        sign_magnitude(input_data[port][25:13]),
+        sign_magnitude(input_data[port][12:0])
       };
       for (int bank = 0; bank < BANKS; bank++) begin
         push[bank][port] = input_valid[port] && {input_half[port], input_column[port][0]} == 2'(bank);
@@ -222,31 +235,17 @@ module hte_store #(
   end
 
   // histogram
-  logic [7:0]       coefficient_valid;
-  logic [7:0]       coefficient_half;
-  logic [7:0][15:0] coefficient_value;
-  logic [7:0]       coefficient_level3;
-  logic [1:0]       band_start_half;
+  logic [1:0] band_start_half;
 
-  always_comb begin
-    for (int port = 0; port < PORTS; port++) begin
-      for (int side = 0; side < 2; side++) begin
-        coefficient_valid[2 * port + side] = input_valid[port];
-        coefficient_half[2 * port + side] = input_half[port];
-        coefficient_value[2 * port + side] = input_data[port][16 * side +: 16];
-        coefficient_level3[2 * port + side] = input_block[port] >= FIRST_LEVEL3_BLOCK;
-      end
-    end
-    band_start_half = {band_start && band_half, band_start && !band_half};
-  end
+  assign band_start_half = {band_start && band_half, band_start && !band_half};
 
   hte_store_histogram u_histogram (
     .clk               (clk),
     .reset_n           (reset_n),
-    .coefficient_valid (coefficient_valid),
-    .coefficient_half  (coefficient_half),
-    .coefficient_level3 (coefficient_level3),
-    .coefficient_value (coefficient_value),
+    .port_valid        (input_valid),
+    .port_half         (input_half),
+    .deep_level3       (input_block >= FIRST_LEVEL3_BLOCK),
+    .coefficient_value (input_data),
     .clear             (band_start_half),
     .level3_renew      (band_start_half),
     .read_half         (estimate_half),
@@ -390,10 +389,11 @@ module hte_store #(
 
     always_ff @(posedge clk) begin
       if (!queue_empty[bank]) begin
-        bank_address[bank] <= queue_head[bank][40:32];
-        bank_data[bank] <= queue_head[bank][31:0];
-        bank_mask_upper[bank] <= queue_head[bank][41];
-        bank_mask_lower[bank] <= !queue_head[bank][41];
+        bank_address[bank] <= queue_head[bank][34:26];
+        bank_data[bank] <= {queue_head[bank][25], 3'b000, queue_head[bank][24:13],
+                            queue_head[bank][12], 3'b000, queue_head[bank][11:0]};
+        bank_mask_upper[bank] <= queue_head[bank][35];
+        bank_mask_lower[bank] <= !queue_head[bank][35];
       end else if (read_here) begin
         bank_address[bank] <= read_address;
       end
@@ -426,10 +426,8 @@ module hte_store #(
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       flight_valid <= '0;
-      pair_valid <= 1'b0;
     end else begin
       flight_valid <= {flight_valid[1:0], read_issue};
-      pair_valid <= flight_valid[2];
     end
   end
 
@@ -439,19 +437,34 @@ module hte_store #(
     flight_scan <= {flight_scan[1:0], read_scan};
     flight_first <= {flight_first[1:0], read_first};
     flight_last <= {flight_last[1:0], read_last};
-    if (flight_valid[2]) begin
-      pair_data <= flight_half[2] ? {capture[3], capture[2]} : {capture[1], capture[0]};
-      pair_block <= flight_block[2];
-      pair_scan <= flight_scan[2];
-      pair_first <= flight_first[2];
-      pair_last <= flight_last[2];
-    end
   end
+
+  // The quad pair leaves straight from the capture flops, and the lanes'
+  // queue registers it.
+  assign pair_valid = flight_valid[2];
+  assign pair_data = flight_half[2] ? {capture[3], capture[2]} : {capture[1], capture[0]};
+  assign pair_block = flight_block[2];
+  assign pair_scan = flight_scan[2];
+  assign pair_first = flight_first[2];
+  assign pair_last = flight_last[2];
 
 `ifndef SYNTHESIS
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!reset_n) !(code_start && !code_ready))
     else $error("code_start while no band is ready to code");
+
+  // The input registers keep 13 bits of a coefficient and no block of ports 0 to 2.
+  for (genvar port = 0; port < PORTS; port++) begin : g_input_check
+    for (genvar side = 0; side < 2; side++) begin : g_side
+      assert property (@(posedge clk) disable iff (!reset_n)
+                       !write_valid[port] || write_data[port][16 * side +: 16] inside {[16'hf001 : 16'hffff], [16'h0000 : 16'h0fff]})
+        else $error("coefficient %0d on port %0d at 4,096 or more in magnitude", $signed(write_data[port][16 * side +: 16]), port);
+    end
+    if (port != DEEP_PORT) begin : g_block
+      assert property (@(posedge clk) disable iff (!reset_n) !write_valid[port] || write_block[port] == 4'(port))
+        else $error("block %0d on port %0d", write_block[port], port);
+    end
+  end
 
   // The input gates at words 256 and 768 keep the next band's writes off the
   // blocks that are still to be read, and these checks hold them to it.

@@ -3,7 +3,7 @@
 // writes go before reads.
 module hte_store_queue #(
   parameter int DEPTH = 8,
-  parameter int WIDTH = 42,
+  parameter int WIDTH = 36,
   parameter int PORTS = 4
 ) (
   input  logic                        clk,

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Build and run the unit testbenches of the sample input and the coefficient store."""
+"""Build and run the unit testbenches of the sample input, the coefficient store and the lanes' input queue."""
 
 import argparse
 import os
@@ -31,6 +31,7 @@ BENCHES = {
             "rtl/hte_store_histogram.sv",
             "rtl/hte_store_reader.sv",
             "rtl/hte_store.sv",
+            "rtl/hte_lane_queue.sv",
             "tb/unit/store/tb_hte_store.sv",
         ],
         "models": True,
@@ -40,6 +41,8 @@ BENCHES = {
             ["+seed={seed}", "+deep_late=1"],
             ["+seed={seed}", "+skewed=1", "+deep_late=1"],
             ["+seed={seed}", "+tile_bands=3"],
+            ["+seed={seed}", "+lane_hold=1"],
+            ["+seed={seed}", "+deep_aligned=1"],
         ],
     },
 }

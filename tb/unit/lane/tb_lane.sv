@@ -16,6 +16,9 @@ module tb_lane;
   logic         pair_first = 1'b0;
   logic         pair_last = 1'b0;
   logic         pair_credit;
+  logic         queue_valid;
+  logic [134:0] queue_entry;
+  logic         queue_pop;
   logic         lane_done;
   logic [11:0]  cleanup_bytes;
   logic [11:0]  sigprop_bytes;
@@ -35,19 +38,27 @@ module tb_lane;
   logic [31:0]  buffer_data_a;
   logic [31:0]  buffer_data_b;
 
+  hte_lane_queue #(.LANES(1)) u_queue (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .test_mode  (1'b0),
+    .push       (pair_valid),
+    .push_entry ({pair_last, pair_first, pair_scan, pair_block, pair_data}),
+    .pop        (queue_pop),
+    .head_valid (queue_valid),
+    .head_entry (queue_entry),
+    .credit     (pair_credit)
+  );
+
   hte_lane dut (
     .clk              (clk),
     .reset_n          (reset_n),
     .test_mode        (1'b0),
     .code_start       (code_start),
     .code_plane       (code_plane),
-    .pair_valid       (pair_valid),
-    .pair_data        (pair_data),
-    .pair_block       (pair_block),
-    .pair_scan        (pair_scan),
-    .pair_first       (pair_first),
-    .pair_last        (pair_last),
-    .pair_credit      (pair_credit),
+    .queue_valid      (queue_valid),
+    .queue_entry      (queue_entry),
+    .queue_pop        (queue_pop),
     .lane_done        (lane_done),
     .cleanup_bytes    (cleanup_bytes),
     .sigprop_bytes    (sigprop_bytes),

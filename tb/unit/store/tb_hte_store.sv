@@ -1,12 +1,14 @@
-// Unit testbench of the coefficient store
+// Unit testbench of the coefficient store and the lanes' input queue
 module tb_hte_store;
 
   localparam int LANES = 2;
   localparam int BLOCKS = 10;
   localparam int ROW_CYCLES = 128;
-  localparam int READ_LATENCY = 4;
+  localparam int READ_LATENCY = 3;
   localparam int DONE_LATENCY = 3;
   localparam int CREDITS = 8;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int LAST_BIN = 12;
   localparam int MAX_BANDS = 16;
 
   // run options
@@ -16,6 +18,8 @@ module tb_hte_store;
   int deep_late = 0;
   int tile_bands = 0;
   int skewed = 0;
+  int lane_hold = 0;
+  int deep_aligned = 0;
 
   logic clk = 1'b0;
   logic reset_n = 1'b0;
@@ -65,9 +69,37 @@ module tb_hte_store;
   logic             pair_scan;
   logic             pair_first;
   logic             pair_last;
-  logic [LANES-1:0] pair_credit = '0;
+  logic [LANES-1:0] pair_credit;
 
   hte_store #(.LANES(LANES)) dut (.*);
+
+  // the lanes' input queue, popped by the lane model
+  logic [LANES-1:0]          lane_take = '0;
+  logic [LANES-1:0]          lane_pop;
+  logic [LANES-1:0]          head_valid;
+  logic [LANES-1:0][134:0]   head_entry;
+
+  assign lane_pop = lane_take & head_valid;
+
+  hte_lane_queue #(.LANES(LANES)) u_lane_queue (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .test_mode  (test_mode),
+    .push       (pair_valid),
+    .push_entry ({pair_last, pair_first, pair_scan, pair_block, pair_data}),
+    .pop        (lane_pop),
+    .head_valid (head_valid),
+    .head_entry (head_entry),
+    .credit     (pair_credit)
+  );
+
+  // occupancy of the store's write queues
+  int bank_count [4];
+
+  assign bank_count[0] = int'(dut.g_queue[0].u_queue.count);
+  assign bank_count[1] = int'(dut.g_queue[1].u_queue.count);
+  assign bank_count[2] = int'(dut.g_queue[2].u_queue.count);
+  assign bank_count[3] = int'(dut.g_queue[3].u_queue.count);
 
   // block table
   function automatic int block_width(input int block);
@@ -103,8 +135,9 @@ module tb_hte_store;
   int          upper_counts [MAX_BANDS][16];
   int          level3_counts [MAX_BANDS][16];
 
+  // Coefficients of 10-bit samples stay under 4,096 in magnitude.
   function automatic int random_coefficient();
-    int exponent = $urandom_range(0, 15);
+    int exponent = $urandom_range(0, LAST_BIN);
     int magnitude = exponent == 0 ? 0 : $urandom_range(1 << (exponent - 1), (1 << exponent) - 1);
     return $urandom_range(0, 1) ? -magnitude : magnitude;
   endfunction
@@ -141,7 +174,9 @@ module tb_hte_store;
 
   // The estimate sees the band's own levels 1 and 2 and the level 3 of the
   // band before, whose rows are complete by then.
+  // Bin 0 reads as zero.
   function automatic int histogram_count(input int band, input int bin);
+    if (bin == 0) return 0;
     return upper_counts[band][bin] + (band > 0 ? level3_counts[band - 1][bin] : 0);
   endfunction
 
@@ -256,14 +291,19 @@ module tb_hte_store;
   int   input_stall_cycles = 0;
   int   gate_stall_cycles [3] = '{0, 0, 0};
   int   last_deep_slot = -4;
+  int   step_left = 0;
+  int   last_step_start = -NEVER;
   int   level3_writes_taken = 0;
 
-  // The last write of a level carries its done pulse.
+  // The last write of a level carries its done pulse. With deep_aligned a row
+  // goes out column by column, every block of a column in a row, and two
+  // columns of the same bank follow each other (0, 2, 1, 3, 4, 6, ...).
   task automatic queue_deep_row(input int band, input int level, input int row);
     int first_block = level == 2 ? 3 : 6;
     int last_block = level == 2 ? 5 : 9;
     int last_row = level == 2 ? 3 : 1;
     int columns = level == 2 ? 32 : 16;
+    deep_write_t items [$];
     for (int block = first_block; block <= last_block; block++) begin
       for (int column = 0; column < columns; column++) begin
         deep_write_t item;
@@ -271,26 +311,44 @@ module tb_hte_store;
         item.block = block;
         item.row = row;
         item.column = column;
-        item.done_level = row == last_row && block == last_block && column == columns - 1 ? level : 0;
-        deep_queue.push_back(item);
+        item.done_level = 0;
+        items.push_back(item);
       end
     end
+    if (deep_aligned) begin
+      items.sort() with ((item.column / 4) * 4096 + (item.column % 2) * 2048 + ((item.column / 2) % 2) * 1024 + item.block);
+    end
+    if (row == last_row) items[items.size() - 1].done_level = level;
+    foreach (items[i]) deep_queue.push_back(items[i]);
   endtask
+
+  // writes of the step at the head of the deep queue: up to four half-quads
+  // for one bank, as a level-3 step of the lifting has
+  function automatic int step_length();
+    int length = 0;
+    while (length < 4 && length < deep_queue.size() && deep_queue[length].band % 2 == deep_queue[0].band % 2
+           && deep_queue[length].column % 2 == deep_queue[0].column % 2) begin
+      length++;
+    end
+    return length;
+  endfunction
 
   // Level-2 row k of band n is written during input row 16n+4k+7 and level-3
   // row m during 16n+8m+17, so level2_done comes about 2,550 cycles after the
   // band's first word and level3_done about 3,280, as in the slice. Level-3
   // row 1 then lands while the band is read. The last band of a tile has no
-  // following input, so all its remaining rows come at row 16n+16.
+  // following input, so all its remaining rows come at row 16n+16. With
+  // deep_aligned the deep rows come with the band's own level-1 writes, level 2
+  // one row later and level 3 at 16n+8m+8.
   task automatic queue_deep_rows();
     for (int band = 0; band < bands; band++) begin
       int flush_row = tile_end(band) ? 16 * band + 16 : NEVER;
       for (int k = 0; k < 4; k++) begin
-        int row = 16 * band + 4 * k + 7;
+        int row = 16 * band + 4 * k + 7 + deep_aligned;
         if (row_number == (row < flush_row ? row : flush_row)) queue_deep_row(band, 2, k);
       end
       for (int m = 0; m < 2; m++) begin
-        int row = 16 * band + 8 * m + 17;
+        int row = deep_aligned ? 16 * band + 8 * m + 8 : 16 * band + 8 * m + 17;
         if (row_number == (row < flush_row ? row : flush_row)) queue_deep_row(band, 3, m);
       end
     end
@@ -302,6 +360,7 @@ module tb_hte_store;
   int arrivals_delayed [4];
   int arrivals_now [4];
   int queue_peak = 0;
+  int bank_peak = 0;
 
   // histories, indexed by cycle modulo 16
   int   credit_model [LANES];
@@ -318,8 +377,9 @@ module tb_hte_store;
   int   gap_credit = 0;
   int   gap_write = 0;
   int   gap_level3 = 0;
-  int   lane_fill [LANES];
+  pair_t lane_expected [LANES][$];
   int   lane_stall [LANES];
+  int   lane_taken [LANES];
 
   // rate control model
   int   estimates_seen = 0;
@@ -353,8 +413,9 @@ module tb_hte_store;
     if (!reset_n) begin
       for (int lane = 0; lane < LANES; lane++) begin
         credit_model[lane] = CREDITS;
-        lane_fill[lane] = 0;
+        lane_expected[lane] = {};
         lane_stall[lane] = 0;
+        lane_taken[lane] = 0;
       end
       for (int bank = 0; bank < 4; bank++) begin
         queue_model[bank] = 0;
@@ -376,7 +437,7 @@ module tb_hte_store;
       int x;
       logic issue_x;
       logic reason;
-      logic [LANES-1:0] credit_next;
+      pair_t want_copy;
       cycle++;
       slot = cycle % 16;
 
@@ -387,6 +448,12 @@ module tb_hte_store;
         queue_model[bank] = queue_model[bank] - (queue_model[bank] > 0 ? 1 : 0) + arrivals_delayed[bank];
         if (queue_model[bank] > queue_peak) begin
           queue_peak = queue_model[bank];
+        end
+        if (queue_model[bank] > QUEUE_DEPTH) begin
+          fail($sformatf("bank %0d: %0d writes waiting, over the queue depth of %0d", bank, queue_model[bank], QUEUE_DEPTH));
+        end
+        if (bank_count[bank] > bank_peak) begin
+          bank_peak = bank_count[bank];
         end
         arrivals_delayed[bank] = arrivals[bank];
         arrivals[bank] = 0;
@@ -415,6 +482,7 @@ module tb_hte_store;
           fail("quad pair with none expected");
         end else begin
           pair_t want = expected.pop_front();
+          want_copy = want;
           if (pair_data !== want.data) fail($sformatf("band %0d block %0d scan %0d: pair_data %h, expected %h",
                                                        want.band, want.block, want.scan, pair_data, want.data));
           if (pair_block !== want.block || pair_scan !== want.scan || pair_first !== want.first || pair_last !== want.last) begin
@@ -442,8 +510,24 @@ module tb_hte_store;
           end
         end
         for (int lane = 0; lane < LANES; lane++) begin
-          lane_fill[lane]++;
-          if (lane_fill[lane] > CREDITS) fail($sformatf("lane %0d input queue overflow", lane));
+          lane_expected[lane].push_back(want_copy);
+          if (lane_expected[lane].size() > CREDITS) fail($sformatf("lane %0d input queue overflow", lane));
+        end
+      end
+
+      // quad pairs that the lanes take from their queue
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_pop[lane]) begin
+          if (lane_expected[lane].size() == 0) begin
+            fail($sformatf("lane %0d took a quad pair with none expected", lane));
+          end else begin
+            pair_t want = lane_expected[lane].pop_front();
+            if (head_entry[lane] !== {want.last, want.first, want.scan, want.block, want.data}) begin
+              fail($sformatf("lane %0d: band %0d block %0d scan %0d: queue entry %h, expected %h", lane, want.band,
+                             want.block, want.scan, head_entry[lane], {want.last, want.first, want.scan, want.block, want.data}));
+            end
+            lane_taken[lane]++;
+          end
         end
       end
 
@@ -564,7 +648,8 @@ module tb_hte_store;
         end
       end
 
-      // lanes take quad pairs at random and return credits
+      // Lanes take quad pairs at random, and the queue returns the credits. With
+      // lane_hold, lane 1 stops for thousands of cycles while lane 0 runs on.
       for (int lane = 0; lane < LANES; lane++) begin
         logic take;
         if (lane_stall[lane] > 0) begin
@@ -575,11 +660,10 @@ module tb_hte_store;
           if ($urandom_range(0, 199) == 0) lane_stall[lane] = $urandom_range(10, 200);
         end else begin
           take = $urandom_range(0, 99) < 95;
+          if (lane_hold && lane == 1 && $urandom_range(0, 999) == 0) lane_stall[lane] = $urandom_range(1000, 4000);
         end
-        credit_next[lane] = take && lane_fill[lane] > 0;
-        if (credit_next[lane]) lane_fill[lane]--;
+        lane_take[lane] <= take;
       end
-      pair_credit <= credit_next;
 
       // lifting: row clock, level-1 writes on ports 0 to 2, deep writes on port 3
       write_valid <= '0;
@@ -648,6 +732,24 @@ module tb_hte_store;
           if (deep_queue.size() > 0) begin
             logic level1_row_now = level1_row >= 0 && level1_row % 2 == 0 && level1_row / 16 < bands;
             logic may_write = level1_row_now ? row_slot - last_deep_slot >= 2 && row_slot % 2 == 1 : $urandom_range(0, 99) < 80;
+            // Full rate: a step writes up to four half-quads of one bank on
+            // consecutive cycles, steps start eight cycles apart, and each step
+            // ends in a cycle in which level 1 writes the same bank. Two such
+            // steps in a row fill the bank's queue to eight, as the slice does.
+            if (deep_aligned && level1_row_now) begin
+              if (step_left == 0) begin
+                int length = step_length();
+                int bank_slot = 2 * (deep_queue[0].column % 2);
+                if (cycle - last_step_start >= 8 && (row_slot + length - 1) % 4 == bank_slot) begin
+                  step_left = length;
+                  last_step_start = cycle;
+                end
+              end
+              may_write = step_left > 0;
+              if (may_write) step_left--;
+            end else if (deep_aligned) begin
+              step_left = 0;
+            end
             if (may_write) begin
               deep_write_t item = deep_queue.pop_front();
               write_valid[3] <= 1'b1;
@@ -717,6 +819,10 @@ module tb_hte_store;
     end
     if ($value$plusargs("skewed=%d", skewed)) begin
     end
+    if ($value$plusargs("lane_hold=%d", lane_hold)) begin
+    end
+    if ($value$plusargs("deep_aligned=%d", deep_aligned)) begin
+    end
     void'($urandom(seed));
     for (int band = 0; band < bands; band++) begin
       make_band(band);
@@ -727,7 +833,7 @@ module tb_hte_store;
     repeat (3) @(negedge clk);
     reset_n = 1'b1;
 
-    while (bands_read < bands && cycle < 200000) begin
+    while ((bands_read < bands || lane_expected[0].size() > 0 || lane_expected[1].size() > 0) && cycle < 200000) begin
       @(negedge clk);
     end
     repeat (10) @(negedge clk);
@@ -740,7 +846,11 @@ module tb_hte_store;
     if (estimates_seen != bands) fail("estimate count");
     if (code_starts_seen != bands) fail("code_start count");
     if (expected.size() != 0) fail("quad pairs missing");
-    if (queue_peak > 8) fail("queue model above its depth");
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_taken[lane] != pairs_received) fail($sformatf("lane %0d took %0d of %0d quad pairs", lane, lane_taken[lane], pairs_received));
+    end
+    if (bank_peak != queue_peak) fail($sformatf("write queue peak %0d, the model's %0d", bank_peak, queue_peak));
+    if (deep_aligned && queue_peak != QUEUE_DEPTH) fail($sformatf("full-rate writes reached %0d entries, not %0d", queue_peak, QUEUE_DEPTH));
     $display("store: %0d bands, %0d quad pairs, queue peak %0d, input stall %0d cycles (rows 0/2/6: %0d %0d %0d), read gaps: credit %0d write %0d level 3 %0d, level-3 writes after the take %0d",
              bands_read, pairs_received, queue_peak, input_stall_cycles, gate_stall_cycles[0], gate_stall_cycles[1],
              gate_stall_cycles[2], gap_credit, gap_write, gap_level3, level3_writes_taken);
