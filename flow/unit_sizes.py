@@ -12,7 +12,7 @@ MACRO = re.compile(r"RM_IHPSG13_")
 
 # table rows: label and the modules under it, for one lane and for the slice
 LANE_ROWS = [
-    ("Input queue and decode", ["hte_lane_queue", "hte_lane_decode"]),
+    ("Sample decode", ["hte_lane_decode"]),
     ("Cleanup coder", ["hte_lane_cleanup"]),
     ("Refinement coder", ["hte_lane_refine"]),
     ("Packers (MagSgn, VLC, MEL, SigProp, MagRef)", ["hte_lane_magsgn_packer*", "hte_lane_vlc_packer*"]),
@@ -23,6 +23,7 @@ SLICE_ROWS = [
     ("Sample input", ["hte_smp"]),
     ("Lifting", ["hte_dwt"]),
     ("Store", ["hte_store"]),
+    ("Lanes' input queue", ["hte_lane_queue"]),
     ("Rate control", ["hte_rate"]),
     ("Output unit", ["hte_cod"]),
     ("Ring", ["hte_ring"]),
@@ -107,7 +108,7 @@ def main():
     modules = parse(args.report)
     placed = instances(modules, "hte_slice", "hte_slice")
     for name, count in placed.items():
-        expected = 2 if name.startswith("hte_lane") else 1
+        expected = 2 if name.startswith("hte_lane") and name != "hte_lane_queue" else 1
         if count != expected:
             sys.exit(f"unit sizes: {name} is placed {count} times, expected {expected}")
 
