@@ -415,7 +415,7 @@ module hte_lane (
   logic        write_valid;
   logic [8:0]  write_address;
   logic [31:0] write_data;
-  logic [31:0] write_mask;
+  logic [7:0]  write_nibbles;
 
   hte_lane_writer u_writer (
     .clk            (datapath_clk),
@@ -446,7 +446,7 @@ module hte_lane (
     .write_valid    (write_valid),
     .write_address  (write_address),
     .write_data     (write_data),
-    .write_mask     (write_mask),
+    .write_nibbles  (write_nibbles),
     .cleanup_ok     (cleanup_ok),
     .refine_ok      (refine_ok),
     .done           (writer_done),
@@ -469,6 +469,7 @@ module hte_lane (
   logic        memory_write;
   logic [8:0]  memory_a_address;
   logic [31:0] memory_write_data;
+  logic [7:0]  memory_write_nibbles;
   logic [31:0] memory_write_mask;
   logic        memory_b_enable;
   logic [8:0]  memory_b_address;
@@ -500,7 +501,7 @@ module hte_lane (
       memory_write <= 1'b0;
       memory_a_address <= 9'd0;
       memory_write_data <= 32'd0;
-      memory_write_mask <= 32'd0;
+      memory_write_nibbles <= 8'd0;
       memory_b_enable <= 1'b0;
       memory_b_address <= 9'd0;
     end else begin
@@ -508,9 +509,17 @@ module hte_lane (
       memory_write <= busy && write_valid;
       memory_a_address <= busy ? write_address : buffer_address_a;
       memory_write_data <= write_data;
-      memory_write_mask <= write_mask;
+      memory_write_nibbles <= write_nibbles;
       memory_b_enable <= !busy && buffer_read;
       memory_b_address <= buffer_address_b;
+    end
+  end
+
+  // nibble enables fan out to the bit mask
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      memory_write_mask[8*lane +: 4] = {4{memory_write_nibbles[lane]}};
+      memory_write_mask[8*lane+4 +: 4] = {4{memory_write_nibbles[4+lane]}};
     end
   end
 

@@ -36,7 +36,7 @@ module hte_lane_writer (
   output logic         write_valid,
   output logic [8:0]   write_address,
   output logic [31:0]  write_data,
-  output logic [31:0]  write_mask,
+  output logic [7:0]   write_nibbles,
 
   output logic         cleanup_ok,
   output logic         refine_ok,
@@ -56,7 +56,8 @@ module hte_lane_writer (
   output logic [9:0]   length_magref
 );
 
-  localparam int QUEUE = 4;
+  localparam int UP_DEPTH = 3;
+  localparam int DOWN_DEPTH = 2;
 
   typedef enum logic [2:0] {
     DOWN_VLC,
@@ -75,15 +76,17 @@ module hte_lane_writer (
     UP_DONE
   } up_state_t;
 
-  // word write queues, one a front
-  logic [QUEUE-1:0][8:0]  up_queue_address;
-  logic [QUEUE-1:0][31:0] up_queue_data;
-  logic [QUEUE-1:0][3:0]  up_queue_lanes;
-  logic [2:0]             up_queue_count;
-  logic [QUEUE-1:0][8:0]  down_queue_address;
-  logic [QUEUE-1:0][31:0] down_queue_data;
-  logic [QUEUE-1:0][31:0] down_queue_mask;
-  logic [2:0]             down_queue_count;
+  // Word write queues, one a front. A write mask has a bit per nibble, low
+  // nibbles in bits 3:0 and high nibbles in 7:4, because the Scup patch
+  // writes a low nibble alone.
+  logic [UP_DEPTH-1:0][8:0]    up_queue_address;
+  logic [UP_DEPTH-1:0][31:0]   up_queue_data;
+  logic [UP_DEPTH-1:0][3:0]    up_queue_lanes;
+  logic [1:0]                  up_queue_count;
+  logic [DOWN_DEPTH-1:0][8:0]  down_queue_address;
+  logic [DOWN_DEPTH-1:0][31:0] down_queue_data;
+  logic [DOWN_DEPTH-1:0][7:0]  down_queue_nibbles;
+  logic [1:0]                  down_queue_count;
 
   logic        up_push;
   logic [8:0]  up_push_address;
@@ -92,7 +95,7 @@ module hte_lane_writer (
   logic        down_push;
   logic [8:0]  down_push_address;
   logic [31:0] down_push_data;
-  logic [31:0] down_push_mask;
+  logic [7:0]  down_push_nibbles;
   logic        up_pop;
   logic        down_pop;
 
@@ -108,8 +111,8 @@ module hte_lane_writer (
   logic up_room;
   logic down_room;
 
-  assign up_room = up_queue_count <= 3'd1;
-  assign down_room = down_queue_count <= 3'd1;
+  assign up_room = up_queue_count <= 2'd1;
+  assign down_room = down_queue_count <= 2'd1;
 
   // upward bytes of this cycle
   logic [2:0]  up_count;
@@ -274,7 +277,6 @@ module hte_lane_writer (
   logic [15:0][31:0] staging;
   logic [3:0]        staging_write;
   logic [4:0]        staging_used;
-  logic [31:0]       mel_word;
   logic [1:0]        mel_lane;
   logic [6:0]        mel_bytes;
   logic [3:0]        mel_block;
@@ -290,19 +292,24 @@ module hte_lane_writer (
 
   assign mel_enable = (staging_used <= 5'd14 && mel_done_count <= 2'd1) || mel_over || !cleanup_ok;
 
+  // Bytes are written lane by lane, so a word is never read back to merge.
+  // Lanes past a block's last byte keep stale bytes, which the copy masks.
   logic [63:0] mel_placed;
+  logic [7:0]  mel_lanes;
+  logic        mel_write;
+
+  assign mel_lane = mel_bytes[1:0];
 
   always_comb begin
-    mel_placed = 64'(kept_bytes(mel_data, mel_count)) << {mel_lane, 3'b000};
-    mel_word = (mel_lane == 2'd0) ? 32'd0 : staging[staging_write];
-    mel_word = mel_word | mel_placed[31:0];
+    mel_placed = 64'(mel_data) << {mel_lane, 3'b000};
+    mel_lanes = 8'((8'd1 << mel_count) - 8'd1) << mel_lane;
+    mel_write = mel_count != 3'd0 && !mel_over && 8'(mel_bytes) + 8'(mel_count) <= 8'd64;
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       staging_write <= 4'd0;
       staging_used <= 5'd0;
-      mel_lane <= 2'd0;
       mel_bytes <= 7'd0;
       mel_block <= 4'd0;
       mel_start <= 4'd0;
@@ -311,7 +318,6 @@ module hte_lane_writer (
     end else if (band_start) begin
       staging_write <= 4'd0;
       staging_used <= 5'd0;
-      mel_lane <= 2'd0;
       mel_bytes <= 7'd0;
       mel_block <= 4'd0;
       mel_start <= 4'd0;
@@ -341,12 +347,10 @@ module hte_lane_writer (
           next_write = next_write + 4'd1;
           written = written + 5'd1;
         end
-        mel_lane <= 2'd0;
         mel_bytes <= 7'd0;
         mel_block <= mel_block + 4'd1;
         mel_start <= next_write;
       end else begin
-        mel_lane <= fill[1:0];
         mel_bytes <= bytes_now[6:0];
       end
       staging_write <= next_write;
@@ -360,10 +364,14 @@ module hte_lane_writer (
   end
 
   always_ff @(posedge clk) begin
-    if (mel_count != 3'd0 && !mel_over && 8'(mel_bytes) + 8'(mel_count) <= 8'd64) begin
-      staging[staging_write] <= mel_word;
-      if (5'(mel_lane) + 5'(mel_count) > 5'd4) begin
-        staging[staging_write + 4'd1] <= mel_placed[63:32];
+    for (int word = 0; word < 16; word++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (mel_write && 4'(word) == staging_write && mel_lanes[lane]) begin
+          staging[word][8*lane +: 8] <= mel_placed[8*lane +: 8];
+        end
+        if (mel_write && 4'(word) == staging_write + 4'd1 && mel_lanes[4+lane]) begin
+          staging[word][8*lane +: 8] <= mel_placed[32+8*lane +: 8];
+        end
       end
     end
     if (mel_done_pop) begin
@@ -404,7 +412,7 @@ module hte_lane_writer (
 
   // copy words: the staging bytes turned by the destination's lane
   logic [31:0] copy_word;
-  logic [31:0] copy_mask;
+  logic [3:0]  copy_lanes;
   logic [8:0]  copy_address;
 
   always_comb begin
@@ -424,32 +432,32 @@ module hte_lane_writer (
     for (int lane = 0; lane < 4; lane++) begin
       logic [11:0] address;
       address = word_base + 12'(lane);
-      copy_mask[8*lane +: 8] = (address >= copy_low && address < copy_low + 12'(copy_bytes)) ? 8'hff : 8'h00;
+      copy_lanes[lane] = address >= copy_low && address < copy_low + 12'(copy_bytes);
     end
   end
 
   // patch words
   logic [8:0]  patch_address;
   logic [31:0] patch_data;
-  logic [31:0] patch_mask;
+  logic [7:0]  patch_nibbles;
 
   always_comb begin
     logic [1:0] lane;
     lane = block_top[1:0];
     patch_data = 32'd0;
-    patch_mask = 32'd0;
+    patch_nibbles = 8'd0;
     if (!patch_second) begin
       patch_address = block_top[10:2];
       patch_data = 32'(scup[11:4]) << {lane, 3'b000};
-      patch_mask = 32'hff << {lane, 3'b000};
+      patch_nibbles = {4'd1 << lane, 4'd1 << lane};
       if (lane != 2'd0) begin
         patch_data = patch_data | (32'(scup[3:0]) << {lane - 2'd1, 3'b000});
-        patch_mask = patch_mask | (32'h0f << {lane - 2'd1, 3'b000});
+        patch_nibbles[3:0] = patch_nibbles[3:0] | (4'd1 << (lane - 2'd1));
       end
     end else begin
       patch_address = block_top[10:2] - 9'd1;
       patch_data[31:24] = {4'd0, scup[3:0]};
-      patch_mask[31:24] = 8'h0f;
+      patch_nibbles = 8'b0000_1000;
     end
   end
 
@@ -461,13 +469,13 @@ module hte_lane_writer (
   logic [3:0]  sigprop_block;
   logic [3:0]  magref_block;
 
-  logic [9:0][7:0]  store_mel;
+  logic [9:0][6:0]  store_mel;
   logic [9:0][10:0] store_magsgn;
   logic [9:0][10:0] store_vlc;
   logic [9:0][9:0]  store_sigprop;
   logic [9:0][9:0]  store_magref;
 
-  assign length_mel = store_mel[length_block];
+  assign length_mel = {1'b0, store_mel[length_block]};
   assign length_magsgn = store_magsgn[length_block];
   assign length_vlc = store_vlc[length_block];
   assign length_sigprop = store_sigprop[length_block];
@@ -481,8 +489,7 @@ module hte_lane_writer (
     down_push = 1'b0;
     down_push_address = down_position[10:2];
     down_push_data = down_gather_data;
-    down_push_mask = {{8{down_gather_lanes[3]}}, {8{down_gather_lanes[2]}},
-                      {8{down_gather_lanes[1]}}, {8{down_gather_lanes[0]}}};
+    down_push_nibbles = {down_gather_lanes, down_gather_lanes};
     down_flush = 1'b0;
     if (down_gather_push) begin
       down_push = 1'b1;
@@ -494,8 +501,7 @@ module hte_lane_writer (
             down_flush = 1'b1;
             down_push = 1'b1;
             down_push_data = down_pending;
-            down_push_mask = {{8{down_pending_lanes[3]}}, {8{down_pending_lanes[2]}},
-                              {8{down_pending_lanes[1]}}, {8{down_pending_lanes[0]}}};
+            down_push_nibbles = {down_pending_lanes, down_pending_lanes};
           end
         end
       end
@@ -504,7 +510,7 @@ module hte_lane_writer (
           down_push = 1'b1;
           down_push_address = copy_address;
           down_push_data = copy_word;
-          down_push_mask = copy_mask;
+          down_push_nibbles = {copy_lanes, copy_lanes};
         end
       end
       DOWN_PATCH: begin
@@ -512,7 +518,7 @@ module hte_lane_writer (
           down_push = 1'b1;
           down_push_address = patch_address;
           down_push_data = patch_data;
-          down_push_mask = patch_mask;
+          down_push_nibbles = patch_nibbles;
         end
       end
       // A stopped MagRef's last partial word is dropped, because SigProp
@@ -522,8 +528,7 @@ module hte_lane_writer (
           down_flush = 1'b1;
           down_push = 1'b1;
           down_push_data = down_pending;
-          down_push_mask = {{8{down_pending_lanes[3]}}, {8{down_pending_lanes[2]}},
-                            {8{down_pending_lanes[1]}}, {8{down_pending_lanes[0]}}};
+          down_push_nibbles = {down_pending_lanes, down_pending_lanes};
         end
       end
       default: ;
@@ -631,7 +636,7 @@ module hte_lane_writer (
           end
         end
         UP_FLUSH: begin
-          if (!up_flush && down_state == DOWN_DONE) up_state <= UP_DONE;
+          if ((up_pending_lanes == 4'd0 || !cleanup_ok) && down_state == DOWN_DONE) up_state <= UP_DONE;
         end
         default: ;
       endcase
@@ -647,7 +652,7 @@ module hte_lane_writer (
         DOWN_MEL: begin
           if (mel_done_count != 2'd0 && !(cleanup_ok && !block_is_empty && down_pending_lanes != 4'd0)) begin
             if (block_is_empty || !cleanup_ok) begin
-              store_mel[down_block] <= block_is_empty ? 8'd0 : 8'(mel_done_bytes[0]);
+              store_mel[down_block] <= block_is_empty ? 7'd0 : mel_done_bytes[0];
               store_vlc[down_block] <= block_is_empty ? 11'd0 : block_vlc + 11'd1;
               block_vlc <= 11'd0;
               down_block <= down_block + 4'd1;
@@ -685,7 +690,7 @@ module hte_lane_writer (
             if (block_top[1:0] == 2'd0 && !patch_second) begin
               patch_second <= 1'b1;
             end else begin
-              store_mel[down_block] <= 8'(copy_bytes);
+              store_mel[down_block] <= copy_bytes;
               store_vlc[down_block] <= block_vlc + 11'd1;
               block_vlc <= 11'd0;
               down_block <= down_block + 4'd1;
@@ -714,7 +719,7 @@ module hte_lane_writer (
           end
         end
         DOWN_FLUSH: begin
-          if (!down_flush) down_state <= DOWN_DONE;
+          if (down_pending_lanes == 4'd0 || !cleanup_ok || !magref_ok) down_state <= DOWN_DONE;
         end
         default: ;
       endcase
@@ -758,45 +763,45 @@ module hte_lane_writer (
   // queues
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      up_queue_count <= 3'd0;
-      down_queue_count <= 3'd0;
+      up_queue_count <= 2'd0;
+      down_queue_count <= 2'd0;
     end else if (band_start) begin
-      up_queue_count <= 3'd0;
-      down_queue_count <= 3'd0;
+      up_queue_count <= 2'd0;
+      down_queue_count <= 2'd0;
     end else begin
-      up_queue_count <= up_queue_count + 3'(up_push) - 3'(up_pop);
-      down_queue_count <= down_queue_count + 3'(down_push) - 3'(down_pop);
+      up_queue_count <= up_queue_count + 2'(up_push) - 2'(up_pop);
+      down_queue_count <= down_queue_count + 2'(down_push) - 2'(down_pop);
     end
   end
 
   always_ff @(posedge clk) begin
     if (up_pop) begin
-      for (int i = 0; i < QUEUE - 1; i++) begin
+      for (int i = 0; i < UP_DEPTH - 1; i++) begin
         up_queue_address[i] <= up_queue_address[i+1];
         up_queue_data[i] <= up_queue_data[i+1];
         up_queue_lanes[i] <= up_queue_lanes[i+1];
       end
     end
     if (up_push) begin
-      logic [2:0] slot;
-      slot = up_queue_count - 3'(up_pop);
+      logic [1:0] slot;
+      slot = up_queue_count - 2'(up_pop);
       up_queue_address[slot] <= up_push_address;
       up_queue_data[slot] <= up_push_data;
       up_queue_lanes[slot] <= up_push_lanes;
     end
     if (down_pop) begin
-      for (int i = 0; i < QUEUE - 1; i++) begin
+      for (int i = 0; i < DOWN_DEPTH - 1; i++) begin
         down_queue_address[i] <= down_queue_address[i+1];
         down_queue_data[i] <= down_queue_data[i+1];
-        down_queue_mask[i] <= down_queue_mask[i+1];
+        down_queue_nibbles[i] <= down_queue_nibbles[i+1];
       end
     end
     if (down_push) begin
-      logic [2:0] slot;
-      slot = down_queue_count - 3'(down_pop);
+      logic slot;
+      slot = 1'(down_queue_count - 2'(down_pop));
       down_queue_address[slot] <= down_push_address;
       down_queue_data[slot] <= down_push_data;
-      down_queue_mask[slot] <= down_push_mask;
+      down_queue_nibbles[slot] <= down_push_nibbles;
     end
   end
 
@@ -808,9 +813,9 @@ module hte_lane_writer (
   always_comb begin
     down_pop = 1'b0;
     up_pop = 1'b0;
-    if (down_queue_count != 3'd0 && (down_turn || up_queue_count == 3'd0 || !magref_ok)) begin
+    if (down_queue_count != 2'd0 && (down_turn || up_queue_count == 2'd0 || !magref_ok)) begin
       down_pop = 1'b1;
-    end else if (up_queue_count != 3'd0) begin
+    end else if (up_queue_count != 2'd0) begin
       up_pop = 1'b1;
     end
   end
@@ -827,14 +832,12 @@ module hte_lane_writer (
     write_valid = down_pop || up_pop;
     write_address = down_pop ? down_queue_address[0] : up_queue_address[0];
     write_data = down_pop ? down_queue_data[0] : up_queue_data[0];
-    write_mask = down_pop ? down_queue_mask[0]
-                          : {{8{up_queue_lanes[0][3]}}, {8{up_queue_lanes[0][2]}},
-                             {8{up_queue_lanes[0][1]}}, {8{up_queue_lanes[0][0]}}};
+    write_nibbles = down_pop ? down_queue_nibbles[0] : {up_queue_lanes[0], up_queue_lanes[0]};
   end
 
   // band results
   assign done = up_state == UP_DONE && down_state == DOWN_DONE
-                && up_queue_count == 3'd0 && down_queue_count == 3'd0;
+                && up_queue_count == 2'd0 && down_queue_count == 2'd0;
 
   always_comb begin
     logic [12:0] cleanup_sum;
