@@ -2,7 +2,10 @@
 """Unit tests of the coding lane.
 
 The packer testbenches check the forward packer (MagSgn, SigProp and MEL tails)
-and the reverse packer against bit-serial references. The lane testbench takes
+and the reverse packer against bit-serial references. The writer testbench feeds
+random streams to the writer's five packer ports, once with random byte counts and
+once with four bytes a cycle from every packer, which keeps port A busy and both
+write queues full, and checks the buffer layout, lengths and fit flags. The lane testbench takes
 bands of ten blocks (noise, sparse, flat, large magnitudes, ramps, isolated
 quads, mixed), coded by model.ht_block at planes 0 to 12, and squeezed bands
 whose SigProp or MagRef bytes end near the buffer's end, as quad pairs in the
@@ -352,16 +355,44 @@ def run_packers(seeds):
     return passed, failed
 
 
+def run_writer(seeds):
+    passed = failed = 0
+    files = [str(ROOT / f) for f in ("rtl/hte_lane_writer.sv", "tb/unit/lane/tb_writer.sv")]
+    binary = build("writer", "tb_writer", [], files)
+    for full in (0, 1):
+        for seed in range(1, seeds + 1):
+            if binary is None:
+                failed += 1
+                continue
+            result = subprocess.run([str(binary), f"+seed={seed}", f"+full={full}"], capture_output=True, text=True)
+            lines = result.stdout.splitlines()
+            for line in lines:
+                if line.startswith(("FAIL", "band ", "queues")):
+                    print(f"writer full={full} seed {seed}: {line}")
+            counts = [line.split() for line in lines if line.endswith(" failed")]
+            if result.returncode != 0 or not counts or counts[-1][2] != "0" or counts[-1][0] == "0":
+                failed += 1
+                print(f"FAIL writer full={full} seed {seed}")
+            else:
+                passed += 1
+                print(f"PASS writer full={full} seed {seed}, {counts[-1][0]} bands")
+    return passed, failed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--bands", type=int, default=60)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--gaps", type=int, default=20, help="percent of cycles without a quad pair")
     parser.add_argument("--packer-seeds", type=int, default=3)
+    parser.add_argument("--writer-seeds", type=int, default=2)
     arguments = parser.parse_args()
 
     BUILD.mkdir(parents=True, exist_ok=True)
     passed, failed = run_packers(arguments.packer_seeds)
+    writer_passed, writer_failed = run_writer(arguments.writer_seeds)
+    passed += writer_passed
+    failed += writer_failed
 
     path = BUILD / f"lane_cases_{arguments.seed}.txt"
     summary = write_cases(path, random.Random(arguments.seed), arguments.bands)
