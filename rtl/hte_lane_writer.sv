@@ -76,9 +76,12 @@ module hte_lane_writer (
     UP_DONE
   } up_state_t;
 
-  // Word write queues, one a front. A write mask has a bit per nibble, low
-  // nibbles in bits 3:0 and high nibbles in 7:4, because the Scup patch
-  // writes a low nibble alone.
+  // Word write queues, one a front. A packer's bytes come a cycle after its
+  // enable, and a queue enables while it holds one word at most. The
+  // downward queue never waits two cycles for port A, so it holds two words.
+  // The upward one waits behind a stopped MagRef's last words and can reach
+  // three. A write mask has a bit per nibble, low nibbles in bits 3:0,
+  // because the Scup patch writes a low nibble alone.
   logic [UP_DEPTH-1:0][8:0]    up_queue_address;
   logic [UP_DEPTH-1:0][31:0]   up_queue_data;
   logic [UP_DEPTH-1:0][3:0]    up_queue_lanes;
@@ -635,6 +638,7 @@ module hte_lane_writer (
             sigprop_block_bytes <= sigprop_block_bytes + 10'(sigprop_count);
           end
         end
+        // a flush that finds the queue full waits for room
         UP_FLUSH: begin
           if ((up_pending_lanes == 4'd0 || !cleanup_ok) && down_state == DOWN_DONE) up_state <= UP_DONE;
         end
@@ -718,6 +722,7 @@ module hte_lane_writer (
             magref_block_bytes <= magref_block_bytes + 10'(magref_count);
           end
         end
+        // a flush that finds the queue full waits for room
         DOWN_FLUSH: begin
           if (down_pending_lanes == 4'd0 || !cleanup_ok || !magref_ok) down_state <= DOWN_DONE;
         end
