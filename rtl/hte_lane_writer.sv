@@ -82,9 +82,7 @@ module hte_lane_writer (
   // The upward one waits behind a stopped MagRef's last words and can reach
   // three. A write mask has a bit per nibble, low nibbles in bits 3:0,
   // because the Scup patch writes a low nibble alone.
-  logic [UP_DEPTH-1:0][8:0]    up_queue_address;
   logic [UP_DEPTH-1:0][31:0]   up_queue_data;
-  logic [UP_DEPTH-1:0][3:0]    up_queue_lanes;
   logic [1:0]                  up_queue_count;
   logic [DOWN_DEPTH-1:0][8:0]  down_queue_address;
   logic [DOWN_DEPTH-1:0][31:0] down_queue_data;
@@ -92,9 +90,7 @@ module hte_lane_writer (
   logic [1:0]                  down_queue_count;
 
   logic        up_push;
-  logic [8:0]  up_push_address;
   logic [31:0] up_push_data;
-  logic [3:0]  up_push_lanes;
   logic        down_push;
   logic [8:0]  down_push_address;
   logic [31:0] down_push_data;
@@ -179,10 +175,15 @@ module hte_lane_writer (
   assign magref_enable = down_state == DOWN_MAGREF && cleanup_placed
                          && (down_room || !cleanup_ok || !refine_ok || !magref_ok);
 
-  // upward gatherer
+  // Upward gatherer. The front only climbs, so its part word holds the lanes
+  // below the front and every queued word but a final flush is whole. Until
+  // the flush the queue holds the words right below the front's word.
   logic [31:0] up_pending;
   logic [3:0]  up_pending_lanes;
   logic        up_flush;
+  logic        up_flushed;
+
+  assign up_pending_lanes = up_flushed ? 4'd0 : 4'((4'd1 << up_position[1:0]) - 4'd1);
 
   logic [63:0] up_placed;
   logic [7:0]  up_lanes;
@@ -205,34 +206,31 @@ module hte_lane_writer (
     placed = up_placed[31:0];
     lanes = up_lanes[3:0];
     up_push = 1'b0;
-    up_push_address = up_position[10:2];
     up_push_data = up_pending | placed;
-    up_push_lanes = up_pending_lanes | lanes;
     if (up_writing && up_count != 3'd0 && lanes[3]) begin
       up_push = 1'b1;
     end
-    if (up_flush && up_pending_lanes != 4'd0) begin
+    if (up_flush) begin
       up_push = 1'b1;
       up_push_data = up_pending;
-      up_push_lanes = up_pending_lanes;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (band_start) begin
+    if (band_start || up_flush) begin
       up_pending <= 32'd0;
-      up_pending_lanes <= 4'd0;
-    end else if (up_flush) begin
-      up_pending <= 32'd0;
-      up_pending_lanes <= 4'd0;
     end else if (up_writing && up_count != 3'd0) begin
-      if (up_lanes[3]) begin
-        up_pending <= up_placed[63:32];
-        up_pending_lanes <= up_lanes[7:4];
-      end else begin
-        up_pending <= up_pending | up_placed[31:0];
-        up_pending_lanes <= up_pending_lanes | up_lanes[3:0];
-      end
+      up_pending <= up_lanes[3] ? up_placed[63:32] : (up_pending | up_placed[31:0]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      up_flushed <= 1'b0;
+    end else if (band_start) begin
+      up_flushed <= 1'b0;
+    end else if (up_flush) begin
+      up_flushed <= 1'b1;
     end
   end
 
@@ -394,7 +392,7 @@ module hte_lane_writer (
 
   // downward sequence of a block: VLC, MEL copy, Scup patch
   logic [3:0]  down_block;
-  logic [10:0] block_vlc;
+  logic [10:0] down_block_bytes;
   logic [6:0]  copy_bytes;
   logic [3:0]  copy_read;
   logic [4:0]  copy_words;
@@ -403,6 +401,9 @@ module hte_lane_writer (
   logic [31:8] copy_previous;
   logic        patch_second;
   logic [11:0] scup;
+
+  // the block's MEL and VLC counts hold still through the copy and patch
+  assign scup = 12'(copy_bytes) + 12'(down_block_bytes) + 12'd1;
 
   assign mel_free_words = 5'((8'(mel_done_bytes[0]) + 8'd3) >> 2);
 
@@ -465,12 +466,11 @@ module hte_lane_writer (
   end
 
   // per-block counts
-  logic [10:0] magsgn_block_bytes;
-  logic [9:0]  sigprop_block_bytes;
-  logic [9:0]  magref_block_bytes;
-  logic [3:0]  magsgn_block;
-  logic [3:0]  sigprop_block;
-  logic [3:0]  magref_block;
+  // MagSgn then SigProp share the upward block counters, and MagRef takes
+  // the downward ones after the last MEL copy. A refinement count keeps to
+  // its low 10 bits.
+  logic [10:0] up_block_bytes;
+  logic [3:0]  up_block;
 
   logic [9:0][6:0]  store_mel;
   logic [9:0][10:0] store_magsgn;
@@ -552,7 +552,7 @@ module hte_lane_writer (
       down_unstarted <= 1'b1;
       down_block <= 4'd0;
       block_top <= 12'd2047;
-      block_vlc <= 11'd0;
+      down_block_bytes <= 11'd0;
       copy_bytes <= 7'd0;
       copy_read <= 4'd0;
       copy_words <= 5'd0;
@@ -560,16 +560,11 @@ module hte_lane_writer (
       copy_low <= 12'd0;
       copy_previous <= 24'd0;
       patch_second <= 1'b0;
-      scup <= 12'd0;
       cleanup_ok <= 1'b1;
       refine_ok <= 1'b1;
       magref_ok <= 1'b1;
-      magsgn_block_bytes <= 11'd0;
-      sigprop_block_bytes <= 10'd0;
-      magref_block_bytes <= 10'd0;
-      magsgn_block <= 4'd0;
-      sigprop_block <= 4'd0;
-      magref_block <= 4'd0;
+      up_block_bytes <= 11'd0;
+      up_block <= 4'd0;
       sigprop_total <= 12'd0;
       magref_total <= 12'd0;
     end else if (band_start) begin
@@ -580,18 +575,14 @@ module hte_lane_writer (
       down_unstarted <= 1'b1;
       down_block <= 4'd0;
       block_top <= 12'd2047;
-      block_vlc <= 11'd0;
+      down_block_bytes <= 11'd0;
       copy_step <= 5'd0;
       patch_second <= 1'b0;
       cleanup_ok <= 1'b1;
       refine_ok <= 1'b1;
       magref_ok <= 1'b1;
-      magsgn_block_bytes <= 11'd0;
-      sigprop_block_bytes <= 10'd0;
-      magref_block_bytes <= 10'd0;
-      magsgn_block <= 4'd0;
-      sigprop_block <= 4'd0;
-      magref_block <= 4'd0;
+      up_block_bytes <= 11'd0;
+      up_block <= 4'd0;
       sigprop_total <= 12'd0;
       magref_total <= 12'd0;
     end else begin
@@ -619,23 +610,26 @@ module hte_lane_writer (
       case (up_state)
         UP_MAGSGN: begin
           if (magsgn_end) begin
-            store_magsgn[magsgn_block] <= magsgn_block_bytes + 11'(magsgn_count);
-            magsgn_block_bytes <= 11'd0;
-            magsgn_block <= magsgn_block + 4'd1;
-            if (magsgn_block == 4'd9) up_state <= UP_SIGPROP;
+            store_magsgn[up_block] <= up_block_bytes + 11'(magsgn_count);
+            up_block_bytes <= 11'd0;
+            up_block <= up_block + 4'd1;
+            if (up_block == 4'd9) begin
+              up_block <= 4'd0;
+              up_state <= UP_SIGPROP;
+            end
           end else begin
-            magsgn_block_bytes <= magsgn_block_bytes + 11'(magsgn_count);
+            up_block_bytes <= up_block_bytes + 11'(magsgn_count);
           end
         end
         UP_SIGPROP: begin
           if (sigprop_end) begin
-            store_sigprop[sigprop_block] <= sigprop_block_bytes + 10'(sigprop_count);
-            sigprop_block_bytes <= 10'd0;
-            sigprop_block <= sigprop_block + 4'd1;
-            sigprop_total <= sigprop_total + 12'(sigprop_block_bytes) + 12'(sigprop_count);
-            if (sigprop_block == 4'd9) up_state <= UP_FLUSH;
+            store_sigprop[up_block] <= up_block_bytes[9:0] + 10'(sigprop_count);
+            up_block_bytes <= 11'd0;
+            up_block <= up_block + 4'd1;
+            sigprop_total <= sigprop_total + 12'(up_block_bytes[9:0]) + 12'(sigprop_count);
+            if (up_block == 4'd9) up_state <= UP_FLUSH;
           end else begin
-            sigprop_block_bytes <= sigprop_block_bytes + 10'(sigprop_count);
+            up_block_bytes <= up_block_bytes + 11'(sigprop_count);
           end
         end
         // a flush that finds the queue full waits for room
@@ -650,18 +644,19 @@ module hte_lane_writer (
         DOWN_VLC: begin
           if (down_writing) down_position <= down_position - 12'(down_count);
           if (down_count != 3'd0) down_unstarted <= 1'b0;
-          block_vlc <= block_vlc + 11'(vlc_count);
+          down_block_bytes <= down_block_bytes + 11'(vlc_count);
           if (vlc_end) down_state <= DOWN_MEL;
         end
         DOWN_MEL: begin
           if (mel_done_count != 2'd0 && !(cleanup_ok && !block_is_empty && down_pending_lanes != 4'd0)) begin
             if (block_is_empty || !cleanup_ok) begin
               store_mel[down_block] <= block_is_empty ? 7'd0 : mel_done_bytes[0];
-              store_vlc[down_block] <= block_is_empty ? 11'd0 : block_vlc + 11'd1;
-              block_vlc <= 11'd0;
+              store_vlc[down_block] <= block_is_empty ? 11'd0 : down_block_bytes + 11'd1;
+              down_block_bytes <= 11'd0;
               down_block <= down_block + 4'd1;
               down_unstarted <= 1'b1;
               if (down_block == 4'd9) begin
+                down_block <= 4'd0;
                 down_state <= DOWN_MAGREF;
                 down_position <= block_top;
               end else begin
@@ -674,7 +669,6 @@ module hte_lane_writer (
               copy_words <= mel_words;
               copy_step <= 5'd0;
               down_state <= (mel_done_bytes[0] == 7'd0) ? DOWN_PATCH : DOWN_COPY;
-              scup <= 12'(mel_done_bytes[0]) + 12'(block_vlc) + 12'd1;
               patch_second <= 1'b0;
             end
           end
@@ -695,12 +689,13 @@ module hte_lane_writer (
               patch_second <= 1'b1;
             end else begin
               store_mel[down_block] <= copy_bytes;
-              store_vlc[down_block] <= block_vlc + 11'd1;
-              block_vlc <= 11'd0;
+              store_vlc[down_block] <= down_block_bytes + 11'd1;
+              down_block_bytes <= 11'd0;
               down_block <= down_block + 4'd1;
               down_unstarted <= 1'b1;
               block_top <= copy_low - 12'd1;
               if (down_block == 4'd9) begin
+                down_block <= 4'd0;
                 down_state <= DOWN_MAGREF;
                 down_position <= copy_low - 12'd1;
               end else begin
@@ -713,13 +708,13 @@ module hte_lane_writer (
         DOWN_MAGREF: begin
           if (down_writing) down_position <= down_position - 12'(down_count);
           if (magref_end) begin
-            store_magref[magref_block] <= magref_block_bytes + 10'(magref_count);
-            magref_block_bytes <= 10'd0;
-            magref_block <= magref_block + 4'd1;
-            magref_total <= magref_total + 12'(magref_block_bytes) + 12'(magref_count);
-            if (magref_block == 4'd9) down_state <= DOWN_FLUSH;
+            store_magref[down_block] <= down_block_bytes[9:0] + 10'(magref_count);
+            down_block_bytes <= 11'd0;
+            down_block <= down_block + 4'd1;
+            magref_total <= magref_total + 12'(down_block_bytes[9:0]) + 12'(magref_count);
+            if (down_block == 4'd9) down_state <= DOWN_FLUSH;
           end else begin
-            magref_block_bytes <= magref_block_bytes + 10'(magref_count);
+            down_block_bytes <= down_block_bytes + 11'(magref_count);
           end
         end
         // a flush that finds the queue full waits for room
@@ -736,13 +731,13 @@ module hte_lane_writer (
   logic [11:0] down_add;
 
   always_comb begin
-    magsgn_add = (up_state == UP_MAGSGN && magsgn_end) ? 12'(magsgn_block_bytes) + 12'(magsgn_count) : 12'd0;
+    magsgn_add = (up_state == UP_MAGSGN && magsgn_end) ? 12'(up_block_bytes) + 12'(magsgn_count) : 12'd0;
     down_add = 12'd0;
     if (down_state == DOWN_MEL && mel_done_count != 2'd0 && !block_is_empty && !cleanup_ok) begin
-      down_add = 12'(mel_done_bytes[0]) + 12'(block_vlc) + 12'd1;
+      down_add = 12'(mel_done_bytes[0]) + 12'(down_block_bytes) + 12'd1;
     end
     if (down_state == DOWN_PATCH && (!cleanup_ok || down_room) && !(block_top[1:0] == 2'd0 && !patch_second)) begin
-      down_add = 12'(copy_bytes) + 12'(block_vlc) + 12'd1;
+      down_add = scup;
     end
   end
 
@@ -782,17 +777,13 @@ module hte_lane_writer (
   always_ff @(posedge clk) begin
     if (up_pop) begin
       for (int i = 0; i < UP_DEPTH - 1; i++) begin
-        up_queue_address[i] <= up_queue_address[i+1];
         up_queue_data[i] <= up_queue_data[i+1];
-        up_queue_lanes[i] <= up_queue_lanes[i+1];
       end
     end
     if (up_push) begin
       logic [1:0] slot;
       slot = up_queue_count - 2'(up_pop);
-      up_queue_address[slot] <= up_push_address;
       up_queue_data[slot] <= up_push_data;
-      up_queue_lanes[slot] <= up_push_lanes;
     end
     if (down_pop) begin
       for (int i = 0; i < DOWN_DEPTH - 1; i++) begin
@@ -833,11 +824,22 @@ module hte_lane_writer (
     end
   end
 
+  // the upward head: its address counted back from the front, its lanes
+  // whole unless it is the flushed part word
+  logic [8:0] up_head_address;
+  logic [3:0] up_head_lanes;
+
+  always_comb begin
+    up_head_address = up_position[10:2] + 9'(up_flushed) - 9'(up_queue_count);
+    up_head_lanes = 4'hf;
+    if (up_flushed && up_queue_count == 2'd1) up_head_lanes = 4'((4'd1 << up_position[1:0]) - 4'd1);
+  end
+
   always_comb begin
     write_valid = down_pop || up_pop;
-    write_address = down_pop ? down_queue_address[0] : up_queue_address[0];
+    write_address = down_pop ? down_queue_address[0] : up_head_address;
     write_data = down_pop ? down_queue_data[0] : up_queue_data[0];
-    write_nibbles = down_pop ? down_queue_nibbles[0] : {up_queue_lanes[0], up_queue_lanes[0]};
+    write_nibbles = down_pop ? down_queue_nibbles[0] : {up_head_lanes, up_head_lanes};
   end
 
   // band results
