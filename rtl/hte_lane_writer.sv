@@ -407,12 +407,13 @@ module hte_lane_writer (
 
   assign mel_free_words = 5'((8'(mel_done_bytes[0]) + 8'd3) >> 2);
 
-  // lowest address of the block's MEL bytes, right below its VLC
-  logic [11:0] mel_low;
-  logic [4:0]  mel_words;
-
-  assign mel_low = down_position + 12'd1 - 12'(mel_done_bytes[0]);
-  assign mel_words = 5'(down_position[11:2] - mel_low[11:2]) + 5'd1;
+  // The oldest finished MEL block and the downward front hold still from its
+  // copy to the end of its patch, so the copy's place, size and staging words
+  // come from them. Its lowest byte is right below its VLC.
+  assign copy_bytes = mel_done_bytes[0];
+  assign copy_low = down_position + 12'd1 - 12'(copy_bytes);
+  assign copy_words = 5'(down_position[11:2] - copy_low[11:2]) + 5'd1;
+  assign copy_read = mel_done_start[0] + copy_step[3:0];
 
   // copy words: the staging bytes turned by the destination's lane
   logic [31:0] copy_word;
@@ -553,11 +554,7 @@ module hte_lane_writer (
       down_block <= 4'd0;
       block_top <= 12'd2047;
       down_block_bytes <= 11'd0;
-      copy_bytes <= 7'd0;
-      copy_read <= 4'd0;
-      copy_words <= 5'd0;
       copy_step <= 5'd0;
-      copy_low <= 12'd0;
       copy_previous <= 24'd0;
       patch_second <= 1'b0;
       cleanup_ok <= 1'b1;
@@ -663,10 +660,6 @@ module hte_lane_writer (
                 down_state <= DOWN_VLC;
               end
             end else begin
-              copy_bytes <= mel_done_bytes[0];
-              copy_read <= mel_done_start[0];
-              copy_low <= mel_low;
-              copy_words <= mel_words;
               copy_step <= 5'd0;
               down_state <= (mel_done_bytes[0] == 7'd0) ? DOWN_PATCH : DOWN_COPY;
               patch_second <= 1'b0;
@@ -676,7 +669,6 @@ module hte_lane_writer (
         DOWN_COPY: begin
           if (!cleanup_ok || down_room) begin
             copy_previous <= staging[copy_read][31:8];
-            copy_read <= copy_read + 4'd1;
             copy_step <= copy_step + 5'd1;
             if (copy_step + 5'd1 == copy_words) begin
               down_state <= DOWN_PATCH;
