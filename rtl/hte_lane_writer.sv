@@ -280,13 +280,11 @@ module hte_lane_writer (
   logic [4:0]        staging_used;
   logic [1:0]        mel_lane;
   logic [6:0]        mel_bytes;
-  logic [3:0]        mel_block;
-  logic [3:0]        mel_start;
 
-  // finished MEL blocks: bytes, first staging word, empty
+  // Finished MEL blocks by their byte counts. Blocks take whole words in
+  // order, so the oldest one starts where the used words begin.
   logic [1:0][6:0]   mel_done_bytes;
-  logic [1:0][3:0]   mel_done_start;
-  logic [1:0]        mel_done_empty;
+  logic [3:0]        mel_done_start;
   logic [1:0]        mel_done_count;
   logic              mel_done_pop;
   logic [4:0]        mel_free_words;
@@ -312,16 +310,12 @@ module hte_lane_writer (
       staging_write <= 4'd0;
       staging_used <= 5'd0;
       mel_bytes <= 7'd0;
-      mel_block <= 4'd0;
-      mel_start <= 4'd0;
       mel_done_count <= 2'd0;
       mel_over <= 1'b0;
     end else if (band_start) begin
       staging_write <= 4'd0;
       staging_used <= 5'd0;
       mel_bytes <= 7'd0;
-      mel_block <= 4'd0;
-      mel_start <= 4'd0;
       mel_done_count <= 2'd0;
       mel_over <= 1'b0;
     end else begin
@@ -349,8 +343,6 @@ module hte_lane_writer (
           written = written + 5'd1;
         end
         mel_bytes <= 7'd0;
-        mel_block <= mel_block + 4'd1;
-        mel_start <= next_write;
       end else begin
         mel_bytes <= bytes_now[6:0];
       end
@@ -377,16 +369,12 @@ module hte_lane_writer (
     end
     if (mel_done_pop) begin
       mel_done_bytes[0] <= mel_done_bytes[1];
-      mel_done_start[0] <= mel_done_start[1];
-      mel_done_empty[0] <= mel_done_empty[1];
     end
     if (mel_end) begin
       logic slot;
       slot = mel_done_count[0] ^ mel_done_pop;
       if (mel_done_count == 2'd2) slot = 1'b1;
       mel_done_bytes[slot] <= 7'(8'(mel_bytes) + 8'(mel_count));
-      mel_done_start[slot] <= mel_start;
-      mel_done_empty[slot] <= block_empty[mel_block];
     end
   end
 
@@ -413,7 +401,8 @@ module hte_lane_writer (
   assign copy_bytes = mel_done_bytes[0];
   assign copy_low = down_position + 12'd1 - 12'(copy_bytes);
   assign copy_words = 5'(down_position[11:2] - copy_low[11:2]) + 5'd1;
-  assign copy_read = mel_done_start[0] + copy_step[3:0];
+  assign mel_done_start = staging_write - staging_used[3:0];
+  assign copy_read = mel_done_start + copy_step[3:0];
 
   // copy words: the staging bytes turned by the destination's lane
   logic [31:0] copy_word;
@@ -437,7 +426,7 @@ module hte_lane_writer (
     for (int lane = 0; lane < 4; lane++) begin
       logic [11:0] address;
       address = word_base + 12'(lane);
-      copy_lanes[lane] = address >= copy_low && address < copy_low + 12'(copy_bytes);
+      copy_lanes[lane] = address >= copy_low && address < down_position + 12'd1;
     end
   end
 
@@ -487,7 +476,9 @@ module hte_lane_writer (
 
   logic block_is_empty;
 
-  assign block_is_empty = mel_done_empty[0];
+  // The lane sets a block's empty flag before its MEL packer ends the block,
+  // so the flag is ready once the block's MEL is finished.
+  assign block_is_empty = block_empty[down_block];
 
   always_comb begin
     down_push = 1'b0;
