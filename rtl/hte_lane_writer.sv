@@ -36,7 +36,7 @@ module hte_lane_writer (
   output logic         write_valid,
   output logic [8:0]   write_address,
   output logic [31:0]  write_data,
-  output logic [31:0]  write_mask,
+  output logic [7:0]   write_nibbles,
 
   output logic         cleanup_ok,
   output logic         refine_ok,
@@ -56,7 +56,8 @@ module hte_lane_writer (
   output logic [9:0]   length_magref
 );
 
-  localparam int QUEUE = 4;
+  localparam int UP_DEPTH = 3;
+  localparam int DOWN_DEPTH = 2;
 
   typedef enum logic [2:0] {
     DOWN_VLC,
@@ -75,24 +76,25 @@ module hte_lane_writer (
     UP_DONE
   } up_state_t;
 
-  // word write queues, one a front
-  logic [QUEUE-1:0][8:0]  up_queue_address;
-  logic [QUEUE-1:0][31:0] up_queue_data;
-  logic [QUEUE-1:0][3:0]  up_queue_lanes;
-  logic [2:0]             up_queue_count;
-  logic [QUEUE-1:0][8:0]  down_queue_address;
-  logic [QUEUE-1:0][31:0] down_queue_data;
-  logic [QUEUE-1:0][31:0] down_queue_mask;
-  logic [2:0]             down_queue_count;
+  // Word write queues, one a front. A packer's bytes come a cycle after its
+  // enable, and a queue enables while it holds one word at most. The
+  // downward queue never waits two cycles for port A, so it holds two words.
+  // The upward one waits behind a stopped MagRef's last words and can reach
+  // three. A write mask has a bit per nibble, low nibbles in bits 3:0,
+  // because the Scup patch writes a low nibble alone.
+  logic [UP_DEPTH-1:0][31:0]   up_queue_data;
+  logic [1:0]                  up_queue_count;
+  logic [DOWN_DEPTH-1:0][8:0]  down_queue_address;
+  logic [DOWN_DEPTH-1:0][31:0] down_queue_data;
+  logic [DOWN_DEPTH-1:0][7:0]  down_queue_nibbles;
+  logic [1:0]                  down_queue_count;
 
   logic        up_push;
-  logic [8:0]  up_push_address;
   logic [31:0] up_push_data;
-  logic [3:0]  up_push_lanes;
   logic        down_push;
   logic [8:0]  down_push_address;
   logic [31:0] down_push_data;
-  logic [31:0] down_push_mask;
+  logic [7:0]  down_push_nibbles;
   logic        up_pop;
   logic        down_pop;
 
@@ -108,8 +110,8 @@ module hte_lane_writer (
   logic up_room;
   logic down_room;
 
-  assign up_room = up_queue_count <= 3'd1;
-  assign down_room = down_queue_count <= 3'd1;
+  assign up_room = up_queue_count <= 2'd1;
+  assign down_room = down_queue_count <= 2'd1;
 
   // upward bytes of this cycle
   logic [2:0]  up_count;
@@ -173,10 +175,15 @@ module hte_lane_writer (
   assign magref_enable = down_state == DOWN_MAGREF && cleanup_placed
                          && (down_room || !cleanup_ok || !refine_ok || !magref_ok);
 
-  // upward gatherer
+  // Upward gatherer. The front only climbs, so its part word holds the lanes
+  // below the front and every queued word but a final flush is whole. Until
+  // the flush the queue holds the words right below the front's word.
   logic [31:0] up_pending;
   logic [3:0]  up_pending_lanes;
   logic        up_flush;
+  logic        up_flushed;
+
+  assign up_pending_lanes = up_flushed ? 4'd0 : 4'((4'd1 << up_position[1:0]) - 4'd1);
 
   logic [63:0] up_placed;
   logic [7:0]  up_lanes;
@@ -199,34 +206,31 @@ module hte_lane_writer (
     placed = up_placed[31:0];
     lanes = up_lanes[3:0];
     up_push = 1'b0;
-    up_push_address = up_position[10:2];
     up_push_data = up_pending | placed;
-    up_push_lanes = up_pending_lanes | lanes;
     if (up_writing && up_count != 3'd0 && lanes[3]) begin
       up_push = 1'b1;
     end
-    if (up_flush && up_pending_lanes != 4'd0) begin
+    if (up_flush) begin
       up_push = 1'b1;
       up_push_data = up_pending;
-      up_push_lanes = up_pending_lanes;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (band_start) begin
+    if (band_start || up_flush) begin
       up_pending <= 32'd0;
-      up_pending_lanes <= 4'd0;
-    end else if (up_flush) begin
-      up_pending <= 32'd0;
-      up_pending_lanes <= 4'd0;
     end else if (up_writing && up_count != 3'd0) begin
-      if (up_lanes[3]) begin
-        up_pending <= up_placed[63:32];
-        up_pending_lanes <= up_lanes[7:4];
-      end else begin
-        up_pending <= up_pending | up_placed[31:0];
-        up_pending_lanes <= up_pending_lanes | up_lanes[3:0];
-      end
+      up_pending <= up_lanes[3] ? up_placed[63:32] : (up_pending | up_placed[31:0]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      up_flushed <= 1'b0;
+    end else if (band_start) begin
+      up_flushed <= 1'b0;
+    end else if (up_flush) begin
+      up_flushed <= 1'b1;
     end
   end
 
@@ -274,47 +278,44 @@ module hte_lane_writer (
   logic [15:0][31:0] staging;
   logic [3:0]        staging_write;
   logic [4:0]        staging_used;
-  logic [31:0]       mel_word;
   logic [1:0]        mel_lane;
   logic [6:0]        mel_bytes;
-  logic [3:0]        mel_block;
-  logic [3:0]        mel_start;
 
-  // finished MEL blocks: bytes, first staging word, empty
+  // Finished MEL blocks by their byte counts. Blocks take whole words in
+  // order, so the oldest one starts where the used words begin.
   logic [1:0][6:0]   mel_done_bytes;
-  logic [1:0][3:0]   mel_done_start;
-  logic [1:0]        mel_done_empty;
+  logic [3:0]        mel_done_start;
   logic [1:0]        mel_done_count;
   logic              mel_done_pop;
   logic [4:0]        mel_free_words;
 
   assign mel_enable = (staging_used <= 5'd14 && mel_done_count <= 2'd1) || mel_over || !cleanup_ok;
 
+  // Bytes are written lane by lane, so a word is never read back to merge.
+  // Lanes past a block's last byte keep stale bytes, which the copy masks.
   logic [63:0] mel_placed;
+  logic [7:0]  mel_lanes;
+  logic        mel_write;
+
+  assign mel_lane = mel_bytes[1:0];
 
   always_comb begin
-    mel_placed = 64'(kept_bytes(mel_data, mel_count)) << {mel_lane, 3'b000};
-    mel_word = (mel_lane == 2'd0) ? 32'd0 : staging[staging_write];
-    mel_word = mel_word | mel_placed[31:0];
+    mel_placed = 64'(mel_data) << {mel_lane, 3'b000};
+    mel_lanes = 8'((8'd1 << mel_count) - 8'd1) << mel_lane;
+    mel_write = mel_count != 3'd0 && !mel_over && 8'(mel_bytes) + 8'(mel_count) <= 8'd64;
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       staging_write <= 4'd0;
       staging_used <= 5'd0;
-      mel_lane <= 2'd0;
       mel_bytes <= 7'd0;
-      mel_block <= 4'd0;
-      mel_start <= 4'd0;
       mel_done_count <= 2'd0;
       mel_over <= 1'b0;
     end else if (band_start) begin
       staging_write <= 4'd0;
       staging_used <= 5'd0;
-      mel_lane <= 2'd0;
       mel_bytes <= 7'd0;
-      mel_block <= 4'd0;
-      mel_start <= 4'd0;
       mel_done_count <= 2'd0;
       mel_over <= 1'b0;
     end else begin
@@ -341,12 +342,8 @@ module hte_lane_writer (
           next_write = next_write + 4'd1;
           written = written + 5'd1;
         end
-        mel_lane <= 2'd0;
         mel_bytes <= 7'd0;
-        mel_block <= mel_block + 4'd1;
-        mel_start <= next_write;
       end else begin
-        mel_lane <= fill[1:0];
         mel_bytes <= bytes_now[6:0];
       end
       staging_write <= next_write;
@@ -360,30 +357,30 @@ module hte_lane_writer (
   end
 
   always_ff @(posedge clk) begin
-    if (mel_count != 3'd0 && !mel_over && 8'(mel_bytes) + 8'(mel_count) <= 8'd64) begin
-      staging[staging_write] <= mel_word;
-      if (5'(mel_lane) + 5'(mel_count) > 5'd4) begin
-        staging[staging_write + 4'd1] <= mel_placed[63:32];
+    for (int word = 0; word < 16; word++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (mel_write && 4'(word) == staging_write && mel_lanes[lane]) begin
+          staging[word][8*lane +: 8] <= mel_placed[8*lane +: 8];
+        end
+        if (mel_write && 4'(word) == staging_write + 4'd1 && mel_lanes[4+lane]) begin
+          staging[word][8*lane +: 8] <= mel_placed[32+8*lane +: 8];
+        end
       end
     end
     if (mel_done_pop) begin
       mel_done_bytes[0] <= mel_done_bytes[1];
-      mel_done_start[0] <= mel_done_start[1];
-      mel_done_empty[0] <= mel_done_empty[1];
     end
     if (mel_end) begin
       logic slot;
       slot = mel_done_count[0] ^ mel_done_pop;
       if (mel_done_count == 2'd2) slot = 1'b1;
       mel_done_bytes[slot] <= 7'(8'(mel_bytes) + 8'(mel_count));
-      mel_done_start[slot] <= mel_start;
-      mel_done_empty[slot] <= block_empty[mel_block];
     end
   end
 
   // downward sequence of a block: VLC, MEL copy, Scup patch
   logic [3:0]  down_block;
-  logic [10:0] block_vlc;
+  logic [10:0] down_block_bytes;
   logic [6:0]  copy_bytes;
   logic [3:0]  copy_read;
   logic [4:0]  copy_words;
@@ -393,18 +390,23 @@ module hte_lane_writer (
   logic        patch_second;
   logic [11:0] scup;
 
+  // the block's MEL and VLC counts hold still through the copy and patch
+  assign scup = 12'(copy_bytes) + 12'(down_block_bytes) + 12'd1;
+
   assign mel_free_words = 5'((8'(mel_done_bytes[0]) + 8'd3) >> 2);
 
-  // lowest address of the block's MEL bytes, right below its VLC
-  logic [11:0] mel_low;
-  logic [4:0]  mel_words;
-
-  assign mel_low = down_position + 12'd1 - 12'(mel_done_bytes[0]);
-  assign mel_words = 5'(down_position[11:2] - mel_low[11:2]) + 5'd1;
+  // The oldest finished MEL block and the downward front hold still from its
+  // copy to the end of its patch, so the copy's place, size and staging words
+  // come from them. Its lowest byte is right below its VLC.
+  assign copy_bytes = mel_done_bytes[0];
+  assign copy_low = down_position + 12'd1 - 12'(copy_bytes);
+  assign copy_words = 5'(down_position[11:2] - copy_low[11:2]) + 5'd1;
+  assign mel_done_start = staging_write - staging_used[3:0];
+  assign copy_read = mel_done_start + copy_step[3:0];
 
   // copy words: the staging bytes turned by the destination's lane
   logic [31:0] copy_word;
-  logic [31:0] copy_mask;
+  logic [3:0]  copy_lanes;
   logic [8:0]  copy_address;
 
   always_comb begin
@@ -424,50 +426,49 @@ module hte_lane_writer (
     for (int lane = 0; lane < 4; lane++) begin
       logic [11:0] address;
       address = word_base + 12'(lane);
-      copy_mask[8*lane +: 8] = (address >= copy_low && address < copy_low + 12'(copy_bytes)) ? 8'hff : 8'h00;
+      copy_lanes[lane] = address >= copy_low && address < down_position + 12'd1;
     end
   end
 
   // patch words
   logic [8:0]  patch_address;
   logic [31:0] patch_data;
-  logic [31:0] patch_mask;
+  logic [7:0]  patch_nibbles;
 
   always_comb begin
     logic [1:0] lane;
     lane = block_top[1:0];
     patch_data = 32'd0;
-    patch_mask = 32'd0;
+    patch_nibbles = 8'd0;
     if (!patch_second) begin
       patch_address = block_top[10:2];
       patch_data = 32'(scup[11:4]) << {lane, 3'b000};
-      patch_mask = 32'hff << {lane, 3'b000};
+      patch_nibbles = {4'd1 << lane, 4'd1 << lane};
       if (lane != 2'd0) begin
         patch_data = patch_data | (32'(scup[3:0]) << {lane - 2'd1, 3'b000});
-        patch_mask = patch_mask | (32'h0f << {lane - 2'd1, 3'b000});
+        patch_nibbles[3:0] = patch_nibbles[3:0] | (4'd1 << (lane - 2'd1));
       end
     end else begin
       patch_address = block_top[10:2] - 9'd1;
       patch_data[31:24] = {4'd0, scup[3:0]};
-      patch_mask[31:24] = 8'h0f;
+      patch_nibbles = 8'b0000_1000;
     end
   end
 
   // per-block counts
-  logic [10:0] magsgn_block_bytes;
-  logic [9:0]  sigprop_block_bytes;
-  logic [9:0]  magref_block_bytes;
-  logic [3:0]  magsgn_block;
-  logic [3:0]  sigprop_block;
-  logic [3:0]  magref_block;
+  // MagSgn then SigProp share the upward block counters, and MagRef takes
+  // the downward ones after the last MEL copy. A refinement count keeps to
+  // its low 10 bits.
+  logic [10:0] up_block_bytes;
+  logic [3:0]  up_block;
 
-  logic [9:0][7:0]  store_mel;
+  logic [9:0][6:0]  store_mel;
   logic [9:0][10:0] store_magsgn;
   logic [9:0][10:0] store_vlc;
   logic [9:0][9:0]  store_sigprop;
   logic [9:0][9:0]  store_magref;
 
-  assign length_mel = store_mel[length_block];
+  assign length_mel = {1'b0, store_mel[length_block]};
   assign length_magsgn = store_magsgn[length_block];
   assign length_vlc = store_vlc[length_block];
   assign length_sigprop = store_sigprop[length_block];
@@ -475,14 +476,15 @@ module hte_lane_writer (
 
   logic block_is_empty;
 
-  assign block_is_empty = mel_done_empty[0];
+  // The lane sets a block's empty flag before its MEL packer ends the block,
+  // so the flag is ready once the block's MEL is finished.
+  assign block_is_empty = block_empty[down_block];
 
   always_comb begin
     down_push = 1'b0;
     down_push_address = down_position[10:2];
     down_push_data = down_gather_data;
-    down_push_mask = {{8{down_gather_lanes[3]}}, {8{down_gather_lanes[2]}},
-                      {8{down_gather_lanes[1]}}, {8{down_gather_lanes[0]}}};
+    down_push_nibbles = {down_gather_lanes, down_gather_lanes};
     down_flush = 1'b0;
     if (down_gather_push) begin
       down_push = 1'b1;
@@ -494,8 +496,7 @@ module hte_lane_writer (
             down_flush = 1'b1;
             down_push = 1'b1;
             down_push_data = down_pending;
-            down_push_mask = {{8{down_pending_lanes[3]}}, {8{down_pending_lanes[2]}},
-                              {8{down_pending_lanes[1]}}, {8{down_pending_lanes[0]}}};
+            down_push_nibbles = {down_pending_lanes, down_pending_lanes};
           end
         end
       end
@@ -504,7 +505,7 @@ module hte_lane_writer (
           down_push = 1'b1;
           down_push_address = copy_address;
           down_push_data = copy_word;
-          down_push_mask = copy_mask;
+          down_push_nibbles = {copy_lanes, copy_lanes};
         end
       end
       DOWN_PATCH: begin
@@ -512,7 +513,7 @@ module hte_lane_writer (
           down_push = 1'b1;
           down_push_address = patch_address;
           down_push_data = patch_data;
-          down_push_mask = patch_mask;
+          down_push_nibbles = patch_nibbles;
         end
       end
       // A stopped MagRef's last partial word is dropped, because SigProp
@@ -522,8 +523,7 @@ module hte_lane_writer (
           down_flush = 1'b1;
           down_push = 1'b1;
           down_push_data = down_pending;
-          down_push_mask = {{8{down_pending_lanes[3]}}, {8{down_pending_lanes[2]}},
-                            {8{down_pending_lanes[1]}}, {8{down_pending_lanes[0]}}};
+          down_push_nibbles = {down_pending_lanes, down_pending_lanes};
         end
       end
       default: ;
@@ -544,24 +544,15 @@ module hte_lane_writer (
       down_unstarted <= 1'b1;
       down_block <= 4'd0;
       block_top <= 12'd2047;
-      block_vlc <= 11'd0;
-      copy_bytes <= 7'd0;
-      copy_read <= 4'd0;
-      copy_words <= 5'd0;
+      down_block_bytes <= 11'd0;
       copy_step <= 5'd0;
-      copy_low <= 12'd0;
       copy_previous <= 24'd0;
       patch_second <= 1'b0;
-      scup <= 12'd0;
       cleanup_ok <= 1'b1;
       refine_ok <= 1'b1;
       magref_ok <= 1'b1;
-      magsgn_block_bytes <= 11'd0;
-      sigprop_block_bytes <= 10'd0;
-      magref_block_bytes <= 10'd0;
-      magsgn_block <= 4'd0;
-      sigprop_block <= 4'd0;
-      magref_block <= 4'd0;
+      up_block_bytes <= 11'd0;
+      up_block <= 4'd0;
       sigprop_total <= 12'd0;
       magref_total <= 12'd0;
     end else if (band_start) begin
@@ -572,18 +563,14 @@ module hte_lane_writer (
       down_unstarted <= 1'b1;
       down_block <= 4'd0;
       block_top <= 12'd2047;
-      block_vlc <= 11'd0;
+      down_block_bytes <= 11'd0;
       copy_step <= 5'd0;
       patch_second <= 1'b0;
       cleanup_ok <= 1'b1;
       refine_ok <= 1'b1;
       magref_ok <= 1'b1;
-      magsgn_block_bytes <= 11'd0;
-      sigprop_block_bytes <= 10'd0;
-      magref_block_bytes <= 10'd0;
-      magsgn_block <= 4'd0;
-      sigprop_block <= 4'd0;
-      magref_block <= 4'd0;
+      up_block_bytes <= 11'd0;
+      up_block <= 4'd0;
       sigprop_total <= 12'd0;
       magref_total <= 12'd0;
     end else begin
@@ -611,27 +598,31 @@ module hte_lane_writer (
       case (up_state)
         UP_MAGSGN: begin
           if (magsgn_end) begin
-            store_magsgn[magsgn_block] <= magsgn_block_bytes + 11'(magsgn_count);
-            magsgn_block_bytes <= 11'd0;
-            magsgn_block <= magsgn_block + 4'd1;
-            if (magsgn_block == 4'd9) up_state <= UP_SIGPROP;
+            store_magsgn[up_block] <= up_block_bytes + 11'(magsgn_count);
+            up_block_bytes <= 11'd0;
+            up_block <= up_block + 4'd1;
+            if (up_block == 4'd9) begin
+              up_block <= 4'd0;
+              up_state <= UP_SIGPROP;
+            end
           end else begin
-            magsgn_block_bytes <= magsgn_block_bytes + 11'(magsgn_count);
+            up_block_bytes <= up_block_bytes + 11'(magsgn_count);
           end
         end
         UP_SIGPROP: begin
           if (sigprop_end) begin
-            store_sigprop[sigprop_block] <= sigprop_block_bytes + 10'(sigprop_count);
-            sigprop_block_bytes <= 10'd0;
-            sigprop_block <= sigprop_block + 4'd1;
-            sigprop_total <= sigprop_total + 12'(sigprop_block_bytes) + 12'(sigprop_count);
-            if (sigprop_block == 4'd9) up_state <= UP_FLUSH;
+            store_sigprop[up_block] <= up_block_bytes[9:0] + 10'(sigprop_count);
+            up_block_bytes <= 11'd0;
+            up_block <= up_block + 4'd1;
+            sigprop_total <= sigprop_total + 12'(up_block_bytes[9:0]) + 12'(sigprop_count);
+            if (up_block == 4'd9) up_state <= UP_FLUSH;
           end else begin
-            sigprop_block_bytes <= sigprop_block_bytes + 10'(sigprop_count);
+            up_block_bytes <= up_block_bytes + 11'(sigprop_count);
           end
         end
+        // a flush that finds the queue full waits for room
         UP_FLUSH: begin
-          if (!up_flush && down_state == DOWN_DONE) up_state <= UP_DONE;
+          if ((up_pending_lanes == 4'd0 || !cleanup_ok) && down_state == DOWN_DONE) up_state <= UP_DONE;
         end
         default: ;
       endcase
@@ -641,31 +632,27 @@ module hte_lane_writer (
         DOWN_VLC: begin
           if (down_writing) down_position <= down_position - 12'(down_count);
           if (down_count != 3'd0) down_unstarted <= 1'b0;
-          block_vlc <= block_vlc + 11'(vlc_count);
+          down_block_bytes <= down_block_bytes + 11'(vlc_count);
           if (vlc_end) down_state <= DOWN_MEL;
         end
         DOWN_MEL: begin
           if (mel_done_count != 2'd0 && !(cleanup_ok && !block_is_empty && down_pending_lanes != 4'd0)) begin
             if (block_is_empty || !cleanup_ok) begin
-              store_mel[down_block] <= block_is_empty ? 8'd0 : 8'(mel_done_bytes[0]);
-              store_vlc[down_block] <= block_is_empty ? 11'd0 : block_vlc + 11'd1;
-              block_vlc <= 11'd0;
+              store_mel[down_block] <= block_is_empty ? 7'd0 : mel_done_bytes[0];
+              store_vlc[down_block] <= block_is_empty ? 11'd0 : down_block_bytes + 11'd1;
+              down_block_bytes <= 11'd0;
               down_block <= down_block + 4'd1;
               down_unstarted <= 1'b1;
               if (down_block == 4'd9) begin
+                down_block <= 4'd0;
                 down_state <= DOWN_MAGREF;
                 down_position <= block_top;
               end else begin
                 down_state <= DOWN_VLC;
               end
             end else begin
-              copy_bytes <= mel_done_bytes[0];
-              copy_read <= mel_done_start[0];
-              copy_low <= mel_low;
-              copy_words <= mel_words;
               copy_step <= 5'd0;
               down_state <= (mel_done_bytes[0] == 7'd0) ? DOWN_PATCH : DOWN_COPY;
-              scup <= 12'(mel_done_bytes[0]) + 12'(block_vlc) + 12'd1;
               patch_second <= 1'b0;
             end
           end
@@ -673,7 +660,6 @@ module hte_lane_writer (
         DOWN_COPY: begin
           if (!cleanup_ok || down_room) begin
             copy_previous <= staging[copy_read][31:8];
-            copy_read <= copy_read + 4'd1;
             copy_step <= copy_step + 5'd1;
             if (copy_step + 5'd1 == copy_words) begin
               down_state <= DOWN_PATCH;
@@ -685,13 +671,14 @@ module hte_lane_writer (
             if (block_top[1:0] == 2'd0 && !patch_second) begin
               patch_second <= 1'b1;
             end else begin
-              store_mel[down_block] <= 8'(copy_bytes);
-              store_vlc[down_block] <= block_vlc + 11'd1;
-              block_vlc <= 11'd0;
+              store_mel[down_block] <= copy_bytes;
+              store_vlc[down_block] <= down_block_bytes + 11'd1;
+              down_block_bytes <= 11'd0;
               down_block <= down_block + 4'd1;
               down_unstarted <= 1'b1;
               block_top <= copy_low - 12'd1;
               if (down_block == 4'd9) begin
+                down_block <= 4'd0;
                 down_state <= DOWN_MAGREF;
                 down_position <= copy_low - 12'd1;
               end else begin
@@ -704,17 +691,18 @@ module hte_lane_writer (
         DOWN_MAGREF: begin
           if (down_writing) down_position <= down_position - 12'(down_count);
           if (magref_end) begin
-            store_magref[magref_block] <= magref_block_bytes + 10'(magref_count);
-            magref_block_bytes <= 10'd0;
-            magref_block <= magref_block + 4'd1;
-            magref_total <= magref_total + 12'(magref_block_bytes) + 12'(magref_count);
-            if (magref_block == 4'd9) down_state <= DOWN_FLUSH;
+            store_magref[down_block] <= down_block_bytes[9:0] + 10'(magref_count);
+            down_block_bytes <= 11'd0;
+            down_block <= down_block + 4'd1;
+            magref_total <= magref_total + 12'(down_block_bytes[9:0]) + 12'(magref_count);
+            if (down_block == 4'd9) down_state <= DOWN_FLUSH;
           end else begin
-            magref_block_bytes <= magref_block_bytes + 10'(magref_count);
+            down_block_bytes <= down_block_bytes + 11'(magref_count);
           end
         end
+        // a flush that finds the queue full waits for room
         DOWN_FLUSH: begin
-          if (!down_flush) down_state <= DOWN_DONE;
+          if (down_pending_lanes == 4'd0 || !cleanup_ok || !magref_ok) down_state <= DOWN_DONE;
         end
         default: ;
       endcase
@@ -726,13 +714,13 @@ module hte_lane_writer (
   logic [11:0] down_add;
 
   always_comb begin
-    magsgn_add = (up_state == UP_MAGSGN && magsgn_end) ? 12'(magsgn_block_bytes) + 12'(magsgn_count) : 12'd0;
+    magsgn_add = (up_state == UP_MAGSGN && magsgn_end) ? 12'(up_block_bytes) + 12'(magsgn_count) : 12'd0;
     down_add = 12'd0;
     if (down_state == DOWN_MEL && mel_done_count != 2'd0 && !block_is_empty && !cleanup_ok) begin
-      down_add = 12'(mel_done_bytes[0]) + 12'(block_vlc) + 12'd1;
+      down_add = 12'(mel_done_bytes[0]) + 12'(down_block_bytes) + 12'd1;
     end
     if (down_state == DOWN_PATCH && (!cleanup_ok || down_room) && !(block_top[1:0] == 2'd0 && !patch_second)) begin
-      down_add = 12'(copy_bytes) + 12'(block_vlc) + 12'd1;
+      down_add = scup;
     end
   end
 
@@ -758,45 +746,41 @@ module hte_lane_writer (
   // queues
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      up_queue_count <= 3'd0;
-      down_queue_count <= 3'd0;
+      up_queue_count <= 2'd0;
+      down_queue_count <= 2'd0;
     end else if (band_start) begin
-      up_queue_count <= 3'd0;
-      down_queue_count <= 3'd0;
+      up_queue_count <= 2'd0;
+      down_queue_count <= 2'd0;
     end else begin
-      up_queue_count <= up_queue_count + 3'(up_push) - 3'(up_pop);
-      down_queue_count <= down_queue_count + 3'(down_push) - 3'(down_pop);
+      up_queue_count <= up_queue_count + 2'(up_push) - 2'(up_pop);
+      down_queue_count <= down_queue_count + 2'(down_push) - 2'(down_pop);
     end
   end
 
   always_ff @(posedge clk) begin
     if (up_pop) begin
-      for (int i = 0; i < QUEUE - 1; i++) begin
-        up_queue_address[i] <= up_queue_address[i+1];
+      for (int i = 0; i < UP_DEPTH - 1; i++) begin
         up_queue_data[i] <= up_queue_data[i+1];
-        up_queue_lanes[i] <= up_queue_lanes[i+1];
       end
     end
     if (up_push) begin
-      logic [2:0] slot;
-      slot = up_queue_count - 3'(up_pop);
-      up_queue_address[slot] <= up_push_address;
+      logic [1:0] slot;
+      slot = up_queue_count - 2'(up_pop);
       up_queue_data[slot] <= up_push_data;
-      up_queue_lanes[slot] <= up_push_lanes;
     end
     if (down_pop) begin
-      for (int i = 0; i < QUEUE - 1; i++) begin
+      for (int i = 0; i < DOWN_DEPTH - 1; i++) begin
         down_queue_address[i] <= down_queue_address[i+1];
         down_queue_data[i] <= down_queue_data[i+1];
-        down_queue_mask[i] <= down_queue_mask[i+1];
+        down_queue_nibbles[i] <= down_queue_nibbles[i+1];
       end
     end
     if (down_push) begin
-      logic [2:0] slot;
-      slot = down_queue_count - 3'(down_pop);
+      logic slot;
+      slot = 1'(down_queue_count - 2'(down_pop));
       down_queue_address[slot] <= down_push_address;
       down_queue_data[slot] <= down_push_data;
-      down_queue_mask[slot] <= down_push_mask;
+      down_queue_nibbles[slot] <= down_push_nibbles;
     end
   end
 
@@ -808,9 +792,9 @@ module hte_lane_writer (
   always_comb begin
     down_pop = 1'b0;
     up_pop = 1'b0;
-    if (down_queue_count != 3'd0 && (down_turn || up_queue_count == 3'd0 || !magref_ok)) begin
+    if (down_queue_count != 2'd0 && (down_turn || up_queue_count == 2'd0 || !magref_ok)) begin
       down_pop = 1'b1;
-    end else if (up_queue_count != 3'd0) begin
+    end else if (up_queue_count != 2'd0) begin
       up_pop = 1'b1;
     end
   end
@@ -823,18 +807,27 @@ module hte_lane_writer (
     end
   end
 
+  // the upward head: its address counted back from the front, its lanes
+  // whole unless it is the flushed part word
+  logic [8:0] up_head_address;
+  logic [3:0] up_head_lanes;
+
+  always_comb begin
+    up_head_address = up_position[10:2] + 9'(up_flushed) - 9'(up_queue_count);
+    up_head_lanes = 4'hf;
+    if (up_flushed && up_queue_count == 2'd1) up_head_lanes = 4'((4'd1 << up_position[1:0]) - 4'd1);
+  end
+
   always_comb begin
     write_valid = down_pop || up_pop;
-    write_address = down_pop ? down_queue_address[0] : up_queue_address[0];
+    write_address = down_pop ? down_queue_address[0] : up_head_address;
     write_data = down_pop ? down_queue_data[0] : up_queue_data[0];
-    write_mask = down_pop ? down_queue_mask[0]
-                          : {{8{up_queue_lanes[0][3]}}, {8{up_queue_lanes[0][2]}},
-                             {8{up_queue_lanes[0][1]}}, {8{up_queue_lanes[0][0]}}};
+    write_nibbles = down_pop ? down_queue_nibbles[0] : {up_head_lanes, up_head_lanes};
   end
 
   // band results
   assign done = up_state == UP_DONE && down_state == DOWN_DONE
-                && up_queue_count == 3'd0 && down_queue_count == 3'd0;
+                && up_queue_count == 2'd0 && down_queue_count == 2'd0;
 
   always_comb begin
     logic [12:0] cleanup_sum;
