@@ -129,9 +129,10 @@ module hte_lane (
   logic             b_last;
   logic [7:0]       b_significant;
   logic [7:0][4:0]  b_exponent;
-  logic [7:0][15:0] b_value;
+  logic [7:0][14:0] b_value;
   logic [7:0]       b_bit;
   logic [7:0]       b_sign;
+  logic [7:0][15:0] cleanup_value;
 
   always_ff @(posedge datapath_clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -151,13 +152,22 @@ module hte_lane (
       b_last <= a_last;
       b_significant <= decoded_significant;
       b_exponent <= decoded_exponent;
-      b_value <= decoded_value;
+      for (int n = 0; n < 8; n++) begin
+        b_value[n] <= decoded_value[n][15:1];
+      end
       b_bit <= decoded_bit;
       b_sign <= decoded_sign;
     end
   end
 
   // cleanup branch
+  // bit 0 of a decoded value is the sign, held once in b_sign
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      cleanup_value[n] = {b_value[n], b_sign[n]};
+    end
+  end
+
   logic         cleanup_valid;
   logic         cleanup_last;
   logic         cleanup_empty;
@@ -181,7 +191,7 @@ module hte_lane (
     .in_last           (b_last),
     .in_significant    (b_significant),
     .in_exponent       (b_exponent),
-    .in_value          (b_value),
+    .in_value          (cleanup_value),
     .out_valid         (cleanup_valid),
     .out_last          (cleanup_last),
     .out_empty         (cleanup_empty),

@@ -3,7 +3,9 @@
 // contexts and the exponent bound from the line pair above, which we keep as
 // two maxima per quad pair column in a shift register. The code stage looks up
 // the CxtVLC words, codes MEL symbols and UVLC, and cuts the magnitudes to their
-// lengths; the last two stages join the pieces. Every stage moves on advance.
+// lengths; the join stage builds each quad's strings, and the two quads'
+// magnitudes are joined on the way out without a register of their own. Every
+// stage moves on advance.
 module hte_lane_cleanup (
   input  logic             clk,
   input  logic             reset_n,
@@ -69,7 +71,6 @@ module hte_lane_cleanup (
   logic [31:0][4:0] above_middle;
   logic [4:0]       above_end;
   logic [4:0]       left_corner;
-  logic [3:0]       left_rho;
 
   logic [4:0] x_here;
   logic [4:0] y_here;
@@ -90,7 +91,10 @@ module hte_lane_cleanup (
   logic [3:0] rho_left_of_pair;
   logic [4:0] corner_of_pair;
 
-  assign rho_left_of_pair = (position_column == 5'd0) ? 4'd0 : left_rho;
+  // The quad stage register holds the pair to the left, so its rho serves here.
+  logic [1:0][3:0] c_rho;
+
+  assign rho_left_of_pair = (position_column == 5'd0) ? 4'd0 : c_rho[1];
   assign corner_of_pair = (position_column == 5'd0) ? 5'd0 : left_corner;
   assign new_left = larger(corner_of_pair, in_exponent[1]);
   assign new_middle = larger(in_exponent[3], in_exponent[5]);
@@ -151,7 +155,6 @@ module hte_lane_cleanup (
 
   always_ff @(posedge clk) begin
     if (step) begin
-      left_rho <= rho[1];
       left_corner <= in_exponent[7];
     end
   end
@@ -177,7 +180,6 @@ module hte_lane_cleanup (
   logic             c_empty;
   logic [3:0]       c_block;
   logic             c_initial;
-  logic [1:0][3:0]  c_rho;
   logic [1:0][2:0]  c_context;
   logic [1:0][4:0]  c_bound;
   logic [1:0][3:0]  c_u;
@@ -415,28 +417,17 @@ module hte_lane_cleanup (
     end
   end
 
-  // output stage: both quads' magnitudes in one string
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      out_valid <= 1'b0;
-    end else if (advance) begin
-      out_valid <= e_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance && e_valid) begin
-      out_last <= e_last;
-      out_empty <= e_empty;
-      out_block <= e_block;
-      out_magsgn <= 128'(e_quad[0]) | (128'(e_quad[1]) << e_quad_length[0]);
-      out_magsgn_length <= 8'(e_quad_length[0]) + 8'(e_quad_length[1]);
-      out_vlc <= e_vlc;
-      out_vlc_length <= e_vlc_length;
-      out_mel <= e_mel;
-      out_mel_length <= e_mel_length;
-    end
-  end
+  // both quads' magnitudes in one string
+  assign out_valid = e_valid;
+  assign out_last = e_last;
+  assign out_empty = e_empty;
+  assign out_block = e_block;
+  assign out_magsgn = 128'(e_quad[0]) | (128'(e_quad[1]) << e_quad_length[0]);
+  assign out_magsgn_length = 8'(e_quad_length[0]) + 8'(e_quad_length[1]);
+  assign out_vlc = e_vlc;
+  assign out_vlc_length = e_vlc_length;
+  assign out_mel = e_mel;
+  assign out_mel_length = e_mel_length;
 
   // row 4 of the 8-row blocks, for the refinement of their first stripe
   assign row_write = step && in_block < 4'd3 && position_line_pair == 2'd2;
