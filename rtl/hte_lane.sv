@@ -254,15 +254,32 @@ module hte_lane (
   );
 
   // packers
-  logic        magsgn_in_valid;
-  logic [31:0] magsgn_in_data;
-  logic [5:0]  magsgn_in_length;
-  logic        magsgn_in_last;
-  logic        magsgn_in_ready;
-  logic        vlc_in_ready;
+  // One forward packer takes MagSgn and then SigProp, one reverse packer VLC
+  // and then MagRef. Each turns to its refinement stream when the writer first
+  // enables that stream. The writer has then taken the end of the packer's
+  // last cleanup block, so the packer is empty, and refinement strings wait
+  // in the pipeline until both packers have turned.
+  logic        forward_refine;
+  logic        reverse_refine;
+
+  logic        forward_in_valid;
+  logic [31:0] forward_in_data;
+  logic [5:0]  forward_in_length;
+  logic        forward_in_last;
+  logic        forward_in_ready;
+  logic        reverse_in_valid;
+  logic [33:0] reverse_in_data;
+  logic [5:0]  reverse_in_length;
+  logic        reverse_in_last;
+  logic        reverse_in_ready;
   logic        mel_in_ready;
-  logic        sigprop_in_ready;
-  logic        magref_in_ready;
+
+  logic [2:0]  forward_count;
+  logic [31:0] forward_data;
+  logic        forward_end;
+  logic [2:0]  reverse_count;
+  logic [31:0] reverse_data;
+  logic        reverse_end;
 
   logic [2:0]  magsgn_count;
   logic [31:0] magsgn_data;
@@ -285,28 +302,44 @@ module hte_lane (
   logic        magref_end;
   logic        magref_enable;
 
-  // MagSgn splitter: a pair's string leaves in 32-bit chunks
+  always_ff @(posedge datapath_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      forward_refine <= 1'b0;
+      reverse_refine <= 1'b0;
+    end else if (code_start) begin
+      forward_refine <= 1'b0;
+      reverse_refine <= 1'b0;
+    end else begin
+      forward_refine <= forward_refine || sigprop_enable;
+      reverse_refine <= reverse_refine || magref_enable;
+    end
+  end
+
+  // forward splitter: a MagSgn string leaves in 32-bit chunks, a SigProp string in one
   logic [127:0] split_bits;
   logic [7:0]   split_length;
   logic         split_last;
   logic         split_active;
   logic         split_free;
 
-  assign magsgn_in_valid = split_active;
-  assign magsgn_in_data = split_bits[31:0];
-  assign magsgn_in_length = (split_length >= 8'd32) ? 6'd32 : 6'(split_length);
-  assign magsgn_in_last = split_last && split_length <= 8'd32;
-  assign split_free = !split_active || (split_length <= 8'd32 && magsgn_in_ready);
+  assign forward_in_valid = split_active;
+  assign forward_in_data = split_bits[31:0];
+  assign forward_in_length = (split_length >= 8'd32) ? 6'd32 : 6'(split_length);
+  assign forward_in_last = split_last && split_length <= 8'd32;
+  assign split_free = !split_active || (split_length <= 8'd32 && forward_in_ready);
 
   // the pipeline moves when every branch output can leave
   logic refine_take;
 
-  assign cleanup_take = cleanup_valid && split_free && vlc_in_ready && mel_in_ready;
-  assign refine_take = refine_valid && sigprop_in_ready && magref_in_ready;
+  assign cleanup_take = cleanup_valid && split_free && reverse_in_ready && mel_in_ready;
+  assign refine_take = refine_valid && forward_refine && reverse_refine && split_free && reverse_in_ready;
   assign advance = busy && (!cleanup_valid || cleanup_take) && (!refine_valid || refine_take);
 
   logic cleanup_pass;
+  logic refine_pass;
+
   assign cleanup_pass = cleanup_valid && advance;
+  assign refine_pass = refine_valid && advance;
 
   always_ff @(posedge datapath_clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -323,7 +356,12 @@ module hte_lane (
       split_length <= cleanup_ok ? cleanup_magsgn_length : 8'd0;
       split_last <= cleanup_last;
       split_active <= cleanup_last || (cleanup_ok && cleanup_magsgn_length != 8'd0);
-    end else if (split_active && magsgn_in_ready) begin
+    end else if (refine_pass) begin
+      split_bits <= 128'(refine_sigprop);
+      split_length <= 8'(refine_sigprop_length);
+      split_last <= refine_last;
+      split_active <= refine_last || refine_sigprop_length != 6'd0;
+    end else if (split_active && forward_in_ready) begin
       split_bits <= split_bits >> 32;
       split_length <= (split_length >= 8'd32) ? split_length - 8'd32 : 8'd0;
       split_active <= split_length > 8'd32;
@@ -332,48 +370,76 @@ module hte_lane (
 
   hte_lane_magsgn_packer #(
     .IN_WIDTH  (32),
-    .MSB_FIRST (1'b0),
-    .PAD_ONES  (1'b1)
-  ) u_magsgn (
+    .MSB_FIRST (1'b0)
+  ) u_forward (
     .clk        (datapath_clk),
     .reset_n    (reset_n),
     .clear      (code_start),
-    .in_valid   (magsgn_in_valid),
-    .in_data    (magsgn_in_data),
-    .in_length  (magsgn_in_length),
-    .in_last    (magsgn_in_last),
-    .in_ready   (magsgn_in_ready),
-    .out_enable (magsgn_enable),
-    .out_count  (magsgn_count),
-    .out_data   (magsgn_data),
-    .out_end    (magsgn_end)
+    .pad_ones   (!forward_refine),
+    .in_valid   (forward_in_valid),
+    .in_data    (forward_in_data),
+    .in_length  (forward_in_length),
+    .in_last    (forward_in_last),
+    .in_ready   (forward_in_ready),
+    .out_enable (magsgn_enable || sigprop_enable),
+    .out_count  (forward_count),
+    .out_data   (forward_data),
+    .out_end    (forward_end)
   );
+
+  assign magsgn_count = forward_refine ? 3'd0 : forward_count;
+  assign magsgn_data = forward_data;
+  assign magsgn_end = forward_end && !forward_refine;
+  assign sigprop_count = forward_refine ? forward_count : 3'd0;
+  assign sigprop_data = forward_data;
+  assign sigprop_end = forward_end && forward_refine;
+
+  always_comb begin
+    if (reverse_refine) begin
+      reverse_in_valid = refine_pass;
+      reverse_in_data = 34'(refine_magref);
+      reverse_in_length = 6'(refine_magref_length);
+      reverse_in_last = refine_last;
+    end else begin
+      reverse_in_valid = cleanup_pass;
+      reverse_in_data = cleanup_vlc;
+      reverse_in_length = cleanup_ok ? cleanup_vlc_length : 6'd0;
+      reverse_in_last = cleanup_last;
+    end
+  end
 
   hte_lane_vlc_packer #(
     .IN_WIDTH (34)
-  ) u_vlc (
+  ) u_reverse (
     .clk        (datapath_clk),
     .reset_n    (reset_n),
     .clear      (code_start),
-    .in_valid   (cleanup_pass),
-    .in_data    (cleanup_vlc),
-    .in_length  (cleanup_ok ? cleanup_vlc_length : 6'd0),
-    .in_last    (cleanup_last),
-    .in_ready   (vlc_in_ready),
-    .out_enable (vlc_enable),
-    .out_count  (vlc_count),
-    .out_data   (vlc_data),
-    .out_end    (vlc_end)
+    .in_valid   (reverse_in_valid),
+    .in_data    (reverse_in_data),
+    .in_length  (reverse_in_length),
+    .in_last    (reverse_in_last),
+    .in_ready   (reverse_in_ready),
+    .out_enable (vlc_enable || magref_enable),
+    .out_count  (reverse_count),
+    .out_data   (reverse_data),
+    .out_end    (reverse_end)
   );
+
+  assign vlc_count = reverse_refine ? 3'd0 : reverse_count;
+  assign vlc_data = reverse_data;
+  assign vlc_end = reverse_end && !reverse_refine;
+  assign magref_count = reverse_refine ? reverse_count : 3'd0;
+  assign magref_data = reverse_data;
+  assign magref_end = reverse_end && reverse_refine;
 
   hte_lane_magsgn_packer #(
     .IN_WIDTH  (20),
-    .MSB_FIRST (1'b1),
-    .PAD_ONES  (1'b0)
+    .MSB_FIRST (1'b1)
   ) u_mel (
     .clk        (datapath_clk),
     .reset_n    (reset_n),
     .clear      (code_start),
+    .pad_ones   (1'b0),
     .in_valid   (cleanup_pass),
     .in_data    (cleanup_mel),
     .in_length  (cleanup_ok ? cleanup_mel_length : 5'd0),
@@ -383,42 +449,6 @@ module hte_lane (
     .out_count  (mel_count),
     .out_data   (mel_data),
     .out_end    (mel_end)
-  );
-
-  hte_lane_magsgn_packer #(
-    .IN_WIDTH  (32),
-    .MSB_FIRST (1'b0),
-    .PAD_ONES  (1'b0)
-  ) u_sigprop (
-    .clk        (datapath_clk),
-    .reset_n    (reset_n),
-    .clear      (code_start),
-    .in_valid   (refine_valid && advance),
-    .in_data    (refine_sigprop),
-    .in_length  (refine_sigprop_length),
-    .in_last    (refine_last),
-    .in_ready   (sigprop_in_ready),
-    .out_enable (sigprop_enable),
-    .out_count  (sigprop_count),
-    .out_data   (sigprop_data),
-    .out_end    (sigprop_end)
-  );
-
-  hte_lane_vlc_packer #(
-    .IN_WIDTH (16)
-  ) u_magref (
-    .clk        (datapath_clk),
-    .reset_n    (reset_n),
-    .clear      (code_start),
-    .in_valid   (refine_valid && advance),
-    .in_data    (refine_magref),
-    .in_length  (refine_magref_length),
-    .in_last    (refine_last),
-    .in_ready   (magref_in_ready),
-    .out_enable (magref_enable),
-    .out_count  (magref_count),
-    .out_data   (magref_data),
-    .out_end    (magref_end)
   );
 
   // writer

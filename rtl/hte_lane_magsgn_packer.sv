@@ -6,20 +6,22 @@
 // chunk marked last ends its block at a bit boundary held beside the bits; the
 // byte that reaches it is padded and the next block starts on a fresh byte.
 //
-// MagSgn pads with ones and never ends a block in 0xFF: a whole 0xFF that ends
-// exactly at the last bit is held back until more bits come, and dropped at the
-// block end. The others pad with zeros and follow a final 0xFF with 0x00. MEL
-// fills bytes from the most significant bit, so after an 0xFF its stuffed zero
-// comes first.
+// A whole 0xFF that ends exactly at the last bit is held back until more bits
+// or the block end come. MagSgn (pad_ones high) pads with ones and never ends a
+// block in 0xFF, so it drops that byte at the block end. SigProp and MEL pad
+// with zeros and follow a final 0xFF with 0x00. MEL fills bytes from the most
+// significant bit, so after an 0xFF its stuffed zero comes first. The choice of
+// padding only leaves the bytes' values, so the position loop is the same for
+// all three. pad_ones must only change while the packer is empty.
 module hte_lane_magsgn_packer #(
   parameter int IN_WIDTH = 32,
   parameter bit MSB_FIRST = 1'b0,
-  parameter bit PAD_ONES = 1'b1,
   localparam int LENGTH_BITS = $clog2(IN_WIDTH + 1)
 ) (
   input  logic                   clk,
   input  logic                   reset_n,
   input  logic                   clear,
+  input  logic                   pad_ones,
 
   input  logic                   in_valid,
   input  logic [IN_WIDTH-1:0]    in_data,
@@ -95,7 +97,7 @@ module hte_lane_magsgn_packer #(
       valid_bits = boundary - start[k];
       for (int i = 0; i < 8; i++) keep[i] = 6'(i) < valid_bits;
       plain[k] = compose(raw, short_byte[k]);
-      padded[k] = compose(PAD_ONES ? (raw | ~keep) : (raw & keep), short_byte[k]);
+      padded[k] = compose(pad_ones ? (raw | ~keep) : (raw & keep), short_byte[k]);
     end
   end
 
@@ -104,6 +106,7 @@ module hte_lane_magsgn_packer #(
   logic [3:0] final_byte;
   logic [3:0] available;
   logic [2:0] taken;
+  logic       ending;
   logic       resolved;
   logic [2:0] emit_count;
   logic [31:0] emit_data;
@@ -118,13 +121,9 @@ module hte_lane_magsgn_packer #(
     for (int k = 0; k < 4; k++) begin
       final_byte[k] = boundary_valid && !at_start && !seen && start[k+1] >= boundary;
       seen = seen || final_byte[k];
-      if (final_byte[k]) begin
-        // a final 0xFF at the fourth byte waits, so that its 0x00 fits next cycle
-        available[k] = PAD_ONES || k < 3 || padded[k] != 8'hff;
-      end else begin
-        available[k] = !seen && start[k+1] <= count
-                       && !(PAD_ONES && !boundary_valid && is_ff[k] && start[k+1] == count);
-      end
+      available[k] = final_byte[k]
+                     || (!seen && start[k+1] <= count
+                         && !(!boundary_valid && is_ff[k] && start[k+1] == count));
     end
 
     taken = 3'd0;
@@ -134,11 +133,20 @@ module hte_lane_magsgn_packer #(
     if (available == 4'hf) taken = 3'd4;
     if (!out_enable) taken = 3'd0;
 
+    // Without padding ones a final 0xFF leaves as it is and the block stays
+    // open at a boundary of zero, so the 0x00 after it goes out next cycle.
+    ending = 1'b0;
     resolved = 1'b0;
     for (int k = 0; k < 4; k++) begin
-      if (final_byte[k] && 3'(k) < taken) resolved = 1'b1;
+      if (final_byte[k] && 3'(k) < taken) begin
+        ending = 1'b1;
+        resolved = pad_ones || !is_ff[k] || start[k+1] != boundary;
+      end
     end
-    if (at_start && out_enable) resolved = 1'b1;
+    if (at_start && out_enable) begin
+      ending = 1'b1;
+      resolved = 1'b1;
+    end
 
     emit_data = 32'd0;
     emit_count = taken;
@@ -146,21 +154,16 @@ module hte_lane_magsgn_packer #(
       emit_data[8*k +: 8] = final_byte[k] ? padded[k] : plain[k];
     end
     for (int k = 0; k < 4; k++) begin
-      if (final_byte[k] && 3'(k) < taken && padded[k] == 8'hff) begin
-        if (PAD_ONES) begin
-          emit_count = 3'(k);
-        end else begin
-          emit_count = 3'(k + 2);
-          if (k < 3) emit_data[8*(k+1) +: 8] = 8'h00;
-        end
+      if (pad_ones && final_byte[k] && 3'(k) < taken && padded[k] == 8'hff) begin
+        emit_count = 3'(k);
       end
     end
     if (at_start) begin
-      emit_count = (!PAD_ONES && last_ff && out_enable) ? 3'd1 : 3'd0;
+      emit_count = (!pad_ones && last_ff && out_enable) ? 3'd1 : 3'd0;
       emit_data = 32'd0;
     end
 
-    consumed = resolved ? boundary : start[taken];
+    consumed = ending ? boundary : start[taken];
     case (taken)
       3'd1:    next_last_ff = is_ff[0];
       3'd2:    next_last_ff = is_ff[1];
@@ -227,10 +230,9 @@ module hte_lane_magsgn_packer #(
       if (take && in_last) begin
         boundary_valid <= 1'b1;
         boundary <= count + take_length - consumed;
-      end else if (resolved) begin
-        boundary_valid <= 1'b0;
       end else begin
         boundary <= boundary - consumed;
+        if (resolved) boundary_valid <= 1'b0;
       end
       out_count <= emit_count;
       out_data <= emit_data;

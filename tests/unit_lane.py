@@ -4,9 +4,11 @@
 The packer testbenches check the forward packer (MagSgn, SigProp and MEL tails)
 and the reverse packer against bit-serial references. The lane testbench takes
 bands of ten blocks (noise, sparse, flat, large magnitudes, ramps, isolated
-quads, mixed), coded by model.ht_block at planes 0 to 12, and squeezed bands
-whose SigProp or MagRef bytes end near the buffer's end, as quad pairs in the
-store's two scan orders with random input gaps. It compares the lengths,
+quads, mixed), coded by model.ht_block at planes 0 to 12, squeezed bands
+whose SigProp or MagRef bytes end near the buffer's end, and bands whose last
+cleanup block still has MagSgn bytes in the forward packer when the first
+refinement strings are ready, as quad pairs in the store's two scan orders
+with random input gaps. It compares the lengths,
 totals, fit flags and every buffer byte that a valid candidate sends, read back
 through the output ports."""
 
@@ -268,6 +270,19 @@ def squeezed_blocks(rng, plane, quantity, target):
     raise RuntimeError(f"no squeezed band for {quantity} bytes {target} at plane {plane}")
 
 
+def handover_blocks(rng, plane):
+    """Refinement members and MagRef bits from the first stripe of block 0, and a
+    last cleanup block whose MagSgn strings are long runs of ones, so that the
+    forward packer still holds MagSgn bytes when the refinement scan begins."""
+    low = 1 << plane
+    blocks = [dense_block(rng, height, width, plane, 0.5, 2 * low) for height, width in SIZES[:3]]
+    blocks += [sparse_block(rng, height, width, 4 * low, 0.05) for height, width in SIZES[3:9]]
+    height, width = SIZES[9]
+    top = 14 - plane
+    blocks.append([[-(low << rng.randint(top - 1, top)) for _ in range(width)] for _ in range(height)])
+    return blocks
+
+
 def cases(rng, count):
     kinds = ["noise", "sparse", "flat", "large", "ramp", "mixed", "zero", "isolated"]
     for number in range(count):
@@ -281,6 +296,8 @@ def cases(rng, count):
     for name, quantity, target in SQUEEZES:
         for plane in (4, 6):
             yield f"{name}-{plane}", plane, squeezed_blocks(rng, plane, quantity, target)
+    for plane in (1, 3, 5):
+        yield f"handover-{plane}", plane, handover_blocks(rng, plane)
 
 
 FLAG_NAMES = {
@@ -379,6 +396,12 @@ def main():
         for line in lines:
             if line.startswith(("ok ", "FAIL", "band ")) or "pairs in" in line:
                 print(line)
+        # a handover band must keep refinement strings waiting on MagSgn bytes
+        for line in lines:
+            words = line.split()
+            if line.startswith("ok ") and "(handover-" in line and words[-1] == "0":
+                print(f"FAIL {line}: the forward packer was empty when refinement began")
+                failed += 1
         for line in lines:
             words = line.split()
             if len(words) == 4 and words[1:4:2] == ["passed,", "failed"]:

@@ -70,6 +70,15 @@ module tb_lane;
 
   always #5 clk = ~clk;
 
+  // cycles in which refinement strings wait on MagSgn bits still in the splitter or the forward packer
+  int handover_cycles = 0;
+
+  always @(posedge clk) begin
+    if (dut.refine_valid && !dut.forward_refine && (dut.split_active || dut.u_forward.count != 6'd0)) begin
+      handover_cycles++;
+    end
+  end
+
   // the store's side of the credits
   int credits = 8;
   int credit_errors = 0;
@@ -207,6 +216,7 @@ module tb_lane;
       @(negedge clk);
       code_start = 1'b0;
       start_cycle = cycles_total;
+      handover_cycles = 0;
       fork
         send_pairs();
         begin
@@ -285,8 +295,8 @@ module tb_lane;
 
       if (errors == 0) begin
         bands_passed++;
-        $display("ok   band %0d (%s) plane %0d, %0d pairs in %0d cycles", band, label, plane,
-                 pair_count, done_cycle - start_cycle);
+        $display("ok   band %0d (%s) plane %0d, %0d pairs in %0d cycles, handover %0d", band, label, plane,
+                 pair_count, done_cycle - start_cycle, handover_cycles);
       end else begin
         bands_failed++;
         $display("FAIL band %0d (%s) plane %0d: %0d errors", band, label, plane, errors);

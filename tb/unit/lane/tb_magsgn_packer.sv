@@ -24,12 +24,12 @@ module tb_magsgn_packer #(
 
   hte_lane_magsgn_packer #(
     .IN_WIDTH  (32),
-    .MSB_FIRST (MSB_FIRST),
-    .PAD_ONES  (PAD_ONES)
+    .MSB_FIRST (MSB_FIRST)
   ) dut (
     .clk        (clk),
     .reset_n    (reset_n),
     .clear      (1'b0),
+    .pad_ones   (PAD_ONES),
     .in_valid   (in_valid),
     .in_data    (in_data),
     .in_length  (in_length),
