@@ -426,7 +426,7 @@ module hte_lane_refine (
     end
   end
 
-  // joining stage: the signs follow the member bits
+  // strings out, the signs after the member bits, without a register of their own
   logic [31:0] sigprop_bits;
   logic [5:0]  sigprop_length;
   logic [4:0]  magref_length;
@@ -444,24 +444,11 @@ module hte_lane_refine (
     end
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      out_valid <= 1'b0;
-    end else if (band_start) begin
-      out_valid <= 1'b0;
-    end else if (advance) begin
-      out_valid <= p_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance && p_valid) begin
-      out_last <= p_last;
-      out_sigprop <= sigprop_bits;
-      out_sigprop_length <= sigprop_length;
-      out_magref <= p_magref_bits;
-      out_magref_length <= magref_length;
-    end
-  end
+  assign out_valid = p_valid;
+  assign out_last = p_last;
+  assign out_sigprop = sigprop_bits;
+  assign out_sigprop_length = sigprop_length;
+  assign out_magref = p_magref_bits;
+  assign out_magref_length = magref_length;
 
 endmodule

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Unit tests of the coding lane.
 
-The packer testbenches check the forward packer (MagSgn, SigProp and MEL tails)
-and the reverse packer against bit-serial references. The lane testbench takes
+The packer testbenches check the forward packer (MagSgn, SigProp and MEL tails,
+and MagSgn turning to SigProp) and the reverse packer against bit-serial
+references. The lane testbench takes
 bands of ten blocks (noise, sparse, flat, large magnitudes, ramps, isolated
 quads, mixed), coded by model.ht_block at planes 0 to 12, squeezed bands
 whose SigProp or MagRef bytes end near the buffer's end, and bands whose last
@@ -336,6 +337,7 @@ PACKER_BENCHES = [
     ("magsgn", "tb_magsgn_packer", ["-GMODE=0"], ["rtl/hte_lane_magsgn_packer.sv", "tb/unit/lane/tb_magsgn_packer.sv"]),
     ("sigprop", "tb_magsgn_packer", ["-GMODE=1"], ["rtl/hte_lane_magsgn_packer.sv", "tb/unit/lane/tb_magsgn_packer.sv"]),
     ("mel", "tb_magsgn_packer", ["-GMODE=2"], ["rtl/hte_lane_magsgn_packer.sv", "tb/unit/lane/tb_magsgn_packer.sv"]),
+    ("turn", "tb_magsgn_packer", ["-GMODE=3"], ["rtl/hte_lane_magsgn_packer.sv", "tb/unit/lane/tb_magsgn_packer.sv"]),
     ("reverse", "tb_vlc_packer", [], ["rtl/hte_lane_vlc_packer.sv", "tb/unit/lane/tb_vlc_packer.sv"]),
 ]
 
@@ -375,6 +377,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--gaps", type=int, default=20, help="percent of cycles without a quad pair")
     parser.add_argument("--packer-seeds", type=int, default=3)
+    parser.add_argument("--timeout", type=int, default=1200, help="seconds for the lane testbench")
     arguments = parser.parse_args()
 
     BUILD.mkdir(parents=True, exist_ok=True)
@@ -390,9 +393,19 @@ def main():
     if binary is None:
         failed += 1
     else:
-        result = subprocess.run([str(binary), f"+cases={path}", f"+seed={arguments.seed}",
-                                 f"+gaps={arguments.gaps}"], capture_output=True, text=True)
-        lines = [line for line in result.stdout.splitlines() if not line.startswith("- ")]
+        # a lane that stops taking pairs hangs the testbench, so a run that outlasts this fails
+        try:
+            result = subprocess.run([str(binary), f"+cases={path}", f"+seed={arguments.seed}",
+                                     f"+gaps={arguments.gaps}"], capture_output=True, text=True,
+                                    timeout=arguments.timeout)
+            output = result.stdout
+        except subprocess.TimeoutExpired as expired:
+            output = expired.stdout or ""
+            if isinstance(output, bytes):
+                output = output.decode()
+            output += "\nFAIL the lane testbench did not finish\n"
+            failed += 1
+        lines = [line for line in output.splitlines() if not line.startswith("- ")]
         for line in lines:
             if line.startswith(("ok ", "FAIL", "band ")) or "pairs in" in line:
                 print(line)

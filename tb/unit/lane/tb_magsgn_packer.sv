@@ -1,5 +1,6 @@
 // Random test of the forward packer against a bit-serial reference.
-// MODE 0 packs MagSgn, 1 SigProp, 2 MEL.
+// MODE 0 packs MagSgn, 1 SigProp, 2 MEL, and 3 MagSgn and then SigProp, with the
+// padding turned once the MagSgn bytes have all left, as the lane does.
 module tb_magsgn_packer #(
   parameter int MODE = 0
 );
@@ -8,7 +9,7 @@ module tb_magsgn_packer #(
   timeprecision 1ps;
 
   localparam bit MSB_FIRST = MODE == 2;
-  localparam bit PAD_ONES = MODE == 0;
+  bit pad_ones = MODE == 0 || MODE == 3;
 
   logic        clk = 1'b0;
   logic        reset_n = 1'b0;
@@ -29,7 +30,7 @@ module tb_magsgn_packer #(
     .clk        (clk),
     .reset_n    (reset_n),
     .clear      (1'b0),
-    .pad_ones   (PAD_ONES),
+    .pad_ones   (pad_ones),
     .in_valid   (in_valid),
     .in_data    (in_data),
     .in_length  (in_length),
@@ -66,7 +67,7 @@ module tb_magsgn_packer #(
   endtask
 
   task automatic ref_finish();
-    if (PAD_ONES) begin
+    if (pad_ones) begin
       if (ref_count != 0) begin
         ref_value |= ((1 << (ref_capacity - ref_count)) - 1) << ref_count;
         ref_emit();
@@ -133,21 +134,27 @@ module tb_magsgn_packer #(
       words = $urandom_range(0, 40);
       mode = $urandom_range(0, 4);
       bits_sent = 0;
+      if (MODE == 3 && segment == 200) begin
+        @(negedge clk);
+        out_enable = 1'b1;
+        while (produced_ends.size() != expected_ends.size()) @(negedge clk);
+        pad_ones = 1'b0;
+      end
       for (int w = 0; w < words; w++) begin
         logic [31:0] value;
         int          length;
         length = (mode == 0) ? $urandom_range(0, 32) : (mode == 1) ? 32 : $urandom_range(0, 9);
         value = (mode == 3 || $urandom_range(0, 3) == 0) ? 32'hffff_ffff : $urandom();
         if (mode == 4) value = $urandom_range(0, 1) ? 32'hffff_ffff : 32'h7fff_ffff;
-        if (!PAD_ONES && w == words - 1 && bits_sent + length == 0) length = 8;
+        if (!pad_ones && w == words - 1 && bits_sent + length == 0) length = 8;
         send(value, length, w == words - 1);
         for (int b = 0; b < length; b++) ref_bit(value[b]);
         bits_sent += length;
         if ($urandom_range(0, 4) == 0) @(negedge clk);
       end
       if (words == 0) begin
-        send(32'd0, PAD_ONES ? 0 : 8, 1'b1);
-        if (!PAD_ONES) for (int b = 0; b < 8; b++) ref_bit(1'b0);
+        send(32'd0, pad_ones ? 0 : 8, 1'b1);
+        if (!pad_ones) for (int b = 0; b < 8; b++) ref_bit(1'b0);
       end
       ref_finish();
     end
