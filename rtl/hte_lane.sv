@@ -81,29 +81,16 @@ module hte_lane (
 
   assign queue_pop = advance && queue_valid;
 
-  // queue head register
-  logic         a_valid;
-  logic [127:0] a_data;
-  logic [3:0]   a_block;
-  logic         a_scan;
-  logic         a_first;
-  logic         a_last;
+  // queue head
+  // The decode reads the queue's head entry directly, so the queue's own
+  // entry flops serve as the head register.
+  logic [127:0] head_data;
+  logic [3:0]   head_block;
+  logic         head_scan;
+  logic         head_first;
+  logic         head_last;
 
-  always_ff @(posedge datapath_clk or negedge reset_n) begin
-    if (!reset_n) begin
-      a_valid <= 1'b0;
-    end else if (code_start) begin
-      a_valid <= 1'b0;
-    end else if (advance) begin
-      a_valid <= queue_valid;
-    end
-  end
-
-  always_ff @(posedge datapath_clk) begin
-    if (queue_pop) begin
-      {a_last, a_first, a_scan, a_block, a_data} <= queue_entry;
-    end
-  end
+  assign {head_last, head_first, head_scan, head_block, head_data} = queue_entry;
 
   // sample decode
   logic [7:0]       decoded_significant;
@@ -113,7 +100,7 @@ module hte_lane (
   logic [7:0]       decoded_sign;
 
   hte_lane_decode u_decode (
-    .pair_data   (a_data),
+    .pair_data   (head_data),
     .plane       (plane),
     .significant (decoded_significant),
     .exponent    (decoded_exponent),
@@ -140,16 +127,16 @@ module hte_lane (
     end else if (code_start) begin
       b_valid <= 1'b0;
     end else if (advance) begin
-      b_valid <= a_valid;
+      b_valid <= queue_valid;
     end
   end
 
   always_ff @(posedge datapath_clk) begin
-    if (advance && a_valid) begin
-      b_block <= a_block;
-      b_scan <= a_scan;
-      b_first <= a_first;
-      b_last <= a_last;
+    if (queue_pop) begin
+      b_block <= head_block;
+      b_scan <= head_scan;
+      b_first <= head_first;
+      b_last <= head_last;
       b_significant <= decoded_significant;
       b_exponent <= decoded_exponent;
       for (int n = 0; n < 8; n++) begin
