@@ -1,15 +1,18 @@
 #!/usr/bin/env python3
 """Unit tests of the coding lane.
 
-The packer testbenches check the forward packer (MagSgn, SigProp and MEL tails)
-and the reverse packer against bit-serial references. The writer testbench feeds
-random streams to the writer's five packer ports, once with random byte counts and
-once with four bytes a cycle from every packer, which keeps port A busy and both
-write queues full, and checks the buffer layout, lengths and fit flags. The lane testbench takes
+The packer testbenches check the forward packer (MagSgn, SigProp and MEL tails,
+and MagSgn turning to SigProp) and the reverse packer against bit-serial
+references. The writer testbench feeds random streams to the writer's five
+packer ports, once with random byte counts and once with four bytes a cycle
+from every packer, which keeps port A busy and both write queues full, and
+checks the buffer layout, lengths and fit flags. The lane testbench takes
 bands of ten blocks (noise, sparse, flat, large magnitudes, ramps, isolated
-quads, mixed), coded by model.ht_block at planes 0 to 12, and squeezed bands
-whose SigProp or MagRef bytes end near the buffer's end, as quad pairs in the
-store's two scan orders with random input gaps. It compares the lengths,
+quads, mixed), coded by model.ht_block at planes 0 to 12, squeezed bands
+whose SigProp or MagRef bytes end near the buffer's end, and bands whose last
+cleanup block still has MagSgn bytes in the forward packer when the first
+refinement strings are ready, as quad pairs in the store's two scan orders
+with random input gaps. It compares the lengths,
 totals, fit flags and every buffer byte that a valid candidate sends, read back
 through the output ports."""
 
@@ -271,6 +274,19 @@ def squeezed_blocks(rng, plane, quantity, target):
     raise RuntimeError(f"no squeezed band for {quantity} bytes {target} at plane {plane}")
 
 
+def handover_blocks(rng, plane):
+    """Refinement members and MagRef bits from the first stripe of block 0, and a
+    last cleanup block whose MagSgn strings are long runs of ones, so that the
+    forward packer still holds MagSgn bytes when the refinement scan begins."""
+    low = 1 << plane
+    blocks = [dense_block(rng, height, width, plane, 0.5, 2 * low) for height, width in SIZES[:3]]
+    blocks += [sparse_block(rng, height, width, 4 * low, 0.05) for height, width in SIZES[3:9]]
+    height, width = SIZES[9]
+    top = 14 - plane
+    blocks.append([[-(low << rng.randint(top - 1, top)) for _ in range(width)] for _ in range(height)])
+    return blocks
+
+
 def cases(rng, count):
     kinds = ["noise", "sparse", "flat", "large", "ramp", "mixed", "zero", "isolated"]
     for number in range(count):
@@ -284,6 +300,8 @@ def cases(rng, count):
     for name, quantity, target in SQUEEZES:
         for plane in (4, 6):
             yield f"{name}-{plane}", plane, squeezed_blocks(rng, plane, quantity, target)
+    for plane in (1, 3, 5):
+        yield f"handover-{plane}", plane, handover_blocks(rng, plane)
 
 
 FLAG_NAMES = {
@@ -322,6 +340,7 @@ PACKER_BENCHES = [
     ("magsgn", "tb_magsgn_packer", ["-GMODE=0"], ["rtl/hte_lane_magsgn_packer.sv", "tb/unit/lane/tb_magsgn_packer.sv"]),
     ("sigprop", "tb_magsgn_packer", ["-GMODE=1"], ["rtl/hte_lane_magsgn_packer.sv", "tb/unit/lane/tb_magsgn_packer.sv"]),
     ("mel", "tb_magsgn_packer", ["-GMODE=2"], ["rtl/hte_lane_magsgn_packer.sv", "tb/unit/lane/tb_magsgn_packer.sv"]),
+    ("turn", "tb_magsgn_packer", ["-GMODE=3"], ["rtl/hte_lane_magsgn_packer.sv", "tb/unit/lane/tb_magsgn_packer.sv"]),
     ("reverse", "tb_vlc_packer", [], ["rtl/hte_lane_vlc_packer.sv", "tb/unit/lane/tb_vlc_packer.sv"]),
 ]
 
@@ -386,6 +405,7 @@ def main():
     parser.add_argument("--gaps", type=int, default=20, help="percent of cycles without a quad pair")
     parser.add_argument("--packer-seeds", type=int, default=3)
     parser.add_argument("--writer-seeds", type=int, default=2)
+    parser.add_argument("--timeout", type=int, default=1200, help="seconds for the lane testbench")
     arguments = parser.parse_args()
 
     BUILD.mkdir(parents=True, exist_ok=True)
@@ -404,12 +424,28 @@ def main():
     if binary is None:
         failed += 1
     else:
-        result = subprocess.run([str(binary), f"+cases={path}", f"+seed={arguments.seed}",
-                                 f"+gaps={arguments.gaps}"], capture_output=True, text=True)
-        lines = [line for line in result.stdout.splitlines() if not line.startswith("- ")]
+        # a lane that stops taking pairs hangs the testbench, so a run that outlasts this fails
+        try:
+            result = subprocess.run([str(binary), f"+cases={path}", f"+seed={arguments.seed}",
+                                     f"+gaps={arguments.gaps}"], capture_output=True, text=True,
+                                    timeout=arguments.timeout)
+            output = result.stdout
+        except subprocess.TimeoutExpired as expired:
+            output = expired.stdout or ""
+            if isinstance(output, bytes):
+                output = output.decode()
+            output += "\nFAIL the lane testbench did not finish\n"
+            failed += 1
+        lines = [line for line in output.splitlines() if not line.startswith("- ")]
         for line in lines:
             if line.startswith(("ok ", "FAIL", "band ")) or "pairs in" in line:
                 print(line)
+        # a handover band must keep refinement strings waiting on MagSgn bytes
+        for line in lines:
+            words = line.split()
+            if line.startswith("ok ") and "(handover-" in line and words[-1] == "0":
+                print(f"FAIL {line}: the forward packer was empty when refinement began")
+                failed += 1
         for line in lines:
             words = line.split()
             if len(words) == 4 and words[1:4:2] == ["passed,", "failed"]:
