@@ -83,8 +83,8 @@ module hte_dwt (
   logic [1:0][7:0]  level1_address;
   logic [1:0][63:0] level1_data;
   logic             pair_valid;
-  logic [1:0][15:0] pair_low;
-  logic [1:0][15:0] pair_high;
+  logic [1:0][11:0] pair_low;
+  logic [1:0][11:0] pair_high;
   logic             pair_first;
   logic             pair_last;
   logic [13:0]      pair_tag;
@@ -114,15 +114,15 @@ module hte_dwt (
     .pair_tag           (pair_tag)
   );
 
-  // level-1 horizontal lifting
+  // level-1 horizontal lifting, whose values stay within 12 bits
   logic                  lifted_valid;
-  logic [1:0][1:0][15:0] lifted_low;
-  logic [1:0][1:0][15:0] lifted_high;
+  logic [1:0][1:0][11:0] lifted_low;
+  logic [1:0][1:0][11:0] lifted_high;
   logic [5:0]            lifted_column;
   logic                  lifted_last;
   logic [13:0]           lifted_tag;
 
-  hte_dwt_horizontal #(.TAG_BITS(14)) u_horizontal (
+  hte_dwt_horizontal #(.WIDTH(12), .TAG_BITS(14)) u_horizontal (
     .clk        (clk),
     .reset_n    (reset_n),
     .in_valid   (pair_valid),
@@ -155,9 +155,11 @@ module hte_dwt (
       write_row[p] = row[2:0];
       write_column[p] = lifted_column;
     end
-    write_data[0] = lifted_high[0];
-    write_data[1] = lifted_low[1];
-    write_data[2] = lifted_high[1];
+    for (int c = 0; c < 2; c++) begin
+      write_data[0][16*c +: 16] = 16'(signed'(lifted_high[0][c]));
+      write_data[1][16*c +: 16] = 16'(signed'(lifted_low[1][c]));
+      write_data[2][16*c +: 16] = 16'(signed'(lifted_high[1][c]));
+    end
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -173,15 +175,16 @@ module hte_dwt (
   end
 
   // LL1 into the first ring
-  logic [1:0]       first_push;
-  logic [7:0]       first_push_address;
-  logic [63:0]      first_push_data;
-  logic [1:0]       first_ring_valid;
-  logic [1:0][7:0]  first_ring_address;
-  logic [1:0][63:0] first_ring_data;
-  logic [1:0]       first_ring_grant;
+  logic [1:0]            first_push;
+  logic [7:0]            first_push_address;
+  logic [3:0][11:0]      first_push_data;
+  logic [1:0][3:0][11:0] first_ring_head;
+  logic [1:0]            first_ring_valid;
+  logic [1:0][7:0]       first_ring_address;
+  logic [1:0][63:0]      first_ring_data;
+  logic [1:0]            first_ring_grant;
 
-  hte_dwt_ring_packer #(.BASE(8'd96), .ROW_WORDS(16)) u_packer (
+  hte_dwt_ring_packer #(.WIDTH(12), .BASE(8'd96), .ROW_WORDS(16)) u_packer (
     .clk          (clk),
     .pair_valid   (lifted_valid),
     .pair_data    (lifted_low[0]),
@@ -195,7 +198,7 @@ module hte_dwt (
   // A memory frees a cycle for this ring at least every six cycles, and the
   // packer fills a word for it at most every eight, so one word of room is enough.
   for (genvar m = 0; m < 2; m++) begin : g_ring
-    hte_dwt_write_queue #(.DEPTH(1)) u_queue (
+    hte_dwt_write_queue #(.DATA_BITS(48), .DEPTH(1)) u_queue (
       .clk          (clk),
       .reset_n      (reset_n),
       .push         (first_push[m]),
@@ -203,9 +206,13 @@ module hte_dwt (
       .push_data    (first_push_data),
       .head_valid   (first_ring_valid[m]),
       .head_address (first_ring_address[m]),
-      .head_data    (first_ring_data[m]),
+      .head_data    (first_ring_head[m]),
       .pop          (first_ring_grant[m])
     );
+
+    for (genvar c = 0; c < 4; c++) begin : g_column
+      assign first_ring_data[m][16*c +: 16] = 16'(signed'(first_ring_head[m][c]));
+    end
   end
 
   // level-2 job for each buffered LL1 row pair, and the tile's closing row

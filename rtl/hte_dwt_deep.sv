@@ -5,6 +5,9 @@
 // row kept from the job before, eight columns a step, and writes the new high
 // row back. Every access goes to both memories at one address, so a step waits
 // until both are free. The steps are paced to what write port 3 can carry.
+// Level-2 and level-3 values stay within 13 bits, and the rows are held at
+// that width. The predict step works in place on the odd row, and the update
+// step runs as the old high row returns.
 module hte_dwt_deep (
   input  logic             clk,
   input  logic             reset_n,
@@ -44,6 +47,7 @@ module hte_dwt_deep (
   localparam logic [2:0] OP_WRITE = 3'd3;
   localparam logic [2:0] OP_HIGH = 3'd4;
   localparam int JOB_BITS = 16;
+  localparam int WIDTH = 13;
 
   // job queues, level 3 first
   logic [JOB_BITS-1:0] post_job;
@@ -143,7 +147,16 @@ module hte_dwt_deep (
 
   assign ring_row_base = ring_base + 8'(op_slot) * ring_words;
 
-  logic [1:0][63:0] high_word;
+  logic [7:0][WIDTH-1:0] even_row;
+  logic [7:0][WIDTH-1:0] high_row;
+  logic [7:0][WIDTH-1:0] updated_high;
+  logic [1:0][63:0]      high_word;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      high_word[c / 4][16 * (c % 4) +: 16] = 16'(signed'(updated_high[c]));
+    end
+  end
 
   always_comb begin
     request_valid = job_valid;
@@ -163,7 +176,7 @@ module hte_dwt_deep (
   end
 
   // sequence of a step: previous, odd and next rows, write of the last step's
-  // high row, then this step's high row
+  // high row, then this step's old high row
   logic granted;
   logic last_step;
 
@@ -233,43 +246,42 @@ module hte_dwt_deep (
     return_last <= {return_last[2:1], last_step};
   end
 
-  logic [7:0][15:0] returned;
-  logic [7:0][15:0] previous_row;
-  logic [7:0][15:0] odd_row;
-  logic [7:0][15:0] next_row;
+  logic [7:0][WIDTH-1:0] returned;
 
-  assign returned = {read_data[1], read_data[0]};
-
-  always_ff @(posedge clk) begin
-    if (return_valid[3]) begin
-      case (return_op[3])
-        OP_PREVIOUS: previous_row <= returned;
-        OP_ODD: odd_row <= returned;
-        OP_NEXT: next_row <= returned;
-        default: ;
-      endcase
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      returned[c] = read_data[c / 4][16 * (c % 4) +: WIDTH];
     end
   end
 
-  // predict step
-  logic             predicted_valid;
-  logic [7:0][15:0] predicted_even;
-  logic [7:0][15:0] predicted_high;
-  logic [7:0][15:0] predicted_high_before;
-  logic             predicted_first;
-  logic             predicted_last;
-  logic [13:0]      predicted_tag;
-  logic             predict;
+  // predict step in place on the odd row
+  logic lift;
+  logic next_return;
 
-  assign predict = return_valid[3] && return_op[3] == OP_HIGH;
+  assign lift = return_valid[3] && return_op[3] == OP_HIGH;
+  assign next_return = return_valid[3] && return_op[3] == OP_NEXT;
+
+  always_ff @(posedge clk) begin
+    if (return_valid[3] && return_op[3] == OP_PREVIOUS) begin
+      even_row <= returned;
+    end
+    if (return_valid[3] && return_op[3] == OP_ODD) begin
+      high_row <= returned;
+    end
+    if (next_return) begin
+      for (int c = 0; c < 8; c++) begin
+        logic signed [WIDTH:0] sum;
+        sum = (WIDTH+1)'(signed'(even_row[c])) + (WIDTH+1)'(signed'(returned[c]));
+        high_row[c] <= high_row[c] - WIDTH'(sum >>> 1);
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      predicted_valid <= 1'b0;
       high_ready <= 1'b0;
     end else begin
-      predicted_valid <= predict;
-      if (predict) begin
+      if (lift) begin
         high_ready <= 1'b1;
       end else if (granted && op == OP_WRITE) begin
         high_ready <= 1'b0;
@@ -277,77 +289,68 @@ module hte_dwt_deep (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (predict) begin
-      for (int c = 0; c < 8; c++) begin
-        logic signed [16:0] sum;
-        logic [15:0] high;
-        sum = 17'(signed'(previous_row[c])) + 17'(signed'(next_row[c]));
-        high = odd_row[c] - 16'(sum >>> 1);
-        predicted_high[c] <= high;
-        predicted_high_before[c] <= job_first ? high : returned[c];
-      end
-      predicted_even <= previous_row;
-      predicted_first <= return_first[3];
-      predicted_last <= return_last[3];
-      predicted_tag <= {job_level, job_row, job_half, job_done, job_final};
-    end
-  end
-
-  assign high_word = predicted_high;
-
-  // update step
-  logic [7:0][15:0] updated_low;
-  logic [7:0][15:0] updated_high;
-  logic             updated_first;
-  logic             updated_last;
-  logic [13:0]      updated_tag;
-  logic [3:0]       serial;
+  // update step when the old high row returns
+  logic                  pair_valid;
+  logic [7:0][WIDTH-1:0] updated_low;
+  logic                  updated_first;
+  logic                  updated_last;
+  logic [13:0]           updated_tag;
+  logic [3:0]            serial;
 
   always_ff @(posedge clk) begin
     if (pair_valid) begin
       updated_low[5:0] <= updated_low[7:2];
-      updated_high[5:0] <= updated_high[7:2];
     end
-    if (predicted_valid) begin
+    if (lift) begin
       for (int c = 0; c < 8; c++) begin
-        logic signed [17:0] sum;
-        sum = 18'(signed'(predicted_high_before[c])) + 18'(signed'(predicted_high[c])) + 18'sd2;
-        updated_low[c] <= predicted_even[c] + 16'(sum >>> 2);
+        logic signed [WIDTH+1:0] sum;
+        sum = (WIDTH+2)'(signed'(job_first ? high_row[c] : returned[c]))
+            + (WIDTH+2)'(signed'(high_row[c])) + (WIDTH+2)'(2);
+        updated_low[c] <= even_row[c] + WIDTH'(sum >>> 2);
       end
-      updated_high <= predicted_high;
-      updated_first <= predicted_first;
-      updated_last <= predicted_last;
-      updated_tag <= predicted_tag;
+      updated_high <= high_row;
+      updated_first <= return_first[3];
+      updated_last <= return_last[3];
+      updated_tag <= {job_level, job_row, job_half, job_done, job_final};
     end
   end
 
   // four pairs to the horizontal lifting, one bit a pair
-  logic pair_valid;
+  logic [1:0][WIDTH-1:0] pair_high;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       serial <= 4'd0;
     end else begin
-      serial <= {serial[2:0], predicted_valid};
+      serial <= {serial[2:0], lift};
     end
   end
 
   assign pair_valid = serial != 4'd0;
 
-  logic                  lifted_valid;
-  logic [1:0][1:0][15:0] lifted_low;
-  logic [1:0][1:0][15:0] lifted_high;
-  logic [5:0]            lifted_column;
-  logic                  lifted_last;
-  logic [13:0]           lifted_tag;
+  // The high row stays in place until the next step writes it back.
+  always_comb begin
+    pair_high = updated_high[1:0];
+    for (int k = 1; k < 4; k++) begin
+      if (serial[k]) begin
+        pair_high = updated_high[2*k +: 2];
+      end
+    end
+  end
 
-  hte_dwt_horizontal #(.TAG_BITS(14)) u_horizontal (
+  logic                        lifted_valid;
+  logic [1:0][1:0][WIDTH-1:0] lifted_low;
+  logic [1:0][1:0][WIDTH-1:0] lifted_high;
+  logic [5:0]                  lifted_column;
+  logic                        lifted_last;
+  logic [13:0]                 lifted_tag;
+
+  hte_dwt_horizontal #(.WIDTH(WIDTH), .TAG_BITS(14)) u_horizontal (
     .clk        (clk),
     .reset_n    (reset_n),
     .in_valid   (pair_valid),
-    .in_even    ({updated_high[0], updated_low[0]}),
-    .in_odd     ({updated_high[1], updated_low[1]}),
+    .in_even    ({pair_high[0], updated_low[0]}),
+    .in_odd     ({pair_high[1], updated_low[1]}),
     .in_first   (updated_first && serial[0]),
     .in_last    (updated_last && serial[3]),
     .in_tag     (updated_tag),
@@ -384,14 +387,17 @@ module hte_dwt_deep (
   assign out_block_row = out_level ? {2'b00, out_row[0]} : {1'b0, out_row[1:0]};
 
   // level-2 low band to the level-3 row buffers
-  logic [1:0]  ring_push;
-  logic [7:0]  ring_push_address;
-  logic [63:0] ring_push_data;
+  localparam int RING_WIDTH = 12;
 
-  hte_dwt_ring_packer #(.BASE(8'd176), .ROW_WORDS(8)) u_packer (
+  logic [1:0]                       ring_push;
+  logic [7:0]                       ring_push_address;
+  logic [3:0][RING_WIDTH-1:0]       ring_push_data;
+  logic [1:0][3:0][RING_WIDTH-1:0]  ring_head;
+
+  hte_dwt_ring_packer #(.WIDTH(RING_WIDTH), .BASE(8'd176), .ROW_WORDS(8)) u_packer (
     .clk          (clk),
     .pair_valid   (lifted_valid && !out_level),
-    .pair_data    (lifted_low[0]),
+    .pair_data    ({RING_WIDTH'(lifted_low[0][1]), RING_WIDTH'(lifted_low[0][0])}),
     .pair_column  (lifted_column),
     .slot         (out_row[1:0]),
     .push         (ring_push),
@@ -399,8 +405,10 @@ module hte_dwt_deep (
     .push_data    (ring_push_data)
   );
 
+  // A word goes to each memory every other step, and a step cannot take its
+  // high-row read while a ring write waits, so one word of room is enough.
   for (genvar m = 0; m < 2; m++) begin : g_ring
-    hte_dwt_write_queue #(.DEPTH(2)) u_queue (
+    hte_dwt_write_queue #(.DATA_BITS(4 * RING_WIDTH), .DEPTH(1)) u_queue (
       .clk          (clk),
       .reset_n      (reset_n),
       .push         (ring_push[m]),
@@ -408,9 +416,13 @@ module hte_dwt_deep (
       .push_data    (ring_push_data),
       .head_valid   (ring_valid[m]),
       .head_address (ring_address[m]),
-      .head_data    (ring_data[m]),
+      .head_data    (ring_head[m]),
       .pop          (ring_grant[m])
     );
+
+    for (genvar c = 0; c < 4; c++) begin : g_column
+      assign ring_data[m][16*c +: 16] = 16'(signed'(ring_head[m][c]));
+    end
   end
 
   // level-3 job once a level-2 low row is buffered
@@ -437,7 +449,7 @@ module hte_dwt_deep (
   end
 
   // half-quads for write port 3
-  localparam int ENTRY_BITS = 47;
+  localparam int ENTRY_BITS = 2 * WIDTH + 15;
 
   logic [3:0]                 output_push;
   logic [3:0][ENTRY_BITS-1:0] output_entry;
@@ -463,7 +475,10 @@ module hte_dwt_deep (
     .empty      (output_empty)
   );
 
-  logic write_done;
+  logic                  write_done;
+  logic [1:0][WIDTH-1:0] write_pair;
+
+  assign write_data = {16'(signed'(write_pair[1])), 16'(signed'(write_pair[0]))};
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -481,14 +496,14 @@ module hte_dwt_deep (
 
   always_ff @(posedge clk) begin
     if (output_valid) begin
-      {write_data, write_block, write_row, write_column, write_half} <= output_head[ENTRY_BITS-1:1];
+      {write_pair, write_block, write_row, write_column, write_half} <= output_head[ENTRY_BITS-1:1];
     end
     level2_done_half <= write_half;
     level3_done_half <= write_half;
   end
 
   assign active = post_valid || job_valid || second_count != 2'd0 || third_count != 2'd0
-               || return_valid != '0 || predicted_valid || pair_valid
+               || return_valid != '0 || pair_valid
                || drain != 3'd0 || ring_valid != 2'b00 || !output_empty
                || write_valid || write_done || level2_done || level3_done;
 

@@ -21,7 +21,7 @@ module hte_dwt_input (
   localparam logic [1:0] KIND_ODD = 2'd1;
   localparam logic [1:0] KIND_EVEN = 2'd2;
   localparam logic [1:0] KIND_LAST = 2'd3;
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 2;
   localparam int ENTRY_BITS = 60 + 6 + 2 + 1 + 11 + 1 + 1;
 
   // input register
@@ -137,10 +137,13 @@ module hte_dwt_input (
   assign output_row = (kind_now == KIND_LAST) ? row_now[11:1] : row_now[11:1] - 11'd1;
 
   // queue
+  // Framed rows fall a cycle behind the input each, and the tile's last even
+  // row, its last row and the next tile's first row are all framed, so a group
+  // can wait up to six cycles and one more arrives meanwhile.
   logic [DEPTH-1:0][ENTRY_BITS-1:0] entries;
-  logic [1:0] read_pointer;
-  logic [1:0] write_pointer;
-  logic [2:0] count;
+  logic       read_pointer;
+  logic       write_pointer;
+  logic [1:0] count;
   logic       push;
 
   assign push = take && group_end;
@@ -161,21 +164,21 @@ module hte_dwt_input (
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      read_pointer <= 2'd0;
-      write_pointer <= 2'd0;
-      count <= 3'd0;
+      read_pointer <= 1'b0;
+      write_pointer <= 1'b0;
+      count <= 2'd0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= !write_pointer;
       end
       if (group_pop) begin
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= !read_pointer;
       end
-      count <= count + 3'(push) - 3'(group_pop);
+      count <= count + 2'(push) - 2'(group_pop);
     end
   end
 
-  assign group_valid = count != 3'd0;
+  assign group_valid = count != 2'd0;
   assign {
     group_samples,
     group_index,
@@ -188,7 +191,7 @@ module hte_dwt_input (
 
   // A full queue would drop a group, because the input never waits.
   queue_room: assert property (@(posedge clk) disable iff (!reset_n)
-    !(push && !group_pop && count == 3'(DEPTH)))
+    !(push && !group_pop && count == 2'(DEPTH)))
     else $error("hte_dwt_input: group queue overflow");
 
 endmodule

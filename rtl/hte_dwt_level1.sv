@@ -22,8 +22,8 @@ module hte_dwt_level1 (
   output logic [1:0][7:0]  request_address,
   output logic [1:0][63:0] request_data,
   output logic             pair_valid,
-  output logic [1:0][15:0] pair_low,
-  output logic [1:0][15:0] pair_high,
+  output logic [1:0][11:0] pair_low,
+  output logic [1:0][11:0] pair_high,
   output logic             pair_first,
   output logic             pair_last,
   output logic [13:0]      pair_tag
@@ -192,8 +192,8 @@ module hte_dwt_level1 (
   assign pair_index = (phase == 2'd2) ? 2'd0 : ((phase == 2'd0) ? 2'd1 : 2'd2);
   assign last_group = updated_index == 6'd42;
   assign pair_valid = updated_valid && !(last_group && pair_index == 2'd2);
-  assign pair_low = {16'(signed'(updated_low[1])), 16'(signed'(updated_low[0]))};
-  assign pair_high = {16'(signed'(updated_high[1])), 16'(signed'(updated_high[0]))};
+  assign pair_low = {12'(signed'(updated_low[1])), 12'(signed'(updated_low[0]))};
+  assign pair_high = {12'(signed'(updated_high[1])), 12'(signed'(updated_high[0]))};
   assign pair_first = updated_index == 6'd0 && pair_index == 2'd0;
   assign pair_last = last_group && pair_index == 2'd1;
   assign pair_tag = updated_tag;

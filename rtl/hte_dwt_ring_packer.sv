@@ -1,19 +1,20 @@
 // Packs low-band coefficient pairs into row-buffer words, four columns to each memory
 module hte_dwt_ring_packer #(
+  parameter int WIDTH = 16,
   parameter logic [7:0] BASE = 8'd0,
   parameter int ROW_WORDS = 16
 ) (
-  input  logic             clk,
-  input  logic             pair_valid,
-  input  logic [1:0][15:0] pair_data,
-  input  logic [5:0]       pair_column,
-  input  logic [1:0]       slot,
-  output logic [1:0]       push,
-  output logic [7:0]       push_address,
-  output logic [63:0]      push_data
+  input  logic                  clk,
+  input  logic                  pair_valid,
+  input  logic [1:0][WIDTH-1:0] pair_data,
+  input  logic [5:0]            pair_column,
+  input  logic [1:0]            slot,
+  output logic [1:0]            push,
+  output logic [7:0]            push_address,
+  output logic [3:0][WIDTH-1:0] push_data
 );
 
-  logic [31:0] held;
+  logic [1:0][WIDTH-1:0] held;
 
   always_ff @(posedge clk) begin
     if (pair_valid && !pair_column[0]) begin
