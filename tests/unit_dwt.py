@@ -146,6 +146,12 @@ def make_case(name, seed):
         stimulus.reset(5)
         for bands in (2, 1):
             stimulus.tile(content(rng, "smooth", 16 * bands), bands, no_gap)
+    elif name == "tile_turns":
+        for offset in (1, 2, 3):
+            stimulus.idle(offset)
+            for _ in range(3):
+                kind = KINDS[int(rng.integers(0, len(KINDS)))]
+                stimulus.tile(content(rng, kind, 16), 1, no_gap)
     elif name == "random":
         gap = random_gaps(rng, float(rng.uniform(0, 0.6)), 0.001)
         for _ in range(4):
@@ -157,7 +163,12 @@ def make_case(name, seed):
     return stimulus
 
 
-CASES = ("full_rate", "extremes", "gaps", "bands_zero", "reset", "random")
+CASES = ("full_rate", "extremes", "gaps", "bands_zero", "reset", "random", "tile_turns")
+
+# Cases that must fill a queue to its depth: the group queue at a tile's last
+# rows, and the level-3 row-buffer queue while level 2 runs at full rate.
+FULL_QUEUES = {"full_rate": ("group", "ring"), "tile_turns": ("group", "ring")}
+QUEUE_DEPTHS = {"group": 2, "ring": 1}
 
 
 def level_of(block):
@@ -247,7 +258,14 @@ def check(log_path, stimulus, corrupt):
             if (band, level) in done_cycle:
                 latency.setdefault(level, []).append(done_cycle[(band, level)] - end)
     end = [e for e in events if e[0] == "E"]
-    figures = {"peak": int(end[0][2]), "clock": int(end[0][3]) / int(end[0][1])} if end else {}
+    figures = {}
+    if end:
+        figures = {
+            "peak": int(end[0][2]),
+            "clock": int(end[0][3]) / int(end[0][1]),
+            "group": int(end[0][4]),
+            "ring": int(end[0][5]),
+        }
     return faults, latency, figures
 
 
@@ -292,6 +310,9 @@ def main():
         faults, latency, figures = check(folder / "log.txt", stimulus, args.corrupt)
         if run.returncode != 0 or "%Error" in run.stdout + run.stderr:
             faults.insert(0, "simulation reported an error, see " + str(folder / "run.txt"))
+        for queue in FULL_QUEUES.get(name, ()):
+            if figures.get(queue) != QUEUE_DEPTHS[queue]:
+                faults.append(f"{queue} queue peak {figures.get(queue)}, the case must reach {QUEUE_DEPTHS[queue]}")
         rows = ", ".join(
             f"L{level} {min(v) / ROW_WORDS:.1f}-{max(v) / ROW_WORDS:.1f} rows" for level, v in sorted(latency.items())
         )
@@ -303,7 +324,8 @@ def main():
         else:
             passed += 1
             print(f"ok   {name} (done after the band's last word: {rows}; "
-                  f"port-3 queue peak {figures.get('peak')}, level-2/3 clock on {figures.get('clock', 0):.0%})")
+                  f"queue peaks {figures.get('group')} groups, {figures.get('ring')} ring words and "
+                  f"{figures.get('peak')} on port 3, level-2/3 clock on {figures.get('clock', 0):.0%})")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
