@@ -381,10 +381,10 @@ module hte_dwt_deep (
   logic       out_half;
   logic       out_done;
   logic       out_final;
-  logic [2:0] out_block_row;
+  logic [1:0] out_block_row;
 
   assign {out_level, out_row, out_half, out_done, out_final} = lifted_tag;
-  assign out_block_row = out_level ? {2'b00, out_row[0]} : {1'b0, out_row[1:0]};
+  assign out_block_row = out_level ? {1'b0, out_row[0]} : out_row[1:0];
 
   // level-2 low band to the level-3 row buffers
   localparam int RING_WIDTH = 12;
@@ -448,8 +448,9 @@ module hte_dwt_deep (
     end
   end
 
-  // half-quads for write port 3
-  localparam int ENTRY_BITS = 2 * WIDTH + 15;
+  // half-quads for write port 3, with the block less 3 and the row and quad
+  // column at the widths of level 2
+  localparam int ENTRY_BITS = 2 * WIDTH + 12;
 
   logic [3:0]                 output_push;
   logic [3:0][ENTRY_BITS-1:0] output_entry;
@@ -458,10 +459,10 @@ module hte_dwt_deep (
   logic                       output_empty;
 
   assign output_push = {{3{lifted_valid}}, lifted_valid && out_level};
-  assign output_entry[0] = {lifted_low[0], 4'd6, out_block_row, lifted_column, out_half, 1'b0};
-  assign output_entry[1] = {lifted_high[0], out_level ? 4'd7 : 4'd3, out_block_row, lifted_column, out_half, 1'b0};
-  assign output_entry[2] = {lifted_low[1], out_level ? 4'd8 : 4'd4, out_block_row, lifted_column, out_half, 1'b0};
-  assign output_entry[3] = {lifted_high[1], out_level ? 4'd9 : 4'd5, out_block_row, lifted_column, out_half, lifted_last && out_done};
+  assign output_entry[0] = {lifted_low[0], 3'd3, out_block_row, lifted_column[4:0], out_half, 1'b0};
+  assign output_entry[1] = {lifted_high[0], out_level ? 3'd4 : 3'd0, out_block_row, lifted_column[4:0], out_half, 1'b0};
+  assign output_entry[2] = {lifted_low[1], out_level ? 3'd5 : 3'd1, out_block_row, lifted_column[4:0], out_half, 1'b0};
+  assign output_entry[3] = {lifted_high[1], out_level ? 3'd6 : 3'd2, out_block_row, lifted_column[4:0], out_half, lifted_last && out_done};
 
   // Steps start their high-row read at least six (level 2) or eight (level 3)
   // cycles apart, which leaves at most eight half-quads waiting here.
@@ -475,10 +476,22 @@ module hte_dwt_deep (
     .empty      (output_empty)
   );
 
+  logic [1:0][WIDTH-1:0] head_pair;
+  logic [2:0]            head_block;
+  logic [1:0]            head_row;
+  logic [4:0]            head_quad;
+  logic                  head_half;
+  logic                  head_done;
   logic                  write_done;
   logic [1:0][WIDTH-1:0] write_pair;
+  logic [1:0]            write_pair_row;
+  logic [4:0]            write_quad;
+
+  assign {head_pair, head_block, head_row, head_quad, head_half, head_done} = output_head;
 
   assign write_data = {16'(signed'(write_pair[1])), 16'(signed'(write_pair[0]))};
+  assign write_row = {1'b0, write_pair_row};
+  assign write_column = {1'b0, write_quad};
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -488,7 +501,7 @@ module hte_dwt_deep (
       level3_done <= 1'b0;
     end else begin
       write_valid <= output_valid;
-      write_done <= output_valid && output_head[0];
+      write_done <= output_valid && head_done;
       level2_done <= write_done && write_block < 4'd6;
       level3_done <= write_done && write_block >= 4'd6;
     end
@@ -496,7 +509,11 @@ module hte_dwt_deep (
 
   always_ff @(posedge clk) begin
     if (output_valid) begin
-      {write_pair, write_block, write_row, write_column, write_half} <= output_head[ENTRY_BITS-1:1];
+      write_pair <= head_pair;
+      write_block <= 4'(head_block) + 4'd3;
+      write_pair_row <= head_row;
+      write_quad <= head_quad;
+      write_half <= head_half;
     end
     level2_done_half <= write_half;
     level3_done_half <= write_half;

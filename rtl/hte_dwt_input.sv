@@ -137,9 +137,11 @@ module hte_dwt_input (
   assign output_row = (kind_now == KIND_LAST) ? row_now[11:1] : row_now[11:1] - 11'd1;
 
   // queue
-  // Framed rows fall a cycle behind the input each, and the tile's last even
-  // row, its last row and the next tile's first row are all framed, so a group
-  // can wait up to six cycles and one more arrives meanwhile.
+  // A framed row takes 129 cycles for 128 of input, so a group waits up to two
+  // cycles for its phase and one more for each framed row before it. At most
+  // three framed rows come in a row (a tile's last even row, its last row and
+  // the next tile's first row), so a group waits at most five cycles, and only
+  // one more group arrives in that time.
   logic [DEPTH-1:0][ENTRY_BITS-1:0] entries;
   logic       read_pointer;
   logic       write_pointer;

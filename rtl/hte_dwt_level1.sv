@@ -3,7 +3,9 @@
 // Each even-row group of six columns takes one frame: both memories read the
 // even-row words at phase 0, the odd-row word is read at phase 1, and the
 // updated even-row words of the frame before are written at phase 2. Odd-row
-// groups only write their word, in any cycle that memory is free.
+// groups only write their word, in any cycle that memory is free. The fetched
+// words of a frame are held until the next fetch, so the update step and the
+// write-back take them from there.
 module hte_dwt_level1 (
   input  logic             clk,
   input  logic             reset_n,
@@ -63,13 +65,6 @@ module hte_dwt_level1 (
   logic [5:0][9:0]  fetched_even;
   logic [5:0][10:0] fetched_high;
 
-  logic             predicted_valid;
-  logic [1:0]       predicted_kind;
-  logic [5:0]       predicted_index;
-  logic [5:0][9:0]  predicted_samples;
-  logic [13:0]      predicted_tag;
-  logic [5:0][9:0]  predicted_even;
-  logic [5:0][10:0] predicted_high_before;
   logic [5:0][10:0] predicted_high;
 
   logic             updated_valid;
@@ -88,18 +83,14 @@ module hte_dwt_level1 (
     if (!reset_n) begin
       issue_valid <= 1'b0;
       fetched_valid <= 1'b0;
-      predicted_valid <= 1'b0;
       updated_valid <= 1'b0;
     end else begin
       if (phase == 2'd2) begin
         issue_valid <= issue;
         fetched_valid <= issue_valid;
       end
-      if (phase == 2'd0) begin
-        predicted_valid <= fetched_valid;
-      end
       if (phase == 2'd1) begin
-        updated_valid <= predicted_valid && predicted_kind != KIND_FIRST;
+        updated_valid <= fetched_valid && fetched_kind != KIND_FIRST;
       end
     end
   end
@@ -156,13 +147,7 @@ module hte_dwt_level1 (
 
   always_ff @(posedge clk) begin
     if (phase == 2'd0) begin
-      predicted_kind <= fetched_kind;
-      predicted_index <= fetched_index;
-      predicted_samples <= fetched_samples;
-      predicted_tag <= fetched_tag;
-      predicted_even <= fetched_even;
       predicted_high <= predict;
-      predicted_high_before <= fetched_first_update ? predict : fetched_high;
     end
   end
 
@@ -172,13 +157,13 @@ module hte_dwt_level1 (
       updated_low[3:0] <= updated_low[5:2];
       updated_high[3:0] <= updated_high[5:2];
     end else begin
-      updated_index <= predicted_index;
-      updated_tag <= predicted_tag;
+      updated_index <= fetched_index;
+      updated_tag <= fetched_tag;
       for (int c = 0; c < 6; c++) begin
         logic signed [12:0] sum;
         logic [10:0] low;
-        sum = 13'(signed'(predicted_high_before[c])) + 13'(signed'(predicted_high[c])) + 13'sd2;
-        low = 11'(signed'(predicted_even[c])) + 11'(sum >>> 2);
+        sum = 13'(signed'(fetched_first_update ? predicted_high[c] : fetched_high[c])) + 13'(signed'(predicted_high[c])) + 13'sd2;
+        low = 11'(signed'(fetched_even[c])) + 11'(sum >>> 2);
         updated_low[c] <= low;
         updated_high[c] <= predicted_high[c];
       end
@@ -215,7 +200,7 @@ module hte_dwt_level1 (
   assign odd_head = group_valid && group_kind == KIND_ODD;
   assign odd_pair = group_index[0];
   assign odd_hold = odd_head && !odd_pair && !last_input_group;
-  assign write_back = phase == 2'd1 && predicted_valid && predicted_kind inside {KIND_FIRST, KIND_EVEN};
+  assign write_back = phase == 2'd1 && fetched_valid && fetched_kind inside {KIND_FIRST, KIND_EVEN};
   assign odd_read[0] = phase == 2'd0 && issue_valid && issue_kind == KIND_EVEN && !issue_index[0];
   assign odd_read[1] = phase == 2'd0 && issue_valid && issue_kind == KIND_EVEN && issue_index[0];
 
@@ -230,8 +215,8 @@ module hte_dwt_level1 (
   always_comb begin
     even_words = '0;
     for (int c = 0; c < 3; c++) begin
-      even_words[0][21*c +: 21] = {predicted_high[c], predicted_samples[c]};
-      even_words[1][21*c +: 21] = {predicted_high[c+3], predicted_samples[c+3]};
+      even_words[0][21*c +: 21] = {predicted_high[c], fetched_samples[c]};
+      even_words[1][21*c +: 21] = {predicted_high[c+3], fetched_samples[c+3]};
     end
   end
 
@@ -257,7 +242,7 @@ module hte_dwt_level1 (
     if (write_back) begin
       request_valid = 2'b11;
       request_write = 2'b11;
-      request_address = {2{2'b00, predicted_index}};
+      request_address = {2{2'b00, fetched_index}};
       request_data = even_words;
     end
     if (odd_write) begin
