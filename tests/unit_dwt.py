@@ -265,6 +265,7 @@ def check(log_path, stimulus, corrupt):
             "clock": int(end[0][3]) / int(end[0][1]),
             "group": int(end[0][4]),
             "ring": int(end[0][5]),
+            "jobs": (int(end[0][6]), int(end[0][7])),
         }
     return faults, latency, figures
 
@@ -325,7 +326,8 @@ def main():
             passed += 1
             print(f"ok   {name} (done after the band's last word: {rows}; "
                   f"queue peaks {figures.get('group')} groups, {figures.get('ring')} ring words and "
-                  f"{figures.get('peak')} on port 3, level-2/3 clock on {figures.get('clock', 0):.0%})")
+                  f"{figures.get('peak')} on port 3, jobs {figures.get('jobs')}, "
+                  f"level-2/3 clock on {figures.get('clock', 0):.0%})")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

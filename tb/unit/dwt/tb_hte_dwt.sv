@@ -32,14 +32,18 @@ module tb_hte_dwt;
   int deep_cycles = 0;
   int group_peak = 0;
   int ring_peak = 0;
+  int second_peak = 0;
+  int third_peak = 0;
 
-  // occupancy of the port-3 queue and the cycles the level-2/3 clock runs
+  // queue occupancy and the cycles the level-2/3 clock runs
   always @(posedge clk) begin
     if (int'(dut.u_deep.u_output.count) > output_peak) output_peak = int'(dut.u_deep.u_output.count);
     if (dut.deep_active) deep_cycles++;
     if (int'(dut.u_input.count) > group_peak) group_peak = int'(dut.u_input.count);
     if (int'(dut.u_deep.g_ring[0].u_queue.count) > ring_peak) ring_peak = int'(dut.u_deep.g_ring[0].u_queue.count);
     if (int'(dut.u_deep.g_ring[1].u_queue.count) > ring_peak) ring_peak = int'(dut.u_deep.g_ring[1].u_queue.count);
+    if (int'(dut.u_deep.second_count) > second_peak) second_peak = int'(dut.u_deep.second_count);
+    if (int'(dut.u_deep.third_count) > third_peak) third_peak = int'(dut.u_deep.third_count);
   end
 
   // log of the outputs, sampled at the rising edge
@@ -119,7 +123,8 @@ module tb_hte_dwt;
     pix_valid = 1'b0;
     pix_tile_start = 1'b0;
     repeat (drain) @(posedge clk);
-    $fdisplay(log_file, "E %0d %0d %0d %0d %0d", cycle, output_peak, deep_cycles, group_peak, ring_peak);
+    $fdisplay(log_file, "E %0d %0d %0d %0d %0d %0d %0d", cycle, output_peak, deep_cycles, group_peak, ring_peak,
+              second_peak, third_peak);
     $fclose(log_file);
     $finish;
   end
