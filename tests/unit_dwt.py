@@ -68,6 +68,39 @@ def content(rng, kind, rows):
 KINDS = ("noise", "ramp", "smooth", "checker", "stripes", "extreme", "zero", "full")
 
 
+# linear part of one lifting level along an axis of length n, as (low, high) matrices
+def lift_matrices(n):
+    even = np.eye(n)[0::2]
+    odd = np.eye(n)[1::2]
+    even_next = np.concatenate([even[1:], even[-1:]])
+    high = odd - (even + even_next) / 2
+    high_before = np.concatenate([high[:1], high[:-1]])
+    return even + (high_before + high) / 4, high
+
+
+def equivalent_filter(n, level, high, index):
+    """Input weights of coefficient index of a level's low (high=False) or high band along one axis."""
+    chain = np.eye(n)
+    for step in range(level):
+        low_matrix, high_matrix = lift_matrices(chain.shape[0])
+        last = step == level - 1
+        chain = (high_matrix if (last and high) else low_matrix) @ chain
+    return chain[index]
+
+
+def worst_tile(rows, level, subband, row, column, sign):
+    """Shifted samples that drive one coefficient to its largest value of the given sign.
+
+    Each sample takes the extreme whose sign matches its weight in the
+    coefficient's equivalent filter, so the coefficient reaches the bound
+    that the register widths were chosen for, less the rounding.
+    """
+    vertical = equivalent_filter(rows, level, subband in ("LH", "HH"), row)
+    horizontal = equivalent_filter(256, level, subband in ("HL", "HH"), column)
+    weight = sign * np.outer(vertical, horizontal)
+    return np.where(weight > 0, 511, np.where(weight < 0, -512, 0)) + 512
+
+
 class Stimulus:
     """Input lines for the testbench and the tiles that were completed."""
 
@@ -152,6 +185,12 @@ def make_case(name, seed):
             for _ in range(3):
                 kind = KINDS[int(rng.integers(0, len(KINDS)))]
                 stimulus.tile(content(rng, kind, 16), 1, no_gap)
+    elif name == "peaks":
+        # level 3 near the middle of a two-band tile, then level 2 and level 1
+        for level, subband, row, column in ((3, "HH", 1, 9), (3, "HL", 2, 20), (3, "LL", 1, 3), (2, "HH", 4, 30),
+                                            (2, "LH", 2, 7), (1, "HH", 8, 100), (1, "HL", 7, 0)):
+            for sign in (1, -1):
+                stimulus.tile(worst_tile(32, level, subband, row, column, sign), 2, no_gap)
     elif name == "random":
         gap = random_gaps(rng, float(rng.uniform(0, 0.6)), 0.001)
         for _ in range(4):
@@ -163,7 +202,11 @@ def make_case(name, seed):
     return stimulus
 
 
-CASES = ("full_rate", "extremes", "gaps", "bands_zero", "reset", "random", "tile_turns")
+CASES = ("full_rate", "extremes", "gaps", "bands_zero", "reset", "random", "tile_turns", "peaks")
+
+# Largest magnitude that a case must reach at levels 1, 2 and 3, so that the
+# top bit of each level's width (12 bits at level 1, 13 at levels 2 and 3) is used.
+PEAK_FLOORS = {"peaks": (1024, 2048, 2048)}
 
 # Cases that must fill a queue to its depth: the group queue at a tile's last
 # rows, and the level-3 row-buffer queue while level 2 runs at full rate.
@@ -190,6 +233,16 @@ def expected_bands(tiles):
                         levels[level_of(block)][(block, row, column)] = left | (right << 16)
             bands.append(levels)
     return bands
+
+
+def level_peaks(tiles):
+    peaks = [0, 0, 0]
+    for samples in tiles:
+        for blocks in dwt.tile_bands(samples):
+            for block, values in enumerate(blocks):
+                level = level_of(block)
+                peaks[level - 1] = max(peaks[level - 1], int(np.abs(values).max()))
+    return peaks
 
 
 def check(log_path, stimulus, corrupt):
@@ -311,6 +364,12 @@ def main():
         faults, latency, figures = check(folder / "log.txt", stimulus, args.corrupt)
         if run.returncode != 0 or "%Error" in run.stdout + run.stderr:
             faults.insert(0, "simulation reported an error, see " + str(folder / "run.txt"))
+        if name in PEAK_FLOORS:
+            peaks = level_peaks(stimulus.segments[-1])
+            for level, (peak, floor) in enumerate(zip(peaks, PEAK_FLOORS[name]), start=1):
+                if peak < floor:
+                    faults.append(f"level {level} reaches {peak} at most, the case must reach {floor}")
+            figures["levels"] = peaks
         for queue in FULL_QUEUES.get(name, ()):
             if figures.get(queue) != QUEUE_DEPTHS[queue]:
                 faults.append(f"{queue} queue peak {figures.get(queue)}, the case must reach {QUEUE_DEPTHS[queue]}")
@@ -324,9 +383,10 @@ def main():
                 print("  " + fault)
         else:
             passed += 1
+            levels = f"largest value a level {figures['levels']}, " if "levels" in figures else ""
             print(f"ok   {name} (done after the band's last word: {rows}; "
                   f"queue peaks {figures.get('group')} groups, {figures.get('ring')} ring words and "
-                  f"{figures.get('peak')} on port 3, jobs {figures.get('jobs')}, "
+                  f"{figures.get('peak')} on port 3, jobs {figures.get('jobs')}, {levels}"
                   f"level-2/3 clock on {figures.get('clock', 0):.0%})")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
