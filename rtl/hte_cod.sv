@@ -1,11 +1,12 @@
 // Coded output: one packet a band from the chosen lane's buffer.
-// We sweep the ten blocks' lengths once for the payload total, the block
-// headers and where the refinement streams start, then walk the blocks again
-// and cut the buffer into pieces (MagSgn, MEL with VLC, SigProp and MagRef of
-// each block) while the headers go out. Each piece is read 8 bytes a cycle
-// through both ports, and a two-stage realigner packs the pieces into whole
-// words. The buffer's three-cycle read can not be held, so a read is issued
-// only while the output queue has room for every payload word on its way.
+// We sweep the ten blocks' lengths once for the payload total and where the
+// refinement streams start. The headers then go out, each block header formed
+// from the lane's lengths as it is sent, while a second walk over the blocks
+// cuts the buffer into pieces (MagSgn, MEL with VLC, SigProp and MagRef of
+// each block). Each piece is read 8 bytes a cycle through both ports and
+// packed into whole words in the cycle its data arrives. The buffer's read
+// can not be held, so a read is issued only while the queue has room for
+// every word on its way.
 module hte_cod #(
   parameter int LANES = 2
 ) (
@@ -13,7 +14,9 @@ module hte_cod #(
   input  logic                   reset_n,
   input  logic                   test_mode,
   input  logic                   choice_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]             choice_lane,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0]             choice_passes,
   input  logic [3:0]             choice_plane,
   input  logic                   choice_overrun,
@@ -37,11 +40,16 @@ module hte_cod #(
   output logic                   cod_done
 );
 
-  // Seven payload words in flight cover the read loop at 8 bytes a cycle.
-  localparam int QUEUE_WORDS = 7;
-  localparam int READ_STAGES = 4;
+  // A read's word reaches the queue or the output four cycles after the read
+  // is issued (the lane's address flop, the memory, the lane's capture flop,
+  // packing). Its credit comes back when the word is loaded into cod_data, so
+  // four credits keep one word a cycle going and bound the queue at four.
+  localparam int QUEUE_WORDS = 4;
+  localparam int QUEUE_BITS = $clog2(QUEUE_WORDS);
+  localparam int READ_STAGES = 3;
   localparam int BLOCKS = 10;
   localparam int PIECES = 4;
+  localparam int LANE_BITS = LANES > 1 ? $clog2(LANES) : 1;
 
   typedef enum logic [1:0] {
     STATE_IDLE,
@@ -68,24 +76,19 @@ module hte_cod #(
   );
 
   // band under way
-  state_t      state;
-  logic [1:0]  band_lane;
-  logic [1:0]  band_passes;
-  logic [3:0]  band_plane;
-  logic        band_overrun;
-  logic [7:0]  band_index;
-  logic        band_last;
-  logic [3:0]  block;
-  logic [15:0] payload_bytes;
-  logic [13:0] last_word;
-
-  // passes, cleanup and refinement length of each block
-  logic [BLOCKS-1:0][1:0]  header_passes;
-  logic [BLOCKS-1:0][11:0] header_cleanup;
-  logic [BLOCKS-1:0][10:0] header_refine;
-  logic [3:0]              header_index;
-
-  assign length_block = block;
+  // The payload is the chosen candidate's total, at most the 2,048-byte
+  // buffer, so 12 bits hold it and 9 bits count the packet's words.
+  state_t               state;
+  logic [LANE_BITS-1:0] band_lane;
+  logic [1:0]           band_passes;
+  logic [3:0]           band_plane;
+  logic                 band_overrun;
+  logic [7:0]           band_index;
+  logic                 band_last;
+  logic [3:0]           block;
+  logic [11:0]          payload_bytes;
+  logic [8:0]           last_word;
+  logic [3:0]           header_index;
 
   // lengths of the chosen lane
   logic [7:0]  mel_length;
@@ -101,7 +104,7 @@ module hte_cod #(
     sigprop_length = '0;
     magref_length = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (band_lane == 2'(lane)) begin
+      if (band_lane == LANE_BITS'(lane)) begin
         mel_length = length_mel[lane];
         magsgn_length = length_magsgn[lane];
         vlc_length = length_vlc[lane];
@@ -114,7 +117,7 @@ module hte_cod #(
   // segments of the block on length_block
   logic        block_empty;
   logic [1:0]  block_passes;
-  logic [12:0] cleanup_length;
+  logic [11:0] cleanup_length;
   logic [10:0] refine_length;
 
   always_comb begin
@@ -122,7 +125,7 @@ module hte_cod #(
                   || (mel_length == '0 && magsgn_length == '0 && vlc_length == '0
                       && sigprop_length == '0 && magref_length == '0);
     block_passes = block_empty ? 2'd0 : band_passes;
-    cleanup_length = block_empty ? '0 : 13'(mel_length) + 13'(magsgn_length) + 13'(vlc_length);
+    cleanup_length = block_empty ? '0 : 12'(mel_length) + 12'(magsgn_length) + 12'(vlc_length);
     case (block_passes)
       2'd2: refine_length = 11'(sigprop_length);
       2'd3: refine_length = 11'(sigprop_length) + 11'(magref_length);
@@ -131,28 +134,33 @@ module hte_cod #(
   end
 
   // header words, band header first
+  // A block header needs its block on length_block, which the piece walk
+  // shares, so it goes out only in a cycle where the port shows that block.
   logic [63:0] header_word;
+  logic [3:0]  header_block;
+  logic        header_ready;
   logic        headers_left;
 
+  assign header_block = header_index - 4'd1;
+  assign header_ready = header_index == '0 || length_block == header_block;
+  assign headers_left = state == STATE_PAYLOAD && header_index <= 4'(BLOCKS);
+  assign last_word = 9'(BLOCKS) + 9'((payload_bytes + 12'd7) >> 3);
+
   always_comb begin
-    header_word = {16'd0, payload_bytes, 8'd0, band_index, 6'd0, band_overrun, band_last,
-                   band_plane, band_lane, band_overrun ? 2'd0 : band_passes};
-    for (int header_block = 0; header_block < BLOCKS; header_block++) begin
-      if (header_index == 4'(header_block + 1)) begin
-        header_word = {32'd0, 1'b0, header_refine[header_block], header_cleanup[header_block],
-                       4'(header_block), 2'd0, header_passes[header_block]};
-      end
+    if (header_index == '0) begin
+      header_word = {16'd0, 4'd0, payload_bytes, 8'd0, band_index, 6'd0, band_overrun, band_last,
+                     band_plane, 2'(band_lane), band_overrun ? 2'd0 : band_passes};
+    end else begin
+      header_word = {32'd0, 1'b0, refine_length, cleanup_length, length_block, 2'd0,
+                     block_passes};
     end
   end
 
-  assign headers_left = state == STATE_PAYLOAD && header_index <= 4'(BLOCKS);
-  assign last_word = 14'(BLOCKS) + 14'((payload_bytes + 16'd7) >> 3);
-
   // payload credits
-  logic [3:0] reserved;
-  logic       room;
+  logic [QUEUE_BITS:0] reserved;
+  logic                room;
 
-  assign room = reserved < 4'(QUEUE_WORDS);
+  assign room = reserved < (QUEUE_BITS + 1)'(QUEUE_WORDS);
 
   // piece walk
   // The fronts are byte addresses modulo 2048, so the downward cleanup front
@@ -173,10 +181,13 @@ module hte_cod #(
   logic [PIECES-1:0] pieces_left;
   logic [2:0]  piece;
   logic        block_finished;
+  logic        walk_ready;
   logic [10:0] downward_start;
   logic [10:0] magref_start;
   logic [10:0] piece_start;
   logic [11:0] piece_length;
+
+  assign walk_ready = length_block == block;
 
   always_comb begin
     pieces_wanted[0] = held_magsgn != '0;
@@ -241,6 +252,7 @@ module hte_cod #(
   logic       pieces_write;
   logic       pieces_flush;
   logic       pieces_step;
+  logic       walk_advance;
 
   assign issue = state == STATE_PAYLOAD && current_valid && room;
   assign current_ends = current_flush || current_span <= 12'd8;
@@ -252,44 +264,33 @@ module hte_cod #(
                        && (pieces_left == '0 || next_free);
   assign pieces_write = pieces_step && pieces_left != '0;
   assign pieces_flush = state == STATE_PAYLOAD && pieces_state == PIECES_END && next_free;
+  assign walk_advance = pieces_step && block_finished && block != 4'(BLOCKS - 1);
 
-  // read pipeline, stage 0 beside the address
+  // The read goes straight to the lane's own address flops, which are the
+  // memory's input flops.
+  assign buffer_read = issue && !current_flush;
+  assign buffer_address_a = current_word;
+  assign buffer_address_b = current_word + 9'd1;
+
+  // read pipeline, stage 0 beside the lane's address flops
   logic [READ_STAGES-1:0]      read_valid;
   logic [READ_STAGES-1:0]      read_flush;
   logic [READ_STAGES-1:0][1:0] read_offset;
   logic [READ_STAGES-1:0][3:0] read_count;
 
-  // realigner first stage, leading bytes dropped and unused ones cleared
-  logic [31:0] lane_data_a;
-  logic [31:0] lane_data_b;
-  logic [63:0] shifted;
-  logic [63:0] trimmed;
-
-  always_comb begin
-    lane_data_a = '0;
-    lane_data_b = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (band_lane == 2'(lane)) begin
-        lane_data_a = buffer_data_a[lane];
-        lane_data_b = buffer_data_b[lane];
-      end
-    end
-    shifted = {lane_data_b, lane_data_a} >> {read_offset[READ_STAGES-1], 3'b000};
-    for (int byte_index = 0; byte_index < 8; byte_index++) begin
-      trimmed[8 * byte_index +: 8] = 4'(byte_index) < read_count[READ_STAGES-1]
-                                     ? shifted[8 * byte_index +: 8] : 8'd0;
-    end
-  end
-
+  // realigner
+  // One rotation puts the chunk's first byte behind the pending bytes, and
+  // bytes outside the chunk are cleared so that padding comes out as zero.
   logic        chunk_valid;
   logic        chunk_flush;
+  logic [1:0]  chunk_offset;
   logic [3:0]  chunk_bytes;
-  logic [63:0] chunk_data;
+  logic [63:0] lane_data;
+  logic [2:0]  turn;
+  logic [63:0] aligned;
 
-  // realigner second stage, packing behind the pending bytes
   logic [2:0]  fill;
   logic [63:0] pending;
-  logic [63:0] rotated;
   logic [63:0] merged;
   logic [3:0]  fill_total;
   logic [63:0] carried;
@@ -298,13 +299,30 @@ module hte_cod #(
   logic [2:0]  fill_next;
   logic [63:0] pending_next;
 
+  assign chunk_valid = read_valid[READ_STAGES-1];
+  assign chunk_flush = read_flush[READ_STAGES-1];
+  assign chunk_offset = read_offset[READ_STAGES-1];
+  assign chunk_bytes = read_count[READ_STAGES-1];
+
   always_comb begin
+    lane_data = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (band_lane == LANE_BITS'(lane)) begin
+        lane_data = {buffer_data_b[lane], buffer_data_a[lane]};
+      end
+    end
+    turn = 3'(chunk_offset) - fill;
+    aligned = 64'({lane_data, lane_data} >> {turn, 3'b000});
     fill_total = 4'(fill) + chunk_bytes;
-    rotated = (chunk_data << {fill, 3'b000}) | (chunk_data >> (7'd64 - {1'b0, fill, 3'b000}));
     for (int byte_index = 0; byte_index < 8; byte_index++) begin
-      merged[8 * byte_index +: 8] = 3'(byte_index) < fill ? pending[8 * byte_index +: 8]
-                                                          : rotated[8 * byte_index +: 8];
-      carried[8 * byte_index +: 8] = 4'(byte_index) < fill_total - 4'd8 ? rotated[8 * byte_index +: 8]
+      if (3'(byte_index) < fill) begin
+        merged[8 * byte_index +: 8] = pending[8 * byte_index +: 8];
+      end else if (4'(byte_index) < fill_total) begin
+        merged[8 * byte_index +: 8] = aligned[8 * byte_index +: 8];
+      end else begin
+        merged[8 * byte_index +: 8] = 8'd0;
+      end
+      carried[8 * byte_index +: 8] = 4'(byte_index) < fill_total - 4'd8 ? aligned[8 * byte_index +: 8]
                                                                         : 8'd0;
     end
 
@@ -329,12 +347,10 @@ module hte_cod #(
 
   // queue in front of the output register
   logic [QUEUE_WORDS-1:0][63:0] queue;
-  logic [63:0]            queue_head;
-  logic [2:0]             queue_read;
-  logic [2:0]             queue_write;
-  logic [3:0]             queue_count;
-  logic [13:0]            words_loaded;
-  logic                   output_payload;
+  logic [QUEUE_BITS-1:0]        queue_read;
+  logic [QUEUE_BITS-1:0]        queue_write;
+  logic [QUEUE_BITS:0]          queue_count;
+  logic [8:0]                   words_loaded;
 
   logic pop;
   logic output_free;
@@ -344,32 +360,48 @@ module hte_cod #(
   logic load_from_realigner;
   logic queue_push;
   logic release_credit;
+  logic load_payload;
   logic band_end;
 
   assign pop = cod_valid && cod_ready;
   assign output_free = !cod_valid || pop;
   assign queue_ready = queue_count != '0;
-  assign load_header = output_free && headers_left;
+  assign load_header = output_free && headers_left && header_ready;
   assign load_from_queue = output_free && !headers_left && queue_ready;
   assign load_from_realigner = output_free && !headers_left && !queue_ready && word_made;
+  assign load_payload = load_from_queue || load_from_realigner;
   assign queue_push = word_made && !load_from_realigner;
   assign release_credit = chunk_valid && !word_made;
   assign band_end = pop && cod_last;
 
   assign unit_active = choice_valid || state != STATE_IDLE || reserved != '0 || cod_done;
 
+  function automatic logic [QUEUE_BITS-1:0] queue_after(input logic [QUEUE_BITS-1:0] position);
+    return position == QUEUE_BITS'(QUEUE_WORDS - 1) ? '0 : position + 1'b1;
+  endfunction
+
+  // length port
+  // The sweep and the piece walk read the block named by block, and the
+  // headers read theirs in between. A walk that waits for its block takes the
+  // port in the next cycle, so the headers and the walk each get it at least
+  // every other cycle.
+  logic [3:0] header_index_next;
+  logic [3:0] length_block_next;
+
   always_comb begin
-    queue_head = '0;
-    for (int entry = 0; entry < QUEUE_WORDS; entry++) begin
-      if (queue_read == 3'(entry)) begin
-        queue_head = queue[entry];
-      end
+    header_index_next = header_index + 4'(load_header);
+    if (state == STATE_TOTAL) begin
+      length_block_next = block == 4'(BLOCKS - 1) ? 4'd0 : block + 4'd1;
+    end else if (state != STATE_PAYLOAD) begin
+      length_block_next = '0;
+    end else if (pieces_state == PIECES_LOAD && !walk_ready) begin
+      length_block_next = block;
+    end else if (header_index_next != '0 && header_index_next <= 4'(BLOCKS)) begin
+      length_block_next = header_index_next - 4'd1;
+    end else begin
+      length_block_next = block + 4'(walk_advance);
     end
   end
-
-  function automatic logic [2:0] queue_after(input logic [2:0] position);
-    return position == 3'(QUEUE_WORDS - 1) ? 3'd0 : position + 3'd1;
-  endfunction
 
   // band sequence
   always_ff @(posedge gated_clk or negedge reset_n) begin
@@ -382,16 +414,15 @@ module hte_cod #(
       band_index <= '0;
       band_last <= 1'b0;
       block <= '0;
+      length_block <= '0;
       payload_bytes <= '0;
-      header_passes <= '0;
-      header_cleanup <= '0;
-      header_refine <= '0;
     end else begin
+      length_block <= length_block_next;
       case (state)
         STATE_IDLE: begin
           if (choice_valid) begin
             state <= STATE_TOTAL;
-            band_lane <= choice_lane;
+            band_lane <= choice_lane[LANE_BITS-1:0];
             band_passes <= choice_passes;
             band_plane <= choice_plane;
             band_overrun <= choice_overrun;
@@ -403,10 +434,7 @@ module hte_cod #(
         end
 
         STATE_TOTAL: begin
-          payload_bytes <= payload_bytes + 16'(cleanup_length) + 16'(refine_length);
-          header_passes[block] <= block_passes;
-          header_cleanup[block] <= cleanup_length[11:0];
-          header_refine[block] <= refine_length;
+          payload_bytes <= payload_bytes + cleanup_length + 12'(refine_length);
           if (block == 4'(BLOCKS - 1)) begin
             state <= STATE_PAYLOAD;
             block <= '0;
@@ -416,7 +444,7 @@ module hte_cod #(
         end
 
         default: begin
-          if (pieces_step && block_finished && block != 4'(BLOCKS - 1)) begin
+          if (walk_advance) begin
             block <= block + 4'd1;
           end
         end
@@ -455,13 +483,15 @@ module hte_cod #(
     end else begin
       case (pieces_state)
         PIECES_LOAD: begin
-          held_magsgn <= magsgn_length;
-          held_downward <= 12'(mel_length) + 12'(vlc_length);
-          held_sigprop <= sigprop_length;
-          held_magref <= magref_length;
-          held_empty <= block_empty;
-          piece_from <= '0;
-          pieces_state <= PIECES_EMIT;
+          if (walk_ready) begin
+            held_magsgn <= magsgn_length;
+            held_downward <= 12'(mel_length) + 12'(vlc_length);
+            held_sigprop <= sigprop_length;
+            held_magref <= magref_length;
+            held_empty <= block_empty;
+            piece_from <= '0;
+            pieces_state <= PIECES_EMIT;
+          end
         end
 
         PIECES_EMIT: begin
@@ -502,9 +532,6 @@ module hte_cod #(
       current_word <= '0;
       current_offset <= '0;
       current_span <= '0;
-      buffer_read <= 1'b0;
-      buffer_address_a <= '0;
-      buffer_address_b <= '0;
       read_valid <= '0;
       read_flush <= '0;
       read_offset <= '0;
@@ -541,12 +568,6 @@ module hte_cod #(
         current_span <= current_span - 12'd8;
       end
 
-      buffer_read <= issue && !current_flush;
-      if (issue && !current_flush) begin
-        buffer_address_a <= current_word;
-        buffer_address_b <= current_word + 9'd1;
-      end
-
       read_valid <= {read_valid[READ_STAGES-2:0], issue};
       read_flush <= {read_flush[READ_STAGES-2:0], current_flush};
       read_offset <= {read_offset[READ_STAGES-2:0], current_offset};
@@ -554,27 +575,17 @@ module hte_cod #(
     end
   end
 
-  // realigner
+  // pending bytes
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
-      chunk_valid <= 1'b0;
-      chunk_flush <= 1'b0;
-      chunk_bytes <= '0;
-      chunk_data <= '0;
+      fill <= '0;
+      pending <= '0;
+    end else if (choice_valid && state == STATE_IDLE) begin
       fill <= '0;
       pending <= '0;
     end else begin
-      chunk_valid <= read_valid[READ_STAGES-1];
-      chunk_flush <= read_flush[READ_STAGES-1];
-      chunk_bytes <= read_count[READ_STAGES-1];
-      chunk_data <= trimmed;
-      if (choice_valid && state == STATE_IDLE) begin
-        fill <= '0;
-        pending <= '0;
-      end else begin
-        fill <= fill_next;
-        pending <= pending_next;
-      end
+      fill <= fill_next;
+      pending <= pending_next;
     end
   end
 
@@ -594,13 +605,13 @@ module hte_cod #(
       queue_count <= '0;
       words_loaded <= '0;
       header_index <= '0;
-      output_payload <= 1'b0;
       cod_data <= '0;
       cod_valid <= 1'b0;
       cod_last <= 1'b0;
       cod_done <= 1'b0;
     end else begin
-      reserved <= reserved + 4'(issue) - 4'(release_credit) - 4'(pop && output_payload);
+      reserved <= reserved + (QUEUE_BITS + 1)'(issue) - (QUEUE_BITS + 1)'(release_credit)
+                  - (QUEUE_BITS + 1)'(load_payload);
 
       if (queue_push) begin
         queue_write <= queue_after(queue_write);
@@ -608,30 +619,26 @@ module hte_cod #(
       if (load_from_queue) begin
         queue_read <= queue_after(queue_read);
       end
-      queue_count <= queue_count + 4'(queue_push) - 4'(load_from_queue);
+      queue_count <= queue_count + (QUEUE_BITS + 1)'(queue_push) - (QUEUE_BITS + 1)'(load_from_queue);
 
-      if (load_header || load_from_queue || load_from_realigner) begin
+      if (load_header || load_payload) begin
         if (load_header) begin
           cod_data <= header_word;
         end else if (load_from_queue) begin
-          cod_data <= queue_head;
+          cod_data <= queue[queue_read];
         end else begin
           cod_data <= word_data;
         end
         cod_valid <= 1'b1;
         cod_last <= words_loaded == last_word;
-        output_payload <= !load_header;
-        words_loaded <= words_loaded + 14'd1;
+        words_loaded <= words_loaded + 9'd1;
       end else if (output_free) begin
         cod_data <= '0;
         cod_valid <= 1'b0;
         cod_last <= 1'b0;
-        output_payload <= 1'b0;
       end
 
-      if (load_header) begin
-        header_index <= header_index + 4'd1;
-      end
+      header_index <= header_index_next;
 
       if (choice_valid && state == STATE_IDLE) begin
         words_loaded <= '0;

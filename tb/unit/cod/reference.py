@@ -9,6 +9,7 @@ BUFFER_BYTES = 2048
 MEL_BLOCK_BYTES = 64
 STREAM_LIMITS = (MEL_BLOCK_BYTES, 2047, 2047, 1023, 1023)
 READY_MODES = 4
+HOLD_MODE = 4
 
 
 def split(rng, total, parts, empty):
@@ -73,6 +74,19 @@ def typical_lane(rng):
         vlc = share * 3 // 10
         magsgn = share - mel - vlc
         lengths.append([mel, magsgn, vlc, rng.randrange(25), rng.randrange(25)])
+    return lengths
+
+
+def steady_lane(rng):
+    """Block 0 alone, one long piece (its MagSgn, or its MEL and VLC), so that
+    every read after the first brings a whole word."""
+    lengths = [[0] * 5 for _ in range(BLOCKS)]
+    total = rng.randrange(512, 2048)
+    if rng.random() < 0.5:
+        lengths[0][1] = total
+    else:
+        lengths[0][0] = rng.randrange(MEL_BLOCK_BYTES + 1)
+        lengths[0][2] = total - lengths[0][0]
     return lengths
 
 
@@ -145,6 +159,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cases", type=int, default=300)
+    parser.add_argument("--steady", type=int, default=40)
     parser.add_argument("--lanes", type=int, default=2)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -152,7 +167,7 @@ def main():
     rng = random.Random(args.seed)
 
     with open(args.out, "w") as out:
-        out.write(f"{args.cases}\n")
+        out.write(f"{args.cases + args.steady}\n")
         for case in range(args.cases):
             size = rng.choice(["small", "medium", "full"])
             lanes = [random_lane(rng, size) for _ in range(lanes_count)]
@@ -172,12 +187,34 @@ def main():
             size = "typical" if case == 0 else size
             gap = rng.choice([0, 1, 2, rng.randrange(50)])
             words = packet(laid[lane][0], passes, lane, plane, overrun, index, last)
-            out.write(f"{lane} {passes} {plane} {overrun} {index} {last} {ready_mode} {gap}\n")
-            for lengths in lanes:
-                out.write(" ".join(str(value) for block in lengths for value in block) + "\n")
-            for data in buffers:
-                out.write(" ".join(data[i:i + 4][::-1].hex() for i in range(0, BUFFER_BYTES, 4)) + "\n")
-            out.write(f"{len(words)} " + " ".join(f"{word:016x}" for word in words) + "\n")
+            write_case(out, (lane, passes, plane, overrun, index, last, ready_mode, gap, 0), lanes, buffers, words)
+
+        # One long piece under cod_ready holds: the reads run at the buffer's
+        # full rate until the queue is full, and the payload must then leave
+        # without a gap.
+        for case in range(args.steady):
+            lanes = [random_lane(rng, "full") for _ in range(lanes_count)]
+            lane = rng.randrange(lanes_count)
+            lanes[lane] = steady_lane(rng)
+            laid = [lay_out(rng, lengths) for lengths in lanes]
+            buffers = [buffer for _, buffer in laid]
+            passes = rng.randrange(1, 4)
+            plane = rng.randrange(16)
+            index = rng.randrange(256)
+            last = rng.randrange(2)
+            ready_mode = HOLD_MODE if case % 2 == 0 else case // 2 % READY_MODES
+            words = packet(laid[lane][0], passes, lane, plane, 0, index, last)
+            write_case(out, (lane, passes, plane, 0, index, last, ready_mode, 0, 1), lanes, buffers, words)
+
+
+def write_case(out, fields, lanes, buffers, words):
+    """One case: choice and test fields, every lane's lengths and buffer, the expected words."""
+    out.write(" ".join(str(field) for field in fields) + "\n")
+    for lengths in lanes:
+        out.write(" ".join(str(value) for block in lengths for value in block) + "\n")
+    for data in buffers:
+        out.write(" ".join(data[i:i + 4][::-1].hex() for i in range(0, BUFFER_BYTES, 4)) + "\n")
+    out.write(f"{len(words)} " + " ".join(f"{word:016x}" for word in words) + "\n")
 
 
 if __name__ == "__main__":

@@ -125,6 +125,12 @@ module tb_cod #(
   endtask
 
   // output checks
+  // In a steady case every read after the first brings a whole word, so once
+  // the first payload word is out, cod_valid must not drop before the last.
+  // The last word may be a partial one, which comes a cycle later with the
+  // flush.
+  logic        steady = 1'b0;
+  logic        payload_out = 1'b0;
   logic        held = 1'b0;
   logic [63:0] held_data;
   logic        held_last;
@@ -144,6 +150,10 @@ module tb_cod #(
       held_data = cod_data;
       held_last = cod_last;
 
+      if (band_open && steady && position == 11 && cod_valid) payload_out = 1'b1;
+      if (band_open && payload_out && position < expected_count - 1 && !cod_valid) begin
+        fail($sformatf("payload gap before word %0d of %0d in a steady case, mode %0d", position, expected_count, ready_mode));
+      end
       if (band_open && position == 0 && cod_valid && first_word_cycle == 0) first_word_cycle = cycle;
       if (band_open && buffer_read && first_read_cycle == 0) first_read_cycle = cycle;
       if (cod_valid && cod_ready) begin
@@ -169,9 +179,19 @@ module tb_cod #(
     end
   end
 
-  // cod_ready patterns: always, random, long holds, mostly low
+  // queue occupancy, to show that the hold cases fill the queue and never pass it
+  int queue_most = 0;
+
+  always @(posedge clk) begin
+    if (int'(dut.queue_count) > queue_most) queue_most = int'(dut.queue_count);
+    if (int'(dut.queue_count) > dut.QUEUE_WORDS) fail("queue holds more words than it has");
+  end
+
+  // cod_ready patterns: always, random, long holds, mostly low, and short holds
+  // between short bursts while the reads run at full rate
   int ready_mode = 0;
   int hold_left = 0;
+  int high_left = 0;
 
   always @(negedge clk) begin
     case (ready_mode)
@@ -188,7 +208,20 @@ module tb_cod #(
           cod_ready = 1'b1;
         end
       end
-      default: cod_ready = $urandom_range(0, 99) < 15;
+      3: cod_ready = $urandom_range(0, 99) < 15;
+      default: begin
+        if (hold_left > 0) begin
+          hold_left--;
+          cod_ready = 1'b0;
+        end else if (high_left > 0) begin
+          high_left--;
+          cod_ready = 1'b1;
+        end else begin
+          hold_left = $urandom_range(4, 40);
+          high_left = $urandom_range(1, 16);
+          cod_ready = 1'b0;
+        end
+      end
     endcase
   end
 
@@ -206,6 +239,8 @@ module tb_cod #(
     int last;
     int mode;
     int gap;
+    int steady_case;
+    int steady_count;
     longint start_cycle;
     int payload_bytes;
     int slowest_loss;
@@ -214,6 +249,7 @@ module tb_cod #(
     failed_cases = 0;
     slowest_loss = 0;
     full_rate_cases = 0;
+    steady_count = 0;
     if (!$value$plusargs("cases=%s", path)) path = "cases.txt";
     file = $fopen(path, "r");
     if (file == 0) $fatal(1, "cannot open %s", path);
@@ -226,7 +262,8 @@ module tb_cod #(
     for (int band = 0; band < case_count; band++) begin
       int errors_before;
       errors_before = errors;
-      status = $fscanf(file, "%d %d %d %d %d %d %d %d", lane, passes, plane, overrun, index, last, mode, gap);
+      status = $fscanf(file, "%d %d %d %d %d %d %d %d %d", lane, passes, plane, overrun, index, last, mode, gap,
+                       steady_case);
       for (int buffer = 0; buffer < LANES; buffer++) begin
         for (int block = 0; block < BLOCKS; block++) begin
           for (int stream = 0; stream < 5; stream++) begin
@@ -266,6 +303,9 @@ module tb_cod #(
       repeat (gap) @(negedge clk);
       ready_mode = mode;
       position = 0;
+      steady = steady_case != 0;
+      payload_out = 1'b0;
+      steady_count += steady_case;
       first_word_cycle = 0;
       first_read_cycle = 0;
       band_open = 1'b1;
@@ -297,6 +337,7 @@ module tb_cod #(
         fail($sformatf("band %0d: %0d words, expected %0d", band, position, expected_count));
       end
       band_open = 1'b0;
+      if (steady && !payload_out) fail($sformatf("band %0d: steady case without payload", band));
 
       // cycles from choice_valid to cod_done against 8 bytes a cycle
       payload_bytes = int'(expected[0][47:32]);
@@ -317,6 +358,12 @@ module tb_cod #(
 
     $display("cod: %0d bands, at most %0d cycles beyond 8 bytes a cycle in %0d full-rate bands of 1 KiB or more",
              case_count, slowest_loss, full_rate_cases);
+    $display("cod: %0d steady cases, queue held at most %0d of %0d words", steady_count, queue_most,
+             dut.QUEUE_WORDS);
+    if (steady_count > 0 && queue_most != dut.QUEUE_WORDS) begin
+      fail("the steady cases never filled the queue");
+      failed_cases++;
+    end
     $display("%0d passed, %0d failed", case_count - failed_cases, failed_cases);
     if (errors != 0) $fatal(1, "%0d errors", errors);
     $finish;
