@@ -49,7 +49,8 @@ module hte_rate #(
 );
 
   localparam int CANDIDATES = 3 * LANES;
-  localparam logic [12:0] BUFFER_BYTES = 13'd2048;
+  localparam int LANE_BITS = LANES > 1 ? $clog2(LANES) : 1;
+  localparam logic [11:0] BUFFER_BYTES = 12'd2048;
 
   // estimate walk
   typedef enum logic [1:0] {
@@ -193,12 +194,12 @@ module hte_rate #(
   end
 
   // lane start
-  logic       lanes_busy;
-  logic       output_busy;
-  logic [3:0] band_plane;
-  logic [12:0] band_limit;
-  logic [7:0] band_index;
-  logic       band_last;
+  // code_plane is the band's plane p for the whole band
+  logic        lanes_busy;
+  logic        output_busy;
+  logic [11:0] band_limit;
+  logic [7:0]  band_index;
+  logic        band_last;
 
   assign start_band = code_ready && plane_ready[code_half] && !lanes_busy && !output_busy;
 
@@ -221,11 +222,11 @@ module hte_rate #(
       two_passes = one_pass + {2'b00, lane_sigprop_bytes[lane]};
       three_passes = two_passes + {2'b00, lane_magref_bytes[lane]};
       two_valid = lane_cleanup_fits[lane] && lane_refine_fits[lane]
-                  && (band_plane + 4'(lane)) != 4'd0;
+                  && (code_plane + 4'(lane)) != 4'd0;
       three_valid = two_valid && lane_magref_fits[lane];
-      report_fits[3 * lane] = three_valid && three_passes <= {1'b0, band_limit};
-      report_fits[3 * lane + 1] = two_valid && two_passes <= {1'b0, band_limit};
-      report_fits[3 * lane + 2] = lane_cleanup_fits[lane] && one_pass <= {1'b0, band_limit};
+      report_fits[3 * lane] = three_valid && three_passes <= {2'b00, band_limit};
+      report_fits[3 * lane + 1] = two_valid && two_passes <= {2'b00, band_limit};
+      report_fits[3 * lane + 2] = lane_cleanup_fits[lane] && one_pass <= {2'b00, band_limit};
     end
   end
 
@@ -247,27 +248,33 @@ module hte_rate #(
   end
 
   // first candidate that fits
-  logic       choice_found;
-  logic [1:0] chosen_lane;
-  logic [1:0] chosen_passes;
+  logic                 choice_found;
+  logic [LANE_BITS-1:0] chosen_lane;
+  logic [1:0]           chosen_passes;
 
   always_comb begin
     choice_found = 1'b0;
-    chosen_lane = 2'd0;
+    chosen_lane = '0;
     chosen_passes = 2'd0;
     for (int candidate = CANDIDATES - 1; candidate >= 0; candidate--) begin
       if (candidate_fits[candidate]) begin
         choice_found = 1'b1;
-        chosen_lane = 2'(candidate / 3);
+        chosen_lane = LANE_BITS'(candidate / 3);
         chosen_passes = 2'(3 - candidate % 3);
       end
     end
   end
 
   // band sequencing and choice
-  logic choose;
+  // The status event is the choice itself, so it is sent from the choice
+  // registers.
+  logic                 choose;
+  logic [LANE_BITS-1:0] lane_chosen;
 
   assign choose = lanes_busy && all_reported;
+  assign choice_lane = 2'(lane_chosen);
+  assign event_band = choice_valid;
+  assign event_band_info = {choice_band_index, choice_plane, choice_lane, choice_passes};
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -275,49 +282,43 @@ module hte_rate #(
       output_busy <= 1'b0;
       code_start <= 1'b0;
       code_plane <= '0;
-      band_plane <= '0;
       band_limit <= '0;
       band_index <= '0;
       band_last <= 1'b0;
       choice_valid <= 1'b0;
-      choice_lane <= '0;
+      lane_chosen <= '0;
       choice_passes <= '0;
       choice_plane <= '0;
       choice_overrun <= 1'b0;
       choice_band_index <= '0;
       choice_band_last <= 1'b0;
-      event_band <= 1'b0;
-      event_band_info <= '0;
       event_overrun <= 1'b0;
     end else begin
       code_start <= start_band;
       choice_valid <= choose;
-      event_band <= choose;
       event_overrun <= choose && !choice_found;
 
       if (start_band) begin
         lanes_busy <= 1'b1;
         code_plane <= plane_value[code_half];
-        band_plane <= plane_value[code_half];
         band_index <= code_band_index;
         band_last <= code_band_last;
-        if ({1'b0, code_budget} > BUFFER_BYTES) begin
+        if (code_budget > BUFFER_BYTES) begin
           band_limit <= BUFFER_BYTES;
         end else begin
-          band_limit <= {1'b0, code_budget};
+          band_limit <= code_budget;
         end
       end
 
       if (choose) begin
         lanes_busy <= 1'b0;
         output_busy <= 1'b1;
-        choice_lane <= chosen_lane;
+        lane_chosen <= chosen_lane;
         choice_passes <= chosen_passes;
-        choice_plane <= band_plane + {2'b00, chosen_lane};
+        choice_plane <= code_plane + 4'(chosen_lane);
         choice_overrun <= !choice_found;
         choice_band_index <= band_index;
         choice_band_last <= band_last;
-        event_band_info <= {band_index, band_plane + {2'b00, chosen_lane}, chosen_lane, chosen_passes};
       end else if (cod_done) begin
         output_busy <= 1'b0;
       end
