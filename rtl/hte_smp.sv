@@ -164,30 +164,20 @@ module hte_smp (
     if (transfer) begin
       pix_data <= {~smp_data[25], smp_data[24:16], ~smp_data[9], smp_data[8:0]};
     end
-    if (tile_start) begin
-      pix_tile_bands <= cfg_bands;
-    end
   end
 
+  assign pix_tile_bands = tile_bands;
+
   // band fields
-  always_ff @(posedge clk) begin
-    if (tile_start) begin
-      band_half <= next_half;
-      band_budget <= cfg_budget;
-      band_plane_min <= cfg_plane_min;
-      band_plane_max <= cfg_plane_max;
-      band_plane_offset <= cfg_plane_offset;
-      band_index <= '0;
-      band_last <= cfg_bands == 8'd1;
-    end else if (first_word) begin
-      band_half <= next_half;
-      band_budget <= tile_budget;
-      band_plane_min <= tile_plane_min;
-      band_plane_max <= tile_plane_max;
-      band_plane_offset <= tile_plane_offset;
-      band_index <= band_count;
-      band_last <= last_band;
-    end
-  end
+  // They are read only with band_start. The snapshot and band_count do not
+  // change from the band's first word until the next band ends, so they serve
+  // as the band's fields directly.
+  assign band_half = current_half;
+  assign band_budget = tile_budget;
+  assign band_plane_min = tile_plane_min;
+  assign band_plane_max = tile_plane_max;
+  assign band_plane_offset = tile_plane_offset;
+  assign band_index = band_count;
+  assign band_last = last_band;
 
 endmodule
