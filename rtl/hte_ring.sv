@@ -21,7 +21,9 @@ module hte_ring (
   output logic [3:0]  cfg_plane_offset,
   output logic [7:0]  cfg_tile_bands,
   input  logic        event_band,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] event_band_info,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        event_overrun,
   input  logic        event_drop
 );
@@ -263,11 +265,11 @@ module hte_ring (
   logic        status_acknowledge;
   logic [15:0] status_hold_bands;
   logic [15:0] status_hold_overruns;
-  logic [15:0] status_hold_last;
+  logic [14:0] status_hold_last;
   logic [15:0] status_hold_drops;
   logic [15:0] status_bands;
   logic [15:0] status_overruns;
-  logic [15:0] status_last;
+  logic [14:0] status_last;
   logic [15:0] status_drops;
 
   hte_sync u_status_request_sync (
@@ -310,7 +312,7 @@ module hte_ring (
       ADDRESS_COMMIT:   read_value = {14'd0, commit_done, commit_busy};
       ADDRESS_BANDS:    read_value = status_bands;
       ADDRESS_OVERRUNS: read_value = status_overruns;
-      ADDRESS_LAST:     read_value = status_last;
+      ADDRESS_LAST:     read_value = {status_last[14:3], 1'b0, status_last[2:0]};
       ADDRESS_DROPS:    read_value = status_drops;
       default:          read_value = 16'd0;
     endcase
@@ -410,9 +412,11 @@ module hte_ring (
   end
 
   // status counters
+  // With two lanes the upper bit of the lane field (bit 3) is always 0, so
+  // LAST keeps the other 15 bits and reads that one as 0.
   logic [15:0] count_bands;
   logic [15:0] count_overruns;
-  logic [15:0] count_last;
+  logic [14:0] count_last;
   logic [15:0] count_drops;
 
   always_ff @(posedge clk or negedge clk_reset_n) begin
@@ -424,7 +428,7 @@ module hte_ring (
     end else begin
       if (event_band) begin
         count_bands <= count_bands + 1'b1;
-        count_last  <= event_band_info;
+        count_last  <= {event_band_info[15:4], event_band_info[2:0]};
       end
       if (event_overrun) begin
         count_overruns <= count_overruns + 1'b1;

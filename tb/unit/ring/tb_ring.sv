@@ -417,6 +417,8 @@ module tb_ring;
   endtask
 
   // clk-side events and the status model, sampled as the unit samples them
+  // LAST drops bit 3 of the band information (the upper lane bit, 0 with two
+  // lanes), so the model clears it while the events still drive it at random.
   logic        events_on = 1'b0;
   logic [15:0] model_bands = '0;
   logic [15:0] model_overruns = '0;
@@ -437,7 +439,7 @@ module tb_ring;
     end else begin
       if (event_band) begin
         model_bands++;
-        model_last = event_band_info;
+        model_last = event_band_info & ~16'h0008;
       end
       if (event_overrun) model_overruns++;
       if (event_drop) model_drops++;
@@ -454,7 +456,8 @@ module tb_ring;
   logic [63:0] ring_status;
   logic [63:0] ring_status_seen = '0;
 
-  assign ring_status = {dut.status_bands, dut.status_overruns, dut.status_last, dut.status_drops};
+  assign ring_status = {dut.status_bands, dut.status_overruns, dut.status_last[14:3], 1'b0,
+                        dut.status_last[2:0], dut.status_drops};
 
   always @(posedge ring_clk) begin
     if (checking && ring_status != ring_status_seen && !status_history.exists(ring_status)) begin
