@@ -104,6 +104,30 @@ last, about ten rows after it, because the one write port of levels 2 and 3
 carries their coefficients in the spare cycles of odd rows. At a tile's last
 band every level completes at once, with no further input.
 
+u_dwt holds its values at the widths that the transform can reach from
+10-bit samples, not at 16 bits. Each coefficient is a vertical filter times a
+horizontal one applied to samples in [-512, 511], plus the rounding of the
+lifting steps, which bounds it. Level-1 vertical values stay within 11 bits
+(at most 1,023 in magnitude) and level-1 subbands within 12 (HH1 at most
+2,047). Every level-2 and level-3 value stays within 13 bits (HH3 at most
+3,899), and LL1 and LL2 within 12. The store and the row memories still
+receive 16-bit two's complement words, sign-extended at the ports. The model
+test of the widths computes these bounds for tiles of one to three bands.
+
+One engine lifts both level 2 and level 3, one row-pair job at a time and
+eight columns a step. It holds four rows: the previous even row, the odd row,
+and the low and high rows handed to the horizontal lifting. The predict step
+works in place on the odd row when the next even row returns, and the update
+step runs when the old high row returns.
+
+The group queue holds two groups. A framed row takes 129 cycles for 128 of
+input, and at most three framed rows follow each other (a tile's last even
+row, its last row and the next tile's first row), so a group waits at most
+five cycles and one more arrives meanwhile. The level-3 row-buffer queue
+holds one word per memory, because each level-2 step fills one word, for the
+two memories in turn, and no step takes its high-row read while a ring write
+waits. The port-3 queue keeps eight entries, which the unit testbench fills.
+
 The two row-state memories (256x64 each) hold the vertical lifting state of
 all three levels. Level 1 alone needs about 1.6 memory accesses a cycle on
 even rows with packed words, so the state is packed densely and the deeper
@@ -151,16 +175,25 @@ Index  Subband  Size   Base
 
 The store converts each coefficient to sign-magnitude as it enters the bank's
 queue, and counts the exponents of the converted values. Writes have priority
-over reads and wait in a queue of eight entries per
-bank, so the lifting never stalls. A queue of depth D cannot overflow while
-every window of n cycles brings at most n + D - 1 writes to its bank. Level 1
-brings at most three in every four cycles and port 3 at most one in four, so
-four entries are enough, and the other four are margin. A read needs both
+over reads and wait in a queue of eight entries per bank. Level 1 writes
+three half-quads to one bank in one cycle out of every four. Port 3 writes the
+half-quads of a lifting step to one bank on consecutive cycles, and two
+level-3 steps that end with level-1 writes to the same bank fill the queue to
+eight: the testbench's stalls run reaches eight in 9 of 340 seeds, so this
+depth has no margin, and no proof bounds it (design review finding 47).
+The store keeps 13 bits of each coefficient, a sign and a 12-bit magnitude,
+because no coefficient of 10-bit samples reaches 4,096 in magnitude (the
+lifting's bound above), so bits 14:12 of a stored coefficient are always 0. A
+write-queue entry holds the row parity, the 9-bit address and two
+coefficients, 36 bits in all. A read needs both
 banks of its half in the same cycle.
 
 **Histogram.** While it writes a band, the store counts the exponent of each
-coefficient, the bit length of its magnitude (0 for zero, up to 15), in 16
-bins: one set for levels 1 and 2 (blocks 0 to 5) and one for level 3 (blocks
+coefficient, the bit length of its magnitude (0 for zero, up to 12), in the
+bins 1 to 12. Bin 0 is never used by the estimate, and bins 13 to 15 stay
+empty by the bound above, so all four read as 0. The counts are 12 bits wide
+for levels 1 and 2 (3,840 coefficients a band) and 9 bits for level 3 (256),
+and a bin as read is their 13-bit sum (up to 4,096). There are two sets, one for levels 1 and 2 (blocks 0 to 5) and one for level 3 (blocks
 6 to 9), per half. A half's first set is cleared by the band's
 ``band_start``; its level-3 set is cleared by the first level-3 write of the
 next band of that half. On ``level2_done`` the store raises
@@ -192,7 +225,14 @@ block is complete before the first read, so a pause of the input can delay
 the band but never lets a lane read a coefficient that is not yet written.
 The store issues a read only when every lane has a credit. Each lane starts
 with 8 credits and returns one, registered, for each quad pair that it takes
-from its input queue.
+from the input queue. Both lanes take every quad pair, so they share one input
+queue of eight entries with a read pointer and a registered credit per lane.
+The store writes a quad pair into the queue from its capture flops, and the
+queue counts it a cycle later. A credit comes back seven cycles after the
+read that used it, so eight credits sustain one read a cycle, and because no
+lane holds more than eight credits, a slot is written again only after both
+lanes have taken it. The decode of each lane reads the queue's head entry
+directly.
 
 **Release of a half.** Three flags per half tell u_smp how far the next band
 of that half may go (see the sample input above). All three are set after
@@ -278,6 +318,38 @@ first, together with the final values of the two Scup bytes of its VLC
 stream. Reading a downward front upward gives its bytes in segment order, so
 a block's cleanup segment is two pieces (its MagSgn bytes, then its MEL and
 VLC bytes) and its refinement segment two more (SigProp, then MagRef).
+
+**Packers.** Each lane has two shared byte packers besides the MEL packer.
+The forward packer carries MagSgn in the cleanup scan and SigProp in the
+refinement scan, and the reverse packer carries VLC and then MagRef. Every
+block's cleanup scan comes before any refinement scan, so the two streams of
+a packer never write in the same cycle. A packer turns when the writer first
+enables its refinement stream, which the writer does only after taking the end
+of block 9's cleanup stream, so the packer is empty at the turn. Until both
+packers have turned, refinement strings wait in the pipeline, which costs a
+few cycles a band. The forward packer's padding is set by an input that
+changes only at the turn. Its position loop serves all three uses: a whole
+0xFF that ends at the last bit waits for more bits, and a final 0xFF without
+ones padding is followed by its 0x00 in the next cycle. The cleanup and
+refinement coders have no output registers of their own, because the MagSgn
+splitter and the packers' input registers serve as their last stage.
+
+**Writer.** Each front gathers its bytes into a part word and queues whole
+words for port A, which the two fronts take in turns. A packer's bytes arrive
+one cycle after its enable, so a queue enables its packer only while it holds
+one word or less. The downward queue never waits two cycles for the port and
+holds two words. The upward queue holds three, because the last words of a
+stopped MagRef go first and the upward queue may then wait two cycles. The
+upward queue keeps only data, and the addresses come from the front's
+position. Write masks hold one enable per nibble, because the Scup patch
+writes a low nibble alone. The MEL staging store keeps 16 words, because a
+block's MEL bytes can only be placed once its VLC has ended, and the copy's
+place and size come from the oldest finished MEL block and the downward
+front. The writer also holds the per-block length tables (490 bits), which
+the output unit reads after the band. The MEL packer stalls when a block's
+staging is full, so the limit of 64 MEL bytes a block is 60 in the RTL. No
+block of 128x8 coefficients is known to reach it (the bound is 431 MEL bits,
+about 54 bytes before stuffing), but that is not proven.
 
 The cleanup fits when all cleanup bytes of the band fit between the fronts and
 no block has more than 64 MEL bytes; otherwise every candidate of the lane is
@@ -371,6 +443,21 @@ bits 7:0), with ``cod_last`` on its last word:
    refinement segment, all blocks back to back, zero-padded to a whole word.
 
 The field layout of both headers is in the interface document.
+
+u_cod holds no block headers. After the sweep that totals the payload, each
+block header is formed from the chosen lane's lengths in the cycle it is
+loaded into ``cod_data``. The lengths come through one register,
+``length_block``, shared by the sweep, the header words and the piece walk, so
+the headers and the walk each get it at least every other cycle, which costs
+at most a few cycles a band. A buffer read goes from u_cod's piece registers
+straight to the lane's address flops. The realigner rotates the captured word
+pair by the chunk's offset less the pending fill and packs it in the same
+cycle, so a word reaches the queue or ``cod_data`` four cycles after its read
+is issued (the lane's address flop, the memory, the lane's capture flop and
+the packing). Each read takes one credit, which comes back when the word is
+loaded into ``cod_data``. With four credits a read can be issued every cycle,
+so one word a cycle leaves under any ``cod_ready`` pattern, and the queue
+never holds more than four words, its depth.
 
 Band timeline
 -------------
