@@ -2,7 +2,7 @@
 
 set design hte_slice
 set results [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/flow"}]
-set threads 8
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # views
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
