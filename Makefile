@@ -19,7 +19,7 @@ VIEW_LOGS := $(VIEW_DIR)/logs
 
 RTL := rtl/hte_pkg.sv $(filter-out rtl/hte_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := $(wildcard constraints/$(DESIGN).*.sdc)
-COMMON := flow/settings.tcl flow/load.tcl $(TOOL_FILES)
+COMMON := flow/settings.tcl flow/load.tcl flow/area_report.tcl $(TOOL_FILES)
 
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 MEMORIES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib

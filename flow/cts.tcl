@@ -67,5 +67,7 @@ source flow/timing_report.tcl
 report_timing_summary cts
 set clock_stage cts
 source flow/clock_report.tcl
+source flow/area_report.tcl
+report_cell_area cts
 
 write_db $results/9_cts.odb

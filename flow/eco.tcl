@@ -126,6 +126,8 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 extract_corners $results/parasitics/eco
 report_timing_summary eco
+source flow/area_report.tcl
+report_cell_area eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/eco_electrical.rpt
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]

@@ -32,6 +32,9 @@ report_worst_slack -min -digits 3 >> $results/reports/place_slack.rpt
 report_design_area >> $results/reports/place_slack.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/place_electrical.rpt
 
+source flow/area_report.tcl
+report_cell_area place
+
 write_db $results/8_place.odb
 write_def $results/$design.place.def
 write_verilog $results/$design.place.v

@@ -35,6 +35,8 @@ estimate_parasitics -global_routing
 report_timing_summary global_route
 source flow/memory_hold.tcl
 write_memory_hold fast $results/reports/global_route_memory_hold.rpt
+source flow/area_report.tcl
+report_cell_area global_route
 
 # Detailed routing does not start on a route that misses setup by more than a small share of
 # the period, since the wires it adds only make that worse. Such a run is stopped and mended.
@@ -73,3 +75,4 @@ report_timing_summary route
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/route_electrical.rpt
 set clock_stage route
 source flow/clock_report.tcl
+report_cell_area route
