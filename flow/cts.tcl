@@ -51,10 +51,10 @@ unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 
 # repair
-# Hold gets a margin of 0.1 ns, which hold into the memories needed at sign-off on this kit.
-set hold_margin 0.1
+# Only the memory inputs get a hold margin, 0.1 ns, which they needed at sign-off on this kit.
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+source flow/memory_hold.tcl
+repair_memory_hold 0.1
 detailed_placement
 check_placement
 global_connect

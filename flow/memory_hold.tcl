@@ -39,3 +39,49 @@ proc write_memory_hold {corner file} {
   close $out
   return $slacks
 }
+
+# Clock pins of the memories
+proc memory_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[string match {[AB]_CLK} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+# Hold uncertainty of a clock as the constraints set it, read back from the timer
+proc clock_hold_uncertainty {clock} {
+  set file $::results/reports/constraints_read.sdc
+  write_sdc $file
+  set in [open $file]
+  set text [read $in]
+  close $in
+  foreach {line value target} [regexp -all -inline -line {^set_clock_uncertainty -hold (\S+) (.+)$} $text] {
+    if {[string trim [regsub -all {[][{}]|get_clocks} $target ""]] eq $clock} { return $value }
+  }
+  error "no hold uncertainty for clock $clock in the constraints"
+}
+
+# Hold repair with a margin at the memory inputs alone
+# The margin goes on the memories' clock pins as hold uncertainty above their clock's own, so
+# that repair pads the memory inputs and leaves every other endpoint at the constraints' margin.
+proc repair_memory_hold {margin} {
+  set pins [memory_clock_pins]
+  set uncertainty [dict create]
+  foreach pin $pins {
+    set value 0.0
+    foreach clock [get_property $pin clocks] {
+      set name [get_name $clock]
+      if {![dict exists $uncertainty $name]} { dict set uncertainty $name [clock_hold_uncertainty $name] }
+      set value [expr {max($value, [dict get $uncertainty $name])}]
+    }
+    set_clock_uncertainty -hold [expr {$value + $margin}] $pin
+  }
+  repair_timing -hold
+  unset_clock_uncertainty -hold $pins
+}

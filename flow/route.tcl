@@ -21,19 +21,18 @@ global_route -congestion_report_file $results/reports/congestion.rpt -verbose
 
 # repair on the global routes
 # Hold on extracted wires came out up to 0.08 ns under its value on the global routes, at the
-# memories, so the margin here is wider than at the clock tree.
+# memories, so their margin here is wider than at the clock tree.
 estimate_parasitics -global_routing
 source flow/timing_report.tcl
+source flow/memory_hold.tcl
 report_timing_summary global_route_before_repair
-set hold_margin 0.15
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_memory_hold 0.15
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_timing_summary global_route
-source flow/memory_hold.tcl
 write_memory_hold fast $results/reports/global_route_memory_hold.rpt
 source flow/area_report.tcl
 report_cell_area global_route
