@@ -65,23 +65,12 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 
-# The margin goes on the memories' clock pins as extra hold uncertainty, above the clock's own
-# 0.05 ns from the SDC, so hold repair adds delay at the memory inputs and nowhere else.
-set memory_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {[string match *_CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend memory_clocks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-}
-set_clock_uncertainty -hold [expr {0.05 + $eco_hold_margin}] $memory_clocks
-repair_timing -hold
-unset_clock_uncertainty -hold $memory_clocks
+repair_memory_hold $eco_hold_margin
 detailed_placement
 check_placement
 
+# The clock nets of a moved or resized flop or clock buffer are routed again too, since their
+# old wires end where the pins used to be.
 set touched {}
 set changed 0
 foreach inst [$block getInsts] {
@@ -90,14 +79,16 @@ foreach inst [$block getInsts] {
   incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend touched $net }
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend touched $net }
   }
 }
 set touched [lsort -unique $touched]
+set clock_nets 0
 foreach net $touched {
+  if {[$net getSigType] eq "CLOCK"} { incr clock_nets }
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "ECO: $changed cells added, resized or moved, [llength $touched] nets routed again"
+puts "ECO: $changed cells added, resized or moved, [llength $touched] nets routed again, $clock_nets of them clock nets"
 global_route -end_incremental
 
 # detailed route and antennas
