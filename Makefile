@@ -262,7 +262,7 @@ handoff:
 # own checks of the routed block: floorplan, utilization and layers, the packer loop, memory input hold
 .PHONY: check-route
 check-route: $(FINAL_DEF) $(FINAL_DB)
-	python3 flow/check_floorplan.py --settings flow/settings.tcl --def $(FINAL_DEF)
+	python3 flow/check_floorplan.py --settings flow/settings.tcl --def $(FINAL_DEF) --derive
 	@mkdir -p $(VIEW_LOGS) $(VIEW_DIR)/reports
 	FLOW_RESULTS=$(VIEW_DIR) LAYOUT=$(FINAL_DB) $(PNR_RUN) flow/check_timing.tcl > $(VIEW_LOGS)/check_timing.log 2>&1 || (tail -8 $(VIEW_LOGS)/check_timing.log; exit 1)
 	@cat $(VIEW_DIR)/reports/check_timing.rpt

@@ -2,6 +2,7 @@
 """Holds a placed DEF and the flow's settings to the floorplan and scan targets."""
 import argparse
 import json
+import math
 import re
 import subprocess
 import sys
@@ -94,6 +95,28 @@ def read_def(path):
     return layout
 
 
+def outline(settings, core_width):
+    """Core and die of a core width, by the settings' own rules: margins, aspect and whole rows."""
+    number = lambda name: float(settings[name])
+    die_width = core_width + 2 * number("core_margin_x")
+    rows = int((die_width / number("die_aspect") - 2 * number("core_margin_y")) / number("row_height"))
+    core_height = rows * number("row_height")
+    return core_height, die_width, core_height + 2 * number("core_margin_y")
+
+
+def derive_core_width(settings, area):
+    """Narrowest core, in whole sites, whose area holds the routed cells and memories at the target utilization."""
+    number = lambda name: float(settings[name])
+    need = area / number("target_utilization")
+    aspect, site = number("die_aspect"), number("site_width")
+    # core height is about (width + 2 margin_x) / aspect - 2 margin_y
+    b = 2 * number("core_margin_x") - 2 * aspect * number("core_margin_y")
+    width = math.ceil((-b + math.sqrt(b * b + 4 * aspect * need)) / 2 / site) * site
+    while width * outline(settings, width)[0] < need:
+        width += site
+    return width, need
+
+
 class Checker:
     def __init__(self):
         self.failures = 0
@@ -113,6 +136,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", required=True)
     parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--derive", action="store_true", help="derive the core width from a routed DEF")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -161,6 +185,18 @@ def main():
     result.check(utilization <= number("max_utilization"), "utilization",
                  f"{100 * utilization:.1f}% of the core (cells {cell_area:.0f} um2, memories {macro_area:.0f} um2); "
                  f"cells fill {100 * free_density:.1f}% of the rest")
+    core_height, die_width, die_height = outline(settings, number("core_width"))
+    result.check(abs(um(core_right - core_left) - number("core_width")) < 0.005
+                 and abs(um(core_top - core_bottom) - core_height) < 0.005, "core from the core width",
+                 f"{um(core_right - core_left):.2f} x {um(core_top - core_bottom):.2f} um")
+    if args.derive:
+        width, need = derive_core_width(settings, cell_area + macro_area)
+        height, die_width, die_height = outline(settings, width)
+        print(f"outline: cells and memories {cell_area + macro_area:.0f} um2 at "
+              f"{100 * number('target_utilization'):.0f}% need a core of {need:.0f} um2; "
+              f"core_width {width:.2f} ({round(width / number('site_width'))} sites) gives a core of "
+              f"{width:.2f} x {height:.2f} um and a die of {die_width:.2f} x {die_height:.2f} um "
+              f"({die_width * die_height:.0f} um2)")
 
     # memories: orientation, region and order
     def box(name):

@@ -40,6 +40,7 @@ set core_rows [expr {int(($die_width / $die_aspect - 2 * $core_margin_y) / $row_
 set core_height [expr {$core_rows * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 # The outline gives 53% routed, so a placed design above 55% means the cells grew.
+set target_utilization 0.53
 set max_utilization 0.55
 set track_pitch_x 0.48
 set track_pitch_y 0.42
