@@ -15,6 +15,12 @@ estimate_parasitics -placement
 # spending skew on data paths, which would move the port registers off the mean arrival.
 set cluster_size 8
 set max_skew 0.15
+
+# The leaves aim at about three quarters of the clock-path slew limit. Without one they aimed
+# at 84 ps at the slow corner and took sg13g2_buf_4 and buf_8; at 0.18 ns they are mostly buf_2,
+# and the slowest register clock pin reads 0.095 ns at the typical corner, under sign-off's 0.15.
+set clock_slew 0.18
+set_max_transition $clock_slew -clock_path [all_clocks]
 clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew
 report_cts -out_file $results/reports/cts.rpt
 
