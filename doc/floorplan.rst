@@ -30,13 +30,34 @@ Die                3,088.32 x 2,373.84  core plus margins
 Aspect             1.301                die width over height
 =================  ===================  =====================
 
-The outline was fixed at RTL freeze from the routed area of the first full
-pass on a 2,760 um core (run 17). Its final cells, with the clock tree, the
-repair and hold cells and the scan flops, took 2,658,300 um2 and the
-memories 1,100,980 um2 of the core. At 53% these need a core of
-7,093,000 um2, and the 1.3:1 die that holds it has a core 3,048 um wide.
-Routed on that core (run 18) the cells and memories fill 53.0% of it, against
-52.0% after placement and 52.9% after the clock tree.
+The outline is fixed at RTL freeze from the routed area of the frozen RTL's
+first full pass at 53% utilization. The pass may run on any larger outline.
+Its final cells (scan flops, clock tree, repair, hold and tie cells, fill left
+out) and the memories' 1,088,071 um2 are divided by 0.53 to give the core area
+*A* that the outline must hold. With the margins *mx* and *my* and the die at
+1.3:1, the core height is about (*W* + 2 *mx*) / 1.3 - 2 *my*, so the narrowest
+core width *W* solves::
+
+    W * ((W + 2 mx) / 1.3 - 2 my) = A
+
+*W* is rounded up to whole sites and widened a site at a time until the core,
+cut to whole rows, holds *A*. ``make check-route`` prints this for the routed
+layout, and the result becomes the core width. Every other size of the
+floorplan follows from it, as the sections below describe.
+
+=========================  ===========  ==========  ===========  ===========  =========
+Routed pass                Cells (um2)  Core (um2)  Core width   Core height  Die (um2)
+=========================  ===========  ==========  ===========  ===========  =========
+Release 1.1 (run 17)       2,658,300    7,068,625   3,040.80     2,324.70     7,302,439
+Today's RTL, 2.0 flow      2,651,033    7,054,913   3,039.84     2,320.92     7,288,521
+Goal of version 2.0        2,150,000    6,109,568   2,829.60     2,162.16     6,335,406
+=========================  ===========  ==========  ===========  ===========  =========
+
+Release 1.1 took 3,048.00 um (6,350 sites) from the same arithmetic with
+1,100,980 um2 counted for the memories. Note that at exactly the goal of
+2,150,000 um2 of cells the die comes out just over its own goal of
+6,320,000 um2. The die goal holds for routed cells of up to 2,145,000 um2, a
+core width of 2,826.72 um and a die of 2,867.04 x 2,203.74 um.
 
 The routing tracks of Metal1 to Metal5 are laid at 0.48 um across (the site
 width) and 0.42 um up (a ninth of a row), so every cell pin sits on a track in
@@ -77,7 +98,7 @@ therefore 120.96 um, rounded up to 122.40 um of whole rows.
 
 **Lifting logic.** Whatever height the column leaves between the two row
 memories goes to the lifting logic, and the flow stops if that is under
-250 um. With the present core it is 837.56 um, or 657,000 um2 beside the
+250 um. With the present core it is 1,060.58 um, or 832,000 um2 beside the
 memories, against some 385,000 um2 of lifting logic and its 4,636 flops.
 
 **Keep-outs.** Rows are cut 5.04 um round every memory, which removes two
@@ -183,12 +204,99 @@ and a cluster goes to the median register of each slice. The spares are fixed
 there, so placement and the later repairs work round them. The 120 cells take
 1,851 um2, under 0.1% of the cell area, inside the frozen outline.
 
+What the flow adds
+------------------
+
+Synthesis gives 2,212,820 um2 of standard cells for today's RTL. The layout
+adds about 440,000 um2 on the way to the ECO's database, most of it for test
+and for the library's fanout limit of 8. The figures below are the area
+reports that every stage writes (``reports/STAGE_area.rpt``), in um2, with the
+count of cells in parentheses where it helps. The last column is the flow of
+release 1.1 on the same RTL.
+
+==================  ==========  ==========  ==========  ============  ==========  ===========
+Kind                Synthesis   Placement   Tree        Global route  ECO         1.1 flow
+==================  ==========  ==========  ==========  ============  ==========  ===========
+Flops               1,066,214   1,382,295   1,382,567   1,382,567     1,382,567   1,382,573
+Logic               906,795     907,400     908,829     908,829       908,829     908,367
+Synthesis buffers   239,797     162,278     155,969     155,969       155,969     154,480
+Repair buffers                  117,472     114,193     114,374       114,445     135,906
+Clock tree                                  49,141      49,141        49,141      62,666
+Hold cells                                  10,894      13,820        15,549      20,724
+Tie cells           15          17,338      17,338      17,338        17,338      10,407
+Port buffers                    4,745       5,323       5,342         5,342       5,414
+Spare cells                     1,851       1,851       1,851         1,851       1,851
+Total               2,212,820   2,593,378   2,646,106   2,649,233     2,651,033   2,682,387
+==================  ==========  ==========  ==========  ============  ==========  ===========
+
+"Synthesis buffers" counts the synthesized inverters as well. Slack stays
+near 1 ns through the whole flow, in functional mode, with the slow corner
+for setup and the fast corner for hold:
+
+============  ===============  ==============  ===============  ==============
+Stage         Setup (ns)       Hold (ns)       1.1 flow setup   1.1 flow hold
+============  ===============  ==============  ===============  ==============
+Placement     0.66                             0.83
+Tree          1.03             0.05            0.98             0.10
+Global route  1.08             0.08            1.03             0.15
+Route         1.05             0.07            1.01             0.04
+ECO           1.05             0.07            1.01             0.11
+============  ===============  ==============  ===============  ==============
+
+**Scan.** Every one of the 21,763 flops becomes an ``sg13g2_sdfrbpq``, which
+is 14.5 um2 larger, so the swap adds 316,000 um2. It is the largest addition
+and it stays, since the test structure is full scan.
+
+**Fanout.** The fanout limit of 8 binds every net, and most buffers of both
+kinds are trees that spread one driver over more loads than that. The largest
+are ``scan_en``, which reaches 21,763 scan enables through about 3,970
+buffers (26,600 um2), and the synchronized reset, which reaches 3,938 reset
+pins through 856. A tree needs at least one buffer for every seven loads, and
+the trees of the placed design take 168,700 um2 against 151,400 um2 for that
+least count of ``sg13g2_buf_1``, so little is left to gain there. Placement
+repairs only slew, capacitance and fanout. Setup repair runs from the tree on,
+where the estimate is 0.4 ns better than at placement.
+
+**Tie cells.** Synthesis leaves one tie-high cell for the reset pins of the
+17,662 flops that have no reset, and one tie-low cell for the memories' 1,302
+test inputs (ten flops also have a constant data input). Placement used to
+fan the first out through 3,047 buffers (20,300 um2), and repair gave every
+memory pin its own tie cell (1,293 cells). The placement stage now cuts the
+loads of each constant into groups of up to 8 by place and gives each group a
+tie cell in its middle: 2,389 tie cells and no buffers, 17,338 um2 against
+30,700 um2 before. The groups at memory pins are kept from repair, which
+would otherwise split them again.
+
+**Clock tree.** The 21,516 registers of ``clk`` hang in leaves of up to 8, so
+the leaf count is fixed at about 2,750, and their size is set by the slew
+that the tree aims at. Left to itself it aimed at 84 ps at the slow corner
+and took ``sg13g2_buf_4`` and ``buf_8``. With a clock-path slew limit of
+0.18 ns it aims at 139 ps, and most leaves are ``buf_2``. That saved
+10,200 um2 of clock cells and 1,200 um2 of hold cells at the tree, for a skew
+of 127 ps instead of 102 ps. The slowest register clock pin then reads 91 ps
+at the typical corner on extracted wires, against the sign-off's 150 ps. A
+limit of 0.2 ns saved 6,300 um2 more of clock cells, but doubled the skew to
+247 ps and left the total 4,700 um2 larger.
+
+**Hold.** Only the memory inputs need a hold margin. Their hold time is
+0.32 ns at the fast corner, and the global route's estimate is optimistic
+along their crowded pin edges. The margin (0.1 ns at the tree, 0.15 ns at
+global route, 0.18 ns in the ECO) is set as extra hold uncertainty on the
+memories' clock pins, on top of the clock's own from the SDC, and every other
+endpoint keeps the SDC's 0.05 ns. Of the 1,969 hold cells of the 1.1 flow, 749
+drove scan inputs, padded to the margin that was then applied everywhere. The flow
+now ends with 1,295 hold cells, and no endpoint misses hold on extraction
+after routing.
+
+**Ports and spares.** Every port that switches gets a buffer, as the
+sign-off requires, and the spare cells take 1,851 um2.
+
 Post-route ECO
 --------------
 
-Hold is repaired at global route with a margin of 0.15 ns, but the estimate
-there is optimistic at some memory inputs, whose nets run along the crowded
-pin edge. In run 21 the worst memory input ended at 0.028 ns at the sign-off,
+The memory inputs are repaired at global route with a hold margin of
+0.15 ns, but the estimate there is optimistic at some of them, whose nets run
+along the crowded pin edge. In run 21 the worst memory input ended at 0.028 ns at the sign-off,
 although the global route had left every endpoint at 0.15 ns or more. The ECO
 stage (``make eco``) therefore repairs the routed database on extracted wires.
 
@@ -209,11 +317,14 @@ that drop with 0.03 ns to spare for the spread between layouts, and the stage
 stops if a layout's drop exceeds it.
 
 The margin is applied as extra hold uncertainty on the memories' clock pins
-only, so the repair adds delay cells at the memory inputs and leaves the
-rest of the block at the global route's margin. Setup, slew, capacitance and
-fanout are repaired on the same extraction. The nets of every added, resized
-or moved cell then lose their wires and are routed again, with an antenna
-check, new fill and a second extraction. ``make check-route`` requires every
+only, on top of the clock's own hold uncertainty, which the stage reads back
+from the constraints as the timer holds them. The repair therefore adds delay
+cells at the memory inputs and holds every other endpoint to the SDC. Setup,
+slew, capacitance and fanout are repaired on the same extraction. The signal
+and clock nets of every added, resized or moved cell then lose their wires and
+are routed again, with an antenna check, new fill and a second extraction. A
+moved flop or clock buffer would otherwise keep a clock wire that ends where
+its pin used to be. ``make check-route`` requires every
 untied memory input to keep the margin at the fast corner. The views, the
 picture and the sign-off all read this stage's database.
 
