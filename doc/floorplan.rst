@@ -49,7 +49,7 @@ floorplan follows from it, as the sections below describe.
 Routed pass                Cells (um2)  Core (um2)  Core width   Core height  Die (um2)
 =========================  ===========  ==========  ===========  ===========  =========
 Release 1.1 (run 17)       2,658,300    7,068,625   3,040.80     2,324.70     7,302,439
-Today's RTL, 2.0 flow      2,651,033    7,054,913   3,039.84     2,320.92     7,288,521
+Today's RTL, 2.0 flow      2,652,479    7,057,642   3,040.80     2,324.70     7,302,439
 Goal of version 2.0        2,150,000    6,109,568   2,829.60     2,162.16     6,335,406
 =========================  ===========  ==========  ===========  ===========  =========
 
@@ -220,13 +220,13 @@ Kind                Synthesis   Placement   Tree        Global route  ECO       
 Flops               1,066,214   1,382,295   1,382,567   1,382,567     1,382,567   1,382,573
 Logic               906,795     907,400     908,829     908,829       908,829     908,367
 Synthesis buffers   239,797     162,278     155,969     155,969       155,969     154,480
-Repair buffers                  117,472     114,193     114,374       114,445     135,906
+Repair buffers                  117,472     114,193     114,374       114,556     135,906
 Clock tree                                  49,141      49,141        49,141      62,666
-Hold cells                                  10,894      13,820        15,549      20,724
+Hold cells                                  10,894      13,820        16,885      20,724
 Tie cells           15          17,338      17,338      17,338        17,338      10,407
 Port buffers                    4,745       5,323       5,342         5,342       5,414
 Spare cells                     1,851       1,851       1,851         1,851       1,851
-Total               2,212,820   2,593,378   2,646,106   2,649,233     2,651,033   2,682,387
+Total               2,212,820   2,593,378   2,646,106   2,649,233     2,652,479   2,682,387
 ==================  ==========  ==========  ==========  ============  ==========  ===========
 
 "Synthesis buffers" counts the synthesized inverters as well. Slack stays
@@ -281,12 +281,12 @@ limit of 0.2 ns saved 6,300 um2 more of clock cells, but doubled the skew to
 **Hold.** Only the memory inputs need a hold margin. Their hold time is
 0.32 ns at the fast corner, and the global route's estimate is optimistic
 along their crowded pin edges. The margin (0.1 ns at the tree, 0.15 ns at
-global route, 0.18 ns in the ECO) is set as extra hold uncertainty on the
+global route, 0.22 ns in the ECO) is set as extra hold uncertainty on the
 memories' clock pins, on top of the clock's own from the SDC, and every other
-endpoint keeps the SDC's 0.05 ns. Of the 1,969 hold cells of the 1.1 flow, 749
-drove scan inputs, padded to the margin that was then applied everywhere. The flow
-now ends with 1,295 hold cells, and no endpoint misses hold on extraction
-after routing.
+endpoint keeps the SDC's 0.05 ns. Of the 1,969 hold cells of the 1.1 flow,
+749 drove scan inputs, padded to the margin that was then applied everywhere.
+The flow now ends with 1,449 hold cells, and no endpoint misses hold on
+extraction after routing.
 
 **Ports and spares.** Every port that switches gets a buffer, as the
 sign-off requires, and the spare cells take 1,851 um2.
@@ -312,9 +312,10 @@ slack dropped from the global route to extraction. Only pins under 0.30 ns at
 global route count, since those are the ones that hold repair can reach. Pins
 far above it drop more on long wires but end with slack to spare. The
 largest such drop was 0.150 ns and 0.112 ns on nominal wires (runs 22 and
-23), and 0.151 ns once read at the corners (run 24). The margin is 0.18 ns,
-that drop with 0.03 ns to spare for the spread between layouts, and the stage
-stops if a layout's drop exceeds it.
+23), and 0.151 ns once read at the corners (run 24). On a trial core of
+2,750 um (see Smaller outlines) it was 0.186 ns, at ``B_ADDR[2]`` of lane 0's
+buffer. The margin is 0.22 ns, that drop with 0.03 ns to spare for the spread
+between layouts, and the stage stops if a layout's drop exceeds it.
 
 The margin is applied as extra hold uncertainty on the memories' clock pins
 only, on top of the clock's own hold uncertainty, which the stage reads back
@@ -324,13 +325,59 @@ slew, capacitance and fanout are repaired on the same extraction. The signal
 and clock nets of every added, resized or moved cell then lose their wires and
 are routed again, with an antenna check, new fill and a second extraction. A
 moved flop or clock buffer would otherwise keep a clock wire that ends where
-its pin used to be. ``make check-route`` requires every
-untied memory input to keep the margin at the fast corner. The views, the
+its pin used to be. ``make check-route`` requires every untied memory input
+to keep the margin at the fast corner. The views, the
 picture and the sign-off all read this stage's database.
+
+Smaller outlines
+----------------
+
+Today's RTL was run through the whole flow on cores of 2,750 and 2,650 um,
+which are too small for it, to see what depends on the outline. Every
+floorplan script finds its objects by query: the memories by master and name,
+the pin ranges from the placed memories, the pass-through band from its pins,
+the capture bands from the memories' nets, the power grid by pin pattern, the
+chains by the flops' places and the spare cells by their units' registers.
+None keeps a coordinate of an earlier outline, and both layouts routed
+without a DRC marker. Slack is in ns, setup at the slow corner and hold at
+the fast one.
+
+==============================  ==============  ==============  ==============
+Item                            3,048 um        2,750 um        2,650 um
+==============================  ==============  ==============  ==============
+Utilization after placement     52.0%           63.8%           68.7%
+Setup at placement              0.66            0.87            0.57
+Setup / hold after the tree     1.03 / 0.05     0.98 / 0.08     1.10 / 0.05
+Setup / hold at global route    1.08 / 0.08     1.06 / 0.08     1.06 / 0.09
+Setup / hold after routing      1.05 / 0.07     0.53 / 0.05     1.09 / 0.07
+Memory input hold drop          0.092           0.186           0.157
+Cells after the ECO (um2)       2,652,479       2,647,776       2,649,058
+==============================  ==============  ==============  ==============
+
+Three things broke, and the first two are mended:
+
+* The floorplan cuts the core to whole sites, but the die was computed from
+  the width as given, so 2,750 um gave a core of 2,749.92 um in a die sized
+  for 2,750. The floorplan check reported it, and the settings now cut the
+  core width to whole sites before the die is derived from it.
+* At 2,750 um the ECO stopped, because the memory input hold drop of
+  0.186 ns exceeded the margin of 0.18 ns. The margin is now 0.22 ns (see
+  Post-route ECO).
+* At 2,650 um the cells fill 61% of the core beside the memories, above the
+  placement density of 0.60, and the placer raised its target (GPL-0302).
+  This only means that the RTL is too large for the outline. At 53% the
+  cells fill about 44% of that area.
+
+Setup at 2,750 um fell by 0.5 ns from the global route to extraction, which
+neither of the other cores showed. It still met the target, and it was not
+traced further.
 
 Checks
 ------
 
 ``make check-floorplan`` holds the placed DEF to all of the above:
-utilization at most 55%, keep-outs, pin edges and the bus pitch, memory
-orientation and order, routing layers, and the scan chains once stitched.
+utilization at most 55%, the core that the core width gives, keep-outs, pin
+edges and the bus pitch, memory orientation and order, routing layers, and
+the scan chains once stitched. ``make check-route`` runs the same check on the
+ECO's DEF and also prints the core width that its cells and memories need at
+53%.

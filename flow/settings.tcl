@@ -26,14 +26,16 @@ set sdc constraints/$design.func.sdc
 set rc_scale {slow 1.12 fast 0.88}
 
 # floorplan
-# The core width is the one size to change; the die keeps 1.3:1 and the core height is cut to
-# whole rows. Margins are whole sites across and whole rows up, so tracks stay on the cells' grid.
+# The core width is the one size to change, derived in the floorplan document from a routed
+# pass. It is cut to whole sites and the core height to whole rows, and the die keeps 1.3:1.
+# Margins are whole sites across and whole rows up, so tracks stay on the cells' grid.
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
 set core_margin_x 20.16
 set core_margin_y 22.68
 set core_width 3048.00
+set core_width [format %.2f [expr {int($core_width / $site_width + 1e-6) * $site_width}]]
 set die_aspect 1.3
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set core_rows [expr {int(($die_width / $die_aspect - 2 * $core_margin_y) / $row_height)}]
@@ -113,4 +115,4 @@ set spare_cluster {
 # route's estimate to extraction, over the pins under the window, plus the gap seen between the
 # flow's extraction and sign-off's (floorplan document, section Post-route ECO).
 set eco_spread_window 0.30
-set eco_hold_margin 0.18
+set eco_hold_margin 0.22
