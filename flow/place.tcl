@@ -10,12 +10,11 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
 # shared tie cells
-# Synthesis leaves one tie cell for each constant. The high one holds the reset pins of every
-# flop without a reset, some 17,600, and the low one the memories' test inputs, so placement
-# would fan each out through a buffer tree and repair would then give every memory pin a tie
-# cell of its own. Instead the loads are cut by place into groups of up to the fanout limit,
-# and each group gets its own tie cell in its middle. Nets into the memories are kept from
-# repair, which would otherwise give each memory pin its own tie cell again.
+# Synthesis leaves one tie cell for each constant: the high one holds the reset pins of some
+# 17,600 flops without a reset, the low one the memories' test inputs. Placement would fan them
+# out through thousands of buffers, so their loads are cut by place into groups of up to the
+# fanout limit, each with a tie cell in its middle. Ties into the memories are kept from
+# repair, which would otherwise give every memory pin a tie cell of its own.
 set block [ord::get_db_block]
 set tie_fanout 8
 proc split_loads {loads limit} {
@@ -90,7 +89,8 @@ foreach tie $ties {
     $net setDoNotTouch $held
     set x [expr {$x / [llength $group]}]
     set y [expr {$y / [llength $group]}]
-    set x [expr {[$core xMin] + max(0, min(($x - [$core xMin]) / $site_step, [$core dx] / $site_step - 4)) * $site_step}]
+    set last_site [expr {([$core dx] - [$master getWidth]) / $site_step}]
+    set x [expr {[$core xMin] + max(0, min(($x - [$core xMin]) / $site_step, $last_site)) * $site_step}]
     set y [expr {[$core yMin] + max(0, min(($y - [$core yMin]) / $row_step, [$core dy] / $row_step - 1)) * $row_step}]
     if {[dict exists $row_orient $y]} { $cell setOrient [dict get $row_orient $y] }
     $cell setLocation $x $y
