@@ -243,6 +243,9 @@ Route         1.05             0.07            1.01             0.04
 ECO           1.05             0.07            1.01             0.11
 ============  ===============  ==============  ===============  ==============
 
+The sign-off's slack and electrical checks pass on the ECO's layout, with
+1.069 ns of setup slack and 0.073 ns of hold slack.
+
 **Scan.** Every one of the 21,763 flops becomes an ``sg13g2_sdfrbpq``, which
 is 14.5 um2 larger, so the swap adds 316,000 um2. It is the largest addition
 and it stays, since the test structure is full scan.
@@ -253,9 +256,14 @@ are ``scan_en``, which reaches 21,763 scan enables through about 3,970
 buffers (26,600 um2), and the synchronized reset, which reaches 3,938 reset
 pins through 856. A tree needs at least one buffer for every seven loads, and
 the trees of the placed design take 168,700 um2 against 151,400 um2 for that
-least count of ``sg13g2_buf_1``, so little is left to gain there. Placement
-repairs only slew, capacitance and fanout. Setup repair runs from the tree on,
-where the estimate is 0.4 ns better than at placement.
+least count of ``sg13g2_buf_1``, so little is left to gain there.
+
+**Placement.** The placement is timing-driven. The placer removes most of
+synthesis's own buffers, then buffers and sizes on its estimate, which reads
+about 0.4 ns worse than after the tree. Placed without timing, the same
+netlist kept those buffers and came out 44,000 um2 larger and 4.25 ns short,
+so the flow keeps the timing-driven placement. Setup repair proper runs from
+the tree on.
 
 **Tie cells.** Synthesis leaves one tie-high cell for the reset pins of the
 17,662 flops that have no reset, and one tie-low cell for the memories' 1,302
