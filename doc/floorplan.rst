@@ -256,7 +256,12 @@ are ``scan_en``, which reaches 21,763 scan enables through about 3,970
 buffers (26,600 um2), and the synchronized reset, which reaches 3,938 reset
 pins through 856. A tree needs at least one buffer for every seven loads, and
 the trees of the placed design take 168,700 um2 against 151,400 um2 for that
-least count of ``sg13g2_buf_1``, so little is left to gain there.
+least count of ``sg13g2_buf_1``, so little is left to gain there. Note that
+repair grows the trees of ``scan_en`` and the reset partly as chains, up to 29
+and 40 buffers deep, and the reset's recovery path spends some 6 ns of the
+period in them (it meets with 2.3 ns to spare). Built again by place as a
+balanced tree of ``sg13g2_buf_1``, the ``scan_en`` tree came out 1,400 um2
+larger after repair, so the flow leaves these trees to repair.
 
 **Placement.** The placement is timing-driven. The placer removes most of
 synthesis's own buffers, then buffers and sizes on its estimate, which reads
@@ -377,8 +382,10 @@ Three things broke, and the first two are mended:
   cells fill about 44% of that area.
 
 Setup at 2,750 um fell by 0.5 ns from the global route to extraction, which
-neither of the other cores showed. It still met the target, and it was not
-traced further.
+neither of the other cores showed. The worst path, in lane 1's cleanup, runs
+through minimum-size gates whose edges slowed to 0.4 to 0.6 ns on the
+extracted wires of the crowded placement. It still met the target with
+0.53 ns.
 
 Checks
 ------
