@@ -257,9 +257,10 @@ buffers (26,600 um2), and the synchronized reset, which reaches 3,938 reset
 pins through 856. A tree needs at least one buffer for every seven loads, and
 the trees of the placed design take 168,700 um2 against 151,400 um2 for that
 least count of ``sg13g2_buf_1``, so little is left to gain there. Note that
-repair grows the trees of ``scan_en`` and the reset partly as chains, up to 29
-and 40 buffers deep, and the reset's recovery path spends some 6 ns of the
-period in them (it meets with 2.3 ns to spare). Built again by place as a
+repair grows the trees of ``scan_en`` and the reset partly as chains. The
+``scan_en`` tree is up to 29 buffers deep, and the reset's worst recovery
+path passes 29 buffers on the 3,048 um core (40 on the 2,750 um one) and
+spends some 6 ns of the period in them, meeting with 2.3 ns to spare. Built again by place as a
 balanced tree of ``sg13g2_buf_1``, the ``scan_en`` tree came out 1,400 um2
 larger after repair, so the flow leaves these trees to repair.
 
