@@ -300,7 +300,12 @@ memories' clock pins, on top of the clock's own from the SDC, and every other
 endpoint keeps the SDC's 0.05 ns. Of the 1,969 hold cells of the 1.1 flow,
 749 drove scan inputs, padded to the margin that was then applied everywhere.
 The flow now ends with 1,449 hold cells, and no endpoint misses hold on
-extraction after routing.
+extraction after routing. About 1,300 of them stand at memory inputs, since
+the flops that feed a memory sit on the same leaves of the tree as its clock
+pin. Moving the memories' clock pins one or two buffers up the tree cut the
+hold cells at the tree by 2,200 and 4,200 um2. Setup repair then no longer
+removed the 3,159 buffers that it otherwise takes out, and the total grew by
+6,500 and 8,400 um2, so the memory clocks stay on their leaves.
 
 **Ports and spares.** Every port that switches gets a buffer, as the
 sign-off requires, and the spare cells take 1,851 um2.
