@@ -17,8 +17,9 @@ Die and core
 ------------
 
 Every size follows from one number, the core width in ``flow/settings.tcl``.
-The die is that width plus a margin on each side, its height is the width over
-1.3, and the core height is cut down to whole rows. The margins are 20.16 um
+The width is cut to whole sites, the die is that width plus a margin on each
+side, its height is the die width over 1.3, and the core height is cut down to
+whole rows. The margins are 20.16 um
 across (42 sites) and 22.68 um up (6 rows), so the core starts on the cells'
 grid and the tracks of every layer stay in step with the sites and rows.
 
@@ -54,7 +55,8 @@ Goal of version 2.0        2,150,000    6,109,568   2,829.60     2,162.16     6,
 =========================  ===========  ==========  ===========  ===========  =========
 
 Release 1.1 took 3,048.00 um (6,350 sites) from the same arithmetic with
-1,100,980 um2 counted for the memories. Note that at exactly the goal of
+1,100,980 um2 counted for the memories, and the flow keeps that width until
+the frozen RTL of version 2.0 gives its own. Note that at exactly the goal of
 2,150,000 um2 of cells the die comes out just over its own goal of
 6,320,000 um2. The die goal holds for routed cells of up to 2,145,000 um2, a
 core width of 2,826.72 um and a die of 2,867.04 x 2,203.74 um.
