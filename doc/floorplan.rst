@@ -212,9 +212,8 @@ What the flow adds
 Synthesis gives 2,212,820 um2 of standard cells for today's RTL. The layout
 adds about 440,000 um2 on the way to the ECO's database, most of it for test
 and for the library's fanout limit of 8. The figures below are the area
-reports that every stage writes (``reports/STAGE_area.rpt``), in um2, with the
-count of cells in parentheses where it helps. The last column is the flow of
-release 1.1 on the same RTL.
+reports that every stage writes (``reports/STAGE_area.rpt``), in um2. The
+last column is the flow of release 1.1 on the same RTL.
 
 ==================  ==========  ==========  ==========  ============  ==========  ===========
 Kind                Synthesis   Placement   Tree        Global route  ECO         1.1 flow
@@ -231,9 +230,9 @@ Spare cells                     1,851       1,851       1,851         1,851     
 Total               2,212,820   2,593,378   2,646,106   2,649,233     2,652,479   2,682,387
 ==================  ==========  ==========  ==========  ============  ==========  ===========
 
-"Synthesis buffers" counts the synthesized inverters as well. Slack stays
-near 1 ns through the whole flow, in functional mode, with the slow corner
-for setup and the fast corner for hold:
+"Synthesis buffers" counts the synthesized inverters as well. Setup slack
+stays near 1 ns through the whole flow. The slacks below are in functional
+mode, setup at the slow corner and hold at the fast one:
 
 ============  ===============  ==============  ===============  ==============
 Stage         Setup (ns)       Hold (ns)       1.1 flow setup   1.1 flow hold
