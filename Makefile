@@ -19,7 +19,7 @@ VIEW_LOGS := $(VIEW_DIR)/logs
 
 RTL := rtl/hte_pkg.sv $(filter-out rtl/hte_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := $(wildcard constraints/$(DESIGN).*.sdc)
-COMMON := flow/settings.tcl flow/load.tcl $(TOOL_FILES)
+COMMON := flow/settings.tcl flow/load.tcl flow/area_report.tcl $(TOOL_FILES)
 
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 MEMORIES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -279,7 +279,7 @@ handoff:
 # own checks of the routed block: floorplan, utilization and layers, the packer loop, memory input hold
 .PHONY: check-route
 check-route: $(FINAL_DEF) $(FINAL_DB)
-	python3 flow/check_floorplan.py --settings flow/settings.tcl --def $(FINAL_DEF)
+	python3 flow/check_floorplan.py --settings flow/settings.tcl --def $(FINAL_DEF) --derive
 	@mkdir -p $(VIEW_LOGS) $(VIEW_DIR)/reports
 	FLOW_RESULTS=$(VIEW_DIR) LAYOUT=$(FINAL_DB) $(PNR_RUN) flow/check_timing.tcl > $(VIEW_LOGS)/check_timing.log 2>&1 || (tail -8 $(VIEW_LOGS)/check_timing.log; exit 1)
 	@cat $(VIEW_DIR)/reports/check_timing.rpt

@@ -15,6 +15,12 @@ estimate_parasitics -placement
 # spending skew on data paths, which would move the port registers off the mean arrival.
 set cluster_size 8
 set max_skew 0.15
+
+# The leaves aim at about three quarters of the clock-path slew limit. Without one they aimed
+# at 84 ps at the slow corner and took sg13g2_buf_4 and buf_8; at 0.18 ns they are mostly buf_2,
+# and the slowest register clock pin reads 0.095 ns at the typical corner, under sign-off's 0.15.
+set clock_slew 0.18
+set_max_transition $clock_slew -clock_path [all_clocks]
 clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew
 report_cts -out_file $results/reports/cts.rpt
 
@@ -51,10 +57,10 @@ unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 
 # repair
-# Hold gets a margin of 0.1 ns, which hold into the memories needed at sign-off on this kit.
-set hold_margin 0.1
+# Only the memory inputs get a hold margin, 0.1 ns, which they needed at sign-off on this kit.
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+source flow/memory_hold.tcl
+repair_memory_hold 0.1
 detailed_placement
 check_placement
 global_connect
@@ -67,5 +73,7 @@ source flow/timing_report.tcl
 report_timing_summary cts
 set clock_stage cts
 source flow/clock_report.tcl
+source flow/area_report.tcl
+report_cell_area cts
 
 write_db $results/9_cts.odb

@@ -21,20 +21,21 @@ global_route -congestion_report_file $results/reports/congestion.rpt -verbose
 
 # repair on the global routes
 # Hold on extracted wires came out up to 0.08 ns under its value on the global routes, at the
-# memories, so the margin here is wider than at the clock tree.
+# memories, so their margin here is wider than at the clock tree.
 estimate_parasitics -global_routing
 source flow/timing_report.tcl
+source flow/memory_hold.tcl
 report_timing_summary global_route_before_repair
-set hold_margin 0.15
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_memory_hold 0.15
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_timing_summary global_route
-source flow/memory_hold.tcl
 write_memory_hold fast $results/reports/global_route_memory_hold.rpt
+source flow/area_report.tcl
+report_cell_area global_route
 
 # Detailed routing does not start on a route that misses setup by more than a small share of
 # the period, since the wires it adds only make that worse. Such a run is stopped and mended.
@@ -73,3 +74,4 @@ report_timing_summary route
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/route_electrical.rpt
 set clock_stage route
 source flow/clock_report.tcl
+report_cell_area route
