@@ -125,13 +125,11 @@ xcheck:
 scan-check: $(VIEW_DIR)/$(DESIGN).v
 	tools/scan_shift.sh $(VIEW_DIR)/$(DESIGN).v $(LOGS)/scan_stitch.log
 
-# the arguments for the mutant survivors 24 and 10, outside CI (about six minutes); the mutated
-# netlist comes from the sign-off's mutant check of the release
-.PHONY: mutant-checks
-mutant-checks:
-	python3 tests/formal/mutant24_ring_queue.py
-	python3 tests/mutant10_magnitude.py
-	python3 tests/mutant10_cone.py --mutated $(SIGNOFF_DIR)/mutants/mutated.v --mutant 10
+# the transform's magnitude bound, on which the store's 13-bit coefficients and histogram bins rest
+# (about a minute, outside CI)
+.PHONY: magnitude-bound
+magnitude-bound:
+	python3 tests/magnitude_bound.py
 
 lock:
 	signoff validate $(CONFIG)

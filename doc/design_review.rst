@@ -565,3 +565,113 @@ into the output or stalled the input.
      - Model test ``test_lane_one_wraps_to_plane_zero_at_plane_15`` (the
        checkerboard case). The bench run ``limits`` takes p only to 13, so
        the RTL is not simulated at p = 15.
+
+Findings on the version 2.0 area plan
+-------------------------------------
+
+The area plan of version 2.0 (the specification's Size section) changes the
+architecture, so it was reviewed again in the same way, by a reader who had
+only the requirements and the specification with the plan. The reader worked
+cases through it by hand, and checked two figures with small scripts of its
+own that are not part of the project: a round trip of the 5/3 transform and a
+count of MEL bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 45
+     - A shared packer takes the first refinement string of block 0 the
+       cycle after the last cleanup string of block 9. If block 9's MagSgn
+       stream ends in 0xFF, its stuffing state is still set when SigProp's
+       first bits arrive, so SigProp's first byte carries 7 bits and every
+       later byte shifts. VLC and MagRef start from different states too.
+     - high
+     - A packer turns only when the writer first enables its refinement
+       stream, which it does after taking the end of block 9's cleanup
+       stream, so the packer is empty at the turn. Refinement strings wait
+       in the pipeline until both packers have turned, and the padding input
+       changes only at the turn.
+     - Lane unit testbench: the handover bands (refinement strings wait on
+       MagSgn bytes still in the forward packer, which the test requires)
+       and the packer testbench's MagSgn-then-SigProp mode. A copy that
+       turned the padding on the first refinement string failed two
+       handover bands, and one that turned the packer early deadlocked.
+   * - 46
+     - The histogram's widths were not stated. A bin as read sums 3,840
+       level-1 and level-2 counts and 256 level-3 counts, 4,096 in all,
+       which needs 13 bits. A tile whose every coefficient is +2 reaches it,
+       and a 12-bit sum or an 8-bit level-3 count gives a wrong plane.
+     - medium
+     - The counts are 12 bits for levels 1 and 2, 9 bits for level 3, and
+       the sum read by rate control 13 bits, as the specification now says.
+     - Store and rate control unit cases at full count (see the run
+       record of the RTL freeze).
+   * - 47
+     - The depth of four for the bank write queues leaves out port 3. A
+       level-3 step writes four half-quads to one bank on consecutive
+       cycles, so with level 1 a bank can get more than one write a cycle
+       for a while, and four entries overflow.
+     - medium
+     - The depth stays at eight. Two level-3 steps that end with level-1
+       writes to the same bank fill it, and the testbench's stalls run
+       reaches eight in 9 of 340 seeds, so eight has no margin, in release
+       1.1 too. No proof bounds it; the queue's overflow assertion stays.
+     - Store unit case ``deep_aligned``, which reaches and requires a peak
+       of eight; a copy with four entries failed it. Listed as a weakness:
+       no proof of the bound.
+   * - 48
+     - At every cleanup block end the MEL bytes of block b and its two Scup
+       bytes are still pending on the downward front when the VLC bytes of
+       block b+1 begin, so one word assembler that takes bytes in arrival
+       order misplaces them.
+     - medium
+     - The writer keeps release 1.1's order: MEL bytes wait in the 16-word
+       staging store and are copied once the block's VLC has ended, and
+       the downward front's part word and queue take them in that order.
+       The writer's cycle timing is that of 1.1 on the workload and noise
+       runs.
+     - Writer unit testbench with random and four-bytes-a-cycle packer
+       streams; the lane testbench's bands of sparse and dense blocks.
+   * - 49
+     - Where the refinement fronts meet, a MagRef word still queued for
+       port A could be written after SigProp's bytes at the same place and
+       overwrite them, so a valid two-pass candidate would go out with
+       wrong bytes.
+     - medium
+     - The last words of a stopped MagRef go to port A first, which is why
+       the upward queue holds three words.
+     - Lane unit testbench's squeezed bands, whose SigProp or MagRef bytes
+       end near the buffer's end; writer testbench's bands squeezed to the
+       buffer's last byte.
+   * - 50
+     - The goal of at most 2,150,000 um2 of cells is 19.9% under release
+       1.1's 2,684,230, not 20% (that would be 2,147,384).
+     - medium
+     - The goal is the specification's and stays. The README gives the
+       final cell area against both figures.
+     - The sign-off's goal ``cell_area_um2`` and the README's table.
+   * - 51
+     - The die goal binds before the cell goal: at 53% and 1.3:1 the
+       largest die under 6,320,000 um2 holds about 2,145,000 um2 of routed
+       cells beside the memories.
+     - low
+     - The outline is derived from the routed area (floorplan document),
+       and the derivation states the cell area at which the die goal
+       still holds.
+     - ``make check-route`` (the floorplan check's derivation) and the
+       sign-off's goal ``die_area_um2``.
+   * - 52
+     - The plan compared its layout additions with 232,000 um2 for release
+       1.1, but 1.1 added 252,336 um2 besides the scan swap; ties, port
+       buffers, spare cells and ECO cells were left out, and spares and
+       port buffers do not shrink with the logic.
+     - low
+     - The 2.0 area breakdown after the first full layout gives the
+       additions by kind against 1.1's.
+     - ``make area-breakdown`` on the 2.0 layout.

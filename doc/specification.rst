@@ -659,10 +659,32 @@ and the writer queues words for both ends of the lane buffer.
 RTL freeze
 ----------
 
-The RTL was frozen at commit 1260039, and the outline was fixed from the first
-routed pass on it (see the floorplan document). A later RTL change needs a
-reason from a report, a review finding or a failing test, and is recorded
+The RTL of version 2.0 was frozen at commit a0531e4, once its placed cell
+area met the goal with room for the clock tree and repair (1,958,848 um2 at
+a trial placement on the 1.1 outline, run 36). The outline was then fixed from
+the first routed pass on it, run 38 (see the floorplan document): 1,988,898 um2 of
+routed cells give a core of 2,757.60 x 2,105.46 um. A later RTL change needs
+a reason from a report, a review finding or a failing test, and is recorded
 here with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Commit
+     - Change
+     - Reason
+   * - a0531e4
+     - The lane writer waits for room when its final flush finds the queue
+       full, where release 1.1 dropped the last part word. No run of the
+       bench or the unit testbenches reaches the case in either release.
+     - Found while resizing the writer's queues, before the freeze.
+
+Release 1.x
+~~~~~~~~~~~
+
+The RTL of release 1.0 was frozen at commit 1260039, and its outline was
+fixed from the first routed pass on it. Its later changes were these.
 
 .. list-table::
    :header-rows: 1

@@ -34,7 +34,7 @@ set site_width 0.48
 set row_height 3.78
 set core_margin_x 20.16
 set core_margin_y 22.68
-set core_width 3048.00
+set core_width 2757.60
 set core_width [format %.2f [expr {int($core_width / $site_width + 1e-6) * $site_width}]]
 set die_aspect 1.3
 set die_width [expr {$core_width + 2 * $core_margin_x}]

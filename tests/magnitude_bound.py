@@ -115,7 +115,7 @@ def reached(bands, level, subband, row, column, columns, low, high):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--max-bands", type=int, default=MAX_BANDS, help="tile heights from 1 band to this")
-    parser.add_argument("--limit", type=int, default=8192, help="the smallest magnitude of bin 14")
+    parser.add_argument("--limit", type=int, default=4096, help="the smallest magnitude that the store cannot hold (bin 13)")
     parser.add_argument("--sample-bits", type=int, default=SAMPLE_BITS, help="width of the shifted samples")
     args = parser.parse_args()
     low = -(1 << (args.sample_bits - 1))
