@@ -43,15 +43,23 @@ BENCHES = {
             ["+seed={seed}", "+tile_bands=3"],
             ["+seed={seed}", "+lane_hold=1"],
             ["+seed={seed}", "+deep_aligned=1"],
+            ["+seed={seed}", "+full_bin=12"],
+            ["+seed={seed}", "+full_bin=7", "+deep_late=1"],
         ],
     },
 }
 
 
-def build(name, bench, build_root):
+def source(path, rtl):
+    if rtl is not None and path.startswith("rtl/"):
+        return str(rtl / Path(path).name)
+    return str(ROOT / path)
+
+
+def build(name, bench, build_root, rtl=None):
     folder = build_root / name
     folder.mkdir(parents=True, exist_ok=True)
-    files = [str(ROOT / f) for f in bench["files"]]
+    files = [source(f, rtl) for f in bench["files"]]
     if bench.get("models"):
         pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
         files = [str(pdk / m) for m in SRAM_MODELS] + files
@@ -74,13 +82,15 @@ def main():
     parser.add_argument("--seeds", type=int, default=3)
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "store",
                         help="folder for the simulator's build")
+    parser.add_argument("--rtl", type=Path, help="take the RTL from this folder instead of rtl/")
     arguments = parser.parse_args()
 
     passed = 0
     failed = 0
     for name in arguments.benches:
         bench = BENCHES[name]
-        binary = build(name, bench, arguments.build.resolve())
+        binary = build(name, bench, arguments.build.resolve(),
+                       arguments.rtl.resolve() if arguments.rtl else None)
         if binary is None:
             print(f"FAIL {name}: build")
             failed += 1

@@ -20,6 +20,7 @@ module tb_hte_store;
   int skewed = 0;
   int lane_hold = 0;
   int deep_aligned = 0;
+  int full_bin = 0;
 
   logic clk = 1'b0;
   logic reset_n = 1'b0;
@@ -135,9 +136,11 @@ module tb_hte_store;
   int          upper_counts [MAX_BANDS][16];
   int          level3_counts [MAX_BANDS][16];
 
-  // Coefficients of 10-bit samples stay under 4,096 in magnitude.
+  // Coefficients of 10-bit samples stay under 4,096 in magnitude. With
+  // full_bin every coefficient has that exponent, so from the second band on
+  // the bin holds all 4,096 of a band and needs the full 13-bit count.
   function automatic int random_coefficient();
-    int exponent = $urandom_range(0, LAST_BIN);
+    int exponent = full_bin > 0 ? full_bin : $urandom_range(0, LAST_BIN);
     int magnitude = exponent == 0 ? 0 : $urandom_range(1 << (exponent - 1), (1 << exponent) - 1);
     return $urandom_range(0, 1) ? -magnitude : magnitude;
   endfunction
@@ -387,6 +390,8 @@ module tb_hte_store;
   int   hist_band = 0;
   int   hist_check_bin = -1;
   int   hist_presented_bin = -1;
+  int   full_reads = 0;
+  int   neighbour_reads = 0;
   int   code_starts = 0;
   int   code_starts_seen = 0;
   int   code_delay = 0;
@@ -599,6 +604,26 @@ module tb_hte_store;
         int want = histogram_count(hist_band, hist_check_bin);
         if (int'(hist_count) != want) begin
           fail($sformatf("band %0d bin %0d: hist_count %0d, expected %0d", hist_band, hist_check_bin, hist_count, want));
+        end
+      end
+
+      // full bin: 3,840 in the first band, 4,096 after it, zero next to it
+      if (full_bin > 0 && hist_check_bin >= 0) begin
+        int neighbour = full_bin == LAST_BIN ? full_bin - 1 : full_bin + 1;
+        if (hist_check_bin == full_bin) begin
+          int want = hist_band == 0 ? 3840 : 4096;
+          if (int'(hist_count) != want) begin
+            fail($sformatf("band %0d full bin %0d: hist_count %0d, expected %0d", hist_band, full_bin, hist_count, want));
+          end else if (want == 4096) begin
+            full_reads++;
+          end
+        end
+        if (hist_check_bin == neighbour) begin
+          if (hist_count !== 13'd0) begin
+            fail($sformatf("band %0d bin %0d next to the full bin: hist_count %0d, expected 0", hist_band, neighbour, hist_count));
+          end else begin
+            neighbour_reads++;
+          end
         end
       end
 
@@ -823,6 +848,8 @@ module tb_hte_store;
     end
     if ($value$plusargs("deep_aligned=%d", deep_aligned)) begin
     end
+    if ($value$plusargs("full_bin=%d", full_bin)) begin
+    end
     void'($urandom(seed));
     for (int band = 0; band < bands; band++) begin
       make_band(band);
@@ -850,6 +877,10 @@ module tb_hte_store;
       if (lane_taken[lane] != pairs_received) fail($sformatf("lane %0d took %0d of %0d quad pairs", lane, lane_taken[lane], pairs_received));
     end
     if (bank_peak != queue_peak) fail($sformatf("write queue peak %0d, the model's %0d", bank_peak, queue_peak));
+    if (full_bin > 0 && (full_reads != bands - 1 || neighbour_reads != bands)) begin
+      fail($sformatf("full bin %0d read at 4,096 in %0d of %0d bands, its neighbour at 0 in %0d of %0d",
+                     full_bin, full_reads, bands - 1, neighbour_reads, bands));
+    end
     if (deep_aligned && queue_peak != QUEUE_DEPTH) fail($sformatf("full-rate writes reached %0d entries, not %0d", queue_peak, QUEUE_DEPTH));
     $display("store: %0d bands, %0d quad pairs, queue peak %0d, input stall %0d cycles (rows 0/2/6: %0d %0d %0d), read gaps: credit %0d write %0d level 3 %0d, level-3 writes after the take %0d",
              bands_read, pairs_received, queue_peak, input_stall_cycles, gate_stall_cycles[0], gate_stall_cycles[1],
