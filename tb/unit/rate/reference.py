@@ -63,7 +63,30 @@ DIRECTED = [
     (bins(**{f"b{e}": 256 for e in range(16)}), 2048, 0, 15, 0, 10),
     (bins(), 0, 0, 10, 0, 0),                 # an empty band is safe everywhere
     (bins(), 0, 5, 2, 0xC, 5),                # ... and clamped up to plane_min
+    # A full band in one kept bin needs the 13th bit of hist_count. At bin 12
+    # plane 12 is safe and plane 11 has 3 * 4,096 bits, a plain 1,536 bytes.
+    (bins(b12=4096), 2048, 0, 15, 0, 11),
+    (bins(b12=4096), 1535, 0, 15, 0, 12),
+    (bins(b1=4096), 2048, 0, 15, 0, 0),
+    (bins(b1=4096), 1000, 0, 15, 0, 1),
+    # levels 1 and 2 in one bin, the band before's level 3 in the next one
+    (bins(b12=3840, b11=256), 2048, 0, 15, 0, 11),   # plane 11: 3 * 3,840 bits, 1,440 bytes
+    (bins(b12=3840, b11=256), 1439, 0, 15, 0, 12),
+    (bins(b6=3840, b7=256), 2048, 0, 15, 0, 5),      # plane 6 safe at 288, plane 5 plain 1,568
+    (bins(b6=3840, b7=256), 1567, 0, 15, 0, 6),
 ]
+
+
+def full_band_cases(rng):
+    """4,096 in each kept bin, and 3,840 + 256 across a kept bin and its neighbour."""
+    found = []
+    for full in range(1, 13):
+        neighbour = full - 1 if full == 12 else full + 1
+        for histogram in (bins(**{f"b{full}": 4096}), bins(**{f"b{full}": 3840, f"b{neighbour}": 256}),
+                          bins(**{f"b{neighbour}": 3840, f"b{full}": 256})):
+            for budget in (2048, rng.randrange(1, 2048)):
+                found.append((histogram, budget, 0, 15, 0))
+    return found
 
 
 def choose(plane, budget, lanes):
@@ -142,7 +165,9 @@ def main():
     for histogram, budget, plane_min, plane_max, offset, plane in DIRECTED:
         worked = estimate_plane(histogram, budget, plane_min, plane_max, offset)
         assert worked == plane, f"{histogram} {budget} {plane_min} {plane_max} {offset}: {worked}, worked by hand {plane}"
-    assert args.cases >= len(DIRECTED), f"at least {len(DIRECTED)} cases"
+
+    full = full_band_cases(random.Random(args.seed))
+    assert args.cases >= len(DIRECTED) + len(full), f"at least {len(DIRECTED) + len(full)} cases"
 
     decided = 0
     with open(args.out, "w") as out:
@@ -150,6 +175,8 @@ def main():
         for number in range(args.cases):
             if number < len(DIRECTED):
                 histogram, budget, plane_min, plane_max, offset, _ = DIRECTED[number]
+            elif number < len(DIRECTED) + len(full):
+                histogram, budget, plane_min, plane_max, offset = full[number - len(DIRECTED)]
             else:
                 histogram = random_histogram(rng)
                 budget, plane_min, plane_max, offset = random_snapshot(rng)
