@@ -12,13 +12,18 @@ quads, mixed), coded by model.ht_block at planes 0 to 12, squeezed bands
 whose SigProp or MagRef bytes end near the buffer's end, and bands whose last
 cleanup block still has MagSgn bytes in the forward packer when the first
 refinement strings are ready, as quad pairs in the store's two scan orders
-with random input gaps. It compares the lengths,
+with random input gaps. Directed bands without input gaps follow: block 9's
+MagSgn ending in a whole 0xFF as the forward packer turns to SigProp, the
+refinement fronts meeting while MagRef words still wait for the port, and a
+block's 45 MEL bytes waiting for the downward front while the next block's VLC
+bits arrive. It compares the lengths,
 totals, fit flags and every buffer byte that a valid candidate sends, read back
 through the output ports."""
 
 import argparse
 import os
 import random
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -26,10 +31,12 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
+from model import ht_block  # noqa: E402
 from model.ht_block import encode_block  # noqa: E402
 from model.slice import BUFFER_BYTES, MEL_BLOCK_BYTES  # noqa: E402
 
 BUILD = Path(os.environ.get("LANE_BUILD", ROOT / "build" / "lane"))
+RTL_FOLDER = None
 SIZES = [(8, 128)] * 3 + [(4, 64)] * 3 + [(2, 32)] * 4
 
 SRAM_MODELS = [
@@ -287,6 +294,118 @@ def handover_blocks(rng, plane):
     return blocks
 
 
+def magsgn_ends_in_ff(block, plane):
+    """Whether the block's MagSgn bits end with a whole 0xFF byte, which the coder drops."""
+    seen = []
+
+    class Recorder(ht_block.ForwardWriter):
+        def finish_magsgn(self):
+            seen.append(self.count == 0 and bool(self.data) and self.data[-1] == 0xFF)
+            return super().finish_magsgn()
+
+    original = ht_block.ForwardWriter
+    ht_block.ForwardWriter = Recorder
+    try:
+        encode_block(block, plane)
+    finally:
+        ht_block.ForwardWriter = original
+    return bool(seen and seen[0])
+
+
+def turn_blocks(rng, plane):
+    """Handover band whose block 9 MagSgn ends in a whole 0xFF at the last bit. The
+    last quad pair of block 9 is redrawn, as runs of ones of other lengths, until
+    the model says so."""
+    low = 1 << plane
+    blocks = handover_blocks(rng, plane)
+    blocks[0] = dense_block(rng, 8, 128, plane, 0.6, 2 * low)
+    last = blocks[9]
+    top = 14 - plane
+    for _ in range(5000):
+        for row in range(2):
+            for column in range(28, 32):
+                last[row][column] = rng.choice((0, -(low << rng.randint(top - 4, top))))
+        if magsgn_ends_in_ff(last, plane):
+            return blocks
+    raise RuntimeError(f"no block 9 with a final 0xFF at plane {plane}")
+
+
+def meeting_blocks(rng, plane):
+    """A band like 1,500 cleanup, 150 SigProp and 420 MagRef bytes: blocks 0 to 2
+    give the refinement bytes and blocks 3 to 9, every sample significant, are
+    redrawn until the cleanup is near a drawn size and the refinement fronts meet
+    while the two-pass candidate fits."""
+    low = 1 << plane
+    density = rng.choice((0.6, 0.7, 0.8))
+    for _ in range(5):
+        target = rng.randint(1450, 1800)
+        head = [dense_block(rng, height, width, plane, density, 2 * low) for height, width in SIZES[:3]]
+        streams = [encode_block(block, plane) for block in head]
+        for _ in range(200):
+            top = rng.randint(2, 9)
+            filler = [[[rng.choice((-1, 1)) * rng.randint(low, low << rng.randint(1, top)) for _ in range(width)]
+                       for _ in range(height)] for height, width in SIZES[3:]]
+            every = streams + [encode_block(block, plane) for block in filler]
+            cleanup, sigprop, magref = band_totals(every)
+            if (abs(cleanup - target) <= 40 and cleanup + sigprop <= BUFFER_BYTES < cleanup + sigprop + magref
+                    and all(len(s.mel) <= MEL_BLOCK_BYTES for s in every)):
+                return head + filler
+    raise RuntimeError(f"no meeting band at plane {plane}")
+
+
+def mel_heavy_block(rng, plane):
+    """A 128x8 block of lone top-left samples that are all MEL events. In the first
+    line pair a significant quad takes the next quad's event away, so there every
+    third quad is significant, and below it every other one."""
+    low = 1 << plane
+    block = [[0] * 128 for _ in range(8)]
+    places = [(0, quad) for quad in range(3, 64, 3)]
+    places += [(2 * line_pair, quad) for line_pair in range(1, 4) for quad in range(1, 64, 2)]
+    for row, quad in places:
+        block[row][2 * quad] = rng.choice((-1, 1)) * rng.randint(low, 2 * low - 1)
+    return block
+
+
+def mel_wait_blocks(rng, plane, block):
+    """A sparse block with 40 to 54 MEL bytes followed by a dense one, whose VLC
+    bits come while the sparse block's MEL bytes still wait for the downward front."""
+    low = 1 << plane
+    blocks = [sparse_block(rng, height, width, 4 * low, 0.02) for height, width in SIZES]
+    blocks[block] = mel_heavy_block(rng, plane)
+    mel = len(encode_block(blocks[block], plane).mel)
+    if not 40 <= mel <= 54:
+        raise RuntimeError(f"{mel} MEL bytes in block {block} at plane {plane}")
+    height, width = SIZES[block + 1]
+    blocks[block + 1] = dense_block(rng, height, width, plane, 0.9, 64 * low)
+    return blocks
+
+
+# Directed bands, each from its own seed and sent without input gaps, so that
+# its timing does not depend on the bands before it. The seeds were picked
+# from a search in which the band reached its state and a broken writer or
+# packer failed it. The testbench's counters confirm the state on every run.
+def directed_cases():
+    for plane, seed in TURN_SEEDS:
+        yield f"turn-ff-{plane}", plane, turn_blocks(random.Random(seed), plane), 0
+    for plane, seed in MEETING_SEEDS:
+        yield f"meeting-{plane}", plane, meeting_blocks(random.Random(seed), plane), 0
+    for plane, block, seed in MEL_WAIT_SEEDS:
+        yield f"mel-wait-{block}-{plane}", plane, mel_wait_blocks(random.Random(seed), plane, block), 0
+
+
+TURN_SEEDS = [(2, 6), (4, 3), (5, 19)]
+MEETING_SEEDS = [(5, 6)]
+MEL_WAIT_SEEDS = [(3, 1, 1), (4, 0, 2)]
+
+# what the testbench must count in a directed band for it to have reached its state
+REACHED = {
+    "handover-": "handover",
+    "turn-ff-": "handover",
+    "meeting-": "magref-first",
+    "mel-wait-": "mel-wait",
+}
+
+
 def cases(rng, count):
     kinds = ["noise", "sparse", "flat", "large", "ramp", "mixed", "zero", "isolated"]
     for number in range(count):
@@ -296,12 +415,13 @@ def cases(rng, count):
             plane = rng.randint(3, 7)
         if kind == "isolated":
             plane = 0
-        yield f"{kind}-{number}", plane, band_blocks(rng, kind)
+        yield f"{kind}-{number}", plane, band_blocks(rng, kind), -1
     for name, quantity, target in SQUEEZES:
         for plane in (4, 6):
-            yield f"{name}-{plane}", plane, squeezed_blocks(rng, plane, quantity, target)
+            yield f"{name}-{plane}", plane, squeezed_blocks(rng, plane, quantity, target), -1
     for plane in (1, 3, 5):
-        yield f"handover-{plane}", plane, handover_blocks(rng, plane)
+        yield f"handover-{plane}", plane, handover_blocks(rng, plane), -1
+    yield from directed_cases()
 
 
 FLAG_NAMES = {
@@ -317,12 +437,12 @@ def write_cases(path, rng, count):
     summary = dict.fromkeys(FLAG_NAMES.values(), 0)
     with open(path, "w") as out:
         out.write(f"bands {len(bands)}\n")
-        for label, plane, blocks in bands:
+        for label, plane, blocks, gaps in bands:
             pairs = band_pairs(blocks)
             expect = expected_band(blocks, plane)
             flags = (int(expect["cleanup_fits"]), int(expect["refine_fits"]), int(expect["magref_fits"]))
             summary[FLAG_NAMES[flags]] += 1
-            out.write(f"band {plane} {len(pairs)} {label}\n")
+            out.write(f"band {plane} {len(pairs)} {gaps} {label}\n")
             for block, scan, first, last, word in pairs:
                 out.write(f"{block} {scan} {first} {last} {word:032x}\n")
             out.write("expect {} {} {} {} {} {} {} {}\n".format(
@@ -345,6 +465,12 @@ PACKER_BENCHES = [
 ]
 
 
+def source(path):
+    if RTL_FOLDER is not None and path.startswith("rtl/"):
+        return str(RTL_FOLDER / Path(path).name)
+    return str(ROOT / path)
+
+
 def build(name, top, options, files):
     folder = BUILD / f"obj_{name}"
     command = ["verilator", "--binary", "--timing", "-j", "2", "--top-module", top,
@@ -358,8 +484,10 @@ def build(name, top, options, files):
 
 def run_packers(seeds):
     passed = failed = 0
+    if seeds == 0:
+        return passed, failed
     for name, top, options, files in PACKER_BENCHES:
-        binary = build(name, top, options, [str(ROOT / f) for f in files])
+        binary = build(name, top, options, [source(f) for f in files])
         for seed in range(1, seeds + 1):
             if binary is None:
                 failed += 1
@@ -376,7 +504,9 @@ def run_packers(seeds):
 
 def run_writer(seeds):
     passed = failed = 0
-    files = [str(ROOT / f) for f in ("rtl/hte_lane_writer.sv", "tb/unit/lane/tb_writer.sv")]
+    if seeds == 0:
+        return passed, failed
+    files = [source(f) for f in ("rtl/hte_lane_writer.sv", "tb/unit/lane/tb_writer.sv")]
     binary = build("writer", "tb_writer", [], files)
     for full in (0, 1):
         for seed in range(1, seeds + 1):
@@ -406,7 +536,15 @@ def main():
     parser.add_argument("--packer-seeds", type=int, default=3)
     parser.add_argument("--writer-seeds", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for the lane testbench")
+    parser.add_argument("--rtl", type=Path, help="take the RTL from this folder instead of rtl/")
+    parser.add_argument("--build", type=Path, help="folder for the simulator's build")
     arguments = parser.parse_args()
+
+    global BUILD, RTL_FOLDER
+    if arguments.rtl:
+        RTL_FOLDER = arguments.rtl.resolve()
+    if arguments.build:
+        BUILD = arguments.build.resolve()
 
     BUILD.mkdir(parents=True, exist_ok=True)
     passed, failed = run_packers(arguments.packer_seeds)
@@ -419,7 +557,7 @@ def main():
     counts = ", ".join(f"{number} with {name}" for name, number in summary.items())
     print(f"{sum(summary.values())} bands: {counts}")
     pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
-    files = [str(pdk / model) for model in SRAM_MODELS] + [str(ROOT / f) for f in RTL]
+    files = [str(pdk / model) for model in SRAM_MODELS] + [source(f) for f in RTL]
     binary = build("lane", "tb_lane", [], files)
     if binary is None:
         failed += 1
@@ -440,12 +578,15 @@ def main():
         for line in lines:
             if line.startswith(("ok ", "FAIL", "band ")) or "pairs in" in line:
                 print(line)
-        # a handover band must keep refinement strings waiting on MagSgn bytes
         for line in lines:
-            words = line.split()
-            if line.startswith("ok ") and "(handover-" in line and words[-1] == "0":
-                print(f"FAIL {line}: the forward packer was empty when refinement began")
-                failed += 1
+            label = re.search(r"\((\S+)\)", line)
+            if not line.startswith("ok ") or not label:
+                continue
+            for prefix, counter in REACHED.items():
+                count = re.search(rf"{counter} (\d+)", line)
+                if label.group(1).startswith(prefix) and (not count or count.group(1) == "0"):
+                    print(f"FAIL {line}: no {counter} cycle, so the band missed its state")
+                    failed += 1
         for line in lines:
             words = line.split()
             if len(words) == 4 and words[1:4:2] == ["passed,", "failed"]:

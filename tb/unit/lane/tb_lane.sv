@@ -90,6 +90,54 @@ module tb_lane;
     end
   end
 
+  // the writer's downward states
+  localparam logic [2:0] DOWN_MEL = 3'd1;
+  localparam logic [2:0] DOWN_COPY = 3'd2;
+  localparam logic [2:0] DOWN_PATCH = 3'd3;
+  localparam logic [2:0] DOWN_MAGREF = 3'd4;
+
+  // Where the refinement fronts meet: the cycle and both write queues then.
+  // magref_first counts the cycles in which a stopped MagRef's word goes to
+  // port A ahead of a waiting upward word, down_behind those in which a
+  // MagRef word waits behind one.
+  int   meet_cycle = -1;
+  int   meet_down_words = 0;
+  int   meet_up_words = 0;
+  int   magref_first_cycles = 0;
+  int   down_behind_cycles = 0;
+  logic magref_ok_before = 1'b1;
+
+  always @(posedge clk) begin
+    if (dut.busy && magref_ok_before && !dut.u_writer.magref_ok) begin
+      meet_cycle = cycles_total - band_start_cycle;
+      meet_down_words = int'(dut.u_writer.down_queue_count);
+      meet_up_words = int'(dut.u_writer.up_queue_count);
+    end
+    if (dut.busy && !dut.u_writer.magref_ok && dut.u_writer.down_pop && dut.u_writer.up_queue_count != 2'd0
+        && !dut.u_writer.down_turn) begin
+      magref_first_cycles++;
+    end
+    if (dut.busy && dut.u_writer.down_queue_count != 2'd0 && dut.u_writer.up_queue_count != 2'd0
+        && !dut.u_writer.down_turn && dut.u_writer.down_state == DOWN_MAGREF) begin
+      down_behind_cycles++;
+    end
+    magref_ok_before = dut.u_writer.magref_ok;
+  end
+
+  // cycles in which a finished block's MEL bytes (40 to 54) wait in the
+  // staging store for the downward front while the reverse packer already
+  // holds VLC bits of the next block
+  int mel_wait_cycles = 0;
+
+  always @(posedge clk) begin
+    if (dut.busy && dut.u_writer.mel_done_count != 2'd0 && dut.u_writer.mel_done_bytes[0] >= 7'd40
+        && dut.u_writer.mel_done_bytes[0] <= 7'd54 && !dut.reverse_refine && dut.u_reverse.count != 6'd0
+        && (dut.u_writer.down_state == DOWN_MEL || dut.u_writer.down_state == DOWN_COPY
+            || dut.u_writer.down_state == DOWN_PATCH)) begin
+      mel_wait_cycles++;
+    end
+  end
+
   // the store's side of the credits
   int credits = 8;
   int credit_errors = 0;
@@ -112,11 +160,13 @@ module tb_lane;
   int    file;
   int    dump = 0;
   int    gap_percent = 20;
+  int    band_gaps = 20;
   int    seed = 1;
   int    bands_passed = 0;
   int    bands_failed = 0;
   int    cycles_total = 0;
   int    pairs_total = 0;
+  int    band_start_cycle = 0;
 
   task automatic send_pairs();
     int index;
@@ -124,7 +174,7 @@ module tb_lane;
     while (index < pairs.size()) begin
       @(negedge clk);
       pair_valid = 1'b0;
-      if (credits > 0 && $urandom_range(0, 99) >= gap_percent) begin
+      if (credits > 0 && $urandom_range(0, 99) >= band_gaps) begin
         pair_valid = 1'b1;
         pair_block = pairs[index].block;
         pair_scan = pairs[index].scan;
@@ -179,6 +229,7 @@ module tb_lane;
     for (int band = 0; band < band_count; band++) begin
       int plane;
       int pair_count;
+      int gaps;
       int expect_cleanup_fits;
       int expect_refine_fits;
       int expect_magref_fits;
@@ -195,7 +246,9 @@ module tb_lane;
       int done_cycle;
       string label;
 
-      void'($fscanf(file, "band %d %d %s\n", plane, pair_count, label));
+      // a band with its own gap percentage keeps its timing whatever runs before it
+      void'($fscanf(file, "band %d %d %d %s\n", plane, pair_count, gaps, label));
+      band_gaps = gaps < 0 ? gap_percent : gaps;
       pairs.delete();
       for (int i = 0; i < pair_count; i++) begin
         pair_t p;
@@ -227,7 +280,14 @@ module tb_lane;
       @(negedge clk);
       code_start = 1'b0;
       start_cycle = cycles_total;
+      band_start_cycle = cycles_total;
       handover_cycles = 0;
+      meet_cycle = -1;
+      meet_down_words = 0;
+      meet_up_words = 0;
+      magref_first_cycles = 0;
+      down_behind_cycles = 0;
+      mel_wait_cycles = 0;
       fork
         send_pairs();
         begin
@@ -306,11 +366,14 @@ module tb_lane;
 
       if (errors == 0) begin
         bands_passed++;
-        $display("ok   band %0d (%s) plane %0d, %0d pairs in %0d cycles, handover %0d", band, label, plane,
-                 pair_count, done_cycle - start_cycle, handover_cycles);
+        $display("ok   band %0d (%s) plane %0d, %0d pairs in %0d cycles, meet %0d queued %0d/%0d magref-first %0d down-behind %0d, mel-wait %0d, handover %0d",
+                 band, label, plane, pair_count, done_cycle - start_cycle, meet_cycle, meet_down_words, meet_up_words,
+                 magref_first_cycles, down_behind_cycles, mel_wait_cycles, handover_cycles);
       end else begin
         bands_failed++;
-        $display("FAIL band %0d (%s) plane %0d: %0d errors", band, label, plane, errors);
+        $display("FAIL band %0d (%s) plane %0d: %0d errors (meet %0d queued %0d/%0d magref-first %0d down-behind %0d, mel-wait %0d, handover %0d)",
+                 band, label, plane, errors, meet_cycle, meet_down_words, meet_up_words, magref_first_cycles,
+                 down_behind_cycles, mel_wait_cycles, handover_cycles);
       end
       pairs_total += pair_count;
     end
