@@ -1,10 +1,10 @@
-# Rate control unit test: make -C tb/unit/rate [SEED=n] [CASES=n] [LANES=n]
+# Rate control unit test: make -C tb/unit/rate [SEED=n] [CASES=n] [LANES=n] [RTL=folder] [BUILD=folder]
 ROOT := $(abspath ../../..)
-BUILD ?= $(ROOT)/build/rate/unit_rate_$(LANES)
+BUILD = $(ROOT)/build/rate/unit_rate_$(LANES)
 SEED ?= 1
 CASES ?= 3000
 LANES ?= 2
-RTL ?= $(ROOT)/rtl
+RTL = $(ROOT)/rtl
 
 .PHONY: test clean
 
