@@ -598,10 +598,17 @@ count of MEL bits.
        in the pipeline until both packers have turned, and the padding input
        changes only at the turn.
      - Lane unit testbench: the handover bands (refinement strings wait on
-       MagSgn bytes still in the forward packer, which the test requires)
-       and the packer testbench's MagSgn-then-SigProp mode. A copy that
+       MagSgn bytes still in the forward packer, which the test requires),
+       the bands ``turn-ff-2``, ``turn-ff-4`` and ``turn-ff-5``, whose block
+       9 ends its MagSgn bits in a whole 0xFF that the coder drops, and the
+       packer testbench's MagSgn-then-SigProp mode. A copy that carried the
+       stuffing flag across the turn failed the three turn bands, one that
        turned the padding on the first refinement string failed two
-       handover bands, and one that turned the packer early deadlocked.
+       handover bands, and one that turned the packer on the first
+       refinement string deadlocked. A copy that turns the forward packer
+       as soon as the upward front moves to SigProp passes every test,
+       because refinement strings also wait for the reverse packer's turn,
+       by which time the forward packer is empty.
    * - 46
      - The histogram's widths were not stated. A bin as read sums 3,840
        level-1 and level-2 counts and 256 level-3 counts, 4,096 in all,
@@ -610,8 +617,13 @@ count of MEL bits.
      - medium
      - The counts are 12 bits for levels 1 and 2, 9 bits for level 3, and
        the sum read by rate control 13 bits, as the specification now says.
-     - Store and rate control unit cases at full count (see the run
-       record of the RTL freeze).
+     - Store unit runs ``+full_bin=12`` and ``+full_bin=7 +deep_late=1``:
+       every coefficient has one exponent, so the bin read must be 3,840 in
+       the first band and 4,096 in the next seven, and its neighbour 0.
+       Rate control unit cases with 4,096 in one bin and 3,840 + 256 split
+       over neighbours, for every bin at two budgets. A copy with a 12-bit
+       sum and one with an 8-bit level-3 count failed the store runs, and a
+       copy that reads 12 bits of the count failed 26 of the 80 rate cases.
    * - 47
      - The depth of four for the bank write queues leaves out port 3. A
        level-3 step writes four half-quads to one bank on consecutive
@@ -636,8 +648,12 @@ count of MEL bits.
        the downward front's part word and queue take them in that order.
        The writer's cycle timing is that of 1.1 on the workload and noise
        runs.
-     - Writer unit testbench with random and four-bytes-a-cycle packer
-       streams; the lane testbench's bands of sparse and dense blocks.
+     - Lane unit bands ``mel-wait-1-3`` and ``mel-wait-0-4``: a block of
+       45 MEL bytes (no 128x8 block of the patterns searched gave more)
+       followed by a dense block, which waits 16 cycles in that state. A
+       writer that lets VLC bytes through during the MEL copy failed both.
+       Writer unit testbench with random and four-bytes-a-cycle packer
+       streams.
    * - 49
      - Where the refinement fronts meet, a MagRef word still queued for
        port A could be written after SigProp's bytes at the same place and
@@ -646,9 +662,11 @@ count of MEL bits.
      - medium
      - The last words of a stopped MagRef go to port A first, which is why
        the upward queue holds three words.
-     - Lane unit testbench's squeezed bands, whose SigProp or MagRef bytes
-       end near the buffer's end; writer testbench's bands squeezed to the
-       buffer's last byte.
+     - Lane unit band ``meeting-5`` (1,489 cleanup, 128 SigProp and 432
+       MagRef bytes), in which one MagRef word and one upward word are
+       queued at the meeting and the MagRef word goes first. The existing
+       squeezed bands never reach that state, and a writer that serves the
+       upward queue first passed all of them but failed this band.
    * - 50
      - The goal of at most 2,150,000 um2 of cells is 19.9% under release
        1.1's 2,684,230, not 20% (that would be 2,147,384).
