@@ -4,6 +4,8 @@
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+# the log line that sums up a synthesis (cells, registers, area, estimated slack)
+SYNTH_SUMMARY := FLOW-040
 
 # place and route (OpenROAD commands and Tcl)
 PNR := laypnr
