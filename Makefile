@@ -53,7 +53,7 @@ $(FLOW)/synth/$(DESIGN).v: $(call hashed,$(RTL) $(SDC) $(TOOL_FILES))
 	@mkdir -p $(@D) $(LOGS)
 	rm -rf $(FLOW)/synth/stages
 	$(SYNTH_RUN) $(FLOW)/synth $(RTL) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
-	@grep -h "FLOW-040" $(LOGS)/synth.log
+	@grep -h "$(SYNTH_SUMMARY)" $(LOGS)/synth.log
 
 # cells, registers and area of each unit, from a synthesis that keeps the units' borders
 .PHONY: unit-sizes

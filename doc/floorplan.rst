@@ -386,7 +386,7 @@ Three things broke, and the first two are mended:
   0.186 ns exceeded the margin of 0.18 ns. The margin is now 0.22 ns (see
   Post-route ECO).
 * At 2,650 um the cells fill 61% of the core beside the memories, above the
-  placement density of 0.60, and the placer raised its target (GPL-0302).
+  placement density of 0.60, and the placer raised its target itself.
   This only means that the RTL is too large for the outline. At 53% the
   cells fill about 44% of that area.
 
