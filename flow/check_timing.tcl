@@ -1,4 +1,4 @@
-# Own timing checks of a layout: the MagSgn packers' loop, and hold at the memories' inputs
+# Own timing checks of a layout: the forward packers' loop, and hold at the memories' inputs
 source flow/corners.tcl
 set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "$results/11_eco.odb"}]
 read_db $layout
@@ -28,9 +28,9 @@ proc note {text} {
 note "layout $layout ([expr {$routed ? "extracted" : "estimated"}])"
 
 # packer loop
-# Every path that starts and ends on a MagSgn packer's registers counts; none is left out by an
-# exception, so a path that an exception hid would show as a missing path.
-set packer [expr {[info exists ::env(PACKER)] ? $::env(PACKER) : "u_lane?*?.u_coder.u_magsgn.*"}]
+# Every path that starts and ends on a forward packer's registers (MagSgn, then SigProp) counts;
+# none is left out by an exception, so a path that an exception hid would show as a missing path.
+set packer [expr {[info exists ::env(PACKER)] ? $::env(PACKER) : "u_lane?*?.u_coder.u_forward.*"}]
 set registers {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]

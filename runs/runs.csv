@@ -34,3 +34,10 @@ run,rtl,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 33,release 1.1 sources: sign-off of design and bench and coverage and mutants on the patched RTL (before run 31; mutants 27 of 30),sign-off (partial),,,,,,,,runs/29_estimate.rst
 34,run 30's ECO layout: sign-off of slack and electrical only (before run 31),sign-off (partial),0.535,0.000,0.096,,,,,runs/30_eco.rst
 35,run 31's layout: sign-off of bench and frozen and goals only with the new goals (before run 32); the goals of the change passed and die_area failed for want of a placement check,sign-off (partial),,,,,,,,runs/32_release_1_1.rst
+36,release 1.1 RTL (folded) with the 2.0 flow on the 1.1 core of 3048 um: shared ties; hold margin at the memory inputs only; clock-path slew limit,eco,1.05,0.000,0.07,,0,2652479,,runs/36_area_recovery.rst
+37,as run 36 on a trial core of 2750 um,eco,0.53,0.000,0.05,,0,2647776,,runs/36_area_recovery.rst
+38,as run 36 on a trial core of 2650 um (placement density over its target),eco,1.09,0.000,0.07,,0,2649058,,runs/36_area_recovery.rst
+39,2.0 RTL (units merged at a0531e4): trial placement on the 1.1 flow and core,place,0.844,0.000,-0.674,,not routed,1958848,43,runs/36_area_recovery.rst
+40,2.0 RTL at 4201851: sign-off of lock and design and bench and coverage and mutants,sign-off (partial),,,,,,,,runs/36_area_recovery.rst
+41,frozen 2.0 RTL: first routed pass on a core of 2760 um with the 2.0 flow,eco,0.98,0.000,0.08,1 track on 1 edge,0,1988898,53.0,runs/36_area_recovery.rst
+42,frozen 2.0 RTL at the frozen outline (core 2757.60 um): the layout of the whole sign-off,eco,0.93,0.000,0.08,1 track on 1 edge,0,1992701,53.1,runs/36_area_recovery.rst
