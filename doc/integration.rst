@@ -17,6 +17,12 @@ straps, bands and chain lengths were measured on that layout's DEF and
 views, and release 1.1 keeps all of them (section Release 1.1). "Run 31" is
 the whole sign-off of the 1.1 layout at commit 9517113.
 
+Version 2.0 keeps the pin edges, the pin order, the layers, the clocks and
+the supply of release 1.x in a smaller outline: a die of 2,797.92 x 2,150.82
+um with a core of 2,757.60 x 2,105.46 um (the floorplan document). The
+positions measured below are those of release 1.x. Version 2.0 is not
+released yet, and these notes will be measured again on its final layout.
+
 Outline
 -------
 

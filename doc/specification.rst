@@ -646,6 +646,21 @@ Nothing of the function, the throughput, the memories, full scan or clock
 gating is cut. The outline is fixed at RTL freeze from the frozen RTL's first
 routed pass (see the floorplan document).
 
+Result
+~~~~~~
+
+The frozen RTL has 15,893 flops and 1,655,052 um2 of synthesized standard
+cells in a flat synthesis, against 21,763 and 2,211,871 in release 1.1, and
+its layout at the frozen outline ends with 1,992,701 um2 of cells at 53.1%
+(run 42), 25.8% under release 1.1. The lane writer (1,444 flops a lane), the
+lane coder (17% smaller) and the store with the lanes' queue (3,601 flops)
+missed their targets, and the lifting (3,011 flops) and the small units
+(1,259) beat theirs. The writer keeps its per-block length tables, which
+the output unit reads after the band, and the MEL staging store, and the
+store keeps eight entries in each bank's write queue, because the
+testbench fills them to eight. The area breakdown of the 2.0 layout is in
+``doc/area_breakdown.rst``.
+
 Release 1.1 for comparison
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -661,8 +676,8 @@ RTL freeze
 
 The RTL of version 2.0 was frozen at commit a0531e4, once its placed cell
 area met the goal with room for the clock tree and repair (1,958,848 um2 at
-a trial placement on the 1.1 outline, run 36). The outline was then fixed from
-the first routed pass on it, run 38 (see the floorplan document): 1,988,898 um2 of
+a trial placement on the 1.1 outline, run 39). The outline was then fixed from
+the first routed pass on it, run 41 (see the floorplan document): 1,988,898 um2 of
 routed cells give a core of 2,757.60 x 2,105.46 um. A later RTL change needs
 a reason from a report, a review finding or a failing test, and is recorded
 here with it.
