@@ -50,14 +50,14 @@ floorplan follows from it, as the sections below describe.
 Routed pass                Cells (um2)  Core (um2)  Core width   Core height  Die (um2)
 =========================  ===========  ==========  ===========  ===========  =========
 Release 1.1 (run 17)       2,658,300    7,068,625   3,040.80     2,324.70     7,302,439
-1.1 RTL, 2.0 flow          2,652,479    7,057,642   3,040.80     2,324.70     7,302,439
-Frozen 2.0 RTL (run 38)    1,988,898    5,805,602   2,757.60     2,105.46     6,017,822
+1.1 RTL, 2.0 flow, run 36  2,652,479    7,057,642   3,040.80     2,324.70     7,302,439
+Frozen 2.0 RTL (run 41)    1,988,898    5,805,602   2,757.60     2,105.46     6,017,822
 Goal of version 2.0        2,150,000    6,109,568   2,829.60     2,162.16     6,335,406
 =========================  ===========  ==========  ===========  ===========  =========
 
 Release 1.1 took 3,048.00 um (6,350 sites) from the same arithmetic with
 1,100,980 um2 counted for the memories. Version 2.0 takes 2,757.60 um (5,745
-sites) from the first routed pass of its frozen RTL (run 38), which ran on a
+sites) from the first routed pass of its frozen RTL (run 41), which ran on a
 core of 2,760.00 um and reached 53.0% there. Note that at exactly the goal of
 2,150,000 um2 of cells the die comes out just over its own goal of
 6,320,000 um2. The die goal holds for routed cells of up to 2,145,000 um2, a
