@@ -40,3 +40,24 @@ hte_slice-1.1,setup_slack_ns,0.535406
 hte_slice-1.1,synth_cells,149714
 hte_slice-1.1,timed_endpoints,97762
 hte_slice-1.1,wire_length_um,9.72134e+06
+hte_slice-2.0,bench_band_cycles,2048
+hte_slice-2.0,bench_bands_coded,16
+hte_slice-2.0,bench_bands_empty,0
+hte_slice-2.0,bench_estimate_bands_empty,0
+hte_slice-2.0,bench_input_lead_bands,7
+hte_slice-2.0,bench_input_lead_cycles,1236
+hte_slice-2.0,bench_input_stall_cycles,0
+hte_slice-2.0,bench_overruns,0
+hte_slice-2.0,cell_area_um2,1.99273e+06
+hte_slice-2.0,core_area_um2,5.80602e+06
+hte_slice-2.0,die_area_um2,6.01782e+06
+hte_slice-2.0,excepted_endpoints,8292
+hte_slice-2.0,exceptions,10
+hte_slice-2.0,hold_slack_ns,0.075869
+hte_slice-2.0,max_delays_ns,8.695
+hte_slice-2.0,period_ns,8.695
+hte_slice-2.0,power_mw,97.3219
+hte_slice-2.0,setup_slack_ns,0.988934
+hte_slice-2.0,synth_cells,114291
+hte_slice-2.0,timed_endpoints,72036
+hte_slice-2.0,wire_length_um,7.2545e+06

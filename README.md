@@ -11,10 +11,15 @@ register stage.
 
 <img src="doc/layout.png" alt="hte_slice layout, cells coloured by unit" width="800">
 
-Version 2.0 is under way on this line: the function of release 1.1 bit for
-bit, with the same ports, pin order, memories, clocks, modes and targets,
-in fewer cells and a smaller outline (the specification's Size section).
-Its sign-off configuration is `signoff/hte_slice_2.toml` (`hte_slice-2.0`).
+This line is version 2.0, the area-recovered slice: the function of
+release 1.1 bit for bit, with the same ports, pin edges and order, memories,
+clocks, modes and targets, in fewer cells and a smaller outline. Its RTL is
+frozen (commit a0531e4) and its outline fixed at 2,797.92 x 2,150.82 um from
+the first routed pass. Its first whole sign-off run, **run 43 at commit
+2e05398, gave SIGNOFF PASS** with the project's own checks passing
+(`runs/36_area_recovery.rst`). Version 2.0 is not released yet: closure
+under the release bars and the hand-off come next. Its configuration is
+`signoff/hte_slice_2.toml` (`hte_slice-2.0`).
 
 ## Releases
 
@@ -28,40 +33,39 @@ signed off from its own commit, in a clone under `build/`:
 
 `RELEASE_FLAGS=--release` applies the release bars. Release 1.1 is a
 functional ECO on the 1.0 layout, so its target builds the 1.0 database first.
-The figures below are those of the 1.x releases until version 2.0 has its
-own sign-off run.
 
 ## Targets and results
 
-Figures of release 1.1 are from the release run 32 at commit bd71cf7, equal
-to run 31's, unless a row names another source. The 1.0 column is the
-release run 26.
+Version 2.0 figures are from the whole sign-off run 43 at commit
+2e05398 unless a row names another source; the release 1.1 column is
+its release run 32 at bd71cf7.
 
-| Target | Limit | 1.1 | 1.0 |
+| Target | Limit | 2.0 | 1.1 |
 |---|---|---|---|
-| Setup, `clk` at 8.695 ns, slow corner with OCV | 0 ns | +0.535 ns (func), +1.49 ns (shift, the ECO stage's extraction) | +1.038 ns, +1.587 ns |
-| Hold, fast corner | 0 ns | +0.096 ns | +0.095 ns |
+| Standard-cell area (`cell_area_um2`) | 2,150,000 um2 | 1,992,728 um2 (25.8% under 1.1) | 2,684,230 um2 |
+| Die area (`die_area_um2`) | 6,320,000 um2 | 2,797.92 x 2,150.82 um, 6,017,822 um2 | 3,088.32 x 2,373.84 um, 7,331,180 um2 |
+| Utilization at 1.3:1 | 53% | 53.06% | 53.2% |
+| Setup, `clk` at 8.695 ns, slow corner with OCV | 0 ns | +0.989 ns (func), +2.135 ns (shift) | +0.535 ns, +1.49 ns |
+| Hold, fast corner | 0 ns | +0.076 ns | +0.096 ns |
 | Ring clock, 25 ns | met | met | met |
 | Sustained input | 2,048 cycles a band | 2,048 | 2,048 |
 | Input stall in the workload | 0 cycles | 0 | 0 |
-| Workload bands, 16 at 1,536 bytes (3 bits a sample) | none empty | 16 coded, 0 empty, 22,657 bytes | 16 coded, 0 empty, 22,657 bytes |
-| Bands sent empty, bench run `estimate` | 0 | 0 | fails the run (`make estimate-on-1.0`) |
-| Bands sent empty, model sweep of 504 bands at 1,024 to 2,048 bytes (`eco/rate_sweep.py` at 26a6865, `runs/29_estimate.rst`) | none that fits | 0 | 79 |
-| Packer loop in one cycle, no exception | single cycle | +1.274 ns (`make check-route`) | +1.274 ns |
-| Memory-input hold | 0.18 ns margin | +0.220 ns at the fast corner | +0.219 ns |
-| Output bit-exact against the model | every word | every word of the twelve bench runs, RTL and netlists | eleven runs |
-| Static IR drop | 3% a rail | 0.61% (7.3 mV) | 0.61% |
-| Outline | 7,331,000 to 7,331,400 um2 | 3,088.32 x 2,373.84 um, 53.2% used | same outline, 53.1% |
-| Cells | 276,000 | 137,554 (buffers and ties aside) | 137,687 |
-| ECO size (frozen check) | 600 added, 100 removed, 0 moved, 1,000 nets | 493, 60, 0, 789 | |
-| Mutants caught | 85% of all, 70% of control | 27 of 30, 19 of 20 control | 26 of 30 |
-| Line and branch coverage | 90% | 98.9% of lines, 97.9% of branches | 98.9%, 98.0% |
+| Workload bands, 16 at 1,536 bytes (3 bits a sample) | none empty | 16 coded, 0 empty, 0 overruns | 16 coded, 0 empty |
+| Bands sent empty, bench run `estimate` | 0 | 0 | 0 |
+| Packer loop in one cycle, no exception | single cycle | +1.102 ns (`make check-route`) | +1.274 ns |
+| Memory-input hold | 0.22 ns margin (0.18 in 1.1) | +0.229 ns at the fast corner | +0.220 ns |
+| Output bit-exact against the model | every word | every word of the twelve bench runs, RTL and netlists | same |
+| Static IR drop | 3% a rail | 0.54% (6.5 mV) | 0.61% |
+| Cells | 220,000 | 114,291 synthesized, 127,736 placed | 149,714 synthesized |
+| Registers | | 15,893 | 21,763 |
+| Mutants caught | 85% of all, 70% of control | 26 of 30, 18 of 20 control | 27 of 30, 19 of 20 |
+| Line and branch coverage | 90% | 98.8% of lines, 98.0% of branches | 98.9%, 97.9% |
 | DRC, LVS, antennas, routing | none | none | none |
-| Power on the workload | | 128.1 mW (typical corner, estimate) | 128.1 mW |
+| Power on the workload | | 97.3 mW (typical corner, estimate) | 128.1 mW |
 
-The slice is one level, so the sign-off's timing is already flat. The worst
-setup path of 1.1 is the new estimate walk in rate control, so the block's
-shortest period at the slow corner rose from 7.68 ns to 8.30 ns. The
+The cell-area goal of 2,150,000 um2 is 19.9% under release 1.1's 2,684,230;
+20% would be 2,147,384, which 2.0 also meets (design review finding 50).
+The slice is one level, so the sign-off's timing is already flat. The
 sign-off commands and figures of each run are in `runs/`, and the
 specification gives the cells of each unit.
 
@@ -93,16 +97,11 @@ The test command is:
     make ci
 
 It runs three branches side by side: the sign-off's lock, design, bench,
-coverage and mutant checks of release 1.0 and the lock, design and bench
-checks of release 1.1; the unit testbenches and the model's tests of both
-releases, with the bench run `estimate` shown to fail on the 1.0 RTL; and the
-flow through placement, the equivalence of the placed netlist with the RTL,
-the sign-off's early check on the placed design and the floorplan check.
-`.ci/run` installs what it needs and calls it.
-
-The targets below that read the final layout take `RELEASE=1.1` (the
-default, the ECO layout in `build/eco`) or `RELEASE=1.0` (the 1.0 layout in
-`build/flow`).
+coverage and mutant checks; the unit testbenches and the model's tests; and
+the flow through placement, the equivalence of the placed netlist with the
+RTL, the sign-off's early check on the placed design and the floorplan check.
+`.ci/run` installs what it needs and calls it (run 44: 9 minutes 25 seconds
+from a clean clone).
 
 Other targets of the Makefile, each stage redone only when the content of
 what it reads changes:
@@ -111,85 +110,77 @@ what it reads changes:
 |---|---|
 | `synth` | the synthesized netlist |
 | `unit-sizes` | `doc/unit_sizes.rst`, cells, registers and area of each unit |
+| `area-breakdown` | `doc/area_breakdown.rst`, area by structure and kind of cell, and what the layout adds |
 | `floorplan` | die, memories, pins, scan flops and power grid |
 | `place` | spare cells and the placed design, its DEF and netlist |
 | `cts`, `route` | clock trees and repair, then the routed and filled design |
-| `eco` | the 1.0 post-route ECO on extracted wires, with each mode's timing before and after |
-| `eco-sources` | the 1.0 RTL and tests with the patches of `eco/`, in `build/eco/src` |
-| `eco-synth`, `eco-layout` | the patched RTL's synthesis, and the 1.1 ECO on the 1.0 final database (`eco/README.rst`) |
-| `eco-units`, `eco-bench` | the 1.1 rate unit testbench and model tests, and the twelve 1.1 bench runs |
-| `estimate-on-1.0` | the bench run `estimate` on the 1.0 RTL, which must fail |
-| `finish` | every hand-off view of the release's final database, and the picture |
-| `handoff` | the views and the sign-off report in `build/handoff/` (1.0: `build/handoff-1.0/`), with a manifest |
+| `eco` | the post-route ECO on extracted wires, with each mode's timing before and after |
+| `finish` | every hand-off view of the final database, and the picture |
+| `handoff` | the views and the sign-off report in `build/handoff/`, with a manifest |
 | `picture` | `doc/layout.png` |
 | `equiv` | equivalence of the placed netlist with the RTL |
 | `early` | the sign-off's constraint checks on the placed DEF |
 | `check-floorplan` | the placed design against the floorplan targets |
-| `check-route` | the final layout against the floorplan targets, the packer loop and memory-input hold |
+| `check-route` | the final layout against the floorplan targets, with the outline that its area needs, the packer loop and memory-input hold |
 | `scan-check` | a shift through every scan chain of the final netlist |
 | `xcheck` | four-state simulation from reset, no control output unknown |
 | `signoff` | the ECO, the views, the own checks above and the whole sign-off (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `release-1.0`, `release-1.1` | a release rebuilt and signed off from its own commit |
 | `bench` | the top-level testbench runs |
 | `units` | the unit testbenches, with a test of two slices on one ring |
-| `mutant-checks` | the proof for mutant 24 and the bound and cone for mutant 10 (outside CI) |
+| `magnitude-bound` | the transform's bound on coefficient magnitudes, on which the store's widths rest (outside CI) |
 
 ## Hand-off
 
-`make finish` writes, from the release's final database (the 1.1 ECO's in
-`build/eco/final`), the GDS merged with the
-memories' layouts, the abstract LEF, Liberty and SPEF at the slow and fast
-corners (each corner in a session of its own), the routed netlist, the SDC of
-the `func` and `shift` modes, the scan chain order and the pass-through pin
-order (`doc/pass_through_pins.csv`). `make handoff` gathers them with the
-sign-off report of the same run into `build/handoff/`, whose `MANIFEST.csv`
-gives each file's size, SHA-256 and the target that built it. The
-integration notes (`doc/integration.rst`) say how the chip uses them.
+`make finish` writes, from the final database (the post-route ECO's), the GDS
+merged with the memories' layouts, the abstract LEF, Liberty and SPEF at the
+slow and fast corners (each corner in a session of its own), the routed
+netlist, the SDC of the `func` and `shift` modes, the scan chain order and the
+pass-through pin order (`doc/pass_through_pins.csv`). `make handoff` gathers
+them with the sign-off report of the same run into `build/handoff/`, whose
+`MANIFEST.csv` gives each file's size, SHA-256 and the target that built it.
+The integration notes (`doc/integration.rst`) say how the chip uses them;
+their measured positions are still those of release 1.x.
 
 ## Status
 
-Closed: specification, model and decoder conformance, the whole RTL (frozen
-at 1260039 and changed since for the review cases that the specification's
-RTL freeze section lists, and for release 1.1 by the patch in `eco/`), the
-testbench with mutants and coverage, constraints for both modes, scan, spare
-cells, clock trees, routing, the post-route ECO, the 1.1 ECO, the hand-off
-views and every sign-off check of both releases.
+Closed for version 2.0: the fold of release 1.1 into the sources, the area
+breakdown of 1.1 (`doc/area_breakdown_1_1.rst`) and the plan in the
+specification's Size section, the design review of the plan (findings 45 to
+52, each with its test or run), the RTL of every unit at the locked bench
+with coverage and mutants, the RTL freeze and the outline, and a whole
+sign-off at the new outline that passed. The specification's RTL freeze
+section lists the changes since the freeze, and the floorplan document
+derives the outline.
+
+Open: the release of 2.0 (a run with the release bars, the hand-off views
+and the integration notes measured again on the 2.0 layout).
 
 Known weaknesses:
 
-* The 1.1 estimate still cannot see a band's own level-3 coefficients, so a
-  band that they carry, after a grey or dark band, can go out empty, and so
-  can sparse detail of small amplitude at budgets under about 300 bytes
-  (design review findings 41 and 42). Two model tests of 1.1 hold these
-  cases as expected failures. No band of the sweep at 1,024 to 2,048 bytes
-  goes out empty.
-* The margin of the 1.1 estimate costs bytes where the plain estimate was
-  already right: the checkerboard at 2,048 bytes sends about half of 1.0's
-  bytes, sparse bursts 20% less, fine textures up to 14% less (finding 43,
-  `runs/29_estimate.rst`). The workload is unchanged.
-* At p = 15 lane 1 codes plane 0 and its bytes are never sent (finding 44),
-  as in 1.0.
-* The margin for packer stalls at the next band's word 256 is 625 cycles on
-  the workload and 376 on the noise run (run 20), one budget shared with
-  `cod_ready` holds.
-* Mutants 5, 10, 24 and 111 survive the bench. Mutant 24 is proved
-  unobservable on the RTL with two stated assumptions
-  (`tests/formal/mutant24_ring_queue.py`). Mutant 10 reaches only the
-  bin-14 counters in the sign-off's mutated netlist, and no subband of
-  10-bit samples reaches bin 14 (`tests/mutant10_cone.py`,
-  `tests/mutant10_magnitude.py`). On the project's synthesized netlist the
-  cone check fails, because that netlist keeps the half flops apart: the 1.0
-  closure record's "synthesis merged the two half flops" is wrong there, and
-  the check stays as a listed miss. Mutants 5 and 111 are argued in the run
-  records.
-* The project's own equivalence run of the 1.1 ECO netlist gave no answer
-  within its budget, as on the 1.0 final netlist. The sign-off's equiv and
-  rtl checks passed.
-* The corner SPEF views scale the kit's one nominal rule set, as the
-  sign-off does, and power and the static drop rest on the memories'
-  typical and abstract views, so both are estimates.
-* The DRC ran the kit's main rules without the extra and density rules, as a
-  release of this size does.
-* The 1.0 post-route ECO stage removes the wires of the signal nets of every
-  added, resized or moved cell, but not of their clock nets, and it repeats
-  the SDC's 0.05 ns hold uncertainty. The 1.1 ECO adds and moves no flop, so
-  no clock net changed there.
+* The lane writer (1,444 flops a lane), the lane coder (17% smaller) and the
+  store with the lanes' queue (3,601 flops) missed their planned targets;
+  the slice as a whole came in 7% under the cell-area goal.
+* Each bank's write queue keeps eight entries, and the bench's stalls run
+  fills it to eight, so it has no margin, as in release 1.1, and no proof
+  bounds it (design review finding 47).
+* The store and the lifting hold coefficients at the widths that the
+  transform's bound allows for 10-bit samples (`make magnitude-bound`), and
+  simulation assertions check it. A wider sample would need wider registers.
+* Six mutants survive the locked bench (5, 7, 14, 22, 108 and 110). Each
+  stands in `signoff/pending` with the case that would catch it; only 22 is
+  caught by a unit testbench, and 108 is argued, not proved, to change no
+  output.
+* The lane's MEL staging stalls a block at 60 MEL bytes where the
+  specification allows 64; no block is known to reach either (about 54
+  bytes by a bound, 45 in the directed test).
+* The 1.1 estimate's weaknesses stay, because 2.0 keeps its function:
+  findings 41 to 44 of the design review, two of them model tests marked as
+  expected failures.
+* The comparison of the final netlist with the RTL leaves 14 of 50,344
+  points, in the output unit's byte counts, to random runs; power and the
+  static drop rest on the memories' typical and abstract views, so both are
+  estimates; the DRC ran without the kit's extra and density rules.
+* The reset and `scan_en` trees grow partly as chains in repair (the reset's
+  worst recovery path passes about 30 buffers and still meets with over 2 ns
+  to spare).
