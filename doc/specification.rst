@@ -490,6 +490,13 @@ run, whose lanes stall while they fill their buffers. The output of band
 *n* - 1 must end before the lanes start band *n*, about 550 cycles before
 then on the workload.
 
+In version 2.0 ``level2_done`` and ``level3_done`` move by one cycle at
+most, and the output of a band ends between one cycle earlier and four
+cycles later, from the output unit's shared length port and the lanes'
+packer turn (a few cycles a band), so the figures above stand within a few
+cycles and the model's timeline is unchanged. The bench's band cycles and
+input stall are the same.
+
 These two margins are one budget, not two. Packer stalls and ``cod_ready``
 holds both make a band's lanes later, and a band whose lanes start late uses
 up the wait for level 3 of the band after it (about 215 cycles) before it
