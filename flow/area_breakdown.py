@@ -5,6 +5,8 @@ import re
 import sys
 from collections import defaultdict
 
+from unit_sizes import instances as placements, read_report
+
 # A flop becomes a scan flop in the layout, which costs this much more area (sdfrbpq_1 against dfrbpq_1).
 REGISTER = re.compile(r"sg13g2_s?dfr")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp")
@@ -77,58 +79,12 @@ def kind(cell):
     return "other logic"
 
 
-def parse_modules(path):
-    """Own cells of each module from a cell report of a synthesis that keeps every module's border."""
-    modules = {}
-    current = None
-    children = False
-    for line in open(path):
-        header = re.match(r"^=== (.+) ===$", line)
-        if header:
-            current = header.group(1)
-            children = False
-            if current == "design hierarchy":
-                break
-            modules[current] = {"cells": defaultdict(int), "children": defaultdict(int)}
-            continue
-        if current is None:
-            continue
-        if re.match(r"^\s+\d+\s+-\s+submodules$", line):
-            children = True
-            continue
-        child = re.match(r"^\s+(\d+)\s+-\s+(\S+)$", line)
-        if children and child:
-            modules[current]["children"][child.group(2)] += int(child.group(1))
-            continue
-        cell = re.match(r"^\s+(\d+)\s+(\d+\.\d+)\s+(sg13g2_\S+)$", line)
-        if cell:
-            modules[current]["cells"][cell.group(3)] += int(cell.group(1))
-    if "hte_slice" not in modules:
-        sys.exit("area breakdown: no hte_slice module in " + path)
-    return modules
-
-
-def instance_counts(modules, top="hte_slice"):
-    """How many times each module is placed in the slice."""
-    counts = defaultdict(int)
-
-    def walk(name, times):
-        counts[name] += times
-        for child, number in modules[name]["children"].items():
-            if child not in modules:
-                sys.exit("area breakdown: the report has no module " + child)
-            walk(child, times * number)
-
-    walk(top, 1)
-    return counts
-
-
 def base_name(module):
     return re.split(r"__|\$", module)[0]
 
 
 def structure_table(modules, areas):
-    counts = instance_counts(modules)
+    counts = placements(modules, "hte_slice", "hte_slice")
     rows = {label: defaultdict(float) for label, _ in STRUCTURES}
     rows["Top level and the rest"] = defaultdict(float)
     flops = defaultdict(int)
@@ -223,7 +179,7 @@ def main():
 
     areas = liberty_areas(args.lib)
     scan_extra = areas["sg13g2_sdfrbpq_1"] - areas["sg13g2_dfrbpq_1"]
-    modules = parse_modules(args.modules)
+    modules = read_report(args.modules, "area breakdown")
     rows, flops = structure_table(modules, areas)
 
     header = ["Structure", "Flops", "Flops um2", "Scan share um2"] + [k.capitalize() + " um2" for k in KINDS[1:]] + ["Synthesized um2"]

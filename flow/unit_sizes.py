@@ -32,7 +32,8 @@ SLICE_ROWS = [
 ]
 
 
-def parse(path):
+def read_report(path, who="unit sizes"):
+    """Own cells of each module, by cell name, and the modules placed in it, from a cell report."""
     modules = {}
     current = None
     in_submodules = False
@@ -43,7 +44,7 @@ def parse(path):
             in_submodules = False
             if current == "design hierarchy":
                 break
-            modules[current] = {"cells": 0, "logic": 0, "registers": 0, "area": 0.0, "children": defaultdict(int)}
+            modules[current] = {"cells": defaultdict(int), "area": defaultdict(float), "children": defaultdict(int)}
             continue
         if current is None:
             continue
@@ -59,15 +60,24 @@ def parse(path):
             count, area, name = int(cell.group(1)), float(cell.group(2)), cell.group(3)
             if name == "cells" or MACRO.match(name):
                 continue
-            entry = modules[current]
-            entry["cells"] += count
-            entry["area"] += area
-            if REGISTER.match(name):
-                entry["registers"] += count
-            if not UNCOUNTED.match(name):
-                entry["logic"] += count
+            modules[current]["cells"][name] += count
+            modules[current]["area"][name] += area
     if "hte_slice" not in modules:
-        sys.exit("unit sizes: no hte_slice module in " + path)
+        sys.exit(f"{who}: no hte_slice module in {path}")
+    return modules
+
+
+def parse(path):
+    modules = {}
+    for name, entry in read_report(path).items():
+        modules[name] = {"cells": 0, "logic": 0, "registers": 0, "area": 0.0, "children": entry["children"]}
+        for cell, count in entry["cells"].items():
+            modules[name]["cells"] += count
+            modules[name]["area"] += entry["area"][cell]
+            if REGISTER.match(cell):
+                modules[name]["registers"] += count
+            if not UNCOUNTED.match(cell):
+                modules[name]["logic"] += count
     return modules
 
 
