@@ -100,8 +100,8 @@ It runs three branches side by side: the sign-off's lock, design, bench,
 coverage and mutant checks; the unit testbenches and the model's tests; and
 the flow through placement, the equivalence of the placed netlist with the
 RTL, the sign-off's early check on the placed design and the floorplan check.
-`.ci/run` installs what it needs and calls it (run 44: 9 minutes 25 seconds
-from a clean clone).
+`.ci/run` installs what it needs and calls it (run 44: about 9 minutes from
+a clean clone of d33a65b).
 
 Other targets of the Makefile, each stage redone only when the content of
 what it reads changes:
