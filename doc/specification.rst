@@ -646,8 +646,10 @@ The structures that change, with their cost in cycles:
   ``level3_done`` may move by a few tens of cycles at most.
 * **Output unit and the small units.** The output queue is sized by the
   buffer read's latency against one word a cycle, and equal registers go.
-* **Layout.** Setup repair runs on the tree's real latencies with sizing
-  before buffering, and the hold margin goes to the memory inputs only.
+* **Layout.** Each group of up to eight constant loads gets its own tie
+  cell instead of a buffer tree from one, the hold margin goes to the memory
+  inputs only, and the clock tree aims at a clock-path slew of 0.18 ns, which
+  gives smaller leaf buffers (the floorplan document has the figures).
 
 Nothing of the function, the throughput, the memories, full scan or clock
 gating is cut. The outline is fixed at RTL freeze from the frozen RTL's first
