@@ -14,11 +14,12 @@ cleanup block still has MagSgn bytes in the forward packer when the first
 refinement strings are ready, as quad pairs in the store's two scan orders
 with random input gaps. Directed bands without input gaps follow: block 9's
 MagSgn ending in a whole 0xFF as the forward packer turns to SigProp, the
-refinement fronts meeting while MagRef words still wait for the port, and a
+refinement fronts meeting while MagRef words still wait for the port, a
 block's 45 MEL bytes waiting for the downward front while the next block's VLC
-bits arrive. It compares the lengths,
-totals, fit flags and every buffer byte that a valid candidate sends, read back
-through the output ports."""
+bits arrive, and handover bands in which the lane stalls while the lower pair
+of a refinement group waits with signs unlike its upper pair's. It compares
+the lengths, totals, fit flags and every buffer byte that a valid candidate
+sends, read back through the output ports."""
 
 import argparse
 import os
@@ -382,8 +383,9 @@ def mel_wait_blocks(rng, plane, block):
 
 # Directed bands, each from its own seed and sent without input gaps, so that
 # its timing does not depend on the bands before it. The seeds were picked
-# from a search in which the band reached its state and a broken writer or
-# packer failed it. The testbench's counters confirm the state on every run.
+# from a search in which the band reached its state and a broken writer,
+# packer or refinement stage failed it. The testbench's counters confirm the
+# state on every run.
 def directed_cases():
     for plane, seed in TURN_SEEDS:
         yield f"turn-ff-{plane}", plane, turn_blocks(random.Random(seed), plane), 0
@@ -391,11 +393,14 @@ def directed_cases():
         yield f"meeting-{plane}", plane, meeting_blocks(random.Random(seed), plane), 0
     for plane, block, seed in MEL_WAIT_SEEDS:
         yield f"mel-wait-{block}-{plane}", plane, mel_wait_blocks(random.Random(seed), plane, block), 0
+    for plane, seed in SIGN_WAIT_SEEDS:
+        yield f"sign-wait-{plane}", plane, handover_blocks(random.Random(seed), plane), 0
 
 
 TURN_SEEDS = [(2, 6), (4, 3), (5, 19)]
 MEETING_SEEDS = [(5, 6)]
 MEL_WAIT_SEEDS = [(3, 1, 1), (4, 0, 2)]
+SIGN_WAIT_SEEDS = [(1, 2), (3, 1)]
 
 # what the testbench must count in a directed band for it to have reached its state
 REACHED = {
@@ -403,6 +408,7 @@ REACHED = {
     "turn-ff-": "handover",
     "meeting-": "magref-first",
     "mel-wait-": "mel-wait",
+    "sign-wait-": "sign-wait",
 }
 
 

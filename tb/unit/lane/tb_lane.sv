@@ -138,6 +138,18 @@ module tb_lane;
     end
   end
 
+  // Cycles in which the lane stalls while the lower pair of a refinement
+  // group waits and its signs differ from those kept of the upper pair, so
+  // that a sign register loaded outside the upper pair's step would lose them.
+  int sign_wait_cycles = 0;
+
+  always @(posedge clk) begin
+    if (dut.busy && !dut.advance && dut.b_valid && dut.b_scan && !dut.u_refine.short_block
+        && dut.u_refine.here_lower && dut.u_refine.pair_sign != dut.u_refine.upper_sign) begin
+      sign_wait_cycles++;
+    end
+  end
+
   // the store's side of the credits
   int credits = 8;
   int credit_errors = 0;
@@ -288,6 +300,7 @@ module tb_lane;
       magref_first_cycles = 0;
       down_behind_cycles = 0;
       mel_wait_cycles = 0;
+      sign_wait_cycles = 0;
       fork
         send_pairs();
         begin
@@ -366,14 +379,14 @@ module tb_lane;
 
       if (errors == 0) begin
         bands_passed++;
-        $display("ok   band %0d (%s) plane %0d, %0d pairs in %0d cycles, meet %0d queued %0d/%0d magref-first %0d down-behind %0d, mel-wait %0d, handover %0d",
+        $display("ok   band %0d (%s) plane %0d, %0d pairs in %0d cycles, meet %0d queued %0d/%0d magref-first %0d down-behind %0d, mel-wait %0d, handover %0d, sign-wait %0d",
                  band, label, plane, pair_count, done_cycle - start_cycle, meet_cycle, meet_down_words, meet_up_words,
-                 magref_first_cycles, down_behind_cycles, mel_wait_cycles, handover_cycles);
+                 magref_first_cycles, down_behind_cycles, mel_wait_cycles, handover_cycles, sign_wait_cycles);
       end else begin
         bands_failed++;
-        $display("FAIL band %0d (%s) plane %0d: %0d errors (meet %0d queued %0d/%0d magref-first %0d down-behind %0d, mel-wait %0d, handover %0d)",
+        $display("FAIL band %0d (%s) plane %0d: %0d errors (meet %0d queued %0d/%0d magref-first %0d down-behind %0d, mel-wait %0d, handover %0d, sign-wait %0d)",
                  band, label, plane, errors, meet_cycle, meet_down_words, meet_up_words, magref_first_cycles,
-                 down_behind_cycles, mel_wait_cycles, handover_cycles);
+                 down_behind_cycles, mel_wait_cycles, handover_cycles, sign_wait_cycles);
       end
       pairs_total += pair_count;
     end
