@@ -16,10 +16,11 @@ with random input gaps. Directed bands without input gaps follow: block 9's
 MagSgn ending in a whole 0xFF as the forward packer turns to SigProp, the
 refinement fronts meeting while MagRef words still wait for the port, a
 block's 45 MEL bytes waiting for the downward front while the next block's VLC
-bits arrive, and handover bands in which the lane stalls while the lower pair
-of a refinement group waits with signs unlike its upper pair's. It compares
-the lengths, totals, fit flags and every buffer byte that a valid candidate
-sends, read back through the output ports."""
+bits arrive, handover bands in which the lane stalls while the lower pair of
+a refinement group waits with signs unlike its upper pair's, and bands with
+11-bit MEL strings, the longest a quad pair gives. It compares the lengths,
+totals, fit flags and every buffer byte that a valid candidate sends, read
+back through the output ports."""
 
 import argparse
 import os
@@ -381,11 +382,29 @@ def mel_wait_blocks(rng, plane, block):
     return blocks
 
 
+def mel_long_blocks(rng, plane):
+    """A sparse band whose blocks 0 and 1 each send an 11-bit MEL string, the
+    longest a quad pair gives: two significant symbols at MEL states 12 and 11.
+    In block 0 the 64 zero symbols of the first line pair come before two lone
+    samples in the second, and in block 1 the 54 zero symbols of 27 quad pairs
+    come before a pair whose quads both have u above 2, so that the second
+    symbol is the initial line pair's one for both u_off."""
+    low = 1 << plane
+    blocks = [sparse_block(rng, height, width, 4 * low, 0.02) for height, width in SIZES]
+    for index in (0, 1):
+        blocks[index] = flat_block(8, 128, 0)
+    for column in (0, 2):
+        blocks[0][2][column] = rng.choice((-1, 1)) * rng.randint(low, 2 * low - 1)
+    for column in (108, 110):
+        blocks[1][0][column] = rng.choice((-1, 1)) * rng.randint(8 * low, 16 * low - 1)
+    return blocks
+
+
 # Directed bands, each from its own seed and sent without input gaps, so that
 # its timing does not depend on the bands before it. The seeds were picked
 # from a search in which the band reached its state and a broken writer,
-# packer or refinement stage failed it. The testbench's counters confirm the
-# state on every run.
+# packer, refinement or cleanup stage failed it. The testbench's counters
+# confirm the state on every run.
 def directed_cases():
     for plane, seed in TURN_SEEDS:
         yield f"turn-ff-{plane}", plane, turn_blocks(random.Random(seed), plane), 0
@@ -395,12 +414,15 @@ def directed_cases():
         yield f"mel-wait-{block}-{plane}", plane, mel_wait_blocks(random.Random(seed), plane, block), 0
     for plane, seed in SIGN_WAIT_SEEDS:
         yield f"sign-wait-{plane}", plane, handover_blocks(random.Random(seed), plane), 0
+    for plane, seed in MEL_LONG_SEEDS:
+        yield f"mel-long-{plane}", plane, mel_long_blocks(random.Random(seed), plane), 0
 
 
 TURN_SEEDS = [(2, 6), (4, 3), (5, 19)]
 MEETING_SEEDS = [(5, 6)]
 MEL_WAIT_SEEDS = [(3, 1, 1), (4, 0, 2)]
 SIGN_WAIT_SEEDS = [(1, 2), (3, 1)]
+MEL_LONG_SEEDS = [(2, 1), (6, 2)]
 
 # what the testbench must count in a directed band for it to have reached its state
 REACHED = {
@@ -409,6 +431,7 @@ REACHED = {
     "meeting-": "magref-first",
     "mel-wait-": "mel-wait",
     "sign-wait-": "sign-wait",
+    "mel-long-": "mel-long",
 }
 
 

@@ -150,6 +150,15 @@ module tb_lane;
     end
   end
 
+  // cycles in which the cleanup stage offers an 11-bit MEL string
+  int mel_long_cycles = 0;
+
+  always @(posedge clk) begin
+    if (dut.busy && dut.u_cleanup.out_valid && dut.u_cleanup.out_mel_length >= 5'd11) begin
+      mel_long_cycles++;
+    end
+  end
+
   // the store's side of the credits
   int credits = 8;
   int credit_errors = 0;
@@ -301,6 +310,7 @@ module tb_lane;
       down_behind_cycles = 0;
       mel_wait_cycles = 0;
       sign_wait_cycles = 0;
+      mel_long_cycles = 0;
       fork
         send_pairs();
         begin
@@ -379,14 +389,15 @@ module tb_lane;
 
       if (errors == 0) begin
         bands_passed++;
-        $display("ok   band %0d (%s) plane %0d, %0d pairs in %0d cycles, meet %0d queued %0d/%0d magref-first %0d down-behind %0d, mel-wait %0d, handover %0d, sign-wait %0d",
+        $display("ok   band %0d (%s) plane %0d, %0d pairs in %0d cycles, meet %0d queued %0d/%0d magref-first %0d down-behind %0d, mel-wait %0d, handover %0d, sign-wait %0d, mel-long %0d",
                  band, label, plane, pair_count, done_cycle - start_cycle, meet_cycle, meet_down_words, meet_up_words,
-                 magref_first_cycles, down_behind_cycles, mel_wait_cycles, handover_cycles, sign_wait_cycles);
+                 magref_first_cycles, down_behind_cycles, mel_wait_cycles, handover_cycles, sign_wait_cycles,
+                 mel_long_cycles);
       end else begin
         bands_failed++;
-        $display("FAIL band %0d (%s) plane %0d: %0d errors (meet %0d queued %0d/%0d magref-first %0d down-behind %0d, mel-wait %0d, handover %0d, sign-wait %0d)",
+        $display("FAIL band %0d (%s) plane %0d: %0d errors (meet %0d queued %0d/%0d magref-first %0d down-behind %0d, mel-wait %0d, handover %0d, sign-wait %0d, mel-long %0d)",
                  band, label, plane, errors, meet_cycle, meet_down_words, meet_up_words, magref_first_cycles,
-                 down_behind_cycles, mel_wait_cycles, handover_cycles, sign_wait_cycles);
+                 down_behind_cycles, mel_wait_cycles, handover_cycles, sign_wait_cycles, mel_long_cycles);
       end
       pairs_total += pair_count;
     end
