@@ -168,9 +168,8 @@ Known weaknesses:
   transform's bound allows for 10-bit samples (`make magnitude-bound`), and
   simulation assertions check it. A wider sample would need wider registers.
 * Six mutants survive the locked bench (5, 7, 14, 22, 108 and 110). Each
-  stands in `signoff/pending` with the case that would catch it; only 22 is
-  caught by a unit testbench, and 108 is argued, not proved, to change no
-  output.
+  stands in `signoff/pending`: 7, 14, 22 and 110 are caught by unit
+  testbenches, and 5 and 108 are argued, not proved, to change no output.
 * The lane's MEL staging stalls a block at 60 MEL bytes where the
   specification allows 64; no block is known to reach either (about 54
   bytes by a bound, 45 in the directed test).
