@@ -173,7 +173,9 @@ Releases and CI (runs 44 and 45)
 --------------------------------
 
 ``.ci/run`` on a clean clone of e6de721 passed in 9 minutes 25 seconds, and
-on one of d33a65b, with the review's unit cases in, in 9 minutes 4 seconds
+on one of d33a65b, with the review's unit cases in, in 9 minutes 4 seconds,
+and on one of 67ebb7a, with the mutant survivors' unit cases, in 9 minutes
+29 seconds
 (lock, design, bench, coverage and mutants; the unit testbenches and model
 tests; the flow through placement, its equivalence with the RTL, the early
 check and the floorplan check). The equivalence checker proved the placed

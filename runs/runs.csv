@@ -42,5 +42,5 @@ run,rtl,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 41,frozen 2.0 RTL: first routed pass on a core of 2760 um with the 2.0 flow,eco,0.98,0.000,0.08,1 track on 1 edge,0,1988898,53.0,runs/36_area_recovery.rst
 42,frozen 2.0 RTL at the frozen outline (core 2757.60 um): the layout of the whole sign-off,eco,0.93,0.000,0.08,1 track on 1 edge,0,1992701,53.1,runs/36_area_recovery.rst
 43,frozen 2.0 RTL at 2e05398: make signoff --record (the run 42 layout rebuilt with the same DEF hash) and the whole sign-off: SIGNOFF PASS,sign-off,0.989,0.000,0.076,1 track on 1 edge,0,1992728,53.1,runs/36_area_recovery.rst
-44,CI: .ci/run on clean clones of e6de721 and d33a65b: passed in 9 min 25 s and 9 min 4 s,place,,,,,,,,runs/36_area_recovery.rst
+44,CI: .ci/run on clean clones of e6de721 and d33a65b and 67ebb7a: passed in 9 min 25 s and 9 min 4 s and 9 min 29 s,place,,,,,,,,runs/36_area_recovery.rst
 45,releases 1.0 and 1.1 rebuilt from bd71cf7 in a clone (make release-1.1 RELEASE_GOAL=eco-layout): the 1.0 final DEF and the 1.1 ECO DEF equal the release run 32's by SHA-256,eco,,,,,0,,,runs/36_area_recovery.rst
