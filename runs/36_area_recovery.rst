@@ -2,7 +2,7 @@ Version 2.0: area recovery, RTL freeze and the first full pass
 ==============================================================
 
 Version 2.0 keeps the function of release 1.1 bit for bit and must come in at
-least 20% under its standard-cell area. This record covers runs 36 to 44:
+least 20% under its standard-cell area. This record covers runs 36 to 48:
 the layout flow's trials on the 1.1 RTL, the merged 2.0 RTL at trial
 placement and in the sign-off's RTL checks, the first routed pass that fixed
 the outline, the pass at the frozen outline and its whole sign-off.
@@ -40,8 +40,25 @@ input hold drop of 0.186 ns at 2,750 um exceeded the ECO's 0.18 ns margin
 placement density, which only says that the 1.1 RTL does not fit there. The
 floorplan document has the figures.
 
-The 2.0 RTL (runs 39 and 40)
-----------------------------
+Before the area work (runs 46 and 47)
+-------------------------------------
+
+Once release 1.1's patches were folded into the sources (b46a9fe), the
+sign-off's lock, design and bench checks passed on them (run 46), with the
+bench files equal to the locked ones. Two synthesis options were then tried
+on that RTL (run 47). With registers free to be joined, synthesis gave
+21,178 registers and 2,093,354 um2 of standard cells, 585 registers and
+118,000 um2 fewer than with registers kept as written. The sign-off pairs
+registers with the RTL by name, so we removed the same redundancy in the RTL
+instead and kept the policy. With inferred clock gates, synthesis gated only
+64 bits, because the wide enables were already behind instantiated gates or
+were late, so that was dropped too.
+
+The 2.0 RTL (runs 39, 40 and 48)
+--------------------------------
+
+Each unit's change was checked on its own branch before the merge with the
+sign-off's design, bench, coverage and mutant checks (run 48), all passing.
 
 The units changed side by side and were merged at a0531e4. Each change kept
 the twelve locked bench runs passing, with ``band_cycles`` at 2,048 and no

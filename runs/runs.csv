@@ -44,3 +44,6 @@ run,rtl,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 43,frozen 2.0 RTL at 2e05398: make signoff --record (the run 42 layout rebuilt with the same DEF hash) and the whole sign-off: SIGNOFF PASS,sign-off,0.989,0.000,0.076,1 track on 1 edge,0,1992728,53.1,runs/36_area_recovery.rst
 44,CI: .ci/run on clean clones of e6de721 and d33a65b and 67ebb7a: passed in 9 min 25 s and 9 min 4 s and 9 min 29 s,place,,,,,,,,runs/36_area_recovery.rst
 45,releases 1.0 and 1.1 rebuilt from bd71cf7 in a clone (make release-1.1 RELEASE_GOAL=eco-layout): the 1.0 final DEF and the 1.1 ECO DEF equal the release run 32's by SHA-256,eco,,,,,0,,,runs/36_area_recovery.rst
+46,folded 1.1 RTL at b46a9fe: sign-off of lock and design and bench (the fold's check before the area work),sign-off (partial),,,,,,,,runs/36_area_recovery.rst
+47,folded 1.1 RTL: synthesis trials with the free register policy (21178 registers; 2093354 um2) and with inferred clock gates (64 bits gated); neither kept,synth,,,,,,,,runs/36_area_recovery.rst
+48,each unit's change on its own branch (writer; coder; store and lanes' queue; lifting; output and ring and input and rate): sign-off of design and bench and coverage and mutants; all passed (mutants at or above 26 of 30),sign-off (partial),,,,,,,,runs/36_area_recovery.rst
