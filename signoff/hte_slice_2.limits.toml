@@ -113,12 +113,16 @@ max = 0
 figure = "bench_estimate_bands_empty"
 max = 0
 
-# area: at least 20% less standard-cell area than release 1.1 (2,684,230 um2),
-# and the outline that this gives at 53% utilization and 1.3:1
+# area: at least 20% less standard-cell area than release 1.1 (2,684,230 um2,
+# so at most 0.8 x 2,684,230 = 2,147,384 um2)
 [[goal]]
 figure = "cell_area_um2"
-max = 2150000
+max = 2147384
 
+# the outline of version 2.0, fixed at its RTL freeze from the first routed pass:
+# 2,797.92 x 2,150.82 um = 6,017,822 um2 (1.3:1 at 53% utilization), within the
+# 6,320,000 um2 that the area goal gives
 [[goal]]
 figure = "die_area_um2"
-max = 6320000
+min = 6017700
+max = 6017950
