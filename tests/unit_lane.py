@@ -6,7 +6,9 @@ and MagSgn turning to SigProp) and the reverse packer against bit-serial
 references. The writer testbench feeds random streams to the writer's five
 packer ports, once with random byte counts and once with four bytes a cycle
 from every packer, which keeps port A busy and both write queues full, and
-checks the buffer layout, lengths and fit flags. The lane testbench takes
+checks the buffer layout, lengths and fit flags, and then two directed bands
+(flush-full) in which a final flush finds its write queue without room, one
+on each front. The lane testbench takes
 bands of ten blocks (noise, sparse, flat, large magnitudes, ramps, isolated
 quads, mixed), coded by model.ht_block at planes 0 to 12, squeezed bands
 whose SigProp or MagRef bytes end near the buffer's end, and bands whose last
@@ -531,30 +533,43 @@ def run_packers(seeds):
     return passed, failed
 
 
-def run_writer(seeds):
+def run_writer(seeds, options=(), name="writer"):
     passed = failed = 0
-    if seeds == 0:
-        return passed, failed
     files = [source(f) for f in ("rtl/hte_lane_writer.sv", "tb/unit/lane/tb_writer.sv")]
-    binary = build("writer", "tb_writer", [], files)
-    for full in (0, 1):
-        for seed in range(1, seeds + 1):
-            if binary is None:
-                failed += 1
-                continue
-            result = subprocess.run([str(binary), f"+seed={seed}", f"+full={full}"], capture_output=True, text=True)
-            lines = result.stdout.splitlines()
-            for line in lines:
-                if line.startswith(("FAIL", "band ", "queues")):
-                    print(f"writer full={full} seed {seed}: {line}")
-            counts = [line.split() for line in lines if line.endswith(" failed")]
-            if result.returncode != 0 or not counts or counts[-1][2] != "0" or counts[-1][0] == "0":
-                failed += 1
-                print(f"FAIL writer full={full} seed {seed}")
-            else:
-                passed += 1
-                print(f"PASS writer full={full} seed {seed}, {counts[-1][0]} bands")
+    binary = build(name, "tb_writer", list(options), files)
+    runs = [(f"full={full} seed {seed}", [f"+seed={seed}", f"+full={full}"])
+            for full in (0, 1) for seed in range(1, seeds + 1)]
+    runs.append(("directed flush-full", ["+seed=1", "+directed=flush-full"]))
+    for label, arguments in runs:
+        if binary is None:
+            failed += 1
+            continue
+        result = subprocess.run([str(binary)] + arguments, capture_output=True, text=True)
+        lines = result.stdout.splitlines()
+        for line in lines:
+            if line.startswith(("FAIL", "band ", "queues")) or "flush-" in line and "directed" in label:
+                print(f"writer {label}: {line}")
+        counts = [line.split() for line in lines if line.endswith(" failed")]
+        if result.returncode != 0 or not counts or counts[-1][2] != "0" or counts[-1][0] == "0":
+            failed += 1
+            print(f"FAIL writer {label}")
+        else:
+            passed += 1
+            print(f"PASS writer {label}, {counts[-1][0]} bands")
     return passed, failed
+
+
+def release_writer(commit):
+    """The writer of an earlier release, from git, for the directed writer bands.
+    Release 1.0 and 1.1 write through a bit mask instead of nibble enables."""
+    folder = BUILD / f"release_{commit}"
+    folder.mkdir(parents=True, exist_ok=True)
+    archive = subprocess.run(["git", "-C", str(ROOT), "archive", commit, "rtl/hte_lane_writer.sv"],
+                             capture_output=True, check=True)
+    subprocess.run(["tar", "-x", "-C", str(folder)], input=archive.stdout, check=True)
+    rtl = folder / "rtl"
+    options = ["-DWRITE_MASK"] if "write_mask" in (rtl / "hte_lane_writer.sv").read_text() else []
+    return rtl, options
 
 
 def main():
@@ -567,6 +582,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for the lane testbench")
     parser.add_argument("--rtl", type=Path, help="take the RTL from this folder instead of rtl/")
     parser.add_argument("--build", type=Path, help="folder for the simulator's build")
+    parser.add_argument("--release", metavar="COMMIT",
+                        help="run only the directed writer bands, on the writer of this commit")
     arguments = parser.parse_args()
 
     global BUILD, RTL_FOLDER
@@ -576,6 +593,12 @@ def main():
         BUILD = arguments.build.resolve()
 
     BUILD.mkdir(parents=True, exist_ok=True)
+    if arguments.release:
+        RTL_FOLDER, options = release_writer(arguments.release)
+        passed, failed = run_writer(0, options, f"writer_{arguments.release}")
+        print(f"{passed} passed, {failed} failed")
+        return 0 if failed == 0 else 1
+
     passed, failed = run_packers(arguments.packer_seeds)
     writer_passed, writer_failed = run_writer(arguments.writer_seeds)
     passed += writer_passed

@@ -20,6 +20,9 @@ module tb_writer;
   logic [8:0]  write_address;
   logic [31:0] write_data;
   logic [7:0]  write_nibbles;
+`ifdef WRITE_MASK
+  logic [31:0] write_mask;
+`endif
   logic        cleanup_ok;
   logic        refine_ok;
   logic        done;
@@ -72,7 +75,11 @@ module tb_writer;
     .write_valid    (write_valid),
     .write_address  (write_address),
     .write_data     (write_data),
+`ifdef WRITE_MASK
+    .write_mask     (write_mask),
+`else
     .write_nibbles  (write_nibbles),
+`endif
     .cleanup_ok     (cleanup_ok),
     .refine_ok      (refine_ok),
     .done           (done),
@@ -91,6 +98,30 @@ module tb_writer;
   );
 
   always #5 clk = ~clk;
+
+  // queue depths
+  int up_depth;
+  int down_depth;
+
+`ifdef WRITE_MASK
+  // Release 1.1's writer gives a bit mask and one queue depth for both fronts.
+  initial begin
+    up_depth = dut.QUEUE;
+    down_depth = dut.QUEUE;
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      write_nibbles[lane] = write_mask[8*lane];
+      write_nibbles[4+lane] = write_mask[8*lane+4];
+    end
+  end
+`else
+  initial begin
+    up_depth = dut.UP_DEPTH;
+    down_depth = dut.DOWN_DEPTH;
+  end
+`endif
 
   // band contents: bytes of each stream, block after block
   int   lengths [5][10];
@@ -165,9 +196,30 @@ module tb_writer;
 
   always @(posedge clk) begin
     if (active) begin
-      if (int'(dut.up_queue_count) == dut.UP_DEPTH) up_full++;
-      if (int'(dut.down_queue_count) == dut.DOWN_DEPTH) down_full++;
+      if (int'(dut.up_queue_count) == up_depth) up_full++;
+      if (int'(dut.down_queue_count) == down_depth) down_full++;
       if (write_valid) port_busy++;
+    end
+  end
+
+  // Cycles in which a front's final flush finds its queue without room and
+  // waits. Upward ones count only once the downward front is done, the state
+  // in which release 1.1's writer dropped the part word.
+  localparam logic [1:0] UP_FLUSH = 2'd2;
+  localparam logic [2:0] DOWN_FLUSH = 3'd5;
+  localparam logic [2:0] DOWN_DONE = 3'd6;
+
+  int flush_up = 0;
+  int flush_down = 0;
+
+  always @(posedge clk) begin
+    if (active && dut.cleanup_ok && dut.up_state == UP_FLUSH && dut.up_pending_lanes != 4'd0 && !dut.up_room
+        && dut.down_state == DOWN_DONE) begin
+      flush_up++;
+    end
+    if (active && dut.cleanup_ok && dut.magref_ok && dut.down_state == DOWN_FLUSH
+        && dut.down_pending_lanes != 4'd0 && !dut.down_room) begin
+      flush_down++;
     end
   end
 
@@ -229,12 +281,40 @@ module tb_writer;
         if (lengths[MAGREF][9] < 0 || lengths[MAGREF][9] > 1000) lengths[MAGREF][9] = 0;
       end
     end
+    fill_bytes();
+  endtask
+
+  task automatic fill_bytes();
     for (int s = 0; s < 5; s++) begin
       sizes[s] = 0;
       for (int b = 0; b < 10; b++) begin
         for (int i = 0; i < lengths[s][b]; i++) bytes[s][sizes[s]++] = byte'($urandom());
       end
     end
+  endtask
+
+  // Directed bands, run with every packer at four bytes a cycle. Their
+  // lengths come from a search in which a final flush found its queue without
+  // room: in band 0 the downward one with MagRef still writing, in band 1 the
+  // upward one after the downward front was done.
+  task automatic flush_band(input int number);
+    if (number == 0) begin
+      lengths[MAGSGN] = '{48, 55, 110, 111, 119, 48, 0, 0, 0, 191};
+      lengths[SIGPROP] = '{94, 59, 71, 21, 72, 48, 0, 0, 0, 36};
+      lengths[VLC] = '{85, 83, 17, 90, 76, 99, 0, 0, 0, 60};
+      lengths[MAGREF] = '{23, 43, 26, 15, 48, 65, 0, 0, 0, 167};
+      lengths[MEL] = '{2, 15, 9, 4, 11, 9, 0, 0, 0, 11};
+      block_empty = 10'b0111000000;
+    end else begin
+      lengths[MAGSGN] = '{28, 58, 29, 0, 47, 55, 8, 50, 0, 18};
+      lengths[SIGPROP] = '{3, 22, 22, 0, 10, 24, 29, 24, 0, 24};
+      lengths[VLC] = '{11, 18, 1, 0, 29, 19, 17, 13, 0, 24};
+      lengths[MAGREF] = '{28, 16, 20, 0, 13, 21, 10, 5, 0, 13};
+      lengths[MEL] = '{9, 5, 15, 0, 14, 15, 1, 44, 0, 10};
+      block_empty = 10'b0100001000;
+    end
+    band_coded = 1'b1;
+    fill_bytes();
   endtask
 
   int bands_passed = 0;
@@ -344,8 +424,9 @@ module tb_writer;
 
     if (errors == 0) begin
       bands_passed++;
-      $display("ok   band %0d (%0d %0d %0d bytes, fits %0d%0d%0d) in %0d cycles", number, cleanup, sigprop, magref,
-               expect_cleanup_fits, expect_refine_fits, expect_magref_fits, cycles);
+      $display("ok   band %0d (%0d %0d %0d bytes, fits %0d%0d%0d) in %0d cycles, flush-up %0d flush-down %0d", number,
+               cleanup, sigprop, magref, expect_cleanup_fits, expect_refine_fits, expect_magref_fits, cycles,
+               flush_up, flush_down);
     end else begin
       bands_failed++;
       $display("FAIL band %0d (%0d %0d %0d bytes): %0d errors", number, cleanup, sigprop, magref, errors);
@@ -353,11 +434,21 @@ module tb_writer;
   endtask
 
   initial begin
-    int band_count;
+    int    band_count;
+    string directed;
     band_count = 40;
+    directed = "";
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("bands=%d", band_count));
     void'($value$plusargs("full=%d", full));
+    void'($value$plusargs("directed=%s", directed));
+    if (directed == "flush-full") begin
+      band_count = 2;
+      full = 1;
+    end else if (directed != "") begin
+      $display("FAIL no directed band %s", directed);
+      $finish;
+    end
     void'($urandom(seed));
     for (int s = 0; s < 5; s++) begin
       stream_count[s] = 3'd0;
@@ -371,7 +462,8 @@ module tb_writer;
 
     for (int number = 0; number < band_count; number++) begin
       int cycles;
-      draw_band(number);
+      if (directed == "flush-full") flush_band(number);
+      else draw_band(number);
       for (int i = 0; i < 2048; i++) buffer[i] = byte'($urandom());
       for (int s = 0; s < 5; s++) begin
         block[s] = 0;
@@ -379,6 +471,8 @@ module tb_writer;
         base[s] = 0;
         since_end[s] = 0;
       end
+      flush_up = 0;
+      flush_down = 0;
       @(negedge clk);
       band_start = 1'b1;
       @(negedge clk);
@@ -392,12 +486,17 @@ module tb_writer;
       active = 1'b0;
       if (!done) $display("band %0d: no done", number);
       check_band(number, done ? cycles : -1);
+      if (directed == "flush-full" && (number == 0 ? flush_down : flush_up) == 0) begin
+        $display("FAIL band %0d (%s): flush-up %0d flush-down %0d, so the band missed its state", number, directed,
+                 flush_up, flush_down);
+        bands_failed++;
+      end
     end
 
     // With every packer at four bytes a cycle both queues must fill up, or
     // this run did not test what it is for.
     $display("queues full: up in %0d cycles, down in %0d, port A busy in %0d", up_full, down_full, port_busy);
-    if (full != 0 && (up_full == 0 || down_full == 0)) begin
+    if (full != 0 && directed == "" && (up_full == 0 || down_full == 0)) begin
       $display("FAIL a queue was never full");
       bands_failed++;
     end
