@@ -6,9 +6,10 @@ and MagSgn turning to SigProp) and the reverse packer against bit-serial
 references. The writer testbench feeds random streams to the writer's five
 packer ports, once with random byte counts and once with four bytes a cycle
 from every packer, which keeps port A busy and both write queues full, and
-checks the buffer layout, lengths and fit flags, and then two directed bands
-(flush-full) in which a final flush finds its write queue without room, one
-on each front. The lane testbench takes
+checks the buffer layout, lengths and fit flags. Directed writer bands follow:
+flush-full, in which a final flush finds its write queue without room, once
+on each front, and mel-limit, in which two blocks of 60 MEL bytes fill the
+staging store. The lane testbench takes
 bands of ten blocks (noise, sparse, flat, large magnitudes, ramps, isolated
 quads, mixed), coded by model.ht_block at planes 0 to 12, squeezed bands
 whose SigProp or MagRef bytes end near the buffer's end, and bands whose last
@@ -533,13 +534,13 @@ def run_packers(seeds):
     return passed, failed
 
 
-def run_writer(seeds, options=(), name="writer"):
+def run_writer(seeds, options=(), name="writer", directed=("flush-full", "mel-limit")):
     passed = failed = 0
     files = [source(f) for f in ("rtl/hte_lane_writer.sv", "tb/unit/lane/tb_writer.sv")]
     binary = build(name, "tb_writer", list(options), files)
     runs = [(f"full={full} seed {seed}", [f"+seed={seed}", f"+full={full}"])
             for full in (0, 1) for seed in range(1, seeds + 1)]
-    runs.append(("directed flush-full", ["+seed=1", "+directed=flush-full"]))
+    runs += [(f"directed {band}", ["+seed=1", f"+directed={band}"]) for band in directed]
     for label, arguments in runs:
         if binary is None:
             failed += 1
@@ -547,7 +548,7 @@ def run_writer(seeds, options=(), name="writer"):
         result = subprocess.run([str(binary)] + arguments, capture_output=True, text=True)
         lines = result.stdout.splitlines()
         for line in lines:
-            if line.startswith(("FAIL", "band ", "queues")) or "flush-" in line and "directed" in label:
+            if line.startswith(("FAIL", "band ", "queues")) or ("flush-" in line and "directed" in label):
                 print(f"writer {label}: {line}")
         counts = [line.split() for line in lines if line.endswith(" failed")]
         if result.returncode != 0 or not counts or counts[-1][2] != "0" or counts[-1][0] == "0":
@@ -595,7 +596,7 @@ def main():
     BUILD.mkdir(parents=True, exist_ok=True)
     if arguments.release:
         RTL_FOLDER, options = release_writer(arguments.release)
-        passed, failed = run_writer(0, options, f"writer_{arguments.release}")
+        passed, failed = run_writer(0, options, f"writer_{arguments.release}", ("flush-full",))
         print(f"{passed} passed, {failed} failed")
         return 0 if failed == 0 else 1
 

@@ -223,6 +223,13 @@ module tb_writer;
     end
   end
 
+  // cycles in which the MEL packer waits on a staging store of 15 or 16 words
+  int staging_full = 0;
+
+  always @(posedge clk) begin
+    if (active && !dut.mel_enable && dut.staging_used >= 5'd15) staging_full++;
+  end
+
   // one band's lengths, drawn at a scale, some squeezed against the buffer's end
   task automatic draw_band(input int number);
     int scale;
@@ -313,6 +320,20 @@ module tb_writer;
       lengths[MEL] = '{9, 5, 15, 0, 14, 15, 1, 44, 0, 10};
       block_empty = 10'b0100001000;
     end
+    band_coded = 1'b1;
+    fill_bytes();
+  endtask
+
+  // Directed band: blocks 2 and 3 with 60 MEL bytes each, the most the writer
+  // takes, and block 2's VLC long enough that its MEL bytes wait in the
+  // staging store while block 3's arrive.
+  task automatic mel_band();
+    lengths[MAGSGN] = '{40, 30, 20, 60, 10, 10, 10, 10, 10, 10};
+    lengths[SIGPROP] = '{5, 5, 5, 5, 5, 5, 5, 5, 5, 5};
+    lengths[VLC] = '{20, 20, 200, 30, 10, 10, 10, 10, 10, 10};
+    lengths[MAGREF] = '{5, 5, 5, 5, 5, 5, 5, 5, 5, 5};
+    lengths[MEL] = '{3, 1, 60, 60, 2, 0, 4, 1, 1, 2};
+    block_empty = 10'd0;
     band_coded = 1'b1;
     fill_bytes();
   endtask
@@ -445,6 +466,8 @@ module tb_writer;
     if (directed == "flush-full") begin
       band_count = 2;
       full = 1;
+    end else if (directed == "mel-limit") begin
+      band_count = 2;
     end else if (directed != "") begin
       $display("FAIL no directed band %s", directed);
       $finish;
@@ -463,7 +486,10 @@ module tb_writer;
     for (int number = 0; number < band_count; number++) begin
       int cycles;
       if (directed == "flush-full") flush_band(number);
+      else if (directed == "mel-limit") mel_band();
       else draw_band(number);
+      // the second band of mel-limit runs with every packer at four bytes a cycle
+      if (directed == "mel-limit") full = number;
       for (int i = 0; i < 2048; i++) buffer[i] = byte'($urandom());
       for (int s = 0; s < 5; s++) begin
         block[s] = 0;
@@ -473,6 +499,7 @@ module tb_writer;
       end
       flush_up = 0;
       flush_down = 0;
+      staging_full = 0;
       @(negedge clk);
       band_start = 1'b1;
       @(negedge clk);
@@ -490,6 +517,13 @@ module tb_writer;
         $display("FAIL band %0d (%s): flush-up %0d flush-down %0d, so the band missed its state", number, directed,
                  flush_up, flush_down);
         bands_failed++;
+      end
+      if (directed == "mel-limit") begin
+        $display("band %0d (%s): staging store full in %0d cycles", number, directed, staging_full);
+        if (staging_full == 0) begin
+          $display("FAIL band %0d (%s): the staging store never filled", number, directed);
+          bands_failed++;
+        end
       end
     end
 
