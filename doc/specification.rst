@@ -312,7 +312,7 @@ downward            VLC and MEL of block 0, of block 1, and so on to
                     block 9, then MagRef of blocks 0 to 9
 ==================  ===============================================
 
-The MEL bytes of a block are held in the lane (at most 64 bytes a block) and
+The MEL bytes of a block are held in the lane (at most 60 bytes a block) and
 are put on the downward front when the block's cleanup scan ends, last byte
 first, together with the final values of the two Scup bytes of its VLC
 stream. Reading a downward front upward gives its bytes in segment order, so
@@ -346,18 +346,47 @@ writes a low nibble alone. The MEL staging store keeps 16 words, because a
 block's MEL bytes can only be placed once its VLC has ended, and the copy's
 place and size come from the oldest finished MEL block and the downward
 front. The writer also holds the per-block length tables (490 bits), which
-the output unit reads after the band. The MEL packer stalls when a block's
-staging is full, so the limit of 64 MEL bytes a block is 60 in the RTL. No
-block of 128x8 coefficients is known to reach it (the bound is 431 MEL bits,
-about 54 bytes before stuffing), but that is not proven.
+the output unit reads after the band.
 
-The cleanup fits when all cleanup bytes of the band fit between the fronts and
-no block has more than 64 MEL bytes; otherwise every candidate of the lane is
-invalid and the lane stops writing. SigProp has priority over MagRef: where
-the refinement fronts meet, MagRef stops writing and SigProp goes on over the
-MagRef bytes already written, up to the last cleanup byte of the downward
-front. The two-pass candidate is valid when the cleanup and SigProp bytes fit
-the buffer, and the three-pass candidate when all bytes of the band fit. For
+The writer stops the MEL packer while the staging store holds 15 whole words
+or more, and it frees a block's words only once the downward front has copied
+them. So a block may have at most 60 MEL bytes. A block with more can stop
+the writer, and with it the lane, for good, or overwrite its own first bytes
+in the store. The bytes on their way when the packer stops (two cycles of at
+most two bytes, because a quad pair's MEL string has at most 11 bits) fit in
+the store's last words. A block of 60 bytes waits in the store until the
+downward front copies it, and the next block's bytes wait until then. A
+finished block that waits for its copy shares the store with the next
+block's bytes in the same way. Note that a packer giving up to four bytes a
+cycle in uneven bursts could overwrite a waiting block's first word once the
+two blocks pass 64 bytes together, so the writer relies on the MEL packer's
+rate.
+
+No block comes near the 60-byte limit. A quad codes a MEL symbol only when
+its context is zero, and a quad pair of the first line pair codes one more
+when both its quads have u_off set, so a 128x8 block (four line pairs of 32
+quad pairs) codes at most 3 x 32 + 2 x 96 = 288 symbols. A run of zeros
+costs one bit for every 2^e symbols, and a one costs 1 + e bits and lowers
+the MEL state, where e is the state's exponent (0 in states 0 to 2, 1 in
+states 3 to 5). The most bits come from alternating zeros and ones between
+states 2 and 3, three bits for every two symbols, which gives at most 431
+bits, or 54 bytes, for 288 symbols. Stuffing needs eight ones in a row, and
+each one bit of the code takes at least one symbol, so a stuffed byte costs
+more symbols than the alternation. A search over every sequence of up to 288
+symbols through the model's MEL coder, with its stuffing and termination,
+confirms 54 bytes as the most (model test
+``test_mel_bytes_within_staging_limit``). The smaller blocks code fewer
+symbols.
+
+The cleanup fits when all cleanup bytes of the band fit between the fronts.
+Otherwise every candidate of the lane is invalid and the lane stops writing.
+The model also marks the cleanup invalid when a block has more than 64 MEL
+bytes, which no block reaches, so the model's rule and the RTL agree on
+every band. SigProp has priority over MagRef: where the refinement fronts
+meet, MagRef stops writing and SigProp goes on over the MagRef bytes already
+written, up to the last cleanup byte of the downward front. The two-pass
+candidate is valid when the cleanup and SigProp bytes fit the buffer, and
+the three-pass candidate when all bytes of the band fit. For
 example, 1,500 cleanup, 150 SigProp and 420 MagRef bytes leave a valid
 two-pass candidate of 1,650 bytes. Fitting depends only on the band's own
 bytes. A stream that has stopped writing no longer waits for the write
@@ -701,8 +730,13 @@ here with it.
    * - a0531e4
      - The lane writer waits for room when its final flush finds the queue
        full, where release 1.1 dropped the last part word. No run of the
-       bench or the unit testbenches reaches the case in either release.
-     - Found while resizing the writer's queues, before the freeze.
+       bench and no band of the lane testbench reaches the case in either
+       release, but the writer testbench's streams of four bytes a cycle
+       do.
+     - Found while resizing the writer's queues, before the freeze. Writer
+       unit bands ``flush-full``, one for each front, which fail on the
+       writers of releases 1.0 and 1.1 with the last SigProp or MagRef part
+       word missing.
 
 Release 1.x
 ~~~~~~~~~~~
