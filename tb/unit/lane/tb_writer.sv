@@ -303,7 +303,9 @@ module tb_writer;
   // Directed bands, run with every packer at four bytes a cycle. Their
   // lengths come from a search in which a final flush found its queue without
   // room: in band 0 the downward one with MagRef still writing, in band 1 the
-  // upward one after the downward front was done.
+  // upward one after the downward front was done. Band 1 reaches its state
+  // only after band 0, because the writer keeps its port turn from one band
+  // to the next.
   task automatic flush_band(input int number);
     if (number == 0) begin
       lengths[MAGSGN] = '{48, 55, 110, 111, 119, 48, 0, 0, 0, 191};
