@@ -562,7 +562,7 @@ def run_writer(seeds, options=(), name="writer", directed=("flush-full", "mel-li
 
 def release_writer(commit):
     """The writer of an earlier release, from git, for the directed writer bands.
-    Release 1.0 and 1.1 write through a bit mask instead of nibble enables."""
+    The writers of releases 1.0 and 1.1 write through a bit mask, not nibble enables."""
     folder = BUILD / f"release_{commit}"
     folder.mkdir(parents=True, exist_ok=True)
     archive = subprocess.run(["git", "-C", str(ROOT), "archive", commit, "rtl/hte_lane_writer.sv"],
