@@ -9,43 +9,39 @@ that runs through all four, and carry a 272-bit pass-through bus from their
 south edge to their north edge. The block has one supply, VDD and VSS, and no
 level shifters or power switches.
 
-These notes say where things are on the outline and what the chip must
-provide. Each figure names where it comes from. "Run 25" is the closure run
-of release 1.0 at commit 1d2074e, the whole sign-off of its final layout
-(the run record Closure: spare cells, post-route ECO and sign-off). The pins,
-straps, bands and chain lengths were measured on that layout's DEF and
-views, and release 1.1 keeps all of them (section Release 1.1). "Run 31" is
-the whole sign-off of the 1.1 layout at commit 9517113.
-
-Version 2.0 keeps the pin edges, the pin order, the layers, the clocks and
-the supply of release 1.x in a smaller outline: a die of 2,797.92 x 2,150.82
-um with a core of 2,757.60 x 2,105.46 um (the floorplan document). The
-positions measured below are those of release 1.x. Version 2.0 is not
-released yet, and these notes will be measured again on its final layout.
+These notes describe version 2.0. They say where things are on the outline
+and what the chip must provide, and each figure names the run it comes from.
+"Run 43" is version 2.0's first whole sign-off, at commit 2e05398, of the
+layout whose final DEF has the SHA-256 7a37853b39dc. The positions, straps,
+bands and chain lengths are measured on that DEF, the abstract LEF and the
+scan chain view by ``make integration-figures``, which ``make finish`` runs
+with the other views, and are listed in full in the integration figures
+document. Timing, clock arrival, drop and power come from the sign-off
+report of the same run. Section 2.0 against 1.1 says what changed since
+release 1.1.
 
 Outline
 -------
 
 The point (0, 0) is the south-west corner of the die in the DEF, the abstract
-LEF (``FOREIGN hte_slice 0 0``) and the GDS, whose top cell spans exactly the
-die (run 25). The core is inset by 42 sites across and 6 rows up, so
-the tracks of the block line up with its rows.
+LEF (``FOREIGN hte_slice 0 0``) and the GDS. The core is inset by 42 sites
+across and 6 rows up, so the tracks of the block line up with its rows.
 
 ======  ================  ======================  ======================
 Box     Lower left (um)   Upper right (um)        Size (um)
 ======  ================  ======================  ======================
-Die     0, 0              3,088.32, 2,373.84      3,088.32 x 2,373.84
-Core    20.16, 22.68      3,068.16, 2,351.16      3,048.00 x 2,328.48
+Die     0, 0              2,797.92, 2,150.82      2,797.92 x 2,150.82
+Core    20.16, 22.68      2,777.76, 2,128.14      2,757.60 x 2,105.46
 ======  ================  ======================  ======================
 
-The die is 7.331 mm2 (run 25) and the core holds 616 rows of 3.78 um
-(run 25). Every copy must be placed R0. A mirrored copy would swap the
-west and east pins and break the ring order described below.
+The die is 6.018 mm2 and the core holds 557 rows of 3.78 um (run 43). Every
+copy must be placed R0. A mirrored copy would swap the west and east pins and
+break the ring order described below.
 
 The abstract LEF obstructs Metal1 to TopMetal1 over the whole outline
-(run 25), so no chip wire can pass between two abutted copies.
-The ring, scan and stream wires between neighbours need a channel between
-the copies, whose width is the chip's choice.
+(run 43), so no chip wire can pass between two abutted copies. The ring,
+scan and stream wires between neighbours need a channel between the copies,
+whose width is the chip's choice.
 
 Pins
 ----
@@ -58,36 +54,36 @@ the hand-off LEF of the final run. Every pin reaches the die edge.
 =====  =====  =====================================  =======  ========================  ===========
 Edge   Count  Pins                                   Layer    Span (um)                 Pitch (um)
 =====  =====  =====================================  =======  ========================  ===========
-West   50     clk, rst_n, smp_*, ring_clk,           Metal3   y = 669.48 to 1,705.20    2.52 least
+West   50     clk, rst_n, smp_*, ring_clk,           Metal3   y = 666.96 to 1,480.92    2.52 least
               ring_rst_n, ring_in_*, test_mode,
               scan_en, scan_in[7:0]
-East   77     cod_*, ring_out_*, scan_out[7:0]       Metal3   y = 959.28 to 1,380.12    2.52 least
+East   77     cod_*, ring_out_*, scan_out[7:0]       Metal3   y = 472.92 to 1,110.48    2.52 least
 South  272    pt_in_data, pt_in_valid, pt_in_tag     Metal4   x = 1,099.68 to 1,359.84  0.96
 North  272    pt_out_data, pt_out_valid, pt_out_tag  Metal4   x = 1,099.68 to 1,359.84  0.96
 =====  =====  =====================================  =======  ========================  ===========
 
-The figures above were measured on run 25. A Metal3 pin is
-0.72 um deep and 0.20 um wide, a Metal4 pin 0.20 um wide and 0.72 um deep.
-Every pin sits on a routing track (Metal3 at 0.42 um from y = 0.42, Metal4 at
-0.48 um from x = 0.48). The least side pitch is the pin placer's minimum
-distance in the flow settings. The west pins face the lifting logic between
-the row memories, and the east pins face the gap between the lane buffers
-(see the floorplan document, section East region and pins).
+The spans are those of the pins' centres on run 43. A Metal3 pin is 0.72 um
+deep and 0.20 um wide, a Metal4 pin 0.20 um wide and 0.72 um deep. Every pin
+sits on a routing track (Metal3 at 0.42 um from y = 0.42, Metal4 at 0.48 um
+from x = 0.48). The least side pitch is the pin placer's minimum distance in
+the flow settings. The west pins face the lifting logic between the row
+memories, and the east pins face the gap between the lane buffers (see the
+floorplan document, section East region and pins).
 
 The single pins that the chip connects between copies or to its clock and
-reset trees were at these places on run 25:
+reset trees are at these places on run 43:
 
 =================  =====  =========
 Pin                Edge   y (um)
 =================  =====  =========
-clk                West   1,213.80
-rst_n              West   1,130.64
-ring_clk           West   1,052.52
-ring_rst_n         West   1,118.04
-ring_in_data       West   1,032.36
-ring_in_frame      West   1,004.64
-ring_out_data      East   974.40
-ring_out_frame     East   981.96
+clk                West   896.28
+rst_n              West   1,050.00
+ring_clk           West   672.00
+ring_rst_n         West   674.52
+ring_in_data       West   669.48
+ring_in_frame      West   666.96
+ring_out_data      East   472.92
+ring_out_frame     East   480.48
 =================  =====  =========
 
 Pass-through
@@ -99,18 +95,15 @@ the south edge and leaves on the north edge at the same x, in the order data
 x of every bit and its layer are listed in ``doc/pass_through_pins.csv``,
 which the flow writes from the routed DEF and checks for the same x on both
 edges. Bit 0 (``pt_in_data[0]`` and ``pt_out_data[0]``) is at x = 1,099.68 um
-and tag 14 at x = 1,359.84 um.
+and tag 14 at x = 1,359.84 um (run 43).
 
 Each bit has exactly one register stage and no logic. The 272 registers
 have no reset and no clock gate, so a reset of one slice never stops the bus
-for the others. They are fenced into a band at mid-height, which on
-run 25 spans x = 1,089.58 to 1,369.94 um and y = 1,130.22 to
-1,243.62 um (30 rows). Each bit runs from its south pin through an input
-buffer in the first row, up about 1.1 mm to its register, and on to an
-output buffer in the last row. On the routed layout of commit 1fa3732, before
-the spare cells, 93% of the 324 mm of wire from the input buffers to the
-registers was on Metal4, within 7.2 um of the pin's x for the median bit and
-37 um at most. That share was not measured again on run 25.
+for the others. They are fenced into a band at mid-height, which on run 43
+spans x = 1,089.58 to 1,369.94 um and y = 1,018.71 to 1,132.11 um
+(113.4 um). Each bit runs from its south pin through a port buffer, up
+about 1 mm to its register, and about 1 mm on through another port buffer
+to its north pin.
 
 Every copy has the bus at the same offset from its own origin. With the
 copies placed at one y and a pitch *P*, bit *i* of copy *k* is at
@@ -127,7 +120,7 @@ Routing layers
 
 Signals use Metal1 to Metal5, and Metal1 only to enter a cell pin. The supply
 uses Metal1 rails, Metal5 straps over the memories and the TopMetal1 straps.
-On run 25 no wire or shape of the block is on TopMetal2.
+On run 43 no wire, via, special shape or pin of the block is on TopMetal2.
 
 ==========  =========  ==========================================  ==================
 Layer       Direction  Use in the block                            For the chip
@@ -155,12 +148,13 @@ Item                 Value                                        Source
 ===================  ===========================================  ==================
 Width                2.2 um                                       flow settings
 Pitch of one net     75.6 um                                      flow settings
-VSS to next VDD      37.8 um                                      run 25
+VSS to next VDD      37.8 um                                      run 43
 Offset               13.6 um from the core's west edge to the     flow settings
                      centre of the first strap (VSS, x = 33.76)
-VSS straps           41, centres x = 33.76 to 3,057.76 um         run 25
-VDD straps           40, centres x = 71.56 to 3,019.96 um         run 25
-Length               y = 22.46 to 2,351.38 um                     run 25
+VSS straps           37, centres x = 33.76 to 2,755.36 um         run 43
+VDD straps           36, centres x = 71.56 to 2,717.56 um         run 43
+Length               y = 22.46 to 2,128.36 um, some straps from   run 43
+                     22.05 or to 2,128.77
 ===================  ===========================================  ==================
 
 Each memory's array supply (``VDDARRAY!``) is tied to VDD inside the block.
@@ -168,11 +162,12 @@ Each memory's array supply (``VDDARRAY!``) is tied to VDD inside the block.
 IR drop
 -------
 
-The block's limit is 3% of the supply a rail. Run 25 measured a static drop
-of 0.61% (7.3 mV) on VDD and 0.48% (5.8 mV) on VSS, at the run's workload
-power (see Power below). No feed points were given, so the sign-off held every
-TopMetal1 strap of a net at the supply over its whole length and solved
-from there down to the rails and the memories' pins.
+The block's limit is 3% of the supply a rail. Run 43 measured a static drop
+of 0.54% (6.45 mV) on VDD and 0.41% (4.87 mV) on VSS, at the run's workload
+power (see Power below). No feed points were given, so the sign-off held
+every TopMetal1 strap of a net at the supply over its whole length (36 VDD
+and 37 VSS pin shapes) and solved from there down to the rails and the
+memories' pins.
 
 This is the block's share of the chip's drop. It is a best case for the
 feed, because the chip reaches the straps only where its TopMetal2 straps
@@ -197,10 +192,11 @@ All four copies must take the same ``ring_clk``, because each ring hop is
 timed on it. Copies joined by the pass-through must take the same ``clk``.
 
 The chip should see each ``clk`` pin as a clock sink with the block's own
-insertion delay. On run 25 the mean clock arrival at the registers
-was 2.20 ns at the slow corner and 0.95 ns at the fast corner for ``clk``,
-and 0.99 ns and 0.42 ns for ``ring_clk``. Run 25 measured 0.082 ns of spread
-between the ``clk`` registers that serve ports.
+insertion delay. On run 43 the mean clock arrival at the registers was
+2.00 ns at the slow corner and 0.89 ns at the fast corner for ``clk``, and
+1.03 ns and 0.44 ns for ``ring_clk``. The spread between the 716 ``clk``
+registers that serve ports was 0.090 ns at the slow corner, and 0.022 ns
+between the 43 such ``ring_clk`` registers.
 
 Resets and first commit
 -----------------------
@@ -281,9 +277,9 @@ constant in each mode and have no budget.
 The budgets hold each copy on its own. Where ``pt_out`` or ``ring_out`` of
 one copy drives the next copy directly, both copies' internal delays and the
 wire share one period, so the chip must time that path with the Liberty
-views. With these budgets,
-run 25 met setup with +1.038 ns in the functional mode and +1.587 ns in shift
-at the slow corner, and hold with +0.095 ns at the fast corner.
+views. With these budgets, run 43 met setup with +0.989 ns in the functional
+mode and +2.135 ns in shift at the slow corner, and hold with +0.076 ns at
+the fast corner.
 
 Scan
 ----
@@ -295,34 +291,34 @@ reach the registers directly. Both clocks shift at 25 MHz.
 
 The chains are stitched in the layout, in snake order over bands of the
 first placement. The lengths below are from the scan chain order view of
-run 25, traced through the nets and equal to the stitching. The spare flops
-are added after stitching and are on no chain.
+run 43, which the flow traces through the nets and checks against the
+stitching. The spare flops are added after stitching and are on no chain.
 
 =====  ========  ======  ============  =============
 Chain  Clock     Flops   scan_in pin   scan_out pin
 =====  ========  ======  ============  =============
-0      clk       3,073   scan_in[0]    scan_out[0]
-1      clk       3,072   scan_in[1]    scan_out[1]
-2      clk       3,072   scan_in[2]    scan_out[2]
-3      clk       3,073   scan_in[3]    scan_out[3]
-4      clk       3,072   scan_in[4]    scan_out[4]
-5      clk       3,072   scan_in[5]    scan_out[5]
-6      clk       3,072   scan_in[6]    scan_out[6]
-7      ring_clk  257     scan_in[7]    scan_out[7]
+0      clk       2,234   scan_in[0]    scan_out[0]
+1      clk       2,234   scan_in[1]    scan_out[1]
+2      clk       2,234   scan_in[2]    scan_out[2]
+3      clk       2,234   scan_in[3]    scan_out[3]
+4      clk       2,234   scan_in[4]    scan_out[4]
+5      clk       2,234   scan_in[5]    scan_out[5]
+6      clk       2,233   scan_in[6]    scan_out[6]
+7      ring_clk  256     scan_in[7]    scan_out[7]
 =====  ========  ======  ============  =============
 
-The 21,763 flops are every register of the synthesis. The
-``scan_in`` pins are on the west edge and the ``scan_out`` pins on the east
-edge, so a chain can be joined to the same chain of the next copy. Chain 7
-must only be joined to another chain on ``ring_clk``.
+The 15,893 flops are every register of the synthesis. The ``scan_in`` pins
+are on the west edge and the ``scan_out`` pins on the east edge, so a chain
+can be joined to the same chain of the next copy. Chain 7 must only be
+joined to another chain on ``ring_clk``.
 
 Power
 -----
 
-Run 25 gives 128.1 mW for one slice on the workload bench run, which feeds
+Run 43 gives 97.3 mW for one slice on the workload bench run, which feeds
 samples at the full rate. It is taken at the typical corner, from the
 activity of the routed netlist simulated without cell delays, so glitch
-power is left out. Four copies on the same load take about 512 mW. Both
+power is left out. Four copies on the same load take about 389 mW. Both
 figures are estimates (see Caveats).
 
 Spare cells
@@ -338,12 +334,11 @@ section Spare cells.
 Hand-off views
 --------------
 
-Every view is read from the release's final database, so all of them
-describe the same layout. For release 1.1 that is the database of its ECO
-(``build/eco``), for release 1.0 that of the post-route ECO stage
-(``RELEASE=1.0``, ``build/flow``). In the table below, "ECO database" is the
-release's final database. ``make finish`` writes the views and
-``make handoff`` collects them with the sign-off report.
+Every view is read from the final database of the post-route ECO stage
+(``build/flow``), so all of them describe the same layout. ``make finish``
+writes the views and ``make handoff`` collects them with the sign-off
+report. Release 1.1's views were read from the database of its own ECO on
+the 1.0 layout.
 
 ============================  ==============================================  =========
 View                          Built from                                      Target
@@ -365,6 +360,8 @@ SDC, func and shift           each mode's constraints as read on the ECO      fi
 Scan chain order              the chains traced on the ECO database           finish
 Pass-through pin order        ECO stage's DEF, checked for the same x on      finish
                               both edges
+Integration figures           ECO stage's DEF, the abstract LEF and the       finish
+                              scan chain order, against release 1.1's DEF
 Sign-off report               the whole sign-off of that layout               handoff
 ============================  ==============================================  =========
 
@@ -375,38 +372,108 @@ to every arc. The slow corner is 1.08 V at 125 C. The fast corner is 1.32 V
 at -40 C for the cells and at -55 C for the memories, which are
 characterized there.
 
+2.0 against 1.1
+---------------
+
+Version 2.0 has the function, ports, memories, clocks and modes of release
+1.1 with 25.8% less cell area, in a die that is 290.40 um narrower and
+223.02 um lower. We compared run 43's layout with release 1.1's (the ECO
+DEF of its release run 32, which run 45 rebuilt with the same SHA-256,
+a97445c739ea). The comparison is part of ``make integration-figures`` and
+is listed in the integration figures document, section Against release 1.1.
+Release 1.1's abstract LEF (SHA-256 7f4190566b496b91) was not built again.
+Its size and pins are those of its DEF, as the figures script checks for
+version 2.0's LEF, and that DEF gives the die, pin spans, single pins, band
+and straps that release 1.1's integration notes measured on run 25.
+
+=========================  ==============================================================  ===========
+View                       Version 2.0 against release 1.1                                 Chip
+=========================  ==============================================================  ===========
+Abstract LEF               size 2,797.92 x 2,150.82 um against 3,088.32 x 2,373.84, the    take again
+                           same 673 pins on the same edges and layers. The south pins
+                           are where they were, the north pins are 223.02 um lower at
+                           the same x, and every west and east pin moved, in a new order
+                           along its edge
+GDS                        a new layout                                                    take again
+Netlist                    a new synthesis of the merged units, 15,893 registers           take again
+                           against 21,763, with new instance names
+Liberty, slow and fast     the shortest ``clk`` period at the slow corner is 7.769 ns      take again
+                           against 8.30 ns
+SPEF, slow and fast        a new extraction                                                take again
+SDC, func and shift        the same constraints, so the same budgets, but each port        take again
+                           delay names a register of the new netlist as its reference
+Scan chain order           eight chains on the same pins and clocks, of 2,234, 2,233 and   take again
+                           256 flops against 3,072, 3,073 and 257, with new flop names
+Pass-through pin order     equal, the same order at the same x from the origin             keep
+=========================  ==============================================================  ===========
+
+The chip must redo these parts of its floorplan and test:
+
+* The placement of the four copies. With a channel of width *c* between
+  neighbours the pitch is now *P* = 2,797.92 + *c* um, against 3,088.32 + *c*.
+  Every copy is still placed R0 at one y.
+* The alignment of the pass-through columns. Bit *i* of copy *k* stays at
+  x = *k* *P* + 1,099.68 + 0.96 *i* um, so the columns move with *P* only.
+  The north pins are now at y = 2,150.82 um, so a slice stacked on the north
+  edge of another is placed 2,150.82 um above it, at the same x.
+* The power connection. The TopMetal1 straps keep their width, pitch and
+  offset, so the 37 VSS and 36 VDD straps are at the x of the first 37 and
+  36 of release 1.1's 41 and 40, but they are shorter. Every strap is
+  present from y = 22.46 to 2,128.36 um, so the chip's TopMetal2 straps
+  must cross the block within that range, and their vias follow the
+  straps of each copy at the new pitch.
+* The side pins. The ring, stream, scan, clock and reset pins on the west
+  and east edges all moved along their edge (``clk`` by 317.52 um down,
+  ``ring_out_*`` by 501.48 um down), so their routes and the ring hops
+  between copies are laid again from the new LEF.
+* The scan chain order, which the chip's test insertion takes from the new
+  view.
+* The timing at the top, with the new Liberty and SPEF views, including the
+  direct links of ``pt_out`` to ``pt_in`` and ``ring_out`` to ``ring_in``.
+
+These stay as they were in release 1.1:
+
+* The ports, 673 pins with the same names, directions, edges, layers and
+  pitches.
+* The clocks, their frequencies in both modes, and the constraints, which
+  are unchanged since release 1.1 (commit bd71cf7), so every port budget in
+  the table above is release 1.1's.
+* The resets and their order, the first commit, the ring's frames and the
+  register map.
+* The supply and its straps' width, pitch and offset, the origin, and
+  TopMetal2, which is still free for the chip.
+
+The function is equal bit for bit (the specification's Size section). The
+locked bench checks the output words of its twelve runs against expected
+vectors, and these are release 1.1's. Release 1.1 kept its bench changes as
+a patch on the 1.0 sources, so a plain comparison with commit bd71cf7 lists
+seven of the twelve runs as changed or new. With that patch applied, the
+bench and all twelve runs' vectors of bd71cf7 are byte for byte those of
+version 2.0. Run 43 passed all twelve runs on the RTL, and on the
+synthesized and the final netlists, and proved the final netlist equal to
+the RTL at all but 14 of 50,344 compare points (see Caveats). One difference is
+known and is not exercised. When the lane writer's final flush finds its
+queue full, version 2.0 waits for room where release 1.1 dropped the last
+part word (the specification's RTL freeze section). No run of the bench or
+the unit testbenches reaches that case in either release.
+
 Release 1.1
 -----------
 
-Release 1.1 changes one thing the chip can see: rate control's choice of
-plane, so that a band that release 1.0 sent with every block empty now goes
-out coded (the specification's Rate control section). Ports, registers,
-stream formats and the ring's register map are unchanged. The layout is an
-ECO on the 1.0 layout (run 31): 493 cells were added and 60 removed, no cell
-of 1.0 moved, and the outline, pins, supply straps, clock tree and scan
-chains are as before.
+Release 1.1 changed one thing the chip can see: rate control's choice of
+plane, so that a band that release 1.0 sent with every block empty goes
+out coded (the specification's Rate control section). Its layout was an
+ECO on the 1.0 layout (run 31) that kept the outline, pins, supply straps,
+clock tree and scan chains. A chip that carried 1.0's views took the GDS,
+netlist, Liberty and SPEF again and kept the abstract LEF, the SDC, the scan
+chain order and the pass-through pin order. Its worst path was rate
+control's plane estimate, with 0.535 ns of setup slack at 115 MHz, and hold
+at the fast corner was +0.096 ns (run 31).
 
-=========================  ==========================================================
-View                       Release 1.1 against 1.0
-=========================  ==========================================================
-Abstract LEF               equal (SHA-256 7f4190566b496b91...), keep it
-SDC, func and shift        equal, keep them
-Scan chain order           equal, keep it
-Pass-through pin order     equal, keep it
-GDS                        new cells and wires beside rate control, take it again
-Netlist                    new gates in rate control, take it again
-Liberty, slow and fast     the shortest ``clk`` period at the slow corner rose from
-                           7.68 ns to 8.30 ns, arcs moved by under 0.2 ps, take both
-SPEF, slow and fast        take both
-=========================  ==========================================================
+Errata of releases 1.0 and 1.1
+------------------------------
 
-The worst path inside the block is now rate control's plane estimate, with
-0.535 ns of setup slack at 115 MHz (run 31), where 1.0 had 1.038 ns on a lane
-buffer read. Hold at the fast corner is +0.096 ns and the memory-input hold
-+0.220 ns. Nothing at the ports moved, so port timing at the top is within
-0.2 ps of 1.0's. A chip that already carries 1.0's views takes the GDS,
-netlist, Liberty and SPEF again, reruns its timing with them, and keeps the
-rest.
+ERRATA TEXT PENDING.
 
 Caveats
 -------
@@ -415,19 +482,22 @@ The kit gives each memory an abstract LEF, a GDS layout, a CDL netlist, a
 Verilog model, a datasheet and Liberty views at the slow, typical and fast
 corners. Some figures rest on only part of that.
 
-* The power (128.1 mW, run 25) uses the typical corner alone, with the
+* The power (97.3 mW, run 43) uses the typical corner alone, with the
   memories' typical Liberty, and leaves out glitches. It is an estimate.
-* The static drop (0.61%, run 25) is taken at that power and follows the
-  current only to the memories' supply pins of their abstract view. It is an
-  estimate.
+* The static drop (0.54% on VDD, run 43) is taken at that power and follows
+  the current only to the memories' supply pins of their abstract view. It
+  is an estimate.
 * The kit has one nominal set of extraction rules. The slow and fast SPEF
   scale its capacitance by 1.12 and 0.88, as the sign-off's RC corners do,
   and keep the nominal resistance, and the Liberty views are timed on them.
 * DRC and LVS treat the memories as black boxes. Their pins are compared and
   the spacing and shorts to their metal are checked, but not their inside.
-* The DRC of run 25 ran the kit's main rules. The block has over 10,000
-  cells, so the extra rules were left out as in a release, and the density
-  rules were not run.
+* The DRC of run 43 ran the kit's main rules (590 rules). The block has
+  over 10,000 cells, so the extra rules were left out as in a release, and
+  the density rules were not run.
+* The proof that the final netlist equals the RTL leaves 14 of its 50,344
+  compare points, all in the output unit's byte counts, to 20,000 random
+  cycles (run 43).
 
 Not checked:
 
@@ -441,6 +511,10 @@ Not checked:
 * A ring of more than two slices. The ring unit test simulates two slices
   on one ring, at four clock ratios.
 * Current density in the grid, and the drop with the chip's real feed.
+* Release 1.1's Liberty views were not built again, so version 2.0's arcs
+  were compared with them only through the shortest period.
+* The share of the pass-through wiring that stays on Metal4 was measured
+  on release 1.0 before its spare cells and not on version 2.0.
 
-Run 25 gave SIGNOFF PASS on every check of the sign-off, and the project's
-own checks passed in the same run.
+Run 43 gave SIGNOFF PASS on its 29 checks, and the project's own checks
+passed in the same run.
