@@ -376,15 +376,16 @@ characterized there.
 ---------------
 
 Version 2.0 has the function, ports, memories, clocks and modes of release
-1.1 with 25.8% less cell area, in a die that is 290.40 um narrower and
-223.02 um lower. We compared run 43's layout with release 1.1's (the ECO
-DEF of its release run 32, which run 45 rebuilt with the same SHA-256,
-a97445c739ea). The comparison is part of ``make integration-figures`` and
-is listed in the integration figures document, section Against release 1.1.
-Release 1.1's abstract LEF (SHA-256 7f4190566b496b91) was not built again.
-Its size and pins are those of its DEF, as the figures script checks for
-version 2.0's LEF, and that DEF gives the die, pin spans, single pins, band
-and straps that release 1.1's integration notes measured on run 25.
+1.1 with 25.8% less cell area (run 43), in a die that is 290.40 um narrower
+and 223.02 um lower. We compared run 43's layout and views with release
+1.1's, whose ECO DEF from the release run 32 was rebuilt by run 45 with the
+same SHA-256 (a97445c739ea). The comparison is part of
+``make integration-figures`` and is listed in the integration figures
+document, section Against release 1.1. Release 1.1's abstract LEF (SHA-256
+7f4190566b496b91) was not built again. Its size and pins are those of its
+DEF, as the figures script checks for version 2.0's LEF, and that DEF gives
+the die, pin spans, single pins, band and straps that release 1.1's
+integration notes measured on run 25.
 
 =========================  ==============================================================  ===========
 View                       Version 2.0 against release 1.1                                 Chip
@@ -451,8 +452,8 @@ seven of the twelve runs as changed or new. With that patch applied, the
 bench and all twelve runs' vectors of bd71cf7 are byte for byte those of
 version 2.0. Run 43 passed all twelve runs on the RTL, and on the
 synthesized and the final netlists, and proved the final netlist equal to
-the RTL at all but 14 of 50,344 compare points (see Caveats). One difference is
-known and is not exercised. When the lane writer's final flush finds its
+the RTL at all but 14 of 50,344 compare points (see Caveats). One
+difference is known and is not exercised. When the lane writer's final flush finds its
 queue full, version 2.0 waits for room where release 1.1 dropped the last
 part word (the specification's RTL freeze section). No run of the bench or
 the unit testbenches reaches that case in either release.

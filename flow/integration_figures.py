@@ -1010,6 +1010,12 @@ def compare(document, layout, figures, old):
                      f"{length(max(e['along'] for e in new_entries.values()))}" if new_entries else ""])
     document.table(["Edge", "Pins before", "Pins now", "Same names", "Same order", "Unmoved", "Moved",
                     "Span before", "Span now"], rows)
+    old_pins, new_pins = old_layout.pins, layout.pins
+    alone = sorted(set(old_pins) ^ set(new_pins))
+    turned = sorted(name for name in set(old_pins) & set(new_pins)
+                    if (old_pins[name].direction, old_pins[name].use) != (new_pins[name].direction, new_pins[name].use))
+    document.paragraph(f"Pins in one layout only: {', '.join(alone) if alone else 'none'}. Pins whose direction "
+                       f"or use changed: {', '.join(turned) if turned else 'none'}.")
 
     rows = []
     old_where = {entry["name"]: entry for edge in EDGES for entry in before["edges"][edge]}
