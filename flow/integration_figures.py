@@ -712,7 +712,7 @@ def write_report(layout, library, lef, chains, figures, against, sources, out):
     document.paragraph(f"The core is inset by {length(core[0] - die[0])} um on the west, {length(die[2] - core[2])} on "
                        f"the east, {length(core[1] - die[1])} on the south and {length(die[3] - core[3])} on the north. "
                        f"It holds {figures['row_count']} rows of {length(figures['row_height'])} um in "
-                       f"{figures['row_segments']} row segments, cut round the memories.")
+                       f"{figures['row_segments']} row segments{', cut round the memories' if figures['memories'] else ''}.")
 
     # abstract
     document.heading("Abstract LEF")
@@ -838,8 +838,11 @@ def write_report(layout, library, lef, chains, figures, against, sources, out):
              if shape["shape"] == "FOLLOWPIN"]
     rail_widths = sorted({shape["width"] for shape in rails})
     rail_layers = sorted({shape["layer"] for shape in rails})
-    document.paragraph(f"The rails are {len(rails)} followpin stripes on {', '.join(rail_layers) or 'no layer'}, "
-                       f"{' or '.join(length(width) for width in rail_widths) or 'of no width'} um wide.")
+    if rails:
+        document.paragraph(f"The rails are {len(rails)} followpin stripes on {', '.join(rail_layers)}, "
+                           f"{' or '.join(length(width) for width in rail_widths)} um wide.")
+    else:
+        document.paragraph("The special wiring has no followpin rails.")
 
     rows = []
     for name, memory in figures["memories"].items():
@@ -924,7 +927,7 @@ def write_report(layout, library, lef, chains, figures, against, sources, out):
                      count(special_uses[name]), count(pin_uses[name])])
     document.table(["Layer", "Direction", "Signal wires", "Signal wire (mm)", "Via ends", "Special shapes",
                     "Pin shapes"], rows)
-    document.paragraph(f"The DEF has {count(layout.nets)} signal nets. A via end counts a via of a signal net that "
+    document.paragraph(f"Signal nets in the DEF: {count(layout.nets)}. A via end counts a via of a signal net that "
                        f"lands on the layer. Layers with no wire, via, special shape or pin: "
                        f"{', '.join(free_layers) if free_layers else 'none'}.")
 
@@ -942,7 +945,7 @@ def write_report(layout, library, lef, chains, figures, against, sources, out):
             cells.append(f"{port} ({edge}, {'y' if edge in ('West', 'East') else 'x'} = {length(pin['along'])})")
         rows.append(cells)
     document.table(["Chain", "Clock", "Flops", "scan_in", "scan_out"], rows)
-    document.paragraph(f"The {len(chains)} chains hold {total:,} flops.")
+    document.paragraph(f"The chains hold {total:,} flops in all.")
 
     if against is not None:
         compare(document, layout, figures, against)
