@@ -493,9 +493,9 @@ corners. Some figures rest on only part of that.
   and keep the nominal resistance, and the Liberty views are timed on them.
 * DRC and LVS treat the memories as black boxes. Their pins are compared and
   the spacing and shorts to their metal are checked, but not their inside.
-* The DRC of run 43 ran the kit's main rules (590 rules). The block has
-  over 10,000 cells, so the extra rules were left out as in a release, and
-  the density rules were not run.
+* The DRC of run 43 ran 590 main rules of the kit's KLayout deck. The
+  block has over 10,000 cells, so the extra rules were left out as in a
+  release, and the density rules were not run.
 * The proof that the final netlist equals the RTL leaves 14 of its 50,344
   compare points, all in the output unit's byte counts, to 20,000 random
   cycles (run 43).
