@@ -821,7 +821,7 @@ def write_report(layout, library, lef, chains, figures, against, sources, out):
                      " or ".join(length(width) for width in widths),
                      " to ".join(length(p) for p in (pitches[0], pitches[-1])) if len(pitches) > 1 else
                      (length(pitches[0]) if pitches else ""),
-                     "; ".join(f"{length(bottom)} to {length(top)} ({straps})" for (bottom, top), straps in sorted(spans.items()))])
+                     " and ".join(f"{length(bottom)} to {length(top)} ({straps})" for (bottom, top), straps in sorted(spans.items()))])
     document.table(["Net", "Pin shapes", "Stripes", "First centre x", "Last centre x", "Width", "Pitch",
                     "y extent (straps)"], rows)
     vss = [(r[0] + r[2]) / 2 for r in supply["VSS"]]
@@ -863,7 +863,7 @@ def write_report(layout, library, lef, chains, figures, against, sources, out):
                          " to ".join(length(p) for p in (pitch[0], pitch[-1])) if len(pitch) > 1 else
                          (length(pitch[0]) if pitch else ""),
                          " or ".join(length(w) for w in widths),
-                         "; ".join(f"{length(a)} to {length(b)}" for a, b in xs)])
+                         " and ".join(f"{length(a)} to {length(b)}" for a, b in xs)])
     if rows:
         document.paragraph("Metal5 straps over the memories, from the special wiring:")
         document.table(["Memory", "Net", "Straps", "y of centres", "Pitch", "Width", "x extent"], rows)
