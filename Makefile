@@ -266,8 +266,8 @@ $(VIEW_DIR)/$(DESIGN).scan_chains.csv: $(call hashed,flow/scan_order.tcl $(LOGS)
 doc/pass_through_pins.csv: $(VIEW_HASH)/final.def.sha256 $(call hashed,flow/pin_order.py)
 	python3 flow/pin_order.py --def $(FINAL_DEF) --out $@
 
-# integration figures of the final layout, with what moved against release 1.1's layout
-# INTEGRATION_AGAINST= leaves the comparison out.
+# integration figures of the final layout, with what moved against release 1.1's layout; run after
+# finish, since the comparison needs release 1.1's layout (INTEGRATION_AGAINST= leaves it out)
 INTEGRATION_AGAINST ?= build/release-1.1/build/eco/$(DESIGN).def
 INTEGRATION_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(foreach macro,$(MACRO_NAMES),$(SRAM)/lef/$(macro).lef)
 .PHONY: integration-figures
@@ -283,7 +283,7 @@ build/release-1.1/build/eco/$(DESIGN).def:
 	$(MAKE) release-1.1 RELEASE_GOAL=eco-layout
 
 VIEWS := $(addprefix $(VIEW_DIR)/$(DESIGN),.gds .v .lef .func.sdc .shift.sdc _slow.lib _fast.lib _slow.spef _fast.spef .scan_chains.csv) \
-  doc/pass_through_pins.csv doc/integration_figures.rst
+  doc/pass_through_pins.csv
 finish: $(VIEWS) doc/layout.png
 
 # The gather builds nothing, and fails on a view that is newer than the sign-off report.
