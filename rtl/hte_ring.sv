@@ -5,7 +5,9 @@
 // handshake, and the clk-side counters come back the same way. The fetch that
 // clk makes after its reset is answered only once a set has been committed
 // since the last ring reset, so clk cannot start on a set nobody committed.
-module hte_ring (
+module hte_ring #(
+  parameter int LANES = 2
+) (
   input  logic        ring_clk,
   input  logic        ring_reset_n,
   input  logic        ring_in_data,
@@ -60,6 +62,12 @@ module hte_ring (
   // period under 9.6 clk periods.
   localparam int RING_SETTLE_BITS = 4;
   localparam int CLK_SETTLE_BITS = 5;
+
+  // LAST keeps the lane bits that LANES needs (none for one lane), and the
+  // others of bits 3:2 read as 0.
+  localparam int LANE_BITS = $clog2(LANES);
+  localparam int LAST_LOW_BITS = 2 + LANE_BITS;
+  localparam int LAST_BITS = 12 + LAST_LOW_BITS;
 
   // settle after ring reset
   logic [RING_SETTLE_BITS-1:0] ring_settle_count;
@@ -260,17 +268,17 @@ module hte_ring (
   end
 
   // status handshake, destination side
-  logic        status_request;
-  logic        status_request_synced;
-  logic        status_acknowledge;
-  logic [15:0] status_hold_bands;
-  logic [15:0] status_hold_overruns;
-  logic [14:0] status_hold_last;
-  logic [15:0] status_hold_drops;
-  logic [15:0] status_bands;
-  logic [15:0] status_overruns;
-  logic [14:0] status_last;
-  logic [15:0] status_drops;
+  logic                 status_request;
+  logic                 status_request_synced;
+  logic                 status_acknowledge;
+  logic [15:0]          status_hold_bands;
+  logic [15:0]          status_hold_overruns;
+  logic [LAST_BITS-1:0] status_hold_last;
+  logic [15:0]          status_hold_drops;
+  logic [15:0]          status_bands;
+  logic [15:0]          status_overruns;
+  logic [LAST_BITS-1:0] status_last;
+  logic [15:0]          status_drops;
 
   hte_sync u_status_request_sync (
     .clk      (ring_clk),
@@ -312,7 +320,8 @@ module hte_ring (
       ADDRESS_COMMIT:   read_value = {14'd0, commit_done, commit_busy};
       ADDRESS_BANDS:    read_value = status_bands;
       ADDRESS_OVERRUNS: read_value = status_overruns;
-      ADDRESS_LAST:     read_value = {status_last[14:3], 1'b0, status_last[2:0]};
+      ADDRESS_LAST:     read_value = {status_last[LAST_BITS-1:LAST_LOW_BITS],
+                                      4'(status_last[LAST_LOW_BITS-1:0])};
       ADDRESS_DROPS:    read_value = status_drops;
       default:          read_value = 16'd0;
     endcase
@@ -412,12 +421,10 @@ module hte_ring (
   end
 
   // status counters
-  // With two lanes the upper bit of the lane field (bit 3) is always 0, so
-  // LAST keeps the other 15 bits and reads that one as 0.
-  logic [15:0] count_bands;
-  logic [15:0] count_overruns;
-  logic [14:0] count_last;
-  logic [15:0] count_drops;
+  logic [15:0]          count_bands;
+  logic [15:0]          count_overruns;
+  logic [LAST_BITS-1:0] count_last;
+  logic [15:0]          count_drops;
 
   always_ff @(posedge clk or negedge clk_reset_n) begin
     if (!clk_reset_n) begin
@@ -428,7 +435,7 @@ module hte_ring (
     end else begin
       if (event_band) begin
         count_bands <= count_bands + 1'b1;
-        count_last  <= {event_band_info[15:4], event_band_info[2:0]};
+        count_last  <= {event_band_info[15:4], LAST_LOW_BITS'(event_band_info[3:0])};
       end
       if (event_overrun) begin
         count_overruns <= count_overruns + 1'b1;

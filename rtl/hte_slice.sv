@@ -72,7 +72,9 @@ module hte_slice #(
   logic                       event_overrun;
   logic                       event_drop;
 
-  hte_ring u_ring (
+  hte_ring #(
+    .LANES (LANES)
+  ) u_ring (
     .ring_clk         (ring_clk),
     .ring_reset_n     (ring_reset_n),
     .ring_in_data     (ring_in_data),

@@ -1,5 +1,7 @@
 // Unit testbench of hte_ring on two free-running asynchronous clocks
-module tb_ring;
+module tb_ring #(
+  parameter int LANES = 2
+);
 
   // clocks, in ps
   int unsigned clk_ps = 8695;
@@ -72,7 +74,9 @@ module tb_ring;
   logic        event_overrun = 1'b0;
   logic        event_drop = 1'b0;
 
-  hte_ring dut (
+  hte_ring #(
+    .LANES (LANES)
+  ) dut (
     .ring_clk         (ring_clk),
     .ring_reset_n     (ring_reset_n),
     .ring_in_data     (ring_in_data),
@@ -417,9 +421,17 @@ module tb_ring;
   endtask
 
   // clk-side events and the status model, sampled as the unit samples them
-  // LAST drops bit 3 of the band information (the upper lane bit, 0 with two
-  // lanes), so the model clears it while the events still drive it at random.
+  // The events drive all 16 bits of the band information at random, so the
+  // model clears the lane bits that LANES cannot reach (bit 3 with two lanes,
+  // bits 3:2 with one), which LAST reads as 0.
+  localparam int LANE_BITS = $clog2(LANES);
+  localparam int LAST_LOW_BITS = 2 + LANE_BITS;
+  localparam int LAST_BITS = 12 + LAST_LOW_BITS;
+  localparam logic [15:0] LAST_MASK = 16'hFFF0 | 16'((1 << LAST_LOW_BITS) - 1);
+
   logic        events_on = 1'b0;
+  logic        band_request = 1'b0;
+  logic [15:0] band_request_info;
   logic [15:0] model_bands = '0;
   logic [15:0] model_overruns = '0;
   logic [15:0] model_last = '0;
@@ -439,25 +451,29 @@ module tb_ring;
     end else begin
       if (event_band) begin
         model_bands++;
-        model_last = event_band_info & ~16'h0008;
+        model_last = event_band_info & LAST_MASK;
       end
       if (event_overrun) model_overruns++;
       if (event_drop) model_drops++;
     end
     status_history[{model_bands, model_overruns, model_last, model_drops}] = 1'b1;
 
-    event_band      <= events_on && ($urandom_range(7) == 0);
-    event_band_info <= 16'($urandom());
+    event_band      <= (events_on && ($urandom_range(7) == 0)) || band_request;
+    event_band_info <= band_request ? band_request_info : 16'($urandom());
+    band_request = 1'b0;
     event_overrun   <= events_on && ($urandom_range(15) == 0);
     event_drop      <= events_on && ($urandom_range(5) == 0);
   end
 
   // ring-side status is checked against the clk side's history, so a mix shows
+  logic [15:0] ring_last;
   logic [63:0] ring_status;
   logic [63:0] ring_status_seen = '0;
 
-  assign ring_status = {dut.status_bands, dut.status_overruns, dut.status_last[14:3], 1'b0,
-                        dut.status_last[2:0], dut.status_drops};
+  assign ring_last = 16'(dut.status_last);
+  assign ring_status = {dut.status_bands, dut.status_overruns,
+                        ring_last[LAST_BITS-1:LAST_LOW_BITS],
+                        4'(ring_last[LAST_LOW_BITS-1:0]), dut.status_drops};
 
   always @(posedge ring_clk) begin
     if (checking && ring_status != ring_status_seen && !status_history.exists(ring_status)) begin
@@ -684,6 +700,32 @@ module tb_ring;
     if (model_bands == 0 || model_drops == 0 || model_overruns == 0) begin
       fail("too few events to check the status path");
     end
+    end_test();
+  endtask
+
+  // each lane index the slice can choose reads back from LAST's lane field
+  task automatic test_last_lane();
+    logic [15:0] info;
+    logic [15:0] data;
+    begin_test("last_lane");
+    for (int lane = 0; lane < LANES; lane++) begin
+      info = 16'($urandom());
+      info[3:2] = 2'(lane);
+      @(negedge clk);
+      band_request_info = info;
+      band_request = 1'b1;
+      wait (!band_request);
+      clk_cycles(4);
+      ring_cycles(40);
+      ring_read(8'h0A, data);
+      if (data[3:2] != 2'(lane)) begin
+        fail($sformatf("LAST lane field reads %0d after a band of lane %0d", data[3:2], lane));
+      end
+      if (data != info) begin
+        fail($sformatf("LAST reads %04h after a band with information %04h", data, info));
+      end
+    end
+    expect_status();
     end_test();
   endtask
 
@@ -927,6 +969,7 @@ module tb_ring;
     test_registers();
     test_commit();
     test_status();
+    test_last_lane();
     test_clk_reset();
     test_clk_reset_during_ring_reset();
     test_ring_reset_then_clk_reset();
