@@ -52,7 +52,15 @@ if {[info exists ::env(UNIT_REPORT)] && $::env(UNIT_REPORT) eq "modules"} {
   }
 }
 
-read_rtl -top hte_slice {*}$sources
+# top parameters from SYNTH_PARAMETERS, as words NAME=VALUE (LANES=3)
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $parameter
+  }
+}
+
+read_rtl -top hte_slice {*}$parameters {*}$sources
 read_sdc -read_dir /opt/signoff $root/constraints/hte_slice.func.sdc
 
 synthesize -stages $out/stages
