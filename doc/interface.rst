@@ -138,6 +138,10 @@ of the register in the cycle its frame was received. The status registers
 0x08 to 0x0B are copies of clk-side counters, refreshed after each band and
 after ``rst_n``. The counters wrap from 65,535 to 0.
 
+The lane field of LAST keeps only the bits that the slice's lanes need
+(parameter ``LANES`` of ``hte_slice``, one to three): none with one lane,
+bit 2 with two and bits 3:2 with three. A lane bit that is not kept reads as 0.
+
 Where requests meet
 -------------------
 

@@ -703,6 +703,13 @@ here with it.
        full, where release 1.1 dropped the last part word. No run of the
        bench or the unit testbenches reaches the case in either release.
      - Found while resizing the writer's queues, before the freeze.
+   * - (this change)
+     - The ring's LAST register keeps the lane bits that ``LANES`` needs,
+       bits 3:2 with three lanes, where it kept bit 2 alone at any number of
+       lanes. With two lanes the synthesized netlist is the same as before.
+     - Found on reading: the requirements allow one to three lanes, and with
+       three lanes lane 2 read back as 0. Ring unit testbench case
+       ``last_lane``, run with one, two and three lanes.
 
 Release 1.x
 ~~~~~~~~~~~
