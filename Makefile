@@ -150,6 +150,36 @@ units:
 	tb/unit/ring/run.sh
 	tb/unit/ring/run_chain.sh
 
+# The slice elaborated with one and three lanes, which must bring no error and no warning that
+# the default of two lanes does not already give.
+LANE_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+  RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) \
+  tb/cells/sg13g2_slgcp_1.sv
+LANE_LOGS := build/lanes
+.PHONY: elaborate-lanes
+elaborate-lanes:
+	@mkdir -p $(LANE_LOGS)
+	@for lanes in 2 1 3; do \
+	  verilator --lint-only -Wall -Wno-fatal -GLANES=$$lanes --top-module $(DESIGN) $(RTL) $(LANE_MODELS) \
+	    > $(LANE_LOGS)/lanes_$$lanes.log 2>&1 || { \
+	    grep -m 20 '^%Error' $(LANE_LOGS)/lanes_$$lanes.log; \
+	    echo "LANES=$$lanes does not elaborate, see $(LANE_LOGS)/lanes_$$lanes.log"; \
+	    exit 1; }; \
+	  grep '^%Warning' $(LANE_LOGS)/lanes_$$lanes.log > $(LANE_LOGS)/warnings_$$lanes.txt || true; \
+	done
+	@failed=0; \
+	for lanes in 1 3; do \
+	  if cmp -s $(LANE_LOGS)/warnings_2.txt $(LANE_LOGS)/warnings_$$lanes.txt; then \
+	    echo "LANES=$$lanes elaborates with no error and no new warning"; \
+	  else \
+	    echo "the warnings of LANES=$$lanes differ from those of LANES=2:"; \
+	    diff $(LANE_LOGS)/warnings_2.txt $(LANE_LOGS)/warnings_$$lanes.txt | grep '^[<>]'; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
 # CI runs its three branches side by side: sign-off's RTL checks, the unit testbenches with the
 # model tests, and the flow through placement with its checks.
 .PHONY: ci-signoff ci-tests ci-flow
@@ -161,6 +191,7 @@ ci-signoff:
 
 ci-tests:
 	$(MAKE) units
+	$(MAKE) elaborate-lanes
 	python3 -m pytest -q tests
 
 ci-flow:
