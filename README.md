@@ -128,6 +128,7 @@ what it reads changes:
 | `release-1.0`, `release-1.1` | a release rebuilt and signed off from its own commit |
 | `bench` | the top-level testbench runs |
 | `units` | the unit testbenches, with a test of two slices on one ring |
+| `elaborate-lanes` | the slice elaborated with one and three lanes, with no warning that two lanes lack |
 | `magnitude-bound` | the transform's bound on coefficient magnitudes, on which the store's widths rest (outside CI) |
 
 ## Hand-off
@@ -180,10 +181,6 @@ Known weaknesses:
   points, in the output unit's byte counts, to random runs; power and the
   static drop rest on the memories' typical and abstract views, so both are
   estimates; the DRC ran without the kit's extra and density rules.
-* The ring keeps 15 bits of the LAST status register and reads its bit 3,
-  the upper bit of the lane field, as 0, which holds for the two lanes
-  built here. A build with `LANES` = 3 would lose that bit and must widen
-  the register again (the ring has no `LANES` parameter).
 * The reset and `scan_en` trees grow partly as chains in repair (the reset's
   worst recovery path passes about 30 buffers and still meets with over 2 ns
   to spare).
