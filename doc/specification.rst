@@ -737,6 +737,13 @@ here with it.
        unit bands ``flush-full``, one for each front, which fail on the
        writers of releases 1.0 and 1.1 with the last SigProp or MagRef part
        word missing.
+   * - d24e20e
+     - The ring's LAST register keeps the lane bits that ``LANES`` needs,
+       bits 3:2 with three lanes, where it kept bit 2 alone at any number of
+       lanes. With two lanes the synthesized netlist is the same as before.
+     - Found on reading: the requirements allow one to three lanes, and with
+       three lanes lane 2 read back as 0. Ring unit testbench case
+       ``last_lane``, run with one, two and three lanes.
 
 Release 1.x
 ~~~~~~~~~~~
