@@ -11,8 +11,8 @@ set_case_analysis 0 [get_ports test_mode]
 
 # sample words and store writes
 # Both sides are flops of the neighbouring units, so each side takes 30% of the period.
-set_input_delay -clock clk -max 2.6 [get_ports {pix_* reset_n}]
-set_input_delay -clock clk -min 0.0 [get_ports {pix_* reset_n}]
+set_input_delay -clock clk -max 2.6 [get_ports {pix_* bank_room* reset_n}]
+set_input_delay -clock clk -min 0.0 [get_ports {pix_* bank_room* reset_n}]
 set_output_delay -clock clk -max 2.6 [get_ports {write_* level*}]
 set_output_delay -clock clk -min 0.0 [get_ports {write_* level*}]
 

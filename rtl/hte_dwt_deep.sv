@@ -34,6 +34,7 @@ module hte_dwt_deep (
   output logic [2:0]       write_row,
   output logic [5:0]       write_column,
   output logic [31:0]      write_data,
+  input  logic [3:0]       bank_room,
   output logic             level2_done,
   output logic             level2_done_half,
   output logic             level3_done,
@@ -48,6 +49,7 @@ module hte_dwt_deep (
   localparam logic [2:0] OP_HIGH = 3'd4;
   localparam int JOB_BITS = 16;
   localparam int WIDTH = 13;
+  localparam int OUTPUT_DEPTH = 16;
 
   // job queues, level 3 first
   logic [JOB_BITS-1:0] post_job;
@@ -158,9 +160,11 @@ module hte_dwt_deep (
     end
   end
 
+  logic output_room;
+
   always_comb begin
     request_valid = job_valid;
-    if (op == OP_HIGH && pace < pace_cycles) begin
+    if (op == OP_HIGH && (pace < pace_cycles || !output_room)) begin
       request_valid = 1'b0;
     end
     if (op == OP_WRITE && !high_ready) begin
@@ -464,13 +468,14 @@ module hte_dwt_deep (
   assign output_entry[2] = {lifted_low[1], out_level ? 3'd5 : 3'd1, out_block_row, lifted_column[4:0], out_half, 1'b0};
   assign output_entry[3] = {lifted_high[1], out_level ? 3'd6 : 3'd2, out_block_row, lifted_column[4:0], out_half, lifted_last && out_done};
 
-  // Steps start their high-row read at least six (level 2) or eight (level 3)
-  // cycles apart, which leaves at most eight half-quads waiting here.
-  hte_dwt_output_queue #(.WIDTH(ENTRY_BITS), .DEPTH(8)) u_output (
+  logic output_pop;
+
+  hte_dwt_output_queue #(.WIDTH(ENTRY_BITS), .DEPTH(OUTPUT_DEPTH)) u_output (
     .clk        (clk),
     .reset_n    (reset_n),
     .push       (output_push),
     .push_entry (output_entry),
+    .pop        (output_pop),
     .head_valid (output_valid),
     .head_entry (output_head),
     .empty      (output_empty)
@@ -489,6 +494,42 @@ module hte_dwt_deep (
 
   assign {head_pair, head_block, head_row, head_quad, head_half, head_done} = output_head;
 
+  // The store's bank queue may be too full for the head, which then waits.
+  assign output_pop = output_valid && bank_room[{head_half, head_quad[0]}];
+
+  // Places in the output queue are taken when a step starts its high-row read,
+  // for all the half-quads that the step will push: one quad for the first
+  // step of a row, three for the last (the horizontal lifting's closing pair)
+  // and two for the others, of three half-quads at level 2 and four at level 3.
+  // A step waits until the queue has room for all of them, so the queue never
+  // overflows however long port 3 waits.
+  logic [1:0] step_quads;
+  logic [3:0] step_entries;
+  logic [4:0] committed;
+  logic [4:0] committed_next;
+  logic       high_granted;
+
+  assign step_quads = step == 5'd0 ? 2'd1 : (last_step ? 2'd3 : 2'd2);
+  assign step_entries = job_level ? {step_quads, 2'b00} : 4'(step_quads) * 4'd3;
+  assign high_granted = granted && op == OP_HIGH;
+  assign committed_next = committed + (high_granted ? 5'(step_entries) : 5'd0) - 5'(output_pop);
+
+  // The step and level are settled at least a cycle before a high-row read.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      committed <= 5'd0;
+      output_room <= 1'b1;
+    end else begin
+      committed <= committed_next;
+      output_room <= 6'(committed_next) + 6'(step_entries) <= 6'(OUTPUT_DEPTH);
+    end
+  end
+
+  committed_count: assert property (@(posedge clk) disable iff (!reset_n)
+    !(output_pop && committed == 5'd0) && !(!job_valid && return_valid == '0 && serial == '0 && drain == '0
+                                            && output_empty && committed != 5'd0))
+    else $error("hte_dwt_deep: %0d output places taken with the output queue drained", committed);
+
   assign write_data = {16'(signed'(write_pair[1])), 16'(signed'(write_pair[0]))};
   assign write_row = {1'b0, write_pair_row};
   assign write_column = {1'b0, write_quad};
@@ -500,15 +541,15 @@ module hte_dwt_deep (
       level2_done <= 1'b0;
       level3_done <= 1'b0;
     end else begin
-      write_valid <= output_valid;
-      write_done <= output_valid && head_done;
+      write_valid <= output_pop;
+      write_done <= output_pop && head_done;
       level2_done <= write_done && write_block < 4'd6;
       level3_done <= write_done && write_block >= 4'd6;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (output_valid) begin
+    if (output_pop) begin
       write_pair <= head_pair;
       write_block <= 4'(head_block) + 4'd3;
       write_pair_row <= head_row;

@@ -1,4 +1,4 @@
-// Queue that takes up to four half-quads a cycle and sends one a cycle on write port 3
+// Queue that takes up to four half-quads a cycle and sends one a cycle on write port 3 when popped
 module hte_dwt_output_queue #(
   parameter int WIDTH = 47,
   parameter int DEPTH = 8
@@ -7,6 +7,7 @@ module hte_dwt_output_queue #(
   input  logic                  reset_n,
   input  logic [3:0]            push,
   input  logic [3:0][WIDTH-1:0] push_entry,
+  input  logic                  pop,
   output logic                  head_valid,
   output logic [WIDTH-1:0]      head_entry,
   output logic                  empty
@@ -50,15 +51,18 @@ module hte_dwt_output_queue #(
       count <= '0;
     end else begin
       write_pointer <= write_pointer + POINTER_BITS'(push_count);
-      if (head_valid) begin
+      if (pop) begin
         read_pointer <= read_pointer + POINTER_BITS'(1);
       end
-      count <= count + (POINTER_BITS+1)'(push_count) - (POINTER_BITS+1)'(head_valid);
+      count <= count + (POINTER_BITS+1)'(push_count) - (POINTER_BITS+1)'(pop);
     end
   end
 
   room: assert property (@(posedge clk) disable iff (!reset_n)
-    32'(count) + 32'(push_count) - 32'(head_valid) <= DEPTH)
+    32'(count) + 32'(push_count) - 32'(pop) <= DEPTH)
     else $error("hte_dwt_output_queue: overflow");
+
+  pop_valid: assert property (@(posedge clk) disable iff (!reset_n) !pop || head_valid)
+    else $error("hte_dwt_output_queue: pop while empty");
 
 endmodule

@@ -151,6 +151,7 @@ module hte_slice #(
   logic             level2_done_half;
   logic             level3_done;
   logic             level3_done_half;
+  logic [3:0]       bank_room;
 
   hte_dwt u_dwt (
     .clk              (clk),
@@ -166,6 +167,7 @@ module hte_slice #(
     .write_row        (write_row),
     .write_column     (write_column),
     .write_data       (write_data),
+    .bank_room        (bank_room),
     .level1_done      (),
     .level1_done_half (),
     .level2_done      (level2_done),
@@ -214,6 +216,7 @@ module hte_slice #(
     .level2_done_half      (level2_done_half),
     .level3_done           (level3_done),
     .level3_done_half      (level3_done_half),
+    .bank_room             (bank_room),
     .band_start            (band_start),
     .band_half             (band_half),
     .band_budget           (band_budget),

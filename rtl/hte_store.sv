@@ -31,6 +31,7 @@ module hte_store #(
   input  logic [3:0]       band_plane_offset,
   input  logic [7:0]       band_index,
   input  logic             band_last,
+  output logic [3:0]       bank_room,
   output logic [1:0]       half_taken,
   output logic [1:0]       level1_free,
   output logic [1:0]       half_free,
@@ -62,6 +63,7 @@ module hte_store #(
   localparam int BANKS = 4;
   localparam int DEEP_PORT = 3;
   localparam int QUEUE_DEPTH = 8;
+  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
   localparam int ENTRY_BITS = 36;
   localparam logic [3:0] FIRST_LEVEL3_BLOCK = 4'd6;
 
@@ -145,6 +147,7 @@ module hte_store #(
   // write queues
   logic [BANKS-1:0]                 queue_empty;
   logic [BANKS-1:0][ENTRY_BITS-1:0] queue_head;
+  logic [BANKS-1:0][COUNT_BITS-1:0] queue_next_count;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_queue
     hte_store_queue #(
@@ -158,8 +161,35 @@ module hte_store #(
       .push       (push[bank]),
       .push_entry (entry),
       .empty      (queue_empty[bank]),
-      .head_entry (queue_head[bank])
+      .head_entry (queue_head[bank]),
+      .next_count (queue_next_count[bank])
     );
+  end
+
+  // room for port 3, one flag per bank
+  // A port-3 write sent on a flag lands two cycles later, with one unseen write
+  // ahead of it and perhaps a level-1 burst beside it.
+  localparam int ROOM_LIMIT = QUEUE_DEPTH - 2;  // its own write and the unseen one, as three drains cover a burst
+
+  logic [BANKS-1:0][2:0] incoming;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      incoming[bank] = '0;
+      for (int port = 0; port < PORTS; port++) begin
+        incoming[bank] = incoming[bank] + 3'(write_valid[port] && {write_half[port], write_column[port][0]} == 2'(bank));
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bank_room <= '1;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        bank_room[bank] <= int'(queue_next_count[bank]) + int'(incoming[bank]) <= ROOM_LIMIT;
+      end
+    end
   end
 
   // band fields per half
@@ -471,6 +501,42 @@ module hte_store #(
   for (genvar port = 0; port < PORTS - 1; port++) begin : g_check
     assert property (@(posedge clk) disable iff (!reset_n) !(write_valid[port] && !level1_free[write_half[port]]))
       else $error("level-1 write on port %0d into half %0d before its level-1 blocks were read", port, write_half[port]);
+  end
+
+  // Port 3 writes only on a room flag, and level 1 writes at most three
+  // half-quads into a bank in any four cycles, as the room limit assumes.
+  logic [BANKS-1:0] room_shown;
+
+  always_ff @(posedge clk) begin
+    room_shown <= bank_room;
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_n)
+                   !write_valid[DEEP_PORT] || room_shown[{write_half[DEEP_PORT], write_column[DEEP_PORT][0]}])
+    else $error("port-3 write into bank %0d without room", {write_half[DEEP_PORT], write_column[DEEP_PORT][0]});
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_burst_check
+    int level1_now;
+    int level1_recent [3];
+
+    always_comb begin
+      level1_now = 0;
+      for (int port = 0; port < DEEP_PORT; port++) begin
+        level1_now += int'(write_valid[port] && {write_half[port], write_column[port][0]} == 2'(bank));
+      end
+    end
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        level1_recent <= '{0, 0, 0};
+      end else begin
+        level1_recent <= '{level1_now, level1_recent[0], level1_recent[1]};
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (!reset_n)
+                     level1_now + level1_recent[0] + level1_recent[1] + level1_recent[2] <= 3)
+      else $error("level 1 wrote more than three half-quads into bank %0d in four cycles", bank);
   end
 
   // A band's own level-3 rows may still come while it is read, but not once

@@ -12,7 +12,8 @@ module hte_store_queue #(
   input  logic [PORTS-1:0]            push,
   input  logic [PORTS-1:0][WIDTH-1:0] push_entry,
   output logic                        empty,
-  output logic [WIDTH-1:0]            head_entry
+  output logic [WIDTH-1:0]            head_entry,
+  output logic [$clog2(DEPTH+1)-1:0]  next_count
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -80,9 +81,11 @@ module hte_store_queue #(
     end else begin
       tail <= tail + POINTER_BITS'(pushes);
       head <= head + POINTER_BITS'(!empty);
-      count <= count + COUNT_BITS'(pushes) - COUNT_BITS'(!empty);
+      count <= next_count;
     end
   end
+
+  assign next_count = count + COUNT_BITS'(pushes) - COUNT_BITS'(!empty);
 
 `ifndef SYNTHESIS
   /* verilator lint_off SYNCASYNCNET */

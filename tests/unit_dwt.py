@@ -191,6 +191,10 @@ def make_case(name, seed):
                                             (2, "LH", 2, 7), (1, "HH", 8, 100), (1, "HL", 7, 0)):
             for sign in (1, -1):
                 stimulus.tile(worst_tile(32, level, subband, row, column, sign), 2, no_gap)
+    elif name == "room_holds":
+        for bands in (2, 1, 3):
+            kind = KINDS[int(rng.integers(0, 3))]
+            stimulus.tile(content(rng, kind, 16 * bands), bands, no_gap)
     elif name == "random":
         gap = random_gaps(rng, float(rng.uniform(0, 0.6)), 0.001)
         for _ in range(4):
@@ -202,7 +206,12 @@ def make_case(name, seed):
     return stimulus
 
 
-CASES = ("full_rate", "extremes", "gaps", "bands_zero", "reset", "random", "tile_turns", "peaks")
+CASES = ("full_rate", "extremes", "gaps", "bands_zero", "reset", "random", "tile_turns", "peaks", "room_holds")
+
+# Cases in which the store refuses port 3 at random (percent of cycles that
+# start a refusal). Port 3 must then wait, and so must the high-row reads of
+# the steps once the output queue is taken.
+ROOM_HOLDS = {"room_holds": 15}
 
 # Largest magnitude that a case must reach at levels 1, 2 and 3, so that the
 # top bit of each level's width (12 bits at level 1, 13 at levels 2 and 3) is used.
@@ -319,6 +328,7 @@ def check(log_path, stimulus, corrupt):
             "group": int(end[0][4]),
             "ring": int(end[0][5]),
             "jobs": (int(end[0][6]), int(end[0][7])),
+            "waits": (int(end[0][8]), int(end[0][9])),
         }
     return faults, latency, figures
 
@@ -359,6 +369,8 @@ def main():
         command = [str(binary), f"+stimulus={folder / 'stimulus.txt'}", f"+log={folder / 'log.txt'}"]
         if args.test_mode:
             command.append("+test_mode")
+        if name in ROOM_HOLDS:
+            command += [f"+room_hold={ROOM_HOLDS[name]}", f"+seed={args.seed * 100 + index}"]
         run = subprocess.run(command, capture_output=True, text=True)
         (folder / "run.txt").write_text(run.stdout + run.stderr)
         faults, latency, figures = check(folder / "log.txt", stimulus, args.corrupt)
@@ -370,6 +382,11 @@ def main():
                 if peak < floor:
                     faults.append(f"level {level} reaches {peak} at most, the case must reach {floor}")
             figures["levels"] = peaks
+        if name in ROOM_HOLDS:
+            waits = figures.get("waits", (0, 0))
+            if min(waits) == 0 or figures.get("peak", 0) <= 8:
+                faults.append(f"port 3 waited {waits[0]} cycles and steps {waits[1]}, output queue peak "
+                              f"{figures.get('peak')}: the case must hold both and fill the queue past eight")
         for queue in FULL_QUEUES.get(name, ()):
             if figures.get(queue) != QUEUE_DEPTHS[queue]:
                 faults.append(f"{queue} queue peak {figures.get(queue)}, the case must reach {QUEUE_DEPTHS[queue]}")
@@ -386,7 +403,7 @@ def main():
             levels = f"largest value a level {figures['levels']}, " if "levels" in figures else ""
             print(f"ok   {name} (done after the band's last word: {rows}; "
                   f"queue peaks {figures.get('group')} groups, {figures.get('ring')} ring words and "
-                  f"{figures.get('peak')} on port 3, jobs {figures.get('jobs')}, {levels}"
+                  f"{figures.get('peak')} on port 3, jobs {figures.get('jobs')}, waits {figures.get('waits')}, {levels}"
                   f"level-2/3 clock on {figures.get('clock', 0):.0%})")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0

@@ -45,6 +45,8 @@ BENCHES = {
             ["+seed={seed}", "+deep_aligned=1"],
             ["+seed={seed}", "+full_bin=12"],
             ["+seed={seed}", "+full_bin=7", "+deep_late=1"],
+            ["+seed={seed}", "+deep_pressure=1"],
+            ["+seed={seed}", "+deep_pressure=1", "+skewed=1"],
         ],
     },
 }

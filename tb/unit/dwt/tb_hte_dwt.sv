@@ -17,6 +17,7 @@ module tb_hte_dwt;
   logic [3:0][2:0]  write_row;
   logic [3:0][5:0]  write_column;
   logic [3:0][31:0] write_data;
+  logic [3:0]       bank_room;
   logic             level1_done;
   logic             level1_done_half;
   logic             level2_done;
@@ -34,6 +35,10 @@ module tb_hte_dwt;
   int ring_peak = 0;
   int second_peak = 0;
   int third_peak = 0;
+  int room_hold = 0;
+  int seed = 1;
+  int port_waits = 0;
+  int step_holds = 0;
 
   // queue occupancy and the cycles the level-2/3 clock runs
   always @(posedge clk) begin
@@ -44,6 +49,24 @@ module tb_hte_dwt;
     if (int'(dut.u_deep.g_ring[1].u_queue.count) > ring_peak) ring_peak = int'(dut.u_deep.g_ring[1].u_queue.count);
     if (int'(dut.u_deep.second_count) > second_peak) second_peak = int'(dut.u_deep.second_count);
     if (int'(dut.u_deep.third_count) > third_peak) third_peak = int'(dut.u_deep.third_count);
+    if (dut.u_deep.output_valid && !dut.u_deep.output_pop) port_waits++;
+    if (dut.u_deep.job_valid && dut.u_deep.op == 3'd4 && dut.u_deep.pace >= dut.u_deep.pace_cycles
+        && !dut.u_deep.output_room) step_holds++;
+  end
+
+  // Store room: with +room_hold=N each bank refuses port 3 for runs of one to
+  // eight cycles, a run starting in N cycles of 100.
+  int refuse [4] = '{0, 0, 0, 0};
+
+  always @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (refuse[bank] > 0) begin
+        refuse[bank]--;
+      end else if (room_hold > 0 && $urandom_range(0, 99) < room_hold) begin
+        refuse[bank] = $urandom_range(1, 8);
+      end
+      bank_room[bank] <= refuse[bank] == 0;
+    end
   end
 
   // log of the outputs, sampled at the rising edge
@@ -80,6 +103,11 @@ module tb_hte_dwt;
     if (!$value$plusargs("stimulus=%s", stimulus_name)) $fatal(1, "no +stimulus");
     if (!$value$plusargs("log=%s", log_name)) $fatal(1, "no +log");
     if (!$value$plusargs("drain=%d", drain)) drain = 6000;
+    if ($value$plusargs("room_hold=%d", room_hold)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
     stimulus = $fopen(stimulus_name, "r");
     log_file = $fopen(log_name, "w");
     pix_valid = 1'b0;
@@ -123,8 +151,8 @@ module tb_hte_dwt;
     pix_valid = 1'b0;
     pix_tile_start = 1'b0;
     repeat (drain) @(posedge clk);
-    $fdisplay(log_file, "E %0d %0d %0d %0d %0d %0d %0d", cycle, output_peak, deep_cycles, group_peak, ring_peak,
-              second_peak, third_peak);
+    $fdisplay(log_file, "E %0d %0d %0d %0d %0d %0d %0d %0d %0d", cycle, output_peak, deep_cycles, group_peak, ring_peak,
+              second_peak, third_peak, port_waits, step_holds);
     $fclose(log_file);
     $finish;
   end

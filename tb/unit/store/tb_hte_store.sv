@@ -21,6 +21,7 @@ module tb_hte_store;
   int lane_hold = 0;
   int deep_aligned = 0;
   int full_bin = 0;
+  int deep_pressure = 0;
 
   logic clk = 1'b0;
   logic reset_n = 1'b0;
@@ -71,6 +72,7 @@ module tb_hte_store;
   logic             pair_first;
   logic             pair_last;
   logic [LANES-1:0] pair_credit;
+  logic [3:0]       bank_room;
 
   hte_store #(.LANES(LANES)) dut (.*);
 
@@ -318,7 +320,9 @@ module tb_hte_store;
         items.push_back(item);
       end
     end
-    if (deep_aligned) begin
+    if (deep_pressure) begin
+      items.sort() with ((item.column % 2) * 4096 + item.column * 16 + item.block);
+    end else if (deep_aligned) begin
       items.sort() with ((item.column / 4) * 4096 + (item.column % 2) * 2048 + ((item.column / 2) % 2) * 1024 + item.block);
     end
     if (row == last_row) items[items.size() - 1].done_level = level;
@@ -347,11 +351,11 @@ module tb_hte_store;
     for (int band = 0; band < bands; band++) begin
       int flush_row = tile_end(band) ? 16 * band + 16 : NEVER;
       for (int k = 0; k < 4; k++) begin
-        int row = 16 * band + 4 * k + 7 + deep_aligned;
+        int row = 16 * band + 4 * k + 7 + (deep_aligned || deep_pressure);
         if (row_number == (row < flush_row ? row : flush_row)) queue_deep_row(band, 2, k);
       end
       for (int m = 0; m < 2; m++) begin
-        int row = deep_aligned ? 16 * band + 8 * m + 8 : 16 * band + 8 * m + 17;
+        int row = deep_aligned || deep_pressure ? 16 * band + 8 * m + 8 : 16 * band + 8 * m + 17;
         if (row_number == (row < flush_row ? row : flush_row)) queue_deep_row(band, 3, m);
       end
     end
@@ -364,6 +368,10 @@ module tb_hte_store;
   int arrivals_now [4];
   int queue_peak = 0;
   int bank_peak = 0;
+  int level1_arrivals [4];
+  int level1_arrivals_delayed [4];
+  int full_bursts = 0;
+  int room_waits = 0;
 
   // histories, indexed by cycle modulo 16
   int   credit_model [LANES];
@@ -426,6 +434,8 @@ module tb_hte_store;
         queue_model[bank] = 0;
         arrivals[bank] = 0;
         arrivals_delayed[bank] = 0;
+        level1_arrivals[bank] = 0;
+        level1_arrivals_delayed[bank] = 0;
       end
       for (int lane = 0; lane < LANES; lane++) begin
         credit_model[lane] = CREDITS;
@@ -451,6 +461,9 @@ module tb_hte_store;
       // store queue model: a write is queued two cycles after it is presented
       for (int bank = 0; bank < 4; bank++) begin
         queue_model[bank] = queue_model[bank] - (queue_model[bank] > 0 ? 1 : 0) + arrivals_delayed[bank];
+        if (level1_arrivals_delayed[bank] == 3 && queue_model[bank] == QUEUE_DEPTH) begin
+          full_bursts++;
+        end
         if (queue_model[bank] > queue_peak) begin
           queue_peak = queue_model[bank];
         end
@@ -461,10 +474,13 @@ module tb_hte_store;
           bank_peak = bank_count[bank];
         end
         arrivals_delayed[bank] = arrivals[bank];
+        level1_arrivals_delayed[bank] = level1_arrivals[bank];
         arrivals[bank] = 0;
+        level1_arrivals[bank] = 0;
         for (int port = 0; port < 4; port++) begin
           if (write_valid[port] && {write_half[port], write_column[port][0]} == 2'(bank)) begin
             arrivals[bank]++;
+            if (port < 3) level1_arrivals[bank]++;
           end
         end
       end
@@ -757,6 +773,16 @@ module tb_hte_store;
           if (deep_queue.size() > 0) begin
             logic level1_row_now = level1_row >= 0 && level1_row % 2 == 0 && level1_row / 16 < bands;
             logic may_write = level1_row_now ? row_slot - last_deep_slot >= 2 && row_slot % 2 == 1 : $urandom_range(0, 99) < 80;
+            logic room = bank_room[{1'(deep_queue[0].band % 2), 1'(deep_queue[0].column % 2)}];
+            // With deep_pressure port 3 writes a bank at a time into the half
+            // that level 1 is writing, in runs of 16 cycles every 48 that
+            // start two cycles after a level-1 burst of that bank. From a
+            // drained queue such a run brings a later burst onto a queue of
+            // six, the worst case that the room limit allows.
+            if (deep_pressure) begin
+              int phase = row_slot - 2 * (deep_queue[0].column % 2) - 2;
+              may_write = level1_row_now ? (phase + 48) % 48 < 16 : $urandom_range(0, 9) != 0;
+            end
             // Full rate: a step writes up to four half-quads of one bank on
             // consecutive cycles, steps start eight cycles apart, and each step
             // ends in a cycle in which level 1 writes the same bank. Two such
@@ -770,10 +796,14 @@ module tb_hte_store;
                   last_step_start = cycle;
                 end
               end
-              may_write = step_left > 0;
+              may_write = step_left > 0 && room;
               if (may_write) step_left--;
             end else if (deep_aligned) begin
               step_left = 0;
+            end
+            if (may_write && !room) begin
+              may_write = 1'b0;
+              room_waits++;
             end
             if (may_write) begin
               deep_write_t item = deep_queue.pop_front();
@@ -784,6 +814,7 @@ module tb_hte_store;
               write_column[3] <= 6'(item.column);
               write_data[3] <= half_quad(item.band, item.block, item.row, item.column);
               last_deep_slot = row_slot;
+
               if (item.block >= 6 && taken_cycle[item.band] <= cycle) begin
                 level3_writes_taken++;
               end
@@ -850,6 +881,8 @@ module tb_hte_store;
     end
     if ($value$plusargs("full_bin=%d", full_bin)) begin
     end
+    if ($value$plusargs("deep_pressure=%d", deep_pressure)) begin
+    end
     void'($urandom(seed));
     for (int band = 0; band < bands; band++) begin
       make_band(band);
@@ -882,6 +915,10 @@ module tb_hte_store;
                      full_bin, full_reads, bands - 1, neighbour_reads, bands));
     end
     if (deep_aligned && queue_peak != QUEUE_DEPTH) fail($sformatf("full-rate writes reached %0d entries, not %0d", queue_peak, QUEUE_DEPTH));
+    if (deep_pressure && (full_bursts == 0 || room_waits == 0)) begin
+      fail($sformatf("port 3 at full pressure: %0d level-1 bursts filled a queue, %0d writes waited for room", full_bursts, room_waits));
+    end
+    $display("store: %0d level-1 bursts filled a queue, %0d port-3 writes waited for room", full_bursts, room_waits);
     $display("store: %0d bands, %0d quad pairs, queue peak %0d, input stall %0d cycles (rows 0/2/6: %0d %0d %0d), read gaps: credit %0d write %0d level 3 %0d, level-3 writes after the take %0d",
              bands_read, pairs_received, queue_peak, input_stall_cycles, gate_stall_cycles[0], gate_stall_cycles[1],
              gate_stall_cycles[2], gap_credit, gap_write, gap_level3, level3_writes_taken);
