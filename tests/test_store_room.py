@@ -1,0 +1,75 @@
+"""Exhaustive check of the store's room limit for port 3 against every pattern of level-1 writes.
+
+The state of one bank is explored in full: the queue count, the level-1
+half-quads that land this cycle, the port-3 writes already sent (landing this
+cycle and the next) and the level-1 writes of the last three cycles. Port 3
+asks in every cycle or not at all, as it likes, and is let through on the
+registered flag, count + arrivals <= ROOM_LIMIT, two cycles before its write
+lands. Level 1 writes any number of half-quads a cycle, at most three in any
+four cycles. The queue drains one entry a cycle.
+"""
+
+import re
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+LEVEL1_WINDOW = 4
+LEVEL1_LIMIT = 3
+
+
+def store_limits():
+    """QUEUE_DEPTH and ROOM_LIMIT as the store's RTL sets them."""
+    text = (ROOT / "rtl" / "hte_store.sv").read_text()
+    depth = int(re.search(r"localparam int QUEUE_DEPTH = (\d+);", text).group(1))
+    room = re.search(r"localparam int ROOM_LIMIT = ([^;]+);", text).group(1)
+    return depth, eval(room, {}, {"QUEUE_DEPTH": depth})
+
+
+def explore(depth, room_limit):
+    """Returns (largest count, reachable states), or (None, path) for an overflow."""
+    start = (0, 0, 0, 0, (0,) * (LEVEL1_WINDOW - 1))
+    parent = {start: None}
+    frontier = [start]
+    peak = 0
+    while frontier:
+        following = []
+        for state in frontier:
+            count, level1, port3, port3_next, recent = state
+            room = count + level1 + port3 <= room_limit
+            landed = count + level1 + port3 - (1 if count > 0 else 0)
+            if landed > depth:
+                path = [state]
+                while parent[path[-1]] is not None:
+                    path.append(parent[path[-1]])
+                return None, list(reversed(path))
+            peak = max(peak, landed)
+            for asked in (0, 1):
+                sent = int(asked and room)
+                for level1_next in range(LEVEL1_LIMIT + 1):
+                    if sum(recent) + level1_next > LEVEL1_LIMIT:
+                        continue
+                    after = (landed, level1_next, port3_next, sent, recent[1:] + (level1_next,))
+                    if after not in parent:
+                        parent[after] = state
+                        following.append(after)
+        frontier = following
+    return peak, len(parent)
+
+
+def test_room_limit_holds_the_queue():
+    depth, room_limit = store_limits()
+    peak, states = explore(depth, room_limit)
+    assert peak is not None, f"overflow of a {depth}-entry queue at room limit {room_limit}: {states}"
+    assert peak == depth
+
+
+def test_room_limit_is_tight():
+    depth, room_limit = store_limits()
+    peak, path = explore(depth, room_limit + 1)
+    assert peak is None, "a limit one higher should overflow"
+
+
+def test_level1_alone_stays_at_three():
+    depth, _ = store_limits()
+    peak, _ = explore(depth, -1)
+    assert peak == LEVEL1_LIMIT
