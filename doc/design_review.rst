@@ -633,10 +633,21 @@ count of MEL bits.
      - The depth stays at eight. Two level-3 steps that end with level-1
        writes to the same bank fill it, and the testbench's stalls run
        reaches eight in 9 of 340 seeds, so eight has no margin, in release
-       1.1 too. No proof bounds it; the queue's overflow assertion stays.
+       1.1 too. Version 2.0 bounds it by flow control: port 3 writes a bank
+       only while its count and arrivals are at most six, and the lifting's
+       steps wait for places in its port-3 queue. The queue's overflow
+       assertion stays.
      - Store unit case ``deep_aligned``, which reaches and requires a peak
-       of eight; a copy with four entries failed it. Listed as a weakness:
-       no proof of the bound.
+       of eight; a copy with four entries failed it. Store unit case
+       ``deep_pressure``, in which port 3 writes a bank in runs that make
+       later level-1 bursts land on queues of six (the worst case that the
+       limit allows) and waits for room about 600 times a run; a copy whose
+       flag is always set overflowed the queue in both its runs, and a copy
+       with a limit of seven in one of them. Lifting unit case
+       ``room_holds``, in which the store refuses port 3 at random and
+       every write still matches the model; a copy without the wait of the
+       steps overflowed the port-3 queue. The model test of the room limit
+       searches every state of a bank's queue.
    * - 48
      - At every cleanup block end the MEL bytes of block b and its two Scup
        bytes are still pending on the downward front when the VLC bytes of

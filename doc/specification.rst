@@ -94,7 +94,9 @@ neighbouring coefficients of one subband row, 16-bit two's complement, the
 left one in bits 15:0 and the right one in bits 31:16. A write carries the
 band half, the block index, the row within the block (0 to 7) and the quad
 column (coefficient column / 2). Ports 0, 1 and 2 carry HL1, LH1 and HH1;
-port 3 carries blocks 3 to 9. u_dwt never waits for the store.
+port 3 carries blocks 3 to 9. Level 1 never waits for the store. Port 3
+waits while the store shows no room in the bank of its next half-quad (see
+the coefficient store).
 
 u_dwt pulses ``level2_done`` with the half once every level-2 coefficient of
 the band is written, and ``level3_done`` once every level-3 coefficient is.
@@ -126,7 +128,19 @@ row, its last row and the next tile's first row), so a group waits at most
 five cycles and one more arrives meanwhile. The level-3 row-buffer queue
 holds one word per memory, because each level-2 step fills one word, for the
 two memories in turn, and no step takes its high-row read while a ring write
-waits. The port-3 queue keeps eight entries, which the unit testbench fills.
+waits.
+
+The port-3 queue keeps sixteen entries, because port 3 can wait. A step takes
+its places in the queue when it starts its high-row read, for every
+half-quad that it will push: one quad for the first step of a row, three for
+the last (the horizontal lifting's closing pair) and two for the others, with
+three half-quads a quad at level 2 and four at level 3. A step whose places
+are not free waits, so the queue cannot overflow however long port 3 waits.
+At the sustained rate a step still finds the half-quads of the step before
+it in the queue, so eight entries would halve the step rate. With sixteen,
+and the store not holding port 3, steps wait only briefly, which moves
+``level3_done`` by about a dozen cycles in the unit testbench and
+``level2_done`` not at all.
 
 The two row-state memories (256x64 each) hold the vertical lifting state of
 all three levels. Level 1 alone needs about 1.6 memory accesses a cycle on
@@ -175,18 +189,41 @@ Index  Subband  Size   Base
 
 The store converts each coefficient to sign-magnitude as it enters the bank's
 queue, and counts the exponents of the converted values. Writes have priority
-over reads and wait in a queue of eight entries per bank. Level 1 writes
-three half-quads to one bank in one cycle out of every four. Port 3 writes the
-half-quads of a lifting step to one bank on consecutive cycles, and two
-level-3 steps that end with level-1 writes to the same bank fill the queue to
-eight: the testbench's stalls run reaches eight in 9 of 340 seeds, so this
-depth has no margin, and no proof bounds it (design review finding 47).
-The store keeps 13 bits of each coefficient, a sign and a 12-bit magnitude,
-because no coefficient of 10-bit samples reaches 4,096 in magnitude (the
+over reads and wait in a queue of eight entries per bank, which writes its
+bank in every cycle that it holds an entry. The store keeps 13 bits of each
+coefficient, a sign and a 12-bit magnitude, because no coefficient of 10-bit samples reaches 4,096 in magnitude (the
 lifting's bound above), so bits 14:12 of a stored coefficient are always 0. A
 write-queue entry holds the row parity, the 9-bit address and two
 coefficients, 36 bits in all. A read needs both
 banks of its half in the same cycle.
+
+**Room for port 3.** Level 1 cannot wait. It writes three half-quads to one
+bank in a cycle, and its next three to that bank come four cycles later at
+the earliest, because the quad columns of a row alternate between the banks.
+On its own it never leaves more than three entries in a queue. Port 3 can
+wait, and the store gives it a registered room flag per bank:
+
+====================  ==================================================
+Signal                Meaning
+====================  ==================================================
+``bank_room[b]``      set while bank *b*'s count after this cycle plus the
+                      half-quads presented to it for the next cycle is at
+                      most six (the depth less two)
+====================  ==================================================
+
+u_dwt moves a half-quad from its port-3 queue to the write register only when
+the flag of its bank is set. The half-quad lands in the bank's queue two
+cycles later, behind at most one more port-3 half-quad that the flag did not
+see, and a level-1 burst of three that lands in the same cycles is paid for
+by the three drains. For example, with five entries held and a port-3
+half-quad landing in every cycle, the flag still lets one through (5 + 1 =
+6), and when it lands beside a level-1 burst of three, the queue holds
+exactly eight after the cycle's drain. A model test searches every state of a bank's queue, with level 1 writing at most three
+half-quads in any four cycles in any pattern and port 3 asking at will, and
+finds the queue at most eight at a limit of six and an overflow at seven.
+Assertions in the store check both assumptions: level 1 writes at most three
+half-quads into a bank in any four cycles, and port 3 writes only on a set
+flag.
 
 **Histogram.** While it writes a band, the store counts the exponent of each
 coefficient, the bit length of its magnitude (0 for zero, up to 12), in the
@@ -703,6 +740,14 @@ here with it.
        full, where release 1.1 dropped the last part word. No run of the
        bench or the unit testbenches reaches the case in either release.
      - Found while resizing the writer's queues, before the freeze.
+   * - (this change)
+     - Port 3 writes a bank only on the store's room flag, and a level-2/3
+       step starts its high-row read only when the port-3 queue, now sixteen
+       entries, has places for all its half-quads, so no write queue of the
+       store or the lifting can overflow. The twelve bench runs give the
+       same figures. 317 more flops.
+     - Design review finding 47; store unit case ``deep_pressure`` and
+       lifting unit case ``room_holds``.
 
 Release 1.x
 ~~~~~~~~~~~
