@@ -646,8 +646,8 @@ count of MEL bits.
        with a limit of seven in one of them. Lifting unit case
        ``room_holds``, in which the store refuses port 3 at random and
        every write still matches the model; a copy without the wait of the
-       steps overflowed the port-3 queue. The model test of the room limit
-       searches every state of a bank's queue.
+       steps overflowed the port-3 queue. A formal proof of the queue's RTL
+       with its room flag closes at the limit of six and fails at seven.
    * - 48
      - At every cleanup block end the MEL bytes of block b and its two Scup
        bytes are still pending on the downward front when the VLC bytes of

@@ -218,10 +218,11 @@ see, and a level-1 burst of three that lands in the same cycles is paid for
 by the three drains. For example, with five entries held and a port-3
 half-quad landing in every cycle, the flag still lets one through (5 + 1 =
 6), and when it lands beside a level-1 burst of three, the queue holds
-exactly eight after the cycle's drain. A model test searches every state of a bank's queue, with level 1 writing at most three
-half-quads in any four cycles in any pattern and port 3 asking at will, and
-finds the queue at most eight at a limit of six and an overflow at seven.
-Assertions in the store check both assumptions: level 1 writes at most three
+exactly eight after the cycle's drain. A formal proof of the queue's RTL
+with its flag, with level 1 writing at most three half-quads in any four
+cycles in any pattern and port 3 asking at will, closes at a limit of six and
+finds an overflow at seven. The Python tests run both, and a search over
+every state of a model of the queue agrees. Assertions in the store check both assumptions: level 1 writes at most three
 half-quads into a bank in any four cycles, and port 3 writes only on a set
 flag.
 

@@ -63,7 +63,6 @@ module hte_store #(
   localparam int BANKS = 4;
   localparam int DEEP_PORT = 3;
   localparam int QUEUE_DEPTH = 8;
-  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
   localparam int ENTRY_BITS = 36;
   localparam logic [3:0] FIRST_LEVEL3_BLOCK = 4'd6;
 
@@ -144,10 +143,18 @@ module hte_store #(
     end
   end
 
-  // write queues
+  // write queues, each with the room flag of port 3
   logic [BANKS-1:0]                 queue_empty;
   logic [BANKS-1:0][ENTRY_BITS-1:0] queue_head;
-  logic [BANKS-1:0][COUNT_BITS-1:0] queue_next_count;
+  logic [BANKS-1:0][PORTS-1:0]      arriving;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        arriving[bank][port] = write_valid[port] && {write_half[port], write_column[port][0]} == 2'(bank);
+      end
+    end
+  end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_queue
     hte_store_queue #(
@@ -162,34 +169,9 @@ module hte_store #(
       .push_entry (entry),
       .empty      (queue_empty[bank]),
       .head_entry (queue_head[bank]),
-      .next_count (queue_next_count[bank])
+      .arriving   (arriving[bank]),
+      .room       (bank_room[bank])
     );
-  end
-
-  // room for port 3, one flag per bank
-  // A port-3 write sent on a flag lands two cycles later, with one unseen write
-  // ahead of it and perhaps a level-1 burst beside it.
-  localparam int ROOM_LIMIT = QUEUE_DEPTH - 2;  // its own write and the unseen one, as three drains cover a burst
-
-  logic [BANKS-1:0][2:0] incoming;
-
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      incoming[bank] = '0;
-      for (int port = 0; port < PORTS; port++) begin
-        incoming[bank] = incoming[bank] + 3'(write_valid[port] && {write_half[port], write_column[port][0]} == 2'(bank));
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      bank_room <= '1;
-    end else begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        bank_room[bank] <= int'(queue_next_count[bank]) + int'(incoming[bank]) <= ROOM_LIMIT;
-      end
-    end
   end
 
   // band fields per half

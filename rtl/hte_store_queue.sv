@@ -1,6 +1,7 @@
 // Write queue of one store bank: up to PORTS entries in a cycle, one out.
 // The bank takes the head in every cycle that the queue holds an entry, because
-// writes go before reads.
+// writes go before reads. The room flag lets the one port that can wait write
+// only as far as the others' worst bursts still fit.
 module hte_store_queue #(
   parameter int DEPTH = 8,
   parameter int WIDTH = 36,
@@ -13,17 +14,23 @@ module hte_store_queue #(
   input  logic [PORTS-1:0][WIDTH-1:0] push_entry,
   output logic                        empty,
   output logic [WIDTH-1:0]            head_entry,
-  output logic [$clog2(DEPTH+1)-1:0]  next_count
+  input  logic [PORTS-1:0]            arriving,
+  output logic                        room
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam int PUSH_BITS = $clog2(PORTS + 1);
 
+  // A write sent on the flag lands two cycles later, with one unseen write
+  // ahead of it and perhaps a level-1 burst beside it.
+  localparam int ROOM_LIMIT = DEPTH - 2;  // its own write and the unseen one, as three drains cover a burst
+
   logic [DEPTH-1:0][WIDTH-1:0] entries;
   logic [POINTER_BITS-1:0]     head;
   logic [POINTER_BITS-1:0]     tail;
   logic [COUNT_BITS-1:0]       count;
+  logic [COUNT_BITS-1:0]       next_count;
 
   // slots of this cycle's entries, in port order
   logic [PORTS-1:0][POINTER_BITS-1:0] slot;
@@ -86,6 +93,32 @@ module hte_store_queue #(
   end
 
   assign next_count = count + COUNT_BITS'(pushes) - COUNT_BITS'(!empty);
+
+  // room for the next cycle's writer, from the entries presented for the next cycle
+  logic [PUSH_BITS-1:0] arrivals;
+
+  always_comb begin
+    arrivals = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      arrivals = arrivals + PUSH_BITS'(arriving[port]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      room <= 1'b1;
+    end else begin
+      room <= (COUNT_BITS + 1)'(next_count) + (COUNT_BITS + 1)'(arrivals) <= (COUNT_BITS + 1)'(ROOM_LIMIT);
+    end
+  end
+
+`ifdef FORMAL
+  always @(posedge clk) begin
+    if (reset_n) begin
+      assert ({1'b0, next_count} <= (COUNT_BITS + 1)'(DEPTH));
+    end
+  end
+`endif
 
 `ifndef SYNTHESIS
   /* verilator lint_off SYNCASYNCNET */

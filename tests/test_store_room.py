@@ -1,4 +1,7 @@
-"""Exhaustive check of the store's room limit for port 3 against every pattern of level-1 writes.
+"""Checks of the store's room limit for port 3 against every pattern of level-1 writes.
+
+The formal proof (tests/formal) runs the RTL of a bank's queue; the search
+below runs a model of it, and also gives the level-1 bound on its own.
 
 The state of one bank is explored in full: the queue count, the level-1
 half-quads that land this cycle, the port-3 writes already sent (landing this
@@ -10,6 +13,8 @@ four cycles. The queue drains one entry a cycle.
 """
 
 import re
+import shutil
+import subprocess
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -18,11 +23,12 @@ LEVEL1_LIMIT = 3
 
 
 def store_limits():
-    """QUEUE_DEPTH and ROOM_LIMIT as the store's RTL sets them."""
-    text = (ROOT / "rtl" / "hte_store.sv").read_text()
-    depth = int(re.search(r"localparam int QUEUE_DEPTH = (\d+);", text).group(1))
-    room = re.search(r"localparam int ROOM_LIMIT = ([^;]+);", text).group(1)
-    return depth, eval(room, {}, {"QUEUE_DEPTH": depth})
+    """The store's queue depth and the queue's room limit, as the RTL sets them."""
+    store = (ROOT / "rtl" / "hte_store.sv").read_text()
+    queue = (ROOT / "rtl" / "hte_store_queue.sv").read_text()
+    depth = int(re.search(r"localparam int QUEUE_DEPTH = (\d+);", store).group(1))
+    room = re.search(r"localparam int ROOM_LIMIT = ([^;]+);", queue).group(1)
+    return depth, eval(room, {}, {"DEPTH": depth})
 
 
 def explore(depth, room_limit):
@@ -73,3 +79,28 @@ def test_level1_alone_stays_at_three():
     depth, _ = store_limits()
     peak, _ = explore(depth, -1)
     assert peak == LEVEL1_LIMIT
+
+
+def prove(folder, queue_text):
+    """Runs the proof on a copy of the formal folder with the given queue RTL; returns sby's last line."""
+    shutil.copytree(ROOT / "tests" / "formal", folder)
+    (folder / "hte_store_queue.sv").write_text(queue_text)
+    config = (folder / "store_room.sby").read_text().replace("../../rtl/hte_store_queue.sv", "hte_store_queue.sv")
+    (folder / "store_room.sby").write_text(config)
+    result = subprocess.run(["sby", "-f", "store_room.sby"], cwd=folder, capture_output=True, text=True,
+                            timeout=600)
+    lines = (result.stdout + result.stderr).strip().splitlines()
+    return lines[-1] if lines else ""
+
+
+def test_formal_proof_of_the_queue(tmp_path):
+    queue = (ROOT / "rtl" / "hte_store_queue.sv").read_text()
+    assert "DONE (PASS" in prove(tmp_path / "rtl", queue)
+
+
+def test_formal_proof_fails_one_higher(tmp_path):
+    queue = (ROOT / "rtl" / "hte_store_queue.sv").read_text()
+    limit = re.search(r"localparam int ROOM_LIMIT = ([^;]+);", queue).group(1)
+    broken = queue.replace(f"localparam int ROOM_LIMIT = {limit};", f"localparam int ROOM_LIMIT = {limit} + 1;")
+    assert broken != queue
+    assert "DONE (FAIL" in prove(tmp_path / "broken", broken)
