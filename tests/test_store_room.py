@@ -83,7 +83,9 @@ def test_level1_alone_stays_at_three():
 
 def prove(folder, queue_text):
     """Runs the proof on a copy of the formal folder with the given queue RTL; returns sby's last line."""
-    shutil.copytree(ROOT / "tests" / "formal", folder)
+    folder.mkdir()
+    for name in ("store_room.sby", "store_room_env.sv", "clock_gate_open.sv"):
+        shutil.copy(ROOT / "tests" / "formal" / name, folder / name)
     (folder / "hte_store_queue.sv").write_text(queue_text)
     config = (folder / "store_room.sby").read_text().replace("../../rtl/hte_store_queue.sv", "hte_store_queue.sv")
     (folder / "store_room.sby").write_text(config)
