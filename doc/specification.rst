@@ -226,6 +226,14 @@ every state of a model of the queue agrees. Assertions in the store check both a
 half-quads into a bank in any four cycles, and port 3 writes only on a set
 flag.
 
+The flag rarely clears in practice. In 340 seeds of the bench's stalls run
+it held port 3 back in 43 seeds, for 89 cycles in all and never more than
+two in a row, and in the other bench runs not at all. How long the lifting's
+steps may wait before its row buffers are overwritten is shown by simulation
+only: the lifting unit case ``room_holds`` refuses each bank in runs of one
+to eight cycles, a run starting in 15 of 100 cycles, and every write still
+matches the model.
+
 **Histogram.** While it writes a band, the store counts the exponent of each
 coefficient, the bit length of its magnitude (0 for zero, up to 12), in the
 bins 1 to 12. Bin 0 is never used by the estimate, and bins 13 to 15 stay
