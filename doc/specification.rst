@@ -191,11 +191,11 @@ The store converts each coefficient to sign-magnitude as it enters the bank's
 queue, and counts the exponents of the converted values. Writes have priority
 over reads and wait in a queue of eight entries per bank, which writes its
 bank in every cycle that it holds an entry. The store keeps 13 bits of each
-coefficient, a sign and a 12-bit magnitude, because no coefficient of 10-bit samples reaches 4,096 in magnitude (the
-lifting's bound above), so bits 14:12 of a stored coefficient are always 0. A
-write-queue entry holds the row parity, the 9-bit address and two
-coefficients, 36 bits in all. A read needs both
-banks of its half in the same cycle.
+coefficient, a sign and a 12-bit magnitude, because no coefficient of 10-bit
+samples reaches 4,096 in magnitude (the lifting's bound above), so bits 14:12
+of a stored coefficient are always 0. A write-queue entry holds the row
+parity, the 9-bit address and two coefficients, 36 bits in all. A read needs
+both banks of its half in the same cycle.
 
 **Room for port 3.** Level 1 cannot wait. It writes three half-quads to one
 bank in a cycle, and its next three to that bank come four cycles later at
@@ -214,17 +214,17 @@ Signal                Meaning
 u_dwt moves a half-quad from its port-3 queue to the write register only when
 the flag of its bank is set. The half-quad lands in the bank's queue two
 cycles later, behind at most one more port-3 half-quad that the flag did not
-see, and a level-1 burst of three that lands in the same cycles is paid for
-by the three drains. For example, with five entries held and a port-3
-half-quad landing in every cycle, the flag still lets one through (5 + 1 =
-6), and when it lands beside a level-1 burst of three, the queue holds
-exactly eight after the cycle's drain. A formal proof of the queue's RTL
-with its flag, with level 1 writing at most three half-quads in any four
-cycles in any pattern and port 3 asking at will, closes at a limit of six and
-finds an overflow at seven. The Python tests run both, and a search over
-every state of a model of the queue agrees. Assertions in the store check both assumptions: level 1 writes at most three
-half-quads into a bank in any four cycles, and port 3 writes only on a set
-flag.
+see, and a level-1 burst of three that lands in the same cycles is paid for by
+the three drains. For example, with five entries held and a port-3 half-quad
+landing in every cycle, the flag still lets one through (5 + 1 = 6), and when
+it lands beside a level-1 burst of three, the queue holds exactly eight after
+the cycle's drain. A formal proof of the queue's RTL with its flag closes at
+a limit of six and finds an overflow at seven, with level 1 writing at most
+three half-quads in any four cycles in any pattern and port 3 asking at will.
+The tests run the proof and its failing copy, and a search over every state
+of a model of the queue agrees. Assertions in the store check both assumptions: level 1 writes at most
+three half-quads into a bank in any four cycles, and port 3 writes only on a
+set flag.
 
 The flag rarely clears in practice. In 340 seeds of the bench's stalls run
 it held port 3 back in 43 seeds, for 89 cycles in all and never more than
