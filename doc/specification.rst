@@ -790,7 +790,7 @@ here with it.
      - Found on reading: the requirements allow one to three lanes, and with
        three lanes lane 2 read back as 0. Ring unit testbench case
        ``last_lane``, run with one, two and three lanes.
-   * - 4ce692a
+   * - 4ce692a, 5358bfa
      - Port 3 writes a bank only on the store's room flag, and a level-2/3
        step starts its high-row read only when the port-3 queue, now sixteen
        entries, has places for all its half-quads, so no write queue of the
