@@ -8,8 +8,10 @@ packer ports, once with random byte counts and once with four bytes a cycle
 from every packer, which keeps port A busy and both write queues full, and
 checks the buffer layout, lengths and fit flags. Directed writer bands follow:
 flush-full, in which a final flush finds its write queue without room, once
-on each front, and mel-limit, in which two blocks of 60 MEL bytes fill the
-staging store. The lane testbench takes
+on each front, mel-limit, in which two blocks of 60 MEL bytes fill the
+staging store, and mel-stop, in which the MEL packer's three bytes after a
+held 0xFF arrive as the writer stops it behind a waiting block of 13 or 14
+words, so the store ends with all 16 words in use. The lane testbench takes
 bands of ten blocks (noise, sparse, flat, large magnitudes, ramps, isolated
 quads, mixed), coded by model.ht_block at planes 0 to 12, squeezed bands
 whose SigProp or MagRef bytes end near the buffer's end, and bands whose last
@@ -534,7 +536,7 @@ def run_packers(seeds):
     return passed, failed
 
 
-def run_writer(seeds, options=(), name="writer", directed=("flush-full", "mel-limit")):
+def run_writer(seeds, options=(), name="writer", directed=("flush-full", "mel-limit", "mel-stop")):
     passed = failed = 0
     files = [source(f) for f in ("rtl/hte_lane_writer.sv", "tb/unit/lane/tb_writer.sv")]
     binary = build(name, "tb_writer", list(options), files)

@@ -140,6 +140,9 @@ module tb_writer;
   int   since_end [5];
   logic active = 1'b0;
 
+  // MEL byte counts for the enabled cycles of a directed band, taken in turn
+  int   mel_steps [$];
+
   always @(posedge clk) begin
     for (int s = 0; s < 5; s++) begin
       stream_count[s] <= 3'd0;
@@ -150,13 +153,16 @@ module tb_writer;
         int wanted;
         logic [31:0] data;
         logic        last;
+        logic        stepped;
         remaining = lengths[s][block[s]] - offset[s];
-        wanted = full ? 4 : $urandom_range(0, 4);
+        stepped = s == MEL && mel_steps.size() != 0;
+        if (stepped) wanted = mel_steps.pop_front();
+        else wanted = full ? 4 : $urandom_range(0, 4);
         last = 1'b0;
         if (remaining <= wanted) begin
           wanted = remaining;
           // a block sometimes ends a cycle after its last byte, with no byte
-          last = full || remaining == 0 || $urandom_range(0, 1) == 1;
+          last = full || stepped || remaining == 0 || $urandom_range(0, 1) == 1;
           if (since_end[s] < 8) last = 1'b0;
         end
         data = $urandom();
@@ -228,6 +234,19 @@ module tb_writer;
 
   always @(posedge clk) begin
     if (active && !dut.mel_enable && dut.staging_used >= 5'd15) staging_full++;
+  end
+
+  // three MEL bytes arriving on 14 whole words and a part word of three
+  // bytes, and cycles with all 16 words in use
+  int mel_burst = 0;
+  int staging_whole = 0;
+
+  always @(posedge clk) begin
+    if (active && stream_count[MEL] == 3'd3 && dut.staging_used == 5'd14 && dut.mel_lane == 2'd3
+        && dut.mel_done_count == 2'd1) begin
+      mel_burst++;
+    end
+    if (active && dut.staging_used == 5'd16) staging_whole++;
   end
 
   // one band's lengths, drawn at a scale, some squeezed against the buffer's end
@@ -338,6 +357,50 @@ module tb_writer;
     block_empty = 10'd0;
     band_coded = 1'b1;
     fill_bytes();
+  endtask
+
+  // Directed bands: block 0's MEL bytes (13 words in band 0, 14 in band 1)
+  // wait behind its long VLC while block 1's arrive at the MEL packer's own
+  // pace. Block 1 brings the store to 14 whole words and three bytes, holds
+  // back a whole 0xFF for a cycle and then gives three bytes at once (0xFF, a
+  // seven-bit byte and an eight-bit byte), as a 15-bit quad pair of the first
+  // line pair does after a held 0xFF. The two bytes of the next cycle fill
+  // the store's last word, and the byte after them must wait for block 0's
+  // copy. Elsewhere the MEL packer gives at most two bytes a cycle, so block
+  // 0 takes two a cycle and block 1 one, with two empty cycles at its start.
+  task automatic mel_stop_band(input int number);
+    int first;
+    int leading;
+    lengths[MAGSGN] = '{30, 20, 10, 10, 10, 10, 10, 10, 10, 10};
+    lengths[SIGPROP] = '{5, 5, 5, 5, 5, 5, 5, 5, 5, 5};
+    lengths[VLC] = '{200, 20, 10, 10, 10, 10, 10, 10, 10, 10};
+    lengths[MAGREF] = '{5, 5, 5, 5, 5, 5, 5, 5, 5, 5};
+    lengths[MEL] = '{number == 0 ? 51 : 54, 18, 2, 1, 0, 3, 1, 2, 0, 1};
+    block_empty = 10'd0;
+    band_coded = 1'b1;
+    fill_bytes();
+    leading = number == 0 ? 7 : 3;
+    mel_steps.delete();
+    for (int i = 0; i < lengths[MEL][0] / 2; i++) mel_steps.push_back(2);
+    if (lengths[MEL][0] % 2 != 0) mel_steps.push_back(1);
+    mel_steps.push_back(0);
+    mel_steps.push_back(0);
+    for (int i = 0; i < leading; i++) mel_steps.push_back(1);
+    mel_steps.push_back(3);
+    mel_steps.push_back(2);
+    mel_steps.push_back(1);
+
+    // MEL values as the packer gives them: no 0xFF but the planned ones, and
+    // a seven-bit byte after each
+    for (int i = 0; i < sizes[MEL]; i++) begin
+      if (bytes[MEL][i] == 8'hff) bytes[MEL][i] = 8'hfe;
+    end
+    first = lengths[MEL][0] + leading;
+    bytes[MEL][first - 1] = 8'h5a;
+    bytes[MEL][first] = 8'hff;
+    bytes[MEL][first + 1] = bytes[MEL][first + 1] & 8'h7f;
+    bytes[MEL][first + 3] = 8'hff;
+    bytes[MEL][first + 4] = bytes[MEL][first + 4] & 8'h7f;
   endtask
 
   int bands_passed = 0;
@@ -468,7 +531,7 @@ module tb_writer;
     if (directed == "flush-full") begin
       band_count = 2;
       full = 1;
-    end else if (directed == "mel-limit") begin
+    end else if (directed == "mel-limit" || directed == "mel-stop") begin
       band_count = 2;
     end else if (directed != "") begin
       $display("FAIL no directed band %s", directed);
@@ -489,6 +552,7 @@ module tb_writer;
       int cycles;
       if (directed == "flush-full") flush_band(number);
       else if (directed == "mel-limit") mel_band();
+      else if (directed == "mel-stop") mel_stop_band(number);
       else draw_band(number);
       // the second band of mel-limit runs with every packer at four bytes a cycle
       if (directed == "mel-limit") full = number;
@@ -502,6 +566,8 @@ module tb_writer;
       flush_up = 0;
       flush_down = 0;
       staging_full = 0;
+      mel_burst = 0;
+      staging_whole = 0;
       @(negedge clk);
       band_start = 1'b1;
       @(negedge clk);
@@ -524,6 +590,14 @@ module tb_writer;
         $display("band %0d (%s): staging store full in %0d cycles", number, directed, staging_full);
         if (staging_full == 0) begin
           $display("FAIL band %0d (%s): the staging store never filled", number, directed);
+          bands_failed++;
+        end
+      end
+      if (directed == "mel-stop") begin
+        $display("band %0d (%s): three bytes on 14 words and three in %0d cycles, 16 words in %0d cycles",
+                 number, directed, mel_burst, staging_whole);
+        if (mel_burst == 0 || staging_whole == 0 || mel_steps.size() != 0) begin
+          $display("FAIL band %0d (%s): the band missed its state", number, directed);
           bands_failed++;
         end
       end
