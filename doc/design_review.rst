@@ -704,3 +704,44 @@ count of MEL bits.
      - The 2.0 area breakdown after the first full layout gives the
        additions by kind against 1.1's.
      - ``make area-breakdown`` on the 2.0 layout.
+
+Findings on the version 2.0 post-freeze changes
+-----------------------------------------------
+
+The changes made after the RTL freeze of version 2.0 were reviewed in the
+same way, by a reader who had the requirements, the specification and the
+changes. The reader worked cases through them and ran copies of the unit
+testbenches of its own that are not part of the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 56
+     - The specification gave the MEL bytes still on their way when the
+       writer stops the MEL packer as two cycles of at most two bytes,
+       because a quad pair's MEL string has at most 11 bits. That holds
+       outside the first line pair only. There a quad pair codes three
+       symbols (up to 15 bits from state 12), and with a held 0xFF the
+       packer gives three bytes in one cycle. A hand-worked case with
+       waiting blocks of 1 and 13 words still ended with three bytes in
+       the last free word, but the stated reason was wrong and no test
+       stopped the packer on such a cycle.
+     - low
+     - None in the RTL. The specification now gives the worst case: three
+       bytes in the open word on 14 whole words and five on their way
+       (three after a held 0xFF, then two), which fill the two free words
+       exactly, so the store can end full while every waiting block keeps
+       its bytes.
+     - Writer unit case ``mel-stop``: a waiting block of 13 words (band 0)
+       and of 14 words (band 1), the next block's three bytes after a held
+       0xFF arriving on 14 whole words and a part word of three bytes, the
+       store reaching 16 words, and every buffer byte checked. A copy that
+       stops the packer at 16 words instead of 15 failed both bands with
+       the waiting block's first MEL byte overwritten. The restarts after
+       a stop are worked by hand only.
