@@ -396,26 +396,30 @@ the output unit reads after the band.
 
 The writer stops the MEL packer while the staging store holds 15 whole words
 or more, and it frees a block's words only once the downward front has copied
-them. So a block may have at most 60 MEL bytes. A block with more can stop
-the writer, and with it the lane, for good, or overwrite its own first bytes
-in the store. The stop takes effect two cycles late, because the packer's
-bytes arrive a cycle after its enable and the word count follows a cycle
-after the bytes. In the last cycle in which the count reads 14 words, the
-open word may hold three bytes and five more may be on their way. A quad
-pair of the first line pair codes three MEL symbols, and three ones from
-state 12 cost 6 + 5 + 4 = 15 bits. Because the packer holds back a whole
-0xFF that ends at its last bit, that 0xFF and the 15 new bits leave as three
-bytes in one cycle (the 0xFF, a seven-bit byte and an eight-bit byte), and
-the next cycle gives at most two. These eight bytes fill the two free words
-exactly, so the store can end with all 16 words in use, but the next byte
-waits for the copy of the oldest block, whatever the sizes of that block and
-the next one. After a stop the packer holds up to 31 bits and can give four
-bytes in its first cycle. We worked the restarts by hand (a stop ends only
-when a copied block is freed), and they also fill at most the 16 words.
-The writer unit case ``mel-stop`` stops the packer with such a three-byte
-cycle behind a waiting block of 13 words and of 14 words. Note that a packer
-giving four bytes a cycle in uneven bursts could overwrite a waiting block's
-first word, so the writer relies on the MEL packer's rate.
+them. So a block may have at most 60 MEL bytes. A block with more can stop the
+writer, and with it the lane, for good, or overwrite its own first bytes in
+the store. The stop takes effect two cycles late, because the packer's bytes
+arrive a cycle after its enable and the word count follows a cycle after the
+bytes. In the last cycle in which the count reads 14 words, the open word may
+hold three bytes and five more may be on their way. A quad pair of the first
+line pair codes three MEL symbols, and three ones from state 12 cost
+6 + 5 + 4 = 15 bits. The packer holds back a whole 0xFF that ends at its last
+bit, so in two cycles it has at most 8 + 15 + 15 = 38 bits to send, and every
+byte but a block's last takes seven or eight bits. Its worst two cycles are a
+held 0xFF leaving with 15 new bits as three bytes (the 0xFF, a seven-bit byte
+and an eight-bit byte) and then two bytes. These eight bytes fill the two free
+words exactly, so the store can end with all 16 words in use, but the next
+byte waits for the copy of the oldest block, whatever the sizes of that block
+and the next one. A block that ends among these bytes leaves the rest of its
+last word unused, but the next block needs two quad pairs (at most 3 and 5
+bits) for its first byte, which then comes too late to pass the 16 words.
+After a stop the packer holds up to 31 bits and can give four bytes in its
+first cycle. We worked the restarts by hand (a stop ends only when a copied
+block is freed), and they also fill at most the 16 words. The writer unit case
+``mel-stop`` stops the packer with such a three-byte cycle behind a waiting
+block of 13 words and of 14 words. Note that a packer giving four bytes a
+cycle in uneven bursts could overwrite a waiting block's first word, so the
+writer relies on the MEL packer's rate.
 
 No block comes near the 60-byte limit. A quad codes a MEL symbol only when
 its context is zero, and a quad pair of the first line pair codes one more
