@@ -722,6 +722,59 @@ testbenches of its own that are not part of the project.
      - Severity
      - Fix
      - Test or run
+   * - 53
+     - The lifting unit case ``room_holds``, which refuses port 3 at random
+       (a refusal run of one to eight cycles starts in 15 of 100 cycles),
+       can pass by one cycle. Its smallest ring slack, from a job's last
+       read of an LL1 word to level 1's next write of it, is 331 accepted
+       words with no refusal and about 190 at this rate, and it falls to
+       between 0 and 4 words once a job's last step slips into the next
+       memory window. At 17 in 100 the reader's copy of the testbench lifted
+       an overwritten LL1 word in 6 of 100 seeds (HL2 row 1 column 29 as
+       fee10137 where the model gives ffa90137), and no assertion fired.
+     - medium
+     - None in the synthesized RTL. The lifting's simulation assertion
+       ``ring_row_read`` (8f5f6cc) keeps the row of every ring word and
+       stops a run at the first level-2 or level-3 read of a wrong row. A
+       second proof bounds the store's refusals, and the specification
+       gives the refusals that the lifting takes against that bound (see
+       finding 47). The proven worst case lies outside them, so a legal
+       input that makes the store refuse that often would corrupt a band,
+       and only the search of finding 54 says that none does.
+     - ``room_holds`` passes on seeds 1 to 100 at 15 in 100 (with the
+       checker of finding 55). The assertion stopped the case at 30 in 100
+       about 20 cycles before the first wrong value, and fires in no other
+       unit case and no bench run. ``room_worst`` is a listed miss.
+       ``tests/dwt_room_tolerance.py`` measures what the lifting takes. The
+       case does not report its smallest ring slack or fail below a floor.
+   * - 54
+     - Legal inputs stay far from finding 53, but only a search shows it.
+       A bank queue writes its bank in every cycle that it holds an entry,
+       so the room flag depends on level 1 and port 3 alone, and output
+       back-pressure and lane stalls reach the lifting only as input gaps.
+       Over 620 gap patterns (periodic, at row ends and random, over tiles
+       of one, two and three bands) through the store's queue RTL, the
+       worst, a gap of 116 cycles after every even input row, refused 138
+       cycles in six bands with three in a row, and the ring slack stayed
+       at 331 words or more. The specification had quoted the bench's
+       figures (never more than two in a row) as if they held for any
+       input.
+     - low
+     - The specification gives the bench's refusals as the bench's, with
+       the search's worst pattern beside them.
+     - The reader's search only, which is not part of the project. No
+       project test drives the room flag from the store's queues with
+       row-end gaps.
+   * - 55
+     - The lifting unit checker failed a correct run when the next band's
+       first port-3 write came in the cycle of the last band's registered
+       ``level2_done``, because it took the cycle's writes before its done
+       pulse. ``room_holds`` with seed 86 failed so, with the right data.
+     - low
+     - The checker takes a cycle's done pulses before its writes
+       (0acf743).
+     - ``room_holds`` seed 86 passes, and seeds 1 to 100 pass. The
+       ``--corrupt`` run still fails on its flipped coefficient.
    * - 56
      - The specification gave the MEL bytes still on their way when the
        writer stops the MEL packer as two cycles of at most two bytes,
