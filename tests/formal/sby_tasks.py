@@ -1,0 +1,50 @@
+"""Runs sby tasks and checks each against the outcome it must have."""
+
+import re
+import subprocess
+import time
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parent.parent
+
+
+def run_task(job, task, prefix, timeout):
+    start = time.monotonic()
+    command = ["sby", "-f", "--prefix", str(prefix), f"{job}.sby", task]
+    try:
+        result = subprocess.run(command, cwd=HERE, capture_output=True, text=True, timeout=timeout)
+        output = result.stdout + result.stderr
+        code = result.returncode
+    except subprocess.TimeoutExpired:
+        output, code = f"no answer within {timeout} s", None
+    seconds = time.monotonic() - start
+
+    status = "ERROR"
+    match = re.search(r"DONE \((\w+), rc=\d+\)", output)
+    if code is None:
+        status = "TIMEOUT"
+    elif match:
+        status = match.group(1)
+    details = [line.split("summary: ", 1)[1].strip() for line in output.splitlines()
+               if "summary: " in line and re.search(r"failed assertion|counterexample|reached cover|successful proof", line)]
+    if status == "ERROR":
+        details += [line for line in output.splitlines() if "ERROR" in line or "rror:" in line][:5]
+    return status, seconds, details
+
+
+def run_tasks(job, expected, work, timeout, only=None):
+    """expected maps each task to PASS or FAIL; a task that must fail is the proof's bad input."""
+    work.mkdir(parents=True, exist_ok=True)
+    failed = False
+    for task, outcome in expected.items():
+        if only and task not in only:
+            continue
+        status, seconds, details = run_task(job, task, work / job, timeout)
+        verdict = "as expected" if status == outcome else f"expected {outcome}"
+        print(f"{task:<14} {status:<8} {seconds:6.0f} s  {verdict}")
+        for line in details:
+            print("    " + line)
+        if status != outcome:
+            failed = True
+    return not failed
