@@ -34,17 +34,21 @@ def run_task(job, task, prefix, timeout):
 
 
 def run_tasks(job, expected, work, timeout, only=None):
-    """expected maps each task to PASS or FAIL; a task that must fail is the proof's bad input."""
+    """expected maps each task to PASS, or to FAIL and the assertion that must fail (a bad input)."""
     work.mkdir(parents=True, exist_ok=True)
     failed = False
     for task, outcome in expected.items():
         if only and task not in only:
             continue
         status, seconds, details = run_task(job, task, work / job, timeout)
-        verdict = "as expected" if status == outcome else f"expected {outcome}"
+        wanted, _, assertion = outcome.partition(" ")
+        met = status == wanted
+        if met and assertion:
+            met = any(f"failed assertion {job}.{assertion} " in line for line in details)
+        verdict = "as expected" if met else f"expected {outcome}"
         print(f"{task:<14} {status:<8} {seconds:6.0f} s  {verdict}")
         for line in details:
             print("    " + line)
-        if status != outcome:
+        if not met:
             failed = True
     return not failed
