@@ -1,12 +1,11 @@
 // Proof harness of the lane writer: mutant 108 changes no output
-
 //
 // The writer and its mutant copy take the same inputs and start from zeros, and every output of
-// the two must agree in every cycle. The upward inputs come from a free forward packer through the lane's own turn to
-// SigProp, which is set by the writer's first SigProp enable and cleared at the band start.
-// PROOF 1 puts in the opposite mutant (no SigProp entry is ever written) and PROOF 2 frees
-// sigprop_end from the turn; both must fail. PROOF 3 must fail too: it shows that the mutant's
-// extra write is reached, a SigProp end after the last block.
+// the two must agree in every cycle. The upward inputs come from a free forward packer through
+// the lane's turn to SigProp, which the writer's first SigProp enable sets and the band start
+// clears. PROOF 1 puts in the opposite mutant (no SigProp entry is ever written) and PROOF 2
+// frees sigprop_end from the turn; both must fail. PROOF 3 must fail too: it shows that the
+// mutant's extra write is reached, a SigProp end after the last block.
 module mutant108_sigprop_entry #(
   parameter int PROOF = 0
 ) (

@@ -12,9 +12,9 @@ JOB = "mutant5_mel_string"
 EXPECTED = {
     "decode": "PASS",
     "mutant": "PASS",
-    "mutant_cover": "PASS",
-    "low_bit": "FAIL",
-    "free_exponent": "FAIL",
+    "reach": "FAIL no_longest_string",
+    "low_bit": "FAIL same_data",
+    "free_exponent": "FAIL string_bound",
 }
 
 

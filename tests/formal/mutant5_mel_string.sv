@@ -4,6 +4,7 @@
 // reading bit BIT of the string as 1, which is what the mutant does to the lane's packer. The
 // packers must give the same bytes, ends and input ready in every cycle. PROOF 1 moves the
 // stuck bit into the strings' range and PROOF 2 drops the input assumption; both must fail.
+// PROOF 3 must fail too: it shows that an 11-bit string reaches the packers.
 module mutant5_mel_string #(
   parameter int PROOF = 0
 ) (
@@ -25,6 +26,7 @@ module mutant5_mel_string #(
   localparam int PROOF_MUTANT = 0;
   localparam int PROOF_LOW_BIT = 1;
   localparam int PROOF_FREE_EXPONENT = 2;
+  localparam int PROOF_REACH = 3;
 
   localparam int BIT = (PROOF == PROOF_LOW_BIT) ? 2 : 13;
 
@@ -145,7 +147,9 @@ module mutant5_mel_string #(
       same_end: assert (mutant_end == reference_end);
       if (cleanup_valid) begin
         string_bound: assert (cleanup_mel_length <= 5'd11);
-        longest_string: cover (cleanup_pass && cleanup_ok && cleanup_mel_length == 5'd11);
+      end
+      if (PROOF == PROOF_REACH) begin
+        no_longest_string: assert (!(cleanup_pass && cleanup_ok && cleanup_mel_length == 5'd11));
       end
     end
   end
