@@ -110,6 +110,14 @@ equiv: $(FLOW)/$(DESIGN).place.v
 	  --work $(FLOW)/equiv --budget $(EQUIV_BUDGET) $(addprefix --lib ,$(SLOW_LIBS)) \
 	  --clock clk --clock ring_clk --reset rst_n --reset ring_rst_n $(RTL)
 
+# the same proof on the final netlist, which the sign-off compares with the RTL (outside CI)
+EQUIV_THREADS ?= 8
+.PHONY: equiv-final
+equiv-final: $(VIEW_DIR)/$(DESIGN).v
+	$(EQUIV_RUN) --top $(DESIGN) --netlist $(VIEW_DIR)/$(DESIGN).v --stages $(FLOW)/synth/stages \
+	  --work $(FLOW)/equiv-final --budget $(EQUIV_BUDGET) --threads $(EQUIV_THREADS) $(addprefix --lib ,$(SLOW_LIBS)) \
+	  --clock clk --clock ring_clk --reset rst_n --reset ring_rst_n $(RTL)
+
 early: $(FLOW)/$(DESIGN).place.def
 	signoff run $(CONFIG) --early $(FLOW)/$(DESIGN).place.def --out build/signoff-early
 
@@ -130,6 +138,12 @@ scan-check: $(VIEW_DIR)/$(DESIGN).v
 .PHONY: magnitude-bound
 magnitude-bound:
 	python3 tests/magnitude_bound.py
+
+# proofs that mutants 5 and 108 change no output (outside CI)
+.PHONY: formal
+formal:
+	python3 tests/formal/mutant5_mel_string.py
+	python3 tests/formal/mutant108_sigprop_entry.py
 
 lock:
 	signoff validate $(CONFIG)
