@@ -24,12 +24,18 @@ EXPECTED = {
     "free_end": "FAIL same_outputs",
 }
 
+# The job's file list reads the copies from here, whatever folder the solver runs use.
+COPIES = ROOT / "build" / "formal"
+
 READ = ("read_slang --allow-use-before-declare --top hte_lane_writer {source}; "
         "proc; opt_expr -mux_undef -mux_bool; opt_clean")
 
 
 def value(bits):
-    return int("".join(reversed([str(bit) for bit in bits])), 2) if all(bit in ("0", "1") for bit in bits) else None
+    # constant bits of a connection, least significant first; None for a signal
+    if not all(bit in ("0", "1") for bit in bits):
+        return None
+    return int("".join(reversed(bits)), 2)
 
 
 def find_select(netlist):
@@ -78,7 +84,6 @@ def make_mutants(work):
     output.write_text(header + text)
 
 
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "formal", help="folder of the solver runs")
@@ -88,7 +93,7 @@ def main():
 
     if shutil.which("sby") is None:
         sys.exit(f"{JOB}: sby is not installed")
-    make_mutants(args.work)
+    make_mutants(COPIES)
     if not run_tasks(JOB, EXPECTED, args.work, args.timeout, args.task):
         print("FAIL: mutant 108 is not proved")
         return 1
