@@ -48,16 +48,16 @@ hte_slice-2.0,bench_input_lead_bands,7
 hte_slice-2.0,bench_input_lead_cycles,1236
 hte_slice-2.0,bench_input_stall_cycles,0
 hte_slice-2.0,bench_overruns,0
-hte_slice-2.0,cell_area_um2,1.99273e+06
+hte_slice-2.0,cell_area_um2,2.03126e+06
 hte_slice-2.0,core_area_um2,5.80602e+06
 hte_slice-2.0,die_area_um2,6.01782e+06
-hte_slice-2.0,excepted_endpoints,8292
+hte_slice-2.0,excepted_endpoints,8318
 hte_slice-2.0,exceptions,10
-hte_slice-2.0,hold_slack_ns,0.075869
+hte_slice-2.0,hold_slack_ns,0.073035
 hte_slice-2.0,max_delays_ns,8.695
 hte_slice-2.0,period_ns,8.695
-hte_slice-2.0,power_mw,97.3219
-hte_slice-2.0,setup_slack_ns,0.988934
-hte_slice-2.0,synth_cells,114291
-hte_slice-2.0,timed_endpoints,72036
-hte_slice-2.0,wire_length_um,7.2545e+06
+hte_slice-2.0,power_mw,97.5941
+hte_slice-2.0,setup_slack_ns,1.13417
+hte_slice-2.0,synth_cells,116940
+hte_slice-2.0,timed_endpoints,73330
+hte_slice-2.0,wire_length_um,7.3936e+06
