@@ -336,4 +336,43 @@ module hte_dwt (
     .read_data           (read_data)
   );
 
+`ifndef SYNTHESIS
+  // Row numbers held in the ring words, to check every level-2/3 read against
+  // the row its job expects. A step held back by port 3 can fall so far behind
+  // that level 1 (or level 2) has already written a later row into the slot.
+  logic [1:0][63:0][10:0] first_ring_row;
+  logic [1:0][31:0][10:0] second_ring_row;
+  logic [1:0][10:0]       first_pending_row;
+  logic [1:0][10:0]       second_pending_row;
+
+  always @(posedge clk) begin
+    for (int m = 0; m < 2; m++) begin
+      if (first_push[m]) first_pending_row[m] <= row;
+      if (u_deep.ring_push[m]) second_pending_row[m] <= 11'(u_deep.out_row);
+      if (first_ring_grant[m]) first_ring_row[m][6'(first_ring_address[m] - 8'd96)] <= first_pending_row[m];
+      if (second_ring_grant[m]) second_ring_row[m][5'(second_ring_address[m] - 8'd176)] <= second_pending_row[m];
+    end
+  end
+
+  logic [1:0]  deep_read_op;
+  logic [10:0] deep_read_expected;
+  logic [1:0][10:0] deep_read_found;
+
+  assign deep_read_op = u_deep.op[1:0];
+  assign deep_read_expected = {u_deep.job_row, 1'b0}
+                            + ((deep_read_op == 2'd2 && !u_deep.job_final) ? 11'd2 : 11'(deep_read_op == 2'd1));
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      deep_read_found[m] = u_deep.job_level ? second_ring_row[m][5'(deep_address - 8'd176)]
+                                            : first_ring_row[m][6'(deep_address - 8'd96)];
+    end
+  end
+
+  ring_row_read: assert property (@(posedge clk) disable iff (!reset_n)
+    !(deep_grant && !deep_write && u_deep.op < 3'd3 && deep_read_found != {2{deep_read_expected}}))
+    else $error("hte_dwt: level-%0d step read ring address %0d holding rows %0d/%0d, its job needs row %0d",
+                u_deep.job_level ? 3 : 2, deep_address, deep_read_found[0], deep_read_found[1], deep_read_expected);
+`endif
+
 endmodule
