@@ -191,7 +191,7 @@ def make_case(name, seed):
                                             (2, "LH", 2, 7), (1, "HH", 8, 100), (1, "HL", 7, 0)):
             for sign in (1, -1):
                 stimulus.tile(worst_tile(32, level, subband, row, column, sign), 2, no_gap)
-    elif name == "room_holds":
+    elif name in ("room_holds", "room_worst"):
         for bands in (2, 1, 3):
             kind = KINDS[int(rng.integers(0, 3))]
             stimulus.tile(content(rng, kind, 16 * bands), bands, no_gap)
@@ -206,12 +206,24 @@ def make_case(name, seed):
     return stimulus
 
 
-CASES = ("full_rate", "extremes", "gaps", "bands_zero", "reset", "random", "tile_turns", "peaks", "room_holds")
+CASES = ("full_rate", "extremes", "gaps", "bands_zero", "reset", "random", "tile_turns", "peaks", "room_holds",
+         "room_worst")
 
 # Cases in which the store refuses port 3 at random (percent of cycles that
 # start a refusal). Port 3 must then wait, and so must the high-row reads of
 # the steps once the output queue is taken.
 ROOM_HOLDS = {"room_holds": 15}
+
+# Cases in which every bank refuses port 3 in a fixed pattern, repeated. The
+# pattern of room_worst is the densest one inside the proven limits of the
+# store (at most seven refusals in a row, 13 in any 16 cycles, 49 in any 64).
+ROOM_PATTERNS = {"room_worst": "111111101100"}
+
+# Cases that fail today and stay in, listed with their cause. A listed case
+# that passes fails the run, so the list is kept up to date.
+LISTED_MISSES = {
+    "room_worst": "port 3 waits so long that level 1 overwrites an LL1 row before its level-2 job has read it",
+}
 
 # Largest magnitude that a case must reach at levels 1, 2 and 3, so that the
 # top bit of each level's width (12 bits at level 1, 13 at levels 2 and 3) is used.
@@ -329,6 +341,7 @@ def check(log_path, stimulus, corrupt):
             "ring": int(end[0][5]),
             "jobs": (int(end[0][6]), int(end[0][7])),
             "waits": (int(end[0][8]), int(end[0][9])),
+            "refused": int(end[0][10]) / (4 * int(end[0][1])),
         }
     return faults, latency, figures
 
@@ -355,12 +368,15 @@ def main():
     parser.add_argument("--case", action="append", choices=CASES)
     parser.add_argument("--corrupt", action="store_true", help="flip one model coefficient, so the check must fail")
     parser.add_argument("--test-mode", action="store_true", help="run with the clock gates held open")
+    parser.add_argument("--room-hold", type=int, help="percent of cycles that start a refusal in room_holds")
+    parser.add_argument("--room-run", type=int, default=8, help="longest refusal run in room_holds")
     args = parser.parse_args()
 
     BUILD.mkdir(parents=True, exist_ok=True)
     binary = build(BUILD)
     passed = 0
     failed = 0
+    missed = 0
     for index, name in enumerate(args.case or CASES):
         folder = BUILD / name
         folder.mkdir(exist_ok=True)
@@ -370,7 +386,10 @@ def main():
         if args.test_mode:
             command.append("+test_mode")
         if name in ROOM_HOLDS:
-            command += [f"+room_hold={ROOM_HOLDS[name]}", f"+seed={args.seed * 100 + index}"]
+            hold = args.room_hold if args.room_hold is not None else ROOM_HOLDS[name]
+            command += [f"+room_hold={hold}", f"+room_run={args.room_run}", f"+seed={args.seed * 100 + index}"]
+        if name in ROOM_PATTERNS:
+            command.append(f"+room_pattern={ROOM_PATTERNS[name]}")
         run = subprocess.run(command, capture_output=True, text=True)
         (folder / "run.txt").write_text(run.stdout + run.stderr)
         faults, latency, figures = check(folder / "log.txt", stimulus, args.corrupt)
@@ -382,7 +401,7 @@ def main():
                 if peak < floor:
                     faults.append(f"level {level} reaches {peak} at most, the case must reach {floor}")
             figures["levels"] = peaks
-        if name in ROOM_HOLDS:
+        if name in ROOM_HOLDS or name in ROOM_PATTERNS:
             waits = figures.get("waits", (0, 0))
             if min(waits) == 0 or figures.get("peak", 0) <= 8:
                 faults.append(f"port 3 waited {waits[0]} cycles and steps {waits[1]}, output queue peak "
@@ -393,19 +412,27 @@ def main():
         rows = ", ".join(
             f"L{level} {min(v) / ROW_WORDS:.1f}-{max(v) / ROW_WORDS:.1f} rows" for level, v in sorted(latency.items())
         )
-        if faults:
+        if faults and name in LISTED_MISSES:
+            missed += 1
+            print(f"MISS {name} (listed: {LISTED_MISSES[name]})")
+            for fault in faults[:5]:
+                print("  " + fault)
+        elif faults:
             failed += 1
             print(f"FAIL {name}")
             for fault in faults[:20]:
                 print("  " + fault)
+        elif name in LISTED_MISSES:
+            failed += 1
+            print(f"FAIL {name} passes but is listed as a miss: take it off the list")
         else:
             passed += 1
             levels = f"largest value a level {figures['levels']}, " if "levels" in figures else ""
             print(f"ok   {name} (done after the band's last word: {rows}; "
                   f"queue peaks {figures.get('group')} groups, {figures.get('ring')} ring words and "
                   f"{figures.get('peak')} on port 3, jobs {figures.get('jobs')}, waits {figures.get('waits')}, {levels}"
-                  f"level-2/3 clock on {figures.get('clock', 0):.0%})")
-    print(f"{passed} passed, {failed} failed")
+                  f"level-2/3 clock on {figures.get('clock', 0):.0%}, port 3 refused in {figures.get('refused', 0):.0%})")
+    print(f"{passed} passed, {failed} failed, {missed} listed misses")
     return 1 if failed else 0
 
 

@@ -55,18 +55,28 @@ module tb_hte_dwt;
   end
 
   // Store room: with +room_hold=N each bank refuses port 3 for runs of one to
-  // eight cycles, a run starting in N cycles of 100.
-  int refuse [4] = '{0, 0, 0, 0};
+  // +room_run cycles (eight unless given), a run starting in N cycles of 100.
+  // With +room_pattern every bank follows the same string of 1 (refused) and 0
+  // (room), repeated from reset.
+  int    refuse [4] = '{0, 0, 0, 0};
+  int    room_run = 8;
+  string room_pattern = "";
+  int    pattern_cycle = 0;
+  int    refused_cycles = 0;
 
   always @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
-      if (refuse[bank] > 0) begin
+      if (room_pattern.len() > 0) begin
+        refuse[bank] = int'(reset_n && room_pattern[pattern_cycle % room_pattern.len()] == "1");
+      end else if (refuse[bank] > 0) begin
         refuse[bank]--;
       end else if (room_hold > 0 && $urandom_range(0, 99) < room_hold) begin
-        refuse[bank] = $urandom_range(1, 8);
+        refuse[bank] = $urandom_range(1, room_run);
       end
       bank_room[bank] <= refuse[bank] == 0;
+      if (refuse[bank] != 0) refused_cycles++;
     end
+    if (reset_n) pattern_cycle++;
   end
 
   // log of the outputs, sampled at the rising edge
@@ -104,6 +114,10 @@ module tb_hte_dwt;
     if (!$value$plusargs("log=%s", log_name)) $fatal(1, "no +log");
     if (!$value$plusargs("drain=%d", drain)) drain = 6000;
     if ($value$plusargs("room_hold=%d", room_hold)) begin
+    end
+    if ($value$plusargs("room_run=%d", room_run)) begin
+    end
+    if ($value$plusargs("room_pattern=%s", room_pattern)) begin
     end
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
@@ -151,8 +165,8 @@ module tb_hte_dwt;
     pix_valid = 1'b0;
     pix_tile_start = 1'b0;
     repeat (drain) @(posedge clk);
-    $fdisplay(log_file, "E %0d %0d %0d %0d %0d %0d %0d %0d %0d", cycle, output_peak, deep_cycles, group_peak, ring_peak,
-              second_peak, third_peak, port_waits, step_holds);
+    $fdisplay(log_file, "E %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", cycle, output_peak, deep_cycles, group_peak, ring_peak,
+              second_peak, third_peak, port_waits, step_holds, refused_cycles);
     $fclose(log_file);
     $finish;
   end
