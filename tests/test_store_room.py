@@ -106,3 +106,45 @@ def test_formal_proof_fails_one_higher(tmp_path):
     broken = queue.replace(f"localparam int ROOM_LIMIT = {limit};", f"localparam int ROOM_LIMIT = {limit} + 1;")
     assert broken != queue
     assert "DONE (FAIL" in prove(tmp_path / "broken", broken)
+
+
+# Refusals of port 3 under the same environment: at most RUN_LIMIT cycles in a
+# row, and at most the given number in any window. The proofs close with PDR;
+# each bound one lower is shown to fail, by PDR or, for the 64-cycle window
+# whose trace is long, by BMC.
+RUN_LIMIT = 7
+WINDOW_LIMITS = {16: 13, 64: 49}
+
+
+def refusal_proof(folder, task):
+    """Runs one task of the refusal proof on a copy of the formal folder; returns sby's DONE line."""
+    folder.mkdir()
+    for name in ("store_wait.sby", "store_wait_env.sv", "clock_gate_open.sv"):
+        shutil.copy(ROOT / "tests" / "formal" / name, folder / name)
+    shutil.copy(ROOT / "rtl" / "hte_store_queue.sv", folder / "hte_store_queue.sv")
+    config = (folder / "store_wait.sby").read_text().replace("../../rtl/hte_store_queue.sv", "hte_store_queue.sv")
+    (folder / "store_wait.sby").write_text(config)
+    result = subprocess.run(["sby", "-f", "store_wait.sby", task], cwd=folder, capture_output=True, text=True,
+                            timeout=900)
+    done = [line for line in (result.stdout + result.stderr).splitlines() if "DONE" in line]
+    return done[-1] if done else ""
+
+
+def test_refusal_limits_in_the_proof():
+    config = (ROOT / "tests" / "formal" / "store_wait.sby").read_text()
+    for window, limit in WINDOW_LIMITS.items():
+        assert (f"window{window}: chparam -set RUN_LIMIT {RUN_LIMIT} -set WINDOW {window} "
+                f"-set WINDOW_LIMIT {limit} ") in config
+    assert f"run_short: chparam -set RUN_LIMIT {RUN_LIMIT - 1} " in config
+    for window, limit in WINDOW_LIMITS.items():
+        assert f"-set WINDOW {window} -set WINDOW_LIMIT {limit - 1} " in config
+
+
+def test_refusal_limits_hold(tmp_path):
+    for window in WINDOW_LIMITS:
+        assert "DONE (PASS" in refusal_proof(tmp_path / f"window{window}", f"window{window}")
+
+
+def test_refusal_limits_one_lower_fail(tmp_path):
+    for task in ["run_short"] + [f"window{window}_short" for window in WINDOW_LIMITS]:
+        assert "DONE (FAIL" in refusal_proof(tmp_path / task, task), task
