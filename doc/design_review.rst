@@ -648,6 +648,16 @@ count of MEL bits.
        every write still matches the model; a copy without the wait of the
        steps overflowed the port-3 queue. A formal proof of the queue's RTL
        with its room flag closes at the limit of six and fails at seven.
+       A second proof bounds the refusals of port 3 at seven in a row, 13
+       in any 16 cycles and 49 in any 64, and fails at each bound less
+       one. The lifting's assertion ``ring_row_read`` stopped the
+       ``room_holds`` run whose refusals start in 30 of 100 cycles at a
+       level-2 read of LL1 row 14 where its job needed row 10, about 20
+       cycles before the first wrong level-2 value, and fires in no other unit
+       case and in no bench run. Lifting unit case ``room_worst``, at the
+       densest pattern inside the three bounds, overruns the ring and is
+       a listed miss, because the lifting takes about half the cycles
+       refused and the bounds allow three in four.
    * - 48
      - At every cleanup block end the MEL bytes of block b and its two Scup
        bytes are still pending on the downward front when the VLC bytes of

@@ -228,11 +228,72 @@ set flag.
 
 The flag rarely clears in practice. In 340 seeds of the bench's stalls run
 it held port 3 back in 43 seeds, for 89 cycles in all and never more than
-two in a row, and in the other bench runs not at all. How long the lifting's
-steps may wait before its row buffers are overwritten is shown by simulation
-only: the lifting unit case ``room_holds`` refuses each bank in runs of one
-to eight cycles, a run starting in 15 of 100 cycles, and every write still
-matches the model.
+two in a row, and in the other bench runs not at all. Under the assumptions
+of the proof it can hold port 3 far longer. A second proof of the queue's RTL,
+in the same environment, counts the cycles in which port 3 asks and the flag
+is clear. It closes with the limits below, and each limit one lower fails.
+
+=============================  ============
+Refused cycles                 Proven limit
+=============================  ============
+in a row                       7
+in any 16 cycles               13
+in any 64 cycles               49
+=============================  ============
+
+Level 1 can take three drains of every four in a bank for as long as it
+likes, so in the long run the flag may refuse port 3 in three cycles of
+four.
+
+The lifting does not take that much. While port 3 waits, the steps wait for
+places in its queue, and the level-2 job falls behind level 1. Once it is a
+whole LL1 row pair behind, level 1 writes row r + 4 into the ring slot of row
+r while the job of rows r to r + 2 still has to read it, and the job lifts
+the new row instead. An assertion in the lifting (``ring_row_read``) keeps
+the row number of every ring word in simulation and checks each level-2 and
+level-3 ring read against the row its job needs, so such an overrun stops
+the simulation at the read. We measured what the lifting takes in its unit
+testbench, with every bank refusing at once, over the tiles of two, one and
+three bands of ``room_holds``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15 25
+
+   * - Refusals in every bank
+     - Share
+     - Result
+   * - runs of 7, then 6 cycles of room, repeated
+     - 54%
+     - passes
+   * - runs of 7, then 5 cycles of room, repeated
+     - 58%
+     - ring overrun
+   * - random runs of 1 to 4, a run starting in 40 of 100 cycles (three seeds)
+     - 50%
+     - passes
+   * - random runs of 1 to 7, starting in 15 of 100 (three seeds)
+     - 37 to 38%
+     - passes
+   * - random runs of 1 to 7, starting in 20 of 100 (three seeds)
+     - 44 to 45%
+     - one seed of three overruns
+   * - random runs of 1 to 8, starting in 30 of 100
+     - about 58%
+     - ring overrun
+   * - the proven worst, 111111101100 repeated
+     - 75%
+     - ring overrun
+
+The proven worst case therefore lies outside what the lifting takes. The
+proof allows three refusals in four with runs of seven, and the lifting
+takes about half the cycles refused, with runs of seven at most 7 in 13. The
+design relies on the traffic of the bench staying far below either figure,
+as it does. The lifting unit case ``room_worst`` drives the pattern
+111111101100 (1 for a refused cycle) in all four banks from reset, the
+densest pattern with a run of seven inside all three limits. It fails with a
+ring overrun and stays in the unit tests as a listed miss. A closer bound
+would need a closer model of level 1's writes than three in any four cycles.
 
 **Histogram.** While it writes a band, the store counts the exponent of each
 coefficient, the bit length of its magnitude (0 for zero, up to 12), in the
@@ -798,6 +859,12 @@ here with it.
        same figures. 317 more flops.
      - Design review finding 47; store unit case ``deep_pressure`` and
        lifting unit case ``room_holds``.
+   * - 8f5f6cc
+     - Simulation only: the lifting's assertion ``ring_row_read`` checks
+       every level-2/3 ring read against the row its job needs. The
+       netlist is byte for byte the same.
+     - Design review finding 47; ``room_holds`` with refusals starting in
+       30 of 100 cycles wrote wrong level-2 values and no assertion fired.
 
 Release 1.x
 ~~~~~~~~~~~
