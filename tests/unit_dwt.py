@@ -280,7 +280,12 @@ def check(log_path, stimulus, corrupt):
     done_cycle = {}
     band_ends = [int(e[1]) for e in events if e[0] == "L" and int(e[1]) > last_reset]
     port_of = lambda block: block if block < 3 else 3  # noqa: E731
-    for event in events:
+
+    # A done pulse follows its band's last write by a cycle, so the next band's first write can share
+    # its cycle: take a cycle's done pulses before its writes.
+    timed = [e for e in events if e[0] in ("W", "D")]
+    timed.sort(key=lambda e: (int(e[1]), 0 if e[0] == "D" else 1))
+    for event in timed:
         if event[0] in ("R", "L", "E"):
             continue
         cycle = int(event[1])
