@@ -228,7 +228,13 @@ set flag.
 
 The flag rarely clears in practice. In 340 seeds of the bench's stalls run
 it held port 3 back in 43 seeds, for 89 cycles in all and never more than
-two in a row, and in the other bench runs not at all. Under the assumptions
+two in a row, and in the other bench runs not at all. Those are the bench's
+figures and hold for no other input. Output back-pressure and lane stalls
+reach the lifting only as input gaps, because a bank queue writes its bank
+in every cycle that it holds an entry. A search of over 620 gap patterns
+through the queues' RTL, outside the project's tests, found the worst in a
+gap of 116 cycles after every even input row: 138 refused cycles in six
+bands, three in a row (design review finding 54). Under the assumptions
 of the proof it can hold port 3 far longer. A second proof of the queue's RTL,
 in the same environment, counts the cycles in which port 3 asks and the flag
 is clear. It closes with the limits below, and each limit one lower fails.
