@@ -135,7 +135,9 @@ the column on Metal3 and Metal5.
 **Register band.** The one register stage is fenced into a band at
 mid-height, as wide as the bus plus 10 um on each side. Its 272 scan flops
 (17,270 um2) at a density of 0.6 across 280 um need 103 um, so the band is
-113.4 um (30 rows).
+113.4 um, the height of 30 rows. It is centred on the bus's mid-height, so
+in the 2.0 outline it starts half a row off the rows' grid and holds 29
+whole rows.
 
 East region and pins
 --------------------
@@ -395,6 +397,35 @@ neither of the other cores showed. The worst path, in lane 1's cleanup, runs
 through minimum-size gates whose edges slowed to 0.4 to 0.6 ns on the
 extracted wires of the crowded placement. It still met the target with
 0.53 ns.
+
+Post-freeze layout
+------------------
+
+The changes after the RTL freeze (the specification's RTL freeze section)
+were laid out in the same outline by the same scripts, and no setting
+changed. Run 50 against run 43, both whole sign-offs:
+
+===============================  ==================  ==================
+Item                             Run 43              Run 50
+===============================  ==================  ==================
+Registers (scan flops)           15,893              16,210
+Cells after the ECO (um2)        1,992,701           2,031,203
+Utilization                      53.1%               53.7%
+Chains on ``clk``                2,234 and 2,233     2,280 and 2,279
+East pins, span of centres (y)   472.92 to 1,110.48  959.28 to 1,261.68
+Hold buffers in the ECO          603                 380
+===============================  ==================  ==================
+
+The 317 new flops are the port-3 queue's eight new entries in the lifting
+and the room flags and counters of the store, and they and their logic take
+38,500 um2 more. The outline, the memories, the power grid, the
+pass-through column and its band did not move, because every script finds
+them by query. The pin placer spreads the west and east pins by the nets
+that reach them, so those pins moved with the new netlist, and their
+positions are taken from the final abstract LEF (integration figures). The
+chains follow the number of flops. The ECO's hold repair inserted 380
+buffers where run 43's inserted 603; hold after the tree was +0.05 ns at the
+fast corner in run 50 and +0.04 ns in run 43.
 
 Checks
 ------
