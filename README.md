@@ -148,39 +148,75 @@ their measured positions are still those of release 1.x.
 Closed for version 2.0: the fold of release 1.1 into the sources, the area
 breakdown of 1.1 (`doc/area_breakdown_1_1.rst`) and the plan in the
 specification's Size section, the design review of the plan (findings 45 to
-52, each with its test or run), the RTL of every unit at the locked bench
-with coverage and mutants, the RTL freeze and the outline, and a whole
-sign-off at the new outline that passed. The specification's RTL freeze
-section lists the changes since the freeze, and the floorplan document
-derives the outline.
+52), the RTL of every unit, the RTL freeze and the outline, and the
+post-freeze changes, each in the specification's RTL freeze table with its
+test: the store's bank write queues cannot overflow (a room flag for the
+lifting's port 3, proved at its limit), the ring's LAST register is sized by
+`LANES` (the slice elaborates in CI with one and three lanes), the lane
+writer's MEL limit is stated at 60 bytes with its 54-byte bound, and the
+writer's final-flush case has a unit test. The post-freeze changes were
+reviewed again (findings 53 to 56). Mutants 5 and 108 are proved to change
+no output (`make formal`). Run 50 at commit 8c67ae4, the whole sign-off of
+the post-freeze layout, gave SIGNOFF PASS (`runs/49_post_freeze.rst`).
 
-Open: the release of 2.0 (a run with the release bars, the hand-off views
-and the integration notes measured again on the 2.0 layout).
+Errata of releases 1.0 and 1.1 (fixed in 2.0):
+
+* The lane writer can drop the last part word of a refinement stream. When
+  a band's SigProp or MagRef stream ends and that front's write queue holds
+  two words, because port A has been alternating with the other front's
+  words, the writer skips the flush of the last 1 to 3 bytes instead of
+  waiting. The band's last SigProp bytes, or the first MagRef bytes of the
+  last coded block, then go out with old buffer contents, while lengths and
+  fit flags stay right, so a two-pass or three-pass candidate is wrong and
+  the cleanup pass is never affected. It needs both fronts near four bytes a
+  cycle at the band's end. The writer unit bands `flush-full` reach it and
+  fail on both releases' writers (`python3 tests/unit_lane.py --release
+  bd71cf7`), but no lane band with real coded blocks did in about 400 tried,
+  so it is not expected in use, though that is not proven.
 
 Known weaknesses:
 
+* The store's room flag may hold the lifting's port 3 back for up to 7
+  cycles in a row and 49 in any 64 (proved, under the assumption that level
+  1 writes at most three half-quads a bank in any four cycles). The lifting
+  takes only about half its cycles refused in runs of seven, so the proven
+  worst case would overrun its LL1 ring and corrupt a band (unit case
+  `room_worst`, a listed miss). The bench refuses at most two cycles in a
+  row, and a search of over 620 input gap patterns at most three, far from
+  that, but no proof covers every legal input (design review findings 53
+  and 54). A simulation assertion (`ring_row_read`) stops any run that
+  reaches such an overrun.
+* The lane writer's MEL staging holds 60 bytes a block, and a block with
+  more would stop the lane or overwrite its own bytes. The most a 128x8
+  block can code is 54 bytes (a search over every symbol sequence), and in
+  its worst case the store ends exactly full with no byte lost, so the stop
+  has no margin (finding 56; unit cases `mel-limit` and `mel-stop`).
 * The lane writer (1,444 flops a lane), the lane coder (17% smaller) and the
-  store with the lanes' queue (3,601 flops) missed their planned targets;
-  the slice as a whole came in 7% under the cell-area goal.
-* Each bank's write queue keeps eight entries, and the bench's stalls run
-  fills it to eight, so it has no margin, as in release 1.1, and no proof
-  bounds it (design review finding 47).
+  store with the lanes' queue missed their planned targets; the slice as a
+  whole came in 5.4% under the cell-area goal.
 * The store and the lifting hold coefficients at the widths that the
   transform's bound allows for 10-bit samples (`make magnitude-bound`), and
   simulation assertions check it. A wider sample would need wider registers.
 * Six mutants survive the locked bench (5, 7, 14, 22, 108 and 110). Each
   stands in `signoff/pending`: 7, 14, 22 and 110 are caught by unit
-  testbenches, and 5 and 108 are argued, not proved, to change no output.
-* The lane's MEL staging stalls a block at 60 MEL bytes where the
-  specification allows 64; no block is known to reach either (about 54
-  bytes by a bound, 45 in the directed test).
+  testbenches, and 5 and 108 are proved to change no output (mutant 5's
+  proof assumes that an insignificant sample has exponent 0, which the
+  decode is proved to give, and mutant 108's starts from zeros).
 * The 1.1 estimate's weaknesses stay, because 2.0 keeps its function:
   findings 41 to 44 of the design review, two of them model tests marked as
   expected failures.
-* The comparison of the final netlist with the RTL leaves 14 of 50,344
-  points, in the output unit's byte counts, to random runs; power and the
-  static drop rest on the memories' typical and abstract views, so both are
-  estimates; the DRC ran without the kit's extra and density rules.
+* The comparison of the final netlist with the RTL leaves 13 of 51,295
+  points (the output unit's byte counts, a refinement count and two of rate
+  control's) to random runs. The equivalence checker proved the output unit
+  and rate control equal register by register from a synthesis that keeps
+  their borders, but gave no answer on the flat netlist within an hour.
+* Power and the static drop rest on the memories' typical and abstract
+  views, so both are estimates, and the DRC ran without the kit's extra and
+  density rules.
 * The reset and `scan_en` trees grow partly as chains in repair (the reset's
   worst recovery path passes about 30 buffers and still meets with over 2 ns
   to spare).
+* Nothing checks that `LANES` stays within one to three; at four the lane
+  field of LAST still fits, beyond that it would overflow silently.
+* The ring unit testbench's check of `ring_out_data` outside a frame fires
+  before the resets on some seeds (5 and 6), so those seeds are not used.
