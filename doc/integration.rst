@@ -11,8 +11,11 @@ level shifters or power switches.
 
 These notes describe version 2.0. They say where things are on the outline
 and what the chip must provide, and each figure names the run it comes from.
-"Run 43" is version 2.0's first whole sign-off, at commit 2e05398, of the
-layout whose final DEF has the SHA-256 7a37853b39dc. The positions, straps,
+"Run 50" is the whole sign-off of version 2.0 with its changes since the RTL
+freeze (the specification's RTL freeze section), at commit 8c67ae4, of the
+layout whose final DEF has the SHA-256 6039b3be9dce. It keeps the outline,
+supply straps and pass-through column of run 43, the first whole sign-off,
+and its side pins moved with the new netlist. The positions, straps,
 bands and chain lengths are measured on that DEF, the abstract LEF and the
 scan chain view by ``make integration-figures``, which ``make finish`` runs
 with the other views, and are listed in full in the integration figures
@@ -34,12 +37,12 @@ Die     0, 0              2,797.92, 2,150.82      2,797.92 x 2,150.82
 Core    20.16, 22.68      2,777.76, 2,128.14      2,757.60 x 2,105.46
 ======  ================  ======================  ======================
 
-The die is 6.018 mm2 and the core holds 557 rows of 3.78 um (run 43). Every
+The die is 6.018 mm2 and the core holds 557 rows of 3.78 um (run 50). Every
 copy must be placed R0. A mirrored copy would swap the west and east pins and
 break the ring order described below.
 
 The abstract LEF obstructs Metal1 to TopMetal1 over the whole outline
-(run 43), so no chip wire can pass between two abutted copies. The ring,
+(run 50), so no chip wire can pass between two abutted copies. The ring,
 scan and stream wires between neighbours need a channel between the copies,
 whose width is the chip's choice.
 
@@ -57,12 +60,12 @@ Edge   Count  Pins                                   Layer    Span (um)         
 West   50     clk, rst_n, smp_*, ring_clk,           Metal3   y = 666.96 to 1,480.92    2.52 least
               ring_rst_n, ring_in_*, test_mode,
               scan_en, scan_in[7:0]
-East   77     cod_*, ring_out_*, scan_out[7:0]       Metal3   y = 472.92 to 1,110.48    2.52 least
+East   77     cod_*, ring_out_*, scan_out[7:0]       Metal3   y = 959.28 to 1,261.68    2.52 least
 South  272    pt_in_data, pt_in_valid, pt_in_tag     Metal4   x = 1,099.68 to 1,359.84  0.96
 North  272    pt_out_data, pt_out_valid, pt_out_tag  Metal4   x = 1,099.68 to 1,359.84  0.96
 =====  =====  =====================================  =======  ========================  ===========
 
-The spans are those of the pins' centres on run 43. A Metal3 pin is 0.72 um
+The spans are those of the pins' centres on run 50. A Metal3 pin is 0.72 um
 deep and 0.20 um wide, a Metal4 pin 0.20 um wide and 0.72 um deep. Every pin
 sits on a routing track (Metal3 at 0.42 um from y = 0.42, Metal4 at 0.48 um
 from x = 0.48). The least side pitch is the pin placer's minimum distance in
@@ -71,19 +74,19 @@ memories, and the east pins face the gap between the lane buffers (see the
 floorplan document, section East region and pins).
 
 The single pins that the chip connects between copies or to its clock and
-reset trees are at these places on run 43:
+reset trees are at these places on run 50:
 
 =================  =====  =========
 Pin                Edge   y (um)
 =================  =====  =========
-clk                West   896.28
-rst_n              West   1,050.00
-ring_clk           West   672.00
-ring_rst_n         West   674.52
-ring_in_data       West   669.48
-ring_in_frame      West   666.96
-ring_out_data      East   472.92
-ring_out_frame     East   480.48
+clk                West   1,097.88
+rst_n              West   1,198.68
+ring_clk           West   1,196.16
+ring_rst_n         West   1,251.60
+ring_in_data       West   1,223.88
+ring_in_frame      West   1,261.68
+ring_out_data      East   1,259.16
+ring_out_frame     East   1,261.68
 =================  =====  =========
 
 Pass-through
@@ -95,11 +98,11 @@ the south edge and leaves on the north edge at the same x, in the order data
 x of every bit and its layer are listed in ``doc/pass_through_pins.csv``,
 which the flow writes from the routed DEF and checks for the same x on both
 edges. Bit 0 (``pt_in_data[0]`` and ``pt_out_data[0]``) is at x = 1,099.68 um
-and tag 14 at x = 1,359.84 um (run 43).
+and tag 14 at x = 1,359.84 um (run 50).
 
 Each bit has exactly one register stage and no logic. The 272 registers
 have no reset and no clock gate, so a reset of one slice never stops the bus
-for the others. They are fenced into a band at mid-height, which on run 43
+for the others. They are fenced into a band at mid-height, which on run 50
 spans x = 1,089.58 to 1,369.94 um and y = 1,018.71 to 1,132.11 um
 (113.4 um). Each bit runs from its south pin through a port buffer, up
 about 1 mm to its register, and about 1 mm on through another port buffer
@@ -120,7 +123,7 @@ Routing layers
 
 Signals use Metal1 to Metal5, and Metal1 only to enter a cell pin. The supply
 uses Metal1 rails, Metal5 straps over the memories and the TopMetal1 straps.
-On run 43 no wire, via, special shape or pin of the block is on TopMetal2.
+On run 50 no wire, via, special shape or pin of the block is on TopMetal2.
 
 ==========  =========  ==========================================  ==================
 Layer       Direction  Use in the block                            For the chip
@@ -148,12 +151,12 @@ Item                 Value                                        Source
 ===================  ===========================================  ==================
 Width                2.2 um                                       flow settings
 Pitch of one net     75.6 um                                      flow settings
-VSS to next VDD      37.8 um                                      run 43
+VSS to next VDD      37.8 um                                      run 50
 Offset               13.6 um from the core's west edge to the     flow settings
                      centre of the first strap (VSS, x = 33.76)
-VSS straps           37, centres x = 33.76 to 2,755.36 um         run 43
-VDD straps           36, centres x = 71.56 to 2,717.56 um         run 43
-Length               y = 22.46 to 2,128.36 um, some straps from   run 43
+VSS straps           37, centres x = 33.76 to 2,755.36 um         run 50
+VDD straps           36, centres x = 71.56 to 2,717.56 um         run 50
+Length               y = 22.46 to 2,128.36 um, some straps from   run 50
                      22.05 or to 2,128.77
 ===================  ===========================================  ==================
 
@@ -162,8 +165,8 @@ Each memory's array supply (``VDDARRAY!``) is tied to VDD inside the block.
 IR drop
 -------
 
-The block's limit is 3% of the supply a rail. Run 43 measured a static drop
-of 0.54% (6.45 mV) on VDD and 0.41% (4.87 mV) on VSS, at the run's workload
+The block's limit is 3% of the supply a rail. Run 50 measured a static drop
+of 0.51% (6.12 mV) on VDD and 0.41% (4.95 mV) on VSS, at the run's workload
 power (see Power below). No feed points were given, so the sign-off held
 every TopMetal1 strap of a net at the supply over its whole length (36 VDD
 and 37 VSS pin shapes) and solved from there down to the rails and the
@@ -192,11 +195,11 @@ All four copies must take the same ``ring_clk``, because each ring hop is
 timed on it. Copies joined by the pass-through must take the same ``clk``.
 
 The chip should see each ``clk`` pin as a clock sink with the block's own
-insertion delay. On run 43 the mean clock arrival at the registers was
-2.00 ns at the slow corner and 0.89 ns at the fast corner for ``clk``, and
-1.03 ns and 0.44 ns for ``ring_clk``. The spread between the 716 ``clk``
-registers that serve ports was 0.090 ns at the slow corner, and 0.022 ns
-between the 43 such ``ring_clk`` registers.
+insertion delay. On run 50 the mean clock arrival at the registers was
+2.13 ns at the slow corner and 0.90 ns at the fast corner for ``clk``, and
+0.88 ns and 0.42 ns for ``ring_clk``. The spread between the 716 ``clk``
+registers that serve ports was 0.125 ns at the slow corner, and 0.013 ns
+between the 42 such ``ring_clk`` registers.
 
 Resets and first commit
 -----------------------
@@ -277,8 +280,8 @@ constant in each mode and have no budget.
 The budgets hold each copy on its own. Where ``pt_out`` or ``ring_out`` of
 one copy drives the next copy directly, both copies' internal delays and the
 wire share one period, so the chip must time that path with the Liberty
-views. With these budgets, run 43 met setup with +0.989 ns in the functional
-mode and +2.135 ns in shift at the slow corner, and hold with +0.076 ns at
+views. With these budgets, run 50 met setup with +1.134 ns in the functional
+mode and +2.118 ns in shift at the slow corner, and hold with +0.073 ns at
 the fast corner.
 
 Scan
@@ -291,23 +294,23 @@ reach the registers directly. Both clocks shift at 25 MHz.
 
 The chains are stitched in the layout, in snake order over bands of the
 first placement. The lengths below are from the scan chain order view of
-run 43, which the flow traces through the nets and checks against the
+run 50, which the flow traces through the nets and checks against the
 stitching. The spare flops are added after stitching and are on no chain.
 
 =====  ========  ======  ============  =============
 Chain  Clock     Flops   scan_in pin   scan_out pin
 =====  ========  ======  ============  =============
-0      clk       2,234   scan_in[0]    scan_out[0]
-1      clk       2,234   scan_in[1]    scan_out[1]
-2      clk       2,234   scan_in[2]    scan_out[2]
-3      clk       2,234   scan_in[3]    scan_out[3]
-4      clk       2,234   scan_in[4]    scan_out[4]
-5      clk       2,234   scan_in[5]    scan_out[5]
-6      clk       2,233   scan_in[6]    scan_out[6]
+0      clk       2,280   scan_in[0]    scan_out[0]
+1      clk       2,279   scan_in[1]    scan_out[1]
+2      clk       2,279   scan_in[2]    scan_out[2]
+3      clk       2,279   scan_in[3]    scan_out[3]
+4      clk       2,279   scan_in[4]    scan_out[4]
+5      clk       2,279   scan_in[5]    scan_out[5]
+6      clk       2,279   scan_in[6]    scan_out[6]
 7      ring_clk  256     scan_in[7]    scan_out[7]
 =====  ========  ======  ============  =============
 
-The 15,893 flops are every register of the synthesis. The ``scan_in`` pins
+The 16,210 flops are every register of the synthesis. The ``scan_in`` pins
 are on the west edge and the ``scan_out`` pins on the east edge, so a chain
 can be joined to the same chain of the next copy. Chain 7 must only be
 joined to another chain on ``ring_clk``.
@@ -315,10 +318,10 @@ joined to another chain on ``ring_clk``.
 Power
 -----
 
-Run 43 gives 97.3 mW for one slice on the workload bench run, which feeds
+Run 50 gives 97.6 mW for one slice on the workload bench run, which feeds
 samples at the full rate. It is taken at the typical corner, from the
 activity of the routed netlist simulated without cell delays, so glitch
-power is left out. Four copies on the same load take about 389 mW. Both
+power is left out. Four copies on the same load take about 390 mW. Both
 figures are estimates (see Caveats).
 
 Spare cells
@@ -376,8 +379,8 @@ characterized there.
 ---------------
 
 Version 2.0 has the function, ports, memories, clocks and modes of release
-1.1 with 25.8% less cell area (run 43), in a die that is 290.40 um narrower
-and 223.02 um lower. We compared run 43's layout and views with release
+1.1 with 24.3% less cell area (run 50), in a die that is 290.40 um narrower
+and 223.02 um lower. We compared run 50's layout and views with release
 1.1's, whose ECO DEF from the release run 32 was rebuilt by run 45 with the
 same SHA-256 (a97445c739ea). The comparison is part of
 ``make integration-figures`` and is listed in the integration figures
@@ -396,14 +399,14 @@ Abstract LEF               size 2,797.92 x 2,150.82 um against 3,088.32 x 2,373.
                            the same x, and every west and east pin moved, in a new order
                            along its edge
 GDS                        a new layout                                                    take again
-Netlist                    a new synthesis of the merged units, 15,893 registers           take again
+Netlist                    a new synthesis of the merged units, 16,210 registers           take again
                            against 21,763, with new instance names
-Liberty, slow and fast     the shortest ``clk`` period at the slow corner is 7.769 ns      take again
+Liberty, slow and fast     the shortest ``clk`` period at the slow corner is 7.654 ns      take again
                            against 8.30 ns
 SPEF, slow and fast        a new extraction                                                take again
 SDC, func and shift        the same constraints, so the same budgets, but each port        take again
                            delay names a register of the new netlist as its reference
-Scan chain order           eight chains on the same pins and clocks, of 2,234, 2,233 and   take again
+Scan chain order           eight chains on the same pins and clocks, of 2,280, 2,279 and   take again
                            256 flops against 3,072, 3,073 and 257, with new flop names
 Pass-through pin order     equal, the same order at the same x from the origin             keep
 =========================  ==============================================================  ===========
@@ -424,9 +427,11 @@ The chip must redo these parts of its floorplan and test:
   must cross the block within that range, and their vias follow the
   straps of each copy at the new pitch.
 * The side pins. The ring, stream, scan, clock and reset pins on the west
-  and east edges all moved along their edge (``clk`` by 317.52 um down,
-  ``ring_out_*`` by 501.48 um down), so their routes and the ring hops
-  between copies are laid again from the new LEF.
+  and east edges all moved along their edge (on run 50, ``clk`` by
+  115.92 um down and ``ring_out_data`` by 284.76 um up). Their positions
+  follow the netlist, so they are taken from the hand-off LEF of the final
+  run, and their routes and the ring hops between copies are laid again
+  from it.
 * The scan chain order, which the chip's test insertion takes from the new
   view.
 * The timing at the top, with the new Liberty and SPEF views, including the
@@ -450,13 +455,15 @@ vectors, and these are release 1.1's. Release 1.1 kept its bench changes as
 a patch on the 1.0 sources, so a plain comparison with commit bd71cf7 lists
 seven of the twelve runs as changed or new. With that patch applied, the
 bench and all twelve runs' vectors of bd71cf7 are byte for byte those of
-version 2.0. Run 43 passed all twelve runs on the RTL, and on the
+version 2.0. Run 50 passed all twelve runs on the RTL, and on the
 synthesized and the final netlists, and proved the final netlist equal to
-the RTL at all but 14 of 50,344 compare points (see Caveats). One
-difference is known and is not exercised. When the lane writer's final flush finds its
-queue full, version 2.0 waits for room where release 1.1 dropped the last
-part word (the specification's RTL freeze section). No run of the bench or
-the unit testbenches reaches that case in either release.
+the RTL at all but 13 of 51,295 compare points (see Caveats). One
+difference is known, and the bench does not exercise it. When the lane
+writer's final flush finds its queue full, version 2.0 waits for room where
+release 1.1 dropped the last part word (the specification's RTL freeze
+section). No run of the bench reaches that case in either release, and the
+writer's unit testbench reaches it only with streams of its own (see Errata
+of releases 1.0 and 1.1).
 
 Release 1.1
 -----------
@@ -474,7 +481,28 @@ at the fast corner was +0.096 ns (run 31).
 Errata of releases 1.0 and 1.1
 ------------------------------
 
-ERRATA TEXT PENDING.
+Releases 1.0 and 1.1 can drop the last part word of a refinement stream in
+the lane buffer. At the end of a band's SigProp or MagRef stream the writer
+flushes the 1 to 3 bytes that do not fill a whole buffer word. If that
+front's write queue holds two words at that moment, the flush is skipped
+instead of waiting for room. This happens when port A has been alternating
+between the two fronts' words in the cycles before. For SigProp the
+downward front must also have finished by then, and for MagRef the MagRef
+stream must not have stopped where the fronts met. The bytes lost are the
+band's last 1 to 3 SigProp bytes, which end the SigProp part of the last
+coded block's refinement segment, or the last 1 to 3 MagRef bytes produced,
+which start that block's MagRef part. Lengths, totals and fit flags stay
+correct, so a two-pass candidate (SigProp) or a three-pass candidate
+(MagRef) is sent with those bytes left over from the buffer's earlier
+contents. The cleanup pass is never affected.
+
+The case needs both fronts' streams near four bytes a cycle at the end of
+the band. The writer's unit testbench reaches it in its bands
+``flush-full``, which fail on the writers of releases 1.0 and 1.1, but no
+lane band with real coded blocks did in about 400 tried on either release.
+We do not expect it in use, though this is not proven. Version 2.0 waits for
+room, and a chip that needs the refinement passes bit-exact in every case
+should take 2.0.
 
 Caveats
 -------
@@ -483,9 +511,9 @@ The kit gives each memory an abstract LEF, a GDS layout, a CDL netlist, a
 Verilog model, a datasheet and Liberty views at the slow, typical and fast
 corners. Some figures rest on only part of that.
 
-* The power (97.3 mW, run 43) uses the typical corner alone, with the
+* The power (97.6 mW, run 50) uses the typical corner alone, with the
   memories' typical Liberty, and leaves out glitches. It is an estimate.
-* The static drop (0.54% on VDD, run 43) is taken at that power and follows
+* The static drop (0.51% on VDD, run 50) is taken at that power and follows
   the current only to the memories' supply pins of their abstract view. It
   is an estimate.
 * The kit has one nominal set of extraction rules. The slow and fast SPEF
@@ -493,12 +521,13 @@ corners. Some figures rest on only part of that.
   and keep the nominal resistance, and the Liberty views are timed on them.
 * DRC and LVS treat the memories as black boxes. Their pins are compared and
   the spacing and shorts to their metal are checked, but not their inside.
-* The DRC of run 43 ran 590 main rules of the kit's KLayout deck. The
+* The DRC of run 50 ran 590 main rules of the kit's KLayout deck. The
   block has over 10,000 cells, so the extra rules were left out as in a
   release, and the density rules were not run.
-* The proof that the final netlist equals the RTL leaves 14 of its 50,344
-  compare points, all in the output unit's byte counts, to 20,000 random
-  cycles (run 43).
+* The proof that the final netlist equals the RTL leaves 13 of its 51,295
+  compare points to 20,000 random cycles (run 50). They are bits of the
+  output unit's ``payload_bytes`` (ten) and ``magref_front``, of lane 0's
+  ``p_magref_count`` and of rate control's ``above_bits``.
 
 Not checked:
 
@@ -516,6 +545,11 @@ Not checked:
   were compared with them only through the shortest period.
 * The share of the pass-through wiring that stays on Metal4 was measured
   on release 1.0 before its spare cells and not on version 2.0.
+* The lifting's tolerance of the store's refusals of port 3 is shown by
+  simulation and a search of input gap patterns, and is not proved for
+  every input (design review, findings 53 and 54).
+* In its worst case the lane writer's MEL staging store ends exactly full
+  (design review, finding 56).
 
-Run 43 gave SIGNOFF PASS on its 29 checks, and the project's own checks
+Run 50 gave SIGNOFF PASS on its 29 checks, and the project's own checks
 passed in the same run.
