@@ -822,8 +822,13 @@ missed their targets, and the lifting (3,011 flops) and the small units
 (1,259) beat theirs. The writer keeps its per-block length tables, which
 the output unit reads after the band, and the MEL staging store, and the
 store keeps eight entries in each bank's write queue, because the
-testbench fills them to eight. The area breakdown of the 2.0 layout is in
-``doc/area_breakdown.rst``.
+testbench fills them to eight. The area breakdown of the frozen RTL's
+layout is in ``doc/area_breakdown.rst``.
+
+The changes after the freeze (see RTL freeze) add 317 flops for the port-3
+flow control, so the slice has 16,210 flops and 1,693,985 um2 of
+synthesized cells, and its layout at the same outline ends with 2,031,257
+um2 of cells at 53.7% (run 50), 24.3% under release 1.1.
 
 Release 1.1 for comparison
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
