@@ -43,6 +43,7 @@ module tb_ring #(
   logic ring_rst_n = 1'b0;
   logic clk_reset_n;
   logic ring_reset_n;
+  logic ring_reset_seen = 1'b0;
 
   hte_reset_sync u_clk_reset (
     .clk         (clk),
@@ -217,7 +218,12 @@ module tb_ring #(
     end
 
     // output side
-    if (ring_reset_n && !ring_out_frame && ring_out_data) begin
+    // The synchronized reset holds random values until the first reset reaches it, so the check
+    // waits for that reset.
+    if (!ring_reset_n) begin
+      ring_reset_seen = 1'b1;
+    end
+    if (ring_reset_seen && ring_reset_n && !ring_out_frame && ring_out_data) begin
       fail("ring_out_data high outside a frame");
     end
     if (!ring_reset_n) begin

@@ -218,5 +218,3 @@ Known weaknesses:
   to spare).
 * Nothing checks that `LANES` stays within one to three; at four the lane
   field of LAST still fits, beyond that it would overflow silently.
-* The ring unit testbench's check of `ring_out_data` outside a frame fires
-  before the resets on some seeds (5 and 6), so those seeds are not used.
