@@ -49,3 +49,5 @@ run,rtl,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 48,each unit's change on its own branch (writer; coder; store and lanes' queue; lifting; output and ring and input and rate): sign-off of design and bench and coverage and mutants; all passed (mutants at or above 26 of 30),sign-off (partial),,,,,,,,runs/36_area_recovery.rst
 49,post-freeze 2.0 RTL (port-3 flow control of the store's bank queues; ring LAST sized by LANES) at the frozen outline with the same scripts,eco,1.04,0.000,0.07,1 track on 1 edge,0,2031203,53.7,runs/49_post_freeze.rst
 50,post-freeze 2.0 RTL at 8c67ae4: make signoff --record on the run 49 layout: SIGNOFF PASS,sign-off,1.134,0.000,0.073,1 track on 1 edge,0,2031257,53.7,runs/49_post_freeze.rst
+51,CI: .ci/run on a clean clone of 8522828 (the post-freeze RTL with its tests): passed in 15 min 29 s,place,,,,,,,,runs/52_release_2_0.rst
+52,release 2.0 at b47c041: make signoff --release from a clean clone (synthesis to sign-off; DEF equal to run 50's by SHA-256) and make handoff: SIGNOFF PASS with the release bars,sign-off,1.134,0.000,0.073,1 track on 1 edge,0,2031257,53.7,runs/52_release_2_0.rst
