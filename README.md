@@ -13,60 +13,60 @@ register stage.
 
 This line is version 2.0, the area-recovered slice: the function of
 release 1.1 bit for bit, with the same ports, pin edges and order, memories,
-clocks, modes and targets, in fewer cells and a smaller outline. Its RTL is
-frozen (commit a0531e4) and its outline fixed at 2,797.92 x 2,150.82 um from
-the first routed pass. Its first whole sign-off run, **run 43 at commit
-2e05398, gave SIGNOFF PASS** with the project's own checks passing
-(`runs/36_area_recovery.rst`). Version 2.0 is not released yet: closure
-under the release bars and the hand-off come next. Its configuration is
-`signoff/hte_slice_2.toml` (`hte_slice-2.0`).
+clocks, modes and targets, in 24.3% less cell area and a smaller outline
+(2,797.92 x 2,150.82 um). **Release 2.0 is commit b47c041.** Its release run,
+run 52 from a clean clone, gave **SIGNOFF PASS with the release bars**, with
+the project's own checks passing (`runs/52_release_2_0.rst`). Its
+configuration is `signoff/hte_slice_2.toml` (`hte_slice-2.0`).
 
 ## Releases
 
-Releases 1.0 and 1.1 are signed off and handed over. Each is rebuilt and
-signed off from its own commit, in a clone under `build/`:
+Every release is signed off and handed over, and each is rebuilt and signed
+off from its own commit, in a clone under `build/`:
 
 | Release | Commit | Command | Record |
 |---|---|---|---|
 | 1.0 | 4435315 | `make release-1.0` | `runs/26_release.rst` (run 26) |
 | 1.1 | bd71cf7 | `make release-1.1` | `runs/32_release_1_1.rst` (run 32) |
+| 2.0 | b47c041 | `make release-2.0`, or `make signoff` on main | `runs/52_release_2_0.rst` (run 52) |
 
 `RELEASE_FLAGS=--release` applies the release bars. Release 1.1 is a
 functional ECO on the 1.0 layout, so its target builds the 1.0 database first.
+Releases 1.0 and 1.1 have an erratum in the lane writer that 2.0 fixes (see
+Status).
 
 ## Targets and results
 
-Version 2.0 figures are from the whole sign-off run 43 at commit
-2e05398 unless a row names another source; the release 1.1 column is
-its release run 32 at bd71cf7.
+The 2.0 column is the release run 52 at b47c041; the 1.1 column is its
+release run 32 at bd71cf7.
 
 | Target | Limit | 2.0 | 1.1 |
 |---|---|---|---|
-| Standard-cell area (`cell_area_um2`) | 2,150,000 um2 | 1,992,728 um2 (25.8% under 1.1) | 2,684,230 um2 |
-| Die area (`die_area_um2`) | 6,320,000 um2 | 2,797.92 x 2,150.82 um, 6,017,822 um2 | 3,088.32 x 2,373.84 um, 7,331,180 um2 |
-| Utilization at 1.3:1 | 53% | 53.06% | 53.2% |
-| Setup, `clk` at 8.695 ns, slow corner with OCV | 0 ns | +0.989 ns (func), +2.135 ns (shift) | +0.535 ns, +1.49 ns |
-| Hold, fast corner | 0 ns | +0.076 ns | +0.096 ns |
+| Standard-cell area (`cell_area_um2`) | 2,147,384 um2 (20% under 1.1) | 2,031,257 um2 (24.3% under 1.1) | 2,684,230 um2 |
+| Die area (`die_area_um2`) | 6,017,700 to 6,017,950 um2 (the frozen outline) | 2,797.92 x 2,150.82 um, 6,017,822 um2 | 3,088.32 x 2,373.84 um, 7,331,180 um2 |
+| Utilization at 1.3:1 | 53% | 53.7% | 53.2% |
+| Setup, `clk` at 8.695 ns, slow corner with OCV | 0 ns | +1.134 ns (func), +2.118 ns (shift) | +0.535 ns, +1.49 ns |
+| Hold, fast corner | 0 ns | +0.073 ns | +0.096 ns |
 | Ring clock, 25 ns | met | met | met |
 | Sustained input | 2,048 cycles a band | 2,048 | 2,048 |
 | Input stall in the workload | 0 cycles | 0 | 0 |
 | Workload bands, 16 at 1,536 bytes (3 bits a sample) | none empty | 16 coded, 0 empty, 0 overruns | 16 coded, 0 empty |
 | Bands sent empty, bench run `estimate` | 0 | 0 | 0 |
-| Packer loop in one cycle, no exception | single cycle | +1.102 ns (`make check-route`) | +1.274 ns |
-| Memory-input hold | 0.22 ns margin (0.18 in 1.1) | +0.229 ns at the fast corner | +0.220 ns |
+| Packer loop in one cycle, no exception | single cycle | +1.206 ns | +1.274 ns |
+| Memory-input hold | 0.22 ns margin (0.18 in 1.1) | +0.257 ns at the fast corner | +0.220 ns |
 | Output bit-exact against the model | every word | every word of the twelve bench runs, RTL and netlists | same |
-| Static IR drop | 3% a rail | 0.54% (6.5 mV) | 0.61% |
-| Cells | 220,000 | 114,291 synthesized, 127,736 placed | 149,714 synthesized |
-| Registers | | 15,893 | 21,763 |
+| Static IR drop | 3% a rail | 0.51% (6.1 mV) | 0.61% |
+| Cells | 220,000 | 116,940 synthesized, 130,121 placed | 149,714 synthesized |
+| Registers | | 16,210 | 21,763 |
 | Mutants caught | 85% of all, 70% of control | 26 of 30, 18 of 20 control | 27 of 30, 19 of 20 |
 | Line and branch coverage | 90% | 98.8% of lines, 98.0% of branches | 98.9%, 97.9% |
 | DRC, LVS, antennas, routing | none | none | none |
-| Power on the workload | | 97.3 mW (typical corner, estimate) | 128.1 mW |
+| Power on the workload | | 97.6 mW (typical corner, estimate) | 128.1 mW |
 
-The cell-area goal of 2,150,000 um2 is 19.9% under release 1.1's 2,684,230;
-20% would be 2,147,384, which 2.0 also meets (design review finding 50).
 The slice is one level, so the sign-off's timing is already flat. The
-sign-off commands and figures of each run are in `runs/`, and the
+worst functional path is the output unit's running sum of segment lengths;
+in the shift mode the reset from its port binds (`runs/52_release_2_0.rst`).
+The sign-off commands and figures of each run are in `runs/`, and the
 specification gives the cells of each unit.
 
 ## Layout of the repository
@@ -100,8 +100,8 @@ It runs three branches side by side: the sign-off's lock, design, bench,
 coverage and mutant checks; the unit testbenches and the model's tests; and
 the flow through placement, the equivalence of the placed netlist with the
 RTL, the sign-off's early check on the placed design and the floorplan check.
-`.ci/run` installs what it needs and calls it (run 44: about 9 minutes from
-a clean clone of d33a65b).
+`.ci/run` installs what it needs and calls it (run 51: 15 minutes 29
+seconds from a clean clone of 8522828).
 
 Other targets of the Makefile, each stage redone only when the content of
 what it reads changes:
@@ -119,13 +119,16 @@ what it reads changes:
 | `handoff` | the views and the sign-off report in `build/handoff/`, with a manifest |
 | `picture` | `doc/layout.png` |
 | `equiv` | equivalence of the placed netlist with the RTL |
+| `equiv-final` | the same for the final netlist (outside CI; no answer within an hour on one thread) |
 | `early` | the sign-off's constraint checks on the placed DEF |
 | `check-floorplan` | the placed design against the floorplan targets |
 | `check-route` | the final layout against the floorplan targets, with the outline that its area needs, the packer loop and memory-input hold |
 | `scan-check` | a shift through every scan chain of the final netlist |
 | `xcheck` | four-state simulation from reset, no control output unknown |
 | `signoff` | the ECO, the views, the own checks above and the whole sign-off (`SIGNOFF_FLAGS=--record` or `--release`) |
-| `release-1.0`, `release-1.1` | a release rebuilt and signed off from its own commit |
+| `release-1.0`, `release-1.1`, `release-2.0` | a release rebuilt and signed off from its own commit |
+| `integration-figures` | `doc/integration_figures.rst`, the pins, straps, keep-outs and chains of the final layout, against release 1.1's |
+| `formal` | the proofs of mutants 5 and 108 (about 11 minutes, outside CI) |
 | `bench` | the top-level testbench runs |
 | `units` | the unit testbenches, with a test of two slices on one ring |
 | `elaborate-lanes` | the slice elaborated with one and three lanes, with no warning that two lanes lack |
@@ -140,8 +143,12 @@ netlist, the SDC of the `func` and `shift` modes, the scan chain order and the
 pass-through pin order (`doc/pass_through_pins.csv`). `make handoff` gathers
 them with the sign-off report of the same run into `build/handoff/`, whose
 `MANIFEST.csv` gives each file's size, SHA-256 and the target that built it.
-The integration notes (`doc/integration.rst`) say how the chip uses them;
-their measured positions are still those of release 1.x.
+The integration notes (`doc/integration.rst`) say how the chip uses them,
+with what changed against release 1.1 and the errata of 1.0 and 1.1. Their
+positions come from `make integration-figures` (`doc/integration_figures.rst`,
+written by `flow/integration_figures.py` from the final DEF, abstract LEF and
+scan chain order) on run 50's layout, which the release run repeated byte
+for byte.
 
 ## Status
 
@@ -157,7 +164,10 @@ writer's MEL limit is stated at 60 bytes with its 54-byte bound, and the
 writer's final-flush case has a unit test. The post-freeze changes were
 reviewed again (findings 53 to 56). Mutants 5 and 108 are proved to change
 no output (`make formal`). Run 50 at commit 8c67ae4, the whole sign-off of
-the post-freeze layout, gave SIGNOFF PASS (`runs/49_post_freeze.rst`).
+the post-freeze layout, gave SIGNOFF PASS (`runs/49_post_freeze.rst`), and
+the release run 52 at b47c041 repeated it from a clean clone with the
+release bars, with the hand-off measured on the same layout. Nothing of the
+release is open; the weaknesses below stay listed.
 
 Errata of releases 1.0 and 1.1 (fixed in 2.0):
 
