@@ -882,7 +882,18 @@ here with it.
        store or the lifting can overflow. The twelve bench runs give the
        same figures. 317 more flops.
      - Design review finding 47; store unit case ``deep_pressure`` and
-       lifting unit case ``room_holds``.
+       lifting unit case ``room_holds``, and the formal proof of the room
+       limit (``tests/test_store_room.py``), which fails at a limit of
+       seven.
+   * - 40a6d51
+     - No RTL change. The specification states the lane writer's MEL limit
+       as the RTL's 60 bytes a block, with the 54-byte bound of a 128x8
+       block and the worst case of the stop, in which eight bytes fill the
+       staging store's last two words.
+     - The specification said 64 bytes where the RTL stops at 60. Model test
+       ``test_mel_bound`` and writer unit cases ``mel-limit`` and
+       ``mel-stop``. A copy that stops at 14 words failed ``mel-limit``, and
+       one that stops at 16 failed both.
    * - 8f5f6cc
      - Simulation only: the lifting's assertion ``ring_row_read`` checks
        every level-2/3 ring read against the row its job needs. The
