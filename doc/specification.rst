@@ -890,10 +890,11 @@ here with it.
        as the RTL's 60 bytes a block, with the 54-byte bound of a 128x8
        block and the worst case of the stop, in which eight bytes fill the
        staging store's last two words.
-     - The specification said 64 bytes where the RTL stops at 60. Model test
-       ``test_mel_bound`` and writer unit cases ``mel-limit`` and
-       ``mel-stop``. A copy that stops at 14 words failed ``mel-limit``, and
-       one that stops at 16 failed both.
+     - The specification said 64 bytes where the RTL stops at 60. The
+       model's search of the bound (``tests/test_mel_bound.py``) and the
+       writer unit cases ``mel-limit`` and ``mel-stop``. A copy that stops
+       at 14 words failed ``mel-limit``, and one that stops at 16 failed
+       both.
    * - 8f5f6cc
      - Simulation only: the lifting's assertion ``ring_row_read`` checks
        every level-2/3 ring read against the row its job needs. The
