@@ -12,7 +12,8 @@ register stage.
 <img src="doc/layout.png" alt="hte_slice layout, cells coloured by unit" width="800">
 
 This line is version 2.0, the area-recovered slice: the function of
-release 1.1 bit for bit, with the same ports, pin edges and order, memories,
+release 1.1 bit for bit, but for one erratum of 1.1 that it fixes (see
+Status), with the same ports, pin edges and order, memories,
 clocks, modes and targets, in 24.3% less cell area and a smaller outline
 (2,797.92 x 2,150.82 um). **Release 2.0 is commit b47c041.** Its release run,
 run 52 from a clean clone, gave **SIGNOFF PASS with the release bars**, with
