@@ -708,11 +708,13 @@ Size
 
 Version 2.0 has the function of release 1.1 bit for bit, with the same
 ports, memories, clocks and modes, and at least 20% less standard-cell area
-after layout: at most 2,150,000 um2 against 2,684,230 in release 1.1, in a
-die of at most 6,320,000 um2 at 53% utilization and 1.3:1. The planned size
-is about 110,000 cells, and the specification's limit is twice that, 220,000.
-The table gives each unit from a synthesis that keeps the units' borders
-(``make unit-sizes``). Each lane row is one lane, and the slice holds two.
+after layout: at most 2,147,384 um2 against 2,684,230 in release 1.1, in a
+die of at most 6,320,000 um2 at 53% utilization and 1.3:1, which the RTL
+freeze then fixed at 6,017,822 um2. The planned size is about 110,000
+cells, and the specification's limit is twice that, 220,000. The table
+gives each unit of the released RTL, with the post-freeze changes, from a
+synthesis that keeps the units' borders (``make unit-sizes``). Each lane
+row is one lane, and the slice holds two.
 
 .. include:: unit_sizes.rst
 
