@@ -195,18 +195,22 @@ elaborate-lanes:
 	done; \
 	exit $$failed
 
-# CI runs its three branches side by side: sign-off's RTL checks, the unit testbenches with the
-# model tests, and the flow through placement with its checks.
-.PHONY: ci-signoff ci-tests ci-flow
+# CI runs its four branches side by side: sign-off's RTL checks, the unit testbenches, the model
+# tests and proofs, and the flow through placement with its checks.
+.PHONY: ci-signoff ci-tests ci-units ci-pytest ci-flow
 ci:
-	$(MAKE) -j 3 --output-sync=target ci-signoff ci-tests ci-flow
+	$(MAKE) -j 4 --output-sync=target ci-signoff ci-units ci-pytest ci-flow
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 6
 
-ci-tests:
+ci-tests: ci-units ci-pytest
+
+ci-units:
 	$(MAKE) units
 	$(MAKE) elaborate-lanes
+
+ci-pytest:
 	python3 -m pytest -q tests
 
 ci-flow:

@@ -97,10 +97,11 @@ The test command is:
 
     make ci
 
-It runs three branches side by side: the sign-off's lock, design, bench,
-coverage and mutant checks; the unit testbenches and the model's tests; and
-the flow through placement, the equivalence of the placed netlist with the
-RTL, the sign-off's early check on the placed design and the floorplan check.
+It runs four branches side by side: the sign-off's lock, design, bench,
+coverage and mutant checks; the unit testbenches with the elaboration at one
+and three lanes; the model's tests with the queue proofs; and the flow
+through placement, the equivalence of the placed netlist with the RTL, the
+sign-off's early check on the placed design and the floorplan check.
 `.ci/run` installs what it needs and calls it (run 51: 15 minutes 29
 seconds from a clean clone of 8522828).
 
