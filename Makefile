@@ -111,7 +111,7 @@ equiv: $(FLOW)/$(DESIGN).place.v
 	  --clock clk --clock ring_clk --reset rst_n --reset ring_rst_n $(RTL)
 
 # the same proof on the final netlist, which the sign-off compares with the RTL (outside CI)
-# On one thread it gave no answer within an hour, so give it the default threads or more budget.
+# It gave no answer on the release's netlist within an hour on one thread, nor within 3,000 s on eight.
 EQUIV_THREADS ?= 8
 .PHONY: equiv-final
 equiv-final: $(VIEW_DIR)/$(DESIGN).v

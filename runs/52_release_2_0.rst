@@ -131,7 +131,10 @@ Not run or not settled
 * The comparison of the final netlist with the RTL rests on 20,000 random
   cycles for 13 of its 51,295 compare points. The equivalence checker proved
   the output unit and rate control equal register by register in a
-  synthesis that keeps their borders, but gave no answer on the flat netlist.
+  synthesis that keeps their borders, but gave no answer on the flat
+  netlist: ``make equiv-final`` on the release's final netlist used up its
+  3,000 s on eight threads (run 53) after an hour on one thread had not
+  decided either.
 * The DRC ran the kit's 590 main rules without the extra rules, as a
   release of this size does, and without the density rules.
 * Power (97.6 mW) and the static drop (0.51%) rest on the memories' typical

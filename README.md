@@ -121,7 +121,7 @@ what it reads changes:
 | `handoff` | the views and the sign-off report in `build/handoff/`, with a manifest |
 | `picture` | `doc/layout.png` |
 | `equiv` | equivalence of the placed netlist with the RTL |
-| `equiv-final` | the same for the final netlist (outside CI; no answer within an hour on one thread) |
+| `equiv-final` | the same for the final netlist (outside CI; no answer within an hour on one thread, nor in 50 minutes on eight) |
 | `early` | the sign-off's constraint checks on the placed DEF |
 | `check-floorplan` | the placed design against the floorplan targets |
 | `check-route` | the final layout against the floorplan targets, with the outline that its area needs, the packer loop and memory-input hold |
@@ -221,7 +221,8 @@ Known weaknesses:
   points (the output unit's byte counts, a refinement count and two of rate
   control's) to random runs. The equivalence checker proved the output unit
   and rate control equal register by register from a synthesis that keeps
-  their borders, but gave no answer on the flat netlist within an hour.
+  their borders, but gave no answer on the flat netlist, within an hour on
+  one thread or in 50 minutes on eight (run 53).
 * Power and the static drop rest on the memories' typical and abstract
   views, so both are estimates, and the DRC ran without the kit's extra and
   density rules.
