@@ -117,6 +117,16 @@ The layout picture is ``doc/layout.png``. The integration notes and the
 integration figures were measured on run 50's layout, whose DEF, LEF and
 scan chain order the release run repeated byte for byte.
 
+Continuous integration
+----------------------
+
+``.ci/run`` passed from clean clones in 15 minutes 29 seconds at 8522828
+(run 51) and in 22 minutes 21 seconds at f9d0e4a (run 54), the second while
+the equivalence run of the final netlist took eight threads beside it. The
+unit testbenches and the model tests, which now include the queue proofs,
+ran one after the other on the critical branch, so they became branches of
+their own, and CI then passed in 11 minutes 11 seconds at 61540ac (run 55).
+
 Releases 1.0 and 1.1 from this tree
 -----------------------------------
 

@@ -53,3 +53,4 @@ run,rtl,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 52,release 2.0 at b47c041: make signoff --release from a clean clone (synthesis to sign-off; DEF equal to run 50's by SHA-256) and make handoff: SIGNOFF PASS with the release bars,sign-off,1.134,0.000,0.073,1 track on 1 edge,0,2031257,53.7,runs/52_release_2_0.rst
 53,make equiv-final on the release's final netlist (equal to run 50's) with 8 threads and a 3000 s budget: no answer (budget used up),sign-off (partial),,,,,,,,runs/52_release_2_0.rst
 54,CI: .ci/run on a clean clone of f9d0e4a beside run 53: passed in 22 min 21 s (over the 20-minute target; the unit testbenches and model tests ran one after the other),place,,,,,,,,runs/52_release_2_0.rst
+55,CI: .ci/run on a clean clone of 61540ac (unit testbenches and model tests as branches of their own): passed in 11 min 11 s,place,,,,,,,,runs/52_release_2_0.rst

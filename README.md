@@ -102,8 +102,8 @@ coverage and mutant checks; the unit testbenches with the elaboration at one
 and three lanes; the model's tests with the queue proofs; and the flow
 through placement, the equivalence of the placed netlist with the RTL, the
 sign-off's early check on the placed design and the floorplan check.
-`.ci/run` installs what it needs and calls it (run 51: 15 minutes 29
-seconds from a clean clone of 8522828).
+`.ci/run` installs what it needs and calls it (run 55: 11 minutes 11
+seconds from a clean clone of 61540ac).
 
 Other targets of the Makefile, each stage redone only when the content of
 what it reads changes:
