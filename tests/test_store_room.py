@@ -119,7 +119,7 @@ WINDOW_LIMITS = {16: 13, 64: 49}
 def refusal_proof(folder, task):
     """Runs one task of the refusal proof on a copy of the formal folder; returns sby's DONE line."""
     folder.mkdir()
-    for name in ("store_wait.sby", "store_wait_env.sv", "clock_gate_open.sv"):
+    for name in ("store_wait.sby", "store_room_env.sv", "clock_gate_open.sv"):
         shutil.copy(ROOT / "tests" / "formal" / name, folder / name)
     shutil.copy(ROOT / "rtl" / "hte_store_queue.sv", folder / "hte_store_queue.sv")
     config = (folder / "store_wait.sby").read_text().replace("../../rtl/hte_store_queue.sv", "hte_store_queue.sv")

@@ -1,5 +1,11 @@
-// Environment of one store bank queue for the proof of its room flag
-module store_room_env (
+// Environment of one store bank queue for the proofs of its room flag and of how long the flag
+// holds port 3 (the refusal limits are checked only with CHECK_REFUSALS set)
+module store_room_env #(
+  parameter bit CHECK_REFUSALS = 1'b0,
+  parameter int RUN_LIMIT = 7,
+  parameter int WINDOW = 16,
+  parameter int WINDOW_LIMIT = 13
+) (
   input logic       clk,
   input logic       reset_n,
   input logic [2:0] level1,
@@ -63,5 +69,37 @@ module store_room_env (
     .arriving   (arriving),
     .room       (room)
   );
+
+  // refusals of port 3, in a row and in the last WINDOW cycles
+  logic                           refused;
+  logic [7:0]                     run;
+  logic [WINDOW-1:0]              history;
+  logic [$clog2(WINDOW + 1)-1:0]  refusals;
+
+  assign refused = request && !room;
+
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      run <= '0;
+      history <= '0;
+    end else begin
+      run <= refused ? run + 8'(run != 8'hff) : 8'd0;
+      history <= {history[WINDOW-2:0], refused};
+    end
+  end
+
+  always_comb begin
+    refusals = '0;
+    for (int cycle = 0; cycle < WINDOW; cycle++) begin
+      refusals = refusals + $bits(refusals)'(history[cycle]);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_n && CHECK_REFUSALS) begin
+      assert (int'(run) <= RUN_LIMIT);
+      assert (int'(refusals) <= WINDOW_LIMIT);
+    end
+  end
 
 endmodule
