@@ -121,8 +121,23 @@ queue's room limit (six passes, seven fails) and bounds the refusals of port
 3 at 7 in a row, 13 in any 16 cycles and 49 in any 64, each bound one lower
 failing. The equivalence checker, run on the output unit and rate control
 from a synthesis that keeps their borders, proved their registers equal to
-the RTL one by one (620 and 134 pairs). On the flat final netlist it gave no
-answer within an hour, so the sign-off's 13 points on random cycles stand.
+the RTL one by one (620 and 134 pairs), and the refinement unit only from
+reset, not one to one, because of an RTL x. On the flat final netlist it gave
+no answer within an hour (run 57, and run 53 on eight threads), so the
+sign-off's 13 points on random cycles stand (``signoff/pending``).
+
+Branch checks and trial syntheses
+---------------------------------
+
+Each RTL change was checked on its own branch before the merge (run 56): the
+sign-off's design, bench, coverage and mutant checks passed on the ring
+branch at d24e20e and on the queue branch at 5358bfa, with coverage at 98.8%
+of lines and 98.0% of branches and 26 of 30 and 18 of 20 mutants caught, the
+same six survivors as before. The equivalence attempts on the compare points
+are run 57 (above). Run 58 synthesized the slice with one and three lanes
+(78,243 and 153,121 cells, estimated slack +0.04 and +0.02 ns; neither was
+placed) and the released RTL with the units' borders kept for the
+specification's unit table.
 
 Not run or not settled
 ----------------------

@@ -54,3 +54,6 @@ run,rtl,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 53,make equiv-final on the release's final netlist (equal to run 50's) with 8 threads and a 3000 s budget: no answer (budget used up),sign-off (partial),,,,,,,,runs/52_release_2_0.rst
 54,CI: .ci/run on a clean clone of f9d0e4a beside run 53: passed in 22 min 21 s (over the 20-minute target; the unit testbenches and model tests ran one after the other),place,,,,,,,,runs/52_release_2_0.rst
 55,CI: .ci/run on a clean clone of 61540ac (unit testbenches and model tests as branches of their own): passed in 11 min 11 s,place,,,,,,,,runs/52_release_2_0.rst
+56,post-freeze branches: sign-off of design and bench and coverage and mutants on the ring branch (d24e20e) and on the queue branch (5358bfa) and the mutant report on the formal branch: all passed (mutants 26 of 30 and 18 of 20; coverage 98.8% and 98.0%),sign-off (partial),,,,,,,,runs/49_post_freeze.rst
+57,the rtl check's random-cycle points with the equivalence checker: output unit (620 registers) and rate control (134) equal one to one in a synthesis that keeps their borders; refinement unit not one to one (an RTL x); flat netlist: no answer in an hour on one thread,sign-off (partial),,,,,,,,runs/49_post_freeze.rst
+58,synthesis of the slice with one and three lanes (78243 and 153121 cells; estimated slack 0.04 and 0.02 ns) and the unit-bordered synthesis of the released RTL (make unit-sizes),synth,,,,,,,,runs/49_post_freeze.rst
