@@ -7,14 +7,11 @@ tied to 1 (the mutant) or to 0 (the bad input, where no entry is written). The r
 same reading with no change, so the copies differ in that one select alone.
 """
 
-import argparse
 import json
-import shutil
 import subprocess
 import sys
-from pathlib import Path
 
-from sby_tasks import ROOT, run_tasks
+from sby_tasks import ROOT, main
 
 JOB = "mutant108_sigprop_entry"
 EXPECTED = {
@@ -84,22 +81,6 @@ def make_mutants(work):
     output.write_text(header + text)
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--work", type=Path, default=ROOT / "build" / "formal", help="folder of the solver runs")
-    parser.add_argument("--task", action="append", choices=list(EXPECTED), help="run only these tasks")
-    parser.add_argument("--timeout", type=int, default=1800, help="seconds for each task")
-    args = parser.parse_args()
-
-    if shutil.which("sby") is None:
-        sys.exit(f"{JOB}: sby is not installed")
-    make_mutants(COPIES)
-    if not run_tasks(JOB, EXPECTED, args.work, args.timeout, args.task):
-        print("FAIL: mutant 108 is not proved")
-        return 1
-    print("PASS: mutant 108 changes no writer output")
-    return 0
-
-
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(main(JOB, EXPECTED, __doc__.splitlines()[0], "mutant 108 changes no writer output",
+                  prepare=lambda: make_mutants(COPIES)))

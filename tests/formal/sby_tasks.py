@@ -1,6 +1,8 @@
 """Runs sby tasks and checks each against the outcome it must have."""
 
+import argparse
 import re
+import shutil
 import subprocess
 import time
 from pathlib import Path
@@ -52,3 +54,25 @@ def run_tasks(job, expected, work, timeout, only=None):
         if not met:
             failed = True
     return not failed
+
+
+def main(job, expected, description, claim, prepare=None):
+    """Command line of one proof: runs its tasks (or some of them) and says whether it holds."""
+    parser = argparse.ArgumentParser(description=description)
+    parser.add_argument("--work", type=Path, default=ROOT / "build" / "formal", help="folder of the solver runs")
+    parser.add_argument("--task", action="append", choices=list(expected), help="run only these tasks")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds for each task")
+    args = parser.parse_args()
+
+    if shutil.which("sby") is None:
+        raise SystemExit(f"{job}: sby is not installed")
+    if prepare:
+        prepare()
+    if not run_tasks(job, expected, args.work, args.timeout, args.task):
+        print(f"FAIL: {job} is not proved")
+        return 1
+    if args.task:
+        print(f"{job}: the chosen tasks ended as expected, which alone proves nothing")
+    else:
+        print(f"PASS: {claim}")
+    return 0
