@@ -219,10 +219,12 @@ ROOM_HOLDS = {"room_holds": 15}
 # store (at most seven refusals in a row, 13 in any 16 cycles, 49 in any 64).
 ROOM_PATTERNS = {"room_worst": "111111101100"}
 
-# Cases that fail today and stay in, listed with their cause. A listed case
-# that passes fails the run, so the list is kept up to date.
+# Cases that fail today and stay in, listed with their cause and the message
+# that shows it. A listed case that passes, or fails without that message,
+# fails the run, so the list is kept up to date.
 LISTED_MISSES = {
-    "room_worst": "port 3 waits so long that level 1 overwrites an LL1 row before its level-2 job has read it",
+    "room_worst": ("port 3 waits so long that level 1 overwrites an LL1 row before its level-2 job has read it",
+                   "Assertion failed in tb_hte_dwt.dut.ring_row_read"),
 }
 
 # Largest magnitude that a case must reach at levels 1, 2 and 3, so that the
@@ -417,9 +419,13 @@ def main():
         rows = ", ".join(
             f"L{level} {min(v) / ROW_WORDS:.1f}-{max(v) / ROW_WORDS:.1f} rows" for level, v in sorted(latency.items())
         )
-        if faults and name in LISTED_MISSES:
+        listed_cause, listed_message = LISTED_MISSES.get(name, ("", None))
+        if faults and listed_message is not None and listed_message not in run.stdout + run.stderr:
+            faults.insert(0, f"listed as a miss by '{listed_message}', which the run did not print")
+            listed_message = None
+        if faults and listed_message is not None:
             missed += 1
-            print(f"MISS {name} (listed: {LISTED_MISSES[name]})")
+            print(f"MISS {name} (listed: {listed_cause})")
             for fault in faults[:5]:
                 print("  " + fault)
         elif faults:
