@@ -7,13 +7,34 @@ export FLOW_RESULTS := $(FLOW)
 HASH := $(FLOW)/hash
 LOGS := $(FLOW)/logs
 CONFIG := signoff/$(DESIGN)_2.toml
+ECO := build/eco
+ECO_SRC := $(ECO)/src
 
-# The final database is the post-route ECO stage's.
+# The release whose views, picture, own checks and sign-off the targets give: 2.1 (the default),
+# the functional ECO on the 2.0 final database, or 2.0, whose final database is its post-route
+# ECO stage's.
+RELEASE ?= 2.1
+ifeq ($(RELEASE),2.0)
+RELEASE_CONFIG := $(CONFIG)
 FINAL_DB := $(FLOW)/11_eco.odb
 FINAL_DEF := $(FLOW)/$(DESIGN).eco.def
 VIEW_DIR := $(FLOW)
 SIGNOFF_DIR := build/signoff
+HANDOFF_DIR := build/handoff-2.0
+SOURCES := .
+SOURCES_MADE :=
+else ifeq ($(RELEASE),2.1)
+RELEASE_CONFIG := signoff/$(DESIGN)_2_1.toml
+FINAL_DB := $(ECO)/$(DESIGN).odb
+FINAL_DEF := $(ECO)/$(DESIGN).def
+VIEW_DIR := $(ECO)/final
+SIGNOFF_DIR := build/signoff-2.1
 HANDOFF_DIR := build/handoff
+SOURCES := $(ECO_SRC)
+SOURCES_MADE := $(ECO_SRC)/applied
+else
+$(error RELEASE is 2.0 or 2.1, not $(RELEASE))
+endif
 VIEW_HASH := $(VIEW_DIR)/hash
 VIEW_LOGS := $(VIEW_DIR)/logs
 
@@ -127,8 +148,8 @@ check-floorplan: $(FLOW)/$(DESIGN).place.def
 
 # four-state simulation from reset: no control output unknown
 .PHONY: xcheck
-xcheck:
-	XCHECK_BUILD=build/xcheck XCHECK_SOURCES=. tools/xcheck.sh
+xcheck: $(SOURCES_MADE)
+	XCHECK_BUILD=build/xcheck XCHECK_SOURCES=$(SOURCES) tools/xcheck.sh
 
 # scan shift through every chain of the final netlist
 scan-check: $(VIEW_DIR)/$(DESIGN).v
@@ -351,8 +372,8 @@ check-route: $(FINAL_DEF) $(FINAL_DB)
 # the whole sign-off of the release's routed block, with the project's own checks
 .PHONY: signoff
 # SIGNOFF_FLAGS takes --record or --release.
-signoff: eco finish check-route scan-check xcheck
-	signoff run $(CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS)
+signoff: eco $(if $(SOURCES_MADE),eco-layout) finish check-route scan-check xcheck
+	signoff run $(RELEASE_CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS)
 
 # Releases 1.0, 1.1 and 2.0, each rebuilt and signed off from its own commit in a clone under build/.
 # RELEASE_FLAGS=--release applies the release bars; RELEASE_GOAL names another target of that
@@ -367,3 +388,93 @@ release-1.0 release-1.1 release-2.0: release-%:
 	git clone -q --no-checkout . build/release-$*
 	git -C build/release-$* checkout -q --detach $(RELEASE_$*)
 	$(MAKE) -C build/release-$* $(RELEASE_GOAL) SIGNOFF_FLAGS="$(RELEASE_FLAGS)"
+
+# Release 2.1 is an ECO of release 2.0. Its RTL and test changes are patches that apply to a copy
+# of the 2.0 sources in build/eco/src; the 2.0 files stay as they are, so the targets above still
+# rebuild the 2.0 database that the ECO starts from.
+ECO_PATCHES := eco/rtl.patch
+ECO_COPIED := rtl model tb tests
+ECO_INPUTS := $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort)
+
+.PHONY: eco-sources eco-units eco-bench eco-lanes
+eco-sources: $(ECO_SRC)/applied
+$(ECO_SRC)/applied: $(call hashed,$(ECO_PATCHES) $(ECO_INPUTS))
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	@touch $@
+
+# every run of the locked bench on the 2.1 RTL, whose figures must equal 2.0's
+eco-bench: $(ECO_SRC)/applied
+	BENCH_BUILD=$(CURDIR)/build/bench-2.1 BENCH_RTL=$(ECO_SRC)/rtl tb/run_bench.sh
+
+# The slice elaborated from the 2.1 RTL with one and three lanes as above, and with zero and
+# four lanes, which must stop elaboration with the slice's own error.
+eco-lanes: $(ECO_SRC)/applied
+	$(MAKE) elaborate-lanes RTL="$(addprefix $(ECO_SRC)/,$(RTL))" LANE_LOGS=build/lanes-2.1
+	@for lanes in 0 4; do \
+	  if verilator --lint-only -Wno-fatal -Werror-USERERROR -GLANES=$$lanes --top-module $(DESIGN) \
+	    $(addprefix $(ECO_SRC)/,$(RTL)) $(LANE_MODELS) > build/lanes-2.1/lanes_$$lanes.log 2>&1; then \
+	    echo "LANES=$$lanes elaborates, but the slice takes one to three lanes"; exit 1; \
+	  fi; \
+	  grep -q "LANES is $$lanes, and the slice takes one to three lanes" build/lanes-2.1/lanes_$$lanes.log || { \
+	    echo "LANES=$$lanes fails without the slice's own error, see build/lanes-2.1/lanes_$$lanes.log"; exit 1; }; \
+	  echo "LANES=$$lanes stops elaboration with the slice's error"; \
+	done
+
+# Synthesis of the patched RTL and the ECO stage on the 2.0 final database. The ECO keeps its own
+# hashes under build/eco and reads the 2.0 database as a plain file, so nothing here can start a
+# rebuild of the 2.0 flow.
+ECO_HASH := $(ECO)/hash
+ECO_LOGS := $(ECO)/logs
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+eco_hashed = $(addprefix $(ECO_HASH)/,$(addsuffix .sha256,$(1)))
+
+$(ECO_HASH)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_RTL): $(ECO_SRC)/applied
+
+.PHONY: eco-synth eco-layout eco-equiv
+eco-synth: $(ECO)/synth/$(DESIGN).v
+$(ECO)/synth/$(DESIGN).v: $(call eco_hashed,$(ECO_RTL) $(SDC) $(TOOL_FILES))
+	@mkdir -p $(@D) $(ECO_LOGS)
+	rm -rf $(ECO)/synth/stages
+	$(SYNTH_RUN) $(ECO)/synth $(ECO_RTL) > $(ECO_LOGS)/synth.log 2>&1 || (tail -20 $(ECO_LOGS)/synth.log; exit 1)
+	@grep -h "$(SYNTH_SUMMARY)" $(ECO_LOGS)/synth.log
+
+# The 2.0 final database and its DEF are hashed by a rule of their own that does not name them as
+# prerequisites.
+ECO_START := $(FLOW)/11_eco.odb $(FLOW)/$(DESIGN).eco.def
+$(ECO_HASH)/start.sha256: FORCE | $(ECO_START)
+	@mkdir -p $(@D)
+	@for file in $(ECO_START); do test -f $$file || { echo "$$file is missing: make eco builds the 2.0 layout"; exit 1; }; done
+	@sha256sum $(ECO_START) | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO)/$(DESIGN).odb: $(call eco_hashed,eco/eco.tcl $(COMMON) $(SDC) $(LATE) $(ECO)/synth/$(DESIGN).v) $(ECO_HASH)/start.sha256
+	@mkdir -p $(ECO_LOGS) $(ECO)/reports
+	ECO_RESULTS=$(ECO) $(PNR_RUN) eco/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 || (tail -20 $(ECO_LOGS)/eco.log; exit 1)
+$(ECO)/$(DESIGN).def $(ECO)/$(DESIGN).v: $(ECO)/$(DESIGN).odb
+
+# each mode's timing of the ECO layout at both corners
+$(ECO)/reports/layout_%_slack.rpt: $(call eco_hashed,flow/mode_timing.tcl $(COMMON) $(SDC) $(LATE) $(ECO)/$(DESIGN).odb)
+	@mkdir -p $(ECO_LOGS)
+	FLOW_RESULTS=$(ECO) MODE=$* TAG=layout LAYOUT=$(ECO)/$(DESIGN).odb $(PNR_RUN) flow/mode_timing.tcl > $(ECO_LOGS)/layout_$*_timing.log 2>&1 || (tail -20 $(ECO_LOGS)/layout_$*_timing.log; exit 1)
+
+eco-layout: $(ECO)/$(DESIGN).odb $(foreach mode,func shift,$(ECO)/reports/layout_$(mode)_slack.rpt)
+	@cat $(ECO)/reports/eco_summary.rpt
+	@for mode in func shift; do echo "$$mode"; cat $(ECO)/reports/layout_$${mode}_slack.rpt; done
+
+# the patched RTL's synthesis against that RTL, then the ECO's netlist against it
+eco-equiv: $(ECO)/synth/$(DESIGN).v $(ECO)/$(DESIGN).v
+	$(EQUIV_RUN) --top $(DESIGN) --netlist $(ECO)/synth/$(DESIGN).v --stages $(ECO)/synth/stages \
+	  --work $(ECO)/equiv-synth --budget $(EQUIV_BUDGET) $(addprefix --lib ,$(SLOW_LIBS)) \
+	  --clock clk --clock ring_clk --reset rst_n --reset ring_rst_n $(ECO_RTL)
+	$(EQUIV_RUN) --top $(DESIGN) --netlist $(ECO)/$(DESIGN).v --stages $(ECO)/synth/stages \
+	  --work $(ECO)/equiv --budget $(EQUIV_BUDGET) --threads $(EQUIV_THREADS) $(addprefix --lib ,$(SLOW_LIBS)) \
+	  --clock clk --clock ring_clk --reset rst_n --reset ring_rst_n $(ECO_RTL)

@@ -1,0 +1,54 @@
+Release 2.1 ECO
+===============
+
+Release 2.1 makes the sample input wait before level 1 of the lifting could
+overwrite an LL1 row that a level-2 job has not read yet, whatever the
+store's room flag refuses (the specification's Lifting section). It is a
+functional ECO on the release 2.0 layout: the 2.0 RTL, tests and flow scripts
+stay as they are, and ``make`` still rebuilds the 2.0 database, which is
+where the ECO starts.
+
+========================  =====================================================
+File                      Content
+========================  =====================================================
+``rtl.patch``             the change of ``rtl/hte_smp.sv``, ``rtl/hte_dwt.sv``,
+                          ``rtl/hte_dwt_deep.sv`` and ``rtl/hte_slice.sv``
+``test.patch``            the lifting unit testbench and its cases, the
+                          slice-level gap case, the proof of the ring wait
+``hte_slice.json``        the design file of 2.1, naming the patched copy
+``eco.tcl``               the ECO on the 2.0 final database
+========================  =====================================================
+
+``make eco-sources`` copies ``rtl``, ``model``, ``tb`` and ``tests`` to
+``build/eco/src`` and applies both patches there. ``make eco-synth``
+synthesizes the patched RTL, and ``make eco-layout`` runs ``eco.tcl`` and
+times both modes of the result.
+
+The script reads ``build/flow/11_eco.odb``, the 2.0 final database, and copies
+the fan-in cone of the one register whose next state changes,
+``u_smp.smp_ready``, from the new synthesis, cut at the registers, memories
+and ports that both designs share. The new cells are named ``eco_*``. The old
+gates of that cone, which then drive nothing, are swept. Every cell of the
+start is held while the new cells are legalized near their loads, and only
+the nets of new cells are routed again. No register is added or moved, so the
+clock tree and the scan chains stay as they are, and the script stops if that
+is not so. The extraction, the timing repair and the 0.22 ns hold margin at
+the memory inputs are those of the 2.0 post-route stage. The database and DEF
+go to ``build/eco``, and ``build/eco/reports/eco_summary.rpt`` gives each
+class before and after, the ECO's size and, for every register of the cone,
+the nearest spare cluster.
+
+The spare clusters sit in the lanes, rate control, the output and the store
+strip, none in the lifting or the sample input. The nearest to the changed
+register is 335 um away, and 594 to 752 um from the lifting registers that
+the cone reads, where the placed cone lies 30 to 90 um from the sample
+input's registers. The spares would also have to be rewired as an adder and
+two comparators from two-input gates. We placed new cells instead.
+
+``signoff/hte_slice_2_1.toml`` is the sign-off configuration of 2.1. It
+includes the same limits, names the patched copy and the ECO layout, and holds
+the 2.0 final layout's ports, pins, pin order, outline, clock tree and
+placement in its ``[frozen]`` table, with the removed gates listed.
+``make signoff`` (release 2.1 by default) builds 2.0, the ECO and its views,
+runs the project's own checks on the ECO layout and then the sign-off.
+``make signoff RELEASE=2.0`` signs off release 2.0 as before.
