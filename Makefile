@@ -167,37 +167,59 @@ formal:
 	python3 tests/formal/mutant5_mel_string.py
 	python3 tests/formal/mutant108_sigprop_entry.py
 
-lock:
-	signoff validate $(CONFIG)
-	signoff run $(CONFIG) --only lock,design --out build/signoff-lock
+lock: $(SOURCES_MADE)
+	signoff validate $(RELEASE_CONFIG)
+	signoff run $(RELEASE_CONFIG) --only lock,design --out build/signoff-lock
 
-bench:
-	tb/run_bench.sh
+# The locked testbench on the release's RTL
+bench: $(SOURCES_MADE)
+	BENCH_RTL=$(SOURCES)/rtl tb/run_bench.sh
 
-# unit testbenches: lifting, store and sample input, lanes, rate control,
-# output, ring, and two slices on one ring
+# The twelve runs of the locked testbench give the same figures on the 2.1 RTL as on 2.0's, and
+# each run checks every output word against the model.
+.PHONY: bench-figures
+bench-figures: $(ECO_SRC)/applied
+	BENCH_BUILD=build/bench-2.0 BENCH_RTL=rtl tb/run_bench.sh > build/bench-2.0.txt 2>&1 || { cat build/bench-2.0.txt; exit 1; }
+	BENCH_BUILD=build/bench-2.1 BENCH_RTL=$(ECO_SRC)/rtl tb/run_bench.sh > build/bench-2.1.txt 2>&1 || { cat build/bench-2.1.txt; exit 1; }
+	@grep '^FIGURE' build/bench-2.0.txt > build/bench-2.0.figures
+	@grep '^FIGURE' build/bench-2.1.txt > build/bench-2.1.figures
+	@test -s build/bench-2.0.figures || { echo "the 2.0 runs printed no figure"; exit 1; }
+	@if cmp -s build/bench-2.0.figures build/bench-2.1.figures; then \
+	  echo "2.0 and 2.1 give the same $$(wc -l < build/bench-2.1.figures) figures in the twelve runs:"; cat build/bench-2.1.figures; \
+	else \
+	  echo "the figures of 2.1 differ from 2.0's:"; diff build/bench-2.0.figures build/bench-2.1.figures; exit 1; \
+	fi
+
+# unit testbenches of the release's sources: lifting, store and sample input, lanes, rate
+# control, output, ring, and two slices on one ring; from 2.1 on also the slice at the worst
+# input gaps found
 .PHONY: units
-units:
-	python3 tests/unit_dwt.py
-	python3 tests/unit_store.py
-	python3 tests/unit_lane.py
-	$(MAKE) -C tb/unit/rate
-	$(MAKE) -C tb/unit/cod
-	tb/unit/ring/run.sh
-	tb/unit/ring/run_chain.sh
+units: $(SOURCES_MADE)
+	cd $(SOURCES) && python3 tests/unit_dwt.py
+	cd $(SOURCES) && python3 tests/unit_store.py
+	cd $(SOURCES) && python3 tests/unit_lane.py
+	$(MAKE) -C $(SOURCES)/tb/unit/rate
+	$(MAKE) -C $(SOURCES)/tb/unit/cod
+	$(SOURCES)/tb/unit/ring/run.sh
+	$(SOURCES)/tb/unit/ring/run_chain.sh
+ifeq ($(RELEASE),2.1)
+	cd $(SOURCES) && python3 tests/unit_slice.py
+endif
 
 # The slice elaborated with one and three lanes, which must bring no error and no warning that
-# the default of two lanes does not already give.
+# the default of two lanes does not already give; from 2.1 on, zero and four lanes must stop
+# elaboration with the slice's own error.
 LANE_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
   RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) \
   tb/cells/sg13g2_slgcp_1.sv
-LANE_LOGS := build/lanes
+LANE_LOGS := build/lanes-$(RELEASE)
+LANE_RTL = $(if $(SOURCES_MADE),$(ECO_RTL),$(RTL))
 .PHONY: elaborate-lanes
-elaborate-lanes:
+elaborate-lanes: $(SOURCES_MADE)
 	@mkdir -p $(LANE_LOGS)
 	@for lanes in 2 1 3; do \
-	  verilator --lint-only -Wall -Wno-fatal -GLANES=$$lanes --top-module $(DESIGN) $(RTL) $(LANE_MODELS) \
+	  verilator --lint-only -Wall -Wno-fatal -GLANES=$$lanes --top-module $(DESIGN) $(LANE_RTL) $(LANE_MODELS) \
 	    > $(LANE_LOGS)/lanes_$$lanes.log 2>&1 || { \
 	    grep -m 20 '^%Error' $(LANE_LOGS)/lanes_$$lanes.log; \
 	    echo "LANES=$$lanes does not elaborate, see $(LANE_LOGS)/lanes_$$lanes.log"; \
@@ -215,6 +237,17 @@ elaborate-lanes:
 	  fi; \
 	done; \
 	exit $$failed
+ifeq ($(RELEASE),2.1)
+	@for lanes in 0 4; do \
+	  if verilator --lint-only -Wno-fatal -Werror-USERERROR -GLANES=$$lanes --top-module $(DESIGN) \
+	    $(LANE_RTL) $(LANE_MODELS) > $(LANE_LOGS)/lanes_$$lanes.log 2>&1; then \
+	    echo "LANES=$$lanes elaborates, but the slice takes one to three lanes"; exit 1; \
+	  fi; \
+	  grep -q "LANES is $$lanes, and the slice takes one to three lanes" $(LANE_LOGS)/lanes_$$lanes.log || { \
+	    echo "LANES=$$lanes fails without the slice's own error, see $(LANE_LOGS)/lanes_$$lanes.log"; exit 1; }; \
+	  echo "LANES=$$lanes stops elaboration with the slice's error"; \
+	done
+endif
 
 # CI runs its four branches side by side: sign-off's RTL checks, the unit testbenches, the model
 # tests and proofs, and the flow through placement with its checks.
@@ -222,23 +255,35 @@ elaborate-lanes:
 ci:
 	$(MAKE) -j 4 --output-sync=target ci-signoff ci-units ci-pytest ci-flow
 
-ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 6
+# the release's RTL checks, and release 2.0's bench on its own RTL
+ci-signoff: $(SOURCES_MADE)
+	signoff run $(RELEASE_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 6
+ifeq ($(RELEASE),2.1)
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff-ci-2.0 -j 6
+endif
 
 ci-tests: ci-units ci-pytest
 
 ci-units:
 	$(MAKE) units
 	$(MAKE) elaborate-lanes
+ifeq ($(RELEASE),2.1)
+	$(MAKE) bench-figures
+endif
 
-ci-pytest:
-	python3 -m pytest -q tests
+ci-pytest: $(SOURCES_MADE)
+	cd $(SOURCES) && python3 -m pytest -q tests
 
+# the 2.0 flow through placement with its checks, and from 2.1 on the patched RTL's synthesis
+# proved equal to that RTL (the ECO itself starts from the routed 2.0 database, outside CI)
 ci-flow:
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
+ifeq ($(RELEASE),2.1)
+	$(MAKE) eco-synth-equiv
+endif
 
 clean:
 	rm -rf $(FLOW)
@@ -396,7 +441,7 @@ ECO_PATCHES := eco/rtl.patch
 ECO_COPIED := rtl model tb tests
 ECO_INPUTS := $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort)
 
-.PHONY: eco-sources eco-units eco-bench eco-lanes
+.PHONY: eco-sources
 eco-sources: $(ECO_SRC)/applied
 $(ECO_SRC)/applied: $(call hashed,$(ECO_PATCHES) $(ECO_INPUTS))
 	rm -rf $(ECO_SRC)
@@ -405,24 +450,6 @@ $(ECO_SRC)/applied: $(call hashed,$(ECO_PATCHES) $(ECO_INPUTS))
 	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	@touch $@
-
-# every run of the locked bench on the 2.1 RTL, whose figures must equal 2.0's
-eco-bench: $(ECO_SRC)/applied
-	BENCH_BUILD=$(CURDIR)/build/bench-2.1 BENCH_RTL=$(ECO_SRC)/rtl tb/run_bench.sh
-
-# The slice elaborated from the 2.1 RTL with one and three lanes as above, and with zero and
-# four lanes, which must stop elaboration with the slice's own error.
-eco-lanes: $(ECO_SRC)/applied
-	$(MAKE) elaborate-lanes RTL="$(addprefix $(ECO_SRC)/,$(RTL))" LANE_LOGS=build/lanes-2.1
-	@for lanes in 0 4; do \
-	  if verilator --lint-only -Wno-fatal -Werror-USERERROR -GLANES=$$lanes --top-module $(DESIGN) \
-	    $(addprefix $(ECO_SRC)/,$(RTL)) $(LANE_MODELS) > build/lanes-2.1/lanes_$$lanes.log 2>&1; then \
-	    echo "LANES=$$lanes elaborates, but the slice takes one to three lanes"; exit 1; \
-	  fi; \
-	  grep -q "LANES is $$lanes, and the slice takes one to three lanes" build/lanes-2.1/lanes_$$lanes.log || { \
-	    echo "LANES=$$lanes fails without the slice's own error, see build/lanes-2.1/lanes_$$lanes.log"; exit 1; }; \
-	  echo "LANES=$$lanes stops elaboration with the slice's error"; \
-	done
 
 # Synthesis of the patched RTL and the ECO stage on the 2.0 final database. The ECO keeps its own
 # hashes under build/eco and reads the 2.0 database as a plain file, so nothing here can start a
@@ -439,7 +466,7 @@ $(ECO_HASH)/%.sha256: % FORCE
 
 $(ECO_RTL): $(ECO_SRC)/applied
 
-.PHONY: eco-synth eco-layout eco-equiv
+.PHONY: eco-synth eco-layout eco-synth-equiv eco-equiv
 eco-synth: $(ECO)/synth/$(DESIGN).v
 $(ECO)/synth/$(DESIGN).v: $(call eco_hashed,$(ECO_RTL) $(SDC) $(TOOL_FILES))
 	@mkdir -p $(@D) $(ECO_LOGS)
@@ -470,11 +497,13 @@ eco-layout: $(ECO)/$(DESIGN).odb $(foreach mode,func shift,$(ECO)/reports/layout
 	@cat $(ECO)/reports/eco_summary.rpt
 	@for mode in func shift; do echo "$$mode"; cat $(ECO)/reports/layout_$${mode}_slack.rpt; done
 
-# the patched RTL's synthesis against that RTL, then the ECO's netlist against it
-eco-equiv: $(ECO)/synth/$(DESIGN).v $(ECO)/$(DESIGN).v
+# the patched RTL's synthesis against that RTL (in CI), and the ECO's netlist against that RTL
+eco-synth-equiv: $(ECO)/synth/$(DESIGN).v
 	$(EQUIV_RUN) --top $(DESIGN) --netlist $(ECO)/synth/$(DESIGN).v --stages $(ECO)/synth/stages \
 	  --work $(ECO)/equiv-synth --budget $(EQUIV_BUDGET) $(addprefix --lib ,$(SLOW_LIBS)) \
 	  --clock clk --clock ring_clk --reset rst_n --reset ring_rst_n $(ECO_RTL)
+
+eco-equiv: $(ECO)/$(DESIGN).v
 	$(EQUIV_RUN) --top $(DESIGN) --netlist $(ECO)/$(DESIGN).v --stages $(ECO)/synth/stages \
 	  --work $(ECO)/equiv --budget $(EQUIV_BUDGET) --threads $(EQUIV_THREADS) $(addprefix --lib ,$(SLOW_LIBS)) \
 	  --clock clk --clock ring_clk --reset rst_n --reset ring_rst_n $(ECO_RTL)
