@@ -772,9 +772,12 @@ testbenches of its own that are not part of the project.
      - low
      - The specification gives the bench's refusals as the bench's, with
        the search's worst pattern beside them.
-     - The reader's search only, which is not part of the project. No
-       project test drives the room flag from the store's queues with
-       row-end gaps.
+     - The reader's search, which is not part of the project. The slice
+       case ``row_gaps`` now drives the worst pattern through the whole
+       slice with its real store queues and sees the same 138 refused
+       cycles, three in a row, with every output word matching the model.
+       A copy of its expected stream with one bit flipped failed it, and so
+       did the same tiles without gaps, which never refuse port 3.
    * - 55
      - The lifting unit checker failed a correct run when the next band's
        first port-3 write came in the cycle of the last band's registered

@@ -62,6 +62,10 @@ transferred when ``smp_valid`` and ``smp_ready`` are both high.
   input row 2 on and the first level-2 coefficient from input row 6 on, so
   no write of the band reaches a part of the half that the band two before
   still has to read. The store checks this with an assertion on every write.
+* From release 2.1 on, ``smp_ready`` also stays low before the first word of
+  input rows 2, 6, 10 and 14 of every band (words 256, 768, 1,280 and 1,792)
+  until the lifting has no level-2 job left (``level2_idle``, see the
+  lifting's LL1 ring). This never holds the input in ordinary traffic.
 * ``smp_ready`` is low while ``rst_n`` is asserted and after its release until
   the clk side holds a configuration committed on the ring side. After
   power-up, and after ``ring_rst_n``, that takes a new commit.
@@ -121,6 +125,31 @@ eight columns a step. It holds four rows: the previous even row, the odd row,
 and the low and high rows handed to the horizontal lifting. The predict step
 works in place on the odd row when the next even row returns, and the update
 step runs when the old high row returns.
+
+**LL1 ring.** Level 1 puts its low band into a ring of four LL1 rows in the
+row-state memories, row *r* in slot *r* mod 4. Each even LL1 row *r* from 2 on
+posts a level-2 job that reads rows *r* − 2, *r* − 1 and *r*, and a tile's
+last row posts one that reads its last two. Level 1 writes LL1 row *r* while
+input row 2\ *r* + 2 arrives (a tile's last row while its last input row
+does). For an even *r* that write lands in the slot of row *r* − 4, which the
+job posted after row *r* − 2 reads last, so from release 2.1 on u_smp holds
+the first word of input rows 2, 6, 10 and 14 of every band until u_dwt's
+``level2_idle`` is high, which means no level-2 job is posted, queued or
+running. By the time row *r* starts, the last job that reads the slot has
+read all sixteen words of it. An odd row *r* needs no wait. It lands in the
+slot of row *r* − 4, which only the job posted after row *r* − 3 reads, and
+that job had ended when row *r* − 1 passed its wait. The level-2 job queue
+therefore never holds more than one job. The LL2 ring
+of level 3 needs no wait either, because one engine runs every job and
+level-3 jobs go first, so the level-3 job that reads an LL2 row ends before
+the level-2 job that would overwrite it starts.
+
+In ordinary traffic every job ends long before its deadline, and the wait
+never holds the input. With no refusal from the store, a job reads its last
+word of a slot over 300 input words before level 1 writes that word again
+(design review finding 53). The wait holds the input only when the store
+refuses port 3 for a large share of the cycles, and then the input stalls
+where release 2.0 lifted a wrong row (see the coefficient store).
 
 The group queue holds two groups. A framed row takes 129 cycles for 128 of
 input, and at most three framed rows follow each other (a tile's last even
@@ -234,10 +263,16 @@ reach the lifting only as input gaps, because a bank queue writes its bank
 in every cycle that it holds an entry. A search of over 620 gap patterns
 through the queues' RTL, outside the project's tests, found the worst in a
 gap of 116 cycles after every even input row: 138 refused cycles in six
-bands, three in a row (design review finding 54). Under the assumptions
-of the proof it can hold port 3 far longer. A second proof of the queue's RTL,
-in the same environment, counts the cycles in which port 3 asks and the flag
-is clear. It closes with the limits below, and each limit one lower fails.
+bands, three in a row (design review finding 54). The slice case
+``row_gaps`` of the unit tests drives that pattern through the whole slice,
+over tiles of one, two and three bands with every output word checked
+against the model, and sees the same 138 refused cycles, three in a row and
+at most 32 in any 64, with no input stall, so the sample input's wait for
+the level-2 jobs never engages. They come to 46 in each tile whatever its
+length, and six one-band tiles give 276. Under the assumptions of the
+proof the flag can hold port 3 far longer. A second proof of the queue's
+RTL, in the same environment, counts the cycles in which port 3 asks and
+the flag is clear. It closes with the limits below, and each limit one lower fails.
 
 =============================  ============
 Refused cycles                 Proven limit
