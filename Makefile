@@ -140,6 +140,9 @@ equiv-final: $(VIEW_DIR)/$(DESIGN).v
 	  --work $(FLOW)/equiv-final --budget $(EQUIV_BUDGET) --threads $(EQUIV_THREADS) $(addprefix --lib ,$(SLOW_LIBS)) \
 	  --clock clk --clock ring_clk --reset rst_n --reset ring_rst_n $(RTL)
 
+# the units of the final netlist that hold the sign-off's random-cycle points, each proved apart
+include tools/units.mk
+
 early: $(FLOW)/$(DESIGN).place.def
 	signoff run $(CONFIG) --early $(FLOW)/$(DESIGN).place.def --out build/signoff-early
 
