@@ -385,9 +385,16 @@ $(VIEW_DIR)/$(DESIGN).scan_chains.csv: $(call hashed,flow/scan_order.tcl $(LOGS)
 doc/pass_through_pins.csv: $(VIEW_HASH)/final.def.sha256 $(call hashed,flow/pin_order.py)
 	python3 flow/pin_order.py --def $(FINAL_DEF) --out $@
 
-# integration figures of the final layout, with what moved against release 1.1's layout; run after
-# finish, since the comparison needs release 1.1's layout (INTEGRATION_AGAINST= leaves it out)
+# integration figures of the final layout, with what moved against the release before it (2.0's
+# final layout for 2.1, release 1.1's for 2.0); run after finish (INTEGRATION_AGAINST= leaves the
+# comparison out)
+ifeq ($(RELEASE),2.1)
+INTEGRATION_AGAINST ?= $(FLOW)/$(DESIGN).eco.def
+INTEGRATION_AGAINST_NAME ?= release 2.0
+else
 INTEGRATION_AGAINST ?= build/release-1.1/build/eco/$(DESIGN).def
+INTEGRATION_AGAINST_NAME ?= release 1.1
+endif
 INTEGRATION_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(foreach macro,$(MACRO_NAMES),$(SRAM)/lef/$(macro).lef)
 .PHONY: integration-figures
 integration-figures: doc/integration_figures.rst
@@ -396,7 +403,7 @@ doc/integration_figures.rst: $(VIEW_HASH)/final.def.sha256 $(call hashed,flow/in
 	python3 flow/integration_figures.py --def $(FINAL_DEF) --lef $(VIEW_DIR)/$(DESIGN).lef \
 	  --scan-chains $(VIEW_DIR)/$(DESIGN).scan_chains.csv --tech-lef $(PLATFORM)/lef/sg13g2_tech.lef \
 	  $(foreach macro,$(MACRO_NAMES),--macro-lef $(SRAM)/lef/$(macro).lef) \
-	  $(if $(INTEGRATION_AGAINST),--against $(INTEGRATION_AGAINST) --against-name "release 1.1") --out $@
+	  $(if $(INTEGRATION_AGAINST),--against $(INTEGRATION_AGAINST) --against-name "$(INTEGRATION_AGAINST_NAME)") --out $@
 
 build/release-1.1/build/eco/$(DESIGN).def:
 	$(MAKE) release-1.1 RELEASE_GOAL=eco-layout
@@ -440,7 +447,7 @@ release-1.0 release-1.1 release-2.0: release-%:
 # Release 2.1 is an ECO of release 2.0. Its RTL and test changes are patches that apply to a copy
 # of the 2.0 sources in build/eco/src; the 2.0 files stay as they are, so the targets above still
 # rebuild the 2.0 database that the ECO starts from.
-ECO_PATCHES := eco/rtl.patch
+ECO_PATCHES := eco/rtl.patch eco/test.patch
 ECO_COPIED := rtl model tb tests
 ECO_INPUTS := $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort)
 

@@ -20,7 +20,8 @@ File                      Content
 ========================  =====================================================
 
 ``make eco-sources`` copies ``rtl``, ``model``, ``tb`` and ``tests`` to
-``build/eco/src`` and applies both patches there. ``make eco-synth``
+``build/eco/src`` and applies both patches there. The bench, the unit
+testbenches, the model tests and CI's sign-off branch run on that copy. ``make eco-synth``
 synthesizes the patched RTL, and ``make eco-layout`` runs ``eco.tcl`` and
 times both modes of the result.
 
@@ -41,9 +42,12 @@ the nearest spare cluster.
 The spare clusters sit in the lanes, rate control, the output and the store
 strip, none in the lifting or the sample input. The nearest to the changed
 register is 335 um away, and 594 to 752 um from the lifting registers that
-the cone reads, where the placed cone lies 30 to 90 um from the sample
-input's registers. The spares would also have to be rewired as an adder and
-two comparators from two-input gates. We placed new cells instead.
+the cone reads, where the middle of the placed cone lies 112 um from the
+changed register. A cluster holds nine gates of five kinds and two flops,
+and the cone is 69 gates, an adder and the word comparisons for two words,
+so it would need at least eight clusters rewired from two-input gates, with
+wires of half a millimetre or more on the path of the late ``smp_valid``.
+We placed new cells instead.
 
 ``signoff/hte_slice_2_1.toml`` is the sign-off configuration of 2.1. It
 includes the same limits, names the patched copy and the ECO layout, and holds

@@ -148,24 +148,35 @@ dict for {cell pins} $cell_pins {
 
 # registers
 # The ECO places no flop and routes no clock, so the new netlist must hold exactly the layout's
-# registers and clock gates, the spare cells aside.
-set layout_sequential {}
+# registers and clock gates, the spare cells aside. Synthesis names a register after the RTL's
+# and adds the kind of flop it chose, which a new synthesis may choose otherwise, so registers
+# are paired by the RTL's name.
+proc rtl_name {name} {
+  regsub {\$.*$} $name {}
+}
+set layout_register [dict create]
 foreach inst [$block getInsts] {
   set name [plain [$inst getName]]
-  if {[[$inst getMaster] isSequential] && ![string match spare_* $name]} { lappend layout_sequential $name }
-}
-set added_registers {}
-set removed_registers {}
-foreach name [lsort -unique $netlist_sequential] {
-  if {[$block findInst $name] eq "NULL"} { lappend added_registers $name }
+  if {[[$inst getMaster] isSequential] && ![string match spare_* $name]} {
+    if {[dict exists $layout_register [rtl_name $name]]} { error "ECO: two registers of the layout are [rtl_name $name]" }
+    dict set layout_register [rtl_name $name] $inst
+  }
 }
 set netlist_names [dict create]
-foreach name $netlist_sequential { dict set netlist_names $name 1 }
-foreach name $layout_sequential {
-  if {![dict exists $netlist_names $name]} { lappend removed_registers $name }
+set added_registers {}
+foreach name [lsort -unique $netlist_sequential] {
+  dict set netlist_names [rtl_name $name] 1
+  if {![dict exists $layout_register [rtl_name $name]]} { lappend added_registers $name }
 }
+set removed_registers [lmap name [dict keys $layout_register] {expr {[dict exists $netlist_names $name] ? [continue] : $name}}]
 if {[llength $added_registers] || [llength $removed_registers]} {
   error "ECO: registers added [lrange $added_registers 0 9] ([llength $added_registers]), removed [lrange $removed_registers 0 9] ([llength $removed_registers])"
+}
+if {[dict size $netlist_names] != [llength [lsort -unique $netlist_sequential]]} {
+  error "ECO: two registers of $new_netlist share an RTL name"
+}
+proc layout_inst {cell} {
+  dict get $::layout_register [rtl_name $cell]
 }
 
 # fan-in cones of the changed registers
@@ -180,9 +191,22 @@ proc pin_net {cell pin} {
 set roots {}
 foreach cell $netlist_sequential {
   if {[regsub {(\[\d+\])?\$.*$} $cell {}] ni $changed_registers} continue
-  lappend roots [$block findInst $cell] [pin_net $cell D]
+  lappend roots [layout_inst $cell] [pin_net $cell D]
 }
 if {![llength $roots]} { error "ECO: no register of $changed_registers in $new_netlist" }
+
+# The 2.0 flow put a buffer behind every input port, so the cone's logic takes the buffer's output.
+proc port_buffer_net {port} {
+  set loads [lmap iterm [[$port getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set buffer [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : "NULL"}]
+  if {$buffer eq "NULL" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    error "ECO: port [$port getName] drives [llength $loads] loads, not one port buffer"
+  }
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  error "ECO: the buffer [$buffer getName] of port [$port getName] drives no net"
+}
 
 set cone {}
 set border [dict create]
@@ -196,13 +220,13 @@ while {[llength $stack]} {
   if {![dict exists $driver $net]} {
     set port [$block findBTerm $net]
     if {$port eq "NULL"} { error "ECO: $net has no driver in the new netlist and is no port" }
-    dict set border $net [$port getNet]
+    dict set border $net [port_buffer_net $port]
     continue
   }
   lassign [dict get $driver $net] cell pin
   set master [$db findMaster [dict get $cell_master $cell]]
   if {[$master isSequential] || [$master isBlock]} {
-    set inst [$block findInst $cell]
+    set inst [expr {[$master isSequential] ? [layout_inst $cell] : [$block findInst $cell]}]
     if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
       error "ECO: $cell/$pin of the new netlist has no net in the layout"
     }
@@ -509,10 +533,15 @@ proc net_wires {def} {
 set start_wires [net_wires $start_def]
 set final_wires [net_wires $results/$design.def]
 set rerouted 0
+set layer_nets [dict create]
 foreach name [lsort -unique [concat [dict keys $start_wires] [dict keys $final_wires]]] {
   set was [expr {[dict exists $start_wires $name] ? [dict get $start_wires $name] : ""}]
   set now [expr {[dict exists $final_wires $name] ? [dict get $final_wires $name] : ""}]
-  if {$was ne $now} { incr rerouted }
+  if {$was eq $now} continue
+  incr rerouted
+  foreach layer [lsort -unique [regexp -all -inline {\m(?:Metal\d|TopMetal\d)\M} "$was $now"]] {
+    dict incr layer_nets $layer
+  }
 }
 unset start_wires final_wires
 
@@ -589,6 +618,9 @@ puts $file [format "%-34s %d" "cells removed" [llength $removed]]
 puts $file [format "%-34s %d" "cells resized" $resized]
 puts $file [format "%-34s %d" "cells moved" $moved]
 puts $file [format "%-34s %d" "nets routed again" $rerouted]
+foreach layer [lsort [dict keys $layer_nets]] {
+  puts $file [format "%-34s %d" "  with wires on $layer, then or now" [dict get $layer_nets $layer]]
+}
 puts $file [format "%-34s %d" "gates copied from the new netlist" [llength $cone]]
 puts $file [format "%-34s %d" "fill cells new or moved" $new_fill]
 puts $file [format "%-34s %s" "power grid (special nets)" "as the start's"]

@@ -22,7 +22,8 @@ gds = "$eco/final/hte_slice.gds"
 [frozen]
 start = "$flow/hte_slice.eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_109088_", "_122293_", "_122294_", "_122295_", "_122296_", "_123052_", "_123053_", "_123054_", "_126217_", "_138756_", "_138757_", "_138758_", "_138759_"]
+except = ["_109088_", "_122293_", "_122294_", "_122295_", "_122296_", "_123052_", "_123053_", "_123054_",
+          "_126217_", "_138756_", "_138757_", "_138758_", "_138759_"]
 reason = "These gates made the old next state of u_smp.smp_ready (the gate of the sample input's ready, from the band word count, the store's release flags and the configuration flag) and were removed once they drove nothing. The ECO's own cells (prefix eco_) are new and sit in free sites near their loads, so no start cell moves for them"
 
 # The block is over 10,000 cells, so the decks leave out the extra rules, as a release does.
@@ -87,7 +88,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 
 # goals of the release 2.1 ECO
-# The ECO copies one register's fan-in cone (58 gates) and adds its repair buffers; 160 cells
+# The ECO copies one register's fan-in cone (69 gates) and adds its repair buffers; 160 cells
 # leaves room for the repair's spread and no more. Only the old cone's gates may go, no cell of the
 # start may move or change size, and only the nets of the new and removed cells are routed again.
 [[goal]]
