@@ -750,13 +750,18 @@ testbenches of its own that are not part of the project.
        gives the refusals that the lifting takes against that bound (see
        finding 47). The proven worst case lies outside them, so a legal
        input that makes the store refuse that often would corrupt a band,
-       and only the search of finding 54 says that none does.
+       and only the search of finding 54 says that none does. Release 2.1
+       fixes it: the sample input holds the input rows whose LL1 writes
+       would overwrite a row that a level-2 job has not read, until the job
+       has ended (the specification's Lifting section).
      - ``room_holds`` passes on seeds 1 to 100 at 15 in 100 (with the
        checker of finding 55). The assertion stopped the case at 30 in 100
        about 20 cycles before the first wrong value, and fires in no other
-       unit case and no bench run. ``room_worst`` is a listed miss.
-       ``tests/dwt_room_tolerance.py`` measures what the lifting takes. The
-       case does not report its smallest ring slack or fail below a floor.
+       unit case and no bench run. In release 2.1 ``room_worst``,
+       ``room_58`` and ``room_58_random`` pass with the input held, every
+       case reports its smallest ring slack and fails below the floor that
+       the wait guarantees, and ``tests/test_ring_wait.py`` holds the proof
+       of the wait.
    * - 54
      - Legal inputs stay far from finding 53, but only a search shows it.
        A bank queue writes its bank in every cycle that it holds an entry,
@@ -811,3 +816,90 @@ testbenches of its own that are not part of the project.
        stops the packer at 16 words instead of 15 failed both bands with
        the waiting block's first MEL byte overwritten. The restarts after
        a stop are worked by hand only.
+
+Findings on release 2.1
+-----------------------
+
+The change of release 2.1, the sample input's wait for the lifting's
+level-2 jobs, was reviewed in the same way by a reader who had the
+requirements, the specification and the change. The reader ran the unit and
+top-level testbenches and copies of them of its own, with refusals of port 3
+imposed from outside the store.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 57
+     - The change broke the lifting and sample-input unit testbenches, whose
+       port lists lacked the new flag, so ``make units`` failed at its
+       first step. Declaring the flag alone was not enough, because the
+       sample-input testbench's model of ``smp_ready`` knew nothing of the
+       wait and failed once the flag was driven low.
+     - high
+     - The lifting testbench puts the real sample input in front of the
+       lifting, and the sample-input testbench drives both flags and models
+       the wait.
+     - ``make units`` on the 2.1 sources, in CI.
+   * - 58
+     - No test made the wait hold. The twelve bench runs and 60 seeds of
+       ``stalls`` held the input for no cycle, so a copy with the flag tied
+       high would pass, and ``room_worst`` was still a listed miss.
+     - medium
+     - Lifting unit cases ``room_worst``, ``room_58`` and
+       ``room_58_random`` must hold the input at least once and lift every
+       coefficient right. The sample-input testbench holds each gated word
+       with each flag, in random runs and directed tests.
+     - Those cases; the sample-input testbench's directed tests, which
+       failed on copies that gate word 384, ignore the flag or read it a
+       cycle late.
+   * - 59
+     - At a tile's turn the first wait also waited for the tile before's
+       closing job, which reads only LL1 slots 2 and 3. At full rate that
+       left about 45 cycles of margin, against about 250 at the other
+       waits, and refusal runs of 1 to 7 starting in 15 of 100 cycles held
+       the input at tile turns where release 2.0 lifted every band right
+       (``workload`` with that refusal stalled 30 cycles at the top level).
+     - medium
+     - At input row 2 of a tile's first band the wait is for at most one
+       level-2 job left (``level2_closing``), which can only be the closing
+       job (9e00ad8). The specification gives the rule and the margins.
+     - Lifting unit case ``room_tile_turn`` (tile turns with runs of 1 to 7
+       starting in 15 of 100, no input held), which fails on the rule
+       before 9e00ad8; the refusal table of the specification.
+   * - 60
+     - The four-state check could not see an unknown flag, because the gate
+       was an ``if`` whose unknown condition takes the else branch. A copy
+       whose flag read an unreset register still passed ``make xcheck``.
+     - low
+     - The gates are expressions, so an unknown flag makes ``smp_ready``
+       unknown (9e00ad8).
+     - ``make xcheck`` on the 2.1 sources. In the review's run the same
+       faulty copy with the gate as an expression failed it with 19,724
+       unknown samples.
+   * - 61
+     - The ``LANES`` range check was only a warning in the project's
+       Verilator runs, which all pass -Wno-fatal, so a lint at four lanes
+       still exited with 0.
+     - low
+     - ``make elaborate-lanes`` elaborates zero and four lanes with that
+       warning made an error and requires the slice's own message.
+     - ``make elaborate-lanes`` in CI.
+   * - 62
+     - A copy of the top-level testbench without its vectors folder
+       passes, with 0 words in and 0 words out, because a missing memory
+       file only warns and an all-zero script reads as its end. This was
+       so before 2.1.
+     - low
+     - None. The testbench and its vectors are the specification's locked
+       bench, which the project cannot change. The sign-off runs it with its
+       vectors folder, and an empty ``workload`` run would miss the
+       specification's goal of 16 bands coded. An empty run of the other
+       eleven would not be seen.
+     - The sign-off's bench check and its goal ``bench_bands_coded``; none
+       for the other runs.

@@ -64,8 +64,10 @@ transferred when ``smp_valid`` and ``smp_ready`` are both high.
   still has to read. The store checks this with an assertion on every write.
 * From release 2.1 on, ``smp_ready`` also stays low before the first word of
   input rows 2, 6, 10 and 14 of every band (words 256, 768, 1,280 and 1,792)
-  until the lifting has no level-2 job left (``level2_idle``, see the
-  lifting's LL1 ring). This never holds the input in ordinary traffic.
+  until the lifting has no level-2 job left (``level2_idle``), and before
+  word 256 of a tile's first band until at most one is left
+  (``level2_closing``, see the lifting's LL1 ring). This never holds the
+  input in ordinary traffic.
 * ``smp_ready`` is low while ``rst_n`` is asserted and after its release until
   the clk side holds a configuration committed on the ring side. After
   power-up, and after ``ring_rst_n``, that takes a new commit.
@@ -136,20 +138,30 @@ job posted after row *r* − 2 reads last, so from release 2.1 on u_smp holds
 the first word of input rows 2, 6, 10 and 14 of every band until u_dwt's
 ``level2_idle`` is high, which means no level-2 job is posted, queued or
 running. By the time row *r* starts, the last job that reads the slot has
-read all sixteen words of it. An odd row *r* needs no wait. It lands in the
-slot of row *r* − 4, which only the job posted after row *r* − 3 reads, and
-that job had ended when row *r* − 1 passed its wait. The level-2 job queue
-therefore never holds more than one job. The LL2 ring
-of level 3 needs no wait either, because one engine runs every job and
-level-3 jobs go first, so the level-3 job that reads an LL2 row ends before
-the level-2 job that would overwrite it starts.
+read all sixteen words of it. Row 0 of a tile is the one exception. It
+lands in slot 0, which held the tile before's row *R* − 3 (*R* being that
+tile's last LL1 row), and the last job to read it is the one of rows
+*R* − 3 to *R* − 1. The tile's closing job, posted after row *R*, reads only
+rows *R* − 1 and *R* in slots 2 and 3. So at input row 2 of a tile's first
+band u_smp waits for ``level2_closing`` instead, which means at most one
+level-2 job is left, and that one can only be the closing job, the last one
+posted. The full wait at input row 6 then covers slots 2 and 3. An odd row
+*r* needs no wait. It lands in the slot of row *r* − 4, which only the job
+posted after row *r* − 3 reads, and that job had ended when row *r* − 1
+passed its wait. The level-2 job queue therefore never holds more than two
+jobs, and more than one only at a tile's turn. The LL2 ring of level 3
+needs no wait either, because one engine runs every job and level-3 jobs go
+first, so the level-3 job that reads an LL2 row ends before the level-2 job
+that would overwrite it starts.
 
 In ordinary traffic every job ends long before its deadline, and the wait
 never holds the input. With no refusal from the store, a job reads its last
 word of a slot over 300 input words before level 1 writes that word again
-(design review finding 53). The wait holds the input only when the store
-refuses port 3 for a large share of the cycles, and then the input stalls
-where release 2.0 lifted a wrong row (see the coefficient store).
+(design review finding 53). The twelve bench runs hold the input for no
+cycle, and neither does the slice case ``row_gaps``, which drives the worst
+input gaps known for the store's refusals. The wait holds the input only
+when the store refuses port 3 for a large share of the cycles, about half or
+more in the lifting's unit testbench (see the coefficient store).
 
 The group queue holds two groups. A framed row takes 129 cycles for 128 of
 input, and at most three framed rows follow each other (a tile's last even
@@ -286,55 +298,82 @@ Level 1 can take three drains of every four in a bank for as long as it
 likes, so in the long run the flag may refuse port 3 in three cycles of
 four.
 
-The lifting does not take that much. While port 3 waits, the steps wait for
-places in its queue, and the level-2 job falls behind level 1. Once it is a
-whole LL1 row pair behind, level 1 writes row r + 4 into the ring slot of row
-r while the job of rows r to r + 2 still has to read it, and the job lifts
-the new row instead. An assertion in the lifting (``ring_row_read``) keeps
-the row number of every ring word in simulation and checks each level-2 and
-level-3 ring read against the row its job needs, so such an overrun stops
-the simulation at the read. We measured what the lifting takes in its unit
-testbench, with every bank refusing at once, over the tiles of two, one and
-three bands of ``room_holds``:
+While port 3 waits, the steps wait for places in its queue, and the level-2
+job falls behind level 1. In release 2.0, once it was a whole LL1 row pair
+behind, level 1 wrote row r + 4 into the ring slot of row r while the job of
+rows r to r + 2 still had to read it, and the job lifted the new row
+instead. From release 2.1 on, the sample input holds the rows that would do
+that until the job has ended (see the lifting's LL1 ring), so the refusals
+cost input cycles and never a wrong coefficient. An assertion in the lifting
+(``ring_row_read``) keeps the row number of every ring word in simulation
+and checks each level-2 and level-3 ring read against the row its job
+needs. We measured what the lifting takes in its unit testbench, with the
+sample input in front of it and every bank refusing at once, over the tiles
+of two, one and three bands of ``room_holds`` (``tests/dwt_room_tolerance.py``,
+seed by seed). The slack is the least time from a job's last read of an LL1
+word to level 1's next write of that word.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 15 25
+   :widths: 40 10 16 16 18
 
    * - Refusals in every bank
      - Share
-     - Result
+     - Release 2.0
+     - Release 2.1, input held
+     - Release 2.1, slack (cycles, words)
    * - runs of 7, then 6 cycles of room, repeated
      - 54%
      - passes
+     - none
+     - 161, 161
    * - runs of 7, then 5 cycles of room, repeated
      - 58%
      - ring overrun
+     - 308 cycles
+     - 161, 133
    * - random runs of 1 to 4, a run starting in 40 of 100 cycles (three seeds)
      - 50%
      - passes
+     - none
+     - 170, 170
    * - random runs of 1 to 7, starting in 15 of 100 (three seeds)
      - 37 to 38%
      - passes
+     - none
+     - 191, 191
    * - random runs of 1 to 7, starting in 20 of 100 (three seeds)
      - 44 to 45%
      - one seed of three overruns
-   * - random runs of 1 to 8, starting in 30 of 100
-     - about 58%
+     - 0 to 37 cycles
+     - 160, 139
+   * - random runs of 1 to 8, starting in 30 of 100 (three seeds)
+     - about 57%
      - ring overrun
+     - 611 to 698 cycles
+     - 154, 75
    * - the proven worst, 111111101100 repeated
      - 75%
      - ring overrun
+     - 3,548 cycles
+     - 179, 21
 
-The proven worst case therefore lies outside what the lifting takes. The
-proof allows three refusals in four with runs of seven, and the lifting
-takes about half the cycles refused, with runs of seven at most 7 in 13. The
-design relies on the traffic of the bench staying far below either figure,
-as it does. The lifting unit case ``room_worst`` drives the pattern
-111111101100 (1 for a refused cycle) in all four banks from reset, the
-densest pattern with a run of seven inside all three limits. It fails with a
-ring overrun and stays in the unit tests as a listed miss. A closer bound
-would need a closer model of level 1's writes than three in any four cycles.
+Every row passes in release 2.1 with every coefficient right, and the input
+is held only where release 2.0 overran or nearly did. Before the wait took
+the tile's closing job apart (see the lifting), the 54%, 50% and 37% rows
+held the input at tile turns as well. The lifting unit case ``room_worst``
+drives the proven worst pattern (1 for a refused cycle) in all four banks
+from reset, and the cases ``room_58`` and ``room_58_random`` drive the two
+58% rows. Each must hold the input at least once and lift every coefficient
+right. The case ``room_tile_turn`` refuses runs of 1 to 7 starting in 15 of
+100 cycles over tiles of two, one and three bands, and must never hold the
+input.
+The slack can never fall below the latency from the first word of a held
+row to level 1's first write of the ring, because the job has ended by the
+time that word is accepted. The unit testbench measures that latency in
+each run (21 cycles and 21 words at full rate, down to 18 cycles and 11
+words with input gaps) and fails any case whose slack is below it. With no
+refusal the slack is 328 to 331 words, as in release 2.0.
 
 **Histogram.** While it writes a band, the store counts the exponent of each
 coefficient, the bit length of its magnitude (0 for zero, up to 12), in the
@@ -938,6 +977,36 @@ here with it.
        netlist is byte for byte the same.
      - Design review finding 47; ``room_holds`` with refusals starting in
        30 of 100 cycles wrote wrong level-2 values and no assertion fired.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 changes the 2.0 RTL by a patch that is laid out as an ECO on the
+2.0 database, so the 2.0 sources stay as they were frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Commit
+     - Change
+     - Reason
+   * - 0d2ead0
+     - The sample input holds the first word of input rows 2, 6, 10 and 14
+       of every band until the lifting has no level-2 job posted, queued or
+       running (``level2_idle``), so level 1 never overwrites an LL1 row
+       that a job has not read, whatever the store refuses. The slice also
+       stops elaboration unless ``LANES`` is one to three. The twelve bench
+       runs give the same figures and words as 2.0, and at two lanes the
+       range check leaves the synthesized netlist byte for byte the same.
+       No register is added.
+     - Design review findings 53 and 54: the store may refuse port 3 more
+       than the lifting of 2.0 could take. Lifting unit cases
+       ``room_worst``, ``room_58`` and ``room_58_random`` (which fail on
+       2.0 with a ring overrun) and the slack floor of every case; the
+       slice case ``row_gaps``; the proof of the ring wait
+       (``tests/test_ring_wait.py``); the sample input's unit testbench on
+       the new gate; ``make elaborate-lanes`` at zero and four lanes.
 
 Release 1.x
 ~~~~~~~~~~~
