@@ -991,19 +991,24 @@ Release 2.1 changes the 2.0 RTL by a patch that is laid out as an ECO on the
    * - Commit
      - Change
      - Reason
-   * - 0d2ead0
+   * - 0d2ead0, 8e66ec2
      - The sample input holds the first word of input rows 2, 6, 10 and 14
        of every band until the lifting has no level-2 job posted, queued or
-       running (``level2_idle``), so level 1 never overwrites an LL1 row
-       that a job has not read, whatever the store refuses. The slice also
+       running (``level2_idle``), or at row 2 of a tile until at most the
+       tile before's closing job is left (``level2_closing``), so level 1
+       never overwrites an LL1 row that a job has not read, whatever the
+       store refuses. The ready gate is worked out for both possible next
+       words, so that the late ``smp_valid`` only picks one. The slice also
        stops elaboration unless ``LANES`` is one to three. The twelve bench
        runs give the same figures and words as 2.0, and at two lanes the
        range check leaves the synthesized netlist byte for byte the same.
        No register is added.
      - Design review findings 53 and 54: the store may refuse port 3 more
-       than the lifting of 2.0 could take. Lifting unit cases
-       ``room_worst``, ``room_58`` and ``room_58_random`` (which fail on
-       2.0 with a ring overrun) and the slack floor of every case; the
+       than the lifting of 2.0 could take; findings 59 and 60 for the
+       refinement. Lifting unit cases ``room_worst``, ``room_58`` and
+       ``room_58_random`` (which fail on 2.0 with a ring overrun),
+       ``room_tile_turn`` (which fails without the refinement) and the slack
+       floor of every case; the
        slice case ``row_gaps``; the proof of the ring wait
        (``tests/test_ring_wait.py``); the sample input's unit testbench on
        the new gate; ``make elaborate-lanes`` at zero and four lanes.
