@@ -31,8 +31,14 @@ log_file: 'equiv.log'
 
 def without_scan_outputs(text):
     # The port becomes an inner wire, so whatever drives it stays legal and is no longer compared.
-    text = re.sub(r"^(\s*)scan_out,\s*\n", "", text, count=1, flags=re.M)
-    return re.sub(r"^(\s*)output\s+\[7:0\]\s+scan_out;", r"\1wire [7:0] scan_out;", text, count=1, flags=re.M)
+    # The header lists one port a line after layout and several a line after synthesis.
+    header_end = text.index(");")
+    header, count = re.subn(r"\bscan_out,\s*", "", text[:header_end], count=1)
+    text, declared = re.subn(r"^(\s*)output\s+\[7:0\]\s+scan_out;", r"\1wire [7:0] scan_out;",
+                             header + text[header_end:], count=1, flags=re.M)
+    if count != 1 or declared != 1:
+        sys.exit("equivalence: the netlist's header or declarations have no scan_out output to take off")
+    return text
 
 
 def main():
