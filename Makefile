@@ -405,6 +405,13 @@ doc/integration_figures.rst: $(VIEW_HASH)/final.def.sha256 $(call hashed,flow/in
 	  $(foreach macro,$(MACRO_NAMES),--macro-lef $(SRAM)/lef/$(macro).lef) \
 	  $(if $(INTEGRATION_AGAINST),--against $(INTEGRATION_AGAINST) --against-name "$(INTEGRATION_AGAINST_NAME)") --out $@
 
+# GDS layers of the release that differ from 2.0's, for the chip's masks (2.1 only)
+.PHONY: layer-changes
+layer-changes: $(VIEW_DIR)/$(DESIGN).gds
+	@test -f $(FLOW)/$(DESIGN).gds || { echo "$(FLOW)/$(DESIGN).gds is missing: make finish RELEASE=2.0 builds it"; exit 1; }
+	$(PYTHON_EXE) flow/layer_changes.py --before $(FLOW)/$(DESIGN).gds --after $(VIEW_DIR)/$(DESIGN).gds \
+	  --names $(PLATFORM)/sg13g2.map
+
 build/release-1.1/build/eco/$(DESIGN).def:
 	$(MAKE) release-1.1 RELEASE_GOAL=eco-layout
 
