@@ -170,6 +170,12 @@ formal:
 	python3 tests/formal/mutant5_mel_string.py
 	python3 tests/formal/mutant108_sigprop_entry.py
 
+# the lifting's ring wait on the RTL of the sample input and the lifting, with the copies that
+# must fail (about 7 minutes, outside CI; from 2.1 on)
+.PHONY: ring-wait
+ring-wait: $(SOURCES_MADE)
+	cd $(SOURCES) && python3 -m pytest -q tests/test_ring_wait.py
+
 lock: $(SOURCES_MADE)
 	signoff validate $(RELEASE_CONFIG)
 	signoff run $(RELEASE_CONFIG) --only lock,design --out build/signoff-lock
@@ -275,7 +281,7 @@ ifeq ($(RELEASE),2.1)
 endif
 
 ci-pytest: $(SOURCES_MADE)
-	cd $(SOURCES) && python3 -m pytest -q tests
+	cd $(SOURCES) && python3 -m pytest -q tests $(if $(SOURCES_MADE),--ignore=tests/test_ring_wait.py)
 
 # the 2.0 flow through placement with its checks, and from 2.1 on the patched RTL's synthesis
 # proved equal to that RTL (the ECO itself starts from the routed 2.0 database, outside CI)
