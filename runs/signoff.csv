@@ -61,3 +61,24 @@ hte_slice-2.0,setup_slack_ns,1.13417
 hte_slice-2.0,synth_cells,116940
 hte_slice-2.0,timed_endpoints,73330
 hte_slice-2.0,wire_length_um,7.3936e+06
+hte_slice-2.1,bench_band_cycles,2048
+hte_slice-2.1,bench_bands_coded,16
+hte_slice-2.1,bench_bands_empty,0
+hte_slice-2.1,bench_estimate_bands_empty,0
+hte_slice-2.1,bench_input_lead_bands,7
+hte_slice-2.1,bench_input_lead_cycles,1236
+hte_slice-2.1,bench_input_stall_cycles,0
+hte_slice-2.1,bench_overruns,0
+hte_slice-2.1,cell_area_um2,2.03204e+06
+hte_slice-2.1,core_area_um2,5.80602e+06
+hte_slice-2.1,die_area_um2,6.01782e+06
+hte_slice-2.1,excepted_endpoints,8318
+hte_slice-2.1,exceptions,10
+hte_slice-2.1,hold_slack_ns,0.073035
+hte_slice-2.1,max_delays_ns,8.695
+hte_slice-2.1,period_ns,8.695
+hte_slice-2.1,power_mw,97.6081
+hte_slice-2.1,setup_slack_ns,1.00606
+hte_slice-2.1,synth_cells,116973
+hte_slice-2.1,timed_endpoints,73330
+hte_slice-2.1,wire_length_um,7.40184e+06
