@@ -36,6 +36,11 @@ else
 $(error RELEASE is 2.0 or 2.1, not $(RELEASE))
 endif
 VIEW_HASH := $(VIEW_DIR)/hash
+
+# CI makes the release's sources once, before its branches, which then take them as they are
+# (SOURCES_READY=1), so that no two branches rebuild the copy at once.
+SOURCES_DEP := $(if $(SOURCES_READY),,$(SOURCES_MADE))
+ECO_SOURCES_DEP := $(if $(SOURCES_READY),,$(ECO_SRC)/applied)
 VIEW_LOGS := $(VIEW_DIR)/logs
 
 RTL := rtl/hte_pkg.sv $(filter-out rtl/hte_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -151,7 +156,7 @@ check-floorplan: $(FLOW)/$(DESIGN).place.def
 
 # four-state simulation from reset: no control output unknown
 .PHONY: xcheck
-xcheck: $(SOURCES_MADE)
+xcheck: $(SOURCES_DEP)
 	XCHECK_BUILD=build/xcheck XCHECK_SOURCES=$(SOURCES) tools/xcheck.sh
 
 # scan shift through every chain of the final netlist
@@ -173,21 +178,21 @@ formal:
 # the lifting's ring wait on the RTL of the sample input and the lifting, with the copies that
 # must fail (about 7 minutes, outside CI; from 2.1 on)
 .PHONY: ring-wait
-ring-wait: $(SOURCES_MADE)
+ring-wait: $(SOURCES_DEP)
 	cd $(SOURCES) && python3 -m pytest -q tests/test_ring_wait.py
 
-lock: $(SOURCES_MADE)
+lock: $(SOURCES_DEP)
 	signoff validate $(RELEASE_CONFIG)
 	signoff run $(RELEASE_CONFIG) --only lock,design --out build/signoff-lock
 
 # The locked testbench on the release's RTL
-bench: $(SOURCES_MADE)
+bench: $(SOURCES_DEP)
 	BENCH_RTL=$(SOURCES)/rtl tb/run_bench.sh
 
 # The twelve runs of the locked testbench give the same figures on the 2.1 RTL as on 2.0's, and
 # each run checks every output word against the model.
 .PHONY: bench-figures
-bench-figures: $(ECO_SRC)/applied
+bench-figures: $(ECO_SOURCES_DEP)
 	BENCH_BUILD=build/bench-2.0 BENCH_RTL=rtl tb/run_bench.sh > build/bench-2.0.txt 2>&1 || { cat build/bench-2.0.txt; exit 1; }
 	BENCH_BUILD=build/bench-2.1 BENCH_RTL=$(ECO_SRC)/rtl tb/run_bench.sh > build/bench-2.1.txt 2>&1 || { cat build/bench-2.1.txt; exit 1; }
 	@grep '^FIGURE' build/bench-2.0.txt > build/bench-2.0.figures
@@ -203,7 +208,7 @@ bench-figures: $(ECO_SRC)/applied
 # control, output, ring, and two slices on one ring; from 2.1 on also the slice at the worst
 # input gaps found
 .PHONY: units
-units: $(SOURCES_MADE)
+units: $(SOURCES_DEP)
 	cd $(SOURCES) && python3 tests/unit_dwt.py
 	cd $(SOURCES) && python3 tests/unit_store.py
 	cd $(SOURCES) && python3 tests/unit_lane.py
@@ -225,7 +230,7 @@ LANE_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,
 LANE_LOGS := build/lanes-$(RELEASE)
 LANE_RTL = $(if $(SOURCES_MADE),$(ECO_RTL),$(RTL))
 .PHONY: elaborate-lanes
-elaborate-lanes: $(SOURCES_MADE)
+elaborate-lanes: $(SOURCES_DEP)
 	@mkdir -p $(LANE_LOGS)
 	@for lanes in 2 1 3; do \
 	  verilator --lint-only -Wall -Wno-fatal -GLANES=$$lanes --top-module $(DESIGN) $(LANE_RTL) $(LANE_MODELS) \
@@ -262,10 +267,11 @@ endif
 # tests and proofs, and the flow through placement with its checks.
 .PHONY: ci-signoff ci-tests ci-units ci-pytest ci-flow
 ci:
-	$(MAKE) -j 4 --output-sync=target ci-signoff ci-units ci-pytest ci-flow
+	$(if $(SOURCES_MADE),$(MAKE) eco-sources)
+	$(MAKE) -j 4 --output-sync=target ci-signoff ci-units ci-pytest ci-flow SOURCES_READY=1
 
 # the release's RTL checks, and release 2.0's bench on its own RTL
-ci-signoff: $(SOURCES_MADE)
+ci-signoff: $(SOURCES_DEP)
 	signoff run $(RELEASE_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 6
 ifeq ($(RELEASE),2.1)
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff-ci-2.0 -j 6
@@ -280,7 +286,7 @@ ifeq ($(RELEASE),2.1)
 	$(MAKE) bench-figures
 endif
 
-ci-pytest: $(SOURCES_MADE)
+ci-pytest: $(SOURCES_DEP)
 	cd $(SOURCES) && python3 -m pytest -q tests $(if $(SOURCES_MADE),--ignore=tests/test_ring_wait.py)
 
 # the 2.0 flow through placement with its checks, and from 2.1 on the patched RTL's synthesis
@@ -461,7 +467,7 @@ release-1.0 release-1.1 release-2.0: release-%:
 # of the 2.0 sources in build/eco/src; the 2.0 files stay as they are, so the targets above still
 # rebuild the 2.0 database that the ECO starts from.
 ECO_PATCHES := eco/rtl.patch eco/test.patch
-ECO_COPIED := rtl model tb tests
+ECO_COPIED := rtl model tb tests flow
 ECO_INPUTS := $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort)
 
 .PHONY: eco-sources
@@ -487,7 +493,7 @@ $(ECO_HASH)/%.sha256: % FORCE
 	@sha256sum $* | cut -d' ' -f1 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_RTL): $(ECO_SRC)/applied
+$(ECO_RTL): $(ECO_SOURCES_DEP)
 
 .PHONY: eco-synth eco-layout eco-synth-equiv eco-equiv
 eco-synth: $(ECO)/synth/$(DESIGN).v

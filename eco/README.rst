@@ -19,7 +19,7 @@ File                      Content
 ``eco.tcl``               the ECO on the 2.0 final database
 ========================  =====================================================
 
-``make eco-sources`` copies ``rtl``, ``model``, ``tb`` and ``tests`` to
+``make eco-sources`` copies ``rtl``, ``model``, ``tb``, ``tests`` and ``flow`` to
 ``build/eco/src`` and applies both patches there. The bench, the unit
 testbenches, the model tests and CI's sign-off branch run on that copy. ``make eco-synth``
 synthesizes the patched RTL, and ``make eco-layout`` runs ``eco.tcl`` and
