@@ -868,17 +868,17 @@ imposed from outside the store.
      - medium
      - At input row 2 of a tile's first band the wait is for at most one
        level-2 job left (``level2_closing``), which can only be the closing
-       job (9e00ad8). The specification gives the rule and the margins.
+       job (8e66ec2). The specification gives the rule and the margins.
      - Lifting unit case ``room_tile_turn`` (tile turns with runs of 1 to 7
        starting in 15 of 100, no input held), which fails on the rule
-       before 9e00ad8; the refusal table of the specification.
+       before 8e66ec2; the refusal table of the specification.
    * - 60
      - The four-state check could not see an unknown flag, because the gate
        was an ``if`` whose unknown condition takes the else branch. A copy
        whose flag read an unreset register still passed ``make xcheck``.
      - low
      - The gates are expressions, so an unknown flag makes ``smp_ready``
-       unknown (9e00ad8).
+       unknown (8e66ec2).
      - ``make xcheck`` on the 2.1 sources. In the review's run the same
        faulty copy with the gate as an expression failed it with 19,724
        unknown samples.

@@ -57,3 +57,11 @@ run,rtl,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 56,post-freeze branches: sign-off of design and bench and coverage and mutants on the ring branch (d24e20e) and on the queue branch (5358bfa) and the mutant report on the formal branch: all passed (mutants 26 of 30 and 18 of 20; coverage 98.8% and 98.0%),sign-off (partial),,,,,,,,runs/49_post_freeze.rst
 57,the rtl check's random-cycle points with the equivalence checker: output unit (620 registers) and rate control (134) equal one to one in a synthesis that keeps their borders; refinement unit not one to one (an RTL x); flat netlist: no answer in an hour on one thread,sign-off (partial),,,,,,,,runs/49_post_freeze.rst
 58,synthesis of the slice with one and three lanes (78243 and 153121 cells; estimated slack 0.04 and 0.02 ns) and the unit-bordered synthesis of the released RTL (make unit-sizes),synth,,,,,,,,runs/49_post_freeze.rst
+59,2.0 RTL with only the LANES range check: synthesis byte for byte equal to 2.0's netlist (116948 cells),synth,,,,,,,,runs/59_release_2_1_eco.rst
+60,2.1 patch at 0d2ead0 (wait for level2_idle at rows 2 6 10 14): ECO on the 2.0 final database; 58 gates copied and 105 cells added and 13 removed and none moved,eco,0.98,0.000,0.07,,0,,,runs/59_release_2_1_eco.rst
+61,make signoff --record on run 60: SIGNOFF FAIL (electrical port_buffers: the cone on the smp_valid and smp_data[31] port nets; 29 passed),sign-off,1.067,0.000,0.073,,0,2031934,53.7,runs/59_release_2_1_eco.rst
+62,2.1 RTL at 0d2ead0: sign-off of lock and design and bench and coverage and mutants: passed (26 of 30 and 18 of 20; the six survivors of 2.0),sign-off (partial),,,,,,,,runs/59_release_2_1_eco.rst
+63,refined wait (at most the closing job left at row 2 of a tile): ECO missed setup by 1.67 ns from smp_valid to u_smp.smp_ready; its sign-off stopped,eco,-1.67,-1.67,0.07,,0,,,runs/59_release_2_1_eco.rst
+64,ready gate worked out for both next words (patch of 8e66ec2): ECO with 69 gates copied and 117 cells added and 13 removed and none moved or resized and 243 nets routed again,eco,0.95,0.000,0.07,,0,,,runs/59_release_2_1_eco.rst
+65,make signoff --record on run 64 at 8e66ec2: SIGNOFF PASS (30 checks),sign-off,1.006,0.000,0.073,,0,2032045,53.7,runs/59_release_2_1_eco.rst
+66,make equiv-units on the final netlists of 2.0 and 2.1: output unit and rate control and lane 0 refinement equal when cut at their registers; the bad input differs,sign-off (partial),,,,,,,,runs/59_release_2_1_eco.rst
