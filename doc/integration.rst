@@ -9,19 +9,22 @@ that runs through all four, and carry a 272-bit pass-through bus from their
 south edge to their north edge. The block has one supply, VDD and VSS, and no
 level shifters or power switches.
 
-These notes describe version 2.0. They say where things are on the outline
-and what the chip must provide, and each figure names the run it comes from.
-"Run 50" is the whole sign-off of version 2.0 with its changes since the RTL
-freeze (the specification's RTL freeze section), at commit 8c67ae4, of the
-layout whose final DEF has the SHA-256 6039b3be9dce. It keeps the outline,
-supply straps and pass-through column of run 43, the first whole sign-off,
-and its side pins moved with the new netlist. The positions, straps,
-bands and chain lengths are measured on that DEF, the abstract LEF and the
-scan chain view by ``make integration-figures``, which ``make finish`` runs
-with the other views, and are listed in full in the integration figures
-document. Timing, clock arrival, drop and power come from the sign-off
-report of the same run. Section 2.0 against 1.1 says what changed since
-release 1.1.
+These notes describe release 2.1, a functional ECO on the layout of
+release 2.0 that keeps its outline, pins, supply straps, clock tree and scan
+chains. They say where things are on the outline and what the chip must
+provide, and each figure names the run it comes from. "Run 50" is the whole
+sign-off of version 2.0 with its changes since the RTL freeze (the
+specification's RTL freeze section), at commit 8c67ae4, of the layout whose
+final DEF has the SHA-256 6039b3be9dce. It keeps the outline, supply straps
+and pass-through column of run 43, the first whole sign-off, and its side
+pins moved with the new netlist. "Run 65" is the whole sign-off of release
+2.1's ECO on that layout, whose DEF has the SHA-256 bd41e66b6c29. Release
+2.1 changes no pin, strap or chain, so the positions, straps, bands and
+chain lengths are those of run 50, measured on its DEF, the abstract LEF and
+the scan chain view by ``make integration-figures`` and listed in full in
+the integration figures document. Timing, clock arrival, drop and power
+come from the sign-off report of run 65. Section 2.1 against 2.0 says what
+changed since release 2.0, and section 2.0 against 1.1 what changed before.
 
 Outline
 -------
@@ -337,11 +340,12 @@ section Spare cells.
 Hand-off views
 --------------
 
-Every view is read from the final database of the post-route ECO stage
-(``build/flow``), so all of them describe the same layout. ``make finish``
-writes the views and ``make handoff`` collects them with the sign-off
-report. Release 1.1's views were read from the database of its own ECO on
-the 1.0 layout.
+Every view is read from the final database, for release 2.1 that of its
+ECO on the 2.0 layout (``build/eco``), so all of them describe the same
+layout. ``make finish`` writes the views and ``make handoff`` collects them
+with the sign-off report. Release 2.0's views were read from the database of
+its post-route ECO stage (``build/flow``), and release 1.1's from the
+database of its own ECO on the 1.0 layout.
 
 ============================  ==============================================  =========
 View                          Built from                                      Target
@@ -375,16 +379,63 @@ to every arc. The slow corner is 1.08 V at 125 C. The fast corner is 1.32 V
 at -40 C for the cells and at -55 C for the memories, which are
 characterized there.
 
-2.0 against 1.1
+2.1 against 2.0
 ---------------
+
+Release 2.1 changes one thing the chip can see: the sample input holds
+``smp_ready`` low at the first word of some input rows while the lifting
+still has level-2 work that the next row would overwrite (the
+specification's Sample input and Lifting sections). In ordinary traffic this
+never happens, and the output is bit for bit that of release 2.0 (the twelve
+bench runs give the same words and figures, run 65). Under heavy refusals of
+the lifting's write port by the store, where release 2.0 could lift a wrong
+row, the input is held instead.
+
+The layout is an ECO on release 2.0's final database (run 64). It copied the
+new logic of one register, ``u_smp.smp_ready`` (69 gates), and added 117
+cells with the repair, removed 13 gates that no longer drove anything, and
+moved or resized no other cell. 243 nets were routed again. The outline,
+pins, power grid, clock tree and scan chains are those of 2.0, and the
+sign-off's frozen check compared them with the 2.0 layout (run 65).
+
+=========================  ==============================================================  ===========
+View                       Release 2.1 against 2.0                                         Chip
+=========================  ==============================================================  ===========
+Abstract LEF               byte for byte equal                                             keep
+Pass-through pin order     equal, the same order at the same x                             keep
+Scan chain order           byte for byte equal, the same eight chains and flops            keep
+SDC, func and shift        byte for byte equal                                             keep
+GDS                        new cells and fill in free sites, new wires on Metal2 to        take again
+                           Metal5 with their vias; TopMetal1 equal
+Netlist                    117 cells added and 13 removed, registers equal                 take again
+Liberty, slow and fast     the same 673 pins; ``smp_valid``'s setup falls from 1.03 to     take again
+                           0.57 ns at the slow corner, other arcs move by a few ps
+SPEF, slow and fast        a new extraction                                                take again
+=========================  ==============================================================  ===========
+
+The layers follow from ``make layer-changes``, which compares the two GDS
+files (run 65). The top cell's own shapes differ on Metal2 (446 more),
+Metal3 (267), Metal4 (73) and Metal5 (60). The counts of 19 standard cells,
+three fill cells and five via cells changed, so every base layer under the
+new cells and the cuts Via1 to Via4 change too. Metal1 outside the cells,
+TopMetal1 and the pin shapes are equal. A chip that carries release 2.0
+therefore takes new masks for the base layers and Metal1 to Metal5 with
+their vias, and keeps TopMetal1 and TopMetal2.
+
+The chip must redo its timing at the top with the new Liberty and SPEF
+views, and its LVS and DRC with the new GDS. The floorplan, the power
+connection, the pin routes and the scan order stay as they were for release
+2.0.
+
 
 Version 2.0 has the function, ports, memories, clocks and modes of release
 1.1 with 24.3% less cell area (run 50), in a die that is 290.40 um narrower
 and 223.02 um lower. We compared run 50's layout and views with release
 1.1's, whose ECO DEF from the release run 32 was rebuilt by run 45 with the
-same SHA-256 (a97445c739ea). The comparison is part of
-``make integration-figures`` and is listed in the integration figures
-document, section Against release 1.1. Release 1.1's abstract LEF (SHA-256
+same SHA-256 (a97445c739ea). The comparison was made by
+``make integration-figures RELEASE=2.0`` on run 50's layout. The integration
+figures document now gives release 2.1 against 2.0 instead, in which no pin,
+strap, memory or band moved. Release 1.1's abstract LEF (SHA-256
 7f4190566b496b91) was not built again. Its size and pins are those of its
 DEF, as the figures script checks for version 2.0's LEF, and that DEF gives
 the die, pin spans, single pins, band and straps that release 1.1's
@@ -504,6 +555,29 @@ We do not expect it in use, though this is not proven. Version 2.0 waits for
 room, and a chip that needs the refinement passes bit-exact in every case
 should take 2.0.
 
+Erratum of release 2.0
+----------------------
+
+Release 2.0 can lift a wrong LL1 row into its level-2 subbands, and so into
+level 3, when the store holds back the lifting's write port for long. Port
+3 waits on the store's room flag, and the level-2 job waits with it, while
+level 1 goes on at the input rate. Once a job is a whole LL1 row pair
+behind, level 1 writes the next row into the ring slot that the job still
+has to read. The band's level-2 and level-3 coefficients are then wrong,
+the band is coded and sent as usual, and nothing is flagged (in simulation
+the assertion ``ring_row_read`` stops the run). The lifting's unit
+testbench sees it with every bank refusing port 3 in about 45% of the
+cycles or more in runs of several cycles (the specification's refusal
+table). The store's room flag is proved to refuse port 3 at most 7 cycles
+in a row and 49 in any 64, which is more than release 2.0 takes. The
+refusals come from level 1's own writes meeting port 3 in a bank, so they
+depend on the input's timing alone. The worst input gaps known, a gap of
+116 cycles after every even input row, give 138 refused cycles in six bands
+with at most three in a row, and the ring then keeps over 300 words of
+slack, so we do not expect the case in use, but it is not proven. Release
+2.1 holds the input instead, and a chip that must be correct for every
+input timing should take 2.1.
+
 Caveats
 -------
 
@@ -524,10 +598,14 @@ corners. Some figures rest on only part of that.
 * The DRC of run 50 ran 590 main rules of the kit's KLayout deck. The
   block has over 10,000 cells, so the extra rules were left out as in a
   release, and the density rules were not run.
-* The proof that the final netlist equals the RTL leaves 13 of its 51,295
-  compare points to 20,000 random cycles (run 50). They are bits of the
-  output unit's ``payload_bytes`` (ten) and ``magref_front``, of lane 0's
-  ``p_magref_count`` and of rate control's ``above_bits``.
+* The sign-off's comparison of the final netlist with the RTL leaves 13 of
+  its 51,295 compare points to 20,000 random cycles (runs 50 and 65). They
+  are bits of the output unit's ``payload_bytes`` (ten) and
+  ``magref_front``, of lane 0's ``p_magref_count`` and of rate control's
+  ``above_bits``. ``make equiv-units`` proves the units that hold them
+  equal register by register, each cut at its registers (run 66). Eleven of
+  them hold only while the output unit's ``length_block`` stays at 9 or
+  below, which a separate proof shows the RTL always does.
 
 Not checked:
 
@@ -545,11 +623,12 @@ Not checked:
   were compared with them only through the shortest period.
 * The share of the pass-through wiring that stays on Metal4 was measured
   on release 1.0 before its spare cells and not on version 2.0.
-* The lifting's tolerance of the store's refusals of port 3 is shown by
-  simulation and a search of input gap patterns, and is not proved for
-  every input (design review, findings 53 and 54).
+* Release 2.1's wait is shown by the lifting's unit cases at every
+  refusal pattern of the specification's table and by the slice case at
+  the worst input gaps known. Its proof over every refusal pattern is not
+  closed (see the README).
 * In its worst case the lane writer's MEL staging store ends exactly full
   (design review, finding 56).
 
-Run 50 gave SIGNOFF PASS on its 29 checks, and the project's own checks
-passed in the same run.
+Run 50 gave SIGNOFF PASS on its 29 checks, and run 65 on release 2.1's 30,
+and the project's own checks passed in the same runs.
