@@ -168,9 +168,10 @@ Each memory's array supply (``VDDARRAY!``) is tied to VDD inside the block.
 IR drop
 -------
 
-The block's limit is 3% of the supply a rail. Run 50 measured a static drop
-of 0.51% (6.12 mV) on VDD and 0.41% (4.95 mV) on VSS, at the run's workload
-power (see Power below). No feed points were given, so the sign-off held
+The block's limit is 3% of the supply a rail. Run 65 measured a static drop
+of 0.51% (6.12 mV) on VDD and 0.41% (4.95 mV) on VSS, as run 50 did, at the
+run's workload power (see Power below). No feed points were given, so the
+sign-off held
 every TopMetal1 strap of a net at the supply over its whole length (36 VDD
 and 37 VSS pin shapes) and solved from there down to the rails and the
 memories' pins.
@@ -198,7 +199,7 @@ All four copies must take the same ``ring_clk``, because each ring hop is
 timed on it. Copies joined by the pass-through must take the same ``clk``.
 
 The chip should see each ``clk`` pin as a clock sink with the block's own
-insertion delay. On run 50 the mean clock arrival at the registers was
+insertion delay. On runs 50 and 65 the mean clock arrival at the registers was
 2.13 ns at the slow corner and 0.90 ns at the fast corner for ``clk``, and
 0.88 ns and 0.42 ns for ``ring_clk``. The spread between the 716 ``clk``
 registers that serve ports was 0.125 ns at the slow corner, and 0.013 ns
@@ -283,9 +284,10 @@ constant in each mode and have no budget.
 The budgets hold each copy on its own. Where ``pt_out`` or ``ring_out`` of
 one copy drives the next copy directly, both copies' internal delays and the
 wire share one period, so the chip must time that path with the Liberty
-views. With these budgets, run 50 met setup with +1.134 ns in the functional
-mode and +2.118 ns in shift at the slow corner, and hold with +0.073 ns at
-the fast corner.
+views. With these budgets, run 65 met setup with +1.006 ns in the functional
+mode (from ``smp_valid`` to ``u_smp.smp_ready``) and +2.116 ns in shift at
+the slow corner, and hold with +0.073 ns at the fast corner. Run 50, release
+2.0's layout, met them with +1.134, +2.118 and +0.073 ns.
 
 Scan
 ----
@@ -321,7 +323,8 @@ joined to another chain on ``ring_clk``.
 Power
 -----
 
-Run 50 gives 97.6 mW for one slice on the workload bench run, which feeds
+Run 65 gives 97.6 mW for one slice on the workload bench run, as run 50
+did, which feeds
 samples at the full rate. It is taken at the typical corner, from the
 activity of the routed netlist simulated without cell delays, so glitch
 power is left out. Four copies on the same load take about 390 mW. Both
@@ -585,9 +588,9 @@ The kit gives each memory an abstract LEF, a GDS layout, a CDL netlist, a
 Verilog model, a datasheet and Liberty views at the slow, typical and fast
 corners. Some figures rest on only part of that.
 
-* The power (97.6 mW, run 50) uses the typical corner alone, with the
+* The power (97.6 mW, run 65) uses the typical corner alone, with the
   memories' typical Liberty, and leaves out glitches. It is an estimate.
-* The static drop (0.51% on VDD, run 50) is taken at that power and follows
+* The static drop (0.51% on VDD, run 65) is taken at that power and follows
   the current only to the memories' supply pins of their abstract view. It
   is an estimate.
 * The kit has one nominal set of extraction rules. The slow and fast SPEF
@@ -595,7 +598,7 @@ corners. Some figures rest on only part of that.
   and keep the nominal resistance, and the Liberty views are timed on them.
 * DRC and LVS treat the memories as black boxes. Their pins are compared and
   the spacing and shorts to their metal are checked, but not their inside.
-* The DRC of run 50 ran 590 main rules of the kit's KLayout deck. The
+* The DRC of runs 50 and 65 ran 590 main rules of the kit's KLayout deck. The
   block has over 10,000 cells, so the extra rules were left out as in a
   release, and the density rules were not run.
 * The sign-off's comparison of the final netlist with the RTL leaves 13 of
