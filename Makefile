@@ -449,15 +449,16 @@ check-route: $(FINAL_DEF) $(FINAL_DB)
 signoff: eco $(if $(SOURCES_MADE),eco-layout) finish check-route scan-check xcheck
 	signoff run $(RELEASE_CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS)
 
-# Releases 1.0, 1.1 and 2.0, each rebuilt and signed off from its own commit in a clone under build/.
+# Releases 1.0, 1.1, 2.0 and 2.1, each rebuilt and signed off from its own commit in a clone under build/.
 # RELEASE_FLAGS=--release applies the release bars; RELEASE_GOAL names another target of that
 # commit's Makefile, such as eco-layout for the layouts alone.
 RELEASE_1.0 := 4435315
 RELEASE_1.1 := bd71cf7
 RELEASE_2.0 := b47c041
+RELEASE_2.1 := c8b9337
 RELEASE_GOAL ?= signoff
-.PHONY: release-1.0 release-1.1 release-2.0
-release-1.0 release-1.1 release-2.0: release-%:
+.PHONY: release-1.0 release-1.1 release-2.0 release-2.1
+release-1.0 release-1.1 release-2.0 release-2.1: release-%:
 	rm -rf build/release-$*
 	git clone -q --no-checkout . build/release-$*
 	git -C build/release-$* checkout -q --detach $(RELEASE_$*)
