@@ -153,6 +153,13 @@ Where requests meet
   already, because the sample input holds it at words 0, 256 and 768 until
   the store releases the half step by step (see the specification). The
   outcome therefore does not depend on the order.
+* **Level-1 writes of the lifting and its level-2 reads of the LL1 ring.**
+  From release 2.1 on the sample input holds words 256, 768, 1,280 and
+  1,792 of a band while a level-2 job still has to read the ring slot that
+  the row starting there overwrites, so the job's reads always go first,
+  whatever the store refuses. In release 2.0 the write could go first when
+  the store held the lifting's port 3 back for long (its erratum in the
+  integration notes).
 * **The two ports of a lane buffer.** The lane writes through port A while it
   codes. The output reads through ports A and B only while every lane is
   idle, so the ports never meet on one address.
