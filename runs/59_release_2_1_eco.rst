@@ -156,7 +156,16 @@ These are the 2.1 figures; 2.0's final netlist gave the same verdicts
 the patched RTL's synthesis equal to that RTL in three minutes, and the
 sign-off's equiv check of run 65 proved the ECO's netlist equal to that
 synthesis. Run 67, ``make eco-equiv``, the ECO's netlist against the RTL in
-one run: @ECOEQUIV@
+one run on four threads with a budget of 1,800 s, gave no answer:
+
+.. code-block:: text
+
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search reached the end of its wall budget; no-proof no relation between the registers was found
+
+as ``equiv-final`` on 2.0's netlist did (run 53). The ECO's netlist is
+therefore equal to the RTL through two decided proofs, the synthesis against
+the RTL and the netlist against the synthesis, with the 13 points of the
+rtl check decided unit by unit, but not in one run.
 
 Not run
 -------
