@@ -36,12 +36,12 @@ else
 $(error RELEASE is 2.0 or 2.1, not $(RELEASE))
 endif
 VIEW_HASH := $(VIEW_DIR)/hash
+VIEW_LOGS := $(VIEW_DIR)/logs
 
 # CI makes the release's sources once, before its branches, which then take them as they are
 # (SOURCES_READY=1), so that no two branches rebuild the copy at once.
 SOURCES_DEP := $(if $(SOURCES_READY),,$(SOURCES_MADE))
 ECO_SOURCES_DEP := $(if $(SOURCES_READY),,$(ECO_SRC)/applied)
-VIEW_LOGS := $(VIEW_DIR)/logs
 
 RTL := rtl/hte_pkg.sv $(filter-out rtl/hte_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := $(wildcard constraints/$(DESIGN).*.sdc)
