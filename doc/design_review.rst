@@ -760,8 +760,10 @@ testbenches of its own that are not part of the project.
        unit case and no bench run. In release 2.1 ``room_worst``,
        ``room_58`` and ``room_58_random`` pass with the input held, every
        case reports its smallest ring slack and fails below the floor that
-       the wait guarantees, and ``tests/test_ring_wait.py`` holds the proof
-       of the wait.
+       the wait guarantees. ``tests/test_ring_wait.py`` proves that the
+       level-2 job queue never overflows and fails the copies without the
+       wait and with it a row late, but the proof of the whole claim is
+       still open.
    * - 54
      - Legal inputs stay far from finding 53, but only a search shows it.
        A bank queue writes its bank in every cycle that it holds an entry,

@@ -161,7 +161,12 @@ word of a slot over 300 input words before level 1 writes that word again
 cycle, and neither does the slice case ``row_gaps``, which drives the worst
 input gaps known for the store's refusals. The wait holds the input only
 when the store refuses port 3 for a large share of the cycles, about half or
-more in the lifting's unit testbench (see the coefficient store).
+more in the lifting's unit testbench (see the coefficient store). A formal
+harness of the real sample input and lifting (``make ring-wait``) proves by
+induction that the level-2 job queue never overflows, for every refusal
+pattern and input timing, and finds a ring overrun in a copy without the
+wait and in one that waits a row late. Its proof that no level-2 or
+level-3 read finds an overwritten row is not closed.
 
 The group queue holds two groups. A framed row takes 129 cycles for 128 of
 input, and at most three framed rows follow each other (a tile's last even
@@ -1009,9 +1014,11 @@ Release 2.1 changes the 2.0 RTL by a patch that is laid out as an ECO on the
        ``room_58_random`` (which fail on 2.0 with a ring overrun),
        ``room_tile_turn`` (which fails without the refinement) and the slack
        floor of every case; the
-       slice case ``row_gaps``; the proof of the ring wait
-       (``tests/test_ring_wait.py``); the sample input's unit testbench on
-       the new gate; ``make elaborate-lanes`` at zero and four lanes.
+       slice case ``row_gaps``; the formal harness of the ring wait
+       (``tests/test_ring_wait.py``), which proves the level-2 job queue
+       and fails both broken copies but leaves the whole claim open; the
+       sample input's unit testbench on the new gate; ``make
+       elaborate-lanes`` at zero and four lanes.
 
 Release 1.x
 ~~~~~~~~~~~
