@@ -13,17 +13,18 @@ File                      Content
 ========================  =====================================================
 ``rtl.patch``             the change of ``rtl/hte_smp.sv``, ``rtl/hte_dwt.sv``,
                           ``rtl/hte_dwt_deep.sv`` and ``rtl/hte_slice.sv``
-``test.patch``            the lifting unit testbench and its cases, the
-                          slice-level gap case, the proof of the ring wait
+``test.patch``            the lifting and sample-input unit testbenches and
+                          their cases, the slice-level gap case, the formal
+                          harness of the ring wait
 ``hte_slice.json``        the design file of 2.1, naming the patched copy
 ``eco.tcl``               the ECO on the 2.0 final database
 ========================  =====================================================
 
-``make eco-sources`` copies ``rtl``, ``model``, ``tb``, ``tests`` and ``flow`` to
-``build/eco/src`` and applies both patches there. The bench, the unit
-testbenches, the model tests and CI's sign-off branch run on that copy. ``make eco-synth``
-synthesizes the patched RTL, and ``make eco-layout`` runs ``eco.tcl`` and
-times both modes of the result.
+``make eco-sources`` copies ``rtl``, ``model``, ``tb``, ``tests`` and
+``flow`` to ``build/eco/src`` and applies both patches there. The bench, the
+unit testbenches, the model tests and CI's sign-off branch run on that copy.
+``make eco-synth`` synthesizes the patched RTL, and ``make eco-layout`` runs
+``eco.tcl`` and times both modes of the result.
 
 The script reads ``build/flow/11_eco.odb``, the 2.0 final database, and copies
 the fan-in cone of the one register whose next state changes,
