@@ -66,4 +66,5 @@ run,rtl,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 65,make signoff --record on run 64 at 8e66ec2: SIGNOFF PASS (30 checks),sign-off,1.006,0.000,0.073,,0,2032045,53.7,runs/59_release_2_1_eco.rst
 66,make equiv-units on the final netlists of 2.0 and 2.1: output unit and rate control and lane 0 refinement equal when cut at their registers; the bad input differs,sign-off (partial),,,,,,,,runs/59_release_2_1_eco.rst
 67,make eco-equiv: the ECO's final netlist against the patched RTL in one run (4 threads; 1800 s budget): no answer,sign-off (partial),,,,,,,,runs/59_release_2_1_eco.rst
+68,release 2.1 at c8b9337: make signoff --release from a clean clone (2.0 flow and the ECO to sign-off; 2.0 DEF equal to run 50's and ECO DEF to run 64's by SHA-256) and make handoff: SIGNOFF PASS with the release bars,sign-off,1.006,0.000,0.073,1 track on 1 edge,0,2032045,53.7,runs/68_release_2_1.rst
 69,CI: .ci/run on a clean clone of d8d0e9a (the 2.1 sources made once before the branches) beside the release run: passed in 17 min 25 s,place,,,,,,,,runs/68_release_2_1.rst

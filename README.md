@@ -11,14 +11,19 @@ register stage.
 
 <img src="doc/layout.png" alt="hte_slice layout, cells coloured by unit" width="800">
 
-This line is version 2.0, the area-recovered slice: the function of
-release 1.1 bit for bit, but for one erratum of 1.1 that it fixes (see
-Status), with the same ports, pin edges and order, memories,
-clocks, modes and targets, in 24.3% less cell area and a smaller outline
-(2,797.92 x 2,150.82 um). **Release 2.0 is commit b47c041.** Its release run,
-run 52 from a clean clone, gave **SIGNOFF PASS with the release bars**, with
-the project's own checks passing (`runs/52_release_2_0.rst`). Its
-configuration is `signoff/hte_slice_2.toml` (`hte_slice-2.0`).
+This line is version 2.x, the area-recovered slice: the function of
+release 1.1 bit for bit, but for one erratum of 1.1 that 2.0 fixes, with the
+same ports, pin edges and order, memories, clocks, modes and targets, in
+24.3% less cell area and a smaller outline (2,797.92 x 2,150.82 um).
+Release 2.1 is a functional ECO on the 2.0 layout: the sample input waits
+before the lifting could overwrite an LL1 row that a level-2 job has not
+read, so no input timing and no refusal of the store can corrupt a band
+(the erratum of 2.0, see Status). **Release 2.1 is commit c8b9337.** Its
+release run, run 68 from a clean clone, gave **SIGNOFF PASS with the
+release bars**, with the project's own checks passing
+(`runs/68_release_2_1.rst`). Its configuration is
+`signoff/hte_slice_2_1.toml` (`hte_slice-2.1`), and its ECO is described in
+`eco/README.rst`.
 
 ## Releases
 
@@ -29,44 +34,51 @@ off from its own commit, in a clone under `build/`:
 |---|---|---|---|
 | 1.0 | 4435315 | `make release-1.0` | `runs/26_release.rst` (run 26) |
 | 1.1 | bd71cf7 | `make release-1.1` | `runs/32_release_1_1.rst` (run 32) |
-| 2.0 | b47c041 | `make release-2.0`, or `make signoff` on main | `runs/52_release_2_0.rst` (run 52) |
+| 2.0 | b47c041 | `make release-2.0`, or `make signoff RELEASE=2.0` on main | `runs/52_release_2_0.rst` (run 52) |
+| 2.1 | c8b9337 | `make release-2.1`, or `make signoff` on main | `runs/68_release_2_1.rst` (run 68) |
 
-`RELEASE_FLAGS=--release` applies the release bars. Release 1.1 is a
-functional ECO on the 1.0 layout, so its target builds the 1.0 database first.
-Releases 1.0 and 1.1 have an erratum in the lane writer that 2.0 fixes (see
-Status).
+`RELEASE_FLAGS=--release` applies the release bars. Releases 1.1 and 2.1 are
+functional ECOs on the 1.0 and 2.0 layouts, so their targets build that
+database first. On main, `RELEASE=2.0` or `RELEASE=2.1` (the default) picks
+the sources, views and sign-off of the targets below. Releases 1.0 and 1.1
+have an erratum in the lane writer that 2.0 fixes, and 2.0 one in the
+lifting that 2.1 fixes (see Status).
 
 ## Targets and results
 
-The 2.0 column is the release run 52 at b47c041; the 1.1 column is its
-release run 32 at bd71cf7.
+The 2.1 column is the release run 68 at c8b9337; the 2.0 column is its
+release run 52 at b47c041.
 
-| Target | Limit | 2.0 | 1.1 |
+| Target | Limit | 2.1 | 2.0 |
 |---|---|---|---|
-| Standard-cell area (`cell_area_um2`) | 2,147,384 um2 (20% under 1.1) | 2,031,257 um2 (24.3% under 1.1) | 2,684,230 um2 |
-| Die area (`die_area_um2`) | 6,017,700 to 6,017,950 um2 (the frozen outline) | 2,797.92 x 2,150.82 um, 6,017,822 um2 | 3,088.32 x 2,373.84 um, 7,331,180 um2 |
-| Utilization at 1.3:1 | 53% | 53.7% | 53.2% |
-| Setup, `clk` at 8.695 ns, slow corner with OCV | 0 ns | +1.134 ns (func), +2.118 ns (shift) | +0.535 ns, +1.49 ns |
-| Hold, fast corner | 0 ns | +0.073 ns | +0.096 ns |
+| Standard-cell area (`cell_area_um2`) | 2,147,384 um2 (20% under 1.1) | 2,032,045 um2 (24.3% under 1.1) | 2,031,257 um2 (24.3% under 1.1) |
+| Die area (`die_area_um2`) | 6,017,700 to 6,017,950 um2 (the frozen outline) | 2,797.92 x 2,150.82 um, 6,017,822 um2 | the same |
+| Utilization at 1.3:1 | 53% | 53.7% | 53.7% |
+| Setup, `clk` at 8.695 ns, slow corner with OCV | 0 ns | +1.006 ns (func), +2.116 ns (shift) | +1.134 ns, +2.118 ns |
+| Hold, fast corner | 0 ns | +0.073 ns | +0.073 ns |
 | Ring clock, 25 ns | met | met | met |
 | Sustained input | 2,048 cycles a band | 2,048 | 2,048 |
 | Input stall in the workload | 0 cycles | 0 | 0 |
-| Workload bands, 16 at 1,536 bytes (3 bits a sample) | none empty | 16 coded, 0 empty, 0 overruns | 16 coded, 0 empty |
+| Workload bands, 16 at 1,536 bytes (3 bits a sample) | none empty | 16 coded, 0 empty, 0 overruns | the same |
 | Bands sent empty, bench run `estimate` | 0 | 0 | 0 |
-| Packer loop in one cycle, no exception | single cycle | +1.206 ns | +1.274 ns |
-| Memory-input hold | 0.22 ns margin (0.18 in 1.1) | +0.257 ns at the fast corner | +0.220 ns |
-| Output bit-exact against the model | every word | every word of the twelve bench runs, RTL and netlists | same |
-| Static IR drop | 3% a rail | 0.51% (6.1 mV) | 0.61% |
-| Cells | 220,000 | 116,940 synthesized, 130,121 placed | 149,714 synthesized |
-| Registers | | 16,210 | 21,763 |
-| Mutants caught | 85% of all, 70% of control | 26 of 30, 18 of 20 control | 27 of 30, 19 of 20 |
-| Line and branch coverage | 90% | 98.8% of lines, 98.0% of branches | 98.9%, 97.9% |
+| Packer loop in one cycle, no exception | single cycle | +1.206 ns | +1.206 ns |
+| Memory-input hold | 0.22 ns margin | +0.272 ns at the fast corner | +0.257 ns |
+| Output bit-exact against the model | every word | every word of the twelve bench runs, RTL and netlists, with the figures of 2.0 | every word |
+| No LL1 row overwritten before its job reads it | any input timing and refusal | the input is held instead (unit cases at 37% to 75% refused, slice case at the worst gaps known) | overrun from about 45% refused |
+| ECO size (`[frozen]` of 2.1) | none moved | 117 cells added, 13 removed, 0 resized, 0 moved, 243 nets routed again | |
+| Static IR drop | 3% a rail | 0.51% (6.1 mV) | 0.51% (6.1 mV) |
+| Cells | 220,000 | 116,973 synthesized (the patched RTL), 130,225 placed | 116,940 synthesized, 130,121 placed |
+| Registers | | 16,210 | 16,210 |
+| Mutants caught | 85% of all, 70% of control | 26 of 30, 18 of 20 control | 26 of 30, 18 of 20 |
+| Line and branch coverage | 90% | 98.8% of lines, 98.0% of branches | 98.8% of lines, 98.0% of branches |
 | DRC, LVS, antennas, routing | none | none | none |
-| Power on the workload | | 97.6 mW (typical corner, estimate) | 128.1 mW |
+| Power on the workload | | 97.6 mW (typical corner, estimate) | 97.6 mW |
 
 The slice is one level, so the sign-off's timing is already flat. The
-worst functional path is the output unit's running sum of segment lengths;
-in the shift mode the reset from its port binds (`runs/52_release_2_0.rst`).
+worst functional path of 2.1 is the sample input's new gate, from `smp_valid` to `u_smp.smp_ready`
+(+1.006 ns, where 2.0's worst, the output unit's running sum of segment
+lengths, had +1.134 ns and still has); in the shift mode the reset from
+its port binds, as in 2.0 (`runs/68_release_2_1.rst`).
 The sign-off commands and figures of each run are in `runs/`, and the
 specification gives the cells of each unit.
 
@@ -80,7 +92,8 @@ specification gives the cells of each unit.
 | `tests/` | model and conformance tests, unit test drivers, test inputs |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | floorplan, memories, pins, power grid, scan, spare cells, placement, clock tree, routing, ECO and view stages |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `eco/` | release 2.1: the RTL and test patches on 2.0, its design file and the ECO script (see `eco/README.rst`) |
+| `signoff/` | sign-off configurations by release, the specification's limits and the pending list |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names a tool, with their versions (see `tools/README.rst`) |
@@ -97,13 +110,19 @@ The test command is:
 
     make ci
 
-It runs four branches side by side: the sign-off's lock, design, bench,
-coverage and mutant checks; the unit testbenches with the elaboration at one
-and three lanes; the model's tests with the queue proofs; and the flow
-through placement, the equivalence of the placed netlist with the RTL, the
-sign-off's early check on the placed design and the floorplan check.
-`.ci/run` installs what it needs and calls it (run 55: 11 minutes 11
-seconds from a clean clone of 61540ac).
+It runs four branches side by side, on the sources of release 2.1 (a copy of
+the 2.0 sources with `eco/rtl.patch` and `eco/test.patch` applied, in
+`build/eco/src`): the sign-off's lock, design, bench, coverage and mutant
+checks of 2.1, and the lock, design and bench checks of 2.0 on its own RTL;
+the unit testbenches with the lane elaboration and the comparison of the
+twelve bench runs' figures with 2.0's; the model's tests with the queue
+proofs; and the 2.0 flow through placement, the equivalence of the placed
+netlist with the 2.0 RTL, the sign-off's early check on the placed design,
+the floorplan check, and the equivalence of the patched RTL's synthesis with
+that RTL. The ECO itself starts from the routed 2.0 database, which takes
+longer than CI allows, so it runs in `make signoff`. `.ci/run` installs what
+it needs and calls `make ci` (run 69: 17 minutes 25 seconds from a clean clone
+of d8d0e9a, beside the release run).
 
 Other targets of the Makefile, each stage redone only when the content of
 what it reads changes:
@@ -121,55 +140,102 @@ what it reads changes:
 | `handoff` | the views and the sign-off report in `build/handoff/`, with a manifest |
 | `picture` | `doc/layout.png` |
 | `equiv` | equivalence of the placed netlist with the RTL |
-| `equiv-final` | the same for the final netlist (outside CI; no answer within an hour on one thread, nor in 50 minutes on eight) |
+| `equiv-final` | the same for the 2.0 final netlist (outside CI; no answer within an hour on one thread, nor in 50 minutes on eight) |
+| `equiv-units` | the units of the release's final netlist that hold the sign-off's random-cycle points, each cut at its registers and proved apart (about a minute, outside CI) |
+| `eco-sources` | the 2.1 sources: the 2.0 sources with both patches of `eco/` applied, in `build/eco/src` |
+| `eco-synth`, `eco-layout` | the synthesis of the patched RTL, and the ECO on the 2.0 final database with each mode's timing |
+| `eco-synth-equiv` | equivalence of the patched RTL's synthesis with that RTL (in CI) |
+| `eco-equiv` | equivalence of the ECO's netlist with the patched RTL (outside CI) |
+| `bench-figures` | the twelve locked bench runs on 2.0's and 2.1's RTL, which must give the same figures |
+| `layer-changes` | the GDS layers of 2.1 that differ from 2.0's |
+| `ring-wait` | the proof of the lifting's ring wait on the 2.1 RTL, with its failing copies (outside CI; the whole claim is open, see Status) |
 | `early` | the sign-off's constraint checks on the placed DEF |
 | `check-floorplan` | the placed design against the floorplan targets |
 | `check-route` | the final layout against the floorplan targets, with the outline that its area needs, the packer loop and memory-input hold |
 | `scan-check` | a shift through every scan chain of the final netlist |
 | `xcheck` | four-state simulation from reset, no control output unknown |
 | `signoff` | the ECO, the views, the own checks above and the whole sign-off (`SIGNOFF_FLAGS=--record` or `--release`) |
-| `release-1.0`, `release-1.1`, `release-2.0` | a release rebuilt and signed off from its own commit |
-| `integration-figures` | `doc/integration_figures.rst`, the pins, straps, keep-outs and chains of the final layout, against release 1.1's |
+| `release-1.0`, `release-1.1`, `release-2.0`, `release-2.1` | a release rebuilt and signed off from its own commit |
+| `integration-figures` | `doc/integration_figures.rst`, the pins, straps, keep-outs and chains of the final layout, against the release before (2.0's for 2.1) |
 | `formal` | the proofs of mutants 5 and 108 (about 11 minutes, outside CI) |
 | `bench` | the top-level testbench runs |
-| `units` | the unit testbenches, with a test of two slices on one ring |
-| `elaborate-lanes` | the slice elaborated with one and three lanes, with no warning that two lanes lack |
+| `units` | the unit testbenches, with a test of two slices on one ring and, from 2.1 on, the slice at the worst input gaps known |
+| `elaborate-lanes` | the slice elaborated with one and three lanes, with no warning that two lanes lack, and from 2.1 on stopped with its error at zero and four |
 | `magnitude-bound` | the transform's bound on coefficient magnitudes, on which the store's widths rest (outside CI) |
 
 ## Hand-off
 
-`make finish` writes, from the final database (the post-route ECO's), the GDS
-merged with the memories' layouts, the abstract LEF, Liberty and SPEF at the
-slow and fast corners (each corner in a session of its own), the routed
-netlist, the SDC of the `func` and `shift` modes, the scan chain order and the
-pass-through pin order (`doc/pass_through_pins.csv`). `make handoff` gathers
-them with the sign-off report of the same run into `build/handoff/`, whose
-`MANIFEST.csv` gives each file's size, SHA-256 and the target that built it.
-The integration notes (`doc/integration.rst`) say how the chip uses them,
-with what changed against release 1.1 and the errata of 1.0 and 1.1. Their
-positions come from `make integration-figures` (`doc/integration_figures.rst`,
-written by `flow/integration_figures.py` from the final DEF, abstract LEF and
-scan chain order) on run 50's layout, which the release run repeated byte
-for byte.
+`make finish` writes, from the final database (for 2.1 the ECO's, for 2.0
+the post-route ECO stage's), the GDS merged with the memories' layouts, the
+abstract LEF, Liberty and SPEF at the slow and fast corners (each corner in a
+session of its own), the routed netlist, the SDC of the `func` and `shift`
+modes, the scan chain order and the pass-through pin order
+(`doc/pass_through_pins.csv`). `make handoff` gathers them with the sign-off
+report of the same run into `build/handoff/`, whose `MANIFEST.csv` gives each
+file's size, SHA-256 and the target that built it. The integration notes
+(`doc/integration.rst`) say how the chip uses them, with what changed
+against release 2.0 and release 1.1 and the errata of 1.0, 1.1 and 2.0. The
+abstract LEF, both SDC views and the scan chain order of 2.1 are byte for
+byte those of 2.0, and so is the pass-through pin order but for its header
+line, so the positions of
+`make integration-figures` (`doc/integration_figures.rst`, written by
+`flow/integration_figures.py` from the final DEF, abstract LEF and scan
+chain order) still hold.
 
 ## Status
 
-Closed for version 2.0: the fold of release 1.1 into the sources, the area
-breakdown of 1.1 (`doc/area_breakdown_1_1.rst`) and the plan in the
-specification's Size section, the design review of the plan (findings 45 to
-52), the RTL of every unit, the RTL freeze and the outline, and the
-post-freeze changes, each in the specification's RTL freeze table with its
-test: the store's bank write queues cannot overflow (a room flag for the
-lifting's port 3, proved at its limit), the ring's LAST register is sized by
-`LANES` (the slice elaborates in CI with one and three lanes), the lane
-writer's MEL limit is stated at 60 bytes with its 54-byte bound, and the
-writer's final-flush case has a unit test. The post-freeze changes were
-reviewed again (findings 53 to 56). Mutants 5 and 108 are proved to change
-no output (`make formal`). Run 50 at commit 8c67ae4, the whole sign-off of
-the post-freeze layout, gave SIGNOFF PASS (`runs/49_post_freeze.rst`), and
-the release run 52 at b47c041 repeated it from a clean clone with the
-release bars, with the hand-off measured on the same layout. Nothing of the
-release is open; the weaknesses below stay listed.
+Closed for release 2.1: the change (the specification's Lifting section and
+its RTL freeze table), a patch in `eco/` on the 2.0 sources, which stay as
+they were, so `make release-2.0` and the 2.0 database rebuild as before; its
+review (design review findings 57 to 62, each with its test or run, and the
+refinement at a tile's turn that finding 59 led to); the lifting's unit
+cases `room_worst`, `room_58`, `room_58_random` and `room_tile_turn` with the
+ring slack of every case and its floor; the sample input's unit testbench on
+both flags; the slice case `row_gaps` at the worst input gaps known, in CI;
+the `LANES` range check, seen to stop elaboration at zero and four lanes with
+the netlist at two lanes byte for byte 2.0's; the ECO on the 2.0 database
+with its own sign-off configuration and `[frozen]` table; the patched RTL's
+synthesis proved equal to it (`make eco-synth-equiv`, in CI) and the ECO's
+netlist proved equal to that synthesis by the sign-off's equiv check (run
+65); the 13 compare points that the sign-off's rtl check leaves to random
+cycles decided unit by unit on both 2.0's and 2.1's final netlists
+(`make equiv-units`, run 66); the whole sign-off of the ECO layout (run 65,
+SIGNOFF PASS at 8e66ec2) and the release run from a clean clone (run
+68 at c8b9337), which on its way rebuilt 2.0's final DEF with run 50's
+SHA-256 and the ECO's with run 64's. The twelve locked bench runs give the
+same figures and output words as 2.0 (`make bench-figures`).
+
+Open for release 2.1:
+
+* The proof of the ring wait over every refusal pattern is not closed
+  (`make ring-wait`, signoff/pending row `ring_wait_proof`). Its induction
+  proves that the level-2 job queue never overflows, given the group queue's
+  own assertion, but the whole claim, that no level-2 or level-3 read finds
+  an overwritten row, stays undecided. The copy without the wait and the copy
+  that waits one row late fail its bounded run with a ring overrun. The
+  property rests on the unit cases, the slice case and the reasoning of the
+  specification.
+* The ECO's netlist was not proved equal to the patched RTL in one run:
+  `make eco-equiv`, like `equiv-final` on 2.0, gave no answer in its budget
+  of 1,800 s on four threads (run 67). The chain of the two decided proofs
+  above and the units' proofs stand in for it.
+
+Erratum of release 2.0 (fixed in 2.1):
+
+* The lifting can lift a wrong LL1 row into its level-2 and level-3
+  subbands when the store holds its write port 3 back for long: once a
+  level-2 job is a whole row pair behind, level 1 writes the next row into
+  the ring slot that the job still has to read. The band goes out coded from
+  the wrong coefficients, with nothing flagged. The lifting's unit
+  testbench shows it with every bank refusing port 3 in about 45% of the
+  cycles or more in runs of several cycles. The refusals come from level
+  1's own writes meeting port 3 in a bank, so they depend on the input's
+  timing alone, and the store's flag is proved to refuse at most 7 cycles in
+  a row and 49 in any 64, more than 2.0 takes. The worst input gaps known
+  (116 cycles after every even input row) give 138 refused cycles in six
+  bands, three in a row, with over 300 words of ring slack left, so the case
+  is not expected in use, but it is not proven. Release 2.1 holds the input
+  instead (`doc/integration.rst`, Erratum of release 2.0).
 
 Errata of releases 1.0 and 1.1 (fixed in 2.0):
 
@@ -190,14 +256,18 @@ Known weaknesses:
 
 * The store's room flag may hold the lifting's port 3 back for up to 7
   cycles in a row and 49 in any 64 (proved, under the assumption that level
-  1 writes at most three half-quads a bank in any four cycles). The lifting
-  takes only about half its cycles refused in runs of seven, so the proven
-  worst case would overrun its LL1 ring and corrupt a band (unit case
-  `room_worst`, a listed miss). The bench refuses at most two cycles in a
-  row, and a search of over 620 input gap patterns at most three, far from
-  that, but no proof covers every legal input (design review findings 53
-  and 54). A simulation assertion (`ring_row_read`) stops any run that
-  reaches such an overrun.
+  1 writes at most three half-quads a bank in any four cycles). Release 2.1
+  then holds the sample input at the rows that would overwrite an unread
+  LL1 row, so heavy refusals cost input cycles: in the lifting's unit
+  testbench 308 to 3,548 cycles over six bands at 58% to 75% refused (the
+  specification's refusal table), where 2.0 corrupted a band. The bench and
+  the slice case at the worst input gaps known hold the input for no cycle.
+  Whether any legal input makes the store refuse that often is not proven
+  (design review findings 53 and 54). The assertion `ring_row_read` stays in
+  simulation.
+* The proof of the wait is open (see Open above), and `ring_row_read` and
+  the formal harness compare rows within a tile, so a stale word of the tile
+  before with the same row number would not be seen.
 * The lane writer's MEL staging holds 60 bytes a block, and a block with
   more would stop the lane or overwrite its own bytes. The most a 128x8
   block can code is 54 bytes (a search over every symbol sequence), and in
@@ -209,25 +279,42 @@ Known weaknesses:
 * The store and the lifting hold coefficients at the widths that the
   transform's bound allows for 10-bit samples (`make magnitude-bound`), and
   simulation assertions check it. A wider sample would need wider registers.
-* Six mutants survive the locked bench (5, 7, 14, 22, 108 and 110). Each
-  stands in `signoff/pending`: 7, 14, 22 and 110 are caught by unit
-  testbenches, and 5 and 108 are proved to change no output (mutant 5's
+* Six mutants survive the locked bench in 2.1 (5, 7, 14, 18, 107 and 110;
+  in 2.0 5, 7, 14, 22, 108 and 110, 107 of 2.1 being 108 of 2.0). Each
+  stands in `signoff/pending`: 7, 14, 18 and 110 are caught by unit
+  testbenches, and 5 and 107 are proved to change no output (mutant 5's
   proof assumes that an insignificant sample has exponent 0, which the
-  decode is proved to give, and mutant 108's starts from zeros).
-* The 1.1 estimate's weaknesses stay, because 2.0 keeps its function:
+  decode is proved to give, and mutant 107's starts from zeros). Survivor 18
+  is new: with the tile's first wait made the full one, the locked bench,
+  whose input the wait never holds, sees no difference.
+* The 1.1 estimate's weaknesses stay, because 2.0 and 2.1 keep its function:
   findings 41 to 44 of the design review, two of them model tests marked as
   expected failures.
-* The comparison of the final netlist with the RTL leaves 13 of 51,295
-  points (the output unit's byte counts, a refinement count and two of rate
-  control's) to random runs. The equivalence checker proved the output unit
-  and rate control equal register by register from a synthesis that keeps
-  their borders, but gave no answer on the flat netlist, within an hour on
-  one thread or in 50 minutes on eight (run 53).
+* The sign-off's comparison of the final netlist with the RTL leaves 13 of
+  51,295 points (the output unit's byte counts, a refinement count and two
+  of rate control's) to random runs. `make equiv-units` decides them unit by
+  unit, each unit cut at its registers, and eleven of them only under the
+  bound `length_block` of at most 9, which a separate proof shows of the
+  RTL; the cut is made by a script of the project's (`flow/unit_cone.py`),
+  so the pieces' faithfulness rests on it and on its failing bad inputs.
+  The flat final netlist gets no answer from the equivalence checker in one
+  run (run 53 on 2.0).
+* `make release-1.0`, `release-1.1` and `release-2.0` were not run again
+  for 2.1. Their commits and targets are unchanged, and run 68 rebuilt the
+  2.0 database as one step of 2.1's.
 * Power and the static drop rest on the memories' typical and abstract
   views, so both are estimates, and the DRC ran without the kit's extra and
   density rules.
 * The reset and `scan_en` trees grow partly as chains in repair (the reset's
   worst recovery path passes about 30 buffers and still meets with over 2 ns
   to spare).
-* Nothing checks that `LANES` stays within one to three; at four the lane
-  field of LAST still fits, beyond that it would overflow silently.
+* A copy of the locked top-level testbench without its vectors passes with
+  no words in or out (design review finding 62). The sign-off runs it with
+  its vectors, and only the workload run's goal of 16 bands would see an
+  empty run.
+* The sample input's new gate and the ECO's cone were written for timing
+  after the first ECO missed setup by 1.67 ns on the path from `smp_valid`
+  (run 63); the ready gate is now worked out for both next words. Its
+  equality with the gate before rests on the twelve bench runs, the unit
+  testbenches and a bounded comparison of 40 cycles from reset, and the
+  whole slice's on the equivalence proofs above.
