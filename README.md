@@ -260,7 +260,7 @@ Known weaknesses:
   then holds the sample input at the rows that would overwrite an unread
   LL1 row, so heavy refusals cost input cycles: in the lifting's unit
   testbench 308 to 3,548 cycles over six bands at 58% to 75% refused (the
-  specification's refusal table), where 2.0 corrupted a band. The bench and
+  specification's refusal table), where 2.0 overran its ring. The bench and
   the slice case at the worst input gaps known hold the input for no cycle.
   Whether any legal input makes the store refuse that often is not proven
   (design review findings 53 and 54). The assertion `ring_row_read` stays in
