@@ -172,5 +172,9 @@ Not run
 
 The ECO's sign-off leaves the DRC's extra and density rules out, as every
 release did, and power and drop rest on the memories' typical and abstract
-views. The proof of the ring wait over every refusal pattern is not closed
-(``make ring-wait``, 8 passed and the whole claim an expected failure).
+views. The proof of the ring wait over every refusal pattern is not closed. Run
+70, ``make ring-wait`` on the 2.1 sources, gave 8 passed and the whole
+claim as an expected failure in 9 minutes 46 seconds: the level-2 job queue
+is proved by induction, given the group queue's own assertion, and the
+copies without the wait and with it a row late overrun the ring at steps
+1,422 and 1,420 of a bounded run.
