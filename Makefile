@@ -176,7 +176,7 @@ formal:
 	python3 tests/formal/mutant108_sigprop_entry.py
 
 # the lifting's ring wait on the RTL of the sample input and the lifting, with the copies that
-# must fail (about 10 minutes, outside CI; from 2.1 on)
+# must fail (about 20 minutes, outside CI; from 2.1 on)
 .PHONY: ring-wait
 ring-wait: $(SOURCES_DEP)
 	cd $(SOURCES) && python3 -m pytest -q tests/test_ring_wait.py

@@ -69,3 +69,4 @@ run,rtl,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 68,release 2.1 at c8b9337: make signoff --release from a clean clone (2.0 flow and the ECO to sign-off; 2.0 DEF equal to run 50's and ECO DEF to run 64's by SHA-256) and make handoff: SIGNOFF PASS with the release bars,sign-off,1.006,0.000,0.073,1 track on 1 edge,0,2032045,53.7,runs/68_release_2_1.rst
 69,CI: .ci/run on a clean clone of d8d0e9a (the 2.1 sources made once before the branches) beside the release run: passed in 17 min 25 s,place,,,,,,,,runs/68_release_2_1.rst
 70,make ring-wait on the 2.1 sources at 91129fe: 8 passed and the whole claim an expected failure in 9 min 46 s (level-2 queue proved by induction; the copies without the wait and a row late overrun the ring in bounded runs),sign-off (partial),,,,,,,,runs/59_release_2_1_eco.rst
+71,make ring-wait with an LL1-only task and about 25 more helper invariants: 10 passed and 2 expected failures in 20 min; the LL1 claim alone stops at helper invariant contents_r10 (the group queue's room assumed); the copies without the wait and a row late fail the LL1 claim at steps 1422 and 1420,sign-off (partial),,,,,,,,runs/59_release_2_1_eco.rst

@@ -211,7 +211,8 @@ Open for release 2.1:
   (`make ring-wait`, signoff/pending row `ring_wait_proof`). Its induction
   proves that the level-2 job queue never overflows, given the group queue's
   own assertion, but the whole claim, that no level-2 or level-3 read finds
-  an overwritten row, stays undecided. The copy without the wait and the copy
+  an overwritten row, stays undecided, and so does the LL1 ring's claim
+  alone, which stops at one of its helper invariants (run 71). The copy without the wait and the copy
   that waits one row late fail its bounded run with a ring overrun. The
   property rests on the unit cases, the slice case and the reasoning of the
   specification.
