@@ -789,8 +789,13 @@ Version 2.0 has the function of release 1.1 bit for bit, with the same
 ports, memories, clocks and modes, and at least 20% less standard-cell area
 after layout: at most 2,147,384 um2 against 2,684,230 in release 1.1, in a
 die of at most 6,320,000 um2 at 53% utilization and 1.3:1, which the RTL
-freeze then fixed at 6,017,822 um2. The planned size is about 110,000
-cells, and the specification's limit is twice that, 220,000. The table
+freeze then fixed at 6,017,822 um2. The requirements give the slice about
+31,000 cells, and the specification's limit allows 1.5 times that, 46,500
+synthesized cells without buffers and ties. The slice misses it by far:
+release 2.1 synthesizes to 116,973 cells, 108,297 of them without buffers
+and ties, so its size check fails and the slice is not signed off while
+that miss stands. Coming near 31,000 cells would take a new architecture
+(see Release 1.1 for comparison). The table
 gives each unit of the released RTL, with the post-freeze changes, from a
 synthesis that keeps the units' borders (``make unit-sizes``). Each lane
 row is one lane, and the slice holds two.

@@ -70,3 +70,5 @@ run,rtl,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 69,CI: .ci/run on a clean clone of d8d0e9a (the 2.1 sources made once before the branches) beside the release run: passed in 17 min 25 s,place,,,,,,,,runs/68_release_2_1.rst
 70,make ring-wait on the 2.1 sources at 91129fe: 8 passed and the whole claim an expected failure in 9 min 46 s (level-2 queue proved by induction; the copies without the wait and a row late overrun the ring in bounded runs),sign-off (partial),,,,,,,,runs/59_release_2_1_eco.rst
 71,make ring-wait with an LL1-only task and about 25 more helper invariants: 10 passed and 2 expected failures in 20 min; the LL1 claim alone stops at helper invariant contents_r10 (the group queue's room assumed); the copies without the wait and a row late fail the LL1 claim at steps 1422 and 1420,sign-off (partial),,,,,,,,runs/59_release_2_1_eco.rst
+72,2.0 flow and the 2.1 ECO rebuilt at 66d2735 on a new build folder (make eco; make eco-sources eco-layout): 2.0 final DEF and ECO DEF equal to runs 50 and 64 by SHA-256 (6039b3be9dce and bd41e66b6c29),route,1.006,0.000,0.073,1 track on 1 edge,0,2032045,53.7,runs/68_release_2_1.rst
+73,size check of 2.0 and 2.1 under the limits with 31000 planned cells (signoff run --only lock/size): both fail; 108335 and 108297 logic cells against 46500,synthesis,,,,,,,,runs/73_size_limit.rst

@@ -7,8 +7,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size of version 2.0 about 110,000 cells; the ceiling is twice that.
-cells = 220000
+# Planned size: about 31,000 cells, as the requirements give it.
+cells = 31000
 
 [limits]
 ir_drop_pct = 3

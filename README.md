@@ -19,9 +19,11 @@ Release 2.1 is a functional ECO on the 2.0 layout: the sample input waits
 before the lifting could overwrite an LL1 row that a level-2 job has not
 read, so no input timing and no refusal of the store can corrupt a band
 (the erratum of 2.0, see Status). **Release 2.1 is commit c8b9337.** Its
-release run, run 68 from a clean clone, gave **SIGNOFF PASS with the
-release bars**, with the project's own checks passing
-(`runs/68_release_2_1.rst`). Its configuration is
+release run, run 68 from a clean clone, gave SIGNOFF PASS with the
+release bars under the limits of its time, with the project's own checks
+passing (`runs/68_release_2_1.rst`). Under the specification's present
+limits the slice is **not signed off**: it has over three times the cells
+that the requirements plan (see Status). Its configuration is
 `signoff/hte_slice_2_1.toml` (`hte_slice-2.1`), and its ECO is described in
 `eco/README.rst`.
 
@@ -67,7 +69,7 @@ release run 52 at b47c041.
 | No LL1 row overwritten before its job reads it | any input timing and refusal | the input is held instead (unit cases at 37% to 75% refused, slice case at the worst gaps known) | overrun from about 45% refused |
 | ECO size (`[frozen]` of 2.1) | none moved | 117 cells added, 13 removed, 0 resized, 0 moved, 243 nets routed again | |
 | Static IR drop | 3% a rail | 0.51% (6.1 mV) | 0.51% (6.1 mV) |
-| Cells | 220,000 | 116,973 synthesized (the patched RTL), 130,225 placed | 116,940 synthesized, 130,121 placed |
+| Cells | about 31,000 (the requirements); the size check allows 46,500 synthesized, buffers and ties aside | **missed**: 116,973 synthesized, 108,297 without buffers and ties; 130,225 placed | **missed**: 116,940 synthesized, 108,335 without buffers and ties; 130,121 placed |
 | Registers | | 16,210 | 16,210 |
 | Mutants caught | 85% of all, 70% of control | 26 of 30, 18 of 20 control | 26 of 30, 18 of 20 |
 | Line and branch coverage | 90% | 98.8% of lines, 98.0% of branches | 98.8% of lines, 98.0% of branches |
@@ -183,6 +185,16 @@ line, so the positions of
 chain order) still hold.
 
 ## Status
+
+**The slice is not signed off.** The specification's limits give it about
+31,000 cells, so the sign-off's size check allows 46,500 synthesized cells
+without buffers and ties, and releases 2.0 and 2.1 have over 108,000. The
+miss stands in `signoff/pending` for each sign-off configuration
+(`hte_slice-2.0:size`, `hte_slice-2.1:size`), and while it stands no run of
+them can give SIGNOFF PASS. Coming near 31,000 cells would take a new
+architecture (the specification's Size section). The release runs 52 and 68
+gave SIGNOFF PASS under the limits of their time, which allowed 330,000
+cells, and every other check of theirs still holds.
 
 Closed for release 2.1: the change (the specification's Lifting section and
 its RTL freeze table), a patch in `eco/` on the 2.0 sources, which stay as
