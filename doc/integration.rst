@@ -198,6 +198,14 @@ setup and 0.05 ns of hold uncertainty and 5% derates on cells and nets.
 All four copies must take the same ``ring_clk``, because each ring hop is
 timed on it. Copies joined by the pass-through must take the same ``clk``.
 
+Each clock may run slower than in the table, within a range that the
+handshakes set. After each reset the ring side waits 16 ``ring_clk`` cycles
+and the clk side 32 ``clk`` cycles before they trust the other side, which
+covers the other side's synchronizer only while the ``clk`` period is under
+4.3 ``ring_clk`` periods and the ``ring_clk`` period is under 9.6 ``clk``
+periods. With ``clk`` at 115 MHz, ``ring_clk`` may thus run from 12 to
+40 MHz, and with ``ring_clk`` at 40 MHz, ``clk`` from 9.3 to 115 MHz.
+
 The chip should see each ``clk`` pin as a clock sink with the block's own
 insertion delay. On runs 50 and 65 the mean clock arrival at the registers was
 2.13 ns at the slow corner and 0.90 ns at the fast corner for ``clk``, and

@@ -103,9 +103,10 @@ Bits     Field      Meaning
 Every frame leaves on ``ring_out_*`` exactly 34 ``ring_clk`` cycles after
 its first bit arrives. A write or read with hop 0 is for this slice: the
 slice performs it and forwards a response frame (op 3, hop 0, the same
-address, the written value or the read value). A write or read with a
-non-zero hop is forwarded with hop reduced by one. Responses and idle frames
-are forwarded unchanged. A slice is thus addressed by its position on the
+address). A write's response carries the frame's 16 data bits as received,
+not the register's masked value, and a read's response the read value. A
+write or read with a non-zero hop is forwarded with hop reduced by one.
+Responses and idle frames are forwarded unchanged. A slice is thus addressed by its position on the
 ring, with no strap pin.
 
 Registers
@@ -120,8 +121,8 @@ Address  Name        Type  Reset      Fields
 0x03     OFFSET      rw    0          3:0 signed plane offset
 0x04     TILE        rw    8          7:0 bands per tile (0 is taken as 1)
 0x05     COMMIT      rw    0          write: commit 0x01 to 0x04; read: 0 busy, 1 committed
-0x08     BANDS       ro    0          15:0 bands sent since rst_n
-0x09     OVERRUNS    ro    0          15:0 bands sent empty since rst_n
+0x08     BANDS       ro    0          15:0 bands chosen since rst_n
+0x09     OVERRUNS    ro    0          15:0 bands sent with the overrun bit since rst_n
 0x0A     LAST        ro    0          1:0 passes, 3:2 lane, 7:4 plane, 15:8 band index
 0x0B     DROPS       ro    0          15:0 words dropped while waiting for a tile
 =======  ==========  ====  =========  =============================================
@@ -135,8 +136,11 @@ is set, so after power-up no sample is accepted until the first commit. A
 COMMIT written while a transfer is busy updates the committed set at once, and
 one more transfer follows the current one. A read response carries the value
 of the register in the cycle its frame was received. The status registers
-0x08 to 0x0B are copies of clk-side counters, refreshed after each band and
-after ``rst_n``. The counters wrap from 65,535 to 0.
+0x08 to 0x0B are copies of clk-side counters. BANDS, OVERRUNS and LAST count
+a band when rate control chooses it, before its packet leaves, so BANDS reads 1
+while the first band's header still waits on a low ``cod_ready``. The copies
+are refreshed after each change of a clk-side counter, a dropped word included,
+and after ``rst_n``. The counters wrap from 65,535 to 0.
 
 The lane field of LAST keeps only the bits that the slice's lanes need
 (parameter ``LANES`` of ``hte_slice``, one to three): none with one lane,
@@ -170,9 +174,10 @@ Where requests meet
   sent when ``ring_rst_n`` asserts is lost. After release the receiver waits
   for ``ring_in_frame`` low, so it never takes the tail of a frame, and the
   transmitter sends only whole frames, so the next slice never sees the
-  tail either. A frame whose first bit arrives in the first ``ring_clk``
-  cycle after the release can be lost too, because the receiver has not yet
-  seen the marker low.
+  tail either. A frame whose first bit is sampled at the first, second or
+  third ``ring_clk`` edge after the release of ``ring_rst_n`` is lost too: two
+  of these cycles are the reset synchronizer's, and in the third the receiver
+  must see the marker low. A frame is taken from the fourth edge on.
 * **A commit against ``ring_rst_n`` or ``rst_n``.** A ``ring_rst_n`` can end
   a transfer early; the clk side then keeps its previous set, never a mix of
   two. After ``rst_n`` the clk side holds what its fetch returns, which is

@@ -690,7 +690,10 @@ cycle, so a word reaches the queue or ``cod_data`` four cycles after its read
 is issued (the lane's address flop, the memory, the lane's capture flop and
 the packing). Each read takes one credit, which comes back when the word is
 loaded into ``cod_data``. With four credits a read can be issued every cycle,
-so one word a cycle leaves under any ``cod_ready`` pattern, and the queue
+but a read that ends a piece (a block's MagSgn, its MEL and VLC, its SigProp
+or its MagRef bytes) gives less than a whole word. A packet can therefore
+have up to one idle cycle for each piece and a few more while ``cod_ready``
+is high, about 40 a band at most (11 to 34 a band in simulation). The queue
 never holds more than four words, its depth.
 
 Band timeline
