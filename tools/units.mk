@@ -6,7 +6,7 @@
 #     UNITS_RECORD=../release/build/flow/synth/stages/ladder.txt UNITS_RTL_DIR=../release/rtl
 
 UNITS_NETLIST ?= $(VIEW_DIR)/$(DESIGN).v
-UNITS_RECORD ?= $(if $(SOURCES_MADE),$(ECO),$(FLOW))/synth/stages/ladder.txt
+UNITS_RECORD ?= $(RELEASE_SYNTH)/stages/ladder.txt
 UNITS_RTL_DIR ?= $(SOURCES)/rtl
 UNITS_WORK ?= build/equiv-units
 UNITS_BUDGET ?= 1500
