@@ -9,11 +9,13 @@ LOGS := $(FLOW)/logs
 CONFIG := signoff/$(DESIGN)_2.toml
 ECO := build/eco
 ECO_SRC := $(ECO)/src
+ECO22 := build/eco-2.2
+ECO22_SRC := $(ECO22)/src
 
-# The release whose views, picture, own checks and sign-off the targets give: 2.1 (the default),
-# the functional ECO on the 2.0 final database, or 2.0, whose final database is its post-route
-# ECO stage's.
-RELEASE ?= 2.1
+# The release whose views, picture, own checks and sign-off the targets give: 2.2 (the default),
+# the functional ECO on the 2.1 final database; 2.1, the functional ECO on the 2.0 final
+# database; or 2.0, whose final database is its post-route ECO stage's.
+RELEASE ?= 2.2
 ifeq ($(RELEASE),2.0)
 RELEASE_CONFIG := $(CONFIG)
 FINAL_DB := $(FLOW)/11_eco.odb
@@ -23,18 +25,35 @@ SIGNOFF_DIR := build/signoff
 HANDOFF_DIR := build/handoff-2.0
 SOURCES := .
 SOURCES_MADE :=
+RELEASE_SYNTH := $(FLOW)/synth
+RELEASE_LAYOUTS :=
 else ifeq ($(RELEASE),2.1)
 RELEASE_CONFIG := signoff/$(DESIGN)_2_1.toml
 FINAL_DB := $(ECO)/$(DESIGN).odb
 FINAL_DEF := $(ECO)/$(DESIGN).def
 VIEW_DIR := $(ECO)/final
 SIGNOFF_DIR := build/signoff-2.1
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR := build/handoff-2.1
 SOURCES := $(ECO_SRC)
 SOURCES_MADE := $(ECO_SRC)/applied
+RELEASE_SYNTH := $(ECO)/synth
+RELEASE_LAYOUTS := eco-layout
+else ifeq ($(RELEASE),2.2)
+RELEASE_CONFIG := signoff/$(DESIGN)_2_2.toml
+FINAL_DB := $(ECO22)/$(DESIGN).odb
+FINAL_DEF := $(ECO22)/$(DESIGN).def
+VIEW_DIR := $(ECO22)/final
+SIGNOFF_DIR := build/signoff-2.2
+HANDOFF_DIR := build/handoff
+SOURCES := $(ECO22_SRC)
+SOURCES_MADE := $(ECO22_SRC)/applied
+RELEASE_SYNTH := $(ECO22)/synth
+RELEASE_LAYOUTS := eco-layout eco22-layout
 else
-$(error RELEASE is 2.0 or 2.1, not $(RELEASE))
+$(error RELEASE is 2.0, 2.1 or 2.2, not $(RELEASE))
 endif
+# releases made by an ECO, whose sources are a patched copy
+ECO_RELEASE := $(filter 2.1 2.2,$(RELEASE))
 VIEW_HASH := $(VIEW_DIR)/hash
 VIEW_LOGS := $(VIEW_DIR)/logs
 
@@ -42,6 +61,7 @@ VIEW_LOGS := $(VIEW_DIR)/logs
 # (SOURCES_READY=1), so that no two branches rebuild the copy at once.
 SOURCES_DEP := $(if $(SOURCES_READY),,$(SOURCES_MADE))
 ECO_SOURCES_DEP := $(if $(SOURCES_READY),,$(ECO_SRC)/applied)
+ECO22_SOURCES_DEP := $(if $(SOURCES_READY),,$(ECO22_SRC)/applied)
 
 RTL := rtl/hte_pkg.sv $(filter-out rtl/hte_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := $(wildcard constraints/$(DESIGN).*.sdc)
@@ -189,19 +209,19 @@ lock: $(SOURCES_DEP)
 bench: $(SOURCES_DEP)
 	BENCH_RTL=$(SOURCES)/rtl tb/run_bench.sh
 
-# The twelve runs of the locked testbench give the same figures on the 2.1 RTL as on 2.0's, and
-# each run checks every output word against the model.
+# The twelve runs of the locked testbench give the same figures on the release's RTL (2.1 or 2.2)
+# as on 2.0's, and each run checks every output word against the model.
 .PHONY: bench-figures
-bench-figures: $(ECO_SOURCES_DEP)
+bench-figures: $(SOURCES_DEP)
 	BENCH_BUILD=build/bench-2.0 BENCH_RTL=rtl tb/run_bench.sh > build/bench-2.0.txt 2>&1 || { cat build/bench-2.0.txt; exit 1; }
-	BENCH_BUILD=build/bench-2.1 BENCH_RTL=$(ECO_SRC)/rtl tb/run_bench.sh > build/bench-2.1.txt 2>&1 || { cat build/bench-2.1.txt; exit 1; }
+	BENCH_BUILD=build/bench-$(RELEASE) BENCH_RTL=$(SOURCES)/rtl tb/run_bench.sh > build/bench-$(RELEASE).txt 2>&1 || { cat build/bench-$(RELEASE).txt; exit 1; }
 	@grep '^FIGURE' build/bench-2.0.txt > build/bench-2.0.figures
-	@grep '^FIGURE' build/bench-2.1.txt > build/bench-2.1.figures
+	@grep '^FIGURE' build/bench-$(RELEASE).txt > build/bench-$(RELEASE).figures
 	@test -s build/bench-2.0.figures || { echo "the 2.0 runs printed no figure"; exit 1; }
-	@if cmp -s build/bench-2.0.figures build/bench-2.1.figures; then \
-	  echo "2.0 and 2.1 give the same $$(wc -l < build/bench-2.1.figures) figures in the twelve runs:"; cat build/bench-2.1.figures; \
+	@if cmp -s build/bench-2.0.figures build/bench-$(RELEASE).figures; then \
+	  echo "2.0 and $(RELEASE) give the same $$(wc -l < build/bench-$(RELEASE).figures) figures in the twelve runs:"; cat build/bench-$(RELEASE).figures; \
 	else \
-	  echo "the figures of 2.1 differ from 2.0's:"; diff build/bench-2.0.figures build/bench-2.1.figures; exit 1; \
+	  echo "the figures of $(RELEASE) differ from 2.0's:"; diff build/bench-2.0.figures build/bench-$(RELEASE).figures; exit 1; \
 	fi
 
 # unit testbenches of the release's sources: lifting, store and sample input, lanes, rate
@@ -216,7 +236,7 @@ units: $(SOURCES_DEP)
 	$(MAKE) -C $(SOURCES)/tb/unit/cod
 	$(SOURCES)/tb/unit/ring/run.sh
 	$(SOURCES)/tb/unit/ring/run_chain.sh
-ifeq ($(RELEASE),2.1)
+ifneq ($(ECO_RELEASE),)
 	cd $(SOURCES) && python3 tests/unit_slice.py
 endif
 
@@ -228,7 +248,7 @@ LANE_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) \
   tb/cells/sg13g2_slgcp_1.sv
 LANE_LOGS := build/lanes-$(RELEASE)
-LANE_RTL = $(if $(SOURCES_MADE),$(ECO_RTL),$(RTL))
+LANE_RTL = $(if $(SOURCES_MADE),$(addprefix $(SOURCES)/,$(RTL)),$(RTL))
 .PHONY: elaborate-lanes
 elaborate-lanes: $(SOURCES_DEP)
 	@mkdir -p $(LANE_LOGS)
@@ -251,7 +271,7 @@ elaborate-lanes: $(SOURCES_DEP)
 	  fi; \
 	done; \
 	exit $$failed
-ifeq ($(RELEASE),2.1)
+ifneq ($(ECO_RELEASE),)
 	@for lanes in 0 4; do \
 	  if verilator --lint-only -Wno-fatal -Werror-USERERROR -GLANES=$$lanes --top-module $(DESIGN) \
 	    $(LANE_RTL) $(LANE_MODELS) > $(LANE_LOGS)/lanes_$$lanes.log 2>&1; then \
@@ -267,13 +287,13 @@ endif
 # tests and proofs, and the flow through placement with its checks.
 .PHONY: ci-signoff ci-tests ci-units ci-pytest ci-flow
 ci:
-	$(if $(SOURCES_MADE),$(MAKE) eco-sources)
+	$(if $(SOURCES_MADE),$(MAKE) $(SOURCES_MADE))
 	$(MAKE) -j 4 --output-sync=target ci-signoff ci-units ci-pytest ci-flow SOURCES_READY=1
 
 # the release's RTL checks, and release 2.0's bench on its own RTL
 ci-signoff: $(SOURCES_DEP)
 	signoff run $(RELEASE_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 6
-ifeq ($(RELEASE),2.1)
+ifneq ($(ECO_RELEASE),)
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff-ci-2.0 -j 6
 endif
 
@@ -282,15 +302,15 @@ ci-tests: ci-units ci-pytest
 ci-units:
 	$(MAKE) units
 	$(MAKE) elaborate-lanes
-ifeq ($(RELEASE),2.1)
+ifneq ($(ECO_RELEASE),)
 	$(MAKE) bench-figures
 endif
 
 ci-pytest: $(SOURCES_DEP)
 	cd $(SOURCES) && python3 -m pytest -q tests $(if $(SOURCES_MADE),--ignore=tests/test_ring_wait.py)
 
-# the 2.0 flow through placement with its checks, and from 2.1 on the patched RTL's synthesis
-# proved equal to that RTL (the ECO itself starts from the routed 2.0 database, outside CI)
+# the 2.0 flow through placement with its checks, and for 2.1 and 2.2 the patched RTL's synthesis
+# proved equal to that RTL (the ECOs start from routed databases, outside CI)
 ci-flow:
 	$(MAKE) place
 	$(MAKE) equiv
@@ -298,6 +318,8 @@ ci-flow:
 	$(MAKE) check-floorplan
 ifeq ($(RELEASE),2.1)
 	$(MAKE) eco-synth-equiv
+else ifeq ($(RELEASE),2.2)
+	$(MAKE) eco22-synth-equiv
 endif
 
 clean:
@@ -397,10 +419,13 @@ $(VIEW_DIR)/$(DESIGN).scan_chains.csv: $(call hashed,flow/scan_order.tcl $(LOGS)
 doc/pass_through_pins.csv: $(VIEW_HASH)/final.def.sha256 $(call hashed,flow/pin_order.py)
 	python3 flow/pin_order.py --def $(FINAL_DEF) --out $@
 
-# integration figures of the final layout, with what moved against the release before it (2.0's
-# final layout for 2.1, release 1.1's for 2.0); run after finish (INTEGRATION_AGAINST= leaves the
-# comparison out)
-ifeq ($(RELEASE),2.1)
+# integration figures of the final layout, with what moved against the release before it (2.1's
+# final layout for 2.2, 2.0's for 2.1, release 1.1's for 2.0); run after finish
+# (INTEGRATION_AGAINST= leaves the comparison out)
+ifeq ($(RELEASE),2.2)
+INTEGRATION_AGAINST ?= $(ECO)/$(DESIGN).def
+INTEGRATION_AGAINST_NAME ?= release 2.1
+else ifeq ($(RELEASE),2.1)
 INTEGRATION_AGAINST ?= $(FLOW)/$(DESIGN).eco.def
 INTEGRATION_AGAINST_NAME ?= release 2.0
 else
@@ -417,11 +442,14 @@ doc/integration_figures.rst: $(VIEW_HASH)/final.def.sha256 $(call hashed,flow/in
 	  $(foreach macro,$(MACRO_NAMES),--macro-lef $(SRAM)/lef/$(macro).lef) \
 	  $(if $(INTEGRATION_AGAINST),--against $(INTEGRATION_AGAINST) --against-name "$(INTEGRATION_AGAINST_NAME)") --out $@
 
-# GDS layers of the release that differ from 2.0's, for the chip's masks (2.1 only)
+# GDS layers of the release that differ from the release before it (2.1's for 2.2, 2.0's for 2.1),
+# for the chip's masks
+LAYERS_BEFORE := $(if $(filter 2.2,$(RELEASE)),$(ECO)/final,$(FLOW))/$(DESIGN).gds
+LAYERS_BEFORE_RELEASE := $(if $(filter 2.2,$(RELEASE)),2.1,2.0)
 .PHONY: layer-changes
 layer-changes: $(VIEW_DIR)/$(DESIGN).gds
-	@test -f $(FLOW)/$(DESIGN).gds || { echo "$(FLOW)/$(DESIGN).gds is missing: make finish RELEASE=2.0 builds it"; exit 1; }
-	$(PYTHON_EXE) flow/layer_changes.py --before $(FLOW)/$(DESIGN).gds --after $(VIEW_DIR)/$(DESIGN).gds \
+	@test -f $(LAYERS_BEFORE) || { echo "$(LAYERS_BEFORE) is missing: make finish RELEASE=$(LAYERS_BEFORE_RELEASE) builds it"; exit 1; }
+	$(PYTHON_EXE) flow/layer_changes.py --before $(LAYERS_BEFORE) --after $(VIEW_DIR)/$(DESIGN).gds \
 	  --names $(PLATFORM)/sg13g2.map
 
 build/release-1.1/build/eco/$(DESIGN).def:
@@ -446,10 +474,10 @@ check-route: $(FINAL_DEF) $(FINAL_DB)
 # the whole sign-off of the release's routed block, with the project's own checks
 .PHONY: signoff
 # SIGNOFF_FLAGS takes --record or --release.
-signoff: eco $(if $(SOURCES_MADE),eco-layout) finish check-route scan-check xcheck
+signoff: eco $(RELEASE_LAYOUTS) finish check-route scan-check xcheck
 	signoff run $(RELEASE_CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS)
 
-# Releases 1.0, 1.1, 2.0 and 2.1, each rebuilt and signed off from its own commit in a clone under build/.
+# Releases 1.0, 1.1, 2.0, 2.1 and 2.2, each rebuilt and signed off from its own commit in a clone under build/.
 # RELEASE_FLAGS=--release applies the release bars; RELEASE_GOAL names another target of that
 # commit's Makefile, such as eco-layout for the layouts alone.
 RELEASE_1.0 := 4435315
@@ -457,8 +485,8 @@ RELEASE_1.1 := bd71cf7
 RELEASE_2.0 := b47c041
 RELEASE_2.1 := c8b9337
 RELEASE_GOAL ?= signoff
-.PHONY: release-1.0 release-1.1 release-2.0 release-2.1
-release-1.0 release-1.1 release-2.0 release-2.1: release-%:
+.PHONY: release-1.0 release-1.1 release-2.0 release-2.1 release-2.2
+release-1.0 release-1.1 release-2.0 release-2.1 release-2.2: release-%:
 	rm -rf build/release-$*
 	git clone -q --no-checkout . build/release-$*
 	git -C build/release-$* checkout -q --detach $(RELEASE_$*)
@@ -537,3 +565,69 @@ eco-equiv: $(ECO)/$(DESIGN).v
 	$(EQUIV_RUN) --top $(DESIGN) --netlist $(ECO)/$(DESIGN).v --stages $(ECO)/synth/stages \
 	  --work $(ECO)/equiv --budget $(EQUIV_BUDGET) --threads $(EQUIV_THREADS) $(addprefix --lib ,$(SLOW_LIBS)) \
 	  --clock clk --clock ring_clk --reset rst_n --reset ring_rst_n $(ECO_RTL)
+
+# Release 2.2 is an ECO of release 2.1. Its patches apply to a copy of the 2.1 sources in
+# build/eco-2.2/src, and its ECO starts from the 2.1 final database, which the targets above
+# still rebuild.
+ECO22_PATCHES := eco/2.2/rtl.patch eco/2.2/test.patch
+ECO22_HASH := $(ECO22)/hash
+ECO22_LOGS := $(ECO22)/logs
+ECO22_RTL := $(addprefix $(ECO22_SRC)/,$(RTL))
+eco22_hashed = $(addprefix $(ECO22_HASH)/,$(addsuffix .sha256,$(1)))
+
+$(ECO22_HASH)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: eco22-sources eco22-synth eco22-layout eco22-synth-equiv eco22-equiv
+eco22-sources: $(ECO22_SRC)/applied
+$(ECO22_SRC)/applied: $(call eco22_hashed,$(ECO22_PATCHES) $(ECO_PATCHES) $(ECO_INPUTS)) | $(ECO_SOURCES_DEP)
+	rm -rf $(ECO22_SRC)
+	mkdir -p $(ECO22_SRC)
+	cp -r $(addprefix $(ECO_SRC)/,$(ECO_COPIED)) $(ECO22_SRC)/
+	for patch in $(ECO22_PATCHES); do patch -p1 -s -d $(ECO22_SRC) < $$patch || exit 1; done
+	@touch $@
+
+$(ECO22_RTL): $(ECO22_SOURCES_DEP)
+
+eco22-synth: $(ECO22)/synth/$(DESIGN).v
+$(ECO22)/synth/$(DESIGN).v: $(call eco22_hashed,$(ECO22_RTL) $(SDC) $(TOOL_FILES))
+	@mkdir -p $(@D) $(ECO22_LOGS)
+	rm -rf $(ECO22)/synth/stages
+	$(SYNTH_RUN) $(ECO22)/synth $(ECO22_RTL) > $(ECO22_LOGS)/synth.log 2>&1 || (tail -20 $(ECO22_LOGS)/synth.log; exit 1)
+	@grep -h "$(SYNTH_SUMMARY)" $(ECO22_LOGS)/synth.log
+
+# The 2.1 final database and its DEF are hashed by a rule of their own that does not name them as
+# prerequisites, so nothing here can start a rebuild of 2.0 or 2.1.
+ECO22_START := $(ECO)/$(DESIGN).odb $(ECO)/$(DESIGN).def
+$(ECO22_HASH)/start.sha256: FORCE | $(ECO22_START)
+	@mkdir -p $(@D)
+	@for file in $(ECO22_START); do test -f $$file || { echo "$$file is missing: make eco-layout builds the 2.1 layout"; exit 1; }; done
+	@sha256sum $(ECO22_START) | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO22)/$(DESIGN).odb: $(call eco22_hashed,eco/2.2/eco.tcl $(COMMON) $(SDC) $(LATE) $(ECO22)/synth/$(DESIGN).v) $(ECO22_HASH)/start.sha256
+	@mkdir -p $(ECO22_LOGS) $(ECO22)/reports
+	ECO_START=$(ECO) ECO_RESULTS=$(ECO22) $(PNR_RUN) eco/2.2/eco.tcl > $(ECO22_LOGS)/eco.log 2>&1 || (tail -20 $(ECO22_LOGS)/eco.log; exit 1)
+$(ECO22)/$(DESIGN).def $(ECO22)/$(DESIGN).v: $(ECO22)/$(DESIGN).odb
+
+# each mode's timing of the 2.2 layout at both corners
+$(ECO22)/reports/layout_%_slack.rpt: $(call eco22_hashed,flow/mode_timing.tcl $(COMMON) $(SDC) $(LATE) $(ECO22)/$(DESIGN).odb)
+	@mkdir -p $(ECO22_LOGS)
+	FLOW_RESULTS=$(ECO22) MODE=$* TAG=layout LAYOUT=$(ECO22)/$(DESIGN).odb $(PNR_RUN) flow/mode_timing.tcl > $(ECO22_LOGS)/layout_$*_timing.log 2>&1 || (tail -20 $(ECO22_LOGS)/layout_$*_timing.log; exit 1)
+
+eco22-layout: $(ECO22)/$(DESIGN).odb $(foreach mode,func shift,$(ECO22)/reports/layout_$(mode)_slack.rpt)
+	@cat $(ECO22)/reports/eco_summary.rpt
+	@for mode in func shift; do echo "$$mode"; cat $(ECO22)/reports/layout_$${mode}_slack.rpt; done
+
+# the 2.2 RTL's synthesis against that RTL (in CI), and the 2.2 netlist against that RTL
+eco22-synth-equiv: $(ECO22)/synth/$(DESIGN).v
+	$(EQUIV_RUN) --top $(DESIGN) --netlist $(ECO22)/synth/$(DESIGN).v --stages $(ECO22)/synth/stages \
+	  --work $(ECO22)/equiv-synth --budget $(EQUIV_BUDGET) $(addprefix --lib ,$(SLOW_LIBS)) \
+	  --clock clk --clock ring_clk --reset rst_n --reset ring_rst_n $(ECO22_RTL)
+
+eco22-equiv: $(ECO22)/$(DESIGN).v
+	$(EQUIV_RUN) --top $(DESIGN) --netlist $(ECO22)/$(DESIGN).v --stages $(ECO22)/synth/stages \
+	  --work $(ECO22)/equiv --budget $(EQUIV_BUDGET) --threads $(EQUIV_THREADS) $(addprefix --lib ,$(SLOW_LIBS)) \
+	  --clock clk --clock ring_clk --reset rst_n --reset ring_rst_n $(ECO22_RTL)
