@@ -214,11 +214,15 @@ only the requirements and the specification. Its findings and their outcome:
      - A commit interrupted by ``rst_n``, and a commit while busy, had no
        stated outcome.
      - medium
-     - After ``rst_n`` the clk side takes the set the ring side holds at
-       fetch time. A commit while busy updates the committed set and one
-       more transfer follows.
+     - After ``rst_n`` the clk side starts on the set that the ring side
+       holds once the clk side's reset has ended, with every commit written
+       while ``rst_n`` was held; a transfer already under way then is
+       acknowledged without being taken. A commit while busy updates the
+       committed set and one more transfer follows.
      - Ring unit test (``rst_n`` at 32 phases of a commit; commit while
-       busy).
+       busy; one, two and random commits while ``rst_n`` is held, and
+       ``rst_n`` across a commit's transfer); slice cases
+       ``commit_in_reset`` and ``commit_in_reset_same_tile``.
    * - 23
      - A frame cut short upstream could make the receiver take bits of the
        next frame.

@@ -9,22 +9,26 @@ that runs through all four, and carry a 272-bit pass-through bus from their
 south edge to their north edge. The block has one supply, VDD and VSS, and no
 level shifters or power switches.
 
-These notes describe release 2.1, a functional ECO on the layout of
-release 2.0 that keeps its outline, pins, supply straps, clock tree and scan
-chains. They say where things are on the outline and what the chip must
-provide, and each figure names the run it comes from. "Run 50" is the whole
+These notes describe release 2.2, a functional ECO on the layout of release
+2.1, which is itself a functional ECO on the layout of release 2.0. Both keep
+2.0's outline, pins, supply straps, clock tree and scan chains. They say
+where things are on the outline and what the chip must provide, and each
+figure names the run it comes from. "Run 50" is the whole
 sign-off of version 2.0 with its changes since the RTL freeze (the
 specification's RTL freeze section), at commit 8c67ae4, of the layout whose
 final DEF has the SHA-256 6039b3be9dce. It keeps the outline, supply straps
 and pass-through column of run 43, the first whole sign-off, and its side
 pins moved with the new netlist. "Run 65" is the whole sign-off of release
-2.1's ECO on that layout, whose DEF has the SHA-256 bd41e66b6c29. Release
-2.1 changes no pin, strap or chain, so the positions, straps, bands and
+2.1's ECO on that layout, whose DEF has the SHA-256 bd41e66b6c29, and "run
+76" the whole sign-off of release 2.2's ECO on 2.1's layout. Releases 2.1
+and 2.2 change no pin, strap or chain, so the positions, straps, bands and
 chain lengths are those of run 50, measured on its DEF, the abstract LEF and
 the scan chain view by ``make integration-figures`` and listed in full in
 the integration figures document. Timing, clock arrival, drop and power
-come from the sign-off report of run 65. Section 2.1 against 2.0 says what
-changed since release 2.0, and section 2.0 against 1.1 what changed before.
+come from the sign-off report of run 76, which gives those of run 65 to the
+picosecond and the tenth of a milliwatt. Sections 2.2 against 2.1 and 2.1
+against 2.0 say what changed since release 2.0, and section 2.0 against 1.1
+what changed before.
 
 Outline
 -------
@@ -207,7 +211,7 @@ periods. With ``clk`` at 115 MHz, ``ring_clk`` may thus run from 12 to
 40 MHz, and with ``ring_clk`` at 40 MHz, ``clk`` from 9.3 to 115 MHz.
 
 The chip should see each ``clk`` pin as a clock sink with the block's own
-insertion delay. On runs 50 and 65 the mean clock arrival at the registers was
+insertion delay. On runs 50, 65 and 76 the mean clock arrival at the registers was
 2.13 ns at the slow corner and 0.90 ns at the fast corner for ``clk``, and
 0.88 ns and 0.42 ns for ``ring_clk``. The spread between the 716 ``clk``
 registers that serve ports was 0.125 ns at the slow corner, and 0.013 ns
@@ -231,7 +235,10 @@ At power-up both resets are asserted with both clocks running. The testbench
 releases ``ring_rst_n`` first and ``rst_n`` after it, and we recommend the
 same order. After ``rst_n`` the clk side fetches the configuration from the
 ring side, which answers only once a set has been committed since its own
-reset. ``smp_ready`` therefore stays low until the first commit.
+reset. ``smp_ready`` therefore stays low until the first commit. The set
+that the clk side starts on includes every commit written while ``rst_n``
+was held, so a copy can be configured again during its reset (from release
+2.2 on, see the erratum of release 2.1).
 
 Each copy is configured by writing BUDGET, PLANES, OFFSET and TILE
 (addresses 0x01 to 0x04) and then COMMIT (0x05) with any data. A read of
@@ -389,6 +396,58 @@ at the top. The port driving cell is left out because it would add its delay
 to every arc. The slow corner is 1.08 V at 125 C. The fast corner is 1.32 V
 at -40 C for the cells and at -55 C for the memories, which are
 characterized there.
+
+2.2 against 2.1
+---------------
+
+Release 2.2 changes one thing the chip can see: after ``rst_n`` the clk side
+starts on the committed set as it stands once its reset has ended, with
+every COMMIT written while ``rst_n`` was held. Release 2.1 could start on
+an older set (its erratum below). When a transfer was already under way at
+the end of the reset, ``smp_ready`` now rises one handshake later, up to 22
+``ring_clk`` cycles after the release at the rated clocks, where 2.1 took
+13 (runs of the ring unit test). In every other case the output is that of
+release 2.1, and the twelve bench runs give the same words and figures
+(run 76).
+
+The layout is an ECO on release 2.1's final database (run 75). It copied the
+new logic of one register, ``u_ring.config_acknowledge`` (nine gates, named
+``eco2_*``), removed three gates that no longer drove anything, and moved or
+resized no other cell. 21 nets were routed again, on Metal2 to Metal4. The
+outline, pins, power grid, clock tree and scan chains are those of 2.1, and
+the sign-off's frozen check compared them with the 2.1 layout (run 76).
+
+=========================  ==============================================================  ===========
+View                       Release 2.2 against 2.1                                         Chip
+=========================  ==============================================================  ===========
+Abstract LEF               byte for byte equal                                             keep
+Pass-through pin order     equal, the same order at the same x                             keep
+Scan chain order           byte for byte equal, the same eight chains and flops            keep
+SDC, func and shift        the same constraints and budgets; the ``ring_clk`` ports'       take again
+                           delays now name ``u_ring.config_hold_budget[8]`` as their
+                           reference register, the one nearest the mean arrival, in
+                           place of ``u_ring.config_hold_tile_bands[4]``
+GDS                        nine new cells and 15 fill cells changed in free sites, new     take again
+                           wires on Metal2 to Metal4 with their vias; Metal5 and
+                           TopMetal1 equal
+Netlist                    9 cells added and 3 removed, registers equal                    take again
+Liberty, slow and fast     the same 673 pins; every value within 3.6 ps (slow) and 1.3     take again
+                           ps (fast) of 2.1's
+SPEF, slow and fast        a new extraction                                                take again
+=========================  ==============================================================  ===========
+
+The layers follow from ``make layer-changes``, which compares the two GDS
+files (run 76). The top cell's own shapes differ on Metal2 (20 more), Metal3
+(24) and Metal4 (2). The counts of six standard cells, four fill cells and
+four via cells changed, so every base layer under the new cells and the cuts
+Via1 to Via3 change too. Metal1 outside the cells, Metal5, TopMetal1 and the
+pin shapes are equal. A chip that carries release 2.1 therefore takes new
+masks for the base layers and Metal1 to Metal4 with their vias, and keeps
+Metal5 and above.
+
+The chip must redo its timing at the top with the new Liberty and SPEF
+views, and its LVS and DRC with the new GDS. The floorplan, the power
+connection, the pin routes and the scan order stay as they were.
 
 2.1 against 2.0
 ---------------
@@ -566,6 +625,20 @@ We do not expect it in use, though this is not proven. Version 2.0 waits for
 room, and a chip that needs the refinement passes bit-exact in every case
 should take 2.0.
 
+Erratum of release 2.1
+----------------------
+
+Release 2.1 and the releases before it can start, after ``rst_n``, on a
+set older than the last one committed. The ring side keeps running during
+``rst_n`` and, once a set is committed, starts a transfer for the clk
+side's fetch while the reset is still held. A COMMIT written later in the
+same reset waits for that transfer, so the clk side takes the older set
+after the release, and the tiles that follow are coded with it until the
+next tile after the newer set arrives. The same happens with a transfer in
+flight when ``rst_n`` asserts. A chip that configures a copy again while its
+clk side is held in reset should take release 2.2, or keep each commit
+outside ``rst_n``.
+
 Erratum of release 2.0
 ----------------------
 
@@ -596,9 +669,9 @@ The kit gives each memory an abstract LEF, a GDS layout, a CDL netlist, a
 Verilog model, a datasheet and Liberty views at the slow, typical and fast
 corners. Some figures rest on only part of that.
 
-* The power (97.6 mW, run 65) uses the typical corner alone, with the
+* The power (97.6 mW, runs 65 and 76) uses the typical corner alone, with the
   memories' typical Liberty, and leaves out glitches. It is an estimate.
-* The static drop (0.51% on VDD, run 65) is taken at that power and follows
+* The static drop (0.51% on VDD, runs 65 and 76) is taken at that power and follows
   the current only to the memories' supply pins of their abstract view. It
   is an estimate.
 * The kit has one nominal set of extraction rules. The slow and fast SPEF
@@ -606,15 +679,16 @@ corners. Some figures rest on only part of that.
   and keep the nominal resistance, and the Liberty views are timed on them.
 * DRC and LVS treat the memories as black boxes. Their pins are compared and
   the spacing and shorts to their metal are checked, but not their inside.
-* The DRC of runs 50 and 65 ran 590 main rules of the kit's KLayout deck. The
+* The DRC of runs 50, 65 and 76 ran 590 main rules of the kit's KLayout deck. The
   block has over 10,000 cells, so the extra rules were left out as in a
   release, and the density rules were not run.
-* The sign-off's comparison of the final netlist with the RTL leaves 13 of
-  its 51,295 compare points to 20,000 random cycles (runs 50 and 65). They
-  are bits of the output unit's ``payload_bytes`` (ten) and
-  ``magref_front``, of lane 0's ``p_magref_count`` and of rate control's
-  ``above_bits``. ``make equiv-units`` proves the units that hold them
-  equal register by register, each cut at its registers (run 66). Eleven of
+* The sign-off's comparison of the final netlist with the RTL leaves 12 of
+  its 51,295 compare points to 20,000 random cycles (run 76), and 13 in
+  runs 50 and 65. They are bits of the output unit's ``payload_bytes`` (ten)
+  and ``magref_front`` and of rate control's ``above_bits``, and in runs 50
+  and 65 also of lane 0's ``p_magref_count``. ``make equiv-units`` proves
+  the units that hold them equal register by register, each cut at its
+  registers (runs 66 and 77). Eleven of
   them hold only while the output unit's ``length_block`` stays at 9 or
   below, which a separate proof shows the RTL always does.
 
@@ -642,4 +716,8 @@ Not checked:
   (design review, finding 56).
 
 Run 50 gave SIGNOFF PASS on its 29 checks, and run 65 on release 2.1's 30,
-and the project's own checks passed in the same runs.
+under the limits of their time. Under the present limits, which plan about
+31,000 cells, run 76 of release 2.2 gave SIGNOFF OPEN: its 29 other checks
+passed and the size check failed on 108,204 cells against 46,500 allowed, so
+the block is not signed off. The project's own checks passed in all three
+runs.

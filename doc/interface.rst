@@ -180,9 +180,11 @@ Where requests meet
   must see the marker low. A frame is taken from the fourth edge on.
 * **A commit against ``ring_rst_n`` or ``rst_n``.** A ``ring_rst_n`` can end
   a transfer early; the clk side then keeps its previous set, never a mix of
-  two. After ``rst_n`` the clk side holds what its fetch returns, which is
-  the ring side's last committed set, so a commit in flight when ``rst_n``
-  asserts is the one the clk side takes after it.
+  two. After ``rst_n`` the clk side starts on the ring side's committed set
+  as it stands once the clk side's reset has ended. That set includes every
+  COMMIT written while ``rst_n`` was held, whatever transfer was in flight
+  when ``rst_n`` asserted or started while it was held, and a start-of-tile
+  word that waits through the release is coded with it.
 
 Resets alone
 ------------

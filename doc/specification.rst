@@ -756,9 +756,25 @@ Resets
 
 ``rst_n`` alone resets the clk side. It then fetches the last committed
 configuration from the ring side, and ``smp_ready`` stays low until the fetch
-completes. The ring side answers the fetch only while it holds a set
+completes. The set it starts on is the ring side's committed set as it
+stands once the clk side's reset has ended, with every commit written while
+``rst_n`` was held. The ring side answers the fetch only while it holds a set
 committed since its own reset, so after power-up, or after ``ring_rst_n``
-followed by ``rst_n``, the slice waits for a commit. ``ring_rst_n`` alone resets the ring receiver, transmitter and
+followed by ``rst_n``, the slice waits for a commit.
+
+The ring side keeps running during ``rst_n`` and may start a transfer then,
+for the fetch or for a commit, which loads the holding registers before a
+later commit of the same reset. In the last cycle of its 32-cycle settle the
+clk side therefore acknowledges, without taking it, any transfer whose
+request it already sees. Such a transfer may have been loaded before the
+release. The fetch is still pending, so the ring side sends a fresh
+transfer, and the clk side takes the first transfer that it sees after the
+settle. A transfer loaded before the release raises its request within one
+``ring_clk`` cycle, and the clk side sees it two or three ``clk`` cycles
+later, well inside the 31 cycles from the release to the last cycle of the
+settle within the clock range of the integration notes. A transfer
+acknowledged this way delays ``smp_ready`` by one more handshake, a few
+``ring_clk`` cycles. ``ring_rst_n`` alone resets the ring receiver, transmitter and
 registers; the clk side keeps coding with its last committed configuration
 until the next commit. After ``ring_rst_n`` the receiver waits for
 ``ring_in_frame`` low before it takes a frame. The pass-through register has
@@ -795,8 +811,8 @@ die of at most 6,320,000 um2 at 53% utilization and 1.3:1, which the RTL
 freeze then fixed at 6,017,822 um2. The requirements give the slice about
 31,000 cells, and the specification's limit allows 1.5 times that, 46,500
 synthesized cells without buffers and ties. The slice misses it by far:
-release 2.1 synthesizes to 116,973 cells, 108,297 of them without buffers
-and ties, so its size check fails and the slice is not signed off while
+release 2.2 synthesizes to 116,699 cells, 108,204 of them without buffers
+and ties (run 76), so its size check fails and the slice is not signed off while
 that miss stands. Coming near 31,000 cells would take a new architecture
 (see Release 1.1 for comparison). The table
 gives each unit of the released RTL, with the post-freeze changes, from a
@@ -1027,6 +1043,34 @@ Release 2.1 changes the 2.0 RTL by a patch that is laid out as an ECO on the
        and fails both broken copies but leaves the whole claim open; the
        sample input's unit testbench on the new gate; ``make
        elaborate-lanes`` at zero and four lanes.
+
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 changes the 2.1 RTL by a patch that is laid out as an ECO on the
+2.1 database, so the 2.1 patches and the 2.0 sources stay as they were.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Commit
+     - Change
+     - Reason
+   * - 76f14de
+     - In the last cycle of its settle after ``rst_n`` the clk side of the
+       ring interface acknowledges, without taking it, a transfer whose
+       request is already up, and takes the fresh transfer that the pending
+       fetch brings. After ``rst_n`` it thus starts on the committed set
+       with every commit written while ``rst_n`` was held (see Resets). The
+       twelve bench runs give the same figures and words as 2.0. No
+       register is added.
+     - A commit written while ``rst_n`` was held was not applied to the
+       first tile after the release. Ring unit cases
+       ``commit_in_clk_reset``, ``two_commits_in_clk_reset``,
+       ``commit_in_flight`` and ``commits_in_clk_reset_random``, and the
+       slice cases ``commit_in_reset`` and ``commit_in_reset_same_tile``,
+       which fail on the 2.1 RTL.
 
 Release 1.x
 ~~~~~~~~~~~

@@ -72,3 +72,8 @@ run,rtl,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 71,make ring-wait with an LL1-only task and about 25 more helper invariants: 10 passed and 2 expected failures in 20 min; the LL1 claim alone stops at helper invariant contents_r10 (the group queue's room assumed); the copies without the wait and a row late fail the LL1 claim at steps 1422 and 1420,sign-off (partial),,,,,,,,runs/59_release_2_1_eco.rst
 72,2.0 flow and the 2.1 ECO rebuilt at 66d2735 on a new build folder (make eco; make eco-sources eco-layout): 2.0 final DEF and ECO DEF equal to runs 50 and 64 by SHA-256 (6039b3be9dce and bd41e66b6c29),route,1.006,0.000,0.073,1 track on 1 edge,0,2032045,53.7,runs/68_release_2_1.rst
 73,size check of 2.0 and 2.1 under the limits with 31000 planned cells (signoff run --only lock/size): both fail; 108335 and 108297 logic cells against 46500,synthesis,,,,,,,,runs/73_size_limit.rst
+74,release 2.2 ECO on the 2.1 final database (make eco22-layout; the cone of u_ring.config_acknowledge): 19 cells added of which 10 hold pads on memory inputs that met their margin; 575 fill cells counted new,eco,0.91,0.000,0.07,,0,,,runs/74_release_2_2_eco.rst
+75,release 2.2 ECO with hold repaired only where it fails and fill names kept: 9 cells added; 3 removed; 0 resized or moved; 21 nets routed again; 15 fill cells new or moved,eco,0.91,0.000,0.07,,0,2032101,53.7,runs/74_release_2_2_eco.rst
+76,make signoff --record on release 2.2 at 76f14de's sources: SIGNOFF OPEN (29 passed; open: size at 108204 cells against 46500); own checks pass; final DEF 7b9d13bbe054,sign-off,1.006,0.000,0.073,,0,2032101,53.7,runs/74_release_2_2_eco.rst
+77,make equiv-units on the 2.2 final netlist: cod; rate; refine and magref-count pieces equivalent; the spoiled cod piece fails as it must,sign-off (partial),,,,,,,,runs/74_release_2_2_eco.rst
+78,mutants check of 2.1 (signoff run --only mutants) against run 76's of 2.2: the same 26 of 30 and 18 of 20 with the same six survivors under the same numbers; survivor 14 planted by hand in a copy of the 2.2 store RTL fails 27 of the store unit testbench's 33 store runs,sign-off (partial),,,,,,,,runs/74_release_2_2_eco.rst

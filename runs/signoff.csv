@@ -82,3 +82,24 @@ hte_slice-2.1,setup_slack_ns,1.00606
 hte_slice-2.1,synth_cells,116973
 hte_slice-2.1,timed_endpoints,73330
 hte_slice-2.1,wire_length_um,7.40184e+06
+hte_slice-2.2,bench_band_cycles,2048
+hte_slice-2.2,bench_bands_coded,16
+hte_slice-2.2,bench_bands_empty,0
+hte_slice-2.2,bench_estimate_bands_empty,0
+hte_slice-2.2,bench_input_lead_bands,7
+hte_slice-2.2,bench_input_lead_cycles,1236
+hte_slice-2.2,bench_input_stall_cycles,0
+hte_slice-2.2,bench_overruns,0
+hte_slice-2.2,cell_area_um2,2.0321e+06
+hte_slice-2.2,core_area_um2,5.80602e+06
+hte_slice-2.2,die_area_um2,6.01782e+06
+hte_slice-2.2,excepted_endpoints,8318
+hte_slice-2.2,exceptions,10
+hte_slice-2.2,hold_slack_ns,0.073035
+hte_slice-2.2,max_delays_ns,8.695
+hte_slice-2.2,period_ns,8.695
+hte_slice-2.2,power_mw,97.6082
+hte_slice-2.2,setup_slack_ns,1.00606
+hte_slice-2.2,synth_cells,116699
+hte_slice-2.2,timed_endpoints,73330
+hte_slice-2.2,wire_length_um,7.40213e+06

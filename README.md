@@ -17,46 +17,55 @@ same ports, pin edges and order, memories, clocks, modes and targets, in
 24.3% less cell area and a smaller outline (2,797.92 x 2,150.82 um).
 Release 2.1 is a functional ECO on the 2.0 layout: the sample input waits
 before the lifting could overwrite an LL1 row that a level-2 job has not
-read, so no input timing and no refusal of the store can corrupt a band
-(the erratum of 2.0, see Status). **Release 2.1 is commit c8b9337.** Its
-release run, run 68 from a clean clone, gave SIGNOFF PASS with the
-release bars under the limits of its time, with the project's own checks
-passing (`runs/68_release_2_1.rst`). Under the specification's present
-limits the slice is **not signed off**: it has over three times the cells
-that the requirements plan (see Status). Its configuration is
-`signoff/hte_slice_2_1.toml` (`hte_slice-2.1`), and its ECO is described in
+read, so no input timing and no refusal of the store can corrupt a band.
+Release 2.2 is a functional ECO on the 2.1 layout: after `rst_n` the slice
+starts on the configuration committed while its reset was held, where 2.1
+could start on an older one (the errata, see Status). Its configuration is
+`signoff/hte_slice_2_2.toml` (`hte_slice-2.2`), and its ECO is described in
 `eco/README.rst`.
+
+**The slice is not signed off.** Under the specification's limits it has
+over three times the cells that the requirements plan, so the sign-off's
+size check fails. Every other check of release 2.2 passed in its sign-off
+run 76 (`SIGNOFF OPEN`, `runs/74_release_2_2_eco.rst`), with the project's
+own checks passing.
 
 ## Releases
 
-Every release is signed off and handed over, and each is rebuilt and signed
-off from its own commit, in a clone under `build/`:
+Every release is handed over, and each is rebuilt and signed off from its
+own commit, in a clone under `build/`:
 
 | Release | Commit | Command | Record |
 |---|---|---|---|
 | 1.0 | 4435315 | `make release-1.0` | `runs/26_release.rst` (run 26) |
 | 1.1 | bd71cf7 | `make release-1.1` | `runs/32_release_1_1.rst` (run 32) |
 | 2.0 | b47c041 | `make release-2.0`, or `make signoff RELEASE=2.0` on main | `runs/52_release_2_0.rst` (run 52) |
-| 2.1 | c8b9337 | `make release-2.1`, or `make signoff` on main | `runs/68_release_2_1.rst` (run 68) |
+| 2.1 | c8b9337 | `make release-2.1`, or `make signoff RELEASE=2.1` on main | `runs/68_release_2_1.rst` (run 68) |
+| 2.2 | | `make signoff` on main | `runs/74_release_2_2_eco.rst` (run 76) |
 
-`RELEASE_FLAGS=--release` applies the release bars. Releases 1.1 and 2.1 are
-functional ECOs on the 1.0 and 2.0 layouts, so their targets build that
-database first. On main, `RELEASE=2.0` or `RELEASE=2.1` (the default) picks
-the sources, views and sign-off of the targets below. Releases 1.0 and 1.1
-have an erratum in the lane writer that 2.0 fixes, and 2.0 one in the
-lifting that 2.1 fixes (see Status).
+Releases 2.0 and 2.1 gave SIGNOFF PASS with the release bars under the
+limits of their time, which planned 220,000 cells; under the present limits
+their size check fails as 2.2's does (run 73).
+`RELEASE_FLAGS=--release` applies the release bars, which no run can pass
+while the size check's row of `signoff/pending` stands. Releases 1.1, 2.1 and 2.2 are
+functional ECOs on the 1.0, 2.0 and 2.1 layouts, so their targets build those
+databases first. On main, `RELEASE=2.0`, `RELEASE=2.1` or `RELEASE=2.2` (the
+default) picks the sources, views and sign-off of the targets below.
+Releases 1.0 and 1.1 have an erratum in the lane writer that 2.0 fixes, 2.0
+one in the lifting that 2.1 fixes, and 2.1 one in the ring interface that
+2.2 fixes (see Status).
 
 ## Targets and results
 
-The 2.1 column is the release run 68 at c8b9337; the 2.0 column is its
-release run 52 at b47c041.
+The 2.2 column is the sign-off run 76; the 2.1 column is the release run
+68 at c8b9337.
 
-| Target | Limit | 2.1 | 2.0 |
+| Target | Limit | 2.2 | 2.1 |
 |---|---|---|---|
-| Standard-cell area (`cell_area_um2`) | 2,147,384 um2 (20% under 1.1) | 2,032,045 um2 (24.3% under 1.1) | 2,031,257 um2 (24.3% under 1.1) |
+| Standard-cell area (`cell_area_um2`) | 2,147,384 um2 (20% under 1.1) | 2,032,101 um2 (24.3% under 1.1) | 2,032,045 um2 (24.3% under 1.1) |
 | Die area (`die_area_um2`) | 6,017,700 to 6,017,950 um2 (the frozen outline) | 2,797.92 x 2,150.82 um, 6,017,822 um2 | the same |
 | Utilization at 1.3:1 | 53% | 53.7% | 53.7% |
-| Setup, `clk` at 8.695 ns, slow corner with OCV | 0 ns | +1.006 ns (func), +2.116 ns (shift) | +1.134 ns, +2.118 ns |
+| Setup, `clk` at 8.695 ns, slow corner with OCV | 0 ns | +1.006 ns (func), +2.116 ns (shift) | +1.006 ns, +2.116 ns |
 | Hold, fast corner | 0 ns | +0.073 ns | +0.073 ns |
 | Ring clock, 25 ns | met | met | met |
 | Sustained input | 2,048 cycles a band | 2,048 | 2,048 |
@@ -64,23 +73,25 @@ release run 52 at b47c041.
 | Workload bands, 16 at 1,536 bytes (3 bits a sample) | none empty | 16 coded, 0 empty, 0 overruns | the same |
 | Bands sent empty, bench run `estimate` | 0 | 0 | 0 |
 | Packer loop in one cycle, no exception | single cycle | +1.206 ns | +1.206 ns |
-| Memory-input hold | 0.22 ns margin | +0.272 ns at the fast corner | +0.257 ns |
-| Output bit-exact against the model | every word | every word of the twelve bench runs, RTL and netlists, with the figures of 2.0 | every word |
-| No LL1 row overwritten before its job reads it | any input timing and refusal | the input is held instead (unit cases at 37% to 75% refused, slice case at the worst gaps known) | overrun from about 45% refused |
-| ECO size (`[frozen]` of 2.1) | none moved | 117 cells added, 13 removed, 0 resized, 0 moved, 243 nets routed again | |
+| Memory-input hold | 0.22 ns margin | +0.272 ns at the fast corner | +0.272 ns |
+| Output bit-exact against the model | every word | every word of the twelve bench runs, RTL and netlists, with the figures of 2.0 | the same |
+| No LL1 row overwritten before its job reads it | any input timing and refusal | the input is held instead (unit cases at 37% to 75% refused, slice case at the worst gaps known) | the same |
+| First set after `rst_n` | the last committed, with every commit during `rst_n` | the last committed (ring unit cases, slice cases `commit_in_reset`) | an older set when a transfer had started during `rst_n` |
+| ECO size (`[frozen]` of the release) | none moved | 9 cells added, 3 removed, 0 resized, 0 moved, 21 nets routed again | 117 added, 13 removed, 0, 0, 243 nets |
 | Static IR drop | 3% a rail | 0.51% (6.1 mV) | 0.51% (6.1 mV) |
-| Cells | about 31,000 (the requirements); the size check allows 46,500 synthesized, buffers and ties aside | **missed**: 116,973 synthesized, 108,297 without buffers and ties; 130,225 placed | **missed**: 116,940 synthesized, 108,335 without buffers and ties; 130,121 placed |
+| Cells | about 31,000 (the requirements); the size check allows 46,500 synthesized, buffers and ties aside | **missed**: 116,699 synthesized, 108,204 without buffers and ties; 130,231 placed | **missed**: 116,973 synthesized, 108,297 without buffers and ties; 130,225 placed |
 | Registers | | 16,210 | 16,210 |
 | Mutants caught | 85% of all, 70% of control | 26 of 30, 18 of 20 control | 26 of 30, 18 of 20 |
-| Line and branch coverage | 90% | 98.8% of lines, 98.0% of branches | 98.8% of lines, 98.0% of branches |
+| Line and branch coverage | 90% | 98.8% of lines, 98.0% of branches | the same |
 | DRC, LVS, antennas, routing | none | none | none |
 | Power on the workload | | 97.6 mW (typical corner, estimate) | 97.6 mW |
 
 The slice is one level, so the sign-off's timing is already flat. The
-worst functional path of 2.1 is the sample input's new gate, from `smp_valid` to `u_smp.smp_ready`
-(+1.006 ns, where 2.0's worst, the output unit's running sum of segment
-lengths, had +1.134 ns and still has); in the shift mode the reset from
-its port binds, as in 2.0 (`runs/68_release_2_1.rst`).
+worst functional path of 2.1 and 2.2 is the sample input's gate, from
+`smp_valid` to `u_smp.smp_ready` (+1.006 ns, where 2.0's worst, the output
+unit's running sum of segment lengths, had +1.134 ns and still has); in the
+shift mode the reset from its port binds, as in 2.0
+(`runs/68_release_2_1.rst`).
 The sign-off commands and figures of each run are in `runs/`, and the
 specification gives the cells of each unit.
 
@@ -94,7 +105,7 @@ specification gives the cells of each unit.
 | `tests/` | model and conformance tests, unit test drivers, test inputs |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | floorplan, memories, pins, power grid, scan, spare cells, placement, clock tree, routing, ECO and view stages |
-| `eco/` | release 2.1: the RTL and test patches on 2.0, its design file and the ECO script (see `eco/README.rst`) |
+| `eco/` | releases 2.1 and 2.2 (in `eco/2.2`): the RTL and test patches on the release before, the design file and the ECO script of each (see `eco/README.rst`) |
 | `signoff/` | sign-off configurations by release, the specification's limits and the pending list |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -112,17 +123,19 @@ The test command is:
 
     make ci
 
-It runs four branches side by side, on the sources of release 2.1 (a copy of
+It runs four branches side by side, on the sources of release 2.2 (a copy of
 the 2.0 sources with `eco/rtl.patch` and `eco/test.patch` applied, in
-`build/eco/src`): the sign-off's lock, design, bench, coverage and mutant
-checks of 2.1, and the lock, design and bench checks of 2.0 on its own RTL;
-the unit testbenches with the lane elaboration and the comparison of the
-twelve bench runs' figures with 2.0's; the model's tests with the queue
-proofs; and the 2.0 flow through placement, the equivalence of the placed
-netlist with the 2.0 RTL, the sign-off's early check on the placed design,
-the floorplan check, and the equivalence of the patched RTL's synthesis with
-that RTL. The ECO itself starts from the routed 2.0 database, which takes
-longer than CI allows, so it runs in `make signoff`. `.ci/run` installs what
+`build/eco/src`, and a copy of that with `eco/2.2/rtl.patch` and
+`eco/2.2/test.patch` applied, in `build/eco-2.2/src`): the sign-off's lock,
+design, bench, coverage and mutant checks of 2.2, and the lock, design and
+bench checks of 2.0 on its own RTL; the unit testbenches with the lane
+elaboration and the comparison of the twelve bench runs' figures with
+2.0's; the model's tests with the queue proofs; and the 2.0 flow through
+placement, the equivalence of the placed netlist with the 2.0 RTL, the
+sign-off's early check on the placed design, the floorplan check, and the
+equivalence of the 2.2 RTL's synthesis with that RTL. The ECOs start from
+routed databases, which take longer than CI allows, so they run in `make
+signoff`. `.ci/run` installs what
 it needs and calls `make ci` (run 69: 17 minutes 25 seconds from a clean clone
 of d8d0e9a, beside the release run).
 
@@ -146,11 +159,14 @@ what it reads changes:
 | `equiv-units` | the units of the release's final netlist that hold the sign-off's random-cycle points, each cut at its registers and proved apart (about a minute, outside CI) |
 | `eco-sources` | the 2.1 sources: the 2.0 sources with both patches of `eco/` applied, in `build/eco/src` |
 | `eco-synth`, `eco-layout` | the synthesis of the patched RTL, and the ECO on the 2.0 final database with each mode's timing |
-| `eco-synth-equiv` | equivalence of the patched RTL's synthesis with that RTL (in CI) |
+| `eco-synth-equiv` | equivalence of the patched RTL's synthesis with that RTL |
+| `eco22-sources` | the 2.2 sources: the 2.1 sources with both patches of `eco/2.2` applied, in `build/eco-2.2/src` |
+| `eco22-synth`, `eco22-layout` | the synthesis of the 2.2 RTL, and the ECO on the 2.1 final database with each mode's timing |
+| `eco22-synth-equiv`, `eco22-equiv` | equivalence of the 2.2 RTL's synthesis with that RTL (in CI), and of the 2.2 ECO's netlist with it (outside CI) |
 | `eco-equiv` | equivalence of the ECO's netlist with the patched RTL (outside CI) |
-| `bench-figures` | the twelve locked bench runs on 2.0's and 2.1's RTL, which must give the same figures |
-| `layer-changes` | the GDS layers of 2.1 that differ from 2.0's |
-| `ring-wait` | the proof of the lifting's ring wait on the 2.1 RTL, with its failing copies (outside CI; the whole claim is open, see Status) |
+| `bench-figures` | the twelve locked bench runs on 2.0's RTL and the release's, which must give the same figures |
+| `layer-changes` | the GDS layers of the release that differ from the release before (2.1's for 2.2, 2.0's for 2.1) |
+| `ring-wait` | the proof of the lifting's ring wait on the release's RTL, with its failing copies (outside CI; the whole claim is open, see Status) |
 | `early` | the sign-off's constraint checks on the placed DEF |
 | `check-floorplan` | the placed design against the floorplan targets |
 | `check-route` | the final layout against the floorplan targets, with the outline that its area needs, the packer loop and memory-input hold |
@@ -158,17 +174,17 @@ what it reads changes:
 | `xcheck` | four-state simulation from reset, no control output unknown |
 | `signoff` | the ECO, the views, the own checks above and the whole sign-off (`SIGNOFF_FLAGS=--record` or `--release`) |
 | `release-1.0`, `release-1.1`, `release-2.0`, `release-2.1` | a release rebuilt and signed off from its own commit |
-| `integration-figures` | `doc/integration_figures.rst`, the pins, straps, keep-outs and chains of the final layout, against the release before (2.0's for 2.1) |
+| `integration-figures` | `doc/integration_figures.rst`, the pins, straps, keep-outs and chains of the final layout, against the release before (2.1's for 2.2, 2.0's for 2.1) |
 | `formal` | the proofs of mutants 5 and 108 (about 11 minutes, outside CI) |
 | `bench` | the top-level testbench runs |
-| `units` | the unit testbenches, with a test of two slices on one ring and, from 2.1 on, the slice at the worst input gaps known |
+| `units` | the unit testbenches, with a test of two slices on one ring and, from 2.1 on, the slice at the worst input gaps known and, from 2.2 on, the slice configured during `rst_n` |
 | `elaborate-lanes` | the slice elaborated with one and three lanes, with no warning that two lanes lack, and from 2.1 on stopped with its error at zero and four |
 | `magnitude-bound` | the transform's bound on coefficient magnitudes, on which the store's widths rest (outside CI) |
 
 ## Hand-off
 
-`make finish` writes, from the final database (for 2.1 the ECO's, for 2.0
-the post-route ECO stage's), the GDS merged with the memories' layouts, the
+`make finish` writes, from the final database (for 2.2 and 2.1 the ECO's,
+for 2.0 the post-route ECO stage's), the GDS merged with the memories' layouts, the
 abstract LEF, Liberty and SPEF at the slow and fast corners (each corner in a
 session of its own), the routed netlist, the SDC of the `func` and `shift`
 modes, the scan chain order and the pass-through pin order
@@ -176,10 +192,12 @@ modes, the scan chain order and the pass-through pin order
 report of the same run into `build/handoff/`, whose `MANIFEST.csv` gives each
 file's size, SHA-256 and the target that built it. The integration notes
 (`doc/integration.rst`) say how the chip uses them, with what changed
-against release 2.0 and release 1.1 and the errata of 1.0, 1.1 and 2.0. The
-abstract LEF, both SDC views and the scan chain order of 2.1 are byte for
-byte those of 2.0, and so is the pass-through pin order but for its header
-line, so the positions of
+against releases 2.1, 2.0 and 1.1 and the errata of 1.0, 1.1, 2.0 and 2.1.
+The abstract LEF and the scan chain order of 2.2 are byte for byte those of
+2.1 and 2.0, and so is the pass-through pin order. The SDC views keep 2.1's
+constraints and budgets, and only the reference register of the `ring_clk`
+ports' delays changed (the register nearest the mean clock arrival). The
+positions of
 `make integration-figures` (`doc/integration_figures.rst`, written by
 `flow/integration_figures.py` from the final DEF, abstract LEF and scan
 chain order) still hold.
@@ -188,13 +206,28 @@ chain order) still hold.
 
 **The slice is not signed off.** The specification's limits give it about
 31,000 cells, so the sign-off's size check allows 46,500 synthesized cells
-without buffers and ties, and releases 2.0 and 2.1 have over 108,000. The
-miss stands in `signoff/pending` for each sign-off configuration
-(`hte_slice-2.0:size`, `hte_slice-2.1:size`), and while it stands no run of
-them can give SIGNOFF PASS. Coming near 31,000 cells would take a new
-architecture (the specification's Size section). The release runs 52 and 68
-gave SIGNOFF PASS under the limits of their time, which allowed 330,000
-cells, and every other check of theirs still holds.
+without buffers and ties, and releases 2.0, 2.1 and 2.2 have over 108,000.
+The miss stands in `signoff/pending` for each sign-off configuration
+(`hte_slice-2.0:size`, `hte_slice-2.1:size`, `hte_slice-2.2:size`), and
+while it stands no run of them can give SIGNOFF PASS. Coming near 31,000
+cells would take a new architecture (the specification's Size section). The
+release runs 52 and 68 gave SIGNOFF PASS under the limits of their time,
+which allowed 330,000 cells, and every other check of theirs still holds.
+
+Closed for release 2.2: the change (the specification's Resets section and
+its RTL freeze table), a patch in `eco/2.2` on the 2.1 sources, which stay
+as they were, so `make release-2.1` and the 2.1 database rebuild as before;
+the ring unit cases with one, two and random commits while `rst_n` is held
+and `rst_n` across a commit's transfer, and the slice cases
+`commit_in_reset` and `commit_in_reset_same_tile`, each seen to fail on the
+2.1 RTL; the ECO on the 2.1 database with its own sign-off configuration and
+`[frozen]` table (9 cells added, 3 removed, 21 nets routed again); the 2.2
+RTL's synthesis proved equal to it (`make eco22-synth-equiv`, in CI), the
+ECO's netlist proved equal to that synthesis by the sign-off's equiv check,
+and the 12 compare points left to random cycles decided unit by unit
+(`make equiv-units`, run 77); the whole sign-off of the ECO layout, in
+which every check but size passed (run 76). The twelve locked bench runs
+give the same figures and output words as 2.0.
 
 Closed for release 2.1: the change (the specification's Lifting section and
 its RTL freeze table), a patch in `eco/` on the 2.0 sources, which stay as
@@ -217,7 +250,7 @@ SIGNOFF PASS at 8e66ec2) and the release run from a clean clone (run
 SHA-256 and the ECO's with run 64's. The twelve locked bench runs give the
 same figures and output words as 2.0 (`make bench-figures`).
 
-Open for release 2.1:
+Open for releases 2.1 and 2.2:
 
 * The proof of the ring wait over every refusal pattern is not closed
   (`make ring-wait`, signoff/pending row `ring_wait_proof`). Its induction
@@ -230,8 +263,20 @@ Open for release 2.1:
   specification.
 * The ECO's netlist was not proved equal to the patched RTL in one run:
   `make eco-equiv`, like `equiv-final` on 2.0, gave no answer in its budget
-  of 1,800 s on four threads (run 67). The chain of the two decided proofs
-  above and the units' proofs stand in for it.
+  of 1,800 s on four threads (run 67), and `make eco22-equiv` was not run on
+  2.2. The chain of the two decided proofs above and the units' proofs
+  stand in for it.
+
+Erratum of release 2.1 (fixed in 2.2):
+
+* After `rst_n` the slice can start on a configuration older than the last
+  one committed. The ring side keeps running during `rst_n`, and once a set
+  is committed it starts a transfer for the clk side's fetch while the reset
+  is still held. A COMMIT written later in the same reset waits for that
+  transfer, so the clk side takes the older set after the release and codes
+  the next tiles with it, with nothing flagged, until the newer set follows
+  at a tile's start. A transfer in flight when `rst_n` asserts does the same.
+  The ring unit cases and the slice cases above fail on the 2.1 RTL.
 
 Erratum of release 2.0 (fixed in 2.1):
 
@@ -267,6 +312,15 @@ Errata of releases 1.0 and 1.1 (fixed in 2.0):
 
 Known weaknesses:
 
+* After `rst_n` the clk side drops a transfer whose request is already up
+  in the last cycle of its settle, even one that carries the right set, and
+  waits for a fresh one. `smp_ready` then rises up to 22 `ring_clk` cycles
+  after the release at the rated clocks, against 13 in 2.1, and up to 57
+  with `clk` at 31 ns (ring unit test). The rule rests on the clock range of
+  the integration notes' Clocks section: a transfer loaded before the release
+  must reach the clk side within its settle. The ring unit test runs at three
+  clock ratios inside that range and none outside it.
+
 * The store's room flag may hold the lifting's port 3 back for up to 7
   cycles in a row and 49 in any 64 (proved, under the assumption that level
   1 writes at most three half-quads a bank in any four cycles). Release 2.1
@@ -292,29 +346,32 @@ Known weaknesses:
 * The store and the lifting hold coefficients at the widths that the
   transform's bound allows for 10-bit samples (`make magnitude-bound`), and
   simulation assertions check it. A wider sample would need wider registers.
-* Six mutants survive the locked bench in 2.1 (5, 7, 14, 18, 107 and 110;
-  in 2.0 5, 7, 14, 22, 108 and 110, 107 of 2.1 being 108 of 2.0). Each
+* Six mutants survive the locked bench in 2.1 and 2.2, the same under the
+  same numbers (5, 7, 14, 18, 107 and 110, run 78; in 2.0 5, 7, 14, 22, 108
+  and 110, 107 of 2.1 being 108 of 2.0). Each
   stands in `signoff/pending`: 7, 14, 18 and 110 are caught by unit
   testbenches, and 5 and 107 are proved to change no output (mutant 5's
   proof assumes that an insignificant sample has exponent 0, which the
   decode is proved to give, and mutant 107's starts from zeros). Survivor 18
   is new: with the tile's first wait made the full one, the locked bench,
   whose input the wait never holds, sees no difference.
-* The 1.1 estimate's weaknesses stay, because 2.0 and 2.1 keep its function:
+* The 1.1 estimate's weaknesses stay, because 2.0 to 2.2 keep its function:
   findings 41 to 44 of the design review, two of them model tests marked as
   expected failures.
-* The sign-off's comparison of the final netlist with the RTL leaves 13 of
-  51,295 points (the output unit's byte counts, a refinement count and two
-  of rate control's) to random runs. `make equiv-units` decides them unit by
-  unit, each unit cut at its registers, and eleven of them only under the
+* The sign-off's comparison of the final netlist with the RTL leaves 12 of
+  51,295 points in 2.2 (the output unit's byte counts and one of rate
+  control's) and 13 in 2.1 (with a refinement count) to random runs. `make
+  equiv-units` decides them unit by unit, each unit cut at its registers
+  (runs 66 and 77), and eleven of them only under the
   bound `length_block` of at most 9, which a separate proof shows of the
   RTL; the cut is made by a script of the project's (`flow/unit_cone.py`),
   so the pieces' faithfulness rests on it and on its failing bad inputs.
   The flat final netlist gets no answer from the equivalence checker in one
   run (run 53 on 2.0).
-* `make release-1.0`, `release-1.1` and `release-2.0` were not run again
-  for 2.1. Their commits and targets are unchanged, and run 68 rebuilt the
-  2.0 database as one step of 2.1's.
+* `make release-1.0`, `release-1.1`, `release-2.0` and `release-2.1` were
+  not run again for 2.2. Their commits and targets are unchanged, and run 72
+  rebuilt the 2.0 and 2.1 databases on main with the final DEFs of runs 50
+  and 64, byte for byte.
 * Power and the static drop rest on the memories' typical and abstract
   views, so both are estimates, and the DRC ran without the kit's extra and
   density rules.
