@@ -484,6 +484,7 @@ RELEASE_1.0 := 4435315
 RELEASE_1.1 := bd71cf7
 RELEASE_2.0 := b47c041
 RELEASE_2.1 := c8b9337
+RELEASE_2.2 := f27b36d
 RELEASE_GOAL ?= signoff
 .PHONY: release-1.0 release-1.1 release-2.0 release-2.1 release-2.2
 release-1.0 release-1.1 release-2.0 release-2.1 release-2.2: release-%:

@@ -719,5 +719,5 @@ Run 50 gave SIGNOFF PASS on its 29 checks, and run 65 on release 2.1's 30,
 under the limits of their time. Under the present limits, which plan about
 31,000 cells, run 76 of release 2.2 gave SIGNOFF OPEN: its 29 other checks
 passed and the size check failed on 108,204 cells against 46,500 allowed, so
-the block is not signed off. The project's own checks passed in all three
-runs.
+the block is not signed off, and the release run 79 from a clean clone gave
+the same. The project's own checks passed in all of these runs.

@@ -77,3 +77,6 @@ run,rtl,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 76,make signoff --record on release 2.2 at 76f14de's sources: SIGNOFF OPEN (29 passed; open: size at 108204 cells against 46500); own checks pass; final DEF 7b9d13bbe054,sign-off,1.006,0.000,0.073,,0,2032101,53.7,runs/74_release_2_2_eco.rst
 77,make equiv-units on the 2.2 final netlist: cod; rate; refine and magref-count pieces equivalent; the spoiled cod piece fails as it must,sign-off (partial),,,,,,,,runs/74_release_2_2_eco.rst
 78,mutants check of 2.1 (signoff run --only mutants) against run 76's of 2.2: the same 26 of 30 and 18 of 20 with the same six survivors under the same numbers; survivor 14 planted by hand in a copy of the 2.2 store RTL fails 27 of the store unit testbench's 33 store runs,sign-off (partial),,,,,,,,runs/74_release_2_2_eco.rst
+79,release 2.2 at f27b36d: make release-2.2 from a clean clone (2.0 flow; 2.1 and 2.2 ECOs; DEFs equal to runs 50; 64 and 75 by SHA-256) and make handoff: SIGNOFF OPEN (29 passed with record; open: size),sign-off,1.006,0.000,0.073,,0,2032101,53.7,runs/79_release_2_2.rst
+80,CI: .ci/run on a clean clone of f27b36d beside the release run: passed in 557 s,place,,,,,,,,runs/79_release_2_2.rst
+81,make eco22-equiv: the 2.2 final netlist against its RTL in one run: no answer in 1800 s on 4 threads,sign-off (partial),,,,,,,,runs/79_release_2_2.rst

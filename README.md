@@ -24,11 +24,11 @@ could start on an older one (the errata, see Status). Its configuration is
 `signoff/hte_slice_2_2.toml` (`hte_slice-2.2`), and its ECO is described in
 `eco/README.rst`.
 
-**The slice is not signed off.** Under the specification's limits it has
-over three times the cells that the requirements plan, so the sign-off's
-size check fails. Every other check of release 2.2 passed in its sign-off
-run 76 (`SIGNOFF OPEN`, `runs/74_release_2_2_eco.rst`), with the project's
-own checks passing.
+**Release 2.2 is commit f27b36d, and the slice is not signed off.** Under
+the specification's limits it has over three times the cells that the
+requirements plan, so the sign-off's size check fails. Every other check of
+release 2.2 passed in its release run 79 from a clean clone (`SIGNOFF
+OPEN`, `runs/79_release_2_2.rst`), with the project's own checks passing.
 
 ## Releases
 
@@ -41,11 +41,13 @@ own commit, in a clone under `build/`:
 | 1.1 | bd71cf7 | `make release-1.1` | `runs/32_release_1_1.rst` (run 32) |
 | 2.0 | b47c041 | `make release-2.0`, or `make signoff RELEASE=2.0` on main | `runs/52_release_2_0.rst` (run 52) |
 | 2.1 | c8b9337 | `make release-2.1`, or `make signoff RELEASE=2.1` on main | `runs/68_release_2_1.rst` (run 68) |
-| 2.2 | | `make signoff` on main | `runs/74_release_2_2_eco.rst` (run 76) |
+| 2.2 | f27b36d | `make release-2.2`, or `make signoff` on main | `runs/79_release_2_2.rst` (run 79), `runs/74_release_2_2_eco.rst` |
 
 Releases 2.0 and 2.1 gave SIGNOFF PASS with the release bars under the
 limits of their time, which planned 220,000 cells; under the present limits
-their size check fails as 2.2's does (run 73).
+their size check fails as 2.2's does (run 73). Their commits hold the limits
+file of their time, so a rebuild from them builds the same databases but its
+lock check will differ from the present lock (not run since the change).
 `RELEASE_FLAGS=--release` applies the release bars, which no run can pass
 while the size check's row of `signoff/pending` stands. Releases 1.1, 2.1 and 2.2 are
 functional ECOs on the 1.0, 2.0 and 2.1 layouts, so their targets build those
@@ -57,8 +59,8 @@ one in the lifting that 2.1 fixes, and 2.1 one in the ring interface that
 
 ## Targets and results
 
-The 2.2 column is the sign-off run 76; the 2.1 column is the release run
-68 at c8b9337.
+The 2.2 column is the release run 79 at f27b36d, whose figures equal those
+of the sign-off run 76; the 2.1 column is the release run 68 at c8b9337.
 
 | Target | Limit | 2.2 | 2.1 |
 |---|---|---|---|
@@ -136,8 +138,8 @@ sign-off's early check on the placed design, the floorplan check, and the
 equivalence of the 2.2 RTL's synthesis with that RTL. The ECOs start from
 routed databases, which take longer than CI allows, so they run in `make
 signoff`. `.ci/run` installs what
-it needs and calls `make ci` (run 69: 17 minutes 25 seconds from a clean clone
-of d8d0e9a, beside the release run).
+it needs and calls `make ci` (run 80: 9 minutes 17 seconds from a clean
+clone of f27b36d, beside the release run).
 
 Other targets of the Makefile, each stage redone only when the content of
 what it reads changes:
@@ -173,7 +175,7 @@ what it reads changes:
 | `scan-check` | a shift through every scan chain of the final netlist |
 | `xcheck` | four-state simulation from reset, no control output unknown |
 | `signoff` | the ECO, the views, the own checks above and the whole sign-off (`SIGNOFF_FLAGS=--record` or `--release`) |
-| `release-1.0`, `release-1.1`, `release-2.0`, `release-2.1` | a release rebuilt and signed off from its own commit |
+| `release-1.0`, `release-1.1`, `release-2.0`, `release-2.1`, `release-2.2` | a release rebuilt and signed off from its own commit |
 | `integration-figures` | `doc/integration_figures.rst`, the pins, straps, keep-outs and chains of the final layout, against the release before (2.1's for 2.2, 2.0's for 2.1) |
 | `formal` | the proofs of mutants 5 and 108 (about 11 minutes, outside CI) |
 | `bench` | the top-level testbench runs |
@@ -226,8 +228,10 @@ RTL's synthesis proved equal to it (`make eco22-synth-equiv`, in CI), the
 ECO's netlist proved equal to that synthesis by the sign-off's equiv check,
 and the 12 compare points left to random cycles decided unit by unit
 (`make equiv-units`, run 77); the whole sign-off of the ECO layout, in
-which every check but size passed (run 76). The twelve locked bench runs
-give the same figures and output words as 2.0.
+which every check but size passed (run 76), and the release run from a
+clean clone (run 79 at f27b36d), which rebuilt the final DEFs of 2.0, 2.1
+and 2.2 with the SHA-256 of runs 50, 64 and 75. The twelve locked bench
+runs give the same figures and output words as 2.0.
 
 Closed for release 2.1: the change (the specification's Lifting section and
 its RTL freeze table), a patch in `eco/` on the 2.0 sources, which stay as
@@ -263,8 +267,8 @@ Open for releases 2.1 and 2.2:
   specification.
 * The ECO's netlist was not proved equal to the patched RTL in one run:
   `make eco-equiv`, like `equiv-final` on 2.0, gave no answer in its budget
-  of 1,800 s on four threads (run 67), and `make eco22-equiv` was not run on
-  2.2. The chain of the two decided proofs above and the units' proofs
+  of 1,800 s on four threads (run 67), nor did `make eco22-equiv` on 2.2
+  (run 81). The chain of the two decided proofs above and the units' proofs
   stand in for it.
 
 Erratum of release 2.1 (fixed in 2.2):
