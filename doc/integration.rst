@@ -406,7 +406,7 @@ every COMMIT written while ``rst_n`` was held. Release 2.1 could start on
 an older set (its erratum below). When a transfer was already under way at
 the end of the reset, ``smp_ready`` now rises one handshake later, up to 22
 ``ring_clk`` cycles after the release at the rated clocks, where 2.1 took
-13 (runs of the ring unit test). In every other case the output is that of
+13 (the ring unit test in runs 80 and 82). In every other case the output is that of
 release 2.1, and the twelve bench runs give the same words and figures
 (run 76).
 
@@ -628,14 +628,14 @@ should take 2.0.
 Erratum of release 2.1
 ----------------------
 
-Release 2.1 and the releases before it can start, after ``rst_n``, on a
-set older than the last one committed. The ring side keeps running during
-``rst_n`` and, once a set is committed, starts a transfer for the clk
-side's fetch while the reset is still held. A COMMIT written later in the
-same reset waits for that transfer, so the clk side takes the older set
-after the release, and the tiles that follow are coded with it until the
-next tile after the newer set arrives. The same happens with a transfer in
-flight when ``rst_n`` asserts. A chip that configures a copy again while its
+Releases 2.0 and 2.1, whose ring interface is the same, can start after
+``rst_n`` on a set older than the last one committed. The ring side keeps
+running during ``rst_n`` and, once a set is committed, starts a transfer for
+the clk side's fetch while the reset is still held. A COMMIT written later
+in the same reset waits for that transfer, so the clk side takes the older
+set after the release and codes the first tile with it. The newer set
+follows in the next transfer and applies from the next tile. The same
+happens with a transfer in flight when ``rst_n`` asserts. A chip that configures a copy again while its
 clk side is held in reset should take release 2.2, or keep each commit
 outside ``rst_n``.
 

@@ -106,8 +106,8 @@ slice performs it and forwards a response frame (op 3, hop 0, the same
 address). A write's response carries the frame's 16 data bits as received,
 not the register's masked value, and a read's response the read value. A
 write or read with a non-zero hop is forwarded with hop reduced by one.
-Responses and idle frames are forwarded unchanged. A slice is thus addressed by its position on the
-ring, with no strap pin.
+Responses and idle frames are forwarded unchanged. A slice is thus
+addressed by its position on the ring, with no strap pin.
 
 Registers
 ---------

@@ -693,7 +693,7 @@ loaded into ``cod_data``. With four credits a read can be issued every cycle,
 but a read that ends a piece (a block's MagSgn, its MEL and VLC, its SigProp
 or its MagRef bytes) gives less than a whole word. A packet can therefore
 have up to one idle cycle for each piece and a few more while ``cod_ready``
-is high, about 40 a band at most (11 to 34 a band in simulation). The queue
+is high, about 40 a band at most. The queue
 never holds more than four words, its depth.
 
 Band timeline
@@ -774,12 +774,13 @@ settle. A transfer loaded before the release raises its request within one
 later, well inside the 31 cycles from the release to the last cycle of the
 settle within the clock range of the integration notes. A transfer
 acknowledged this way delays ``smp_ready`` by one more handshake, a few
-``ring_clk`` cycles. ``ring_rst_n`` alone resets the ring receiver, transmitter and
-registers; the clk side keeps coding with its last committed configuration
-until the next commit. After ``ring_rst_n`` the receiver waits for
-``ring_in_frame`` low before it takes a frame. The pass-through register has
-no reset. Both resets assert asynchronously and release through a two-stage
-synchronizer.
+``ring_clk`` cycles.
+
+``ring_rst_n`` alone resets the ring receiver, transmitter and registers.
+The clk side keeps coding with its last committed configuration until the
+next commit. After ``ring_rst_n`` the receiver waits for ``ring_in_frame``
+low before it takes a frame. The pass-through register has no reset. Both
+resets assert asynchronously and release through a two-stage synchronizer.
 
 Test
 ----

@@ -21,7 +21,7 @@ the clk side has left reset. The clk side then took the older set, raised
 it. The same happened with a transfer in flight when ``rst_n`` asserted.
 
 The new ring unit cases and slice cases of ``eco/2.2/test.patch`` fail on
-the 2.1 RTL:
+the 2.1 RTL (run 82, the 2.2 tests with the 2.1 ring interface or RTL):
 
 .. code-block:: text
 
@@ -48,7 +48,8 @@ slices on one ring, and ``row_gaps``, ``commit_in_reset`` and
 ``commit_in_reset_same_tile``). The twelve locked bench runs give 2.0's
 figures (``make bench-figures``). At the rated clocks ``cfg_valid`` now
 rises up to 22 ``ring_clk`` cycles after the release, where 2.1 took 13,
-and up to 57 with ``clk`` at 31 ns.
+and up to 57 with ``clk`` at 31 ns, where 2.1 took 45 (the ring unit test's
+random case in CI run 80, and in run 82 on the 2.1 ring interface).
 
 Runs 74 and 75: the ECO
 -----------------------

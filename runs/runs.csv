@@ -80,3 +80,4 @@ run,rtl,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 79,release 2.2 at f27b36d: make release-2.2 from a clean clone (2.0 flow; 2.1 and 2.2 ECOs; DEFs equal to runs 50; 64 and 75 by SHA-256) and make handoff: SIGNOFF OPEN (29 passed with record; open: size),sign-off,1.006,0.000,0.073,,0,2032101,53.7,runs/79_release_2_2.rst
 80,CI: .ci/run on a clean clone of f27b36d beside the release run: passed in 557 s,place,,,,,,,,runs/79_release_2_2.rst
 81,make eco22-equiv: the 2.2 final netlist against its RTL in one run: no answer in 1800 s on 4 threads,sign-off (partial),,,,,,,,runs/79_release_2_2.rst
+82,the 2.2 ring unit test on the 2.1 ring interface (RING_RTL): 0 of 9 runs pass; cfg_valid at most 13 ring_clk cycles after rst_n at the rated clocks and 45 with clk at 31 ns; the slice cases on the 2.1 RTL: commit_in_reset and commit_in_reset_same_tile fail with set A's header,sign-off (partial),,,,,,,,runs/74_release_2_2_eco.rst

@@ -271,16 +271,17 @@ Open for releases 2.1 and 2.2:
   (run 81). The chain of the two decided proofs above and the units' proofs
   stand in for it.
 
-Erratum of release 2.1 (fixed in 2.2):
+Erratum of releases 2.0 and 2.1 (fixed in 2.2):
 
 * After `rst_n` the slice can start on a configuration older than the last
   one committed. The ring side keeps running during `rst_n`, and once a set
   is committed it starts a transfer for the clk side's fetch while the reset
   is still held. A COMMIT written later in the same reset waits for that
   transfer, so the clk side takes the older set after the release and codes
-  the next tiles with it, with nothing flagged, until the newer set follows
-  at a tile's start. A transfer in flight when `rst_n` asserts does the same.
-  The ring unit cases and the slice cases above fail on the 2.1 RTL.
+  the first tile with it, with nothing flagged. The newer set follows in the
+  next transfer and applies from the next tile. A transfer in flight when
+  `rst_n` asserts does the same. The ring unit cases and the slice cases
+  above fail on the 2.1 RTL (run 82), whose ring interface is 2.0's.
 
 Erratum of release 2.0 (fixed in 2.1):
 
@@ -320,7 +321,7 @@ Known weaknesses:
   in the last cycle of its settle, even one that carries the right set, and
   waits for a fresh one. `smp_ready` then rises up to 22 `ring_clk` cycles
   after the release at the rated clocks, against 13 in 2.1, and up to 57
-  with `clk` at 31 ns (ring unit test). The rule rests on the clock range of
+  against 45 with `clk` at 31 ns (the ring unit test in runs 80 and 82). The rule rests on the clock range of
   the integration notes' Clocks section: a transfer loaded before the release
   must reach the clk side within its settle. The ring unit test runs at three
   clock ratios inside that range and none outside it.
