@@ -225,8 +225,8 @@ bench-figures: $(SOURCES_DEP)
 	fi
 
 # unit testbenches of the release's sources: lifting, store and sample input, lanes, rate
-# control, output, ring, and two slices on one ring; from 2.1 on also the slice at the worst
-# input gaps found
+# control, output, ring, and two slices on one ring; from 2.1 on also the slice cases (the worst
+# input gaps found, and from 2.2 on commits while rst_n is held)
 .PHONY: units
 units: $(SOURCES_DEP)
 	cd $(SOURCES) && python3 tests/unit_dwt.py
