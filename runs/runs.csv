@@ -81,3 +81,4 @@ run,rtl,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 80,CI: .ci/run on a clean clone of f27b36d beside the release run: passed in 557 s,place,,,,,,,,runs/79_release_2_2.rst
 81,make eco22-equiv: the 2.2 final netlist against its RTL in one run: no answer in 1800 s on 4 threads,sign-off (partial),,,,,,,,runs/79_release_2_2.rst
 82,the 2.2 ring unit test on the 2.1 ring interface (RING_RTL): 0 of 9 runs pass; cfg_valid at most 13 ring_clk cycles after rst_n at the rated clocks and 45 with clk at 31 ns; the slice cases on the 2.1 RTL: commit_in_reset and commit_in_reset_same_tile fail with set A's header,sign-off (partial),,,,,,,,runs/74_release_2_2_eco.rst
+83,CI: .ci/run on a clean clone of 1199acf (the documents and records after the release): passed in 543 s,place,,,,,,,,runs/79_release_2_2.rst
