@@ -510,78 +510,13 @@ $(ECO_SRC)/applied: $(call hashed,$(ECO_PATCHES) $(ECO_INPUTS))
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	@touch $@
 
-# Synthesis of the patched RTL and the ECO stage on the 2.0 final database. The ECO keeps its own
-# hashes under build/eco and reads the 2.0 database as a plain file, so nothing here can start a
-# rebuild of the 2.0 flow.
-ECO_HASH := $(ECO)/hash
-ECO_LOGS := $(ECO)/logs
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
-eco_hashed = $(addprefix $(ECO_HASH)/,$(addsuffix .sha256,$(1)))
-
-$(ECO_HASH)/%.sha256: % FORCE
-	@mkdir -p $(@D)
-	@sha256sum $* | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO_RTL): $(ECO_SOURCES_DEP)
-
-.PHONY: eco-synth eco-layout eco-synth-equiv eco-equiv
-eco-synth: $(ECO)/synth/$(DESIGN).v
-$(ECO)/synth/$(DESIGN).v: $(call eco_hashed,$(ECO_RTL) $(SDC) $(TOOL_FILES))
-	@mkdir -p $(@D) $(ECO_LOGS)
-	rm -rf $(ECO)/synth/stages
-	$(SYNTH_RUN) $(ECO)/synth $(ECO_RTL) > $(ECO_LOGS)/synth.log 2>&1 || (tail -20 $(ECO_LOGS)/synth.log; exit 1)
-	@grep -h "$(SYNTH_SUMMARY)" $(ECO_LOGS)/synth.log
-
-# The 2.0 final database and its DEF are hashed by a rule of their own that does not name them as
-# prerequisites.
-ECO_START := $(FLOW)/11_eco.odb $(FLOW)/$(DESIGN).eco.def
-$(ECO_HASH)/start.sha256: FORCE | $(ECO_START)
-	@mkdir -p $(@D)
-	@for file in $(ECO_START); do test -f $$file || { echo "$$file is missing: make eco builds the 2.0 layout"; exit 1; }; done
-	@sha256sum $(ECO_START) | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO)/$(DESIGN).odb: $(call eco_hashed,eco/eco.tcl $(COMMON) $(SDC) $(LATE) $(ECO)/synth/$(DESIGN).v) $(ECO_HASH)/start.sha256
-	@mkdir -p $(ECO_LOGS) $(ECO)/reports
-	ECO_RESULTS=$(ECO) $(PNR_RUN) eco/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 || (tail -20 $(ECO_LOGS)/eco.log; exit 1)
-$(ECO)/$(DESIGN).def $(ECO)/$(DESIGN).v: $(ECO)/$(DESIGN).odb
-
-# each mode's timing of the ECO layout at both corners
-$(ECO)/reports/layout_%_slack.rpt: $(call eco_hashed,flow/mode_timing.tcl $(COMMON) $(SDC) $(LATE) $(ECO)/$(DESIGN).odb)
-	@mkdir -p $(ECO_LOGS)
-	FLOW_RESULTS=$(ECO) MODE=$* TAG=layout LAYOUT=$(ECO)/$(DESIGN).odb $(PNR_RUN) flow/mode_timing.tcl > $(ECO_LOGS)/layout_$*_timing.log 2>&1 || (tail -20 $(ECO_LOGS)/layout_$*_timing.log; exit 1)
-
-eco-layout: $(ECO)/$(DESIGN).odb $(foreach mode,func shift,$(ECO)/reports/layout_$(mode)_slack.rpt)
-	@cat $(ECO)/reports/eco_summary.rpt
-	@for mode in func shift; do echo "$$mode"; cat $(ECO)/reports/layout_$${mode}_slack.rpt; done
-
-# the patched RTL's synthesis against that RTL (in CI), and the ECO's netlist against that RTL
-eco-synth-equiv: $(ECO)/synth/$(DESIGN).v
-	$(EQUIV_RUN) --top $(DESIGN) --netlist $(ECO)/synth/$(DESIGN).v --stages $(ECO)/synth/stages \
-	  --work $(ECO)/equiv-synth --budget $(EQUIV_BUDGET) $(addprefix --lib ,$(SLOW_LIBS)) \
-	  --clock clk --clock ring_clk --reset rst_n --reset ring_rst_n $(ECO_RTL)
-
-eco-equiv: $(ECO)/$(DESIGN).v
-	$(EQUIV_RUN) --top $(DESIGN) --netlist $(ECO)/$(DESIGN).v --stages $(ECO)/synth/stages \
-	  --work $(ECO)/equiv --budget $(EQUIV_BUDGET) --threads $(EQUIV_THREADS) $(addprefix --lib ,$(SLOW_LIBS)) \
-	  --clock clk --clock ring_clk --reset rst_n --reset ring_rst_n $(ECO_RTL)
-
 # Release 2.2 is an ECO of release 2.1. Its patches apply to a copy of the 2.1 sources in
 # build/eco-2.2/src, and its ECO starts from the 2.1 final database, which the targets above
 # still rebuild.
 ECO22_PATCHES := eco/2.2/rtl.patch eco/2.2/test.patch
-ECO22_HASH := $(ECO22)/hash
-ECO22_LOGS := $(ECO22)/logs
-ECO22_RTL := $(addprefix $(ECO22_SRC)/,$(RTL))
-eco22_hashed = $(addprefix $(ECO22_HASH)/,$(addsuffix .sha256,$(1)))
+eco22_hashed = $(addprefix $(ECO22)/hash/,$(addsuffix .sha256,$(1)))
 
-$(ECO22_HASH)/%.sha256: % FORCE
-	@mkdir -p $(@D)
-	@sha256sum $* | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-.PHONY: eco22-sources eco22-synth eco22-layout eco22-synth-equiv eco22-equiv
+.PHONY: eco22-sources
 eco22-sources: $(ECO22_SRC)/applied
 $(ECO22_SRC)/applied: $(call eco22_hashed,$(ECO22_PATCHES) $(ECO_PATCHES) $(ECO_INPUTS)) | $(ECO_SOURCES_DEP)
 	rm -rf $(ECO22_SRC)
@@ -590,45 +525,56 @@ $(ECO22_SRC)/applied: $(call eco22_hashed,$(ECO22_PATCHES) $(ECO_PATCHES) $(ECO_
 	for patch in $(ECO22_PATCHES); do patch -p1 -s -d $(ECO22_SRC) < $$patch || exit 1; done
 	@touch $@
 
-$(ECO22_RTL): $(ECO22_SOURCES_DEP)
+# The stages of an ECO release: target prefix, build folder, script, start database and DEF, the
+# target that builds them, and the script's environment. Each release keeps its own hashes, and
+# its start is hashed by a rule that does not name it as a prerequisite, so nothing here can
+# start a rebuild of the release before it.
+define eco_stages
+$(2)/hash/%.sha256: % FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$* | cut -d' ' -f1 > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-eco22-synth: $(ECO22)/synth/$(DESIGN).v
-$(ECO22)/synth/$(DESIGN).v: $(call eco22_hashed,$(ECO22_RTL) $(SDC) $(TOOL_FILES))
-	@mkdir -p $(@D) $(ECO22_LOGS)
-	rm -rf $(ECO22)/synth/stages
-	$(SYNTH_RUN) $(ECO22)/synth $(ECO22_RTL) > $(ECO22_LOGS)/synth.log 2>&1 || (tail -20 $(ECO22_LOGS)/synth.log; exit 1)
-	@grep -h "$(SYNTH_SUMMARY)" $(ECO22_LOGS)/synth.log
+$(addprefix $(2)/src/,$(RTL)): $(if $(SOURCES_READY),,$(2)/src/applied)
 
-# The 2.1 final database and its DEF are hashed by a rule of their own that does not name them as
-# prerequisites, so nothing here can start a rebuild of 2.0 or 2.1.
-ECO22_START := $(ECO)/$(DESIGN).odb $(ECO)/$(DESIGN).def
-$(ECO22_HASH)/start.sha256: FORCE | $(ECO22_START)
-	@mkdir -p $(@D)
-	@for file in $(ECO22_START); do test -f $$file || { echo "$$file is missing: make eco-layout builds the 2.1 layout"; exit 1; }; done
-	@sha256sum $(ECO22_START) | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+.PHONY: $(1)-synth $(1)-layout $(1)-synth-equiv $(1)-equiv
+$(1)-synth: $(2)/synth/$(DESIGN).v
+$(2)/synth/$(DESIGN).v: $(addprefix $(2)/hash/,$(addsuffix .sha256,$(addprefix $(2)/src/,$(RTL)) $(SDC) $(TOOL_FILES)))
+	@mkdir -p $$(@D) $(2)/logs
+	rm -rf $(2)/synth/stages
+	$(SYNTH_RUN) $(2)/synth $(addprefix $(2)/src/,$(RTL)) > $(2)/logs/synth.log 2>&1 || (tail -20 $(2)/logs/synth.log; exit 1)
+	@grep -h "$(SYNTH_SUMMARY)" $(2)/logs/synth.log
 
-$(ECO22)/$(DESIGN).odb: $(call eco22_hashed,eco/2.2/eco.tcl $(COMMON) $(SDC) $(LATE) $(ECO22)/synth/$(DESIGN).v) $(ECO22_HASH)/start.sha256
-	@mkdir -p $(ECO22_LOGS) $(ECO22)/reports
-	ECO_START=$(ECO) ECO_RESULTS=$(ECO22) $(PNR_RUN) eco/2.2/eco.tcl > $(ECO22_LOGS)/eco.log 2>&1 || (tail -20 $(ECO22_LOGS)/eco.log; exit 1)
-$(ECO22)/$(DESIGN).def $(ECO22)/$(DESIGN).v: $(ECO22)/$(DESIGN).odb
+$(2)/hash/start.sha256: FORCE | $(4)
+	@mkdir -p $$(@D)
+	@for file in $(4); do test -f $$$$file || { echo "$$$$file is missing: make $(5) builds it"; exit 1; }; done
+	@sha256sum $(4) | cut -d' ' -f1 > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-# each mode's timing of the 2.2 layout at both corners
-$(ECO22)/reports/layout_%_slack.rpt: $(call eco22_hashed,flow/mode_timing.tcl $(COMMON) $(SDC) $(LATE) $(ECO22)/$(DESIGN).odb)
-	@mkdir -p $(ECO22_LOGS)
-	FLOW_RESULTS=$(ECO22) MODE=$* TAG=layout LAYOUT=$(ECO22)/$(DESIGN).odb $(PNR_RUN) flow/mode_timing.tcl > $(ECO22_LOGS)/layout_$*_timing.log 2>&1 || (tail -20 $(ECO22_LOGS)/layout_$*_timing.log; exit 1)
+$(2)/$(DESIGN).odb: $(addprefix $(2)/hash/,$(addsuffix .sha256,$(3) $(COMMON) $(SDC) $(LATE) $(2)/synth/$(DESIGN).v)) $(2)/hash/start.sha256
+	@mkdir -p $(2)/logs $(2)/reports
+	$(6) ECO_RESULTS=$(2) $(PNR_RUN) $(3) > $(2)/logs/eco.log 2>&1 || (tail -20 $(2)/logs/eco.log; exit 1)
+$(2)/$(DESIGN).def $(2)/$(DESIGN).v: $(2)/$(DESIGN).odb
 
-eco22-layout: $(ECO22)/$(DESIGN).odb $(foreach mode,func shift,$(ECO22)/reports/layout_$(mode)_slack.rpt)
-	@cat $(ECO22)/reports/eco_summary.rpt
-	@for mode in func shift; do echo "$$mode"; cat $(ECO22)/reports/layout_$${mode}_slack.rpt; done
+$(2)/reports/layout_%_slack.rpt: $(addprefix $(2)/hash/,$(addsuffix .sha256,flow/mode_timing.tcl $(COMMON) $(SDC) $(LATE) $(2)/$(DESIGN).odb))
+	@mkdir -p $(2)/logs
+	FLOW_RESULTS=$(2) MODE=$$* TAG=layout LAYOUT=$(2)/$(DESIGN).odb $(PNR_RUN) flow/mode_timing.tcl > $(2)/logs/layout_$$*_timing.log 2>&1 || (tail -20 $(2)/logs/layout_$$*_timing.log; exit 1)
 
-# the 2.2 RTL's synthesis against that RTL (in CI), and the 2.2 netlist against that RTL
-eco22-synth-equiv: $(ECO22)/synth/$(DESIGN).v
-	$(EQUIV_RUN) --top $(DESIGN) --netlist $(ECO22)/synth/$(DESIGN).v --stages $(ECO22)/synth/stages \
-	  --work $(ECO22)/equiv-synth --budget $(EQUIV_BUDGET) $(addprefix --lib ,$(SLOW_LIBS)) \
-	  --clock clk --clock ring_clk --reset rst_n --reset ring_rst_n $(ECO22_RTL)
+$(1)-layout: $(2)/$(DESIGN).odb $(foreach mode,func shift,$(2)/reports/layout_$(mode)_slack.rpt)
+	@cat $(2)/reports/eco_summary.rpt
+	@for mode in func shift; do echo "$$$$mode"; cat $(2)/reports/layout_$$$${mode}_slack.rpt; done
 
-eco22-equiv: $(ECO22)/$(DESIGN).v
-	$(EQUIV_RUN) --top $(DESIGN) --netlist $(ECO22)/$(DESIGN).v --stages $(ECO22)/synth/stages \
-	  --work $(ECO22)/equiv --budget $(EQUIV_BUDGET) --threads $(EQUIV_THREADS) $(addprefix --lib ,$(SLOW_LIBS)) \
-	  --clock clk --clock ring_clk --reset rst_n --reset ring_rst_n $(ECO22_RTL)
+$(1)-synth-equiv: $(2)/synth/$(DESIGN).v
+	$(EQUIV_RUN) --top $(DESIGN) --netlist $(2)/synth/$(DESIGN).v --stages $(2)/synth/stages \
+	  --work $(2)/equiv-synth --budget $(EQUIV_BUDGET) $(addprefix --lib ,$(SLOW_LIBS)) \
+	  --clock clk --clock ring_clk --reset rst_n --reset ring_rst_n $(addprefix $(2)/src/,$(RTL))
+
+$(1)-equiv: $(2)/$(DESIGN).v
+	$(EQUIV_RUN) --top $(DESIGN) --netlist $(2)/$(DESIGN).v --stages $(2)/synth/stages \
+	  --work $(2)/equiv --budget $(EQUIV_BUDGET) --threads $(EQUIV_THREADS) $(addprefix --lib ,$(SLOW_LIBS)) \
+	  --clock clk --clock ring_clk --reset rst_n --reset ring_rst_n $(addprefix $(2)/src/,$(RTL))
+endef
+
+# 2.1 on the 2.0 post-route ECO stage's database, 2.2 on the 2.1 ECO's
+$(eval $(call eco_stages,eco,$(ECO),eco/eco.tcl,$(FLOW)/11_eco.odb $(FLOW)/$(DESIGN).eco.def,eco,))
+$(eval $(call eco_stages,eco22,$(ECO22),eco/2.2/eco.tcl,$(ECO)/$(DESIGN).odb $(ECO)/$(DESIGN).def,eco-layout,ECO_START=$(ECO)))
