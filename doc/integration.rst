@@ -436,8 +436,9 @@ Liberty, slow and fast     the same 673 pins; every value within 3.6 ps (slow) a
 SPEF, slow and fast        a new extraction                                                take again
 =========================  ==============================================================  ===========
 
-The layers follow from ``make layer-changes``, which compares the two GDS
-files (run 76). The top cell's own shapes differ on Metal2 (20 more), Metal3
+The views were compared with 2.1's in run 88, the Liberty values by a
+one-off comparison of every table entry. The layers follow from ``make
+layer-changes``, which compares the two GDS files (run 88). The top cell's own shapes differ on Metal2 (20 more), Metal3
 (24) and Metal4 (2). The counts of six standard cells, four fill cells and
 four via cells changed, so every base layer under the new cells and the cuts
 Via1 to Via3 change too. Metal1 outside the cells, Metal5, TopMetal1 and the

@@ -165,3 +165,23 @@ store unit testbench with bin 1 count errors:
 
    ERROR cycle 4609: band 1 bin 1: hist_count 316, expected 322
    9 passed, 27 failed
+
+A first hand-made copy inverted the flag for every bin and half of the
+level-3 count, which is more than the drawn mutant changes; it failed 33 of
+the 36 runs, and we did not count it.
+
+Other runs of this release
+--------------------------
+
+Runs 84 to 90 are the smaller steps. Run 84 took the size figure of 2.2 for
+its pending row. Runs 85 to 87 checked the change before its commit: the
+twelve bench runs gave 2.0's figures, the ring unit test's existing cases
+passed on the new ring interface, and the new cases failed on 2.1 and
+passed on 2.2, first in their writer's copy and again in the patched copy.
+Run 88 built the 2.1 views so that the 2.2 views, GDS layers and
+integration figures could be compared with them. Run 89, a release run and
+a CI run from clean clones of 7412de9, was stopped by hand after a few
+minutes, because the ring interface's new comment said that a transfer seen
+in the last settle cycle was loaded before the release, where it only may
+have been. After the mend, run 90 synthesized the RTL again to a netlist
+byte for byte the same, so the ECO was not redone.

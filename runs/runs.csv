@@ -82,3 +82,10 @@ run,rtl,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 81,make eco22-equiv: the 2.2 final netlist against its RTL in one run: no answer in 1800 s on 4 threads,sign-off (partial),,,,,,,,runs/79_release_2_2.rst
 82,the 2.2 ring unit test on the 2.1 ring interface (RING_RTL): 0 of 9 runs pass; cfg_valid at most 13 ring_clk cycles after rst_n at the rated clocks and 45 with clk at 31 ns; the slice cases on the 2.1 RTL: commit_in_reset and commit_in_reset_same_tile fail with set A's header,sign-off (partial),,,,,,,,runs/74_release_2_2_eco.rst
 83,CI: .ci/run on a clean clone of 1199acf (the documents and records after the release): passed in 543 s,place,,,,,,,,runs/79_release_2_2.rst
+84,size check of 2.2 alone (signoff run --only size) on the 2.2 synthesis before run 76: 108204 logic cells (116699 in all) against 46500,synthesis,,,,,,,,runs/74_release_2_2_eco.rst
+85,make bench-figures RELEASE=2.2 on the first 2.2 patch: 2.0 and 2.2 give the same figures in the twelve locked bench runs,synthesis,,,,,,,,runs/74_release_2_2_eco.rst
+86,the ring unit test's existing cases on the first 2.2 ring interface (before the new cases): 9 of 9 runs pass,synthesis,,,,,,,,runs/74_release_2_2_eco.rst
+87,the new ring and slice cases by their writer on a scratch copy: fail on 2.1 (ring 0 of 9; slice 2 of 3) and pass on 2.2 (ring 9 of 9; two slices on one ring 4 of 4; slice 3 of 3); repeated on the patched copy before the commit,synthesis,,,,,,,,runs/74_release_2_2_eco.rst
+88,make finish RELEASE=2.1 (the 2.1 views); then make layer-changes and make integration-figures of 2.2 against 2.1 beside run 76; LEF and scan order equal; SDC differs in the ring_clk reference register; Liberty entries within 3.6 ps slow and 1.3 ps fast by a one-off comparison,sign-off (partial),,,,,,,,runs/74_release_2_2_eco.rst
+89,release 2.2 and CI from clean clones of 7412de9: stopped by hand after a few minutes to mend the ring interface's comment; no result,synthesis,,,,,,,,runs/74_release_2_2_eco.rst
+90,make eco22-layout after the comment mend (1f38ecc): the synthesis came out byte for byte the same; so the ECO was not redone and its DEF stayed 7b9d13bbe054,synthesis,,,,,,,,runs/74_release_2_2_eco.rst
