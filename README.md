@@ -78,7 +78,7 @@ of the sign-off run 76; the 2.1 column is the release run 68 at c8b9337.
 | Memory-input hold | 0.22 ns margin | +0.272 ns at the fast corner | +0.272 ns |
 | Output bit-exact against the model | every word | every word of the twelve bench runs, RTL and netlists, with the figures of 2.0 | the same |
 | No LL1 row overwritten before its job reads it | any input timing and refusal | the input is held instead (unit cases at 37% to 75% refused, slice case at the worst gaps known) | the same |
-| First set after `rst_n` | the last committed, with every commit during `rst_n` | the last committed (ring unit cases, slice cases `commit_in_reset`) | an older set when a transfer had started during `rst_n` |
+| First set after `rst_n` | the last committed, with every commit during `rst_n` | the last committed (ring unit cases, slice cases `commit_in_reset`, run 80) | an older set when a transfer had started during `rst_n` (the same cases, run 82) |
 | ECO size (`[frozen]` of the release) | none moved | 9 cells added, 3 removed, 0 resized, 0 moved, 21 nets routed again | 117 added, 13 removed, 0, 0, 243 nets |
 | Static IR drop | 3% a rail | 0.51% (6.1 mV) | 0.51% (6.1 mV) |
 | Cells | about 31,000 (the requirements); the size check allows 46,500 synthesized, buffers and ties aside | **missed**: 116,699 synthesized, 108,204 without buffers and ties; 130,231 placed | **missed**: 116,973 synthesized, 108,297 without buffers and ties; 130,225 placed |
