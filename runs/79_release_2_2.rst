@@ -49,3 +49,14 @@ one run, 1,800 s on four threads. It gave no answer, as on 2.1:
 .. code-block:: text
 
    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1762 s; no-proof no relation between the registers was found
+
+Runs 91 and 92: the Makefile's ECO stages from one macro
+--------------------------------------------------------
+
+The Makefile carried the stages of the 2.1 and 2.2 ECOs as two copies of the
+same rules. Commit 289b41c makes both from one macro. On the built tree
+``make eco-layout eco22-layout`` remade nothing. In a clean clone of 289b41c,
+``make signoff`` (run 92) rebuilt the 2.0, 2.1 and 2.2 final DEFs with the
+SHA-256 of runs 50, 64 and 75, the own checks passed, and the sign-off gave
+the verdict of run 79, SIGNOFF OPEN with only size open and the record
+within 2%. CI passed on another clean clone of it in 539 s (run 91).

@@ -89,3 +89,5 @@ run,rtl,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 88,make finish RELEASE=2.1 (the 2.1 views); then make layer-changes and make integration-figures of 2.2 against 2.1 beside run 76; LEF and scan order equal; SDC differs in the ring_clk reference register; Liberty entries within 3.6 ps slow and 1.3 ps fast by a one-off comparison,sign-off (partial),,,,,,,,runs/74_release_2_2_eco.rst
 89,release 2.2 and CI from clean clones of 7412de9: stopped by hand after a few minutes to mend the ring interface's comment; no result,synthesis,,,,,,,,runs/74_release_2_2_eco.rst
 90,make eco22-layout after the comment mend (1f38ecc): the synthesis came out byte for byte the same; so the ECO was not redone and its DEF stayed 7b9d13bbe054,synthesis,,,,,,,,runs/74_release_2_2_eco.rst
+91,CI: .ci/run on a clean clone of 289b41c (the ECO stages of the Makefile from one macro): passed in 539 s,place,,,,,,,,runs/79_release_2_2.rst
+92,make signoff in a clean clone of 289b41c: the 2.0; 2.1 and 2.2 DEFs came out with the SHA-256 of runs 50; 64 and 75; own checks pass; SIGNOFF OPEN (29 passed with record; open: size) as in run 79,sign-off,1.006,0.000,0.073,,0,2032101,53.7,runs/79_release_2_2.rst
