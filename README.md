@@ -138,8 +138,9 @@ sign-off's early check on the placed design, the floorplan check, and the
 equivalence of the 2.2 RTL's synthesis with that RTL. The ECOs start from
 routed databases, which take longer than CI allows, so they run in `make
 signoff`. `.ci/run` installs what
-it needs and calls `make ci` (run 80: 9 minutes 17 seconds from a clean
-clone of f27b36d, beside the release run).
+it needs and calls `make ci` (run 91: 8 minutes 59 seconds from a clean
+clone of 289b41c; run 80 at the release commit f27b36d took 9 minutes 17
+seconds).
 
 Other targets of the Makefile, each stage redone only when the content of
 what it reads changes:
